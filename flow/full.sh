@@ -5,6 +5,8 @@ cd "$(dirname "$0")/.."
 out=build/full
 mkdir -p "$out"
 seeds=${SEEDS:-"1 2 3 4"}
+# a seed that has not finished in this many minutes is reported as a failure
+limit=${SEED_MINUTES:-150}
 
 # synthesize once per content of the sources
 python3 scripts/stage.py "$out/synth.stamp" --inputs $(flow/files.sh rtl) rtl/tables/*.hex flow/synth.sh \
@@ -14,9 +16,9 @@ python3 scripts/stage.py "$out/synth.stamp" --inputs $(flow/files.sh rtl) rtl/ta
 for seed in $seeds; do
   (
     echo "full: seed $seed started"
-    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/ssa_top.json" \
+    timeout "${limit}m" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/ssa_top.json" \
       --lpf constraints/ssa_top.lpf --lpf constraints/ssa_clocks.lpf \
-      --placer static --seed "$seed" --threads 1 --pre-place flow/regions.py \
+      --placer static --seed "$seed" --threads ${SEED_THREADS:-2} --pre-place flow/regions.py \
       --report "$out/report_$seed.json" --detailed-timing-report \
       --write "$out/routed_$seed.json" --textcfg "$out/ssa_top_$seed.config" \
       -l "$out/nextpnr_$seed.log" -q
