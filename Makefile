@@ -1,6 +1,6 @@
 # Spur search engine image
 
-.PHONY: test lint model-test tables pins synth ci-build model campaign ooc full results clean
+.PHONY: test lint model-test tables pins synth ci-build model campaign ooc full sustained release results clean
 
 # everything CI runs
 test:
@@ -34,6 +34,13 @@ ooc:
 
 full:
 	flow/full.sh
+
+sustained:
+	tb/top/sustained.sh
+
+# every full-size result from a clean checkout
+release:
+	scripts/release.sh
 
 results: model campaign ooc full
 

@@ -1,12 +1,14 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. Each finding below comes
-with the case that shows it, and each was accepted and fixed in the plan
-before the RTL was written. A second reading of the plan against the
-requirements added the cases R1 to R6. The last column names the test or run
-that covers the case, and says so where none exists yet.
+The findings N1 to N4, L1 to L5 and B1 to B3 came from the design review of
+the architecture, before any RTL was written. Their fixes went into the
+specification and the model first, and the RTL was written to them. The
+cases R1 to R6 came from a second reading of the plan against the
+requirements, after the RTL of every unit existed. Each of them was checked
+on the design as it stood, and its fix went into the specification, the
+model and the RTL together. The last column names the test or run that
+covers the case, and says so where none exists yet.
 
 Normal operation
 ----------------
