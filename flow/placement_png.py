@@ -13,6 +13,7 @@ COLOURS = [
     ("u_avg", (213, 94, 0)), ("u_control", (204, 121, 167)),
     ("u_eth", (240, 228, 66)), ("u_disc", (0, 114, 178)), ("u_sched", (0, 114, 178)),
 ]
+RING = (255, 255, 255)
 OTHER = (120, 120, 120)
 WIDTH, HEIGHT, SCALE = 127, 96, 4
 
@@ -51,7 +52,10 @@ def main():
         if not match:
             continue
         x, y = int(match.group(1)), int(match.group(2))
-        colour = next((c for prefix, c in COLOURS if name.startswith(prefix)), OTHER)
+        if ".u_ring." in name:
+            colour = RING
+        else:
+            colour = next((c for prefix, c in COLOURS if name.startswith(prefix)), OTHER)
         tiles.setdefault((x, y), []).append(colour)
         placed += 1
     if placed == 0:

@@ -1,0 +1,107 @@
+Floorplan
+=========
+
+The die is split vertically. Block RAMs (EBR) lie in four full-width rows
+and multipliers in three rows with none in the top band, so a back end along
+the top would sit far from its RAMs. The receiver and the eight zoom channels
+take the left part at full height, next to the LVDS inputs of bank 6. The
+FFT, averaging unit, discrimination unit, scheduler and command processor
+take the right half, under the SRAM data pins of bank 1 and next to the RGMII
+pins of bank 2. The SRAM address and control outputs of bank 0 cross above
+the channels as registered outputs with one extra pipeline stage.
+
+The frame rings are where the two halves meet: each is written by its
+channel on ``clk_sample`` and read by the FFT on ``clk_core``. They are left
+out of both regions, so the placer puts each ring between its channel and
+the FFT.
+
+Regions
+-------
+
+``flow/regions.py`` is run by nextpnr before placement. It constrains every
+cell by the first level of its hierarchical name and leaves the I/O cells,
+the PLLs, the clock buffers and the frame rings free. The two regions
+overlap in columns 60 to 84.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Columns
+     - Units
+     - EBR used / sites
+     - Multipliers used / sites
+   * - front
+     - 2 to 84, full height
+     - receiver, LVDS input logic, zoom channels
+     - 34 / 144
+     - 64 / 108
+   * - back
+     - 60 to 124, full height
+     - FFT, averaging, discrimination, scheduler, Ethernet, control
+     - 57 / 108
+     - 46 / 78
+   * - none
+     - whole die
+     - frame rings, I/O cells, PLLs, clock buffers
+     - 96 / 208
+     - 0
+
+The device has EBR in 52 columns of four (208) and multipliers in 52
+columns of three (156). The columns up to 84 hold 36 of each kind, the
+columns from 60 on hold 27 EBR columns and 26 multiplier columns.
+
+Block RAM by unit
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - EBR
+     - Multipliers
+     - Contents
+   * - Frame rings, eight
+     - 96
+     - 0
+     - 6,144 samples of 36 bits each, twelve 512 x 36 blocks per ring
+   * - Zoom channels, eight
+     - 32
+     - 64
+     - filter coefficients, compensating FIR and half-band histories,
+       quarter-wave oscillator table
+   * - FFT
+     - 30
+     - 38
+     - feedback delay lines, twiddle tables, window table, output buffer
+   * - Discrimination
+     - 14
+     - 8
+     - bin store of one average, window-sum delay, peak table, record rows
+   * - Scheduler
+     - 9
+     - 0
+     - candidate list, spur list
+   * - Ethernet
+     - 3
+     - 0
+     - receive and transmit FIFOs, reply cache
+   * - Receiver
+     - 2
+     - 0
+     - capture buffer
+   * - Averaging
+     - 1
+     - 0
+     - average headers
+
+Block RAM fill
+--------------
+
+The design holds 187 of the 208 EBR (90%). With the frame rings constrained
+to the front region as well, the front region held 130 EBR on 144 sites, and
+the static placer left 32 block RAMs overlapping on some seeds without
+converging (run 1 seed 2 and run 3 seed 3, see the run records under
+``runs/full``). With the rings free, the same netlist placed on both of those
+seeds. The fill of the whole die is therefore kept, and no function is cut
+to lower it.
