@@ -179,6 +179,14 @@ void Channel::retune(const RetuneSettings& settings) {
     halfband_count_ = 0;
 }
 
+unsigned __int128 Channel::integrator(int stage, bool q) const {
+    return q ? registers_.integrator_q[stage] : registers_.integrator_i[stage];
+}
+
+void Channel::set_integrator(int stage, bool q, unsigned __int128 value) {
+    (q ? registers_.integrator_q : registers_.integrator_i)[stage] = value;
+}
+
 void Channel::nco(uint32_t phase, int32_t& sine, int32_t& cosine) {
     const uint32_t quadrant = phase >> 30;
     const int a = static_cast<int>((phase >> 20) & 0x3FFu);

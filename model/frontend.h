@@ -95,6 +95,10 @@ public:
     uint64_t halfband_outputs() const { return halfband_count_; }
     void set_probe(ChannelProbe* probe) { probe_ = probe; }
 
+    // CIC integrator registers, unshifted, for the start-state tests
+    unsigned __int128 integrator(int stage, bool q) const;
+    void set_integrator(int stage, bool q, unsigned __int128 value);
+
     // building blocks, exposed for the unit tests
     static void nco(uint32_t phase, int32_t& sine, int32_t& cosine);
     static void mix(int32_t x, uint32_t phase, int32_t& i, int32_t& q);

@@ -107,8 +107,10 @@ Operation
 A channel does nothing after reset until its first retune. From then on it
 takes every sample with ``sample_strobe`` and ``sample_locked`` both high,
 and samples with ``sample_locked`` low are skipped as if they had not
-arrived. A retune clears the oscillator phase, the CIC, both filter histories
-and every counter, latches the settings and raises ``settling``. A sample
+arrived. A retune restarts the oscillator phase, the CIC, both filter
+histories and every counter, latches the settings and raises ``settling``.
+The CIC integrators keep their values, which the specification's "Zoom
+channel" section shows cannot reach an output after the discard. A sample
 that arrives in the same cycle as ``retune_valid`` is the first sample
 (k = 0) of the new tuning.
 
@@ -176,6 +178,23 @@ one register pair per stage (s[t] = s[t-2] + x[t]). Seven of them on their
 own reach 229 MHz out of context, so the carry is not split. The comb state
 sits in distributed RAM and is read as zero on the first pass after a retune.
 
+A retune does not clear the 1,316 integrator flip-flops. They take the
+asynchronous sample reset only, which reaches them through the global buffer
+in the top level, so that a four-state simulation starts from known values.
+After a D change the integrators hold the old tuning's sums and, when the
+retune cut a sample short, an I and Q pair that is out of step in some
+stages. Both are start states that the combs cancel. A retune interrupts the
+integrator enables and the comb run, and the comb pass flag, the filter
+positions and history counts, the mixer valid flags, the NCO phase and the
+decimation and discard counters are cleared.
+
+The retune pulse is registered in six copies, one each for the channel's
+own control, the settings latch, the mixer, the CIC, the FIR and the
+half-band. The copies sit in blocks marked ``keep``, because Yosys merges
+identical flip-flops otherwise. The largest copy drives 52 sinks. All
+copies are taken in the same cycle as a single register would be, so the
+retune timing and the discard count are those of the specification.
+
 Each filter multiplies a 32-bit word as a signed top part (bits 31 to 17) and
 an unsigned bottom part (bits 16 to 0) on two multipliers and keeps two exact
 sums, which are joined once per output. The history words of the first
@@ -224,13 +243,13 @@ Measured out of context with Yosys 0.69 (yosys-slang, ``synth_ecp5
      - MULT18X18D
      - Fmax, seed 1 and 2
    * - ``ssa_channel``
-     - 1,221
+     - 1,208
      - 643
      - 24
-     - 3,772
+     - 3,777
      - 4
      - 8
-     - 150.8 and 149.1 MHz
+     - 150.0 and 152.7 MHz
    * - ``ssa_retune_mailbox``
      - 5
      -
@@ -240,10 +259,10 @@ Measured out of context with Yosys 0.69 (yosys-slang, ``synth_ecp5
      -
      - not placed
 
-nextpnr counts 2,797 TRELLIS_COMB for the channel. The critical path on both
-seeds is a plain multiplier, from the mixer's ``operand`` register through a
-MULT18X18D (3.07 ns) to its product register. The run record is in the
-out-of-context runs.
+nextpnr counts 2,784 TRELLIS_COMB for the channel. The critical path on both
+seeds is a plain multiplier, from a mixer operand register through a
+MULT18X18D (3.07 ns) to its product register (6.67 and 6.55 ns). The run
+record is in the out-of-context runs.
 
 Verification
 ------------
@@ -260,7 +279,13 @@ saturation, a reset of both mailbox halves and a reset of the sample half
 alone while a retune is in flight, each followed by a send in the first cycle
 that ``ready`` is high. It also checks the timing of ``settling``, that the
 mailbox assertion fires on a send while busy, and, in Icarus, that no output
-is unknown after reset.
+is unknown after reset. Because the RTL keeps its integrators across a
+retune and the model clears them, every retune in this testbench also checks
+that the start state does not reach an output. The model's own test
+(``model/tests/test_cic_start.cpp``) loads random integrator states, and the
+state left by another decimation, and checks that the outputs after the
+discard are unchanged and that the start state reaches no further than the
+specification says.
 
 Known limits
 ------------
@@ -271,6 +296,7 @@ Known limits
   like any other listed crossing.
 * Decimation code 7 is reserved. The channel runs it as code 6, and the model
   rejects it.
-* Timing has been measured only out of context. The retune clear drives the
-  synchronous reset of the 1,316 integrator flip-flops from one register,
-  which should be watched in the full-chip placement.
+* Timing has been measured only out of context. The largest nets left in the
+  channel are the CIC's capture enable (243 sinks) and its seven integrator
+  enables (188 or 189 sinks each), which should be watched in the full-chip
+  placement.

@@ -32,7 +32,6 @@ module ssa_channel #(
     // register the ports
     logic               strobe_in;
     logic               locked_in;
-    logic               retune_in;
     logic signed [23:0] phase_in;
     logic               error_in;
     logic [47:0]        index_in;
@@ -42,11 +41,9 @@ module ssa_channel #(
         if (rst_sample) begin
             strobe_in <= 1'b0;
             locked_in <= 1'b0;
-            retune_in <= 1'b0;
         end else begin
             strobe_in <= sample_strobe;
             locked_in <= sample_locked;
-            retune_in <= retune_valid;
         end
     end
 
@@ -57,10 +54,33 @@ module ssa_channel #(
         settings_in <= retune;
     end
 
+    // register the retune once per group of sinks
+    // Each copy of the clear drives at most about 64 sinks. The copies sit in
+    // blocks marked keep, because synthesis would otherwise merge them into one.
+    localparam int CLEARS = 6;
+
+    logic [CLEARS-1:0] clear_copy;
+
+    for (genvar n = 0; n < CLEARS; n++) begin : g_clear
+        (* keep *)
+        always_ff @(posedge clk_sample or posedge rst_sample) begin
+            if (rst_sample) clear_copy[n] <= 1'b0;
+            else clear_copy[n] <= retune_valid;
+        end
+    end
+
+    logic clear;
+    logic clear_settings;
+    logic clear_mixer;
+    logic clear_cic;
+    logic clear_fir;
+    logic clear_band;
+
+    assign {clear_band, clear_fir, clear_cic, clear_mixer, clear_settings, clear} = clear_copy;
+
     // latch the settings at a retune
-    // A retune clears every stage behind the sample register, and a sample
+    // A retune restarts every stage behind the sample register, and a sample
     // taken in the same cycle becomes the first sample of the new tuning.
-    logic             clear;
     logic             active;
     ssa_pkg::retune_t settings;
     logic [11:0]      cic_mask;
@@ -69,21 +89,26 @@ module ssa_channel #(
     // The reserved decimation code 7 runs as code 6.
     logic [2:0] code;
 
-    assign clear = retune_in;
-    assign code  = settings_in.decimation == 3'd7 ? 3'd6 : settings_in.decimation;
+    assign code = settings_in.decimation == 3'd7 ? 3'd6 : settings_in.decimation;
+
+    always_ff @(posedge clk_sample or posedge rst_sample) begin
+        if (rst_sample) begin
+            settings <= '0;
+        end else if (clear_settings) begin
+            settings <= settings_in;
+            if (settings_in.decimation == 3'd7) settings.decimation <= 3'd6;
+        end
+    end
 
     always_ff @(posedge clk_sample or posedge rst_sample) begin
         if (rst_sample) begin
             active      <= 1'b0;
-            settings    <= '0;
             cic_mask    <= '0;
             output_mask <= '0;
         end else if (clear) begin
             active      <= 1'b1;
-            settings    <= settings_in;
             cic_mask    <= 12'((16 << code) - 1);
             output_mask <= 12'((64 << code) - 1);
-            if (settings_in.decimation == 3'd7) settings.decimation <= 3'd6;
         end
     end
 
@@ -145,7 +170,7 @@ module ssa_channel #(
     ssa_channel_mixer mixer (
         .clk       (clk_sample),
         .rst       (rst_sample),
-        .clear     (clear),
+        .clear     (clear_mixer),
         .offset    (settings.offset),
         .in_valid  (taken),
         .in_phase  (taken_phase),
@@ -165,7 +190,7 @@ module ssa_channel #(
     ssa_channel_cic #(.TAG_BITS(TAG_BITS)) cic (
         .clk        (clk_sample),
         .rst        (rst_sample),
-        .clear      (clear),
+        .clear      (clear_cic),
         .decimation (settings.decimation),
         .in_valid   (mixed_valid),
         .in_q       (mixed_q),
@@ -207,7 +232,7 @@ module ssa_channel #(
     ) fir (
         .clk         (clk_sample),
         .rst         (rst_sample),
-        .clear       (clear),
+        .clear       (clear_fir),
         .in_valid    (cic_valid),
         .in_q        (cic_q),
         .in_data     (cic_data),
@@ -235,7 +260,7 @@ module ssa_channel #(
     ) half_band (
         .clk         (clk_sample),
         .rst         (rst_sample),
-        .clear       (clear),
+        .clear       (clear_band),
         .in_valid    (fir_valid),
         .in_q        (fir_q),
         .in_data     (fir_data),

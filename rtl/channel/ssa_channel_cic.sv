@@ -54,14 +54,24 @@ module ssa_channel_cic #(
         for (int j = 1; j < STAGES; j++) feed[j] = newest[j-1];
     end
 
-    always_ff @(posedge clk) begin
-        for (int j = 0; j < STAGES; j++) begin
-            if (clear) begin
+    // A retune leaves the integrators as they are. Their start state adds a
+    // polynomial of degree six or less in the sample count to the last stage,
+    // which the seven combs cancel exactly from the eighth CIC output on, so it
+    // never reaches an output that the settling discard lets through. The
+    // sample reset still clears them, so that a four-state simulation starts
+    // from known values.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            for (int j = 0; j < STAGES; j++) begin
                 newest[j] <= '0;
                 older[j]  <= '0;
-            end else if (step[j]) begin
-                newest[j] <= older[j] + feed[j];
-                older[j]  <= newest[j];
+            end
+        end else begin
+            for (int j = 0; j < STAGES; j++) begin
+                if (step[j]) begin
+                    newest[j] <= older[j] + feed[j];
+                    older[j]  <= newest[j];
+                end
             end
         end
     end

@@ -36,13 +36,28 @@ module ssa_frame_ring #(
         ssa_pkg::frame_tag_t tag;
     } entry_t;
 
+    // register the write side inputs
+    // The tuning compare is made in the cycle of in_valid and registered with
+    // the sample, so that the write decision in the next cycle starts from
+    // registers only. Outputs of the channel are at least two cycles apart, so
+    // the compare already sees the state left by the previous write.
+    logic               pending_valid;
+    logic               pending_new;
+    logic signed [17:0] pending_i;
+    logic signed [17:0] pending_q;
+    logic               pending_saturated;
+    logic               pending_error;
+    logic [47:0]        pending_index;
+    logic [7:0]         pending_tuning;
+    logic               pending_overlap;
+
     // sample memory
     logic [35:0] memory [DEPTH];
     logic [12:0] write_position;
     logic        write_enable;
 
     always_ff @(posedge clk_sample) begin
-        if (write_enable) memory[write_position] <= {in_i, in_q};
+        if (write_enable) memory[write_position] <= {pending_i, pending_q};
     end
 
     // completed frame entries, written before the count moves
@@ -59,6 +74,7 @@ module ssa_frame_ring #(
     logic        sequence_overlap;
     logic        resync;
     logic [11:0] hop_count;
+    logic        hop_done;
     logic [3:0]  release_gray_core;
 
     // two frames in progress at most, in alternating slots
@@ -68,7 +84,28 @@ module ssa_frame_ring #(
     logic [47:0] slot_index [2];
     logic [12:0] slot_saturated [2];
     logic [12:0] slot_errors [2];
+    logic        slot_last [2];
     logic        next_slot;
+
+    always_ff @(posedge clk_sample or posedge rst_sample) begin
+        if (rst_sample) begin
+            pending_valid <= 1'b0;
+            pending_new   <= 1'b0;
+        end else begin
+            pending_valid <= in_valid;
+            pending_new   <= !sequence_open || in_tuning != sequence_tuning;
+        end
+    end
+
+    always_ff @(posedge clk_sample) begin
+        pending_i         <= in_i;
+        pending_q         <= in_q;
+        pending_saturated <= in_saturated;
+        pending_error     <= in_error;
+        pending_index     <= in_index;
+        pending_tuning    <= in_tuning;
+        pending_overlap   <= in_overlap;
+    end
 
     ssa_sync #(.WIDTH(4)) sync_release (
         .clk(clk_sample), .rst(rst_sample), .in(release_gray_core), .out(release_gray_sample)
@@ -133,6 +170,19 @@ module ssa_frame_ring #(
         else ring_full_held <= full_next;
     end
 
+    // register the hop and frame end tests, exact for the same reason
+    always_ff @(posedge clk_sample or posedge rst_sample) begin
+        if (rst_sample) begin
+            hop_done     <= 1'b1;
+            slot_last[0] <= 1'b0;
+            slot_last[1] <= 1'b0;
+        end else begin
+            hop_done     <= hop_count == 0;
+            slot_last[0] <= slot_fill[0] == 12'(POINTS - 1);
+            slot_last[1] <= slot_fill[1] == 12'(POINTS - 1);
+        end
+    end
+
 `ifndef SYNTHESIS
     // the registered full test relies on spaced outputs
     logic previous_valid;
@@ -147,12 +197,11 @@ module ssa_frame_ring #(
 `endif
 
     always_comb begin
-        new_sequence = in_valid && (!sequence_open || in_tuning != sequence_tuning);
-        start_frame = in_valid && !ring_full && (new_sequence || resync || hop_count == 0);
-        write_enable = in_valid && !ring_full && (!resync || start_frame);
+        new_sequence = pending_valid && pending_new;
+        start_frame = pending_valid && !ring_full && (new_sequence || resync || hop_done);
+        write_enable = pending_valid && !ring_full && (!resync || start_frame);
         for (int s = 0; s < 2; s++) begin
-            finishing[s] = write_enable && !new_sequence && slot_active[s]
-                         && slot_fill[s] == 12'(POINTS - 1);
+            finishing[s] = write_enable && !new_sequence && slot_active[s] && slot_last[s];
         end
         publish = |finishing;
     end
@@ -192,15 +241,15 @@ module ssa_frame_ring #(
             // drop the frames in progress of the old tuning
             if (new_sequence) begin
                 sequence_open <= 1'b1;
-                sequence_tuning <= in_tuning;
-                sequence_overlap <= in_overlap;
+                sequence_tuning <= pending_tuning;
+                sequence_overlap <= pending_overlap;
                 resync <= 1'b1;
                 slot_active[0] <= 1'b0;
                 slot_active[1] <= 1'b0;
             end
 
             // drop the frames in progress on overrun and wait for space
-            if (in_valid && ring_full && !resync && !new_sequence) begin
+            if (pending_valid && ring_full && !resync && !new_sequence) begin
                 overrun <= 1'b1;
                 resync <= 1'b1;
                 slot_active[0] <= 1'b0;
@@ -211,7 +260,7 @@ module ssa_frame_ring #(
                 write_position <= next_position(write_position);
                 if (start_frame) begin
                     resync <= 1'b0;
-                    hop_count <= (new_sequence ? in_overlap : sequence_overlap) ? 12'd2047 : 12'd4095;
+                    hop_count <= (new_sequence ? pending_overlap : sequence_overlap) ? 12'd2047 : 12'd4095;
                     next_slot <= ~next_slot;
                 end else begin
                     hop_count <= hop_count - 12'd1;
@@ -221,16 +270,16 @@ module ssa_frame_ring #(
                     if (start_frame && next_slot == 1'(s)) begin
                         slot_active[s] <= 1'b1;
                         slot_start[s] <= write_position;
-                        slot_index[s] <= in_index;
+                        slot_index[s] <= pending_index;
                         slot_fill[s] <= 12'd1;
-                        slot_saturated[s] <= 13'(in_saturated);
-                        slot_errors[s] <= 13'(in_error);
+                        slot_saturated[s] <= 13'(pending_saturated);
+                        slot_errors[s] <= 13'(pending_error);
                     end else if (new_sequence || finishing[s]) begin
                         slot_active[s] <= 1'b0;
                     end else if (slot_active[s]) begin
                         slot_fill[s] <= slot_fill[s] + 12'd1;
-                        slot_saturated[s] <= slot_saturated[s] + 13'(in_saturated);
-                        slot_errors[s] <= slot_errors[s] + 13'(in_error);
+                        slot_saturated[s] <= slot_saturated[s] + 13'(pending_saturated);
+                        slot_errors[s] <= slot_errors[s] + 13'(pending_error);
                     end
                 end
 
@@ -248,8 +297,8 @@ module ssa_frame_ring #(
                     channel: 3'(CHANNEL),
                     tuning: sequence_tuning,
                     first_index: slot_index[s],
-                    saturated: slot_saturated[s] + 13'(in_saturated),
-                    errors: slot_errors[s] + 13'(in_error)
+                    saturated: slot_saturated[s] + 13'(pending_saturated),
+                    errors: slot_errors[s] + 13'(pending_error)
                 };
             end
         end

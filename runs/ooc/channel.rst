@@ -118,12 +118,136 @@ to the same sign-bit test, which gave the results above.
      - 149.1 MHz
      - MULT18X18D between fabric registers
 
+Retune clear
+------------
+
+In the second full run the channel's retune clear was one register driving
+1,542 sinks in each channel, 1,316 of them the synchronous clear of the
+integrators. The integrators now keep their values at a retune, because the
+combs cancel any start state before the first output that the settling
+discard lets through (the argument is in the specification's "Zoom channel"
+section). The rest of the clear goes to control state, and the retune pulse
+is registered in six copies so that each drives at most 52 sinks. The
+copies are taken in the same cycle, so no timing and no discard count
+changed. The sample reset now clears the integrators asynchronously.
+
+Both netlists were made with the commands of ``flow/ooc.sh`` (static placer,
+``--freq 133``, ``--threads 1``, seeds 1 and 2 side by side, each under
+``timeout 1800``). The ECP5 cell models that ``flow/ooc.sh`` also reads were
+left out, because yosys-slang stops on the real-valued delay in the DELAYF
+model, and the channel uses no device cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Seed
+     - Fmax after placement
+     - Fmax after routing
+     - Critical path (routed)
+   * - one clear register
+     - 1
+     - 141.7 MHz
+     - 150.8 MHz
+     - mixer ``operand`` through a MULT18X18D to ``product_low``, 6.63 ns
+   * - one clear register
+     - 2
+     - 126.2 MHz
+     - 149.1 MHz
+     - mixer ``operand`` through a MULT18X18D to ``product_high``, 6.71 ns
+   * - integrators kept, six clear copies
+     - 1
+     - 138.1 MHz
+     - 150.0 MHz
+     - mixer ``step_sample[7]`` through a MULT18X18D to ``product_low``, 6.67 ns
+   * - integrators kept, six clear copies
+     - 2
+     - 134.6 MHz
+     - 152.7 MHz
+     - mixer ``operand`` through a MULT18X18D to ``product_high``, 6.55 ns
+
+From the seed 1 log of the new version::
+
+   Info:   clk-to-q  0.40  0.40 Source mixer.step_sample[0]_TRELLIS_FF_Q_14.Q
+   Info:    routing  1.14  1.54 Net mixer.step_sample[0][182] (59,35) -> (59,34)
+   Info:      logic  3.07  4.60 Source mixer.operand_MULT18X18D_B9.P34
+   Info:    routing  2.07  6.67 Net mixer.operand_MULT18X18D_B9_P9[34] (59,34) -> (59,7)
+   Info: 3.46 ns logic, 3.21 ns routing
+   Info: Max frequency for clock 'clk_sample': 149.99 MHz (PASS at 133.00 MHz)
+
+No path in either version is above 7.5 ns after routing, and the limit is
+still the plain multiplier. The sinks per net were counted in the
+synthesized netlist, leaving out ``clk_sample`` and ``rst_sample``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - One clear register
+     - Six clear copies
+   * - retune clear, largest copy
+     - 1,542
+     - 52 (the others 51, 48, 25, 23 and 21)
+   * - ``retune_valid`` port
+     - 1
+     - 6
+   * - largest net in the channel
+     - 1,542 (the clear)
+     - 243 (the CIC capture enable)
+   * - each CIC integrator enable
+     - 188
+     - 188 or 189
+   * - ``rst_sample``
+     - 318
+     - 1,639
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - LUT4
+     - CCU2C
+     - TRELLIS_DPR16X4
+     - TRELLIS_FF
+     - DP16KD
+     - MULT18X18D
+     - TRELLIS_COMB (nextpnr)
+   * - one clear register
+     - 1,221
+     - 643
+     - 24
+     - 3,772
+     - 4
+     - 8
+     - 2,797
+   * - integrators kept, six clear copies
+     - 1,208
+     - 643
+     - 24
+     - 3,777
+     - 4
+     - 8
+     - 2,784
+
+The model's new start-state test loads random 94-bit integrator states, and
+the state that a run at another decimation leaves, at D = 64, 1,024, 256 to
+2,048 and 4,096 to 64. Every output after the discard equals that of the
+cleared channel, and the last outputs that differ are CIC output 6, FIR
+output 14 and half-band output 38 in every case. The test failed as it
+should on a model whose discard was cut to 38 outputs. The channel
+testbench passed 1,576 checks, 0 failed, with the RTL carrying the
+integrator state across 20 retunes. With the NCO phase clear also removed,
+as a bad input, it failed 639 checks.
+
 Not checked
 -----------
 
 The channel was not placed inside the full design, so the 100 MHz closure
 with eight channels near the receivers is still open. The remaining path runs
 through an unregistered MULT18X18D, and its routing to the product register
-took 1.97 ns and 2.21 ns here. If it limits the full chip, the multipliers'
-own input and output registers are the next step. ``ssa_retune_mailbox`` was
-synthesized (5 LUT4, 106 TRELLIS_FF) but not placed.
+took 1.97 ns to 2.21 ns here. If it limits the full chip, the multipliers'
+own input and output registers are the next step. The integrator enables
+(188 or 189 sinks) and the capture enable (243) were not replicated, and the
+extra 1,316 sinks per channel on the sample reset rely on its global buffer
+in the top level. ``ssa_retune_mailbox`` was synthesized (5 LUT4,
+106 TRELLIS_FF) but not placed.

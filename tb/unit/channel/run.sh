@@ -3,17 +3,18 @@
 set -euo pipefail
 
 root=$(pwd)
-build=$root/build/channel/tb
+build=${CHANNEL_BUILD:-$root/build/channel/tb}
+model=${MODEL_BUILD:-$root/build/model}
 rm -rf "$build"
 mkdir -p "$build"
 
 echo "building the bit-exact model"
-make -s -C model "$root/build/model/libssa_model.a" BUILD="$root/build/model"
+make -s -C model "$model/libssa_model.a" BUILD="$model"
 
 echo "verilating"
 verilator --cc --exe --build -j 3 --assert -Wall -Wno-fatal --top-module tb_channel \
     --Mdir "$build/obj" -o tb_channel \
-    -CFLAGS "-O2 -std=c++17 -I$root/model" -LDFLAGS "$root/build/model/libssa_model.a" \
+    -CFLAGS "-O2 -std=c++17 -I$root/model" -LDFLAGS "$model/libssa_model.a" \
     rtl/common/ssa_pkg.sv rtl/common/ssa_sync.sv \
     rtl/channel/ssa_channel_mixer.sv rtl/channel/ssa_channel_cic.sv rtl/channel/ssa_channel_filter.sv \
     rtl/channel/ssa_channel_taps.sv rtl/channel/ssa_channel.sv rtl/channel/ssa_retune_mailbox.sv \

@@ -3,12 +3,12 @@
 set -u
 cd "$(dirname "$0")/../../.."
 
-build=build/tb/ring
+build=${RING_BUILD:-build/tb/ring}
 ring=${RING_SOURCE:-rtl/ring/ssa_frame_ring.sv}
 mkdir -p "$build"
 
 echo "ring: verilating $ring"
-if ! verilator --cc --exe --build -j 4 -Wall -Wno-fatal --top-module ssa_frame_ring -GCHANNEL=5 \
+if ! verilator --cc --exe --build -j 3 -Wall -Wno-fatal --top-module ssa_frame_ring -GCHANNEL=5 \
     --Mdir "$build/obj" -o tb_ring -CFLAGS "-O2 -std=c++17" \
     rtl/common/ssa_pkg.sv rtl/common/ssa_gray.sv rtl/common/ssa_sync.sv "$ring" \
     tb/unit/ring/tb_ring.cpp > "$build/verilate.log" 2>&1; then
