@@ -4,6 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 out=build/ooc
 mkdir -p "$out"
+rm -f "$out"/*.log "$out"/*.json
 models=$(flow/files.sh sim | tr '\n' ' ')
 blackboxes=$(for model in $models; do echo -n "--blackboxed-module $(basename "$model" .v) "; done)
 common="rtl/common/ssa_pkg.sv rtl/common/ssa_gray.sv rtl/common/ssa_sync.sv rtl/common/ssa_reset_sync.sv rtl/common/ssa_pulse_sync.sv"
@@ -23,9 +24,9 @@ units=(
 for entry in "${units[@]}"; do
   IFS='|' read -r unit top sources target options <<< "$entry"
   (
-    yosys -q -l "$out/$unit.yosys.log" -p "read_slang -D SYNTHESIS $blackboxes ${options:-} $models $common $sources; synth_ecp5 -nowidelut -top $top -json $out/$unit.json; tee -o $out/$unit.stat stat" || exit 1
+    yosys -q -l "$out/$unit.yosys.log" -p "read_slang -D SYNTHESIS --top $top $blackboxes ${options:-} $models $common $sources; synth_ecp5 -nowidelut -top $top -json $out/$unit.json; tee -o $out/$unit.stat stat" || exit 1
     for seed in 1 2; do
-      nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json "$out/$unit.json" \
+      timeout "${OOC_MINUTES:-30}m" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json "$out/$unit.json" \
         --placer static --seed $seed --freq "$target" --timing-allow-fail --threads 1 \
         -l "$out/$unit.seed$seed.log" -q &
     done
@@ -36,3 +37,16 @@ for entry in "${units[@]}"; do
   ) &
 done
 wait
+
+# every unit must have a routed figure on both seeds
+failed=0
+for entry in "${units[@]}"; do
+  unit=${entry%%|*}
+  for seed in 1 2; do
+    if ! grep -q "Max frequency for clock" "$out/$unit.seed$seed.log" 2>/dev/null; then
+      echo "ooc $unit seed $seed: no timing result"
+      failed=$((failed + 1))
+    fi
+  done
+done
+exit $((failed > 0))
