@@ -250,9 +250,17 @@ module ssa_disc (
     end
 
     // Settings reach the sweep one cycle after the take, with its start.
+    // The tracker starts in that cycle too when the sweep is skipped.
+    logic skip_go;
+
     always_ff @(posedge clk or posedge rst) begin
-        if (rst) sweep_go <= 1'b0;
-        else     sweep_go <= sweep_start;
+        if (rst) begin
+            sweep_go <= 1'b0;
+            skip_go  <= 1'b0;
+        end else begin
+            sweep_go <= sweep_start;
+            skip_go  <= take && skip_sweep;
+        end
     end
 
     // sweep, window sums and tracking
@@ -334,7 +342,7 @@ module ssa_disc (
     ssa_disc_track track (
         .clk          (clk),
         .rst          (rst),
-        .start        (sweep_go || (take && skip_sweep)),
+        .start        (sweep_go || skip_go),
         .channel      (judge_channel),
         .old_bank     (judge_bank),
         .old_count    (judge_count),

@@ -110,14 +110,18 @@ module ssa_disc_track (
         else if (result_valid) previous_valid <= 1'b1;
     end
 
-    // Floats order like their bit patterns, because every exponent above
-    // zero comes with a normalized mantissa.
     always_ff @(posedge clk) begin
-        if (start) begin
-            previous_value <= '0;
-        end else if (result_valid) begin
+        if (start)             previous_value <= '0;
+        else if (result_valid) previous_value <= result_value;
+    end
+
+    // The start does not gate the wide registers, because no decision uses
+    // them before the next result, while previous_valid is low. Floats order
+    // like their bit patterns, because every exponent above zero comes with a
+    // normalized mantissa.
+    always_ff @(posedge clk) begin
+        if (result_valid) begin
             previous_bin       <= result_bin;
-            previous_value     <= result_value;
             previous_sum       <= result_sum;
             previous_count     <= result_count;
             previous_qualified <= in_range && result_count >= 7'(window) && result_above;

@@ -23,6 +23,7 @@ module ssa_rx (
     output logic [47:0]            sample_index,
 
     // fault handling, clk_core
+    output logic                   clock_good,
     output logic                   rst_core_half,
     output logic                   fault,
     output logic [7:0]             fault_epoch,
@@ -35,7 +36,6 @@ module ssa_rx (
 
     logic        monitor_hold;
     logic        clock_lost;
-    logic        clock_good;
     logic        clock_silent;
     logic [11:0] window_count;
     logic [2:0]  good_windows;

@@ -376,6 +376,7 @@ module ssa_sched (
     logic        spur_clear;
     logic [9:0]  spur_count;
     logic        spur_read;
+    logic        spur_present;
     logic [31:0] spur_data;
     logic [23:0] host_address;
 
@@ -496,6 +497,7 @@ module ssa_sched (
             commit_pending     <= 1'b0;
             commit_was_visited <= 1'b0;
             progress           <= '0;
+            spur_present       <= 1'b0;
         end else begin
             bus_response.ready <= 1'b0;
             bus_response.error <= 1'b0;
@@ -514,6 +516,8 @@ module ssa_sched (
                 end
 
                 H_DECODE: begin
+                    // judge the row against the count of the cycle of its read
+                    spur_present <= 10'(host_address[11:3]) < spur_count;
                     host_state             <= H_IDLE;
                     bus_response.ready     <= 1'b1;
                     bus_response.read_data <= '0;
@@ -584,7 +588,7 @@ module ssa_sched (
                 H_SPUR_DATA: begin
                     host_state             <= H_IDLE;
                     bus_response.ready     <= 1'b1;
-                    bus_response.read_data <= 10'(host_address[11:3]) < spur_count ? {4'd0, spur_data} : '0;
+                    bus_response.read_data <= spur_present ? {4'd0, spur_data} : '0;
                 end
 
                 H_COMMIT_READ: host_state <= H_COMMIT_PASS;

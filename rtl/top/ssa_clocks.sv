@@ -60,13 +60,14 @@ module ssa_clocks (
     assign eth_feedback = clk_eth_tx;
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // board reset covers the reset pin and both locks
+    // The core reset follows the reset pin and the core PLL only, so that a
+    // loss of the transmit PLL's lock resets the transmit domain alone.
     assign plls_locked = core_lock && eth_lock;
 
     logic rst_core_local;
 
     ssa_reset_sync core_reset (
-        .clk(clk_core), .rst_in(!board_reset_n || !plls_locked), .rst_out(rst_core_local)
+        .clk(clk_core), .rst_in(!board_reset_n || !core_lock), .rst_out(rst_core_local)
     );
 
     // Drive the core reset through a global buffer. It reaches about 4,000

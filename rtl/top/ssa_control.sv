@@ -103,7 +103,12 @@ module ssa_control #(
                                     channel_settings[request.address[7:5]].decimation};
                 5'd7: local_data = manual[request.address[7:5]] ? 32'h3FF
                                  : 32'(candidate_index[request.address[7:5]]);
-                5'd0: local_data = '0;
+                // A RETUNE while the search runs is refused, because the
+                // scheduler owns the channels then.
+                5'd0: begin
+                    local_data = '0;
+                    local_error = request.write && request.write_data[0] && search_running;
+                end
                 default: local_error = 1'b1;
             endcase
         end else begin
@@ -189,7 +194,7 @@ module ssa_control #(
     // manual retune and restart after a fault
     logic retune_write;
     assign retune_write = state == LOCAL && request.write && request.address[8]
-                        && request.address[4:0] == 5'd0 && request.write_data[0];
+                        && request.address[4:0] == 5'd0 && request.write_data[0] && !search_running;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -214,7 +219,8 @@ module ssa_control #(
             restart <= restarting;
             restarting <= '0;
             for (int c = 0; c < 8; c++) begin
-                if (retune_request[c] && !fault) begin
+                // The scheduler still requests in the cycle of the accept.
+                if (retune_request[c] && !retune_accepted[c] && !fault) begin
                     channel_settings[c] <= '{
                         tuning: tuning_count[c] + 8'd1,
                         offset: retune_settings[c].offset,

@@ -80,12 +80,18 @@ module ssa_top (
     logic          rx_select;
     bus_response_t rx_response;
 
+    logic input_clock_good;
+    logic plls_locked_core;
+
+    // The transmit PLL's lock is asynchronous to clk_core.
+    ssa_sync lock_sync (.clk(clk_core), .rst(rst_core), .in(plls_locked), .out(plls_locked_core));
+
     ssa_rx u_receiver (
         .clk_core, .rst_core,
         .clk_sample, .lane_bits, .delay_load_n, .delay_move, .delay_direction, .delay_limit,
         .eclk_stop, .divider_reset, .rst_sample(rst_sample_local),
         .sample_strobe, .sample_phase, .sample_error, .sample_locked, .sample_index,
-        .rst_core_half, .fault, .fault_epoch,
+        .clock_good(input_clock_good), .rst_core_half, .fault, .fault_epoch,
         .request(bus_request), .select(rx_select), .response(rx_response)
     );
 
@@ -300,7 +306,7 @@ module ssa_top (
         .search_running, .channel_busy, .candidate_index, .channel_waiting, .channel_overloaded,
         .mailbox_ready, .mailbox_send, .mailbox_data,
         .channel_settings, .frames_per_average, .current_tuning, .channel_settling,
-        .plls_locked, .receiver_locked(receiver_locked_core), .clock_good(sample_running),
+        .plls_locked(plls_locked_core), .receiver_locked(receiver_locked_core), .clock_good(input_clock_good),
         .sample_running, .epoch(fault_epoch), .fault,
         .ring_overrun, .fft_busy, .eth_status, .mac_address, .ip_address
     );
