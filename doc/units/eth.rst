@@ -161,8 +161,14 @@ when the crossing was closed at its SFD. After a reset the MAC waits for
 ``RX_DV`` low before it looks for a preamble, because the line may be in
 mid-frame.
 
-The receive FIFO holds 2,048 bytes in one DP16KD. That is one frame of the
-largest size (1,514 bytes) and some small frames behind it. The write side
+The receive FIFO holds 4,096 bytes in two DP16KD. That is two frames of the
+largest size, or a burst of an ARP request, an echo request and two WRITE
+requests of 256 words queued behind a stalled command. The specification
+derives the depth (section Rates and buffer depths). The memory is built as
+two banks of 2,048 bytes, each with its own enables and output register,
+because the static placer can leave the two identical banks of one inferred
+memory stacked on one site (see the run record Ethernet out-of-context
+runs). The write side
 publishes a gray-coded count of committed frames, not its pointer, because a
 pointer that jumps by a whole frame would change many gray bits at once. The
 read side publishes its pointer one step per cycle for the free count of the
@@ -407,11 +413,11 @@ reset clears, and watches its top bit in ``clk_core``. A stop was reported
    * - ``rx_fifo.sync_commit``
      - rx to core
      - gray
-     - 12
+     - 13
    * - ``rx_fifo.sync_walk``
      - core to rx
      - gray
-     - 12
+     - 13
    * - ``tx_fifo.sync_commit``
      - core to tx
      - gray
@@ -486,7 +492,7 @@ Resources and timing
 --------------------
 
 Out of context, ``ssa_eth_fabric`` (everything but the pin cells) synthesizes
-to 2,931 LUT4, 528 CCU2C, 2,506 TRELLIS_FF and 3 DP16KD, which is 4,321
+to 3,041 LUT4, 529 CCU2C, 2,536 TRELLIS_FF and 4 DP16KD, which is 4,429
 TRELLIS_COMB after packing. The requirements' estimate for MAC, register bus
 and readout is about 3,500 LUTs and 8 block RAMs. The unit alone uses more
 LUTs than that and fewer block RAMs.
@@ -501,7 +507,7 @@ LUTs than that and fewer block RAMs.
      - FF
      - DP16KD
    * - engine, without parser and emitter
-     - 797
+     - 794
      - 115
      - 431
      - 1
@@ -511,7 +517,7 @@ LUTs than that and fewer block RAMs.
      - 751
      - 0
    * - emitter
-     - 766
+     - 765
      - 108
      - 248
      - 0
@@ -521,10 +527,10 @@ LUTs than that and fewer block RAMs.
      - 121
      - 0
    * - receive FIFO
-     - 186
-     - 42
-     - 289
-     - 1
+     - 217
+     - 49
+     - 319
+     - 2
    * - transmit MAC
      - 190
      - 10
@@ -541,7 +547,7 @@ LUTs than that and fewer block RAMs.
      - 86
      - 0
    * - watchdog, MAC address crossing, counters
-     - 92
+     - 93
      - 19
      - 212
      - 0
@@ -556,16 +562,16 @@ LUTs than that and fewer block RAMs.
      - Seed 2
    * - ``clk_core``
      - 120 MHz
-     - 137.0 MHz
+     - 129.0 MHz
      - 139.7 MHz
    * - ``clk_eth_tx``
      - 166 MHz
-     - 194.1 MHz
-     - 190.4 MHz
+     - 194.0 MHz
+     - 195.0 MHz
    * - ``clk_eth_rx``
      - 166 MHz
-     - 176.5 MHz
-     - 189.0 MHz
+     - 172.4 MHz
+     - 174.4 MHz
 
 The runs, their commands and the changes that got there are in the run
 record Ethernet out-of-context runs. Paths between the clocks are not
@@ -577,8 +583,8 @@ Verification
 You run the unit testbench from the repository root with
 ``tb/unit/eth/run.sh``. It builds ``tb/unit/eth/tb_eth.sv`` and
 ``tb_eth.cpp`` with Verilator against the cell models in ``sim/ecp5``, runs
-for about 1.3 ms of simulated time (a few seconds), prints each case and ends
-with ``N passed, N failed``. It fails when a cell model is missing or the RTL
+for about 1.6 ms of simulated time (about half a minute with the build),
+prints each case and ends with ``N passed, N failed``. It fails when a cell model is missing or the RTL
 or testbench has a lint warning.
 
 The testbench drives the pins at the clock rates of the device, with the
@@ -624,6 +630,16 @@ the MDC period and high time, the turnaround bits and the reset timing.
    * - headers, MAC address setting
      - zero UDP checksum, fragment, bad UDP checksum, other IP and MAC, a
        MAC address change
+   * - two largest frames at the minimum gap
+     - two 1,514-byte echo requests 12 idle bytes and the preamble apart,
+       both answered in order with their data, two frames kept and none
+       dropped in ``eth_status``
+   * - ARP, echo and commands behind a stalled request
+     - a WRITE of 256 words to the 50-cycle addresses, an ARP request, a
+       1,514-byte echo request and a second WRITE of 256 words back to back
+       (3,746 bytes). The first WRITE must still be running when the burst
+       ends. All four are answered in order, 512 words are written, four
+       frames are kept and none dropped
    * - receive clock stopped (L2)
      - clock stopped in a frame with two committed requests queued behind a
        slow one. The slow one completes, the queued ones never run, the first
@@ -669,12 +685,26 @@ Each check was shown to fail on a planted fault in a copy of the RTL:
      - core reset
    * - MDC divided by 38
      - every case from the MDIO setup on
+   * - receive FIFO of 2,048 bytes
+     - two largest frames, ARP, echo and commands
+   * - receive FIFO bank chosen a cycle early on reads
+     - status 2, two largest frames, ARP, echo and commands
+   * - echo byte 1,200 inverted in bit 0 by the emitter
+     - ping, two largest frames, ARP, echo and commands
    * - write half opened without the read half's done flag
      - none, see below
 
 The last fault changes nothing, because the present resets always reset both
 halves of each FIFO and release the read half first. The flag stays as a
 guard.
+
+Faults in a copy of the testbench showed the remaining checks of the two
+FIFO cases. A wait of 200 us after the first WRITE of the burst failed the
+check that it is still running. Sending the two echo requests, and the ARP
+and echo requests, in the other order failed the order and data checks. Bus
+errors at 0x47F and 0x1080 failed the WRITE status checks. The checks that
+each WRITE reply parses and comes in its place were not seen to fail on a
+fault of their own.
 
 Known limits
 ------------
@@ -684,8 +714,9 @@ Known limits
   retries it.
 * Frames committed in the receive FIFO when the receive clock stops are lost.
   The engine finishes only the frame it is processing.
-* The receive FIFO holds one largest frame. While a 1,514-byte echo request
-  waits, a second frame of more than about 530 bytes is dropped.
+* The receive FIFO holds two largest frames, and at least 4,092 bytes of
+  frames while the engine is stalled. A frame that does not fit is dropped, and the
+  host retries it.
 * The engine waits for every bus access to end. A slave that never answers
   stops the engine, and a receive clock loss is then never fully handled.
 * VLAN tags, IP options, IP fragments and pause frames are not supported.
@@ -694,5 +725,5 @@ Known limits
   assumed. They must be checked against the PHY chosen for the board.
 * The testbench's cell models have no delays, so it checks the logic around
   the DDR cells and not the I/O timing budget.
-* The static placer did not converge on one netlist of this unit (a block
-  RAM left overlapping), see the run record.
+* The static placer can leave two identical block RAMs stacked without end.
+  The receive FIFO banks are built apart for that reason, see the run record.

@@ -86,7 +86,7 @@ module ssa_eth_fabric #(
     // Receive frames
     logic [47:0] mac_address_rx;
     logic        rx_fifo_open_write;
-    logic [11:0] rx_fifo_free;
+    logic [12:0] rx_fifo_free;
     logic        rx_fifo_write;
     logic [8:0]  rx_fifo_write_data;
     logic        rx_fifo_commit;
@@ -112,7 +112,7 @@ module ssa_eth_fabric #(
         .rx_error        (rx_ctl_rise ^ rx_ctl_fall),
         .mac_address     (mac_address_rx),
         .fifo_open       (rx_fifo_open_write),
-        .fifo_room       (rx_fifo_free > 12'd3),
+        .fifo_room       (rx_fifo_free > 13'd3),
         .fifo_write      (rx_fifo_write),
         .fifo_data       (rx_fifo_write_data),
         .fifo_commit     (rx_fifo_commit),
@@ -130,7 +130,10 @@ module ssa_eth_fabric #(
     logic       rx_rewind;
     logic       rx_release;
 
-    ssa_eth_fifo #(.ADDRESS_BITS(11)) rx_fifo (
+    // Hold 4,096 bytes, because the engine frees a frame only after its
+    // reply, and two largest frames or a burst behind a stalled command must
+    // wait together.
+    ssa_eth_fifo #(.ADDRESS_BITS(12)) rx_fifo (
         .clk_write      (clk_eth_rx),
         .rst_write      (rst_rx),
         .write_open     (rx_fifo_open_write),

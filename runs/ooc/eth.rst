@@ -76,21 +76,45 @@ Fmax after routing, in MHz:
      - 199.7
      - 177.3
      - pass
-   * - session identifier with the nonce, PHY reset hold (final)
+   * - session identifier with the nonce, PHY reset hold
      - 1
      - 137.0
      - 194.1
      - 176.5
      - pass
-   * - final
+   * - same netlist
      - 2
      - 139.7
      - 190.4
      - 189.0
      - pass
+   * - receive FIFO of 4,096 bytes, one inferred memory
+     - 1
+     - 137.4
+     - 194.0
+     - 179.6
+     - pass
+   * - same netlist
+     - 2
+     - no result
+     - no result
+     - no result
+     - placer did not converge
+   * - FIFO memory in two banks with their own enables (final)
+     - 1
+     - 129.0
+     - 194.0
+     - 172.4
+     - pass
+   * - final
+     - 2
+     - 139.7
+     - 195.0
+     - 174.4
+     - pass
 
-The final netlist uses 2,931 LUT4, 528 CCU2C, 2,506 TRELLIS_FF and 3 DP16KD
-(4,321 TRELLIS_COMB after packing).
+The final netlist uses 3,041 LUT4, 529 CCU2C, 2,536 TRELLIS_FF and 4 DP16KD
+(4,429 TRELLIS_COMB after packing).
 
 First netlist
 -------------
@@ -136,15 +160,100 @@ of the 4,096-byte receive FIFO were the likely pair, so the receive FIFO was
 cut to 2,048 bytes in one DP16KD, which holds one frame of the largest size.
 Seed 1 then converged in about three minutes, and so did every run after it.
 
-Final netlist
--------------
+Session and PHY reset changes
+-----------------------------
 
-The last changes were functional (the session identifier now holds the
+These changes were functional (the session identifier now holds the
 nonce, and the receive side stays closed while ``phy_reset_n`` is low). The
-worst paths of the final netlist on seed 1 are the emitter's reply buffer
+worst paths of that netlist on seed 1 were the emitter's reply buffer
 address into its byte multiplexer (7.30 ns on ``clk_core``), the receive
 MAC's write decision (5.67 ns) and the transmit FIFO's queue into the MAC
 (5.15 ns).
+
+Receive FIFO of 4,096 bytes
+---------------------------
+
+The receive FIFO went back to 4,096 bytes, the depth that the specification
+derives for two largest frames at the minimum gap and for a burst behind a
+stalled command (section Rates and buffer depths). These runs used the
+commands above with the target and options of ``flow/ooc.sh`` (``--freq 166
+--timing-allow-fail``), each seed under ``timeout 1800``. The cell models of
+``sim/ecp5`` were left out of ``read_slang``, which the unit does not need.
+Given as ``flow/ooc.sh`` gives them, they stop ``read_slang`` with
+``Feature unimplemented`` at the ``$realtime`` of ``sim/ecp5/DELAYF.v``.
+
+With one inferred memory, seed 1 converged in 77 s. On seed 2 one of the
+four block RAMs lay on top of another from about the 200th iteration on, and
+the timeout stopped the placer after 18,874 iterations with the density
+penalty still rising::
+
+   Info: overlap: COMB=0.1%, FF=0.0%, RAM=25.0%, MUL=0.0%
+   Info: iter=18874 steplen=1.908801 a=9439.990234 penalty=[18435.28, 18435.28, 18435.28, 18435.28]
+
+Yosys builds the 4,096 x 9 memory from two DP16KD whose pins carry the same
+nets except the output data and ``WEA``, and both outputs feed the same
+multiplexer LUTs. The two cells feel nearly the same forces, so once they
+overlap they move together. In the nextpnr source the static placer
+legalises block RAMs only when their overlap is below 15%, and with four
+block RAMs one stacked pair is 25%. Two extra seeds of this netlist, under a
+10-minute limit, gave one more of each: seed 3 converged in 75 s and seed 4
+was stopped at 6,801 iterations with the same stacked pair.
+
+``ssa_eth_ram`` now builds a memory deeper than 2,048 entries from explicit
+banks. Each bank decodes its own write and read enable and has its own
+fabric output register, and the bank select follows the data by the same
+two cycles. The two DP16KD then also differ in ``CEB``, and their outputs go
+to different flip-flops. Seeds 1 to 4 of this netlist converged, in 80, 86,
+75 and 145 s (seed 4 shared its core with a testbench). Seeds 3 and 4 gave
+134.2 and 143.1 MHz on ``clk_core``, 181.6 and 186.5 MHz on ``clk_eth_tx``
+and 173.1 and 197.6 MHz on ``clk_eth_rx``. The worst ``clk_core`` path on
+seed 1 is now the receive FIFO's fetch decision, 7.75 ns of which 6.10 ns is
+routing.
+
+.. list-table:: Before and after, seeds 1 and 2
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure
+     - 2,048 bytes
+     - 4,096 bytes, one memory
+     - 4,096 bytes, two banks
+   * - DP16KD
+     - 3
+     - 4
+     - 4
+   * - LUT4
+     - 2,931
+     - 2,966
+     - 3,041
+   * - TRELLIS_FF
+     - 2,506
+     - 2,526
+     - 2,536
+   * - TRELLIS_COMB after packing
+     - 4,321
+     - 4,354
+     - 4,429
+   * - ``clk_core`` (MHz)
+     - 137.0, 139.7
+     - 137.4, none
+     - 129.0, 139.7
+   * - ``clk_eth_tx`` (MHz)
+     - 194.1, 190.4
+     - 194.0, none
+     - 194.0, 195.0
+   * - ``clk_eth_rx`` (MHz)
+     - 176.5, 189.0
+     - 179.6, none
+     - 172.4, 174.4
+   * - Place and route time
+     - about 3 min each
+     - 77 s, stopped at 30 min
+     - 80 s, 86 s
+
+In the whole design, ``flow/synth.sh`` at commit ab84a72 gives 187 DP16KD and
+31,039 LUT4 without this change and 188 DP16KD and 31,119 LUT4 with it, so
+the FIFO adds one block RAM (188 of 208).
 
 Not checked
 -----------
@@ -154,3 +263,7 @@ Not checked
 * The pin cells and the I/O timing, which the I/O timing document covers by
   hand.
 * Hold timing, which nextpnr does not report in these runs.
+* The whole design was not placed and routed with the 4,096-byte FIFO.
+* The banks remove the one twin pair of this unit. The legalisation rule of
+  the placer is unchanged, so another pair of block RAMs can still stack on
+  a seed not run here.

@@ -1,5 +1,6 @@
 // Ethernet unit testbench
 
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -977,6 +978,134 @@ void protocol_cases(Tests& t, Bench& b) {
     });
 }
 
+// Frames that wait in the receive FIFO together
+void fifo_cases(Tests& t, Bench& b) {
+    host::Client& client = b.client;
+    const host::Addresses& a = b.addresses();
+    const auto good_frames = [&] { return (b.status() >> 8) & 0xff; };
+    const auto dropped = [&] { return b.status() >> 24; };
+
+    t.run_case("two largest frames at the minimum gap", [&] {
+        const uint32_t good_before = good_frames();
+        const uint32_t dropped_before = dropped();
+        std::vector<Bytes> data(2, Bytes(1472));
+        for (size_t i = 0; i < 1472; i++) {
+            data[0][i] = uint8_t(i * 13 + 1);
+            data[1][i] = uint8_t(i * 29 + 2);
+        }
+
+        // Queue both at once, so the line carries 12 idle bytes and the
+        // preamble between them
+        b.drain_frames();
+        b.send(host::build_echo_request(a, 0x5151, 1, data[0]));
+        b.send(host::build_echo_request(a, 0x5151, 2, data[1]));
+        for (uint16_t sequence = 1; sequence <= 2; sequence++) {
+            auto frame = b.wait_frame(150 * kMicrosecond);
+            t.check(frame && frame->good, "no good echo reply " + std::to_string(sequence));
+            if (!frame || !frame->good) continue;
+            std::string why;
+            auto reply = host::parse_echo_reply(a, frame->bytes, &why);
+            t.check(reply.has_value(), "echo reply does not parse: " + why);
+            if (!reply) continue;
+            t.check(reply->sequence == sequence, "echo reply " + std::to_string(reply->sequence) + " out of order");
+            t.check(reply->data == data[sequence - 1], "echo data differs in reply " + std::to_string(sequence));
+        }
+        std::printf("  second reply started %.1f us after the second request ended\n", b.turnaround() / 1e3);
+
+        b.run(2 * kMicrosecond);
+        const uint32_t kept = (good_frames() - good_before) & 0xff;
+        const uint32_t lost = (dropped() - dropped_before) & 0xff;
+        std::printf("  frames kept %u, dropped %u\n", kept, lost);
+        t.check(kept == 2 && lost == 0, "frames kept " + std::to_string(kept) + ", dropped " + std::to_string(lost));
+    });
+
+    t.run_case("ARP, echo and commands behind a stalled request", [&] {
+        const uint32_t good_before = good_frames();
+        const uint32_t dropped_before = dropped();
+        std::vector<uint32_t> slow_words(256);
+        std::vector<uint32_t> fast_words(256);
+        for (uint32_t i = 0; i < 256; i++) {
+            slow_words[i] = 0x5a000000 | i * 0x0301;
+            fast_words[i] = 0xa5000000 | i * 0x10203;
+        }
+        Bytes echo_data(1472);
+        for (size_t i = 0; i < echo_data.size(); i++) echo_data[i] = uint8_t(i * 11 + 5);
+
+        // The first WRITE goes to the 50-cycle addresses, so the engine is
+        // stalled on it while the rest of the burst arrives.
+        const Bytes slow = client.write(0x400, slow_words);
+        const host::RequestHeader slow_header = client.last_header();
+        const Bytes arp = host::build_arp_request(a, kEngineIp);
+        const Bytes echo = host::build_echo_request(a, 0x6262, 7, echo_data);
+        const Bytes fast = client.write(0x1000, fast_words);
+        const host::RequestHeader fast_header = client.last_header();
+        const size_t burst = slow.size() + std::max<size_t>(arp.size(), 60) + echo.size() + fast.size();
+        std::printf("  burst of %zu bytes without FCS\n", burst);
+
+        // Send the burst back to back
+        const size_t before = t.accesses();
+        b.drain_frames();
+        b.send(slow);
+        b.send(arp);
+        b.send(echo);
+        b.send(fast);
+        const uint64_t start = b.now();
+        b.run_until([&] { return !b.line_out.busy(); }, 100 * kMicrosecond);
+        const size_t slow_done = t.accesses() - before;
+        std::printf("  burst on the line for %.1f us, %zu of 256 slow writes done by its end\n",
+                    (b.now() - start) / 1e6, slow_done);
+        t.check(slow_done < 256, "the slow WRITE ended before the burst did, so nothing waited");
+
+        // Collect the replies, which come in the order of the requests
+        std::vector<host::RgmiiReceiver::Frame> frames;
+        while (frames.size() < 4) {
+            auto frame = b.wait_frame(400 * kMicrosecond);
+            if (!frame) break;
+            t.check(frame->good, "bad frame from the engine: " + frame->problem);
+            frames.push_back(*frame);
+        }
+        std::printf("  %zu replies, the last %.1f us after the burst began\n", frames.size(),
+                    (b.now() - start) / 1e6);
+        t.check(frames.size() == 4, "replies: " + std::to_string(frames.size()) + " of 4");
+
+        const auto check_write = [&](size_t index, const host::RequestHeader& header, const char* what) {
+            if (index >= frames.size()) return;
+            std::string why;
+            auto reply = host::parse_reply(a, frames[index].bytes, &why);
+            t.check(reply.has_value(), std::string(what) + " reply does not parse: " + why);
+            if (!reply) return;
+            t.check(reply->header.sequence == header.sequence && reply->header.opcode == (header.opcode | 0x8000),
+                    std::string(what) + " reply out of order");
+            t.check(reply->status == host::kSuccess, std::string(what) + " status " + std::to_string(reply->status));
+        };
+        check_write(0, slow_header, "first WRITE");
+        if (frames.size() > 1) {
+            std::string why;
+            auto reply = host::parse_arp_reply(a, frames[1].bytes, &why);
+            t.check(reply && reply->sender_mac == kEngineMac, "second reply is not the ARP reply: " + why);
+        }
+        if (frames.size() > 2) {
+            std::string why;
+            auto reply = host::parse_echo_reply(a, frames[2].bytes, &why);
+            t.check(reply && reply->sequence == 7 && reply->data == echo_data,
+                    "third reply is not the echo reply: " + why);
+        }
+        check_write(3, fast_header, "second WRITE");
+
+        // Check the registers and the counters
+        t.check(t.accesses() == before + 512, "bus accesses: " + std::to_string(t.accesses() - before));
+        bool same = true;
+        for (uint32_t i = 0; i < 256; i++) {
+            same = same && b.slave.value(0x400 + i) == slow_words[i] && b.slave.value(0x1000 + i) == fast_words[i];
+        }
+        t.check(same, "written words differ");
+        const uint32_t kept = (good_frames() - good_before) & 0xff;
+        const uint32_t lost = (dropped() - dropped_before) & 0xff;
+        std::printf("  frames kept %u, dropped %u\n", kept, lost);
+        t.check(kept == 4 && lost == 0, "frames kept " + std::to_string(kept) + ", dropped " + std::to_string(lost));
+    });
+}
+
 void reset_cases(Tests& t, Bench& b) {
     host::Client& client = b.client;
 
@@ -1147,6 +1276,7 @@ int main(int argc, char** argv) {
 
     host_model_cases(tests);
     protocol_cases(tests, bench);
+    fifo_cases(tests, bench);
     reset_cases(tests, bench);
 
     std::printf("simulated %.1f us, %llu clk_core cycles\n", bench.now() / 1e6,
