@@ -42,10 +42,84 @@ def load_list(path):
     return rows
 
 
+def launch_registers(netlist_path):
+    """Map each cell to the registers that launch its inputs through logic."""
+    with open(netlist_path) as handle:
+        design = json.load(handle)
+    modules = design.get("modules", {})
+    if not modules:
+        sys.exit(f"check_crossings: no modules in {netlist_path}")
+    module = next(iter(modules.values()))
+    cells = module["cells"]
+    aliases = {}
+    for net, info in module.get("netnames", {}).items():
+        for bit in info.get("bits", []):
+            aliases.setdefault(bit, []).append(net)
+    drivers = {}
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "output":
+                for bit in bits:
+                    drivers[bit] = name
+    memo = {}
+
+    def walk(name, depth):
+        # Synthesis names a capture register after any net near it, so the
+        # registers behind its logic are what identifies a crossing.
+        if name in memo:
+            return memo[name]
+        found = set()
+        cell = cells.get(name)
+        if cell is not None and depth < 24:
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) != "input":
+                    continue
+                for bit in bits:
+                    source = drivers.get(bit)
+                    if source is None:
+                        continue
+                    if cells[source]["type"] == "TRELLIS_COMB":
+                        found |= walk(source, depth + 1)
+                    else:
+                        found.add(source)
+        memo[name] = found
+        return found
+
+    def launched(name):
+        cell = cells.get(name)
+        if cell is None:
+            return set()
+        return walk(name, 0) if cell["type"] == "TRELLIS_COMB" else {name}
+
+    def names(register):
+        # the register's own name, every RTL name of the nets it drives and
+        # its source line, which is all that is left of some renamed registers
+        cell = cells.get(register, {})
+        found = {register, "src:" + cell.get("attributes", {}).get("src", "")}
+        for port, bits in cell.get("connections", {}).items():
+            if cell["port_directions"].get(port) == "output":
+                for bit in bits:
+                    found.update(aliases.get(bit, []))
+        return found
+
+    def clock(register):
+        # the clock of a flip-flop from the nets on its clock pin
+        cell = cells.get(register, {})
+        for bit in cell.get("connections", {}).get("CLK", []):
+            for net in aliases.get(bit, []):
+                for name in PERIODS:
+                    if name in net:
+                        return name
+        return None
+
+    return launched, names, clock
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check every clock crossing in a nextpnr report")
     parser.add_argument("report", help="nextpnr --report JSON written with --detailed-timing-report")
     parser.add_argument("--list", default="flow/crossings.tsv", help="listed crossings")
+    parser.add_argument("--netlist", help="nextpnr --write JSON, to match crossings by their launching registers")
     parser.add_argument("--enumerate", action="store_true",
                         help="print every crossing endpoint grouped by instance and exit with status 1")
     args = parser.parse_args()
@@ -67,6 +141,8 @@ def main():
             print(f"{source} -> {destination}  {instance}  {len(delays)} endpoints, worst {max(delays):.3f} ns")
         return 1
     listed = load_list(args.list)
+    launches = launch_registers(args.netlist) if args.netlist else None
+    register_clock = {net["driver"]: clock_of(net.get("event")) for net in report["detailed_net_timings"]}
 
     faults = []
     groups = defaultdict(list)
@@ -85,6 +161,17 @@ def main():
             cell = endpoint["cell"]
             delay = max(endpoint["delay"])
             match = next((row for row in listed if row["regex"].search(cell)), None)
+            if match is None and launches is not None:
+                # every register behind the logic must be one listed crossing's source
+                launched, names_of, clock_of_register = launches
+                registers = {name for name in launched(net["driver"])
+                             if (register_clock.get(name) or clock_of_register(name)) == source}
+                rows = [next((row for row in listed
+                              if any(row["regex"].search(name) for name in names_of(register))), None)
+                        for register in registers]
+                names = registers
+                if names and all(row is not None for row in rows) and len({row["pattern"] for row in rows}) == 1:
+                    match = rows[0]
             if match is None:
                 faults.append(f"unlisted crossing {source} -> {destination}: {net['driver']} -> {cell}")
                 continue
