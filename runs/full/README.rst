@@ -3,8 +3,11 @@ Full-size place and route
 
 Every run below used Yosys 0.69 (``synth_ecp5 -nowidelut``) and
 nextpnr-ecp5 0.11.1 with ``--85k --package CABGA554 --speed 8``, the frozen
-LPF and the internal clock constraints. nextpnr-ecp5 printed no hold analysis
-in any of them, so hold is unchecked.
+LPF and the internal clock constraints. Runs 1 and 2 used
+``--timing-allow-fail``. From run 3 on, no run uses it or
+``--ignore-loops``, so a failing clock or a hold violation ends nextpnr with
+an error status after the routed outputs are written. nextpnr-ecp5 prints a
+hold line only when it finds a violation (see ``hold_check.rst``).
 
 Run 1: first full run
 ---------------------
@@ -175,3 +178,105 @@ first two ring fixes. The RAM output register and the registered oldest
 start are not yet in a full run. The next steps are a full run of the current
 netlist with the discrimination unit and scheduler, and a look at the
 channel's retune clear, which still reaches 1,542 sinks in each channel.
+
+Run 3: the first run without the timing waiver
+----------------------------------------------
+
+``make full`` at commit 8067c73 (the netlist of 5b1fa18 with the ring's
+registered block RAM output and oldest start), seeds 1 to 4 side by side with
+two threads each and a 150-minute limit per seed, rings still held in the
+front region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Result
+     - ``clk_sample``
+     - ``clk_core``
+     - ``clk_eth_tx``
+     - ``clk_eth_rx``
+     - Hold
+   * - 1
+     - routed, 756 s annealing, 2,006 s routing
+     - 92.20 MHz (FAIL)
+     - 86.91 MHz (FAIL)
+     - 193.84 MHz
+     - 151.91 MHz
+     - no violation reported
+   * - 2
+     - router still converging, see below
+     -
+     -
+     -
+     -
+     -
+   * - 3
+     - placer stuck with 17.1% of the block RAMs (32 of 187) overlapping,
+       stopped after 14 minutes
+     -
+     -
+     -
+     -
+     -
+   * - 4
+     - routed, 1,262 s annealing, 2,105 s routing
+     - 88.21 MHz (FAIL)
+     - 100.81 MHz
+     - 163.37 MHz
+     - 149.23 MHz
+     - no violation reported
+
+The worst endpoints were ranked with ``flow/endpoints.py``, which reads the
+latest arrival at every register input from nextpnr's detailed net timings
+(it agrees with nextpnr's critical path on both clocks). On seed 1, 91
+``clk_sample`` endpoints failed, all in the frame rings' write side (74) and
+in registers of a channel that synthesis named after the ring's nets (17):
+the path starts at the ring's ``sequence_tuning``, runs through the tuning
+compare and the saturation count and ends at the clock enables of the
+publish and sequence registers (10.85 ns). On ``clk_core`` 15 endpoints
+failed, all clock enables of ``u_disc.track``, at the end of a path from the
+scheduler's candidate start through the discrimination unit's take decision
+(11.51 ns, 1.65 ns of it logic)::
+
+   Info:   clk-to-q  0.40  0.40 Source g_channel[6].u_ring.sequence_tuning_TRELLIS_FF_Q_6.Q
+   Info:      setup  0.00  10.85 Source g_channel[6].u_ring.publish_..._TRELLIS_FF_Q_1.CE
+   Info:   clk-to-q  0.40  0.40 Source u_sched.write_entry_..._TRELLIS_FF_Q_1.Q
+   Info:      setup  0.00  11.51 Source u_disc.track.previous_sum_TRELLIS_FF_Q_22.CE
+
+Seed 4 failed on the same ring path (11.34 ns) and met ``clk_core``. No hold
+violation was reported on either routed seed. Seed 3's block RAMs never
+settled: the front region held 130 EBR on its 144 sites. Placement alone of
+the same netlist with the rings left out of both regions converged on seeds
+2 and 3, and so did a front region widened to column 93 on seed 3 after a
+longer stall. The crossing check first failed with 64 faults, every one a
+crossing through logic whose capture register synthesis had renamed. With
+the launching registers traced through the routed netlist, seeds 1 and 4
+pass: 679 crossing endpoints, all listed and within their bounds.
+
+Fixes that followed, each in the next run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path or fault
+     - Run 3
+     - Fix
+   * - ring tuning compare into the publish enables
+     - 10.85 ns (seed 1), 11.34 ns (seed 4)
+     - the ring registers its inputs, the tuning compare and the hop and
+       frame-end tests (ring alone: 192.8 and 183.7 MHz on ``clk_sample``)
+   * - scheduler candidate start into the tracker's enables
+     - 11.51 ns (seed 1)
+     - the tracker starts from a register, and its wide registers no longer
+       take the start
+   * - channel retune clear, 1,542 sinks per channel
+     - not on a failing path
+     - removed from the integrators, which the combs make independent of
+       their start state, and replicated into six copies of at most 52
+   * - block RAMs overlapping in the front region
+     - seed 3 stopped
+     - frame rings left free of both regions
+
+The placement picture of seed 1 is ``run3_seed1_placement.png`` (rings in
+white, in the overlap of the two regions).
