@@ -46,10 +46,34 @@ Each check was seen to fail once on a bad input, as the last column says.
      - faults planted by ``tb/top/plants.sh`` (see the verification
        document)
    * - ``build``
-     - synthesis, place and route with the region script and
-       ``--timing-allow-fail``, and ecppack
+     - synthesis of the whole design, ``nextpnr-ecp5 --pack-only`` with the
+       frozen LPF, and the I/O register check with the device table of the
+       pack log (``flow/ci_build.sh``)
      - a top level that used a signal before its declaration failed
-       elaboration
+       elaboration, and packing stopped (status 125) on an LPF without the
+       ``LOCATE`` of ``phy_int_n`` and on one with a ball that does not exist
+   * - ``io-register-check``
+     - the I/O register check on a reduced packed netlist of ``ssa_top`` and
+       its bad copies in ``tests/cases/io_registers``
+     - one SIOLOGIC removed, I/O logic on the wrong site, a fabric register
+       beside an input register, I/O logic on the wrong clock, a ``DELAYF``
+       tied to constants, an ``ODDRX1F`` with one data input, a bus one bit
+       short, a truncated JSON, an output enable that the table expects in
+       the I/O logic, a cell type the device lacks and a log with more block
+       RAMs used than the device has
+   * - ``summary-check``
+     - the run summary on four good seed logs and eight bad sets in
+       ``tests/cases/summary``
+     - a log cut off at a time-out, a failing clock on the committed seed,
+       hold violations, a missing status file, a missing log, a line the
+       summary does not know, ``clk_core`` constrained to 80 MHz and a clock
+       failure printed as a warning (``--timing-allow-fail``)
+   * - ``hold-check``
+     - ``flow/hold_demo.sh``: four placed and routed variants of a
+       two-register design, each compared with its expected outcome
+     - a capture clock delayed through eight LUTs at the far left of the die
+       (nextpnr reports the hold violation and exits with status 1), and the
+       script fails when ``HOLD_DEMO_OPTIONS=--timing-allow-fail`` is set
    * - ``planted``
      - the planted-bug table in ``tests/cases/planted_bugs.tsv``: each row's
        check must pass on the design as it is and fail with the row's fault
@@ -64,3 +88,54 @@ has four rows: a case label of the CIC output field, the float saturation
 exponent, an SRAM data ball of the pin plan and a digit of the receiver's
 slip search. A row leaves the table only if its line no longer builds or its
 logic is deleted, and a renamed or moved line keeps its fault.
+
+The CI build does not place or route. Packing catches a port without a
+``LOCATE`` and a ball that the package lacks, but it accepts a ball used
+twice, an LVDS input on a complement pad and a wrong ``IO_TYPE``, which the
+``pins`` check rejects. nextpnr also packs a cell for which the device has no
+site, and reports more block RAMs than the device has without an error, so
+the I/O register check compares every cell type and count of the packed
+netlist with the device table of the pack log.
+
+Full-size runs
+--------------
+
+``make full`` places and routes four seeds in ``build/full``. Summarize them
+with::
+
+    python3 flow/summarize_full.py --committed 1
+
+It prints one row per seed with the nextpnr status, whether the run finished,
+each clock's achieved and target frequency from the last timing section after
+routing, the 200 MHz edge clock when nextpnr reports it, the hold violation
+count and the result, then the cause of every early end and the utilisation.
+A seed passes when nextpnr finished with status 0, every clock of the table
+below passes at exactly its target, no related-clock path fails and there is
+no hold violation. The summary exits with 0 when the committed seed and at
+least one other seed pass, 1 when they do not, and 2 when a log, a status
+file or a final timing section is missing or a line in that section is not
+understood.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target
+   * - ``clk_sample``
+     - 100 MHz
+   * - ``clk_core``
+     - 90 MHz
+   * - ``clk_eth_tx``
+     - 125 MHz
+   * - ``clk_eth_rx``
+     - 125 MHz
+
+nextpnr-ecp5 0.11.1 runs its hold analysis in the same timing pass that
+prints the critical paths and the ``Max frequency for clock`` lines after
+``Info: Routing complete.``. It prints ``N Hold/min time violations`` and an
+``ERROR: Hold/min time violation`` line per path only when there is at least
+one, and without ``--timing-allow-fail`` it then exits with status 1. A clean
+run prints nothing about hold, so the summary counts zero only when that
+final timing section is present. The hold analysis covers paths within one
+clock and between clocks that nextpnr relates through combinational cells. The
+hold record in ``runs/full`` shows what it misses.

@@ -157,12 +157,18 @@ How the I/O is built
   clock.
 * The read data is captured by ``IDDRX1F`` (its ``Q0``, the rising-edge
   sample) on ``clk_core``.
-* The data bus output enable comes from a ``clk_core`` register. The
-  turnaround figures below use the I/O tristate register (``TSREG``); a
-  fabric-driven enable adds its route delay, see the turnaround rules.
+* The data bus output enable comes from one ``clk_core`` fabric register
+  (``dq_tristate`` in ``ssa_sram_io``), which drives the ``T`` input of all 36
+  ``sram_dq`` pads directly. The I/O tristate register (``TSREG``) is not
+  used, because nextpnr-ecp5 0.11.1 stops packing with ``Failed to pack
+  flipflop ... with 'syn_useioff' set into IOLOGIC`` when a per-pin enable
+  register is asked to share the I/O logic of an ``ODDRX1F`` and an
+  ``IDDRX1F`` (tried on a four-pin test design). The turnaround figures below
+  therefore include the route of that register.
 
-Every launch and capture is thus in an I/O register on ``clk_core``, and the
-forwarded clock and the data leave the FPGA through the same kind of
+Every launch and capture of the address, control and data pins is thus in an
+I/O register on ``clk_core`` (the I/O register check below confirms it), and
+the forwarded clock and the data leave the FPGA through the same kind of
 register and buffer, so the FPGA's own delays cancel to first order.
 
 .. list-table:: SRAM terms
@@ -187,9 +193,13 @@ register and buffer, so the FPGA's own delays cancel to first order.
    * - ``IDDRX1F`` setup / hold at its data input
      - 0.305 / 0.197
      - Trellis
-   * - ``TSREG`` clock to tristate output; LVCMOS33 tristate to pad
-     - 0.763; 2.113 to 2.542
-     - Trellis
+   * - ``dq_tristate`` clock to output; LVCMOS33 tristate to pad
+     - 0.33 to 0.40; 2.113 to 2.542
+     - Trellis (the clock to output as nextpnr reports it)
+   * - Route from ``dq_tristate`` to the ``T`` input of the farthest
+       ``sram_dq`` pad, R
+     - 3.32 at most
+     - routed report of the latest full run, seed 1
    * - Fast-corner derating of FPGA minimum delays
      - x 0.5
      - assumed
@@ -409,30 +419,32 @@ Bus turnaround
 ~~~~~~~~~~~~~~
 
 The FPGA must not drive the data bus while the SRAM does. With the output
-enable from a ``clk_core`` register (``TSREG`` figures above, turn-on at least
-0.5 x (0.763 + 2.113) = 1.44 ns after its edge, turn-off at most
-0.763 + 2.542 = 3.31 ns after its edge):
+enable from ``dq_tristate`` (figures above), the drivers turn on at least
+0.5 x (0.33 + 2.113) = 1.22 ns after its edge and are off at most
+0.40 + R + 2.542 = 2.94 ns + R after its edge:
 
 * **Read, then write: at least one idle cycle.** For a read command at edge
   r the SRAM drives until at most 2.936 + 0.6 + 3.0 = 6.54 ns after edge r+2.
   For a write command at edge w the FPGA turns its drivers on at edge w+1
-  (setup margin of the write data at the SRAM with that enable: 7.5 ns). Turning
-  on at edge r+2 would overlap the SRAM by 5.1 ns; at edge r+3 it clears by
-  6.0 ns. So w >= r + 2.
+  (setup margin of the write data at the SRAM with that enable:
+  11.111 + 1.279 + 0.4 - 2.94 - R - 0.6 - 1.4 = 7.85 ns - R). Turning on at
+  edge r+2 would overlap the SRAM by 5.3 ns; at edge r+3 it clears by
+  5.8 ns. So w >= r + 2.
 * **Write, then read: at least two idle cycles.** The FPGA drives the write
   data until the SRAM edge w+2 has taken it (hold up to 3.94 ns after edge
-  w+2), so it turns off at edge w+3, fully off 3.31 + 0.6 = 3.91 ns later at
-  the SRAM. A read command at edge r makes the SRAM drive from at least
-  1.279 + 0.4 + 1.3 = 2.98 ns after edge r+1. With r = w+2 the worst case
-  overlaps by 0.93 ns (it clears by 0.73 ns if the FPGA's clock output and
-  tristate paths are at the same process corner, which they normally are,
-  but the budget does not count on that); with r = w+3 it clears by 10.2 ns.
+  w+2), so it turns off at edge w+3, fully off 2.94 + R + 0.6 = 3.54 ns + R
+  later at the SRAM. A read command at edge r makes the SRAM drive from at
+  least 1.279 + 0.4 + 1.3 = 2.98 ns after edge r+1. With r = w+2 the worst
+  case overlaps by 0.56 ns + R; with r = w+3 it clears by 10.55 ns - R.
   So r >= w + 3.
-* If the output enable is driven from a fabric register instead of
-  ``TSREG``, its route delay adds to both the turn-on and turn-off figures.
-  A later turn-on only helps the read-to-write case; it eats the 7.5 ns write
-  setup margin and the 10.2 ns write-to-read margin, so the rules hold while
-  that route is under 7 ns.
+* Both rules hold while R stays under 7.8 ns, where the write setup margin
+  runs out first. nextpnr does not time this route against a limit, so read
+  it from the routed report of each full run (``--report`` with
+  ``--detailed-timing-report``, net ``u_avg.pins.dq_tristate``). In seed 1 of
+  the latest full run the enable reaches the 36 ``T`` inputs 1.83 to 3.72 ns
+  after the ``clk_core`` edge, clock to output included, so R is at most
+  3.32 ns. That leaves 4.53 ns of write setup and clears the write-to-read
+  turnaround by 7.23 ns.
 
 Reading in blocks keeps this cheap: the averaging pass reading 16 bins and
 then writing 16 loses 3 cycles in 35 (91 % bus efficiency), above the
@@ -596,6 +608,66 @@ so divide ``clk_core`` by 40: **MDC = 2.25 MHz**, 444.4 ns, high and low
 synchronisers on ``clk_core`` and have no timing budget. ``phy_reset_n`` and
 the LEDs are static outputs.
 
+I/O register check
+------------------
+
+The budgets above assume that each launch and capture register sits in the
+I/O logic of its own pin. ``flow/io_registers.tsv`` lists those pins with
+the register kinds and the clock that the budgets assume, and
+``flow/check_io_registers.py`` checks a packed or routed nextpnr netlist
+against it::
+
+    python3 flow/check_io_registers.py build/ci_build/packed.json
+
+For every pin of the table it finds the pad (``TRELLIS_IO``) and requires
+exactly one IOLOGIC or SIOLOGIC cell connected to it, on the site of that pad
+(``X69/Y0/PIOA`` takes ``X69/Y0/SIOLOGICA``) and clocked by the listed clock.
+An ``ODDRX1F`` must drive the pad alone, and the pad input of an ``IDDRX1F``
+or ``IDDRX2F`` must go to the I/O logic alone, so a fabric register beside the
+I/O register is a fault. A ``DELAYF`` must have its load, move and direction
+inputs driven from the fabric. The CI build runs the check on the packed
+netlist.
+
+.. list-table:: I/O registers in the packed netlist
+   :header-rows: 1
+
+   * - Pins
+     - Registers in the I/O logic
+     - Clock
+     - Result
+   * - ``sram_clk``, ``sram_addr``, ``sram_ce_n``, ``sram_we_n``,
+       ``sram_adv_ld``, ``sram_oe_n``, ``sram_bw_n`` (29)
+     - ``ODDRX1F`` (SIOLOGIC, bank 0 and 1)
+     - ``clk_core``
+     - all in place
+   * - ``sram_dq`` (36)
+     - ``ODDRX1F`` and ``IDDRX1F`` (SIOLOGIC)
+     - ``clk_core``
+     - all in place, the output enable is in the fabric
+   * - ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd`` (6)
+     - ``ODDRX1F`` (IOLOGIC, bank 2)
+     - ``clk_eth_tx``
+     - all in place
+   * - ``rgmii_rx_ctl``, ``rgmii_rxd`` (5)
+     - ``IDDRX1F`` behind the ``DELAYG`` (IOLOGIC)
+     - ``clk_eth_rx``
+     - all in place
+   * - ``lvds_frame``, ``lvds_data`` (5)
+     - ``IDDRX2F`` on the bank 6 edge clock behind a trained ``DELAYF``
+       (IOLOGIC)
+     - ``clk_sample``
+     - all in place
+
+The run on the packed netlist of ``flow/ci_build.sh`` checked 81 pins with
+no fault, and so did the run on the routed netlist of seed 1 of the latest
+full run.
+With ``tristate`` added to the ``sram_dq`` row, as the turnaround budget
+first assumed, it reports 36 faults (``output enable not in the I/O logic,
+pad T driven by u_avg.pins.dq_tristate_TRELLIS_FF_Q``), which is why the
+budget above now uses the fabric register. The packed netlist does not record
+the ``SCLK_CENTERED`` mode of the RGMII receive delay, so the check does not
+confirm that this mode reaches the bitstream.
+
 Summary
 -------
 
@@ -618,7 +690,8 @@ Summary
      - 2.30 ns setup
    * - SRAM, turnaround
      - one idle cycle read to write, two write to read
-     - 6.0 ns (read to write), 10.2 ns (write to read)
+     - 4.53 ns of write setup with the routed enable (R = 3.32 ns, limit
+       7.8 ns), 5.8 ns read to write
    * - RGMII transmit
      - closes, edge-aligned ``ODDRX1F``, PHY adds the delay
      - 0.15 ns of skew allowance

@@ -12,7 +12,11 @@ limit=${SEED_MINUTES:-150}
 python3 scripts/stage.py "$out/synth.stamp" --inputs $(flow/files.sh rtl) rtl/tables/*.hex flow/synth.sh \
   -- flow/synth.sh "$out" || exit 1
 
-# place and route the seeds side by side, one core each
+# place and route the seeds side by side, with nothing left of an earlier run
+for seed in $seeds; do
+  rm -f "$out/status_$seed" "$out/nextpnr_$seed.log" "$out/report_$seed.json" "$out/routed_$seed.json" \
+    "$out/ssa_top_$seed.config" "$out/ssa_top_$seed.bit"
+done
 for seed in $seeds; do
   (
     echo "full: seed $seed started"
@@ -28,11 +32,30 @@ for seed in $seeds; do
 done
 wait
 
-# summarize every seed
+# timing of every seed, hold included
+committed=${COMMITTED_SEED:-1}
+python3 flow/summarize_full.py --committed "$committed" --seeds "$seeds" --dir "$out" | tee "$out/summary.txt"
+status=${PIPESTATUS[0]}
+
+# worst endpoints and crossings of every routed seed
 for seed in $seeds; do
-  echo "== seed $seed, nextpnr status $(cat "$out/status_$seed" 2>/dev/null || echo missing)"
-  grep -E "Max frequency for clock|Max delay|ERROR" "$out/nextpnr_$seed.log" | tail -12
-  python3 flow/check_crossings.py "$out/report_$seed.json" | tail -3
+  test -s "$out/report_$seed.json" && test -s "$out/routed_$seed.json" || continue
+  python3 flow/endpoints.py "$out/routed_$seed.json" "$out/report_$seed.json" > "$out/endpoints_$seed.txt" || status=1
+  grep -E "^==|by unit" "$out/endpoints_$seed.txt" | sed "s/^/seed $seed: /"
+  python3 flow/check_crossings.py "$out/report_$seed.json" --netlist "$out/routed_$seed.json" > "$out/crossings_$seed.txt"
+  crossing=$?
+  echo "seed $seed: $(tail -n 1 "$out/crossings_$seed.txt")"
+  [ "$crossing" -eq 0 ] || status=1
 done
-python3 flow/placement_png.py "$out/routed_1.json" "$out/placement_seed1.png"
-test -s "$out/ssa_top_1.config" && ecppack --compress "$out/ssa_top_1.config" "$out/ssa_top_1.bit" && echo "full: seed 1 packed"
+
+# picture and bitstream of the committed seed
+python3 flow/placement_png.py "$out/routed_$committed.json" "$out/placement_seed$committed.png" || status=1
+python3 flow/check_io_registers.py "$out/routed_$committed.json" > "$out/io_registers_$committed.txt" || status=1
+tail -n 1 "$out/io_registers_$committed.txt"
+if test -s "$out/ssa_top_$committed.config" && ecppack --compress "$out/ssa_top_$committed.config" "$out/ssa_top_$committed.bit"; then
+  echo "full: seed $committed packed, $(stat -c %s "$out/ssa_top_$committed.bit") bytes"
+else
+  echo "full: seed $committed did not pack"
+  status=1
+fi
+exit "$status"

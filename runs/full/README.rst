@@ -205,12 +205,13 @@ front region.
      - 151.91 MHz
      - no violation reported
    * - 2
-     - router still converging, see below
-     -
-     -
-     -
-     -
-     -
+     - routed after a long tail of congestion (about 4,000 arcs left for
+       20 minutes)
+     - 89.55 MHz (FAIL)
+     - 97.71 MHz
+     - 194.48 MHz
+     - 149.88 MHz
+     - no violation reported
    * - 3
      - placer stuck with 17.1% of the block RAMs (32 of 187) overlapping,
        stopped after 14 minutes

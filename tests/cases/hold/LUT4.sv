@@ -1,0 +1,15 @@
+// ECP5 LUT4 ports for elaboration
+
+module LUT4 #(
+    parameter logic [15:0] INIT = 16'h0000
+) (
+    input  logic A,
+    input  logic B,
+    input  logic C,
+    input  logic D,
+    output logic Z
+);
+
+    assign Z = INIT[{D, C, B, A}];
+
+endmodule
