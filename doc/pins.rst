@@ -72,8 +72,8 @@ a ball that does not exist, ``LVCMOS33`` in a 2.5 V bank, ``IO_TYPE=LVDS25``,
 ``lvds_clk`` on the other PCLK pad of bank 6, ``clk_osc25`` on a clock pad
 that is not the planned PLL input, a clock without ``FREQUENCY``, an unknown
 LPF command, ``DRIVE`` on a 2.5 V output and a stale pad note. Each case has
-one deliberate fault; the complement-pad case reports it from both ports it
-involves.
+one deliberate fault. The complement-pad case reports it from both ports
+that it involves.
 
 When you change the pin table's source (the LPF or the database), print the
 table again with ``python3 scripts/check_pins.py --rst-table`` and paste it
@@ -124,15 +124,17 @@ Banks at a glance
      - board reset input, four LEDs
    * - 4, 8
      - bottom
-     - none
+     - set by the board
      - 0
-     - not used; bank 8 holds the configuration pins (SPI flash, ``PROGRAMN``,
-       ``DONE``, ``INITN``), which the plan leaves alone
+     - not used by the image. Bank 8 holds the configuration pins (SPI
+       flash, ``PROGRAMN``, ``DONE``, ``INITN``), which the plan leaves
+       alone.
 
 The ball counts come from the Trellis database (``packages`` ``CABGA554`` and
 ``pio_metadata``): banks 0, 1, 2, 3, 4, 6, 7 and 8 have 32, 40, 32, 48, 14,
-48, 32 and 13 user I/O balls in this package. The plan uses 93 balls and no
-configuration pin.
+48, 32 and 13 user I/O balls in this package. The plan locates 93 ports on
+93 balls and takes 6 more balls as the complements of the LVDS pairs, 99 in
+all. It uses no configuration pin.
 
 Bank 6: LVDS receive
 --------------------
@@ -143,13 +145,13 @@ the board can route them as one length-matched group. ``lvds_clk`` is on
 ``PCLKT6_0`` (ball H2, complement H1), the primary clock pad that feeds the
 bank 6 edge clock through ``ECLKSYNCB``. The frame lane takes the pair next to
 it (H3/J3), and the four data lanes the four pairs after that (K2/J1, K3/L3,
-L2/M1, K1/L1). Each port is placed on the true pad of its pair (pad A or C);
+L2/M1, K1/L1). Each port is placed on the true pad of its pair (pad A or C).
 nextpnr takes the complement pad (B or D) with it, so the LPF names only the
 true pad and the complement balls stay unassigned. You route each pair to both
 balls. All six have the on-chip 100 ohm termination (``DIFFRESISTOR=100``),
 which needs the bank at 2.5 V. The frame and data lanes also use the bank's
 other clock-capable pads (``PCLKT6_1``, ``GR_PCLK6_0``, ``GR_PCLK6_1``) as
-plain inputs; the left side's spare clock inputs are in bank 7.
+plain inputs. The left side's spare clock inputs are in bank 7.
 
 Bank 1: SRAM data
 -----------------
@@ -161,7 +163,7 @@ writes. They are assigned in column order from the bank 0 end: byte lane k is
 upper-right PLL input pair (``URC_GPLL1T_IN``/``URC_GPLL1C_IN``, balls
 A24/A25) are used as data pins, so the top right has no spare pin and no
 clock input. The top banks have no DQS groups, so the grouping rule of the
-side banks does not apply to them; the byte lanes are kept contiguous
+side banks does not apply to them. The byte lanes are kept contiguous
 instead.
 
 Bank 0: SRAM address, control and clock
@@ -172,7 +174,7 @@ The 25 address and control outputs are packed at the bank 1 end of bank 0
 controls on A13, E11, D11 and C11, then the address from ``sram_addr[0]`` on
 B11 to ``sram_addr[19]`` on E6. The seven spare balls are at the far left:
 D6, C5, D5, A4, B4 and the ``ULC_GPLL1`` input pair A3/A2. ``sram_clk`` is
-forwarded through an ``ODDRX1F``; every PIO of the top edge has the
+forwarded through an ``ODDRX1F``. Every PIO of the top edge has the
 ``IDDRX1_ODDRX1`` mode (Trellis tile ``PICT0``), and the primitive run below
 places an ``ODDRX1F`` on A12.
 
@@ -180,7 +182,7 @@ Bank 2: oscillator, RGMII and PHY management
 --------------------------------------------
 
 ``clk_osc25`` is on C25, ``URC_GPLL0T_IN``, the reference input of the
-upper-right PLL; that pad is in bank 2 in this package. Its complement C26 is
+upper-right PLL, and that pad is in bank 2 in this package. Its complement C26 is
 left free. The transmit group (``rgmii_txc``, ``rgmii_tx_ctl``,
 ``rgmii_txd[3:0]``) takes C23, C24, D23, D24, B26 and B24, and the PHY
 management pins (``phy_mdc``, ``phy_mdio``, ``phy_reset_n``, ``phy_int_n``)
@@ -196,7 +198,7 @@ Bank 3: reset and LEDs
 
 ``board_reset_n`` is on P23 and ``led[3:0]`` on P22, P21, N23 and R23, in DQS
 group ``RDQ77``. The bank's clock pads, its ``VREF`` ball and the lower-right
-PLL input (``LRC_GPLL0T_IN``, W25) stay free; 43 balls are spare.
+PLL input (``LRC_GPLL0T_IN``, W25) stay free, and 43 balls are spare.
 
 Clock inputs
 ------------
@@ -230,9 +232,10 @@ Clock inputs
 
 Give ``clk_core``'s PLL the upper-right site (``EHXPLL_UR``), which takes the
 oscillator straight from its dedicated pad. Left to itself, nextpnr put the
-125 MHz PLL there and ``clk_core``'s at ``EHXPLL_LR`` in the primitive run; a
+125 MHz PLL there and ``clk_core``'s at ``EHXPLL_LR`` in the primitive run. A
 ``BEL="X125/Y4/EHXPLL_UR"`` attribute on the ``clk_core`` PLL places it as
-intended (checked, same result otherwise).
+intended (checked, same result otherwise). The clock and reset plan gives
+the cells and the logic of every clock.
 
 I/O settings
 ------------
@@ -251,10 +254,10 @@ I/O settings
   RGMII, ``SLOW`` for MDC, MDIO, PHY reset and LEDs. The check rejects
   ``DRIVE`` on a 2.5 V port.
 * Pulls: ``sram_dq`` has a weak pull-down so that the bus does not float
-  while neither side drives it (the ECP5 has no bus keeper); the open-drain
+  while neither side drives it (the ECP5 has no bus keeper). The open-drain
   and board-level inputs ``phy_mdio``, ``phy_int_n`` and ``board_reset_n`` have
-  pull-ups (``phy_mdio`` still needs the usual external pull-up);
-  the clock and RGMII receive inputs have none. nextpnr turns pulls off on
+  pull-ups (``phy_mdio`` still needs the usual external pull-up), and the
+  clock and RGMII receive inputs have none. nextpnr turns pulls off on
   LVDS inputs itself.
 * Before configuration, the FPGA does not drive its pins until the image
   runs, so put pull-ups on ``sram_ce_n``, ``sram_we_n`` and ``sram_oe_n`` and a
@@ -263,7 +266,7 @@ I/O settings
 * Bank 6 VCCIO: nextpnr derives a bank's VCCIO setting from its outputs
   only, and bank 6 has none, so the bitstream leaves ``BANK.VCCIO`` of bank 6
   at its default (it does set ``BANK.DIFF_REF``). The board supplies 2.5 V to
-  bank 6 as planned; confirm the LVDS inputs and their termination at board
+  bank 6 as planned. Confirm the LVDS inputs and their termination at board
   bring-up.
 
 Proof that the set places
@@ -304,7 +307,7 @@ Trade-offs
   pin and no clock input at the top right, and the bank's PLL input pair
   carries data. A wider SRAM or a second bus cannot be added there.
 * The 25 MHz oscillator serves both PLLs from one pad. Only the upper-right
-  PLL takes it on its dedicated input; the second PLL gets it through the
+  PLL takes it on its dedicated input. The second PLL gets it through the
   clock network, which nextpnr routes without complaint.
 * The LVDS frame and data lanes use three of bank 6's clock-capable pads as
   data pins, to keep all six pairs adjacent for low lane-to-lane skew.
@@ -316,8 +319,8 @@ Pin table
 ---------
 
 The table is printed by ``python3 scripts/check_pins.py --rst-table`` from the
-LPF and the Trellis database; ``scripts/test_check_pins.sh`` fails when it
-differs from what is here. "pair with" names the complement ball of an LVDS
+LPF and the Trellis database, and ``scripts/test_check_pins.sh`` fails when
+it differs from what is here. "pair with" names the complement ball of an LVDS
 pair, which you route but do not constrain.
 
 .. pin-table-begin

@@ -26,44 +26,8 @@ which rounds halves towards plus infinity.
 Clocks
 ------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Source
-     - Frequency
-     - Logic
-   * - ``eclk_rx``
-     - ``lvds_clk`` through ECLKSYNCB
-     - 200 MHz
-     - IDDRX2F gearing only
-   * - ``clk_sample``
-     - CLKDIVF divide by 2 of ``eclk_rx``
-     - 100 MHz
-     - receiver, zoom channels, frame ring write sides
-   * - ``clk_osc``
-     - 25 MHz board oscillator
-     - 25 MHz
-     - PLL reference only
-   * - ``clk_core``
-     - PLL from ``clk_osc``, 25 MHz x 18 / 5
-     - 90 MHz
-     - frame ring read sides, FFT, averaging and SRAM, discrimination,
-       scheduler, command processor, clock monitor, reset sequencer
-   * - ``clk_eth_tx``
-     - second PLL from ``clk_osc``, 25 MHz x 5
-     - 125 MHz
-     - RGMII transmit
-   * - ``clk_eth_rx``
-     - ``rgmii_rxc``
-     - 125 MHz
-     - RGMII receive
-
-``clk_sample`` stops whenever the front end stops its clock, so every
-watchdog and reset sequencer runs on ``clk_core``. A sample-domain unit gets
-``clk_sample`` and the sample phase ``sample_strobe`` at its ports. Only the
-receiver derives the sample phase, and ``sample_strobe`` is high in exactly
-one of every two ``clk_sample`` cycles.
+The clocks, their sources and the logic on each are given in the clock and
+reset plan, section Clocks.
 
 Input word and lanes
 --------------------
@@ -224,10 +188,11 @@ The sum in each filter is exact, so the order in which the RTL accumulates
 the products is free. ``sat32`` and ``sat18`` clip to the signed range of
 the width.
 
-After a retune the channel clears the oscillator, the CIC, both filters and
-its counters, and discards its first 64 output samples, which covers the
-settling of all three filters. A sample taken in the same ``clk_sample`` cycle
-as ``retune_valid`` is sample k = 0 of the new tuning. A retune carries a
+After a retune the channel restarts the oscillator, the CIC, both filters and
+its counters as if every register were zero, and discards its first 64
+output samples, which covers the settling of all three filters. A sample
+taken in the same ``clk_sample`` cycle as ``retune_valid`` is sample k = 0 of
+the new tuning. A retune carries a
 decimation code from 0 to 6, and code 7 is reserved. ``settling`` is low from
 a sample reset until the first retune and rises two ``clk_sample`` cycles
 after ``retune_valid``. The output sample j (counted after the
@@ -241,6 +206,24 @@ discarded ones) carries:
   output is flagged. The substitute is the last good phase, which keeps that
   disturbance small.
 * ``index``, the sample index of the input sample that completed it.
+
+The CIC integrators need not be cleared at a retune, because no output after
+the discard depends on their start state. A start value in integrator n
+(n = 1 to 7) adds to the last integrator a polynomial of degree 7 - n or
+less in the sample count k, with an integer value at every k. Taken at the
+output instants ``k = R (i + 1) - 1`` it remains such a polynomial in the
+output count i, of degree six at most, and seven successive differences are
+zero. The identity holds in the integers, so it also holds modulo 2^94, and
+the combs cancel the start state exactly from CIC output ``u[7]`` on. This
+holds for any start state, including the one that a different decimation and
+pre-shift left behind. The comb delays are flushed by the same seven outputs.
+Only ``u[0]`` to ``u[6]`` can therefore differ from the cleared case. Through
+the 24 FIR taps they reach ``f[0]`` to ``f[14]``, and because the outermost
+half-band taps ``g[0]`` and ``g[66]`` are zero they reach ``b[0]`` to
+``b[38]``, which the discard of 64 covers with 25 outputs to spare. The
+oscillator phase, the decimation count, the filter positions and the discard
+count must still restart, because they decide which samples form an output
+and at what phase. The gain stage holds no state between outputs.
 
 Frames and the frame ring
 -------------------------
@@ -513,34 +496,8 @@ was. A change of the fault epoch clears the peak tables of every channel.
 Clock and reset plan
 --------------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Source
-     - What it clears
-   * - Board
-     - ``board_reset_n``, loss of PLL lock
-     - everything
-   * - Core
-     - board reset
-     - back end, and the sample domain through the sequencer
-   * - Sample
-     - sequencer in ``clk_core``
-     - receiver, channels, frame ring write sides
-   * - Ethernet receive
-     - board reset, or ``clk_eth_rx`` lost (core watchdog)
-     - MAC receive and its FIFO write side
-   * - Ethernet transmit
-     - loss of PLL lock
-     - MAC transmit and its FIFO read side
-
-Every reset is asserted asynchronously and released synchronously to its
-own clock. The core halves of the retune mailboxes and the frame rings are
-reset only together with the sample reset. No port accepts a transfer while the logic behind it is in reset.
-A reset of one side of a crossing resets the other side's half of that
-crossing, and the crossing reopens only when both sides report reset done
-through a synchronized flag.
+The resets, how each is released and what a reset of one clock domain alone
+does are given in the clock and reset plan.
 
 Lost clock and recovery
 -----------------------
@@ -564,9 +521,11 @@ lock counts as a fault only after lock has been seen since the last release
 of the sample reset, and it holds the sample reset for 16 cycles. Each crossing reopens when its
 reset-done flag from ``clk_sample`` is seen. The receiver locks again, and
 each channel restarts its candidate from its first average with a new tuning
-number. Loss of receiver lock with the clock running is handled the same way,
-without the clock sequence. A word error with lock held voids only the
-average that contains it.
+number. A retune that the loss cuts before the sample side has acknowledged
+it is never delivered, and the channel restarts with that retune's settings
+under the next tuning number. Loss of receiver lock with the clock running is
+handled the same way, without the clock sequence. A word error with lock held
+voids only the average that contains it.
 
 Rates and buffer depths
 -----------------------
@@ -620,6 +579,43 @@ release's 7 x 130 us + 45.5 us = 956 us (747 samples).
    * - Ring margin (2,047 spare samples)
      - 2.7
      - 1.40
+
+The Ethernet receive FIFO holds every frame that arrives while the engine
+works on an earlier one. The receive MAC writes each byte of a kept frame,
+without its FCS, into one 9-bit entry whose ninth bit marks the last byte.
+Frames are counted by a gray-coded commit count, so the FIFO keeps no
+descriptors or length entries. The engine reads at most one byte per
+``clk_core`` cycle (90 MB/s against 125 MB/s on the line) and frees a frame
+only when it has finished with it, which for a request is when the reply is
+whole in the transmit FIFO. An echo request is read
+twice, so a 1,514-byte request is held for at least 2 x 1,514 cycles
+(33.6 us). A command is held while its bus accesses run, and each access
+waits for its ``ready``, so a slow register slave can hold a frame for longer
+than any burst lasts. The depth therefore takes no credit for the drain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frames held together
+     - Entries
+   * - Largest frame followed by another at the minimum gap (12 idle bytes
+       and 8 of preamble)
+     - 2 x 1,514
+     - 3,028
+   * - Burst behind a stalled command
+     - WRITE of 256 words (1,086), ARP request padded to 60, echo request
+       of 1,514, WRITE of 256 words (1,086)
+     - 3,746
+
+The second largest frame ends 1,538 byte times (12.3 us) after the first,
+well before the first is freed. The burst is the most that the host protocol
+puts on the line at once, with two requests outstanding (Interface
+description, section Sessions and the sequence rule), one ARP request and one
+echo request. It lasts 3,842 byte times (30.7 us). The writer keeps up to
+four entries free, so 3,750 entries are needed. Rounded up to the DP16KD
+geometry of 2,048 x 9, the FIFO has 4,096 entries in two DP16KD, which
+leaves 346 entries to spare in the burst.
 
 Dynamic-range budget
 --------------------
@@ -704,78 +700,14 @@ leave a line 13 dB clear of such a floor, which is why the CIC has seven.
 Clock crossings
 ---------------
 
-nextpnr does not time paths between clocks, so every crossing is one of the
-structures below and the routed delays are checked by a script. Each
-crossing's net delay plus 1 ns for clock-to-output and setup must be below the
-shorter of the two clock periods, and the bits of a gray-coded bus must skew
-by less than one source period.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Crossing
-     - From
-     - To
-     - Structure
-   * - Retune mailbox request and acknowledge, 48-bit settings
-     - ``clk_core``, ``clk_sample``
-     - ``clk_sample``, ``clk_core``
-     - toggle through two flip-flops, settings held stable from before the
-       request until the acknowledge
-   * - Frame ring complete count
-     - ``clk_sample``
-     - ``clk_core``
-     - 4-bit gray code through two flip-flops, tags held stable until released
-   * - Frame ring release count
-     - ``clk_core``
-     - ``clk_sample``
-     - 4-bit gray code through two flip-flops
-   * - Ring overrun
-     - ``clk_sample``
-     - ``clk_core``
-     - toggle pulse
-   * - Sample reset done, channel settling, receiver lock
-     - ``clk_sample``
-     - ``clk_core``
-     - two flip-flops
-   * - Clock monitor toggle and gray count
-     - ``clk_sample``
-     - ``clk_core``
-     - divided toggle and 12-bit gray code through two flip-flops
-   * - Register bridge into the sample domain
-     - ``clk_core``, ``clk_sample``
-     - ``clk_sample``, ``clk_core``
-     - toggle request and acknowledge, data held stable, timeout in
-       ``clk_core``
-   * - Ethernet receive FIFO
-     - ``clk_eth_rx``
-     - ``clk_core``
-     - gray-coded pointers, frame committed after a good FCS
-   * - Ethernet transmit FIFO
-     - ``clk_core``
-     - ``clk_eth_tx``
-     - gray-coded pointers
-   * - Receive clock watchdog
-     - ``clk_eth_rx``
-     - ``clk_core``
-     - divided toggle through two flip-flops
+Every clock crossing, its synchronizer and its routed bound are listed in the
+clock and reset plan, section Clock crossings.
 
 Floorplan
 ---------
 
-The die is split vertically. EBR lie in full-width rows and multipliers in
-three rows with none in the top band, so a back end along the top would sit
-far from its RAMs. The receiver, the channels and their rings take the left
-part at full height, next to the LVDS inputs of bank 6, with their 64
-multipliers and 130 EBR. The columns up to 82 hold 140 EBR and 105
-multipliers, so the front region runs from column 2 to 84 of 126. The FFT,
-averaging unit, discrimination unit, scheduler and command processor take the
-right half, under the SRAM data pins of bank 1 and next to the RGMII pins of
-bank 2. The SRAM address and control outputs of bank 0 cross above the
-channels as registered outputs with one extra pipeline stage. A nextpnr
-pre-place script applies the two regions. The back region starts at column
-60, so the two overlap in columns 60 to 84, where the frame rings meet the
-FFT.
+The regions of the device and the units placed in each are given in the
+floorplan document.
 
 Targets
 -------

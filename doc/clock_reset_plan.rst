@@ -1,0 +1,627 @@
+Clock and reset plan
+====================
+
+The engine has five clocks and the 200 MHz edge clock of the LVDS receiver.
+The front end's forwarded clock drives the receiver and the zoom channels,
+the board oscillator drives the back end through a PLL, and the two RGMII
+clocks drive the two halves of the Ethernet MAC. Every watchdog and reset
+sequencer runs on ``clk_core``, because ``clk_sample`` and ``clk_eth_rx``
+stop whenever the front end or the PHY stops its clock. Each domain has its
+own reset, released by a sequencer or a synchronizer in its own clock.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source and cells
+     - Frequency
+     - Logic
+   * - ``eclk_rx`` (net ``eclk`` in ``ssa_lvds_rx``)
+     - ``lvds_clk`` (ball H2, ``PCLKT6_0``) through ``ECLKSYNCB``
+       ``edge_gate`` onto the bank 6 edge clock ECLK0
+     - 200 MHz
+     - ``ECLK`` of the five ``IDDRX2F`` cells and the input of ``CLKDIVF``,
+       no fabric logic
+   * - ``clk_sample``
+     - ``CLKDIVF`` ``divider``, ``DIV = "2.0"``, from ``eclk_rx``, promoted
+       to a global network by nextpnr
+     - 100 MHz
+     - ``SCLK`` of the ``IDDRX2F`` cells, receiver, zoom channels, retune
+       mailbox sample halves, frame ring write sides, clock monitor divider
+   * - ``clk_osc``
+     - ``clk_osc25`` (ball C25, ``URC_GPLL0T_IN``)
+     - 25 MHz
+     - reference of both PLLs, no fabric logic
+   * - ``clk_core``
+     - ``EHXPLLL`` ``core_pll`` at ``EHXPLL_UR``, ``CLKI_DIV`` 5,
+       ``CLKFB_DIV`` 18, ``CLKOP_DIV`` 7 (VCO 630 MHz), feedback from
+       ``CLKOP``, promoted to a global network
+     - 90 MHz
+     - frame ring read sides, FFT, averaging and SRAM, discrimination,
+       scheduler, control registers, command processor, clock monitor,
+       sample reset sequencer, receive clock watchdog, MDIO, and
+       ``sram_clk`` through an ``ODDRX1F``
+   * - ``clk_eth_tx``
+     - ``EHXPLLL`` ``eth_pll``, ``CLKI_DIV`` 1, ``CLKFB_DIV`` 5,
+       ``CLKOP_DIV`` 5 (VCO 625 MHz), feedback from ``CLKOP``, site chosen
+       by nextpnr, promoted to a global network
+     - 125 MHz
+     - transmit MAC, transmit FIFO read half, RGMII output ``ODDRX1F``
+       cells and ``rgmii_txc``
+   * - ``clk_eth_rx``
+     - ``rgmii_rxc`` (ball N21, ``PCLKT2_0``) through ``DCCA``
+       ``rx_clock_buffer``
+     - 125 MHz
+     - RGMII input ``IDDRX1F`` cells, receive MAC, receive FIFO write
+       half, watchdog divider
+
+``clk_sample`` is the only sample-domain clock. A sample-domain unit gets
+``clk_sample`` and the sample phase ``sample_strobe`` at its ports. Only the
+receiver derives the sample phase, and ``sample_strobe`` is high in exactly
+one of every two ``clk_sample`` cycles.
+
+``clk_osc25`` reaches ``core_pll`` on the PLL's dedicated input and
+``eth_pll`` through the clock network. The ``BEL`` attribute on ``core_pll``
+keeps it on the site next to the pad. ``rgmii_txc`` is launched by an
+``ODDRX1F`` with ``D0`` high and ``D1`` low, so it is edge-aligned with the
+transmit data.
+
+Three further ``DCCA`` cells carry high-fanout nets, not clocks, because
+fabric routing cannot fan them out within one cycle. ``core_reset_buffer``
+drives ``rst_core`` (about 4,000 flip-flops), ``sample_reset_buffer`` drives
+``rst_sample`` (about 5,400 flip-flops) and ``advance_buffer`` in the FFT
+drives the pipeline enable ``advance`` (about 6,500 clock enables). In run
+3, seed 1, nextpnr routed seven global networks, the four fabric clocks and
+these three nets, and put ``eclk_rx`` on the bank 6 edge clock ECLK0.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released synchronously to its
+own clock by ``ssa_reset_sync``, a chain of three flip-flops that is set by
+the reset request and releases on the third edge of its clock after the
+request falls. No port accepts a transfer while the logic behind it is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Asserted by
+     - Released
+     - Clears
+   * - ``rst_core``
+     - ``clk_core``
+     - ``board_reset_n`` low, or either PLL out of lock
+       (``plls_locked`` is the AND of both ``LOCK`` outputs)
+     - by ``ssa_reset_sync`` ``core_reset`` once the pin is high and both
+       PLLs are locked, then through ``core_reset_buffer``
+     - the ``clk_core`` logic, and through the resets below every other
+       domain
+   * - ``rst_eth_tx``
+     - ``clk_eth_tx``
+     - ``board_reset_n`` low, or ``eth_pll`` out of lock
+     - by ``ssa_reset_sync`` ``eth_tx_reset``
+     - feeds ``rst_tx`` and ``rst_tx_core_half`` only
+   * - ``rst_tx``
+     - ``clk_eth_tx``
+     - ``rst_eth_tx`` or ``rst_core``
+     - by ``ssa_reset_sync`` ``tx_reset``
+     - transmit MAC, transmit FIFO read half, RGMII output ``ODDRX1F``
+       cells
+   * - ``rst_tx_core_half``
+     - ``clk_core``
+     - ``rst_eth_tx`` or ``rst_core``
+     - by ``ssa_reset_sync`` ``tx_core_reset``
+     - transmit FIFO write half
+   * - ``rst_sample``
+     - ``clk_sample``
+     - ``sample_reset_request`` of the sample reset sequencer, which a core
+       reset, a lost input clock, a lost receiver lock and a write to
+       RESYNC set
+     - by ``ssa_reset_sync`` ``sample_reset`` when the sequencer drops the
+       request, then through ``sample_reset_buffer``
+     - receiver, ``IDDRX2F`` cells, zoom channels, retune mailbox sample
+       halves, frame ring write sides, overrun toggles, register bridge
+       sample side
+   * - ``rst_core_half``
+     - ``clk_core``
+     - the sequencer, in the same cycle as ``sample_reset_request``
+     - by the sequencer when the sample side's reset-done flag is seen in
+       ``clk_core``
+     - frame ring read sides, retune mailbox core halves, overrun and
+       settling synchronizers, register bridge request and acknowledge
+   * - ``rst_monitor``
+     - ``clk_sample``
+     - ``rst_core``
+     - by ``ssa_reset_sync`` ``monitor_reset``
+     - clock monitor divider and gray count, which are outside the sample
+       reset
+   * - ``rst_rx``
+     - ``clk_eth_rx``
+     - ``rx_reset_request`` of the receive clock watchdog, which a core
+       reset and a lost ``rgmii_rxc`` set
+     - by ``ssa_reset_sync`` ``rx_reset`` when the watchdog drops the
+       request
+     - receive MAC, receive FIFO write half
+   * - ``rst_rx_core_half``
+     - ``clk_core``
+     - the watchdog's ``core_half_reset``, set by a core reset and, after a
+       lost ``rgmii_rxc``, once the command processor holds no frame
+     - by the watchdog, in the same cycle as ``rx_reset_request``
+     - receive FIFO read half
+   * - ``rst_rx_board``
+     - ``clk_eth_rx``
+     - ``rst_core``
+     - by ``ssa_reset_sync`` ``rx_board_reset``
+     - MAC address copy in ``clk_eth_rx``, source toggles of the frame
+       counters
+   * - ``rst_divider``
+     - ``clk_eth_rx``
+     - ``rst_core``
+     - by ``ssa_reset_sync`` ``divider_reset`` in the watchdog
+     - watchdog divider, which is outside ``rst_rx``
+
+The RGMII ``IDDRX1F`` cells have no reset. The ``eclk_rx`` domain has no
+reset of its own. The sequencer stops it through the ``STOP`` input of
+``ECLKSYNCB`` and resets ``CLKDIVF`` while it is stopped, which realigns
+``clk_sample`` to the edge clock.
+
+A reset of one side of a crossing resets the other side's half of that
+crossing, and the crossing reopens only when both sides report reset done
+through a synchronized flag. The core halves of the retune mailboxes and the
+frame rings are reset only together with the sample reset.
+
+Release of the sample reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer (``ssa_sample_sequencer``) holds ``sample_reset_request`` and
+``rst_core_half`` from a core reset. It then waits until the clock monitor
+reports the input clock good and walks through these steps, each of the
+length that the specification gives (section Lost clock and recovery):
+
+1. Stop the edge clock (``eclk_stop`` high) and hold the clock monitor.
+2. Assert the ``CLKDIVF`` reset (``divider_reset`` high).
+3. Release the ``CLKDIVF`` reset while the edge clock is still stopped.
+4. Restart the edge clock.
+5. Release the clock monitor and drop ``sample_reset_request``.
+
+``rst_sample`` falls on the third ``clk_sample`` edge after that. The next
+edge sets the sample side's reset-done flag, which reaches ``clk_core``
+through two flip-flops, and the sequencer then drops ``rst_core_half``. If the
+clock is lost again before the flag is seen, the sequencer asserts the
+request again and waits for a good clock. After a loss of receiver lock or a
+RESYNC write, with the clock running, the sequencer skips steps 1 to 4 and
+holds the request for the time the specification gives.
+
+``eclk_stop`` and ``divider_reset`` are driven from ``clk_core`` without a
+synchronizer. ``ECLKSYNCB`` retimes ``STOP`` itself, and ``CLKDIVF`` is reset
+only while the edge clock is stopped.
+
+Release of the Ethernet resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The watchdog (``ssa_eth_watchdog``) watches ``rgmii_rxc`` divided by 16 in
+``clk_core``. It holds ``rx_reset_request`` and ``core_half_reset`` from a
+core reset until it has seen 64 toggles of the divided clock in a row, none
+more than 32 ``clk_core`` cycles apart, while ``phy_reset_n`` is high. It
+drops both in the same cycle, so the two halves of the receive FIFO never
+leave reset apart. When the divided clock has not toggled for 32 ``clk_core``
+cycles, the watchdog asserts ``rx_reset_request`` at once and
+``core_half_reset`` once the command processor holds no frame.
+
+The transmit FIFO opens when its write half has seen the read half's
+reset-done flag and the read half has seen the write half's. Both halves
+leave reset on the third edge of their own clock after the later of
+``rst_eth_tx`` and ``rst_core`` falls.
+
+Reset of one domain alone
+-------------------------
+
+A core reset resets every domain, as described above. This section gives
+what each other reset does when it occurs on its own while the engine runs.
+The network and register view of each case is in the interface description,
+section Resets.
+
+Sample domain
+~~~~~~~~~~~~~
+
+A lost input clock, a lost receiver lock or a write to RESYNC resets the
+sample domain alone. The sequencer raises ``fault`` for one cycle and
+increments the fault epoch in the same cycle as it asserts the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Outcome
+   * - Cleared
+     - The receiver with its alignment, lock, counters and capture state, the
+       zoom channels (untuned until their next retune), the frame ring write
+       sides and every frame in the rings, the sample halves of the retune
+       mailboxes and of the register bridge. In ``clk_core`` the core halves
+       of the same crossings are reset by ``rst_core_half``.
+   * - Acted on in ``clk_core``
+     - The FFT aborts the frame it is reading (``abort``), the averaging
+       unit voids every average in progress (``void_all``), the
+       discrimination unit clears the peak history of every candidate on
+       the epoch change, and the control block gives every tuned channel a
+       new tuning number and sends its settings again once the mailbox is
+       ready. A scheduler channel that holds a candidate restarts it from
+       its first average (``restart``).
+   * - Keeps running
+     - The back end, the clock monitor, the Ethernet MAC and the command
+       processor. The held and latest averages with their headers, the spur
+       list, the candidate list, the control registers and the session are
+       kept.
+   * - Seen by the host
+     - EPOCH rises by one and FAULTS counts the loss. STATUS bits 2 and 3
+       and ``led[1]`` are low while ``rst_core_half`` is high, and
+       ``led[3]`` lights for one second. Receiver registers below offset
+       0x800 end with a bus error.
+   * - Lost
+     - The averages in progress, the frames in the rings and in the FFT,
+       the peak history of every candidate in progress, and a retune that
+       the sample side had not acknowledged (it is sent again under the next
+       tuning number).
+   * - First access accepted
+     - The register bridge accepts a sample-domain access in the first
+       ``clk_core`` cycle with ``rst_core_half`` low. The retune mailbox is
+       ready two ``clk_core`` cycles later, when its own reset-done
+       synchronizer has seen the sample side. A frame ring reports a frame
+       ready at the earliest on the fourth ``clk_core`` edge after
+       ``rst_core_half`` falls, and only once its channel has written a
+       complete frame after a retune.
+
+Ethernet receive side
+~~~~~~~~~~~~~~~~~~~~~
+
+A lost ``rgmii_rxc`` resets the receive side alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Outcome
+   * - Cleared
+     - The receive MAC and the receive FIFO write half at once. The
+       receive FIFO read half once the command processor holds no frame.
+   * - Keeps running
+     - Everything in ``clk_core`` and ``clk_eth_tx``. The MAC address copy
+       in ``clk_eth_rx`` and the frame counters are outside ``rst_rx``
+       and are kept.
+   * - Seen by the host
+     - Nothing until the clock returns. ETH_STATUS bits 2 (receive clock
+       present) and 5 (receive FIFO open) are low during the reset.
+   * - Lost
+     - The frame on the wire when the clock stopped, every frame committed
+       to the FIFO but not yet taken by the command processor, and every
+       frame that arrives before the release.
+   * - First access accepted
+     - A frame whose preamble starts after the receive FIFO has opened
+       again. The FIFO opens a few cycles after ``rst_rx`` falls, when both
+       reset-done flags have been seen.
+
+Note that the FIFO read half stops fetching as soon as it sees the write
+half in reset, two ``clk_core`` cycles after the watchdog's request. A frame
+that the command processor has not read to its end by then cannot be
+finished. This happens when the clock stops while the command processor
+collects the data of a WRITE or copies an echo request. The watchdog then
+waits in its draining state for good, and the receive side stays in reset
+until the next core reset. A run of the Ethernet unit testbench with one
+added case showed it. A 16-word WRITE to registers that answer after 50
+cycles had its clock stopped after two accesses. The command processor
+stopped after five accesses, and 40 us after the clock returned the receive
+FIFO was still closed (ETH_STATUS low byte 0xD9) and a READ got no reply.
+This is an open fault of the RTL.
+
+Ethernet transmit side
+~~~~~~~~~~~~~~~~~~~~~~
+
+The transmit side is never reset alone in the image. Both sources of
+``rst_eth_tx``, the reset pin and the lock of ``eth_pll``, also assert
+``rst_core``, so a transmit reset is always part of a core reset. The
+Ethernet unit testbench drives ``rst_eth_tx`` on its own. That reset clears
+the transmit MAC and both transmit FIFO halves and drops a reply that is
+being written or sent. The session, the cached reply and everything else in
+``clk_core`` are kept. The first reply taken is one that the command
+processor starts after both FIFO halves report reset done.
+
+Edge clock and oscillator
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``eclk_rx`` is stopped and restarted only inside a sample reset, and
+``clk_osc`` drives no logic, so neither has a reset of its own.
+
+Clock crossings
+---------------
+
+nextpnr does not time paths between clocks, so every crossing is one of the
+structures below, and ``flow/check_crossings.py`` checks the routed delays
+in nextpnr's timing report against the list in ``flow/crossings.tsv``. It
+fails on any crossing endpoint that the list does not name and on any listed
+pattern that the routed design lacks. Each crossing's net delay plus 1 ns
+for clock-to-output and setup must be below the shorter of the two clock
+periods. That limit is 9.0 ns between ``clk_sample`` and ``clk_core`` and
+7.0 ns between ``clk_core`` and either Ethernet clock. The bits of a
+gray-coded bus must skew by less than one source period.
+
+Run the check on a routed report as follows::
+
+    python3 flow/check_crossings.py build/full/report_1.json
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Structure
+     - Worst routed delay, run 3 seed 1 (ns)
+     - Limit (ns)
+   * - Retune mailbox request (one per channel)
+     - ``clk_core``, ``clk_sample``
+     - toggle through two flip-flops (``sync_request``)
+     - 1.374
+     - 9.0
+   * - Retune mailbox acknowledge and reset done
+     - ``clk_sample``, ``clk_core``
+     - level through two flip-flops (``sync_acknowledge``, ``sync_done``)
+     - 1.554
+     - 9.0
+   * - Retune settings, 48 bits
+     - ``clk_core``, ``clk_sample``
+     - held stable in ``held`` from the request toggle until the
+       acknowledge returns, captured into ``retune``
+     - 2.889
+     - 9.0
+   * - Frame ring complete count
+     - ``clk_sample``, ``clk_core``
+     - 4-bit gray code through two flip-flops (``sync_complete``)
+     - 1.373
+     - 9.0
+   * - Frame ring release count
+     - ``clk_core``, ``clk_sample``
+     - 4-bit gray code through two flip-flops (``sync_release``)
+     - 1.378
+     - 9.0
+   * - Frame ring sample side out of reset
+     - ``clk_sample``, ``clk_core``
+     - level through two flip-flops (``sync_sample_up``)
+     - 4.425
+     - 9.0
+   * - Frame ring tags
+     - ``clk_sample``, ``clk_core``
+     - held stable from the complete count until the release, read by the
+       ring, the FFT and the averaging unit's header memory
+     - 7.697
+     - 9.0
+   * - Frame ring sample memory
+     - ``clk_sample``, ``clk_core``
+     - block RAM with one port on each clock, read only for frames that the
+       complete count covers
+     - not in the report
+     - 9.0
+   * - Ring overrun
+     - ``clk_sample``, ``clk_core``
+     - toggle pulse (``ssa_pulse_sync``)
+     - 2.186
+     - 9.0
+   * - Channel settling, receiver lock for STATUS
+     - ``clk_sample``, ``clk_core``
+     - level through two flip-flops (``u_settling_sync``, ``u_locked_sync``)
+     - 2.266
+     - 9.0
+   * - Sample reset done and receiver lock for the sequencer
+     - ``clk_sample``, ``clk_core``
+     - level through two flip-flops, reset while the sample reset is
+       requested (``done_sync``, ``lock_sync``)
+     - 2.215
+     - 9.0
+   * - Sample reset
+     - ``clk_core``, ``clk_sample``
+     - ``ssa_reset_sync`` (``sample_reset``)
+     - 1.210
+     - 9.0
+   * - Clock monitor toggle
+     - ``clk_sample``, ``clk_core``
+     - ``clk_sample`` divided by 32 through two flip-flops
+     - 1.122
+     - 9.0
+   * - Clock monitor count
+     - ``clk_sample``, ``clk_core``
+     - 12-bit gray code through two flip-flops
+     - 1.352
+     - 9.0
+   * - Clock monitor reset
+     - ``clk_core``, ``clk_sample``
+     - ``ssa_reset_sync`` (``monitor_reset``)
+     - 1.362
+     - 9.0
+   * - Register bridge request and acknowledge
+     - ``clk_core``, ``clk_sample`` and back
+     - levels through two flip-flops each, timeout of 256 ``clk_core``
+       cycles on the core side
+     - 1.404
+     - 9.0
+   * - Register bridge address, data and direction, 45 bits
+     - ``clk_core``, ``clk_sample``
+     - held stable from before the request rises until the acknowledge
+       falls
+     - 5.863
+     - 9.0
+   * - Register bridge answer and error, 33 bits
+     - ``clk_sample``, ``clk_core``
+     - held stable from before the acknowledge rises until the request
+       falls
+     - not in the report
+     - 9.0
+   * - Edge clock stop and divider reset
+     - ``clk_core``, edge clock cells
+     - no synchronizer (see above)
+     - not in the report
+     - none
+   * - Ethernet receive FIFO committed frames
+     - ``clk_eth_rx``, ``clk_core``
+     - gray-coded count of committed frames through two flip-flops. A frame
+       is committed only after a good FCS.
+     - 1.126
+     - 7.0
+   * - Ethernet receive FIFO read pointer
+     - ``clk_core``, ``clk_eth_rx``
+     - gray code through two flip-flops, walked one step per cycle so that
+       one bit changes at a time
+     - 1.127
+     - 7.0
+   * - Ethernet receive FIFO reset done, both ways
+     - ``clk_eth_rx``, ``clk_core`` and back
+     - level through two flip-flops
+     - 0.937
+     - 7.0
+   * - Ethernet receive FIFO memory
+     - ``clk_eth_rx``, ``clk_core``
+     - block RAM with one port on each clock, read only below the
+       committed count
+     - not in the report
+     - 7.0
+   * - Ethernet transmit FIFO committed frames
+     - ``clk_core``, ``clk_eth_tx``
+     - gray-coded count of committed frames through two flip-flops
+     - 1.384
+     - 7.0
+   * - Ethernet transmit FIFO read pointer
+     - ``clk_eth_tx``, ``clk_core``
+     - gray code through two flip-flops, walked one step per cycle
+     - 1.164
+     - 7.0
+   * - Ethernet transmit FIFO reset done, both ways
+     - ``clk_core``, ``clk_eth_tx`` and back
+     - level through two flip-flops
+     - 1.103
+     - 7.0
+   * - Ethernet transmit FIFO memory
+     - ``clk_core``, ``clk_eth_tx``
+     - block RAM with one port on each clock, read only below the
+       committed count
+     - not in the report
+     - 7.0
+   * - MAC address copy request and acknowledge
+     - ``clk_core``, ``clk_eth_rx`` and back
+     - toggles through two flip-flops each (``mac_to_rx``)
+     - 0.944
+     - 7.0
+   * - MAC address copy, 48 bits
+     - ``clk_core``, ``clk_eth_rx``
+     - held stable from the request toggle until the acknowledge returns.
+       The netlist names these capture cells after ``rx_fifo.accept``.
+     - 1.324, unlisted
+     - 7.0
+   * - Good frame, FCS error and dropped frame counts
+     - ``clk_eth_rx``, ``clk_core``
+     - toggle pulses (``ssa_pulse_sync``)
+     - 1.124
+     - 7.0
+   * - Receive clock watchdog
+     - ``clk_eth_rx``, ``clk_core``
+     - ``clk_eth_rx`` divided by 16 through two flip-flops
+     - 0.937
+     - 7.0
+   * - Receive resets
+     - ``clk_core``, ``clk_eth_rx``
+     - ``ssa_reset_sync`` (``rx_reset``, ``rx_board_reset``, watchdog
+       ``divider_reset``)
+     - 1.362
+     - 7.0
+   * - Transmit resets
+     - ``clk_core``, ``clk_eth_tx``, and ``clk_eth_tx``, ``clk_core``
+     - ``ssa_reset_sync`` (``tx_reset`` into ``clk_eth_tx``,
+       ``tx_core_reset`` into ``clk_core``)
+     - 1.923, unlisted
+     - 7.0
+   * - Board reset, PLL locks, ``phy_int_n``, ``phy_mdio``
+     - asynchronous, ``clk_core``
+     - ``ssa_reset_sync`` for the reset and locks, two flip-flops for the
+       PHY inputs. The check leaves pad paths to the I/O timing document.
+     - not checked
+     - none
+
+Results of run 3, seed 1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures in the table come from the routed report of run 3, seed 1
+(``build/full/report_1.json``), the worst endpoint of each listed pattern
+and of each unlisted group. Every crossing endpoint in that report is within
+its limit. The closest to their limit are the frame ring tags (7.697 ns)
+and an unlisted path into the sample reset sequencer (7.684 ns), both
+against 9.0 ns. The worst skew of a gray-coded bus is 0.609 ns
+(``tx_fifo.sync_commit``, limit 11.111 ns).
+
+The check itself fails on that report with 64 faults, and every fault is one
+of listing, not of delay::
+
+   check_crossings: 679 crossing endpoints, 36 listed patterns
+   check_crossings: FAULT listed crossing u_channel\.cic\.rst not found in the routed design
+   check_crossings: FAULT listed crossing u_eth\.fabric\.rx_fifo\.accept not found in the routed design
+   check_crossings: FAULT listed crossing u_eth\.fabric\.(rst_tx_core_half|tx_core_reset\.chain) not found in the routed design
+   check_crossings: 64 faults
+
+The channel's retune clear, which made the ``u_channel.cic.rst`` crossing,
+was taken out of the RTL before run 3. The other 61 faults are endpoints that
+the list does not match, in seven groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source, capture cell
+     - Clocks
+     - Endpoints
+     - Worst (ns)
+     - Limit (ns)
+     - Crossing in the table above
+   * - ``mac_to_rx.held``, cells named after ``rx_ctl_rise``
+     - ``clk_core``, ``clk_eth_rx``
+     - 48
+     - 1.324
+     - 7.0
+     - MAC address copy
+   * - ``tx_core_reset.rst_in``, ``tx_reset.chain`` and ``rst_tx``
+     - ``clk_core``, ``clk_eth_tx``
+     - 6
+     - 1.923
+     - 7.0
+     - transmit resets
+   * - ``receiver.capture_arm``
+     - ``clk_core``, ``clk_sample``
+     - 2
+     - 4.185
+     - 9.0
+     - register bridge address and data
+   * - ``sequencer.sample_reset_request``, ``rst_sample_local``
+     - ``clk_core``, ``clk_sample``
+     - 1
+     - 1.193
+     - 9.0
+     - sample reset (last stage of the chain)
+   * - nets into ``sequencer.divider_reset``
+     - ``clk_sample``, ``clk_core``
+     - 2
+     - 7.684
+     - 9.0
+     - none found
+   * - nets into ``sequencer.eclk_stop``
+     - ``clk_sample``, ``clk_core``
+     - 2
+     - 7.040
+     - 9.0
+     - none found
+
+The last two groups end on ``clk_core`` registers of the sequencer whose
+netlist names derive from ``divider_reset`` and ``eclk_stop``, from nets that
+the report times from ``clk_sample``. The RTL of the sequencer reads no
+``clk_sample`` signal except through ``done_sync`` and ``lock_sync``, and
+these paths were not traced further. The
+register bridge answer and the three block RAM crossings have no endpoint in
+the report, so the check does not see them.
