@@ -96,10 +96,9 @@ reset.
      - Clears
    * - ``rst_core``
      - ``clk_core``
-     - ``board_reset_n`` low, or either PLL out of lock
-       (``plls_locked`` is the AND of both ``LOCK`` outputs)
-     - by ``ssa_reset_sync`` ``core_reset`` once the pin is high and both
-       PLLs are locked, then through ``core_reset_buffer``
+     - ``board_reset_n`` low, or ``core_pll`` out of lock
+     - by ``ssa_reset_sync`` ``core_reset`` once the pin is high and
+       ``core_pll`` is locked, then through ``core_reset_buffer``
      - the ``clk_core`` logic, and through the resets below every other
        domain
    * - ``rst_eth_tx``
@@ -322,12 +321,10 @@ This is an open fault of the RTL.
 Ethernet transmit side
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The transmit side is never reset alone in the image. Both sources of
-``rst_eth_tx``, the reset pin and the lock of ``eth_pll``, also assert
-``rst_core``, so a transmit reset is always part of a core reset. The
-Ethernet unit testbench drives ``rst_eth_tx`` on its own. That reset clears
-the transmit MAC and both transmit FIFO halves and drops a reply that is
-being written or sent. The session, the cached reply and everything else in
+A loss of ``eth_pll`` lock asserts ``rst_eth_tx`` alone, because the core
+reset follows the reset pin and ``core_pll`` only. That reset clears the
+transmit MAC and both transmit FIFO halves and drops a reply that is being
+written or sent. The session, the cached reply and everything else in
 ``clk_core`` are kept. The first reply taken is one that the command
 processor starts after both FIFO halves report reset done.
 
