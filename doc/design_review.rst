@@ -92,8 +92,10 @@ Limits, errors and mode changes
        arbiter drops frames of an old tuning.
      - Top-level testbench with a front-end clock stop in mid-traffic: no
        touched average completes and averaging resumes with a new tuning
-       number. A stop during an FFT read and during a retune handshake is
-       not run separately.
+       number. The clock-stop cases (``tb/top/run.sh stops``) stop the clock
+       during the FFT read of the channel's frame, during a retune handshake,
+       during the last pass of an average after a spur was declared in it,
+       and while the host reads a held buffer.
    * - L4
      - A divided toggle counted over 10 us misses a restart at 93 MHz and
        sees a fall to 85 MHz only after 16 us.
