@@ -305,18 +305,22 @@ A lost ``rgmii_rxc`` resets the receive side alone.
        again. The FIFO opens a few cycles after ``rst_rx`` falls, when both
        reset-done flags have been seen.
 
-Note that the FIFO read half stops fetching as soon as it sees the write
-half in reset, two ``clk_core`` cycles after the watchdog's request. A frame
-that the command processor has not read to its end by then cannot be
-finished. This happens when the clock stops while the command processor
-collects the data of a WRITE or copies an echo request. The watchdog then
-waits in its draining state for good, and the receive side stays in reset
-until the next core reset. A run of the Ethernet unit testbench with one
-added case showed it. A 16-word WRITE to registers that answer after 50
-cycles had its clock stopped after two accesses. The command processor
-stopped after five accesses, and 40 us after the clock returned the receive
-FIFO was still closed (ETH_STATUS low byte 0xD9) and a READ got no reply.
-This is an open fault of the RTL.
+The frame that the command processor holds is read to its end before the
+read half is reset. The watchdog asserts the write half's reset and enters
+its draining state in the same ``clk_core`` cycle. While it drains, the read
+half freezes its copy of the committed frame count and keeps fetching
+without the write half's done flag, because that reset clears both. The
+cleared count needs at least two more ``clk_core`` edges to pass the
+synchronizer, so the frozen count is always one that the write half
+published. The committed bytes stay in the FIFO memory, because nothing is
+written while the write half is in reset, and the write half is not
+released before the read half has been reset. The drain therefore lasts as
+long as the command processor needs for its frame and bus accesses, and it
+never waits for ``rgmii_rxc``. In the Ethernet unit testbench, a 16-word
+WRITE to registers that answer after 50 cycles had its clock stopped after
+two accesses. All 16 words were written once, the reply had arrived 9.9 us
+after the stop, the receive side was released 4.2 us after the clock
+returned, and a READ sent at that moment was answered.
 
 Ethernet transmit side
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -389,10 +389,11 @@ been seen on the other side.
      - everything, the PHY (``phy_reset_n``) included
    * - receive clock lost
      - receive MAC and receive FIFO write half at once. The core half of
-       the FIFO is reset once the engine has finished the frame it holds.
-       The receive side is released when the clock has toggled
-       ``WATCHDOG_GOOD_EDGES`` times in a row and ``phy_reset_n`` is high.
-       Frames committed but not yet taken by the engine are lost.
+       the FIFO keeps delivering committed bytes until the engine has
+       finished the frame it holds, and is reset then. The receive side is
+       released when the clock has toggled ``WATCHDOG_GOOD_EDGES`` times in
+       a row and ``phy_reset_n`` is high. Frames committed but not yet taken
+       by the engine are lost.
    * - ``rst_eth_tx``
      - transmit MAC, both halves of the transmit FIFO and the output DDR
        cells
@@ -401,6 +402,20 @@ The watchdog divides ``clk_eth_rx`` by 16 with a counter that only a core
 reset clears, and watches its top bit in ``clk_core``. A stop was reported
 0.37 us after it happened in the testbench, and the receive side opened again
 4.2 us after the clock returned.
+
+After a stop the watchdog drains. It asserts the write half's reset and
+raises ``drain`` in the same cycle, and it resets the core half only when
+the engine is idle. During the drain the FIFO's read half fetches without
+the write half's done flag and freezes its copy of the committed count,
+because the write half's reset clears both. The cleared count needs two more ``clk_core``
+edges to leave its synchronizer, so the frozen count is always a published
+one. Nothing is written into the FIFO memory while the write half is in
+reset, and it stays in reset until the core half has been reset too. The
+drain is therefore bounded by the engine's own work and never waits for the
+receive clock. The engine blocks new frames while ``drain`` is high. In the
+testbench, a 16-word WRITE to the 50-cycle addresses had its clock stopped
+after two accesses, and all 16 words were written once and answered 9.9 us
+after the stop.
 
 .. list-table:: Clock crossings
    :header-rows: 1
@@ -583,7 +598,7 @@ Verification
 You run the unit testbench from the repository root with
 ``tb/unit/eth/run.sh``. It builds ``tb/unit/eth/tb_eth.sv`` and
 ``tb_eth.cpp`` with Verilator against the cell models in ``sim/ecp5``, runs
-for about 1.6 ms of simulated time (about half a minute with the build),
+for about 1.7 ms of simulated time (about half a minute with the build),
 prints each case and ends with ``N passed, N failed``. It fails when a cell model is missing or the RTL
 or testbench has a lint warning.
 
@@ -644,6 +659,17 @@ the MDC period and high time, the turnaround bits and the reset timing.
      - clock stopped in a frame with two committed requests queued behind a
        slow one. The slow one completes, the queued ones never run, the first
        request after the restart runs once with the right data
+   * - receive clock stopped while a WRITE is executed
+     - a 16-word WRITE to the 50-cycle addresses, wholly received, with the
+       clock stopped after two accesses. Every word is written exactly once
+       and the WRITE is answered with the clock stopped, the receive side is
+       closed until the restart, and a READ sent when ETH_STATUS bit 2 rises
+       again is answered at its first send with the written words
+   * - receive clock stopped in mid-frame
+     - a 64-word WRITE cut halfway with the engine idle, the rest of it sent
+       after the restart. No access and no reply, the frame is not counted
+       as kept, and a retry with the same sequence number and a READ behind
+       it are both answered, 128 accesses and two frames kept
    * - transmit side reset alone
      - reset while a reply is on the wire and while one is built, the retry
        is answered from the cache
@@ -691,6 +717,22 @@ Each check was shown to fail on a planted fault in a copy of the RTL:
      - status 2, two largest frames, ARP, echo and commands
    * - echo byte 1,200 inverted in bit 0 by the emitter
      - ping, two largest frames, ARP, echo and commands
+   * - read half stopped by the write half's reset during a drain (the
+       RTL before the committed count was frozen)
+     - receive clock stopped while a WRITE is executed, and the two cases
+       after it, because the receive side stayed closed until the next core
+       reset
+   * - write half not reset after a clock loss
+     - receive clock stopped (L2), receive clock stopped while a WRITE is
+       executed, receive clock stopped in mid-frame, transmit reset
+   * - neither half reset after a clock loss
+     - receive clock stopped (L2), receive clock stopped while a WRITE is
+       executed, receive clock stopped in mid-frame
+   * - receive clock reported present while the watchdog drains
+     - receive clock stopped (L2), receive clock stopped while a WRITE is
+       executed
+   * - receive side released without the 64 good toggles
+     - receive clock stopped while a WRITE is executed
    * - write half opened without the read half's done flag
      - none, see below
 
@@ -705,6 +747,11 @@ and echo requests, in the other order failed the order and data checks. Bus
 errors at 0x47F and 0x1080 failed the WRITE status checks. The checks that
 each WRITE reply parses and comes in its place were not seen to fail on a
 fault of their own.
+
+In the clock-stop cases, stopping the clock only after the sixteenth access
+failed the check that the WRITE is still in execution at the stop. In the
+mid-frame case, the checks that the cut frame is not counted as kept and
+that the replies after the restart parse were not seen to fail.
 
 Known limits
 ------------

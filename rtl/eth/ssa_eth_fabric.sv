@@ -149,7 +149,8 @@ module ssa_eth_fabric #(
         .read_data      (rx_data),
         .read_ready     (rx_ready),
         .read_rewind    (rx_rewind),
-        .read_release   (rx_release)
+        .read_release   (rx_release),
+        .read_drain     (rx_drain)
     );
 
     // Process commands
@@ -215,7 +216,8 @@ module ssa_eth_fabric #(
         .read_data      (tx_data),
         .read_ready     (tx_ready),
         .read_rewind    (1'b0),
-        .read_release   (tx_release)
+        .read_release   (tx_release),
+        .read_drain     (1'b0)
     );
 
     ssa_eth_tx_mac tx_mac (

@@ -21,7 +21,8 @@ module ssa_eth_fifo #(
     output logic [8:0]            read_data,
     input  logic                  read_ready,
     input  logic                  read_rewind,
-    input  logic                  read_release
+    input  logic                  read_release,
+    input  logic                  read_drain
 );
 
     import ssa_gray::*;
@@ -54,6 +55,7 @@ module ssa_eth_fifo #(
     logic       read_done;
     logic       write_done_seen;
     logic       ended;
+    logic       deliver;
     logic       fetch;
     logic       take;
     logic       arrival;
@@ -137,10 +139,15 @@ module ssa_eth_fifo #(
     assign arrival = stage_valid[1];
     assign last_arrival = arrival && ram_data[8];
 
+    // Keep delivering committed frames during a drain, while the write half
+    // is held in reset and shows no done flag. Only the read half's own reset
+    // ends the drain.
+    assign deliver = read_done && (write_done_seen || read_drain);
+
     // Drop the fetches issued behind the byte with the end mark when it
     // arrives. They read past the frame, and the next frame must not be seen
     // before this one is released.
-    assign fetch = read_open && commit_count_seen != frames_released && !ended
+    assign fetch = deliver && commit_count_seen != frames_released && !ended
                    && queued + 3'(stage_valid[0]) + 3'(stage_valid[1]) < 3'd4
                    && !read_rewind && !read_release;
 
@@ -162,8 +169,13 @@ module ssa_eth_fifo #(
             tail              <= '0;
             queued            <= '0;
         end else begin
-            read_done         <= 1'b1;
-            commit_count_seen <= POINTER_BITS'(from_gray(16'(commit_gray_seen)));
+            read_done <= 1'b1;
+
+            // Freeze the committed count for a drain. The drain starts in the
+            // cycle that asserts the write half's reset, and the cleared count
+            // needs two more edges to leave the synchronizer, so every value
+            // taken before the freeze is one the write half published.
+            if (!read_drain) commit_count_seen <= POINTER_BITS'(from_gray(16'(commit_gray_seen)));
 
             // Walk the published pointer up to the frame start one step at a time
             if (walk != start) walk <= walk + 1'b1;

@@ -53,7 +53,9 @@ module ssa_eth_watchdog #(
 
     // Let the engine finish the frame it holds before the core half is reset
     // after a loss. The receive side stays in reset until that has happened,
-    // so the two halves never come out of reset apart.
+    // so the two halves never come out of reset apart. The FIFO's read half
+    // keeps delivering committed bytes during the drain, so the wait never
+    // depends on the stopped clock.
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
             toggle_last      <= 1'b0;

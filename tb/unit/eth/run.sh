@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(pwd)
-build=$root/build/eth/tb
+build=${ETH_TB_BUILD:-$root/build/eth/tb}
 mkdir -p "$build"
 
 models=()
@@ -23,7 +23,7 @@ for file in rtl/eth/*.sv; do
 done
 
 echo "verilating"
-verilator --cc --exe --build -j 3 --no-timing -Wall -Wno-fatal --top-module tb_eth \
+verilator --cc --exe --build -j 2 --no-timing -Wall -Wno-fatal --top-module tb_eth \
     --Mdir "$build/obj" -o tb_eth \
     -CFLAGS "-O2 -std=c++17 -I$root/tb/common" \
     "${models[@]}" "${rtl[@]}" tb/unit/eth/tb_eth.sv \

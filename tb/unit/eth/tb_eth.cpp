@@ -1165,6 +1165,128 @@ void reset_cases(Tests& t, Bench& b) {
         t.check((b.status() & 0x24) == 0x24, "receive side not open again");
     });
 
+    t.run_case("receive clock stopped while a WRITE is executed", [&] {
+        // Send a WRITE to the 50-cycle addresses
+        std::vector<uint32_t> words(16);
+        for (uint32_t i = 0; i < 16; i++) words[i] = 0x3c000000 | i * 0x00010101;
+        const size_t before = t.accesses();
+        const Bytes write = client.write(0x400, words);
+        b.drain_frames();
+        b.send(write);
+
+        // Stop the clock after two of its accesses
+        b.run_until([&] { return !b.line_out.busy() && t.accesses() >= before + 2; }, 50 * kMicrosecond);
+        b.stop_rx_clock();
+        const uint64_t stopped = b.now();
+        const size_t at_stop = t.accesses() - before;
+        std::printf("  accesses done when the clock stops: %zu of 16\n", at_stop);
+        t.check(at_stop >= 2 && at_stop < 16, "the WRITE was not in execution when the clock stopped");
+        b.run_until([&] { return (b.status() & 0x4) == 0; }, 5 * kMicrosecond);
+        std::printf("  loss reported after %.2f us\n", (b.now() - stopped) / 1e6);
+        t.check((b.status() & 0x4) == 0, "lost receive clock not reported");
+
+        // Expect the WRITE to finish and be answered
+        auto received = b.wait_frame(60 * kMicrosecond);
+        std::printf("  %zu accesses, WRITE answered %.2f us after the stop\n", t.accesses() - before,
+                    (b.now() - stopped) / 1e6);
+        t.check(received && received->good, "WRITE not answered with the clock stopped");
+        if (received && received->good) {
+            std::string why;
+            auto reply = host::parse_reply(b.addresses(), received->bytes, &why);
+            t.check(reply && client.matches(*reply) && reply->status == host::kSuccess,
+                    "WRITE reply wrong: " + why);
+        }
+        b.run_until([&] { return (b.status() & 0x20) == 0; }, 5 * kMicrosecond);
+        t.check((b.status() & 0x20) == 0, "receive FIFO not closed after the WRITE");
+        b.run(10 * kMicrosecond);
+        t.check((b.status() & 0x24) == 0, "receive side open with the clock stopped");
+
+        // Check that every word is written exactly once
+        std::vector<int> writes(16, 0);
+        for (size_t i = before; i < b.slave.log.size(); i++) {
+            const auto& access = b.slave.log[i];
+            if (access.write && access.address >= 0x400 && access.address < 0x410 &&
+                access.data == words[access.address - 0x400]) {
+                writes[access.address - 0x400]++;
+            } else {
+                t.fail("unexpected access at " + hex(access.address));
+            }
+        }
+        t.check(std::all_of(writes.begin(), writes.end(), [](int n) { return n == 1; }),
+                "a word of the WRITE was not written exactly once");
+
+        // Send a READ as soon as the receive side is released
+        b.start_rx_clock();
+        const uint64_t restarted = b.now();
+        b.run_until([&] { return (b.status() & 0x4) != 0; }, 20 * kMicrosecond);
+        std::printf("  receive side released %.2f us after the restart\n", (b.now() - restarted) / 1e6);
+        t.check((b.status() & 0x4) != 0, "receive side not released after the restart");
+        const size_t reads_before = t.accesses();
+        auto reply = t.exchange(client.read(0x400, 16), 50 * kMicrosecond);
+        t.check(reply && client.matches(*reply) && reply->status == host::kSuccess,
+                "READ after the restart not answered at the first send");
+        if (reply) t.check(host::reply_words(*reply) == words, "READ after the restart returns other data");
+        t.check(t.accesses() == reads_before + 16, "reads after the restart: " +
+                                                        std::to_string(t.accesses() - reads_before));
+        t.check((b.status() & 0x24) == 0x24, "receive side not open again");
+    });
+
+    t.run_case("receive clock stopped in mid-frame", [&] {
+        const auto good_frames = [&] { return (b.status() >> 8) & 0xff; };
+        std::vector<uint32_t> words(64);
+        for (uint32_t i = 0; i < 64; i++) words[i] = 0xc3000000 | i * 0x00020202;
+        const size_t before = t.accesses();
+        const uint32_t good_before = good_frames();
+        const Bytes write = client.write(0x500, words);
+        const host::RequestHeader write_header = client.last_header();
+
+        // Stop the clock halfway through the frame
+        b.drain_frames();
+        b.send(write);
+        b.run_until([&] { return b.line_out.bytes_left() < write.size() / 2; }, 20 * kMicrosecond);
+        b.stop_rx_clock();
+        std::printf("  clock stopped with %zu bytes of the frame left on the line\n", b.line_out.bytes_left());
+        b.run_until([&] { return (b.status() & 0x24) == 0; }, 5 * kMicrosecond);
+        t.check((b.status() & 0x24) == 0, "receive side not closed after the stop");
+        auto lost = b.wait_frame(20 * kMicrosecond);
+        t.check(!lost, "the cut frame got a reply");
+        t.check(t.accesses() == before, "the cut frame reached the bus");
+
+        // Restart the clock, which sends the rest of the cut frame
+        b.start_rx_clock();
+        const uint64_t restarted = b.now();
+        b.run_until([&] { return (b.status() & 0x24) == 0x24; }, 20 * kMicrosecond);
+        std::printf("  receive side open again %.2f us after the restart\n", (b.now() - restarted) / 1e6);
+        t.check((b.status() & 0x24) == 0x24, "receive side not open again");
+        t.check(good_frames() == good_before, "the cut frame was kept");
+
+        // Retry the WRITE with its sequence number, with a READ behind it
+        const Bytes read = client.read(0x500, 64);
+        b.drain_frames();
+        b.send(write);
+        b.send(read);
+        std::vector<host::Reply> replies;
+        while (replies.size() < 2) {
+            auto frame = b.wait_frame(100 * kMicrosecond);
+            if (!frame) break;
+            auto reply = frame->good ? host::parse_reply(b.addresses(), frame->bytes, nullptr) : std::nullopt;
+            t.check(reply.has_value(), "bad reply after the restart");
+            if (reply) replies.push_back(*reply);
+        }
+        t.check(replies.size() == 2, "replies after the restart: " + std::to_string(replies.size()) + " of 2");
+        if (replies.size() >= 1) {
+            t.check(replies[0].header.sequence == write_header.sequence && replies[0].status == host::kSuccess,
+                    "retried WRITE not answered first with success");
+        }
+        if (replies.size() >= 2) {
+            t.check(client.matches(replies[1]) && host::reply_words(replies[1]) == words,
+                    "READ behind the retry returns other data");
+        }
+        t.check(t.accesses() == before + 128, "accesses after the restart: " + std::to_string(t.accesses() - before));
+        t.check(good_frames() == ((good_before + 2) & 0xff), "frames kept after the restart: " +
+                                                                  std::to_string((good_frames() - good_before) & 0xff));
+    });
+
     t.run_case("transmit side reset alone", [&] {
         // reset in the middle of a reply on the wire
         const size_t before = t.accesses();
