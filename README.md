@@ -15,6 +15,8 @@ The documents are in `doc/`:
 | Specification | formats, arithmetic, rates, clocks and resets, lost-clock recovery |
 | Interface description | ports, host protocol, register map, readout, colliding requests |
 | Pin and bank plan | every port's ball, bank and I/O standard (frozen) |
+| Clock and reset plan | every clock and reset, what a reset of one domain does, the crossings with their routed bounds |
+| Floorplan | the regions of the device, the units and block RAM in each |
 | I/O timing | budgets of the LVDS, SRAM, RGMII and MDIO interfaces |
 | Design review | the review findings, their fixes and the tests that cover them |
 | Model | the bit-exact C++ model, the phase-stream generator and the campaign |
@@ -33,22 +35,24 @@ Verilator, Icarus Verilog, g++ and Python 3 with NumPy. The test command is
 which runs every check that CI runs and ends with a line `N passed, N failed`.
 CI calls it through `.ci/run`, which installs what is missing first. The
 checks are the tool and table checks, lint of the whole design, the model's
-unit tests, the pin and crossing checks with their bad inputs, every unit
-testbench, the top-level testbench, the planted-bug table, a quick detection
-campaign and a full synthesis, place and route and pack. The place and route
-alone takes about an hour, so CI runs well past its twenty-minute aim. A
-check listed in `tests/known_misses.txt` may fail without failing CI, and it
-is still counted as failed.
+unit tests, the pin, crossing, I/O register and run-summary checks with their
+bad inputs, the hold check on a small bad design, every unit testbench, the
+top-level testbench (short run, reset cases and clock-stop cases), the
+planted-bug table, a quick detection campaign, and synthesis of the whole
+design packed for the device with the frozen pins (`nextpnr-ecp5
+--pack-only`). A check listed in `tests/known_misses.txt` may fail without
+failing CI, and it is still counted as failed.
 
 Results that take longer are made outside CI:
 
 | Target | Result |
 |---|---|
+| `make full` | place and route on four seeds side by side, each judged on its final timing section with hold, endpoint ranking, crossing check on every routed seed, I/O register check, placement picture and bitstream of the committed seed |
+| `make sustained` | the full-length sustained-rate run in Verilator |
 | `make model` | both Murphi models (needs the `rumur` package) |
 | `make campaign` | the detection campaign on generated streams |
 | `make ooc` | out-of-context timing of each unit |
-| `make full` | full-size place and route on four seeds, crossing check, placement picture |
-| `make results` | all of the above from committed files |
+| `make release` | every full-size result from a clean checkout: `make full`, the sustained-rate run, the netlist smoke test, the four-state run, the campaign, the Murphi models and coverage |
 
 `make tables` regenerates the coefficient tables in `rtl/tables/` and
 `model/tables_gen.h`, which are generated files committed with their
