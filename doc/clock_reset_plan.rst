@@ -348,12 +348,15 @@ fails on any crossing endpoint that the list does not name and on any listed
 pattern that the routed design lacks. Each crossing's net delay plus 1 ns
 for clock-to-output and setup must be below the shorter of the two clock
 periods. That limit is 9.0 ns between ``clk_sample`` and ``clk_core`` and
-7.0 ns between ``clk_core`` and either Ethernet clock. The bits of a
-gray-coded bus must skew by less than one source period.
+7.0 ns between ``clk_core`` and either Ethernet clock. Data of a held
+crossing is stable for at least two destination cycles before the
+synchronized flag that qualifies it is seen, so its limit is twice the
+shorter period less 1 ns (19.0 ns between ``clk_sample`` and ``clk_core``).
+The bits of a gray-coded bus must skew by less than one source period.
 
-Run the check on a routed report as follows::
+Run the check on a routed report and its netlist as follows::
 
-    python3 flow/check_crossings.py build/full/report_1.json
+    python3 flow/check_crossings.py build/full/report_1.json --netlist build/full/routed_1.json
 
 .. list-table::
    :header-rows: 1

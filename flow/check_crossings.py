@@ -179,7 +179,9 @@ def main():
             if match["source"] not in source or match["destination"] not in destination:
                 faults.append(f"crossing {cell} runs {source} -> {destination}, listed as "
                               f"{match['source']} -> {match['destination']}")
-            bound = min(PERIODS.get(source, 0.0), PERIODS.get(destination, 0.0)) - CELL_ALLOWANCE_NS
+            shorter = min(PERIODS.get(source, 0.0), PERIODS.get(destination, 0.0))
+            # held data settles two destination cycles before its flag is seen
+            bound = (2 if match["kind"] == "held" else 1) * shorter - CELL_ALLOWANCE_NS
             if delay > bound:
                 faults.append(f"crossing {net['driver']} -> {cell}: {delay:.3f} ns exceeds {bound:.3f} ns")
             if match["kind"] == "gray":

@@ -1,24 +1,18 @@
 # Vertical split of the die, applied before placement
 
-# left part at full height for the receiver and channels
-ctx.createRectangularRegion("front", 2, 2, 84, 93)
+# left part at full height for the receiver, channels and rings: their 130
+# EBR take 81% of the 160 EBR sites up to column 93
+ctx.createRectangularRegion("front", 2, 2, 93, 93)
 # right half for the back end, under bank 1 and beside bank 2
 ctx.createRectangularRegion("back", 60, 2, 124, 93)
 
 FRONT = ("u_receiver", "u_lvds_rx", "g_channel")
 BACK = ("u_fft", "u_avg", "u_control", "u_eth", "u_disc", "u_sched")
 
-# The frame rings are left free. With their 96 EBR held in the front region
-# (130 of its 144 EBR sites), the static placer left 32 block RAMs
-# overlapping on some seeds and never converged.
-FREE = (".u_ring.",)
-
 # constrain logic cells by the first level of their hierarchical name
 placed = {"front": 0, "back": 0}
 for name, cell in ctx.cells:
     if cell.type in ("TRELLIS_IO", "EHXPLLL", "DCCA", "ECLKSYNCB", "CLKDIVF", "IOLOGIC", "SIOLOGIC"):
-        continue
-    if any(part in name for part in FREE):
         continue
     top = name.split(".")[0]
     if top.startswith(FRONT):

@@ -28,18 +28,22 @@ expect bad_no_section.json fail
 # a crossing through logic, matched by the source line of its launching register
 cases_list=$cases/logic_list.tsv
 expect_logic() {
-  local netlist=$1 want=$2 status
-  python3 flow/check_crossings.py "$cases/logic_report.json" --list "$cases_list" --netlist "$cases/$netlist" > /dev/null 2>&1
+  local netlist=$1 want=$2 report=${3:-logic_report.json} status
+  python3 flow/check_crossings.py "$cases/$report" --list "$cases_list" --netlist "$cases/$netlist" > /dev/null 2>&1
   status=$?
   if { [ "$want" = pass ] && [ $status -eq 0 ]; } || { [ "$want" = fail ] && [ $status -ne 0 ]; }; then
-    echo "PASS $netlist: check ${want}ed as expected"
+    echo "PASS $netlist with $report: check ${want}ed as expected"
     passed=$((passed + 1))
   else
-    echo "FAIL $netlist: expected the check to $want, status $status"
+    echo "FAIL $netlist with $report: expected the check to $want, status $status"
     failed=$((failed + 1))
   fi
 }
 expect_logic logic_netlist_good.json pass
 expect_logic logic_netlist_bad.json fail
+
+# held data gets two destination cycles
+expect_logic logic_netlist_good.json pass logic_report_held.json
+expect_logic logic_netlist_good.json fail logic_report_slow.json
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

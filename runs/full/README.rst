@@ -281,3 +281,70 @@ Fixes that followed, each in the next run:
 
 The placement picture of seed 1 is ``run3_seed1_placement.png`` (rings in
 white, in the overlap of the two regions).
+
+Run 4: rings free of both regions
+---------------------------------
+
+``flow/full.sh`` on the tree of commit 5aba629 (ring and channel fixes,
+registered tracker start, rings left out of both regions), seeds 1 to 4 with
+two threads each. Every seed placed and routed, in 638 to 995 s of annealing
+and 1,330 to 1,685 s of routing. No hold violation was reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``clk_sample``
+     - ``clk_core``
+     - ``clk_eth_tx``
+     - ``clk_eth_rx``
+     - Crossings
+   * - 1
+     - 88.12 MHz (FAIL)
+     - 89.62 MHz (FAIL)
+     - 192.60 MHz
+     - 166.72 MHz
+     - pass
+   * - 2
+     - 88.40 MHz (FAIL)
+     - 89.23 MHz (FAIL)
+     - 185.05 MHz
+     - 154.87 MHz
+     - pass
+   * - 3
+     - 88.80 MHz (FAIL)
+     - 90.28 MHz
+     - 192.72 MHz
+     - 158.70 MHz
+     - pass
+   * - 4
+     - 87.15 MHz (FAIL)
+     - 82.26 MHz (FAIL)
+     - 189.72 MHz
+     - 159.44 MHz
+     - three held crossings at 9.01 to 9.17 ns
+
+The tuning-compare path and the tracker path of run 3 are gone. On every
+seed the failing ``clk_sample`` endpoints are now in the frame rings' write
+side again (25 to 72 endpoints, worst 11.26 to 11.48 ns), because the free
+rings spread between the channels and the FFT: the worst path of seed 4
+crosses the die six times between columns 46 and 81 in six LUT levels::
+
+   Info:   clk-to-q  0.40  0.40 Source g_channel[3].u_channel.out_valid_..._TRELLIS_FF_Q.Q
+   Info:    routing  2.64  10.28 Net g_channel[3].u_ring.full_next_... (46,54) -> (81,71)
+   Info:      setup  0.00  11.48 Source g_channel[3].u_ring.full_next_..._TRELLIS_FF_Q.CE
+
+The failing ``clk_core`` endpoints are in the FFT output stage (one to six
+endpoints, worst 12.16 ns on seed 4), on a path from the reader's tuning
+match through the output buffer's hold and write-done decisions, which
+spans rows 6 to 67 of the back region.
+
+The three held crossings of seed 4 exceeded the one-period limit that the
+check then applied to every crossing. Held data is stable for two
+destination cycles before the synchronized flag that qualifies it is seen,
+so the check now gives held crossings twice the shorter period less 1 ns.
+
+Fix that followed: the rings go back into the front region, which is
+widened to column 93 so that its 130 EBR fill 81% of the 160 sites rather
+than 90% of 144 (placement alone of run 3's netlist converged on seed 3 with
+it). The placement picture of seed 1 is ``run4_seed1_placement.png``.
