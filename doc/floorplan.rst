@@ -11,17 +11,18 @@ pins of bank 2. The SRAM address and control outputs of bank 0 cross above
 the channels as registered outputs with one extra pipeline stage.
 
 The frame rings are where the two halves meet: each is written by its
-channel on ``clk_sample`` and read by the FFT on ``clk_core``. They are left
-out of both regions, so the placer puts each ring between its channel and
-the FFT.
+channel on ``clk_sample`` and read by the FFT on ``clk_core``. They stay in
+the front region with their channels, whose write-side logic they share a
+cycle with, and the front region reaches into the back region so that the
+rings can sit next to the FFT.
 
 Regions
 -------
 
 ``flow/regions.py`` is run by nextpnr before placement. It constrains every
 cell by the first level of its hierarchical name and leaves the I/O cells,
-the PLLs, the clock buffers and the frame rings free. The two regions
-overlap in columns 60 to 84.
+the PLLs and the clock buffers free. The two regions overlap in columns 60
+to 93.
 
 .. list-table::
    :header-rows: 1
@@ -32,23 +33,18 @@ overlap in columns 60 to 84.
      - EBR used / sites
      - Multipliers used / sites
    * - front
-     - 2 to 84, full height
-     - receiver, LVDS input logic, zoom channels
-     - 34 / 144
-     - 64 / 108
+     - 2 to 93, full height
+     - receiver, LVDS input logic, zoom channels, frame rings
+     - 130 / 160
+     - 64 / 120
    * - back
      - 60 to 124, full height
      - FFT, averaging, discrimination, scheduler, Ethernet, control
-     - 57 / 108
+     - 58 / 108
      - 46 / 78
-   * - none
-     - whole die
-     - frame rings, I/O cells, PLLs, clock buffers
-     - 96 / 208
-     - 0
 
 The device has EBR in 52 columns of four (208) and multipliers in 52
-columns of three (156). The columns up to 84 hold 36 of each kind, the
+columns of three (156). The columns up to 93 hold 40 of each kind, the
 columns from 60 on hold 27 EBR columns and 26 multiplier columns.
 
 Block RAM by unit
@@ -83,9 +79,9 @@ Block RAM by unit
      - 0
      - candidate list, spur list
    * - Ethernet
-     - 3
+     - 4
      - 0
-     - receive and transmit FIFOs, reply cache
+     - receive FIFO (two banks), transmit FIFO, reply cache
    * - Receiver
      - 2
      - 0
@@ -98,10 +94,12 @@ Block RAM by unit
 Block RAM fill
 --------------
 
-The design holds 187 of the 208 EBR (90%). With the frame rings constrained
-to the front region as well, the front region held 130 EBR on 144 sites, and
-the static placer left 32 block RAMs overlapping on some seeds without
-converging (run 1 seed 2 and run 3 seed 3, see the run records under
-``runs/full``). With the rings free, the same netlist placed on both of those
-seeds. The fill of the whole die is therefore kept, and no function is cut
-to lower it.
+The design holds 188 of the 208 EBR (90%). With the front region ending at
+column 84, the rings and channels held 130 EBR on 144 sites, and the static
+placer left 32 block RAMs overlapping on some seeds without converging (run
+1 seed 2 and run 3 seed 3). Leaving the rings free of both regions let every
+seed converge (run 4), but spread each ring's write side between the
+channels and the FFT and lost about 1.3 ns on ``clk_sample``. The front
+region therefore ends at column 93, where the same 130 EBR take 81% of the
+sites. The fill of the whole die is kept, and no function is cut to lower
+it. The runs are recorded under ``runs/full``.
