@@ -303,7 +303,7 @@ Channel registers, at 0x000100 + 32 x channel:
      - RETUNE
      - W
      - writing 1 retunes the channel by hand with the staged settings
-       below, while the scheduler is stopped
+       below; a write of 1 while the search runs ends with a bus error
    * - 1
      - OFFSET
      - RW
@@ -641,18 +641,35 @@ Where requests meet
      - The register bus carries one access at a time, so a release cannot
        overtake a read. The read completes with the held contents, and later
        reads end with a bus error.
+   * - A held buffer or a spectrum read while the input clock is lost
+     - A loss voids only the averages in progress. The held buffer, the
+       latest complete average and their headers are kept with the epoch
+       they were taken with, and reads of the held spectrum complete with
+       the held contents during the stop and after the recovery.
    * - A hold in the cycle in which an average completes
      - The hold takes the average that is LATEST after the completion.
    * - A register access into the sample domain while ``clk_sample`` is
        stopped or in reset
-     - The access ends with a bus error, at once when the sample domain is
-       in reset and after 256 ``clk_core`` cycles when the clock has stopped
-       and the loss is not yet detected.
+     - The access ends with a bus error at once when the sample domain is
+       in reset, as soon as a sample reset starts while the access waits,
+       and otherwise after 256 ``clk_core`` cycles without an answer. A
+       stopped clock is detected well within 256 cycles, so during a stop
+       the error comes with the sample reset. An access that arrives while
+       the acknowledge of the previous one is still high waits up to 256
+       cycles for it to fall and then ends with a bus error. An access that
+       times out while ``clk_sample`` runs slow may still be carried out in
+       the sample domain.
    * - A repeated, delayed or reordered request
      - The sequence rule above decides: executed once, answered from the
        cache, or dropped.
    * - A spur list read while records are added
-     - Records below SPUR_COUNT are complete and never change.
+     - Records below SPUR_COUNT are complete and never change. A read of a
+       record at or above SPUR_COUNT in the cycle in which the list memory
+       is read returns zero, also when that record is added while the read
+       is in progress.
+   * - A spur record added in the cycle of a SPUR_CLEAR
+     - The clear takes effect first and the record becomes record 0, so
+       SPUR_COUNT reads 1 afterwards.
    * - A spur list that is full
      - Channels wait for room before they retune. No record is dropped.
    * - Settings written during a candidate
@@ -660,3 +677,131 @@ Where requests meet
    * - A write to a channel's staged settings while the scheduler runs
      - The scheduler uses the candidate list, not the staged settings. The
        staged settings are used only by a manual RETUNE.
+   * - Averaging passes and host spectrum reads on the SRAM bus
+     - The averaging pass gets every bus cycle it asks for. A host read
+       takes a read slot that the pass leaves free, and once it has waited
+       40 ``clk_core`` cycles the pass skips one read slot for it. A pass
+       reads and writes only the accumulating buffer of its channel, and
+       host reads address only a held buffer, which is never an
+       accumulating one, so the order between them is free. The
+       discrimination unit does not use the SRAM bus. It takes the sums of
+       the final pass as they are written.
+   * - Two averaging passes on one buffer
+     - The first read of a pass is issued only after the last write of the
+       previous pass, so a read never overtakes a write of the same address.
+   * - Register accesses from more than one requester
+     - The command processor is the only master of the register bus. It
+       issues one access at a time and waits for its ``ready`` before the
+       next, and no unit inside the engine drives the bus, so accesses
+       never overlap. The release writes of an OPEN run inside that
+       request.
+   * - Frames of several channels ready for the FFT
+     - The arbiter serves one frame per turn, round robin from the channel
+       after the one it served last. A frame whose tuning number is not the
+       channel's current tuning is released unread and uses up that
+       channel's turn. A frame that has started is read to its end unless
+       the input clock is lost.
+   * - A host read of a candidate list entry while the scheduler scans
+     - The host read takes the list's read port, and the scan waits one
+       cycle. A channel's result for the same entry is written only after
+       the host read, so the read returns the entry as it was before the
+       result. Word 2 takes the flags from the entry as read and the holder
+       bits from the channels two cycles later, so a result written in
+       between reads as an entry that is neither visited nor held.
+   * - A channel finishes a candidate whose entry is being committed
+     - The commit wins. The channel's result (visited, found, overloaded) is
+       not written and PROGRESS does not count it, so the committed entry
+       stays unvisited and is taken later.
+   * - CANDIDATE_COUNT written while the search runs
+     - An entry is taken only if its index is below CANDIDATE_COUNT as it
+       was one cycle before the take. A channel that holds an entry at or
+       above a lowered count keeps it to its end, and its result is written
+       to the list.
+   * - A manual RETUNE in a cycle in which the scheduler requests a retune
+       of the same channel
+     - The scheduler's retune is taken. The RETUNE write ends without an
+       error and has no effect.
+   * - A manual RETUNE while the search runs
+     - While SEARCH_CONTROL bit 0 reads 1, the write ends with a bus error
+       and has no effect. After the search is stopped, a channel that still
+       holds a candidate (bit 1 reads 1) takes a RETUNE, and its averages
+       under the new tuning are then judged for that candidate with the
+       peak history from before the retune. Wait for bit 1 to read 0 before
+       you write RETUNE.
+   * - A second retune of a channel before the first is acknowledged
+     - The control block keeps one pending retune per channel. A retune
+       that has not yet been sent to the sample side is replaced by the
+       newer one and is never delivered, and its tuning number is skipped.
+       A retune that has been sent is delivered unless a sample reset cuts
+       it, and the newer one follows after its acknowledge. Frames of a
+       replaced or superseded tuning are dropped because their tuning
+       number is not current.
+   * - A frame that finds the receive FIFO full
+     - The frame is dropped whole, without a reply, and counted in
+       ETH_STATUS bits 31:24. Frames already in the FIFO are kept and
+       executed in order. Repeat the request with the same sequence number.
+   * - Replies, ARP replies and echo replies on the transmit path
+     - The command processor takes one received frame at a time, in
+       arrival order, and writes its whole reply into the transmit FIFO
+       before it takes the next one. Replies of every kind therefore leave
+       in the order of their requests and never interleave.
+
+Resets
+------
+
+Each reset of the clock and reset plan can occur on its own while the engine
+runs. The table gives what you see on the network and in
+the registers in each case, what is lost, and when the part behind the reset
+takes its first access again. No port takes a transfer while the logic
+behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What you see
+     - What is lost
+     - First access taken
+   * - Board reset (``board_reset_n`` low) or a loss of the core PLL's lock
+     - ``phy_reset_n`` goes low at once and rises 10 ms after the core reset
+       ends, so the link drops. Every register returns to its reset value,
+       so EPOCH, FAULTS and COUNTS read zero and the channels are untuned.
+       STATUS bit 0 and ``led[0]`` are low while a PLL is out of lock.
+     - The session with its cached reply, every request in flight, every
+       average in progress or held, and the tunings. You must open a new
+       session and retune the channels.
+     - The register bus takes an access in the first ``clk_core`` cycle after
+       the core reset ends. The receive side is released 64 toggles of
+       ``rgmii_rxc`` divided by 16 (about 4.1 us) after ``phy_reset_n``
+       rises, and a frame whose preamble is on the pins at the first
+       ``rgmii_rxc`` edge after that is received.
+   * - Loss of the transmit PLL's lock
+     - Replies built or being sent while the transmit side is in reset are
+       lost. STATUS bit 0 and ``led[0]`` are low while the PLL is out of
+       lock. The session, the registers, the fault epoch and the averages
+       are kept.
+     - The replies to requests executed during the reset. Repeat such a
+       request with the same sequence number to get its cached reply.
+     - The transmit FIFO takes a reply once both of its halves report reset
+       done.
+   * - Lost ``rgmii_rxc`` (core watchdog)
+     - The receive side is reset when ``rgmii_rxc`` divided by 16 has not
+       toggled for 32 ``clk_core`` cycles. A frame that the engine is already
+       reading is executed to its end and answered before the FIFO's read
+       side is reset. The session, the registers and the averages are kept.
+     - The frame on the wire when the clock stopped, every frame received
+       but not yet taken by the engine, and every frame that arrives before
+       the release. Repeat such a request with the same sequence number.
+     - The receive side is released after 64 toggles in a row of the divided
+       clock (about 4.1 us). A frame whose preamble is on the pins at the
+       first ``rgmii_rxc`` edge after the release is received and executed.
+   * - Sample reset after a lost input clock, a loss of receiver lock or a
+       RESYNC
+     - EPOCH rises by one, ``led[3]`` lights, and every tuned channel restarts
+       with a new tuning number without your action. Sample-domain registers
+       end with a bus error while the reset lasts. The session, the core
+       registers and requests in flight are kept.
+     - Every average in progress and the frames in the rings and in the
+       FFT.
+     - The register bridge takes an access in the first ``clk_core`` cycle
+       after the core halves of the sample-domain crossings are released.

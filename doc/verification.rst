@@ -31,11 +31,14 @@ You can run every script from anywhere in the checkout. Build products go to
    * - ``tb/top/run.sh``
      - top-level testbench, short run (the one in CI)
      - 5 to 9 min with the load of the machine, of which 50 s build
-   * - ``tb/top/run.sh long``
-     - eight channels at D = 64, 50% overlap, N = 1, with a clock stop
-       halfway. ``LONG_MS`` sets the time after the retunes (40 ms by
-       default).
-     - 6 min at 40 ms, 22 min at 200 ms
+   * - ``tb/top/sustained.sh`` (``make sustained``)
+     - the sustained-rate run, built into ``build/tb/top/sustained``. It
+       calls ``tb/top/run.sh long``, whose ``LONG_MS`` limits the simulated
+       time (360 ms by default).
+     - 36 to 46 min with the load of the machine, and 70 to 140 s build
+   * - ``tb/top/run.sh stops``
+     - four clock stops at chosen moments after the start of the short run
+     - 7 to 9 min with the load of the machine, of which 80 to 90 s build
    * - ``tb/top/coverage.sh``
      - the short run built with line coverage, and the figures per unit
      - 7 min 40 s
@@ -239,15 +242,257 @@ synchronized reset-done flag is seen, so that the decoder selects the
 bridge in the cycle in which ``rst_core_half`` is first low, and it checks
 that the bridge took the access at the next edge.
 
-Long run
-~~~~~~~~
+Sustained-rate run
+~~~~~~~~~~~~~~~~~~
 
-The long run retunes all eight channels at D = 64, 50% overlap and N = 1, so
-that every frame becomes an average and is compared. Halfway through, the
-front-end clock stops for 20 us, so that all eight channels restart together
-and their first frames are ready at once, which is the worst wait of the FFT
-arbiter. The run must end with no ring overrun, no frame missing from the
-averages, and a frame rate within one frame per channel of 3,052 frames/s.
+The long run shows the sustained rate at the worst load. It commits 16
+candidates at D = 64 with 50% overlap, N = 16 and K = 3 and lets the
+scheduler run them on all eight channels, so that every channel finishes two
+candidates and retunes between them. Thirteen of the candidates hold one of
+the four tones of the phase stream in their searched bins, 9.5 to 81 dB above
+the floor, so spurs are declared. Every average is compared with the model,
+and once the search has ended the spur list is read through the host and
+compared with the model's records word for word, together with the flags of
+every candidate.
+
+The front-end clock stops for 20 us while the FFT reads a frame, once every
+channel has completed and judged its first average and its second average
+has taken a frame. All eight channels then restart their candidates in the
+same ``clk_sample`` cycle, so their first frames are ready at once.
+
+A monitor follows every frame from the cycle in which its ring counts it
+complete to the cycle in which the FFT arbiter releases it, and times every
+pass of the averaging unit. The run fails unless:
+
+* the frames read by the FFT while all eight channels run, in a window
+  after the restart and another on the second candidates, differ from the
+  3,051.8 frames/s of the input by less than 8.5 frames over the window,
+  and from what the rings completed in the same window by at most 8,
+* every frame that a ring completed was read, except frames of an old
+  tuning released unread within 3 ms of a retune and the frames lost with
+  the rings at the clock stop,
+* the samples that arrive during the longest wait stay below the ring's
+  2,047 spare samples, also when every pass within that wait is doubled for
+  the max-hold trace,
+* no ring overruns and OVERRUNS reads zero,
+* every channel finished at least two candidates and every candidate was
+  finished once.
+
+The search ends by itself after about 326 ms of simulated time, so
+``LONG_MS`` is only a limit. ``tb/top/sustained.sh`` gives the run 4,800 s of
+wall time and fails when a check fails, when the run is cut short or when a
+result line is missing. The figures and the margin left for the max-hold
+pass are in the run record, ``runs/sustained/README.rst``.
+
+Reset cases
+~~~~~~~~~~~
+
+``tb/top/run.sh resets`` runs each reset of the clock and reset plan on its
+own while channels 0 and 1 (D = 64, N = 1, 50% overlap) deliver averages and
+the host has a request in flight. Each case places an access in the first
+cycle after its reset ends, checks the outcome that the interface description
+gives in its section Resets, and then waits for one more average of each
+channel, which the model comparison checks word for word. The PLL cases
+raise ``lock_loss`` in the ``EHXPLLL`` model, a testbench hook that holds
+``LOCK`` low while the outputs keep running. The PHY model can hold
+``rgmii_rxc``. After each reset of the core the testbench preloads the PHY
+reset counter to its last 9,000 cycles, because the full 10 ms wait is run
+once at the start and takes about 80 s of wall time each time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - In flight
+     - First-cycle access
+     - What is checked
+   * - ``rgmii_rxc`` held for 20 us
+     - a READ on the wire when the clock stops
+     - its retry, with the preamble on the pins at the first ``rgmii_rxc``
+       edge after the receive reset
+     - receive reset within 1 us of the stop, FIFO read side in reset, the
+       retry executed and answered, no core reset, no fault, session kept, no
+       average voided, ETH_STATUS bit 2
+   * - Front-end clock stopped for 80 us
+     - a READ of 256 words on the register bus
+     - the bridge access of the short run
+     - detection within 10 us, epoch, fault LED, the read completes, a
+       sample-domain read in the reset ends with a bus error, FAULTS, both
+       channels restart with a new tuning, no core reset, session kept
+   * - Four bad words in a row
+     - a READ on the wire
+     - the bridge access
+     - the fault within the next 64 words, then as for the clock stop with a
+       lock loss counted in FAULTS
+   * - Transmit PLL out of lock for 60 us
+     - a READ of 256 words on the register bus
+     - as for the core PLL, in case the core is reset
+     - ``rst_eth_tx``, no core or sample reset, the read answered on retry
+       from the cache without a second execution, no fault, session kept,
+       no average voided
+   * - Core PLL out of lock for 2 us
+     - a READ of 256 words on the register bus
+     - a read of ID on the register bus in the first ``clk_core`` cycle after
+       ``rst_core``, the bridge access, and an OPEN with its preamble at the
+       first ``rgmii_rxc`` edge after the receive reset
+     - core, sample and PHY resets, the read of ID answered two edges after
+       the release, the OPEN answered with a new session, a request of the
+       old session dropped, STATUS, EPOCH, FAULTS, COUNTS and channel 0's
+       STATE cleared, the channels retuned by hand
+   * - ``board_reset_n`` low for 2 us
+     - as for the core PLL
+     - as for the core PLL
+     - as for the core PLL
+
+Over the whole run, neither Ethernet FIFO may take a byte while one of its
+halves is in reset, and no retune mailbox may take a retune while its core
+half is in reset, besides the checks that end every run. The run takes
+44.5 ms of simulated time and 300 to 390 s of wall time without the build,
+with the load of the machine, and compares 14 averages. A lost ``rgmii_rxc``
+while the engine still reads a frame from the receive FIFO is not run at the
+top level, so the drain before the FIFO's read side is reset is covered only
+by the Ethernet unit testbench.
+
+With the core reset taken from the core PLL's lock alone, the transmit
+reset lasts 62.6 us, the reply of the read built meanwhile is not sent, and
+the retry is answered from the cache. Before commit 5aba629, ``ssa_clocks``
+held the core reset until both PLLs were locked, so the lock loss reset the
+whole engine 0.04 us after it and the case failed. On such a failure the case
+finishes as a reset of the core, with the same first-cycle accesses. The case
+places no reply in the first cycle after the transmit reset, and the
+transmit FIFO checks cover that port only through the rule that neither half
+takes a byte in reset.
+
+``TOP_PLANT=reset_poke_late`` places the read of ID one cycle late, and
+``TOP_PLANT=reset_frame_late`` starts the host's first frame after each
+receive reset one receive cycle late. Each fails its first-cycle checks.
+
+Clock stop cases
+~~~~~~~~~~~~~~~~
+
+``tb/top/run.sh stops`` runs the start phase of the short run and then stops
+the front-end clock four times, each time at a moment picked on an internal
+signal by a monitor that the bench calls in every time slot
+(``Bench::watch``). The comparison with the model is the same as in the short
+run, so every average that completes before or after a stop is compared. Each
+case also checks that the loss is detected within 10 us of the stop, that it
+raises exactly one fault and the epoch by one, and that the sample domain comes
+back locked within 1 ms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Moment of the stop
+     - Outcome checked
+   * - Final pass
+     - One candidate at D = 64 with K = 2 and N = 1 (4.1 MHz, gain 8). The
+       clock stops in the cycle in which the discrimination unit declares a
+       spur of the second average (``push_valid``), while the averaging pass
+       of that average is still writing.
+     - The loss is seen before the pass ends, and the second average is
+       voided. SPUR_COUNT is 0 after the recovery, as in the model, and the
+       candidate list shows the candidate held by channel 0 and not visited.
+       The candidate then runs its two averages again under the next tuning
+       number. The spur list equals the model's records word for word, and
+       no record carries the voided tuning or the first index of the voided
+       average.
+   * - FFT read
+     - Channel 1 at D = 64 and N = 2 (1.2 MHz, gain 10), channel 0 running.
+       The clock stops when the FFT reader is in its reading state on
+       channel 1, 16 to 1,023 samples into a frame, while channel 1 has an
+       average in progress.
+     - The reader is still reading that frame of channel 1 when the loss is
+       seen. The frame is not released, channel 1's average in progress is
+       voided, and no average completes between the loss and the recovery.
+       Both channels restart with their next tuning numbers, and their next
+       averages equal the model.
+   * - Held buffer
+     - Channel 0's newest average is held and its header compared with the
+       model. The clock then stops for 400 us while the held spectrum is read
+       with READ_SPECTRUM.
+     - Reads complete with status 0 during the stop, also after the loss is
+       detected. The buffer stays held with HELD_TAG to HELD_SATURATED
+       unchanged, and channel 1's latest average stays valid with none in
+       progress. The 4,096 bins read across the stop and the recovery equal
+       the model. After channel 0 has completed an average of the new epoch,
+       the held header and all bins are read again unchanged, and a read
+       after the release ends with a bus error.
+   * - Retune handshake
+     - Channel 0 is retuned by hand to 2.9 MHz. The clock stops in the first
+       time slot after the core half of its mailbox toggles ``request``, so
+       the last sample-domain edge comes less than one word slot later.
+     - The sample half had not acknowledged when the clock stopped. The cut
+       tuning never appears on ``retune_valid``, and the channel restarts
+       once, with the next tuning number and the cut retune's offset and
+       mode, which STATE, CURRENT_OFFSET, CURRENT_MODE and CANDIDATE (0x3FF)
+       show as well. No average of the cut tuning completes, and the first
+       one of the new tuning equals the model.
+
+The run takes 57.2 ms of simulated time. Without the build it took 399 s on
+one core of a loaded machine and passed 75 of 75 checks, with 11 averages
+(45,056 bins) and 6 spur records compared. The loss was detected 0.54 to 1.02
+us after each stop. The shorter times come from the window count, when a
+window ended soon after the stop. The sample domain was back 132 us after a
+20 us stop. In the final pass the declaration was at bin 453 while the pass
+wrote bin 551, and the loss was seen with bin 591 written. The reader was at
+sample 66 of the frame at the loss, three blocks of the held spectrum were
+read during the stop, and the clock stopped 15 ns after the mailbox request
+toggled.
+
+Every check of these cases was seen failing on faults planted in the bench
+through ``TOP_PLANT``, in six runs, and none fails without a plant. A stop of
+0.4 us is still detected, by the window count, so detection itself was shown
+failing only through the waits being cut short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plant
+     - Fault
+     - Failing checks
+   * - ``stops_after_pass``
+     - the stop 30 us after the final pass ends
+     - declaration before the stop, loss before the pass end, average voided,
+       SPUR_COUNT after the recovery, candidate held again, no record of the
+       voided tuning
+   * - ``stops_reader_idle``, ``stops_reader_late``
+     - the stop while the reader is idle, or 6 samples before the end of the
+       frame
+     - reader on channel 1 at the loss, average in progress, average voided,
+       frame not released
+   * - ``stops_held_bin``, ``stops_held_index``
+     - one held bin, HELD_OFFSET, HELD_TAG after the loss or the held index
+       altered as read
+     - held header as the model, held average found, header unchanged after
+       the loss, held bins, bins unchanged after a new average
+   * - ``stops_short``
+     - stops of 0.4 us in the held-buffer and retune cases
+     - reads during the stop, header after the loss, latest average kept
+   * - ``stops_long``
+     - a 12 ms stop in the held-buffer case
+     - recovery within 1 ms, the average after the recovery and the restart
+   * - ``stops_after_ack``
+     - the retune stop 0.3 us after the request toggles
+     - acknowledge outstanding at the stop, cut tuning never delivered
+   * - ``stops_release``
+     - the release written as 3
+     - release, read after the release
+   * - ``stops_no_retune``
+     - no search start, no retune of channel 1 and no RETUNE in the handshake
+       case
+     - the waits for the candidate's retune, for channel 1's retune and for
+       the mailbox request
+   * - ``stops_wait``
+     - every wait of the cases cut to a thousandth
+     - every other wait, detection, one fault and the epoch, restart with the
+       cut retune's settings, SPUR_COUNT and flags against the model
+   * - ``stops_window``
+     - the completion checks also count the 3 ms before the loss
+     - no average completed between the loss and the recovery
+   * - ``reply_status``, ``model_record``
+     - the plants of the short run
+     - every status check, STATE after the restart, the spur records
 
 Results
 -------
@@ -257,50 +502,57 @@ Results
 
    * - Figure
      - Short run
-     - Long run, 200 ms
+     - Sustained-rate run
    * - Simulated time
      - 67.3 ms
-     - 210.4 ms
+     - 321.3 ms
    * - Run time (one core, without the build)
      - 371 s
-     - 1,272 s
+     - 2,179 s
    * - Checks passed
      - 107 of 107
-     - 614 of 614
+     - 94 of 94
    * - Averages compared from the tap
      - 27 (110,592 bins)
-     - 579 (2,371,584 bins)
+     - 56 (229,376 bins)
    * - Spur records compared with the model
      - 26
-     - none
+     - 13, one for each of the 13 candidates with a tone
    * - Held spectra read through the host and compared
      - 2 (8,192 bins)
      - none
    * - Receiver samples compared with the model
      - 3,346,978
-     - 10,510,019
+     - 16,055,582
    * - SRAM accesses checked by the SRAM model
      - 24,576 reads, 139,264 writes
-     - 2,375,049 writes
+     - 3,440,640 reads, 3,735,552 writes
    * - Lost clock detected after
      - 0.99 us
-     - 
+     - 0.99 us
    * - Longest host spectrum access during a pass
      - 67 cycles
      - 
-   * - Frames averaged after the restart
+   * - Frames read by the FFT with eight channels running
      - 
-     - 284 in 93 ms, 3,054 frames/s
-   * - Longest delay from a frame's last sample to its average
+     - 373 in 122.8 ms (3,036.9 frames/s) after the restart, 376 in
+       124.5 ms (3,020.6 frames/s) on the second candidates
+   * - Frames completed by the rings and not read
      - 
-     - 892 us, after all eight channels restarted together
+     - 3 of 915, lost with the rings at the clock stop
+   * - Longest wait from a frame's completion to the end of its read
+     - 
+     - 689.0 us (538 samples of the 2,047 spare), whenever all eight
+       channels have a frame ready at once
    * - Ring overruns
      - 0
      - 0
 
-The 200 ms long run was made before the discrimination unit and the
-scheduler were wired into ``ssa_top``. With them, the 40 ms long run passes
-its 131 checks in 385 s, with 892 us as the longest delay again.
+The sustained-rate run was made on commit ``bc647b4``. The run record
+derives from its longest wait a margin of 2.04 for the max-hold pass, against
+the specification's 1.40. An earlier long run with N = 1, made before the
+discrimination unit and the scheduler were wired in, took 210.4 ms and showed
+3,054 frames/s and 892 us from a frame's last sample to its average.
 
 Planted faults
 --------------
@@ -359,10 +611,19 @@ command line.
      - top: the average in progress at the loss voided
    * - Scheduler: THRESHOLD reset to 520 instead of 528
      - top: SPUR_COUNT and the spur records
-   * - Ring: full at 4,197 samples (long run)
+   * - Ring: full at 4,197 samples (the long run with N = 1, not repeated
+       on the sustained-rate run)
      - top: ring overruns, averages missing after the restart
-   * - Testbench: frame rate counted 1.5 times (long run)
-     - top: the engine keeps up
+   * - Testbench: frame rate counted 1.5 times (sustained-rate run)
+     - top: both rate checks
+   * - Control: no restart after a fault (sustained-rate run, 80 ms)
+     - top: all eight channels restarted together, the averages in progress
+       voided
+   * - Averaging: blocks of 99 cycles instead of 35 (sustained-rate run)
+     - @PASSPLANT@
+   * - Averaging: blocks of 163 cycles instead of 35 (sustained-rate run,
+       80 ms)
+     - @SLOWPLANT@
    * - Testbench: one model receiver word corrupted
      - top: the receiver comparison
    * - Testbench: channel model started one sample late

@@ -21,6 +21,8 @@ CHECKS=(
   "hold-check|flow/hold_demo.sh"
   "units|scripts/run_unit_tests.sh"
   "top|tb/top/run.sh short"
+  "top-resets|BUILD_NAME=resets tb/top/run.sh resets"
+  "top-stops|BUILD_NAME=stops tb/top/run.sh stops"
   "build|flow/ci_build.sh"
   "planted|python3 scripts/planted_bugs.py check"
   "campaign|scripts/campaign_quick.sh"

@@ -78,6 +78,10 @@ module EHXPLLL #(
     integer lock_count = 0;
     reg running = 1'b0;
 
+    // Testbench hook, not a pin. While lock_loss is high LOCK is low, and
+    // the lock count starts again when it falls. The outputs keep running.
+    reg lock_loss /*verilator public_flat_rw*/ = 1'b0;
+
     initial begin
         CLKOP = 1'b0;
         CLKOS = 1'b0;
@@ -104,7 +108,10 @@ module EHXPLLL #(
             end
             last_reference = $realtime;
             // LOCK after 64 reference cycles
-            if (lock_count < 64) lock_count = lock_count + 1;
+            if (lock_loss) begin
+                LOCK <= 1'b0;
+                lock_count = 0;
+            end else if (lock_count < 64) lock_count = lock_count + 1;
             else LOCK <= 1'b1;
         end
     end

@@ -107,6 +107,7 @@ void Bench::step() {
     if (now_ == next_rx_) rx_event();
     top_->eval();
     observe();
+    if (watcher_) watcher_();
 }
 
 void Bench::run_for(double ps) {
@@ -129,6 +130,11 @@ bool Bench::run_until(const std::function<bool()>& done, double limit_ps, const 
 // The PHY sends the receive clock centred in the data, 2 ns after each change.
 void Bench::rx_event() {
     const double half = 4000.0 * (1.0 - 25e-6);
+    if (rx_clock_held_) {
+        rx_time_ += half / 2;
+        next_rx_ = uint64_t(std::llround(rx_time_));
+        return;
+    }
     if (rx_data_due_) {
         uint8_t data = 0;
         bool control = false;
@@ -381,6 +387,25 @@ std::optional<host::Reply> Bench::transact(const host::Bytes& request, double li
         if (attempt + 1 < tries) say("host: no reply, sending request %u again", client_.last_header().sequence);
     }
     if (tries > 1) check(false, "reply to request " + std::to_string(client_.last_header().sequence));
+    return std::nullopt;
+}
+
+std::optional<host::Reply> Bench::await_reply(double limit_ps) {
+    const double end = now() + limit_ps;
+    while (now() < end) {
+        step();
+        while (!received_.empty()) {
+            const host::Bytes frame = received_.front();
+            received_.pop_front();
+            std::string why;
+            auto reply = host::parse_reply(client_.addresses(), frame, &why);
+            if (reply && client_.matches(*reply)) {
+                plant_reply(*reply);
+                return reply;
+            }
+            say("host: frame ignored (%s)", reply ? "reply to another request" : why.c_str());
+        }
+    }
     return std::nullopt;
 }
 

@@ -145,6 +145,22 @@ public:
     uint8_t fft_reading_at_stop() const { return reading_at_stop_; }
     void set_averages(int channel, int averages) { averages_[channel] = averages; }
 
+    // a monitor called after every time slot, or none
+    void watch(std::function<void()> watcher) { watcher_ = std::move(watcher); }
+
+    // resets from outside: the board reset pin, a stopped PHY receive clock,
+    // and a reset that voids averages without a fault pulse
+    void board_reset(double duration_ps) {
+        top_->board_reset_n = 0;
+        reset_release_ = now_ + uint64_t(duration_ps);
+    }
+    void hold_rx_clock(bool held) { rx_clock_held_ = held; }
+    void mark_reset(double time) { faults_.push_back(time); }
+
+    // a request sent now without waiting, and the wait for its reply
+    void send_frame(const host::Bytes& frame) { host_tx_.send(frame); }
+    std::optional<host::Reply> await_reply(double limit_ps);
+
     // an access forced onto the register bus in the first cycle the
     // sample-domain crossing is open again
     void arm_first_cycle_access(uint32_t address) {
@@ -214,6 +230,8 @@ private:
     uint8_t reading_at_stop_ = 0;
     bool stop_seen_ = false;
     int averages_[8] = {1, 1, 1, 1, 1, 1, 1, 1};
+    std::function<void()> watcher_;
+    bool rx_clock_held_ = false;
 
     bool poke_armed_ = false;
     bool poke_active_ = false;

@@ -45,3 +45,40 @@ public_flat_rd -module "ssa_top" -var "bus_response"
 public_flat_rd -module "ssa_sample_sequencer" -var "done_core"
 public_flat_rd -module "ssa_sample_sequencer" -var "state"
 public_flat_rd -module "ssa_sample_bridge" -var "state"
+
+// ring fill and completed frames, averaging passes, for the long run
+public_flat_rd -module "ssa_frame_ring" -var "complete_count"
+public_flat_rd -module "ssa_frame_ring" -var "used"
+public_flat_rd -module "ssa_frame_ring" -var "any_live_held"
+public_flat_rd -module "ssa_avg" -var "state"
+public_flat_rd -module "ssa_avg" -var "mode"
+
+// Ethernet resets and the ports behind them, for the reset cases
+public_flat_rd -module "ssa_top" -var "rst_eth_tx"
+public_flat_rd -module "ssa_top" -var "plls_locked"
+public_flat_rd -module "ssa_top" -var "mailbox_ready"
+public_flat_rd -module "ssa_top" -var "mailbox_send"
+public_flat_rd -module "ssa_eth_fabric" -var "clk_eth_rx"
+public_flat_rd -module "ssa_eth_fabric" -var "clk_eth_tx"
+public_flat_rd -module "ssa_eth_fabric" -var "rst_rx"
+public_flat_rd -module "ssa_eth_fabric" -var "rst_rx_core_half"
+public_flat_rd -module "ssa_eth_fabric" -var "rst_tx"
+public_flat_rd -module "ssa_eth_fabric" -var "rst_tx_core_half"
+public_flat_rd -module "ssa_eth_fifo" -var "accept"
+public_flat_rd -module "ssa_eth_fifo" -var "take"
+public_flat_rd -module "ssa_eth_watchdog" -var "state"
+
+// FFT reader, mailboxes, averages in progress and declarations, for the clock stop cases
+public_flat_rd -module "ssa_fft_reader" -var "state"
+public_flat_rd -module "ssa_fft_reader" -var "channel"
+public_flat_rd -module "ssa_fft_reader" -var "position"
+public_flat_rd -module "ssa_retune_mailbox" -var "request"
+public_flat_rd -module "ssa_retune_mailbox" -var "acknowledge"
+public_flat_rd -module "ssa_avg" -var "acc_valid"
+public_flat_rd -module "ssa_disc" -var "push_valid"
+public_flat_rd -module "ssa_disc" -var "push_bin"
+public_flat_rd -module "ssa_disc" -var "judge_id"
+public_flat_rd -module "ssa_disc" -var "slot_id"
+public_flat_rd -module "ssa_disc" -var "judge_channel"
+public_flat_rw -module "ssa_eth_mdio" -var "timer"
+public_flat_rd -module "ssa_eth_mdio" -var "phase"

@@ -17,7 +17,7 @@ fail() {
 }
 
 echo "top: building the model library"
-make -s -C model BUILD=../build/tb/model ../build/tb/model/libssa_model.a -j4 || fail "model library did not build"
+make -s -C model BUILD=../build/tb/model ../build/tb/model/libssa_model.a -j"${BUILD_JOBS:-4}" || fail "model library did not build"
 
 # Stand-ins for cells that sim/ecp5 does not model yet: the receive clock
 # buffer and the centred RGMII data delay pass their input straight through.
@@ -70,7 +70,7 @@ echo "top: built in $(( $(date +%s) - start )) s"
 case "$length" in
     build) exit 0 ;;
     short) args=() ;;
-    long) args=(--long --length "${LONG_MS:-40}") ;;
+    long) args=(--long --length "${LONG_MS:-360}") ;;
     resets|stops) args=(--cases "$length") ;;
     *) fail "unknown length $length (build, short, long, resets or stops)" ;;
 esac
