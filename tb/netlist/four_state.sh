@@ -9,14 +9,14 @@ fault=
 if [ "${1:-}" = --fault ]; then
     fault=${2:-}
     case "$fault" in
-        force) echo "four-state: forcing sram_we_n to x at 30 us, so this run must fail"
+        force) echo "four-state: forcing sram_we_n to x at 150 us, so this run must fail"
                plusargs=+force_unknown ;;
         reset) echo "four-state: removing the reset of the register behind phy_mdc, so this run must fail" ;;
         *) echo "four-state: unknown fault '$fault'" >&2; exit 2 ;;
     esac
     shift 2
 fi
-run_us=${1:-120}
+run_us=${1:-200}
 
 out=build/netlist/four_state
 rm -rf "$out"
@@ -36,8 +36,8 @@ elif [ -s "$out/rtl.v" ] &&
         tb/netlist/sram_standin.v tb/netlist/lvds_source.v tb/netlist/preload_rtl.v "$out/rtl.v" $(flow/files.sh sim) \
         "$yosys_share/simlib.v" > "$out/compile.log" 2>&1; then
     step "RTL: simulating $run_us us from power-up"
-    vvp -n "$out/four_state.vvp" +run_us="$run_us" $plusargs > "$out/run.log" 2>&1
-    grep 'four-state' "$out/run.log" | grep -v ': running'
+    vvp -n "$out/four_state.vvp" +run_us="$run_us" $plusargs 2>&1 | tee "$out/run.log" |
+        grep --line-buffered -E 'four-state|reply:|FAIL'
     count=$(simulation_count "$out/run.log")
 else
     tail -5 "$out/rtl.v.log" "$out/compile.log" 2>/dev/null

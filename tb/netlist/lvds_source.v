@@ -1,7 +1,12 @@
 `timescale 1ns/1ps
 // Front-end word stream on the LVDS lanes
 
-module lvds_source (
+module lvds_source #(
+    // Clock edge after the start of each bit, in ns. The front end centres
+    // it (1.25). At 0.015 the receiver's eye scan fails on its first tap,
+    // and no multiple of the 25 ps tap puts a data edge on a clock edge.
+    parameter real CLOCK_DELAY = 1.25
+) (
     output reg       lvds_clk,
     output reg       lvds_frame,
     output reg [3:0] lvds_data
@@ -25,11 +30,11 @@ module lvds_source (
     reg [3:0]  tag = 4'd0;
     integer bit_index;
     integer lane;
+    integer words = 0;
 
-    // The clock is centred on each 2.5 ns bit, as the front end sends it
     initial begin
         lvds_clk = 1'b0;
-        #1.25;
+        #(CLOCK_DELAY);
         forever #2.5 lvds_clk = ~lvds_clk;
     end
 
@@ -49,6 +54,7 @@ module lvds_source (
             end
             phase = phase + 24'd4099;
             tag = tag + 4'd1;
+            words = words + 1;
         end
     end
 

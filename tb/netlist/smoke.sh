@@ -5,18 +5,28 @@ cd "$(dirname "$0")/../.."
 source tb/netlist/common.sh
 
 fault=
-if [ "${1:-}" = --fault ]; then
-    fault=${2:-}
-    case "$fault" in
-        lut|reply|cells) echo "smoke: planting the $fault fault, so this run must fail" ;;
-        *) echo "smoke: unknown fault '$fault', use lut, reply or cells" >&2; exit 2 ;;
+outputs=0
+while [ $# -gt 0 ]; do
+    case "$1" in
+        --fault)
+            fault=${2:-}
+            case "$fault" in
+                lut|reply|cells|channel) echo "smoke: planting the $fault fault, so this run must fail" ;;
+                *) echo "smoke: unknown fault '$fault', use lut, reply, cells or channel" >&2; exit 2 ;;
+            esac
+            shift 2 ;;
+        --outputs)
+            outputs=${2:-}
+            [[ "$outputs" =~ ^[0-9]+$ ]] || { echo "smoke: --outputs needs a count" >&2; exit 2; }
+            shift 2 ;;
+        *) echo "smoke: unknown option '$1', use --fault NAME or --outputs N" >&2; exit 2 ;;
     esac
-fi
+done
 
 out=build/netlist/smoke
 rm -rf "$out"
 mkdir -p "$out/cells" "$out/top"
-testbench="tb/netlist/tb_smoke.v tb/netlist/rgmii_host.v tb/netlist/sram_standin.v"
+testbench="tb/netlist/tb_smoke.v tb/netlist/rgmii_host.v tb/netlist/sram_standin.v tb/netlist/lvds_source.v tb/netlist/sample_streams.v"
 
 # check the memory and multiplier models against their RTL
 step "cell models: synthesizing tb/netlist/cell_check.v"
@@ -66,42 +76,39 @@ else
     result "ssa_top synthesizes" fail "see build/netlist/synth/yosys.log"
 fi
 
-# run the testbench on the RTL
+# Run the testbench on the RTL in the background, while the netlist is
+# prepared on the second core
 step "RTL: elaborating"
-rtl_count=
-plusargs=
-[ "$fault" = reply ] && plusargs=+corrupt_reply
-if elaborate_rtl "$out/top/rtl.v" &&
-    iverilog -g2012 -o "$out/top/rtl.vvp" -s tb_smoke $testbench tb/netlist/preload_rtl.v "$out/top/rtl.v" $(flow/files.sh sim) \
-        "$yosys_share/simlib.v" > "$out/top/rtl_compile.log" 2>&1; then
-    step "RTL: simulating"
-    vvp -n "$out/top/rtl.vvp" +replies="$out/top/rtl_replies.txt" $plusargs > "$out/top/rtl.log" 2>&1
-    grep -E 'FAIL|reply:|smoke: VERSION' "$out/top/rtl.log"
-    rtl_count=$(simulation_count "$out/top/rtl.log")
-fi
-echo "RTL: ${rtl_count:-no result}"
-if [[ "$rtl_count" =~ ^smoke:\ [1-9][0-9]*\ passed,\ 0\ failed$ ]]; then
-    result "smoke test on the RTL" pass
-else
-    result "smoke test on the RTL" fail "see $out/top/rtl.log"
-fi
+plusargs="+outputs=$outputs"
+[ "$fault" = reply ] && plusargs="$plusargs +corrupt_reply"
+(
+    if elaborate_rtl "$out/top/rtl.v" &&
+        iverilog -g2012 -o "$out/top/rtl.vvp" -s tb_smoke $testbench tb/netlist/preload_rtl.v "$out/top/rtl.v" \
+            $(flow/files.sh sim) "$yosys_share/simlib.v" > "$out/top/rtl_compile.log" 2>&1; then
+        step "RTL: simulating"
+        vvp -n "$out/top/rtl.vvp" +replies="$out/top/rtl_replies.txt" +streams="$out/top/rtl_streams.txt" $plusargs \
+            > "$out/top/rtl.log" 2>&1
+        step "RTL: simulation ended"
+    else
+        tail -5 "$out/top/rtl.v.log" "$out/top/rtl_compile.log" 2>/dev/null
+    fi
+) &
+rtl_job=$!
 
-# run it on the netlist
-netlist_count=
+# prepare the netlist
+netlist_ready=no
 if [ -f "$json" ]; then
     step "netlist: writing Verilog"
     lut_fault=
     [ "$fault" = lut ] && lut_fault="--flip-lut u_eth.fabric.tx_mac"
+    [ "$fault" = channel ] && lut_fault="--flip-lut g_channel[0].u_channel.fir.sum_low"
     if netlist_to_verilog "$json" "$out/top" --release "$out/top/preload.v" $lut_fault > "$out/top/cells.log"; then
         grep -E 'cells: ([0-9 ]+[A-Z]|.* is in |.*TRELLIS_FF settings|flipped|phy_reset_n)' "$out/top/cells.log"
         step "netlist: compiling"
         if iverilog -g2012 -DNO_INCLUDES -I "$yosys_share/ecp5" -o "$out/top/netlist.vvp" -s tb_smoke $testbench \
             "$out/top/preload.v" "$out/top/netlist.v" "$out/top/ff_cells.v" $(cat "$out/top/models.txt") \
             > "$out/top/netlist_compile.log" 2>&1; then
-            step "netlist: simulating"
-            vvp -n "$out/top/netlist.vvp" +replies="$out/top/netlist_replies.txt" $plusargs > "$out/top/netlist.log" 2>&1
-            grep -E 'FAIL|reply:|smoke: VERSION' "$out/top/netlist.log"
-            netlist_count=$(simulation_count "$out/top/netlist.log")
+            netlist_ready=yes
         else
             tail -5 "$out/top/netlist_compile.log"
         fi
@@ -109,11 +116,32 @@ if [ -f "$json" ]; then
         tail -5 "$out/top/cells.log"
     fi
 fi
+
+# Run the netlist beside the RTL run, printing its progress every 10 us
+# of simulated time
+netlist_count=
+if [ $netlist_ready = yes ]; then
+    step "netlist: simulating"
+    vvp -n "$out/top/netlist.vvp" +replies="$out/top/netlist_replies.txt" +streams="$out/top/netlist_streams.txt" \
+        $plusargs 2>&1 | tee "$out/top/netlist.log" | grep --line-buffered -E 'smoke: running|FAIL|reply:|smoke: (VERSION|receiver locked|[0-9]+ receiver samples)'
+    netlist_count=$(simulation_count "$out/top/netlist.log")
+fi
 echo "netlist: ${netlist_count:-no result}"
 if [[ "$netlist_count" =~ ^smoke:\ [1-9][0-9]*\ passed,\ 0\ failed$ ]]; then
     result "smoke test on the netlist" pass
 else
     result "smoke test on the netlist" fail "see $out/top/netlist.log"
+fi
+
+# result of the RTL run
+wait $rtl_job
+grep -E 'FAIL|reply:|smoke: (VERSION|receiver locked|[0-9]+ receiver samples)' "$out/top/rtl.log" 2>/dev/null
+rtl_count=$(simulation_count "$out/top/rtl.log" 2>/dev/null)
+echo "RTL: ${rtl_count:-no result}"
+if [[ "$rtl_count" =~ ^smoke:\ [1-9][0-9]*\ passed,\ 0\ failed$ ]]; then
+    result "smoke test on the RTL" pass
+else
+    result "smoke test on the RTL" fail "see $out/top/rtl.log"
 fi
 
 # Compare the replies byte for byte, VERSION included
@@ -123,6 +151,16 @@ if [ "$rtl_replies" -gt 0 ] && cmp -s "$out/top/rtl_replies.txt" "$out/top/netli
     result "netlist replies equal RTL replies" pass
 else
     result "netlist replies equal RTL replies" fail "$rtl_replies and $netlist_replies replies"
+fi
+
+# Compare the sample path record by record. Channel outputs and ring
+# writes are required only when the run waits for them.
+required="rx cic fir band settling"
+[ "$outputs" -gt 0 ] && required="$required out ring"
+if python3 tb/netlist/compare_streams.py "$out/top/rtl_streams.txt" "$out/top/netlist_streams.txt" --require $required; then
+    result "netlist sample path equals RTL sample path" pass
+else
+    result "netlist sample path equals RTL sample path" fail "see the lines above"
 fi
 
 step "done"

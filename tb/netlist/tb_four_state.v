@@ -13,12 +13,12 @@ module tb_four_state;
 
     always #20.0 clk_osc25 = ~clk_osc25;
 
-    // front end
+    // front end, with the clock edge 15 ps into each bit as in the smoke test
     wire       lvds_clk;
     wire       lvds_frame;
     wire [3:0] lvds_data;
 
-    lvds_source front_end (.lvds_clk, .lvds_frame, .lvds_data);
+    lvds_source #(.CLOCK_DELAY(0.015)) front_end (.lvds_clk, .lvds_frame, .lvds_data);
 
     // SRAM
     wire [35:0] sram_dq;
@@ -62,11 +62,11 @@ module tb_four_state;
 
     // Checks start this many clk_osc25 cycles after board_reset_n rises
     integer check_after = 0;
-    integer run_us = 40;
+    integer run_us = 200;
     reg checking = 1'b0;
 
     // watched signals, each with its first and last unknown time
-    localparam integer WATCHED = 31;
+    localparam integer WATCHED = 38;
     reg [8*32-1:0] names [0:WATCHED-1];
     real first_unknown [0:WATCHED-1];
     real last_unknown [0:WATCHED-1];
@@ -107,6 +107,13 @@ module tb_four_state;
         names[28] = "dut.bin_ready";
         names[29] = "dut.ring_ready";
         names[30] = "dut.mailbox_send";
+        names[31] = "dut.search_running";
+        names[32] = "dut.candidate_start";
+        names[33] = "dut.retune_request";
+        names[34] = "dut.retune_accepted";
+        names[35] = "dut.mailbox_ready";
+        names[36] = "dut.channel_settling";
+        names[37] = "dut.channel_busy";
         for (i = 0; i < WATCHED; i = i + 1) begin
             first_unknown[i] = -1.0;
             last_unknown[i] = -1.0;
@@ -119,7 +126,7 @@ module tb_four_state;
     // forced unknown on one output, to show that the check fails
     initial begin
         if ($test$plusargs("force_unknown")) begin
-            #30_000.0;
+            #150_000.0;
             $display("%t four-state: forcing sram_we_n to x", $realtime);
             force sram_we_n = 1'bx;
             #100.0;
@@ -185,16 +192,64 @@ module tb_four_state;
         note(28, ^dut.bin_ready === 1'bx);
         note(29, ^dut.ring_ready === 1'bx);
         note(30, ^dut.mailbox_send === 1'bx);
-    end
-
-    // progress
-    initial forever begin
-        #5000.0;
-        $display("%t four-state: running, led %b", $realtime, led);
+        note(31, ^dut.search_running === 1'bx);
+        note(32, ^dut.candidate_start === 1'bx);
+        note(33, ^dut.retune_request === 1'bx);
+        note(34, ^dut.retune_accepted === 1'bx);
+        note(35, ^dut.mailbox_ready === 1'bx);
+        note(36, ^dut.channel_settling === 1'bx);
+        note(37, ^dut.channel_busy === 1'bx);
     end
 
     integer passed = 0;
     integer failed = 0;
+    integer entry;
+    reg [31:0] session;
+    reg [31:0] search_control;
+    reg [31:0] candidate_offset;
+    reg [31:0] candidate_mode;
+    reg [31:0] final_status;
+
+    task verdict(input [8*56-1:0] name, input ok);
+        begin
+            if (ok === 1'b1) passed = passed + 1;
+            else failed = failed + 1;
+            $display("four-state %0s: %0s", name, ok === 1'b1 ? "pass" : "FAIL");
+        end
+    endtask
+
+    // Count channel outputs and ring writes, to show that the search has
+    // reached the frame rings
+    wire [7:0] out_valid = {dut.\g_channel[7].out_valid , dut.\g_channel[6].out_valid ,
+                            dut.\g_channel[5].out_valid , dut.\g_channel[4].out_valid ,
+                            dut.\g_channel[3].out_valid , dut.\g_channel[2].out_valid ,
+                            dut.\g_channel[1].out_valid , dut.\g_channel[0].out_valid };
+    wire [7:0] ring_write = {dut.\g_channel[7].u_ring.write_enable , dut.\g_channel[6].u_ring.write_enable ,
+                             dut.\g_channel[5].u_ring.write_enable , dut.\g_channel[4].u_ring.write_enable ,
+                             dut.\g_channel[3].u_ring.write_enable , dut.\g_channel[2].u_ring.write_enable ,
+                             dut.\g_channel[1].u_ring.write_enable , dut.\g_channel[0].u_ring.write_enable };
+    reg [7:0] delivered = 8'h00;
+    integer channel_outputs = 0;
+    integer ring_writes = 0;
+    integer c;
+
+    always @(posedge dut.clk_sample) begin
+        for (c = 0; c < 8; c = c + 1) begin
+            if (out_valid[c] === 1'b1) begin
+                delivered[c] = 1'b1;
+                channel_outputs = channel_outputs + 1;
+            end
+            if (ring_write[c] === 1'b1) ring_writes = ring_writes + 1;
+        end
+    end
+
+    // progress
+    initial forever begin
+        #10_000.0;
+        $display("%t four-state: running, led %b, channel settling %b, %0d channel outputs, %0d ring writes",
+                 $realtime, led, dut.channel_settling, channel_outputs, ring_writes);
+        $fflush;
+    end
 
     initial begin
         if ($value$plusargs("check_after=%d", check_after)) ;
@@ -227,12 +282,36 @@ module tb_four_state;
         join
         #4000.0;
         host.request("OPEN", 32'd0, 32'd1, 16'h0001, 16'd1, 32'd0, 1, {96'd0, 32'h0BADCAFE});
-        host.request("READ ID", host.reply_session, 32'd2, 16'h0002, 16'd1, 32'h000000, 0, 128'd0);
-        host.request("READ STATUS", host.reply_session, 32'd3, 16'h0002, 16'd1, 32'h000002, 0, 128'd0);
+        session = host.reply_session;
+        host.request("READ ID", session, 32'd2, 16'h0002, 16'd1, 32'h000000, 0, 128'd0);
+        host.request("READ STATUS", session, 32'd3, 16'h0002, 16'd1, 32'h000002, 0, 128'd0);
         $display("%t four-state: STATUS %h, led %b", $realtime, host.reply_data, led);
 
+        // Fill the candidate list, one entry for each channel
+        host.request("CANDIDATE COUNT", session, 32'd4, 16'h0003, 16'd1, 32'h00080B, 1, {96'd0, 32'd8});
+        for (entry = 0; entry < 8; entry = entry + 1) begin
+            candidate_offset = 32'h0041_8937 * (entry + 1);
+            candidate_mode = (entry % 4) << 4;
+            host.request("CANDIDATE", session, 32'd5 + entry, 16'h0003, 16'd4, 32'h00080C, 4,
+                         {entry, candidate_offset, candidate_mode, 32'd1});
+        end
+
+        // start the search and read it back
+        host.request("SEARCH START", session, 32'd13, 16'h0003, 16'd1, 32'h000800, 1, {96'd0, 32'd1});
+        $display("%t four-state: search started", $realtime);
+        host.request("SEARCH CONTROL", session, 32'd14, 16'h0002, 16'd1, 32'h000800, 0, 128'd0);
+        search_control = host.reply_data;
+        host.request("PROGRESS", session, 32'd15, 16'h0002, 16'd1, 32'h000810, 0, 128'd0);
+        $display("%t four-state: SEARCH_CONTROL %h, PROGRESS %0d, led %b", $realtime, search_control,
+                 host.reply_data, led);
+
         if ($realtime < run_us * 1000.0) #(run_us * 1000.0 - $realtime);
-        $display("%t four-state: end of run, led %b", $realtime, led);
+        $display("%t four-state: end of run, led %b, channel settling %b, %0d channel outputs, %0d ring writes",
+                 $realtime, led, dut.channel_settling, channel_outputs, ring_writes);
+        host.request("STATUS", session, 32'd16, 16'h0002, 16'd1, 32'h000002, 0, 128'd0);
+        final_status = host.reply_data;
+        host.request("PROGRESS", session, 32'd17, 16'h0002, 16'd1, 32'h000810, 0, 128'd0);
+        $display("%t four-state: STATUS %h, PROGRESS %0d", $realtime, final_status, host.reply_data);
 
         // one line per watched signal
         for (i = 0; i < WATCHED; i = i + 1) begin
@@ -249,6 +328,13 @@ module tb_four_state;
                          names[i], in_window[i], first_checked[i], last_unknown[i]);
             end
         end
+
+        // the search itself, counted with the signals
+        verdict("host exchanges", host.failed == 0 && host.passed > 0);
+        verdict("search running (SEARCH_CONTROL, STATUS bit 4, led[2])",
+                search_control[0] === 1'b1 && final_status[4] === 1'b1 && led[2] === 1'b1);
+        verdict("every channel delivers outputs", delivered === 8'hFF && dut.channel_settling === 8'h00);
+        verdict("channel outputs reach the frame rings", ring_writes > 0);
         $display("four-state: %0d passed, %0d failed", passed, failed);
         $finish;
     end

@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Smoke test of ssa_top over Ethernet
+// Smoke test of ssa_top
 
 module tb_smoke;
 
@@ -11,17 +11,12 @@ module tb_smoke;
 
     always #20.0 clk_osc25 = ~clk_osc25;
 
-    // front end, a forwarded clock with +lvds_clock and static lanes
-    reg lvds_clk = 1'b0;
-    wire lvds_frame = 1'b1;
-    wire [3:0] lvds_data = 4'b1010;
+    // front end, with the clock edge 15 ps into each bit
+    wire       lvds_clk;
+    wire       lvds_frame;
+    wire [3:0] lvds_data;
 
-    initial begin
-        if ($test$plusargs("lvds_clock")) begin
-            #1.25;
-            forever #2.5 lvds_clk = ~lvds_clk;
-        end
-    end
+    lvds_source #(.CLOCK_DELAY(0.015)) front_end (.lvds_clk, .lvds_frame, .lvds_data);
 
     // SRAM
     wire [35:0] sram_dq;
@@ -65,17 +60,53 @@ module tb_smoke;
     // flip-flop behind the pin early instead.
     preload preload ();
 
+    // records of the sample path, compared between the runs by the script
+    sample_streams streams ();
+
     localparam [31:0] NONCE = 32'hC0DE5A17;
     localparam [31:0] ID_VALUE = 32'h53534131;
+
+    // Channel 0 at about 50 kHz, decimation 64, gain shift 0, overlap on
+    localparam [31:0] OFFSET = 32'h0041_8937;
+    localparam [31:0] MODE = 32'h0000_0100;
+    localparam [31:0] AVERAGES = 32'd16;
 
     reg [31:0] session;
     reg [31:0] version;
     reg [8*256-1:0] reply_path;
     reg locked;
     reg released;
+    reg seen;
+    integer pairs_wanted = 24;
+    integer outputs_wanted = 0;
+    integer lock_limit_us = 60;
+
+    // Wait for a condition until an absolute time in ns
+    task wait_until(input [8*48-1:0] name, input integer limit_ns, input integer kind);
+        begin
+            seen = 1'b0;
+            fork : waiting
+                begin
+                    case (kind)
+                        0: wait (led[1] === 1'b1);
+                        1: wait (streams.band_pairs >= pairs_wanted && streams.outputs >= outputs_wanted);
+                    endcase
+                    seen = 1'b1;
+                    disable waiting;
+                end
+                begin
+                    if ($realtime < limit_ns) #(limit_ns - $realtime);
+                    disable waiting;
+                end
+            join
+            host.check(name, seen);
+        end
+    endtask
 
     initial begin
         if ($value$plusargs("replies=%s", reply_path)) host.reply_file = $fopen(reply_path, "w");
+        if ($value$plusargs("band_pairs=%d", pairs_wanted)) ;
+        if ($value$plusargs("outputs=%d", outputs_wanted)) ;
 
         // board reset for 1 us, then wait for both PLLs
         $display("%t smoke: board reset asserted", $realtime);
@@ -126,24 +157,60 @@ module tb_smoke;
         host.check("OPEN echoes the nonce", host.reply_words >= 2 && host.reply_data === NONCE);
         if (!host.arrived) finish;
 
+        // Stage channel 0 and retune it by hand. The channel starts with
+        // the first locked sample, so the retune need not wait for lock.
+        host.request("WRITE SETTINGS", session, 32'd2, 16'h0003, 16'd3, 32'h000101, 3, {32'd0, OFFSET, MODE, AVERAGES});
+        host.check("WRITE SETTINGS reply", host.reply_opcode === 16'h8003 && host.reply_count === 16'd0 &&
+                   host.reply_sequence === 32'd2 && host.reply_status === 32'd0);
+        host.request("WRITE RETUNE", session, 32'd3, 16'h0003, 16'd1, 32'h000100, 1, {96'd0, 32'd1});
+        host.check("WRITE RETUNE reply", host.reply_opcode === 16'h8003 && host.reply_count === 16'd0 &&
+                   host.reply_sequence === 32'd3 && host.reply_status === 32'd0);
+        if (!host.arrived) finish;
+
         // read ID
-        host.request("READ ID", session, 32'd2, 16'h0002, 16'd1, 32'h000000, 0, 128'd0);
+        host.request("READ ID", session, 32'd4, 16'h0002, 16'd1, 32'h000000, 0, 128'd0);
         host.check("READ ID opcode", host.reply_opcode === 16'h8002);
-        host.check("READ ID session and sequence", host.reply_session === session && host.reply_sequence === 32'd2);
+        host.check("READ ID session and sequence", host.reply_session === session && host.reply_sequence === 32'd4);
         host.check("READ ID count and address", host.reply_count === 16'd1 && host.reply_address === 32'h0);
         host.check("READ ID status", host.reply_status === 32'd0);
         host.check("READ ID data", host.reply_words == 2 && host.reply_data === ID_VALUE);
         if (!host.arrived) finish;
 
         // read VERSION, whose value is compared between the runs by the script
-        host.request("READ VERSION", session, 32'd3, 16'h0002, 16'd1, 32'h000001, 0, 128'd0);
+        host.request("READ VERSION", session, 32'd5, 16'h0002, 16'd1, 32'h000001, 0, 128'd0);
         version = host.reply_data;
         host.check("READ VERSION opcode", host.reply_opcode === 16'h8002);
-        host.check("READ VERSION session and sequence", host.reply_session === session && host.reply_sequence === 32'd3);
+        host.check("READ VERSION session and sequence", host.reply_session === session && host.reply_sequence === 32'd5);
         host.check("READ VERSION count and address", host.reply_count === 16'd1 && host.reply_address === 32'h1);
         host.check("READ VERSION status", host.reply_status === 32'd0);
         host.check("READ VERSION data known", host.reply_words == 2 && ^version !== 1'bx);
         $display("%t smoke: VERSION %h", $realtime, version);
+        if (!host.arrived) finish;
+
+        // receiver lock on the live lanes
+        wait_until("receiver locks (led[1])", lock_limit_us * 1000, 0);
+        $display("%t smoke: receiver locked, %0d samples recorded", $realtime, streams.samples);
+        if (!seen) finish;
+
+        // receiver status, lock counts, alignment and lane taps
+        host.request("READ RECEIVER", session, 32'd6, 16'h0002, 16'd9, 32'h004000, 0, 128'd0);
+        host.check("READ RECEIVER reply", host.reply_opcode === 16'h8002 && host.reply_count === 16'd9 &&
+                   host.reply_status === 32'd0 && host.reply_words == 10);
+        host.check("receiver STATUS locked", host.reply_data[0] === 1'b1);
+
+        // channel 0 state and current tuning
+        host.request("READ CHANNEL", session, 32'd7, 16'h0002, 16'd4, 32'h000104, 0, 128'd0);
+        host.check("READ CHANNEL reply", host.reply_opcode === 16'h8002 && host.reply_count === 16'd4 &&
+                   host.reply_status === 32'd0 && host.reply_words == 5);
+        host.check("channel 0 tuning 1, settling", host.reply_data[8:0] === 9'h101);
+        host.check("channel 0 current offset", host.get32(70) === OFFSET);
+
+        // The half-band delivers an I and Q word every 64 locked samples.
+        // Channel outputs start after 64 discarded pairs, 4,096 locked
+        // samples after the retune.
+        wait_until("channel 0 delivers the window", 240_000, 1);
+        $display("%t smoke: %0d receiver samples, %0d half-band pairs, %0d channel outputs, %0d ring writes",
+                 $realtime, streams.samples, streams.band_pairs, streams.outputs, streams.ring_writes);
         finish;
     end
 
@@ -152,6 +219,7 @@ module tb_smoke;
     task finish;
         begin
             if (host.reply_file != 0) $fclose(host.reply_file);
+            streams.close;
             $display("%t smoke: %0d passed, %0d failed", $realtime, host.passed, host.failed);
             $finish;
         end
@@ -159,9 +227,17 @@ module tb_smoke;
 
     // overall limit
     initial begin
-        #200_000.0;
-        host.check("finishes within 200 us", 1'b0);
+        #250_000.0;
+        host.check("finishes within 250 us", 1'b0);
         finish;
+    end
+
+    // progress
+    initial forever begin
+        #10_000.0;
+        $display("%t smoke: running, led %b, %0d samples, %0d half-band pairs, %0d channel outputs",
+                 $realtime, led, streams.samples, streams.band_pairs, streams.outputs);
+        $fflush;
     end
 
 endmodule
