@@ -20,6 +20,8 @@ The engine is built from these modules in ``rtl/fft``:
    * - ``ssa_fft_reader``
      - round-robin arbiter, tuning check, ring reads and releases, pipeline
        enable
+   * - ``ssa_fft_ring_port``
+     - boundary registers of one ring's read port, eight instances
    * - ``ssa_fft_window``
      - window lookup and multiply
    * - ``ssa_fft_butterfly``
@@ -61,8 +63,9 @@ Ports
      - one-hot read strobe, at most one channel per cycle
    * - ``ring_read_address``
      - out
-     - 12
-     - sample 0 to 4,095 of the oldest complete frame
+     - 8 x 12
+     - sample 0 to 4,095 of the oldest complete frame, valid with the
+       channel's strobe
    * - ``ring_read_i``, ``ring_read_q``
      - in
      - 8 x 18
@@ -120,16 +123,39 @@ once without a read. A frame of the current tuning is read from sample 0 to
 released in the cycle after its last read strobe. The epoch is taken with the
 tag when sample 0 is read.
 
-After every release the arbiter waits six cycles before it looks at
-``ring_ready`` again, so ``ring_ready`` and ``ring_tag`` of the released
-channel must show the release no later than four cycles after the
-``ring_release`` pulse.
+After every release the arbiter waits before it looks at ``ring_ready``
+again, so ``ring_ready`` and ``ring_tag`` of the released channel must show
+the release no later than four cycles after the ``ring_release`` pulse.
+
+Ring ports
+~~~~~~~~~~
+
+The rings sit in the front region and the engine in the back region, so
+every ring port passes through registers that are placed between the two.
+Each of the eight ``ssa_fft_ring_port`` instances registers its channel's
+strobe, address and release on the way out and the read data on the way
+back. The address register loads only with the channel's own strobe, which
+also keeps synthesis from merging the eight copies. The data register holds
+zero unless a read of its channel is due, so the engine merges the eight
+ports with an OR instead of a multiplexer. The ring sees the same protocol
+as without the registers: data two cycles after the strobe and the release
+in the cycle after the last strobe. A read decision reaches the ring two
+cycles after it is made and its sample reaches the window five cycles after
+it is made.
+
+The region script must leave every cell whose name begins with
+``u_fft.ring_boundary`` free of both regions. The port's registers carry a
+``keep`` attribute, so that synthesis names all 416 of them under that
+prefix instead of after the ring's nets. A few neighbouring cells are named
+after the port's nets as well and are then left free too (in the current
+netlist 46 LUT4, the reader's strobe registers and some read-side registers
+of the rings).
 
 Pipeline
 ~~~~~~~~
 
 Every pipeline register, block RAM and delay line advances on one enable,
-which follows the arbiter's read decision by three cycles. The pipeline moves
+which follows the arbiter's read decision by five cycles. The pipeline moves
 in slots of 4,096 samples. A slot holds either a frame or filler, and once a
 slot has started it runs to its end, so that every butterfly block stays
 inside one slot. Filler is sent only to push the last frame out when no
@@ -204,11 +230,13 @@ f^3(m) with f(x) = bitrev12(x) XOR 1. Frames take turns through four address
 phases. A frame of phase j writes element m at address f^(j+3)(m) and is read
 in bin order at f^j(i), so the next frame, of phase j + 1, writes its element
 m exactly where bin m of this frame was read. A frame is read once it is
-complete in the buffer, and the next frame may write element m as soon as bin
-m has been read. When it would overtake the reader, the whole pipeline holds,
-and so does the reading of the ring. Once frames are queued, a frame
+complete in the buffer, and the next frame may write element m as soon as
+bin m has been read. When it would overtake the reader, the whole pipeline
+holds, and so does the reading of the ring. Once frames are queued, a frame
 therefore takes as long as the averaging unit takes for its bins, plus a few
-cycles.
+cycles. The hold is decided one cycle ahead and counts the ring reads that
+are still on their way to the pipeline enable (up to five), because those
+will write the buffer whatever the hold.
 
 The bins leave through a four-word FIFO that can send one bin in every cycle.
 
@@ -234,19 +262,20 @@ release or bin is offered. A frame that is ready in the first cycle after
 Latency and throughput
 ----------------------
 
-The pipeline holds 4,146 samples from the ring data to the buffer write port.
-With no hold, bin 0 of a frame is taken 8,253 cycles after its first read,
-because the frame must be complete in the buffer first. With frames
-queued, the period is set by the averaging unit. The testbench measured:
+The pipeline holds 4,146 samples from the window input to the buffer write
+port. With no hold, bin 0 of a frame is taken 8,255 cycles after its first
+read strobe, because the frame must be complete in the buffer first. With
+frames queued, the period is set by the averaging unit. The testbench
+measured:
 
 .. list-table::
    :header-rows: 1
 
    * - Averaging unit takes
      - Frame period
-   * - a bin every 2.84 cycles on average (the averaging pass at 70% bus
+   * - a bin every 2.85 cycles on average (the averaging pass at 70% bus
        efficiency)
-     - 11,640 cycles
+     - 11,670 cycles
    * - 16 bins in 35 cycles
      - 8,960 cycles
 
@@ -265,10 +294,10 @@ run record is in the FFT engine's out-of-context runs):
      - Used
      - Requirements' estimate
    * - LUT4, and CCU2C carry cells counted as two LUT4 each
-     - 4,764 + 2 x 1,667
+     - 4,695 + 2 x 1,667
      - 5,500
    * - TRELLIS_FF
-     - 6,906
+     - 7,319
      -
    * - Distributed RAM (TRELLIS_DPR16X4)
      - 75
@@ -285,9 +314,11 @@ The block RAMs are 16 for the feedback delays, 8 for the reorder buffer and
 multipliers are 30 in the rotators, 6 for the power and 2 for the window.
 Most of the logic is in the adders and multiplexers of the twelve
 butterflies (about 3,300 LUT4) and of the five rotators (about 3,100 LUT4),
-followed by the arbiter's tag multiplexer.
-The engine meets 120 MHz out of context on both seeds tried (136.0 and
-130.6 MHz).
+followed by the arbiter's tag multiplexer. The eight ring ports add 416
+flip-flops.
+The engine meets 120 MHz out of context on both seeds tried (143.0 and
+143.9 MHz), with the pipeline enable's global buffer replaced by a wire,
+because nextpnr cannot route that buffer out of context.
 
 Verification
 ------------
@@ -304,18 +335,20 @@ model's ``spectrum()`` on every frame. The frames are random full scale,
 tones on and between bins, full-scale DC of both signs, impulses and
 alternating full scale. The testbench also covers eight channels at once
 (the round-robin order is checked), the tuning skip, long output stalls,
-aborts while frames are read, buffered and sent and in a release cycle, a
-reset in traffic and the sustained rate. It checks that no intermediate
-value leaves 18 + t bits and that the table symmetries the RTL relies on
-hold.
+aborts while frames are read, buffered and sent, on the last read strobe and
+in a release cycle, a reset in traffic and the sustained rate. Every release
+must come in a later cycle than the last read strobe of its frame. It checks
+that no intermediate value leaves 18 + t bits and that the table symmetries
+the RTL relies on hold.
 
 The Icarus testbench runs one frame with unknown values on every ring port
 that has no read due and checks that no control output is ever unknown
 after reset.
 
-``tb/unit/fft/mutants.py`` plants 31 faults in copies of the RTL, the
+``tb/unit/fft/mutants.py`` plants 37 faults in copies of the RTL, the
 testbenches and the tables and checks that each one fails its named check.
-It takes about half an hour and is not run by CI.
+It takes about half an hour and is not run by CI. Set ``FFT_BUILD`` to move
+its build directory and that of ``run.sh`` away from ``build/fft``.
 
 Known limits
 ------------
@@ -324,8 +357,9 @@ Known limits
   end, up to 4,096 cycles.
 * The testbench's ring model drops ``ring_ready`` one cycle after a release.
   The four-cycle allowance is not tested against the ring unit itself.
-* Timing is known only out of context. The pipeline enable drives about
-  6,900 flip-flop enables from one register.
+* Timing is known only out of context, where the ring ports have no placed
+  ends and the pipeline enable runs on fabric routing instead of its global
+  buffer.
 * Read-only tables that use part of a hex file are inferred from the full
   4,096-entry arrays. yosys trims them only to 2,048 words, so the twiddle
   lookups of stage pairs 0 and 1 take 2 EBR each where a quarter table would

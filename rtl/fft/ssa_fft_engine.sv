@@ -7,7 +7,7 @@ module ssa_fft_engine (
     input  logic [7:0]          ring_ready,
     input  ssa_pkg::frame_tag_t ring_tag [8],
     output logic [7:0]          ring_read_enable,
-    output logic [11:0]         ring_read_address,
+    output logic [11:0]         ring_read_address [8],
     input  logic signed [17:0]  ring_read_i [8],
     input  logic signed [17:0]  ring_read_q [8],
     output logic [7:0]          ring_release,
@@ -32,6 +32,11 @@ module ssa_fft_engine (
     localparam int ROTATOR_LATENCY = 6;
     localparam int POWER_LATENCY = 6;
 
+    // Cycles from a read decision to its sample at the window, less the
+    // enable's own register: the reader's strobe, the boundary strobe, two in
+    // the ring and the boundary data.
+    localparam int LEAD = 4;
+
     // label offset of the input of stage pair p
     function automatic int pair_offset(input int pair);
         int offset = WINDOW_LATENCY;
@@ -54,8 +59,10 @@ module ssa_fft_engine (
     logic        flush;
     logic        advance_local;
     logic        advance;
-    logic [1:0]  advance_soon;
-    logic [2:0]  data_channel;
+    logic [LEAD-1:0] advance_soon;
+    logic [7:0]  read_enable;
+    logic [11:0] read_address;
+    logic [7:0]  release_frame;
     logic        slot_write;
     logic [1:0]  slot_index;
     logic        slot_valid;
@@ -63,7 +70,9 @@ module ssa_fft_engine (
     logic        reader_busy;
     logic        output_busy;
 
-    ssa_fft_reader reader (
+    ssa_fft_reader #(
+        .LEAD (LEAD)
+    ) reader (
         .clk               (clk),
         .rst               (rst),
         .abort             (abort),
@@ -71,14 +80,13 @@ module ssa_fft_engine (
         .ring_tag          (ring_tag),
         .current_tuning    (current_tuning),
         .epoch             (epoch),
-        .ring_read_enable  (ring_read_enable),
-        .ring_read_address (ring_read_address),
-        .ring_release      (ring_release),
+        .ring_read_enable  (read_enable),
+        .ring_read_address (read_address),
+        .ring_release      (release_frame),
         .hold              (hold),
         .flush             (flush),
         .advance           (advance_local),
         .advance_soon      (advance_soon),
-        .data_channel      (data_channel),
         .slot_write        (slot_write),
         .slot_index        (slot_index),
         .slot_valid        (slot_valid),
@@ -89,6 +97,46 @@ module ssa_fft_engine (
     // Drive the pipeline enable through a global buffer. It reaches about
     // 6,500 flip-flop enables, which fabric routing cannot fan out at 90 MHz.
     DCCA advance_buffer (.CLKI(advance_local), .CE(1'b1), .CLKO(advance));
+
+    // Register the ring ports at the region boundary. The placer leaves
+    // these instances free, so that each register can sit between its ring
+    // in the front region and the engine in the back region.
+    logic signed [17:0] boundary_i [8];
+    logic signed [17:0] boundary_q [8];
+    logic [7:0]         boundary_release;
+
+    for (genvar c = 0; c < 8; c++) begin : ring_boundary
+        ssa_fft_ring_port port (
+            .clk               (clk),
+            .rst               (rst),
+            .abort             (abort),
+            .read_enable       (read_enable[c]),
+            .read_address      (read_address),
+            .release_frame     (release_frame[c]),
+            .sample_i          (boundary_i[c]),
+            .sample_q          (boundary_q[c]),
+            .ring_read_enable  (ring_read_enable[c]),
+            .ring_read_address (ring_read_address[c]),
+            .ring_release      (boundary_release[c]),
+            .ring_read_i       (ring_read_i[c]),
+            .ring_read_q       (ring_read_q[c])
+        );
+    end
+
+    assign ring_release = boundary_release;
+
+    // merge the ports, only the one that is due is not zero
+    logic signed [17:0] sample_i;
+    logic signed [17:0] sample_q;
+
+    always_comb begin
+        sample_i = '0;
+        sample_q = '0;
+        for (int c = 0; c < 8; c++) begin
+            sample_i |= boundary_i[c];
+            sample_q |= boundary_q[c];
+        end
+    end
 
     // window
     logic signed [29:0] pair_re [7];
@@ -101,8 +149,8 @@ module ssa_fft_engine (
         .rst      (rst),
         .restart  (abort),
         .advance  (advance),
-        .sample_i (ring_read_i[data_channel]),
-        .sample_q (ring_read_q[data_channel]),
+        .sample_i (sample_i),
+        .sample_q (sample_q),
         .out_i    (windowed_i),
         .out_q    (windowed_q)
     );
@@ -194,7 +242,8 @@ module ssa_fft_engine (
     // reorder buffer and output stream
     ssa_fft_output #(
         .WRITE_LABEL_START (WRITE_LABEL_START),
-        .WRITE_SLOT_START  (2'd2)
+        .WRITE_SLOT_START  (2'd2),
+        .LEAD              (LEAD)
     ) out (
         .clk          (clk),
         .rst          (rst),
@@ -218,6 +267,6 @@ module ssa_fft_engine (
         .bin_tag      (bin_tag)
     );
 
-    assign busy = reader_busy || output_busy;
+    assign busy = reader_busy || output_busy || boundary_release != '0;
 
 endmodule

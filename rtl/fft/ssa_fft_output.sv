@@ -4,14 +4,15 @@ module ssa_fft_output
     import ssa_pkg::*;
 #(
     parameter logic [11:0] WRITE_LABEL_START = 12'd0,
-    parameter logic [1:0]  WRITE_SLOT_START = 2'd2
+    parameter logic [1:0]  WRITE_SLOT_START = 2'd2,
+    parameter int          LEAD = 4
 ) (
     input  logic        clk,
     input  logic        rst,
     input  logic        restart,
 
     input  logic        advance,
-    input  logic [1:0]  advance_soon,
+    input  logic [LEAD-1:0] advance_soon,
     input  logic [35:0] word,
 
     input  logic        slot_write,
@@ -56,9 +57,23 @@ module ssa_fft_output
     logic [1:0]  write_phase;
     logic        write_enable;
     logic        write_done;
+    logic        last_label_next;
 
     assign write_enable = advance && slot_live[write_slot];
-    assign write_done = write_enable && write_label == 12'd4095;
+
+    // Register the end of a frame's writes, decided a cycle early from the
+    // enable's lookahead, so that the slot lookup stays off the wide clock
+    // enables it drives. The reader never marks the writer's own slot, so
+    // that slot's state cannot change in between.
+    assign last_label_next = advance ? write_label == 12'd4094 : write_label == 12'd4095;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            write_done <= 1'b0;
+        end else begin
+            write_done <= !restart && advance_soon[LEAD-1] && slot_live[write_slot] && last_label_next;
+        end
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -175,14 +190,38 @@ module ssa_fft_output
         if (drain_start) bin_tag <= full_tag;
     end
 
-    // The step of the next cycle decides the write of a label four advances
-    // ahead, or three if this cycle does not step. Both answers are prepared
-    // here from the present state, which can only be more cautious than the
-    // state they are used in, and the step of this cycle picks one.
+    // The step of the next cycle decides the write of the label that follows
+    // every step still on its way to the pipeline enable, and this cycle's
+    // step if there is one. Both answers are prepared here from the present
+    // state, which can only be more cautious than the state they are used
+    // in, and the step of this cycle picks one.
     logic [2:0]  committed;
     logic [1:0]  hold_if;
 
-    assign committed = {2'd0, advance} + {2'd0, advance_soon[1]} + {2'd0, advance_soon[0]};
+    // count the steps not yet written, from last cycle's count
+    if (LEAD > 5) begin : lead_check
+        $error("LEAD %0d overflows the three-bit step count", LEAD);
+    end
+
+    logic [2:0]  pending;
+    logic [2:0]  soon_total;
+
+    always_comb begin
+        soon_total = '0;
+        for (int k = 0; k < LEAD; k++) soon_total += 3'(advance_soon[k]);
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            pending <= '0;
+        end else if (restart) begin
+            pending <= '0;
+        end else begin
+            pending <= soon_total;
+        end
+    end
+
+    assign committed = pending + {2'd0, advance_soon[0]};
 
     for (genvar s = 0; s < 2; s++) begin : lookahead
         logic [12:0] ahead_label;

@@ -3,7 +3,8 @@
 module ssa_fft_reader
     import ssa_pkg::*;
 #(
-    parameter int SETTLE = 6
+    parameter int SETTLE = 7,
+    parameter int LEAD = 4
 ) (
     input  logic        clk,
     input  logic        rst,
@@ -20,8 +21,7 @@ module ssa_fft_reader
     input  logic        hold,
     input  logic        flush,
     output logic        advance,
-    output logic [1:0]  advance_soon,
-    output logic [2:0]  data_channel,
+    output logic [LEAD-1:0] advance_soon,
 
     output logic        slot_write,
     output logic [1:0]  slot_index,
@@ -145,13 +145,10 @@ module ssa_fft_reader
         end
     end
 
-    // drop a release that meets an abort
-    assign ring_release = release_onehot & ~{8{abort}};
+    assign ring_release = release_onehot;
 
-    // ring reads, and the step delayed to the data three cycles later
-    logic [2:0] read_channel;
-    logic [2:0] wait_channel;
-    logic [1:0] ahead;
+    // ring reads, and the step delayed to its data
+    logic [LEAD-1:0] ahead;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -174,8 +171,8 @@ module ssa_fft_reader
         end else begin
             ring_read_enable <= step && (state == READING || start) ? channel_onehot : '0;
             ring_read_address <= position;
-            ahead <= {ahead[0], step};
-            advance <= ahead[1];
+            ahead <= {ahead[LEAD-2:0], step};
+            advance <= ahead[LEAD-1];
             if (step) begin
                 position <= position + 12'd1;
                 position_zero <= position_last;
@@ -183,12 +180,6 @@ module ssa_fft_reader
                 if (position_last) slot <= slot + 2'd1;
             end
         end
-    end
-
-    always_ff @(posedge clk) begin
-        read_channel <= channel;
-        wait_channel <= read_channel;
-        data_channel <= wait_channel;
     end
 
     assign advance_soon = ahead;

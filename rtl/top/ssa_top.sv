@@ -110,7 +110,7 @@ module ssa_top (
     logic [7:0]       ring_ready;
     frame_tag_t       ring_tag [8];
     logic [7:0]       ring_read_enable;
-    logic [11:0]      ring_read_address;
+    logic [11:0]      ring_read_address [8];
     logic signed [17:0] ring_read_i [8];
     logic signed [17:0] ring_read_q [8];
     logic [7:0]       ring_release;
@@ -152,7 +152,7 @@ module ssa_top (
             .in_overlap(out_overlap), .overrun,
             .clk_core, .rst_core_half,
             .ring_ready(ring_ready[c]), .ring_tag(ring_tag[c]),
-            .read_enable(ring_read_enable[c]), .read_address(ring_read_address),
+            .read_enable(ring_read_enable[c]), .read_address(ring_read_address[c]),
             .read_i(ring_read_i[c]), .read_q(ring_read_q[c]),
             .release_frame(ring_release[c])
         );

@@ -121,3 +121,182 @@ Not checked
 * The pipeline enable drives about 6,900 flip-flop enables from one register
   and sets much of the routing delay. Timing in the full device, with the
   engine placed in its region, is not known yet.
+
+Ring read boundary registers
+----------------------------
+
+In run 2 of the full device the worst ``clk_core`` path ran from a ring's
+block RAM output through the reader's eight-way selection into the window.
+The ring has registered its block RAM output since, but its read strobe,
+address and data still crossed from the front region to the back region in
+one cycle. Each ring port now passes through ``ssa_fft_ring_port``, which
+registers the strobe, the address and the release on the way out and the
+read data on the way back. The data register is zero unless its channel's
+data is due, so the eight ports are merged by an OR. The pipeline enable
+follows the read decision by five cycles instead of three, and the output
+hold counts the five steps in flight.
+
+The commands were those of the ``fft`` entry of ``flow/ooc.sh`` (static
+placer, 120 MHz, seeds 1 and 2, one thread each), with one change. The global
+buffer of the pipeline enable cannot be routed out of context by nextpnr
+0.11.1. On the committed netlist, router1 stopped on an assertion
+(``it->second.pip != PipId()``) on both seeds, and router2 failed the arcs
+from ``G_CLKO_TDCC`` to slice inputs. The DCCA is therefore a plain
+``CLKI & CE`` module in these runs, so the enable runs on fabric routing as
+in the runs above, which were made before the buffer was added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Seed 1
+     - Seed 2
+     - Worst path, seed 1 and 2
+   * - committed netlist, enable buffer as a wire
+     - 137.9 MHz
+     - 135.8 MHz
+     - 7.25 and 7.37 ns
+   * - boundary registers
+     - 149.5 MHz
+     - 149.1 MHz
+     - 6.69 and 6.71 ns
+   * - end of frame registered in the writer (final)
+     - 143.0 MHz
+     - 143.9 MHz
+     - 6.99 and 6.95 ns
+
+No path of any of these netlists is above 8.3 ns. The committed netlist's
+worst paths on both seeds are in the -j butterfly of stage pair 5::
+
+   Info:   clk-to-q  0.40  0.40 Source pair[5].quarter_stage.feed_re_..._TRELLIS_FF_Q.Q
+   Info:      setup  0.00  7.37 Source pair[5].quarter_stage.out_im_TRELLIS_FF_Q_21.DI
+   Info: 2.83 ns logic, 4.54 ns routing
+
+With the boundary registers, seed 1 ends in the same butterfly and seed 2
+runs through a rotator multiplier of stage pair 2::
+
+   Info:   clk-to-q  0.40  0.40 Source pair[5].quarter_stage.feed_im_..._TRELLIS_FF_Q.Q
+   Info:      setup  0.00  6.69 Source pair[5].quarter_stage.out_im_TRELLIS_FF_Q_29.DI
+   Info: 2.55 ns logic, 4.14 ns routing
+   Info:   clk-to-q  0.40  0.40 Source pair[2].twiddle.rotator.cs2_TRELLIS_FF_Q_9.Q
+   Info:      setup  0.00  6.71 Source pair[2].twiddle.rotator.ks_low_TRELLIS_FF_Q_27.M
+   Info: 3.46 ns logic, 3.25 ns routing
+
+Neither change touches these paths, so the gain is mostly placement. An
+intermediate netlist without the ``keep`` attributes of the port reached
+137.3 and 149.0 MHz. The final netlist, with the writer change described
+under the full device below, is limited on both seeds by the reader's
+tuning check after the tag multiplexer, mostly routing::
+
+   Info:   clk-to-q  0.40  0.40 Source reader.channel_TRELLIS_FF_Q_2.Q
+   Info:      setup  0.00  6.99 Source reader.tuning_match_TRELLIS_FF_Q.DI
+   Info: 1.84 ns logic, 5.16 ns routing
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Committed
+     - Boundary registers
+     - Final
+   * - LUT4 (synthesis)
+     - 4,772
+     - 4,759
+     - 4,695
+   * - CCU2C
+     - 1,667
+     - 1,667
+     - 1,667
+   * - TRELLIS_FF
+     - 6,906
+     - 7,318
+     - 7,319
+   * - TRELLIS_COMB after packing
+     - 9,170
+     - 9,133
+     - 9,069
+   * - TRELLIS_DPR16X4, DP16KD, MULT18X18D
+     - 75, 30, 38
+     - 75, 30, 38
+     - 75, 30, 38
+
+The boundary registers add 412 flip-flops, 52 in each port (12 address, 36
+data, strobe, release and two to track the strobe) and five for the longer
+enable delay and its count, less the nine that delayed the multiplexer's
+channel number. An out-of-context run cannot show the crossing itself,
+because the ports have no placed ends. nextpnr reported no hold figures.
+
+In the full device
+~~~~~~~~~~~~~~~~~~
+
+The boundary registers were also placed and routed in the full device once,
+outside ``make full``, to see the crossing itself. The netlist was
+synthesized with ``flow/synth.sh`` from the working tree, and nextpnr ran
+seed 1 with one thread, the static placer and the region script of the tree
+(rings free) with every cell named ``u_fft.ring_boundary[N].port.*`` left
+free as well. Run 3 of the full-run record, with the committed reader and
+the rings held in the front region, is the comparison. The figures below
+are the latest ``clk_core`` arrivals at each group of endpoints, read from
+nextpnr's detailed net timings (the period is 11.11 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Run 3 seed 1
+     - Boundary registers, seed 1
+     - Final, seed 1
+   * - ring block RAM read address
+     - 6.86 ns
+     - 6.46 ns
+     - 6.09 ns
+   * - ring read data register (inside the ring)
+     - 8.56 ns
+     - 8.77 ns
+     - 8.37 ns
+   * - window input register
+     - 6.03 ns
+     - 5.65 ns
+     - 4.88 ns
+   * - reader's tuning check, from ``ring_tag``
+     - 9.26 ns
+     - 10.24 ns
+     - 9.49 ns
+   * - worst FFT endpoint
+     - 9.99 ns
+     - 11.80 ns
+     - 10.32 ns
+   * - ``clk_core`` as a whole
+     - 86.91 MHz
+     - 84.77 MHz
+     - 77.97 MHz
+
+The ring read path was already inside the period in run 3, because the ring
+registers its block RAM output, and the boundary registers keep it well
+inside. The reader's tuning check, which still takes the ring's tag across
+the boundary without a register, came within 0.87 ns of the period. The worst ``clk_core`` path of the new run was in the reorder
+buffer's write side instead, almost all of it routing::
+
+   Info:   clk-to-q  0.40  0.40 Source u_fft.out.slot_write_..._TRELLIS_FF_Q.Q
+   Info:      setup  0.00  11.80 Source u_fft.out.write_phase_..._TRELLIS_FF_CE.CE
+   Info: 1.29 ns logic, 10.50 ns routing
+
+It runs from the writer's slot through the slot lookup and the end-of-frame
+test to the clock enables of the write phase, the full flag and the 93-bit
+tag, which are spread around the buffer. The end of a frame's writes is now
+registered, decided one cycle early from the lookahead of the pipeline
+enable. The worst ``clk_sample`` path (10.56 ns) ended in a channel's tag
+register, outside the FFT. nextpnr printed no hold analysis.
+
+The final netlist was routed the same way from a later working tree, which
+also holds other units' changes. Its worst FFT endpoint is a rotator
+multiplier of stage pair 0 (10.32 ns), and the writer's clock enables are no
+longer among the worst 400 ``clk_core`` endpoints. ``clk_core`` still fails,
+now on a path in the averaging unit that is almost all routing::
+
+   Info:   clk-to-q  0.40  0.40 Source u_avg.channel_TRELLIS_FF_Q.Q
+   Info:      setup  0.00  12.82 Source u_avg.host_sram_address_..._TRELLIS_FF_Q.DI
+   Info: 1.65 ns logic, 11.17 ns routing
+
+Only seed 1 was run in the full device, each time once, so these figures
+carry the usual seed-to-seed spread.

@@ -7,7 +7,7 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
-TREE = os.path.join(ROOT, "build", "fft", "mutants", "tree")
+TREE = os.path.join(ROOT, os.environ.get("FFT_BUILD", "build/fft"), "mutants", "tree")
 
 # file, original text, replacement, text of the checks that must fail
 FAULTS = [
@@ -51,9 +51,9 @@ FAULTS = [
      "release_onehot <= release_pending ? channel_onehot : '0;",
      "release_onehot <= release_pending || release_onehot != '0 ? channel_onehot : '0;",
      "without a frame"),
-    ("rtl/fft/ssa_fft_reader.sv",
-     "assign ring_release = release_onehot & ~{8{abort}};",
-     "assign ring_release = release_onehot;",
+    ("rtl/fft/ssa_fft_ring_port.sv",
+     "assign ring_release = release_held && !abort;",
+     "assign ring_release = release_held;",
      "release in an abort cycle"),
     ("rtl/fft/ssa_fft_reader.sv",
      "assign slot_tag = {epoch, picked_tag};",
@@ -108,8 +108,8 @@ FAULTS = [
      "if (slot_write) slot_live[slot_index] <= 1'b1;",
      "never read"),
     ("rtl/fft/ssa_fft_engine.sv",
-     "ring_read_i[data_channel]",
-     "ring_read_i[0]",
+     "sample_i |= boundary_i[c];",
+     "sample_i |= boundary_i[0];",
      "bins equal the reference"),
     ("rtl/fft/ssa_fft_reader.sv",
      "            position_zero <= 1'b1;\n            position_last <= 1'b0;\n            slot <= '0;\n"
@@ -133,11 +133,35 @@ FAULTS = [
      "window.hex is symmetric"),
     ("rtl/tables/twiddle_sin.hex", "00000\n3ff37\n", "00000\n3ff36\n",
      "twiddle tables equal the first quadrant"),
+    ("rtl/fft/ssa_fft_ring_port.sv",
+     "release_held <= release_frame && !abort;",
+     "release_held <= release_frame;",
+     "without a frame"),
+    ("rtl/fft/ssa_fft_ring_port.sv",
+     "ring_read_enable <= read_enable && !abort;",
+     "ring_read_enable <= read_enable;",
+     "without a frame"),
+    ("rtl/fft/ssa_fft_ring_port.sv",
+     "if (due[1]) begin",
+     "if (due[0]) begin",
+     "bins equal the reference"),
+    ("rtl/fft/ssa_fft_ring_port.sv",
+     "assign ring_release = release_held && !abort;",
+     "assign ring_release = release_frame && !abort;",
+     "released in a cycle after its last read"),
+    ("rtl/fft/ssa_fft_output.sv",
+     "for (int k = 0; k < LEAD; k++)",
+     "for (int k = 0; k < LEAD - 2; k++)",
+     "bins equal the reference"),
+    ("rtl/fft/ssa_fft_output.sv",
+     "assign last_label_next = advance ? write_label == 12'd4094 : write_label == 12'd4095;",
+     "assign last_label_next = write_label == 12'd4095;",
+     "bins equal the reference"),
 ]
 
 
 def fresh_tree():
-    for name in ("rtl", "tb", "model"):
+    for name in ("rtl", "tb", "model", "sim"):
         target = os.path.join(TREE, name)
         if os.path.exists(target):
             shutil.rmtree(target)

@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
-build=build/fft/tb
+build=${FFT_BUILD:-build/fft}/tb
 mkdir -p "$build"
 
 # Compare with the bit-exact model as soon as it implements spectrum().
@@ -22,7 +22,7 @@ else
 fi
 
 echo "building the testbench"
-verilator --cc --exe --build -j 3 --x-assign unique --x-initial unique \
+verilator --cc --exe --build -j "${BUILD_JOBS:-3}" --x-assign unique --x-initial unique \
     --top-module ssa_fft_engine -Mdir "$build" -o tb_fft \
     -CFLAGS "-O2 -std=c++17 -I$root/tb/unit/fft" \
     --timescale 1ns/1ps rtl/common/ssa_pkg.sv sim/ecp5/DCCA.v rtl/fft/*.sv tb/unit/fft/tb_fft.cpp "${model_args[@]}" > "$build/verilator.log"

@@ -109,6 +109,7 @@ public:
     bool abort_ = false;
     std::vector<int> served_;
     uint64_t last_read_cycle_ = ~uint64_t(0);
+    int last_read_channel_ = -1;
     bool reset_quiet_ = true;
 
     // frames read and waiting for their bins, in read order
@@ -201,9 +202,9 @@ public:
             return;
         }
         uint32_t enable = top_->ring_read_enable;
-        int address = top_->ring_read_address;
         bool read = enable != 0;
         int channel = read ? __builtin_ctz(enable) : 0;
+        int address = top_->ring_read_address[channel];
         if (read) {
             bool onehot = (enable & (enable - 1)) == 0;
             if (!onehot) {
@@ -219,7 +220,10 @@ public:
             } else {
                 expected_address_[channel]++;
                 reads_done_[channel]++;
-                if (address == kPoints - 1) last_read_cycle_ = cycle_;
+                if (address == kPoints - 1) {
+                    last_read_cycle_ = cycle_;
+                    last_read_channel_ = channel;
+                }
                 if (reads_done_[channel] == 1) {
                     served_.push_back(channel);
                     pending_.push_back({rings_[channel].front(), epoch_, cycle_});
@@ -254,6 +258,8 @@ public:
                 skipped_.push_back(front);
             } else {
                 check(reads_done_[c] == kPoints, front.name + ": released after all 4096 reads");
+                if (last_read_channel_ == c)
+                    check(last_read_cycle_ < cycle_, front.name + ": released in a cycle after its last read");
             }
             rings_[c].pop_front();
             reads_done_[c] = 0;
@@ -592,6 +598,22 @@ int main(int argc, char** argv) {
         bench.pulse_abort();
         bench.push(0, bench.make_frame("after release abort", 0, 0, random_full_scale(stimulus), random_full_scale(stimulus)));
         bench.run_until_idle(60000, "frame after an abort on the release cycle");
+    }
+
+    // abort in the cycle of the last read strobe, before the release leaves
+    bench.push(3, bench.make_frame("aborted at its last read", 3, bench.current_tuning_[3], random_full_scale(stimulus), random_full_scale(stimulus)));
+    {
+        auto last_strobe_next = [&] {
+            return (top.ring_read_enable & (1u << 3)) && top.ring_read_address[3] == kPoints - 1;
+        };
+        uint64_t start = bench.cycle_;
+        while (!last_strobe_next() && bench.cycle_ - start < 20000) bench.tick();
+        check(last_strobe_next(), "abort placed on the last read strobe of a frame");
+        bench.epoch_ = 6;
+        bench.pulse_abort();
+        check(bench.last_read_cycle_ + 1 == bench.cycle_, "the last read strobe falls in the abort cycle");
+        bench.push(1, bench.make_frame("after last read abort", 1, 0, random_full_scale(stimulus), random_full_scale(stimulus)));
+        bench.run_until_idle(60000, "frame after an abort on the last read strobe");
     }
 
     // reset in mid-traffic and a frame ready in the first cycle after it

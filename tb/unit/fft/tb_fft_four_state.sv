@@ -7,7 +7,7 @@ module tb_fft_four_state;
     logic [7:0]          ring_ready = '0;
     ssa_pkg::frame_tag_t ring_tag [8];
     logic [7:0]          ring_read_enable;
-    logic [11:0]         ring_read_address;
+    logic [11:0]         ring_read_address [8];
     logic signed [17:0]  ring_read_i [8];
     logic signed [17:0]  ring_read_q [8];
     logic [7:0]          ring_release;
@@ -36,7 +36,7 @@ module tb_fft_four_state;
     always_ff @(posedge clk) begin
         strobe_early <= ring_read_enable[0];
         strobe_late <= strobe_early;
-        address_early <= ring_read_address;
+        address_early <= ring_read_address[0];
         address_late <= address_early;
     end
 
@@ -62,8 +62,16 @@ module tb_fft_four_state;
     // unknown bits in a concatenation of known outputs.
     logic control_unknown;
     logic bin_unknown;
+    logic address_unknown;
 
-    assign control_unknown = $isunknown(ring_read_enable) || $isunknown(ring_read_address)
+    always_comb begin
+        address_unknown = 1'b0;
+        for (int c = 0; c < 8; c++) begin
+            if ($isunknown(ring_read_address[c])) address_unknown = 1'b1;
+        end
+    end
+
+    assign control_unknown = $isunknown(ring_read_enable) || address_unknown
                              || $isunknown(ring_release) || $isunknown(bin_valid) || $isunknown(busy);
     assign bin_unknown = $isunknown(bin_index) || $isunknown(bin_first) || $isunknown(bin_last)
                          || $isunknown(bin_tag);
