@@ -21,7 +21,9 @@ Regions
 
 ``flow/regions.py`` is run by nextpnr before placement. It constrains every
 cell by the first level of its hierarchical name and leaves the I/O cells,
-the PLLs and the clock buffers free. The two regions overlap in columns 60
+the PLLs, the clock buffers and the registers of the ring read path
+(``u_fft.ring_boundary``) free, so that the placer puts those registers
+between the rings and the FFT. The two regions overlap in columns 60
 to 93.
 
 .. list-table::

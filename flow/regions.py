@@ -9,10 +9,16 @@ ctx.createRectangularRegion("back", 60, 2, 124, 93)
 FRONT = ("u_receiver", "u_lvds_rx", "g_channel")
 BACK = ("u_fft", "u_avg", "u_control", "u_eth", "u_disc", "u_sched")
 
+# the registers of the ring read path sit where the placer puts them, between
+# the rings and the FFT
+FREE = ("u_fft.ring_boundary",)
+
 # constrain logic cells by the first level of their hierarchical name
 placed = {"front": 0, "back": 0}
 for name, cell in ctx.cells:
     if cell.type in ("TRELLIS_IO", "EHXPLLL", "DCCA", "ECLKSYNCB", "CLKDIVF", "IOLOGIC", "SIOLOGIC"):
+        continue
+    if name.startswith(FREE):
         continue
     top = name.split(".")[0]
     if top.startswith(FRONT):

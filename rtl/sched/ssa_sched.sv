@@ -95,12 +95,25 @@ module ssa_sched (
 
     host_state_t host_state;
 
-    // accept nothing in the cycle that leaves reset
-    logic running;
+    // Clear the candidate list after a reset, one entry a cycle, and accept
+    // nothing until it is done. The block RAM keeps its contents through a
+    // board reset, and a stale visited flag would be taken off PROGRESS.
+    logic       running;
+    logic       clearing;
+    logic [9:0] clear_index;
 
     always_ff @(posedge clk or posedge rst) begin
-        if (rst) running <= 1'b0;
-        else     running <= 1'b1;
+        if (rst) begin
+            running     <= 1'b0;
+            clearing    <= 1'b1;
+            clear_index <= '0;
+        end else if (clearing) begin
+            clear_index <= clear_index + 10'd1;
+            if (clear_index == 10'd1023) begin
+                clearing <= 1'b0;
+                running  <= 1'b1;
+            end
+        end
     end
 
     // settings for the next candidates
@@ -277,11 +290,12 @@ module ssa_sched (
                             found: found[finisher], overloaded: overloaded[finisher]};
 
     always_comb begin
-        write_enable  = commit_write || (finish_write && !drop_finish);
-        write_address = commit_write ? staged_index : finish_address;
-        write_entry   = commit_write ? '{offset: staged_offset, gain: staged_gain, decimation: staged_decimation,
+        write_enable  = clearing || commit_write || (finish_write && !drop_finish);
+        write_address = clearing ? clear_index : commit_write ? staged_index : finish_address;
+        write_entry   = clearing ? entry_t'('0)
+                      : commit_write ? '{offset: staged_offset, gain: staged_gain, decimation: staged_decimation,
                                          visited: 1'b0, found: 1'b0, overloaded: 1'b0}
-                                     : finish_entry;
+                      : finish_entry;
     end
 
     // channels: take, request the retune, count complete averages, finish
