@@ -620,10 +620,12 @@ command line.
      - top: all eight channels restarted together, the averages in progress
        voided
    * - Averaging: blocks of 99 cycles instead of 35 (sustained-rate run)
-     - @PASSPLANT@
+     - top: the max-hold margin (a wait of 1,778.5 us, 0.76 with the
+       passes doubled)
    * - Averaging: blocks of 163 cycles instead of 35 (sustained-rate run,
        80 ms)
-     - @SLOWPLANT@
+     - top: ring overruns, the worst wait leaves room in the ring (3,586.9 us),
+       the rate checks
    * - Testbench: one model receiver word corrupted
      - top: the receiver comparison
    * - Testbench: channel model started one sample late

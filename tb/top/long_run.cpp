@@ -3,7 +3,6 @@
 #include "bench.h"
 
 #include <array>
-#include <map>
 #include <set>
 
 namespace ssa::tb::top {

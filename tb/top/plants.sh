@@ -7,7 +7,7 @@ jobs=${PLANT_JOBS:-4}
 # the short run, or the long one with PLANT_LENGTH=long
 length=${PLANT_LENGTH:-short}
 args=()
-[ "$length" = long ] && args=(--long --length "${LONG_MS:-40}")
+[ "$length" = long ] && args=(--long --length "${LONG_MS:-360}")
 mkdir -p build/tb/plant
 
 # name, file, change: one fault in a copy of the RTL each
