@@ -157,9 +157,28 @@ module ssa_channel #(
         end
     end
 
-    always_ff @(posedge clk_sample) begin
-        if (taken & output_last) tag <= {taken_index, error_seen | taken_error};
+    // Load the tag a cycle after the period's last sample, so that the count
+    // compare drives one register rather than the 49 enables of the tag. The
+    // index still holds that sample, because samples are two cycles apart,
+    // and the tag is read no earlier than the mixer's output.
+    logic tag_load;
+    logic tag_error;
+
+    always_ff @(posedge clk_sample or posedge rst_sample) begin
+        if (rst_sample) tag_load <= 1'b0;
+        else            tag_load <= taken & output_last;
     end
+
+    always_ff @(posedge clk_sample) begin
+        tag_error <= error_seen | taken_error;
+        if (tag_load) tag <= {taken_index, tag_error};
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk_sample) begin
+        if (taken && take) $error("ssa_channel: samples taken in consecutive cycles");
+    end
+`endif
 
     // oscillator and mixer
     logic               mixed_valid;
