@@ -348,3 +348,61 @@ Fix that followed: the rings go back into the front region, which is
 widened to column 93 so that its 130 EBR fill 81% of the 160 sites rather
 than 90% of 144 (placement alone of run 3's netlist converged on seed 3 with
 it). The placement picture of seed 1 is ``run4_seed1_placement.png``.
+
+Run 5: rings in a front region widened to column 93
+---------------------------------------------------
+
+``flow/full.sh`` on the tree of commit 4d81027 with the front region to
+column 93 and the rings in it (committed as 83d5f71), seeds 1 to 4 with two
+threads each. All four seeds placed (727 to 892 s of annealing). Seed 3 met
+every clock with no hold violation and passed the crossing check, the first
+seed to do so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``clk_sample``
+     - ``clk_core``
+     - ``clk_eth_tx``
+     - ``clk_eth_rx``
+     - Result
+   * - 1
+     - 
+     - 
+     - 
+     - 
+     - still routing when the release run started, stopped
+   * - 2
+     - 98.81 MHz (FAIL)
+     - 99.25 MHz
+     - 158.23 MHz
+     - 167.17 MHz
+     - one endpoint 0.12 ns short
+   * - 3
+     - 108.26 MHz
+     - 90.75 MHz
+     - 174.37 MHz
+     - 152.95 MHz
+     - every clock met, no hold violation, crossings pass
+   * - 4
+     - 85.20 MHz (FAIL)
+     - 101.91 MHz
+     - 176.93 MHz
+     - 152.02 MHz
+     - 18 endpoints, worst 1.74 ns short
+
+The ring paths of runs 3 and 4 are gone, and no ``clk_core`` endpoint fails
+on any routed seed, with the tracker and the registered start of run 3's
+fix in place. Both failing seeds miss on the same path, from the channel's
+sample count through its compare and ``taken`` into the 49 clock enables of
+the channel's tag. On seed 4 one LUT of it was placed 58 columns away::
+
+   Info:   clk-to-q  0.40  0.40 Source g_channel[7].u_channel.taken_error_..._TRELLIS_FF_Q_1.Q
+   Info:    routing  4.82  7.93 Net g_channel[7].u_channel.taken_error_LUT4_D_Z[2] (18,31) -> (76,81)
+   Info:      setup  0.00  11.74 Source g_channel[7].u_channel.tag_TRELLIS_FF_Q_1.CE
+
+The other failing endpoints of seed 4 are the half-band's multiplier
+products (0.32 ns short). Fix that followed: the compare now drives one
+register, ``tag_load``, which loads the tag a cycle later (commit 758fadd).
+The placement picture of seed 3 is ``run5_seed3_placement.png``.
