@@ -723,16 +723,15 @@ What is not covered
 * The search runs with N = 1 and K = 2 over three candidates, so that it
   fits the short run. At that N the threshold lets through many noise peaks,
   which fills the spur list with records that are compared like any other.
-  A full spur list, a clear while records arrive and a candidate stopped by
-  a fault are not run at the top level.
+  A full spur list and a clear while records arrive are not run at the top
+  level. A candidate stopped by a fault is run by the clock-stop cases and
+  the sustained-rate run.
 * The model judges an average only once the RTL completed it, and assumes
   that its tuning is still current when the discrimination pass ends.
-* A board reset in mid-traffic is not run at the top level, because the PHY
-  reset that follows it takes 10 ms.
-* The Ethernet receive and transmit resets (a lost ``rgmii_rxc``, a loss of
-  PLL lock) are not run at the top level.
-* A lock loss with the clock running is reached only through RESYNC, not
-  through bad words.
+* The reset cases skip most of the 10 ms PHY reset after each core reset
+  by moving its counter ahead. The full wait is simulated once, at start-up.
+* A lost ``rgmii_rxc`` while the engine is reading a frame is run only in
+  the Ethernet unit testbench, not at the top level.
 * The access during the clock stop ends through the reset of the core half,
   which comes 0.7 us after it, so the 256-cycle timeout is not reached at
   the top level.
