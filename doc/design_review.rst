@@ -81,8 +81,10 @@ Limits, errors and mode changes
      - high
      - Both halves of each Ethernet FIFO reset together with a reset-done
        handshake, and a frame is committed only after a good FCS.
-     - Ethernet unit testbench case with the receive clock stopped in
-       mid-frame and a request right after it returns.
+     - Ethernet unit testbench cases with the receive clock stopped in
+       mid-frame and while a committed WRITE executes, each with a request
+       right after it returns; the top-level reset case that stops
+       ``rgmii_rxc``.
    * - L3
      - After a clock loss the frame ring's read side keeps its count while
        the writer restarts, so stale and new-tuning samples form frames.
