@@ -10,6 +10,12 @@ rm -f "$LOGS"/*.status
 
 # name and command of every check, run from the repository root
 CHECKS=(
+  "top|tb/top/run.sh short"
+  "top-stops|BUILD_NAME=stops tb/top/run.sh stops"
+  "top-resets|BUILD_NAME=resets tb/top/run.sh resets"
+  "build|flow/ci_build.sh"
+  "units|scripts/run_unit_tests.sh"
+  "planted|python3 scripts/planted_bugs.py check"
   "tools|scripts/check_tools.sh"
   "tables|scripts/check_tables.sh"
   "lint|flow/lint.sh"
@@ -19,12 +25,6 @@ CHECKS=(
   "io-register-check|scripts/test_check_io_registers.sh"
   "summary-check|scripts/test_summarize_full.sh"
   "hold-check|flow/hold_demo.sh"
-  "units|scripts/run_unit_tests.sh"
-  "top|tb/top/run.sh short"
-  "top-resets|BUILD_NAME=resets tb/top/run.sh resets"
-  "top-stops|BUILD_NAME=stops tb/top/run.sh stops"
-  "build|flow/ci_build.sh"
-  "planted|python3 scripts/planted_bugs.py check"
   "campaign|scripts/campaign_quick.sh"
 )
 

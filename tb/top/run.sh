@@ -17,7 +17,10 @@ fail() {
 }
 
 echo "top: building the model library"
-make -s -C model BUILD=../build/tb/model ../build/tb/model/libssa_model.a -j"${BUILD_JOBS:-4}" || fail "model library did not build"
+# build the model library once at a time, because the reset and clock-stop runs build beside this one
+mkdir -p build/tb
+flock build/tb/model.lock make -s -C model BUILD=../build/tb/model ../build/tb/model/libssa_model.a -j"${BUILD_JOBS:-4}" \
+    || fail "model library did not build"
 
 # Stand-ins for cells that sim/ecp5 does not model yet: the receive clock
 # buffer and the centred RGMII data delay pass their input straight through.
