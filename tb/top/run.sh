@@ -17,7 +17,7 @@ fail() {
 }
 
 echo "top: building the model library"
-# build the model library once at a time, because the reset and clock-stop runs build beside this one
+# build the model library one at a time, because the reset and clock-stop runs build beside this one
 mkdir -p build/tb
 flock build/tb/model.lock make -s -C model BUILD=../build/tb/model ../build/tb/model/libssa_model.a -j"${BUILD_JOBS:-4}" \
     || fail "model library did not build"
