@@ -657,6 +657,9 @@ the short run and counts the lines of ``rtl/**`` that carry a coverage point,
 per unit. A line counts as covered when any of its points was hit in any
 instance. The target is 90% of the lines, and the script fails below it.
 
+The figures below come from the short run of the release run (commit
+758fadd).
+
 .. list-table::
    :header-rows: 1
 
@@ -669,53 +672,53 @@ instance. The target is 90% of the lines, and the script fails below it.
      - 362
      - 95.3
    * - ``channel``
-     - 333
-     - 324
-     - 97.3
+     - 346
+     - 338
+     - 97.7
    * - ``common``
      - 15
      - 15
      - 100.0
    * - ``disc``
+     - 483
      - 479
-     - 475
      - 99.2
    * - ``eth``
-     - 934
-     - 882
-     - 94.4
+     - 938
+     - 886
+     - 94.5
    * - ``fft``
-     - 351
-     - 334
-     - 95.2
+     - 389
+     - 372
+     - 95.6
    * - ``ring``
-     - 106
-     - 102
-     - 96.2
+     - 148
+     - 144
+     - 97.3
    * - ``rx``
      - 572
      - 508
      - 88.8
    * - ``sched``
-     - 280
-     - 246
-     - 87.9
+     - 290
+     - 256
+     - 88.3
    * - ``top``
-     - 151
-     - 144
+     - 153
+     - 146
      - 95.4
    * - total
-     - 3,601
-     - 3,392
-     - 94.2
+     - 3,714
+     - 3,506
+     - 94.4
 
-The least-covered files are ``ssa_fft_engine.sv`` (0 of 5 lines, all of
+The least-covered files are ``ssa_fft_engine.sv`` (6 of 11 lines, among
 them a constant function that runs at elaboration), ``ssa_eth_watchdog.sv``
-(75%, a lost receive clock is never run), ``ssa_sample_bridge.sv`` (84%,
-the timeout paths), ``ssa_sched.sv`` (87%, a fault during a search, a stop
-with candidates in progress, a full spur list) and ``ssa_receiver.sv`` (88%,
-the retries of the frame and slip searches and the loss of lock by bad
-words).
+(75%, a lost receive clock is not part of the short run), ``ssa_sample_bridge.sv`` (84%,
+the timeout paths), ``ssa_sched.sv`` (87%, a stop with candidates in
+progress and a full spur list) and ``ssa_receiver.sv`` (88%, the retries of
+the frame and slip searches). The reset and clock-stop cases reach some of
+these lines, but coverage is measured on the short run alone.
 
 What is not covered
 -------------------

@@ -406,3 +406,82 @@ The other failing endpoints of seed 4 are the half-band's multiplier
 products (0.32 ns short). Fix that followed: the compare now drives one
 register, ``tag_load``, which loads the tag a cycle later (commit 758fadd).
 The placement picture of seed 3 is ``run5_seed3_placement.png``.
+
+Release run: the committed netlist on four seeds
+------------------------------------------------
+
+``make full`` inside ``make release``, from a clean clone of commit
+758fadd (run 5's region script, the channel's registered tag load, the ring
+read path registered at the region boundary, the FFT output's registered end
+of frame and the scheduler's candidate-list clear). All four seeds placed
+(704 to 820 s of annealing) and routed (1,194 to 2,375 s). No seed met every
+clock, and no hold violation was reported on any seed. The crossing check
+passed on all four, the I/O register check found all 81 pins in place on
+seed 1, and seed 1's bitstream packed (1,744,559 bytes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``clk_sample``
+     - ``clk_core``
+     - ``clk_eth_tx``
+     - ``clk_eth_rx``
+     - Failing endpoints
+   * - 1 (committed)
+     - 95.59 MHz (FAIL)
+     - 100.43 MHz
+     - 180.73 MHz
+     - 120.08 MHz (FAIL)
+     - 24 channel multiplier products, 1 in the receive MAC
+   * - 2
+     - 89.88 MHz (FAIL)
+     - 97.08 MHz
+     - 184.50 MHz
+     - 133.30 MHz
+     - 35 channel multiplier products
+   * - 3
+     - 102.55 MHz
+     - 82.67 MHz (FAIL)
+     - 186.25 MHz
+     - 138.08 MHz
+     - 4 in the discrimination unit
+   * - 4
+     - 96.23 MHz (FAIL)
+     - 100.60 MHz
+     - 170.77 MHz
+     - 132.45 MHz
+     - 13 channel multiplier products
+
+The channel's tag enable of run 5 is gone. Every failing ``clk_sample``
+endpoint is now a product register of a channel's FIR, half-band or mixer
+multiplier. yosys leaves the operand and product registers of a
+MULT18X18D in the fabric, and the placer put the multiplier in a DSP row up
+to 59 rows from both of its registers, so that each side has 3.3 to 4.4 ns
+of routing around the multiplier's 3.07 ns::
+
+   Info:   clk-to-q  0.40  0.40 Source g_channel[6].u_channel.fir.operand_low_TRELLIS_FF_Q_3.Q
+   Info:    routing  3.64  4.03 Net g_channel[6].u_channel.fir.operand_low[3] (49,93) -> (44,34)
+   Info:      logic  3.07  7.10 Source g_channel[6].u_channel.fir.operand_low_MULT18X18D_A9.P7
+   Info:    routing  3.36  10.46 Net g_channel[6].u_channel.fir.operand_low_MULT18X18D_A9_P9[7] (44,34) -> (44,85)
+
+Seed 3's ``clk_core`` misses on the discrimination unit's record slot
+decision after the judgement (12.10 ns from ``judge_channel``), which run 3
+seed 2 had shown at 10.23 ns. Seed 1's ``clk_eth_rx`` misses by 0.33 ns on
+the receive MAC's control decode (eight LUT levels into the clock enable of
+``rx_ctl_rise``).
+
+Three different fixes of ``clk_sample`` have now been made and run at full
+size: the ring's registered full, ready and tag tests with global buffers
+on three control nets (run 1 to run 2, 64.1 to 86.3 MHz), the ring's
+registered block RAM output and oldest start (run 3, 92.2 MHz), and the
+ring's registered tuning compare with the region change and the channel's
+registered tag load (runs 4, 5 and the release, met on run 5 seed 3 at
+108.26 MHz and on release seed 3 at 102.55 MHz). The target stays open on
+the committed seed with the multiplier register placement as its cause. The
+next step is to instantiate the MULT18X18D with its input and output
+registers enabled, so that the operand and product registers sit inside
+the DSP block.
+
+The placement picture of the committed seed is
+``release_seed1_placement.png``.

@@ -1,0 +1,121 @@
+Release run
+===========
+
+``make release`` from a clean clone of commit 758fadd, started at 17:54
+with an empty build folder. It runs every full-size result side by side and
+ends with a line ``N passed, N failed``. The four place-and-route seeds ran
+with two threads each, and the machine was shared with a CI run of the same
+commit for its first 16 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Command
+     - Wall time
+     - Result
+   * - Place and route, four seeds
+     - ``make full``
+     - 4,430 s
+     - failed: no seed met every clock (see ``runs/full``, release run);
+       crossings passed on every seed, bitstream of seed 1 packed
+   * - Sustained-rate run
+     - ``tb/top/sustained.sh``
+     - 2,787 s
+     - 94 passed, 0 failed
+   * - Netlist smoke test
+     - ``tb/netlist/smoke.sh``
+     - 2,137 s
+     - 6 passed, 0 failed
+   * - Four-state run
+     - ``tb/netlist/four_state.sh``
+     - 876 s
+     - 42 passed, 0 failed
+   * - Detection campaign
+     - ``make campaign``
+     - 923 s
+     - every bar met
+   * - Murphi models
+     - ``make model``
+     - 548 s
+     - both models pass with every cover reached, the six bad models fail
+   * - Coverage
+     - ``tb/top/coverage.sh``
+     - 1,042 s
+     - 94.4% of 3,714 lines
+
+The run ended with ``6 passed, 1 failed`` after 4,435 s.
+
+Sustained rate
+--------------
+
+The sustained-rate run gave the same figures as the run recorded under
+``runs/sustained``: 16 candidates finished, two per channel, 13 spur records
+and 56 averages equal to the model's, 915 frames completed by the rings and
+912 read, 3 lost at the clock stop and none released unread, 3,036.9
+frames/s after the restart and 3,020.6 frames/s on the second candidates
+against 3,051.8 from the input, and a worst frame wait of 689.1 us (538
+samples against 2,047 spare)::
+
+   result: worst frame wait 689.1 us (channel 7, frame ready at 131.312 ms, read from 589.3 us after), 538 samples arriving meanwhile against 2047 spare in the ring of 6144
+   result: max-hold wait at most 1287.6 us, 1006 samples, margin 2.03 against 2047 spare samples
+
+Netlist checks
+--------------
+
+The smoke test compared channel 0's records of the netlist with the RTL
+simulation, all equal::
+
+   streams: rx         1843 RTL,   1843 netlist, 15.523 to 52.363 us, equal
+   streams: band       3409 RTL,   3409 netlist, 18.293 to 52.373 us, equal, 472 RTL records partly unknown
+
+The four-state run started a search and saw no unknown value on any
+control output, after the scheduler's candidate list was made to clear
+itself at reset.
+
+Campaign and coverage
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Experiment
+     - Trials
+     - Detected
+     - Rate
+     - 95% bound
+   * - no spur
+     - 4,000
+     - 0 false alarms
+     - 0.0000
+     - 0.00075 upper
+   * - single 3 dB
+     - 1,000
+     - 83
+     - 0.0830
+     - 0.0691 lower
+   * - single 6 dB
+     - 3,000
+     - 2,996
+     - 0.9987
+     - 0.9970 lower
+   * - single 10 dB
+     - 1,000
+     - 1,000
+     - 1.0000
+     - 0.9970 lower
+   * - 6 dB beside +30 dB
+     - 2,000
+     - 2,000
+     - 1.0000
+     - 0.9985 lower
+
+Coverage of the short run was 94.4% of 3,714 RTL lines. The receiver
+(88.8%) and the scheduler (88.3%) are below 90% on their own.
+
+Not run
+-------
+
+The release run does not run the out-of-context timing (``make ooc``) or the
+long planted-fault runs of the top level. CI ran on the same commit beside
+it (16 passed, 0 failed, 933 s).

@@ -60,63 +60,88 @@ generator.
 
 ## Status
 
-Figures below come from commit 2b59ac8 and the runs before it, each from
-the run named beside it. Runs are recorded under `runs/`.
+The release run is `make release` from a clean checkout of commit 758fadd
+(`runs/release`). It ended with 6 of its 7 parts passed, the place and
+route being the one that failed. Every figure below comes from that run
+unless another run is named beside it. Runs are recorded under `runs/`.
 
 | Target | Status | Figure and run |
 |---|---|---|
-| Detection at 6 dB, N = 16, K = 3 | met | 0.9987 over 3,000 candidates, 95% lower bound 0.9970 (`runs/campaign`) |
-| False alarms per candidate | met | none in 4,000 candidates, 95% upper bound 0.00075 (`runs/campaign`) |
-| RTL against the model | met on short runs | top-level testbench short run: 27 averages (110,592 bins) and every spur record equal to the model's, 107 passed, 0 failed |
-| Lost clock within 10 us | met in simulation | stop seen after 0.92 to 1.05 us, 85 MHz step after 2.5 us (receiver unit testbench) |
-| Clocks 100, 90, 125, 125 MHz with hold | not met | run 2 seed 1: `clk_sample` 86.3 MHz, `clk_core` 84.1 MHz, Ethernet clocks met; hold not reported by nextpnr (`runs/full`) |
-| Sustained 50 MS/s, eight channels at D = 64 | shown in part | a 200 ms long run, made before the discrimination unit and scheduler were wired in, compared 579 frames at 3,054 frames/s with no overrun; worst frame-to-average delay 892 us after all eight channels restarted together. A longer run of the current RTL was 40 ms (131 of 131) |
-| 90% line coverage in the top-level testbench | met | 94.2% of 3,601 RTL lines in the short run; the receiver (88.8%) and scheduler (87.9%) are below 90% on their own |
+| Detection at 6 dB, N = 16, K = 3 | met | 0.9987 over 3,000 candidates, 95% lower bound 0.9970; 1.000 beside a spur 30 dB stronger; 0.083 at 3 dB and 1.000 at 10 dB (`runs/campaign`) |
+| False alarms per candidate | met | none in 4,000 candidates without a spur, 95% upper bound 0.00075 |
+| RTL against the model | met on short runs | top-level short run 107 of 107, reset cases 113 of 113, clock-stop cases 75 of 75, every average and spur record equal to the model's (CI at commit 758fadd) |
+| Sustained 50 MS/s, eight channels at D = 64, 50% overlap | met in simulation | `make sustained`, 94 of 94 in 2,787 s: 16 candidates with their retunes, one lost-clock recovery with all eight channels restarting together, 56 averages and 13 spur records equal to the model, 3,037 frames/s against 3,052 from the input after the restart, no frame lost or overrun, worst frame wait 689 us (538 samples of 2,047 spare in the ring) |
+| Lost clock within 10 us, touched averages discarded, resumed without host action | met in simulation | detected after 0.13 to 1.02 us in the reset, clock-stop and sustained-rate runs, all eight channels restarted together, no touched average completed |
+| `clk_sample` 100 MHz, `clk_core` 90 MHz, `clk_eth_tx` and `clk_eth_rx` 125 MHz, hold, on the committed seed and one other | not met | release run, committed seed 1: `clk_sample` 95.59, `clk_core` 100.43, `clk_eth_tx` 180.73, `clk_eth_rx` 120.08 MHz; seeds 2 to 4: `clk_sample` 89.88, 102.55 and 96.23, `clk_core` 97.08, 82.67 and 100.60 MHz, Ethernet clocks met. No hold violation on any seed. Run 5 seed 3 (commit 4d81027 with the release region script) met every clock with hold (`runs/full`) |
+| 200 MHz edge clock | no fabric path | it drives only the IDDRX2F gearing in the I/O logic, so nextpnr reports no path on it; the I/O register check shows every lane's IDDRX2F in its pin's I/O logic |
+| Every clock crossing listed, synchronized and bounded | met | crossing check on all four routed seeds of the release run: every crossing endpoint listed, within its bound, and every gray bus within one source period (clock and reset plan) |
+| Every port on its pin with its I/O standard | met | pin check against the device database (`runs/pins`), I/O register check on the routed netlist |
+| 90% line coverage in the top-level testbench | met | 94.4% of 3,714 RTL lines in the short run; the receiver (88.8%) and the scheduler (88.3%) are below 90% on their own |
+| Smoke test on the synthesized netlist | met | 6 of 6 in 2,137 s: live LVDS lanes, receiver lock, a retune over the host protocol, and channel 0's receiver, CIC, FIR and half-band records equal to the RTL simulation cycle for cycle (1,843, 194, 96 and 3,409 records) |
+| No unknown control output after reset (four-state Icarus run) | met | 42 of 42 with a search started, every control output sampled for 144 us after the start |
+| Bitstream packs | met | seed 1 of the release run, 1,744,559 bytes; CI packs the synthesized design with the frozen pins on every commit |
+| CI within about twenty minutes | met | `.ci/run` on a clean clone of commit 758fadd: 16 checks passed in 933 s of wall time, while the release run shared the machine; the longest checks are the three top-level runs (677 to 926 s) and the synthesis and pack (709 s) |
 
-Resources from synthesis of the whole design (yosys `stat`): 31,021 LUT4,
-8,943 CCU2C, 55,181 flip-flops, 187 DP16KD and 110 MULT18X18D. The requirements'
-estimates were 49,000 LUTs, 154 block RAMs and 92 multipliers. The FFT (30
-EBR, 38 multipliers), the discrimination unit (14 EBR, 8 multipliers) and the
-scheduler (9 EBR) are above their estimates, and the channels need 12 EBR
-per ring instead of 9 for the 6,144-sample depth.
+Resources from synthesis of the whole design (yosys `stat`, release run):
+30,956 LUT4, 8,954 CCU2C, 57,656 flip-flops, 591 TRELLIS_DPR16X4, 188
+DP16KD and 110 MULT18X18D. After packing, 55,432 of 83,640
+TRELLIS_COMB cells, 57,656 flip-flops, 188 of 208 DP16KD and 110 of 156
+MULT18X18D are used. The requirements' estimates were 49,000 LUTs,
+154 block RAMs and 92 multipliers. The FFT (30 EBR, 38 multipliers), the
+discrimination unit (14 EBR, 8 multipliers) and the scheduler (9 EBR) are
+above their estimates, and the channels need 12 EBR per ring instead of 9
+for the 6,144-sample depth.
 
 ### Known issues
 
-- Timing is not met in the full device. Run 1 was limited by the frame
-  ring's occupancy and ready tests and by three control nets with thousands
-  of sinks. Run 2, with those fixed, reached 86.3 MHz on `clk_sample` and
-  84.1 MHz on `clk_core`, limited by the ring's block RAM output (registered
-  since) and by a path from the ring's tuning compare into a channel. The
-  latest netlist has not been through a full run.
-- Two of the four seeds of run 1 did not finish: the static placer left
-  block RAMs overlapping on seed 2 and the router stalled on seed 4.
-- nextpnr-ecp5 prints no hold analysis, so hold is unchecked in every run.
-- The design runs at 90% block RAM fill (187 of 208), above the 74% that
-  the plan expected, which makes placement harder.
-- The sustained-rate run of the current RTL lasted 40 ms. The 200 ms run
-  that showed no overrun at 3,054 frames/s predates the discrimination unit
-  and scheduler, and the max-hold pass that sets the ring depth does not
-  exist yet (findings N4 and B2).
-- The channel's retune clear still reaches 1,542 sinks in each channel.
-- The static placer stalled on intermediate netlists of the Ethernet unit
-  and the discrimination unit, and the Ethernet receive FIFO was cut to
-  2,048 bytes to avoid it. A 1,514-byte ping followed by a frame of more than
-  about 530 bytes drops the second frame.
-- The smoke test on the synthesized netlist (`tb/netlist/smoke.sh`) and the
-  four-state Icarus run of the top level (`tb/netlist/four_state.sh`) run
-  outside CI, because they take 6 to 16 and 4 to 7 minutes. Both passed on
-  the netlist of commit 72bc32e (5 of 5 and 31 of 31). The LVDS lanes are
-  static in the smoke test and the search is never started in the
-  four-state run, so the sample path is seen idle there, and the 10 ms PHY
-  reset wait is preloaded rather than simulated (see the netlist checks
-  document).
-- The top-level testbench does not stop the clock during an FFT read or a
-  retune handshake separately, and does not reset the board or the
-  Ethernet domains in mid-traffic (see the verification document).
+- `clk_sample` is not met on the committed seed of the release run (95.59
+  MHz). Three different fixes were run at full size (see `runs/full`): the
+  ring's registered full, ready and tag tests with three control nets on
+  global buffers (run 2, 86.3 MHz), the ring's registered block RAM output
+  and oldest start (run 3, 92.2 MHz), and the ring's registered tuning
+  compare with the front region widened to column 93 and the channel's
+  registered tag load (runs 5 and release, 108.26 and 102.55 MHz on their
+  seed 3). What limits it now is the placement of the channels' multipliers:
+  yosys leaves the operand and product registers of each MULT18X18D in the
+  fabric, and the placer puts the multiplier in a DSP row up to 59 rows away
+  from them. The next step is a MULT18X18D instantiated with its own input
+  and output registers.
+- `clk_core` is met on three of the four release seeds; seed 3 misses by
+  1 ns on the discrimination unit's record slot decision after a judgement.
+  `clk_eth_rx` misses by 0.33 ns on seed 1 on the receive MAC's control
+  decode. Both are met on the other seeds, and neither has had a fix run
+  at full size.
+- The static placer does not converge on every seed at 90% block RAM fill
+  when a region's own EBR fill is near 90% (run 1 seed 2, run 3 seed 3). The
+  front region now reaches column 93 (81% of its EBR sites), and every seed
+  of runs 4 and 5 and of the release run placed. The router took up to 52 minutes on congested
+  seeds.
+- nextpnr-ecp5 times hold only with the last route into a clock pin, so a
+  clock delayed through LUTs is not analysed correctly
+  (`runs/full/hold_check.rst`). No clock of the design passes through a
+  LUT, so this does not arise in the image.
+- The SRAM data output enable is one fabric register driving all 36 pads,
+  not the I/O tristate register, because nextpnr-ecp5 cannot pack a
+  tristate register beside an ODDRX1F. Its budget uses the routed delay (see
+  the I/O timing document).
+- The max-hold pass of the later release does not exist yet. Its ring
+  margin is derived from the measured waits of the sustained-rate run (2.04
+  for a doubled pass, `runs/sustained`), and the specification's own figure
+  of 1.40 stays the design figure.
+- The smoke test follows channel 0 over 24 half-band output pairs by
+  default and places the LVDS clock edge 15 ps into each bit, so the
+  receiver's eye scan ends on its first tap. Lock with a centred clock is
+  run in the RTL testbenches only. The four-state run covers no complete
+  frame, so the FFT, averaging and discrimination units are idle in it.
+- The reset cases move the 10 ms PHY reset counter ahead after each core
+  reset, and the netlist checks preload it.
 - The MDIO set-up values and the PHY address are assumed, because the PHY
   of the board is not chosen yet.
 - The ECP5 cell models under `sim/ecp5` assume the IDDRX2F bit order, the
   DELAYF step direction and a 25 ps tap, none confirmed on silicon.
-- The CI build uses `--timing-allow-fail`, because timing is judged by the
-  full run, and it stops nextpnr after 120 minutes. Its last measured run
-  took 74 minutes.
+- A manual RETUNE after the search is stopped but while a channel still
+  holds its candidate is judged for that candidate (see the interface
+  description). A candidate-list read in the cycle after a result is
+  written can show the entry as neither visited nor held.
+- A register slave that never answers stops the Ethernet command engine,
+  and then a receive-clock drain never ends.
