@@ -36,8 +36,9 @@ Each check was seen to fail once on a bad input, as the last column says.
    * - ``crossing-check``
      - the crossing check on a good and four bad routed reports in
        ``tests/cases/crossings``
-     - an unlisted crossing, an over-long one, a skewed gray bus and a
-       report without net timings
+     - an unlisted crossing, an over-long one, a skewed gray bus, a
+       report without net timings, a crossing through logic whose launching
+       register is not listed, and a held crossing beyond two periods
    * - ``units``
      - every ``tb/unit/*/run.sh``
      - faults planted in copies of each unit (see the unit pages)
@@ -45,6 +46,16 @@ Each check was seen to fail once on a bad input, as the last column says.
      - the short run of the top-level testbench
      - faults planted by ``tb/top/plants.sh`` (see the verification
        document)
+   * - ``top-resets``
+     - the reset cases of the top-level testbench (``tb/top/run.sh resets``)
+     - the first-cycle access placed a cycle late, and the host's first frame
+       started a receive cycle late (``TOP_PLANT``, see the verification
+       document)
+   * - ``top-stops``
+     - the clock-stop cases of the top-level testbench (``tb/top/run.sh
+       stops``)
+     - twelve planted faults, among them the stop placed after the retune's
+       acknowledge (``TOP_PLANT``, see the verification document)
    * - ``build``
      - synthesis of the whole design, ``nextpnr-ecp5 --pack-only`` with the
        frozen LPF, and the I/O register check with the device table of the
