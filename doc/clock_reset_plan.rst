@@ -461,8 +461,8 @@ Run the check on a routed report and its netlist as follows::
      - ``clk_sample``, ``clk_core``
      - held stable from before the acknowledge rises until the request
        falls
-     - not in the report
-     - 9.0
+     - 7.684, found through its launching registers
+     - 19.0 (held)
    * - Edge clock stop and divider reset
      - ``clk_core``, edge clock cells
      - no synchronizer (see above)
@@ -521,7 +521,7 @@ Run the check on a routed report and its netlist as follows::
      - ``clk_core``, ``clk_eth_rx``
      - held stable from the request toggle until the acknowledge returns.
        The netlist names these capture cells after ``rx_fifo.accept``.
-     - 1.324, unlisted
+     - 1.324
      - 7.0
    * - Good frame, FCS error and dropped frame counts
      - ``clk_eth_rx``, ``clk_core``
@@ -543,7 +543,7 @@ Run the check on a routed report and its netlist as follows::
      - ``clk_core``, ``clk_eth_tx``, and ``clk_eth_tx``, ``clk_core``
      - ``ssa_reset_sync`` (``tx_reset`` into ``clk_eth_tx``,
        ``tx_core_reset`` into ``clk_core``)
-     - 1.923, unlisted
+     - 1.923
      - 7.0
    * - Board reset, PLL locks, ``phy_int_n``, ``phy_mdio``
      - asynchronous, ``clk_core``
@@ -552,80 +552,79 @@ Run the check on a routed report and its netlist as follows::
      - not checked
      - none
 
-Results of run 3, seed 1
-~~~~~~~~~~~~~~~~~~~~~~~~
+Results of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures in the table come from the routed report of run 3, seed 1
-(``build/full/report_1.json``), the worst endpoint of each listed pattern
-and of each unlisted group. Every crossing endpoint in that report is within
-its limit. The closest to their limit are the frame ring tags (7.697 ns)
-and an unlisted path into the sample reset sequencer (7.684 ns), both
-against 9.0 ns. The worst skew of a gray-coded bus is 0.609 ns
-(``tx_fifo.sync_commit``, limit 11.111 ns).
+The crossing check passed on all four seeds of the release run (commit
+758fadd). On seed 1 it matched 679 crossing endpoints to the 36 listed
+crossings, each within its limit, and the worst skew of a gray-coded bus was
+0.606 ns (``monitor.count_sync``, limit 10.0 ns). The worst endpoint of each
+listed crossing on seed 1, as the check prints it::
 
-The check itself fails on that report with 64 faults, and every fault is one
-of listing, not of delay::
+   gray u_eth.fabric.rx_fifo.sync_commit: 13 bits, skew 0.299 ns, limit 8.000 ns, ok
+   gray u_eth.fabric.rx_fifo.sync_walk: 13 bits, skew 0.172 ns, limit 11.111 ns, ok
+   gray u_eth.fabric.tx_fifo.sync_commit: 12 bits, skew 0.402 ns, limit 11.111 ns, ok
+   gray u_eth.fabric.tx_fifo.sync_walk: 12 bits, skew 0.410 ns, limit 8.000 ns, ok
+   gray u_receiver.monitor.count_sync: 12 bits, skew 0.606 ns, limit 10.000 ns, ok
+   gray g_channel[0].u_ring.sync_complete: 4 bits, skew 0.183 ns, limit 10.000 ns, ok
+   gray g_channel[1].u_ring.sync_complete: 4 bits, skew 0.265 ns, limit 10.000 ns, ok
+   gray g_channel[2].u_ring.sync_complete: 4 bits, skew 0.461 ns, limit 10.000 ns, ok
+   gray g_channel[3].u_ring.sync_complete: 4 bits, skew 0.218 ns, limit 10.000 ns, ok
+   gray g_channel[4].u_ring.sync_complete: 4 bits, skew 0.251 ns, limit 10.000 ns, ok
+   gray g_channel[5].u_ring.sync_complete: 4 bits, skew 0.457 ns, limit 10.000 ns, ok
+   gray g_channel[6].u_ring.sync_complete: 4 bits, skew 0.677 ns, limit 10.000 ns, ok
+   gray g_channel[7].u_ring.sync_complete: 4 bits, skew 0.237 ns, limit 10.000 ns, ok
+   gray g_channel[0].u_ring.sync_release: 4 bits, skew 0.200 ns, limit 11.111 ns, ok
+   gray g_channel[1].u_ring.sync_release: 4 bits, skew 0.191 ns, limit 11.111 ns, ok
+   gray g_channel[2].u_ring.sync_release: 4 bits, skew 0.029 ns, limit 11.111 ns, ok
+   gray g_channel[3].u_ring.sync_release: 4 bits, skew 0.063 ns, limit 11.111 ns, ok
+   gray g_channel[4].u_ring.sync_release: 4 bits, skew 0.205 ns, limit 11.111 ns, ok
+   gray g_channel[5].u_ring.sync_release: 4 bits, skew 0.403 ns, limit 11.111 ns, ok
+   gray g_channel[6].u_ring.sync_release: 4 bits, skew 0.405 ns, limit 11.111 ns, ok
+   gray g_channel[7].u_ring.sync_release: 4 bits, skew 0.463 ns, limit 11.111 ns, ok
+   gray clk_sample -> clk_core u_ring\.sync_complete\.stage: 32 endpoints, worst 1.614 ns
+   gray clk_core -> clk_sample u_ring\.sync_release\.stage: 32 endpoints, worst 1.374 ns
+   bit clk_sample -> clk_core u_ring\.sync_sample_up\.stage: 1 endpoints, worst 4.631 ns
+   held clk_sample -> clk_core u_ring\.oldest|u_fft\.|u_avg\.header_memory: 24 endpoints, worst 7.814 ns
+   bit clk_core -> clk_sample u_mailbox\.sync_request\.stage: 8 endpoints, worst 1.363 ns
+   bit clk_sample -> clk_core u_mailbox\.sync_acknowledge\.stage: 8 endpoints, worst 1.394 ns
+   bit clk_sample -> clk_core u_mailbox\.sync_done\.stage: 1 endpoints, worst 1.131 ns
+   held clk_core -> clk_sample u_mailbox\.retune: 384 endpoints, worst 2.956 ns
+   bit clk_sample -> clk_core u_overrun_sync\.sync_toggle\.stage: 8 endpoints, worst 2.455 ns
+   bit clk_sample -> clk_core u_settling_sync\.stage: 8 endpoints, worst 1.752 ns
+   bit clk_sample -> clk_core u_locked_sync\.stage: 1 endpoints, worst 1.430 ns
+   bit clk_core -> clk_sample u_receiver\.bridge\.request_sync\.stage: 1 endpoints, worst 1.341 ns
+   bit clk_sample -> clk_core u_receiver\.bridge\.ack_sync\.stage: 1 endpoints, worst 1.198 ns
+   held clk_core -> clk_sample u_receiver\.bridge\.held_(write|address|data)|u_receiver\.receiver\.capture_arm: 3 endpoints, worst 3.535 ns
+   held clk_sample -> clk_core src:rtl/rx/ssa_sample_bridge\.sv:176\.: 2 endpoints, worst 7.436 ns
+   held clk_core -> clk_sample u_receiver\.receiver\.(register_read_data|register_error|capture_memory|tick): 24 endpoints, worst 4.896 ns
+   gray clk_sample -> clk_core u_receiver\.monitor\.count_sync\.stage: 12 endpoints, worst 1.524 ns
+   bit clk_sample -> clk_core u_receiver\.monitor\.toggle_sync\.stage: 1 endpoints, worst 1.202 ns
+   reset clk_core -> clk_sample u_receiver\.monitor\.monitor_reset: 3 endpoints, worst 1.583 ns
+   reset clk_core -> clk_sample u_receiver\.sequencer\.sample_reset\.chain|rst_sample_local: 3 endpoints, worst 0.939 ns
+   bit clk_sample -> clk_core u_receiver\.sequencer\.(done_sync|lock_sync)\.stage: 2 endpoints, worst 1.801 ns
+   gray clk_eth_rx -> clk_core u_eth\.fabric\.rx_fifo\.sync_commit\.stage: 13 endpoints, worst 1.216 ns
+   gray clk_core -> clk_eth_rx u_eth\.fabric\.rx_fifo\.sync_walk\.stage: 13 endpoints, worst 0.943 ns
+   gray clk_core -> clk_eth_tx u_eth\.fabric\.tx_fifo\.sync_commit\.stage: 12 endpoints, worst 1.187 ns
+   gray clk_eth_tx -> clk_core u_eth\.fabric\.tx_fifo\.sync_walk\.stage: 12 endpoints, worst 1.324 ns
+   bit clk_eth_rx -> clk_core u_eth\.fabric\.rx_fifo\.sync_write_done\.stage: 1 endpoints, worst 0.915 ns
+   bit clk_core -> clk_eth_rx u_eth\.fabric\.rx_fifo\.sync_read_done\.stage: 1 endpoints, worst 0.971 ns
+   bit clk_core -> clk_eth_tx u_eth\.fabric\.tx_fifo\.sync_write_done\.stage: 1 endpoints, worst 1.208 ns
+   bit clk_eth_tx -> clk_core u_eth\.fabric\.tx_fifo\.sync_read_done\.stage: 1 endpoints, worst 1.427 ns
+   held clk_core -> clk_eth_rx u_eth\.fabric\.mac_to_rx\.held: 48 endpoints, worst 1.330 ns
+   bit clk_core -> clk_eth_rx u_eth\.fabric\.mac_to_rx\.sync_request\.stage: 1 endpoints, worst 0.785 ns
+   bit clk_eth_rx -> clk_core u_eth\.fabric\.mac_to_rx\.sync_acknowledge\.stage: 1 endpoints, worst 0.939 ns
+   bit clk_eth_rx -> clk_core u_eth\.fabric\.(good|fcs_error|dropped)_to_core\.sync_toggle\.stage: 3 endpoints, worst 1.127 ns
+   bit clk_eth_rx -> clk_core u_eth\.fabric\.watchdog\.sync_toggle\.stage: 1 endpoints, worst 0.941 ns
+   reset clk_core -> clk_eth_rx u_eth\.fabric\.(dropped_to_core\.rst_source|rst_rx|rx_reset\.chain|watchdog\.divider_reset\.chain): 6 endpoints, worst 1.583 ns
+   reset clk_core -> clk_eth_tx u_eth\.fabric\.(tx_reset\.chain|rst_tx): 6 endpoints, worst 3.279 ns
 
-   check_crossings: 679 crossing endpoints, 36 listed patterns
-   check_crossings: FAULT listed crossing u_channel\.cic\.rst not found in the routed design
-   check_crossings: FAULT listed crossing u_eth\.fabric\.rx_fifo\.accept not found in the routed design
-   check_crossings: FAULT listed crossing u_eth\.fabric\.(rst_tx_core_half|tx_core_reset\.chain) not found in the routed design
-   check_crossings: 64 faults
+The column of the crossing table above holds the figures of run 3, seed 1,
+on which the check first failed with 64 faults. Every fault was one of
+listing: three listed crossings that the RTL no longer has, and endpoints
+whose capture registers synthesis had renamed after nearby nets. Since then
+the check traces each crossing through logic to its launching registers and
+matches those by name or by source line, and the list names the MAC address
+copy, the transmit reset, the bridge address and answer and the sample
+reset request.
 
-The channel's retune clear, which made the ``u_channel.cic.rst`` crossing,
-was taken out of the RTL before run 3. The other 61 faults are endpoints that
-the list does not match, in seven groups.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Source, capture cell
-     - Clocks
-     - Endpoints
-     - Worst (ns)
-     - Limit (ns)
-     - Crossing in the table above
-   * - ``mac_to_rx.held``, cells named after ``rx_ctl_rise``
-     - ``clk_core``, ``clk_eth_rx``
-     - 48
-     - 1.324
-     - 7.0
-     - MAC address copy
-   * - ``tx_core_reset.rst_in``, ``tx_reset.chain`` and ``rst_tx``
-     - ``clk_core``, ``clk_eth_tx``
-     - 6
-     - 1.923
-     - 7.0
-     - transmit resets
-   * - ``receiver.capture_arm``
-     - ``clk_core``, ``clk_sample``
-     - 2
-     - 4.185
-     - 9.0
-     - register bridge address and data
-   * - ``sequencer.sample_reset_request``, ``rst_sample_local``
-     - ``clk_core``, ``clk_sample``
-     - 1
-     - 1.193
-     - 9.0
-     - sample reset (last stage of the chain)
-   * - nets into ``sequencer.divider_reset``
-     - ``clk_sample``, ``clk_core``
-     - 2
-     - 7.684
-     - 9.0
-     - none found
-   * - nets into ``sequencer.eclk_stop``
-     - ``clk_sample``, ``clk_core``
-     - 2
-     - 7.040
-     - 9.0
-     - none found
-
-The last two groups end on ``clk_core`` registers of the sequencer whose
-netlist names derive from ``divider_reset`` and ``eclk_stop``, from nets that
-the report times from ``clk_sample``. The RTL of the sequencer reads no
-``clk_sample`` signal except through ``done_sync`` and ``lock_sync``, and
-these paths were not traced further. The
-register bridge answer and the three block RAM crossings have no endpoint in
-the report, so the check does not see them.

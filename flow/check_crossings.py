@@ -147,6 +147,7 @@ def main():
     faults = []
     groups = defaultdict(list)
     seen = defaultdict(int)
+    worst = defaultdict(float)
     crossings = 0
     for net in report["detailed_net_timings"]:
         source = clock_of(net.get("event"))
@@ -176,6 +177,7 @@ def main():
                 faults.append(f"unlisted crossing {source} -> {destination}: {net['driver']} -> {cell}")
                 continue
             seen[match["pattern"]] += 1
+            worst[match["pattern"]] = max(worst[match["pattern"]], delay)
             if match["source"] not in source or match["destination"] not in destination:
                 faults.append(f"crossing {cell} runs {source} -> {destination}, listed as "
                               f"{match['source']} -> {match['destination']}")
@@ -202,6 +204,10 @@ def main():
         if seen[row["pattern"]] == 0:
             faults.append(f"listed crossing {row['pattern']} not found in the routed design")
 
+    for row in listed:
+        if seen[row["pattern"]]:
+            print(f"check_crossings: {row['kind']} {row['source']} -> {row['destination']} {row['pattern']}: "
+                  f"{seen[row['pattern']]} endpoints, worst {worst[row['pattern']]:.3f} ns")
     print(f"check_crossings: {crossings} crossing endpoints, {len(listed)} listed patterns")
     for fault in faults:
         print(f"check_crossings: FAULT {fault}")

@@ -16,7 +16,7 @@ commit for its first 16 minutes.
      - Result
    * - Place and route, four seeds
      - ``make full``
-     - 4,430 s
+     - 4,434 s
      - failed: no seed met every clock (see ``runs/full``, release run);
        crossings passed on every seed, bitstream of seed 1 packed
    * - Sustained-rate run
