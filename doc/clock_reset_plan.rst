@@ -381,7 +381,7 @@ Run the check on a routed report and its netlist as follows::
      - held stable in ``held`` from the request toggle until the
        acknowledge returns, captured into ``retune``
      - 2.889
-     - 9.0
+     - 19.0 (held)
    * - Frame ring complete count
      - ``clk_sample``, ``clk_core``
      - 4-bit gray code through two flip-flops (``sync_complete``)
@@ -402,7 +402,7 @@ Run the check on a routed report and its netlist as follows::
      - held stable from the complete count until the release, read by the
        ring, the FFT and the averaging unit's header memory
      - 7.697
-     - 9.0
+     - 19.0 (held)
    * - Frame ring sample memory
      - ``clk_sample``, ``clk_core``
      - block RAM with one port on each clock, read only for frames that the
@@ -456,7 +456,7 @@ Run the check on a routed report and its netlist as follows::
      - held stable from before the request rises until the acknowledge
        falls
      - 5.863
-     - 9.0
+     - 19.0 (held)
    * - Register bridge answer and error, 33 bits
      - ``clk_sample``, ``clk_core``
      - held stable from before the acknowledge rises until the request
@@ -522,7 +522,7 @@ Run the check on a routed report and its netlist as follows::
      - held stable from the request toggle until the acknowledge returns.
        The netlist names these capture cells after ``rx_fifo.accept``.
      - 1.324
-     - 7.0
+     - 15.0 (held)
    * - Good frame, FCS error and dropped frame counts
      - ``clk_eth_rx``, ``clk_core``
      - toggle pulses (``ssa_pulse_sync``)
