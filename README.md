@@ -80,7 +80,7 @@ unless another run is named beside it. Runs are recorded under `runs/`.
 | Smoke test on the synthesized netlist | met | 6 of 6 in 2,137 s: live LVDS lanes, receiver lock, a retune over the host protocol, and channel 0's receiver, CIC, FIR and half-band records equal to the RTL simulation cycle for cycle (1,843, 194, 96 and 3,409 records) |
 | No unknown control output after reset (four-state Icarus run) | met | 42 of 42 with a search started, every control output sampled for 144 us after the start |
 | Bitstream packs | met | seed 1 of the release run, 1,744,559 bytes; CI packs the synthesized design with the frozen pins on every commit |
-| CI within about twenty minutes | met | `.ci/run` on a clean clone of commit 758fadd: 16 checks passed in 933 s of wall time, while the release run shared the machine; the longest checks are the three top-level runs (677 to 926 s) and the synthesis and pack (709 s) |
+| CI within about twenty minutes | met | `.ci/run` on a clean clone of commit f103016 with an empty build folder: 16 checks passed in 462 s of wall time; the longest are the three top-level runs (321 to 460 s) and the synthesis and pack (348 s). On 758fadd, with the release run sharing the machine, it took 933 s |
 
 Resources from synthesis of the whole design (yosys `stat`, release run):
 30,956 LUT4, 8,954 CCU2C, 57,656 flip-flops, 591 TRELLIS_DPR16X4, 188
