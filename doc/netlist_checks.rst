@@ -237,21 +237,26 @@ sources define is reported, and a cell without a model fails the run.
      - LUT4, CCU2C, TRELLIS_DPR16X4, TRELLIS_IO, TRELLIS_FF (see below)
    * - ``sim/ecp5``
      - EHXPLLL, ECLKSYNCB, CLKDIVF, DCCA, DELAYF, DELAYG, IDDRX1F, IDDRX2F,
-       ODDRX1F, BB
+       ODDRX1F, BB, MULT18X18D
    * - ``tb/netlist/cells``
-     - DP16KD, MULT18X18D
+     - DP16KD
 
 ``cells_sim.v`` itself is not compiled. Its ``DP16KD`` is an empty black box,
 and it includes ``cells_ff.vh`` and ``cells_io.vh`` a second time, which
 Icarus rejects as duplicate modules. ``NO_INCLUDES`` leaves those two files
 out, so ``BB``, which ``cells_io.vh`` and ``sim/ecp5`` both define, comes from
 ``sim/ecp5``. The netlist itself has no ``BB``, because synthesis turns it
-into ``TRELLIS_IO``. yosys ships no model of ``MULT18X18D``.
-The two models in ``tb/netlist/cells`` are written for what ``synth_ecp5``
-produces: the multiplier without registers, and the block RAM at widths 1, 2,
-4, 9, 18 and 36 (pseudo dual port) with byte enables, the three write modes,
-output registers and both reset modes. The script checks the parameters of
-every instance against that list. A narrow port reaches the low bits of each
+into ``TRELLIS_IO``. yosys's own ``MULT18X18D`` model refuses the registered
+modes, so the multiplier comes from ``sim/ecp5``. The channels instantiate it
+with both input registers and the output register on ``CLK0``, and every RTL
+simulation uses the same model. It covers the input, pipeline and output
+registers with their clock, enable and reset selections and both reset modes,
+and ``tb/unit/channel/tb_mult_model.sv`` checks its two-clock latency, enable
+and resets, and fails on a copy without the output register. The block RAM
+model in ``tb/netlist/cells`` is written for what ``synth_ecp5`` produces: widths
+1, 2, 4, 9, 18 and 36 (pseudo dual port) with byte enables, the three write
+modes, output registers and both reset modes. The script checks the
+parameters of every instance against that list. A narrow port reaches the low bits of each
 9-bit byte, and a 36-bit word takes two rows with its low half in the even
 one, which is how yosys lays out the initial contents.
 
@@ -516,7 +521,10 @@ Limits
 * Both runs are zero-delay. They check function and the cell connections, not
   timing.
 * The DP16KD and MULT18X18D models are checked against yosys's mapping of
-  ``cell_check.v`` only, not against the vendor's models. Cross-port
+  ``cell_check.v`` only, not against the vendor's models. The registered
+  multiplier modes are checked by the model check alone, against the latency,
+  enable and reset behaviour the model is written for, because yosys does not
+  produce them. No vendor model or silicon result was compared. Cross-port
   collisions on one address read the old word.
 * yosys renders the ``TRELLIS_FF`` models, so an x on a clock enable or a
   set/reset input spreads as through a multiplexer rather than through the

@@ -7,7 +7,7 @@ mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.json
 models=$(flow/files.sh sim | tr '\n' ' ')
 blackboxes=$(for model in $models; do echo -n "--blackboxed-module $(basename "$model" .v) "; done)
-common="rtl/common/ssa_pkg.sv rtl/common/ssa_gray.sv rtl/common/ssa_sync.sv rtl/common/ssa_reset_sync.sv rtl/common/ssa_pulse_sync.sv"
+common="rtl/common/ssa_pkg.sv rtl/common/ssa_gray.sv rtl/common/ssa_mult18.sv rtl/common/ssa_sync.sv rtl/common/ssa_reset_sync.sv rtl/common/ssa_pulse_sync.sv"
 
 # unit, top module, sources, target MHz
 units=(

@@ -243,13 +243,13 @@ Measured out of context with Yosys 0.69 (yosys-slang, ``synth_ecp5
      - MULT18X18D
      - Fmax, seed 1 and 2
    * - ``ssa_channel``
-     - 1,208
-     - 643
+     - 1,277
+     - 644
      - 24
-     - 3,777
+     - 3,391
      - 4
      - 8
-     - 150.0 and 152.7 MHz
+     - 151.3 and 148.0 MHz
    * - ``ssa_retune_mailbox``
      - 5
      -
@@ -259,10 +259,14 @@ Measured out of context with Yosys 0.69 (yosys-slang, ``synth_ecp5
      -
      - not placed
 
-nextpnr counts 2,784 TRELLIS_COMB for the channel. The critical path on both
-seeds is a plain multiplier, from a mixer operand register through a
-MULT18X18D (3.07 ns) to its product register (6.67 and 6.55 ns). The run
-record is in the out-of-context runs.
+nextpnr counts 2,855 TRELLIS_COMB for the channel. Every multiplier is an
+``ssa_mult18``, a MULT18X18D with both input registers and the output
+register inside the DSP block, so no multiplier lies between two fabric
+registers. The product follows the operands by two clocks, as the fabric
+operand and product registers did before. The critical path on both
+seeds is now the output limiter's carry chain into ``held_i`` (6.61 and
+6.76 ns). The run record is in the
+out-of-context runs.
 
 Verification
 ------------

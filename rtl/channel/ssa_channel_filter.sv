@@ -157,19 +157,27 @@ module ssa_channel_filter #(
     end
 
     // multiply in two parts, signed top and unsigned bottom
-    logic signed [14:0] operand_high;
+    logic signed [17:0] operand_high;
     logic signed [17:0] operand_low;
-    logic signed [17:0] operand_coefficient;
     logic signed [32:0] product_high;
     logic signed [34:0] product_low;
 
-    always_ff @(posedge clk) begin
-        operand_high        <= masked_held ? '0 : $signed(word_held[31:17]);
-        operand_low         <= masked_held ? '0 : $signed({1'b0, word_held[16:0]});
-        operand_coefficient <= coefficient_held;
-        product_high        <= operand_high * operand_coefficient;
-        product_low         <= operand_low * operand_coefficient;
-    end
+    assign operand_high = masked_held ? '0 : $signed({{3{word_held[31]}}, word_held[31:17]});
+    assign operand_low  = masked_held ? '0 : $signed({1'b0, word_held[16:0]});
+
+    ssa_mult18 #(.WIDTH(33)) multiply_high (
+        .clk,
+        .a       (operand_high),
+        .b       (coefficient_held),
+        .product (product_high)
+    );
+
+    ssa_mult18 #(.WIDTH(35)) multiply_low (
+        .clk,
+        .a       (operand_low),
+        .b       (coefficient_held),
+        .product (product_low)
+    );
 
     // exact sums of each part, the rounding constant entering with the first product
     logic signed [HIGH_BITS-1:0] sum_high;

@@ -104,15 +104,13 @@ module ssa_channel_mixer (
     assign use_sine = half[1] ^ quadrant[0];
     assign negate   = half[1] ? ~quadrant[1] : (quadrant[1] ^ quadrant[0]);
 
-    logic signed [17:0] other;
     logic signed [17:0] signed_base [2:6];
     logic               subtract [2:6];
     logic signed [9:0]  step_residual [2:3];
-    logic signed [23:0] step_sample [2:7];
+    logic signed [23:0] step_sample [2:6];
     logic               step_mark [2:8];
 
     always_ff @(posedge clk) begin
-        other            <= use_sine ? cosine : sine;
         signed_base[2]   <= negate ? -$signed(use_sine ? sine : cosine)
                                    :  $signed(use_sine ? sine : cosine);
         subtract[2]      <= ~(use_sine ^ negate);
@@ -125,41 +123,66 @@ module ssa_channel_mixer (
             subtract[i]    <= subtract[i-1];
         end
         step_residual[3] <= step_residual[2];
-        for (int i = 3; i <= 7; i++) step_sample[i] <= step_sample[i-1];
+        for (int i = 3; i <= 6; i++) step_sample[i] <= step_sample[i-1];
         for (int i = 3; i <= 8; i++) step_mark[i] <= step_mark[i-1];
     end
 
-    // first-order correction
+    // scale the other table value by 1609 / 8192
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [27:0] other_scaled;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [14:0]        scaled;
-    logic signed [15:0] slope;
-    logic signed [9:0]  slope_residual;
+
+    ssa_mult18 #(.WIDTH(28)) multiply_scale (
+        .clk,
+        .a       (use_sine ? cosine : sine),
+        .b       (18'sd1609),
+        .product (other_scaled)
+    );
+
+    assign scaled = other_scaled[27:13];
+
+    // first-order correction
     logic signed [25:0] product;
     logic signed [8:0]  correction;
 
+    ssa_mult18 #(.WIDTH(26)) multiply_slope (
+        .clk,
+        .a       ({3'b000, scaled}),
+        .b       (18'(step_residual[3])),
+        .product (product)
+    );
+
     always_ff @(posedge clk) begin
-        scaled         <= 15'((other * 29'sd1609) >>> 13);
-        slope          <= {1'b0, scaled};
-        slope_residual <= step_residual[3];
-        product        <= slope * slope_residual;
-        correction     <= 9'((product + 26'sd65536) >>> 17);
+        correction <= 9'((product + 26'sd65536) >>> 17);
     end
 
     // signed oscillator value for this half
     logic signed [17:0] operand;
 
-    always_ff @(posedge clk) begin
-        operand <= subtract[6] ? signed_base[6] - 18'(correction) : signed_base[6] + 18'(correction);
-    end
+    assign operand = subtract[6] ? signed_base[6] - 18'(correction) : signed_base[6] + 18'(correction);
 
     // mix, splitting the sample into a signed top and an unsigned bottom part
     logic signed [24:0] product_high;
     logic signed [34:0] product_low;
 
+    ssa_mult18 #(.WIDTH(25)) multiply_high (
+        .clk,
+        .a       (18'($signed(step_sample[6][23:17]))),
+        .b       (operand),
+        .product (product_high)
+    );
+
+    ssa_mult18 #(.WIDTH(35)) multiply_low (
+        .clk,
+        .a       ($signed({1'b0, step_sample[6][16:0]})),
+        .b       (operand),
+        .product (product_low)
+    );
+
     always_ff @(posedge clk) begin
-        product_high <= $signed(step_sample[7][23:17]) * operand;
-        product_low  <= $signed({1'b0, step_sample[7][16:0]}) * operand;
-        out_data     <= 24'(product_high + 25'(product_low >>> 17) + 25'(product_low[16]));
-        out_mark     <= step_mark[8];
+        out_data <= 24'(product_high + 25'(product_low >>> 17) + 25'(product_low[16]));
+        out_mark <= step_mark[8];
     end
 
     assign out_valid = valid[STAGES];

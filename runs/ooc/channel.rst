@@ -239,14 +239,40 @@ testbench passed 1,576 checks, 0 failed, with the RTL carrying the
 integrator state across 20 retunes. With the NCO phase clear also removed,
 as a bad input, it failed 639 checks.
 
+Multipliers with their own registers
+------------------------------------
+
+In the full device the placer put each channel multiplier up to 59 rows
+from its fabric operand and product registers (release run). Every channel
+multiplier is now an ``ssa_mult18``, a MULT18X18D instantiated with
+``REG_INPUTA_CLK``, ``REG_INPUTB_CLK`` and ``REG_OUTPUT_CLK`` on ``CLK0``,
+which keeps the same two-clock latency. The mask of the filters, the
+oscillator table select and the oscillator add now sit in front of the DSP
+input registers. nextpnr-ecp5 0.11.1 times such a block as registered, with
+0.58 ns from clock to product, so a multiplier path is now a route between
+registers on each side.
+
+The same commands with ``rtl/common/ssa_mult18.sv`` added gave, after
+routing, 151.33 MHz on seed 1 and 147.97 MHz on seed 2 (8 MULT18X18D, all
+with the three registers, 1,277 LUT4, 644 CCU2C, 3,391 TRELLIS_FF, 2,855
+TRELLIS_COMB). The critical path on both seeds is the output limiter's carry
+chain into ``held_i`` (6.61 and 6.76 ns)::
+
+   Info:   clk-to-q  0.40  0.40 Source shifted_TRELLIS_FF_Q_4.Q
+   Info:      setup  0.00  6.61 Source held_i_TRELLIS_FF_Q_4.M
+   Info: 2.66 ns logic, 3.95 ns routing
+
+The channel testbench passed 1,576 checks, 0 failed, with the registered
+multipliers.
+
 Not checked
 -----------
 
 The channel was not placed inside the full design, so the 100 MHz closure
 with eight channels near the receivers is still open. The remaining path runs
 through an unregistered MULT18X18D, and its routing to the product register
-took 1.97 ns to 2.21 ns here. If it limits the full chip, the multipliers'
-own input and output registers are the next step. The integrator enables
+took 1.97 ns to 2.21 ns here. The multipliers' own registers, above, came
+after it limited the full chip. The integrator enables
 (188 or 189 sinks) and the capture enable (243) were not replicated, and the
 extra 1,316 sinks per channel on the sample reset rely on its global buffer
 in the top level. ``ssa_retune_mailbox`` was synthesized (5 LUT4,

@@ -21,10 +21,10 @@ SUPPORTED = {
         "CLKBMUX": {"CLKB", "INV"},
     },
     "MULT18X18D": {
-        "REG_INPUTA_CLK": {"NONE"},
-        "REG_INPUTB_CLK": {"NONE"},
+        "REG_INPUTA_CLK": {"NONE", "CLK0"},
+        "REG_INPUTB_CLK": {"NONE", "CLK0"},
         "REG_PIPELINE_CLK": {"NONE"},
-        "REG_OUTPUT_CLK": {"NONE"},
+        "REG_OUTPUT_CLK": {"NONE", "CLK0"},
     },
 }
 
