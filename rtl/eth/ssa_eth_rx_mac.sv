@@ -45,23 +45,16 @@ module ssa_eth_rx_mac (
     logic            long_enough;
     logic            too_long;
     logic            line_error;
+    logic            address_phase;
+    logic            address_checked;
+    logic            own_miss;
+    logic            broadcast_miss;
     logic            own_match;
     logic            broadcast_match;
     logic            arp_type;
     logic            accepted;
     logic            frame_ok;
     logic [7:0]      own_byte;
-
-    always_comb begin
-        case (count[2:0])
-            3'd0:    own_byte = mac_address[47:40];
-            3'd1:    own_byte = mac_address[39:32];
-            3'd2:    own_byte = mac_address[31:24];
-            3'd3:    own_byte = mac_address[23:16];
-            3'd4:    own_byte = mac_address[15:8];
-            default: own_byte = mac_address[7:0];
-        endcase
-    end
 
     assign accepted = own_match || (broadcast_match && arp_type);
     assign frame_ok = crc_good && !line_error && long_enough && !too_long;
@@ -91,6 +84,11 @@ module ssa_eth_rx_mac (
             long_enough     <= 1'b0;
             too_long        <= 1'b0;
             line_error      <= 1'b0;
+            address_phase   <= 1'b0;
+            address_checked <= 1'b0;
+            own_byte        <= '0;
+            own_miss        <= 1'b0;
+            broadcast_miss  <= 1'b0;
             own_match       <= 1'b0;
             broadcast_match <= 1'b0;
             arp_type        <= 1'b0;
@@ -112,6 +110,13 @@ module ssa_eth_rx_mac (
             fifo_data       <= {state == ENDING, delay[4]};
             if (state == DATA && byte_valid) delay <= {delay[3:0], byte_data};
 
+            // Compare each address byte here and apply the result a cycle
+            // later. The flags are read only when the frame is judged, well
+            // after the last address byte.
+            address_checked <= state == DATA && byte_valid && address_phase;
+            own_miss        <= byte_data != own_byte;
+            broadcast_miss  <= byte_data != 8'hFF;
+
             case (state)
                 // Wait for the line to go idle, since a reset can end in mid-frame
                 WAIT_IDLE: begin
@@ -130,6 +135,8 @@ module ssa_eth_rx_mac (
                     long_enough     <= 1'b0;
                     too_long        <= 1'b0;
                     line_error      <= 1'b0;
+                    address_phase   <= 1'b1;
+                    own_byte        <= mac_address[47:40];
                     own_match       <= 1'b1;
                     broadcast_match <= 1'b1;
                     arp_type        <= 1'b0;
@@ -140,6 +147,11 @@ module ssa_eth_rx_mac (
                 end
 
                 DATA: begin
+                    if (address_checked) begin
+                        if (own_miss) own_match <= 1'b0;
+                        if (broadcast_miss) broadcast_match <= 1'b0;
+                    end
+
                     if (byte_valid) begin
                         crc   <= crc32_byte(crc, byte_data);
                         count <= count + 1'b1;
@@ -148,13 +160,23 @@ module ssa_eth_rx_mac (
                         if (count == 11'(MIN_LENGTH - 1)) long_enough <= 1'b1;
                         if (count == 11'(MAX_LENGTH)) too_long <= 1'b1;
 
-                        // Check destination and type
-                        if (count < 11'd6) begin
-                            if (byte_data != own_byte) own_match <= 1'b0;
-                            if (byte_data != 8'hFF) broadcast_match <= 1'b0;
-                        end
+                        // Check the type
                         if (count == 11'd12) arp_type <= byte_data == ETHERTYPE_ARP[15:8];
                         if (count == 11'd13 && byte_data != ETHERTYPE_ARP[7:0]) arp_type <= 1'b0;
+
+                        // Load the next address byte a cycle ahead, because
+                        // choosing it by the count in front of the compare is
+                        // too deep for clk_eth_rx
+                        if (address_phase) begin
+                            case (count[2:0])
+                                3'd0:    own_byte <= mac_address[39:32];
+                                3'd1:    own_byte <= mac_address[31:24];
+                                3'd2:    own_byte <= mac_address[23:16];
+                                3'd3:    own_byte <= mac_address[15:8];
+                                3'd4:    own_byte <= mac_address[7:0];
+                                default: address_phase <= 1'b0;
+                            endcase
+                        end
 
                         // Write each byte once five more have followed it.
                         // This strips the FCS and leaves the last data byte
@@ -167,7 +189,8 @@ module ssa_eth_rx_mac (
                             end
                         end
                     end else begin
-                        state <= ENDING;
+                        state         <= ENDING;
+                        address_phase <= 1'b0;
                     end
                 end
 

@@ -959,6 +959,34 @@ void protocol_cases(Tests& t, Bench& b) {
         t.check(answer && answer->status == host::kSuccess, "well-formed request");
     });
 
+    t.run_case("destination differing in one byte", [&] {
+        const auto good_frames = [&] { return (b.status() >> 8) & 0xff; };
+        const Bytes broadcast = host::build_arp_request(a, kEngineIp);
+        Bytes own = broadcast;
+        std::copy(kEngineMac.begin(), kEngineMac.end(), own.begin());
+        const std::vector<std::pair<std::string, Bytes>> destinations = {{"broadcast", broadcast},
+                                                                          {"own address", own}};
+        for (const auto& [kind, base] : destinations) {
+            // Change each destination byte alone
+            for (int i = 0; i < 6; i++) {
+                Bytes frame = base;
+                frame[i] ^= 0x01;
+                const uint32_t before = good_frames();
+                const std::string what = kind + " with byte " + std::to_string(i) + " changed";
+                t.expect_silence(frame, what);
+                t.check(good_frames() == before, what + " counted as a good frame");
+            }
+
+            // Send the exact address
+            const uint32_t before = good_frames();
+            b.drain_frames();
+            b.send(base);
+            auto reply = b.wait_frame(50 * kMicrosecond);
+            t.check(reply.has_value(), kind + ": no ARP reply");
+            t.check(good_frames() == before + 1, kind + ": not counted as a good frame");
+        }
+    });
+
     t.run_case("MAC address setting", [&] {
         const host::Mac changed = {0x02, 0x00, 0x5e, 0x53, 0x53, 0x77};
         b.set_mac(changed);
