@@ -292,8 +292,9 @@ Resources and timing
 --------------------
 
 Synthesis is ``synth_ecp5 -nowidelut`` of ``ssa_disc``. Placement and
-routing out of context at 120 MHz meet the target on both seeds, with 134.9
-and 133.9 MHz on the static placer. The run record is in the out-of-context
+routing out of context at 120 MHz meet the target, with 140.4, 144.6 and
+141.6 MHz on static seeds 1, 2 and 4 after the registered release decision
+(static seed 3 did not converge). The run record is in the out-of-context
 runs of the discrimination unit and the scheduler.
 
 .. list-table::
@@ -305,11 +306,11 @@ runs of the discrimination unit and the scheduler.
      - Estimate
      - Where
    * - LUT4
-     - 5,356
+     - 5,426
      - 3,000
      - 3,904 logic, 1,062 carry, 390 distributed RAM
    * - Flip-flops
-     - 6,086
+     - 6,119
      -
      - the 13-stage pipeline and its context
    * - DP16KD

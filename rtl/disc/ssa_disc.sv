@@ -136,6 +136,8 @@ module ssa_disc (
     judge_state_t state;
     logic         judge_id;
     logic [2:0]   judge_channel;
+    logic [7:0]   judge_select;
+    logic         judge_retune;
     core_tag_t    judge_tag;
     logic         judge_cancelled;
     logic         judge_aborted;
@@ -188,8 +190,12 @@ module ssa_disc (
         else     overrun <= judge_id != slot_id && !sweep_next_bin[12] && slot_written + 13'd4 > sweep_next_bin;
     end
 
+    // Keep the judged channel also as a one-hot select, so a retune of it is
+    // two LUTs deep instead of an eight-way mux.
+    assign judge_retune = (candidate_start & judge_select) != '0;
+
     assign sweep_stop = state == J_SWEEP && sweep_running
-                        && (outcome == VOID || judge_cancelled || candidate_start[judge_channel] || overrun);
+                        && (outcome == VOID || judge_cancelled || judge_retune || overrun);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -197,6 +203,7 @@ module ssa_disc (
             judge_id        <= 1'b0;
             judge_cancelled <= 1'b0;
             judge_aborted   <= 1'b0;
+            judge_select    <= '0;
             record_slot     <= 1'b0;
         end else begin
             case (state)
@@ -204,6 +211,7 @@ module ssa_disc (
                     judge_id        <= slot_id;
                     judge_cancelled <= slot_cancelled || candidate_start[slot_channel];
                     judge_aborted   <= 1'b0;
+                    judge_select    <= 8'd1 << slot_channel;
                     record_slot     <= !record_slot;
                     state           <= skip_sweep ? J_RESOLVE : J_SWEEP;
                 end
@@ -216,7 +224,7 @@ module ssa_disc (
                 J_RELEASE: state <= J_IDLE;
                 default: state <= J_IDLE;
             endcase
-            if (state != J_IDLE && candidate_start[judge_channel]) judge_cancelled <= 1'b1;
+            if (state != J_IDLE && judge_retune) judge_cancelled <= 1'b1;
         end
     end
 
@@ -373,9 +381,11 @@ module ssa_disc (
     logic       epoch_current;
     logic       overloaded_average;
     logic       refused;
-    logic       keep_ignored;
     logic       keep_epoch_current;
     logic       keep_refused;
+    logic       keep_overloaded;
+    logic [7:0] count_select;
+    logic [7:0] commit_select;
     logic [7:0] pending;
     logic [9:0] room_left;
     logic       commit;
@@ -391,7 +401,7 @@ module ssa_disc (
 
     assign resolve            = state == J_RESOLVE && outcome != OPEN;
     assign release_now        = state == J_RELEASE;
-    assign ignored            = outcome != DONE || judge_cancelled || candidate_start[judge_channel]
+    assign ignored            = outcome != DONE || judge_cancelled || judge_retune
                                 || judge_aborted || !channel_active[judge_channel]
                                 || judge_tag.frame.tuning != current_tuning[judge_channel];
     assign epoch_current      = judge_tag.epoch == epoch;
@@ -400,16 +410,39 @@ module ssa_disc (
 
     always_ff @(posedge clk) begin
         if (resolve) begin
-            keep_ignored       <= ignored;
             keep_epoch_current <= epoch_current;
             keep_refused       <= refused;
+            keep_overloaded    <= overloaded_average;
         end
     end
 
-    // A retune in the release cycle still cancels the release.
-    assign counted = release_now && !keep_ignored && !candidate_start[judge_channel];
-    assign commit  = counted && !overloaded_average && keep_epoch_current && !keep_refused;
+    // Register the decision at the resolution as a one-hot channel select,
+    // which is set only in the release cycle. A retune in that cycle still
+    // cancels the release, so it is the only term left live, two LUTs ahead of
+    // the record counts.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            count_select  <= '0;
+            commit_select <= '0;
+        end else begin
+            count_select  <= resolve && !ignored ? judge_select : '0;
+            commit_select <= resolve && !ignored && !overloaded_average && epoch_current && !refused
+                             ? judge_select : '0;
+        end
+    end
+
+    assign counted = (count_select & ~candidate_start) != '0;
+    assign commit  = (commit_select & ~candidate_start) != '0;
     assign discard = release_now && !commit;
+
+    // Take the next average number a cycle early. The count of the judged
+    // channel only moves at a release or a retune, and a retune in the
+    // resolution cycle makes the average ignored.
+    logic [7:0] next_average;
+
+    always_ff @(posedge clk) begin
+        next_average <= averages[judge_channel] == 8'hFF ? 8'hFF : averages[judge_channel] + 1'b1;
+    end
 
     ssa_disc_records records (
         .clk                 (clk),
@@ -430,7 +463,7 @@ module ssa_disc (
         .context_tuning      (judge_tag.frame.tuning),
         .context_offset      (judge_offset),
         .context_decimation  (judge_decimation),
-        .context_average     (averages[judge_channel] == 8'hFF ? 8'hFF : averages[judge_channel] + 1'b1),
+        .context_average     (next_average),
         .context_first_index (judge_tag.frame.first_index),
         .context_candidate   (judge_candidate),
         .pending             (pending),
@@ -448,6 +481,22 @@ module ssa_disc (
         .record_first_index  (record_first_index),
         .record_candidate    (record_candidate)
     );
+
+    // check what the early decision relies on
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!rst && state != J_IDLE) begin
+            assert (judge_select == 8'd1 << judge_channel) else $error("judge select is not the judged channel");
+        end
+        if (!rst && (count_select != '0 || commit_select != '0)) begin
+            assert (release_now) else $error("judgement select outside the release cycle");
+        end
+        if (!rst && commit) begin
+            assert (next_average == (averages[judge_channel] == 8'hFF ? 8'hFF : averages[judge_channel] + 1'b1))
+                else $error("average number moved after the resolution");
+        end
+    end
+`endif
 
     // channel state
     logic [7:0] epoch_seen;
@@ -472,19 +521,23 @@ module ssa_disc (
 
             if (release_now) begin
                 judged_channel  <= judge_channel;
-                judged_complete <= commit || (counted && overloaded_average && keep_epoch_current);
+                judged_complete <= commit || (counted && keep_overloaded && keep_epoch_current);
                 judged_found    <= commit && declared != '0;
+            end
 
-                if (counted && (overloaded_average || !keep_epoch_current || !keep_refused)) begin
-                    if (averages[judge_channel] != 8'hFF) averages[judge_channel] <= averages[judge_channel] + 1'b1;
+            // A retune in the release cycle clears its channel below, so only
+            // the bank needs the live cancel.
+            for (int i = 0; i < 8; i++) begin
+                if (count_select[i] && (keep_overloaded || !keep_epoch_current || !keep_refused)) begin
+                    if (averages[i] != 8'hFF) averages[i] <= averages[i] + 1'b1;
                 end
-                if (counted && overloaded_average) overloaded[judge_channel] <= 1'b1;
-                if (counted && (overloaded_average || !keep_epoch_current)) table_count[judge_channel] <= '0;
-                if (counted && !overloaded_average && keep_epoch_current && keep_refused) waiting[judge_channel] <= 1'b1;
-                if (commit) begin
-                    bank[judge_channel]        <= !judge_bank;
-                    table_count[judge_channel] <= new_count;
-                    waiting[judge_channel]     <= 1'b0;
+                if (count_select[i] && keep_overloaded) overloaded[i] <= 1'b1;
+                if (count_select[i] && (keep_overloaded || !keep_epoch_current)) table_count[i] <= '0;
+                if (count_select[i] && !keep_overloaded && keep_epoch_current && keep_refused) waiting[i] <= 1'b1;
+                if (commit_select[i]) begin
+                    if (!candidate_start[i]) bank[i] <= !judge_bank;
+                    table_count[i] <= new_count;
+                    waiting[i]     <= 1'b0;
                 end
             end
 

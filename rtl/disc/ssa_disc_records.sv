@@ -192,17 +192,32 @@ module ssa_disc_records (
     assign record_first_index = slot_context[record_slot].first_index;
     assign record_candidate   = slot_context[record_slot].candidate;
 
+    // Form the counts with and without the released records, and let commit
+    // only choose between them. Commit arrives late in its cycle, because a
+    // retune in that cycle still cancels the release.
+    logic [7:0] pending_drained;
+    logic [7:0] pending_added;
+    logic [7:0] slot_drained [2];
+    logic [7:0] slot_added [2];
+
+    always_comb begin
+        pending_drained = pending - 8'(accepted);
+        pending_added   = pending_drained + 8'(commit_records);
+        for (int slot = 0; slot < 2; slot++) begin
+            slot_drained[slot] = slot_pending[slot] - 8'(accepted && record_slot == 1'(slot));
+            slot_added[slot]   = slot_drained[slot] + 8'(commit_records);
+        end
+    end
+
     // committed records not yet taken by the spur list
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             pending      <= '0;
             slot_pending <= '{default: '0};
         end else begin
-            pending <= pending + (commit ? 8'(commit_records) : 8'd0) - 8'(accepted);
+            pending <= commit ? pending_added : pending_drained;
             for (int slot = 0; slot < 2; slot++) begin
-                slot_pending[slot] <= slot_pending[slot]
-                                      + (commit && context_slot == 1'(slot) ? 8'(commit_records) : 8'd0)
-                                      - 8'(accepted && record_slot == 1'(slot));
+                slot_pending[slot] <= commit && context_slot == 1'(slot) ? slot_added[slot] : slot_drained[slot];
             end
         end
     end

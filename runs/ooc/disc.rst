@@ -149,6 +149,57 @@ Scheduler: cause and fix
      -
      - 133.1 and 135.4 MHz
 
+Release decision registered
+---------------------------
+
+On seed 3 of the full-device release run, ``clk_core`` failed by 0.98 ns on
+a path from ``judge_channel`` through the live judgement terms into
+``commit`` and on into the carry chains of the record counts (12.10 ns, 8 LUT
+levels and a carry, 9.79 ns of routing). ``commit`` was still formed in the
+release cycle from the eight-way select ``candidate_start[judge_channel]``
+and the registered judgement.
+
+Every term of the decision is now registered at the resolution as two
+one-hot channel selects (``count_select``, ``commit_select``), set only in
+the release cycle. A retune in the release cycle still cancels the release,
+so only ``(commit_select & ~candidate_start) != 0`` stays live. The records
+unit forms the counts with and without the released records ahead of
+``commit``, and the next average number is registered a cycle early. Three
+simulation assertions check what this relies on, and each fired on a planted
+copy. The unit testbench gave the same 28 checks as before (1,931 detections,
+1,488 records and 71 averages compared), and the top-level short run passed.
+
+Out of context at 120 MHz with one thread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placer and seed
+     - Before
+     - After
+   * - static 1
+     - did not converge (block RAM overlap at 28.6% after 12 minutes)
+     - 140.37 MHz
+   * - static 2
+     - 134.50 MHz
+     - 144.55 MHz
+   * - static 4
+     - 139.53 MHz
+     - 141.60 MHz
+   * - heap 1
+     - 132.15 MHz
+     - 137.19 MHz
+   * - heap 2
+     - 134.81 MHz
+     - 133.16 MHz
+
+From ``judge_channel`` and ``judge_tag`` there is no longer a combinational
+path to the record counts or the record context. The worst static path after
+the change (seed 1, 7.12 ns) runs from the tracker's ``near`` flags through
+the queue pops into ``track.fetched``. Static seed 3 did not converge before
+or after. Resources went from 5,351 to 5,426 LUT4 and from 6,087 to 6,119
+flip-flops.
+
 Not checked
 -----------
 

@@ -12,7 +12,7 @@ echo "disc: building the model library"
 make -C model -s ../build/model/libssa_model.a
 
 echo "disc: verilating ssa_disc"
-verilator --cc --exe --build -j 3 --public-flat-rw -Wno-fatal -Wno-lint -Wno-style \
+verilator --cc --exe --build -j 3 --assert --public-flat-rw -Wno-fatal -Wno-lint -Wno-style \
   --top-module ssa_disc -Mdir "$out" -o tb_disc \
   -CFLAGS "-O2 -std=c++17 -I$root/model" \
   -LDFLAGS "$root/build/model/libssa_model.a" \
