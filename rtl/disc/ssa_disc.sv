@@ -140,6 +140,8 @@ module ssa_disc (
     logic         judge_retune;
     core_tag_t    judge_tag;
     logic         judge_cancelled;
+    logic         judge_inactive;
+    logic         judge_retuned;
     logic         judge_aborted;
     logic         record_slot;
     logic [3:0]   judge_repeats;
@@ -202,6 +204,8 @@ module ssa_disc (
             state           <= J_IDLE;
             judge_id        <= 1'b0;
             judge_cancelled <= 1'b0;
+            judge_inactive  <= 1'b0;
+            judge_retuned   <= 1'b0;
             judge_aborted   <= 1'b0;
             judge_select    <= '0;
             record_slot     <= 1'b0;
@@ -210,6 +214,8 @@ module ssa_disc (
                 J_IDLE: if (take) begin
                     judge_id        <= slot_id;
                     judge_cancelled <= slot_cancelled || candidate_start[slot_channel];
+                    judge_inactive  <= 1'b0;
+                    judge_retuned   <= 1'b0;
                     judge_aborted   <= 1'b0;
                     judge_select    <= 8'd1 << slot_channel;
                     record_slot     <= !record_slot;
@@ -225,6 +231,12 @@ module ssa_disc (
                 default: state <= J_IDLE;
             endcase
             if (state != J_IDLE && judge_retune) judge_cancelled <= 1'b1;
+
+            // Note a stop or a new tuning of the judged channel as a retune
+            // is noted, so that the scheduler's registers reach the decision
+            // through a register of this unit
+            if (state != J_IDLE && (judge_select & ~channel_active) != '0) judge_inactive <= 1'b1;
+            if (state != J_IDLE && judge_tag.frame.tuning != current_tuning[judge_channel]) judge_retuned <= 1'b1;
         end
     end
 
@@ -401,9 +413,8 @@ module ssa_disc (
 
     assign resolve            = state == J_RESOLVE && outcome != OPEN;
     assign release_now        = state == J_RELEASE;
-    assign ignored            = outcome != DONE || judge_cancelled || judge_retune
-                                || judge_aborted || !channel_active[judge_channel]
-                                || judge_tag.frame.tuning != current_tuning[judge_channel];
+    assign ignored            = outcome != DONE || judge_cancelled || judge_aborted || judge_inactive
+                                || judge_retuned;
     assign epoch_current      = judge_tag.epoch == epoch;
     assign overloaded_average = judge_tag.frame.saturated != '0;
     assign refused            = 10'(declared) > room_left;
@@ -417,9 +428,14 @@ module ssa_disc (
     end
 
     // Register the decision at the resolution as a one-hot channel select,
-    // which is set only in the release cycle. A retune in that cycle still
-    // cancels the release, so it is the only term left live, two LUTs ahead of
+    // which is set only in the release cycle. A retune, stop or new tuning in
+    // the resolution cycle is noted by then and cancels the release, and a
+    // retune in the release cycle itself still cancels it, two LUTs ahead of
     // the record counts.
+    logic release_cancel;
+
+    assign release_cancel = judge_cancelled || judge_inactive || judge_retuned;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             count_select  <= '0;
@@ -431,13 +447,13 @@ module ssa_disc (
         end
     end
 
-    assign counted = (count_select & ~candidate_start) != '0;
-    assign commit  = (commit_select & ~candidate_start) != '0;
+    assign counted = !release_cancel && (count_select & ~candidate_start) != '0;
+    assign commit  = !release_cancel && (commit_select & ~candidate_start) != '0;
     assign discard = release_now && !commit;
 
     // Take the next average number a cycle early. The count of the judged
     // channel only moves at a release or a retune, and a retune in the
-    // resolution cycle makes the average ignored.
+    // resolution cycle cancels the release.
     logic [7:0] next_average;
 
     always_ff @(posedge clk) begin
@@ -484,12 +500,26 @@ module ssa_disc (
 
     // check what the early decision relies on
 `ifndef SYNTHESIS
+    logic live_counted_at_resolve;
+
+    always @(posedge clk) begin
+        if (resolve) begin
+            live_counted_at_resolve <= !(outcome != DONE || judge_cancelled || judge_retune || judge_aborted
+                                         || !channel_active[judge_channel]
+                                         || judge_tag.frame.tuning != current_tuning[judge_channel]);
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst && state != J_IDLE) begin
             assert (judge_select == 8'd1 << judge_channel) else $error("judge select is not the judged channel");
         end
         if (!rst && (count_select != '0 || commit_select != '0)) begin
             assert (release_now) else $error("judgement select outside the release cycle");
+        end
+        if (!rst && release_now) begin
+            assert (counted == (live_counted_at_resolve && !candidate_start[judge_channel]))
+                else $error("release decision differs from the one taken at the resolution");
         end
         if (!rst && commit) begin
             assert (next_average == (averages[judge_channel] == 8'hFF ? 8'hFF : averages[judge_channel] + 1'b1))
@@ -528,13 +558,14 @@ module ssa_disc (
             // A retune in the release cycle clears its channel below, so only
             // the bank needs the live cancel.
             for (int i = 0; i < 8; i++) begin
-                if (count_select[i] && (keep_overloaded || !keep_epoch_current || !keep_refused)) begin
+                if (count_select[i] && !release_cancel && (keep_overloaded || !keep_epoch_current || !keep_refused)) begin
                     if (averages[i] != 8'hFF) averages[i] <= averages[i] + 1'b1;
                 end
-                if (count_select[i] && keep_overloaded) overloaded[i] <= 1'b1;
-                if (count_select[i] && (keep_overloaded || !keep_epoch_current)) table_count[i] <= '0;
-                if (count_select[i] && !keep_overloaded && keep_epoch_current && keep_refused) waiting[i] <= 1'b1;
-                if (commit_select[i]) begin
+                if (count_select[i] && !release_cancel && keep_overloaded) overloaded[i] <= 1'b1;
+                if (count_select[i] && !release_cancel && (keep_overloaded || !keep_epoch_current)) table_count[i] <= '0;
+                if (count_select[i] && !release_cancel && !keep_overloaded && keep_epoch_current && keep_refused)
+                    waiting[i] <= 1'b1;
+                if (commit_select[i] && !release_cancel) begin
                     if (!candidate_start[i]) bank[i] <= !judge_bank;
                     table_count[i] <= new_count;
                     waiting[i]     <= 1'b0;

@@ -485,3 +485,71 @@ the DSP block.
 
 The placement picture of the committed seed is
 ``release_seed1_placement.png``.
+
+Run 6: channel multipliers with their own registers
+---------------------------------------------------
+
+``flow/full.sh`` from a clean clone of commit eece640 (the release netlist
+with every channel multiplier an ``ssa_mult18``, a MULT18X18D with both
+input registers and the output register inside the DSP block), seeds 1 to 4
+with two threads each. Every seed placed (526 to 656 s of annealing) and
+routed (1,394 to 1,723 s). Every seed met every clock, no hold violation was
+reported, the crossing check passed on all four, the I/O register check
+found all 81 pins in place on seed 1, and seed 1's bitstream packed
+(1,731,968 bytes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``clk_sample``
+     - ``clk_core``
+     - ``clk_eth_tx``
+     - ``clk_eth_rx``
+   * - 1 (committed)
+     - 105.14 MHz
+     - 92.48 MHz
+     - 169.23 MHz
+     - 144.59 MHz
+   * - 2
+     - 104.25 MHz
+     - 94.84 MHz
+     - 177.12 MHz
+     - 150.13 MHz
+   * - 3
+     - 114.05 MHz
+     - 100.43 MHz
+     - 176.34 MHz
+     - 139.72 MHz
+   * - 4
+     - 103.59 MHz
+     - 99.09 MHz
+     - 188.54 MHz
+     - 125.77 MHz
+
+Against the release run, the committed seed went from 95.59 to 105.14 MHz on
+``clk_sample``. No multiplier product is among the endpoints within 1 ns of
+failing. The worst ``clk_sample`` path of seed 1 is now the channel's
+output limiter (9.51 ns, 2.81 ns logic), and the worst ``clk_core`` path is
+the discrimination unit's judged channel into the sweep step enable
+(10.81 ns), which the registered release decision of commit 3225e0e
+shortens::
+
+   Info:   clk-to-q  0.40  0.40 Source g_channel[2].u_channel.shifted_TRELLIS_FF_Q_2.Q
+   Info:    routing  1.35  8.38 Net g_channel[2].u_channel.clipped (44,77) -> (55,75)
+   Info:      setup  0.00  9.51 Source g_channel[2].u_channel.held_i_TRELLIS_FF_Q_3.M
+   Info:   clk-to-q  0.40  0.40 Source u_disc.judge_channel_TRELLIS_FF_Q_1.Q
+   Info:    routing  1.74  10.04 Net u_disc.sweep.fetch (109,31) -> (124,19)
+   Info:      setup  0.00  10.81 Source u_disc.sweep.step_TRELLIS_FF_Q_3.CE
+
+The margins are thin on two seeds: ``clk_core`` on seed 1 (0.30 ns) and
+``clk_eth_rx`` on seed 4 (0.05 ns, the receive MAC's ``frame_dropped``
+enable). Utilization is the same on every seed::
+
+   TRELLIS_COMB   56017/ 83640    67%
+   TRELLIS_FF     54552/ 83640    65%
+   DP16KD           188/   208    90%
+   MULT18X18D       110/   156    70%
+
+nextpnr reports no path on the 200 MHz edge clock, as in every earlier run.
+The placement picture of seed 1 is ``run6_seed1_placement.png``.

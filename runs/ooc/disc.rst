@@ -200,6 +200,21 @@ the queue pops into ``track.fetched``. Static seed 3 did not converge before
 or after. Resources went from 5,351 to 5,426 LUT4 and from 6,087 to 6,119
 flip-flops.
 
+Run 7 (``runs/full``) then failed ``clk_core`` on seed 3 by 0.82 ns on the
+path from the scheduler's channel state through ``channel_active``, the
+judged channel's select and ``ignored`` into ``commit_select`` and
+``keep_refused`` (11.93 ns, 8 LUT levels, 10.10 ns of routing). A stop or a
+new tuning of the judged channel is now noted in a register each cycle, as a
+retune already was (``judge_inactive``, ``judge_retuned``), and the release
+is cancelled when any of the three is set. The resolution therefore reads no
+register of the scheduler. A simulation assertion compares every release
+with the decision the previous logic took at the resolution, and it fired on
+a planted copy that marked channel 7 as stopped. The unit testbench gave
+the same 28 checks, the scheduler testbench its 21, and the top-level short
+run 107 of 107. The unit testbench never retunes a channel in the exact
+cycle of a resolution, so that case is checked by the assertion only in the
+runs where it happens.
+
 Not checked
 -----------
 
