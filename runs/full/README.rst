@@ -553,3 +553,69 @@ enable). Utilization is the same on every seed::
 
 nextpnr reports no path on the 200 MHz edge clock, as in every earlier run.
 The placement picture of seed 1 is ``run6_seed1_placement.png``.
+
+Run 7: registered release decision and receive address compare
+--------------------------------------------------------------
+
+``flow/full.sh`` from a clean clone of commit 3225e0e (run 6's netlist with
+the discrimination unit's registered release decision and the receive MAC's
+registered destination compare), seeds 1 to 4 with two threads each, beside
+a CI run for its first ten minutes. Every seed placed (532 to 868 s of
+annealing) and routed (1,354 to 2,901 s). Seeds 1, 2 and 4 met every clock,
+seed 3 missed ``clk_core``. No hold violation was reported, the crossing
+check passed on all four, the I/O register check found all 81 pins in place
+on seed 1, and seed 1's bitstream packed (1,735,015 bytes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``clk_sample``
+     - ``clk_core``
+     - ``clk_eth_tx``
+     - ``clk_eth_rx``
+   * - 1 (committed)
+     - 105.20 MHz
+     - 100.60 MHz
+     - 179.34 MHz
+     - 185.32 MHz
+   * - 2
+     - 104.11 MHz
+     - 102.93 MHz
+     - 174.92 MHz
+     - 175.07 MHz
+   * - 3
+     - 106.48 MHz
+     - 83.79 MHz (FAIL)
+     - 183.55 MHz
+     - 184.33 MHz
+   * - 4
+     - 106.75 MHz
+     - 91.16 MHz
+     - 179.57 MHz
+     - 179.24 MHz
+
+Against run 6, ``clk_core`` on the committed seed rose from 92.48 to
+100.60 MHz (the judged channel no longer reaches the sweep step in one
+cycle) and ``clk_eth_rx`` from 125.8 to 144.6 MHz at worst to 175.1 to
+185.3 MHz. The committed seed and two others meet every clock with hold.
+
+Seed 3 failed on 16 endpoints, ``keep_refused`` and ``commit_select`` of the
+discrimination unit, by up to 0.82 ns. The path starts at the scheduler's
+channel state, which reaches the resolution through ``channel_active``, the
+judged channel's select and ``ignored``, and it crosses the back region three
+times::
+
+   Info:   clk-to-q  0.40  0.40 Source u_sched.finish_entry_..._TRELLIS_FF_DI.Q   (ssa_sched.sv:308)
+   Info:    routing  2.27  4.89 Net u_disc.resolve_..._Q[2] (95,64) -> (109,37)
+   Info:    routing  2.15  7.72 Net u_disc.resolve_..._Z[3] (109,37) -> (70,43)
+   Info:    routing  2.44  10.85 Net u_disc.resolve_..._Z[3] (70,43) -> (93,65)
+   Info:      setup  0.00  11.93 Source u_sched.finish_entry_..._TRELLIS_FF_Q.DI   (ssa_disc.sv:423)
+   Info: 1.84 ns logic, 10.10 ns routing
+
+Fix that followed (commit 72d4a8d): a stop or a new tuning of the judged
+channel is noted in a register each cycle, as a retune already was, and
+cancels the release, so the resolution reads no register of the scheduler.
+The worst ``clk_sample`` path of seed 1 is the channel's output limiter
+again (9.51 ns). The placement picture of seed 1 is
+``run7_seed1_placement.png``.
