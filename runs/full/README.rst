@@ -597,8 +597,8 @@ on seed 1, and seed 1's bitstream packed (1,735,015 bytes).
 
 Against run 6, ``clk_core`` on the committed seed rose from 92.48 to
 100.60 MHz (the judged channel no longer reaches the sweep step in one
-cycle) and ``clk_eth_rx`` from 125.8 to 144.6 MHz at worst to 175.1 to
-185.3 MHz. The committed seed and two others meet every clock with hold.
+cycle), and ``clk_eth_rx`` went from between 125.8 and 150.1 MHz on the four
+seeds to between 175.1 and 185.3 MHz. The committed seed and two others meet every clock with hold.
 
 Seed 3 failed on 16 endpoints, ``keep_refused`` and ``commit_select`` of the
 discrimination unit, by up to 0.82 ns. The path starts at the scheduler's
