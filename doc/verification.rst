@@ -658,7 +658,7 @@ per unit. A line counts as covered when any of its points was hit in any
 instance. The target is 90% of the lines, and the script fails below it.
 
 The figures below come from the short run of the release run (commit
-758fadd).
+72d4a8d).
 
 .. list-table::
    :header-rows: 1
@@ -672,20 +672,20 @@ The figures below come from the short run of the release run (commit
      - 362
      - 95.3
    * - ``channel``
-     - 346
-     - 338
-     - 97.7
+     - 334
+     - 326
+     - 97.6
    * - ``common``
      - 15
      - 15
      - 100.0
    * - ``disc``
-     - 483
-     - 479
-     - 99.2
+     - 515
+     - 510
+     - 99.0
    * - ``eth``
-     - 938
-     - 886
+     - 949
+     - 897
      - 94.5
    * - ``fft``
      - 389
@@ -708,8 +708,8 @@ The figures below come from the short run of the release run (commit
      - 146
      - 95.4
    * - total
-     - 3,714
-     - 3,506
+     - 3,745
+     - 3,536
      - 94.4
 
 The least-covered files are ``ssa_fft_engine.sv`` (6 of 11 lines, among

@@ -162,7 +162,8 @@ def main():
             cell = endpoint["cell"]
             delay = max(endpoint["delay"])
             match = next((row for row in listed if row["regex"].search(cell)), None)
-            if match is None and launches is not None:
+            by_launch = None
+            if launches is not None:
                 # every register behind the logic must be one listed crossing's source
                 launched, names_of, clock_of_register = launches
                 registers = {name for name in launched(net["driver"])
@@ -170,22 +171,27 @@ def main():
                 rows = [next((row for row in listed
                               if any(row["regex"].search(name) for name in names_of(register))), None)
                         for register in registers]
-                names = registers
-                if names and all(row is not None for row in rows) and len({row["pattern"] for row in rows}) == 1:
-                    match = rows[0]
+                if registers and all(row is not None for row in rows) and len({row["pattern"] for row in rows}) == 1:
+                    by_launch = rows[0]
+            if match is None:
+                match = by_launch
             if match is None:
                 faults.append(f"unlisted crossing {source} -> {destination}: {net['driver']} -> {cell}")
                 continue
-            seen[match["pattern"]] += 1
-            worst[match["pattern"]] = max(worst[match["pattern"]], delay)
-            if match["source"] not in source or match["destination"] not in destination:
-                faults.append(f"crossing {cell} runs {source} -> {destination}, listed as "
-                              f"{match['source']} -> {match['destination']}")
-            shorter = min(PERIODS.get(source, 0.0), PERIODS.get(destination, 0.0))
-            # held data settles two destination cycles before its flag is seen
-            bound = (2 if match["kind"] == "held" else 1) * shorter - CELL_ALLOWANCE_NS
-            if delay > bound:
-                faults.append(f"crossing {net['driver']} -> {cell}: {delay:.3f} ns exceeds {bound:.3f} ns")
+            # Count the crossing under its launching registers' pattern too,
+            # because synthesis may name a capture register after a net of
+            # another crossing
+            for row in [match] + ([by_launch] if by_launch is not None and by_launch is not match else []):
+                seen[row["pattern"]] += 1
+                worst[row["pattern"]] = max(worst[row["pattern"]], delay)
+                if row["source"] not in source or row["destination"] not in destination:
+                    faults.append(f"crossing {cell} runs {source} -> {destination}, listed as "
+                                  f"{row['source']} -> {row['destination']}")
+                shorter = min(PERIODS.get(source, 0.0), PERIODS.get(destination, 0.0))
+                # held data settles two destination cycles before its flag is seen
+                bound = (2 if row["kind"] == "held" else 1) * shorter - CELL_ALLOWANCE_NS
+                if delay > bound:
+                    faults.append(f"crossing {net['driver']} -> {cell}: {delay:.3f} ns exceeds {bound:.3f} ns")
             if match["kind"] == "gray":
                 instance = re.sub(r"\.stage.*$|_TRELLIS_FF.*$", "", cell)
                 groups[(match["pattern"], instance)].append((delay, source))

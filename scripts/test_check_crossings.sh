@@ -45,5 +45,11 @@ expect_logic logic_netlist_bad.json fail
 # held data gets two destination cycles
 expect_logic logic_netlist_good.json pass logic_report_held.json
 expect_logic logic_netlist_good.json fail logic_report_slow.json
+
+# a capture register named like another crossing still counts for its launching register's crossing
+cases_list=$cases/logic_list_renamed.tsv
+expect_logic logic_netlist_good.json pass
+cases_list=$cases/logic_list_stale.tsv
+expect_logic logic_netlist_good.json fail
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
