@@ -552,72 +552,73 @@ Run the check on a routed report and its netlist as follows::
      - not checked
      - none
 
-Results of the release run
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results of full run 8
+~~~~~~~~~~~~~~~~~~~~~
 
-The crossing check passed on all four seeds of the release run (commit
-758fadd). On seed 1 it matched 679 crossing endpoints to the 36 listed
-crossings, each within its limit, and the worst skew of a gray-coded bus was
-0.606 ns (``monitor.count_sync``, limit 10.0 ns). The worst endpoint of each
-listed crossing on seed 1, as the check prints it::
+The crossing check passed on all four seeds of full run 8 (commit 23f8ca6,
+the netlist of the release of 72d4a8d). On seed 1 it matched 677 crossing
+endpoints to the 36 listed crossings, each within its limit, and the worst
+skew of a gray-coded bus was 0.946 ns (``g_channel[0].u_ring.sync_complete``,
+limit 10.0 ns). The worst endpoint of each listed crossing on seed 1, as the
+check prints it::
 
-   gray u_eth.fabric.rx_fifo.sync_commit: 13 bits, skew 0.299 ns, limit 8.000 ns, ok
-   gray u_eth.fabric.rx_fifo.sync_walk: 13 bits, skew 0.172 ns, limit 11.111 ns, ok
-   gray u_eth.fabric.tx_fifo.sync_commit: 12 bits, skew 0.402 ns, limit 11.111 ns, ok
-   gray u_eth.fabric.tx_fifo.sync_walk: 12 bits, skew 0.410 ns, limit 8.000 ns, ok
-   gray u_receiver.monitor.count_sync: 12 bits, skew 0.606 ns, limit 10.000 ns, ok
-   gray g_channel[0].u_ring.sync_complete: 4 bits, skew 0.183 ns, limit 10.000 ns, ok
-   gray g_channel[1].u_ring.sync_complete: 4 bits, skew 0.265 ns, limit 10.000 ns, ok
-   gray g_channel[2].u_ring.sync_complete: 4 bits, skew 0.461 ns, limit 10.000 ns, ok
-   gray g_channel[3].u_ring.sync_complete: 4 bits, skew 0.218 ns, limit 10.000 ns, ok
-   gray g_channel[4].u_ring.sync_complete: 4 bits, skew 0.251 ns, limit 10.000 ns, ok
-   gray g_channel[5].u_ring.sync_complete: 4 bits, skew 0.457 ns, limit 10.000 ns, ok
-   gray g_channel[6].u_ring.sync_complete: 4 bits, skew 0.677 ns, limit 10.000 ns, ok
-   gray g_channel[7].u_ring.sync_complete: 4 bits, skew 0.237 ns, limit 10.000 ns, ok
-   gray g_channel[0].u_ring.sync_release: 4 bits, skew 0.200 ns, limit 11.111 ns, ok
-   gray g_channel[1].u_ring.sync_release: 4 bits, skew 0.191 ns, limit 11.111 ns, ok
-   gray g_channel[2].u_ring.sync_release: 4 bits, skew 0.029 ns, limit 11.111 ns, ok
-   gray g_channel[3].u_ring.sync_release: 4 bits, skew 0.063 ns, limit 11.111 ns, ok
-   gray g_channel[4].u_ring.sync_release: 4 bits, skew 0.205 ns, limit 11.111 ns, ok
-   gray g_channel[5].u_ring.sync_release: 4 bits, skew 0.403 ns, limit 11.111 ns, ok
-   gray g_channel[6].u_ring.sync_release: 4 bits, skew 0.405 ns, limit 11.111 ns, ok
-   gray g_channel[7].u_ring.sync_release: 4 bits, skew 0.463 ns, limit 11.111 ns, ok
-   gray clk_sample -> clk_core u_ring\.sync_complete\.stage: 32 endpoints, worst 1.614 ns
-   gray clk_core -> clk_sample u_ring\.sync_release\.stage: 32 endpoints, worst 1.374 ns
-   bit clk_sample -> clk_core u_ring\.sync_sample_up\.stage: 1 endpoints, worst 4.631 ns
-   held clk_sample -> clk_core u_ring\.oldest|u_fft\.|u_avg\.header_memory: 24 endpoints, worst 7.814 ns
-   bit clk_core -> clk_sample u_mailbox\.sync_request\.stage: 8 endpoints, worst 1.363 ns
-   bit clk_sample -> clk_core u_mailbox\.sync_acknowledge\.stage: 8 endpoints, worst 1.394 ns
-   bit clk_sample -> clk_core u_mailbox\.sync_done\.stage: 1 endpoints, worst 1.131 ns
-   held clk_core -> clk_sample u_mailbox\.retune: 384 endpoints, worst 2.956 ns
-   bit clk_sample -> clk_core u_overrun_sync\.sync_toggle\.stage: 8 endpoints, worst 2.455 ns
-   bit clk_sample -> clk_core u_settling_sync\.stage: 8 endpoints, worst 1.752 ns
-   bit clk_sample -> clk_core u_locked_sync\.stage: 1 endpoints, worst 1.430 ns
-   bit clk_core -> clk_sample u_receiver\.bridge\.request_sync\.stage: 1 endpoints, worst 1.341 ns
-   bit clk_sample -> clk_core u_receiver\.bridge\.ack_sync\.stage: 1 endpoints, worst 1.198 ns
-   held clk_core -> clk_sample u_receiver\.bridge\.held_(write|address|data)|u_receiver\.receiver\.capture_arm: 3 endpoints, worst 3.535 ns
-   held clk_sample -> clk_core src:rtl/rx/ssa_sample_bridge\.sv:176\.: 2 endpoints, worst 7.436 ns
-   held clk_core -> clk_sample u_receiver\.receiver\.(register_read_data|register_error|capture_memory|tick): 24 endpoints, worst 4.896 ns
-   gray clk_sample -> clk_core u_receiver\.monitor\.count_sync\.stage: 12 endpoints, worst 1.524 ns
-   bit clk_sample -> clk_core u_receiver\.monitor\.toggle_sync\.stage: 1 endpoints, worst 1.202 ns
-   reset clk_core -> clk_sample u_receiver\.monitor\.monitor_reset: 3 endpoints, worst 1.583 ns
-   reset clk_core -> clk_sample u_receiver\.sequencer\.sample_reset\.chain|rst_sample_local: 3 endpoints, worst 0.939 ns
-   bit clk_sample -> clk_core u_receiver\.sequencer\.(done_sync|lock_sync)\.stage: 2 endpoints, worst 1.801 ns
-   gray clk_eth_rx -> clk_core u_eth\.fabric\.rx_fifo\.sync_commit\.stage: 13 endpoints, worst 1.216 ns
-   gray clk_core -> clk_eth_rx u_eth\.fabric\.rx_fifo\.sync_walk\.stage: 13 endpoints, worst 0.943 ns
-   gray clk_core -> clk_eth_tx u_eth\.fabric\.tx_fifo\.sync_commit\.stage: 12 endpoints, worst 1.187 ns
-   gray clk_eth_tx -> clk_core u_eth\.fabric\.tx_fifo\.sync_walk\.stage: 12 endpoints, worst 1.324 ns
-   bit clk_eth_rx -> clk_core u_eth\.fabric\.rx_fifo\.sync_write_done\.stage: 1 endpoints, worst 0.915 ns
-   bit clk_core -> clk_eth_rx u_eth\.fabric\.rx_fifo\.sync_read_done\.stage: 1 endpoints, worst 0.971 ns
-   bit clk_core -> clk_eth_tx u_eth\.fabric\.tx_fifo\.sync_write_done\.stage: 1 endpoints, worst 1.208 ns
-   bit clk_eth_tx -> clk_core u_eth\.fabric\.tx_fifo\.sync_read_done\.stage: 1 endpoints, worst 1.427 ns
-   held clk_core -> clk_eth_rx u_eth\.fabric\.mac_to_rx\.held: 48 endpoints, worst 1.330 ns
-   bit clk_core -> clk_eth_rx u_eth\.fabric\.mac_to_rx\.sync_request\.stage: 1 endpoints, worst 0.785 ns
-   bit clk_eth_rx -> clk_core u_eth\.fabric\.mac_to_rx\.sync_acknowledge\.stage: 1 endpoints, worst 0.939 ns
-   bit clk_eth_rx -> clk_core u_eth\.fabric\.(good|fcs_error|dropped)_to_core\.sync_toggle\.stage: 3 endpoints, worst 1.127 ns
-   bit clk_eth_rx -> clk_core u_eth\.fabric\.watchdog\.sync_toggle\.stage: 1 endpoints, worst 0.941 ns
-   reset clk_core -> clk_eth_rx u_eth\.fabric\.(dropped_to_core\.rst_source|rst_rx|rx_reset\.chain|watchdog\.divider_reset\.chain): 6 endpoints, worst 1.583 ns
-   reset clk_core -> clk_eth_tx u_eth\.fabric\.(tx_reset\.chain|rst_tx): 6 endpoints, worst 3.279 ns
+   gray u_eth.fabric.rx_fifo.sync_commit: 13 bits, skew 0.362 ns, limit 8.000 ns, ok
+   gray u_eth.fabric.rx_fifo.sync_walk: 13 bits, skew 0.280 ns, limit 11.111 ns, ok
+   gray u_eth.fabric.tx_fifo.sync_commit: 12 bits, skew 0.340 ns, limit 11.111 ns, ok
+   gray u_eth.fabric.tx_fifo.sync_walk: 12 bits, skew 0.616 ns, limit 8.000 ns, ok
+   gray u_receiver.monitor.count_sync: 12 bits, skew 0.435 ns, limit 10.000 ns, ok
+   gray g_channel[0].u_ring.sync_complete: 4 bits, skew 0.946 ns, limit 10.000 ns, ok
+   gray g_channel[1].u_ring.sync_complete: 4 bits, skew 0.250 ns, limit 10.000 ns, ok
+   gray g_channel[2].u_ring.sync_complete: 4 bits, skew 0.414 ns, limit 10.000 ns, ok
+   gray g_channel[3].u_ring.sync_complete: 4 bits, skew 0.643 ns, limit 10.000 ns, ok
+   gray g_channel[4].u_ring.sync_complete: 4 bits, skew 0.416 ns, limit 10.000 ns, ok
+   gray g_channel[5].u_ring.sync_complete: 4 bits, skew 0.196 ns, limit 10.000 ns, ok
+   gray g_channel[6].u_ring.sync_complete: 4 bits, skew 0.543 ns, limit 10.000 ns, ok
+   gray g_channel[7].u_ring.sync_complete: 4 bits, skew 0.492 ns, limit 10.000 ns, ok
+   gray g_channel[0].u_ring.sync_release: 4 bits, skew 0.467 ns, limit 11.111 ns, ok
+   gray g_channel[1].u_ring.sync_release: 4 bits, skew 0.243 ns, limit 11.111 ns, ok
+   gray g_channel[2].u_ring.sync_release: 4 bits, skew 0.309 ns, limit 11.111 ns, ok
+   gray g_channel[3].u_ring.sync_release: 4 bits, skew 0.424 ns, limit 11.111 ns, ok
+   gray g_channel[4].u_ring.sync_release: 4 bits, skew 0.196 ns, limit 11.111 ns, ok
+   gray g_channel[5].u_ring.sync_release: 4 bits, skew 0.215 ns, limit 11.111 ns, ok
+   gray g_channel[6].u_ring.sync_release: 4 bits, skew 0.089 ns, limit 11.111 ns, ok
+   gray g_channel[7].u_ring.sync_release: 4 bits, skew 0.348 ns, limit 11.111 ns, ok
+   gray clk_sample -> clk_core u_ring\.sync_complete\.stage: 32 endpoints, worst 1.721 ns
+   gray clk_core -> clk_sample u_ring\.sync_release\.stage: 32 endpoints, worst 1.384 ns
+   bit clk_sample -> clk_core u_ring\.sync_sample_up\.stage: 1 endpoints, worst 4.814 ns
+   held clk_sample -> clk_core u_ring\.oldest|u_fft\.|u_avg\.header_memory: 24 endpoints, worst 8.780 ns
+   bit clk_core -> clk_sample u_mailbox\.sync_request\.stage: 8 endpoints, worst 1.429 ns
+   bit clk_sample -> clk_core u_mailbox\.sync_acknowledge\.stage: 8 endpoints, worst 1.552 ns
+   bit clk_sample -> clk_core u_mailbox\.sync_done\.stage: 1 endpoints, worst 0.943 ns
+   held clk_core -> clk_sample u_mailbox\.retune: 384 endpoints, worst 2.673 ns
+   bit clk_sample -> clk_core u_overrun_sync\.sync_toggle\.stage: 8 endpoints, worst 2.333 ns
+   bit clk_sample -> clk_core u_settling_sync\.stage: 8 endpoints, worst 1.840 ns
+   bit clk_sample -> clk_core u_locked_sync\.stage: 1 endpoints, worst 1.875 ns
+   bit clk_core -> clk_sample u_receiver\.bridge\.request_sync\.stage: 1 endpoints, worst 1.186 ns
+   bit clk_sample -> clk_core u_receiver\.bridge\.ack_sync\.stage: 1 endpoints, worst 1.345 ns
+   held clk_core -> clk_sample u_receiver\.bridge\.held_(write|address|data)|u_receiver\.receiver\.capture_arm: 27 endpoints, worst 4.904 ns
+   held clk_sample -> clk_core src:rtl/rx/ssa_sample_bridge\.sv:176\.: 3 endpoints, worst 8.556 ns
+   held clk_core -> clk_sample u_receiver\.receiver\.(register_read_data|register_error|capture_memory|tick): 24 endpoints, worst 4.904 ns
+   gray clk_sample -> clk_core u_receiver\.monitor\.count_sync\.stage: 12 endpoints, worst 1.351 ns
+   bit clk_sample -> clk_core u_receiver\.monitor\.toggle_sync\.stage: 1 endpoints, worst 1.405 ns
+   reset clk_core -> clk_sample u_receiver\.monitor\.monitor_reset: 3 endpoints, worst 1.089 ns
+   reset clk_core -> clk_sample u_receiver\.sequencer\.sample_reset\.chain|rst_sample_local: 3 endpoints, worst 1.065 ns
+   bit clk_sample -> clk_core u_receiver\.sequencer\.(done_sync|lock_sync)\.stage: 2 endpoints, worst 1.660 ns
+   gray clk_eth_rx -> clk_core u_eth\.fabric\.rx_fifo\.sync_commit\.stage: 13 endpoints, worst 1.126 ns
+   gray clk_core -> clk_eth_rx u_eth\.fabric\.rx_fifo\.sync_walk\.stage: 13 endpoints, worst 1.190 ns
+   gray clk_core -> clk_eth_tx u_eth\.fabric\.tx_fifo\.sync_commit\.stage: 12 endpoints, worst 1.104 ns
+   gray clk_eth_tx -> clk_core u_eth\.fabric\.tx_fifo\.sync_walk\.stage: 12 endpoints, worst 1.589 ns
+   bit clk_eth_rx -> clk_core u_eth\.fabric\.rx_fifo\.sync_write_done\.stage: 1 endpoints, worst 0.943 ns
+   bit clk_core -> clk_eth_rx u_eth\.fabric\.rx_fifo\.sync_read_done\.stage: 1 endpoints, worst 0.957 ns
+   bit clk_core -> clk_eth_tx u_eth\.fabric\.tx_fifo\.sync_write_done\.stage: 1 endpoints, worst 1.279 ns
+   bit clk_eth_tx -> clk_core u_eth\.fabric\.tx_fifo\.sync_read_done\.stage: 1 endpoints, worst 1.108 ns
+   held clk_core -> clk_eth_rx u_eth\.fabric\.mac_to_rx\.held: 48 endpoints, worst 1.372 ns
+   bit clk_core -> clk_eth_rx u_eth\.fabric\.mac_to_rx\.sync_request\.stage: 1 endpoints, worst 0.974 ns
+   bit clk_eth_rx -> clk_core u_eth\.fabric\.mac_to_rx\.sync_acknowledge\.stage: 1 endpoints, worst 0.943 ns
+   bit clk_eth_rx -> clk_core u_eth\.fabric\.(good|fcs_error|dropped)_to_core\.sync_toggle\.stage: 3 endpoints, worst 1.104 ns
+   bit clk_eth_rx -> clk_core u_eth\.fabric\.watchdog\.sync_toggle\.stage: 1 endpoints, worst 0.775 ns
+   reset clk_core -> clk_eth_rx u_eth\.fabric\.(dropped_to_core\.rst_source|rst_rx|rx_reset\.chain|watchdog\.divider_reset\.chain): 6 endpoints, worst 1.089 ns
+   reset clk_core -> clk_eth_tx u_eth\.fabric\.(tx_reset\.chain|rst_tx): 6 endpoints, worst 2.712 ns
 
 The column of the crossing table above holds the figures of run 3, seed 1,
 on which the check first failed with 64 faults. Every fault was one of
@@ -626,5 +627,9 @@ whose capture registers synthesis had renamed after nearby nets. Since then
 the check traces each crossing through logic to its launching registers and
 matches those by name or by source line, and the list names the MAC address
 copy, the transmit reset, the bridge address and answer and the sample
-reset request.
+reset request. A crossing is counted under the pattern of its capture
+register and under that of its launching registers, and must meet the
+bounds of both, because synthesis may name a capture register after a net
+of another crossing. The release run of 72d4a8d failed on this, with the
+bridge answer counted only under the averaging header's pattern.
 

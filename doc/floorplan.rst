@@ -105,3 +105,17 @@ channels and the FFT and lost about 1.3 ns on ``clk_sample``. The front
 region therefore ends at column 93, where the same 130 EBR take 81% of the
 sites. The fill of the whole die is kept, and no function is cut to lower
 it. The runs are recorded under ``runs/full``.
+
+Multipliers
+-----------
+
+The 64 channel multipliers sit in the front region's 120 DSP sites, and the
+placer may put one many rows from the logic around it. Each is therefore
+built with its operand registers and its product register inside the DSP
+block, so a distant DSP costs one route between registers on each side
+rather than two routes and the multiplier in one cycle. This moved the
+committed seed's ``clk_sample`` from 95.6 to 105.1 MHz (release run of
+758fadd against full run 6). The FFT and discrimination multipliers in the
+back region keep their fabric registers. In runs 6 and 7 none of their
+products failed, and the closest came within 0.98 ns of failing (an FFT
+rotator product, run 7 seed 3).

@@ -198,8 +198,8 @@ register and buffer, so the FPGA's own delays cancel to first order.
      - Trellis (the clock to output as nextpnr reports it)
    * - Route from ``dq_tristate`` to the ``T`` input of the farthest
        ``sram_dq`` pad, R
-     - 3.32 at most
-     - routed report of the latest full run, seed 1
+     - 3.75 at most
+     - routed report of full run 8, seed 1
    * - Fast-corner derating of FPGA minimum delays
      - x 0.5
      - assumed
@@ -441,10 +441,10 @@ enable from ``dq_tristate`` (figures above), the drivers turn on at least
   runs out first. nextpnr does not time this route against a limit, so read
   it from the routed report of each full run (``--report`` with
   ``--detailed-timing-report``, net ``u_avg.pins.dq_tristate``). In seed 1 of
-  the latest full run the enable reaches the 36 ``T`` inputs 1.83 to 3.72 ns
-  after the ``clk_core`` edge, clock to output included, so R is at most
-  3.32 ns. That leaves 4.53 ns of write setup and clears the write-to-read
-  turnaround by 7.23 ns.
+  full run 8 the enable reaches the 36 ``T`` inputs 2.01 to 4.15 ns after
+  the ``clk_core`` edge, clock to output included, so R is at most 3.75 ns.
+  That leaves 4.10 ns of write setup and clears the write-to-read
+  turnaround by 6.80 ns.
 
 Reading in blocks keeps this cheap: the averaging pass reading 16 bins and
 then writing 16 loses 3 cycles in 35 (91 % bus efficiency), above the
@@ -659,8 +659,7 @@ netlist.
      - all in place
 
 The run on the packed netlist of ``flow/ci_build.sh`` checked 81 pins with
-no fault, and so did the run on the routed netlist of seed 1 of the latest
-full run.
+no fault, and so did the run on the routed netlist of seed 1 of full run 8.
 With ``tristate`` added to the ``sram_dq`` row, as the turnaround budget
 first assumed, it reports 36 faults (``output enable not in the I/O logic,
 pad T driven by u_avg.pins.dq_tristate_TRELLIS_FF_Q``), which is why the
@@ -690,7 +689,7 @@ Summary
      - 2.30 ns setup
    * - SRAM, turnaround
      - one idle cycle read to write, two write to read
-     - 4.53 ns of write setup with the routed enable (R = 3.32 ns, limit
+     - 4.10 ns of write setup with the routed enable (R = 3.75 ns, limit
        7.8 ns), 5.8 ns read to write
    * - RGMII transmit
      - closes, edge-aligned ``ODDRX1F``, PHY adds the delay

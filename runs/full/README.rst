@@ -619,3 +619,89 @@ cancels the release, so the resolution reads no register of the scheduler.
 The worst ``clk_sample`` path of seed 1 is the channel's output limiter
 again (9.51 ns). The placement picture of seed 1 is
 ``run7_seed1_placement.png``.
+
+Release of 72d4a8d and run 8: the closing run
+---------------------------------------------
+
+The release run of commit 72d4a8d (``runs/release``) placed and routed the
+netlist with the judged channel's stop and tuning noted in registers.
+Seeds 1, 3 and 4 met every clock with hold, and seed 2 missed ``clk_sample``
+by 0.17 ns. Its ``make full`` still failed, because the crossing check
+reported on every seed that the bridge answer's listed crossing was missing.
+The crossing was there, counted under another pattern after synthesis had
+named its capture registers after the averaging header memory. The check was
+corrected in commit 23f8ca6.
+
+Run 8 is ``flow/full.sh`` from a clean clone of commit 23f8ca6 (the same RTL,
+with the corrected check), seeds 1 to 4 with two threads each and no
+other long run beside them. Every seed placed (539 to 694 s of annealing) and
+routed (1,754 to 2,519 s), and the timing of every seed equals that of the
+release run to the last digit. The crossing check passed on all four seeds,
+the I/O register check found all 81 pins in place on seed 1, and seed 1's
+bitstream packed (1,730,878 bytes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``clk_sample``
+     - ``clk_core``
+     - ``clk_eth_tx``
+     - ``clk_eth_rx``
+     - Result
+   * - 1 (committed)
+     - 114.19 MHz
+     - 102.24 MHz
+     - 171.32 MHz
+     - 175.75 MHz
+     - every clock met, no hold violation
+   * - 2
+     - 98.37 MHz (FAIL)
+     - 103.02 MHz
+     - 188.57 MHz
+     - 182.05 MHz
+     - 4 endpoints, worst 0.17 ns short
+   * - 3
+     - 101.60 MHz
+     - 97.59 MHz
+     - 160.67 MHz
+     - 168.35 MHz
+     - every clock met, no hold violation
+   * - 4
+     - 114.55 MHz
+     - 101.73 MHz
+     - 187.86 MHz
+     - 179.40 MHz
+     - every clock met, no hold violation
+
+Seed 3's ``clk_core`` went from 83.79 MHz in run 7 to 97.59 MHz, and no
+endpoint of the discrimination unit is within 1 ns of failing on it. On the
+committed seed the worst ``clk_sample`` path is a half-band coefficient
+address (8.76 ns) and the worst ``clk_core`` path is the tracker's write
+enable into its detection registers (9.78 ns)::
+
+   Info:   clk-to-q  0.40  0.40 Source g_channel[6].u_channel.half_band.position_TRELLIS_FF_Q.Q
+   Info:      setup  0.00  8.76 Source g_channel[6].u_channel.coefficients.halfband_tap_..._TRELLIS_FF_Q_1.DI
+   Info: 0.94 ns logic, 7.82 ns routing
+   Info:   clk-to-q  0.40  0.40 Source u_disc.track.write_enable_..._TRELLIS_FF_DI.Q
+   Info:      setup  0.00  9.78 Source u_disc.track.detection_..._TRELLIS_FF_CE_2.CE
+   Info: 2.02 ns logic, 7.77 ns routing
+
+Seed 2 misses on four clock enables in ring 5, from its registered full test
+through ``pending_overlap`` and ``new_sequence``, with 1.29 ns of logic and
+8.87 ns of routing between columns 29 and 61 of the front region::
+
+   Info:   clk-to-q  0.40  0.40 Source g_channel[5].u_ring.full_next_..._TRELLIS_FF_Q.Q
+   Info:    routing  2.45  2.84 Net g_channel[5].u_ring.full_next_..._Q[3] (61,51) -> (29,33)
+   Info:    routing  1.74  7.37 Net g_channel[5].u_ring.new_sequence_LUT4_C_1_Z[1] (55,42) -> (31,32)
+   Info:      setup  0.00  10.17 Source g_channel[5].u_ring.new_sequence_..._TRELLIS_FF_Q_1.CE
+
+The ring was not changed for it, since the committed seed and two others
+close. Utilization of every seed::
+
+   TRELLIS_COMB   56135/ 83640    67%
+   TRELLIS_FF     54598/ 83640    65%
+   DP16KD           188/   208    90%
+   MULT18X18D       110/   156    70%
+
+The placement picture of seed 1 is ``run8_seed1_placement.png``.

@@ -255,6 +255,43 @@ In the whole design, ``flow/synth.sh`` at commit ab84a72 gives 187 DP16KD and
 31,039 LUT4 without this change and 188 DP16KD and 31,119 LUT4 with it, so
 the FIFO adds one block RAM (188 of 208).
 
+Receive address compare
+-----------------------
+
+In the release run of 758fadd, seed 1 missed ``clk_eth_rx`` by 0.33 ns on
+the clock enable of the receive MAC's ``own_match`` (8.33 ns, eight LUT
+levels; the report names it after ``rx_ctl_rise``). The enable chose the
+address byte by ``count[2:0]``, compared it with the received byte, and gated
+the result with ``count < 6``, the byte strobe and the state. The expected
+byte is now a register loaded one byte ahead, an address-phase flag replaces
+the count compare, and the compare results are applied a cycle later, which
+is before the frame is judged. The enable of ``own_match`` fell from seven
+LUT levels to one out of context, and the deepest enable in the receive MAC
+from seven to four.
+
+Out of context at 166 MHz, seeds 1 and 2, after routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Before
+     - After
+   * - ``clk_eth_rx``
+     - 185.19 and 190.91 MHz
+     - 193.01 and 193.72 MHz
+   * - ``clk_eth_tx``
+     - 182.12 and 196.97 MHz
+     - 185.56 and 197.24 MHz
+   * - ``clk_core``
+     - 135.80 and 138.14 MHz
+     - 142.90 and 139.22 MHz
+
+The unit testbench passed 25 cases, the 24 before and a new one that
+changes one destination byte at a time, which failed on a copy that stops
+checking after byte 4. In full run 7 and the later runs, ``clk_eth_rx`` reached 168
+to 185 MHz on every seed.
+
 Not checked
 -----------
 

@@ -60,33 +60,39 @@ generator.
 
 ## Status
 
-The release run is `make release` from a clean checkout of commit 758fadd
-(`runs/release`). It ended with 6 of its 7 parts passed, the place and
-route being the one that failed. Every figure below comes from that run
-unless another run is named beside it. Runs are recorded under `runs/`.
+The release run is `make release` from a clean checkout of commit 72d4a8d
+(`runs/release`). It ended with 6 of its 7 parts passed. Its place and
+route met the timing bar but failed on a false crossing-check fault, which
+commit 23f8ca6 corrected in the check alone. Full run 8 repeated the place
+and route from a clean checkout of 23f8ca6 (the same RTL) and passed, with
+the same timing on every seed. Every figure below comes from the release
+run, or from run 8 for the place and route, unless another run is named
+beside it. Runs are recorded under `runs/`.
 
 | Target | Status | Figure and run |
 |---|---|---|
 | Detection at 6 dB, N = 16, K = 3 | met | 0.9987 over 3,000 candidates, 95% lower bound 0.9970; 1.000 beside a spur 30 dB stronger; 0.083 at 3 dB and 1.000 at 10 dB (`runs/campaign`) |
 | False alarms per candidate | met | none in 4,000 candidates without a spur, 95% upper bound 0.00075 |
-| RTL against the model | met on short runs | top-level short run 107 of 107, reset cases 113 of 113, clock-stop cases 75 of 75, every average and spur record equal to the model's (CI at commit 758fadd) |
-| Sustained 50 MS/s, eight channels at D = 64, 50% overlap | met in simulation | `make sustained`, 94 of 94 in 2,787 s: 16 candidates with their retunes, one lost-clock recovery with all eight channels restarting together, 56 averages and 13 spur records equal to the model, 3,037 frames/s against 3,052 from the input after the restart, no frame lost or overrun, worst frame wait 689 us (538 samples of 2,047 spare in the ring) |
+| RTL against the model | met on short runs | top-level short run 107 of 107, reset cases 113 of 113, clock-stop cases 75 of 75, every average and spur record equal to the model's (release run's coverage build and CI at commit 3225e0e; the RTL of 72d4a8d passed the short run in the release run's coverage build) |
+| Sustained 50 MS/s, eight channels at D = 64, 50% overlap | met in simulation | `make sustained`, 94 of 94 in 2,612 s: 16 candidates with their retunes, one lost-clock recovery with all eight channels restarting together, 56 averages and 13 spur records equal to the model, 3,037 frames/s against 3,052 from the input after the restart, no frame lost or overrun, worst frame wait 689 us (538 samples of 2,047 spare in the ring) |
 | Lost clock within 10 us, touched averages discarded, resumed without host action | met in simulation | detected after 0.13 to 1.02 us in the reset, clock-stop and sustained-rate runs, all eight channels restarted together, no touched average completed |
-| `clk_sample` 100 MHz, `clk_core` 90 MHz, `clk_eth_tx` and `clk_eth_rx` 125 MHz, hold, on the committed seed and one other | not met | release run, committed seed 1: `clk_sample` 95.59, `clk_core` 100.43, `clk_eth_tx` 180.73, `clk_eth_rx` 120.08 MHz; seeds 2 to 4: `clk_sample` 89.88, 102.55 and 96.23, `clk_core` 97.08, 82.67 and 100.60 MHz, Ethernet clocks met. No hold violation on any seed. Run 5 seed 3 (commit 4d81027 with the release region script) met every clock with hold (`runs/full`) |
+| `clk_sample` 100 MHz, `clk_core` 90 MHz, `clk_eth_tx` and `clk_eth_rx` 125 MHz, hold, on the committed seed and one other | met | run 8 (and the release run, identical), committed seed 1: `clk_sample` 114.19, `clk_core` 102.24, `clk_eth_tx` 171.32, `clk_eth_rx` 175.75 MHz; seeds 3 and 4 also meet every clock (`clk_sample` 101.60 and 114.55, `clk_core` 97.59 and 101.73 MHz); seed 2 misses `clk_sample` at 98.37 MHz. No hold violation on any seed (`runs/full`) |
 | 200 MHz edge clock | no fabric path | it drives only the IDDRX2F gearing in the I/O logic, so nextpnr reports no path on it; the I/O register check shows every lane's IDDRX2F in its pin's I/O logic |
-| Every clock crossing listed, synchronized and bounded | met | crossing check on all four routed seeds of the release run: every crossing endpoint listed, within its bound, and every gray bus within one source period (clock and reset plan) |
+| Every clock crossing listed, synchronized and bounded | met | crossing check on all four routed seeds of run 8: 677 crossing endpoints, each listed and within its bound, and every gray bus within one source period (clock and reset plan) |
 | Every port on its pin with its I/O standard | met | pin check against the device database (`runs/pins`), I/O register check on the routed netlist |
-| 90% line coverage in the top-level testbench | met | 94.4% of 3,714 RTL lines in the short run; the receiver (88.8%) and the scheduler (88.3%) are below 90% on their own |
-| Smoke test on the synthesized netlist | met | 6 of 6 in 2,137 s: live LVDS lanes, receiver lock, a retune over the host protocol, and channel 0's receiver, CIC, FIR and half-band records equal to the RTL simulation cycle for cycle (1,843, 194, 96 and 3,409 records) |
+| 90% line coverage in the top-level testbench | met | 94.4% of 3,745 RTL lines in the short run; the receiver (88.8%) and the scheduler (88.3%) are below 90% on their own |
+| Smoke test on the synthesized netlist | met | 6 of 6 in 1,882 s: live LVDS lanes, receiver lock, a retune over the host protocol, and channel 0's receiver, CIC, FIR and half-band records equal to the RTL simulation cycle for cycle (1,843, 194, 96 and 3,409 records), through the channel multipliers' registered DSP blocks |
 | No unknown control output after reset (four-state Icarus run) | met | 42 of 42 with a search started, every control output sampled for 144 us after the start |
-| Bitstream packs | met | seed 1 of the release run, 1,744,559 bytes; CI packs the synthesized design with the frozen pins on every commit |
-| CI within about twenty minutes | met | `.ci/run` on a clean clone of commit f103016 with an empty build folder: 16 checks passed in 462 s of wall time; the longest are the three top-level runs (321 to 460 s) and the synthesis and pack (348 s). On 758fadd, with the release run sharing the machine, it took 933 s |
+| Bitstream packs | met | seed 1 of run 8, 1,730,878 bytes; CI packs the synthesized design with the frozen pins on every commit |
+| CI within about twenty minutes | met | `.ci/run` on a clean clone of commit 3225e0e with an empty build folder: 16 checks passed in 551 s of wall time with full run 7 sharing the machine; the longest are the three top-level runs (414 to 550 s) and the synthesis and pack (383 s). On f103016, unloaded, it took 462 s |
 
 Resources from synthesis of the whole design (yosys `stat`, release run):
-30,956 LUT4, 8,954 CCU2C, 57,656 flip-flops, 591 TRELLIS_DPR16X4, 188
-DP16KD and 110 MULT18X18D. After packing, 55,432 of 83,640
-TRELLIS_COMB cells, 57,656 flip-flops, 188 of 208 DP16KD and 110 of 156
-MULT18X18D are used. The requirements' estimates were 49,000 LUTs,
+31,539 LUT4, 8,993 CCU2C, 54,598 flip-flops, 591 TRELLIS_DPR16X4, 188
+DP16KD and 110 MULT18X18D. After packing, 56,135 of 83,640
+TRELLIS_COMB cells, 54,598 flip-flops, 188 of 208 DP16KD and 110 of 156
+MULT18X18D are used. The channel multipliers' operand and product
+registers are inside the DSP blocks, which is why the flip-flop count fell
+by about 3,000 from the previous release. The requirements' estimates were 49,000 LUTs,
 154 block RAMs and 92 multipliers. The FFT (30 EBR, 38 multipliers), the
 discrimination unit (14 EBR, 8 multipliers) and the scheduler (9 EBR) are
 above their estimates, and the channels need 12 EBR per ring instead of 9
