@@ -73,7 +73,7 @@ beside it. Runs are recorded under `runs/`.
 |---|---|---|
 | Detection at 6 dB, N = 16, K = 3 | met | 0.9987 over 3,000 candidates, 95% lower bound 0.9970; 1.000 beside a spur 30 dB stronger; 0.083 at 3 dB and 1.000 at 10 dB (`runs/campaign`) |
 | False alarms per candidate | met | none in 4,000 candidates without a spur, 95% upper bound 0.00075 |
-| RTL against the model | met on short runs | top-level short run 107 of 107, reset cases 113 of 113, clock-stop cases 75 of 75, every average and spur record equal to the model's (release run's coverage build and CI at commit 3225e0e; the RTL of 72d4a8d passed the short run in the release run's coverage build) |
+| RTL against the model | met on short runs | top-level short run 107 of 107, reset cases 113 of 113, clock-stop cases 75 of 75, every average and spur record equal to the model's (CI on a clean clone of commit d0207a0, the RTL of the release run) |
 | Sustained 50 MS/s, eight channels at D = 64, 50% overlap | met in simulation | `make sustained`, 94 of 94 in 2,612 s: 16 candidates with their retunes, one lost-clock recovery with all eight channels restarting together, 56 averages and 13 spur records equal to the model, 3,037 frames/s against 3,052 from the input after the restart, no frame lost or overrun, worst frame wait 689 us (538 samples of 2,047 spare in the ring) |
 | Lost clock within 10 us, touched averages discarded, resumed without host action | met in simulation | detected after 0.13 to 1.02 us in the reset, clock-stop and sustained-rate runs, all eight channels restarted together, no touched average completed |
 | `clk_sample` 100 MHz, `clk_core` 90 MHz, `clk_eth_tx` and `clk_eth_rx` 125 MHz, hold, on the committed seed and one other | met | run 8 (and the release run, identical), committed seed 1: `clk_sample` 114.19, `clk_core` 102.24, `clk_eth_tx` 171.32, `clk_eth_rx` 175.75 MHz; seeds 3 and 4 also meet every clock (`clk_sample` 101.60 and 114.55, `clk_core` 97.59 and 101.73 MHz); seed 2 misses `clk_sample` at 98.37 MHz. No hold violation on any seed (`runs/full`) |
@@ -84,7 +84,7 @@ beside it. Runs are recorded under `runs/`.
 | Smoke test on the synthesized netlist | met | 6 of 6 in 1,882 s: live LVDS lanes, receiver lock, a retune over the host protocol, and channel 0's receiver, CIC, FIR and half-band records equal to the RTL simulation cycle for cycle (1,843, 194, 96 and 3,409 records), through the channel multipliers' registered DSP blocks |
 | No unknown control output after reset (four-state Icarus run) | met | 42 of 42 with a search started, every control output sampled for 144 us after the start |
 | Bitstream packs | met | seed 1 of run 8, 1,730,878 bytes; CI packs the synthesized design with the frozen pins on every commit |
-| CI within about twenty minutes | met | `.ci/run` on a clean clone of commit 3225e0e with an empty build folder: 16 checks passed in 551 s of wall time with full run 7 sharing the machine; the longest are the three top-level runs (414 to 550 s) and the synthesis and pack (383 s). On f103016, unloaded, it took 462 s |
+| CI within about twenty minutes | met | `.ci/run` on a clean clone of commit d0207a0 with an empty build folder and no other run on the machine: 16 checks passed in 557 s of wall time; the longest are the three top-level runs (405 to 555 s) and the synthesis and pack (393 s). On 3225e0e, with full run 7 sharing the machine, it took 551 s |
 
 Resources from synthesis of the whole design (yosys `stat`, release run):
 31,539 LUT4, 8,993 CCU2C, 54,598 flip-flops, 591 TRELLIS_DPR16X4, 188
@@ -100,28 +100,20 @@ for the 6,144-sample depth.
 
 ### Known issues
 
-- `clk_sample` is not met on the committed seed of the release run (95.59
-  MHz). Three different fixes were run at full size (see `runs/full`): the
-  ring's registered full, ready and tag tests with three control nets on
-  global buffers (run 2, 86.3 MHz), the ring's registered block RAM output
-  and oldest start (run 3, 92.2 MHz), and the ring's registered tuning
-  compare with the front region widened to column 93 and the channel's
-  registered tag load (runs 5 and release, 108.26 and 102.55 MHz on their
-  seed 3). What limits it now is the placement of the channels' multipliers:
-  yosys leaves the operand and product registers of each MULT18X18D in the
-  fabric, and the placer puts the multiplier in a DSP row up to 59 rows away
-  from them. The next step is a MULT18X18D instantiated with its own input
-  and output registers.
-- `clk_core` is met on three of the four release seeds; seed 3 misses by
-  1 ns on the discrimination unit's record slot decision after a judgement.
-  `clk_eth_rx` misses by 0.33 ns on seed 1 on the receive MAC's control
-  decode. Both are met on the other seeds, and neither has had a fix run
-  at full size.
+- Seed 2 of run 8 misses `clk_sample` by 0.17 ns (98.37 MHz) on four clock
+  enables of one frame ring, whose logic the placer spread over 32 columns
+  of the front region (8.87 ns of routing). The committed seed and seeds 3
+  and 4 meet every clock, so the bar of the committed seed and one other is
+  met. The ring was not changed for it. `clk_sample` took four rounds of
+  fixes at full size (runs 1 to 6, `runs/full`), the last of which put the
+  channel multipliers' registers inside the DSP blocks. The thinnest
+  margin of a passing seed is `clk_sample` on seed 3 (101.60 MHz). The
+  committed seed has 14% on `clk_sample` and 13% on `clk_core`.
 - The static placer does not converge on every seed at 90% block RAM fill
   when a region's own EBR fill is near 90% (run 1 seed 2, run 3 seed 3). The
   front region now reaches column 93 (81% of its EBR sites), and every seed
-  of runs 4 and 5 and of the release run placed. The router took up to 52 minutes on congested
-  seeds.
+  of runs 4 to 8 and of both release runs placed. The router took up to 52
+  minutes on congested seeds.
 - nextpnr-ecp5 times hold only with the last route into a clock pin, so a
   clock delayed through LUTs is not analysed correctly
   (`runs/full/hold_check.rst`). No clock of the design passes through a
