@@ -141,5 +141,9 @@ for the 6,144-sample depth.
   holds its candidate is judged for that candidate (see the interface
   description). A candidate-list read in the cycle after a result is
   written can show the entry as neither visited nor held.
+- The discrimination unit testbench never retunes, stops or newly tunes a
+  channel in the exact cycle its average is resolved. That case is checked
+  only by the simulation assertion that compares each release with the
+  decision taken at the resolution, in the runs where it happens.
 - A register slave that never answers stops the Ethernet command engine,
   and then a receive-clock drain never ends.
