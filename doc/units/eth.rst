@@ -101,7 +101,7 @@ Ports
    * - ``bus_request``
      - out
      - ``bus_request_t``
-     - register bus master, held until ``ready``
+     - register bus master, held until ``ready`` or the timeout
    * - ``bus_response``
      - in
      - ``bus_response_t``
@@ -135,6 +135,10 @@ Ports
    * - ``WATCHDOG_GOOD_EDGES``
      - 64
      - toggle edges in a row before the receive side is released
+   * - ``BUS_TIMEOUT``
+     - 1,024
+     - ``clk_core`` cycles that a bus access may wait for ``ready`` (section
+       Bus timeout)
 
 Simulation shortens the first two. The others should be left alone.
 
@@ -234,7 +238,8 @@ WRITE whose payload holds fewer than ``count`` words, is answered with status
 2 and makes no bus access. It still becomes L, and its reply is cached like
 any other. Extra payload words of a WRITE are ignored.
 
-The bus accesses run one at a time, each held until its ``ready``. A READ
+The bus accesses run one at a time, each held until its ``ready`` or until
+it times out (see Bus timeout below). A READ
 returns ``read_data[31:0]`` of each word, and READ_SPECTRUM returns five
 bytes per bin with ``read_data[35:0]`` in the low 36 bits. The first access
 that ends with ``error`` sets status 1 and ends the request. No later word is
@@ -276,6 +281,78 @@ without a bus access, to the address and port of the repeat.
 Reply frames go to the source MAC, IPv4 address and port of the request. The
 IPv4 header has DF set, TTL 64 and an identification that counts up with
 every IPv4 frame sent. The UDP checksum is sent as zero, which IPv4 allows.
+
+Bus timeout
+~~~~~~~~~~~
+
+The engine ends an access that gets no ``ready`` within ``BUS_TIMEOUT``
+cycles (1,024 by default, 11.4 us). Cycle 1 of an access is the first cycle
+in which ``read`` or ``write`` is asserted. A ``ready`` in any cycle up to
+and including cycle ``BUS_TIMEOUT`` is taken as the answer, also when it
+comes in the last one. Without it, ``read`` and ``write`` are low from cycle
+``BUS_TIMEOUT`` + 1 on, and the word is handled exactly like one that ended
+with ``error``. The reply gets status 1, the word and every later word read
+as zero, no later word is read or written, and the reply is finished and
+cached as after a bus error. In an OPEN, a release write that times out is
+ignored like one that ends with an error, and the next release write
+follows. The engine takes ``ready`` only while its own access is asserted,
+so a ``ready`` that comes after the timeout and before the engine's next
+access is ignored.
+
+The control register decoder (``ssa_control``) returns to idle without a
+response when ``read`` and ``write`` fall while it waits for a slave. The
+next access is then decoded afresh, and a slave's late ``ready`` is not
+passed on while the decoder is idle.
+
+The timeout must be longer than every access that ends by itself. The
+longest of them are these, counted in ``clk_core`` edges from the edge that
+asserts ``read`` or ``write`` to the edge at which the engine takes
+``ready``:
+
+.. list-table:: Longest bus accesses
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Access
+     - Cycles
+     - Made up of
+   * - Spectrum read during a full-rate averaging pass of the second
+       release
+     - 91
+     - 1 for the decoder, 2 for the averaging unit to take and decode the
+       request, 41 until a wait of 40 cycles (``HOST_WAIT_LIMIT``) has
+       raised the unit's yield, 37 when the yield comes in the last of the
+       32 read slots while it carries a max-hold read and the read waits
+       for the first read slot of the next 67-cycle period, 7 for the read
+       latency, 1 for the unit's response register, 1 for the decoder's and
+       1 for the engine
+   * - Sample-domain access that the bridge ends with its own timeout
+     - 260
+     - 1 for the decoder, 1 for the bridge to raise its request, 256
+       (``TIMEOUT_CYCLES``), 1 for the decoder's response register and 1
+       for the engine
+   * - Sample-domain access that finds the previous acknowledge still high
+     - 516
+     - 1 for the decoder, 256 until the acknowledge falls at the last edge
+       before the bridge would time out, 1 to raise the request, 256 until
+       the bridge times out the new handshake, 1 for the decoder and 1 for
+       the engine
+   * - Any other access
+     - 9
+     - the scheduler's candidate commit, the longest of the other slaves'
+       state machines
+
+The scheduler answers nothing during the 1,024 cycles in which it clears
+its candidate list after a core reset. No request can reach the bus then,
+because ``phy_reset_n`` stays low for 10 ms after the reset and the receive
+side is closed while it is low.
+
+The longest access is 516 cycles, so 512 would be too short. The default is
+the next power of two, 1,024, which is 1.98 times the longest sample-domain
+access and 11 times the longest spectrum read. An OPEN whose eight release
+writes all time out takes 8,192 cycles (91 us). A READ or WRITE stops at
+its first timeout, so after a receive clock loss the drain ends within
+1,024 cycles of the access in progress, plus the time to send the reply.
 
 Transmitting
 ------------
@@ -598,7 +675,7 @@ Verification
 You run the unit testbench from the repository root with
 ``tb/unit/eth/run.sh``. It builds ``tb/unit/eth/tb_eth.sv`` and
 ``tb_eth.cpp`` with Verilator against the cell models in ``sim/ecp5``, runs
-for about 1.7 ms of simulated time (about half a minute with the build),
+for about 2.2 ms of simulated time (about half a minute with the build),
 prints each case and ends with ``N passed, N failed``. It fails when a cell model is missing or the RTL
 or testbench has a lint warning.
 
@@ -610,8 +687,10 @@ the data, decodes the transmit pins 2 ns after each clock edge and parses
 every reply with all its checksums. The top-level testbench reuses it. A
 register bus slave in the testbench answers from a memory, ends accesses to
 0x000300 to 0x00030F and 0x00F000 to 0x00FFFF with an error, takes 50 cycles
-for 0x000400 to 0x0004FF, and reports any request that changes before
-``ready`` or appears during a core reset. An MDIO PHY model checks the frames,
+for 0x000400 to 0x0004FF, never answers 0x000600 to 0x0006FF, answers
+0x000700 to 0x00070F only after the engine has dropped the access, and
+reports any request that changes before ``ready`` or appears during a core
+reset. An MDIO PHY model checks the frames,
 the MDC period and high time, the turnaround bits and the reset timing.
 
 .. list-table:: Cases
@@ -680,6 +759,26 @@ the MDC period and high time, the turnaround bits and the reset timing.
    * - retry across a board reset
      - a request of the session before a reset, with the same counter
        value and a newer number, is dropped
+   * - READ from a slave that never answers
+     - four words from 0x000600. Status 1, count 4 and zero data, the one
+       access held for ``BUS_TIMEOUT`` to ``BUS_TIMEOUT`` + 4 cycles and
+       then dropped, no later word on the bus, and the reply at most 8
+       cycles later after the drop than a bus-error reply after its
+       ``ready``
+   * - WRITE into a slave that never answers
+     - four words from 0x0005FE. The first two are written, the third is
+       dropped after the timeout, the fourth is never issued, status 1
+   * - requests after the timeouts
+     - a WRITE, a READ back and a READ of the 50-cycle addresses, all with
+       the right data and exactly the expected accesses
+   * - receive clock stopped while an access waits for its timeout
+     - the READ is answered with status 1, the receive side stays closed
+       until the restart, and a READ after it is answered with the right
+       data
+   * - late ``ready`` after a timeout
+     - a READ of 0x000700 with a READ queued behind it, the late ``ready``
+       one cycle after the drop and four cycles before the next access. The
+       first gets status 1, the second its own data
 
 Each check was shown to fail on a planted fault in a copy of the RTL:
 
@@ -717,6 +816,10 @@ Each check was shown to fail on a planted fault in a copy of the RTL:
      - status 2, two largest frames, ARP, echo and commands
    * - echo byte 1,200 inverted in bit 0 by the emitter
      - ping, two largest frames, ARP, echo and commands
+   * - timeout one cycle early, a timeout ended as success, a timeout of
+       32 cycles
+     - the timeout cases, and with 32 cycles every case with the 50-cycle
+       slave
    * - read half stopped by the write half's reset during a drain (the
        RTL before the committed count was frozen)
      - receive clock stopped while a WRITE is executed, and the two cases
@@ -753,6 +856,14 @@ failed the check that the WRITE is still in execution at the stop. In the
 mid-frame case, the checks that the cut frame is not counted as kept and
 that the replies after the restart parse were not seen to fail.
 
+The engine contains a simulation check that stops the run when it takes a
+``ready`` while neither ``read`` nor ``write`` is asserted. In copies of the
+testbench with ``BUS_TIMEOUT`` set to 32, the check stopped the run on a
+copy of the engine that left its access open after a timeout, and stayed
+quiet with the engine as it is. With the slow addresses answering in cycle
+32 every case passed, and with them answering in cycle 33 the first slow
+WRITE ended with status 1.
+
 Known limits
 ------------
 
@@ -764,8 +875,10 @@ Known limits
 * The receive FIFO holds two largest frames, and at least 4,092 bytes of
   frames while the engine is stalled. A frame that does not fit is dropped, and the
   host retries it.
-* The engine waits for every bus access to end. A slave that never answers
-  stops the engine, and a receive clock loss is then never fully handled.
+* A slave that answers after its access has timed out can have that late
+  ``ready`` taken by the decoder for a later access to the same slave. No
+  access that ends by itself takes more than 516 cycles, so only a faulty
+  slave can do this.
 * VLAN tags, IP options, IP fragments and pause frames are not supported.
   Such frames are dropped.
 * Only the register values of the setup sequence and the PHY address are

@@ -4,7 +4,8 @@ module ssa_eth #(
     parameter int PHY_RESET_CYCLES = 900_000,
     parameter int PHY_WAIT_CYCLES = 450_000,
     parameter int WATCHDOG_TIMEOUT = 32,
-    parameter int WATCHDOG_GOOD_EDGES = 64
+    parameter int WATCHDOG_GOOD_EDGES = 64,
+    parameter int BUS_TIMEOUT = 1024
 ) (
     input  logic                   clk_core,
     input  logic                   rst_core,
@@ -86,7 +87,8 @@ module ssa_eth #(
         .PHY_RESET_CYCLES    (PHY_RESET_CYCLES),
         .PHY_WAIT_CYCLES     (PHY_WAIT_CYCLES),
         .WATCHDOG_TIMEOUT    (WATCHDOG_TIMEOUT),
-        .WATCHDOG_GOOD_EDGES (WATCHDOG_GOOD_EDGES)
+        .WATCHDOG_GOOD_EDGES (WATCHDOG_GOOD_EDGES),
+        .BUS_TIMEOUT         (BUS_TIMEOUT)
     ) fabric (
         .clk_core     (clk_core),
         .rst_core     (rst_core),

@@ -1,7 +1,8 @@
 // Command processor
 
 module ssa_eth_engine #(
-    parameter int CHANNELS = ssa_pkg::CHANNELS
+    parameter int CHANNELS = ssa_pkg::CHANNELS,
+    parameter int BUS_TIMEOUT = 1024
 ) (
     input  logic                   clk,
     input  logic                   rst,
@@ -40,6 +41,11 @@ module ssa_eth_engine #(
     localparam logic [10:0] OPEN_BASE = 11'd1536;
     localparam logic [10:0] OPEN_LENGTH = 11'd28;
     localparam logic [23:0] AVERAGING_CONTROL = 24'h000200;
+    localparam int WAIT_BITS = $clog2(BUS_TIMEOUT + 1);
+
+    if (BUS_TIMEOUT < 2) begin : g_timeout_check
+        $error("ssa_eth_engine: BUS_TIMEOUT below 2 is not supported");
+    end
 
     // Parse the received frame
     logic        parse_start;
@@ -220,6 +226,14 @@ module ssa_eth_engine #(
     logic [10:0] item_address;
     logic        held_valid;
     logic [35:0] held_data;
+    logic [WAIT_BITS-1:0] bus_wait;
+    logic        bus_expired;
+    logic        bus_end;
+    logic        bus_error;
+
+    // end the access at ready, or as an error at the timeout
+    assign bus_end = bus_response.ready || bus_expired;
+    assign bus_error = bus_response.error || !bus_response.ready;
 
     // write data from the request
     logic [31:0] word;
@@ -327,6 +341,8 @@ module ssa_eth_engine #(
             shift_left       <= '0;
             shift_address    <= '0;
             bus_active       <= 1'b0;
+            bus_wait         <= '0;
+            bus_expired      <= 1'b0;
             bus_done         <= 1'b0;
             failed           <= 1'b0;
             issued           <= '0;
@@ -528,21 +544,21 @@ module ssa_eth_engine #(
             // Run the bus accesses
             if (state == EXECUTE && !bus_done) begin
                 if (bus_active) begin
-                    if (bus_response.ready) begin
+                    if (bus_end) begin
                         bus_active        <= 1'b0;
                         bus_request.read  <= 1'b0;
                         bus_request.write <= 1'b0;
                         case (bus_mode)
                             BUS_READ: begin
                                 held_valid <= 1'b1;
-                                held_data  <= bus_response.error ? '0 : bus_response.read_data;
-                                if (bus_response.error) begin
+                                held_data  <= bus_error ? '0 : bus_response.read_data;
+                                if (bus_error) begin
                                     failed <= 1'b1;
                                     status <= 2'd1;
                                 end
                             end
                             BUS_WRITE: begin
-                                if (bus_response.error) begin
+                                if (bus_error) begin
                                     failed <= 1'b1;
                                     status <= 2'd1;
                                 end
@@ -589,6 +605,12 @@ module ssa_eth_engine #(
                 end
             end
 
+            // Count the wait of the access. The compare is registered, so it
+            // looks for BUS_TIMEOUT - 2 to end the access after cycle BUS_TIMEOUT.
+            if (bus_active) bus_wait <= bus_wait + 1'b1;
+            else            bus_wait <= '0;
+            bus_expired <= bus_active && bus_wait == WAIT_BITS'(BUS_TIMEOUT - 2);
+
             // Gather the write data
             if (collect && rx_valid) begin
                 word        <= {word[23:0], rx_data[7:0]};
@@ -598,5 +620,14 @@ module ssa_eth_engine #(
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // check that every ready taken ends an access on the bus
+    always @(posedge clk) begin
+        if (state == EXECUTE && !bus_done && bus_active && bus_response.ready
+                && !(bus_request.read || bus_request.write))
+            $error("ssa_eth_engine: ready taken with no access outstanding");
+    end
+`endif
 
 endmodule

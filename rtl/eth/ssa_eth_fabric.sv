@@ -1,6 +1,7 @@
 // Ethernet logic behind the I/O cells
 
 module ssa_eth_fabric #(
+    parameter int BUS_TIMEOUT = 1024,
     parameter int PHY_RESET_CYCLES = 900_000,
     parameter int PHY_WAIT_CYCLES = 450_000,
     parameter int WATCHDOG_TIMEOUT = 32,
@@ -163,7 +164,7 @@ module ssa_eth_fabric #(
     logic        session_open;
     logic        request_dropped;
 
-    ssa_eth_engine engine (
+    ssa_eth_engine #(.BUS_TIMEOUT(BUS_TIMEOUT)) engine (
         .clk             (clk_core),
         .rst             (rst_core),
         .rx_open         (rx_open),

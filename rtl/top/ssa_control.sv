@@ -184,6 +184,13 @@ module ssa_control #(
                 end
                 DONE: state <= IDLE;
             endcase
+
+            // A master that gives up drops read and write. Leave without a
+            // response, because a ready now would end its next access.
+            if (state == SLAVE && !access) begin
+                response.ready <= 1'b0;
+                state <= IDLE;
+            end
         end
     end
 

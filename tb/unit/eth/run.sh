@@ -39,4 +39,10 @@ if grep -E '^%Warning' "$build/verilate.log" | grep -v -E ' sim/ecp5/' ; then
 fi
 
 echo "running"
-"$build/obj/tb_eth"
+status=0
+timeout 600 "$build/obj/tb_eth" || status=$?
+if [ $status -eq 124 ]; then
+    echo "testbench still running after 600 s, stopped"
+    echo "0 passed, 1 failed"
+fi
+exit $status

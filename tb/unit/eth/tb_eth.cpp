@@ -43,7 +43,7 @@ uint64_t mac_value(const host::Mac& mac) {
     return value;
 }
 
-// Register bus slave: memory with error and slow addresses
+// Register bus slave: memory with error, slow, silent and late addresses
 class BusSlave {
 public:
     struct Access {
@@ -52,7 +52,24 @@ public:
         bool write;
         uint64_t data;
         bool error;
+        uint64_t start;
     };
+
+    // an access that the master dropped before ready
+    struct Dropped {
+        uint64_t start;
+        uint64_t end;
+        uint32_t address;
+        bool write;
+        uint64_t data;
+    };
+
+    static constexpr uint64_t kLateData = 0x0bad1a7eull;
+
+    static bool is_silent(uint32_t address) { return address >= 0x600 && address < 0x700; }
+
+    // answered only after the master gave up, late_delay cycles after the drop
+    static bool is_late(uint32_t address) { return address >= 0x700 && address < 0x710; }
 
     static bool is_error(uint32_t address) {
         return (address >= 0x300 && address < 0x310) || (address >= 0xf000 && address < 0x10000);
@@ -81,6 +98,42 @@ public:
     // the response is what the slave's registers hold after it.
     void edge(uint64_t cycle, bool reset, uint32_t address, uint64_t write_data, bool write, bool read,
               uint64_t* read_data, bool* ready, bool* error) {
+        serve(cycle, reset, address, write_data, write, read, &answer_data_, &answer_ready_, &answer_error_);
+        *read_data = answer_data_;
+        *ready = answer_ready_;
+        *error = answer_error_;
+
+        // Raise the late ready for one cycle, whatever the master shows then
+        if (reset) late_pending_ = false;
+        if (late_pending_ && cycle >= late_at_) {
+            late_pending_ = false;
+            late_answers.push_back({cycle, late_address_});
+            if (!*ready) {
+                *ready = true;
+                *error = false;
+                *read_data = kLateData;
+            }
+        }
+    }
+
+    // true while an access to the silent or late addresses is on the bus
+    bool waiting_unanswered() const { return busy_ && (is_silent(address_) || is_late(address_)); }
+
+    struct LateAnswer {
+        uint64_t cycle;
+        uint32_t address;
+    };
+
+    std::map<uint32_t, uint64_t> memory;
+    std::vector<Access> log;
+    std::vector<Dropped> dropped;
+    std::vector<LateAnswer> late_answers;
+    std::vector<std::string> faults;
+    uint64_t late_delay = 1;
+
+private:
+    void serve(uint64_t cycle, bool reset, uint32_t address, uint64_t write_data, bool write, bool read,
+               uint64_t* read_data, bool* ready, bool* error) {
         const bool requested = read || write;
         if (reset) {
             if (requested) fault(cycle, "request while rst_core is asserted");
@@ -98,17 +151,28 @@ public:
             *error = false;
             return;
         }
+        if (busy_ && !requested && (is_silent(address_) || is_late(address_))) {
+            busy_ = false;
+            dropped.push_back({start_, cycle, address_, write_, data_});
+            if (is_late(address_)) {
+                late_pending_ = true;
+                late_at_ = cycle + late_delay;
+                late_address_ = address_;
+            }
+            return;
+        }
         if (busy_) {
             if (!requested || address != address_ || write != write_ || (write && write_data != data_)) {
                 fault(cycle, "request changed before ready");
             }
-            if (--left_ > 0) return;
+            if (is_silent(address_) || is_late(address_) || --left_ > 0) return;
             complete(cycle, read_data, ready, error);
             return;
         }
         if (!requested) return;
         if (read && write) fault(cycle, "read and write together");
         busy_ = true;
+        start_ = cycle;
         address_ = address;
         write_ = write;
         data_ = write_data;
@@ -116,11 +180,6 @@ public:
         if (left_ == 0) complete(cycle, read_data, ready, error);
     }
 
-    std::map<uint32_t, uint64_t> memory;
-    std::vector<Access> log;
-    std::vector<std::string> faults;
-
-private:
     void complete(uint64_t cycle, uint64_t* read_data, bool* ready, bool* error) {
         busy_ = false;
         ready_ = true;
@@ -131,7 +190,7 @@ private:
             if (write_) memory[address_] = data_;
             else *read_data = value(address_);
         }
-        log.push_back({cycle, address_, write_, write_ ? data_ : *read_data, *error});
+        log.push_back({cycle, address_, write_, write_ ? data_ : *read_data, *error, start_});
     }
 
     void fault(uint64_t cycle, const std::string& text) {
@@ -140,6 +199,13 @@ private:
 
     bool busy_ = false;
     bool ready_ = false;
+    uint64_t start_ = 0;
+    uint64_t answer_data_ = 0;
+    bool answer_ready_ = false;
+    bool answer_error_ = false;
+    bool late_pending_ = false;
+    uint64_t late_at_ = 0;
+    uint32_t late_address_ = 0;
     uint32_t address_ = 0;
     bool write_ = false;
     uint64_t data_ = 0;
@@ -370,6 +436,7 @@ public:
     void set_mac(const host::Mac& mac) { top_->mac_address = mac_value(mac); }
 
     uint32_t status() const { return top_->eth_status; }
+    uint64_t bus_timeout() const { return top_->bus_timeout; }
     bool phy_reset_n() const { return top_->phy_reset_n; }
     bool tx_enable_pin() const { return top_->rgmii_tx_ctl; }
 
@@ -446,7 +513,10 @@ private:
     // the PHY takes the transmit pins after its internal clock delay
     void tx_sample() {
         sample_pending_ = false;
-        if (top_->rgmii_tx_ctl && !tx_enable_seen_) reply_start_ = now_;
+        if (top_->rgmii_tx_ctl && !tx_enable_seen_) {
+            reply_start_ = now_;
+            reply_start_cycle_ = cycle_;
+        }
         tx_enable_seen_ = top_->rgmii_tx_ctl;
         if (check_tx_quiet && top_->rgmii_tx_ctl) line_faults.push_back("TX_CTL high during the transmit reset");
         // the PHY samples only on edges of rgmii_txc, which stops in reset
@@ -503,11 +573,15 @@ private:
     bool tx_enable_seen_ = false;
     bool txc_seen_ = false;
     uint64_t reply_start_ = 0;
+    uint64_t reply_start_cycle_ = 0;
     uint64_t request_end_ = 0;
 
 public:
     // from the end of the last frame sent to the start of the last reply
     double turnaround() const { return (double(reply_start_) - double(request_end_)) / 1e3; }
+
+    // clk_core cycle in which the last reply started on the transmit pins
+    uint64_t reply_start_cycle() const { return reply_start_cycle_; }
 };
 
 // Checks and the case list
@@ -1416,6 +1490,244 @@ void reset_cases(Tests& t, Bench& b) {
     });
 }
 
+// Register accesses that the slave never answers, or answers too late
+void timeout_cases(Tests& t, Bench& b) {
+    host::Client& client = b.client;
+    const uint64_t timeout = b.bus_timeout();
+    const uint64_t reply_wait = timeout * 2 * kCoreHalf + 200 * kMicrosecond;
+    const auto zeros = [](const std::vector<uint32_t>& words) {
+        return std::all_of(words.begin(), words.end(), [](uint32_t word) { return word == 0; });
+    };
+
+    // A dropped access must have been held for BUS_TIMEOUT cycles, or at most
+    // 4 more. Counted from the drop, its reply may start at most 8 cycles later
+    // than the reply of a bus error counted from its ready.
+    constexpr uint64_t kTimeoutSlack = 4;
+    constexpr uint64_t kReplySlack = 8;
+
+    // Check the one access dropped since dropped_before and time its reply
+    const auto check_dropped = [&](size_t dropped_before, uint32_t address, bool write, uint64_t error_delay,
+                                   bool timed) -> std::optional<BusSlave::Dropped> {
+        const auto& dropped = b.slave.dropped;
+        t.check(dropped.size() == dropped_before + 1,
+                "accesses dropped by the engine: " + std::to_string(dropped.size() - dropped_before) + " of 1");
+        if (dropped.size() != dropped_before + 1) return std::nullopt;
+        const BusSlave::Dropped access = dropped.back();
+        t.check(access.address == address && access.write == write,
+                "dropped access at " + hex(access.address) + (access.write ? ", a write" : ", a read"));
+        const uint64_t held = access.end - access.start;
+        std::printf("  access at %s held for %llu cycles before it was dropped\n", hex(access.address).c_str(),
+                    static_cast<unsigned long long>(held));
+        t.check(held >= timeout && held <= timeout + kTimeoutSlack,
+                "access held for " + std::to_string(held) + " cycles, not " + std::to_string(timeout) + " to " +
+                    std::to_string(timeout + kTimeoutSlack));
+        if (timed) {
+            const uint64_t reply = b.reply_start_cycle();
+            const int64_t after_drop = int64_t(reply) - int64_t(access.end);
+            std::printf("  reply started %lld cycles after the access began, %lld after the drop (bus error: %llu)\n",
+                        static_cast<long long>(reply - access.start), static_cast<long long>(after_drop),
+                        static_cast<unsigned long long>(error_delay));
+            t.check(reply >= access.start + timeout, "reply started before BUS_TIMEOUT had passed");
+            t.check(after_drop > 0 && uint64_t(after_drop) <= error_delay + kReplySlack,
+                    "reply started " + std::to_string(after_drop) + " cycles after the drop, more than " +
+                        std::to_string(error_delay + kReplySlack));
+        }
+        return access;
+    };
+
+    t.run_case("READ from a slave that never answers", [&] {
+        std::printf("  BUS_TIMEOUT is %llu cycles\n", static_cast<unsigned long long>(timeout));
+        t.check(timeout > 50, "BUS_TIMEOUT is not above the latency of the 50-cycle addresses");
+
+        // Time the reply of a READ that ends with a bus error at once
+        size_t before = t.accesses();
+        auto reference = t.expect_reply(client.read(0x300, 4), "READ of an error address");
+        t.check(reference && reference->status == host::kBusError && t.accesses() == before + 1,
+                "READ of an error address did not end at its first word");
+        uint64_t error_delay = 0;
+        if (t.accesses() == before + 1) error_delay = b.reply_start_cycle() - b.slave.log[before].cycle;
+
+        // Read four words from the silent addresses
+        before = t.accesses();
+        const size_t dropped_before = b.slave.dropped.size();
+        auto reply = t.expect_reply(client.read(0x600, 4), "READ of a silent address", reply_wait);
+        if (reply) {
+            t.check(reply->status == host::kBusError, "status " + std::to_string(reply->status));
+            t.check(reply->header.count == 4, "reply count " + std::to_string(reply->header.count));
+            const auto words = host::reply_words(*reply);
+            t.check(words.size() == 4 && zeros(words), "reply data not four zero words");
+        }
+        check_dropped(dropped_before, 0x600, false, error_delay, reply.has_value());
+        t.check(t.accesses() == before, "words after the timeout reached the bus: " +
+                                            std::to_string(t.accesses() - before));
+    });
+
+    t.run_case("WRITE to a slave that never answers", [&] {
+        const std::vector<uint32_t> words = {0x61000001, 0x61000002, 0x61000003, 0x61000004};
+
+        // Time the reply of a WRITE that ends with a bus error at its third word
+        size_t before = t.accesses();
+        auto reference = t.expect_reply(client.write(0x2fe, words), "WRITE across an error address");
+        t.check(reference && reference->status == host::kBusError && t.accesses() == before + 3,
+                "WRITE across an error address did not end at its third word");
+        uint64_t error_delay = 0;
+        if (t.accesses() == before + 3) error_delay = b.reply_start_cycle() - b.slave.log[before + 2].cycle;
+
+        // Write two words below the silent addresses and two into them
+        before = t.accesses();
+        const size_t dropped_before = b.slave.dropped.size();
+        auto reply = t.expect_reply(client.write(0x5fe, words), "WRITE into the silent addresses", reply_wait);
+        if (reply) {
+            t.check(reply->status == host::kBusError, "status " + std::to_string(reply->status));
+            t.check(reply->header.count == 0 && reply->data.empty(), "WRITE reply carries data");
+        }
+        auto dropped = check_dropped(dropped_before, 0x600, true, error_delay, reply.has_value());
+        if (dropped) t.check(dropped->data == words[2], "dropped write carried " + hex(dropped->data));
+        t.check(t.accesses() == before + 2, "completed writes: " + std::to_string(t.accesses() - before) + " of 2");
+        for (size_t i = before; i < b.slave.log.size(); i++) {
+            const auto& access = b.slave.log[i];
+            const uint32_t offset = access.address - 0x5fe;
+            t.check(access.write && offset < 2 && access.data == words[offset],
+                    "unexpected access at " + hex(access.address));
+        }
+        t.check(!b.slave.memory.count(0x600) && !b.slave.memory.count(0x601), "a silent address was written");
+    });
+
+    t.run_case("READ and WRITE after the timeouts", [&] {
+        const std::vector<uint32_t> words = {0x0a0a0001, 0x0a0a0002, 0x0a0a0003, 0x0a0a0004};
+        const size_t before = t.accesses();
+        const size_t dropped_before = b.slave.dropped.size();
+        auto written = t.expect_reply(client.write(0xa0, words), "WRITE");
+        t.check(written && written->status == host::kSuccess, "WRITE after the timeouts failed");
+        auto read = t.expect_reply(client.read(0xa0, 4), "READ");
+        t.check(read && read->status == host::kSuccess && host::reply_words(*read) == words,
+                "READ after the timeouts returns other data");
+        auto slow = t.expect_reply(client.read(0x400, 2), "READ of the 50-cycle addresses");
+        t.check(slow && slow->status == host::kSuccess &&
+                    host::reply_words(*slow) ==
+                        std::vector<uint32_t>{uint32_t(b.slave.value(0x400)), uint32_t(b.slave.value(0x401))},
+                "READ of the 50-cycle addresses returns other data");
+        t.check(t.accesses() == before + 10, "bus accesses: " + std::to_string(t.accesses() - before) + " of 10");
+        t.check(b.slave.dropped.size() == dropped_before, "a normal access was dropped");
+    });
+
+    t.run_case("receive clock stopped while an access waits for its timeout", [&] {
+        const size_t before = t.accesses();
+        const size_t dropped_before = b.slave.dropped.size();
+
+        // Stop the clock while the READ waits on the bus
+        b.drain_frames();
+        b.send(client.read(0x610, 4));
+        b.run_until([&] { return b.slave.waiting_unanswered(); }, 50 * kMicrosecond);
+        t.check(b.slave.waiting_unanswered(), "READ of a silent address not on the bus");
+        b.stop_rx_clock();
+        const uint64_t stopped = b.now();
+        b.run_until([&] { return (b.status() & 0x4) == 0; }, 5 * kMicrosecond);
+        std::printf("  loss reported after %.2f us\n", (b.now() - stopped) / 1e6);
+        t.check((b.status() & 0x4) == 0, "lost receive clock not reported");
+
+        // Expect the timeout to end the READ and the drain behind it
+        auto received = b.wait_frame(reply_wait);
+        if (received) std::printf("  READ answered %.2f us after the stop\n", (b.now() - stopped) / 1e6);
+        t.check(received && received->good, "READ not answered with the clock stopped");
+        if (received && received->good) {
+            std::string why;
+            auto reply = host::parse_reply(b.addresses(), received->bytes, &why);
+            t.check(reply && client.matches(*reply), "reply does not match the READ: " + why);
+            if (reply) {
+                const auto words = host::reply_words(*reply);
+                t.check(reply->status == host::kBusError && words.size() == 4 && zeros(words),
+                        "reply not a bus error with four zero words");
+            }
+        }
+        check_dropped(dropped_before, 0x610, false, 0, false);
+        b.run_until([&] { return (b.status() & 0x20) == 0; }, 5 * kMicrosecond);
+        t.check((b.status() & 0x20) == 0, "receive FIFO not closed after the timeout");
+        b.run(5 * kMicrosecond);
+        t.check((b.status() & 0x24) == 0, "receive side open with the clock stopped");
+
+        // Send a READ once the receive side is open again
+        b.start_rx_clock();
+        const uint64_t restarted = b.now();
+        b.run_until([&] { return (b.status() & 0x24) == 0x24; }, 20 * kMicrosecond);
+        if ((b.status() & 0x24) == 0x24) {
+            std::printf("  receive side open again %.2f us after the restart\n", (b.now() - restarted) / 1e6);
+        }
+        t.check((b.status() & 0x24) == 0x24, "receive side not open again");
+        auto reply = t.expect_reply(client.read(0x1000, 4), "READ after the restart");
+        std::vector<uint32_t> expected;
+        for (uint32_t i = 0; i < 4; i++) expected.push_back(uint32_t(b.slave.value(0x1000 + i)));
+        t.check(reply && reply->status == host::kSuccess && host::reply_words(*reply) == expected,
+                "READ after the restart returns other data");
+        t.check(t.accesses() == before + 4, "bus accesses: " + std::to_string(t.accesses() - before) + " of 4");
+    });
+
+    t.run_case("late ready after a timeout", [&] {
+        // Queue a READ of a late address and a READ of normal addresses behind it
+        const auto run = [&](uint32_t late, uint32_t next, uint64_t delay) -> int64_t {
+            b.slave.late_delay = delay;
+            const size_t before = t.accesses();
+            const size_t dropped_before = b.slave.dropped.size();
+            const size_t answers_before = b.slave.late_answers.size();
+            const Bytes late_read = client.read(late, 2);
+            const host::RequestHeader late_header = client.last_header();
+            const Bytes next_read = client.read(next, 4);
+            const host::RequestHeader next_header = client.last_header();
+            b.drain_frames();
+            b.send(late_read);
+            b.send(next_read);
+
+            std::vector<host::Reply> replies;
+            while (replies.size() < 2) {
+                auto frame = b.wait_frame(reply_wait);
+                if (!frame) break;
+                auto reply = frame->good ? host::parse_reply(b.addresses(), frame->bytes, nullptr) : std::nullopt;
+                t.check(reply.has_value(), "bad reply");
+                if (reply) replies.push_back(*reply);
+            }
+            t.check(replies.size() == 2, "replies: " + std::to_string(replies.size()) + " of 2");
+            if (replies.size() >= 1) {
+                const auto words = host::reply_words(replies[0]);
+                t.check(replies[0].header.sequence == late_header.sequence && replies[0].status == host::kBusError &&
+                            words.size() == 2 && zeros(words),
+                        "READ of the late address not answered first with a bus error and zero data");
+            }
+            std::vector<uint32_t> expected;
+            for (uint32_t i = 0; i < 4; i++) expected.push_back(uint32_t(b.slave.value(next + i)));
+            if (replies.size() >= 2) {
+                t.check(replies[1].header.sequence == next_header.sequence &&
+                            replies[1].status == host::kSuccess && host::reply_words(replies[1]) == expected,
+                        "READ behind the late address does not get its own data");
+            }
+
+            // Place the late ready against the drop and the next access
+            check_dropped(dropped_before, late, false, 0, false);
+            t.check(b.slave.late_answers.size() == answers_before + 1, "late ready not raised");
+            t.check(t.accesses() == before + 4, "bus accesses: " + std::to_string(t.accesses() - before) + " of 4");
+            if (b.slave.late_answers.size() != answers_before + 1 || t.accesses() != before + 4 ||
+                b.slave.dropped.size() != dropped_before + 1) {
+                return -1;
+            }
+            const uint64_t drop = b.slave.dropped.back().end;
+            const uint64_t answer = b.slave.late_answers.back().cycle;
+            const uint64_t start = b.slave.log[before].start;
+            std::printf("  late ready %llu cycles after the drop, %lld cycles before the next access\n",
+                        static_cast<unsigned long long>(answer - drop),
+                        static_cast<long long>(int64_t(start) - int64_t(answer)));
+            t.check(start >= answer + 2, "late ready raised while the next access was on the bus");
+            return int64_t(start) - int64_t(drop);
+        };
+
+        std::printf("  late ready right after the drop\n");
+        const int64_t gap = run(0x700, 0x1000, 1);
+        if (gap >= 0 && gap <= 4) t.fail("next access " + std::to_string(gap) + " cycles after the drop, too soon");
+        if (gap > 4) {
+            std::printf("  late ready just before the next access\n");
+            run(0x708, 0x800, uint64_t(gap) - 4);
+        }
+    });
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1428,6 +1740,7 @@ int main(int argc, char** argv) {
     protocol_cases(tests, bench);
     fifo_cases(tests, bench);
     reset_cases(tests, bench);
+    timeout_cases(tests, bench);
 
     std::printf("simulated %.1f us, %llu clk_core cycles\n", bench.now() / 1e6,
                 static_cast<unsigned long long>(bench.cycle()));

@@ -31,6 +31,7 @@ module tb_eth #(
     input  logic [35:0] bus_read_data,
     input  logic        bus_ready,
     input  logic        bus_error,
+    output logic [31:0] bus_timeout,
 
     input  logic [47:0] mac_address,
     input  logic [31:0] ip_address,
@@ -52,6 +53,9 @@ module tb_eth #(
     assign bus_write = bus_request.write;
     assign bus_read = bus_request.read;
     assign bus_response = '{read_data: bus_read_data, ready: bus_ready, error: bus_error};
+
+    // BUS_TIMEOUT as the RTL sets it
+    assign bus_timeout = 32'(eth.BUS_TIMEOUT);
 
     ssa_eth #(
         .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
