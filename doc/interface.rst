@@ -142,7 +142,13 @@ access ended with an error, 2 for a request with a bad opcode, count or
 address range. A bus error stops the request, so no later word is accessed,
 and the data from the failed word on are zero. The count field of a reply is
 1 for OPEN, the request's count for READ and READ_SPECTRUM, and 0 for WRITE
-and for status 2. The top byte of the address must be zero, and the address
+and for status 2. A bus access that gets no answer within 1,024 ``clk_core``
+cycles (11.4 us) is ended by the engine and counts as a bus error, with the
+same reply. Every access that a working slave ends by itself takes at most 516
+cycles (a register access into the sample domain that finds the previous
+acknowledge still high), and a spectrum or max-hold read at most 91, so only
+a failed slave is timed out. In an OPEN, a release write that times out is
+ignored like one that ends with an error. The top byte of the address must be zero, and the address
 plus the count must not pass 0xFFFFFF. A WRITE with fewer payload words than
 its count gets status 2, and extra words are ignored. The UDP checksum is
 zero in replies and is checked in requests when it is not zero.
@@ -164,8 +170,8 @@ zero in replies and is checked in requests when it is not zero.
      - writes ``count`` words (1 to 256) to consecutive addresses
    * - 0x0004
      - READ_SPECTRUM
-     - reads ``count`` bins (1 to 256) of the held spectrum, five bytes
-       each with the 36-bit float in the low bits
+     - reads ``count`` bins (1 to 256) of a held spectrum or max-hold
+       trace, five bytes each with the 36-bit float in the low bits
 
 Sessions and the sequence rule
 ------------------------------
@@ -241,7 +247,9 @@ in unused bits. A read of an unmapped address ends with a bus error.
    * - 0x002000 to 0x002FFF
      - spur list
    * - 0x100000 to 0x107FFF
-     - held spectra, 4,096 bins per channel
+     - held spectra (average trace), 4,096 bins per channel
+   * - 0x108000 to 0x10FFFF
+     - held max-hold traces, 4,096 bins per channel
 
 Global registers:
 
@@ -259,7 +267,8 @@ Global registers:
    * - 0x000001
      - VERSION
      - R
-     - image version
+     - image version, 0x00020000 for the image with the max-hold trace
+       (0x00010000 before it)
    * - 0x000002
      - STATUS
      - R
@@ -579,6 +588,14 @@ of N powers in the 36-bit float format of the specification. Bin 2,048 is the
 candidate offset and the bin spacing is the channel output rate divided by
 4,096.
 
+The max-hold trace of the same average is read through a second window at
+0x108000 + 4,096 x channel + bin, with the same READ_SPECTRUM request and the
+same hold and release rules. Each of its bins is the largest single-frame
+power of the N frames, in the same float format. The held header (HELD_TAG to
+HELD_SATURATED) covers both traces, so you can read them in either order, or
+interleaved, within one hold. Address bit 15 selects the trace, and both
+windows take the same share of the SRAM bus.
+
 Spur list
 ---------
 
@@ -631,8 +648,23 @@ Where requests meet
        that a channel already holds, including one in the cycle of the take,
        leaves the channel on the old entry, and the new entry is visited
        later, because a commit clears the visited flag.
-   * - A spectrum read across a buffer rotation
-     - Reads come only from the held buffer, which does not rotate.
+   * - A spectrum or max-hold read across a buffer rotation
+     - Reads of either window come only from the held buffer, which does not
+       rotate. An average that completes during the read becomes LATEST and
+       leaves the held buffer and its header alone.
+   * - A max-hold read of a held buffer while a pass runs
+     - The pass writes both traces of the accumulating buffer only. The read
+       takes a free read slot like a spectrum read and returns the held
+       trace.
+   * - A hold in the cycle in which the last max-hold write of a final
+       frame lands
+     - The average completes only when its pass ends after that write, so
+       the hold takes the average that was LATEST before it. A hold one
+       cycle after the completion takes the new average.
+   * - A release while a max-hold read is in flight
+     - As for a spectrum read, the register bus carries one access at a
+       time. The read completes with the held trace, and later reads of
+       either window end with a bus error.
    * - A spectrum read while the host holds a buffer
      - The averaging continues in the other two buffers. Host reads use the
        bus cycles that the averaging passes leave free and may wait for
@@ -656,9 +688,19 @@ Where requests meet
        stopped clock is detected well within 256 cycles, so during a stop
        the error comes with the sample reset. An access that arrives while
        the acknowledge of the previous one is still high waits up to 256
-       cycles for it to fall and then ends with a bus error. An access that
+       cycles for it to fall and ends with a bus error if it does not. If
+       it falls in time, the access starts its own handshake and may wait
+       up to 256 cycles more, 516 cycles in all at the command engine. An access that
        times out while ``clk_sample`` runs slow may still be carried out in
        the sample domain.
+   * - A register access that its slave never answers
+     - The command engine drops ``read`` and ``write`` after 1,024
+       ``clk_core`` cycles without ``ready`` and answers with status 1,
+       zeros from that word on and no later access. The decoder returns to
+       idle without a response, and the next access is decoded afresh. A
+       ``ready`` that the slave raises later is ignored while the decoder is
+       idle. If it comes while a later access to the same slave waits, it is
+       taken as that access's answer, which only a failed slave can cause.
    * - A repeated, delayed or reordered request
      - The sequence rule above decides: executed once, answered from the
        cache, or dropped.

@@ -341,16 +341,31 @@ Addition
    ``s >= 2^30`` the result is ``(E + 1, s >> 1)``, otherwise ``(E, s)``. A
    result exponent above 63 saturates to ``(63, 2^30 - 1)``.
 
+Maximum
+   ``max(a, b)`` is the larger of the two words compared as 36-bit unsigned
+   integers. A word with ``e > 0`` has ``m >= 2^29``, so its value is at
+   least ``2^29 x 2^e`` and below ``2^30 x 2^e = 2^29 x 2^(e+1)``. Every word
+   of a higher exponent is therefore larger in value, and within one exponent
+   the mantissa decides. Words with ``e = 0`` are plain integers below 2^30,
+   below every word with ``e > 0``. The unsigned order of the words is the
+   order of their values, and no arithmetic is needed.
+
 The truncations bias a sum low by at most 2^-29 of its value per addition.
-An average of N frames is ``A1 = F1``, ``Ak = add(Ak-1, Fk)``.
+An average of N frames is ``A1 = F1``, ``Ak = add(Ak-1, Fk)``. Its max-hold
+trace is ``M1 = F1``, ``Mk = max(Mk-1, Fk)``, bin by bin, so it holds the
+largest single-frame power of the frames summed into the average.
 
 Averaging and the SRAM
 ----------------------
 
 The averaging unit sums N frames (1 to 1,024) of one channel and tuning in
-the external 1M x 36 SRAM, one word per bin. The first frame of an average is
-written without a read. Every later frame reads the old sum, adds the new
-power and writes the result back.
+the external 1M x 36 SRAM, one word per bin, and keeps the max-hold trace of
+the same frames beside the sum. The first frame of an average writes its
+power to both traces without a read. Every later frame reads both words of a
+bin, writes the sum to the average and the larger word (section Power and the
+float format, Maximum) to the max-hold trace. A frame with saturated samples
+enters both traces like any other. The trace is always kept, so every pass
+makes four accesses per bin.
 
 SRAM word address:
 
@@ -366,9 +381,13 @@ SRAM word address:
    * - 14:13
      - buffer 0 to 2 (3 is spare)
    * - 12
-     - trace, 0 for the average, 1 reserved for the max-hold trace
+     - trace, 0 for the average, 1 for the max-hold trace
    * - 11:0
      - bin
+
+A buffer holds both traces of one average, so the max-hold trace rotates, is
+held, released, voided and abandoned with its average, and the one header of
+the buffer covers both. A max-hold trace never mixes two tunings either.
 
 Each channel has three buffers, which rotate among the roles accumulating
 (ACC), latest complete (LATEST), held by the host (HELD) and free. When an
@@ -386,22 +405,48 @@ N, tuning, epoch, first sample index, saturated frame count and flags
 A frame opens an average only if its tuning equals the channel's current
 tuning. A late frame of an older tuning that cannot join the average in
 progress is dropped and leaves that average alone. N is taken when an average
-opens, with 0 read as 1 and values above 1,024 read as 1,024. An average
-completes at the end of the pass of its final frame, when its last write
-has landed in the SRAM, and ``void_all`` before then voids it. An average abandoned by a tag
-change counts as voided. The unit takes the first bin of a frame only after
-the previous pass has written its last sum, so the read of a bin never
-overtakes an earlier write of the same address. ``abort`` applies to the frame
-whose bins are being taken and has no effect between frames.
+opens, with 0 read as 1 and values above 1,024 read as 1,024. A pass ends
+when the last write of either trace has landed in the SRAM, which is the
+max-hold write of the last bin. An average completes at the end of the pass
+of its final frame, and ``void_all`` before then voids it. An average
+abandoned by a tag change counts as voided. The unit takes the first bin of a
+frame only after the previous pass has ended, so the read of a bin never
+overtakes an earlier write of the same address in either trace. The
+completion of an average, its buffer rotation and a host hold wait for the end
+of the pass in the same way. ``abort`` applies to the frame whose bins are
+being taken and has no effect between frames.
 
 The SRAM bus needs one idle cycle from a read to a write and two from a write
-to a read (see the I/O timing document), so the pass runs in blocks of 16
-reads, one idle cycle, 16 writes and two idle cycles. That is 35 cycles for 16
-bins, 91% of the bus, and about 9,000 cycles (100 us) for a frame.
+to a read (see the I/O timing document). The pass runs in periods of 67
+cycles that carry 16 bins:
 
-The host reads bins of its HELD buffer through a port that uses only the read
-slots that the averaging passes leave free. A host read that has waited 40
-cycles makes the pass skip one slot, so it always completes.
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles of the period
+     - Access
+   * - 0 to 31
+     - read slots, bin i of the period reads its average word in slot 2i and
+       its max-hold word in slot 2i + 1
+   * - 32
+     - idle, read to write turnaround
+   * - 33 to 64
+     - write slots, the word read in slot s is written in slot s + 33
+   * - 65, 66
+     - idle, write to read turnaround
+
+Every access is written exactly 33 cycles after its read, in the same period.
+The read data reaches the fabric 7 cycles after the read command, the sum
+takes 3 more cycles and the write is issued one cycle later, so 22 cycles of
+the 33 are a delay line. The max-hold word takes the same path as the sum,
+with the compare in place of the adder. A host read uses a read slot that no
+bin of the pass takes, and a read command is never within two cycles after a
+write command. The bus carries 64 accesses in 67 cycles, 95.5% of its cycles.
+
+The host reads both traces of its HELD buffer through a port that uses only
+the read slots that the averaging passes leave free. A host read that has
+waited 40 cycles makes the pass skip one pair of slots, so it always
+completes.
 
 The discrimination tap carries the tag of the average: channel, tuning,
 epoch, the first sample index of its first frame and its saturated frame
@@ -535,50 +580,71 @@ channel then delivers 50 MS/s / 64 = 781.25 kS/s and a frame every 2,048
 samples, which is 381.5 frames/s per channel and 3,052 frames/s in all. That
 is 12.5 M bins/s into the FFT, or one frame every 29,490 ``clk_core`` cycles.
 
-The averaging pass makes one read and one write per bin (the first frame of an
-average only writes), so the SRAM carries 25 M accesses/s, which is 27.8% of
-the 90 M cycles/s. At the specification's 70% bus efficiency that is 39.7% of
-the bus, and a pass over one frame takes 8,192 / 0.7 = 11,703 cycles (130 us).
-The later max-hold trace adds a read and a write per bin, which doubles the
-pass to 260 us and the load to 79% at 70% efficiency. Overlap above 50% is not
-offered, because it would exceed the bus.
+The averaging pass makes two reads and two writes per bin, one of each for
+the average and for the max-hold trace (the first frame of an average only
+writes), so the SRAM carries 50 M accesses/s, 55.6% of the 90 M cycles/s. At
+the specification's 70% bus efficiency a pass over one frame takes
+16,384 / 0.7 = 23,406 cycles (260 us), and the passes at 3,052 frames/s load
+the bus to 79%. The requirements state that the load stays under 40% of the
+SRAM at 70% efficiency. That figure is the load of the average alone, 25 M
+accesses/s at 70%, which is 39.7%. The max-hold trace doubles the accesses,
+and 50 M / 0.7 / 90 M = 79% is the figure that the design is built for. Overlap
+above 50% is not offered, because it would exceed the bus.
+
+The schedule of section Averaging and the SRAM takes 256 periods of 67 cycles,
+17,152 cycles, for a frame and the cycles at each frame boundary, about
+17,230 cycles or 191 us in all. At 3,052 frames/s the passes take 58% of
+``clk_core``.
 
 The frame ring depth follows from the worst wait of the FFT arbiter. After a
 recovery from a lost clock all eight channels have a frame ready at once. The
 last channel waits for seven passes and its own 4,096-cycle read, which is
-7 x 260 us + 45.5 us = 1,866 us with the max-hold pass. In that time 1,458 new
+7 x 260 us + 45.5 us = 1,866 us at 70% efficiency. In that time 1,458 new
 samples arrive at D = 64. A ring of 4,096 + 2,048 = 6,144 samples keeps one
 position empty to tell a full ring from an empty one, so it has 2,047 spare
-samples, a margin of 1.40 over the max-hold wait and of 2.7 over the first
-release's 7 x 130 us + 45.5 us = 956 us (747 samples).
+samples (2,620 us at D = 64), a margin of 1.40 over this wait. The 1,866 us
+is the design figure. The sustained-rate run measures the worst wait and checks
+it against the 2,047 spare samples directly.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - First release
-     - With max-hold
-   * - Bins into the FFT
-     - 12.5 M/s
-     - 12.5 M/s
-   * - SRAM accesses
-     - 25 M/s
-     - 50 M/s
-   * - SRAM load at 70% efficiency
-     - 39.7%
-     - 79%
-   * - Pass over one frame at 70%
-     - 130 us
-     - 260 us
-   * - Worst arbiter wait
-     - 956 us
+     - First release, measured schedule
+     - Max-hold, measured schedule
+     - Max-hold, 70% efficiency
+   * - SRAM accesses per bin
+     - 2
+     - 4
+     - 4
+   * - Bus period
+     - 35 cycles per 16 bins
+     - 67 cycles per 16 bins
+     - 
+   * - Pass over one frame
+     - 9,034 cycles, 100 us
+     - about 17,230 cycles, 191 us
+     - 23,406 cycles, 260 us
+   * - Passes at 3,052 frames/s
+     - 31% of ``clk_core``
+     - 58% of ``clk_core``
+     - 79% of the bus
+   * - Worst arbiter wait after a recovery
+     - 747 us
+     - about 1,383 us
      - 1,866 us
    * - Samples arriving meanwhile at D = 64
-     - 747
+     - 584
+     - about 1,081
      - 1,458
    * - Ring margin (2,047 spare samples)
-     - 2.7
+     - 3.5
+     - about 1.9
      - 1.40
+
+The first release's measured wait was 689 us. The figures of the measured
+schedule come from the testbench's 9,034 cycles per frame and the schedule's
+own count, and the sustained-rate run of the max-hold release measures them.
 
 The Ethernet receive FIFO holds every frame that arrives while the engine
 works on an earlier one. The receive MAC writes each byte of a kept frame,

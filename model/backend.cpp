@@ -55,6 +55,12 @@ uint64_t to_float(uint64_t power) {
     return to_float_wide(power);
 }
 
+// A float is normalized whenever its exponent is above zero, so the order of
+// the words as unsigned integers is the order of their values.
+uint64_t float_max(uint64_t a, uint64_t b) {
+    return a > b ? a : b;
+}
+
 uint64_t float_add(uint64_t a, uint64_t b) {
     const int exponent_a = static_cast<int>((a >> kFloatMantissaBits) & 63);
     const int exponent_b = static_cast<int>((b >> kFloatMantissaBits) & 63);
@@ -204,9 +210,11 @@ std::optional<Average> Averager::push(const FrameTag& tag, const std::vector<uin
         current_.emplace();
         current_->header.first = tag;
         current_->sums = power;
+        current_->max_hold = power;
     } else {
         for (int bin = 0; bin < kFramePoints; ++bin) {
             current_->sums[bin] = float_add(current_->sums[bin], power[bin]);
+            current_->max_hold[bin] = float_max(current_->max_hold[bin], power[bin]);
         }
     }
 

@@ -19,6 +19,7 @@ constexpr int kMainLobeBins = 4;
 uint64_t to_float(uint64_t power);
 uint64_t to_float_wide(unsigned __int128 value);
 uint64_t float_add(uint64_t a, uint64_t b);
+uint64_t float_max(uint64_t a, uint64_t b);
 unsigned __int128 float_value(uint64_t word);
 
 struct Complex {
@@ -54,7 +55,8 @@ struct AverageHeader {
 
 struct Average {
     AverageHeader header;
-    std::vector<uint64_t> sums;   // 4096 floats
+    std::vector<uint64_t> sums;       // 4096 floats
+    std::vector<uint64_t> max_hold;   // largest single-frame power per bin
 };
 
 // sums N frames of one tag, voids on word errors
