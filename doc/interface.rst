@@ -658,9 +658,10 @@ Where requests meet
        trace.
    * - A hold in the cycle in which the last max-hold write of a final
        frame lands
-     - The average completes only when its pass ends after that write, so
-       the hold takes the average that was LATEST before it. A hold one
-       cycle after the completion takes the new average.
+     - The average completes only when its pass ends, a few cycles after
+       that write, so the hold takes the average that was LATEST before
+       it. A hold in the completion cycle or later takes the new average
+       (row above).
    * - A release while a max-hold read is in flight
      - As for a spectrum read, the register bus carries one access at a
        time. The read completes with the held trace, and later reads of

@@ -11,7 +11,7 @@ Running the models
 
 You run them with ``make model``, which takes about five minutes and is not
 part of CI. It runs the driver ``model/murphi/run_model.sh`` on each model and
-then on six broken variants in ``tests/cases``. The driver generates the
+then on seven broken variants in ``tests/cases``. The driver generates the
 verifier with rumur, compiles it with ``cc -O2 -mcx16``, runs it on three
 threads and prints its progress every ten seconds, the hit count of every
 cover, the first error and a final line:
@@ -38,15 +38,15 @@ prints FAIL and the target passes. Build products go to ``build/murphi``.
    * - Host protocol, one request outstanding
      - 1,563,525
      - 10,450,864
-     - 28
+     - 25
    * - Host protocol, two requests outstanding
      - 4,030,295
      - 29,195,148
-     - 74
+     - 66
    * - Averaging pipeline
      - 2,893,872
      - 19,107,952
-     - 157
+     - 153
 
 Every broken variant failed within 15 seconds. Their state counts change
 from run to run because the threads race to the first error.
@@ -205,19 +205,30 @@ Averaging pipeline
 
 The model follows one channel (channel 0) cycle by cycle. The channel has
 three buffers that take the roles accumulating (ACC), latest (LATEST), held
-(HELD) and free. A frame carries a tag (two values), a saturated flag and a
-void flag. Its two bins pass one per cycle when the FFT output has one ready.
-The first frame of an average writes each bin without a read. A later frame
-reads the old sum, the data phase comes two cycles after the address, the
-adder takes one cycle and the write-back is issued in the next cycle. One
-access enters the bus each cycle: the write-back first, then the next bin,
-then the host port. A word holds the number of frames summed into it, their
-tag and whether any was saturated. A header holds the tag, the frames
-summed, the overloaded flag and the complete flag.
+(HELD) and free. A word address is a buffer, a bin and a trace, the average
+or the max-hold trace. A frame carries a tag (two values), a saturated flag
+and a void flag. The first frame of an average writes the average word of
+its bin and then the max-hold word, with no read. A later frame reads the
+average word and then the max-hold word, one per cycle when the FFT output
+has a bin ready, and writes them back in the same order. The data phase comes
+two cycles after the address, the sum or the compare takes one cycle and the
+write-back is issued in the next cycle, so every word is written three cycles
+after its read. One access enters the bus each cycle: the write-back first,
+then the next word of the frame, then the host port. With nothing else on
+the bus a pass is two reads, one idle cycle and two writes, and the next
+frame's first read comes two idle cycles after the last write. That is the
+67-cycle period of the specification (section Averaging and the SRAM) cut
+down to one bin.
+
+A word holds the number of frames that went into it, their tag, whether any
+was saturated, and its trace. The sum and the maximum of the same frames
+differ only in value, which the model does not follow, so both traces use
+the same record. A header holds the tag, the frames summed, the overloaded
+flag and the complete flag, and it covers both traces of its buffer.
 
 Channel 1 is present as traffic only. Its frames take the frame input and
 its reads, write-backs and host reads take bus cycles, but its buffers are
-not followed. The host can hold, release and read either bin of the held
+not followed. The host can hold, release and read either trace of the held
 buffer, and a fault (``void_all`` with ``abort``) can come in any cycle.
 
 .. list-table:: Sizes
@@ -229,12 +240,22 @@ buffer, and a fault (``void_all`` with ``abort``) can come in any cycle.
      - 1, 1
    * - Buffers per channel
      - 3
-   * - Bins per frame, frames per average (N)
-     - 2, 2
+   * - Bins per frame, traces per bin
+     - 1, 2
+   * - Frames per average (N)
+     - 2
    * - Tags
      - 2
    * - Bus latency, adder latency (cycles)
      - 2, 1
+
+One bin with two traces is the smallest size at which requests collide. A
+pass then has two words in a fixed order and ends on the later one, and the
+next pass reads both again. A second bin only adds words that share no
+address with the first. The first release's model had two bins of one trace,
+which has the same shape, and the search reaches the same number of states.
+The max-hold trace therefore brings no new interleaving at this size. It
+changes where the pass ends and what the host may read.
 
 The number of frames is not bounded. The search covers every sequence of
 frames, holds and releases, so rotation twice and more is reached (covers
@@ -251,19 +272,20 @@ frames, holds and releases, so rotation twice and more is reached (covers
    * - The host reads only its held buffer, and a write never lands in a
        latest or held buffer
      - assertions at the host read's issue and at every write's data phase
-   * - Every word that the host reads is N frames of one tag, with the
-       saturation that its header shows
+   * - Every word that the host reads, in either trace, is N frames of one
+       tag, with the saturation that its header shows
      - assertion at the read's data phase against the header taken at
        issue
    * - Every latest or held buffer is complete, with N frames of the
-       header's tag and overloaded flag in every word
+       header's tag and overloaded flag in both traces of every bin
      - invariant
-   * - A read-modify-write reads the sum of exactly the earlier frames of its
-       average
-     - assertion at the data phase
-   * - No read is issued while a write of the same word is in flight, the
-       write-back never overtakes its own read, and the bins of a frame land
-       in order
+   * - A read-modify-write reads its own trace's word of exactly the earlier
+       frames of its average, and never a word left by an earlier average
+     - assertions at the data phase
+   * - No read is issued while a write of the same word, or a read whose
+       write-back is still to come, is in flight, the write-back never
+       overtakes its own read, and the average word of a bin lands before
+       its max-hold word
      - assertions at issue and at the data phase
    * - A free buffer is always there to open an average
      - invariant, and an assertion when an average opens
@@ -278,59 +300,75 @@ construction.
 Decisions
 ~~~~~~~~~
 
-These are the rules the model needed. The RTL must follow them. Averaging
-unit and SRAM (section Where requests meet) gives the same outcomes.
+These are the rules the model needed. The RTL must follow them. The
+outcomes at the ports are given in the Interface description (section Where
+requests meet).
 
-* An average completes when its final write lands in the SRAM, two cycles
-  after the address, not when the write is issued. No write to a finished
-  average is ever in flight.
+* A pass ends when the max-hold write of its last bin lands in the SRAM, two
+  cycles after the address, not when the write is issued. The average
+  completes and rotates at that moment, and no write to a finished average is
+  ever in flight. An average that completes at its last average write is
+  made LATEST while its last max-hold word still lacks the final frame
+  (``murphi_bad_avg_maxhold_end``).
 * A frame of a channel enters only when no access of that channel is left
   in the pipeline. Frames of one channel are at least thousands of cycles
-  apart, so this costs nothing. Without it a read of bin 0 of the next frame
-  overtakes the write of bin 0 of the previous one
+  apart, so this costs nothing. Without it the average read of the next
+  frame is issued while the same word's write is still on the bus
   (``murphi_bad_avg_spacing``). The unit meets it by taking a first bin only
-  after the previous pass has landed its last write.
-* A hold is applied in one step. A hold and a completion in the same cycle
-  are safe in either order: applied first, the hold takes the previous
-  average and the completion leaves the new one latest; applied second, it
-  takes the new one. The unit applies the completion first.
+  after the previous pass has ended.
+* A hold is applied in one step and needs no wait of its own. LATEST changes
+  only at the end of a pass, so a hold between the last average write and
+  the last max-hold write takes the previous LATEST (cover ``hold while the
+  last max-hold write is in flight``). A hold and a completion in the same
+  cycle are safe in either order: applied first, the hold takes the previous
+  average and the completion leaves the new one latest, and applied second,
+  it takes the new one. The unit applies the completion first.
 * A hold with no latest average is refused with an error status and leaves
   the held buffer as it was.
-* A hold or a release refuses a host read that is queued but not yet on the
-  bus (``murphi_bad_avg_release``). A read already on the bus completes with
-  the held data, even when the released buffer opens a new average at once,
-  because the SRAM completes accesses in issue order and the new average's
-  writes come later.
+* A hold or a release refuses a host read of either trace that is queued but
+  not yet on the bus (``murphi_bad_avg_release``). A read already on the bus
+  completes with the held data, even when the released buffer opens a new
+  average at once, because the SRAM completes accesses in issue order and the
+  new average's writes come later.
 * A void frame is dropped whole at its first bin, together with the average
   in progress. A tag change drops the average in progress, and the new one
   may open in the buffer just dropped.
 * A fault drops the average in progress and cuts the frame. Reads and writes
   already in flight finish into the dropped buffer, which nobody reads.
+* A read of the averaging unit on the bus counts as a pending write of its
+  word in the issue check, because its write-back follows.
 * No read bypass from the write pipeline is needed. The search found no
   hazard that one would fix.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Channel 1's buffers and headers. With both channels followed, the search
-  was stopped after 600 seconds with 13.9 million states explored and 1.7
-  million still queued. The channels share only the frame input, the bus and
-  the host port, and all three are kept, so by symmetry the results hold for
-  either channel.
-* The real sizes. The RTL has 4,096 bins, a read latency of 7 and a
-  three-stage adder. None of the rules above depends on the depth.
-* The bus turnaround and the block schedule of 16 reads and 16 writes. The
-  model lets any access take any cycle, and at two bins the block schedule
-  is one of the orders it explores.
-* The host port's wait limit, after which a pass skips a slot for a waiting
-  host read. The model shows only that a host read completes once frames
-  stop, not that it completes during a long run of frames.
+* Channel 1's buffers and headers. With both channels followed in the first
+  release's model, the search was stopped after 600 seconds with 13.9
+  million states explored and 1.7 million still queued. The channels share
+  only the frame input, the bus and the host port, and all three are kept,
+  so by symmetry the results hold for either channel.
+* A second bin. With two bins and the write-back five cycles after its read,
+  which is the period cut down to two bins, the search had 10.4 million
+  states after 300 seconds and was still growing. Without channel 1 it had
+  10.1 million at the same time.
+* The real sizes. The RTL has 4,096 bins, a read latency of 7 and a write
+  33 cycles after its read. None of the rules above depends on the depth.
+* The bus turnaround and the full schedule of 16 bins in 67 cycles. The
+  model lets any access take any cycle behind the write-back, and at one
+  bin the period is one of the orders it explores.
+* The host port's wait limit, after which a pass skips a pair of slots for a
+  waiting host read. The model shows only that a host read completes once
+  frames stop, not that it completes during a long run of frames.
 * Frames of a tuning that is no longer current. Dropping such a frame is the
   same as the frame never arriving.
-* Float arithmetic, the header fields other than the four above, and the
-  discrimination tap.
+* Float arithmetic, the compare, the header fields other than the four
+  above, and the discrimination tap. A write-back that carries the sum into
+  the max-hold word, or the reverse, is caught only through the trace field,
+  not through its value.
 * The contents of a free buffer. They are forgotten once nothing addresses
-  the buffer, and reading a forgotten word is an error.
+  the buffer, and a read of a forgotten word fails the assertion
+  ``read-modify-write reads a word of an earlier average``.
 
 Test cases from the models
 --------------------------
@@ -374,11 +412,12 @@ top-level or averaging unit testbench.
    * - Back-to-back frames of one channel (``murphi_bad_avg_spacing``)
      - With N = 2, the second frame of a channel follows the first with no
        gap.
-     - The first read of the second frame is issued after the last write
-       of the first has landed, and every sum is right.
+     - The first read of the second frame is issued after the last
+       max-hold write of the first has landed, and every word of both
+       traces is right.
    * - Release before a queued read (``murphi_bad_avg_release``)
-     - A spectrum read waits behind a pass, and the held buffer is released
-       before it gets a slot.
+     - A spectrum or max-hold read waits behind a pass, and the held buffer
+       is released before it gets a slot.
      - The read ends with a bus error and never reaches the SRAM. A port
        that holds one request until its response cannot produce this
        order.
@@ -387,6 +426,18 @@ top-level or averaging unit testbench.
        new tag.
      - The new average opens in a free buffer, never in the held one, and
        the held spectrum does not change.
+   * - Hold before the end of a pass (``murphi_bad_avg_maxhold_end``)
+     - The final frame of an average has landed its last average write but
+       not its last max-hold write, and a hold comes in between.
+     - Nothing completes before the max-hold write lands, so the hold takes
+       the previous latest average, or ends with a bus error if there is
+       none. A hold after the completion takes the new average, and its
+       max-hold read of the last bin returns the largest power of all N
+       frames.
+   * - Max-hold read while a pass runs
+     - A max-hold read of the held buffer while a pass writes both traces
+       of the accumulating buffer.
+     - The read returns the held trace.
    * - Hold in the cycle of a completion
      - A hold in the same cycle as a completion.
      - The hold takes the new average. The previous latest and the previous

@@ -35,6 +35,8 @@ model-bad:
 		$(CASES)/murphi_bad_avg_release.m
 	$(RUN) --expect-error 'invariant "buffer roles are distinct" failed' \
 		$(CASES)/murphi_bad_avg_hold.m
+	$(RUN) --expect-error 'invariant "finished averages match their headers" failed' \
+		$(CASES)/murphi_bad_avg_maxhold_end.m
 
 clean:
 	rm -rf ../../build/murphi

@@ -2,23 +2,35 @@
 
 const
   BUFFERS: 3;
-  BINS: 2;
+  BINS: 1;
   FRAMES_PER_AVERAGE: 2;
   TAGS: 2;
   LATENCY: 2;
 
+  -- Write each word back 2 x BINS + 1 cycles after its read, which is the
+  -- 67-cycle period cut down to BINS bins.
+  DELAY: 2 * BINS + 1 - LATENCY;
+
+  AVERAGE: 0;
+  MAXHOLD: 1;
+
 type
   buffer_t: scalarset(BUFFERS);
   bin_t: 0..BINS-1;
+  trace_t: AVERAGE..MAXHOLD;
   frames_t: 0..FRAMES_PER_AVERAGE;
   tag_t: 0..TAGS-1;
   stage_t: 1..LATENCY;
+  delay_t: 1..DELAY;
 
-  -- A word holds what was summed into it, not a power value.
+  -- A word holds what went into it, not a power value. The sum and the
+  -- maximum of the same frames differ only in value, so both traces use
+  -- the same record, and the trace field names the one it belongs to.
   word_t: record
     frames: frames_t;
     tag: tag_t;
     saturated: boolean;
+    trace: trace_t;
   end;
 
   header_t: record
@@ -35,13 +47,14 @@ type
   -- their place on the bus but carry no address or data.
   -- For a write, data is the word to store. For a read, data is what the
   -- reader expects back (averaging: the word before this frame, host: the
-  -- finished average).
+  -- finished trace).
   access_t: record
     kind: access_kind_t;
     owner: owner_t;
     tracked: boolean;
     buffer: buffer_t;
     bin: bin_t;
+    trace: trace_t;
     data: word_t;
     saturated: boolean;
     last: boolean;
@@ -57,17 +70,19 @@ type
     frames_before: frames_t;
     overloaded_before: boolean;
     next_bin: bin_t;
+    next_trace: trace_t;
   end;
 
   host_read_t: record
     tracked: boolean;
     buffer: buffer_t;
     bin: bin_t;
+    trace: trace_t;
   end;
 
 var
   -- external SRAM and average headers of channel 0
-  sram: array[buffer_t] of array[bin_t] of word_t;
+  sram: array[buffer_t] of array[bin_t] of array[trace_t] of word_t;
   header: array[buffer_t] of header_t;
 
   -- buffer roles, undefined when no buffer has the role
@@ -75,10 +90,10 @@ var
   latest: buffer_t;
   held: buffer_t;
 
-  -- averaging unit, bus pipeline and host port
+  -- averaging unit, bus pipeline, sum and delay line, host port
   frame: frame_t;
   bus: array[stage_t] of access_t;
-  adder: access_t;
+  adder: array[delay_t] of access_t;
   host_read: host_read_t;
 
 function is_accumulating(b: buffer_t): boolean;
@@ -101,52 +116,82 @@ begin
   return !is_accumulating(b) & !is_latest(b) & !is_held(b);
 end;
 
+-- Position of a word in the order of a pass
+function rank(n: bin_t; t: trace_t): 0..2*BINS-1;
+begin
+  return 2 * n + t;
+end;
+
 function targets(access: access_t; b: buffer_t): boolean;
 begin
   return !isundefined(access.kind) & access.tracked & access.buffer = b;
 end;
 
+function targets_word(access: access_t; b: buffer_t; n: bin_t; t: trace_t): boolean;
+begin
+  return targets(access, b) & access.bin = n & access.trace = t;
+end;
+
 function in_flight(b: buffer_t): boolean;
 begin
-  return targets(adder, b) |
+  return exists d: delay_t do targets(adder[d], b) endexists |
          exists s: stage_t do targets(bus[s], b) endexists |
          (!isundefined(host_read.tracked) & host_read.tracked & host_read.buffer = b);
 end;
 
 function averaging_busy(): boolean;
 begin
-  return (!isundefined(adder.kind) & adder.tracked) |
+  return exists d: delay_t do
+           !isundefined(adder[d].kind) & adder[d].tracked
+         endexists |
          exists s: stage_t do
            !isundefined(bus[s].kind) & bus[s].owner = AVERAGING & bus[s].tracked
          endexists;
 end;
 
-function write_pending(b: buffer_t; n: bin_t): boolean;
+-- A read-modify-write on the bus counts as a pending write of its word.
+function write_pending(b: buffer_t; n: bin_t; t: trace_t): boolean;
 begin
-  return (targets(adder, b) & adder.bin = n) |
+  return exists d: delay_t do targets_word(adder[d], b, n, t) endexists |
          exists s: stage_t do
-           targets(bus[s], b) & bus[s].kind = WRITE & bus[s].bin = n
+           targets_word(bus[s], b, n, t) &
+           (bus[s].kind = WRITE | bus[s].owner = AVERAGING)
          endexists;
 end;
 
-function averaging_read_pending(b: buffer_t; n: bin_t): boolean;
+function averaging_read_pending(b: buffer_t; n: bin_t; t: trace_t): boolean;
 begin
   return exists s: stage_t do
-    targets(bus[s], b) & bus[s].kind = READ & bus[s].owner = AVERAGING & bus[s].bin = n
+    targets_word(bus[s], b, n, t) & bus[s].kind = READ & bus[s].owner = AVERAGING
   endexists;
 end;
 
-function earlier_write_behind(b: buffer_t; n: bin_t): boolean;
+function earlier_write_behind(b: buffer_t; n: bin_t; t: trace_t): boolean;
 begin
-  return (targets(adder, b) & adder.bin < n) |
+  return exists d: delay_t do
+           targets(adder[d], b) & rank(adder[d].bin, adder[d].trace) < rank(n, t)
+         endexists |
          exists s: stage_t do
-           s < LATENCY & targets(bus[s], b) & bus[s].kind = WRITE & bus[s].bin < n
+           s < LATENCY & targets(bus[s], b) & bus[s].kind = WRITE &
+           rank(bus[s].bin, bus[s].trace) < rank(n, t)
+         endexists;
+end;
+
+function final_write_in_flight(): boolean;
+begin
+  return exists d: delay_t do
+           !isundefined(adder[d].kind) & adder[d].tracked & adder[d].last
+         endexists |
+         exists s: stage_t do
+           !isundefined(bus[s].kind) & bus[s].tracked & bus[s].owner = AVERAGING &
+           bus[s].last
          endexists;
 end;
 
 function pipeline_empty(): boolean;
 begin
-  return isundefined(adder.kind) & forall s: stage_t do isundefined(bus[s].kind) endforall;
+  return forall d: delay_t do isundefined(adder[d].kind) endforall &
+         forall s: stage_t do isundefined(bus[s].kind) endforall;
 end;
 
 function keeps_average(tag: tag_t): boolean;
@@ -164,6 +209,19 @@ begin
       undefine header[b];
       undefine sram[b];
     end;
+  end;
+end;
+
+-- Step the frame to its next word
+procedure advance_frame();
+begin
+  if frame.next_trace = AVERAGE then
+    frame.next_trace := MAXHOLD;
+  elsif frame.next_bin = BINS - 1 then
+    undefine frame;
+  else
+    frame.next_bin := frame.next_bin + 1;
+    frame.next_trace := AVERAGE;
   end;
 end;
 
@@ -188,9 +246,9 @@ begin
       cover "write lands in a dropped buffer" true;
       return;
     end;
-    assert !earlier_write_behind(access.buffer, access.bin)
-      "bins of a frame written out of order";
-    sram[access.buffer][access.bin] := access.data;
+    assert !earlier_write_behind(access.buffer, access.bin, access.trace)
+      "words of a frame written out of order";
+    sram[access.buffer][access.bin][access.trace] := access.data;
     if access.last then
       header[accumulating].complete := true;
       if !isundefined(latest) then
@@ -202,7 +260,7 @@ begin
 
   elsif access.owner = AVERAGING then
 
-    -- take the old sum into the adder
+    -- take the old sum or maximum into the adder
     sum := access;
     sum.kind := WRITE;
     if !is_accumulating(access.buffer) then
@@ -210,15 +268,17 @@ begin
       undefine sum.data;
       return;
     end;
-    word := sram[access.buffer][access.bin];
-    assert word = access.data "read-modify-write reads a wrong old sum";
+    assert !isundefined(sram[access.buffer][access.bin][access.trace].frames)
+      "read-modify-write reads a word of an earlier average";
+    word := sram[access.buffer][access.bin][access.trace];
+    assert word = access.data "read-modify-write reads a wrong old word";
     sum.data.frames := word.frames + 1;
     sum.data.saturated := word.saturated | access.saturated;
 
   else
 
     -- check a host read against the average it was issued for
-    word := sram[access.buffer][access.bin];
+    word := sram[access.buffer][access.bin][access.trace];
     assert word = access.data "host read returns a wrong word";
     if !is_held(access.buffer) then
       cover "host read completes after release" true;
@@ -238,7 +298,7 @@ begin
   end;
   undefine frame;
   for s: stage_t do undefine bus[s]; end;
-  undefine adder;
+  for d: delay_t do undefine adder[d]; end;
   undefine host_read;
 end;
 
@@ -295,6 +355,7 @@ ruleset tag: tag_t; saturated: boolean; voided: boolean; choice: buffer_t do
     frame.first := header[accumulating].frames = 0;
     frame.closing := header[accumulating].frames + 1 = FRAMES_PER_AVERAGE;
     frame.next_bin := 0;
+    frame.next_trace := AVERAGE;
     header[accumulating].frames := header[accumulating].frames + 1;
     header[accumulating].overloaded := header[accumulating].overloaded | saturated;
     forget_free_buffers();
@@ -310,12 +371,14 @@ ruleset first: boolean do
     frame.tracked := false;
     frame.first := first;
     frame.next_bin := 0;
+    frame.next_trace := AVERAGE;
   end;
 end;
 
 -- Clock
--- One access enters the bus each cycle: the averaging write-back first,
--- then the next bin, then the host port.
+-- One access enters the bus each cycle: the write-back first, then the
+-- next word of the frame, then the host port. A read is written back
+-- exactly LATENCY + DELAY cycles after its issue.
 ruleset bin_ready: boolean do
   rule "clock"
     true
@@ -323,6 +386,7 @@ ruleset bin_ready: boolean do
   var issue: access_t;
       sum: access_t;
       finished: access_t;
+      delayed: array[delay_t] of access_t;
   begin
     undefine issue;
     undefine sum;
@@ -333,15 +397,15 @@ ruleset bin_ready: boolean do
       finish_access(finished, sum);
     end;
 
-    -- write back the sum from the adder
-    if !isundefined(adder.kind) then
-      issue := adder;
+    -- write back from the end of the delay line
+    if !isundefined(adder[DELAY].kind) then
+      issue := adder[DELAY];
       if issue.tracked then
-        assert !averaging_read_pending(issue.buffer, issue.bin)
+        assert !averaging_read_pending(issue.buffer, issue.bin, issue.trace)
           "write-back overtakes its own read";
       end;
 
-    -- feed the next bin of a channel 1 frame
+    -- feed the next word of a channel 1 frame
     elsif bin_ready & !isundefined(frame.tracked) & !frame.tracked then
       issue.owner := AVERAGING;
       issue.tracked := false;
@@ -350,21 +414,20 @@ ruleset bin_ready: boolean do
       else
         issue.kind := READ;
       end;
-      if frame.next_bin = BINS - 1 then
-        undefine frame;
-      else
-        frame.next_bin := frame.next_bin + 1;
-      end;
+      advance_frame();
 
-    -- feed the next bin of a channel 0 frame
+    -- feed the next word of a channel 0 frame
     elsif bin_ready & !isundefined(frame.tracked) then
       issue.owner := AVERAGING;
       issue.tracked := true;
       issue.buffer := frame.buffer;
       issue.bin := frame.next_bin;
+      issue.trace := frame.next_trace;
       issue.saturated := frame.saturated;
-      issue.last := frame.closing & frame.next_bin = BINS - 1;
+      issue.last := frame.closing & frame.next_bin = BINS - 1 &
+                    frame.next_trace = MAXHOLD;
       issue.data.tag := frame.tag;
+      issue.data.trace := frame.next_trace;
       if frame.first then
         issue.kind := WRITE;
         issue.data.frames := 1;
@@ -373,14 +436,10 @@ ruleset bin_ready: boolean do
         issue.kind := READ;
         issue.data.frames := frame.frames_before;
         issue.data.saturated := frame.overloaded_before;
-        assert !write_pending(issue.buffer, issue.bin)
+        assert !write_pending(issue.buffer, issue.bin, issue.trace)
           "read overtakes a pending write of the same word";
       end;
-      if frame.next_bin = BINS - 1 then
-        undefine frame;
-      else
-        frame.next_bin := frame.next_bin + 1;
-      end;
+      advance_frame();
 
     -- serve the host port
     elsif !isundefined(host_read.tracked) then
@@ -389,13 +448,18 @@ ruleset bin_ready: boolean do
       issue.tracked := host_read.tracked;
       if host_read.tracked then
         assert is_held(host_read.buffer) "host reads a buffer it does not hold";
-        assert !write_pending(host_read.buffer, host_read.bin)
+        assert !write_pending(host_read.buffer, host_read.bin, host_read.trace)
           "host read overtakes a pending write";
+        if host_read.trace = MAXHOLD & averaging_busy() then
+          cover "max-hold read while a pass runs" true;
+        end;
         issue.buffer := host_read.buffer;
         issue.bin := host_read.bin;
+        issue.trace := host_read.trace;
         issue.data.frames := FRAMES_PER_AVERAGE;
         issue.data.tag := header[host_read.buffer].tag;
         issue.data.saturated := header[host_read.buffer].overloaded;
+        issue.data.trace := host_read.trace;
       end;
       undefine host_read;
     end;
@@ -404,14 +468,21 @@ ruleset bin_ready: boolean do
       cover "host port waits behind averaging" true;
     end;
 
-    -- advance the pipeline
+    -- advance the bus and the delay line
     for s := LATENCY to 2 by -1 do
       bus[s] := bus[s - 1];
     end;
     bus[1] := issue;
-    adder := sum;
-    if !isundefined(adder.kind) & adder.tracked & isundefined(adder.data.frames) then
-      undefine adder;
+    delayed := adder;
+    for d: delay_t do
+      if d = 1 then
+        adder[d] := sum;
+      else
+        adder[d] := delayed[d - 1];
+      end;
+    end;
+    if !isundefined(adder[1].kind) & adder[1].tracked & isundefined(adder[1].data.frames) then
+      undefine adder[1];
     end;
     forget_free_buffers();
   end;
@@ -438,6 +509,9 @@ begin
   if isundefined(latest) then
     cover "hold refused with no latest" true;
     return;
+  end;
+  if final_write_in_flight() then
+    cover "hold while the last max-hold write is in flight" true;
   end;
   if !isundefined(bus[LATENCY].kind) & bus[LATENCY].tracked &
      bus[LATENCY].kind = WRITE & bus[LATENCY].last then
@@ -466,7 +540,7 @@ begin
   forget_free_buffers();
 end;
 
-ruleset n: bin_t do
+ruleset n: bin_t; t: trace_t do
   rule "host read"
     !isundefined(held) & isundefined(host_read.tracked)
   ==>
@@ -474,6 +548,7 @@ ruleset n: bin_t do
     host_read.tracked := true;
     host_read.buffer := held;
     host_read.bin := n;
+    host_read.trace := t;
   end;
 end;
 
@@ -494,10 +569,10 @@ invariant "finished averages match their headers"
   forall b: buffer_t do
     (is_latest(b) | is_held(b)) ->
     (header[b].complete & header[b].frames = FRAMES_PER_AVERAGE &
-     forall n: bin_t do
-       sram[b][n].frames = FRAMES_PER_AVERAGE & sram[b][n].tag = header[b].tag &
-       sram[b][n].saturated = header[b].overloaded
-     endforall)
+     forall n: bin_t do forall t: trace_t do
+       sram[b][n][t].frames = FRAMES_PER_AVERAGE & sram[b][n][t].tag = header[b].tag &
+       sram[b][n][t].saturated = header[b].overloaded & sram[b][n][t].trace = t
+     endforall endforall)
   endforall;
 
 invariant "a free buffer is always there for a new average"
