@@ -217,3 +217,55 @@ Second reading
      - Model discrimination test with a voided average, and the
        discrimination unit testbench cases of a voided average and of an
        epoch change during a pass.
+
+Max-hold change
+---------------
+
+The max-hold change was reviewed in the same way before its RTL, against the
+requirements, the change's plan and the first release's documents. The bus
+schedule, pass time, arbiter wait, ring depth, float compare, first and last
+frames, voided, abandoned and overloaded averages, a lost clock in mid-pass,
+host holds and reads under full load, the discrimination tap and the block
+RAM and timing budgets were worked through and found sound. The cases below
+are the faults that were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The host holds channel 0 and sends READ_SPECTRUM at 0x108000. The
+       top-level decoder routes only 0x100000 to 0x107FFF to the averaging
+       unit, so the read ends with a bus error. Widening the unit's own
+       decode alone returns the average, because the unit forces trace bit
+       12 of the SRAM address to zero.
+     - low
+     - The decoder routes 0x100000 to 0x10FFFF to the averaging unit, and
+       the unit takes trace bit 12 from address bit 15.
+     - Top-level case that reads both windows of a held buffer over the
+       network under full load, each compared with the model's trace, and
+       the averaging unit testbench's reads of both windows.
+   * - M2
+     - The sustained-rate run added every measured pass once more to stand
+       for the max-hold pass. With the real max-hold pass it would double
+       191 us passes again, and at 260 us it would report 2,508 samples
+       against 2,047 and fail a sound ring.
+     - low
+     - The run checks its measured worst frame wait directly against the
+       2,047 spare samples. The 1,866 us of the specification stays the
+       design figure.
+     - The sustained-rate run of the second release, with its measured wait
+       and margin.
+   * - M3
+     - The requirements' load of under 40% of the SRAM at 70% efficiency is
+       the load of the average alone. With four accesses per bin the load is
+       79% at 70% and 58% of ``clk_core`` on the measured schedule.
+     - note
+     - No change. The specification records the arithmetic beside the
+       requirements' figure (section Rates and buffer depths).
+     - The sustained-rate run, which measures the pass time and bus load.

@@ -2,10 +2,11 @@ Averaging unit and SRAM
 =======================
 
 ``ssa_avg`` sums the power spectra from the FFT engine into the external
-1M x 36 ZBT SRAM, one 36-bit float word per bin, keeps three buffers per
-channel in the roles of the specification (accumulating, latest, held and
-free) and serves the host's reads of held spectra. It is built from four
-modules in ``rtl/avg``:
+1M x 36 ZBT SRAM, one 36-bit float word per bin, and keeps beside each sum
+the max-hold trace, the largest single-frame power of the bin. It keeps three
+buffers per channel in the roles of the specification (accumulating, latest,
+held and free), each with both traces, and serves the host's reads of held
+spectra and max-hold traces. It is built from four modules in ``rtl/avg``:
 
 * ``ssa_avg``: frame decisions, buffer roles, headers, the bus schedule,
   the register bus slave and the discrimination tap.
@@ -36,19 +37,23 @@ its tag and the channel's average in progress:
      - The frame is dropped and the average in progress of its channel is
        voided. The next clean frame opens a new average.
    * - Same tuning and epoch as the average in progress
-     - Each bin is read, added to the new power and written back. If this
-       frame makes N frames, the average completes at the end of its pass.
+     - Both words of each bin are read. The sum with the new power goes to
+       the average trace and the larger of the old word and the new power to
+       the max-hold trace. If this frame makes N frames, the average
+       completes at the end of its pass.
    * - Any other tag, of the channel's current tuning
      - The average in progress, if any, is voided (abandoned), and a new
-       average opens in a free buffer. Its first frame is written without a
-       read. N and the channel's settings are copied into its header now.
+       average opens in a free buffer. Its first frame writes its power to
+       both traces without a read, so nothing of the buffer's previous
+       average survives. N and the channel's settings are copied into its
+       header now.
    * - Any other tag, of a tuning that is no longer current
      - The frame is dropped and the average in progress is left alone,
        because the header would otherwise take the settings of another
        tuning.
 
-A frame with saturated samples is summed like any other and counts in the
-header's saturated frames. The channel's current tuning is
+A frame with saturated samples is summed and enters the max-hold trace like
+any other, and counts in the header's saturated frames. The channel's current tuning is
 ``channel_settings[channel].tuning``. A value of ``frames_per_average`` of 0
 counts as 1 and one above 1,024 as 1,024.
 
@@ -60,34 +65,37 @@ the previous held one. A release (``CONTROL`` = 2) frees the held buffer.
 
 The first bin is decided two cycles after it is taken. The unit takes the
 first bin of a frame only when the previous pass has ended, that is when its
-last write has landed in the SRAM, so a read of a new frame can never
-overtake a write of the previous one and the roles are settled before a
-frame is decided. This costs about 25 cycles per frame.
+last write, the max-hold word of the last bin, has landed in the SRAM. A read
+of a new frame can therefore never overtake a write of the previous one in
+either trace, and the roles are settled before a frame is decided.
 
 Bus schedule
 ~~~~~~~~~~~~
 
-The SRAM bus repeats a period of 35 cycles: 16 read slots, one idle cycle,
-16 write slots and two idle cycles. The idle cycles are the turnaround that
+The SRAM bus repeats a period of 67 cycles: 32 read slots, one idle cycle,
+32 write slots and two idle cycles. The idle cycles are the turnaround that
 the bus needs (External interface timing budgets, section SRAM, Bus
 turnaround): one idle cycle from a read to a write and two from a write to a
-read. A bin is read in read slot i and its sum is written in write slot i of
-the same period, 17 cycles later. The earliest the sum can be written is 11
-cycles after the read (7 for the read latency, 3 for the adder, 1 to issue
-the write), so the sum waits 6 more cycles in a delay line. Because a read
-and its write are in fixed slots, they never collide with another bin's
-access.
+read. A bin takes a pair of read slots, 2i for its average word and 2i + 1
+for its max-hold word (``launch`` and ``launch_max``), and each word is
+written in write slot 33 cycles after its read. The earliest a result can be
+written is 11 cycles after the read (7 for the read latency, 3 for the adder,
+1 to issue the write), so it waits 22 more cycles in a delay line of
+flip-flops. The compare of the max-hold word sits beside the adder and is
+padded to its three stages, and a trace bit in the delay line picks the
+result and bit 12 of the write address. Because a read and its write are in
+fixed slots, they never collide with another access.
 
-The bus carries 32 accesses in 35 cycles, 91 % of its cycles, and the unit
-takes 16 bins per 35 cycles, in bursts of up to 16 in consecutive cycles.
-A pass over a 4,096-bin frame takes 256 periods, 8,960 cycles, plus the
-frame overhead. The testbench measures 9,034 cycles per frame on back-to-back
-frames (100 us at 90 MHz). At the worst case of eight channels at D = 64 and
-50 % overlap, 3,052 frames per second, the passes take 27.6 M cycles per
-second, 31 % of ``clk_core``.
+The bus carries 64 accesses in 67 cycles, 95.5 % of its cycles, and the unit
+takes 16 bins per 67 cycles, one every other cycle in bursts of up to 16.
+A pass over a 4,096-bin frame takes 256 periods, 17,152 cycles, plus the
+frame overhead. At the worst case of eight channels at D = 64 and 50 %
+overlap, 3,052 frames per second, the passes take about 58 % of
+``clk_core``. The pass end waits for the max-hold write of the last bin, one
+cycle after its average write, so the drain counter starts at ``launch_max``.
 
 The discrimination tap carries each sum of the final frame of an average as
-it is written, in bin order. ``tap_tag`` is the tag of the average: its
+it is written, in bin order. Max-hold writes are not on the tap. ``tap_tag`` is the tag of the average: its
 channel, tuning and epoch, the first sample index of its first frame, its
 saturated frame count in ``saturated`` and zero in ``errors``. After the pass
 ``average_done`` or ``average_void`` pulses once per average with its
@@ -99,10 +107,11 @@ Host port
 The unit answers the register bus for its region (Interface description,
 section Register map). Registers and headers of held buffers are read from
 core registers and a header memory. A spectrum read (0x100000 + 4,096 x
-channel + bin) goes to the SRAM in a read slot that the averaging pass leaves
-free. A read that has waited 40 cycles (``HOST_WAIT_LIMIT``) makes the pass
-skip one read slot, so it always finishes. The longest bus access in the
-testbench, during a full-rate pass, took 70 cycles.
+channel + bin) or a max-hold read (0x108000 + 4,096 x channel + bin) goes to
+the SRAM in a read slot that the averaging pass leaves free, with address bit
+15 as trace bit 12 of the SRAM address. A read that has waited 40 cycles
+(``HOST_WAIT_LIMIT``) holds back the pass's next pair of read slots, so it
+always finishes.
 
 .. list-table:: Register behaviour that the interface description leaves open
    :header-rows: 1
@@ -115,7 +124,7 @@ testbench, during a full-rate pass, took 70 cycles.
        bits 7:4 the low bits of the frames summed so far (zero with no
        average in progress)
    * - ``CONTROL`` write of a value other than 1 or 2, a write to any other
-       register or to the spectrum window, a request with both ``read`` and
+       register or to either spectrum window, a request with both ``read`` and
        ``write`` set, offsets 8 to 15, addresses 0x000280 to 0x0002FF
      - bus error
    * - Release with nothing held
@@ -197,7 +206,7 @@ Ports
        read data
    * - ``BURST``
      - 16
-     - read and write slots per period
+     - bins per period, each with two read and two write slots
    * - ``HOST_WAIT_LIMIT``
      - 40
      - cycles a host read waits before the pass leaves it a slot
@@ -277,12 +286,16 @@ Where requests meet
        decided after the pass drains.
    * - A hold in the cycle in which an average completes
      - The hold waits one cycle and takes the new latest buffer.
-   * - A release while a spectrum read is in flight
+   * - A release while a spectrum or max-hold read is in flight
      - Cannot happen at this port: the bus holds one request until its
        response, so the read completes with the held contents first.
-   * - A spectrum read during a pass
+   * - A spectrum or max-hold read during a pass
      - It waits for a free read slot, at most about 40 cycles plus a
        period.
+   * - A hold in the cycle in which the last max-hold write of a final frame
+       is issued
+     - The average completes only at the end of the pass, after the drain,
+       so the hold takes the previous latest buffer.
    * - Two voids of one channel while its first void event still waits
        behind others (``void_all`` followed within eight cycles by another
        void of that channel)
@@ -336,16 +349,56 @@ Verification
 ------------
 
 ``tb/unit/avg/run.sh`` builds the Verilator testbench with the project's
-``ODDRX1F``, ``IDDRX1F`` and ``BB`` models and runs it in about 10 seconds.
-It compares every word written to the SRAM, every tap word, every event and
-every bus response with a reference built on the model's ``float_add``, and
-the sums of complete 4,096-bin averages with the model's ``Averager``. It
-covers N = 1, 2, 4 and 16, tag and epoch changes, late frames of an old
-tuning, errored and saturated frames, ``abort`` at six points of a frame,
-``void_all`` between and inside frames, a frame without its last bin, holds,
-releases and spectrum reads during full-rate passes, refused accesses, and a
-reset in mid-traffic with a bin and a bus request presented in the first
-cycle after it.
+``ODDRX1F``, ``IDDRX1F`` and ``BB`` models and runs it in about 16 seconds.
+It compares every word written to the SRAM, in both traces, every tap word,
+every event and every bus response with a reference built on the model's
+``float_add`` and ``float_max``, and both traces of complete 4,096-bin
+averages with the model's ``Averager``, read from the SRAM model after
+``average_done``. It checks in every case that no first bin is taken and no
+``average_done`` comes before the SRAM edge that takes the last write of the
+previous pass. It covers N = 1, 2, 4, 8, 16 and 1,024 (the last on 256 bins,
+and on all 4,096 with ``run.sh full``), tag and epoch changes, late frames of
+an old tuning, errored and saturated frames, ``abort`` at six points of a
+frame, ``void_all`` between and inside frames, a frame without its last bin,
+holds, releases and reads of both windows during full-rate passes, refused
+accesses, and a reset in mid-traffic with a bin and a bus request presented
+in the first cycle after it.
+
+The max-hold cases are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - What is checked
+   * - N = 1
+     - three frames, both traces equal to each frame and to each other
+   * - N = 1,024
+     - a saturated spur in one frame and a zero in another, both traces
+       equal to the model
+   * - strong single frame among N = 8
+     - the max-hold word of the spur bin equals the spur, 9.03 dB above
+       the mean
+   * - buffer reuse
+     - averages in buffers 0, 1 and 0, and the spur of the first leaves no
+       trace in the third
+   * - abandoned and voided averages
+     - a new average in the same buffer after each, with no stale maximum
+   * - hold at the last max-hold write
+     - a hold whose ``ready`` comes at the edge that lands the last
+       max-hold write, or one edge before it, takes the previous average,
+       and a hold one or two cycles after ``average_done`` the new one
+   * - both windows under load
+     - 300 reads alternating between the windows during full-rate passes,
+       each equal to the model, then a release between the windows, after
+       which both end with a bus error
+   * - pass time
+     - six back-to-back frames take 17,152 to 17,400 cycles each (17,185.5
+       measured, 190.9 us), and the top word of both windows reads back
+
+The longest host read during full-rate passes took 67 cycles in either
+window.
 
 The SRAM model (``tb/unit/avg/sram_model.cpp``) works at the pins, half a
 ``clk_core`` cycle at a time, with the budget's figures as parameters. It
@@ -357,7 +410,10 @@ edge. The testbench first runs the model on bad pin sequences and expects
 each error. Planted faults in the RTL (a wrong saturation limit, a one-cycle
 output enable, one idle cycle less, ``READ_LATENCY`` = 8, a buffer choice
 that ignores the held one, host reads outside free slots, an inverted
-``sram_clk``, a missing ``abort`` and others) each fail the testbench.
+``sram_clk``, a missing ``abort`` and others) each fail the testbench. For
+the max-hold trace, the smaller word kept, both traces on the tap, the window
+bit ignored, a first frame that reads its max-hold word, and a pass that ends
+one or two edges before its last write lands each fail it.
 
 Known limits
 ------------

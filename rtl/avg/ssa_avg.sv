@@ -54,17 +54,23 @@ module ssa_avg #(
 
     import ssa_pkg::*;
 
-    // A period of the bus schedule is BURST read slots, one idle cycle, BURST
-    // write slots and two idle cycles, the turnaround that the SRAM bus needs
-    // between reads and writes. Each write takes the write slot of its own
-    // read, in the same period or a later one.
-    localparam int PERIOD         = 2 * BURST + 3;
+    // A period of the bus schedule is 2 x BURST read slots, one idle cycle,
+    // 2 x BURST write slots and two idle cycles, the turnaround that the SRAM
+    // bus needs between reads and writes. A bin takes a pair of slots, the
+    // average word in the even one and the max-hold word in the odd one. Each
+    // write takes the write slot of its own read, in the same period or a
+    // later one.
+    localparam int SLOTS          = 2 * BURST;
+    localparam int PERIOD         = 2 * SLOTS + 3;
     localparam int SLOT_BITS      = $clog2(PERIOD);
     localparam int EARLIEST_WRITE = READ_LATENCY + 4;
-    localparam int PERIODS_LATER  = EARLIEST_WRITE > BURST + 1 ? (EARLIEST_WRITE - BURST - 2) / PERIOD + 1 : 0;
-    localparam int WRITE_DELAY    = BURST + 1 + PERIOD * PERIODS_LATER;
+    localparam int PERIODS_LATER  = EARLIEST_WRITE > SLOTS + 1 ? (EARLIEST_WRITE - SLOTS - 2) / PERIOD + 1 : 0;
+    localparam int WRITE_DELAY    = SLOTS + 1 + PERIOD * PERIODS_LATER;
     localparam int SUM_PAD        = WRITE_DELAY - EARLIEST_WRITE;
-    localparam int DRAIN_CYCLES   = WRITE_DELAY + 2;
+    // The SRAM takes a write six edges after it leaves the delay line. The
+    // drain ends the pass one edge after that, so nothing that waits for the
+    // pass end can see the SRAM before its last write.
+    localparam int DRAIN_CYCLES   = WRITE_DELAY + 4;
     localparam int DRAIN_BITS     = $clog2(DRAIN_CYCLES + 1);
 
     typedef enum logic [2:0] {IDLE, FETCH, APPLY, STREAM, DRAIN, PASS_END} pass_state_t;
@@ -115,7 +121,7 @@ module ssa_avg #(
         else     slot <= slot == SLOT_BITS'(PERIOD - 1) ? '0 : slot + 1'b1;
     end
 
-    assign read_phase = slot < SLOT_BITS'(BURST);
+    assign read_phase = slot < SLOT_BITS'(SLOTS);
 
     // accept nothing in the cycle that leaves reset
     logic running;
@@ -160,13 +166,14 @@ module ssa_avg #(
     logic [6:1] header_pending;
 
     logic launch;
+    logic launch_max;
     logic take;
     logic cut;
     logic drop_frame;
     logic kill;
 
-    assign launch     = state == STREAM && s0_valid && read_phase && !host_yield;
-    assign bin_ready  = running && (state == IDLE || (state == STREAM && in_frame && (!s0_valid || launch)));
+    assign launch     = state == STREAM && s0_valid && read_phase && !slot[0] && !host_yield;
+    assign bin_ready  = running && (state == IDLE || (state == STREAM && in_frame && (!s0_valid || launch_max)));
     assign take       = bin_valid && bin_ready;
     assign cut        = take && bin_first && state == STREAM && !void_all && !abort;
     assign drop_frame = (abort && in_frame) || void_all;
@@ -211,10 +218,10 @@ module ssa_avg #(
                         if (take) begin
                             s0_valid <= 1'b1;
                             in_frame <= !bin_last;
-                        end else if (launch) begin
+                        end else if (launch_max) begin
                             s0_valid <= 1'b0;
                         end
-                        if (launch && s0_last) state <= DRAIN;
+                        if (launch_max && s0_last) state <= DRAIN;
                     end
                 end
 
@@ -246,10 +253,16 @@ module ssa_avg #(
         end
     end
 
-    // wait out the last write of a pass before the next frame reads
+    // read the max-hold word in the slot after the average word
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) launch_max <= 1'b0;
+        else     launch_max <= launch && !kill;
+    end
+
+    // wait out the last max-hold write of a pass before the next frame reads
     always_ff @(posedge clk or posedge rst) begin
         if (rst)                                drain_count <= '0;
-        else if (launch && mode != DISCARD)     drain_count <= DRAIN_BITS'(DRAIN_CYCLES);
+        else if (launch_max && mode != DISCARD) drain_count <= DRAIN_BITS'(DRAIN_CYCLES);
         else if (drain_count != '0)             drain_count <= drain_count - 1'b1;
     end
 
@@ -498,6 +511,7 @@ module ssa_avg #(
 
     // carry bins from the read slot to the write slot
     logic [WRITE_DELAY-1:0] line_valid;
+    logic [WRITE_DELAY-1:0] line_trace;
     logic [WRITE_DELAY-1:0] line_accumulate;
     logic [WRITE_DELAY-1:0] line_tap;
     logic [WRITE_DELAY-1:0] line_first;
@@ -508,10 +522,11 @@ module ssa_avg #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst)       line_valid <= '0;
         else if (kill) line_valid <= '0;
-        else           line_valid <= {line_valid[WRITE_DELAY-2:0], launch && mode != DISCARD};
+        else           line_valid <= {line_valid[WRITE_DELAY-2:0], (launch || launch_max) && mode != DISCARD};
     end
 
     always_ff @(posedge clk) begin
+        line_trace      <= {line_trace[WRITE_DELAY-2:0], launch_max};
         line_accumulate <= {line_accumulate[WRITE_DELAY-2:0], mode == ACCUMULATE};
         line_tap        <= {line_tap[WRITE_DELAY-2:0], final_frame};
         line_first      <= {line_first[WRITE_DELAY-2:0], s0_first};
@@ -524,25 +539,37 @@ module ssa_avg #(
 
     // add the old sum, or zero for the first frame
     logic [35:0] read_data;
-    power_t      old_sum;
+    power_t      old_word;
     power_t      sum;
+    power_t      result;
     power_t      write_sum;
 
-    assign old_sum = line_accumulate[READ_LATENCY] ? power_t'(read_data) : '0;
+    assign old_word = line_accumulate[READ_LATENCY] ? power_t'(read_data) : '0;
 
     ssa_float_add adder (
         .clk (clk),
-        .a   (old_sum),
+        .a   (old_word),
         .b   (line_power[READ_LATENCY]),
         .sum (sum)
     );
 
+    // keep the larger word, in step with the adder
+    power_t larger [3];
+
+    always_ff @(posedge clk) begin
+        larger[0] <= old_word > line_power[READ_LATENCY] ? old_word : line_power[READ_LATENCY];
+        larger[1] <= larger[0];
+        larger[2] <= larger[1];
+    end
+
+    assign result = line_trace[READ_LATENCY + 3] ? larger[2] : sum;
+
     if (SUM_PAD == 0) begin : g_no_pad
-        assign write_sum = sum;
+        assign write_sum = result;
     end else begin : g_pad
         power_t sum_delay [SUM_PAD];
         always_ff @(posedge clk) begin
-            sum_delay[0] <= sum;
+            sum_delay[0] <= result;
             for (int i = 1; i < SUM_PAD; i++) sum_delay[i] <= sum_delay[i-1];
         end
         assign write_sum = sum_delay[SUM_PAD-1];
@@ -553,12 +580,13 @@ module ssa_avg #(
     logic        avg_write;
     logic [19:0] avg_address;
 
-    assign avg_read    = launch && mode == ACCUMULATE;
+    assign avg_read    = (launch || launch_max) && mode == ACCUMULATE;
     assign avg_write   = line_valid[WRITE_DELAY-1];
-    assign avg_address = {2'b00, channel, buffer, 1'b0, avg_write ? line_bin[WRITE_DELAY-1] : s0_bin};
+    assign avg_address = avg_write ? {2'b00, channel, buffer, line_trace[WRITE_DELAY-1], line_bin[WRITE_DELAY-1]}
+                                   : {2'b00, channel, buffer, launch_max, s0_bin};
 
-    // drive the discrimination tap
-    assign tap_valid = avg_write && line_tap[WRITE_DELAY-1];
+    // drive the discrimination tap with the average trace
+    assign tap_valid = avg_write && line_tap[WRITE_DELAY-1] && !line_trace[WRITE_DELAY-1];
     assign tap_bin   = line_bin[WRITE_DELAY-1];
     assign tap_sum   = write_sum;
     assign tap_first = line_first[WRITE_DELAY-1];
@@ -588,7 +616,7 @@ module ssa_avg #(
     logic [3:0]  register_word;
 
     assign register_region = host_address[23:8] == 16'h0002 && !host_address[7];
-    assign spectrum_region = host_address[23:15] == 9'h020;
+    assign spectrum_region = host_address[23:16] == 8'h10;
     assign register_word   = host_address[3:0];
 
     always_ff @(posedge clk or posedge rst) begin
@@ -694,8 +722,8 @@ module ssa_avg #(
         end
         if (host_state == H_DECODE) begin
             header_read_address <= {host_address[6:4], held_buffer[host_address[6:4]], host_address[2:0]};
-            host_sram_address   <= {2'b00, host_address[14:12], held_buffer[host_address[14:12]], 1'b0,
-                                    host_address[11:0]};
+            host_sram_address   <= {2'b00, host_address[14:12], held_buffer[host_address[14:12]],
+                                    host_address[15], host_address[11:0]};
         end
     end
 
@@ -732,7 +760,7 @@ module ssa_avg #(
         .avg_write       (avg_write),
         .avg_address     (avg_address),
         .avg_write_data  (write_sum),
-        .host_slot       (read_phase && !launch),
+        .host_slot       (read_phase && !launch && !launch_max),
         .host_read       (host_state == H_SRAM),
         .host_address    (host_sram_address),
         .host_grant      (host_grant),

@@ -1,7 +1,7 @@
 // Core control registers and bus decoder
 
 module ssa_control #(
-    parameter logic [31:0] VERSION = 32'h0001_0000
+    parameter logic [31:0] VERSION = 32'h0002_0000
 ) (
     input  logic                       clk,
     input  logic                       rst,
@@ -63,7 +63,7 @@ module ssa_control #(
     logic       access;
 
     assign access = request.read || request.write;
-    assign is_avg = request.address[23:8] == 16'h0002 || request.address[23:15] == 9'h020;
+    assign is_avg = request.address[23:8] == 16'h0002 || request.address[23:16] == 8'h10;
     assign is_rx = request.address[23:12] == 12'h004;
     assign is_local = request.address[23:9] == 15'h0000;
     assign is_sched = request.address[23:8] == 16'h0008 || request.address[23:12] == 12'h001

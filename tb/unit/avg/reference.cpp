@@ -6,8 +6,8 @@
 
 namespace ssa::tb {
 
-uint32_t sram_address(int channel, int buffer, int bin) {
-    return (uint32_t(channel) << 15) | (uint32_t(buffer) << 13) | uint32_t(bin);
+uint32_t sram_address(int channel, int buffer, int trace, int bin) {
+    return (uint32_t(channel) << 15) | (uint32_t(buffer) << 13) | (uint32_t(trace) << 12) | uint32_t(bin);
 }
 
 uint32_t Header::word(int register_offset) const {
@@ -95,15 +95,27 @@ void Reference::apply(const Decision& d, const Tag& tag, const Settings& setting
     average_tag.epoch = c.acc.epoch;
     average_tag.first_index = c.acc.first_index;
     average_tag.saturated = uint32_t(c.acc.saturated);
+
+    // write each bin's average word, then its max-hold word
     for (size_t i = 0; i < bins.size(); ++i) {
-        const uint32_t address = sram_address(tag.channel, d.buffer, bins[i].index);
-        uint64_t value = bins[i].power;
-        if (d.mode == Decision::Mode::Accumulate) value = model::float_add(memory[address], bins[i].power);
-        memory[address] = value;
-        writes.push_back({address, value, frame});
-        if (d.final) taps.push_back({bins[i].index, value, i == 0, i + 1 == bins.size(), average_tag, frame});
+        const uint32_t average = sram_address(tag.channel, d.buffer, kAverageTrace, bins[i].index);
+        const uint32_t max_hold = sram_address(tag.channel, d.buffer, kMaxHoldTrace, bins[i].index);
+        uint64_t sum = bins[i].power;
+        uint64_t larger = bins[i].power;
+        if (d.mode == Decision::Mode::Accumulate) {
+            sum = model::float_add(memory[average], bins[i].power);
+            larger = model::float_max(memory[max_hold], bins[i].power);
+        }
+        memory[average] = sum;
+        memory[max_hold] = larger;
+        writes.push_back({average, sum, frame});
+        writes.push_back({max_hold, larger, frame});
+        if (d.final) taps.push_back({bins[i].index, sum, i == 0, i + 1 == bins.size(), average_tag, frame});
     }
-    if (d.final) c.completion_pending = true;
+    if (d.final) {
+        c.completion_pending = true;
+        c.final_frame = frame;
+    }
 }
 
 bool Reference::complete(int channel) {

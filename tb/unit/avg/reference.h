@@ -71,7 +71,10 @@ struct Decision {
     int n = 1;
 };
 
-uint32_t sram_address(int channel, int buffer, int bin);
+constexpr int kAverageTrace = 0;
+constexpr int kMaxHoldTrace = 1;
+
+uint32_t sram_address(int channel, int buffer, int trace, int bin);
 
 // Buffer roles, headers, counts and expected SRAM contents, following the
 // specification with the rules of the unit's documentation for what it
@@ -101,6 +104,7 @@ public:
         bool acc_valid = false;
         int acc_buffer = 0;
         bool completion_pending = false;
+        uint64_t final_frame = 0;
         Header acc;
         bool latest_valid = false;
         int latest_buffer = 0;

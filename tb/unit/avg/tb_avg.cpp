@@ -1,6 +1,7 @@
 // Averaging unit testbench
 
 #include <algorithm>
+#include <cmath>
 #include <cstdint>
 #include <cstdio>
 #include <deque>
@@ -29,6 +30,7 @@ namespace {
 constexpr uint64_t kFloatMask = (uint64_t(1) << 36) - 1;
 constexpr uint32_t kRegisters = 0x000200;
 constexpr uint32_t kSpectrum = 0x100000;
+constexpr uint32_t kMaxHold = 0x108000;
 
 void put_bits(uint32_t* words, int low, int width, uint64_t value) {
     for (int i = 0; i < width; ++i) {
@@ -64,7 +66,7 @@ struct Frame {
 };
 
 struct HostOp {
-    enum class Kind { Hold, Release, Header, Status, Counts, Spectrum, Refused } kind = Kind::Refused;
+    enum class Kind { Hold, Release, Header, Status, Counts, Spectrum, MaxHold, Refused } kind = Kind::Refused;
     int channel = 0;
     int word = 0;
     int bin = 0;
@@ -72,6 +74,27 @@ struct HostOp {
     uint32_t data = 0;
     bool read = true;
     bool write = false;
+    std::optional<uint64_t> model;   // the word the read must return, from the model
+};
+
+enum class Early { Take, Completion };
+
+struct Response {
+    HostOp op;
+    uint64_t start = 0;
+    uint64_t ready = 0;
+    bool error = false;
+    uint64_t data = 0;
+};
+
+// an average as the unit completed it: tap words and both traces in the SRAM
+struct Completion {
+    int channel = 0;
+    int buffer = 0;
+    uint64_t cycle = 0;
+    std::vector<uint64_t> taps;
+    std::vector<uint64_t> average;
+    std::vector<uint64_t> max_hold;
 };
 
 class Bench {
@@ -95,6 +118,7 @@ public:
     // stimulus
     void frame(const Frame& f) { frames_.push_back(f); }
     void host(const HostOp& op) { host_ops_.push_back(op); }
+    void host_at(uint64_t cycle, const HostOp& op) { planned_ops_.push_back({cycle, op}); }
     void void_all_after(uint64_t cycles) { void_at_.push_back(cycle_ + cycles); }
     void stall(double valid_probability) { valid_probability_ = valid_probability; }
 
@@ -105,15 +129,17 @@ public:
         while (cycle_ - start < limit) {
             tick();
             const bool busy = !frames_.empty() || active_ || !host_ops_.empty() || host_active_ || pending_first_ ||
-                              !void_at_.empty() || outstanding();
+                              !void_at_.empty() || !planned_ops_.empty() || outstanding();
             quiet = busy ? 0 : quiet + 1;
             if (quiet > 64) {
                 flush_cut();
+                report_early();
                 return true;
             }
         }
         fail("timed out after " + std::to_string(limit) + " cycles");
         flush_cut();
+        report_early();
         return false;
     }
 
@@ -136,8 +162,10 @@ public:
         active_.reset();
         pending_first_.reset();
         host_ops_.clear();
+        planned_ops_.clear();
         host_active_ = false;
         void_at_.clear();
+        drained_check_.reset();
         in_frame_ = false;
         top_->bin_valid = 0;
         top_->bus_select = 0;
@@ -156,6 +184,10 @@ public:
     SramModel& sram() { return *sram_; }
     uint64_t cycle() const { return cycle_; }
     uint64_t host_worst_latency() const { return host_worst_; }
+    uint64_t trace_read_worst(bool max_hold) const { return trace_worst_[max_hold]; }
+    const std::vector<Response>& responses() const { return responses_; }
+    const std::vector<Completion>& completions() const { return completions_; }
+    const std::vector<std::pair<uint64_t, uint32_t>>& write_log() const { return write_log_; }
     uint64_t taps_seen() const { return taps_seen_; }
     uint64_t bus_accesses() const { return bus_accesses_; }
     uint64_t writes_seen() const { return writes_seen_; }
@@ -236,6 +268,14 @@ private:
     void on_write(uint32_t address, uint64_t data) {
         if (cycle_ <= ignore_writes_until_) return;
         ++writes_seen_;
+
+        // the SRAM took the data at the previous rising edge
+        write_log_.push_back({cycle_ - 1, address});
+        for (int kind = 0; kind < 2; ++kind) {
+            if (early_[kind] > 0 && early_landing_[kind] == 0 && early_write_[kind].first == address) {
+                early_landing_[kind] = cycle_ - 1;
+            }
+        }
         auto& expected = reference_.writes;
         while (!expected.empty() && cut_frames_.count(expected.front().frame) &&
                (expected.front().address != address || expected.front().data != data)) {
@@ -261,7 +301,13 @@ private:
         // events
         if (top_->average_done) {
             const int channel = top_->average_channel;
-            if (!reference_.complete(channel)) fail("average_done for channel " + std::to_string(channel) + " not due");
+            const uint64_t final_frame = reference_.channels[channel].final_frame;
+            if (!reference_.complete(channel)) {
+                fail("average_done for channel " + std::to_string(channel) + " not due");
+            } else {
+                check_pass_ended(final_frame, Early::Completion);
+                completions_.push_back(snapshot(channel));
+            }
             completed_taps_.push_back(current_taps_[channel]);
             current_taps_[channel].clear();
         }
@@ -325,6 +371,11 @@ private:
         const HostOp& op = host_op_;
         ++bus_accesses_;
         host_worst_ = std::max(host_worst_, cycle_ - host_start_);
+        if (op.kind == HostOp::Kind::Spectrum || op.kind == HostOp::Kind::MaxHold) {
+            const bool max_hold = op.kind == HostOp::Kind::MaxHold;
+            trace_worst_[max_hold] = std::max(trace_worst_[max_hold], cycle_ - host_start_);
+        }
+        responses_.push_back({op, host_start_, cycle_, error, data});
         bool want_error = false;
         uint64_t want = 0;
         auto& channel = reference_.channels[op.channel];
@@ -345,10 +396,12 @@ private:
                 want = reference_.counts(op.channel);
                 break;
             case HostOp::Kind::Spectrum:
+            case HostOp::Kind::MaxHold:
                 if (!channel.held_valid) {
                     want_error = true;
                 } else {
-                    want = reference_.memory[sram_address(op.channel, channel.held_buffer, op.bin)];
+                    const int trace = op.kind == HostOp::Kind::MaxHold ? kMaxHoldTrace : kAverageTrace;
+                    want = reference_.memory[sram_address(op.channel, channel.held_buffer, trace, op.bin)];
                 }
                 break;
             case HostOp::Kind::Refused:
@@ -361,6 +414,65 @@ private:
                           op.write ? "write" : "read", op.address, error, (unsigned long long)data, want_error,
                           (unsigned long long)want);
             fail(text);
+        }
+        if (op.model && (error || data != *op.model)) {
+            char text[160];
+            std::snprintf(text, sizeof text, "bus read %06x: error %d data %09llx, the model's word %09llx", op.address,
+                          error, (unsigned long long)data, (unsigned long long)*op.model);
+            fail(text);
+        }
+    }
+
+    // No write of the frame or of an earlier one may still be on its way.
+    // The first case is followed to the edge at which its write lands, and
+    // the others are counted for the report.
+    void check_pass_ended(uint64_t frame, Early kind) {
+        for (const ExpectedWrite& w : reference_.writes) {
+            if (w.frame <= frame && !cut_frames_.count(w.frame)) {
+                if (early_[int(kind)]++ == 0) early_write_[int(kind)] = {w.address, cycle_};
+                return;
+            }
+        }
+    }
+
+    void report_early() {
+        const char* what[] = {"first bins taken", "average_done events"};
+        for (int kind = 0; kind < 2; ++kind) {
+            if (early_[kind] == 0) continue;
+            char text[200];
+            std::snprintf(text, sizeof text,
+                          "%llu %s before the last write of the previous pass had landed, first at edge %llu with "
+                          "the write of %05x landing at edge %llu",
+                          (unsigned long long)early_[kind], what[kind], (unsigned long long)early_write_[kind].second,
+                          early_write_[kind].first, (unsigned long long)early_landing_[kind]);
+            fail(text);
+            early_[kind] = 0;
+            early_landing_[kind] = 0;
+        }
+    }
+
+    // Take both traces eight cycles after average_done, so that a late
+    // write shows as a timing failure and not as a wrong word.
+    Completion snapshot(int channel) {
+        Completion c;
+        c.channel = channel;
+        c.buffer = reference_.channels[channel].latest_buffer;
+        c.cycle = cycle_;
+        c.taps = current_taps_[channel];
+        c.average.assign(4096, 0);
+        c.max_hold.assign(4096, 0);
+        snapshots_due_.push_back({cycle_ + 8, completions_.size()});
+        return c;
+    }
+
+    void take_snapshots() {
+        while (!snapshots_due_.empty() && snapshots_due_.front().first <= cycle_) {
+            Completion& c = completions_[snapshots_due_.front().second];
+            snapshots_due_.pop_front();
+            for (int bin = 0; bin < 4096; ++bin) {
+                c.average[bin] = sram_->word(sram_address(c.channel, c.buffer, kAverageTrace, bin));
+                c.max_hold[bin] = sram_->word(sram_address(c.channel, c.buffer, kMaxHoldTrace, bin));
+            }
         }
     }
 
@@ -410,6 +522,16 @@ private:
         if (!host_active_) {
             top_->bus_select = 0;
             top_->bus_request = 0;
+        }
+        if (!planned_ops_.empty() && cycle_ >= planned_ops_.front().first) {
+            if (host_active_ || cycle_ != planned_ops_.front().first) {
+                fail("bus not free for the request planned at cycle " + std::to_string(planned_ops_.front().first));
+            } else {
+                host_ops_.push_front(planned_ops_.front().second);
+                start_host();
+            }
+            planned_ops_.pop_front();
+        } else if (!host_active_) {
             if (host_gap_ > 0) {
                 --host_gap_;
             } else if (!host_ops_.empty()) {
@@ -485,6 +607,7 @@ private:
         const Frame& f = *active_;
         if (taken_ == 0) {
             const uint64_t id = next_frame_id_++;
+            drained_check_ = {cycle_ + 1, id};
             if (in_frame_) {
                 // the previous frame had no last bin: this one cuts it
                 reference_.void_average(in_frame_channel_);
@@ -528,6 +651,12 @@ private:
         top_->eval();
         ++cycle_;
         sram_->half(2 * cycle_, pins());
+
+        // a first bin is taken only once the previous pass has ended
+        if (drained_check_ && drained_check_->first == cycle_) {
+            if (!in_reset_) check_pass_ended(drained_check_->second - 1, Early::Take);
+            drained_check_.reset();
+        }
         if (in_reset_ && cycle_ == release_cycle_) {
             top_->rst = 0;
             top_->eval();
@@ -539,6 +668,7 @@ private:
         if (first_after_reset_ && ready_) fail("bin_ready in the first cycle after reset");
 
         observe();
+        take_snapshots();
         fetch();
         drive();
         decide();
@@ -573,6 +703,16 @@ private:
     std::deque<uint64_t> void_at_;
 
     std::deque<HostOp> host_ops_;
+    std::deque<std::pair<uint64_t, HostOp>> planned_ops_;
+    std::optional<std::pair<uint64_t, uint64_t>> drained_check_;
+    std::vector<Response> responses_;
+    std::vector<Completion> completions_;
+    std::vector<std::pair<uint64_t, uint32_t>> write_log_;
+    uint64_t trace_worst_[2] = {0, 0};
+    std::deque<std::pair<uint64_t, size_t>> snapshots_due_;
+    uint64_t early_[2] = {0, 0};
+    std::pair<uint32_t, uint64_t> early_write_[2];
+    uint64_t early_landing_[2] = {0, 0};
     HostOp host_op_;
     bool host_active_ = false;
     int host_gap_ = 0;
@@ -655,6 +795,13 @@ HostOp read_spectrum(int channel, int bin) {
     return op;
 }
 
+HostOp read_max_hold(int channel, int bin) {
+    HostOp op = read_spectrum(channel, bin);
+    op.kind = HostOp::Kind::MaxHold;
+    op.address = kMaxHold + 4096 * channel + bin;
+    return op;
+}
+
 HostOp refused(uint32_t address, bool read, bool write, uint32_t data = 0) {
     HostOp op;
     op.address = address;
@@ -667,6 +814,88 @@ HostOp refused(uint32_t address, bool read, bool write, uint32_t data = 0) {
 void read_all_registers(Bench& bench) {
     for (int ch = 0; ch < 8; ++ch) {
         for (int word = 0; word < 8; ++word) bench.host(read_register(ch, word));
+    }
+}
+
+// powers that leave a long sum below saturation: mostly e = 1 to 12, some e = 0
+uint64_t moderate_power() {
+    const int kind = int(stimulus() % 8);
+    if (kind == 0) return stimulus() % (uint64_t(1) << 30);
+    return make_float(1 + int(stimulus() % 12), (uint64_t(1) << 29) | (stimulus() % (uint64_t(1) << 29)));
+}
+
+Frame moderate_frame(int channel, uint8_t tuning, int bins, int n) {
+    Frame f = make_frame(channel, tuning, bins, n);
+    for (Bin& b : f.bins) b.power = moderate_power();
+    return f;
+}
+
+// the model's Averager over frames of one channel, unsent bins zero
+std::vector<ssa::model::Average> model_averages(const std::vector<Frame>& frames, int n) {
+    ssa::model::Averager averager;
+    averager.reset(n);
+    std::vector<ssa::model::Average> done;
+    for (const Frame& f : frames) {
+        ssa::model::FrameTag tag;
+        tag.channel = f.tag.channel;
+        tag.tuning = f.tag.tuning;
+        tag.epoch = f.tag.epoch;
+        tag.first_index = f.tag.first_index;
+        tag.saturated = f.tag.saturated;
+        tag.errors = f.tag.errors;
+        std::vector<uint64_t> power(4096, 0);
+        for (const Bin& b : f.bins) power[b.index] = b.power;
+        if (auto average = averager.push(tag, power)) done.push_back(*average);
+    }
+    return done;
+}
+
+// tap words and both SRAM traces of a completion against the model, word for word
+void compare_with_model(Bench& bench, const Completion& got, const ssa::model::Average& want, int bins,
+                        const std::string& what) {
+    int bad = 0;
+    std::string first;
+    auto differ = [&](const char* trace, int bin, uint64_t value, uint64_t expected) {
+        if (value == expected) return;
+        if (bad++ == 0) {
+            char text[160];
+            std::snprintf(text, sizeof text, "%s bin %d: %09llx, the model's %09llx", trace, bin,
+                          (unsigned long long)value, (unsigned long long)expected);
+            first = text;
+        }
+    };
+    if (int(got.taps.size()) != bins) {
+        bench.fail(what + ": " + std::to_string(got.taps.size()) + " tap words, expected " + std::to_string(bins));
+    }
+    for (int bin = 0; bin < bins; ++bin) {
+        if (bin < int(got.taps.size())) differ("tap", bin, got.taps[bin], want.sums[bin]);
+        differ("average trace", bin, got.average[bin], want.sums[bin]);
+        differ("max-hold trace", bin, got.max_hold[bin], want.max_hold[bin]);
+    }
+    if (bad > 0) bench.fail(what + ": " + std::to_string(bad) + " words differ from the model's Averager, first " + first);
+}
+
+// compare every completion of a run with the model's averages in order
+void compare_all(Bench& bench, const std::vector<ssa::model::Average>& want, int bins, const std::string& what) {
+    const auto& got = bench.completions();
+    if (got.size() != want.size()) {
+        bench.fail(what + ": " + std::to_string(got.size()) + " averages completed, the model has " +
+                   std::to_string(want.size()));
+    }
+    for (size_t i = 0; i < std::min(got.size(), want.size()); ++i) {
+        compare_with_model(bench, got[i], want[i], bins, what + " average " + std::to_string(i + 1));
+    }
+}
+
+// reads of both windows that also check the model's words
+void read_both_windows(Bench& bench, int channel, const ssa::model::Average& average, const std::vector<int>& bins) {
+    for (int bin : bins) {
+        HostOp sum = read_spectrum(channel, bin);
+        sum.model = average.sums[bin];
+        bench.host(sum);
+        HostOp held = read_max_hold(channel, bin);
+        held.model = average.max_hold[bin];
+        bench.host(held);
     }
 }
 
@@ -919,7 +1148,7 @@ void n_two_full_frames() {
     for (int i = 1; i < 4; ++i) frames[i].settings = frames[0].settings;
     frames[1].tag.first_index = frames[0].tag.first_index + 2048;
     for (const Frame& f : frames) bench.frame(f);
-    bool ran = bench.run(60000);
+    bool ran = bench.run(100000);
 
     // the model's Averager over the same frames
     ssa::model::Averager averager;
@@ -936,10 +1165,13 @@ void n_two_full_frames() {
         if (auto done = averager.push(tag, power)) expected.push_back(done->sums);
     }
     if (expected != bench.completed_taps()) bench.fail("tap stream differs from the model's Averager");
+    const auto model = model_averages(frames, 2);
+    compare_all(bench, model, 4096, "N = 2");
 
     // the latest buffer holds the last average
     bench.host(hold(2));
     for (int bin : {0, 1, 2047, 2048, 4095}) bench.host(read_spectrum(2, bin));
+    if (!model.empty()) read_both_windows(bench, 2, model.back(), {0, 4095});
     ran = bench.run(3000) && ran;
     report("N = 2, full frames against the model's Averager", bench, ran);
 }
@@ -1082,6 +1314,9 @@ void host_port() {
     bench.host(refused(kRegisters + 0x80, true, false));
     bench.host(refused(kRegisters + 0x12, true, true, 1));
     bench.host(refused(kSpectrum + 10, false, true, 1));
+    bench.host(read_max_hold(0, 5));
+    bench.host(read_max_hold(7, 4095));
+    bench.host(refused(kMaxHold + 10, false, true, 1));
     bool ran = bench.run(2000);
 
     for (int i = 0; i < 2; ++i) bench.frame(make_frame(0, 4, 128, 1));
@@ -1093,11 +1328,14 @@ void host_port() {
     // spectrum reads while a full-rate pass runs on another channel
     for (int i = 0; i < 3; ++i) bench.frame(make_frame(1, 6, 4096, 3));
     for (int i = 0; i < 160; ++i) bench.host(read_spectrum(0, (i * 37) % 128));
+    for (int i = 0; i < 40; ++i) bench.host(read_max_hold(0, (i * 53) % 128));
+    bench.host(refused(kMaxHold + 3, false, true, 1));
     bench.host(hold(0));
     bench.host(release(0));
     bench.host(read_spectrum(0, 1));
+    bench.host(read_max_hold(0, 1));
     bench.host(release(0));
-    ran = bench.run(60000) && ran;
+    ran = bench.run(90000) && ran;
     read_all_registers(bench);
     ran = bench.run(4000) && ran;
     std::printf("    longest bus access %llu cycles\n", (unsigned long long)bench.host_worst_latency());
@@ -1143,10 +1381,345 @@ void reset_in_traffic() {
     report("reset in mid-traffic, access in the first cycle after", bench, ran);
 }
 
+
+void n_one_both_traces() {
+    Bench bench(13);
+    std::vector<Frame> frames;
+    for (int i = 0; i < 3; ++i) frames.push_back(make_frame(2, 4, 4096, 1));
+    for (const Frame& f : frames) bench.frame(f);
+    bool ran = bench.run(80000);
+    const auto model = model_averages(frames, 1);
+    compare_all(bench, model, 4096, "N = 1");
+    for (const Completion& c : bench.completions()) {
+        if (c.average != c.max_hold) bench.fail("N = 1: the two traces differ");
+    }
+
+    // hold the third frame and read both windows
+    bench.host(hold(2));
+    if (!model.empty()) read_both_windows(bench, 2, model.back(), {0, 1, 1000, 2047, 2048, 4095});
+    ran = bench.run(4000) && ran;
+    report("N = 1, both traces against the model's Averager", bench, ran);
+}
+
+void n_1024_both_traces(int bins) {
+    Bench bench(14);
+    constexpr int kFrames = 1024;
+    constexpr int kSpurBin = 100;
+    const uint64_t saturated = make_float(63, (uint64_t(1) << 30) - 1);
+    std::vector<Frame> frames;
+    for (int i = 0; i < kFrames; ++i) {
+        Frame f = moderate_frame(6, 11, bins, kFrames);
+        if (i > 0) f.settings = frames[0].settings;
+        frames.push_back(f);
+    }
+
+    // put a saturated spur in one frame and a zero in another
+    frames[700].bins[kSpurBin].power = saturated;
+    frames[3].bins[kSpurBin + 1].power = 0;
+    for (const Frame& f : frames) bench.frame(f);
+    const uint64_t per_frame = uint64_t(bins / 16) * 67 + 200;
+    bool ran = bench.run(per_frame * kFrames * 3 / 2);
+    const auto model = model_averages(frames, kFrames);
+    compare_all(bench, model, bins, "N = 1,024");
+    if (!bench.completions().empty() && bench.completions()[0].max_hold[kSpurBin] != saturated) {
+        bench.fail("N = 1,024: the saturated spur is not in the max-hold trace");
+    }
+
+    bench.host(hold(6));
+    if (!model.empty()) read_both_windows(bench, 6, model[0], {0, kSpurBin, kSpurBin + 1, bins - 1});
+    ran = bench.run(4000) && ran;
+    const std::string count = bins == 4096 ? "4,096" : std::to_string(bins);
+    const std::string name = "N = 1,024 on " + count + " bins, both traces against the model's Averager";
+    report(name.c_str(), bench, ran);
+}
+
+void strong_single_frame() {
+    Bench bench(15);
+    bench.stall(0.8);
+    constexpr int kSpurBin = 40;
+    const uint64_t spur = make_float(50, (uint64_t(1) << 29) | 12345);
+    std::vector<Frame> frames;
+    for (int i = 0; i < 8; ++i) {
+        Frame f = moderate_frame(1, 6, 64, 8);
+        if (i > 0) f.settings = frames[0].settings;
+        frames.push_back(f);
+    }
+    frames[2].bins[kSpurBin].power = spur;
+    for (const Frame& f : frames) bench.frame(f);
+    bool ran = bench.run(8000);
+    const auto model = model_averages(frames, 8);
+    compare_all(bench, model, 64, "strong frame among 8");
+
+    // compare the spur's max-hold word with the mean
+    if (!bench.completions().empty()) {
+        const Completion& c = bench.completions()[0];
+        const double held = double(ssa::model::float_value(c.max_hold[kSpurBin]));
+        const double mean = double(ssa::model::float_value(c.average[kSpurBin])) / 8;
+        std::printf("    bin %d: max-hold %.4g, mean %.4g, %.2f dB apart\n", kSpurBin, held, mean,
+                    10 * std::log10(held / mean));
+        if (c.max_hold[kSpurBin] != spur) bench.fail("strong frame: the max-hold word is not the spur's power");
+    }
+    bench.host(hold(1));
+    if (!model.empty()) read_both_windows(bench, 1, model[0], {kSpurBin - 1, kSpurBin, kSpurBin + 1});
+    ran = bench.run(3000) && ran;
+    report("strong single frame among N = 8", bench, ran);
+}
+
+void reuse_after_spur() {
+    Bench bench(16);
+    bench.stall(0.9);
+    constexpr int kSpurBin = 7;
+    const uint64_t saturated = make_float(63, (uint64_t(1) << 30) - 1);
+    std::vector<Frame> frames;
+    for (int i = 0; i < 6; ++i) {
+        Frame f = moderate_frame(3, 2, 48, 2);
+        if (i > 0) f.settings = frames[0].settings;
+        frames.push_back(f);
+    }
+    frames[1].bins[kSpurBin].power = saturated;
+    for (const Frame& f : frames) bench.frame(f);
+    bool ran = bench.run(10000);
+    const auto model = model_averages(frames, 2);
+    compare_all(bench, model, 48, "buffer reuse");
+
+    // check that the third average reuses the first one's buffer
+    const auto& done = bench.completions();
+    if (done.size() == 3) {
+        std::printf("    averages in buffers %d, %d, %d\n", done[0].buffer, done[1].buffer, done[2].buffer);
+        if (done[2].buffer != done[0].buffer) bench.fail("the third average did not reuse the first one's buffer");
+        if (done[0].max_hold[kSpurBin] != saturated) bench.fail("the first average lost its spur");
+        if (done[2].max_hold[kSpurBin] == saturated) bench.fail("the spur of the first average leaked into the third");
+    }
+    bench.host(hold(3));
+    if (!model.empty()) read_both_windows(bench, 3, model.back(), {kSpurBin - 1, kSpurBin, 47});
+    ran = bench.run(3000) && ran;
+    report("buffer reused after an average with a saturated spur", bench, ran);
+}
+
+void abandoned_and_voided() {
+    Bench bench(17);
+    bench.stall(0.9);
+    constexpr int kSpurBin = 11;
+    const uint64_t spur = make_float(60, (uint64_t(1) << 29) | 777);
+    std::vector<Frame> frames;
+
+    // abandon two frames with a spur by a new tuning
+    for (int i = 0; i < 2; ++i) {
+        Frame f = moderate_frame(5, 9, 40, 4);
+        f.bins[kSpurBin].power = spur;
+        frames.push_back(f);
+    }
+    for (int i = 0; i < 4; ++i) frames.push_back(moderate_frame(5, 10, 40, 4));
+
+    // void two more with the spur, in a new epoch, by an errored frame
+    for (int i = 0; i < 2; ++i) {
+        Frame f = moderate_frame(5, 10, 40, 4);
+        f.tag.epoch = 1;
+        f.bins[kSpurBin].power = spur;
+        frames.push_back(f);
+    }
+    Frame errored = moderate_frame(5, 10, 40, 4);
+    errored.tag.epoch = 1;
+    errored.tag.errors = 2;
+    frames.push_back(errored);
+    for (int i = 0; i < 4; ++i) {
+        Frame f = moderate_frame(5, 10, 40, 4);
+        f.tag.epoch = 1;
+        frames.push_back(f);
+    }
+
+    for (const Frame& f : frames) bench.frame(f);
+    bool ran = bench.run(20000);
+    const auto model = model_averages(frames, 4);
+    compare_all(bench, model, 40, "abandoned and voided");
+
+    // Each new average opens where the dropped one was: buffer 0 while no
+    // average is latest, buffer 1 once the first is.
+    const auto& done = bench.completions();
+    if (done.size() == 2) {
+        if (done[0].buffer != 0 || done[1].buffer != 1) bench.fail("the new averages did not reuse the dropped buffers");
+        for (const Completion& c : done) {
+            if (c.max_hold[kSpurBin] == spur) bench.fail("a dropped average's spur leaked into a new one");
+        }
+    }
+    for (int buffer : {0, 1}) {
+        const uint32_t address = sram_address(5, buffer, kMaxHoldTrace, kSpurBin);
+        bool written = false;
+        for (const auto& w : bench.write_log()) written = written || w.second == address;
+        if (!written) bench.fail("the dropped average of buffer " + std::to_string(buffer) + " wrote no max-hold word");
+    }
+    bench.host(hold(5));
+    if (!model.empty()) read_both_windows(bench, 5, model.back(), {kSpurBin, 0, 39});
+    for (int word = 0; word <= 7; ++word) bench.host(read_register(5, word));
+    ran = bench.run(3000) && ran;
+    report("abandoned and voided averages, then new ones in their buffers", bench, ran);
+}
+
+// The first run finds the cycles of the last max-hold write and of
+// average_done. The others repeat the same stimulus with a hold placed so
+// that its ready comes at those cycles.
+void hold_at_last_max_hold_write() {
+    constexpr int kChannel = 4;
+    constexpr int kBins = 64;
+    const Frame first = make_frame(kChannel, 3, kBins, 1);
+    Frame second = make_frame(kChannel, 3, kBins, 1);
+    second.settings = first.settings;
+
+    std::vector<std::string> problems;
+    bool ran = true;
+
+    // measure a hold on an idle unit, from request to ready
+    uint64_t latency = 0;
+    {
+        Bench bench(18);
+        bench.frame(first);
+        ran = bench.run(3000) && ran;
+        bench.host_at(bench.cycle() + 10, hold(kChannel));
+        ran = bench.run(1000) && ran;
+        if (!bench.responses().empty()) latency = bench.responses().back().ready - bench.responses().back().start;
+        if (bench.failures() != 0 || !bench.sram_clean()) problems.push_back("the run that measures the hold failed");
+    }
+
+    // find the cycles to aim at
+    uint64_t last_write = 0;
+    uint64_t done = 0;
+    {
+        Bench bench(19);
+        bench.frame(first);
+        bench.frame(second);
+        ran = bench.run(4000) && ran;
+        if (bench.failures() != 0 || !bench.sram_clean()) problems.push_back("the run that finds the cycles failed");
+        if (bench.completions().size() == 2) {
+            const Completion& c = bench.completions()[1];
+            done = c.cycle;
+            const uint32_t address = sram_address(kChannel, c.buffer, kMaxHoldTrace, kBins - 1);
+            for (const auto& w : bench.write_log()) {
+                if (w.second == address) last_write = w.first;
+            }
+        }
+    }
+    std::printf("    hold latency %llu cycles, last max-hold write lands at cycle %llu, average_done at %llu\n",
+                (unsigned long long)latency, (unsigned long long)last_write, (unsigned long long)done);
+
+    const bool found = latency > 0 && last_write > latency && done > 0;
+    if (!found) problems.push_back("the last max-hold write or the completion was not found");
+    for (int offset = 0; found && offset < 2; ++offset) {
+        for (bool after_completion : {false, true}) {
+            const uint64_t target = after_completion ? done + 1 + offset : last_write - offset;
+            Bench bench(19);
+            bench.frame(first);
+            bench.frame(second);
+            bench.host_at(target - latency, hold(kChannel));
+            ran = bench.run(4000) && ran;
+
+            // tell the two averages apart by the header and both windows
+            const Frame& want = after_completion ? second : first;
+            HostOp index = read_register(kChannel, 4);
+            index.model = uint32_t(want.tag.first_index);
+            bench.host(index);
+            for (int bin : {0, kBins - 1}) {
+                HostOp sum = read_spectrum(kChannel, bin);
+                sum.model = want.bins[bin].power;
+                bench.host(sum);
+                HostOp held = read_max_hold(kChannel, bin);
+                held.model = want.bins[bin].power;
+                bench.host(held);
+            }
+            ran = bench.run(2000) && ran;
+            uint64_t ready = 0;
+            int matched = 0;
+            for (const Response& r : bench.responses()) {
+                if (r.op.kind == HostOp::Kind::Hold) ready = r.ready;
+                if (r.op.model && !r.error && r.data == *r.op.model) ++matched;
+            }
+            const bool took = matched == 5;
+            const bool clean = bench.failures() == 0 && bench.sram_clean();
+            std::printf("    hold aimed at cycle %llu, ready at %llu: %s average expected, %s%s\n",
+                        (unsigned long long)target, (unsigned long long)ready, after_completion ? "new" : "previous",
+                        took ? "taken" : "NOT taken", clean ? "" : ", other checks of the run FAILED");
+            if (!took) problems.push_back("the hold aimed at cycle " + std::to_string(target) + " took the wrong average");
+            if (!clean) problems.push_back("other checks failed in the run with the hold at " + std::to_string(target));
+        }
+    }
+    if (!ran) problems.push_back("a run timed out");
+    for (const std::string& p : problems) std::printf("    FAIL: %s\n", p.c_str());
+    std::printf("hold at the last max-hold write and after the completion: %s (%d runs)\n",
+                problems.empty() ? "passed" : "FAILED", found ? 6 : 2);
+    std::fflush(stdout);
+    if (problems.empty()) ++passed;
+    else ++failed;
+}
+
+void both_windows_under_load() {
+    Bench bench(21);
+    std::vector<Frame> held_frames;
+    for (int i = 0; i < 2; ++i) held_frames.push_back(make_frame(0, 5, 4096, 2));
+    held_frames[1].settings = held_frames[0].settings;
+    for (const Frame& f : held_frames) bench.frame(f);
+    bool ran = bench.run(50000);
+    const auto model = model_averages(held_frames, 2);
+    compare_all(bench, model, 4096, "held average");
+    bench.host(hold(0));
+    ran = bench.run(1000) && ran;
+
+    // read both windows of channel 0 while channel 1 runs full-rate passes
+    for (int i = 0; i < 4; ++i) bench.frame(make_frame(1, 8, 4096, 2));
+    std::mt19937_64 pick(5);
+    for (int i = 0; i < 300 && !model.empty(); ++i) {
+        const int bin = int(pick() % 4096);
+        HostOp op = i % 2 ? read_max_hold(0, bin) : read_spectrum(0, bin);
+        op.model = i % 2 ? model[0].max_hold[bin] : model[0].sums[bin];
+        bench.host(op);
+    }
+
+    // release the buffer between reads of the two windows
+    if (!model.empty()) {
+        HostOp sum = read_spectrum(0, 2048);
+        sum.model = model[0].sums[2048];
+        bench.host(sum);
+    }
+    bench.host(release(0));
+    bench.host(read_max_hold(0, 2048));
+    bench.host(read_spectrum(0, 2048));
+    ran = bench.run(90000) && ran;
+
+    std::printf("    longest read: %llu cycles in the average window, %llu in the max-hold window\n",
+                (unsigned long long)bench.trace_read_worst(false), (unsigned long long)bench.trace_read_worst(true));
+    if (bench.host_worst_latency() > 120) bench.fail("a host read waited too long");
+    report("both windows read during full-rate passes, release between windows", bench, ran);
+}
+
+void pass_time() {
+    Bench bench(22);
+    std::vector<Frame> frames;
+    for (int i = 0; i < 6; ++i) frames.push_back(make_frame(7, 1, 4096, 1));
+    for (const Frame& f : frames) bench.frame(f);
+    bool ran = bench.run(140000);
+    const auto model = model_averages(frames, 1);
+    const auto& done = bench.completions();
+    if (done.size() == 6) {
+        const double per_frame = double(done[5].cycle - done[1].cycle) / 4;
+        std::printf("    %.1f cycles per frame on back-to-back frames (%.1f us at 90 MHz)\n", per_frame,
+                    per_frame / 90.0);
+        if (per_frame < 17152 || per_frame > 17400) bench.fail("pass time outside 17,152 to 17,400 cycles per frame");
+    } else {
+        bench.fail(std::to_string(done.size()) + " of 6 averages completed");
+    }
+    compare_all(bench, model, 4096, "back-to-back N = 1");
+
+    // read the top word of both windows
+    bench.host(hold(7));
+    if (!model.empty()) read_both_windows(bench, 7, model.back(), {4095});
+    ran = bench.run(2000) && ran;
+    report("pass time per frame", bench, ran);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
+    bool full = false;
+    for (int i = 1; i < argc; ++i) full = full || std::string(argv[i]) == "full";
     std::printf("averaging unit testbench, reference: model float_add and Averager\n");
     std::fflush(stdout);
 
@@ -1163,6 +1736,14 @@ int main(int argc, char** argv) {
     host_port();
     holds_racing_completion();
     reset_in_traffic();
+    n_one_both_traces();
+    n_1024_both_traces(full ? 4096 : 256);
+    strong_single_frame();
+    reuse_after_spur();
+    abandoned_and_voided();
+    hold_at_last_max_hold_write();
+    both_windows_under_load();
+    pass_time();
 
 #if VM_COVERAGE
     Verilated::threadContextp()->coveragep()->write("coverage.dat");
