@@ -71,6 +71,13 @@ def draw(args):
     next_id = max((int(row["id"]) for row in rows), default=0) + 1
     for path in args.files:
         lines = (ROOT / path).read_text().splitlines()
+        if args.lines_with:
+            # draw only among the lines of one piece of logic, anchors stay whole-file unique
+            focus = re.compile(args.lines_with)
+            every_line = lines
+            lines = [line for line in lines if focus.search(line)]
+            if not lines:
+                sys.exit(f"planted_bugs: no line of {path} matches '{args.lines_with}'")
         # operators that have at least one unique line to act on
         fitting = {}
         for name in sorted(OPERATORS):
@@ -78,7 +85,8 @@ def draw(args):
                 continue
             pattern = OPERATORS[name][0]
             candidates = [line.strip() for line in lines if eligible(line, pattern)]
-            candidates = [c for c in candidates if sum(l.strip() == c for l in lines) == 1]
+            whole = every_line if args.lines_with else lines
+            candidates = [c for c in candidates if sum(l.strip() == c for l in whole) == 1]
             if candidates:
                 fitting[name] = candidates
         if not fitting:
@@ -172,6 +180,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     draw_parser = commands.add_parser("draw", help="draw new rows and append them to the table")
     draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--lines-with", help="draw only among lines that match this regular expression")
     draw_parser.add_argument("files", nargs="+")
     check_parser = commands.add_parser("check", help="plant every row and run its check")
     check_parser.add_argument("--only", nargs="*")
