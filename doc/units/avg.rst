@@ -318,13 +318,13 @@ library loaded for the I/O primitives. The header memory infers one
      - Estimate
      - Note
    * - LUT4 (logic, carry, RAM)
-     - 2,133
+     - 2,382
      - 2,500
-     - nextpnr count, out of context
+     - nextpnr count, out of context (2,133 before the max-hold trace)
    * - Flip-flops
-     - 2,324
+     - 3,376
      - 
-     - delay lines, per-channel counters
+     - delay lines, per-channel counters (2,324 before the max-hold trace)
    * - DP16KD
      - 1
      - 4
@@ -338,10 +338,15 @@ library loaded for the I/O primitives. The header memory infers one
      - 
      - all in I/O logic
 
+Synthesis alone gives 1,866 LUT4, 138 ``CCU2C`` and 3,376 flip-flops, against
+1,729, 119 and 2,396 before the max-hold trace. The longer delay line of the
+67-cycle period is most of the added flip-flops (22 stages of 36 bits in
+place of 6). No block RAM or multiplier was added.
+
 Out of context (``IO_REGISTERS`` = 0, static placer) the unit meets 120 MHz on
-both seeds tried: 142.7 MHz on seed 1 and 136.2 MHz on seed 2. The critical
-paths run from the registered frame tag through the decision to the channel
-state, about 7 ns. The run record is in the out-of-context runs of the
+both seeds tried: 142.1 MHz on seed 1 and 137.4 MHz on seed 2 (142.7 and
+136.2 MHz before the max-hold trace). The critical paths run from the
+registered frame tag through the decision to the channel state, about 7 ns. The run record is in the out-of-context runs of the
 averaging unit. With the pins placed, ``ssa_sram_io`` packs into 65 top-edge
 I/O logic cells and the bitstream packs.
 

@@ -70,6 +70,48 @@ cells included)::
 The in-context synthesis (``IO_REGISTERS`` = 1) gives 1,747 LUT4, 119 CCU2C,
 27 TRELLIS_DPR16X4, 2,324 flip-flops, 1 DP16KD, 65 ODDRX1F and 36 IDDRX1F.
 
+Max-hold trace
+--------------
+
+The unit with the max-hold trace was synthesized the same way and placed and
+routed on seeds 1 and 2 at 120 MHz, beside a synthesis of the first
+release's ``ssa_avg.sv`` with the same command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First release
+     - Max-hold trace
+   * - LUT4 (synthesis)
+     - 1,729
+     - 1,866
+   * - CCU2C
+     - 119
+     - 138
+   * - Flip-flops
+     - 2,396
+     - 3,376
+   * - DP16KD, MULT18X18D
+     - 1, 0
+     - 1, 0
+   * - TRELLIS_COMB after packing
+     - 
+     - 2,382
+   * - Seed 1, seed 2
+     - 142.7, 136.2 MHz
+     - 142.07, 137.36 MHz
+
+::
+
+   Info: Max frequency for clock 'clk': 142.07 MHz (PASS at 120.00 MHz)
+   Info: Max frequency for clock 'clk': 137.36 MHz (PASS at 120.00 MHz)
+
+The added flip-flops are the delay line from a read slot to its write slot,
+now 33 cycles with 22 of them carrying the 36-bit result, and the three
+stages of the compare. The worst path of seed 1 is still the decision to the
+channel state.
+
 I/O packing on the pins
 -----------------------
 
