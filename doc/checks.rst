@@ -94,11 +94,42 @@ Each check was seen to fail once on a bad input, as the last column says.
      - thresholds of 400 and 800, and a broken confidence bound (see the
        model document)
 
-The planted-bug table was drawn with seed 20261221 before its first run and
-has four rows: a case label of the CIC output field, the float saturation
-exponent, an SRAM data ball of the pin plan and a digit of the receiver's
-slip search. A row leaves the table only if its line no longer builds or its
-logic is deleted, and a renamed or moved line keeps its fault.
+The planted-bug table has eight rows. Rows 1 to 4 were drawn with seed
+20261221 before the first run: a case label of the CIC output field, the
+float saturation exponent, an SRAM data ball of the pin plan and a digit of
+the receiver's slip search. Rows 5 to 7 were drawn with seed 20261222 among
+the max-hold lines of the averaging unit (``--lines-with``), on the write
+delay line, the host read slot and the compare pipeline. Row 8 was drawn on
+the same lines with seed 20261223 to replace row 5, and it picks the
+max-hold result with a trace bit six cycles early. A row leaves the table
+only if its line no longer builds or its logic is deleted, and a renamed or
+moved line keeps its fault.
+
+Row 5 widens a slice of ``line_valid`` past its top bit inside a
+concatenation that is assigned to a register of the original width, so the
+extra bits are cut off and the logic does not change. Yosys proved the
+averaging unit equal to its copy with the fault (``equiv_make``,
+``equiv_simple -seq 5``, ``equiv_induct -seq 5`` and
+``equiv_status -assert`` with ``IO_REGISTERS`` = 0, 15,475 of 15,475 cells
+proven), and the same script fails on the copy with row 6. ``read_slang`` rejects the
+out-of-range slice by default, so the proof read that copy with
+``-Wno-error=range-oob``. Note that the pad had a small model in the proof
+instead of a black box, because ``equiv_induct`` needs a model of every
+cell. The row stays in the table with ``equivalent (how it was shown)`` in
+its ``note`` column, and ``check`` lists it without planting or counting it.
+Any other note stops the script.
+
+Row 6 grants a host read outside the read phase, and the unit testbench
+passed with it at first. The testbench then gained a case that places host
+reads at every phase of the 67-cycle period while accumulating passes take
+every pair of slots. With the fault, a read is granted in the read-to-write
+turnaround and the SRAM model reports both sides driving ``sram_dq``.
+
+Row 7 writes ``larger[3]``, an element that the array does not have.
+``read_slang`` rejects it, but the Verilator build of the unit testbench
+accepts it with a warning and leaves ``larger[2]`` at zero, so every
+max-hold write is zero and most cases of the testbench fail. The row stays,
+because the copy builds for its check and the testbench catches it.
 
 The CI build does not place or route. Packing catches a port without a
 ``LOCATE`` and a ball that the package lacks, but it accepts a ball used

@@ -12,7 +12,12 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "cases" / "planted_bugs.tsv"
-FIELDS = ["id", "file", "anchor", "operator", "check"]
+FIELDS = ["id", "file", "anchor", "operator", "check", "note"]
+
+# An optional note marks a row whose fault was shown equal to the design,
+# written as "equivalent (how it was shown)". Such a row stays in the table
+# and is neither planted nor counted.
+EQUIVALENT = re.compile(r"^equivalent \((.+)\)$")
 
 # the fixed list of fault operators: name, line pattern, rewrite
 OPERATORS = {
@@ -62,6 +67,12 @@ def read_table():
         rows = list(csv.DictReader(handle, delimiter="\t"))
     if not rows:
         sys.exit("planted_bugs: the table has no rows")
+    for row in rows:
+        if None in row or any(row[name] is None for name in FIELDS[:5]):
+            sys.exit(f"planted_bugs: row {row['id']} does not have the columns {', '.join(FIELDS)}")
+        row["note"] = row.get("note") or ""
+        if row["note"] and not EQUIVALENT.match(row["note"]):
+            sys.exit(f"planted_bugs: row {row['id']} has an unknown note '{row['note']}'")
     return rows
 
 
@@ -131,6 +142,7 @@ def check(args):
     rows = read_table()
     caught = 0
     missed = 0
+    equivalent = 0
     healthy = {}
     for command in sorted({row["check"] for row in rows}):
         healthy[command] = baseline(command, args.timeout)
@@ -140,6 +152,18 @@ def check(args):
         if args.only and row["id"] not in args.only:
             continue
         label = f"row {row['id']} {row['file']} {row['operator']}"
+        if row["note"]:
+            # the anchor must still be there, so the fault follows its line
+            lines = (ROOT / row["file"]).read_text().splitlines()
+            found = sum(line.strip() == row["anchor"] for line in lines)
+            if found != 1:
+                print(f"planted_bugs: {label}: anchor found {found} times in the equivalent row")
+                missed += 1
+                continue
+            shown = EQUIVALENT.match(row["note"]).group(1)
+            print(f"planted_bugs: {label}: equivalent, shown by {shown}, not planted")
+            equivalent += 1
+            continue
         if not healthy[row["check"]]:
             print(f"planted_bugs: {label}: its check fails without the fault, cannot judge")
             missed += 1
@@ -171,6 +195,8 @@ def check(args):
             else:
                 print(f"planted_bugs: {label}: MISSED, {row['check']} passed")
                 missed += 1
+    if equivalent:
+        print(f"planted_bugs: {equivalent} equivalent {'row' if equivalent == 1 else 'rows'} not planted")
     print(f"{caught} passed, {missed} failed")
     return 0 if missed == 0 else 1
 

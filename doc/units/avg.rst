@@ -401,9 +401,15 @@ The max-hold cases are these:
    * - pass time
      - six back-to-back frames take 17,152 to 17,400 cycles each (17,185.5
        measured, 190.9 us), and the top word of both windows reads back
+   * - reads with every pair taken
+     - a bin offered every cycle to accumulating passes of another channel,
+       so every read pair of the period is taken, and 131 reads of both
+       windows started at every phase of the period, each equal to the
+       model, with no contention on ``sram_dq``
 
-The longest host read during full-rate passes took 67 cycles in either
-window.
+The longest host read took 67 cycles during the full-rate passes of the
+window case and 88 cycles with every read pair taken, against the 91 of the
+derivation in the Ethernet unit's bus timeout.
 
 The SRAM model (``tb/unit/avg/sram_model.cpp``) works at the pins, half a
 ``clk_core`` cycle at a time, with the budget's figures as parameters. It

@@ -1714,6 +1714,57 @@ void pass_time() {
     report("pass time per frame", bench, ran);
 }
 
+// A read waits through a period whose 16 pairs are all taken by
+// accumulating passes. A spacing of two periods and one cycle moves each
+// read's start one cycle later in the period, so the reads that begin just
+// before the read-to-write turnaround are among them.
+void reads_with_every_pair_taken() {
+    Bench bench(23);
+    std::vector<Frame> held_frames;
+    for (int i = 0; i < 2; ++i) held_frames.push_back(make_frame(0, 3, 256, 2));
+    held_frames[1].settings = held_frames[0].settings;
+    for (const Frame& f : held_frames) bench.frame(f);
+    bool ran = bench.run(10000);
+    const auto held = model_averages(held_frames, 2);
+    compare_all(bench, held, 256, "held average");
+    bench.host(hold(0));
+    ran = bench.run(1000) && ran;
+
+    // run channel 1 at full rate, its first pass opening and three accumulating
+    std::vector<Frame> busy_frames;
+    for (int i = 0; i < 4; ++i) busy_frames.push_back(make_frame(1, 6, 1024, 4));
+    for (int i = 1; i < 4; ++i) busy_frames[i].settings = busy_frames[0].settings;
+    for (const Frame& f : busy_frames) bench.frame(f);
+
+    // place a read every 135 cycles over all four passes
+    constexpr uint64_t kSpacing = 2 * 67 + 1;
+    const uint64_t start = bench.cycle() + 20;
+    int reads = 0;
+    for (uint64_t at = start; at < start + 4 * 4400 && !held.empty(); at += kSpacing, ++reads) {
+        const int bin = (reads * 29) % 256;
+        HostOp op = reads % 2 ? read_max_hold(0, bin) : read_spectrum(0, bin);
+        op.model = reads % 2 ? held[0].max_hold[bin] : held[0].sums[bin];
+        bench.host_at(at, op);
+    }
+    ran = bench.run(40000) && ran;
+    const auto busy = model_averages(busy_frames, 4);
+    if (bench.completions().size() == 2 && busy.size() == 1) {
+        compare_with_model(bench, bench.completions()[1], busy[0], 1024, "full-rate average");
+    } else {
+        bench.fail(std::to_string(bench.completions().size()) + " averages completed, expected 2");
+    }
+
+    int answered = 0;
+    for (const Response& r : bench.responses()) {
+        if (r.op.model && r.start >= start) ++answered;
+    }
+    std::printf("    %d reads placed, %d answered, longest bus access %llu cycles\n", reads, answered,
+                (unsigned long long)bench.host_worst_latency());
+    if (held.empty() || answered != reads) bench.fail("not every placed read was answered");
+    if (bench.host_worst_latency() > 120) bench.fail("a host read waited too long");
+    report("host reads at every phase while every pair is taken", bench, ran);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1744,6 +1795,7 @@ int main(int argc, char** argv) {
     hold_at_last_max_hold_write();
     both_windows_under_load();
     pass_time();
+    reads_with_every_pair_taken();
 
 #if VM_COVERAGE
     Verilated::threadContextp()->coveragep()->write("coverage.dat");
