@@ -13,6 +13,7 @@ CHECKS=(
   "top|tb/top/run.sh short"
   "top-stops|BUILD_NAME=stops tb/top/run.sh stops"
   "top-resets|BUILD_NAME=resets tb/top/run.sh resets"
+  "top-traces|BUILD_NAME=traces tb/top/run.sh traces"
   "build|flow/ci_build.sh"
   "units|scripts/run_unit_tests.sh"
   "planted|python3 scripts/planted_bugs.py check"

@@ -46,6 +46,11 @@ Bench::Bench(const Options& o) : options(o), client_(addresses()) {
     scoreboard_ = std::make_unique<Scoreboard>(
         *front_, [this](bool good, const std::string& what) { check(good, what); },
         [this](const std::string& what) { say("%s", what.c_str()); });
+    scoreboard_->set_sram(sram_.get());
+    sram_->on_write = [this](uint32_t address, uint64_t data) {
+        scoreboard_->sram_write(address, data, now());
+        if (write_watcher_) write_watcher_(address, data);
+    };
 
     top_->board_reset_n = 0;
     top_->clk_osc25 = 0;
@@ -287,6 +292,26 @@ void Bench::core_rise() {
         if (accesses_.size() > 20000) accesses_.erase(accesses_.begin(), accesses_.begin() + 10000);
     }
     poke_step();
+    force_step();
+}
+
+void Bench::force_access(uint32_t address, bool write, uint32_t data) {
+    forced_active_ = true;
+    forced_done_ = false;
+    forced_error_ = false;
+    forced_edge_ = last_rise_;
+    top_->rootp->ssa_top__DOT__bus_request =
+        uint64_t(address) << 34 | uint64_t(data) << 2 | (write ? 2u : 1u);
+}
+
+// take the response of a forced access and clear the request
+void Bench::force_step() {
+    auto* r = top_->rootp;
+    if (!forced_active_ || last_rise_ <= forced_edge_ || !(r->ssa_top__DOT__bus_response & 2)) return;
+    forced_active_ = false;
+    forced_done_ = true;
+    forced_error_ = r->ssa_top__DOT__bus_response & 1;
+    r->ssa_top__DOT__bus_request = 0;
 }
 
 // The request is placed once the reset-done flag has reached clk_core, so
@@ -572,6 +597,22 @@ void read_held(Bench& bench, const ChannelSetup& c, bool during_pass) {
     bench.check(all_good && bins.size() == 4096 && differ == 0,
                 name + " 4096 held bins read with READ_SPECTRUM equal the model (" + std::to_string(differ) +
                     " differ)");
+
+    // the max-hold trace of the same buffer through its own window
+    std::vector<uint64_t> peaks;
+    bool peaks_good = true;
+    for (int block = 0; block < 16; ++block) {
+        const auto part = bench.read_spectrum(kMaxHoldBase + 4096 * uint32_t(c.channel) + 256 * uint32_t(block),
+                                              256, &status);
+        peaks_good &= status == 0 && part.size() == 256;
+        peaks.insert(peaks.end(), part.begin(), part.end());
+    }
+    int peaks_differ = 0;
+    const auto& max_hold = expected->average.max_hold;
+    for (size_t b = 0; b < peaks.size() && b < max_hold.size(); ++b) peaks_differ += peaks[b] != max_hold[b];
+    bench.check(peaks_good && peaks.size() == 4096 && max_hold.size() == 4096 && peaks_differ == 0,
+                name + " 4096 held max-hold bins read with READ_SPECTRUM equal the model (" +
+                    std::to_string(peaks_differ) + " differ)");
     if (during_pass) {
         bench.check(bench.bins_taken() > taken_before && waited > 0,
                     name + " spectrum read competed with an averaging pass for the SRAM");
@@ -579,6 +620,8 @@ void read_held(Bench& bench, const ChannelSetup& c, bool during_pass) {
     bench.check(bench.write(base + kControl, {2}) == 0, name + " release");
     bench.read_spectrum(kSpectrumBase + 4096 * uint32_t(c.channel), 1, &status);
     bench.check(status == 1, name + " spectrum read with nothing held ends with a bus error");
+    bench.read_spectrum(kMaxHoldBase + 4096 * uint32_t(c.channel), 1, &status);
+    bench.check(status == 1, name + " max-hold read with nothing held ends with a bus error");
 }
 
 void wait_completions(Bench& bench, int channel, int matched, double limit, const std::string& what) {
@@ -607,6 +650,7 @@ bool start(Bench& bench) {
     const uint32_t overruns = bench.read_one(0x000005, &status);
     if (global.size() == 4) {
         bench.say("VERSION 0x%08x STATUS 0x%x EPOCH %u OVERRUNS %u", global[1], global[2], global[3], overruns);
+        bench.check(global[1] == 0x00020000, "VERSION reads 0x00020000, the image with the max-hold trace");
         bench.check((global[2] & 0xF) == 0xF, "STATUS: PLLs locked, receiver locked, clock good, sample domain up");
         bench.check(global[3] == 0 && overruns == 0, "no fault, no overrun after start");
     }

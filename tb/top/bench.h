@@ -42,6 +42,7 @@ constexpr double kMs = 1e9;
 constexpr uint32_t kChannelBase = 0x000100;
 constexpr uint32_t kAveragingBase = 0x000200;
 constexpr uint32_t kSpectrumBase = 0x100000;
+constexpr uint32_t kMaxHoldBase = 0x108000;
 constexpr uint32_t kReceiverBase = 0x004000;
 constexpr uint32_t kSchedulerBase = 0x000800;
 constexpr uint32_t kCandidateList = 0x001000;
@@ -143,10 +144,23 @@ public:
     uint64_t bins_taken() const { return bins_taken_; }
     uint8_t fft_reading() const { return reading_; }
     uint8_t fft_reading_at_stop() const { return reading_at_stop_; }
+    uint64_t core_cycles() const { return core_edges_; }
     void set_averages(int channel, int averages) { averages_[channel] = averages; }
 
     // a monitor called after every time slot, or none
     void watch(std::function<void()> watcher) { watcher_ = std::move(watcher); }
+
+    // a monitor called with every write that lands in the SRAM, or none
+    void watch_writes(std::function<void(uint32_t address, uint64_t data)> watcher) {
+        write_watcher_ = std::move(watcher);
+    }
+
+    // an access placed on the register bus now, from a monitor, while the
+    // host has no request in flight
+    void force_access(uint32_t address, bool write, uint32_t data);
+    bool forced_done() const { return forced_done_; }
+    bool forced_error() const { return forced_error_; }
+    uint64_t forced_edge() const { return forced_edge_; }
 
     // resets from outside: the board reset pin, a stopped PHY receive clock,
     // and a reset that voids averages without a fault pulse
@@ -185,6 +199,7 @@ private:
     ssa::tb::SramPins sram_pins() const;
     ssa::tb::TapTag tap_tag() const;
     void poke_step();
+    void force_step();
 
     std::unique_ptr<VerilatedContext> context_;
     std::unique_ptr<Vssa_top> top_;
@@ -231,6 +246,11 @@ private:
     bool stop_seen_ = false;
     int averages_[8] = {1, 1, 1, 1, 1, 1, 1, 1};
     std::function<void()> watcher_;
+    std::function<void(uint32_t, uint64_t)> write_watcher_;
+    bool forced_active_ = false;
+    bool forced_done_ = false;
+    bool forced_error_ = false;
+    uint64_t forced_edge_ = 0;
     bool rx_clock_held_ = false;
 
     bool poke_armed_ = false;
@@ -254,6 +274,7 @@ void short_run(Bench& bench);
 void long_run(Bench& bench);
 void reset_cases(Bench& bench);
 void stop_cases(Bench& bench);
+void trace_cases(Bench& bench);
 void capture_check(Bench& bench);
 
 }  // namespace ssa::tb::top

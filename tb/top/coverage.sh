@@ -3,13 +3,15 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-out=build/tb/top/coverage
+name=${BUILD_NAME:-coverage}
+out=build/tb/top/$name
+mkdir -p "$out"
 rm -f "$out/coverage.dat"
 
 echo "coverage: short run with line coverage"
-COVERAGE=1 BUILD_NAME=coverage tb/top/run.sh short > build/tb/top/coverage_run.log 2>&1
+COVERAGE=1 BUILD_NAME=$name tb/top/run.sh short > "$out/coverage_run.log" 2>&1
 status=$?
-tail -n 3 build/tb/top/coverage_run.log
+tail -n 3 "$out/coverage_run.log"
 if [ ! -s "$out/coverage.dat" ]; then
     echo "coverage: no coverage data written"
     exit 1
@@ -57,6 +59,8 @@ for unit in sorted(units):
     print(f"{unit:10} {lines:6d} {covered:8d} {100 * covered / lines:7.1f}%")
 percent = 100 * total[0] / total[1]
 print(f"{'total':10} {total[1]:6d} {total[0]:8d} {percent:7.1f}%")
+below = [unit for unit in sorted(units) if units[unit][0] < target / 100 * units[unit][1]]
+print(f"units below {target:.0f}%: {', '.join(below) if below else 'none'}")
 print()
 print("least covered files:")
 for fraction, path, covered, lines in sorted(files)[:10]:

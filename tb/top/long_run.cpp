@@ -276,6 +276,8 @@ void long_run(Bench& bench) {
     for (int c = 0; c < 8; ++c) bench.set_averages(c, kFramesPerAverage);
     bench.scoreboard().set_search(true, settings);
     const double search_start = bench.now();
+    const uint64_t cycles_start = bench.core_cycles();
+    const uint64_t accesses_start = bench.sram().reads() + bench.sram().writes();
     bench.check(bench.write(kSchedulerBase + kSearchControl, {1}) == 0, "search started");
 
     auto progress = [&] {
@@ -386,6 +388,8 @@ void long_run(Bench& bench) {
     bench.check(finished, "all sixteen candidates visited within " + std::to_string(int(bench.options.long_ms)) +
                               " ms");
     const double search_end = bench.now();
+    const uint64_t cycles_end = bench.core_cycles();
+    const uint64_t accesses_end = bench.sram().reads() + bench.sram().writes();
     bench.run_for(500 * kUs);
     bench.check(bench.write(kSchedulerBase + kSearchControl, {0}) == 0, "search stopped");
     compare_spur_list(bench);
@@ -460,6 +464,8 @@ void long_run(Bench& bench) {
     bench.say("result: frames completed by the rings %d, read by the FFT %d, released unread after a retune %d, "
               "lost at the clock stop %d, waiting at the end %d",
               completed, read, skipped, lost, left);
+    bench.say("result: frames lost outside the clock stop %d, ring overruns %llu", skipped_late,
+              (unsigned long long)bench.overrun_pulses());
     bench.check(monitor.orphan_releases == 0 && skipped_late == 0 && left <= 8,
                 "every frame was read, except stale frames after a retune and those of the clock stop");
 
@@ -515,17 +521,15 @@ void long_run(Bench& bench) {
     const double samples = wait * 1e-12 * kChannelRate;
     int passes_in_wait = 0;
     int adding_passes = 0;
-    double pass_time_in_wait = 0;
     for (const auto& p : monitor.passes) {
         if (p.end <= worst->ready || p.start >= worst->release) continue;
         ++passes_in_wait;
         adding_passes += p.mode == kAccumulate;
-        pass_time_in_wait += p.end - p.start;
     }
     bench.say("result: worst frame wait %.1f us (channel %d, frame ready at %.3f ms, read from %.1f us after), "
-              "%.0f samples arriving meanwhile against %d spare in the ring of %d",
+              "%.0f samples arriving meanwhile against %d spare in the ring of %d, margin %.2f",
               wait * 1e-6, worst->channel, worst->ready * 1e-9, (worst->read_start - worst->ready) * 1e-6, samples,
-              kRingSpare, kRingDepth);
+              kRingSpare, kRingDepth, kRingSpare / std::max(samples, 1.0));
     if (worst_restart) {
         bench.say("result: worst frame wait after the restart %.1f us (channel %d)",
                   (worst_restart->release - worst_restart->ready) * 1e-6, worst_restart->channel);
@@ -546,7 +550,9 @@ void long_run(Bench& bench) {
     double open_longest = 0;
     double add_longest = 0;
     double add_total = 0;
+    double all_total = 0;
     int adds = 0;
+    int all = 0;
     for (const auto& p : monitor.passes) {
         if (p.start < search_start || p.start > search_end) continue;
         if (p.mode == kOpen) open_longest = std::max(open_longest, p.end - p.start);
@@ -555,19 +561,41 @@ void long_run(Bench& bench) {
             add_total += p.end - p.start;
             ++adds;
         }
+        if (p.mode == kOpen || p.mode == kAccumulate) {
+            all_total += p.end - p.start;
+            ++all;
+        }
     }
     bench.say("result: averaging passes, first frame of an average up to %.0f cycles (%.1f us), later frames up "
               "to %.0f cycles (%.1f us), mean %.0f cycles over %d",
               open_longest / kCoreCycle, open_longest * 1e-6, add_longest / kCoreCycle, add_longest * 1e-6,
               adds ? add_total / adds / kCoreCycle : 0.0, adds);
+    const double pass_mean = all ? all_total / all : 0.0;
+    bench.say("result: pass time per frame %.0f cycles (%.1f us) on average over %d passes, passes take %.1f%% of "
+              "clk_core at %.1f frames/s",
+              pass_mean / kCoreCycle, pass_mean * 1e-6, all, 100 * pass_mean * 1e-12 * kFrameRate, kFrameRate);
 
-    // The max-hold pass adds a read and a write per bin, at most doubling
-    // every pass that the worst wait contains.
-    const double max_hold_wait = wait + pass_time_in_wait;
-    const double max_hold_samples = max_hold_wait * 1e-12 * kChannelRate;
-    bench.say("result: max-hold wait at most %.1f us, %.0f samples, margin %.2f against %d spare samples",
-              max_hold_wait * 1e-6, max_hold_samples, kRingSpare / max_hold_samples, kRingSpare);
-    bench.check(max_hold_samples < kRingSpare, "the worst wait with every pass doubled still fits the ring");
+    // SRAM accesses per clk_core cycle while the search ran
+    const uint64_t cycles = cycles_end - cycles_start;
+    const uint64_t accesses = accesses_end - accesses_start;
+    const double load = cycles ? double(accesses) / double(cycles) : 0.0;
+    bench.say("result: bus load %.3f SRAM accesses per clk_core cycle, %llu accesses in %llu cycles of the search",
+              load, (unsigned long long)accesses, (unsigned long long)cycles);
+    bench.check(cycles > 0 && accesses > 0 && load < 1.0, "SRAM bus load measured over the search");
+
+    // both traces of every average, as compared in the SRAM
+    int traces_done = 0;
+    int traces_equal = 0;
+    for (const auto& r : bench.scoreboard().buffer_records()) {
+        traces_done += r.done;
+        traces_equal += r.done && r.traces_equal;
+    }
+    bench.say("result: traces compared, %d averages with both traces in the SRAM, %d equal to the model, %d from "
+              "the tap",
+              traces_done, traces_equal, bench.scoreboard().averages_compared());
+    bench.check(traces_done > 0 && traces_equal == traces_done &&
+                    traces_done == bench.scoreboard().averages_compared(),
+                "both traces of every average equal the model");
 }
 
 }  // namespace ssa::tb::top

@@ -34,7 +34,7 @@ rtl_plants=(
 
 # faults in the testbench's own side, chosen at run time
 tb_plants=(receiver first_sample model_bin model_header held_bin sram_read first_cycle reply_status reply_data
-           sram_setup arp nonce cached_reply held_header second_bad_word model_record rate)
+           sram_setup arp nonce cached_reply held_header second_bad_word model_record rate model_max sram_trace sram_spare sram_skip)
 
 # Names on the command line pick a few of them. Otherwise the short run takes
 # every plant but those that only the long run can show, and the long run

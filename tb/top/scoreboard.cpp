@@ -213,6 +213,7 @@ void Scoreboard::process(const Entry& e) {
         x.average = std::move(*average);
         if (planted("model_bin") && ch == 1) x.average.sums[100] ^= 1;
         if (planted("model_header") && ch == 3) ++x.average.header.saturated_frames;
+        if (planted("model_max") && x.average.max_hold.size() > 100) x.average.max_hold[100] ^= 1;
         x.time = e.time;
         note_(format("model: channel %d average of tuning %u from index %llu complete, %d frames, %d saturated",
                      ch, unsigned(x.average.header.first.tuning),
@@ -250,9 +251,124 @@ void Scoreboard::average_done(int channel, double time) {
     tap_ = TapBuffer();
 }
 
-void Scoreboard::average_void(int channel, double) {
+void Scoreboard::average_void(int channel, double time) {
     ++voided_[channel];
     if (tap_.open && tap_.tag.channel == channel) tap_ = TapBuffer();
+
+    // keep what the voided average left in its buffer
+    BufferRecord record;
+    record.channel = channel;
+    record.time = time;
+    PassLog& p = passes_[channel];
+    if (sram_ && p.buffer >= 0 && !p.consumed) {
+        p.consumed = true;
+        record.buffer = p.buffer;
+        record.left_max.resize(model::kFramePoints);
+        for (int bin = 0; bin < model::kFramePoints; ++bin) {
+            record.left_max[bin] = sram_->word(trace_address(channel, p.buffer, 1, bin));
+        }
+    }
+    buffer_records_.push_back(std::move(record));
+}
+
+void Scoreboard::sram_write(uint32_t address, uint64_t, double time) {
+    const uint32_t decoded = planted("sram_spare") ? address | 1u << 18 : address;
+    if ((decoded >> 18) != 0 || ((decoded >> 13) & 3) == 3) ++spare_writes_;
+    const int channel = int(address >> 15) & 7;
+    const int buffer = int(address >> 13) & 3;
+    const int word = int(address & 0x1FFF);
+    PassLog& p = passes_[channel];
+    if (word == 0) {
+        if (deferred_[channel].active) finish_deferred(channel, time);
+        p.buffer = buffer;
+        p.start = time;
+        p.distinct = 0;
+        p.foreign = 0;
+        p.consumed = false;
+        p.seen.assign(2 * model::kFramePoints, 0);
+    }
+    if (p.seen.empty()) return;
+    if (buffer != p.buffer) {
+        ++p.foreign;
+        return;
+    }
+    if (!p.seen[word]) {
+        p.seen[word] = 1;
+        ++p.distinct;
+    }
+    if (deferred_[channel].active && p.distinct == 2 * model::kFramePoints) finish_deferred(channel, time);
+}
+
+void Scoreboard::flush(double time) {
+    for (int channel = 0; channel < 8; ++channel) {
+        if (deferred_[channel].active) finish_deferred(channel, time);
+    }
+}
+
+// Compare an average whose completion came before its last write landed,
+// once the write is in or the next pass of the channel starts.
+void Scoreboard::finish_deferred(int channel, double time) {
+    Deferred& d = deferred_[channel];
+    d.active = false;
+    latest_landing_ = std::max(latest_landing_, time - d.time);
+    auto found = expected_.find(d.key);
+    if (found != expected_.end()) compare_sram(found->second, channel, d.tag, d.time);
+}
+
+// Read both traces of the final pass's buffer from the SRAM model.
+bool Scoreboard::compare_sram(const ExpectedAverage& x, int channel, const TapTag& t, double time) {
+    BufferRecord record;
+    record.channel = channel;
+    record.done = true;
+    record.tuning = t.tuning;
+    record.first_index = t.first_index;
+    record.time = time;
+    PassLog& p = passes_[channel];
+    const std::string name = format("channel %d tuning %u average from index %llu", channel, unsigned(t.tuning),
+                                    (unsigned long long)t.first_index);
+    if (!sram_ || p.buffer < 0 || p.consumed || x.average.max_hold.size() != size_t(model::kFramePoints)) {
+        report_(false, name + ": no averaging pass of the channel wrote the SRAM before its completion");
+        buffer_records_.push_back(std::move(record));
+        return false;
+    }
+    p.consumed = true;
+    record.buffer = p.buffer;
+
+    int differ[2] = {0, 0};
+    int first_bad[2] = {-1, -1};
+    uint64_t rtl[2] = {0, 0};
+    uint64_t want[2] = {0, 0};
+    for (int trace = 0; trace < 2; ++trace) {
+        const std::vector<uint64_t>& model_trace = trace ? x.average.max_hold : x.average.sums;
+        for (int bin = 0; bin < model::kFramePoints; ++bin) {
+            uint64_t word = sram_->word(trace_address(channel, p.buffer, trace, bin));
+            if (planted("sram_trace") && trace == 0 && bin == 300) word ^= 1ull << 3;
+            if (word == model_trace[bin]) continue;
+            if (first_bad[trace] < 0) {
+                first_bad[trace] = bin;
+                rtl[trace] = word;
+                want[trace] = model_trace[bin];
+            }
+            ++differ[trace];
+        }
+    }
+    ++average_traces_;
+    ++max_traces_;
+    const bool whole = p.distinct == 2 * model::kFramePoints && p.foreign == 0;
+    record.traces_equal = whole && differ[0] == 0 && differ[1] == 0;
+    for (int trace = 0; trace < 2; ++trace) {
+        if (!differ[trace]) continue;
+        note_(format("%s: %s trace in buffer %d, %d bins differ, first bin %d RTL 0x%09llx model 0x%09llx",
+                     name.c_str(), trace ? "max-hold" : "average", p.buffer, differ[trace], first_bad[trace],
+                     (unsigned long long)rtl[trace], (unsigned long long)want[trace]));
+    }
+    report_(record.traces_equal,
+            format("%s: average and max-hold traces in SRAM buffer %d equal to the model (%d and %d bins differ, "
+                   "final pass wrote %d of 8192 words, %d to another buffer)",
+                   name.c_str(), p.buffer, differ[0], differ[1], p.distinct, p.foreign));
+    const bool equal = record.traces_equal;
+    buffer_records_.push_back(std::move(record));
+    return equal;
 }
 
 void Scoreboard::compare(const TapBuffer& b, int channel, double time) {
@@ -296,6 +412,13 @@ void Scoreboard::compare(const TapBuffer& b, int channel, double time) {
                               unsigned(h.first.epoch), t.saturated, h.saturated_frames, t.errors, b.order_errors));
     }
     longest_delay_ = std::max(longest_delay_, time - x.time);
+    const PassLog& p = passes_[channel];
+    if (sram_ && p.buffer >= 0 && !p.consumed && p.foreign == 0 && p.distinct < 2 * model::kFramePoints) {
+        ++early_completions_;
+        deferred_[channel] = {true, found->first, t, time};
+    } else if (!(planted("sram_skip") && channel == 1)) {
+        compare_sram(x, channel, t, time);
+    }
     // a candidate's averages of its current tuning are judged
     ChannelModel& c = channels_[channel];
     if (c.judged_left > 0 && t.tuning == c.settings.tuning) {

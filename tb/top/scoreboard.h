@@ -12,6 +12,7 @@
 #include <vector>
 
 #include "front_end.h"
+#include "sram_model.h"
 #include "ssa_model.h"
 
 namespace ssa::tb {
@@ -32,6 +33,18 @@ struct TapTag {
     uint32_t errors = 0;
 };
 
+// the SRAM buffer of an average that completed or was voided
+struct BufferRecord {
+    int channel = 0;
+    int buffer = -1;            // -1 when no pass of the average wrote
+    bool done = false;
+    uint8_t tuning = 0;
+    uint64_t first_index = 0;
+    double time = 0;
+    bool traces_equal = false;
+    std::vector<uint64_t> left_max;   // max-hold trace left in the buffer by a voided average
+};
+
 // an average that the model completed
 struct ExpectedAverage {
     model::Average average;
@@ -45,6 +58,7 @@ public:
     using Note = std::function<void(const std::string& what)>;
 
     Scoreboard(const FrontEnd& front, Report report, Note note);
+    void set_sram(const SramModel* sram) { sram_ = sram; }
 
     // sample side, in the order of clk_sample edges
     void sample_reset();
@@ -56,6 +70,8 @@ public:
     void tap(int bin, uint64_t sum, bool first, bool last, const TapTag& tag);
     void average_done(int channel, double time);
     void average_void(int channel, double time);
+    void sram_write(uint32_t address, uint64_t data, double time);
+    void flush(double time);
 
     // queries
     const ExpectedAverage* find(int channel, uint8_t tuning, uint64_t first_index) const;
@@ -70,6 +86,18 @@ public:
     uint64_t errors_flagged() const { return errors_flagged_; }
     uint64_t bins_compared() const { return bins_compared_; }
     int averages_compared() const { return averages_compared_; }
+    int average_traces_compared() const { return average_traces_; }
+    int max_traces_compared() const { return max_traces_; }
+    const std::vector<BufferRecord>& buffer_records() const { return buffer_records_; }
+    int pass_buffer(int channel) const { return passes_[channel].buffer; }
+    int pass_words(int channel) const { return passes_[channel].distinct; }
+    bool pass_open(int channel) const { return passes_[channel].buffer >= 0 && !passes_[channel].consumed; }
+    double pass_start(int channel) const { return passes_[channel].start; }
+
+    // completions seen before the last write of their final pass landed
+    int early_completions() const { return early_completions_; }
+    double latest_landing() const { return latest_landing_; }
+    uint64_t spare_writes() const { return spare_writes_; }
     int stale_completions() const { return stale_completions_; }
     double longest_delay() const { return longest_delay_; }
     void set_epoch(uint8_t epoch) { epoch_ = epoch; }
@@ -121,9 +149,30 @@ private:
         int order_errors = 0;
     };
 
+    // writes of the newest averaging pass of a channel, which starts with
+    // the average word of bin 0
+    struct PassLog {
+        int buffer = -1;
+        int distinct = 0;
+        int foreign = 0;
+        bool consumed = false;
+        double start = 0;
+        std::vector<uint8_t> seen;
+    };
+
+    // a completion whose final pass still has writes in flight
+    struct Deferred {
+        bool active = false;
+        std::tuple<int, uint8_t, uint64_t> key;
+        TapTag tag;
+        double time = 0;
+    };
+
     void process(const Entry& entry);
     bool try_map();
     void compare(const TapBuffer& buffer, int channel, double time);
+    bool compare_sram(const ExpectedAverage& x, int channel, const TapTag& tag, double time);
+    void finish_deferred(int channel, double time);
 
     const FrontEnd& front_;
     Report report_;
@@ -157,6 +206,22 @@ private:
     int averages_compared_ = 0;
     int stale_completions_ = 0;
     double longest_delay_ = 0;
+
+    // SRAM side
+    const SramModel* sram_ = nullptr;
+    std::array<PassLog, 8> passes_;
+    std::array<Deferred, 8> deferred_;
+    int early_completions_ = 0;
+    double latest_landing_ = 0;
+    std::vector<BufferRecord> buffer_records_;
+    int average_traces_ = 0;
+    int max_traces_ = 0;
+    uint64_t spare_writes_ = 0;
 };
+
+// SRAM word address of one bin of a trace
+inline uint32_t trace_address(int channel, int buffer, int trace, int bin) {
+    return uint32_t(channel) << 15 | uint32_t(buffer) << 13 | uint32_t(trace) << 12 | uint32_t(bin);
+}
 
 }  // namespace ssa::tb

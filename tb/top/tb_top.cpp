@@ -344,11 +344,14 @@ int main(int argc, char** argv) {
         if (options.mode == "long") long_run(bench);
         else if (options.mode == "resets") reset_cases(bench);
         else if (options.mode == "stops") stop_cases(bench);
+        else if (options.mode == "traces") trace_cases(bench);
         else if (options.mode == "short") short_run(bench);
         else bench.check(false, "known run mode " + options.mode);
 
-        // checks over the whole run
+        // checks over the whole run, once the writes in flight have landed
         bench.say("phase: checks over the whole run");
+        bench.run_for(1 * kUs);
+        bench.scoreboard().flush(bench.now());
         const double end = bench.now();
         bench.check(bench.scoreboard().missing(end - 1.5 * kMs, bench.faults(), 1.5 * kMs) == 0,
                     "every average the model completed more than 1.5 ms before the end reached the tap");
@@ -360,9 +363,21 @@ int main(int argc, char** argv) {
                     "SRAM model: " + std::to_string(bench.sram().reads()) + " reads, " +
                         std::to_string(bench.sram().writes()) + " writes, no timing or contention error");
         for (const auto& m : bench.sram().messages()) bench.say("sram: %s", m.c_str());
-        bench.say("%d averages, %llu bins compared word for word", bench.scoreboard().averages_compared(),
-                  (unsigned long long)bench.scoreboard().bins_compared());
+        bench.check(bench.scoreboard().early_completions() == 0,
+                    "every average completed after the last write of its final pass landed in the SRAM (" +
+                        std::to_string(bench.scoreboard().early_completions()) + " completed up to " +
+                        std::to_string(int(std::ceil(bench.scoreboard().latest_landing() / 11111.1))) +
+                        " cycles before it)");
+        bench.check(bench.scoreboard().spare_writes() == 0,
+                    "no SRAM write to a spare buffer or address bit (" +
+                        std::to_string(bench.scoreboard().spare_writes()) + ")");
+        bench.say("%d averages, %llu bins compared word for word from the tap, %d average and %d max-hold traces "
+                  "compared in the SRAM",
+                  bench.scoreboard().averages_compared(), (unsigned long long)bench.scoreboard().bins_compared(),
+                  bench.scoreboard().average_traces_compared(), bench.scoreboard().max_traces_compared());
         bench.check(bench.scoreboard().averages_compared() > 0, "at least one average compared");
+        bench.check(bench.scoreboard().max_traces_compared() == bench.scoreboard().averages_compared(),
+                    "both traces in the SRAM compared for every average compared from the tap");
     }
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;
