@@ -73,9 +73,12 @@ Each check was seen to fail once on a bad input, as the last column says.
        the I/O logic, a cell type the device lacks and a log with more block
        RAMs used than the device has
    * - ``summary-check``
-     - the run summary on four good seed logs and eight bad sets in
-       ``tests/cases/summary``
-     - a log cut off at a time-out, a failing clock on the committed seed,
+     - the run summary on four good seed logs and nine bad sets in
+       ``tests/cases/summary``. A seed that the time limit stopped before
+       routing ended is judged a failing seed. A log cut off for any other
+       reason cannot be judged and fails the summary.
+     - a seed stopped at the time limit, a log cut off without a time-out,
+       a failing clock on the committed seed,
        hold violations, a missing status file, a missing log, a line the
        summary does not know, ``clk_core`` constrained to 80 MHz and a clock
        failure printed as a warning (``--timing-allow-fail``)

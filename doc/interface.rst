@@ -658,10 +658,14 @@ Where requests meet
        trace.
    * - A hold in the cycle in which the last max-hold write of a final
        frame lands
-     - The average completes only when its pass ends, a few cycles after
-       that write, so the hold takes the average that was LATEST before
-       it. A hold in the completion cycle or later takes the new average
-       (row above).
+     - A hold takes effect at the ``clk_core`` edge at which the averaging
+       unit raises its ``ready``, which is at least three edges after the
+       request reaches the unit. The average completes one edge after the
+       SRAM takes its last max-hold write. A hold that takes effect at that
+       write's edge, or earlier, therefore holds the average that was LATEST
+       before, and one that takes effect after the completion holds the new
+       average (row above). A hold request that reaches the unit in the
+       cycle of the last max-hold write takes effect after the completion.
    * - A release while a max-hold read is in flight
      - As for a spectrum read, the register bus carries one access at a
        time. The read completes with the held trace, and later reads of

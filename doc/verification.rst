@@ -9,7 +9,7 @@ the 25 MHz oscillator and the board reset, a pin-level ZBT SRAM, and a PHY
 with a host behind it that speaks the UDP protocol of the interface
 description. The model runs in the same process on the same words, and every
 average that the RTL completes is compared with the model's average word for
-word. Each unit also has a testbench of its own. This page describes the frame
+word, both its sums and its max-hold trace. Each unit also has a testbench of its own. This page describes the frame
 ring's unit testbench and the top-level testbench, and gives the figures
 measured with them.
 
@@ -39,6 +39,9 @@ You can run every script from anywhere in the checkout. Build products go to
    * - ``tb/top/run.sh stops``
      - four clock stops at chosen moments after the start of the short run
      - 7 to 9 min with the load of the machine, of which 80 to 90 s build
+   * - ``tb/top/run.sh traces``
+     - the max-hold cases with all eight channels running
+     - 9 to 11 min with the load of the machine, of which 2 to 3 min build
    * - ``tb/top/coverage.sh``
      - the short run built with line coverage, and the figures per unit
      - 7 min 40 s
@@ -160,6 +163,12 @@ the testbench. The comparison is built on them.
   tuning, epoch, first sample index, saturated frames, errors) must equal the
   model average with the same channel, tuning and first index, and the epoch
   must be the current one.
+* Every write that the SRAM model takes is followed to its pass. After the
+  last write of a final pass has landed, both traces of that buffer are read
+  from the SRAM model and must equal the model's sums and max-hold trace,
+  and the final pass must have written all 8,192 words of its buffer and
+  none elsewhere. An average whose ``average_done`` comes before the SRAM
+  takes its last write fails.
 * Held spectra are read through the host (hold, header, 16 READ_SPECTRUM
   requests of 256 bins, release) and compared with the model average named
   by ``HELD_TAG`` and ``HELD_INDEX``, header fields included.
@@ -271,9 +280,11 @@ pass of the averaging unit. The run fails unless:
 * every frame that a ring completed was read, except frames of an old
   tuning released unread within 3 ms of a retune and the frames lost with
   the rings at the clock stop,
-* the samples that arrive during the longest wait stay below the ring's
-  2,047 spare samples, also when every pass within that wait is doubled for
-  the max-hold trace,
+* the samples that arrive during the longest measured wait stay below the
+  ring's 2,047 spare samples (the passes already carry the max-hold trace,
+  so none is doubled),
+* no frame is lost outside the clock stop, and both traces of every average
+  equal the model,
 * no ring overruns and OVERRUNS reads zero,
 * every channel finished at least two candidates and every candidate was
   finished once.
@@ -281,8 +292,48 @@ pass of the averaging unit. The run fails unless:
 The search ends by itself after about 326 ms of simulated time, so
 ``LONG_MS`` is only a limit. ``tb/top/sustained.sh`` gives the run 4,800 s of
 wall time and fails when a check fails, when the run is cut short or when a
-result line is missing. The figures and the margin left for the max-hold
-pass are in the run record, ``runs/sustained/README.rst``.
+result line is missing. It also prints the measured pass time per frame and
+the SRAM bus load, in accesses per ``clk_core`` cycle. The figures are in the
+run record, ``runs/sustained/README.rst``.
+
+Max-hold cases
+~~~~~~~~~~~~~~
+
+``tb/top/run.sh traces`` runs all eight channels at D = 64 with 50% overlap
+and N from 1 to 3 for about 61 ms of simulated time, and compares both
+traces of every average with the model. Most averages have N = 1, where the
+traces are equal. N = 1,024 is run in the averaging unit testbench only,
+because it needs about 2.7 s of simulated time at the top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What is checked
+   * - Abandoned average
+     - channel 0 is retuned with an average open, and the next average opens
+       in that buffer, whose old maximum is larger in 47 bins. Both traces
+       equal the model.
+   * - Buffer reuse after a strong tone
+     - a later average reuses the buffer of one with a tone 5.3 x 10^6 times
+       stronger in its max-hold trace, and no stale maximum leaks
+   * - Voided average
+     - a bad word voids an average, and the next average in that buffer
+       equals the model
+   * - Hold around the last max-hold write
+     - holds placed against the edge at which the SRAM takes the last
+       max-hold write of a final pass, and one cycle after a completion
+       (Interface description, section Where requests meet)
+   * - Held traces under full load
+     - both windows of channel 2's held buffer (0x100000 and 0x108000 +
+       4,096 x channel + bin) read over the network with READ_SPECTRUM
+       while all eight channels run, each equal to the model. This is the
+       test of review item M1.
+   * - Lost clock in mid-pass
+     - the pass is cut halfway, the average voided, and the buffer reused
+       with both traces equal to the model
+
+VERSION must read 0x00020000 in every group.
 
 Reset cases
 ~~~~~~~~~~~
@@ -619,9 +670,21 @@ command line.
    * - Control: no restart after a fault (sustained-rate run, 80 ms)
      - top: all eight channels restarted together, the averages in progress
        voided
-   * - Averaging: blocks of 99 cycles instead of 35 (sustained-rate run)
+   * - Averaging: blocks of 99 cycles instead of 35 (sustained-rate run
+       of the first release, whose check doubled the passes)
      - top: the max-hold margin (a wait of 1,778.5 us, 0.76 with the
        passes doubled)
+   * - Testbench: one model max-hold word, one SRAM trace word, a write to
+       another buffer, an average not compared
+     - top: the SRAM trace comparison of every average, the spare-write
+       check, the count of compared averages
+   * - Testbench: window reads, tone, error and late-hold plants of the
+       traces group
+     - top: the window comparison, the tone ratio, both void checks, the
+       hold after a completion
+   * - Averaging: pass ending two edges before its last write lands (the
+       RTL before the drain was lengthened)
+     - top: the early-completion check in every group
    * - Averaging: blocks of 163 cycles instead of 35 (sustained-rate run,
        80 ms)
      - top: ring overruns, the worst wait leaves room in the ring (3,586.9 us),

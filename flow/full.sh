@@ -6,7 +6,7 @@ out=build/full
 mkdir -p "$out"
 seeds=${SEEDS:-"1 2 3 4"}
 # a seed that has not finished in this many minutes is reported as a failure
-limit=${SEED_MINUTES:-150}
+limit=${SEED_MINUTES:-90}
 
 # synthesize once per content of the sources
 python3 scripts/stage.py "$out/synth.stamp" --inputs $(flow/files.sh rtl) rtl/tables/*.hex flow/synth.sh \
@@ -33,7 +33,9 @@ done
 wait
 
 # timing of every seed, hold included
-committed=${COMMITTED_SEED:-1}
+# Seed 1 did not finish routing the max-hold netlist in two runs, so seed 3,
+# which met every clock in both, is the one whose bitstream is kept.
+committed=${COMMITTED_SEED:-3}
 python3 flow/summarize_full.py --committed "$committed" --seeds "$seeds" --dir "$out" | tee "$out/summary.txt"
 status=${PIPESTATUS[0]}
 

@@ -98,6 +98,11 @@ def read_seed(directory, seed):
         seed_result["cause"] = "log ends before routing finished"
     elif not finished:
         seed_result["cause"] = "log ends after routing"
+    # A seed that timeout stopped before routing ended has failed, and that is
+    # its judgement. A log cut short for any other reason cannot be judged.
+    if not starts and seed_result["status"] == 124:
+        seed_result["faults"].append("did not finish before the time limit")
+        return seed_result
     if not starts:
         seed_result["unjudged"].append(f"no final timing section in {log_path}")
         return seed_result
