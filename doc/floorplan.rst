@@ -115,8 +115,7 @@ built with its operand registers and its product register inside the DSP
 block, so a distant DSP costs one route between registers on each side
 rather than two routes and the multiplier in one cycle. This moved the
 committed seed's ``clk_sample`` from 95.6 to 105.1 MHz (release run of
-758fadd against full run 6). The FFT's 30 rotator multipliers are built
-the same way since a run of the max-hold RTL (full run 9, seed 2) showed a
-rotator product as the worst ``clk_core`` path, with 7.57 ns of routing to a
-DSP 29 columns away and back. The FFT's power and window multipliers and the
-discrimination multipliers keep their fabric registers.
+758fadd against full run 6). The FFT and discrimination multipliers in the
+back region keep their fabric registers. In runs 6 and 7 none of their
+products failed, and the closest came within 0.98 ns of failing (an FFT
+rotator product, run 7 seed 3).

@@ -212,11 +212,7 @@ C[e] and S[e] because the tables have exactly these symmetries, which the
 testbench checks entry by entry. The complex product takes three real
 products, a C, b S and (a + b)(C + S), where C + S fits 18 bits in the first
 quadrant. Each product is split at bit 17 into two MULT18X18D, and round17 is
-applied to the exact sums as in the recursion. Each MULT18X18D is an
-``ssa_mult18`` with its operand and product registers inside the DSP block,
-so a DSP far from the rotator's logic costs one route on each side. Their
-clock enables come from the fabric net ahead of the pipeline enable's global
-buffer, because the global network does not reach DSP enables.
+applied to the exact sums as in the recursion.
 
 Power and float
 ~~~~~~~~~~~~~~~

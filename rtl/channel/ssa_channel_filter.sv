@@ -167,7 +167,6 @@ module ssa_channel_filter #(
 
     ssa_mult18 #(.WIDTH(33)) multiply_high (
         .clk,
-        .enable  (1'b1),
         .a       (operand_high),
         .b       (coefficient_held),
         .product (product_high)
@@ -175,7 +174,6 @@ module ssa_channel_filter #(
 
     ssa_mult18 #(.WIDTH(35)) multiply_low (
         .clk,
-        .enable  (1'b1),
         .a       (operand_low),
         .b       (coefficient_held),
         .product (product_low)

@@ -135,7 +135,6 @@ module ssa_channel_mixer (
 
     ssa_mult18 #(.WIDTH(28)) multiply_scale (
         .clk,
-        .enable  (1'b1),
         .a       (use_sine ? cosine : sine),
         .b       (18'sd1609),
         .product (other_scaled)
@@ -149,7 +148,6 @@ module ssa_channel_mixer (
 
     ssa_mult18 #(.WIDTH(26)) multiply_slope (
         .clk,
-        .enable  (1'b1),
         .a       ({3'b000, scaled}),
         .b       (18'(step_residual[3])),
         .product (product)
@@ -170,7 +168,6 @@ module ssa_channel_mixer (
 
     ssa_mult18 #(.WIDTH(25)) multiply_high (
         .clk,
-        .enable  (1'b1),
         .a       (18'($signed(step_sample[6][23:17]))),
         .b       (operand),
         .product (product_high)
@@ -178,7 +175,6 @@ module ssa_channel_mixer (
 
     ssa_mult18 #(.WIDTH(35)) multiply_low (
         .clk,
-        .enable  (1'b1),
         .a       ($signed({1'b0, step_sample[6][16:0]})),
         .b       (operand),
         .product (product_low)

@@ -4,7 +4,6 @@ module ssa_mult18 #(
     parameter int WIDTH = 36
 ) (
     input  logic                    clk,
-    input  logic                    enable,
     input  logic signed [17:0]      a,
     input  logic signed [17:0]      b,
     output logic signed [WIDTH-1:0] product
@@ -13,7 +12,7 @@ module ssa_mult18 #(
     // Keep both operand registers and the product register inside the DSP
     // block, because yosys leaves them in the fabric and the placer can put
     // the multiplier tens of rows away from them. The product follows its
-    // operands by two enabled clocks.
+    // operands by two clocks.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [35:0] p;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -28,7 +27,7 @@ module ssa_mult18 #(
         .RESETMODE("SYNC")
     ) multiplier (
         .CLK0(clk), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
-        .CE0(enable), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
+        .CE0(1'b1), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
         .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
         .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
         .A17(a[17]), .A16(a[16]), .A15(a[15]), .A14(a[14]), .A13(a[13]), .A12(a[12]), .A11(a[11]),

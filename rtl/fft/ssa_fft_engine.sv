@@ -214,7 +214,6 @@ module ssa_fft_engine (
                 .rst     (rst),
                 .restart (abort),
                 .advance (advance),
-                .dsp_advance (advance_local),
                 .in_re   (quarter_re),
                 .in_im   (quarter_im),
                 .out_re  (rotated_re),

@@ -9,7 +9,6 @@ module ssa_fft_rotator #(
     input  logic                    rst,
     input  logic                    restart,
     input  logic                    advance,
-    input  logic                    dsp_advance,
     input  logic signed [WIDTH-1:0] in_re,
     input  logic signed [WIDTH-1:0] in_im,
     output logic signed [WIDTH-1:0] out_re,
@@ -106,29 +105,38 @@ module ssa_fft_rotator #(
     end
 
     // form the Karatsuba operands
-    logic signed [WIDTH+1:0] sum1;
-    logic signed [17:0]      cs1;
+    logic signed [WIDTH:0]   a2;
+    logic signed [WIDTH:0]   b2;
+    logic signed [WIDTH+1:0] sum2;
+    logic signed [17:0]      c2;
+    logic signed [17:0]      s2;
+    logic signed [17:0]      cs2;
 
-    assign sum1 = (WIDTH+2)'(a1) + (WIDTH+2)'(b1);
-    assign cs1 = c1 + s1;
+    always_ff @(posedge clk) begin
+        if (advance) begin
+            a2 <= a1;
+            b2 <= b1;
+            sum2 <= (WIDTH+2)'(a1) + (WIDTH+2)'(b1);
+            c2 <= c1;
+            s2 <= s1;
+            cs2 <= c1 + s1;
+        end
+    end
 
-    // Split products, 17 low bits unsigned, one MULT18X18D each. The operand
-    // and product registers sit in the DSP block, enabled by advance, so the
-    // products keep their two-stage timing. The enable comes from the fabric
-    // copy of advance, because the global network does not reach DSP enables.
-    logic signed [17:0] a_high;
-    logic signed [17:0] b_high;
-    logic signed [17:0] sum_high;
-    logic signed [17:0] a_low;
-    logic signed [17:0] b_low;
-    logic signed [17:0] sum_low;
+    // split products, 17 low bits unsigned, one MULT18X18D each
+    logic signed [WIDTH-17:0] a_high;
+    logic signed [WIDTH-17:0] b_high;
+    logic signed [WIDTH-16:0] sum_high;
+    logic signed [17:0]       a_low;
+    logic signed [17:0]       b_low;
+    logic signed [17:0]       sum_low;
 
-    assign a_high = 18'($signed(a1[WIDTH:17]));
-    assign b_high = 18'($signed(b1[WIDTH:17]));
-    assign sum_high = 18'($signed(sum1[WIDTH+1:17]));
-    assign a_low = {1'b0, a1[16:0]};
-    assign b_low = {1'b0, b1[16:0]};
-    assign sum_low = {1'b0, sum1[16:0]};
+    assign a_high = a2[WIDTH:17];
+    assign b_high = b2[WIDTH:17];
+    assign sum_high = sum2[WIDTH+1:17];
+    assign a_low = {1'b0, a2[16:0]};
+    assign b_low = {1'b0, b2[16:0]};
+    assign sum_low = {1'b0, sum2[16:0]};
 
     logic signed [WIDTH+1:0] ac_high;
     logic signed [WIDTH+1:0] bs_high;
@@ -137,29 +145,16 @@ module ssa_fft_rotator #(
     logic signed [35:0]      bs_low;
     logic signed [35:0]      ks_low;
 
-    ssa_mult18 #(.WIDTH(WIDTH + 2)) multiply_ac_high (
-        .clk, .enable(dsp_advance), .a(a_high), .b(c1), .product(ac_high)
-    );
-
-    ssa_mult18 #(.WIDTH(WIDTH + 2)) multiply_bs_high (
-        .clk, .enable(dsp_advance), .a(b_high), .b(s1), .product(bs_high)
-    );
-
-    ssa_mult18 #(.WIDTH(WIDTH + 3)) multiply_ks_high (
-        .clk, .enable(dsp_advance), .a(sum_high), .b(cs1), .product(ks_high)
-    );
-
-    ssa_mult18 #(.WIDTH(36)) multiply_ac_low (
-        .clk, .enable(dsp_advance), .a(a_low), .b(c1), .product(ac_low)
-    );
-
-    ssa_mult18 #(.WIDTH(36)) multiply_bs_low (
-        .clk, .enable(dsp_advance), .a(b_low), .b(s1), .product(bs_low)
-    );
-
-    ssa_mult18 #(.WIDTH(36)) multiply_ks_low (
-        .clk, .enable(dsp_advance), .a(sum_low), .b(cs1), .product(ks_low)
-    );
+    always_ff @(posedge clk) begin
+        if (advance) begin
+            ac_high <= a_high * c2;
+            bs_high <= b_high * s2;
+            ks_high <= sum_high * cs2;
+            ac_low <= a_low * c2;
+            bs_low <= b_low * s2;
+            ks_low <= sum_low * cs2;
+        end
+    end
 
     // join the halves, keeping the ACC bits the result needs
     logic signed [ACC-1:0] k1;

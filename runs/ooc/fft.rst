@@ -300,38 +300,3 @@ now on a path in the averaging unit that is almost all routing::
 
 Only seed 1 was run in the full device, each time once, so these figures
 carry the usual seed-to-seed spread.
-
-Rotator multipliers inside the DSP blocks
------------------------------------------
-
-The rotators' operand and product registers moved into their MULT18X18D
-(``ssa_mult18`` with an enable) after a full run of the max-hold RTL showed
-a rotator product as the worst ``clk_core`` path. The engine before and
-after the change was synthesized and routed out of context on seed 1 at
-120 MHz, each with the pipeline enable's global buffer replaced by a wire as
-before.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Fabric registers
-     - Registers in the DSP
-   * - ``clk``, seed 1
-     - 111.50 MHz
-     - 138.95 MHz
-   * - TRELLIS_FF
-     - 7,319
-     - 5,793
-   * - TRELLIS_COMB
-     - 9,080
-     - 9,071
-   * - MULT18X18D
-     - 38
-     - 38
-
-The worst path of the engine before the change is the reader's tuning match
-into its channel register (8.97 ns, 7.31 ns of it routing), not a rotator, so
-part of the difference is the spread between two placements. With the
-global buffer in place, nextpnr stops out of context with a router
-assertion, on the earlier engine as well. Seed 2 was not run.

@@ -16,7 +16,7 @@ module tb_mult_model;
     always #5 clk = ~clk;
 
     // every register on, signed operands
-    ssa_mult18 dut (.clk, .enable(1'b1), .a, .b, .product(registered));
+    ssa_mult18 dut (.clk, .a, .b, .product(registered));
 
     // unsigned operands, all registers on, enable and synchronous reset in use
     MULT18X18D #(

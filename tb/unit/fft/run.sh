@@ -25,7 +25,7 @@ echo "building the testbench"
 verilator --cc --exe --build -j "${BUILD_JOBS:-3}" --x-assign unique --x-initial unique \
     --top-module ssa_fft_engine -Mdir "$build" -o tb_fft \
     -CFLAGS "-O2 -std=c++17 -I$root/tb/unit/fft" \
-    --timescale 1ns/1ps tb/unit/fft/cell_models.vlt rtl/common/ssa_pkg.sv rtl/common/ssa_mult18.sv sim/ecp5/DCCA.v sim/ecp5/MULT18X18D.v rtl/fft/*.sv tb/unit/fft/tb_fft.cpp "${model_args[@]}" > "$build/verilator.log"
+    --timescale 1ns/1ps rtl/common/ssa_pkg.sv sim/ecp5/DCCA.v rtl/fft/*.sv tb/unit/fft/tb_fft.cpp "${model_args[@]}" > "$build/verilator.log"
 
 rm -f "$build/tb_fft.log" "$build/four_state.log"
 set +e
@@ -35,7 +35,7 @@ bench_status=${PIPESTATUS[0]}
 
 echo "running the four-state check"
 iverilog -g2012 -o "$build/four_state.vvp" -s tb_fft_four_state \
-    sim/ecp5/DCCA.v sim/ecp5/MULT18X18D.v rtl/common/ssa_pkg.sv rtl/common/ssa_mult18.sv rtl/fft/*.sv tb/unit/fft/tb_fft_four_state.sv
+    sim/ecp5/DCCA.v rtl/common/ssa_pkg.sv rtl/fft/*.sv tb/unit/fft/tb_fft_four_state.sv
 four_status=$?
 if [ "$four_status" -eq 0 ]; then
     vvp -n "$build/four_state.vvp" | tee "$build/four_state.log"
