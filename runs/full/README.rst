@@ -705,3 +705,112 @@ close. Utilization of every seed::
    MULT18X18D       110/   156    70%
 
 The placement picture of seed 1 is ``run8_seed1_placement.png``.
+
+Run 9: the max-hold RTL
+-----------------------
+
+Run 9 is ``flow/full.sh`` on a copy of the working tree with the averaging
+unit's max-hold trace and the wider decoder, before the pass end was moved
+one edge past the last write and before the command engine's bus timeout,
+with seeds 1 to 4 on one thread each beside other work. Seeds 2, 3 and 4
+placed and routed (1,405 to 2,360 s of routing) and met every clock. Seed 1
+was still routing after 100 minutes with 193 nets overused and was stopped,
+so its figures are the placer's estimate only, and the run summary, crossing
+check and bitstream were not made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``clk_sample``
+     - ``clk_core``
+     - ``clk_eth_tx``
+     - ``clk_eth_rx``
+     - Result
+   * - 1
+     - 
+     - 
+     - 
+     - 
+     - stopped while routing
+   * - 2
+     - 105.37 MHz
+     - 90.66 MHz
+     - 187.30 MHz
+     - 175.22 MHz
+     - every clock met, no hold violation reported
+   * - 3
+     - 114.05 MHz
+     - 97.82 MHz
+     - 182.05 MHz
+     - 173.25 MHz
+     - every clock met, no hold violation reported
+   * - 4
+     - 106.09 MHz
+     - 99.63 MHz
+     - 179.99 MHz
+     - 176.93 MHz
+     - every clock met, no hold violation reported
+
+The averaging unit is not among the worst paths. Seed 2's ``clk_core``
+margin was 0.08 ns, on an FFT rotator product whose DSP the placer put 29
+columns from its operand registers::
+
+   Info:   clk-to-q  0.40  0.40 Source u_fft.pair[1].twiddle.rotator.a2_TRELLIS_FF_Q_22.Q
+   Info:    routing  3.35  3.74 Net u_fft.pair[1].twiddle.rotator.a2[22] (92,68) -> (63,34)
+   Info:    routing  4.22 11.03 Net u_fft.pair[1].twiddle.rotator.ac_high_TRELLIS_FF_Q_DI[1] (63,34) -> (92,88)
+
+The rotators' operand and product registers were therefore moved into their
+DSP blocks for run 10, as the channels' had been for run 6.
+
+Run 10: rotator registers in the DSP blocks, reverted
+-----------------------------------------------------
+
+Run 10 is ``flow/full.sh`` from a clean clone of commit 987ac15, seeds 1 to
+4 with two threads each. Seeds 2, 3 and 4 met every clock, with
+``clk_core`` up on seed 2 from 90.66 to 99.45 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``clk_sample``
+     - ``clk_core``
+     - ``clk_eth_tx``
+     - ``clk_eth_rx``
+   * - 2
+     - 107.16 MHz
+     - 99.45 MHz
+     - 190.48 MHz
+     - 179.79 MHz
+   * - 3
+     - 104.76 MHz
+     - 102.69 MHz
+     - 190.48 MHz
+     - 168.98 MHz
+   * - 4
+     - 108.99 MHz
+     - 98.46 MHz
+     - 186.92 MHz
+     - 183.49 MHz
+
+Seed 1 again did not converge in routing (387 nets overused after about an
+hour) and was stopped. The crossing check, run by hand on seed 3, failed
+with 109 faults, every one a rotator multiplier::
+
+   check_crossings: FAULT crossing u_fft.pair[3].twiddle.rotator.multiply_ac_high.multiplier runs clk_core -> clk_sample, listed as clk_sample -> clk_core
+
+The placer had put rotator multipliers in DSP blocks whose first clock line
+already carried a channel multiplier's ``clk_sample``. nextpnr moved the
+rotator's registers to the block's third clock and enable (``REG_INPUTA_CLK``
+= ``CLK2``, ``CE2`` on ``advance``), so the bitstream clocks them correctly,
+but its timing took their clock from ``CLK0`` and treated their paths as
+crossings, which it does not time. The rotators went back to fabric
+registers (commit ec873c2), the RTL of run 9, because keeping the two clocks
+out of shared DSP blocks needs a placement constraint that had no run to
+prove it.
+
+Seed 1 did not finish routing in either run, while seed 3 met every clock
+in both, so the committed seed is now 3, and a seed gets 90 minutes before it
+counts as failed. The run summary now judges such a seed as failing
+instead of as a log it cannot read.
