@@ -209,77 +209,247 @@ void check_voided(Bench& bench, const Reuse& reuse) {
     bench.check(b3->traces_equal, name + ": both traces of that average equal the model");
 }
 
-// Hold channel 2's latest average in the cycle in which the last max-hold
-// write of its next final pass lands, then one cycle after a completion.
-void hold_at_pass_end(Bench& bench) {
-    const int channel = 2;
-    const uint32_t control = kAveragingBase + 16 * channel + kControl;
-    const std::string name = "hold at the last max-hold write";
-    bench.say("case: %s, channel %d", name.c_str(), channel);
-    bench.run_until([&] { return last_completion(bench, channel) != nullptr; }, 8 * kMs,
-                    "a complete average on channel 2");
+bool unit_ready(const Root* r) { return (r->ssa_top__DOT__u_avg__DOT__bus_response >> 1) & 1; }
+bool average_done_on(const Root* r, int channel) {
+    return r->ssa_top__DOT__average_done && r->ssa_top__DOT__average_channel == channel;
+}
+bool last_tap_on(const Root* r, int channel) {
+    const int tap_channel = int(r->ssa_top__DOT__tap_tag[2] >> 18) & 7;
+    return r->ssa_top__DOT__tap_valid && r->ssa_top__DOT__tap_last && tap_channel == channel;
+}
+bool last_max_hold(uint32_t address, int channel) {
+    return channel_of(address) == channel && trace_of(address) == 1 && bin_of(address) == kBins - 1;
+}
 
-    // The average of the pass that makes the write completes after it, so
-    // the hold must take the last average completed before that pass began.
+uint64_t held_index(const std::vector<uint32_t>& header) {
+    return header.size() == 8 ? uint64_t(header[kHeldIndexLow]) | uint64_t(header[kHeldIndexHigh] & 0xFFFF) << 32
+                              : ~0ull;
+}
+
+// the last completion on a channel before a time, or the first at or after it
+Record completed_around(Bench& bench, int channel, double time, bool before) {
+    Record found;
+    for (const auto& r : bench.scoreboard().buffer_records()) {
+        if (r.done && r.channel == channel && (r.time < time) == before) {
+            found = r;
+            if (!before) break;
+        }
+    }
+    return found;
+}
+
+// Edges are counted as core_cycles() at each rising edge of clk_core. The
+// SRAM model reports a write one edge after the SRAM edge that took it,
+// because it waits for the half cycles that follow, so a landing is counted
+// at the edge before the report.
+uint64_t landing_edge(Bench& bench) { return bench.core_cycles() - 1; }
+
+// The offset runs from the tap of a final pass's last bin to the landing of
+// that bin's max-hold write, the latency from a request placed on the bus to
+// the averaging unit's ready.
+struct HoldTiming {
+    uint64_t offset = 0;
+    uint64_t latency = 0;
+};
+
+const int kHoldChannel = 2;
+const uint32_t kHoldControl = kAveragingBase + 16 * kHoldChannel + kControl;
+
+// Measure the offset on one final pass of channel 2, then time a release of
+// channel 2, which holds nothing yet. A release takes the same decode and
+// command steps as a hold.
+HoldTiming hold_timing(Bench& bench) {
+    const int channel = kHoldChannel;
+    bench.say("phase: timing of channel 2's pass end and of a hold");
+    HoldTiming timing;
     struct {
-        bool placed = false;
+        uint64_t tap = 0;
         uint64_t landed = 0;
-        double pass_start = 0;
-        std::vector<uint64_t> done_edges;
-    } w;
+        uint64_t done = 0;
+        uint64_t requested = 0;
+        uint64_t ready = 0;
+    } m;
     RisingEdge edge;
     bench.watch_writes([&](uint32_t address, uint64_t) {
-        if (w.placed || channel_of(address) != channel || trace_of(address) != 1 || bin_of(address) != kBins - 1) {
-            return;
-        }
-        w.placed = true;
-        w.landed = bench.core_cycles();
-        w.pass_start = bench.scoreboard().pass_start(channel);
-        bench.force_access(control, true, 1);
+        if (m.tap && !m.landed && last_max_hold(address, channel)) m.landed = landing_edge(bench);
     });
     bench.watch([&] {
         const Root* r = bench.top().rootp;
-        if (edge(r) && r->ssa_top__DOT__average_done && r->ssa_top__DOT__average_channel == channel) {
-            w.done_edges.push_back(bench.core_cycles());
+        if (!edge(r)) return;
+        if (!m.tap && last_tap_on(r, channel)) m.tap = bench.core_cycles();
+        if (m.landed && !m.done && average_done_on(r, channel)) m.done = bench.core_cycles();
+    });
+    bench.run_until([&] { return m.done != 0; }, 4 * kMs, "a final pass of channel 2 from its tap");
+    bench.watch_writes({});
+    timing.offset = m.tap && m.landed > m.tap ? m.landed - m.tap : 0;
+    bench.say("channel 2 pass end: tap of bin 4095 at edge %llu, last max-hold write landed at edge %llu, "
+              "average_done at edge %llu, offset %llu edges",
+              (unsigned long long)m.tap, (unsigned long long)m.landed, (unsigned long long)m.done,
+              (unsigned long long)timing.offset);
+
+    // time a release from the request to the unit's ready
+    bench.watch([&] {
+        const Root* r = bench.top().rootp;
+        if (!edge(r)) return;
+        if (!m.requested) {
+            m.requested = bench.core_cycles();
+            bench.force_access(kHoldControl, true, 2);
+        } else if (!m.ready && unit_ready(r)) {
+            m.ready = bench.core_cycles();
         }
     });
-    auto completed_by_pass = [&](bool before) {
-        Record found;
-        for (const auto& r : bench.scoreboard().buffer_records()) {
-            if (r.done && r.channel == channel && (r.time < w.pass_start) == before) {
-                found = r;
-                if (!before) break;
-            }
+    bench.run_until([&] { return m.ready && bench.forced_done(); }, 100 * kUs, "a timed release of channel 2");
+    bench.watch({});
+    timing.latency = m.ready > m.requested && !bench.forced_error() ? m.ready - m.requested : 0;
+    bench.say("release of channel 2: request placed at edge %llu, unit ready at edge %llu, latency %llu edges",
+              (unsigned long long)m.requested, (unsigned long long)m.ready, (unsigned long long)timing.latency);
+    return timing;
+}
+
+// A hold of channel 2 whose request is placed so that the unit's ready
+// comes `shift` edges after the landing of the last max-hold write of a
+// final pass, predicted from the tap of that pass's last bin. With
+// `after_completion` the pass aimed at is the first to begin after the next
+// completion, so that a previous LATEST exists.
+struct Aim {
+    bool too_late = false;
+    uint64_t tap = 0;
+    uint64_t due = 0;
+    uint64_t requested = 0;
+    uint64_t ready = 0;
+    uint64_t landed = 0;
+    uint64_t done = 0;
+    bool ended = false;
+    Record previous;
+    Record completing;
+    uint64_t held = ~0ull;
+    uint8_t held_tag = 0;
+    bool holds = false;
+};
+
+Aim aimed_hold(Bench& bench, const HoldTiming& timing, int64_t shift, bool after_completion,
+               const std::string& name) {
+    const int channel = kHoldChannel;
+    Aim a;
+    bool armed = !after_completion;
+    double pass_start = 0;
+    RisingEdge edge;
+    bench.watch_writes([&](uint32_t address, uint64_t) {
+        if (a.tap && !a.landed && last_max_hold(address, channel)) a.landed = landing_edge(bench);
+    });
+    bench.watch([&] {
+        const Root* r = bench.top().rootp;
+        if (!edge(r)) return;
+        const uint64_t now = bench.core_cycles();
+        if (!armed) {
+            armed = average_done_on(r, channel);
+            return;
         }
-        return found;
-    };
-    bench.run_until([&] { return w.placed && bench.forced_done() && completed_by_pass(false); }, 4 * kMs,
-                    name + ": the write, the hold and the completion");
+        if (!a.tap && last_tap_on(r, channel)) {
+            a.tap = now;
+            pass_start = bench.scoreboard().pass_start(channel);
+            const int64_t due = int64_t(now + timing.offset) + shift - int64_t(timing.latency);
+            a.too_late = due < int64_t(now);
+            a.due = uint64_t(std::max<int64_t>(due, 0));
+        }
+        if (a.tap && !a.too_late && !a.requested && now == a.due) {
+            a.requested = now;
+            bench.force_access(kHoldControl, true, 1);
+        }
+        if (a.requested && !a.ready && unit_ready(r)) a.ready = now;
+        if (a.tap && !a.done && average_done_on(r, channel)) a.done = now;
+    });
+    bench.run_until(
+        [&] {
+            return a.too_late || (a.requested && bench.forced_done() && a.landed && a.done &&
+                                  completed_around(bench, channel, pass_start, false));
+        },
+        12 * kMs, name + ": the aimed hold and the completion");
     bench.watch_writes({});
     bench.watch({});
-    const Record previous = completed_by_pass(true);
-    const Record completing = completed_by_pass(false);
-    int64_t done_after = 1 << 30;
-    for (uint64_t e : w.done_edges) {
-        if (std::llabs(int64_t(e) - int64_t(w.landed)) < std::llabs(done_after)) done_after = int64_t(e) - int64_t(w.landed);
-    }
-    bench.say("%s: last max-hold write landed at edge %llu with the hold on the bus in that cycle, average_done "
-              "%lld cycles after it",
-              name.c_str(), (unsigned long long)w.landed, (long long)done_after);
-    bench.check(w.placed && bench.forced_done() && !bench.forced_error(), name + ": the hold ended without error");
-    uint32_t status = 0;
-    auto header = bench.read(kAveragingBase + 16 * channel, 8, &status);
-    const uint64_t held = header.size() == 8 ? uint64_t(header[kHeldIndexLow]) |
-                                                   uint64_t(header[kHeldIndexHigh] & 0xFFFF) << 32
-                                             : ~0ull;
-    bench.check(previous && completing && header.size() == 8 && (header[kControl] & 1) &&
-                    uint8_t(header[kHeldTag]) == previous->tuning && held == previous->first_index,
-                name + ": the hold took the previous LATEST (index " +
-                    std::to_string(previous ? previous->first_index : 0) + "), not the average completing (index " +
-                    std::to_string(completing ? completing->first_index : 0) + "), held " + std::to_string(held));
-    bench.check(bench.write(control, {2}) == 0, name + ": release");
+    a.previous = completed_around(bench, channel, pass_start, true);
+    a.completing = completed_around(bench, channel, pass_start, false);
+    bench.say("%s: tap of bin 4095 at edge %llu, request placed at edge %llu, unit ready at edge %llu, last "
+              "max-hold write landed at edge %llu, average_done at edge %llu",
+              name.c_str(), (unsigned long long)a.tap, (unsigned long long)a.requested, (unsigned long long)a.ready,
+              (unsigned long long)a.landed, (unsigned long long)a.done);
+    if (a.too_late) bench.say("%s: the tap comes too late to place the request", name.c_str());
 
-    // a hold one cycle after the completion event takes the new average
+    uint32_t status = 0;
+    const auto header = bench.read(kAveragingBase + 16 * channel, 8, &status);
+    a.ended = a.requested && bench.forced_done() && !bench.forced_error();
+    a.held = held_index(header);
+    a.held_tag = header.size() == 8 ? uint8_t(header[kHeldTag]) : 0;
+    a.holds = a.ended && header.size() == 8 && (header[kControl] & 1);
+    return a;
+}
+
+bool holds_record(const Aim& a, const Record& r) {
+    return a.holds && r && a.held == r->first_index && a.held_tag == r->tuning;
+}
+
+std::string index_of(const Record& r) {
+    return r ? std::to_string(r->first_index) : std::string("none");
+}
+
+// A request placed in the cycle of the landing edge reaches the unit after
+// the completion and takes the new average.
+void hold_in_landing_cycle(Bench& bench, const HoldTiming& timing) {
+    const bool measured = timing.offset > 0 && timing.latency > 0;
+    const std::string name = "hold requested in the cycle of the last max-hold write";
+    bench.say("case: %s, channel %d", name.c_str(), kHoldChannel);
+    const int64_t shift = planted("traces_hold_at_tap") ? int64_t(timing.latency) - int64_t(timing.offset)
+                                                        : int64_t(timing.latency);
+    const Aim a = aimed_hold(bench, timing, shift, false, name);
+    bench.check(measured && a.ended, name + ": the hold ended without error");
+    bench.check(measured && a.requested == a.landed && a.previous && holds_record(a, a.completing),
+                name + ": request at edge " + std::to_string(a.requested) + ", the landing edge " +
+                    std::to_string(a.landed) + ", took the new average (index " + index_of(a.completing) +
+                    "), not the previous LATEST (index " + index_of(a.previous) + "), held " +
+                    std::to_string(a.held));
+    bench.check(bench.write(kHoldControl, {2}) == 0, name + ": release");
+}
+
+// A hold that takes effect at the edge at which the SRAM takes the last
+// max-hold write holds the previous LATEST, and one that takes effect one
+// edge after the completion holds the new average.
+void aimed_holds(Bench& bench, const HoldTiming& timing) {
+    const bool measured = timing.offset > 0 && timing.latency > 0;
+    const std::string at = "hold taking effect at the last max-hold write";
+    bench.say("case: %s, channel %d", at.c_str(), kHoldChannel);
+    const Aim landing = aimed_hold(bench, timing, planted("traces_aim_late") ? 2 : 0, true, at);
+    bench.check(measured && landing.ready && landing.ready == landing.landed,
+                at + ": unit ready at edge " + std::to_string(landing.ready) + ", last max-hold write at edge " +
+                    std::to_string(landing.landed));
+    bench.check(measured && landing.completing && holds_record(landing, landing.previous),
+                at + ": the hold took the previous LATEST (index " + index_of(landing.previous) +
+                    "), not the average completing (index " + index_of(landing.completing) + "), held " +
+                    std::to_string(landing.held));
+    bench.write(kHoldControl, {2});
+
+    // The completion of the pass above left a LATEST, so aim at the next pass.
+    const std::string after = "hold taking effect one edge after a completion";
+    bench.say("case: %s, channel %d", after.c_str(), kHoldChannel);
+    const Aim next = aimed_hold(bench, timing, planted("traces_aim_early") ? 0 : 2, false, after);
+
+    // take the completion one edge before average_done, which is registered after LATEST changes
+    const uint64_t completion = next.done ? next.done - 1 : 0;
+    bench.check(measured && next.ready && completion == next.landed + 1 && next.ready == completion + 1,
+                after + ": unit ready at edge " + std::to_string(next.ready) + ", completion at edge " +
+                    std::to_string(completion) + " (average_done at edge " + std::to_string(next.done) +
+                    "), last max-hold write at edge " + std::to_string(next.landed));
+    bench.check(measured && next.previous && holds_record(next, next.completing),
+                after + ": the hold took the new average (index " + index_of(next.completing) +
+                    "), not the previous LATEST (index " + index_of(next.previous) + "), held " +
+                    std::to_string(next.held));
+    bench.write(kHoldControl, {2});
+}
+
+// Hold channel 2 one cycle after a completion event, which takes the new
+// average.
+void hold_after_completion(Bench& bench) {
+    const int channel = kHoldChannel;
+    const uint32_t control = kHoldControl;
     const std::string after = "hold one cycle after a completion";
     struct {
         bool seen = false;
@@ -299,15 +469,23 @@ void hold_at_pass_end(Bench& bench) {
     bench.run_until([&] { return v.placed && bench.forced_done(); }, 4 * kMs, after + ": the completion and the hold");
     bench.watch({});
     const Record newest = copy(last_completion(bench, channel));
-    header = bench.read(kAveragingBase + 16 * channel, 8, &status);
-    const uint64_t held_now = header.size() == 8 ? uint64_t(header[kHeldIndexLow]) |
-                                                       uint64_t(header[kHeldIndexHigh] & 0xFFFF) << 32
-                                                 : ~0ull;
+    uint32_t status = 0;
+    const auto header = bench.read(kAveragingBase + 16 * channel, 8, &status);
+    const uint64_t held_now = held_index(header);
     bench.check(v.placed && bench.forced_done() && !bench.forced_error() && newest && header.size() == 8 &&
                     (header[kControl] & 1) && held_now == newest->first_index &&
                     uint8_t(header[kHeldTag]) == newest->tuning,
                 after + ": the hold took the new average (index " + std::to_string(newest ? newest->first_index : 0) +
                     ", held " + std::to_string(held_now) + ")");
+}
+
+void hold_at_pass_end(Bench& bench) {
+    bench.run_until([&] { return last_completion(bench, kHoldChannel) != nullptr; }, 8 * kMs,
+                    "a complete average on channel 2");
+    const HoldTiming timing = hold_timing(bench);
+    hold_in_landing_cycle(bench, timing);
+    aimed_holds(bench, timing);
+    hold_after_completion(bench);
 }
 
 // Read both windows of channel 2's held buffer, block by block in turn,

@@ -82,3 +82,6 @@ public_flat_rd -module "ssa_disc" -var "slot_id"
 public_flat_rd -module "ssa_disc" -var "judge_channel"
 public_flat_rw -module "ssa_eth_mdio" -var "timer"
 public_flat_rd -module "ssa_eth_mdio" -var "phase"
+
+// averaging unit's own bus response, for the aimed holds
+public_flat_rd -module "ssa_avg" -var "bus_response"
