@@ -548,6 +548,10 @@ failing only through the waits being cut short.
 Results
 -------
 
+The figures come from the release run of commit 1c4080b: the short run is
+the one that ``tb/top/coverage.sh`` makes with line coverage, and the
+sustained-rate run is ``tb/top/sustained.sh``.
+
 .. list-table::
    :header-rows: 1
 
@@ -555,55 +559,61 @@ Results
      - Short run
      - Sustained-rate run
    * - Simulated time
-     - 67.3 ms
+     - 69.9 ms
      - 321.3 ms
    * - Run time (one core, without the build)
-     - 371 s
-     - 2,179 s
+     - 1,821 s with coverage, beside the other release parts
+     - 2,841 s
    * - Checks passed
-     - 107 of 107
-     - 94 of 94
+     - 146 of 146
+     - 155 of 155
    * - Averages compared from the tap
-     - 27 (110,592 bins)
+     - 29 (118,784 bins)
      - 56 (229,376 bins)
+   * - Averages with both SRAM traces compared
+     - 29
+     - 56
    * - Spur records compared with the model
-     - 26
+     - 30
      - 13, one for each of the 13 candidates with a tone
-   * - Held spectra read through the host and compared
-     - 2 (8,192 bins)
+   * - Held traces read through the host and compared
+     - 4 (16,384 bins), the spectrum and the max-hold trace of two held
+       buffers
      - none
    * - Receiver samples compared with the model
-     - 3,346,978
-     - 16,055,582
+     - 3,479,557
+     - 16,055,632
    * - SRAM accesses checked by the SRAM model
-     - 24,576 reads, 139,264 writes
-     - 3,440,640 reads, 3,735,552 writes
+     - 49,152 reads, 303,104 writes
+     - 6,881,280 reads, 7,441,712 writes
    * - Lost clock detected after
-     - 0.99 us
+     - 0.95 us
      - 0.99 us
    * - Longest host spectrum access during a pass
-     - 67 cycles
+     - 76 cycles
      - 
    * - Frames read by the FFT with eight channels running
      - 
-     - 373 in 122.8 ms (3,036.9 frames/s) after the restart, 376 in
-       124.5 ms (3,020.6 frames/s) on the second candidates
+     - 375 in 122.9 ms (3,050.9 frames/s) after the restart, 376 in
+       123.7 ms (3,038.4 frames/s) on the second candidates
    * - Frames completed by the rings and not read
      - 
-     - 3 of 915, lost with the rings at the clock stop
+     - 3 of 912, lost with the rings at the clock stop
    * - Longest wait from a frame's completion to the end of its read
      - 
-     - 689.0 us (538 samples of the 2,047 spare), whenever all eight
-       channels have a frame ready at once
+     - 1,235.0 us (965 samples of the 2,047 spare, margin 2.12), whenever
+       all eight channels have a frame ready at once
+   * - Pass time per frame, SRAM bus load
+     - 
+     - 17,184 cycles (190.9 us), 58.3% of ``clk_core``, 0.512 accesses per
+       cycle
    * - Ring overruns
      - 0
      - 0
 
-The sustained-rate run was made on commit ``bc647b4``. The run record
-derives from its longest wait a margin of 2.04 for the max-hold pass, against
-the specification's 1.40. An earlier long run with N = 1, made before the
-discrimination unit and the scheduler were wired in, took 210.4 ms and showed
-3,054 frames/s and 892 us from a frame's last sample to its average.
+The traces group ran 221 of 221 checks with 77 averages, both traces of each
+compared in the SRAM, in CI on a clean clone of the same commit. The
+first release's figures (commit 72d4a8d) are in the run records.
 
 Planted faults
 --------------
@@ -721,7 +731,7 @@ per unit. A line counts as covered when any of its points was hit in any
 instance. The target is 90% of the lines, and the script fails below it.
 
 The figures below come from the short run of the release run (commit
-72d4a8d).
+1c4080b).
 
 .. list-table::
    :header-rows: 1
@@ -731,13 +741,13 @@ The figures below come from the short run of the release run (commit
      - Covered
      - Percent
    * - ``avg``
-     - 380
-     - 362
-     - 95.3
+     - 391
+     - 373
+     - 95.4
    * - ``channel``
      - 334
-     - 326
-     - 97.6
+     - 325
+     - 97.3
    * - ``common``
      - 15
      - 15
@@ -747,9 +757,9 @@ The figures below come from the short run of the release run (commit
      - 510
      - 99.0
    * - ``eth``
-     - 949
-     - 897
-     - 94.5
+     - 956
+     - 904
+     - 94.6
    * - ``fft``
      - 389
      - 372
@@ -767,12 +777,12 @@ The figures below come from the short run of the release run (commit
      - 256
      - 88.3
    * - ``top``
-     - 153
-     - 146
-     - 95.4
+     - 156
+     - 147
+     - 94.2
    * - total
-     - 3,745
-     - 3,536
+     - 3,766
+     - 3,554
      - 94.4
 
 The least-covered files are ``ssa_fft_engine.sv`` (6 of 11 lines, among

@@ -18,6 +18,73 @@ commit ``ab84a72``, before the last changes to the ring, the channel, the
 discrimination unit and the control block, gave the same rates, waits and
 comparisons.
 
+Second release: the max-hold trace
+----------------------------------
+
+The sustained-rate run of the release of commit 1c4080b (``runs/release``)
+is the same search on the RTL with the max-hold trace, where every pass makes
+four SRAM accesses per bin in the 67-cycle period. Its check no longer
+doubles the measured passes. It measures the worst frame wait and checks it
+directly against the ring's 2,047 spare samples, and it compares both SRAM
+traces of every average with the model. It passed with 155 of 155 checks in
+2,966 s (2,841 s of run after the build), 321.3 ms of simulated time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First release (``bc647b4``)
+     - Second release (``1c4080b``)
+   * - Frames read after the restart
+     - 3,036.9 frames/s
+     - 3,050.9 frames/s (375 in 122.9 ms)
+   * - Frames read on the second candidates
+     - 3,020.6 frames/s
+     - 3,038.4 frames/s (376 in 123.7 ms)
+   * - Frames lost outside the clock stop, overruns
+     - 0, 0
+     - 0, 0 (3 of 912 lost with the rings at the stop)
+   * - Worst frame wait
+     - 689.0 us, 538 samples
+     - 1,235.0 us, 965 samples of 2,047 spare, margin 2.12
+   * - Ring fill at most
+     - 
+     - 5,060 of 6,143 samples
+   * - Pass time per frame
+     - 9,034 cycles (testbench of the unit)
+     - 17,184 cycles (190.9 us) on average over 906 passes, 17,194 at most
+   * - Passes at 3,051.8 frames/s
+     - 31% of ``clk_core``
+     - 58.3% of ``clk_core``
+   * - SRAM bus load during the search
+     - 
+     - 0.512 accesses per ``clk_core`` cycle (14,295,680 in 27,923,538)
+   * - Averages compared
+     - 56 from the tap
+     - 56 from the tap, 56 with both SRAM traces equal to the model
+   * - Spur records
+     - 13 of 13 equal
+     - 13 of 13 equal
+   * - Lost clock detected after
+     - 0.99 us
+     - 0.99 us, all eight channels restarted together
+
+::
+
+   result: worst frame wait 1235.0 us (channel 7, frame ready at 112.962 ms, read from 1043.9 us after), 965 samples arriving meanwhile against 2047 spare in the ring of 6144, margin 2.12
+   result: pass time per frame 17184 cycles (190.9 us) on average over 906 passes, passes take 58.3% of clk_core at 3051.8 frames/s
+   result: bus load 0.512 SRAM accesses per clk_core cycle, 14295680 accesses in 27923538 cycles of the search
+   result: traces compared, 56 averages with both traces in the SRAM, 56 equal to the model, 56 from the tap
+
+The measured wait of 1,235 us sits below the specification's design figure
+of 1,866 us at 70% bus efficiency and close to the 1,383 us derived from the
+measured schedule. The run counts six frames served during the worst wait,
+where the derivation counts seven passes. The bus load of 0.512 is below the 4 x 12.5 M /
+90 M = 0.556 of a fully accumulating search, because the first frame of every
+average only writes.
+
+The first release's run, whose figures follow, is kept as it was recorded.
+
 Command and build
 -----------------
 
