@@ -552,6 +552,18 @@ Run the check on a routed report and its netlist as follows::
      - not checked
      - none
 
+Results of the second release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossing check passed on all four seeds of the release of commit
+1c4080b, which adds the max-hold trace and changes no crossing. On the
+committed seed 3 it matched 679 crossing endpoints to the 36 listed
+crossings, each within its limit, and the worst skew of a gray-coded bus was
+0.670 ns (``g_channel[5].u_ring.sync_complete``, limit 10.0 ns). The
+slowest held crossings were the ring and FFT tags into ``clk_core`` (8.505 ns
+of the 2 x 10 ns - 1 ns limit) and the bridge's answer (8.220 ns). The
+figures of the first release follow.
+
 Results of full run 8
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -198,8 +198,8 @@ register and buffer, so the FPGA's own delays cancel to first order.
      - Trellis (the clock to output as nextpnr reports it)
    * - Route from ``dq_tristate`` to the ``T`` input of the farthest
        ``sram_dq`` pad, R
-     - 3.75 at most
-     - routed report of full run 8, seed 1
+     - 3.34 at most
+     - routed report of seed 3 (committed) of the release of 1c4080b
    * - Fast-corner derating of FPGA minimum delays
      - x 0.5
      - assumed
@@ -440,11 +440,12 @@ enable from ``dq_tristate`` (figures above), the drivers turn on at least
 * Both rules hold while R stays under 7.8 ns, where the write setup margin
   runs out first. nextpnr does not time this route against a limit, so read
   it from the routed report of each full run (``--report`` with
-  ``--detailed-timing-report``, net ``u_avg.pins.dq_tristate``). In seed 1 of
-  full run 8 the enable reaches the 36 ``T`` inputs 2.01 to 4.15 ns after
-  the ``clk_core`` edge, clock to output included, so R is at most 3.75 ns.
-  That leaves 4.10 ns of write setup and clears the write-to-read
-  turnaround by 6.80 ns.
+  ``--detailed-timing-report``, net ``u_avg.pins.dq_tristate``). In seed 3
+  of the release of 1c4080b the route reaches the 36 ``T`` inputs 1.20 to
+  3.34 ns after the register's output, so R is at most 3.34 ns. That leaves
+  4.51 ns of write setup and clears the write-to-read turnaround by 7.21 ns.
+  In seed 1 of full run 8, the first release, R was 3.75 ns (4.10 and
+  6.80 ns).
 
 Reading in blocks keeps this cheap: the averaging pass reading 16 bins and
 then writing 16 loses 3 cycles in 35 (91 % bus efficiency), above the
@@ -659,7 +660,8 @@ netlist.
      - all in place
 
 The run on the packed netlist of ``flow/ci_build.sh`` checked 81 pins with
-no fault, and so did the run on the routed netlist of seed 1 of full run 8.
+no fault, and so did the runs on the routed netlists of seed 1 of full run 8
+and of seed 3 of the release of 1c4080b.
 With ``tristate`` added to the ``sram_dq`` row, as the turnaround budget
 first assumed, it reports 36 faults (``output enable not in the I/O logic,
 pad T driven by u_avg.pins.dq_tristate_TRELLIS_FF_Q``), which is why the
@@ -689,7 +691,7 @@ Summary
      - 2.30 ns setup
    * - SRAM, turnaround
      - one idle cycle read to write, two write to read
-     - 4.10 ns of write setup with the routed enable (R = 3.75 ns, limit
+     - 4.51 ns of write setup with the routed enable (R = 3.34 ns, limit
        7.8 ns), 5.8 ns read to write
    * - RGMII transmit
      - closes, edge-aligned ``ODDRX1F``, PHY adds the delay

@@ -814,3 +814,115 @@ Seed 1 did not finish routing in either run, while seed 3 met every clock
 in both, so the committed seed is now 3, and a seed gets 90 minutes before it
 counts as failed. The run summary now judges such a seed as failing
 instead of as a log it cannot read.
+
+Release of 1c4080b: the second release
+--------------------------------------
+
+The release run of commit 1c4080b (``runs/release``) made ``make full`` on
+seeds 1 to 4 with two threads each, beside the other release parts for its
+first 50 minutes. It is the max-hold RTL with the FFT rotators as in run 9,
+the pass end one edge after the last write, and the command engine's bus
+timeout. The committed seed is 3. Every seed placed and routed, seed 1 this
+time within the limit (1,668 to 2,644 s of routing), and the run summary
+passed: seeds 1, 3 and 4 meet every clock with hold, and seed 2 misses
+``clk_sample``. The crossing check passed on all four seeds, the I/O
+register check found all 81 pins on seed 3, and seed 3's bitstream packed
+(1,751,201 bytes)::
+
+   summary: 3 of 4 seeds meet every clock with hold (1, 3, 4), committed seed 3 passes
+   summary: PASS
+   check_crossings: 679 crossing endpoints, 36 listed patterns
+   check_io_registers: 81 pins checked, 0 faults
+   full: seed 3 packed, 1751201 bytes
+
+``git diff 72d4a8d 1c4080b -- constraints/ doc/pins.rst`` is empty, so the
+pins, banks, I/O standards and clock constraints are those of the first
+release.
+
+.. list-table:: Run 8 (first release) against the release of 1c4080b
+   :header-rows: 1
+
+   * - Figure
+     - Run 8
+     - Release of 1c4080b
+   * - Committed seed
+     - 1
+     - 3
+   * - ``clk_sample``, committed seed
+     - 114.19 MHz
+     - 106.62 MHz
+   * - ``clk_core``, committed seed
+     - 102.24 MHz
+     - 101.01 MHz
+   * - ``clk_eth_tx``, committed seed
+     - 171.32 MHz
+     - 181.92 MHz
+   * - ``clk_eth_rx``, committed seed
+     - 175.75 MHz
+     - 193.65 MHz
+   * - Seeds meeting every clock with hold
+     - 1, 3, 4
+     - 1, 3, 4
+   * - Seed 1 (``clk_sample``, ``clk_core``, ``clk_eth_tx``, ``clk_eth_rx``)
+     - 114.19, 102.24, 171.32, 175.75 MHz
+     - 105.94, 101.30, 174.28, 175.53 MHz
+   * - Seed 2
+     - 98.37 (FAIL), 103.02, 188.57, 182.05 MHz
+     - 95.79 (FAIL), 104.32, 168.32, 169.29 MHz
+   * - Seed 3
+     - 101.60, 97.59, 160.67, 168.35 MHz
+     - 106.62, 101.01, 181.92, 193.65 MHz
+   * - Seed 4
+     - 114.55, 101.73, 187.86, 179.40 MHz
+     - 104.83, 97.71, 186.08, 197.08 MHz
+   * - Hold violations
+     - none
+     - none
+   * - Crossing endpoints, worst gray skew
+     - 677, 0.946 ns (seed 1)
+     - 679, 0.670 ns (seed 3)
+   * - TRELLIS_COMB
+     - 56,135 of 83,640
+     - 56,319 of 83,640
+   * - TRELLIS_FF
+     - 54,598
+     - 55,590
+   * - DP16KD, MULT18X18D
+     - 188, 110
+     - 188, 110
+   * - LUT4, CCU2C (synthesis)
+     - 31,539, 8,993
+     - 31,699, 9,004
+   * - Bitstream
+     - 1,730,878 bytes (seed 1)
+     - 1,751,201 bytes (seed 3)
+
+The max-hold trace added 184 packed logic cells and 992 flip-flops, most of
+them the longer delay line of the averaging unit, and no block RAM or
+multiplier. On the committed seed no endpoint of ``clk_core`` is within 1 ns
+of failing. The worst ``clk_sample`` path is in ring 4 and the worst
+``clk_core`` path runs from the command engine's request to the control
+block's retune registers::
+
+   Info:   clk-to-q  0.40  0.40 Source g_channel[4].u_ring.new_sequence_LUT4_Z_D_TRELLIS_FF_Q.Q
+   Info:      setup  0.00  9.38 Source g_channel[4].u_ring.publish_..._TRELLIS_FF_Q.CE
+   Info: 1.12 ns logic, 8.26 ns routing
+   Info:   clk-to-q  0.40  0.40 Source u_eth.fabric.engine.bus_request_TRELLIS_FF_Q_36.Q
+   Info:      setup  0.00  9.90 Source u_control.mailbox_data_TRELLIS_FF_Q_91.CE
+   Info: 1.65 ns logic, 8.24 ns routing
+
+Seed 2 misses ``clk_sample`` at 95.79 MHz on the same ring path as in run 8,
+now in ring 3: from the registered full test through ``pending_overlap`` to
+the clock enables of the new sequence, 1.29 ns of logic and 9.15 ns of
+routing between columns 51 and 77::
+
+   Info:   clk-to-q  0.40  0.40 Source g_channel[3].u_ring.full_next_..._TRELLIS_FF_Q.Q
+   Info:    routing  2.48  2.88 Net g_channel[3].u_ring.any_live_LUT4_Z_C[2] (77,55) -> (51,33)
+   Info:    routing  2.27  5.86 Net g_channel[3].u_ring.pending_overlap_LUT4_C_Z[2] (51,33) -> (68,59)
+   Info: 1.29 ns logic, 9.15 ns routing
+
+The ring was not changed for it. Twelve ring endpoints on the committed
+seed are within 1 ns of failing ``clk_sample``, so the ring's enables are
+the first place to look if a later change moves the channels. The placement
+picture of seed 3 is ``release2_seed3_placement.png``.
+

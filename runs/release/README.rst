@@ -5,6 +5,94 @@ Each release run is ``make release`` from a clean clone of one commit with
 an empty build folder. It runs every full-size result side by side and ends
 with a line ``N passed, N failed``.
 
+Release of commit 1c4080b (second release)
+------------------------------------------
+
+Started at 04:10 with the four place-and-route seeds on two threads each,
+beside a CI run of the same commit at the lowest priority for its first 35
+minutes. It ended at 05:29 with ``7 passed, 0 failed`` after 4,705 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Command
+     - Wall time
+     - Result
+   * - Place and route, four seeds
+     - ``make full``
+     - 4,705 s
+     - passed; seeds 1, 3 and 4 met every clock with hold, seed 2 missed
+       ``clk_sample`` at 95.79 MHz; crossings bounded on every seed; 81
+       pins in their I/O logic; bitstream of seed 3 packed (1,751,201
+       bytes)
+   * - Sustained-rate run
+     - ``tb/top/sustained.sh``
+     - 2,966 s
+     - 155 passed, 0 failed
+   * - Netlist smoke test
+     - ``tb/netlist/smoke.sh``
+     - 2,109 s
+     - 6 passed, 0 failed
+   * - Four-state run
+     - ``tb/netlist/four_state.sh``
+     - 857 s
+     - 42 passed, 0 failed
+   * - Detection campaign
+     - ``make campaign``
+     - 822 s
+     - every bar met
+   * - Murphi models
+     - ``make model``
+     - 441 s
+     - both models pass with every cover reached, the seven bad models fail
+   * - Coverage
+     - ``tb/top/coverage.sh``
+     - 1,938 s
+     - 94.4% of 3,766 lines
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``clk_sample``
+     - ``clk_core``
+     - ``clk_eth_tx``
+     - ``clk_eth_rx``
+     - Result
+   * - 1
+     - 105.94 MHz
+     - 101.30 MHz
+     - 174.28 MHz
+     - 175.53 MHz
+     - every clock met, no hold violation
+   * - 2
+     - 95.79 MHz (FAIL)
+     - 104.32 MHz
+     - 168.32 MHz
+     - 169.29 MHz
+     - ``clk_sample`` missed
+   * - 3 (committed)
+     - 106.62 MHz
+     - 101.01 MHz
+     - 181.92 MHz
+     - 193.65 MHz
+     - every clock met, no hold violation
+   * - 4
+     - 104.83 MHz
+     - 97.71 MHz
+     - 186.08 MHz
+     - 197.08 MHz
+     - every clock met, no hold violation
+
+The place and route is described with its paths in the full-run record, the
+sustained-rate run in its own record. The campaign repeated the first
+release's figures exactly (the model did not change in its detection path):
+0.9987 at 6 dB, 1.000 beside a spur 30 dB stronger, no false alarm in 4,000
+candidates. The Murphi averaging pipeline, now with both traces, took 237 s
+(2,893,872 states). The smoke test compared 1,843 receiver, 194 CIC, 96 FIR
+and 3,409 half-band records of channel 0 with the RTL, all equal.
+
 Release of commit 72d4a8d
 -------------------------
 
