@@ -248,8 +248,9 @@ are the faults that were shown.
      - The decoder routes 0x100000 to 0x10FFFF to the averaging unit, and
        the unit takes trace bit 12 from address bit 15.
      - Top-level case that reads both windows of a held buffer over the
-       network under full load, each compared with the model's trace, and
-       the averaging unit testbench's reads of both windows.
+       network under full load, each compared with the model's trace (the
+       max-hold group, 221 of 221 in CI on 1c4080b), and the averaging unit
+       testbench's reads of both windows.
    * - M2
      - The sustained-rate run added every measured pass once more to stand
        for the max-hold pass. With the real max-hold pass it would double
@@ -259,8 +260,8 @@ are the faults that were shown.
      - The run checks its measured worst frame wait directly against the
        2,047 spare samples. The 1,866 us of the specification stays the
        design figure.
-     - The sustained-rate run of the second release, with its measured wait
-       and margin.
+     - The sustained-rate run of the release of 1c4080b: worst wait
+       1,235 us, 965 of 2,047 spare samples, margin 2.12.
    * - M3
      - The requirements' load of under 40% of the SRAM at 70% efficiency is
        the load of the average alone. With four accesses per bin the load is
@@ -268,4 +269,5 @@ are the faults that were shown.
      - note
      - No change. The specification records the arithmetic beside the
        requirements' figure (section Rates and buffer depths).
-     - The sustained-rate run, which measures the pass time and bus load.
+     - The sustained-rate run of the release of 1c4080b: 17,184 cycles per
+       pass, 58.3% of ``clk_core``, 0.512 accesses per cycle.

@@ -44,6 +44,9 @@ chain up to the float words that the averaging unit receives.
    * - ``float_add(a, b)``
      - two float words
      - their sum with alignment truncation, renormalization and saturation
+   * - ``float_max(a, b)``
+     - two float words
+     - the larger word, compared as 36-bit unsigned integers
    * - ``float_value(word)``
      - float word
      - the exact integer ``m x 2^e``
@@ -52,7 +55,9 @@ chain up to the float words that the averaging unit receives.
      - 4,096 float words
    * - ``Averager``
      - frame tag and float words, one frame per call
-     - a complete ``Average`` after the N-th frame of one tag
+     - a complete ``Average`` after the N-th frame of one tag, with its sums
+       and its max-hold trace (``max_hold``, the first frame's words and
+       then ``float_max`` of the old word and each new frame's)
    * - ``estimate_floor(sums, settings)``
      - 4,096 float words
      - exact values, first-pass sums, counts and flags, second-pass sums and
