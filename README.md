@@ -86,7 +86,7 @@ below.
 | No unknown control output after reset (four-state Icarus run) | met | 42 of 42 with a search started |
 | Murphi models | met | host protocol and the averaging pipeline with both traces pass with every cover reached, the seven bad models fail (`make model`, 441 s) |
 | Bitstream packs | met | seed 3, 1,751,201 bytes; CI packs the synthesized design with the frozen pins on every commit |
-| CI within about twenty minutes | met on the checks, time not measured alone | `.ci/run` on a clean clone of 1c4080b with an empty HOME and build folder, at the lowest priority beside the release run: 17 checks passed in about 1,490 s; the longest were the four top-level groups (1,278 to 1,482 s) and the synthesis and pack (1,250 s). On an idle machine the first release's 16 checks took 557 s, and the new max-hold group runs beside the other three top-level groups |
+| CI within about twenty minutes | met | `.ci/run` on a clean clone of 3175b4e (the release's RTL and tests, with the release records) with an empty HOME and build folder and no other run on the machine: 17 checks passed in 588 s of wall time; the longest are the four top-level groups, side by side (464 to 587 s). A run on 1c4080b at the lowest priority beside the release run also passed, in about 1,490 s |
 
 Resources from synthesis of the whole design (yosys `stat`, release run):
 31,699 LUT4, 9,004 CCU2C, 55,590 flip-flops, 591 TRELLIS_DPR16X4, 188
