@@ -14,6 +14,8 @@ CHECKS=(
   "top-stops|BUILD_NAME=stops tb/top/run.sh stops"
   "top-resets|BUILD_NAME=resets tb/top/run.sh resets"
   "top-traces|BUILD_NAME=traces tb/top/run.sh traces"
+  "top-bus|BUILD_NAME=bus tb/top/run.sh bus"
+  "top-search|BUILD_NAME=search tb/top/run.sh search"
   "build|flow/ci_build.sh"
   "units|scripts/run_unit_tests.sh"
   "planted|python3 scripts/planted_bugs.py check"

@@ -275,6 +275,8 @@ void long_run(Bench& bench);
 void reset_cases(Bench& bench);
 void stop_cases(Bench& bench);
 void trace_cases(Bench& bench);
+void bus_cases(Bench& bench);
+void search_cases(Bench& bench);
 void capture_check(Bench& bench);
 
 }  // namespace ssa::tb::top

@@ -345,6 +345,8 @@ int main(int argc, char** argv) {
         else if (options.mode == "resets") reset_cases(bench);
         else if (options.mode == "stops") stop_cases(bench);
         else if (options.mode == "traces") trace_cases(bench);
+        else if (options.mode == "bus") bus_cases(bench);
+        else if (options.mode == "search") search_cases(bench);
         else if (options.mode == "short") short_run(bench);
         else bench.check(false, "known run mode " + options.mode);
 
