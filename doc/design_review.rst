@@ -271,3 +271,64 @@ are the faults that were shown.
        requirements' figure (section Rates and buffer depths).
      - The sustained-rate run of the release of 1c4080b: 17,184 cycles per
        pass, 58.3% of ``clk_core``, 0.512 accesses per cycle.
+
+Third release
+-------------
+
+The third release adds a register stage on the bus, fixes two races that a
+host can see, finds the PHY's MDIO address at run time and pipelines the
+frame ring's start decision. Its plan was reviewed in the same way before
+the RTL, against the requirements and the second release's documents. The
+cases below are the faults that were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With a register stage each way, the decoder raises ``ready`` for bin
+       k of a READ_SPECTRUM in cycle g and is idle at g + 1, but the
+       engine's request falls only at g + 2 and reaches the decoder at
+       g + 3. The decoder decodes the finished request again and the
+       averaging unit starts a second read. A write runs twice (RETUNE
+       raises the tuning number by two).
+     - high
+     - The bus is four-phase. The decoder leaves its done state only when
+       it sees ``read`` and ``write`` low through the stage (specification,
+       section Register bus).
+     - to be filled in with the tests that cover it
+   * - P2
+     - The engine times out at cycle 1,024 and the slave's late ``ready``
+       arrives in the cycle in which the decoder sees the request fall. A
+       decoder that remembers the slave would wait for a pulse that has
+       already come, and the averaging unit or scheduler, reset only by
+       the board reset, would refuse every access. A failed sample bridge
+       would also refuse the RESYNC write that resets it, since both share
+       one slave.
+     - low
+     - A ``ready`` in the cycle of the fall is absorbed. The sample bridge
+       and the receiver's core registers are separate slaves, and a sample
+       reset clears the bridge's mark.
+     - to be filled in with the tests that cover it
+   * - P3
+     - The ring meets 183.7 and 192.8 MHz out of context, yet seed 2 misses
+       100 MHz in context on 9.15 ns of routing. A 133 MHz out-of-context
+       bar shows nothing about the fix.
+     - low
+     - The ring is judged in context: its worst path on each of the four
+       seeds and the longest route from a decision register to its enables.
+     - to be filled in with the runs that cover it
+   * - P4
+     - A PHY status register with the 5-bit address, a no-PHY flag and the
+       32-bit identifier needs 38 bits. A bring-up MDIO read that waits for
+       its frame takes 2,560 cycles, and up to 2,560 more behind a
+       link-status poll, past the 1,024-cycle bus timeout.
+     - low
+     - Address, scan state and flag are in PHY_STATUS and the identifier in
+       PHY_ID. The bring-up access is posted, with a busy bit to poll.
+     - to be filled in with the tests that cover it

@@ -144,10 +144,12 @@ and the data from the failed word on are zero. The count field of a reply is
 1 for OPEN, the request's count for READ and READ_SPECTRUM, and 0 for WRITE
 and for status 2. A bus access that gets no answer within 1,024 ``clk_core``
 cycles (11.4 us) is ended by the engine and counts as a bus error, with the
-same reply. Every access that a working slave ends by itself takes at most 516
-cycles (a register access into the sample domain that finds the previous
-acknowledge still high), and a spectrum or max-hold read at most 91, so only
-a failed slave is timed out. In an OPEN, a release write that times out is
+same reply. Every access that a working slave ends by itself takes at most 518
+cycles at the engine (a register access into the sample domain that finds the
+previous acknowledge still high, and the register stage of the bus), and a
+spectrum or max-hold read at most 93, so only a failed slave is timed out. The
+specification, section Register bus, gives the handshake and what happens to
+a slave that answers after the timeout. In an OPEN, a release write that times out is
 ignored like one that ends with an error. The top byte of the address must be zero, and the address
 plus the count must not pass 0xFFFFFF. A WRITE with fewer payload words than
 its count gets status 2, and extra words are ignored. The UDP checksum is
@@ -267,8 +269,9 @@ Global registers:
    * - 0x000001
      - VERSION
      - R
-     - image version, 0x00020000 for the image with the max-hold trace
-       (0x00010000 before it)
+     - image version, 0x00030000 for the image with the register bus stage
+       and PHY discovery (0x00020000 with the max-hold trace, 0x00010000
+       before it)
    * - 0x000002
      - STATUS
      - R
@@ -298,6 +301,28 @@ Global registers:
      - IP_ADDRESS
      - RW
      - IPv4 address
+   * - 0x00000B
+     - PHY_STATUS
+     - R
+     - PHY address in bits 4:0, scan state in bits 9:8 (0 PHY in reset or
+       waiting, 1 scanning, 2 setting up, 3 done), no PHY in bit 12 (the
+       scan ended without an answer and the setup was skipped)
+   * - 0x00000C
+     - PHY_ID
+     - R
+     - identifier of the PHY found, register 2 in bits 31:16 and register 3
+       in bits 15:0, zero before the scan ends and with no PHY
+   * - 0x00000D
+     - MDIO_COMMAND
+     - RW
+     - write to queue one MDIO frame: data in bits 15:0, PHY register in
+       bits 20:16, PHY address in bits 25:21, bit 28 set for a write and
+       clear for a read. Reads the last command written
+   * - 0x00000E
+     - MDIO_RESULT
+     - R
+     - data of the last read frame in bits 15:0, busy in bit 16 (set from
+       the MDIO_COMMAND write until its frame has ended)
 
 Channel registers, at 0x000100 + 32 x channel:
 
@@ -398,8 +423,9 @@ window, and an access to offsets 8 to 15 of a channel or to 0x000280 to
 0x0002FF.
 
 The receiver's registers sit at 0x004000 + offset. Offsets below 0x800
-are in the sample domain and cross through a handshake, so they take about
-9 ``clk_core`` cycles. Such an access ends with a bus error when the sample
+are in the sample domain and cross through the sample bridge, so they take
+about 9 ``clk_core`` cycles. Offsets from 0x800 are the receiver's core
+registers, a slave of their own that answers in one cycle. Such an access ends with a bus error when the sample
 domain is in reset, and after 256 cycles when ``clk_sample`` is stopped.
 
 .. list-table::
@@ -569,7 +595,8 @@ with a bus error.
        CANDIDATE_MODE
    * - 2
      - bit 0 visited, bit 1 spur found, bit 2 overloaded, bit 3 held by a
-       channel, bits 6:4 that channel
+       channel, bits 6:4 that channel. Bits 0 and 3 are never both set, and
+       an entry with neither is unvisited
    * - 3
      - zero
 
@@ -701,11 +728,35 @@ Where requests meet
    * - A register access that its slave never answers
      - The command engine drops ``read`` and ``write`` after 1,024
        ``clk_core`` cycles without ``ready`` and answers with status 1,
-       zeros from that word on and no later access. The decoder returns to
-       idle without a response, and the next access is decoded afresh. A
-       ``ready`` that the slave raises later is ignored while the decoder is
-       idle. If it comes while a later access to the same slave waits, it is
-       taken as that access's answer, which only a failed slave can cause.
+       zeros from that word on and no later access. The decoder remembers
+       the slave, and every access to it ends at once with a bus error until
+       the slave's ``ready`` comes, which the decoder absorbs, or the slave's
+       domain is reset. A late ``ready`` is therefore never taken as a later
+       access's answer.
+   * - A slave's ``ready`` around the cycle in which the decoder sees the
+       request fall after a timeout
+     - One cycle or more before it: the decoder takes the answer and the
+       engine, which ignores ``ready`` for four cycles after a timeout,
+       drops it. In that cycle: the decoder absorbs it. After it: the slave
+       is remembered until the ``ready`` comes. In every case the next
+       access to that slave and to any other gets its own answer
+       (specification, section Register bus).
+   * - RESYNC while the sample bridge is remembered
+     - RESYNC goes to the receiver's core registers, a separate slave, so it
+       is taken. The reset of the sample domain's core halves clears the
+       bridge's mark, and the bridge takes an access again in the first
+       ``clk_core`` cycle after they are released.
+   * - A bring-up MDIO access while the link poll runs
+     - The access waits for the poll frame in progress to end, runs next,
+       and the poll then goes on. MDIO_RESULT bit 16 is set for at most two
+       frames (5,120 ``clk_core`` cycles). A second MDIO_COMMAND write while
+       busy ends with a bus error and is not queued.
+   * - An access in the first ``clk_core`` cycle after a core reset, through
+       the bus stage
+     - The stage is cleared by the core reset, so it carries no request from
+       before the reset. A request that the engine raises in the first cycle
+       after the reset reaches the decoder one cycle later and completes
+       normally.
    * - A repeated, delayed or reordered request
      - The sequence rule above decides: executed once, answered from the
        cache, or dropped.
@@ -752,9 +803,9 @@ Where requests meet
      - The host read takes the list's read port, and the scan waits one
        cycle. A channel's result for the same entry is written only after
        the host read, so the read returns the entry as it was before the
-       result. Word 2 takes the flags from the entry as read and the holder
-       bits from the channels two cycles later, so a result written in
-       between reads as an entry that is neither visited nor held.
+       result. Word 2 takes the flags and the holder bits at the same edge,
+       so a result written in any cycle around the read shows the entry as
+       held (before the result) or visited (after it), never as neither.
    * - A channel finishes a candidate whose entry is being committed
      - The commit wins. The channel's result (visited, found, overloaded) is
        not written and PROGRESS does not count it, so the committed entry
@@ -818,7 +869,8 @@ behind it is in reset.
        average in progress or held, and the tunings. You must open a new
        session and retune the channels.
      - The register bus takes an access in the first ``clk_core`` cycle after
-       the core reset ends. The receive side is released 64 toggles of
+       the core reset ends. It reaches the decoder through the bus stage
+       one cycle later. The receive side is released 64 toggles of
        ``rgmii_rxc`` divided by 16 (about 4.1 us) after ``phy_reset_n``
        rises, and a frame whose preamble is on the pins at the first
        ``rgmii_rxc`` edge after that is received.

@@ -538,6 +538,115 @@ its event from the averaging unit is in. An average of a tuning that is no
 longer current is ignored: it is not counted and leaves the peak table as it
 was. A change of the fault epoch clears the peak tables of every channel.
 
+Each candidate list entry is in exactly one of three states: unvisited,
+held by a channel, or visited. A channel's take sets its holder bit, and its
+result writes the entry's flags (visited, spur found, overloaded) and clears
+its holder bit at the same ``clk_core`` edge. A host read of word 2 takes the
+flags from the list memory and the holder bits at one edge, so it shows the
+entry either before or after a result, never between. Word 2 never has both
+the visited flag and the held flag set, and an entry with neither is
+unvisited.
+
+Register bus
+------------
+
+The command engine is the only master of the register bus. A request carries
+a 24-bit word address, 32 bits of write data and the ``read`` and ``write``
+strobes. The engine sits at the right edge of the device and the decoder in
+the control block, so the request and the response each pass through one
+register stage between them. The stage is reset with ``clk_core`` and is
+placed in the back end's region.
+
+The handshake is four-phase:
+
+1. The engine raises ``read`` or ``write`` with the address and the data and
+   holds them unchanged.
+2. The decoder selects exactly one slave, or answers itself, and passes the
+   slave's one-cycle ``ready`` pulse, with ``error`` and the read data, back
+   through the stage.
+3. The engine takes the ``ready`` and drops ``read`` and ``write`` for at least
+   one cycle before its next access.
+4. The decoder stays in its done state until it sees ``read`` and ``write``
+   low at its input, and only then decodes again.
+
+A request is therefore decoded once, and a slave is never selected twice by
+one request. The stage adds one cycle each way. An access that a working
+slave ends by itself takes at most 518 cycles at the engine (516 cycles for a
+sample-domain access that finds the previous acknowledge still high, and the
+two stage cycles), well inside the engine's timeout.
+
+The engine ends an access that has had no ``ready`` after 1,024 cycles and
+drops the request. After such a timeout it keeps ``read`` and ``write`` low
+for four cycles and ignores ``ready`` during them, so a ``ready`` that the
+decoder took just before it saw the request fall never ends a later access.
+The decoder sees the fall one cycle after the engine. What it does then
+depends on the cycle of the slave's ``ready``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slave's ``ready``
+     - Decoder
+   * - before the cycle in which the decoder sees the fall
+     - takes it as the access's answer and passes it on. The engine ignores
+       it, and the slave is not remembered.
+   * - in the cycle in which the decoder sees the fall
+     - absorbs it. The slave is not remembered.
+   * - later, or never
+     - remembers the slave. Every access decoded to a remembered slave ends
+       in the next cycle with a bus error, and the slave is not selected.
+       The slave's next ``ready`` is absorbed and clears the mark, and so
+       does a reset of the slave's domain.
+
+The decoder has four slaves besides its own registers. Each is remembered on
+its own, so a failed sample bridge never blocks the RESYNC write that resets
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slave
+     - Addresses
+     - Mark also cleared by
+   * - averaging unit
+     - 0x000200 to 0x0002FF, 0x100000 to 0x10FFFF
+     - core reset
+   * - scheduler
+     - 0x000800 to 0x0008FF, 0x001000 to 0x002FFF
+     - core reset
+   * - sample bridge
+     - 0x004000 to 0x0047FF
+     - core reset, or the reset of the sample domain's core halves
+   * - receiver core registers
+     - 0x004800 to 0x004FFF (CLOCK, SEQUENCER, FAULTS, RESYNC)
+     - core reset
+
+The core reset also clears the decoder, the stage and the engine, so no
+request from before a core reset reaches a slave after it.
+
+PHY management
+--------------
+
+The PHY of the board is not fixed, so its MDIO address is found at run time.
+After ``phy_reset_n`` rises and the wait of the Ethernet unit page has passed,
+the MDIO master reads the identifier registers 2 and 3 at addresses 0 to 31
+in turn. The first address whose 32-bit identifier (register 2 in the high
+half) is neither all zeros nor all ones is taken. The setup writes go to that
+address only, and the link status (register 1) is then polled there without
+end. If no address answers, the setup is skipped, the no-PHY flag is set and
+the master polls nothing. A scan of all 32 addresses takes 64 frames of
+2,560 ``clk_core`` cycles (1.82 ms). The scan runs once after each
+``phy_reset_n`` release.
+
+The host can read and write any PHY register for bring-up. An access is
+posted: a write of MDIO_COMMAND queues one frame and sets the busy bit, and
+the host polls MDIO_RESULT until busy is clear. The master runs frames one
+at a time. A queued access starts when the frame in progress ends, ahead of
+the next scan, setup or poll frame, so it is done within two frames
+(5,120 cycles, 56.9 us) once the scan has started. An access queued before
+that waits for the PHY reset and the wait to end. A write of MDIO_COMMAND
+while busy is set ends with a bus error and is not queued.
+
 Clock and reset plan
 --------------------
 
@@ -788,7 +897,8 @@ Targets
        dropped, in a full-length Verilator run
    * - Clocks
      - 100, 90, 125 and 125 MHz met with hold on the committed seed and on at
-       least one of three others
+       least one of three others. From the third release: on all four seeds,
+       each routed within 90 minutes
    * - Lost clock
      - detected within 10 us, touched averages discarded, resumed without
        host action
@@ -801,4 +911,5 @@ Targets
    * - RTL against model
      - word for word on short runs
    * - Coverage
-     - 90% of RTL lines in the top-level testbench
+     - 90% of RTL lines over every top-level group merged, and 90% of the
+       lines of each unit on its own
