@@ -1,17 +1,19 @@
 Protocol models
 ===============
 
-Two Murphi models check the places where requests meet. The first is the
+Three Murphi models check the places where requests meet. The first is the
 host request and reply protocol of the command processor. The second is the
 averaging pipeline, cycle by cycle, with its buffer rotation and the host's
-reads. Both are checked by explicit-state search with rumur.
+reads. The third is the register bus through its stage, cycle by cycle, with
+the engine's timeout and the decoder's remembered slaves. All are checked by
+explicit-state search with rumur.
 
 Running the models
 ------------------
 
 You run them with ``make model``, which takes about five minutes and is not
 part of CI. It runs the driver ``model/murphi/run_model.sh`` on each model and
-then on seven broken variants in ``tests/cases``. The driver generates the
+then on eleven broken variants in ``tests/cases``. The driver generates the
 verifier with rumur, compiles it with ``cc -O2 -mcx16``, runs it on three
 threads and prints its progress every ten seconds, the hit count of every
 cover, the first error and a final line:
@@ -47,6 +49,10 @@ prints FAIL and the target passes. Build products go to ``build/murphi``.
      - 2,893,872
      - 19,107,952
      - 153
+   * - Register bus
+     - 207,091
+     - 6,626,912
+     - 16
 
 Every broken variant failed within 15 seconds. Their state counts change
 from run to run because the threads race to the first error.
@@ -370,6 +376,49 @@ What the model leaves out
   the buffer, and a read of a forgotten word fails the assertion
   ``read-modify-write reads a word of an earlier average``.
 
+Register bus
+------------
+
+The model has the command engine, the register stage each way, the decoder
+and two slaves, one of them the sample bridge. Every register takes its new
+value at one ``clk_core`` edge, and each edge chooses whether the engine
+starts an access and to which slave, whether each slave with an access in
+flight answers, and whether a sample reset occurs. A slave may answer in the
+cycle after it is selected, at any later cycle or never, so every cycle of a
+late ``ready`` around the request's fall is reached. The engine's timeout is
+three cycles in the model (1,024 in the RTL), because only the order of
+events around the fall matters, and a run with six gives the same result.
+Accesses carry a tag of two bits, and the answer that the engine takes must
+carry the tag of its own access.
+
+The checks are:
+
+* the engine takes only the answer of its own access, and sees no ``ready``
+  outside an access except in its quiet period after a timeout;
+* the decoder decodes a request once;
+* a slave with an answer to come is the one the decoder waits on, or is
+  remembered;
+* a remembered slave still owes its ``ready``, so a working slave is never
+  refused.
+
+Decisions
+~~~~~~~~~
+
+The quiet period after a timeout must cover the round trip from the
+decoder's answer through the response stage. Three cycles is the least that
+passes, and the RTL uses four. A slave takes no access in the cycle in which
+its own ``ready`` is out. The scheduler and the sample bridge already keep
+this rule, and the decoder relies on it.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read data, the decoder's own registers, multi-word requests (each word is an
+access of its own) and the core reset, which clears every part of the bus
+together. A sample reset makes the bridge answer its waiting access with an
+error, and that ``ready`` clears the bridge's mark. A bridge that fails
+outright, whose mark only the reset itself clears, is left out.
+
 Test cases from the models
 --------------------------
 
@@ -415,6 +464,27 @@ top-level or averaging unit testbench.
      - The first read of the second frame is issued after the last
        max-hold write of the first has landed, and every word of both
        traces is right.
+   * - Finished request seen again (``murphi_bad_bus_done``)
+     - The decoder leaves its done state while the request is still high at
+       its input.
+     - The request is decoded once. The bus unit testbench and the
+       top-level bus cases count the selects of every word of multi-word
+       requests.
+   * - Ready in the cycle of the fall (``murphi_bad_bus_absorb``)
+     - The engine times out and the slave answers in the cycle in which the
+       decoder sees the request fall.
+     - The ready is absorbed, the slave is not remembered, and its next
+       access is answered. The bus unit testbench sweeps the ready from one
+       cycle before to three after the fall.
+   * - Ready just before the fall (``murphi_bad_bus_quiet``)
+     - The slave answers one cycle before the decoder sees the fall, and the
+       answer reaches the engine after its timeout.
+     - The engine ignores it in its quiet period, and its next access gets
+       its own answer.
+   * - Late ready with a later access waiting (``murphi_bad_bus_forget``)
+     - A timed-out slave answers while a later access to it waits.
+     - The later access ends with a bus error at once, the late ready is
+       absorbed, and the access after it is answered.
    * - Release before a queued read (``murphi_bad_avg_release``)
      - A spectrum or max-hold read waits behind a pass, and the held buffer
        is released before it gets a slot.

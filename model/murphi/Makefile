@@ -4,11 +4,11 @@ RUN := ./run_model.sh
 CASES := ../../tests/cases
 
 .NOTPARALLEL:
-.PHONY: model model-good model-bad host_protocol host_protocol_w2 avg_pipeline clean
+.PHONY: model model-good model-bad host_protocol host_protocol_w2 avg_pipeline register_bus clean
 
 model: model-good model-bad
 
-model-good: host_protocol host_protocol_w2 avg_pipeline
+model-good: host_protocol host_protocol_w2 avg_pipeline register_bus
 
 # The host model ends in a finished state, so only a state with no move at
 # all counts as a deadlock there.
@@ -20,6 +20,9 @@ host_protocol_w2:
 
 avg_pipeline:
 	$(RUN) avg_pipeline.m
+
+register_bus:
+	$(RUN) register_bus.m
 
 # Broken variants must fail, each on its own property
 model-bad:
@@ -37,6 +40,14 @@ model-bad:
 		$(CASES)/murphi_bad_avg_hold.m
 	$(RUN) --expect-error 'invariant "finished averages match their headers" failed' \
 		$(CASES)/murphi_bad_avg_maxhold_end.m
+	$(RUN) --expect-error "request decoded twice" \
+		$(CASES)/murphi_bad_bus_done.m
+	$(RUN) --expect-error 'invariant "a remembered slave owes its ready" failed' \
+		$(CASES)/murphi_bad_bus_absorb.m
+	$(RUN) --expect-error "ready with no access outstanding" \
+		$(CASES)/murphi_bad_bus_quiet.m
+	$(RUN) --expect-error 'invariant "every pending ready is accounted for" failed' \
+		$(CASES)/murphi_bad_bus_forget.m
 
 clean:
 	rm -rf ../../build/murphi
