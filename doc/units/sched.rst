@@ -29,7 +29,7 @@ next cycle ``candidate_start`` pulses and ``channel_active`` rises, and the
 channel counts the complete averages that the discrimination unit reports on
 ``judged_*``. At the K-th it writes the entry back as visited, with spur
 found when one of its averages released records and overloaded as the
-discrimination unit shows it, and goes idle.
+discrimination unit shows it, and goes idle at the same edge.
 
 A ``restart`` pulse of an active channel keeps the candidate, sets its count
 to zero and pulses ``candidate_start``. The control block sends the retune
@@ -173,6 +173,12 @@ with a bus error.
    * - 3
      - zero
 
+A read of word 2 takes the flags from the list and the holder bits from the
+channels at the edge that reads the entry, and no result for that entry is
+written at that edge. The word therefore shows the entry either before or
+after a result, so bits 0 and 3 are never both set and an entry with neither
+is unvisited.
+
 The spur list reads at 0x002000 + 8 x record + word, in the record format of
 the interface description (section Spur list). Writes to it end with a bus
 error.
@@ -264,6 +270,9 @@ next round.
      - The result is dropped and the entry stays unvisited.
    * - A host read of the list while the scan runs
      - The read takes the port for one cycle and the scan waits.
+   * - A host read of word 2 around a channel's result for that entry
+     - The result waits for the cycle of the read, so the read shows the
+       entry held (before the result) or visited (after it), never neither.
    * - A record in the cycle of SPUR_CLEAR
      - The list is emptied first and the record becomes record 0.
    * - A read of the spur list while records are added

@@ -28,7 +28,12 @@ module ssa_eth #(
 
     input  logic [47:0]            mac_address,
     input  logic [31:0]            ip_address,
-    output logic [31:0]            eth_status
+    output logic [31:0]            eth_status,
+    output logic [31:0]            phy_status,
+    output logic [31:0]            phy_identifier,
+    input  logic                   mdio_command_valid,
+    input  logic [31:0]            mdio_command,
+    output logic [31:0]            mdio_result
 );
 
     // Put the receive clock on the primary network
@@ -90,31 +95,36 @@ module ssa_eth #(
         .WATCHDOG_GOOD_EDGES (WATCHDOG_GOOD_EDGES),
         .BUS_TIMEOUT         (BUS_TIMEOUT)
     ) fabric (
-        .clk_core     (clk_core),
-        .rst_core     (rst_core),
-        .clk_eth_tx   (clk_eth_tx),
-        .rst_eth_tx   (rst_eth_tx),
-        .clk_eth_rx   (clk_eth_rx),
-        .rxd_rise     (rx_rise[3:0]),
-        .rx_ctl_rise  (rx_rise[4]),
-        .rxd_fall     (rx_fall[3:0]),
-        .rx_ctl_fall  (rx_fall[4]),
-        .txd_rise     (tx_rise[3:0]),
-        .tx_ctl_rise  (tx_rise[4]),
-        .txd_fall     (tx_fall[3:0]),
-        .tx_ctl_fall  (tx_fall[4]),
-        .rst_tx       (rst_tx),
-        .phy_mdc      (phy_mdc),
-        .mdio_out     (mdio_out),
-        .mdio_drive   (mdio_drive),
-        .mdio_in      (mdio_in),
-        .phy_reset_n  (phy_reset_n),
-        .phy_int_n    (phy_int_n),
-        .bus_request  (bus_request),
-        .bus_response (bus_response),
-        .mac_address  (mac_address),
-        .ip_address   (ip_address),
-        .eth_status   (eth_status)
+        .clk_core           (clk_core),
+        .rst_core           (rst_core),
+        .clk_eth_tx         (clk_eth_tx),
+        .rst_eth_tx         (rst_eth_tx),
+        .clk_eth_rx         (clk_eth_rx),
+        .rxd_rise           (rx_rise[3:0]),
+        .rx_ctl_rise        (rx_rise[4]),
+        .rxd_fall           (rx_fall[3:0]),
+        .rx_ctl_fall        (rx_fall[4]),
+        .txd_rise           (tx_rise[3:0]),
+        .tx_ctl_rise        (tx_rise[4]),
+        .txd_fall           (tx_fall[3:0]),
+        .tx_ctl_fall        (tx_fall[4]),
+        .rst_tx             (rst_tx),
+        .phy_mdc            (phy_mdc),
+        .mdio_out           (mdio_out),
+        .mdio_drive         (mdio_drive),
+        .mdio_in            (mdio_in),
+        .phy_reset_n        (phy_reset_n),
+        .phy_int_n          (phy_int_n),
+        .bus_request        (bus_request),
+        .bus_response       (bus_response),
+        .mac_address        (mac_address),
+        .ip_address         (ip_address),
+        .eth_status         (eth_status),
+        .phy_status         (phy_status),
+        .phy_identifier     (phy_identifier),
+        .mdio_command_valid (mdio_command_valid),
+        .mdio_command       (mdio_command),
+        .mdio_result        (mdio_result)
     );
 
 endmodule

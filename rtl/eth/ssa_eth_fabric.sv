@@ -38,7 +38,12 @@ module ssa_eth_fabric #(
 
     input  logic [47:0]            mac_address,
     input  logic [31:0]            ip_address,
-    output logic [31:0]            eth_status
+    output logic [31:0]            eth_status,
+    output logic [31:0]            phy_status,
+    output logic [31:0]            phy_identifier,
+    input  logic                   mdio_command_valid,
+    input  logic [31:0]            mdio_command,
+    output logic [31:0]            mdio_result
 );
 
     // Watch the receive clock and derive its resets
@@ -248,16 +253,21 @@ module ssa_eth_fabric #(
         .RESET_CYCLES (PHY_RESET_CYCLES),
         .WAIT_CYCLES  (PHY_WAIT_CYCLES)
     ) mdio (
-        .clk          (clk_core),
-        .rst          (rst_core),
-        .phy_reset_n  (phy_reset_n),
-        .mdc          (phy_mdc),
-        .mdio_out     (mdio_out),
-        .mdio_drive   (mdio_drive),
-        .mdio_in      (mdio_in),
-        .link_up      (link_up),
-        .phy_answered (phy_answered),
-        .setup_done   (phy_ready)
+        .clk            (clk_core),
+        .rst            (rst_core),
+        .phy_reset_n    (phy_reset_n),
+        .mdc            (phy_mdc),
+        .mdio_out       (mdio_out),
+        .mdio_drive     (mdio_drive),
+        .mdio_in        (mdio_in),
+        .link_up        (link_up),
+        .phy_answered   (phy_answered),
+        .setup_done     (phy_ready),
+        .phy_status     (phy_status),
+        .phy_identifier (phy_identifier),
+        .command_valid  (mdio_command_valid),
+        .command        (mdio_command),
+        .result         (mdio_result)
     );
 
     ssa_sync #(.RESET_VALUE(1'b1)) sync_interrupt (

@@ -428,6 +428,7 @@ module ssa_sched (
     logic [7:0]  register_word;
     logic [9:0]  list_entry;
     logic [7:0]  list_holders;
+    logic [7:0]  read_holders;
     logic [31:0] register_value;
 
     assign register_region = host_address[23:8] == 16'h0008;
@@ -591,7 +592,7 @@ module ssa_sched (
                     case (host_address[1:0])
                         2'd0: bus_response.read_data <= {4'd0, read_entry.offset};
                         2'd1: bus_response.read_data <= {28'd0, read_entry.gain, 1'b0, read_entry.decimation};
-                        2'd2: bus_response.read_data <= {29'd0, lowest(list_holders), list_holders != '0,
+                        2'd2: bus_response.read_data <= {29'd0, lowest(read_holders), read_holders != '0,
                                                          read_entry.overloaded, read_entry.found, read_entry.visited};
                         default: bus_response.read_data <= '0;
                     endcase
@@ -625,6 +626,12 @@ module ssa_sched (
                 default: host_state <= H_IDLE;
             endcase
         end
+    end
+
+    // Take the holders at the edge that reads the entry. No result for the
+    // entry is written at that edge, so the two always agree.
+    always_ff @(posedge clk) begin
+        if (host_state == H_LIST_READ) read_holders <= list_holders;
     end
 
     always_ff @(posedge clk) begin

@@ -35,7 +35,12 @@ module tb_eth #(
 
     input  logic [47:0] mac_address,
     input  logic [31:0] ip_address,
-    output logic [31:0] eth_status
+    output logic [31:0] eth_status,
+    output logic [31:0] phy_status,
+    output logic [31:0] phy_identifier,
+    input  logic        mdio_command_valid,
+    input  logic [31:0] mdio_command,
+    output logic [31:0] mdio_result
 );
 
     ssa_pkg::bus_request_t  bus_request;
@@ -61,25 +66,30 @@ module tb_eth #(
         .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
         .PHY_WAIT_CYCLES  (PHY_WAIT_CYCLES)
     ) eth (
-        .clk_core     (clk_core),
-        .rst_core     (rst_core),
-        .clk_eth_tx   (clk_eth_tx),
-        .rst_eth_tx   (rst_eth_tx),
-        .rgmii_txc    (rgmii_txc),
-        .rgmii_tx_ctl (rgmii_tx_ctl),
-        .rgmii_txd    (rgmii_txd),
-        .rgmii_rxc    (rgmii_rxc),
-        .rgmii_rx_ctl (rgmii_rx_ctl),
-        .rgmii_rxd    (rgmii_rxd),
-        .phy_mdc      (phy_mdc),
-        .phy_mdio     (phy_mdio),
-        .phy_reset_n  (phy_reset_n),
-        .phy_int_n    (phy_int_n),
-        .bus_request  (bus_request),
-        .bus_response (bus_response),
-        .mac_address  (mac_address),
-        .ip_address   (ip_address),
-        .eth_status   (eth_status)
+        .clk_core           (clk_core),
+        .rst_core           (rst_core),
+        .clk_eth_tx         (clk_eth_tx),
+        .rst_eth_tx         (rst_eth_tx),
+        .rgmii_txc          (rgmii_txc),
+        .rgmii_tx_ctl       (rgmii_tx_ctl),
+        .rgmii_txd          (rgmii_txd),
+        .rgmii_rxc          (rgmii_rxc),
+        .rgmii_rx_ctl       (rgmii_rx_ctl),
+        .rgmii_rxd          (rgmii_rxd),
+        .phy_mdc            (phy_mdc),
+        .phy_mdio           (phy_mdio),
+        .phy_reset_n        (phy_reset_n),
+        .phy_int_n          (phy_int_n),
+        .bus_request        (bus_request),
+        .bus_response       (bus_response),
+        .mac_address        (mac_address),
+        .ip_address         (ip_address),
+        .eth_status         (eth_status),
+        .phy_status         (phy_status),
+        .phy_identifier     (phy_identifier),
+        .mdio_command_valid (mdio_command_valid),
+        .mdio_command       (mdio_command),
+        .mdio_result        (mdio_result)
     );
 
 endmodule
