@@ -538,6 +538,16 @@ its event from the averaging unit is in. An average of a tuning that is no
 longer current is ignored: it is not counted and leaves the peak table as it
 was. A change of the fault epoch clears the peak tables of every channel.
 
+Writing 0 to SEARCH_CONTROL stops the search. No entry is taken after the
+write, and every candidate in progress is dropped at once: its entry stays
+unvisited and not held, and PROGRESS does not count it, so the entry is
+taken again when the search runs again. A channel that waits for its retune
+to be accepted keeps the request until it is, and SEARCH_CONTROL bit 1 reads
+1 until every channel has gone idle. The channels stay at their last tuning.
+The discrimination unit ignores the averages of a channel that holds no
+candidate, so a judgement in progress at the stop releases no record and
+the stopped channels add none later.
+
 Each candidate list entry is in exactly one of three states: unvisited,
 held by a channel, or visited. A channel's take sets its holder bit, and its
 result writes the entry's flags (visited, spur found, overloaded) and clears
