@@ -7,7 +7,7 @@ ctx.createRectangularRegion("front", 2, 2, 93, 93)
 ctx.createRectangularRegion("back", 60, 2, 124, 93)
 
 FRONT = ("u_receiver", "u_lvds_rx", "g_channel")
-BACK = ("u_fft", "u_avg", "u_control", "u_eth", "u_disc", "u_sched")
+BACK = ("u_fft", "u_avg", "u_control", "u_eth", "u_disc", "u_sched", "u_bus_stage")
 
 # the registers of the ring read path sit where the placer puts them, between
 # the rings and the FFT

@@ -114,6 +114,19 @@ Ports
      - out
      - 32
      - status word, below
+   * - ``phy_status``, ``phy_identifier``
+     - out
+     - 32, 32
+     - PHY address, scan state and no-PHY flag, and the identifier found, in
+       ``clk_core`` (section PHY reset and setup)
+   * - ``mdio_command_valid``, ``mdio_command``
+     - in
+     - 1, 32
+     - bring-up MDIO access, queued by a one-cycle pulse in ``clk_core``
+   * - ``mdio_result``
+     - out
+     - 32
+     - data of the last bring-up read in bits 15:0, busy in bit 16
 
 .. list-table:: Parameters
    :header-rows: 1
@@ -295,14 +308,21 @@ with ``error``. The reply gets status 1, the word and every later word read
 as zero, no later word is read or written, and the reply is finished and
 cached as after a bus error. In an OPEN, a release write that times out is
 ignored like one that ends with an error, and the next release write
-follows. The engine takes ``ready`` only while its own access is asserted,
-so a ``ready`` that comes after the timeout and before the engine's next
-access is ignored.
+follows.
 
-The control register decoder (``ssa_control``) returns to idle without a
-response when ``read`` and ``write`` fall while it waits for a slave. The
-next access is then decoded afresh, and a slave's late ``ready`` is not
-passed on while the decoder is idle.
+After a timeout the engine counts four quiet cycles from the drop. It raises
+no access during them and can raise the next one at the end of the cycle
+that follows, so ``read`` and ``write`` are low for at least five cycles.
+After an access that ends with ``ready`` they are low for at least one
+cycle. The engine takes ``ready`` only while its own access is asserted, so
+a ``ready`` that comes after the timeout is ignored.
+
+The quiet cycles are needed because of the bus stage between the engine and
+the decoder (``ssa_control``). The decoder sees the request fall one cycle
+after the drop, and a ``ready`` that it took just before then reaches the
+engine up to two cycles after the drop. What the decoder does with a slave
+that answers after the timeout is given in the specification, section
+Register bus.
 
 The timeout must be longer than every access that ends by itself. The
 longest of them are these, counted in ``clk_core`` edges from the edge that
@@ -318,39 +338,40 @@ asserts ``read`` or ``write`` to the edge at which the engine takes
      - Made up of
    * - Spectrum read during a full-rate averaging pass of the second
        release
-     - 91
-     - 1 for the decoder, 2 for the averaging unit to take and decode the
+     - 93
+     - 1 for the bus stage, 1 for the decoder, 2 for the averaging unit to take and decode the
        request, 41 until a wait of 40 cycles (``HOST_WAIT_LIMIT``) has
        raised the unit's yield, 37 when the yield comes in the last of the
        32 read slots while it carries a max-hold read and the read waits
        for the first read slot of the next 67-cycle period, 7 for the read
-       latency, 1 for the unit's response register, 1 for the decoder's and
-       1 for the engine
+       latency, 1 for the unit's response register, 1 for the decoder's, 1
+       for the bus stage and 1 for the engine
    * - Sample-domain access that the bridge ends with its own timeout
-     - 260
-     - 1 for the decoder, 1 for the bridge to raise its request, 256
-       (``TIMEOUT_CYCLES``), 1 for the decoder's response register and 1
-       for the engine
+     - 262
+     - 1 for the bus stage, 1 for the decoder, 1 for the bridge to raise its
+       request, 256 (``TIMEOUT_CYCLES``), 1 for the decoder's response
+       register, 1 for the bus stage and 1 for the engine
    * - Sample-domain access that finds the previous acknowledge still high
-     - 516
-     - 1 for the decoder, 256 until the acknowledge falls at the last edge
-       before the bridge would time out, 1 to raise the request, 256 until
-       the bridge times out the new handshake, 1 for the decoder and 1 for
-       the engine
+     - 518
+     - 1 for the bus stage, 1 for the decoder, 256 until the acknowledge
+       falls at the last edge before the bridge would time out, 1 to raise
+       the request, 256 until the bridge times out the new handshake, 1 for
+       the decoder, 1 for the bus stage and 1 for the engine
    * - Any other access
-     - 9
+     - 11
      - the scheduler's candidate commit, the longest of the other slaves'
-       state machines
+       state machines, with the bus stage
 
 The scheduler answers nothing during the 1,024 cycles in which it clears
 its candidate list after a core reset. No request can reach the bus then,
 because ``phy_reset_n`` stays low for 10 ms after the reset and the receive
 side is closed while it is low.
 
-The longest access is 516 cycles, so 512 would be too short. The default is
+The longest access is 518 cycles, so 512 would be too short. The default is
 the next power of two, 1,024, which is 1.98 times the longest sample-domain
 access and 11 times the longest spectrum read. An OPEN whose eight release
-writes all time out takes 8,192 cycles (91 us). A READ or WRITE stops at
+writes all time out takes 8,232 cycles (91.5 us), 1,029 for each with its
+quiet cycles. A READ or WRITE stops at
 its first timeout, so after a receive clock loss the drain ends within
 1,024 cycles of the access in progress, plus the time to send the reply.
 
@@ -376,8 +397,19 @@ A core reset drives ``phy_reset_n`` low at once. It stays low for
 ``PHY_WAIT_CYCLES`` later. The receive side stays closed while
 ``phy_reset_n`` is low, so no frame sent before a core reset is taken after
 it. The MDIO master changes MDIO at the falling edge of MDC and samples read
-data at the cycle that raises MDC, after a two-stage synchronizer. It runs
-these clause 22 frames to PHY address 0:
+data at the cycle that raises MDC, after a two-stage synchronizer. Every
+frame is a clause 22 frame of 64 MDC periods (2,560 ``clk_core`` cycles),
+and the frames follow each other without a gap. MDC runs from the end of the
+wait until the next core reset.
+
+The PHY address is found at run time. After the wait the master reads
+registers 2 and 3 at addresses 0 to 31 in turn and takes the first address
+whose identifier (register 2 in the high half) is neither all zeros nor all
+ones. It writes the setup sequence below to that address and then polls
+register 1 there without end. If no address answers, the setup is skipped,
+the no-PHY flag is set and no frame is sent, so MDIO is left to its pull-up
+while MDC runs on. A full scan takes 64 frames (1.82 ms). The scan runs once
+after each release of ``phy_reset_n``.
 
 .. list-table:: Setup sequence (register values assumed, to be checked
    against the PHY chosen for the board)
@@ -389,29 +421,80 @@ these clause 22 frames to PHY address 0:
      - Register
      - Purpose
    * - 1
-     - read
-     - 2
-     - PHY identifier, high
-   * - 2
-     - read
-     - 3
-     - PHY identifier, low
-   * - 3
      - write 0x0001
      - 4
      - advertise no 10 or 100 Mb/s ability
-   * - 4
+   * - 2
      - write 0x0200
      - 9
      - advertise 1000BASE-T full duplex
-   * - 5
+   * - 3
      - write 0x1340
      - 0
      - autonegotiation on and restarted, full duplex, 1000 Mb/s
-   * - 6 on
+   * - 4 on
      - read
      - 1
      - link status, polled without end (one frame every 28.4 us)
+
+The progress of the scan is shown on ``phy_status``, which the control
+registers show as PHY_STATUS. Its other bits are zero.
+
+.. list-table:: ``phy_status``
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Contents
+   * - 4:0
+     - the address being read during the scan, then the address found, zero
+       with no PHY
+   * - 9:8
+     - scan state: 0 PHY in reset or waiting, 1 scanning (from the end of
+       the wait), 2 setting up, 3 done (polling, or no PHY)
+   * - 12
+     - no PHY: the scan ended without an answer and the setup was skipped
+
+``phy_identifier`` (PHY_ID) takes the identifier of the PHY found at the end
+of the frame that reads its register 3, which is also the edge at which bit 4
+of ``eth_status`` rises and the scan state becomes 2. It is zero before that
+and with no PHY. Bit 3 of ``eth_status`` rises at the end of the third setup
+write, with scan state 3.
+
+Bring-up access
+~~~~~~~~~~~~~~~
+
+You can read or write any PHY register for bring-up through MDIO_COMMAND and
+MDIO_RESULT. The control block turns a write of MDIO_COMMAND into a one-cycle
+pulse of ``mdio_command_valid`` with the written word on ``mdio_command``,
+which queues one frame:
+
+.. list-table:: ``mdio_command``
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Contents
+   * - 15:0
+     - data of a write, ignored for a read
+   * - 20:16
+     - PHY register
+   * - 25:21
+     - PHY address
+   * - 28
+     - 1 for a write, 0 for a read
+
+The busy bit (``mdio_result`` bit 16) is set in the cycle after the pulse.
+The queued frame starts when the frame in progress ends, ahead of the next
+scan, setup or poll frame, and busy is cleared at the last rising edge of
+MDC of the queued frame. At that edge a read also puts its data into bits
+15:0, which keep it until the next read. A write leaves them as they were.
+Busy is therefore set for at most 5,100 cycles once the scan has started. A
+pulse while busy is set is ignored, and the control block ends that write
+with a bus error. An access queued during the PHY reset or the wait runs
+first when the wait ends, ahead of the first scan frame, while PHY_STATUS
+already shows the scan state 1. With no PHY the access runs in the next
+frame period. A core reset clears the queue, busy and the data.
 
 Status word
 -----------

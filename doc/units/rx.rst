@@ -13,7 +13,8 @@ to port. ``ssa_lvds_rx`` holds the I/O cells. An ECLKSYNCB and a CLKDIVF make th
 every lane, the frame lane included, has a DELAYF and an IDDRX2F. ``ssa_rx``
 holds the fabric logic: the receiver (``ssa_receiver``), the clock monitor
 (``ssa_clock_monitor``), the sample-domain reset sequencer
-(``ssa_sample_sequencer``) and the register bridge (``ssa_sample_bridge``).
+(``ssa_sample_sequencer``), the register bridge into the sample domain
+(``ssa_sample_bridge``) and the core registers (``ssa_rx_registers``).
 Connect its ``lvds_*`` ports straight to top-level ports with nothing in
 between, because nextpnr packs a DELAYF and an IDDRX2F into the I/O logic
 only when they hang directly off a pad.
@@ -112,10 +113,18 @@ Ports
      - out
      - ``clk_core``
      - incremented with every ``fault``
-   * - ``request``, ``select``, ``response``
-     - in, in, out
+   * - ``request``
+     - in
      - ``clk_core``
-     - register bus (``ssa_pkg::bus_request_t`` and ``bus_response_t``)
+     - register bus request (``ssa_pkg::bus_request_t``), shared by both slaves
+   * - ``bridge_select``, ``bridge_response``
+     - in, out
+     - ``clk_core``
+     - the sample bridge, offsets 0x000 to 0x7FF (``ssa_pkg::bus_response_t``)
+   * - ``core_select``, ``core_response``
+     - in, out
+     - ``clk_core``
+     - the core registers, offsets 0x800 to 0xFFF
 
 Receiver
 --------
@@ -279,20 +288,28 @@ lane scanned to tap 127 and all 625 slip combinations tried in both slip
 searches, training takes about 19,000 slots (0.38 ms). After a lock loss the
 recovery is the 16-cycle hold, the handshake and the training.
 
-Register bridge
----------------
+Registers
+---------
 
-``ssa_sample_bridge`` answers the register bus in ``clk_core``. Addresses
-with bit 11 set are core-side registers and answer in one cycle. Other
-addresses cross into ``clk_sample`` with a four-phase handshake. The bridge
+The unit is two slaves of the register bus, each with its own select and
+response, so the decoder can refuse one while it still takes the other. The
+sample bridge (``ssa_sample_bridge``) answers offsets 0x000 to 0x7FF, which
+are registers of the receiver in ``clk_sample``. The core registers
+(``ssa_rx_registers``) answer offsets 0x800 to 0xFFF in ``clk_core`` and
+end every access in the cycle after its select, so a RESYNC write is taken
+even while the decoder refuses the bridge (interface description, section
+Where requests meet).
+
+The bridge crosses into ``clk_sample`` with a four-phase handshake. It
 holds address, write data and direction in its own registers, raises a
 request level, and the sample side acknowledges with its answer held until
 the request falls. A read of a sample-side register takes 9 ``clk_core``
 cycles.
 
-An access ends with ``error`` set, and never hangs, when:
+A bridge access ends with ``error`` set, and never hangs, when:
 
-* the address is not in the map, or a read-only register is written,
+* the sample side reports that the address is not in its map, or that a
+  read-only register is written,
 * ``rst_core_half`` is asserted when the access starts or while it waits,
 * no acknowledge arrives within 256 cycles, for example while ``clk_sample``
   is stopped and the loss is not yet detected,
@@ -300,7 +317,9 @@ An access ends with ``error`` set, and never hangs, when:
   256 more cycles.
 
 The state machine is reset by ``rst_core`` only, so an access cut by
-``rst_core_half`` still completes. ``response.read_data[35:32]`` reads zero.
+``rst_core_half`` still completes. The core registers end an access to an
+offset they do not have, or a write of any but ``RESYNC``, with ``error``.
+``read_data[35:32]`` reads zero from both slaves.
 
 .. list-table::
    :header-rows: 1

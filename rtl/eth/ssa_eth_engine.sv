@@ -230,6 +230,7 @@ module ssa_eth_engine #(
     logic        bus_expired;
     logic        bus_end;
     logic        bus_error;
+    logic [2:0]  quiet;
 
     // end the access at ready, or as an error at the timeout
     assign bus_end = bus_response.ready || bus_expired;
@@ -343,6 +344,7 @@ module ssa_eth_engine #(
             bus_active       <= 1'b0;
             bus_wait         <= '0;
             bus_expired      <= 1'b0;
+            quiet            <= '0;
             bus_done         <= 1'b0;
             failed           <= 1'b0;
             issued           <= '0;
@@ -548,6 +550,7 @@ module ssa_eth_engine #(
                         bus_active        <= 1'b0;
                         bus_request.read  <= 1'b0;
                         bus_request.write <= 1'b0;
+                        if (!bus_response.ready) quiet <= 3'd4;
                         case (bus_mode)
                             BUS_READ: begin
                                 held_valid <= 1'b1;
@@ -574,7 +577,7 @@ module ssa_eth_engine #(
                         BUS_READ: begin
                             if (issued == items || failed) begin
                                 bus_done <= 1'b1;
-                            end else if (!held_valid) begin
+                            end else if (!held_valid && quiet == '0) begin
                                 bus_active           <= 1'b1;
                                 bus_request.address  <= address[23:0] + 24'(issued);
                                 bus_request.read     <= 1'b1;
@@ -584,7 +587,7 @@ module ssa_eth_engine #(
                         BUS_WRITE: begin
                             if (failed) begin
                                 bus_done <= 1'b1;
-                            end else if (word_full) begin
+                            end else if (word_full && quiet == '0) begin
                                 bus_active             <= 1'b1;
                                 bus_request.address    <= address[23:0] + 24'(issued);
                                 bus_request.write_data <= word;
@@ -594,16 +597,23 @@ module ssa_eth_engine #(
                             end
                         end
                         BUS_RELEASE: begin
-                            bus_active             <= 1'b1;
-                            bus_request.address    <= AVERAGING_CONTROL + (24'(issued) << 4);
-                            bus_request.write_data <= 32'd2;
-                            bus_request.write      <= 1'b1;
-                            issued                 <= issued + 1'b1;
+                            if (quiet == '0) begin
+                                bus_active             <= 1'b1;
+                                bus_request.address    <= AVERAGING_CONTROL + (24'(issued) << 4);
+                                bus_request.write_data <= 32'd2;
+                                bus_request.write      <= 1'b1;
+                                issued                 <= issued + 1'b1;
+                            end
                         end
                         default: bus_done <= 1'b1;
                     endcase
                 end
             end
+
+            // After a timeout, keep the bus quiet for four cycles. The decoder
+            // may have taken a ready just before it saw the request fall, and
+            // that ready reaches the engine up to two cycles after the drop.
+            if (quiet != '0) quiet <= quiet - 3'd1;
 
             // Count the wait of the access. The compare is registered, so it
             // looks for BUS_TIMEOUT - 2 to end the access after cycle BUS_TIMEOUT.

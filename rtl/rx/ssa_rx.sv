@@ -30,8 +30,10 @@ module ssa_rx (
 
     // register bus, clk_core
     input  ssa_pkg::bus_request_t  request,
-    input  logic                   select,
-    output ssa_pkg::bus_response_t response
+    input  logic                   bridge_select,
+    output ssa_pkg::bus_response_t bridge_response,
+    input  logic                   core_select,
+    output ssa_pkg::bus_response_t core_response
 );
 
     logic        monitor_hold;
@@ -75,14 +77,19 @@ module ssa_rx (
 
     ssa_sample_bridge bridge (
         .clk_core, .rst_core, .rst_core_half,
-        .request, .select, .response,
-        .clock_status({4'd0, window_count, 9'd0, good_windows, 1'b0, clock_silent, clock_good, clock_lost}),
-        .sequencer_status({8'd0, fault_epoch, 8'd0, 2'd0, rst_core_half, eclk_stop, divider_reset, sequence_state}),
-        .fault_counts({lock_faults, clock_faults}),
-        .resync_request,
+        .request, .select(bridge_select), .response(bridge_response),
         .clk_sample, .rst_sample,
         .register_request, .register_write, .register_address, .register_write_data,
         .register_ready, .register_error, .register_read_data
+    );
+
+    ssa_rx_registers registers (
+        .clk_core, .rst_core,
+        .request, .select(core_select), .response(core_response),
+        .clock_status({4'd0, window_count, 9'd0, good_windows, 1'b0, clock_silent, clock_good, clock_lost}),
+        .sequencer_status({8'd0, fault_epoch, 8'd0, 2'd0, rst_core_half, eclk_stop, divider_reset, sequence_state}),
+        .fault_counts({lock_faults, clock_faults}),
+        .resync_request
     );
 
 endmodule

@@ -14,12 +14,6 @@ module ssa_sample_bridge #(
     input  logic                   select,
     output ssa_pkg::bus_response_t response,
 
-    // core side registers
-    input  logic [31:0]            clock_status,
-    input  logic [31:0]            sequencer_status,
-    input  logic [31:0]            fault_counts,
-    output logic                   resync_request,
-
     // sample side
     input  logic                   clk_sample,
     input  logic                   rst_sample,
@@ -58,7 +52,7 @@ module ssa_sample_bridge #(
     // instead of hanging.
     always_ff @(posedge clk_core or posedge rst_core_half) begin
         if (rst_core_half) handshake_request <= 1'b0;
-        else if (state == IDLE && access && !request.address[11] && !handshake_ack_core)
+        else if (state == IDLE && access && !handshake_ack_core)
             handshake_request <= 1'b1;
         else if (state == WAIT_ACK && (handshake_ack_core || timer == 8'(TIMEOUT_CYCLES - 1)))
             handshake_request <= 1'b0;
@@ -72,10 +66,8 @@ module ssa_sample_bridge #(
             held_address <= '0;
             held_data <= '0;
             response <= '0;
-            resync_request <= 1'b0;
         end else begin
             response.ready <= 1'b0;
-            resync_request <= 1'b0;
 
             case (state)
                 IDLE: begin
@@ -83,23 +75,7 @@ module ssa_sample_bridge #(
                     if (access) begin
                         response.error <= 1'b0;
                         response.read_data <= '0;
-                        if (request.address[11]) begin
-                            // answer core side registers at once
-                            state <= RESPOND;
-                            response.ready <= 1'b1;
-                            if (request.write) begin
-                                if (request.address[10:0] == 11'h003) resync_request <= request.write_data[0];
-                                else response.error <= 1'b1;
-                            end else begin
-                                case (request.address[10:0])
-                                    11'h000: response.read_data <= {4'd0, clock_status};
-                                    11'h001: response.read_data <= {4'd0, sequencer_status};
-                                    11'h002: response.read_data <= {4'd0, fault_counts};
-                                    11'h003: response.read_data <= '0;
-                                    default: response.error <= 1'b1;
-                                endcase
-                            end
-                        end else if (rst_core_half || handshake_ack_core) begin
+                        if (rst_core_half || handshake_ack_core) begin
                             // refuse while the crossing is closed or not yet drained
                             state <= RESPOND;
                             response.ready <= 1'b1;

@@ -1,10 +1,14 @@
 // Core control registers and bus decoder
 
 module ssa_control #(
-    parameter logic [31:0] VERSION = 32'h0002_0000
+    parameter logic [31:0] VERSION = 32'h0003_0000
 ) (
     input  logic                       clk,
     input  logic                       rst,
+    /* verilator lint_off SYNCASYNCNET */
+    // a clk_core register, read here as data
+    input  logic                       rst_core_half,
+    /* verilator lint_on SYNCASYNCNET */
 
     // bus master side
     input  ssa_pkg::bus_request_t      request,
@@ -13,10 +17,12 @@ module ssa_control #(
     // slaves
     output logic                       avg_select,
     input  ssa_pkg::bus_response_t     avg_response,
-    output logic                       rx_select,
-    input  ssa_pkg::bus_response_t     rx_response,
     output logic                       sched_select,
     input  ssa_pkg::bus_response_t     sched_response,
+    output logic                       bridge_select,
+    input  ssa_pkg::bus_response_t     bridge_response,
+    output logic                       rx_core_select,
+    input  ssa_pkg::bus_response_t     rx_core_response,
 
     // scheduler retunes and channel status
     input  logic [7:0]                 retune_request,
@@ -50,24 +56,48 @@ module ssa_control #(
     input  logic                       fft_busy,
     input  logic [31:0]                eth_status,
     output logic [47:0]                mac_address,
-    output logic [31:0]                ip_address
+    output logic [31:0]                ip_address,
+
+    // PHY management
+    input  logic [31:0]                phy_status,
+    input  logic [31:0]                phy_identifier,
+    output logic                       mdio_command_valid,
+    output logic [31:0]                mdio_command,
+    input  logic [31:0]                mdio_result
 );
 
     // decode one access at a time
     typedef enum logic [1:0] {IDLE, LOCAL, SLAVE, DONE} bus_state_t;
-    bus_state_t state;
-    logic       is_avg;
-    logic       is_rx;
-    logic       is_sched;
-    logic       is_local;
-    logic       access;
+    localparam int AVG = 0;
+    localparam int SCHED = 1;
+    localparam int BRIDGE = 2;
+    localparam int RX_CORE = 3;
+
+    bus_state_t    state;
+    logic          access;
+    logic          is_local;
+    logic [3:0]    decoded;
+    logic [3:0]    target;
+    logic [3:0]    remembered;
+    logic [3:0]    slave_ready;
+    logic [3:0]    mark_clear;
+    ssa_pkg::bus_response_t slave_response [4];
 
     assign access = request.read || request.write;
-    assign is_avg = request.address[23:8] == 16'h0002 || request.address[23:16] == 8'h10;
-    assign is_rx = request.address[23:12] == 12'h004;
     assign is_local = request.address[23:9] == 15'h0000;
-    assign is_sched = request.address[23:8] == 16'h0008 || request.address[23:12] == 12'h001
-                   || request.address[23:12] == 12'h002;
+    assign decoded[AVG] = request.address[23:8] == 16'h0002 || request.address[23:16] == 8'h10;
+    assign decoded[SCHED] = request.address[23:8] == 16'h0008 || request.address[23:12] == 12'h001
+                         || request.address[23:12] == 12'h002;
+    assign decoded[BRIDGE] = request.address[23:11] == 13'h0008;
+    assign decoded[RX_CORE] = request.address[23:11] == 13'h0009;
+
+    assign slave_response[AVG] = avg_response;
+    assign slave_response[SCHED] = sched_response;
+    assign slave_response[BRIDGE] = bridge_response;
+    assign slave_response[RX_CORE] = rx_core_response;
+    for (genvar i = 0; i < 4; i++) begin : g_ready
+        assign slave_ready[i] = slave_response[i].ready;
+    end
 
     // registers
     logic [31:0] staged_offset [8];
@@ -82,6 +112,7 @@ module ssa_control #(
 
     logic [31:0] local_data;
     logic        local_error;
+    logic [31:0] mdio_command_held;
 
     always_comb begin
         local_data = '0;
@@ -122,6 +153,14 @@ module ssa_control #(
                 8'h08: local_data = {16'd0, mac_address[47:32]};
                 8'h09: local_data = mac_address[31:0];
                 8'h0A: local_data = ip_address;
+                8'h0B: local_data = phy_status;
+                8'h0C: local_data = phy_identifier;
+                // A command written while the previous one runs is refused.
+                8'h0D: begin
+                    local_data = mdio_command_held;
+                    local_error = request.write && mdio_result[16];
+                end
+                8'h0E: local_data = mdio_result;
                 default: local_error = 1'b1;
             endcase
         end
@@ -130,9 +169,12 @@ module ssa_control #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             state <= IDLE;
+            target <= '0;
             response <= '0;
             mac_address <= 48'h02_00_5E_53_53_41;
             ip_address <= 32'hC0A8_0A02;
+            mdio_command_held <= '0;
+            mdio_command_valid <= 1'b0;
             for (int c = 0; c < 8; c++) begin
                 staged_offset[c] <= '0;
                 staged_mode[c] <= 9'h100;
@@ -140,8 +182,22 @@ module ssa_control #(
             end
         end else begin
             response.ready <= 1'b0;
+            mdio_command_valid <= 1'b0;
+
             case (state)
-                IDLE: if (access) state <= is_local ? LOCAL : SLAVE;
+                // refuse a remembered slave at once, without selecting it
+                IDLE: begin
+                    target <= decoded;
+                    if (access && (decoded & remembered) != '0) begin
+                        response.ready <= 1'b1;
+                        response.error <= 1'b1;
+                        response.read_data <= '0;
+                        state <= DONE;
+                    end else if (access) begin
+                        state <= is_local ? LOCAL : SLAVE;
+                    end
+                end
+
                 LOCAL: begin
                     response.ready <= 1'b1;
                     response.error <= local_error;
@@ -159,44 +215,91 @@ module ssa_control #(
                                 8'h08: mac_address[47:32] <= request.write_data[15:0];
                                 8'h09: mac_address[31:0] <= request.write_data;
                                 8'h0A: ip_address <= request.write_data;
+                                8'h0D: begin
+                                    mdio_command_held <= {3'd0, request.write_data[28], 2'd0, request.write_data[25:0]};
+                                    mdio_command_valid <= 1'b1;
+                                end
                                 default: ;
                             endcase
                         end
                     end
                     state <= DONE;
                 end
+
+                // A request that falls here was given up by the engine. Leave
+                // without a response, because a ready now would reach the
+                // engine after it has moved on.
                 SLAVE: begin
-                    if (!(is_avg || is_rx || is_sched)) begin
+                    if (!access) begin
+                        state <= IDLE;
+                    end else if (target == '0) begin
                         response.ready <= 1'b1;
                         response.error <= 1'b1;
                         response.read_data <= '0;
                         state <= DONE;
-                    end else if (is_avg && avg_response.ready) begin
-                        response <= avg_response;
-                        state <= DONE;
-                    end else if (is_rx && rx_response.ready) begin
-                        response <= rx_response;
-                        state <= DONE;
-                    end else if (is_sched && sched_response.ready) begin
-                        response <= sched_response;
-                        state <= DONE;
+                    end else begin
+                        for (int i = 0; i < 4; i++) begin
+                            if (target[i] && slave_ready[i]) begin
+                                response <= slave_response[i];
+                                state <= DONE;
+                            end
+                        end
                     end
                 end
-                DONE: state <= IDLE;
-            endcase
 
-            // A master that gives up drops read and write. Leave without a
-            // response, because a ready now would end its next access.
-            if (state == SLAVE && !access) begin
-                response.ready <= 1'b0;
-                state <= IDLE;
+                // wait for the engine to drop the request it has answered
+                DONE: if (!access) state <= IDLE;
+            endcase
+        end
+    end
+
+    // remembered slaves
+    assign mark_clear[AVG] = 1'b0;
+    assign mark_clear[SCHED] = 1'b0;
+    assign mark_clear[BRIDGE] = rst_core_half;
+    assign mark_clear[RX_CORE] = 1'b0;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            remembered <= '0;
+        end else begin
+            for (int i = 0; i < 4; i++) begin
+                if (mark_clear[i] || remembered[i] && slave_ready[i])
+                    remembered[i] <= 1'b0;
+                else if (state == SLAVE && !access && target[i] && !slave_ready[i])
+                    remembered[i] <= 1'b1;
             end
         end
     end
 
-    assign avg_select = state == SLAVE && is_avg;
-    assign rx_select = state == SLAVE && is_rx;
-    assign sched_select = state == SLAVE && is_sched;
+    assign avg_select = state == SLAVE && target[AVG];
+    assign sched_select = state == SLAVE && target[SCHED];
+    assign bridge_select = state == SLAVE && target[BRIDGE];
+    assign rx_core_select = state == SLAVE && target[RX_CORE];
+    assign mdio_command = mdio_command_held;
+
+`ifndef SYNTHESIS
+    // Check one select per request, a select only for a slave that owes no
+    // ready, and no ready from a slave that has not been asked. The bridge
+    // may still end its access in the cycle after a sample reset cleared
+    // its mark.
+    logic bridge_released;
+
+    always @(posedge clk) begin
+        bridge_released <= remembered[BRIDGE] && rst_core_half;
+        if (!rst) begin
+            if ($countones({avg_select, sched_select, bridge_select, rx_core_select}) > 1)
+                $error("ssa_control: more than one slave selected");
+            if (state == SLAVE && (target & remembered) != '0)
+                $error("ssa_control: remembered slave selected");
+            for (int i = 0; i < 4; i++) begin
+                if (slave_ready[i] && !remembered[i] && !(state == SLAVE && target[i])
+                        && !(i == BRIDGE && bridge_released))
+                    $error("ssa_control: ready from slave %0d, which has no access", i);
+            end
+        end
+    end
+`endif
 
     // manual retune and restart after a fault
     logic retune_write;

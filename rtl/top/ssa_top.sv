@@ -77,8 +77,12 @@ module ssa_top (
     logic [7:0]  fault_epoch;
     bus_request_t  bus_request;
     bus_response_t bus_response;
-    logic          rx_select;
-    bus_response_t rx_response;
+    bus_request_t  staged_request;
+    bus_response_t staged_response;
+    logic          bridge_select;
+    bus_response_t bridge_response;
+    logic          rx_core_select;
+    bus_response_t rx_core_response;
 
     logic input_clock_good;
     logic plls_locked_core;
@@ -92,7 +96,8 @@ module ssa_top (
         .eclk_stop, .divider_reset, .rst_sample(rst_sample_local),
         .sample_strobe, .sample_phase, .sample_error, .sample_locked, .sample_index,
         .clock_good(input_clock_good), .rst_core_half, .fault, .fault_epoch,
-        .request(bus_request), .select(rx_select), .response(rx_response)
+        .request(staged_request),
+        .bridge_select, .bridge_response, .core_select(rx_core_select), .core_response(rx_core_response)
     );
 
     // Drive the sample reset through a global buffer, because it reaches
@@ -207,7 +212,7 @@ module ssa_top (
         .frames_per_average, .channel_settings,
         .tap_valid, .tap_bin, .tap_sum, .tap_first, .tap_last, .tap_tag,
         .average_done, .average_void, .average_channel,
-        .bus_select(avg_select), .bus_request, .bus_response(avg_response),
+        .bus_select(avg_select), .bus_request(staged_request), .bus_response(avg_response),
         .sram_dq, .sram_bw_n, .sram_addr, .sram_ce_n, .sram_we_n, .sram_adv_ld, .sram_oe_n, .sram_clk
     );
 
@@ -274,7 +279,7 @@ module ssa_top (
 
     ssa_sched u_sched (
         .clk(clk_core), .rst(rst_core),
-        .bus_select(sched_select), .bus_request, .bus_response(sched_response),
+        .bus_select(sched_select), .bus_request(staged_request), .bus_response(sched_response),
         .retune_request, .retune_settings, .retune_averages, .retune_accepted, .restart,
         .candidate_start, .channel_active, .repeats, .threshold, .window, .guard,
         .search_low, .search_high, .candidate_offset, .candidate_decimation, .candidate_index,
@@ -288,6 +293,11 @@ module ssa_top (
 
     // registers and bus decoder
     logic [31:0] eth_status;
+    logic [31:0] phy_status;
+    logic [31:0] phy_identifier;
+    logic        mdio_command_valid;
+    logic [31:0] mdio_command;
+    logic [31:0] mdio_result;
     logic [47:0] mac_address;
     logic [31:0] ip_address;
     logic        sample_running;
@@ -299,16 +309,26 @@ module ssa_top (
     assign sample_running = !rst_core_half;
 
     ssa_control u_control (
-        .clk(clk_core), .rst(rst_core),
-        .request(bus_request), .response(bus_response),
-        .avg_select, .avg_response, .rx_select, .rx_response, .sched_select, .sched_response,
+        .clk(clk_core), .rst(rst_core), .rst_core_half,
+        .request(staged_request), .response(staged_response),
+        .avg_select, .avg_response, .sched_select, .sched_response,
+        .bridge_select, .bridge_response, .rx_core_select, .rx_core_response,
         .retune_request, .retune_settings, .retune_averages, .retune_accepted, .restart,
         .search_running, .channel_busy, .candidate_index, .channel_waiting, .channel_overloaded,
         .mailbox_ready, .mailbox_send, .mailbox_data,
         .channel_settings, .frames_per_average, .current_tuning, .channel_settling,
         .plls_locked(plls_locked_core), .receiver_locked(receiver_locked_core), .clock_good(input_clock_good),
         .sample_running, .epoch(fault_epoch), .fault,
-        .ring_overrun, .fft_busy, .eth_status, .mac_address, .ip_address
+        .ring_overrun, .fft_busy, .eth_status, .mac_address, .ip_address,
+        .phy_status, .phy_identifier, .mdio_command_valid, .mdio_command, .mdio_result
+    );
+
+    // Register the bus both ways between the engine at the right edge and
+    // the decoder. The stage is placed in the back region.
+    ssa_bus_stage u_bus_stage (
+        .clk(clk_core), .rst(rst_core),
+        .master_request(bus_request), .master_response(bus_response),
+        .slave_request(staged_request), .slave_response(staged_response)
     );
 
     // Ethernet and command processor
@@ -317,7 +337,8 @@ module ssa_top (
         .clk_core, .rst_core, .clk_eth_tx, .rst_eth_tx,
         .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
         .phy_mdc, .phy_mdio, .phy_reset_n, .phy_int_n,
-        .bus_request, .bus_response, .mac_address, .ip_address, .eth_status
+        .bus_request, .bus_response, .mac_address, .ip_address, .eth_status,
+        .phy_status, .phy_identifier, .mdio_command_valid, .mdio_command, .mdio_result
     );
 
     // status LEDs, a fault stretched to about one second

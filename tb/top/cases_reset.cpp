@@ -303,7 +303,7 @@ void expect_rest_running(Bench& bench, const Monitor& monitor, const std::string
 void recover_core(Bench& bench, Monitor& monitor, const std::string& name, uint32_t old_session,
                   const host::RequestHeader& old_request, uint32_t nonce) {
     bench.run_until([&] { return monitor.core_access_done; }, 50 * kUs, name + ": rst_core released");
-    bench.check(monitor.core_access_done && monitor.core_access_edges == 2,
+    bench.check(monitor.core_access_done && monitor.core_access_edges == 4,
                 name + ": register read placed in the first cycle after rst_core is taken at once (answered " +
                     std::to_string(monitor.core_access_edges) + " edges after the release)");
     bench.check(monitor.core_access_done && !monitor.core_access_error && monitor.core_access_data == kIdentifier,

@@ -71,6 +71,11 @@ module tb_rx;
     bus_request_t    request = '0;
     logic            select = 1'b0;
     bus_response_t   response;
+    bus_response_t   bridge_response;
+    bus_response_t   core_response;
+
+    // the sample bridge below 0x800, the core registers from it
+    assign response = request.address[11] ? core_response : bridge_response;
 
     tb_front_end front_end (.lvds_clk, .lvds_frame, .lvds_data);
 
@@ -87,7 +92,8 @@ module tb_rx;
         .eclk_stop, .divider_reset, .rst_sample,
         .sample_strobe, .sample_phase, .sample_error, .sample_locked, .sample_index,
         .rst_core_half, .fault, .fault_epoch,
-        .request, .select, .response
+        .request, .bridge_select(select && !request.address[11]), .bridge_response,
+        .core_select(select && request.address[11]), .core_response
     );
 
     // Register bus master, driven and sampled on falling edges
@@ -294,7 +300,6 @@ module tb_rx;
     ssa_sample_bridge lone_bridge (
         .clk_core, .rst_core, .rst_core_half(1'b0),
         .request(lone_request), .select(lone_select), .response(lone_response),
-        .clock_status('0), .sequencer_status('0), .fault_counts('0), .resync_request(),
         .clk_sample(lone_clock), .rst_sample(1'b0),
         .register_request(), .register_write(), .register_address(), .register_write_data(),
         .register_ready(1'b0), .register_error(1'b0), .register_read_data('0)
