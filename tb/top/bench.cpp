@@ -314,9 +314,10 @@ void Bench::force_step() {
     r->ssa_top__DOT__bus_request = 0;
 }
 
-// The request is placed once the reset-done flag has reached clk_core, so
-// that the decoder selects the bridge in the cycle in which rst_core_half is
-// first low. The register is cleared again when the response comes.
+// The request is placed one cycle before the reset-done flag reaches
+// clk_core, so that after the bus stage the decoder selects the bridge in the
+// cycle in which rst_core_half is first low. The register is cleared again
+// when the response comes.
 void Bench::poke_step() {
     auto* r = top_->rootp;
     const bool half = r->ssa_top__DOT__rst_core_half;
@@ -324,7 +325,8 @@ void Bench::poke_step() {
     half_level_ = half;
     const bool late = planted("first_cycle");
     if (poke_armed_ && r->ssa_top__DOT__rst_core_half != late &&
-        (late || (r->ssa_top__DOT__u_receiver__DOT__sequencer__DOT__done_core &&
+        (late || (r->ssa_top__DOT__u_receiver__DOT__sequencer__DOT__done_sync__DOT__stage[0] &&
+                  !r->ssa_top__DOT__u_receiver__DOT__sequencer__DOT__done_core &&
                   r->ssa_top__DOT__u_receiver__DOT__sequencer__DOT__state == 5))) {
         poke_armed_ = false;
         poke_active_ = true;
@@ -650,7 +652,7 @@ bool start(Bench& bench) {
     const uint32_t overruns = bench.read_one(0x000005, &status);
     if (global.size() == 4) {
         bench.say("VERSION 0x%08x STATUS 0x%x EPOCH %u OVERRUNS %u", global[1], global[2], global[3], overruns);
-        bench.check(global[1] == 0x00020000, "VERSION reads 0x00020000, the image with the max-hold trace");
+        bench.check(global[1] == 0x00030000, "VERSION reads 0x00030000, the image with the register bus stage");
         bench.check((global[2] & 0xF) == 0xF, "STATUS: PLLs locked, receiver locked, clock good, sample domain up");
         bench.check(global[3] == 0 && overruns == 0, "no fault, no overrun after start");
     }

@@ -43,6 +43,7 @@ public_flat_rd -module "ssa_top" -var "bus_response"
 
 // reset sequencer and register bridge, for the first-cycle access
 public_flat_rd -module "ssa_sample_sequencer" -var "done_core"
+public_flat_rd -module "ssa_sync" -var "stage"
 public_flat_rd -module "ssa_sample_sequencer" -var "state"
 public_flat_rd -module "ssa_sample_bridge" -var "state"
 
@@ -85,3 +86,29 @@ public_flat_rd -module "ssa_eth_mdio" -var "phase"
 
 // averaging unit's own bus response, for the aimed holds
 public_flat_rd -module "ssa_avg" -var "bus_response"
+
+// spur list, judgements, the scheduler's port and result writes, and the
+// receiver's training, for the search cases
+public_flat_rd -module "ssa_top" -var "record_valid"
+public_flat_rd -module "ssa_top" -var "record_ready"
+public_flat_rd -module "ssa_top" -var "judged_valid"
+public_flat_rd -module "ssa_top" -var "judged_channel"
+public_flat_rd -module "ssa_top" -var "judged_complete"
+public_flat_rd -module "ssa_top" -var "delay_move"
+public_flat_rd -module "ssa_sched" -var "bus_select"
+public_flat_rd -module "ssa_sched" -var "bus_request"
+public_flat_rd -module "ssa_sched" -var "bus_response"
+public_flat_rd -module "ssa_sched" -var "finish_write"
+public_flat_rd -module "ssa_sched" -var "drop_finish"
+public_flat_rd -module "ssa_sched" -var "finish_address"
+public_flat_rd -module "ssa_receiver" -var "state"
+
+// both sides of the bus stage, the decoder's selects and a slave's ready held late, for the bus cases
+public_flat_rd -module "ssa_top" -var "staged_request"
+public_flat_rd -module "ssa_top" -var "staged_response"
+public_flat_rd -module "ssa_top" -var "avg_select"
+public_flat_rd -module "ssa_top" -var "sched_select"
+public_flat_rd -module "ssa_top" -var "bridge_select"
+public_flat_rd -module "ssa_top" -var "rx_core_select"
+public_flat_rw -module "ssa_avg" -var "bus_response"
+public_flat_rw -module "ssa_sample_bridge" -var "response"
