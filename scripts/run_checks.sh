@@ -27,6 +27,7 @@ CHECKS=(
   "crossing-check|scripts/test_check_crossings.sh"
   "io-register-check|scripts/test_check_io_registers.sh"
   "summary-check|scripts/test_summarize_full.sh"
+  "ring-paths-check|python3 flow/ring_paths.py --self-test tests/cases/ring_paths"
   "hold-check|flow/hold_demo.sh"
   "campaign|scripts/campaign_quick.sh"
 )

@@ -30,6 +30,11 @@ module ssa_frame_ring #(
 
     localparam int DEPTH = 6144;
     localparam int POINTS = 4096;
+    localparam int BANKS = 3;
+    localparam int BANK_DEPTH = DEPTH / BANKS;
+    localparam int LANES = 4;
+    localparam int LANE_WIDTH = 36 / LANES;
+    localparam int BLOCKS = BANKS * LANES;
 
     typedef struct packed {
         logic [12:0]         start;
@@ -38,9 +43,8 @@ module ssa_frame_ring #(
 
     // register the write side inputs
     // The tuning compare is made in the cycle of in_valid and registered with
-    // the sample, so that the write decision in the next cycle starts from
-    // registers only. Outputs of the channel are at least two cycles apart, so
-    // the compare already sees the state left by the previous write.
+    // the sample. The sequence registers move one cycle ahead of the rest of
+    // the write side, so the compare of the next sample already sees them.
     logic               pending_valid;
     logic               pending_new;
     logic signed [17:0] pending_i;
@@ -50,15 +54,6 @@ module ssa_frame_ring #(
     logic [47:0]        pending_index;
     logic [7:0]         pending_tuning;
     logic               pending_overlap;
-
-    // sample memory
-    logic [35:0] memory [DEPTH];
-    logic [12:0] write_position;
-    logic        write_enable;
-
-    always_ff @(posedge clk_sample) begin
-        if (write_enable) memory[write_position] <= {pending_i, pending_q};
-    end
 
     // completed frame entries, written before the count moves
     entry_t entries [4];
@@ -76,6 +71,8 @@ module ssa_frame_ring #(
     logic [11:0] hop_count;
     logic        hop_done;
     logic [3:0]  release_gray_core;
+    logic [12:0] write_position;
+    logic [12:0] write_position_ahead;
 
     // two frames in progress at most, in alternating slots
     logic        slot_active [2];
@@ -117,12 +114,14 @@ module ssa_frame_ring #(
     logic        completed_live;
     logic [12:0] oldest_start;
     logic        any_live;
+    logic [12:0] position_after;
     logic [13:0] used_raw;
     logic [12:0] used;
     logic [12:0] oldest_start_held;
     logic        any_live_held;
     logic        full_next;
     logic        ring_full_held;
+    logic        write_enable;
 
     always_comb begin
         completed_live = complete_count != released_seen;
@@ -135,7 +134,8 @@ module ssa_frame_ring #(
             oldest_start = slot_start[0];
         else
             oldest_start = slot_start[1];
-        used_raw = {1'b0, write_position} - {1'b0, oldest_start_held};
+        position_after = write_enable ? write_position_ahead : write_position;
+        used_raw = {1'b0, position_after} - {1'b0, oldest_start_held};
         used = used_raw[13] ? 13'(used_raw + 14'(DEPTH)) : used_raw[12:0];
     end
 
@@ -151,139 +151,235 @@ module ssa_frame_ring #(
         end
     end
 
-    // decide what this sample does
-    logic new_sequence;
-    logic ring_full;
-    logic start_frame;
-    logic publish;
-    logic [1:0] finishing;
-
     // One position stays empty, so that a full ring differs from an empty one.
-    // The test is registered to keep it off the write path. Outputs of the
-    // channel are at least two cycles apart, so the registered value always
-    // includes the previous write, and a release only makes it pessimistic.
+    // The test counts the write that is being made in this cycle, because the
+    // next sample can be decided in the cycle after it.
     assign full_next = any_live_held && used == 13'(DEPTH - 1);
-    assign ring_full = ring_full_held;
 
     always_ff @(posedge clk_sample or posedge rst_sample) begin
         if (rst_sample) ring_full_held <= 1'b0;
         else ring_full_held <= full_next;
     end
 
-    // register the hop and frame end tests, exact for the same reason
-    always_ff @(posedge clk_sample or posedge rst_sample) begin
-        if (rst_sample) begin
-            hop_done     <= 1'b1;
-            slot_last[0] <= 1'b0;
-            slot_last[1] <= 1'b0;
-        end else begin
-            hop_done     <= hop_count == 0;
-            slot_last[0] <= slot_fill[0] == 12'(POINTS - 1);
-            slot_last[1] <= slot_fill[1] == 12'(POINTS - 1);
-        end
-    end
+    // decide what this sample does
+    logic       new_sequence;
+    logic       ring_full;
+    logic       start_frame;
+    logic       take;
+    logic       drop;
+    logic [1:0] finishing;
+    logic [1:0] load;
+    logic [1:0] step;
+    logic [1:0] clear;
 
-`ifndef SYNTHESIS
-    // the registered full test relies on spaced outputs
-    logic previous_valid;
-    always_ff @(posedge clk_sample or posedge rst_sample) begin
-        if (rst_sample) begin
-            previous_valid <= 1'b0;
-        end else begin
-            if (previous_valid && in_valid) $error("ssa_frame_ring: outputs in consecutive cycles");
-            previous_valid <= in_valid;
-        end
-    end
-`endif
+    assign ring_full = ring_full_held;
 
     always_comb begin
         new_sequence = pending_valid && pending_new;
         start_frame = pending_valid && !ring_full && (new_sequence || resync || hop_done);
-        write_enable = pending_valid && !ring_full && (!resync || start_frame);
+        take = pending_valid && !ring_full && (!resync || start_frame);
+        drop = pending_valid && ring_full && !resync && !new_sequence;
         for (int s = 0; s < 2; s++) begin
-            finishing[s] = write_enable && !new_sequence && slot_active[s] && slot_last[s];
+            finishing[s] = take && !new_sequence && slot_active[s] && slot_last[s];
+            load[s] = start_frame && next_slot == 1'(s);
+            clear[s] = !load[s] && (new_sequence || drop || finishing[s]);
+            step[s] = take && !load[s] && !clear[s] && slot_active[s];
         end
-        publish = |finishing;
+    end
+
+    // register the decision once per group of enables
+    // The write is made one cycle after the decision, from these registers
+    // alone. Each block RAM has its own write enable, and the fabric state has
+    // one copy per group, so every copy can be placed beside its sinks. The
+    // copies are marked keep, because synthesis would merge the equal ones.
+    logic [BLOCKS-1:0] block_write;
+    logic             frame_begin;
+    logic             resync_set;
+    logic             publish;
+    logic [1:0]       slot_load;
+    logic [1:0]       slot_step;
+    logic [1:0]       slot_clear;
+    logic [1:0]       entry_write;
+
+    for (genvar b = 0; b < BLOCKS; b++) begin : g_block_write
+        (* keep *)
+        always_ff @(posedge clk_sample or posedge rst_sample) begin
+            if (rst_sample) block_write[b] <= 1'b0;
+            else block_write[b] <= take && write_position[12:11] == 2'(b / LANES);
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_sample or posedge rst_sample) begin
+        if (rst_sample) begin
+            write_enable <= 1'b0;
+            frame_begin <= 1'b0;
+            resync_set <= 1'b0;
+            publish <= 1'b0;
+        end else begin
+            write_enable <= take;
+            frame_begin <= start_frame;
+            resync_set <= new_sequence || drop;
+            publish <= |finishing;
+        end
+    end
+
+    for (genvar s = 0; s < 2; s++) begin : g_slot_decision
+        (* keep *)
+        always_ff @(posedge clk_sample or posedge rst_sample) begin
+            if (rst_sample) begin
+                slot_load[s] <= 1'b0;
+                slot_step[s] <= 1'b0;
+                slot_clear[s] <= 1'b0;
+                entry_write[s] <= 1'b0;
+            end else begin
+                slot_load[s] <= load[s];
+                slot_step[s] <= step[s];
+                slot_clear[s] <= clear[s];
+                entry_write[s] <= finishing[s];
+            end
+        end
+    end
+
+    // carry the sample to the write
+    logic signed [17:0] write_i;
+    logic signed [17:0] write_q;
+    logic               write_saturated;
+    logic               write_error;
+    logic [47:0]        write_index;
+
+    always_ff @(posedge clk_sample) begin
+        write_i         <= pending_i;
+        write_q         <= pending_q;
+        write_saturated <= pending_saturated;
+        write_error     <= pending_error;
+        write_index     <= pending_index;
+    end
+
+`ifndef SYNTHESIS
+    // A decision must see the state left by the previous write, which is made
+    // one cycle after that decision.
+    logic decision_in_flight;
+    always_ff @(posedge clk_sample or posedge rst_sample) begin
+        if (rst_sample) begin
+            decision_in_flight <= 1'b0;
+        end else begin
+            if (decision_in_flight && pending_valid)
+                $error("ssa_frame_ring: sample decided before the previous write was made");
+            decision_in_flight <= pending_valid;
+        end
+    end
+`endif
+
+    // sample memory
+    // Each bank holds 2,048 positions in four block RAMs of 9 bits.
+    logic [35:0]                write_word;
+    logic [BANKS-1:0][35:0]     bank_word;
+    logic [12:0]                read_position;
+
+    assign write_word = {write_i, write_q};
+
+    for (genvar b = 0; b < BLOCKS; b++) begin : g_block
+        localparam int BANK = b / LANES;
+        localparam int LOW = (b % LANES) * LANE_WIDTH;
+
+        logic [LANE_WIDTH-1:0] memory [BANK_DEPTH];
+
+        always_ff @(posedge clk_sample) begin
+            if (block_write[b]) memory[write_position[10:0]] <= write_word[LOW +: LANE_WIDTH];
+        end
+
+        always_ff @(posedge clk_core) begin
+            if (read_enable) bank_word[BANK][LOW +: LANE_WIDTH] <= memory[read_position[10:0]];
+        end
+    end
+
+    // take the sequence settings at once
+    always_ff @(posedge clk_sample or posedge rst_sample) begin
+        if (rst_sample) begin
+            sequence_open <= 1'b0;
+            sequence_tuning <= '0;
+            sequence_overlap <= 1'b0;
+        end else if (new_sequence) begin
+            sequence_open <= 1'b1;
+            sequence_tuning <= pending_tuning;
+            sequence_overlap <= pending_overlap;
+        end
     end
 
     function automatic logic [12:0] next_position(input logic [12:0] position);
         return position == 13'(DEPTH - 1) ? 13'd0 : position + 13'd1;
     endfunction
 
+    // make the write that was decided in the previous cycle
+    // The hop and frame end tests move with their counts, so that they are
+    // exact in the cycle after the write.
     always_ff @(posedge clk_sample or posedge rst_sample) begin
         if (rst_sample) begin
             write_position <= '0;
+            write_position_ahead <= 13'd1;
             complete_count <= '0;
             complete_gray <= '0;
             released_seen <= '0;
-            sequence_open <= 1'b0;
-            sequence_tuning <= '0;
-            sequence_overlap <= 1'b0;
             resync <= 1'b0;
             hop_count <= '0;
+            hop_done <= 1'b1;
             next_slot <= 1'b0;
             overrun <= 1'b0;
-            for (int s = 0; s < 2; s++) begin
+        end else begin
+            complete_gray <= 4'(ssa_gray::to_gray({12'd0, complete_count}));
+
+            // take note of one released frame per cycle
+            if (released_seen != release_count_sample) released_seen <= released_seen + 4'd1;
+
+            // pulse overrun in the cycle after the decision
+            overrun <= drop;
+
+            if (resync_set) resync <= 1'b1;
+
+            if (write_enable) begin
+                write_position <= write_position_ahead;
+                write_position_ahead <= next_position(write_position_ahead);
+                if (frame_begin) begin
+                    resync <= 1'b0;
+                    hop_count <= sequence_overlap ? 12'd2047 : 12'd4095;
+                    hop_done <= 1'b0;
+                    next_slot <= ~next_slot;
+                end else begin
+                    hop_count <= hop_count - 12'd1;
+                    hop_done <= hop_count == 12'd1;
+                end
+            end
+
+            if (publish) complete_count <= complete_count + 4'd1;
+        end
+    end
+
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+        always_ff @(posedge clk_sample or posedge rst_sample) begin
+            if (rst_sample) begin
                 slot_active[s] <= 1'b0;
                 slot_fill[s] <= '0;
                 slot_start[s] <= '0;
                 slot_index[s] <= '0;
                 slot_saturated[s] <= '0;
                 slot_errors[s] <= '0;
-            end
-        end else begin
-            overrun <= 1'b0;
-            complete_gray <= 4'(ssa_gray::to_gray({12'd0, complete_count}));
-
-            // take note of one released frame per cycle
-            if (released_seen != release_count_sample) released_seen <= released_seen + 4'd1;
-
-            // drop the frames in progress of the old tuning
-            if (new_sequence) begin
-                sequence_open <= 1'b1;
-                sequence_tuning <= pending_tuning;
-                sequence_overlap <= pending_overlap;
-                resync <= 1'b1;
-                slot_active[0] <= 1'b0;
-                slot_active[1] <= 1'b0;
-            end
-
-            // drop the frames in progress on overrun and wait for space
-            if (pending_valid && ring_full && !resync && !new_sequence) begin
-                overrun <= 1'b1;
-                resync <= 1'b1;
-                slot_active[0] <= 1'b0;
-                slot_active[1] <= 1'b0;
-            end
-
-            if (write_enable) begin
-                write_position <= next_position(write_position);
-                if (start_frame) begin
-                    resync <= 1'b0;
-                    hop_count <= (new_sequence ? pending_overlap : sequence_overlap) ? 12'd2047 : 12'd4095;
-                    next_slot <= ~next_slot;
-                end else begin
-                    hop_count <= hop_count - 12'd1;
-                end
-
-                for (int s = 0; s < 2; s++) begin
-                    if (start_frame && next_slot == 1'(s)) begin
-                        slot_active[s] <= 1'b1;
-                        slot_start[s] <= write_position;
-                        slot_index[s] <= pending_index;
-                        slot_fill[s] <= 12'd1;
-                        slot_saturated[s] <= 13'(pending_saturated);
-                        slot_errors[s] <= 13'(pending_error);
-                    end else if (new_sequence || finishing[s]) begin
-                        slot_active[s] <= 1'b0;
-                    end else if (slot_active[s]) begin
-                        slot_fill[s] <= slot_fill[s] + 12'd1;
-                        slot_saturated[s] <= slot_saturated[s] + 13'(pending_saturated);
-                        slot_errors[s] <= slot_errors[s] + 13'(pending_error);
-                    end
-                end
-
-                if (publish) complete_count <= complete_count + 4'd1;
+                slot_last[s] <= 1'b0;
+            end else if (slot_load[s]) begin
+                slot_active[s] <= 1'b1;
+                slot_start[s] <= write_position;
+                slot_index[s] <= write_index;
+                slot_fill[s] <= 12'd1;
+                slot_saturated[s] <= 13'(write_saturated);
+                slot_errors[s] <= 13'(write_error);
+                slot_last[s] <= 1'b0;
+            end else if (slot_clear[s]) begin
+                slot_active[s] <= 1'b0;
+            end else if (slot_step[s]) begin
+                slot_fill[s] <= slot_fill[s] + 12'd1;
+                slot_saturated[s] <= slot_saturated[s] + 13'(write_saturated);
+                slot_errors[s] <= slot_errors[s] + 13'(write_error);
+                slot_last[s] <= slot_fill[s] == 12'(POINTS - 2);
             end
         end
     end
@@ -291,14 +387,14 @@ module ssa_frame_ring #(
     // publish the tag of a frame as its last sample is written
     always_ff @(posedge clk_sample) begin
         for (int s = 0; s < 2; s++) begin
-            if (finishing[s]) begin
+            if (entry_write[s]) begin
                 entries[complete_count[1:0]].start <= slot_start[s];
                 entries[complete_count[1:0]].tag <= '{
                     channel: 3'(CHANNEL),
                     tuning: sequence_tuning,
                     first_index: slot_index[s],
-                    saturated: slot_saturated[s] + 13'(pending_saturated),
-                    errors: slot_errors[s] + 13'(pending_error)
+                    saturated: slot_saturated[s] + 13'(write_saturated),
+                    errors: slot_errors[s] + 13'(write_error)
                 };
             end
         end
@@ -346,19 +442,18 @@ module ssa_frame_ring #(
     assign ring_tag = oldest.tag;
 
     // Read with a two-cycle latency. The block RAM output goes straight into
-    // a fabric register, because its clock-to-output and the 12-way depth
-    // mux leave no room for logic behind them at 90 MHz.
+    // a fabric register, because its clock-to-output and the bank mux leave
+    // no room for logic behind them at 90 MHz.
     logic [13:0] read_sum;
-    logic [12:0] read_position;
-    logic [35:0] read_word;
+    logic [1:0]  read_bank;
     logic [35:0] read_data;
 
     assign read_sum = {1'b0, oldest.start} + {2'b0, read_address};
     assign read_position = read_sum >= 14'(DEPTH) ? 13'(read_sum - 14'(DEPTH)) : read_sum[12:0];
 
     always_ff @(posedge clk_core) begin
-        if (read_enable) read_word <= memory[read_position];
-        read_data <= read_word;
+        if (read_enable) read_bank <= read_position[12:11];
+        read_data <= bank_word[read_bank];
     end
 
     assign read_i = read_data[35:18];

@@ -617,6 +617,54 @@ void overrun_stalled_test(bool overlap) {
     check(same_frames(bench.frames(), want, "stalled"), "frames in progress at the overrun dropped, sequence restarted");
 }
 
+// A new tuning meets the full ring with the reader stalled, either on the
+// sample that fills the last free position or on the first sample after it.
+// Samples are two cycles apart, so the decision that sees the full ring is
+// made in the cycle after the write that filled it.
+void new_sequence_full_test(bool on_last_free) {
+    say("case: new sequence as the ring becomes full, %s",
+        on_last_free ? "on the sample that fills it" : "on the first sample that finds it full");
+    Bench bench;
+    start(bench);
+    bench.reader.hold = true;
+    Stream stream;
+    stream.tuning = 40;
+    stream.gap_low = stream.gap_high = 2;
+    const uint64_t change = on_last_free ? kDepth - 2 : kDepth - 1;
+    stream.emit(bench, int(change));
+    stream.tuning = 41;
+    stream.emit(bench, 200);
+    bench.run_until([&] { return bench.writer_idle(); }, 10e9);
+    bench.run_for(1e6);
+
+    // The new sequence itself never pulses overrun. When it took the last
+    // free position, the next sample finds the ring full.
+    const auto& over = bench.overruns();
+    const bool pulses_right = on_last_free ? over.size() == 1 && over[0] == kDepth - 1 : over.empty();
+    check(pulses_right, std::string(on_last_free ? "one overrun pulse, on sample 6143" : "no overrun pulse") +
+                            " (seen " + std::to_string(over.size()) + ")");
+
+    // release frame 0, then go on with the new tuning
+    bench.reader.hold = false;
+    bench.run_until([&] { return bench.frames().size() == 1 && !bench.reader_busy(); }, 10e9);
+    bench.run_for(1e6);
+    const uint64_t restart = bench.log().size();
+    stream.gap_low = 3;
+    stream.gap_high = 6;
+    stream.emit(bench, 4096 + 2048 + 7);
+    drain(bench, 3);
+
+    std::set<uint64_t> dropped;
+    for (uint64_t n = on_last_free ? kDepth - 1 : change; n < restart; ++n) dropped.insert(n);
+    const auto want = expected_frames(bench.log(), 0, bench.log().size(), {restart}, dropped);
+    say("    tuning change at sample %llu, restart at %llu, %zu frames expected", (unsigned long long)change,
+        (unsigned long long)restart, want.size());
+    check(want.size() == 3 && want[0].tuning == 40 && want[1].tuning == 41 && want[1].first_offer == restart,
+          "expected: frame 0 of the old tuning, then the new tuning from the first sample after the release");
+    check(same_frames(bench.frames(), want, "new sequence at full"),
+          "frame 0 kept whole, the new tuning starts a frame only where there is room");
+}
+
 // The reader takes 4,096 clk_core cycles a frame while frames arrive every
 // 2,048 samples at one sample every two clk_sample cycles, so it falls behind.
 void overrun_streaming_test() {
@@ -762,6 +810,8 @@ int main(int argc, char** argv) {
     overrun_stalled_test(true);
     overrun_stalled_test(false);
     overrun_streaming_test();
+    new_sequence_full_test(false);
+    new_sequence_full_test(true);
     reset_test(false, false);
     reset_test(true, false);
     reset_test(false, true);
