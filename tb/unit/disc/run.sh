@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 # RTL_DIR points at another copy of the RTL, for planted faults
 rtl=${RTL_DIR:-rtl}
 root=$(pwd)
-out=build/disc/tb
+out=${DISC_TB_BUILD:-build/disc/tb}
 mkdir -p "$out"
 
 echo "disc: building the model library"

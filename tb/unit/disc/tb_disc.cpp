@@ -325,7 +325,53 @@ public:
     const Discriminator& model(int channel) const { return models_.at(channel); }
     uint64_t cycle() const { return cycle_; }
 
+    // Run an action at the start of a cycle, so the inputs it sets are seen in that cycle
+    void at(uint64_t cycle, std::function<void()> action) {
+        action_cycle_ = cycle;
+        action_ = std::move(action);
+    }
+
+    struct Judged {
+        uint64_t cycle;
+        int channel;
+        bool complete;
+        bool found;
+    };
+    const std::vector<uint64_t>& resolutions() const { return resolutions_; }
+    const std::vector<Judged>& judged_log() const { return judged_log_; }
+
+    // a new candidate, a new tuning of the same candidate, and a stop of the search
+    void retune(int channel) { retune_mid_pass(channel); }
+    void new_tuning(int channel) {
+        setups_[channel].tuning.tuning = uint8_t(setups_[channel].tuning.tuning + 1);
+        top_->current_tuning[channel] = setups_[channel].tuning.tuning;
+    }
+    void stop(int channel) {
+        active_ &= uint8_t(~(1u << channel));
+        top_->channel_active = active_;
+    }
+
+    // rebuild a channel's model from the averages it counted, retagged with its current tuning
+    void replay_model(int channel, const std::vector<AverageJob>& counted) {
+        Discriminator model;
+        model.reset(setups_[channel].settings, setups_[channel].tuning, channel);
+        for (const AverageJob& job : counted) {
+            Average average;
+            average.header.first = job.tag;
+            average.header.first.tuning = setups_[channel].tuning.tuning;
+            average.header.first.epoch = epoch_;
+            average.sums = job.sums;
+            model.push(average, average.header.first);
+        }
+        models_[channel] = model;
+    }
+
     void tick() {
+        if (action_ && cycle_ == action_cycle_) {
+            auto action = std::move(action_);
+            action_ = nullptr;
+            action();
+        }
         room_left_ = int(top_->spur_room) - int(root_->ssa_disc__DOT__pending);
         drive_room();
         top_->record_ready = ready_(random_) < ready_probability_;
@@ -414,7 +460,13 @@ private:
                         int(root_->ssa_disc__DOT__state));
         }
         check_release();
-        if (root_->ssa_disc__DOT__resolve) judge(first_index);
+        if (root_->ssa_disc__DOT__resolve) {
+            resolutions_.push_back(cycle_);
+            judge(first_index);
+        }
+        if (top_->judged_valid) {
+            judged_log_.push_back({cycle_, int(top_->judged_channel), bool(top_->judged_complete), bool(top_->judged_found)});
+        }
 
         // records leaving the port
         if (top_->record_valid && top_->record_ready) receive();
@@ -507,6 +559,12 @@ private:
             return;
         }
         const bool rtl_commit = root_->ssa_disc__DOT__commit;
+        const bool cancelled = (top_->candidate_start >> pending_action_.channel) & 1;
+        if (cancelled) {
+            pending_action_.commit = false;
+            pending_action_.what = "cancelled by candidate_start";
+            pending_adopt_ = false;
+        }
         if (rtl_commit != pending_action_.commit) {
             ++mismatches_;
             std::printf("  channel %d: expected %s, RTL %s\n", pending_action_.channel, pending_action_.what,
@@ -593,6 +651,10 @@ private:
     int mismatches_ = 0;
     int detections_checked_ = 0;
     uint64_t cycle_ = 0;
+    uint64_t action_cycle_ = 0;
+    std::function<void()> action_;
+    std::vector<uint64_t> resolutions_;
+    std::vector<Judged> judged_log_;
     bool trace_ = std::getenv("DISC_TRACE") != nullptr;
 
 public:
@@ -999,6 +1061,144 @@ int main(int argc, char** argv) {
         report(bench, "reset in mid-traffic and a tap right after it", before);
         expect(quiet && bench.log().size() > 0 && bench.log().back().record.tuning == 200,
                "after reset the first average is judged");
+    }
+
+    // a retune, a new tuning and a stop in the cycles around the resolution of an average
+    {
+        enum Kind { kNone = -1, kRetune, kNewTuning, kStop };
+        const char* names[] = {"retune", "new tuning", "stop"};
+        const int channel = 2;
+        std::mt19937_64 spectra_random(seed + 1000);
+        const double mean = std::ldexp(1.0, 40);
+        std::vector<Spectrum> spectra;
+        for (int k = 0; k < 4; ++k) {
+            spectra.push_back(noise_floor(spectra_random, mean, 16));
+            add_line(spectra.back(), 1000, mean, 15.0);
+        }
+
+        struct Outcome {
+            bool clean = false;
+            uint64_t resolution = 0;
+            uint64_t judged_at = 0;
+            int pulses = 0;
+            bool complete = false;
+            bool found = false;
+            int records = 0;
+            int averages = -1;
+            int tracked = -1;
+            int tracked_before = -1;
+            int follow_records = -1;
+            int follow_average = -1;
+            int follow_averages = -1;
+        };
+
+        // K = 3 with a line at bin 1000: two averages, then the one that declares it, then one more
+        const auto run = [&](int kind, int delta, uint64_t resolution, bool counted) {
+            Outcome out;
+            Bench unit(seed);
+            next_index = 900000;
+            unit.start_candidate(channel, settings(32, 4, 528, 3), 40, 0x0ABC0000, 2, 33);
+            std::vector<AverageJob> history;
+            for (int k = 0; k < 2; ++k) {
+                history.push_back(average_job(channel, unit, spectra[k]));
+                unit.tap(history.back());
+                unit.settle();
+                unit.idle(100);
+            }
+            out.tracked_before = unit.tracked(channel);
+            const size_t resolved = unit.resolutions().size();
+            const size_t judged = unit.judged_log().size();
+            const int records = unit.records();
+            const AverageJob target = average_job(channel, unit, spectra[2]);
+            if (kind != kNone) {
+                unit.at(resolution + delta, [&unit, kind, channel] {
+                    if (kind == kRetune) unit.retune(channel);
+                    if (kind == kNewTuning) unit.new_tuning(channel);
+                    if (kind == kStop) unit.stop(channel);
+                });
+            }
+            unit.tap(target);
+            bool settled = unit.settle();
+            unit.idle(100);
+            if (unit.resolutions().size() > resolved) out.resolution = unit.resolutions()[resolved];
+            for (size_t i = judged; i < unit.judged_log().size(); ++i) {
+                const auto& pulse = unit.judged_log()[i];
+                if (pulse.channel != channel) continue;
+                ++out.pulses;
+                out.judged_at = pulse.cycle;
+                out.complete = pulse.complete;
+                out.found = pulse.found;
+            }
+            out.records = unit.records() - records;
+            out.averages = unit.averages(channel);
+            out.tracked = unit.tracked(channel);
+
+            // one more average under the tuning that is current now
+            if (kind == kRetune || kind == kNewTuning) {
+                if (kind == kNewTuning) {
+                    if (counted) history.push_back(target);
+                    unit.replay_model(channel, history);
+                }
+                const int before = unit.records();
+                const std::size_t logged = unit.log().size();
+                unit.tap(average_job(channel, unit, spectra[3]));
+                settled = unit.settle() && settled;
+                out.follow_records = unit.records() - before;
+                if (unit.log().size() > logged) out.follow_average = unit.log().back().record.average;
+                out.follow_averages = unit.averages(channel);
+            }
+            out.clean = settled && unit.mismatches() == 0 && unit.missing_records() == 0 && unit.unjudged() == 0;
+            return out;
+        };
+
+        const Outcome reference = run(kNone, 0, 0, true);
+        std::printf("  reference: resolved at cycle %llu, judged pulse %+lld, %d records, %d tracked peaks\n",
+                    static_cast<unsigned long long>(reference.resolution),
+                    static_cast<long long>(reference.judged_at - reference.resolution), reference.records,
+                    reference.tracked);
+        expect(reference.clean && reference.complete && reference.found && reference.records >= 1 &&
+                   reference.averages == 3,
+               "the third average of K = 3 declares the line and matches the model");
+
+        for (int kind = kRetune; kind <= kStop; ++kind) {
+            bool exact = true;
+            bool around = true;
+            for (int delta = -3; delta <= 3; ++delta) {
+                // the release follows the decision by a cycle, and a new candidate then still cancels it
+                const bool counted = kind == kRetune ? delta >= 2 : delta >= 1;
+                const Outcome o = run(kind, delta, reference.resolution, counted);
+                bool right = o.clean && (delta < 0 || o.resolution == reference.resolution);
+                if (counted) {
+                    right = right && o.pulses == 1 && o.complete && o.found && o.records == reference.records;
+                } else {
+                    right = right && !o.complete && !o.found && o.records == 0 && (o.pulses == 1 || (kind == kRetune && delta == 1));
+                }
+                if (kind == kRetune) {
+                    right = right && o.averages == 0 && o.tracked == 0 && o.follow_records == 0 && o.follow_averages == 1;
+                } else {
+                    right = right && o.averages == (counted ? 3 : 2) &&
+                            o.tracked == (counted ? reference.tracked : o.tracked_before);
+                }
+                if (kind == kNewTuning) {
+                    // the peak history carries over, so an ignored average moves the declaration to the next one
+                    right = right && o.follow_averages == (counted ? 4 : 3) &&
+                            o.follow_records == (counted ? 0 : reference.records) &&
+                            (counted || o.follow_average == 3);
+                }
+                std::printf("  %s at resolution %+d: %s, judged %d pulse%s complete %d found %d, %d records, averages %d, "
+                            "tracked %d (before %d)",
+                            names[kind], delta, counted ? "counted" : "ignored", o.pulses, o.pulses == 1 ? "" : "s",
+                            int(o.complete), int(o.found), o.records, o.averages, o.tracked, o.tracked_before);
+                if (o.follow_averages >= 0) {
+                    std::printf(", next average: %d records, averages %d", o.follow_records, o.follow_averages);
+                }
+                std::printf("%s\n", right ? "" : "  WRONG");
+                if (delta == 0) exact = right;
+                else around = around && right;
+            }
+            expect(exact, std::string("a ") + names[kind] + " in the cycle of the resolution: the average is ignored");
+            expect(around, std::string("a ") + names[kind] + " three cycles either side of the resolution");
+        }
     }
 
     std::printf("disc: %d detections and %d records compared, %d averages judged\n", bench.detections_checked(),

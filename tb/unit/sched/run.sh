@@ -4,7 +4,7 @@ set -eu
 cd "$(dirname "$0")/../../.."
 # RTL_DIR points at another copy of the RTL, for planted faults
 rtl=${RTL_DIR:-rtl}
-out=build/disc/tb_sched
+out=${SCHED_TB_BUILD:-build/disc/tb_sched}
 mkdir -p "$out"
 
 echo "sched: verilating ssa_sched and ssa_disc"

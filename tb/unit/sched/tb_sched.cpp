@@ -190,6 +190,7 @@ public:
     const std::vector<int>& takes() const { return takes_; }
     const std::vector<Record>& records() const { return records_; }
     int judged_complete(int channel) const { return judged_complete_[channel]; }
+    uint64_t judged_at(int channel) const { return judged_at_[channel]; }
     int requests_while_restarting() const { return requests_after_fault_; }
     int judged_at_fault() const { return judged_at_fault_; }
     int candidate_starts(int channel) const { return starts_[channel]; }
@@ -333,7 +334,10 @@ private:
         if (in_reset_) return;
         if (top_->judged_valid) {
             judged_now_ = true;
-            if (top_->judged_complete) ++judged_complete_[top_->judged_channel];
+            if (top_->judged_complete) {
+                ++judged_complete_[top_->judged_channel];
+                judged_at_[top_->judged_channel] = cycle_;
+            }
         }
         for (int c = 0; c < 8; ++c) {
             if ((top_->candidate_start >> c) & 1) ++starts_[c];
@@ -423,6 +427,7 @@ private:
     uint64_t first_index_ = 0;
     bool judged_now_ = false;
     std::array<int, 8> judged_complete_{};
+    std::array<uint64_t, 8> judged_at_{};
     std::array<int, 8> starts_{};
     std::map<int, int> held_since_;
     std::vector<int> completes_per_candidate_;
@@ -782,6 +787,138 @@ int main(int argc, char** argv) {
         const bool cleared = !first.error && first.data == 0 && bench.read(CANDIDATE_COUNT) == 0 &&
                              bench.read(SPUR_COUNT) == 0 && bench.read(REPEATS) == 3;
         expect(quiet && cleared, "reset in mid-traffic, the first access after it reads the reset state");
+    }
+
+    // word 2 read in every cycle around a channel's result for its entry
+    {
+        // three entries for channels 0 to 2, K = 1, then run to the result of entry 2
+        const int channel = 2;
+        const auto start = [&](Bench& run) {
+            run.write(REPEATS, 1);
+            for (int i = 0; i < 3; ++i) run.commit(i, offset_of(i, 70), decimation_of(i, 70), gain_of(i, 70));
+            run.write(CANDIDATE_COUNT, 3);
+            run.write(SEARCH_CONTROL, 1);
+        };
+        Bench first(seed);
+        start(first);
+        uint64_t guard = 0;
+        while (first.judged_complete(channel) == 0 && guard++ < 400000) first.tick();
+        const uint64_t judged = first.judged_at(channel);
+        std::printf("  channel %d judged complete at cycle %llu\n", channel, static_cast<unsigned long long>(judged));
+
+        int held = 0;
+        int visited = 0;
+        int bad = 0;
+        int order = 0;
+        bool seen_visited = false;
+        int first_visited = 0;
+        int moved = 0;
+        std::string states;
+        for (int delta = -12; delta <= 12; ++delta) {
+            Bench run(seed);
+            start(run);
+            while (run.cycle() + 1 < judged + delta) run.tick();
+            const uint64_t issued = run.cycle() + 1;
+            const Bus word = run.access(kList + 4 * 2 + 2, false);
+            const uint32_t flags = static_cast<uint32_t>(word.data);
+            const bool is_visited = flags & 1;
+            const bool is_held = (flags >> 3) & 1;
+            const bool right = !word.error && (is_visited != is_held) && ((flags >> 1) & 3) == 0 &&
+                               (!is_held || ((flags >> 4) & 7) == uint32_t(channel)) && (flags >> 7) == 0;
+            if (!right) {
+                ++bad;
+                std::printf("  read issued at judged %+d: word 2 %02x\n", int(int64_t(issued) - int64_t(judged)), flags);
+            }
+            states += is_visited && is_held ? 'B' : is_visited ? 'V' : is_held ? 'H' : 'U';
+            if (is_held && seen_visited) ++order;
+            if (is_visited && !seen_visited) first_visited = int(int64_t(issued) - int64_t(judged));
+            if (is_visited) seen_visited = true;
+
+            // every run must reach the judgement in the same cycle as the first
+            uint64_t wait = 0;
+            while (run.judged_complete(channel) == 0 && wait++ < 400000) run.tick();
+            if (run.judged_at(channel) != judged) ++moved;
+            held += is_held && !is_visited;
+            visited += is_visited && !is_held;
+        }
+        std::printf("  25 reads: %d held, %d visited from the read issued at judged %+d, %d neither or both, %d held "
+                    "after visited, %d runs judged in another cycle\n",
+                    held, visited, first_visited, bad, order, moved);
+        std::printf("  reads from judged -12 to +12 (H held, V visited, U neither, B both): %s\n", states.c_str());
+        expect(bad == 0 && order == 0 && held > 0 && visited > 0 && moved == 0,
+               "word 2 read around a result shows the entry held before and visited after, never neither or both");
+    }
+
+    // a stop in the cycles around the judgement that finishes a candidate
+    {
+        const int channel = 2;
+        const auto start = [&](Bench& run) {
+            run.set_lines([](int index) { return index == 2 ? std::vector<int>{500} : std::vector<int>{}; });
+            run.write(REPEATS, 1);
+            run.write(SEARCH_LOW, 410);
+            run.write(SEARCH_HIGH, 600);
+            for (int i = 0; i < 3; ++i) run.commit(i, offset_of(i, 80), decimation_of(i, 80), gain_of(i, 80));
+            run.write(CANDIDATE_COUNT, 3);
+            run.write(SEARCH_CONTROL, 1);
+        };
+        Bench first(seed);
+        start(first);
+        uint64_t guard = 0;
+        while (first.judged_complete(channel) == 0 && guard++ < 400000) first.tick();
+        const uint64_t judged = first.judged_at(channel);
+        first.idle(3000);
+        const uint32_t finished = static_cast<uint32_t>(first.access(kList + 4 * 2 + 2, false).data);
+        const uint32_t records = first.read(SPUR_COUNT);
+        std::printf("  without a stop: judged at cycle %llu, word 2 %02x, %u records\n",
+                    static_cast<unsigned long long>(judged), finished, records);
+
+        int dropped = 0;
+        int visited = 0;
+        int bad = 0;
+        int unvisited_with_records = 0;
+        int others = -1;
+        bool seen_visited = false;
+        for (int delta = -10; delta <= 6; ++delta) {
+            Bench run(seed);
+            start(run);
+            while (run.cycle() + 1 < judged + delta) run.tick();
+            const bool stopped = run.write(SEARCH_CONTROL, 0);
+            const uint64_t stop_at = run.cycle() - 1;
+            const std::size_t listed = run.records().size();
+            run.idle(3000);
+            const bool added_later = run.records().size() > listed;
+            const uint32_t flags = static_cast<uint32_t>(run.access(kList + 4 * 2 + 2, false).data);
+            const uint32_t control = run.read(SEARCH_CONTROL);
+            const uint32_t progress = run.read(PROGRESS);
+            const uint32_t count = run.read(SPUR_COUNT);
+            const bool is_visited = flags & 1;
+
+            // the other entries finish far from this judgement, so they add the same to PROGRESS in every run
+            if (others < 0) others = int(progress) - (is_visited ? 1 : 0);
+            bool right = stopped && control == 0 && (flags & 0xF8) == 0 &&
+                         int(progress) == others + (is_visited ? 1 : 0);
+            if (is_visited) {
+                right = right && flags == finished && count == records;
+                ++visited;
+                seen_visited = true;
+            } else {
+                // a dropped candidate adds no record once the stop has ended
+                right = right && flags == 0 && !seen_visited && !added_later;
+                if (count != 0) ++unvisited_with_records;
+                ++dropped;
+            }
+            std::printf("  stop issued at judged %+d, ended at %+d: word 2 %02x, SEARCH_CONTROL %x, PROGRESS %u, %u records"
+                        "%s%s\n",
+                        delta, int(int64_t(stop_at) - int64_t(judged)), flags, control, progress, count,
+                        added_later ? (", the last added at " + std::to_string(int64_t(run.last_record_cycle()) - int64_t(judged))).c_str() : "",
+                        right ? "" : "  WRONG");
+            if (!right) ++bad;
+        }
+        std::printf("  %d stops dropped the candidate, %d came after its result, %d dropped it while its record "
+                    "still went into the spur list\n",
+                    dropped, visited, unvisited_with_records);
+        expect(bad == 0 && dropped > 0 && visited > 0 && (finished & 3) == 3 && records > 0,
+               "a stop around the last judgement leaves the entry unvisited and not held, or visited with its result");
     }
 
     std::printf("%d passed, %d failed\n", passed, failed);
