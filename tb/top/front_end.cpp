@@ -52,6 +52,10 @@ void FrontEnd::generate_word() {
         sent.faulty = true;
         corrupt_.erase(sent.slot);
     }
+    for (int lane = 0; lane < 4; ++lane) {
+        if (inverted_lanes_ & 1u << lane) sent.word ^= 0xFFu << (24 - 8 * lane);
+    }
+    if (inverted_lanes_ && !model::word_check_ok(sent.word)) sent.faulty = true;
     sent.start_ps = boundary_ps_;
     history_.push_back(sent);
     if (history_.size() > kHistory) history_.pop_front();
@@ -59,7 +63,8 @@ void FrontEnd::generate_word() {
     for (int bit = 0; bit < 8; ++bit) {
         const double ui = kUnitInterval / (1.0 + ppm_at(boundary_ps_) * 1e-6);
         for (int lane = 0; lane < 5; ++lane) {
-            const bool level = lane == 4 ? bit < 4 : ((model::lane_byte(sent.word, lane) >> (7 - bit)) & 1) != 0;
+            const bool level = lane == 4 ? bit < 4 && !frame_dropped_
+                                         : ((model::lane_byte(sent.word, lane) >> (7 - bit)) & 1) != 0;
             events_.push({uint64_t(std::llround(boundary_ps_ + settings_.skew_ps[lane])), lane, level});
         }
         events_.push({uint64_t(std::llround(boundary_ps_ + ui / 2)), 5, (bit % 2) == 0});

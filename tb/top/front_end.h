@@ -46,6 +46,14 @@ public:
     // invert a phase bit of one word, so that its check fails
     void corrupt(uint64_t slot) { corrupt_.insert(slot); }
 
+    // from the next word on, hold the frame lane low or invert a data lane
+    void drop_frame(bool dropped) { frame_dropped_ = dropped; }
+    void invert_lane(int lane, bool inverted) {
+        inverted_lanes_ = inverted ? inverted_lanes_ | 1u << lane : inverted_lanes_ & ~(1u << lane);
+    }
+    bool frame_dropped() const { return frame_dropped_; }
+    unsigned inverted_lanes() const { return inverted_lanes_; }
+
     // words as sent, the oldest ones forgotten
     const SentWord* word(uint64_t slot) const;
     uint64_t slots_sent() const { return next_slot_; }
@@ -76,6 +84,8 @@ private:
     double stop_when_ = 0;
     double stop_started_ = -1;
     double restart_at_ = -1;
+    bool frame_dropped_ = false;
+    unsigned inverted_lanes_ = 0;
 };
 
 }  // namespace ssa::tb
