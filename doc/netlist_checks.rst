@@ -5,8 +5,11 @@ Two Icarus Verilog runs of ``ssa_top`` complement the top-level testbench.
 The smoke test sends a live phase-word stream into the LVDS lanes, talks to
 the engine over Ethernet, retunes channel 0 by hand and records the sample
 path from the receiver to the channel's output stage. It runs once on the RTL
-and once on the netlist that ``flow/synth.sh`` produces, and compares the
-replies byte for byte and the sample path record by record. The four-state
+and once on the netlist that ``flow/synth.sh`` produces, checks the delay taps
+that the receiver trained against those the specification predicts, and
+compares the replies byte for byte and the sample path record by record. A
+release runs it twice, with the LVDS clock edge 15 ps into each bit and with
+the clock centred in the bit. The four-state
 run starts ``ssa_top`` at power-up with every input driven, starts a search
 over the host protocol and watches the control outputs and a few internal
 control signals for unknown values (x or z) after the board reset.
@@ -21,10 +24,15 @@ Running the checks
      - What it does
      - Wall time
    * - ``tb/netlist/smoke.sh``
-     - cell model check, smoke test on the RTL and on the netlist, reply and
-       sample path comparison
+     - cell model check, smoke test on the RTL and on the netlist with the
+       clock edge 15 ps into each bit, tap check, reply and sample path
+       comparison
      - about 23 min with a current netlist, 29 to 31 min when it
        synthesizes
+   * - ``tb/netlist/smoke.sh --edge PS``
+     - the same with the clock edge PS picoseconds into each bit (1 to
+       2,499). The release runs ``--edge 15`` and ``--edge 1250``.
+     - see Results
    * - ``tb/netlist/smoke.sh --outputs N``
      - the smoke test, run on until channel 0 has delivered N outputs after
        its 64 discarded ones, which adds the channel outputs and the ring
@@ -35,7 +43,7 @@ Running the checks
      - four-state run at RTL, 200 us from power-up unless you give another
        length, then two more requests (about 7 us)
      - 7.5 min
-   * - ``tb/netlist/smoke.sh --fault lut|reply|cells|channel``
+   * - ``tb/netlist/smoke.sh --fault lut|reply|cells|channel|taps``
      - the smoke test with one planted fault, which must fail
      - as the smoke test
    * - ``tb/netlist/four_state.sh --fault force|reset``
@@ -47,10 +55,14 @@ while the netlist is written and compiled. The four-state run uses one.
 Each script prints its steps with the elapsed time and the progress of its
 simulations every 10 us of simulated time. It ends with a line
 ``N passed, N failed`` and exits with a non-zero status when a check fails
-or cannot run. Build products go to ``build/netlist``. The smoke test reuses
-``build/synth/ssa_top.json`` (or its own ``build/netlist/synth``) only when
-the file is newer than every RTL source, cell model, table and
-``flow/synth.sh`` itself, and otherwise runs ``flow/synth.sh``.
+or cannot run. Build products go to ``build/netlist``, those of the smoke test
+to ``build/netlist/smoke_<PS>ps`` for its clock edge, so that runs with two
+edges can go side by side (``--out DIR`` names another folder). The smoke
+test reuses ``build/synth/ssa_top.json`` (or its own ``build/netlist/synth``)
+only when the file is newer than every RTL source, cell model, table and
+``flow/synth.sh`` itself, and otherwise runs ``flow/synth.sh``. It holds a
+lock on the synthesis folder while it does so, so a second run waits and then
+reuses the new netlist. ``--synth DIR`` makes it use only ``DIR``.
 
 Smoke test
 ----------
@@ -69,8 +81,8 @@ Board around the engine
      - ``lvds_source.v``, one word per 20 ns slot in the lane format of the
        specification (phase, tag and CRC-4, lane n with byte 3 - n, the frame
        lane with ``11110000``) at 400 Mb/s, the phase rising by 4,099 in
-       every word. The clock edge comes 15 ps after each bit starts (see
-       below).
+       every word. The clock edge comes 15 ps after each bit starts, or
+       as ``--edge`` sets it (see below).
    * - SRAM
      - ``sram_standin.v``, a zero-delay pipelined ZBT part with 4,096 words.
        The smoke test does not use the SRAM.
@@ -82,19 +94,58 @@ Board around the engine
      - pulled up, high
 
 The front end centres its clock on the data eye. The receiver then scans
-each lane about 50 taps of 25 ps before it finds the edge of the eye, and it
-locks about 95 us after power-up, which would cost the netlist run some
-25 minutes before the channel sees a sample. The smoke test and the
-four-state run therefore place the clock edge 15 ps after the start of each
+each lane about 50 taps of 25 ps before it finds the edge of the eye, which
+costs about 75 us of simulated time before the channel sees a sample. The
+default run therefore places the clock edge 15 ps after the start of each
 bit. The first tap of the eye scan fails on every lane, each lane moves to
 E + 50 taps (the middle of the previous bit), the frame and slip searches run
 again, and the first locked sample comes at 20.74 us (sample index 261).
-LANE0 to FRAME then read 0x00000133 (edge at tap 1, delay tap 51) and
-ALIGNMENT reads 6 (frame position 6, no slip). The centring step is still
-exercised, on its second branch. Note that 15 ps is
-not a multiple of the 25 ps tap, so no delayed data edge lands on a clock
-edge, where the captured bit would depend on the order of events within one
-time step.
+ALIGNMENT then reads 6 (frame position 6, no slip), and the centring step is
+exercised on its second branch. The run with ``--edge 1250`` takes the
+centred clock and the first branch.
+
+Trained taps
+~~~~~~~~~~~~
+
+At tap t the DELAYF model delays a lane by 25 t ps, so the clock, whose edge
+comes ``edge`` ps into each bit, samples the bit at ``edge`` - 25 t ps. The
+training loads tap 0, and because the lanes have no skew, the frame and slip
+searches succeed there. The eye scan then steps
+from tap 1 towards more delay, and the first tap whose sampling point lies
+before the start of the bit (25 t greater than ``edge``) takes the previous
+bit, fails its words and becomes the edge E. The lane is set to E - 50, or to
+E + 50 where that would be below tap 0. The frame lane is scanned in the same
+way and has the same expectations.
+
+When ``edge`` is a multiple of 25 ps, the delayed data edge at
+t = ``edge`` / 25 lands in the same time step as the clock edge, and the bit
+that the IDDRX2F model takes depends on the order of events. E is then that
+tap or the next one. An edge at 15 ps is not a multiple of 25 ps, so its
+expectation is exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock edge
+     - Expected E
+     - Expected tap
+     - Sampling point at that tap
+   * - 15 ps
+     - 1
+     - 51 (E + 50)
+     - 1,240 ps into the previous bit
+   * - 1,250 ps
+     - 50 or 51
+     - 0 or 1 (E - 50)
+     - 1,250 or 1,225 ps into the bit
+
+Every expected tap lies within one tap of the middle of a bit. The script
+derives both ranges from ``--edge`` by the rule above, prints them and hands
+them to the testbench, which fails a lane whose tap (bits 6:0 of LANE0 to
+LANE3 and FRAME) or edge (bits 14:8) is outside them or unknown. It refuses
+an edge whose two possible taps are not adjacent (1,225 ps gives 99 or 0).
+The testbench also allows 2 us of simulated time per expected edge tap for
+the lock, on top of 60 us.
 
 Host requests
 ~~~~~~~~~~~~~
@@ -134,7 +185,9 @@ checks:
        no unknown bit
    * - READ of the receiver's STATUS to FRAME (0x004000, count 9), sequence 6,
        once ``led[1]`` shows the lock
-     - opcode 0x8002, count 9, status 0, nine data words, STATUS bit 0 set
+     - opcode 0x8002, count 9, status 0, nine data words, STATUS bit 0 set,
+       the tap and edge of LANE0 to LANE3 and FRAME within the expected
+       ranges (see Trained taps)
    * - READ of channel 0 STATE to CANDIDATE (0x000104, count 4), sequence 7
      - opcode 0x8002, count 4, status 0, tuning 1 with settling set, the
        offset written above as CURRENT_OFFSET
@@ -288,7 +341,7 @@ reset, and a register or memory without reset or initial value starts at x.
 yosys's ``simlib.v`` supplies the few cells that have no Verilog expression
 (``$bwmux``), and ``sim/ecp5`` the ECP5 cells.
 
-The board is the smoke test's, clock phase of the lanes included, except
+The board is the smoke test's, with the clock edge 15 ps into each bit, except
 that ``board_reset_n`` is high at power-up and falls after 1 ns, so that the
 asynchronous resets see an edge, and rises at 1 us. The PHY reset is
 released early with the same preload as in the smoke test, because the

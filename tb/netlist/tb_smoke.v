@@ -11,12 +11,14 @@ module tb_smoke;
 
     always #20.0 clk_osc25 = ~clk_osc25;
 
-    // front end, with the clock edge 15 ps into each bit
+    // front end, with the clock edge EDGE_PS into each bit
+    parameter integer EDGE_PS = 15;
+
     wire       lvds_clk;
     wire       lvds_frame;
     wire [3:0] lvds_data;
 
-    lvds_source #(.CLOCK_DELAY(0.015)) front_end (.lvds_clk, .lvds_frame, .lvds_data);
+    lvds_source #(.CLOCK_DELAY(EDGE_PS / 1000.0)) front_end (.lvds_clk, .lvds_frame, .lvds_data);
 
     // SRAM
     wire [35:0] sram_dq;
@@ -81,6 +83,15 @@ module tb_smoke;
     integer outputs_wanted = 0;
     integer lock_limit_us = 60;
 
+    // trained taps
+    integer tap_low = -1;
+    integer tap_high = -1;
+    integer edge_low = -1;
+    integer edge_high = -1;
+    integer lane;
+    reg [31:0] lane_word;
+    reg [8*48-1:0] lane_check;
+
     // Wait for a condition until an absolute time in ns
     task wait_until(input [8*48-1:0] name, input integer limit_ns, input integer kind);
         begin
@@ -107,6 +118,13 @@ module tb_smoke;
         if ($value$plusargs("replies=%s", reply_path)) host.reply_file = $fopen(reply_path, "w");
         if ($value$plusargs("band_pairs=%d", pairs_wanted)) ;
         if ($value$plusargs("outputs=%d", outputs_wanted)) ;
+        if ($value$plusargs("lock_limit_us=%d", lock_limit_us)) ;
+        if ($value$plusargs("tap_low=%d", tap_low)) ;
+        if ($value$plusargs("tap_high=%d", tap_high)) ;
+        if ($value$plusargs("edge_low=%d", edge_low)) ;
+        if ($value$plusargs("edge_high=%d", edge_high)) ;
+        $display("%t smoke: clock edge %0d ps into each bit, expected edge %0d to %0d, tap %0d to %0d",
+                 $realtime, EDGE_PS, edge_low, edge_high, tap_low, tap_high);
 
         // board reset for 1 us, then wait for both PLLs
         $display("%t smoke: board reset asserted", $realtime);
@@ -197,6 +215,20 @@ module tb_smoke;
         host.check("READ RECEIVER reply", host.reply_opcode === 16'h8002 && host.reply_count === 16'd9 &&
                    host.reply_status === 32'd0 && host.reply_words == 10);
         host.check("receiver STATUS locked", host.reply_data[0] === 1'b1);
+
+        // check the trained taps of LANE0 to LANE3 and FRAME
+        host.check("expected taps given", tap_low >= 0 && tap_high >= tap_low && edge_low >= 0 && edge_high >= edge_low);
+        for (lane = 0; lane < 5; lane = lane + 1) begin
+            lane_word = host.get32(82 + 4 * lane);
+            if (lane < 4) $sformat(lane_check, "LANE%0d", lane);
+            else lane_check = "FRAME";
+            $display("%t smoke: %0s %h, tap %0d, edge %0d", $realtime, lane_check, lane_word,
+                     lane_word[6:0], lane_word[14:8]);
+            host.check({lane_check, " tap in the expected range"},
+                       ^lane_word[14:0] !== 1'bx && lane_word[6:0] >= tap_low && lane_word[6:0] <= tap_high);
+            host.check({lane_check, " edge in the expected range"},
+                       ^lane_word[14:0] !== 1'bx && lane_word[14:8] >= edge_low && lane_word[14:8] <= edge_high);
+        end
 
         // channel 0 state and current tuning
         host.request("READ CHANNEL", session, 32'd7, 16'h0002, 16'd4, 32'h000104, 0, 128'd0);
