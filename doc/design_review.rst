@@ -277,9 +277,9 @@ Third release
 
 The third release adds a register stage on the bus, fixes two races that a
 host can see, finds the PHY's MDIO address at run time and pipelines the
-frame ring's start decision. Its plan was reviewed in the same way before
-the RTL, against the requirements and the second release's documents. The
-cases below are the faults that were shown.
+frame ring's start decision. The cases below are the faults found in its
+plan, against the requirements and the second release's documents, before
+the RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +301,13 @@ cases below are the faults that were shown.
      - The bus is four-phase. The decoder leaves its done state only when
        it sees ``read`` and ``write`` low through the stage (specification,
        section Register bus).
-     - to be filled in with the tests that cover it
+     - Register bus unit testbench: the multi-word cases to every slave
+       and the late ``ready`` cases from one cycle before to three after
+       the fall, each followed by accesses to the same slave and another.
+       Top-level bus group: multi-word READ, WRITE and READ_SPECTRUM to
+       every slave through the stage, compared with the model, and the
+       first access after each reset. Murphi model of the register bus
+       (a decoder that leaves done on the rising half fails)
    * - P2
      - The engine times out at cycle 1,024 and the slave's late ``ready``
        arrives in the cycle in which the decoder sees the request fall. A
@@ -314,7 +320,13 @@ cases below are the faults that were shown.
      - A ``ready`` in the cycle of the fall is absorbed. The sample bridge
        and the receiver's core registers are separate slaves, and a sample
        reset clears the bridge's mark.
-     - to be filled in with the tests that cover it
+     - Register bus unit testbench: the late ``ready`` sweep, the
+       remembered scheduler refused at once, RESYNC while the sample bridge
+       is remembered, a core reset with the scheduler remembered. Top-level
+       bus group: late ``ready`` one cycle before and in the cycle of the
+       fall, long after the timeout, and RESYNC while the bridge is
+       remembered. Murphi model of the register bus (a decoder that does
+       not absorb the pulse of the fall, or forgets the slave, fails)
    * - P3
      - The ring meets 183.7 and 192.8 MHz out of context, yet seed 2 misses
        100 MHz in context on 9.15 ns of routing. A 133 MHz out-of-context
@@ -322,7 +334,9 @@ cases below are the faults that were shown.
      - low
      - The ring is judged in context: its worst path on each of the four
        seeds and the longest route from a decision register to its enables.
-     - to be filled in with the runs that cover it
+     - Full run 11 (``runs/full``): the ring's worst endpoint and the
+       longest route from a decision register to an enable on each of the
+       four seeds, from ``flow/ring_paths.py``
    * - P4
      - A PHY status register with the 5-bit address, a no-PHY flag and the
        32-bit identifier needs 38 bits. A bring-up MDIO read that waits for
@@ -331,4 +345,8 @@ cases below are the faults that were shown.
      - low
      - Address, scan state and flag are in PHY_STATUS and the identifier in
        PHY_ID. The bring-up access is posted, with a busy bit to poll.
-     - to be filled in with the tests that cover it
+     - MDIO unit testbench: a PHY at addresses 7, 31 and 3, no PHY with
+       MDIO high and low, a bring-up read and write polled to their end,
+       an access queued during the link poll. Top-level bus group: PHY
+       discovery, a posted MDIO read during the link poll, a board reset
+       with no PHY
