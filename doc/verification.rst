@@ -42,9 +42,23 @@ You can run every script from anywhere in the checkout. Build products go to
    * - ``tb/top/run.sh traces``
      - the max-hold cases with all eight channels running
      - 9 to 11 min with the load of the machine, of which 2 to 3 min build
+   * - ``tb/top/run.sh bus``
+     - the register bus cases: multi-word requests through the bus stage,
+       late slaves, PHY discovery and a lost receive clock
+     - about 2.5 min, of which the build is most
+   * - ``tb/top/run.sh search``
+     - the search cases: training retries, a full spur list, clears while
+       records arrive and a stop with candidates in progress
+     - about 6.5 min with the build
    * - ``tb/top/coverage.sh``
-     - the short run built with line coverage, and the figures per unit
-     - 7 min 40 s
+     - one binary built with line coverage, run on the short, reset, stop,
+       max-hold, bus and search groups, the data merged and the figures per
+       unit
+     - about an hour on three cores
+   * - ``tb/unit/<unit>/run.sh``
+     - the unit testbenches (``scripts/run_unit_tests.sh`` runs them all,
+       except the scheduler, which CI runs as a check of its own)
+     - 1 to 3 min each
    * - ``tb/top/plants.sh [name ...]``
      - the short run on 33 planted faults, one at a time, every one of which
        must fail (``PLANT_LENGTH=long`` runs the two faults that only the
@@ -333,7 +347,7 @@ because it needs about 2.7 s of simulated time at the top level.
      - the pass is cut halfway, the average voided, and the buffer reused
        with both traces equal to the model
 
-VERSION must read 0x00020000 in every group.
+VERSION must read 0x00030000 in every group.
 
 Reset cases
 ~~~~~~~~~~~
@@ -544,6 +558,95 @@ failing only through the waits being cut short.
    * - ``reply_status``, ``model_record``
      - the plants of the short run
      - every status check, STATE after the restart, the spur records
+
+
+Register bus cases
+~~~~~~~~~~~~~~~~~~
+
+``tb/top/run.sh bus`` drives the register bus through its stage from the
+host. Every reply is compared with the model word for word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+   * - Multi-word requests to every slave through the bus stage
+     - READ, WRITE and READ_SPECTRUM to the averaging unit, the scheduler,
+       the sample bridge, the receiver's core registers and the decoder's own
+       registers, and the first access after each reset
+   * - Late ``ready`` one cycle before, and in the cycle of, the fall
+     - the access ends in a bus error, the late pulse is absorbed, and the
+       next access to the same slave and to another is served normally
+   * - Late ``ready`` long after the timeout
+     - the remembered slave gets a bus error at once for every access until
+       its pulse comes, while other slaves are served
+   * - RESYNC while the sample bridge is remembered
+     - the write reaches the receiver's registers, the sample reset clears
+       the bridge's mark, and a bridge access in the first cycle after it is
+       served
+   * - PHY discovery, PHY at a non-zero address
+     - the scan finds the PHY model, PHY_STATUS and PHY_ID read back its
+       address and identifier, and a posted MDIO read during the link poll
+       finishes with busy cleared
+   * - Board reset with no PHY answering
+     - the scan ends with the no-PHY flag set and the setup skipped
+   * - ``rgmii_rxc`` lost during a READ of 256 words and at the start of a
+       READ frame
+     - the receive side is reset and the next request is answered
+
+Search cases
+~~~~~~~~~~~~
+
+``tb/top/run.sh search`` runs one search with the model beside it. The
+start-up training runs with the frame lane held low and data lane 0
+inverted for a time, so that the frame and slip searches retry, and the
+trained taps, edges and slips are checked. The search then fills the spur
+list. A channel whose records do not fit waits and shows it in its status,
+and nothing is overwritten. SPUR_CLEAR is written once and then aimed at
+records as they arrive, with SPUR_COUNT and the list compared with the model
+after each. Last, SEARCH_CONTROL is written 0 while every channel holds a
+candidate. Each held entry must read unvisited and not held once its channel
+is idle, PROGRESS must not count it, and the stopped channels must add no
+record. The group passed 166 of 166 checks. The stop in this group is far
+from any judgement, so it does not reach the race in the known issues.
+
+Unit testbenches of the third release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Cases
+     - Result
+   * - Register bus (``tb/unit/bus``)
+     - the engine, bus stage and decoder with slave models: a late
+       ``ready`` from one cycle before to three after the fall, each
+       followed by an access to the same slave and to another, RESYNC while
+       the bridge is remembered, multi-word requests to every slave, core
+       resets with an access in the stage or a slave remembered, and a
+       master that changes its request before ``ready`` (a bad input that
+       must fail)
+     - 30 passed
+   * - MDIO (``tb/unit/mdio``)
+     - a PHY model at addresses 7, 31 and 3, no PHY with MDIO high and
+       low, a bring-up read and write polled to their end, an access queued
+       during the link poll and across a core reset
+     - 9 passed
+   * - Scheduler (``tb/unit/sched``)
+     - word 2 read in every cycle from 12 before to 12 after a result
+       write, a full spur list, and a stop in each cycle from 10 before to
+       6 after a candidate's last judgement
+     - 22 passed, 1 failed (the stop case, see the known issues)
+   * - Discrimination (``tb/unit/disc``)
+     - a retune, a stop and a new tuning of a channel in each cycle from
+       three before to three after the resolution of its average, and
+       records from a voided average
+     - 35 passed
+
+``tb/unit/bus/planted.sh`` plants 30 faults in copies of the bus RTL and
+checks that the bus testbench fails on each. It is not part of CI.
 
 Results
 -------
