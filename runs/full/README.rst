@@ -926,3 +926,60 @@ seed are within 1 ns of failing ``clk_sample``, so the ring's enables are
 the first place to look if a later change moves the channels. The placement
 picture of seed 3 is ``release2_seed3_placement.png``.
 
+
+Run 11 and the release of be8cc77: the third release
+-----------------------------------------------------
+
+Run 11 is ``make full`` on commit e80b284, whose RTL holds the bus stage,
+the remembered slaves, the MDIO scan, candidate word 2 and the frame ring's
+start decision one cycle early. The release run is ``make release`` from a
+clean clone of commit be8cc77 with the same RTL, and it ended with ``8
+passed, 0 failed``. Synthesis gave the same netlist, and both runs gave the
+same figures on every seed. Each seed routed in 48 to 62 minutes with two
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Second release (1c4080b), MHz
+     - Third release (be8cc77), MHz
+     - Ring worst slack, decision-to-enable route (third release)
+   * - 1
+     - 105.94 / 101.30 / 174.28 / 175.53
+     - 107.69 / 99.62 / 179.92 / 176.52
+     - 2.52 ns, 5.20 ns
+   * - 2
+     - 95.79 (FAIL) / 104.32 / 168.32 / 169.29
+     - 102.27 / 105.61 / 190.48 / 183.02
+     - 2.35 ns, 3.89 ns
+   * - 3 (committed)
+     - 106.62 / 101.01 / 181.92 / 193.65
+     - 110.56 / 95.91 / 186.19 / 171.00
+     - 2.52 ns, 5.22 ns
+   * - 4
+     - 104.83 / 97.71 / 186.08 / 197.08
+     - 107.67 / 102.81 / 185.56 / 176.12
+     - 3.36 ns, 4.01 ns
+
+The clocks are ``clk_sample``, ``clk_core``, ``clk_eth_tx`` and
+``clk_eth_rx``, against 100, 90, 125 and 125 MHz. In the second release the
+ring's worst slack was 0.56, -0.44, 0.62 and 1.50 ns on seeds 1 to 4, with
+decision-to-enable times up to 10.44 ns. The start decision now comes from
+kept registers beside each block RAM one cycle before the write, so its
+routes are within one clock period on every seed.
+
+::
+
+   summary: 4 of 4 seeds meet every clock with hold (1, 2, 3, 4), committed seed 3 passes
+   seed 3: check_crossings: 719 crossing endpoints, 36 listed patterns
+   check_io_registers: 81 pins checked, 0 faults
+   full: seed 3 packed, 1754107 bytes
+
+After packing, 56,585 of 83,640 TRELLIS_COMB cells, 56,894 flip-flops, 188 of
+208 DP16KD and 110 of 156 MULT18X18D are used.
+``git diff 72d4a8d -- constraints/ doc/pins.rst`` is empty. The
+placement of seed 3 is ``release3_seed3_placement.png``. Hold is judged
+from nextpnr's own report, which prints a hold line only for a violation.
+The thin paths of the channel limiter, the half-band read address and the
+discrimination sweep fetch were not changed for this release.
