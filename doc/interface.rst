@@ -269,9 +269,9 @@ Global registers:
    * - 0x000001
      - VERSION
      - R
-     - image version, 0x00030000 for the image with the register bus stage
-       and PHY discovery (0x00020000 with the max-hold trace, 0x00010000
-       before it)
+     - image version, 0x00040000 for the image with the stop decided at one
+       edge (0x00030000 with the register bus stage and PHY discovery,
+       0x00020000 with the max-hold trace, 0x00010000 before it)
    * - 0x000002
      - STATUS
      - R
@@ -510,7 +510,8 @@ end with a bus error.
      - SEARCH_CONTROL
      - RW
      - write bit 0: 1 runs the search, 0 stops it (other bits must be
-       zero); read bit 0 running, bit 1 a channel holds a candidate
+       zero); read bit 0 running, bit 1 a channel holds a candidate or is
+       writing a finished candidate's result
    * - 0x01
      - SPUR_COUNT
      - R
@@ -821,11 +822,29 @@ Where requests meet
        error and has no effect.
    * - A manual RETUNE while the search runs
      - While SEARCH_CONTROL bit 0 reads 1, the write ends with a bus error
-       and has no effect. After the search is stopped, a channel that still
-       holds a candidate (bit 1 reads 1) takes a RETUNE, and its averages
-       under the new tuning are then judged for that candidate with the
-       peak history from before the retune. Wait for bit 1 to read 0 before
-       you write RETUNE.
+       and has no effect. After the search is stopped, no channel holds a
+       candidate, so averages under a manual tuning are never judged. Bit 1
+       reads 1 only while a finished candidate's result is being written.
+   * - A stop written around the release of a candidate's last judgement
+     - The scheduler and the discrimination unit decide the stop at the same
+       ``clk_core`` edge, the second after the write is decoded. A
+       judgement released before that edge finishes its candidate: the
+       result is written to the list, PROGRESS counts it and its records
+       are listed, even though all three happen after the stop. A judgement
+       due at or after the edge releases nothing, and its candidate stays
+       unvisited and not held. The candidate list, PROGRESS and the spur
+       list agree for a stop written in any cycle.
+   * - RUN written before an average begun before the stop has been judged
+     - The stop has already dropped every candidate, and a channel that
+       takes a candidate after the RUN gets a new tuning number. The old
+       average's tuning is not the one issued for the candidate its channel
+       holds at the release, so it is not counted and releases nothing.
+   * - A stop while a channel's retune waits in the control block or in its
+       mailbox
+     - A request not yet accepted by the stop edge is withdrawn. An accepted
+       retune is delivered, and the channel moves to the dropped candidate's
+       tuning, but its averages are never counted. A later RUN issues a new
+       tuning for the candidate that the channel takes.
    * - A second retune of a channel before the first is acknowledged
      - The control block keeps one pending retune per channel. A retune
        that has not yet been sent to the sample side is replaced by the

@@ -538,15 +538,38 @@ its event from the averaging unit is in. An average of a tuning that is no
 longer current is ignored: it is not counted and leaves the peak table as it
 was. A change of the fault epoch clears the peak tables of every channel.
 
-Writing 0 to SEARCH_CONTROL stops the search. No entry is taken after the
-write, and every candidate in progress is dropped at once: its entry stays
-unvisited and not held, and PROGRESS does not count it, so the entry is
-taken again when the search runs again. A channel that waits for its retune
-to be accepted keeps the request until it is, and SEARCH_CONTROL bit 1 reads
-1 until every channel has gone idle. The channels stay at their last tuning.
-The discrimination unit ignores the averages of a channel that holds no
-candidate, so a judgement in progress at the stop releases no record and
-the stopped channels add none later.
+Writing 0 to SEARCH_CONTROL while the search runs stops it. The stop is an
+event, not a level. The scheduler and the discrimination unit both decide it
+at one ``clk_core`` edge, the stop edge, which is the second edge after the
+scheduler decodes the write. SEARCH_CONTROL bit 0 reads 0 from the first of
+the two, and no entry is taken after it. At the stop edge every channel's
+candidate is either finished or dropped:
+
+* A judgement released before the stop edge counts as usual. If it is the
+  candidate's K-th counted average, the candidate is finished. Its result is
+  written to the list and PROGRESS counts it, even though the write falls
+  after the stop, and its records are listed.
+* A judgement that would be released at or after the stop edge releases
+  nothing. Its records are dropped and the channel's peak table is left as
+  it was.
+* Every other candidate is dropped. Its entry stays unvisited and not held,
+  and PROGRESS does not count it, so the entry is taken again when the
+  search runs again. Records of its earlier averages, released before the
+  stop edge, stay in the spur list.
+* A retune request that the control block has not accepted by the stop edge
+  is withdrawn. A retune accepted by then is carried out, whether it is
+  still pending in the control block, waiting in the channel's mailbox or
+  already delivered, so the channel moves to the dropped candidate's tuning.
+  No average under that tuning is counted.
+
+A judgement counts only when its average's tuning is the one issued for the
+candidate that its channel holds at the release. From the stop edge a
+channel holds no candidate until it takes one again, and every take issues a
+new tuning number. An average begun before a stop is therefore never judged
+for a candidate taken after it, also when RUN is written again before that
+average's sweep has ended. SEARCH_CONTROL bit 1 reads 1 until every finished
+candidate's result has been written. The channels stay at their last tuning.
+Writing 0 while the search is stopped has no effect.
 
 Each candidate list entry is in exactly one of three states: unvisited,
 held by a channel, or visited. A channel's take sets its holder bit, and its
