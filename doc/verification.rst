@@ -347,7 +347,7 @@ because it needs about 2.7 s of simulated time at the top level.
      - the pass is cut halfway, the average voided, and the buffer reused
        with both traces equal to the model
 
-VERSION must read 0x00030000 in every group.
+VERSION must read 0x00040000 in every group.
 
 Reset cases
 ~~~~~~~~~~~

@@ -40,6 +40,7 @@ module ssa_avg #(
     input  logic bus_select,
     input  ssa_pkg::bus_request_t bus_request,
     output ssa_pkg::bus_response_t bus_response,
+    input  logic [5:0]  engine_header_address,
 
     // SRAM pins
     inout  wire  [35:0] sram_dq,
@@ -713,6 +714,16 @@ module ssa_avg #(
         end
     end
 
+    // Copy the bus stage's address register here, loaded from the engine at
+    // the same edge, so the header read logic does not load the stage's
+    // output. The engine holds the address until its access ends.
+    logic [5:0] header_address;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) header_address <= '0;
+        else     header_address <= engine_header_address;
+    end
+
     always_ff @(posedge clk) begin
         if (host_state == H_IDLE) begin
             host_address       <= bus_request.address;
@@ -721,7 +732,7 @@ module ssa_avg #(
             host_write_request <= bus_request.write;
         end
         if (host_state == H_DECODE) begin
-            header_read_address <= {host_address[6:4], held_buffer[host_address[6:4]], host_address[2:0]};
+            header_read_address <= {header_address[5:3], held_buffer[header_address[5:3]], header_address[2:0]};
             host_sram_address   <= {2'b00, host_address[14:12], held_buffer[host_address[14:12]],
                                     host_address[15], host_address[11:0]};
         end

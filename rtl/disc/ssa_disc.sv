@@ -22,6 +22,7 @@ module ssa_disc (
     // candidates and their settings from the scheduler
     input  logic [7:0]  candidate_start,
     input  logic [7:0]  channel_active,
+    input  logic        stop_request,
     input  logic [3:0]  repeats [8],
     input  logic [15:0] threshold [8],
     input  logic [5:0]  window [8],
@@ -132,6 +133,14 @@ module ssa_disc (
         end
     end
 
+    // Take the stop at the same edge as the scheduler does.
+    logic stopping;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) stopping <= 1'b0;
+        else     stopping <= stop_request;
+    end
+
     // judge one average at a time
     judge_state_t state;
     logic         judge_id;
@@ -236,6 +245,7 @@ module ssa_disc (
             // is noted, so that the scheduler's registers reach the decision
             // through a register of this unit
             if (state != J_IDLE && (judge_select & ~channel_active) != '0) judge_inactive <= 1'b1;
+            if (stopping) judge_inactive <= 1'b1;
             if (state != J_IDLE && judge_tag.frame.tuning != current_tuning[judge_channel]) judge_retuned <= 1'b1;
         end
     end
@@ -434,7 +444,7 @@ module ssa_disc (
     // the record counts.
     logic release_cancel;
 
-    assign release_cancel = judge_cancelled || judge_inactive || judge_retuned;
+    assign release_cancel = judge_cancelled || judge_inactive || judge_retuned || stopping;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -505,7 +515,7 @@ module ssa_disc (
     always @(posedge clk) begin
         if (resolve) begin
             live_counted_at_resolve <= !(outcome != DONE || judge_cancelled || judge_retune || judge_aborted
-                                         || !channel_active[judge_channel]
+                                         || !channel_active[judge_channel] || stopping
                                          || judge_tag.frame.tuning != current_tuning[judge_channel]);
         end
     end
@@ -518,7 +528,7 @@ module ssa_disc (
             assert (release_now) else $error("judgement select outside the release cycle");
         end
         if (!rst && release_now) begin
-            assert (counted == (live_counted_at_resolve && !candidate_start[judge_channel]))
+            assert (counted == (live_counted_at_resolve && !candidate_start[judge_channel] && !stopping))
                 else $error("release decision differs from the one taken at the resolution");
         end
         if (!rst && commit) begin

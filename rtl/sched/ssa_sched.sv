@@ -51,6 +51,9 @@ module ssa_sched (
     input  logic [47:0] record_first_index,
     input  logic [9:0]  record_candidate,
 
+    // stop event for the discrimination unit
+    output logic        stop_request,
+
     // status
     output logic        search_running,
     output logic [7:0]  channel_busy
@@ -118,6 +121,7 @@ module ssa_sched (
 
     // settings for the next candidates
     logic        run;
+    logic        stopping;
     logic [3:0]  next_repeats;
     logic [15:0] next_threshold;
     logic [5:0]  next_window;
@@ -319,16 +323,26 @@ module ssa_sched (
             for (int i = 0; i < 8; i++) begin
                 case (state[i])
                     C_IDLE: if (take && taker == 3'(i)) state[i] <= C_REQUEST;
-                    C_REQUEST: if (retune_accepted[i]) begin
-                        // a stopped search lets the retune go out, then drops the candidate
-                        state[i]           <= run ? C_ACTIVE : C_IDLE;
-                        candidate_start[i] <= run;
-                        completes[i]       <= '0;
-                        found[i]           <= 1'b0;
+                    C_REQUEST: begin
+                        // An accepted retune is carried out, but the stop drops its candidate.
+                        if (stopping) begin
+                            state[i] <= C_IDLE;
+                        end else if (retune_accepted[i]) begin
+                            state[i]           <= C_ACTIVE;
+                            candidate_start[i] <= 1'b1;
+                            completes[i]       <= '0;
+                            found[i]           <= 1'b0;
+                        end
                     end
                     C_ACTIVE: begin
-                        if (!run) begin
+                        // A judgement released before the stop edge still finishes its candidate.
+                        if (stopping) begin
                             state[i] <= C_IDLE;
+                            if (judged_here[i] && judged_complete && !restart[i]) begin
+                                completes[i] <= completes[i] + 1'b1;
+                                if (judged_found) found[i] <= 1'b1;
+                                if (completes[i] + 1'b1 >= repeats[i]) state[i] <= C_FINISH;
+                            end
                         end else if (restart[i]) begin
                             completes[i]       <= '0;
                             candidate_start[i] <= 1'b1;
@@ -378,7 +392,7 @@ module ssa_sched (
 
     always_comb begin
         for (int i = 0; i < 8; i++) begin
-            retune_request[i] = state[i] == C_REQUEST;
+            retune_request[i] = state[i] == C_REQUEST && !stopping;
             channel_active[i] = state[i] == C_ACTIVE;
         end
     end
@@ -509,6 +523,8 @@ module ssa_sched (
             staged_decimation  <= '0;
             staged_gain        <= '0;
             spur_clear         <= 1'b0;
+            stop_request       <= 1'b0;
+            stopping           <= 1'b0;
             commit_pending     <= 1'b0;
             commit_was_visited <= 1'b0;
             progress           <= '0;
@@ -517,6 +533,8 @@ module ssa_sched (
             bus_response.ready <= 1'b0;
             bus_response.error <= 1'b0;
             spur_clear         <= 1'b0;
+            stop_request       <= 1'b0;
+            stopping           <= stop_request;
 
             // count visited entries
             progress <= progress + 11'(finish_write && !drop_finish)
@@ -543,7 +561,10 @@ module ssa_sched (
                             bus_response.error <= 1'b1;
                         end else begin
                             case (register_word)
-                                SEARCH_CONTROL:   run <= host_data[0];
+                                SEARCH_CONTROL: begin
+                                    run          <= host_data[0];
+                                    stop_request <= run && !host_data[0];
+                                end
                                 SPUR_CLEAR:       spur_clear <= 1'b1;
                                 REPEATS:          next_repeats <= host_data[3:0];
                                 THRESHOLD:        next_threshold <= host_data[15:0];

@@ -1,7 +1,7 @@
 // Core control registers and bus decoder
 
 module ssa_control #(
-    parameter logic [31:0] VERSION = 32'h0003_0000
+    parameter logic [31:0] VERSION = 32'h0004_0000
 ) (
     input  logic                       clk,
     input  logic                       rst,

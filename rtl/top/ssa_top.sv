@@ -213,6 +213,7 @@ module ssa_top (
         .tap_valid, .tap_bin, .tap_sum, .tap_first, .tap_last, .tap_tag,
         .average_done, .average_void, .average_channel,
         .bus_select(avg_select), .bus_request(staged_request), .bus_response(avg_response),
+        .engine_header_address({bus_request.address[6:4], bus_request.address[2:0]}),
         .sram_dq, .sram_bw_n, .sram_addr, .sram_ce_n, .sram_we_n, .sram_adv_ld, .sram_oe_n, .sram_clk
     );
 
@@ -226,6 +227,7 @@ module ssa_top (
     logic [7:0]    restart;
     logic [7:0]    candidate_start;
     logic [7:0]    channel_active;
+    logic          stop_request;
     logic [3:0]    repeats [8];
     logic [15:0]   threshold [8];
     logic [5:0]    window [8];
@@ -267,7 +269,7 @@ module ssa_top (
         .tap_valid, .tap_bin, .tap_sum, .tap_first, .tap_last, .tap_tag,
         .average_done, .average_void, .average_channel,
         .epoch(fault_epoch), .current_tuning,
-        .candidate_start, .channel_active, .repeats, .threshold, .window, .guard,
+        .candidate_start, .channel_active, .stop_request, .repeats, .threshold, .window, .guard,
         .search_low, .search_high, .candidate_offset, .candidate_decimation, .candidate_index,
         .spur_room, .record_valid, .record_ready, .record_channel, .record_tuning,
         .record_offset, .record_decimation, .record_bin, .record_peak, .record_floor,
@@ -288,7 +290,7 @@ module ssa_top (
         .spur_room, .record_valid, .record_ready, .record_channel, .record_tuning,
         .record_offset, .record_decimation, .record_bin, .record_peak, .record_floor,
         .record_average, .record_first_index, .record_candidate,
-        .search_running, .channel_busy
+        .stop_request, .search_running, .channel_busy
     );
 
     // registers and bus decoder

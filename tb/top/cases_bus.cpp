@@ -12,7 +12,7 @@ namespace {
 using Root = Vssa_top___024root;
 
 constexpr uint32_t kIdentifier = 0x53534131;
-constexpr uint32_t kVersion = 0x00030000;
+constexpr uint32_t kVersion = 0x00040000;
 constexpr uint32_t kEthStatus = 0x000006;
 constexpr uint32_t kMacHigh = 0x000008;
 constexpr uint32_t kPhyStatus = 0x00000B;

@@ -484,6 +484,7 @@ private:
         const uint64_t request = uint64_t(host_op_.read) | (uint64_t(host_op_.write) << 1) |
                                  (uint64_t(host_op_.data) << 2) | (uint64_t(host_op_.address & 0xFFFFFF) << 34);
         top_->bus_request = request;
+        top_->engine_header_address = ((host_op_.address >> 1) & 0x38) | (host_op_.address & 7);
         top_->bus_select = 1;
     }
 
@@ -522,6 +523,7 @@ private:
         if (!host_active_) {
             top_->bus_select = 0;
             top_->bus_request = 0;
+            top_->engine_header_address = 0;
         }
         if (!planned_ops_.empty() && cycle_ >= planned_ops_.front().first) {
             if (host_active_ || cycle_ != planned_ops_.front().first) {

@@ -49,6 +49,7 @@ module tb_sched_top (
     logic [2:0]  candidate_decimation [8];
     logic [9:0]  candidate_index [8];
     logic        judged_found;
+    logic        stop_request;
     logic [7:0]  averages [8];
     logic [6:0]  tracked [8];
     logic [9:0]  spur_room;
