@@ -715,13 +715,14 @@ module ssa_avg #(
     end
 
     // Copy the bus stage's address register here, loaded from the engine at
-    // the same edge, so the header read logic does not load the stage's
-    // output. The engine holds the address until its access ends.
+    // the same edge while the unit is idle, so the header read logic does not
+    // load the stage's output. The engine holds the address until its access
+    // ends. The copy has no reset and its own enable, because synthesis
+    // merges equal registers into one with the fanout of all of them.
     logic [5:0] header_address;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) header_address <= '0;
-        else     header_address <= engine_header_address;
+    always_ff @(posedge clk) begin
+        if (host_state == H_IDLE) header_address <= engine_header_address;
     end
 
     always_ff @(posedge clk) begin

@@ -13,6 +13,7 @@ module ssa_control #(
     // bus master side
     input  ssa_pkg::bus_request_t      request,
     output ssa_pkg::bus_response_t     response,
+    input  logic [2:0]                 engine_channel,
 
     // slaves
     output logic                       avg_select,
@@ -114,26 +115,36 @@ module ssa_control #(
     logic        local_error;
     logic [31:0] mdio_command_held;
 
+    // Copy the stage's channel bits here, loaded from the engine at the same
+    // edge while the decoder is idle, for the wide read mux of the channel
+    // registers. Like the averaging unit's copy it has no reset and its own
+    // enable, so synthesis cannot merge it with another copy.
+    logic [2:0] channel_address;
+
+    always_ff @(posedge clk) begin
+        if (state == IDLE) channel_address <= engine_channel;
+    end
+
     always_comb begin
         local_data = '0;
         local_error = 1'b0;
         if (request.address[8]) begin
             // channel registers
             case (request.address[4:0])
-                5'd1: local_data = staged_offset[request.address[7:5]];
-                5'd2: local_data = 32'(staged_mode[request.address[7:5]]);
-                5'd3: local_data = 32'(staged_averages[request.address[7:5]]);
-                5'd4: local_data = {20'd0, channel_busy[request.address[7:5]],
-                                    channel_overloaded[request.address[7:5]],
-                                    channel_waiting[request.address[7:5]],
-                                    channel_settling[request.address[7:5]],
-                                    current_tuning[request.address[7:5]]};
-                5'd5: local_data = channel_settings[request.address[7:5]].offset;
-                5'd6: local_data = {23'd0, channel_settings[request.address[7:5]].overlap,
-                                    channel_settings[request.address[7:5]].gain, 1'b0,
-                                    channel_settings[request.address[7:5]].decimation};
-                5'd7: local_data = manual[request.address[7:5]] ? 32'h3FF
-                                 : 32'(candidate_index[request.address[7:5]]);
+                5'd1: local_data = staged_offset[channel_address];
+                5'd2: local_data = 32'(staged_mode[channel_address]);
+                5'd3: local_data = 32'(staged_averages[channel_address]);
+                5'd4: local_data = {20'd0, channel_busy[channel_address],
+                                    channel_overloaded[channel_address],
+                                    channel_waiting[channel_address],
+                                    channel_settling[channel_address],
+                                    current_tuning[channel_address]};
+                5'd5: local_data = channel_settings[channel_address].offset;
+                5'd6: local_data = {23'd0, channel_settings[channel_address].overlap,
+                                    channel_settings[channel_address].gain, 1'b0,
+                                    channel_settings[channel_address].decimation};
+                5'd7: local_data = manual[channel_address] ? 32'h3FF
+                                 : 32'(candidate_index[channel_address]);
                 // A RETUNE while the search runs is refused, because the
                 // scheduler owns the channels then.
                 5'd0: begin

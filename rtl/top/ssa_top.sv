@@ -312,7 +312,7 @@ module ssa_top (
 
     ssa_control u_control (
         .clk(clk_core), .rst(rst_core), .rst_core_half,
-        .request(staged_request), .response(staged_response),
+        .request(staged_request), .response(staged_response), .engine_channel(bus_request.address[7:5]),
         .avg_select, .avg_response, .sched_select, .sched_response,
         .bridge_select, .bridge_response, .rx_core_select, .rx_core_response,
         .retune_request, .retune_settings, .retune_averages, .retune_accepted, .restart,

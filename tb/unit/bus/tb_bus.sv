@@ -282,6 +282,7 @@ module tb_bus (
         .rst_core_half      (rst_core_half),
         .request            (stage_request),
         .response           (decoder_response),
+        .engine_channel     (master_request.address[7:5]),
         .avg_select         (avg_select),
         .avg_response       (avg_response),
         .sched_select       (sched_select),
