@@ -828,10 +828,11 @@ Where requests meet
    * - A stop written around the release of a candidate's last judgement
      - The scheduler and the discrimination unit decide the stop at the same
        ``clk_core`` edge, the second after the write is decoded. A
-       judgement released before that edge finishes its candidate: the
+       judgement released at or before that edge (the edge that raises
+       ``judged_valid`` for it) finishes its candidate: the
        result is written to the list, PROGRESS counts it and its records
        are listed, even though all three happen after the stop. A judgement
-       due at or after the edge releases nothing, and its candidate stays
+       due after the edge releases nothing, and its candidate stays
        unvisited and not held. The candidate list, PROGRESS and the spur
        list agree for a stop written in any cycle.
    * - RUN written before an average begun before the stop has been judged

@@ -543,19 +543,21 @@ event, not a level. The scheduler and the discrimination unit both decide it
 at one ``clk_core`` edge, the stop edge, which is the second edge after the
 scheduler decodes the write. SEARCH_CONTROL bit 0 reads 0 from the first of
 the two, and no entry is taken after it. At the stop edge every channel's
-candidate is either finished or dropped:
+candidate is either finished or dropped. A judgement is released at the edge
+at which the discrimination unit raises ``judged_valid`` for it, and its
+records are committed at the same edge.
 
-* A judgement released before the stop edge counts as usual. If it is the
+* A judgement released at or before the stop edge counts as usual. If it is the
   candidate's K-th counted average, the candidate is finished. Its result is
   written to the list and PROGRESS counts it, even though the write falls
   after the stop, and its records are listed.
-* A judgement that would be released at or after the stop edge releases
+* A judgement that would be released after the stop edge releases
   nothing. Its records are dropped and the channel's peak table is left as
   it was.
 * Every other candidate is dropped. Its entry stays unvisited and not held,
   and PROGRESS does not count it, so the entry is taken again when the
-  search runs again. Records of its earlier averages, released before the
-  stop edge, stay in the spur list.
+  search runs again. Records of its earlier averages, released at or before
+  the stop edge, stay in the spur list.
 * A retune request that the control block has not accepted by the stop edge
   is withdrawn. A retune accepted by then is carried out, whether it is
   still pending in the control block, waiting in the channel's mailbox or

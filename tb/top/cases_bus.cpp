@@ -10,6 +10,7 @@ namespace ssa::tb::top {
 namespace {
 
 using Root = Vssa_top___024root;
+using ssa::tb::BufferRecord;
 
 constexpr uint32_t kIdentifier = 0x53534131;
 constexpr uint32_t kVersion = 0x00040000;
@@ -29,6 +30,11 @@ constexpr uint64_t kBusTimeout = 1024;
 
 const ChannelSetup kChannel0{0, 1.2e6, 0, 10, true, 1};
 const ChannelSetup kChannel1{1, 4.1e6, 0, 8, true, 1};
+
+// Channel 1 on the strong tone near 2.24 MHz at the largest gain shift, so
+// that every frame saturates and HELD_SATURATED is not zero like
+// HELD_INDEX_HIGH beside it. The header words 1 to 6 then all differ.
+const ChannelSetup kOverloaded{1, 2.3e6 - 61e3, 0, 15, true, 1};
 
 enum Slave { kLocal, kAveraging, kScheduler, kBridge, kReceiverCore, kSlaves };
 const char* const kSlaveNames[kSlaves] = {"control block", "averaging unit", "scheduler", "sample bridge",
@@ -686,6 +692,10 @@ std::vector<uint32_t> bus_accesses(Bench& bench, Monitor& monitor) {
                     bench.scoreboard().tuning(1) == tuning1_after,
                 "channel 1: a single RETUNE word raises the tuning number by one again (" + std::to_string(tuning1) +
                     " to " + std::to_string(tuning1_after) + "), and the channel runs that tuning");
+
+    // retune channel 1 for the held header case, which runs after this one
+    const ChannelSetup overloaded = planted("bus_header_alike") ? kChannel1 : kOverloaded;
+    configure(bench, overloaded);
     for (int c = 2; c < 8; ++c) {
         const uint32_t base = kChannelBase + 32 * uint32_t(c);
         const uint32_t words[3] = {0x01000000u * uint32_t(c), uint32_t(c % 7) | 0x90u, uint32_t(c * 3)};
@@ -855,6 +865,121 @@ std::vector<uint32_t> bus_accesses(Bench& bench, Monitor& monitor) {
     bench.check(timed_out == 0 && longest <= bound(518),
                 "no access timed out, the longest took " + std::to_string(longest) + " cycles at the engine");
     return captured;
+}
+
+// HELD_TAG to HELD_SATURATED of a buffer as the model gives them, index 0 unused
+std::array<uint32_t, 7> model_header(const model::Average& average, const ChannelSetup& c) {
+    const auto& h = average.header;
+    std::array<uint32_t, 7> words{};
+    words[kHeldTag] = uint32_t(h.first.tuning) | uint32_t(h.first.epoch) << 8 | uint32_t(c.decimation) << 16 |
+                      uint32_t(c.gain) << 20 | uint32_t(c.overlap) << 24 | 1u << 28 | uint32_t(h.overloaded) << 29;
+    words[kHeldOffset] = model::offset_word(c.frequency);
+    words[kHeldFrames] = uint32_t(h.frames) | uint32_t(c.averages) << 16;
+    words[kHeldIndexLow] = uint32_t(h.first.first_index);
+    words[kHeldIndexHigh] = uint32_t(h.first.first_index >> 32) & 0xFFFF;
+    words[kHeldSaturated] = uint32_t(h.saturated_frames);
+    return words;
+}
+
+// the newest average of a channel that the RTL completed, or none
+const BufferRecord* newest_done(Bench& bench, int channel) {
+    const auto& records = bench.scoreboard().buffer_records();
+    for (auto k = records.rbegin(); k != records.rend(); ++k) {
+        if (k->channel == channel && k->done) return &*k;
+    }
+    return nullptr;
+}
+
+// Compare header words read from the RTL with the model's, and name each
+// word that holds the model's value of another header word instead.
+int header_differences(const std::vector<uint32_t>& read, const std::vector<uint32_t>& order,
+                       const std::array<uint32_t, 7>& expected, std::string* detail) {
+    int differ = read.size() == order.size() ? 0 : 1;
+    for (size_t k = 0; k < read.size() && k < order.size(); ++k) {
+        const uint32_t word = order[k];
+        if (read[k] == want(expected[word])) continue;
+        ++differ;
+        *detail += " word " + std::to_string(word) + " reads " + hex(read[k]) + " for " + hex(expected[word]);
+        for (uint32_t other = kHeldTag; other <= kHeldSaturated; ++other) {
+            if (other != word && read[k] == expected[other]) *detail += " (word " + std::to_string(other) + ")";
+        }
+    }
+    return differ;
+}
+
+// Words 1 to 6 of a held header, each unlike its neighbours, in one READ of
+// six words and then in six READs of one word from word 6 down. A header read
+// that is answered for the address of the access before it returns the word
+// on the other side.
+void held_header_words(Bench& bench, Monitor& monitor) {
+    bench.say("case: header words 1 to 6 of a held average read back to back");
+    const ChannelSetup& c = planted("bus_header_alike") ? kChannel1 : kOverloaded;
+    const uint32_t base = kAveragingBase + 16 * uint32_t(c.channel);
+    const std::string name = "held header words";
+
+    // Hold just after a completion, so that the held average is the one recorded.
+    const BufferRecord* newest = newest_done(bench, c.channel);
+    const double last = newest ? newest->time : 0;
+    bench.run_until(
+        [&] {
+            newest = newest_done(bench, c.channel);
+            return newest && newest->time > last && newest->tuning == bench.scoreboard().tuning(c.channel);
+        },
+        12 * kMs, name + ": an average of channel 1 at its new tuning");
+    const uint8_t tuning = newest ? newest->tuning : 0;
+    const uint64_t first = newest ? newest->first_index : 0;
+    bench.check(bench.write(base + kControl, {1}) == want(0),
+                name + ": channel 1 average of tuning " + std::to_string(tuning) + " from index " +
+                    std::to_string(first) + " held");
+    const auto* expected = bench.scoreboard().find(c.channel, tuning, first);
+    bench.check(expected != nullptr, name + ": the model completed that average");
+    if (!expected) return;
+
+    // the model's words, all different
+    const auto words = model_header(expected->average, c);
+    int alike = 0;
+    std::string listed;
+    for (uint32_t word = kHeldTag; word <= kHeldSaturated; ++word) {
+        listed += (word > kHeldTag ? " " : "") + hex(words[word]);
+        for (uint32_t other = word + 1; other <= kHeldSaturated; ++other) alike += words[word] == words[other];
+    }
+    bench.say("%s: model words 1 to 6: %s", name.c_str(), listed.c_str());
+    bench.check(alike == 0, name + ": the six words of the model's header all differ (" + std::to_string(alike) +
+                                " pairs alike)");
+
+    // words 1 to 6 in one READ
+    const size_t before = monitor.accesses.size();
+    uint32_t status = 0;
+    const auto together = bench.read(base + kHeldTag, 6, &status);
+    const auto list = since(monitor, before);
+    bool in_order = list.size() == 6;
+    std::string gaps;
+    for (size_t k = 0; k < list.size() && in_order; ++k) {
+        in_order = list[k].address == base + kHeldTag + k && !list[k].write && list[k].answered && !list[k].error;
+        if (k > 0) gaps += (k > 1 ? ", " : "") + std::to_string(list[k].start - list[k - 1].end);
+    }
+    bench.say("%s: cycles between the six accesses of the READ: %s", name.c_str(), gaps.c_str());
+    bench.check(status == 0 && in_order,
+                name + ": the READ of six words ran as six accesses to words 1 to 6 in turn, each answered");
+    std::string detail;
+    const int differ = header_differences(together, {1, 2, 3, 4, 5, 6}, words, &detail);
+    bench.check(differ == 0, name + ": words 1 to 6 read in one READ equal the model (" + std::to_string(differ) +
+                                 " differ)" + detail);
+
+    // words 6 down to 1 in READs of one word
+    std::vector<uint32_t> single;
+    int failed_reads = 0;
+    for (uint32_t word = kHeldSaturated; word >= kHeldTag; --word) {
+        single.push_back(bench.read_one(base + word, &status));
+        failed_reads += status != 0;
+    }
+    detail.clear();
+    const int single_differ = header_differences(single, {6, 5, 4, 3, 2, 1}, words, &detail);
+    bench.check(failed_reads == 0 && single_differ == 0,
+                name + ": words 6 down to 1 read one by one equal the model (" + std::to_string(single_differ) +
+                    " differ)" + detail);
+
+    bench.check(bench.write(base + kControl, {2}) == want(0), name + ": release of the held buffer");
 }
 
 // Read the averaging unit's CONTROL to COUNTS and check CONTROL and COUNTS.
@@ -1258,6 +1383,7 @@ void bus_cases(Bench& bench) {
 
     phy_present(bench, monitor);
     const auto captured = bus_accesses(bench, monitor);
+    held_header_words(bench, monitor);
     late_slave(bench, monitor);
     lost_receive_clock(bench, monitor, captured);
     resync_first_access(bench, monitor);

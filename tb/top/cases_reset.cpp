@@ -6,6 +6,8 @@ namespace ssa::tb::top {
 
 namespace {
 
+using ssa::tb::ExpectedAverage;
+
 constexpr uint32_t kIdentifier = 0x53534131;
 constexpr uint32_t kStatus = 0x000002;
 constexpr uint32_t kPhyResetCycles = 900000;
@@ -42,8 +44,10 @@ public:
     double rx_asserted = -1;
     double rx_released = -1;
 
-    // register read placed in the first clk_core cycle after rst_core
+    // register read placed in the first clk_core cycle after rst_core, of ID
+    // unless a case names another address
     bool core_access_armed = false;
+    uint32_t core_access_address = 0;
     bool core_access_done = false;
     uint64_t core_access_edges = 0;
     uint32_t core_access_data = 0;
@@ -62,9 +66,10 @@ public:
         rx_frame_sent = false;
         rx_frame_on_time = false;
     }
-    void arm_core_access() {
+    void arm_core_access(uint32_t address = 0) {
         core_access_armed = true;
         core_access_done = false;
+        core_access_address = address;
     }
 
     // Cut the PHY reset after the next core reset to its last 100 us. The
@@ -157,14 +162,15 @@ void Monitor::core_edge() {
         if (core_access_armed && !planted("reset_poke_late")) {
             core_access_armed = false;
             core_access_active_ = true;
-            r->ssa_top__DOT__bus_request = 1;
-            bench_.say("register read of ID placed on the bus in the first cycle after rst_core");
+            r->ssa_top__DOT__bus_request = uint64_t(core_access_address) << 34 | 1;
+            bench_.say("register read of 0x%06x placed on the bus in the first cycle after rst_core",
+                       core_access_address);
         }
     } else if (core_access_armed && !rst_core && core_edges_ == release_edge_ + 1) {
         core_access_armed = false;
         core_access_active_ = true;
-        r->ssa_top__DOT__bus_request = 1;
-        bench_.say("register read of ID placed on the bus one cycle late");
+        r->ssa_top__DOT__bus_request = uint64_t(core_access_address) << 34 | 1;
+        bench_.say("register read of 0x%06x placed on the bus one cycle late", core_access_address);
     } else if (core_access_active_ && (r->ssa_top__DOT__bus_response & 2)) {
         core_access_active_ = false;
         core_access_done = true;
@@ -589,6 +595,50 @@ void sample_case(Bench& bench, Monitor& monitor, bool clock_stop) {
     averages_again(bench, "after the " + name);
 }
 
+// Hold channel 0's latest average, lose the core PLL's lock and read
+// HELD_TAG in the first cycle after rst_core. The header memory is not
+// cleared by the reset, so only the dropped hold keeps the old header out of
+// that answer.
+void first_header_read_case(Bench& bench, Monitor& monitor) {
+    const std::string name = "header read after a core reset";
+    bench.say("case: HELD_TAG read in the first cycle after a core PLL lock loss, with an average held before it");
+    auto* r = bench.top().rootp;
+    const int resets = monitor.core_resets;
+
+    // hold an average and read its header
+    uint32_t status = 0;
+    const uint32_t hold_status = bench.write(kAveragingBase + kControl, {1});
+    const auto header = bench.read(kAveragingBase + kHeldTag, 6, &status);
+    const ExpectedAverage* expected = nullptr;
+    if (hold_status == 0 && status == 0 && header.size() == 6) {
+        const uint64_t first = uint64_t(header[3]) | uint64_t(header[4] & 0xFFFF) << 32;
+        expected = bench.scoreboard().find(0, uint8_t(header[0]), first);
+    }
+    const uint32_t old_tag = header.empty() ? 0 : header[0];
+    bench.check(expected && expected->average.header.first.tuning == uint8_t(old_tag) && (old_tag >> 28 & 1),
+                name + ": channel 0's latest average held before the reset, HELD_TAG " + hex(old_tag) +
+                    " of an average the model completed");
+
+    // lose the lock with the hold in place
+    monitor.arm_core_access(kAveragingBase + kHeldTag);
+    r->ssa_top__DOT__u_clocks__DOT__core_pll__DOT__lock_loss = 1;
+    bench.say("%s: core PLL loses lock with channel 0's average held", name.c_str());
+    bench.run_for(2 * kUs);
+    r->ssa_top__DOT__u_clocks__DOT__core_pll__DOT__lock_loss = 0;
+    bench.run_until([&] { return monitor.core_access_done; }, 50 * kUs, name + ": rst_core released");
+    bench.check(monitor.core_resets == resets + 1, name + ": rst_core asserted once");
+
+    // The read passes the stage, the decoder and the unit's decode and comes
+    // back through the stage, which takes 6 edges against 4 for ID.
+    bench.check(monitor.core_access_done && monitor.core_access_edges == 6,
+                name + ": HELD_TAG read placed in the first cycle after rst_core is taken at once (answered " +
+                    std::to_string(monitor.core_access_edges) + " edges after the release)");
+    const uint32_t reset_value = planted("reset_header_value") ? old_tag : 0;
+    bench.check(monitor.core_access_done && !monitor.core_access_error && monitor.core_access_data == reset_value,
+                name + ": that read ends without error and gives " + hex(monitor.core_access_data) + " for " +
+                    hex(reset_value) + ", as with nothing held, not the old HELD_TAG " + hex(old_tag));
+}
+
 }  // namespace
 
 void reset_cases(Bench& bench) {
@@ -615,6 +665,7 @@ void reset_cases(Bench& bench) {
         [&] { r->ssa_top__DOT__u_clocks__DOT__core_pll__DOT__lock_loss = 0; }, 2 * kUs, 0x6C0C4E55);
     core_reset_case(
         bench, monitor, "board reset", [&] { bench.board_reset(2 * kUs); }, [] {}, 2 * kUs, 0x7B0A4D21);
+    first_header_read_case(bench, monitor);
 
     bench.say("phase: ports over the whole run");
     bench.check(monitor.rx_write_in_reset == 0 && monitor.rx_read_in_reset == 0,
