@@ -118,7 +118,9 @@ Output m after a retune is completed by input sample k = D(m + 1) - 1. The
 first 64 outputs are discarded, and ``settling`` falls in the cycle in which
 the 64th would have appeared. ``out_error`` is the OR of ``sample_error``
 over the input samples taken since the previous output, discarded outputs
-included. The output is held between ``out_valid`` pulses.
+included. The output is held between ``out_valid`` pulses. Outputs of the
+old tuning that have not appeared by the cycle in which ``settling`` rises
+are dropped.
 
 To retune a channel, you wait for ``ready`` and pulse ``send`` with the
 settings. The mailbox keeps them in a core-side register and toggles a
@@ -152,7 +154,7 @@ Latency and throughput
    * - Step
      - ``clk_sample`` cycles
    * - completing input sample to ``out_valid``
-     - 170, at every decimation
+     - 171, at every decimation
    * - ``retune_valid`` to ``settling`` high
      - 2
 
@@ -163,7 +165,8 @@ start. The half-band is busy for 70 cycles (34 odd-offset taps and the centre,
 for I and Q) and finishes after 77. At D = 64 a CIC output pair arrives every
 32 cycles, an FIR run starts every 64 and a half-band run every 128, so no
 engine is asked to start while busy. A simulation assertion in each filter
-checks this.
+checks this. The output limiter takes one cycle more than in the third
+release, because its result is now registered (see below).
 
 Implementation notes
 --------------------
@@ -194,6 +197,21 @@ half-band. The copies sit in blocks marked ``keep``, because Yosys merges
 identical flip-flops otherwise. The largest copy drives 52 sinks. All
 copies are taken in the same cycle as a single register would be, so the
 retune timing and the discard count are those of the specification.
+
+The gain-shifted word passes through the rounding carry and the 18-bit clip
+test into the ``limited`` and ``clipped`` registers, and the valid and Q
+flags are delayed by one cycle to stay with them. The I word is then held
+and the pair is presented from registers only. The half-band's tag
+(``out_index`` and ``out_error``) is read one cycle later than before. It
+still belongs to the same run, because the tag is loaded only when a
+half-band run starts and runs start at least 128 cycles apart.
+
+Each filter registers its tap and its history read address from the next
+value of the product count, so the read address reaches the block RAM and
+the read-write collision compare that Yosys places beside it directly from
+a register. The coefficient table is addressed with the same registered tap,
+so the coefficient and the history word still arrive in the same cycle, and
+the filter timing above is unchanged.
 
 Each filter multiplies a 32-bit word as a signed top part (bits 31 to 17) and
 an unsigned bottom part (bits 16 to 0) on two multipliers and keeps two exact
@@ -243,13 +261,13 @@ Measured out of context with Yosys 0.69 (yosys-slang, ``synth_ecp5
      - MULT18X18D
      - Fmax, seed 1 and 2
    * - ``ssa_channel``
-     - 1,277
-     - 644
+     - 1,293
+     - 643
      - 24
-     - 3,391
+     - 3,431
      - 4
      - 8
-     - 151.3 and 148.0 MHz
+     - 168.7 and 175.1 MHz
    * - ``ssa_retune_mailbox``
      - 5
      -
@@ -259,14 +277,38 @@ Measured out of context with Yosys 0.69 (yosys-slang, ``synth_ecp5
      -
      - not placed
 
-nextpnr counts 2,855 TRELLIS_COMB for the channel. Every multiplier is an
+nextpnr counts 2,869 TRELLIS_COMB for the channel. Every multiplier is an
 ``ssa_mult18``, a MULT18X18D with both input registers and the output
 register inside the DSP block, so no multiplier lies between two fabric
 registers. The product follows the operands by two clocks, as the fabric
-operand and product registers did before. The critical path on both
-seeds is now the output limiter's carry chain into ``held_i`` (6.61 and
-6.76 ns). The run record is in the
+operand and product registers did before. The run record is in the
 out-of-context runs.
+
+The registered limiter and read address took the channel from 151.3 and
+148.0 MHz to the figures above, with 16 LUT4 and 40 flip-flops more. The
+worst paths before and after are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Before
+     - After
+   * - 1
+     - ``shifted`` through the rounding carry into ``held_i``, 6.61 ns (2.66 ns
+       logic in 37 levels), 0.91 ns slack at 133 MHz
+     - half-band product count through the next tap and the subtraction into
+       ``address``, 5.93 ns (1.98 ns logic in 7 levels), 1.59 ns slack
+   * - 2
+     - ``shifted`` into ``held_i``, 6.76 ns (2.53 ns logic in 33 levels), 0.76
+       ns slack
+     - ``shifted`` through the rounding carry into ``limited``, 5.71 ns (2.55 ns
+       logic in 34 levels), 1.81 ns slack
+
+The half-band's collision register beside the history block RAM went from
+1.77 and 1.68 ns of slack to 4.61 and 4.17 ns. Nothing in the channel is now
+within 1 ns of failing at 133 MHz on either seed, against 1 and 15 endpoints
+before.
 
 Verification
 ------------
@@ -298,6 +340,10 @@ Known limits
   ``clk_sample`` qualified by the handshake. It is captured at least two
   ``clk_sample`` cycles after it changes, and its routed delay must be bounded
   like any other listed crossing.
+* The unit testbench never delivers a retune in the cycle in which a Q word
+  sits in the gain-shift register, so the clear that drops that word before
+  the limiter register is not exercised. A copy of the channel without that
+  clear passes the unit testbench.
 * Decimation code 7 is reserved. The channel runs it as code 6, and the model
   rejects it.
 * Timing has been measured only out of context. The largest nets left in the

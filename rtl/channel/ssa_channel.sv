@@ -313,20 +313,39 @@ module ssa_channel #(
 
     // round and clip to 18 bits
     logic signed [33:0] scaled;
+    logic               limited_valid;
+    logic               limited_q;
+    logic               overflow;
     logic               clipped;
     logic signed [17:0] limited;
 
-    assign scaled  = 34'((shifted + 48'sd8192) >>> 14);
-    assign clipped = ~(&scaled[33:17] | ~|scaled[33:17]);
-    assign limited = !clipped ? scaled[17:0] : scaled[33] ? -18'sd131072 : 18'sd131071;
+    assign scaled   = 34'((shifted + 48'sd8192) >>> 14);
+    assign overflow = ~(&scaled[33:17] | ~|scaled[33:17]);
+
+    always_ff @(posedge clk_sample or posedge rst_sample) begin
+        if (rst_sample) begin
+            limited_valid <= 1'b0;
+            limited_q     <= 1'b0;
+        end else begin
+            limited_valid <= shifted_valid & ~clear;
+            limited_q     <= shifted_q;
+        end
+    end
+
+    always_ff @(posedge clk_sample) begin
+        clipped <= overflow;
+        limited <= !overflow ? scaled[17:0] : scaled[33] ? -18'sd131072 : 18'sd131071;
+    end
 
     // hold I until Q arrives, then drop the settling outputs or present the pair
+    // The tag is read two cycles after the half-band's Q word. It still holds
+    // that run's tag, because half-band runs start at least 128 cycles apart.
     logic signed [17:0] held_i;
     logic               held_clipped;
     logic [6:0]         discarded;
 
     always_ff @(posedge clk_sample) begin
-        if (shifted_valid & ~shifted_q) begin
+        if (limited_valid & ~limited_q) begin
             held_i       <= limited;
             held_clipped <= clipped;
         end
@@ -348,7 +367,7 @@ module ssa_channel #(
             out_valid <= 1'b0;
         end else begin
             out_valid <= 1'b0;
-            if (shifted_valid & shifted_q) begin
+            if (limited_valid & limited_q) begin
                 if (discarded != 7'(SETTLE)) begin
                     discarded <= discarded + 7'd1;
                     if (discarded == 7'(SETTLE - 1)) settling <= 1'b0;

@@ -61,28 +61,33 @@ module ssa_channel_filter #(
     logic                  busy;
     logic                  stream;
     logic [COUNT_BITS-1:0] count;
+    logic [COUNT_BITS-1:0] count_next;
     logic [DEPTH_BITS-1:0] run_newest;
     logic [DEPTH_BITS:0]   run_limit;
     logic                  final_product;
 
     assign final_product = count == COUNT_BITS'(PRODUCTS - 1);
 
+    always_comb begin
+        count_next = count;
+        if (clear | start) count_next = '0;
+        else if (busy)     count_next = final_product ? '0 : count + 1'b1;
+    end
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             busy   <= 1'b0;
             stream <= 1'b0;
             count  <= '0;
-        end else if (clear) begin
-            busy   <= 1'b0;
-            stream <= 1'b0;
-            count  <= '0;
-        end else if (start) begin
-            busy   <= 1'b1;
-            stream <= 1'b0;
-            count  <= '0;
-        end else if (busy) begin
-            count <= final_product ? '0 : count + 1'b1;
-            if (final_product) begin
+        end else begin
+            count <= count_next;
+            if (clear) begin
+                busy   <= 1'b0;
+                stream <= 1'b0;
+            end else if (start) begin
+                busy   <= 1'b1;
+                stream <= 1'b0;
+            end else if (busy & final_product) begin
                 stream <= 1'b1;
                 if (stream) busy <= 1'b0;
             end
@@ -104,16 +109,31 @@ module ssa_channel_filter #(
 `endif
 
     // tap schedule, odd offsets and then the centre for the half-band
-    always_comb begin
-        if (HALFBAND) tap = final_product ? TAP_BITS'(33) : TAP_BITS'({count, 1'b0});
-        else          tap = TAP_BITS'(count);
-    end
-
+    // Register the tap and the read address from the next count. Synthesis
+    // places a read-write collision compare beside the history block RAM, and
+    // the subtraction in front of it made one of the thinnest paths of the channel.
+    logic                  final_next;
+    logic [TAP_BITS-1:0]   tap_next;
     logic [DEPTH_BITS-1:0] address;
     logic [31:0]           word;
     logic                  outside;
 
-    assign address = run_newest - DEPTH_BITS'(tap);
+    assign final_next = count_next == COUNT_BITS'(PRODUCTS - 1);
+
+    always_comb begin
+        if (HALFBAND) tap_next = final_next ? TAP_BITS'(33) : TAP_BITS'({count_next, 1'b0});
+        else          tap_next = TAP_BITS'(count_next);
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) tap <= '0;
+        else     tap <= tap_next;
+    end
+
+    always_ff @(posedge clk) begin
+        address <= (start ? position : run_newest) - DEPTH_BITS'(tap_next);
+    end
+
     assign outside = 32'(tap) >= 32'(run_limit);
 
     always_ff @(posedge clk) begin
