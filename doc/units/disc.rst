@@ -64,6 +64,19 @@ mask of y. A bin outside 0 to 4,095 counts as missing, which cuts the windows
 at the ends of the spectrum. The sweep ends at step
 ``search_high + 2W + 2G + 14`` and never reads a bin before it is written.
 
+The test of a step against the bins written so far comes from a register. It
+is loaded in the cycle the sweep stands at the step and cleared when a sweep
+starts, so a sweep that has caught up with the writes reads bin s two cycles
+after the word of bin s is on the tap. A step whose bin is already written
+still takes two cycles. The register is correct only while the written count
+of the judged average never falls during its sweep. The first word of the
+next average raises that count to 4,096, and it also stops the sweep if the
+event of the judged average has not come. The averages on the tap are told
+apart by one bit, however, so the first word of a third average that arrives
+while a held sweep still reads stored bins makes the count fall again. This
+needs a pass cut early and a record port blocked for thousands of cycles, and
+the testbench does not cover it.
+
 Window sums
 ~~~~~~~~~~~
 

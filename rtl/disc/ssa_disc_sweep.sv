@@ -43,6 +43,7 @@ module ssa_disc_sweep #(
     logic        fetch;
     logic        fetched;
     logic        form;
+    logic        readable;
     power_t      stored;
 
     assign next_bin = step;
@@ -70,10 +71,20 @@ module ssa_disc_sweep #(
         end
     end
 
+    // Register the test against written to keep the write count off the
+    // fetch enables. A fetch is never followed by another in the next cycle,
+    // so a set test is always of the current step. This needs written never
+    // to fall during a sweep.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)        readable <= 1'b0;
+        else if (start) readable <= 1'b0;
+        else            readable <= step[12] || step < written;
+    end
+
     // The store is read in two cycles, through its output register, and a
     // step is formed every other cycle, so each pass sends at most one item
     // every other cycle. Registers taken at a read hold until its step forms.
-    assign fetch         = running && !stop && !fetched && !hold && (step[12] || step < written);
+    assign fetch         = running && !stop && !fetched && !hold && readable;
     assign store_address = step[11:0];
 
     always_ff @(posedge clk) begin

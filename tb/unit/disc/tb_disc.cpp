@@ -121,6 +121,10 @@ struct AverageJob {
     int reset_at = -1;            // reset the unit when this bin is due
     int gap = 30;                 // idle cycles before the first bin
     bool lost = false;            // expected to be dropped unjudged or aborted
+    bool silent = false;          // cut with no event, ended by the next first word
+    bool steady = false;          // no skipped slots
+    int late_bin = -1;            // this bin comes late_by cycles after its slot
+    int late_by = 0;
 };
 
 struct Expected {
@@ -225,12 +229,16 @@ public:
         int slot = 0;
         std::uniform_int_distribution<int> skip(0, 99);
         while (sent < bins) {
-            const bool write_slot = slot < 16 && (sent == 0 || skip(random_) != 0);
+            const bool write_slot = slot < 16 && (sent == 0 || job.steady || skip(random_) != 0);
             if (write_slot && sent == job.reset_at) {
                 reset(3);
                 return;
             }
+            if (write_slot && sent == job.late_bin) {
+                for (int i = 0; i < job.late_by; ++i) tick();
+            }
             if (write_slot) {
+                if (tag.first_index == probe_.index && sent == probe_.step) probe_.written = cycle_;
                 if (sent == job.epoch_change_at) set_epoch(uint8_t(epoch_ + 1));
                 if (sent == job.retune_at) retune_mid_pass(job.channel);
                 top_->tap_valid = 1;
@@ -247,6 +255,7 @@ public:
         }
 
         tap_end_[tag.first_index] = cycle_;
+        if (job.silent) return;
 
         // the event follows the last write by a few cycles
         const int delay = job.kill_after >= 0 ? 3 : 4;
@@ -270,6 +279,18 @@ public:
     void idle(int cycles) {
         for (int i = 0; i < cycles; ++i) tick();
     }
+
+    // Note when the sweep of an average first stands at a step and when it reads it
+    struct Probe {
+        uint64_t index = 0;
+        int step = -1;
+        uint64_t written = 0;
+        uint64_t reached = 0;
+        uint64_t read = 0;
+    };
+    void probe(uint64_t index, int step) { probe_ = Probe{index, step, 0, 0, 0}; }
+    const Probe& probed() const { return probe_; }
+    int bad_reads() const { return bad_reads_; }
 
     // run until every tapped average is judged and every record is out
     bool settle(int limit = 40000) {
@@ -429,6 +450,25 @@ private:
     void observe() {
         const auto& judge_tag = root_->ssa_disc__DOT__judge_tag;
         const uint64_t first_index = get_bits(judge_tag, 26, 48);
+
+        // every bin the sweep reads must hold the judged average's word
+        const int step = root_->ssa_disc__DOT__sweep_next_bin;
+        const bool fetch = root_->ssa_disc__DOT__sweep__DOT__fetch;
+        if (fetch && step < kFramePoints && owner_[step] != first_index) {
+            ++mismatches_;
+            ++bad_reads_;
+            if (bad_reads_ <= 8) {
+                std::printf("  cycle %llu: sweep of average %llu reads bin %d, which holds %s\n",
+                            static_cast<unsigned long long>(cycle_), static_cast<unsigned long long>(first_index),
+                            step, owner_[step] == kNobody ? "no word" : "another average's word");
+            }
+        }
+        if (probe_.step >= 0 && first_index == probe_.index && root_->ssa_disc__DOT__sweep_running &&
+            step == probe_.step) {
+            if (probe_.reached == 0) probe_.reached = cycle_;
+            if (fetch && probe_.read == 0) probe_.read = cycle_;
+        }
+        if (top_->tap_valid) owner_[top_->tap_bin] = get_bits(top_->tap_tag, 26, 48);
 
         // detections as the tracker writes them
         if (root_->ssa_disc__DOT__track__DOT__write_enable) {
@@ -622,6 +662,11 @@ private:
         }
         log_.push_back(want);
     }
+
+    static constexpr uint64_t kNobody = ~uint64_t(0);
+    std::vector<uint64_t> owner_ = std::vector<uint64_t>(kFramePoints, kNobody);
+    int bad_reads_ = 0;
+    Probe probe_;
 
     std::unique_ptr<Vssa_disc> top_;
     Vssa_disc___024root* root_ = nullptr;
@@ -1199,6 +1244,114 @@ int main(int argc, char** argv) {
             expect(exact, std::string("a ") + names[kind] + " in the cycle of the resolution: the average is ignored");
             expect(around, std::string("a ") + names[kind] + " three cycles either side of the resolution");
         }
+    }
+
+    // The sweep of an average stands at a step in the cycle that step is
+    // tested against the writes. The cases below place a new first word, or
+    // the word of the step, before, in and after that cycle.
+    const char* relation_names[] = {"before", "in the cycle of", "after"};
+    const auto relation = [](uint64_t event, uint64_t reached) {
+        if (reached == 0 || event < reached) return 0;
+        return event == reached ? 1 : 2;
+    };
+    std::mt19937_64 sweep_random(seed + 2000);
+    const double sweep_mean = std::ldexp(1.0, 40);
+    Spectrum cut_spectrum = noise_floor(sweep_random, sweep_mean, 16);
+    add_line(cut_spectrum, 1200, sweep_mean, 25.0);
+    add_line(cut_spectrum, 1610, sweep_mean, 25.0);
+    Spectrum next_spectrum = noise_floor(sweep_random, sweep_mean, 16);
+    add_line(next_spectrum, 1605, sweep_mean, 20.0);
+    add_line(next_spectrum, 2900, sweep_mean, 15.0);
+
+    // judged pulses of a channel: the cut average ignored if there is one, then the next one complete
+    const auto judged_as = [](const Bench& unit, int channel, bool with_cut) {
+        std::vector<const Bench::Judged*> pulses;
+        for (const auto& pulse : unit.judged_log()) {
+            if (pulse.channel == channel) pulses.push_back(&pulse);
+        }
+        if (pulses.size() != (with_cut ? 2u : 1u)) return false;
+        if (with_cut && (pulses[0]->complete || pulses[0]->found)) return false;
+        return pulses.back()->complete && pulses.back()->found;
+    };
+
+    // a sweep at its writer when the next average's first word cuts the pass
+    {
+        const int channel = 4;
+        int seen[3] = {0, 0, 0};
+        bool right = true;
+        for (int position : {0, 1, 3, 7, 15}) {
+            for (int delay = 1; delay <= 5; ++delay) {
+                Bench unit(seed);
+                next_index = 950000;
+                unit.start_candidate(channel, settings(16, 2, 528, 1, 0, 4095), 60, 0x0BCD0000, 1, 44);
+                AverageJob cut = average_job(channel, unit, cut_spectrum);
+                cut.kill_after = 16 * 100 + position + 1;
+                cut.silent = true;
+                cut.steady = true;
+                unit.probe(cut.tag.first_index, cut.kill_after - 1);
+                unit.tap(cut);
+
+                AverageJob next = average_job(channel, unit, next_spectrum);
+                next.gap = delay - 1;
+                next.steady = true;
+                const uint64_t first = unit.cycle() + next.gap;
+                unit.tap(next);
+                const bool settled = unit.settle();
+                const Bench::Probe probe = unit.probed();
+                const int where = relation(first, probe.reached);
+                ++seen[where];
+
+                const bool clean = settled && unit.mismatches() == 0 && unit.missing_records() == 0 &&
+                                   unit.unjudged() == 0 && unit.bad_reads() == 0;
+                const bool this_right = clean && judged_as(unit, channel, true) && has_record(unit, channel, 1605, 0) &&
+                                        !has_record(unit, channel, 1200, 0);
+                const auto since_word = [&probe](uint64_t cycle) {
+                    return cycle ? std::to_string(static_cast<long long>(cycle - probe.written)) : std::string("never");
+                };
+                std::printf("  cut after bin %d, next first word %d cycles after it, %s step %d: "
+                            "step reached %s, read %s, %d records%s\n",
+                            probe.step, delay, relation_names[where], probe.step, since_word(probe.reached).c_str(),
+                            since_word(probe.read).c_str(), unit.records(), this_right ? "" : "  WRONG");
+                right = right && this_right;
+            }
+        }
+        expect(right, "a sweep at its writer with the next first word cutting the pass: the cut average is ignored "
+                      "and the next one matches the model");
+        expect(seen[0] > 0 && seen[1] > 0 && seen[2] > 0,
+               "the next first word lands before, in and after the cycle the sweep stands at the last bin");
+    }
+
+    // a new sweep right behind its writer, with bin 1 late by 0 to 8 cycles
+    {
+        const int channel = 5;
+        int seen[3] = {0, 0, 0};
+        bool right = true;
+        for (int late = 0; late <= 8; ++late) {
+            Bench unit(seed);
+            next_index = 980000;
+            unit.start_candidate(channel, settings(16, 2, 528, 1, 0, 4095), 70, 0x0DEF0000, 2, 45);
+            AverageJob job = average_job(channel, unit, next_spectrum);
+            job.steady = true;
+            job.late_bin = 1;
+            job.late_by = late;
+            unit.probe(job.tag.first_index, 1);
+            unit.tap(job);
+            const bool settled = unit.settle();
+            const Bench::Probe probe = unit.probed();
+            const int where = relation(probe.written, probe.reached);
+            ++seen[where];
+
+            const bool clean = settled && unit.mismatches() == 0 && unit.missing_records() == 0 &&
+                               unit.unjudged() == 0 && unit.bad_reads() == 0;
+            const bool this_right = clean && judged_as(unit, channel, false) && has_record(unit, channel, 1605, 0);
+            std::printf("  bin 1 late by %d, written %s step 1: step reached %+lld, read %+lld, %d records%s\n", late,
+                        relation_names[where], static_cast<long long>(probe.reached - probe.written),
+                        static_cast<long long>(probe.read - probe.written), unit.records(), this_right ? "" : "  WRONG");
+            right = right && this_right;
+        }
+        expect(right, "a new sweep behind its writer with bin 1 late: the average matches the model");
+        expect(seen[0] > 0 && seen[1] > 0 && seen[2] > 0,
+               "bin 1 is written before, in and after the cycle the sweep stands at it");
     }
 
     std::printf("disc: %d detections and %d records compared, %d averages judged\n", bench.detections_checked(),
