@@ -9,7 +9,7 @@ seeds=${SEEDS:-"1 2 3 4"}
 limit=${SEED_MINUTES:-90}
 
 # synthesize once per content of the sources
-python3 scripts/stage.py "$out/synth.stamp" --inputs $(flow/files.sh rtl) rtl/tables/*.hex flow/synth.sh \
+python3 scripts/stage.py "$out/synth.stamp" --inputs $(flow/files.sh rtl) rtl/tables/*.hex flow/synth.sh flow/constants.py \
   -- flow/synth.sh "$out" || exit 1
 
 # place and route the seeds side by side, with nothing left of an earlier run

@@ -10,5 +10,11 @@ files=$(flow/files.sh rtl | tr '\n' ' ')
 models=$(flow/files.sh sim | tr '\n' ' ')
 blackboxes=$(for model in $models; do echo -n "--blackboxed-module $(basename "$model" .v) "; done)
 echo "synth: $(echo $files | wc -w) files into $out/ssa_top.json"
-yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS $blackboxes $models $files; synth_ecp5 -nowidelut -top ssa_top -json $out/ssa_top.json; tee -o $out/stat.txt stat"
+rm -f "$out/ssa_top.json"
+yosys -q -l "$out/yosys.log" -p "read_slang -D SYNTHESIS $blackboxes $models $files; synth_ecp5 -nowidelut -top ssa_top -json $out/yosys.json; tee -o $out/stat.txt stat"
 grep -E '^ +[0-9]+ +(LUT4|TRELLIS_FF|CCU2C|DP16KD|MULT18X18D|ALU54B|EHXPLLL|TRELLIS_DPR16X4)$' "$out/stat.txt" | sort -u
+
+# Open the constant clock, enable and reset lines that no multiplier
+# register selects, so that the router does not take the constant-zero net
+# to the DSP rows for them.
+python3 flow/constants.py "$out/yosys.json" "$out/ssa_top.json"

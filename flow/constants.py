@@ -1,0 +1,234 @@
+#!/usr/bin/env python3
+"""Constant inputs on unused multiplier control lines"""
+import argparse
+import collections
+import copy
+import json
+import os
+import sys
+
+LINES = [f"{signal}{index}" for signal in ("CLK", "CE", "RST") for index in range(4)]
+REGISTERS = ("INPUTA", "INPUTB", "INPUTC", "PIPELINE", "OUTPUT")
+
+# Every MULT18X18D setting that the pass understands, with its default
+# first. A setting outside this table stops the pass.
+SETTINGS = {"CLK0_DIV": ("ENABLED",), "CLK1_DIV": ("ENABLED",), "CLK2_DIV": ("ENABLED",),
+            "CLK3_DIV": ("ENABLED",), "GSR": ("ENABLED", "DISABLED"), "RESETMODE": ("SYNC", "ASYNC"),
+            "MULT_BYPASS": ("DISABLED",), "CAS_MATCH_REG": ("FALSE",), "HIGHSPEED_CLK": ("NONE",),
+            "SOURCEB_MODE": ("B_SHIFT",)}
+for register in REGISTERS:
+    SETTINGS[f"REG_{register}_CLK"] = ("NONE", "CLK0", "CLK1", "CLK2", "CLK3")
+    SETTINGS[f"REG_{register}_CE"] = ("CE0", "CE1", "CE2", "CE3")
+    SETTINGS[f"REG_{register}_RST"] = ("RST0", "RST1", "RST2", "RST3")
+
+
+class UnknownConfiguration(Exception):
+    pass
+
+
+def top_module(design, path):
+    modules = design.get("modules", {})
+    tops = [module for module in modules.values() if module.get("attributes", {}).get("top")]
+    if len(tops) != 1:
+        tops = list(modules.values())
+    if len(tops) != 1:
+        raise UnknownConfiguration(f"{path} has no single top module")
+    return tops[0]
+
+
+def setting(cell_name, parameters, name):
+    value = parameters.get(name, SETTINGS[name][0])
+
+    # yosys marks a string parameter made of 0 and 1 with a trailing space
+    if isinstance(value, str) and value.endswith(" "):
+        value = value[:-1]
+    if value not in SETTINGS[name]:
+        raise UnknownConfiguration(f"{cell_name}: {name} = {value!r} is not handled")
+    return value
+
+
+def lines_used(cell_name, cell):
+    parameters = cell.get("parameters", {})
+    for name in parameters:
+        if name not in SETTINGS:
+            raise UnknownConfiguration(f"{cell_name}: parameter {name} is not handled")
+    for name in SETTINGS:
+        setting(cell_name, parameters, name)
+
+    # collect the clock, enable and reset line of every register in use
+    used = set()
+    for register in REGISTERS:
+        clock = setting(cell_name, parameters, f"REG_{register}_CLK")
+        if clock != "NONE":
+            used.add(clock)
+            used.add(setting(cell_name, parameters, f"REG_{register}_CE"))
+            used.add(setting(cell_name, parameters, f"REG_{register}_RST"))
+    return used
+
+
+def cut_constants(design, path):
+    top = top_module(design, path)
+    cells = top.get("cells", {})
+
+    # A multiplier that feeds an ALU54B shares its block with the ALU's
+    # registers, which this pass does not model.
+    for name, cell in cells.items():
+        if cell["type"] == "ALU54B":
+            raise UnknownConfiguration(f"{name}: ALU54B is not handled")
+
+    cut = []
+    kept = collections.Counter()
+    for name, cell in sorted(cells.items()):
+        if cell["type"] != "MULT18X18D":
+            continue
+        used = lines_used(name, cell)
+        connections = cell["connections"]
+        for port in LINES:
+            bits = connections.get(port)
+            if bits is None or bits == ["x"]:
+                continue
+            if port not in used and bits in (["0"], ["1"]):
+                connections[port] = ["x"]
+                cut.append((name, port))
+            elif bits in (["0"], ["1"]):
+                kept[port.rstrip("0123456789")] += 1
+    return cut, kept
+
+
+def constant_pins(design, path):
+    counts = collections.Counter()
+    for cell in top_module(design, path).get("cells", {}).values():
+        if cell["type"] not in ("MULT18X18D", "DP16KD"):
+            continue
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) == "input":
+                for bit in bits:
+                    if bit in ("0", "1"):
+                        counts[(cell["type"], port.rstrip("0123456789"), bit)] += 1
+    return counts
+
+
+def run_pass(source, target):
+    print(f"constants: reading {source}")
+    with open(source) as handle:
+        design = json.load(handle)
+    try:
+        cut, kept = cut_constants(design, source)
+    except UnknownConfiguration as error:
+        print(f"constants: FAIL, {error}", file=sys.stderr)
+        return 1
+
+    # report what is cut and what stays on the constant nets
+    multipliers = {name for name, _ in cut}
+    by_line = collections.Counter(port.rstrip("0123456789") for _, port in cut)
+    print(f"constants: {len(cut)} inputs cut on {len(multipliers)} MULT18X18D "
+          f"({', '.join(f'{line} {count}' for line, count in sorted(by_line.items())) or 'none'})")
+    print(f"constants: kept on lines in use: "
+          f"{', '.join(f'{line} {count}' for line, count in sorted(kept.items())) or 'none'}")
+    pins = constant_pins(design, source)
+    for kind in ("MULT18X18D", "DP16KD"):
+        ports = collections.Counter()
+        for (other, port, _), count in pins.items():
+            if other == kind:
+                ports[port] += count
+        print(f"constants: {kind} pins still tied: "
+              f"{', '.join(f'{port} {count}' for port, count in sorted(ports.items())) or 'none'}")
+
+    # write beside the target and rename, so that a failed run leaves no netlist
+    print(f"constants: writing {target}")
+    partial = target + ".partial"
+    with open(partial, "w") as handle:
+        json.dump(design, handle)
+    os.replace(partial, target)
+    return 0
+
+
+def count_sinks(path):
+    print(f"constants: counting constant-net sinks in {path}")
+    with open(path) as handle:
+        design = json.load(handle)
+    top = top_module(design, path)
+    nets = {}
+    for name in ("$PACKER_GND_NET", "$PACKER_VCC_NET"):
+        if name not in top.get("netnames", {}):
+            print(f"constants: FAIL, {path} has no net {name}", file=sys.stderr)
+            return 1
+        nets[top["netnames"][name]["bits"][0]] = name
+    counts = collections.Counter()
+    for cell in top.get("cells", {}).values():
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) != "input":
+                continue
+            for bit in bits:
+                if bit in nets:
+                    counts[(nets[bit], cell["type"], port.rstrip("0123456789"))] += 1
+    for net in sorted(set(nets.values())):
+        total = sum(count for (name, _, _), count in counts.items() if name == net)
+        print(f"{net}: {total} sinks")
+        for (name, kind, port), count in sorted(counts.items()):
+            if name == net:
+                print(f"  {kind} {port}: {count}")
+    return 0
+
+
+def changed_ports(before, after, path):
+    cells_before = top_module(before, path)["cells"]
+    cells_after = top_module(after, path)["cells"]
+    changed = []
+    for name, cell in cells_before.items():
+        for port, bits in cell["connections"].items():
+            if cells_after[name]["connections"].get(port) != bits:
+                changed.append(f"{name}.{port}")
+    return sorted(changed)
+
+
+def self_test(folder):
+    passed = failed = 0
+    table = os.path.join(folder, "cases.txt")
+    with open(table) as handle:
+        rows = [line.rstrip("\n") for line in handle if line.strip() and not line.startswith("#")]
+    if not rows:
+        print(f"self-test: FAIL, {table} has no cases")
+        return 1
+    for row in rows:
+        case, _, expected = row.partition("|")
+        path = os.path.join(folder, case)
+        try:
+            with open(path) as handle:
+                before = json.load(handle)
+            after = copy.deepcopy(before)
+            cut_constants(after, path)
+            result = " ".join(changed_ports(before, after, path)) or "none"
+        except UnknownConfiguration as error:
+            result = "error"
+            print(f"self-test: {case}: refused, {error}")
+        except (OSError, ValueError, KeyError) as error:
+            result = f"unreadable ({error})"
+        if result == expected:
+            passed += 1
+            print(f"self-test: {case}: pass")
+        else:
+            failed += 1
+            print(f"self-test: {case}: FAIL, expected {expected}, got {result}")
+    print(f"self-test: {passed} passed, {failed} failed")
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", nargs="?", help="synthesized netlist (yosys JSON)")
+    parser.add_argument("output", nargs="?", help="netlist to write")
+    parser.add_argument("--sinks", metavar="PACKED", help="count constant-net sinks of a packed netlist")
+    parser.add_argument("--self-test", metavar="FOLDER", help="run the cases listed in FOLDER/cases.txt")
+    args = parser.parse_args()
+    if args.self_test:
+        return self_test(args.self_test)
+    if args.sinks:
+        return count_sinks(args.sinks)
+    if not args.netlist or not args.output:
+        parser.error("give a netlist and an output, --sinks or --self-test")
+    return run_pass(args.netlist, args.output)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
