@@ -35,8 +35,13 @@ OPERATORS = {
         "LVCMOS25", "LVCMOS33").replace("LVCMOS2X", "LVCMOS25")),
 }
 
-# which check must catch a fault in which file
+# Which check must catch a fault in which file. The first matching prefix
+# wins, so whole file paths go ahead of the folders.
 CHECKS = [
+    ("rtl/top/ssa_bus_stage.sv", "tb/unit/bus/run.sh"),
+    ("rtl/top/ssa_control.sv", "tb/unit/bus/run.sh"),
+    ("rtl/eth/ssa_eth_mdio.sv", "tb/unit/mdio/run.sh"),
+    ("rtl/sched/ssa_sched.sv", "tb/unit/sched/run.sh --only word2,stop,stop-sweep,stop-then-run,stop-retune-waiting"),
     ("rtl/channel/", "tb/unit/channel/run.sh"),
     ("rtl/fft/", "tb/unit/fft/run.sh"),
     ("rtl/avg/", "tb/unit/avg/run.sh"),
@@ -133,24 +138,30 @@ def baseline(command, timeout):
     with tempfile.TemporaryDirectory(prefix="planted_base_") as scratch:
         copy = Path(scratch)
         tracked_copy(copy)
-        result = subprocess.run(["bash", "-c", command], cwd=copy,
-                                capture_output=True, text=True, timeout=timeout)
-    return result.returncode == 0
+        try:
+            result = subprocess.run(["bash", "-c", command], cwd=copy,
+                                    capture_output=True, text=True, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return f"is still running after {timeout} s"
+    return "passes" if result.returncode == 0 else "FAILS"
 
 
 def check(args):
     rows = read_table()
+    if args.only:
+        unknown = sorted(set(args.only) - {row["id"] for row in rows})
+        if unknown:
+            sys.exit(f"planted_bugs: no row {', '.join(unknown)} in the table")
+        rows = [row for row in rows if row["id"] in args.only]
     caught = 0
     missed = 0
     equivalent = 0
     healthy = {}
-    for command in sorted({row["check"] for row in rows}):
-        healthy[command] = baseline(command, args.timeout)
-        state = "passes" if healthy[command] else "FAILS"
+    for command in sorted({row["check"] for row in rows if not row["note"]}):
+        state = baseline(command, args.timeout)
+        healthy[command] = state == "passes"
         print(f"planted_bugs: baseline of '{command}' {state} on the unchanged design", flush=True)
     for row in rows:
-        if args.only and row["id"] not in args.only:
-            continue
         label = f"row {row['id']} {row['file']} {row['operator']}"
         if row["note"]:
             # the anchor must still be there, so the fault follows its line
@@ -187,8 +198,17 @@ def check(args):
             lines[where[0]] = mutated
             path.write_text("".join(lines))
             print(f"planted_bugs: {label}: line {where[0] + 1} now '{mutated.strip()}'", flush=True)
-            result = subprocess.run(["bash", "-c", row["check"]], cwd=copy,
-                                    capture_output=True, text=True, timeout=args.timeout)
+            # A check that runs out of time has decided nothing, so it counts as a miss
+            try:
+                result = subprocess.run(["bash", "-c", row["check"]], cwd=copy,
+                                        capture_output=True, text=True, timeout=args.timeout)
+            except subprocess.TimeoutExpired:
+                print(f"planted_bugs: {label}: MISSED, {row['check']} still running after {args.timeout} s")
+                missed += 1
+                continue
+            # print the check's last line, so that a build failure can be told from a catch
+            output = result.stdout.strip().splitlines() or result.stderr.strip().splitlines()
+            print(f"planted_bugs: {label}: check ended with '{output[-1] if output else 'no output'}'")
             if result.returncode != 0:
                 print(f"planted_bugs: {label}: caught by {row['check']}")
                 caught += 1

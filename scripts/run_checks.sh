@@ -18,6 +18,7 @@ CHECKS=(
   "top-search|BUILD_NAME=search tb/top/run.sh search"
   "build|flow/ci_build.sh"
   "units|scripts/run_unit_tests.sh"
+  "bus-planted|tb/unit/bus/planted.sh"
   "planted|python3 scripts/planted_bugs.py check"
   "tools|scripts/check_tools.sh"
   "tables|scripts/check_tables.sh"
@@ -28,6 +29,7 @@ CHECKS=(
   "io-register-check|scripts/test_check_io_registers.sh"
   "summary-check|scripts/test_summarize_full.sh"
   "ring-paths-check|python3 flow/ring_paths.py --self-test tests/cases/ring_paths"
+  "constants-check|python3 flow/constants.py --self-test tests/cases/constants"
   "hold-check|flow/hold_demo.sh"
   "campaign|scripts/campaign_quick.sh"
 )

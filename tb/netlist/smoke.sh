@@ -6,6 +6,7 @@ source tb/netlist/common.sh
 
 fault=
 outputs=0
+until_taps=no
 edge=15
 out=
 synth=
@@ -35,10 +36,17 @@ while [ $# -gt 0 ]; do
             synth=${2:-}
             [ -n "$synth" ] || { echo "smoke: --synth needs a folder" >&2; exit 2; }
             shift 2 ;;
-        *) echo "smoke: unknown option '$1', use --edge PS, --outputs N, --out DIR, --synth DIR or --fault NAME" >&2
+        --until-taps)
+            until_taps=yes
+            shift ;;
+        *) echo "smoke: unknown option '$1', use --edge PS, --outputs N, --out DIR, --synth DIR, --until-taps or --fault NAME" >&2
            exit 2 ;;
     esac
 done
+if [ "$until_taps" = yes ] && [ "$outputs" -gt 0 ]; then
+    echo "smoke: --until-taps ends the runs before any channel output, so it takes no --outputs" >&2
+    exit 2
+fi
 
 # Expected eye edge and trained tap. Tap t samples the bit 25 t ps earlier,
 # so the scan fails first at the smallest t with 25 t > edge. When the edge
@@ -134,6 +142,13 @@ plusargs="+outputs=$outputs +tap_low=$tap_low +tap_high=$tap_high +edge_low=$edg
 # Allow 2 us per expected edge tap for the eye scan of five lanes
 plusargs="$plusargs +lock_limit_us=$((60 + 2 * edge_high))"
 [ "$fault" = reply ] && plusargs="$plusargs +corrupt_reply"
+
+# End both runs after the tap check and the channel read that follows it,
+# by asking for no half-band pairs. The records up to then are compared.
+if [ "$until_taps" = yes ]; then
+    echo "smoke: ending both runs after the tap check"
+    plusargs="$plusargs +band_pairs=0"
+fi
 (
     if elaborate_rtl "$out/top/rtl.v" &&
         iverilog -g2012 -P tb_smoke.EDGE_PS="$edge" -o "$out/top/rtl.vvp" -s tb_smoke $testbench \

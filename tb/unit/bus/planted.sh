@@ -1,19 +1,41 @@
 #!/usr/bin/env bash
 # Planted faults for the register bus testbench
 set -u
-cd "$(dirname "$0")/../../.."
-base=build/bus_tb/planted
-mkdir -p "$base"
 caught=0
 missed=0
+
+# Print the result line on every way out, a stop by CI's time limit too
+stop() {
+    echo "planted: $1"
+    echo "$caught passed, $((missed + 1)) failed"
+    exit 1
+}
+trap 'stop "stopped by a signal"' TERM INT
+
+cd "$(dirname "$0")/../../.." || stop "cannot find the repository root"
+base=${BUS_PLANTED_BUILD:-build/bus_tb/planted}
+mkdir -p "$base" || stop "cannot make $base"
+start=$SECONDS
 
 # names on the command line run only those faults
 only=" $* "
 wanted() { [ "$only" = "  " ] || [[ "$only" == *" $1 "* ]]; }
 
+# Build and run the testbench on the unchanged RTL first. A case that
+# already fails would make every plant that names it look caught. The
+# binary also serves the bad master below.
+echo "planted: testbench on the unchanged RTL"
+RTL_DIR=rtl BUS_TB_BUILD="$base/baseline" bash tb/unit/bus/run.sh > "$base/baseline.log" 2>&1
+baseline_status=$?
+grep -E '^[0-9]+ passed, [0-9]+ failed$' "$base/baseline.log" | tail -1 | sed 's/^/  /'
+if [ "$baseline_status" -ne 0 ]; then
+    grep -E '^  FAIL |^bus: ' "$base/baseline.log" | tail -n 10 | sed 's/^/  /'
+    stop "the testbench fails without a plant, see $base/baseline.log"
+fi
+
 # Copy rtl/, replace each OLD with NEW and run the testbench on the copy. A
-# pattern that no longer matches the RTL counts as a miss, so this script is
-# kept out of CI and is run by hand after the bus RTL changes.
+# pattern that no longer matches the RTL counts as a miss, so a change to
+# the bus RTL must bring its plants along.
 # plant NAME FILE CASE OLD NEW [OLD NEW ...]
 plant() {
     local name=$1 file=$2 expected=$3
@@ -41,6 +63,11 @@ PY
         return
     fi
     RTL_DIR="$base/$name/rtl" BUS_TB_BUILD="$base/$name/build" bash tb/unit/bus/run.sh > "$base/$name/run.log" 2>&1
+    if grep -qx 'bus: build failed' "$base/$name/run.log"; then
+        echo "  MISSED $name: the planted copy did not build, see $base/$name/build/verilate.log"
+        missed=$((missed + 1))
+        return
+    fi
     judge "$name" "$base/$name/run.log" "$expected"
 }
 
@@ -162,17 +189,14 @@ plant bridge_data_in_reset rx/ssa_sample_bridge.sv "bridge access in the first c
                             response.ready <= 1'b1;
                             response.error <= 1'b0;"
 
-# a master that breaks the handshake, from the testbench's own build
-if ! wanted bad_master; then
-    :
-elif [ -x build/bus_tb/tb/obj/tb_bus ]; then
+# a master that breaks the handshake, on the unchanged build
+if wanted bad_master; then
     echo "planted: master that changes its request and raises read and write together"
-    timeout 600 build/bus_tb/tb/obj/tb_bus +bad_master > "$base/bad_master.log" 2>&1
+    timeout 600 "$base/baseline/obj/tb_bus" +bad_master > "$base/bad_master.log" 2>&1
     judge bad_master "$base/bad_master.log" "bad input: a master that changes its request before ready"
-else
-    echo "  MISSED bad_master: build/bus_tb/tb/obj/tb_bus not built, run tb/unit/bus/run.sh first"
-    missed=$((missed + 1))
 fi
 
+[ $((caught + missed)) -gt 0 ] || stop "no fault is named '$*'"
+echo "planted: $((SECONDS - start)) s"
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]

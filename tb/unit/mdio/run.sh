@@ -1,41 +1,49 @@
 #!/bin/bash
-# Build and run the MDIO master testbench from the repository root
-set -euo pipefail
-cd "$(dirname "$0")/../../.."
+# MDIO master testbench
+set -uo pipefail
 
+# Every way out prints a result line, so that a caller never reads a stop
+# in one of the steps as a pass.
+fail() {
+    echo "mdio: $1"
+    echo "0 passed, 1 failed"
+    exit 1
+}
+trap 'fail "stopped by a signal"' TERM INT
+
+cd "$(dirname "$0")/../../.." || fail "cannot find the repository root"
 root=$(pwd)
 build=${MDIO_TB_BUILD:-$root/build/mdio/tb}
-mkdir -p "$build"
+mkdir -p "$build" || fail "cannot make $build"
 
+# check the sources
 rtl=(rtl/common/ssa_sync.sv rtl/eth/ssa_eth_mdio.sv)
 for file in "${rtl[@]}"; do
-    if [ ! -f "$file" ]; then
-        echo "missing $file"
-        echo "0 passed, 1 failed"
-        exit 1
-    fi
+    [ -f "$file" ] || fail "missing $file"
 done
 
-echo "verilating"
+# build
+echo "mdio: verilating"
 verilator --cc --exe --build -j 3 --no-timing -Wall -Wno-fatal --top-module tb_mdio \
     --Mdir "$build/obj" -o tb_mdio \
     -CFLAGS "-O2 -std=c++17" \
     "${rtl[@]}" tb/unit/mdio/tb_mdio.sv tb/unit/mdio/tb_mdio.cpp > "$build/verilate.log" 2>&1 || {
     tail -n 30 "$build/verilate.log"
-    echo "0 passed, 1 failed"
-    exit 1
+    fail "build failed"
 }
 if grep -E '^%Warning' "$build/verilate.log"; then
-    echo "warnings in the RTL or the testbench"
-    echo "0 passed, 1 failed"
-    exit 1
+    fail "warnings in the RTL or the testbench"
 fi
 
-echo "running"
+# run
+limit=${MDIO_TB_TIMEOUT:-300}
+echo "mdio: running, limit $limit s"
 status=0
-timeout 300 "$build/obj/tb_mdio" || status=$?
-if [ $status -eq 124 ]; then
-    echo "testbench still running after 300 s, stopped"
-    echo "0 passed, 1 failed"
+timeout -k 10 "$limit" stdbuf -oL "$build/obj/tb_mdio" | tee "$build/run.log" || status=$?
+if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
+    fail "testbench still running after $limit s, stopped"
 fi
-exit $status
+if ! grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$build/run.log"; then
+    fail "no result line, the testbench ended early with status $status"
+fi
+exit "$status"
