@@ -110,11 +110,11 @@ def constant_pins(design, path):
 
 def run_pass(source, target):
     print(f"constants: reading {source}")
-    with open(source) as handle:
-        design = json.load(handle)
     try:
+        with open(source) as handle:
+            design = json.load(handle)
         cut, kept = cut_constants(design, source)
-    except UnknownConfiguration as error:
+    except (OSError, ValueError, KeyError, UnknownConfiguration) as error:
         print(f"constants: FAIL, {error}", file=sys.stderr)
         return 1
 
@@ -145,9 +145,13 @@ def run_pass(source, target):
 
 def count_sinks(path):
     print(f"constants: counting constant-net sinks in {path}")
-    with open(path) as handle:
-        design = json.load(handle)
-    top = top_module(design, path)
+    try:
+        with open(path) as handle:
+            design = json.load(handle)
+        top = top_module(design, path)
+    except (OSError, ValueError, UnknownConfiguration) as error:
+        print(f"constants: FAIL, {error}", file=sys.stderr)
+        return 1
     nets = {}
     for name in ("$PACKER_GND_NET", "$PACKER_VCC_NET"):
         if name not in top.get("netnames", {}):
@@ -185,8 +189,12 @@ def changed_ports(before, after, path):
 def self_test(folder):
     passed = failed = 0
     table = os.path.join(folder, "cases.txt")
-    with open(table) as handle:
-        rows = [line.rstrip("\n") for line in handle if line.strip() and not line.startswith("#")]
+    try:
+        with open(table) as handle:
+            rows = [line.rstrip("\n") for line in handle if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        print(f"self-test: FAIL, {error}")
+        return 1
     if not rows:
         print(f"self-test: FAIL, {table} has no cases")
         return 1

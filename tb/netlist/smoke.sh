@@ -107,7 +107,7 @@ mkdir -p "$synth"
 exec 9> "$synth.lock"
 step "netlist: waiting for the lock on $synth"
 flock 9
-sources="flow/synth.sh $(flow/files.sh rtl) $(flow/files.sh sim) $(ls rtl/tables/*)"
+sources="flow/synth.sh flow/constants.py $(flow/files.sh rtl) $(flow/files.sh sim) $(ls rtl/tables/*)"
 json=
 for candidate in $candidates; do
     [ -f "$candidate" ] || continue
