@@ -126,25 +126,6 @@ same RTL. Its figures, with the runs that made them:
 
 ### Known issues
 
-- A stop of the search written one to three cycles before the
-  discrimination unit releases a candidate's last judgement drops the
-  candidate, unvisited, while the judgement's records still enter the spur
-  list about 50 cycles later, against the specification's rule that a
-  stopped channel adds no record. The scheduler's run bit falls one edge
-  before its channel-active output and the discrimination unit registers
-  that output once more. The scheduler testbench's stop case fails for 3 of
-  17 stop cycles and is listed in `tests/known_misses.txt`. A host that
-  runs the search again sees the entry taken again, so its spur can be
-  listed twice. The fix (counting a judgement released in the two cycles
-  after the stop) was not made, because it needs another full run.
-- The thin paths of the channel limiter, the half-band read address and
-  the discrimination sweep fetch were not changed. Every seed meets every
-  clock without them, and the thinnest margin is `clk_sample` on seed 2
-  (102.27 MHz).
-- No planted-bug row yet covers the bus stage, the remembered-slave logic,
-  word 2 or the MDIO scan. The register bus testbench's own 30 planted
-  faults (`tb/unit/bus/planted.sh`) are not run in CI.
-
 - Seed 1 did not finish routing the max-hold netlist in full runs 9 and 10.
   The record of where its router spent the time (`runs/full`, routing
   congestion) found an order-dependent tail in one region overlap rather
@@ -184,29 +165,33 @@ same RTL. Its figures, with the runs that made them:
 - Row 5 of the planted-bug table is equivalent to the design (proven with
   yosys) and stays listed without being planted. Row 8 was drawn in its
   place.
-- A `ready` that a failed register slave raises after the command engine's
-  1,024-cycle timeout, while a later access to the same slave waits, is
-  taken as that access's answer. Only a slave that has already failed can
-  cause it.
-- The smoke test follows channel 0 over 24 half-band output pairs by
-  default and places the LVDS clock edge 15 ps into each bit, so the
-  receiver's eye scan ends on its first tap. Lock with a centred clock is
-  run in the RTL testbenches only. The four-state run covers no complete
-  frame, so the FFT, averaging and discrimination units are idle in it.
+- The smoke test follows channel 0 over 24 half-band output pairs. A
+  release runs it twice, with the LVDS clock edge 15 ps into each bit and
+  with the clock centred. The four-state run covers no complete frame, so
+  the FFT, averaging and discrimination units are idle in it.
 - The reset cases move the 10 ms PHY reset counter ahead after each core
   reset, and the netlist checks preload it.
-- The MDIO set-up values and the PHY address are assumed, because the PHY
-  of the board is not chosen yet.
+- The MDIO set-up values are assumed, because the PHY of the board is not
+  chosen yet. The PHY's address is found by the scan.
 - The ECP5 cell models under `sim/ecp5` assume the IDDRX2F bit order, the
   DELAYF step direction and a 25 ps tap, none confirmed on silicon.
-- A manual RETUNE after the search is stopped but while a channel still
-  holds its candidate is judged for that candidate (see the interface
-  description). A candidate-list read in the cycle after a result is
-  written can show the entry as neither visited nor held.
-- The discrimination unit testbench never retunes, stops or newly tunes a
-  channel in the exact cycle its average is resolved. That case is checked
-  only by the simulation assertion that compares each release with the
-  decision taken at the resolution, in the runs where it happens.
-- Coverage of the receiver (88.8%) and the scheduler (88.3%) is below 90%
-  on their own. The short run does not reach the retries of the frame and
-  slip searches or a stop with candidates in progress.
+- The discrimination unit tells the averages on its tap apart by one bit.
+  If a third average's first word arrived while a sweep was still running,
+  the sweep would read that average's bins and resolve the judged average
+  with its outcome. It needs a pass cut early and a sweep held by a blocked
+  record port for a whole pass, and no test reaches it. It was found by
+  reading the code, and the sweep's registered fetch test relies on the
+  written count not falling.
+- The discrimination sweep clears its registered fetch test at each sweep
+  start. No test can see that clear, because a sweep always starts at least
+  a cycle after its bin 0 is written.
+- A core reset clears every held average, so the header read placed in the
+  first `clk_core` cycle after a core reset is answered from the unit's
+  registers (zero, no error) and never reaches the header memory. The bus
+  group's held-header case reads six distinct header words in one request
+  and catches a copy that returns the previous word, but a copy loaded one
+  cycle later from the bus stage's output passes it, because the engine
+  holds the address through the access and the unit reads the copy two
+  edges after the stage shows the request.
+- The register bus testbench's planted faults take about 3.5 minutes of CI,
+  almost all of it 31 Verilator builds.
