@@ -5,13 +5,13 @@
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
-#include <cstring>
 #include <deque>
 #include <functional>
 #include <memory>
 #include <optional>
 #include <random>
 #include <string>
+#include <vector>
 
 #include "Vtb_channel.h"
 #include "frontend.h"
@@ -26,7 +26,7 @@ constexpr uint64_t kSampleHalfPeriod = 5000;   // ps, 100 MHz
 constexpr uint64_t kCoreHalfPeriod = 5556;     // ps, about 90 MHz
 constexpr double kInputRate = 50e6;
 constexpr int kSettle = 64;
-constexpr uint64_t kLatencyLimit = 400;   // clk_sample cycles from the last input sample to its output
+constexpr uint64_t kOutputLatency = 171;   // clk_sample cycles from the completing input sample to its output
 
 int64_t sign_extend(uint64_t value, int bits) {
     const uint64_t sign = uint64_t(1) << (bits - 1);
@@ -124,6 +124,12 @@ public:
     uint64_t error_outputs() const { return errors_; }
     uint64_t compared() const { return compared_; }
 
+    // outputs around a retune
+    int retune_phase() const { return retune_phase_; }
+    uint64_t dropped_outputs() const { return dropped_outputs_; }
+    uint64_t late_old_outputs() const { return late_old_outputs_; }
+    uint64_t old_outputs_with_new_tuning() const { return old_outputs_with_new_tuning_; }
+
     // count filter outputs at the 32-bit limits while a probe is attached
     void probe(bool on) {
         probe_ = {};
@@ -177,6 +183,18 @@ private:
     uint64_t errors_ = 0;
     uint64_t compared_ = 0;
     uint64_t settle_sample_cycle_ = 0;
+    uint64_t first_kept_index_ = ~uint64_t(0);
+    uint64_t last_output_cycle_ = 0;
+    uint64_t last_sample_index_ = 0;
+    int retune_phase_ = -1;
+    uint64_t dropped_outputs_ = 0;
+
+    // outputs of the previous tuning seen after the retune was taken
+    bool old_open_ = false;
+    uint64_t old_last_index_ = 0;
+    uint8_t old_tuning_ = 0;
+    uint64_t late_old_outputs_ = 0;
+    uint64_t old_outputs_with_new_tuning_ = 0;
 
     bool gap_ = false;
     uint64_t gap_left_ = 0;
@@ -246,6 +264,7 @@ void Bench::sample_rising() {
         active_ = false;
         expected_.clear();
         retune_age_ = -1;
+        old_open_ = false;
     }
 
     // what the channel takes at this edge
@@ -264,6 +283,19 @@ void Bench::sample_rising() {
     // compare an output with the oldest expected one
     const bool settling = top_->settling;
     if (top_->out_valid) {
+        last_output_cycle_ = sample_cycles_;
+
+        // count an output of the previous tuning that comes after its retune
+        if (old_open_ && top_->out_index <= old_last_index_) {
+            late_old_outputs_ += settling;
+            old_outputs_with_new_tuning_ += top_->out_tuning != old_tuning_;
+            if (failed < 20) {
+                std::printf("  output of tuning %u (index %llu) after the retune, settling %d, tuning tag %u\n",
+                            unsigned(old_tuning_), (unsigned long long)top_->out_index, int(settling),
+                            unsigned(top_->out_tuning));
+            }
+        }
+
         if (expected_.empty()) {
             check(false, "output with none expected");
         } else {
@@ -283,6 +315,12 @@ void Bench::sample_rising() {
             }
             check(same, "output word differs");
             const uint64_t latency = sample_cycles_ - e.cycle;
+
+            // the first kept output is completed by sample 65 D - 1
+            if (outputs_since_retune_ == 0) {
+                check(top_->out_index == first_kept_index_, "first output after a retune is output 64");
+            }
+
             latency_low = std::min(latency_low, latency);
             latency_high = std::max(latency_high, latency);
             compared_++;
@@ -294,12 +332,12 @@ void Bench::sample_rising() {
         check(!settling, "output while settling");
     }
 
-    // settling rises in the second cycle after retune_valid and falls once the
-    // 64th output has passed, no later than the output latency after its last sample
+    // settling rises in the second cycle after retune_valid and falls in the
+    // cycle in which the 64th output would have appeared
     if (retune_age_ >= 0 && ++retune_age_ == 2) check(settling, "settling high after a retune");
     if (settling_before_ && !settling && active_) {
-        check(settle_sample_cycle_ != 0 && sample_cycles_ - settle_sample_cycle_ <= kLatencyLimit,
-              "settling falls after the 64th output period");
+        check(settle_sample_cycle_ != 0 && sample_cycles_ - settle_sample_cycle_ == kOutputLatency,
+              "settling falls where the 64th output would appear");
     }
     settling_before_ = settling;
 
@@ -310,6 +348,18 @@ void Bench::sample_rising() {
         const bool expected = !in_flight_.empty() && in_flight_.front() == retune_word;
         check(expected, "retune delivered matches the send");
         if (!in_flight_.empty()) in_flight_.pop_front();
+
+        // measure the retune from the old tuning's last output and count its outputs still in flight,
+        // which the retune drops
+        const uint64_t old_period = 2 * (uint64_t(64) << std::min(settings_.decimation, 6));
+        retune_phase_ = active_ && outputs_since_retune_ > 0
+                            ? int((sample_cycles_ - last_output_cycle_) % old_period)
+                            : -1;
+        dropped_outputs_ += expected_.size();
+        old_open_ = active_ && samples_since_retune_ > 0;
+        old_last_index_ = last_sample_index_;
+        old_tuning_ = settings_.tuning;
+
         settings_ = unpack(retune_word);
         model_.retune(settings_);
         retunes_with_sample += sample;
@@ -318,16 +368,19 @@ void Bench::sample_rising() {
         samples_since_retune_ = 0;
         outputs_since_retune_ = 0;
         settle_sample_cycle_ = 0;
+        first_kept_index_ = ~uint64_t(0);
         retune_age_ = 0;
         largest_ = 0;
     }
     if (sample && active_) {
         samples_since_retune_++;
+        last_sample_index_ = index;
         if (auto out = model_.push(phase, error, index)) {
             expected_.push_back({*out, settings_.tuning, settings_.overlap, sample_cycles_});
         }
         const uint64_t period = uint64_t(64) << std::min(settings_.decimation, 6);
         if (samples_since_retune_ == kSettle * period) settle_sample_cycle_ = sample_cycles_;
+        if (samples_since_retune_ == (kSettle + 1) * period) first_kept_index_ = index;
     }
 
     if (!sample_reset_request_ && top_->rst_sample) {
@@ -373,12 +426,109 @@ int32_t clamp24(double value) {
 // offset word for a frequency in Hz
 uint32_t offset_word(double hertz) { return uint32_t(int64_t(std::llround(hertz / kInputRate * 4294967296.0))); }
 
+// retunes at every cycle of the output period at D = 64
+// The send is aimed at a cycle of the period and the cycle that the retune
+// reaches is measured, because the mailbox crossing moves it by a cycle or
+// two. Each measurement corrects the aim for the next send.
+void retune_sweep(Bench& bench, uint8_t& tuning) {
+    constexpr int kPeriod = 128;
+    constexpr int kSweepRetunes = 256;
+    std::printf("retune sweep across the output period\n");
+    bench.signal = [](uint64_t n) { return clamp24(6e6 * std::sin(2.0 * M_PI * 3.0e6 * double(n) / kInputRate)); };
+    const uint64_t dropped = bench.dropped_outputs();
+    std::vector<bool> covered(kPeriod, false);
+    int covered_count = 0;
+    int lead = 0;
+    int target = 0;
+    int retunes = 0;
+
+    auto send_retune = [&](uint32_t offset) {
+        const uint64_t before = bench.retunes_seen();
+        bench.queue_send({tuning++, offset, 0, 0, true});
+        return bench.run_until([&] { return bench.retunes_seen() > before; }, 200, "sweep retune delivered");
+    };
+    auto run_to_first_output = [&] {
+        return bench.run_until([&] { return bench.outputs_since_retune() >= 1; }, 100 * 64 * 2,
+                               "sweep outputs after the retune");
+    };
+
+    // start from a tuning with outputs flowing
+    const bool started = send_retune(offset_word(3.1e6)) && run_to_first_output();
+
+    // Failures are given to the retune before the one just delivered, because
+    // that tuning's last output can appear in the cycle of the next retune.
+    int failed_before = bench.failed;
+    int previous_phase = -1;
+    auto report_failures = [&] {
+        if (bench.failed > failed_before && previous_phase >= 0) {
+            std::printf("  checks failed after the retune at cycle %d of the output period\n", previous_phase);
+        }
+        failed_before = bench.failed;
+    };
+    while (started && covered_count < kPeriod && retunes < kSweepRetunes) {
+        while (covered[target]) target = (target + 1) % kPeriod;
+
+        // wait from the output just seen, then retune
+        const int delay = (target - lead + kPeriod) % kPeriod;
+        bench.run_sample_cycles(delay);
+        if (!send_retune(offset_word(retunes % 2 ? 3.1e6 : 3.2e6))) break;
+        retunes++;
+        report_failures();
+
+        // record the cycle reached, and leave a missed one for the next lap
+        const int phase = bench.retune_phase();
+        if (phase >= 0) {
+            lead = (phase - delay + kPeriod) % kPeriod;
+            if (!covered[phase]) covered_count++;
+            covered[phase] = true;
+        }
+        previous_phase = phase;
+        target = (target + 1) % kPeriod;
+
+        if (!run_to_first_output()) break;
+    }
+    report_failures();
+
+    std::printf("  %d retunes reached %d of %d cycles of the output period\n", retunes, covered_count, kPeriod);
+    std::printf("  %llu old-tuning outputs dropped, %llu seen after settling rose, %llu with the new tuning\n",
+                (unsigned long long)(bench.dropped_outputs() - dropped),
+                (unsigned long long)bench.late_old_outputs(),
+                (unsigned long long)bench.old_outputs_with_new_tuning());
+    bench.check(covered_count == kPeriod, "retunes reach every cycle of the output period");
+    bench.check(bench.late_old_outputs() == 0, "no old-tuning output after settling rose");
+    bench.check(bench.old_outputs_with_new_tuning() == 0, "no old-tuning output carries the new tuning");
+}
+
+// stop the input, let the last outputs drain and give the result line
+int finish(Bench& bench) {
+    bench.lock = false;
+    bench.run_sample_cycles(1000);
+    bench.check(bench.expected_empty(), "every expected output arrived");
+    std::printf("compared %llu output words, latency %llu to %llu clk_sample cycles\n",
+                (unsigned long long)bench.compared(), (unsigned long long)bench.latency_low,
+                (unsigned long long)bench.latency_high);
+    bench.check(bench.latency_low == kOutputLatency && bench.latency_high == kOutputLatency,
+                "every output 171 cycles after its completing sample");
+    std::printf("%llu of %llu retunes arrived with a sample in the same cycle\n",
+                (unsigned long long)bench.retunes_with_sample, (unsigned long long)bench.retunes_seen());
+    bench.check(bench.retunes_with_sample > 0 && bench.retunes_with_sample < bench.retunes_seen(),
+                "retunes both with and without a sample in the same cycle");
+    std::printf("%d passed, %d failed\n", bench.passed, bench.failed);
+    return bench.failed == 0 ? 0 : 1;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
     auto context = std::make_unique<VerilatedContext>();
     context->commandArgs(argc, argv);
-    const bool bad_send = argc > 1 && std::strcmp(argv[1], "bad-send") == 0;
+    const std::string selected = argc > 1 ? argv[1] : "";
+    if (!selected.empty() && selected != "bad-send" && selected != "retune-sweep") {
+        std::printf("unknown case %s, expected bad-send or retune-sweep\n", selected.c_str());
+        std::printf("0 passed, 1 failed\n");
+        return 1;
+    }
+    const bool bad_send = selected == "bad-send";
     Bench bench(context.get());
     std::printf("comparing with the bit-exact model\n");
 
@@ -401,6 +551,11 @@ int main(int argc, char** argv) {
     bench.check(bench.compared() == 0, "no output before the first retune");
 
     uint8_t tuning = 1;
+    if (selected == "retune-sweep") {
+        retune_sweep(bench, tuning);
+        return finish(bench);
+    }
+
     auto run_outputs = [&](uint64_t outputs, uint64_t limit_cycles, const char* what) {
         bench.run_until([&] { return bench.outputs_since_retune() >= outputs; }, limit_cycles, what);
     };
@@ -522,18 +677,6 @@ int main(int argc, char** argv) {
         run_outputs(24, 200 * 128 * 2, "outputs after reset");
     }
 
-    // stop the input and let the last outputs drain
-    bench.lock = false;
-    bench.run_sample_cycles(1000);
-    bench.check(bench.expected_empty(), "every expected output arrived");
-    std::printf("compared %llu output words, latency %llu to %llu clk_sample cycles\n",
-                (unsigned long long)bench.compared(), (unsigned long long)bench.latency_low,
-                (unsigned long long)bench.latency_high);
-    bench.check(bench.latency_high <= kLatencyLimit, "output latency within its limit");
-    std::printf("%llu of %llu retunes arrived with a sample in the same cycle\n",
-                (unsigned long long)bench.retunes_with_sample, (unsigned long long)bench.retunes_seen());
-    bench.check(bench.retunes_with_sample > 0 && bench.retunes_with_sample < bench.retunes_seen(),
-                "retunes both with and without a sample in the same cycle");
-    std::printf("%d passed, %d failed\n", bench.passed, bench.failed);
-    return bench.failed == 0 ? 0 : 1;
+    retune_sweep(bench, tuning);
+    return finish(bench);
 }
