@@ -333,6 +333,15 @@ state left by another decimation, and checks that the outputs after the
 discard are unchanged and that the start state reaches no further than the
 specification says.
 
+The retune sweep (``tb_channel retune-sweep`` runs it alone) retunes at
+D = 64 until a retune has landed on each of the 128 cycles of the output
+period, counted from the old tuning's last output. It checks that no
+old-tuning output appears after ``settling`` rises or carries the new tuning
+number. Every retune of the bench checks that the first output kept is
+output 64, that ``settling`` falls exactly 171 cycles after sample
+64 x D - 1, and a latency of exactly 171 cycles. The whole bench gives 2,605
+passed checks.
+
 Known limits
 ------------
 
@@ -340,10 +349,9 @@ Known limits
   ``clk_sample`` qualified by the handshake. It is captured at least two
   ``clk_sample`` cycles after it changes, and its routed delay must be bounded
   like any other listed crossing.
-* The unit testbench never delivers a retune in the cycle in which a Q word
-  sits in the gain-shift register, so the clear that drops that word before
-  the limiter register is not exercised. A copy of the channel without that
-  clear passes the unit testbench.
+* The retune sweep of the unit testbench runs at D = 64 and gain shift 0
+  only. It lands a retune on every cycle of the output period, and a copy of
+  the channel without the clear before the limiter register fails it.
 * Decimation code 7 is reserved. The channel runs it as code 6, and the model
   rejects it.
 * Timing has been measured only out of context. The largest nets left in the
