@@ -92,12 +92,21 @@ Each check was seen to fail once on a bad input, as the last column says.
      - the planted-bug table in ``tests/cases/planted_bugs.tsv``: each row's
        check must pass on the design as it is and fail with the row's fault
      - every row, by design
+   * - ``bus-planted``
+     - ``tb/unit/bus/planted.sh``: the register bus testbench on the
+       unchanged RTL, then 31 faults, each of which must fail the case that
+       the script names for it. They are 29 copies of the bus RTL with one
+       fault each (one copy is judged on two cases) and a master that breaks
+       the handshake.
+     - every fault, by design. A pattern that no longer matches the RTL or
+       a copy that does not build counts as a miss. On commit 9165ac8 it
+       ended with ``31 passed, 0 failed`` in 216 s.
    * - ``campaign``
      - the quick detection campaign
      - thresholds of 400 and 800, and a broken confidence bound (see the
        model document)
 
-The planted-bug table has eight rows. Rows 1 to 4 were drawn with seed
+The planted-bug table has thirteen rows. Rows 1 to 4 were drawn with seed
 20261221 before the first run: a case label of the CIC output field, the
 float saturation exponent, an SRAM data ball of the pin plan and a digit of
 the receiver's slip search. Rows 5 to 7 were drawn with seed 20261222 among
@@ -133,6 +142,46 @@ Row 7 writes ``larger[3]``, an element that the array does not have.
 accepts it with a warning and leaves ``larger[2]`` at zero, so every
 max-hold write is zero and most cases of the testbench fail. The row stays,
 because the copy builds for its check and the testbench catches it.
+
+Rows 9 to 13 are on the logic of the third release: the bus stage, the
+decoder's remembered slaves, the MDIO scan, candidate word 2 and the stop.
+The script names a check for each of these files. A scheduler row runs only
+the word 2 and stop cases of the scheduler testbench (``--only
+word2,stop,stop-sweep,stop-then-run,stop-retune-waiting``). ``planted_bugs.py
+check --only 9 10 11 12 13`` on commit 9165ac8 passed each check on the
+unchanged design, caught all five rows and ended with ``5 passed, 0 failed``
+in 122 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - File
+     - Fault
+     - Check and its result with the fault
+   * - 9
+     - ``rtl/top/ssa_bus_stage.sv``
+     - the response register resets to all ones (``'1``)
+     - register bus testbench, 26 passed, 4 failed
+   * - 10
+     - ``rtl/top/ssa_control.sv``
+     - the decoder refuses every access whose slave is not remembered, its
+       own registers included, and selects the remembered slaves
+     - register bus testbench, 1 passed, 29 failed
+   * - 11
+     - ``rtl/eth/ssa_eth_mdio.sv``
+     - the PHY scan steps its address down instead of up
+     - MDIO testbench, 1 passed, 8 failed
+   * - 12
+     - ``rtl/sched/ssa_sched.sv``
+     - the held flag of candidate word 2 inverted
+     - scheduler testbench, word 2 and stop cases, 3 passed, 11 failed
+   * - 13
+     - ``rtl/sched/ssa_sched.sv``
+     - the stop pulse taken from bit 1 of the written value, so a RUN
+       written while the search runs stops it
+     - scheduler testbench, word 2 and stop cases, 12 passed, 2 failed
+       (the two checks of RUN written while the search runs)
 
 The CI build does not place or route. Packing catches a port without a
 ``LOCATE`` and a ball that the package lacks, but it accepts a ball used

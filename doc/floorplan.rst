@@ -41,7 +41,8 @@ to 93.
      - 64 / 120
    * - back
      - 60 to 124, full height
-     - FFT, averaging, discrimination, scheduler, Ethernet, control
+     - FFT, averaging, discrimination, scheduler, Ethernet, control,
+       register bus stage
      - 58 / 108
      - 46 / 78
 
@@ -62,7 +63,8 @@ Block RAM by unit
    * - Frame rings, eight
      - 96
      - 0
-     - 6,144 samples of 36 bits each, twelve 512 x 36 blocks per ring
+     - 6,144 samples of 36 bits each, in three banks of 2,048 positions,
+       each bank four 2,048 x 9 blocks (twelve per ring)
    * - Zoom channels, eight
      - 32
      - 64

@@ -39,12 +39,20 @@ Running the checks
        writes to the comparison
      - 54 min for N = 4 when it synthesizes, of which 47 min netlist
        simulation
+   * - ``tb/netlist/smoke.sh --until-taps``
+     - the smoke test, with both runs ended after the tap check and the
+       channel read that follows it (no half-band pairs are waited for).
+       The records up to then are compared. It cannot be combined with
+       ``--outputs``.
+     - 12 min 8 s in the taps fault run below
    * - ``tb/netlist/four_state.sh [us]``
      - four-state run at RTL, 200 us from power-up unless you give another
        length, then two more requests (about 7 us)
      - 7.5 min
    * - ``tb/netlist/smoke.sh --fault lut|reply|cells|channel|taps``
-     - the smoke test with one planted fault, which must fail
+     - the smoke test with one planted fault, which must fail. ``taps``
+       moves the expected tap range up by two taps and leaves the expected
+       edge as it is.
      - as the smoke test
    * - ``tb/netlist/four_state.sh --fault force|reset``
      - the four-state run with one planted fault, which must fail
@@ -537,6 +545,13 @@ test, with static LVDS lanes, and have not been repeated since.
        24.20 us (Q word 0x00025928 against 0x0001D928) and the half-band
        trace from 25.92 us, so the sample path check failed. The 82
        testbench checks and the reply comparison passed (5 passed, 1 failed).
+   * - ``smoke.sh --until-taps --fault taps``
+     - expected tap 53 instead of 51 for the clock edge at 15 ps
+     - run on an export of commit fbc1975. The netlist run gave 88 passed,
+       5 failed, with ``LANE0 tap in the expected range: FAIL`` for tap 51
+       and edge 1. The script ended with 4 passed, 2 failed after 12 min
+       8 s. The same command without the fault ended with 6 passed,
+       0 failed.
    * - ``smoke.sh --fault lut``
      - INIT of one LUT4 in the transmit MAC inverted
      - the OPEN reply had no preamble and a bad FCS, READ ID got no reply,

@@ -44,7 +44,8 @@ You can run every script from anywhere in the checkout. Build products go to
      - 9 to 11 min with the load of the machine, of which 2 to 3 min build
    * - ``tb/top/run.sh bus``
      - the register bus cases: multi-word requests through the bus stage,
-       late slaves, PHY discovery and a lost receive clock
+       a held header read word by word, late slaves, PHY discovery and a
+       lost receive clock
      - about 2.5 min, of which the build is most
    * - ``tb/top/run.sh search``
      - the search cases: training retries, a full spur list, clears while
@@ -57,8 +58,12 @@ You can run every script from anywhere in the checkout. Build products go to
      - about an hour on three cores
    * - ``tb/unit/<unit>/run.sh``
      - the unit testbenches (``scripts/run_unit_tests.sh`` runs them all,
-       except the scheduler, which CI runs as a check of its own)
+       the scheduler included, as the ``units`` check)
      - 1 to 3 min each
+   * - ``tb/unit/bus/planted.sh [name ...]``
+     - the register bus testbench on 31 planted faults, every one of which
+       must fail its named case (the ``bus-planted`` check)
+     - 216 s on commit 9165ac8
    * - ``tb/top/plants.sh [name ...]``
      - the short run on 33 planted faults, one at a time, every one of which
        must fail (``PLANT_LENGTH=long`` runs the two faults that only the
@@ -408,6 +413,13 @@ once at the start and takes about 80 s of wall time each time.
      - as for the core PLL
      - as for the core PLL
      - as for the core PLL
+   * - Core PLL out of lock for 2 us with channel 0's latest average held
+     - none
+     - a read of HELD_TAG on the register bus in the first ``clk_core``
+       cycle after ``rst_core``
+     - ``rst_core`` asserted once, the read answered six edges after the
+       release without error and reading zero, as with nothing held, not
+       the HELD_TAG read before the reset
 
 Over the whole run, neither Ethernet FIFO may take a byte while one of its
 halves is in reset, and no retune mailbox may take a retune while its core
@@ -575,6 +587,11 @@ host. Every reply is compared with the model word for word.
      - READ, WRITE and READ_SPECTRUM to the averaging unit, the scheduler,
        the sample bridge, the receiver's core registers and the decoder's own
        registers, and the first access after each reset
+   * - Header words 1 to 6 of a held average
+     - channel 1 on a strong tone at the largest gain shift, so that every
+       frame saturates and the six words all differ. The words are read in
+       one READ and then one at a time from word 6 down, and each must
+       equal the model's header.
    * - Late ``ready`` one cycle before, and in the cycle of, the fall
      - the access ends in a bus error, the late pulse is absorbed, and the
        next access to the same slave and to another is served normally
@@ -608,11 +625,20 @@ records as they arrive, with SPUR_COUNT and the list compared with the model
 after each. Last, SEARCH_CONTROL is written 0 while every channel holds a
 candidate. Each held entry must read unvisited and not held once its channel
 is idle, PROGRESS must not count it, and the stopped channels must add no
-record. The group passed 166 of 166 checks. The stop in this group is far
-from any judgement, so it does not reach the race in the known issues.
+record. The group passed 166 of 166 checks in the coverage run of the
+release of be8cc77. The stop in this group is far from any judgement. Stops
+placed around a judgement, a stop followed by RUN and a stop with a retune
+waiting are run in the scheduler testbench (see below).
 
-Unit testbenches of the third release
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The held-header case of the bus group and the header read after a core
+reset were added after that release run (commit b42bf27). No result of the
+bus and reset groups with them is recorded on this page.
+
+Unit testbenches of the third and fourth releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The results below are from runs on commit 9165ac8, except the channel's,
+which is from commit b02fa9b.
 
 .. list-table::
    :header-rows: 1
@@ -627,26 +653,71 @@ Unit testbenches of the third release
        the bridge is remembered, multi-word requests to every slave, core
        resets with an access in the stage or a slave remembered, and a
        master that changes its request before ``ready`` (a bad input that
-       must fail)
+       must fail). The decoder's copy of the channel bits is loaded from the
+       engine's request, as in ``ssa_top``.
      - 30 passed
    * - MDIO (``tb/unit/mdio``)
      - a PHY model at addresses 7, 31 and 3, no PHY with MDIO high and
        low, a bring-up read and write polled to their end, an access queued
-       during the link poll and across a core reset
+       during the link poll and across a core reset. ``run.sh`` prints a
+       result line on every way out, a failed build, a missing source, a
+       time-out and a signal included.
      - 9 passed
    * - Scheduler (``tb/unit/sched``)
      - word 2 read in every cycle from 12 before to 12 after a result
-       write, a full spur list, and a stop in each cycle from 10 before to
-       6 after a candidate's last judgement
-     - 22 passed, 1 failed (the stop case, see the known issues)
+       write, a full spur list, a stop written in each cycle from 10 before
+       to 6 after a candidate's last judgement, the stop edge in every cycle
+       from 8 before to 8 after the release of the last judgement, STOP then
+       RUN at 14 points of a pass, and a stop with an accepted retune
+       waiting in the mailbox or a request not yet accepted, each with
+       K = 1 and K = 3. The scheduler and discrimination assertions are
+       built in, and none may fire.
+     - 35 passed
    * - Discrimination (``tb/unit/disc``)
      - a retune, a stop and a new tuning of a channel in each cycle from
-       three before to three after the resolution of its average, and
-       records from a voided average
-     - 35 passed
+       three before to three after the resolution of its average, records
+       from a voided average, and a sweep that catches its writer, with the
+       next average's first word before, in and after the cycle in which the
+       sweep stands at the last bin, and with bin 1 written 0 to 8 cycles
+       late
+     - 39 passed
+   * - Averaging (``tb/unit/avg``)
+     - the cases of the unit page, with ``engine_header_address`` driven
+       beside each bus request
+     - 23 passed
+   * - Channel (``tb/unit/channel``)
+     - the cases of the unit page, with the registered output limiter and
+       half-band read address, and a retune landed on each of the 128
+       cycles of the output period. The bench gave 1,575 passed checks on
+       commit 9165ac8, before the retune sweep was added.
+     - 2,605 passed
 
-``tb/unit/bus/planted.sh`` plants 30 faults in copies of the bus RTL and
-checks that the bus testbench fails on each. It is not part of CI.
+The scheduler testbench runs in the ``units`` check again, since the stop is
+decided at one edge (commit fbc1975). Its stop cases are described on the
+scheduler's unit page, section Verification. The discrimination testbench
+takes a channel's ``channel_active`` low for its stop cases and leaves
+``stop_request`` low, so that input is driven only in the scheduler
+testbench, where both units are side by side.
+
+``tb/unit/bus/planted.sh`` plants faults in copies of the bus RTL and runs
+the bus testbench on each. Every fault must fail the case that the script
+names for it, and the testbench must pass on the unchanged RTL first. It
+runs in CI as the ``bus-planted`` check, and on commit 9165ac8 it caught
+all 31 faults (``31 passed, 0 failed``, 216 s).
+
+Flow checks
+~~~~~~~~~~~
+
+``flow/synth.sh`` runs ``flow/constants.py`` on the synthesized netlist to
+open the clock, enable and reset lines that no ``MULT18X18D`` register
+selects. The ``constants-check`` check runs its self-test on the eleven
+netlists of ``tests/cases/constants``. Seven of them name the lines to be
+opened (or none), and four are inputs that the script must refuse: a clock
+line that does not exist, ``MULT_BYPASS`` enabled, an unknown parameter and
+an ``ALU54B``. On commit b02fa9b the self-test ended with ``11 passed, 0
+failed``. On a copy of the cases with two expectations changed (one line
+fewer for the channel netlist, a refusal for the block RAM netlist) it
+failed both and ended with ``9 passed, 2 failed``.
 
 Results
 -------
@@ -828,73 +899,22 @@ command line.
 Coverage
 --------
 
-``tb/top/coverage.sh`` builds the testbench with ``--coverage-line``, runs
-the short run and counts the lines of ``rtl/**`` that carry a coverage point,
-per unit. A line counts as covered when any of its points was hit in any
-instance. The target is 90% of the lines, and the script fails below it.
+``tb/top/coverage.sh`` builds one testbench binary with
+``--coverage-line``, runs the short, reset, clock-stop, max-hold, bus and
+search groups side by side, merges their data and counts the lines of
+``rtl/**`` that carry a coverage point, per unit. A line counts as covered
+when any of its points was hit in any instance and any group. The script
+fails when a group leaves no coverage data, or when the merged figure or any
+unit is below 90%, and it then lists the lines of each such unit that were
+never reached. A group that fails its own checks still counts towards the
+figure, and its result line is printed beside it. ``coverage.sh --report``
+merges the data of an earlier run again.
 
-The figures below come from the short run of the release run (commit
-1c4080b).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Lines
-     - Covered
-     - Percent
-   * - ``avg``
-     - 391
-     - 373
-     - 95.4
-   * - ``channel``
-     - 334
-     - 325
-     - 97.3
-   * - ``common``
-     - 15
-     - 15
-     - 100.0
-   * - ``disc``
-     - 515
-     - 510
-     - 99.0
-   * - ``eth``
-     - 956
-     - 904
-     - 94.6
-   * - ``fft``
-     - 389
-     - 372
-     - 95.6
-   * - ``ring``
-     - 148
-     - 144
-     - 97.3
-   * - ``rx``
-     - 572
-     - 508
-     - 88.8
-   * - ``sched``
-     - 290
-     - 256
-     - 88.3
-   * - ``top``
-     - 156
-     - 147
-     - 94.2
-   * - total
-     - 3,766
-     - 3,554
-     - 94.4
-
-The least-covered files are ``ssa_fft_engine.sv`` (6 of 11 lines, among
-them a constant function that runs at elaboration), ``ssa_eth_watchdog.sv``
-(75%, a lost receive clock is not part of the short run), ``ssa_sample_bridge.sv`` (84%,
-the timeout paths), ``ssa_sched.sv`` (87%, a stop with candidates in
-progress and a full spur list) and ``ssa_receiver.sv`` (88%, the retries of
-the frame and slip searches). The reset and clock-stop cases reach some of
-these lines, but coverage is measured on the short run alone.
+In the release run of commit be8cc77 the six groups covered 96.9% of 3,899
+RTL lines. The lowest units were ``rx`` at 95.0% and ``fft`` at 95.6%, and
+every unit was above 90%. The figures of each unit and file from that run
+are not kept in the repository. Coverage was not measured again on the RTL
+of the fourth release.
 
 What is not covered
 -------------------
@@ -902,9 +922,13 @@ What is not covered
 * The search runs with N = 1 and K = 2 over three candidates, so that it
   fits the short run. At that N the threshold lets through many noise peaks,
   which fills the spur list with records that are compared like any other.
-  A full spur list and a clear while records arrive are not run at the top
-  level. A candidate stopped by a fault is run by the clock-stop cases and
+  A full spur list and clears while records arrive are run in the search
+  group. A candidate stopped by a fault is run by the clock-stop cases and
   the sustained-rate run.
+* At the top level the search is stopped only far from any judgement. A
+  stop around a judgement, STOP then RUN and a stop with a retune waiting
+  are run in the scheduler testbench, with models of the control block, the
+  mailbox and the averaging tap in place of the RTL.
 * The model judges an average only once the RTL completed it, and assumes
   that its tuning is still current when the discrimination pass ends.
 * The reset cases skip most of the 10 ms PHY reset after each core reset
@@ -914,8 +938,8 @@ What is not covered
 * The access during the clock stop ends through the reset of the core half,
   which comes 0.7 us after it, so the 256-cycle timeout is not reached at
   the top level.
-* The PHY model answers no MDIO frame, so the PHY setup runs to its end
-  without a reply.
+* Only the bus group has a PHY model that answers MDIO. In the other groups
+  MDIO is pulled up, so the scan finds no PHY and the setup is skipped.
 * The front end does not change its rate to a wrong value. The receive unit
   testbench covers that case.
 * The cell models have no delays, so the LVDS skews test the receiver's

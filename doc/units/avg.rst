@@ -113,6 +113,23 @@ the SRAM in a read slot that the averaging pass leaves free, with address bit
 (``HOST_WAIT_LIMIT``) holds back the pass's next pair of read slots, so it
 always finishes.
 
+The header memory is addressed from ``header_address``, the unit's own copy
+of the bus stage's address register, and not from the stage's output. The
+copy is loaded from the command engine's address bits 6:4 and 2:0
+(``engine_header_address``) at the same edge as the stage, in every cycle in
+which the unit's host port is idle. The engine holds its address until the
+access ends, so the copy equals the stage's register when the unit leaves
+idle, and a multi-word header read or a read in the first cycle after a core
+reset gets the word it names. A copy loaded from the stage's output would
+lag the decoder's select by one cycle.
+
+The copy has no reset and is enabled by the unit's idle state. Synthesis
+merges registers with the same input, enable and reset, and the merged
+register would drive the header read logic from the stage again. The
+control block keeps its copy of the channel bits (``channel_address``) in
+the same way. With both copies the stage's address bits drive at most 34
+sinks instead of 409 (commit fde3ab7).
+
 .. list-table:: Register behaviour that the interface description leaves open
    :header-rows: 1
    :widths: 40 60
@@ -188,6 +205,11 @@ Ports
      - in, in, out
      - 1, 58, 38
      - register bus slave, one request at a time
+   * - ``engine_header_address``
+     - in
+     - 6
+     - address bits 6:4 and 2:0 from the command engine, ahead of the bus
+       stage, for the header read
    * - ``sram_*``
      - pins
      - 

@@ -304,11 +304,21 @@ Where requests meet
 Resources and timing
 --------------------
 
-Synthesis is ``synth_ecp5 -nowidelut`` of ``ssa_disc``. Placement and
-routing out of context at 120 MHz meet the target, with 140.4, 144.6 and
-141.6 MHz on static seeds 1, 2 and 4 after the registered release decision
-(static seed 3 did not converge). The run record is in the out-of-context
-runs of the discrimination unit and the scheduler.
+Synthesis is ``synth_ecp5 -nowidelut`` of ``ssa_disc``. With the command
+lines of ``flow/ooc.sh`` (static placer, 120 MHz, one thread), the unit
+after the registered step test of commit 6cb6aea routes at 143.76 MHz on
+seed 2 and 127.11 MHz on seed 4. Seed 4 gave 120.21 MHz before that
+commit, with the stop already decided at one edge. The worst path on both
+seeds now runs through the ``T x S`` multipliers of the window test, from
+``window_sums.staged`` into ``window_sums.scaled`` (6.96 ns on seed 2 and
+7.87 ns on seed 4, 4.59 ns of it logic). Seed 1 did not converge. Its
+block RAM overlap stayed at 28.6% for 24 minutes, and the run was stopped.
+Seed 3 was not run.
+
+After the registered release decision, before the fourth release, the unit
+gave 140.4, 144.6 and 141.6 MHz on static seeds 1, 2 and 4, and static seed
+3 did not converge (out-of-context runs of the discrimination unit and the
+scheduler).
 
 .. list-table::
    :header-rows: 1
@@ -319,11 +329,11 @@ runs of the discrimination unit and the scheduler.
      - Estimate
      - Where
    * - LUT4
-     - 5,426
+     - 5,449
      - 3,000
-     - 3,904 logic, 1,062 carry, 390 distributed RAM
+     - 3,909 logic, 1,150 carry, 390 distributed RAM
    * - Flip-flops
-     - 6,119
+     - 6,123
      -
      - the 13-stage pipeline and its context
    * - DP16KD
@@ -335,6 +345,10 @@ runs of the discrimination unit and the scheduler.
      - 4
      - ``T x S`` 6, ``m x n`` 2
 
+The counts are those of nextpnr after packing, for the RTL of commit
+9165ac8. After the registered release decision they were 5,426 LUT4 and
+6,119 flip-flops.
+
 The unit is above the estimates because the store alone takes the eight
 block RAMs of the estimate, the left windows need their own delay memory
 (three block RAMs, or about 1,200 LUTs as distributed RAM), the record
@@ -345,21 +359,38 @@ Verification
 ------------
 
 ``tb/unit/disc/run.sh`` builds the Verilator testbench with the model
-library and runs it in about 20 seconds. It drives the tap at the averaging
-unit's rate of 16 words in 35 cycles, with skipped slots, and compares every
-detection, every decision, every record and the channel status with the
-model's ``Discriminator``. It covers single spurs at 3 to 20 dB, a 10 dB spur
-20 bins from a 40 dB spur at W = 32 (declared), a 90 dB spur followed by a
-flat floor (the same floor as without it), equal neighbouring bins, K = 4
-with a spur drifting by one bin, overloaded, voided and cut averages, an
-epoch change and a retune during a pass, eight channels back to back with a
-slow record port, exponents 0 to 60 with more than 64 detections, a refusal
-for room, a blocked record port that makes later averages drop, random
-settings and averages, and a reset in mid-traffic with a tap word in the
-first cycle after it. Planted faults (a three-bin exclusion, a strict local
-maximum, a floor one LSB off, no epoch check, a voided average released, a
-left window one bin off, no room check, a judge that leaves the sweep early)
-each fail it.
+library and the unit's simulation assertions (``--assert``) and runs it,
+which takes about 3 seconds after the build. It drives the tap at the
+averaging unit's rate of 16 words in 35 cycles, with skipped slots, and compares every detection, every
+decision, every record and the channel status with the model's
+``Discriminator``. It covers single spurs at 3 to 20 dB, a 10 dB spur 20
+bins from a 40 dB spur at W = 32 (declared), a 90 dB spur followed by a flat
+floor (the same floor as without it), equal neighbouring bins, K = 4 with a
+spur drifting by one bin, overloaded, voided and cut averages, an epoch
+change and a retune during a pass, eight channels back to back with a slow
+record port, exponents 0 to 60 with more than 64 detections, a refusal for
+room, a blocked record port that makes later averages drop, random settings
+and averages, and a reset in mid-traffic with a tap word in the first cycle
+after it. A retune, a new tuning and a stop of a channel are placed in each
+cycle from three before to three after the resolution of its average.
+
+Two cases place a sweep against its writer. In the first the next average's
+first word cuts the pass before, in and after the cycle in which the sweep
+stands at the last bin, and the cut average must be ignored while
+the next one matches the model. In the second a new sweep starts behind its
+writer with bin 1 written 0 to 8 cycles late, before, in or after the cycle
+in which the sweep stands at it, and the average must match the model.
+
+On commit 9165ac8 the testbench passed 39 of 39 checks, with 1,725
+detections and 1,341 records compared and 71 averages judged.
+
+The stop cases take ``channel_active`` low and leave ``stop_request`` low.
+The stop edge through ``stop_request`` is run in the scheduler testbench,
+which has both units side by side (Scheduler, section Verification).
+
+Planted faults (a three-bin exclusion, a strict local maximum, a floor one
+LSB off, no epoch check, a voided average released, a left window one bin
+off, no room check, a judge that leaves the sweep early) each fail it.
 
 Known limits
 ------------

@@ -36,12 +36,6 @@ to zero and pulses ``candidate_start``. The control block sends the retune
 again itself, so no request is raised. A restart of a channel that is idle or
 waiting for its retune is ignored.
 
-Writing SEARCH_CONTROL = 0 stops the search. No entry is taken, and every
-candidate in progress is dropped at once and stays unvisited. A channel
-waiting for ``retune_accepted`` keeps its request until it is accepted and
-then goes idle. The staged channel settings of a manual RETUNE are therefore
-safe to use once SEARCH_CONTROL reads 0 in both bits.
-
 A channel never waits before a retune in the scheduler itself. The
 discrimination unit refuses an average whose records do not fit in the spur
 list, so a candidate cannot reach its K-th complete average, and thus cannot
@@ -52,6 +46,45 @@ The list is 1,024 entries of 42 bits in three block RAMs, read through their
 output registers. The visited flag and the result flags are in the entry
 itself. PROGRESS counts the visited entries of the whole list. A commit reads
 the old entry first to learn whether it was visited.
+
+Stopping the search
+~~~~~~~~~~~~~~~~~~~
+
+Writing SEARCH_CONTROL = 0 while the search runs stops it. The stop is an
+event that the scheduler and the discrimination unit decide at the same
+``clk_core`` edge. The write clears ``run`` and pulses ``stop_request`` for
+one cycle, and from then on SEARCH_CONTROL bit 0 reads 0 and no entry is
+taken. At the next edge, the stop edge, each unit loads the pulse into its
+``stopping`` register, and in the cycle that follows:
+
+* A judgement whose ``judged_valid`` rose at or before the stop edge counts
+  as usual. If it is the candidate's K-th complete average, the result is
+  written, PROGRESS counts the entry and its records are listed, although
+  all three come after the stop.
+* The discrimination unit cancels a release in that cycle and marks the
+  average it is judging as inactive, so a judgement due after the stop edge
+  releases nothing and leaves its peak table as it was.
+* Every other candidate is dropped. Its entry stays unvisited and not held,
+  and it is taken again when the search runs again.
+* ``retune_request`` is held low, and a channel still waiting for
+  ``retune_accepted`` goes idle. A request that the control block has not
+  accepted by the stop edge is therefore withdrawn. A retune accepted by
+  then is carried out, but the channel no longer holds a candidate, so none
+  of its averages counts.
+
+A judgement whose ``judged_valid`` rose at the stop edge itself reaches the
+scheduler in the cycle in which ``stopping`` is high. The stop branch of an
+active channel therefore still counts it before the channel goes idle.
+
+The discrimination unit counts an average only for the tuning issued for
+the candidate that its channel holds at the release. Each take issues a new
+tuning number, so an average begun before a stop is never judged for a
+candidate taken after it, also when RUN is written again before that
+average's sweep has ended. Writing 0 while the search is stopped, and
+writing 1 while it runs, pulses nothing. SEARCH_CONTROL bit 1 reads 1 while
+any channel is not idle, which after a stop means only while a finished
+candidate's result is still being written. Once both bits read 0, no channel
+holds a candidate, and the averages of a manual RETUNE are never judged.
 
 Spur list
 ~~~~~~~~~
@@ -83,7 +116,8 @@ end with a bus error.
      - SEARCH_CONTROL
      - RW
      - write bit 0: 1 runs the search, 0 stops it (other bits must be
-       zero); read bit 0 running, bit 1 a channel holds a candidate
+       zero); read bit 0 running, bit 1 a channel holds a candidate or is
+       writing a finished candidate's result
    * - 0x01
      - SPUR_COUNT
      - R
@@ -205,7 +239,7 @@ Ports
    * - ``retune_request``
      - out
      - 8
-     - level, held until ``retune_accepted``
+     - level, held until ``retune_accepted`` or withdrawn by a stop
    * - ``retune_settings``, ``retune_averages``
      - out
      - 8 x 48, 8 x 11
@@ -234,6 +268,11 @@ Ports
      - out, in
      - 10, record
      - the spur list side of the record port
+   * - ``stop_request``
+     - out
+     - 1
+     - pulse in the cycle after a stop is decoded, to the discrimination
+       unit
    * - ``search_running``, ``channel_busy``
      - out
      - 1, 8
@@ -278,15 +317,31 @@ next round.
    * - A read of the spur list while records are added
      - Records below SPUR_COUNT are complete and never change until a
        clear.
+   * - A stop whose edge falls around the release of a candidate's last
+       judgement
+     - A judgement released at or before the stop edge finishes the
+       candidate, and one due after it releases nothing. The entry, PROGRESS
+       and the spur list agree for a stop in any cycle.
+   * - A stop while a channel waits for ``retune_accepted``
+     - The request is withdrawn and the channel goes idle. A retune that the
+       control block accepted at the stop edge itself is carried out, and
+       its averages are not counted.
+   * - RUN written before an average begun before the stop has been judged
+     - The average carries a tuning that no candidate holds, so it releases
+       nothing.
    * - A bus request in the first cycle after reset
      - It is taken in the next cycle.
 
 Resources and timing
 --------------------
 
-Synthesis is ``synth_ecp5 -nowidelut`` of ``ssa_sched``. Placement and
-routing out of context at 120 MHz meet the target on both seeds, with 133.1
-and 135.4 MHz on the static placer.
+Synthesis is ``synth_ecp5 -nowidelut`` of ``ssa_sched``. With the command
+lines of ``flow/ooc.sh`` (static placer, 120 MHz, one thread), the RTL of
+commit 9165ac8 routes at 131.65 MHz on seed 1 and 126.52 MHz on seed 2. The
+worst path on seed 2 runs from ``host_address`` through the list's read
+address and the host state into ``bus_response`` (7.90 ns, 2.38 ns of
+logic), and on seed 1 from ``candidate_start`` into ``sample_written``
+(7.60 ns).
 
 .. list-table::
    :header-rows: 1
@@ -297,11 +352,11 @@ and 135.4 MHz on the static placer.
      - Estimate
      - Where
    * - LUT4
-     - 2,008
+     - 2,058
      - 1,800
-     - 1,808 logic, 200 carry
+     - 1,848 logic, 210 carry
    * - Flip-flops
-     - 1,940
+     - 2,058
      -
      - eight channels' candidates and settings
    * - DP16KD
@@ -313,6 +368,12 @@ and 135.4 MHz on the static placer.
      - 0
      -
 
+The figures are those of nextpnr after packing. The unit's first
+out-of-context run gave 133.1 and 135.4 MHz, 2,008 LUT4 and 1,940
+flip-flops (out-of-context runs of the discrimination unit and the
+scheduler). No run between that one and commit 9165ac8 is recorded, so the
+lower figure on seed 2 is not traced to one change.
+
 The spur list needs six block RAMs for 512 records of 196 bits, which the
 estimate did not count.
 
@@ -320,23 +381,78 @@ Verification
 ------------
 
 ``tb/unit/sched/run.sh`` builds a Verilator testbench with the scheduler and
-the discrimination unit side by side and runs it in about 25 seconds. Models
-of the host, the control block (accepting retunes after random delays with
-new tuning numbers) and the averaging tap drive it. It covers reset values,
-refused writes and unmapped addresses, commits read back, eight channels over
-40 entries with K = 2 (each entry taken once, in list order, with its
-settings, finished after two complete averages, flags and PROGRESS written,
-records read back word for word), a restart after a fault, random commits
-during a search (no retune mixes two commits, the last commit of every entry
-is searched), a one-entry list scanned every cycle, a commit between the read
-of an entry and its take, the spur list full (channels wait, 512 whole
-records, a clear releases every waiting record), the room check at its
-boundary (three records never go into two places), and a reset in
-mid-traffic with an access in the first cycle after it. Planted faults (one
-average too many, a commit over a held entry not noticed, a sample written
-since its read taken, a restart that keeps the count, an overstated room,
-swapped fields of record word 4, a scan reading an entry while it is written)
-each fail it.
+the discrimination unit side by side, with their simulation assertions
+(``--assert``), and runs it in about 20 seconds after the build. Models of
+the host, the control block (accepting retunes after random delays with new
+tuning numbers), the retune mailbox and the averaging tap drive it. The run fails when an assertion
+fires. Arguments after the script go to the testbench: ``--list`` prints
+the case names, and ``--only a,b`` runs the named cases together with the
+cases that they build on. Such a set-up case adds one failed check when any
+of its own checks fails, and nothing otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - What it checks
+   * - ``registers``, ``commits``
+     - reset values, refused writes and unmapped addresses, settings and
+       commits read back
+   * - ``search``
+     - eight channels over 40 entries with K = 2: each entry taken once, in
+       list order, with its settings, finished after two complete averages,
+       flags and PROGRESS written, records read back word for word
+   * - ``restart``
+     - a restart after a fault keeps the candidate, raises no request and
+       needs K averages again
+   * - ``commit-race``, ``one-entry``, ``commit-at-take``
+     - random commits during a search (no retune mixes two commits, the last
+       commit of every entry is searched), a one-entry list scanned every
+       cycle, and a commit between the read of an entry and its take
+   * - ``full-list``, ``room-boundary``
+     - the spur list full (channels wait, 512 whole records, a clear
+       releases every waiting record) and the room check at its boundary
+   * - ``reset``
+     - a reset in mid-traffic with an access in the first cycle after it
+   * - ``word2``
+     - word 2 read in every cycle from 12 before to 12 after a result write
+   * - ``stop``
+     - a stop written in each cycle from 10 before to 6 after a candidate's
+       last judgement, the entry either unvisited and not held or visited
+       with its result
+   * - ``stop-sweep``
+     - with K = 1 and K = 3, the stop edge in every cycle from 8 before to 8
+       after the edge that raises ``judged_valid`` for the last judgement.
+       The entry must read visited with its spur, PROGRESS 1 and its record
+       listed when the stop edge is at or after that edge, and unvisited, not
+       held, PROGRESS 0 and no record when it is before.
+   * - ``stop-then-run``
+     - with K = 1 and K = 3, the stop edge at 14 points of the pass and the
+       judgement of a candidate's last average (from 300 cycles before its
+       first tap word to 300 cycles after ``judged_valid``), and RUN 1 and
+       2,001 cycles after it. Every entry must end visited once under its
+       own tuning. RUN written while the search runs must pulse no stop.
+   * - ``stop-retune-waiting``
+     - with K = 1 and K = 3, a stop while an accepted retune waits in the
+       mailbox, then RUN, written before the waiting tuning is delivered or
+       with the new retune held until the waiting tuning's averages are
+       judged. No average of the waiting tuning may
+       count, and the entry must finish under a later tuning. A request not
+       accepted by the stop edge must be withdrawn, and the entry taken again.
+
+The testbench passed 35 of 35 checks on commit 9165ac8, with no assertion
+fired.
+
+Planted faults (one average too many, a commit over a held entry not
+noticed, a sample written since its read taken, a restart that keeps the
+count, an overstated room, swapped fields of record word 4, a scan reading
+an entry while it is written) each fail it. Rows 12 and 13 of the
+planted-bug table run the word 2 and stop cases with ``--only``. Row 12
+inverts the held flag of word 2 and fails 11 of 14 checks. Row 13 takes the
+stop pulse from bit 1 of the written value, so a RUN written while the
+search runs stops it, and it fails the two checks of RUN written while
+running and no other.
 
 Known limits
 ------------
@@ -346,3 +462,5 @@ Known limits
   CANDIDATE_COUNT.
 * There is no command to clear every visited flag. You commit the entries
   again to search them again.
+* The stop cases run against models of the control block and the mailbox.
+  At the top level the search is stopped only far from any judgement.
