@@ -56,6 +56,11 @@ Each check was seen to fail once on a bad input, as the last column says.
        stops``)
      - twelve planted faults, among them the stop placed after the retune's
        acknowledge (``TOP_PLANT``, see the verification document)
+   * - ``top-traces``, ``top-bus``, ``top-search``
+     - the max-hold, register bus and search groups of the top-level
+       testbench (``tb/top/run.sh traces``, ``bus`` and ``search``)
+     - faults planted by ``tb/top/plants.sh`` and ``TOP_PLANT`` (see the
+       verification document)
    * - ``build``
      - synthesis of the whole design, ``nextpnr-ecp5 --pack-only`` with the
        frozen LPF, and the I/O register check with the device table of the
@@ -88,6 +93,16 @@ Each check was seen to fail once on a bad input, as the last column says.
      - a capture clock delayed through eight LUTs at the far left of the die
        (nextpnr reports the hold violation and exits with status 1), and the
        script fails when ``HOLD_DEMO_OPTIONS=--timing-allow-fail`` is set
+   * - ``ring-paths-check``
+     - ``flow/ring_paths.py --self-test tests/cases/ring_paths``
+     - a report without the detailed section, a truncated report, and a
+       routed netlist without the ring or without its decision registers
+   * - ``constants-check``
+     - ``flow/constants.py --self-test tests/cases/constants``: eleven small
+       netlists, each with the multiplier pins that the constants pass must
+       open, none, or a refusal
+     - an unknown multiplier setting, an ALU54B and a bypassed multiplier
+       must be refused, and a pin in use must be kept
    * - ``planted``
      - the planted-bug table in ``tests/cases/planted_bugs.tsv``: each row's
        check must pass on the design as it is and fail with the row's fault

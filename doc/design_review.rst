@@ -350,3 +350,52 @@ the RTL was written.
        an access queued during the link poll. Top-level bus group: PHY
        discovery, a posted MDIO read during the link poll, a board reset
        with no PHY
+
+Fourth release
+--------------
+
+The fourth release makes the stop an event decided at one edge, finishes the
+checks that the third release left undone and takes load off the region
+overlap where the router spent its tail. The cases below were found in its
+plan, against the requirements and the third release's documents, before the
+RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The stop is taken as a level. With N = 1 and K = 1, channel 2 holds
+       candidate 17 at tuning 5 and its judgement is due about 15,500
+       cycles into the pass. The host writes STOP at 5,000 and RUN at
+       7,000. If the level has cleared when the judgement is due, it is
+       released, its records reach the spur list, and the scheduler either
+       marks the candidate that channel 2 now holds as visited or keeps
+       records for a candidate shown unvisited. A retune waiting in the
+       mailbox at the stop fails the same way.
+     - high
+     - The stop is an event, decided by the scheduler and the
+       discrimination unit at the same edge (specification, section
+       Scheduler). At that edge every channel's candidate is finished or
+       dropped, so a channel holds no candidate until it takes one with a
+       new tuning number, and a judgement counts only for the tuning
+       issued for the candidate its channel holds at the release.
+     - COVERED_Q1
+   * - Q2
+     - The averaging unit's copy of the header read address is loaded from
+       the bus stage's output. The decoder selects the unit in the cycle
+       that output shows a new request, while the copy still holds the
+       previous address, so each word of a multi-word header read returns
+       the word before it, and the first word after a core reset returns
+       the copy's reset value.
+     - medium
+     - The stage's address register is duplicated instead. Both copies are
+       loaded from the command engine at the same edge, and the copy for
+       the headers is placed in the averaging unit. The copy has no reset,
+       so synthesis cannot merge it with the stage's register.
+     - COVERED_Q2

@@ -223,6 +223,13 @@ Ports
      - in
      - 8
      - the channel has a candidate whose averages count
+   * - ``stop_request``
+     - in
+     - 1
+     - pulse from the scheduler in the cycle after a stop is decoded. It is
+       registered here at the same edge as in the scheduler, the stop edge,
+       and cancels a release in the cycle after that edge and every
+       judgement in progress
    * - ``repeats``, ``threshold``, ``window``, ``guard``, ``search_low``,
        ``search_high``
      - in
