@@ -385,7 +385,12 @@ RTL was written.
        dropped, so a channel holds no candidate until it takes one with a
        new tuning number, and a judgement counts only for the tuning
        issued for the candidate its channel holds at the release.
-     - COVERED_Q1
+     - Scheduler unit testbench: a stop edge in every cycle from 8 before to
+       8 after the release of a last judgement with K = 1 and K = 3
+       (stop-sweep), STOP then RUN at 14 points of a pass with K = 1 and
+       K = 3 (stop-then-run), and a retune waiting in the mailbox at the
+       stop (stop-retune-waiting), each checking word 2, PROGRESS and the
+       spur list. Planted-bug rows 12 and 13
    * - Q2
      - The averaging unit's copy of the header read address is loaded from
        the bus stage's output. The decoder selects the unit in the cycle
@@ -398,4 +403,8 @@ RTL was written.
        loaded from the command engine at the same edge, and the copy for
        the headers is placed in the averaging unit. The copy has no reset,
        so synthesis cannot merge it with the stage's register.
-     - COVERED_Q2
+     - Top-level bus group: words 1 to 6 of a held header, all different,
+       read in one READ and one by one, compared with the model. Reset
+       group: a header read in the first ``clk_core`` cycle after a core
+       reset. Synthesis of commit fde3ab7: the stage's address bits drive
+       at most 34 sinks
