@@ -68,10 +68,11 @@ module ssa_channel_filter #(
 
     assign final_product = count == COUNT_BITS'(PRODUCTS - 1);
 
+    // An idle filter holds its count at zero, so a start needs no term here.
     always_comb begin
         count_next = count;
-        if (clear | start) count_next = '0;
-        else if (busy)     count_next = final_product ? '0 : count + 1'b1;
+        if (clear)     count_next = '0;
+        else if (busy) count_next = final_product ? '0 : count + 1'b1;
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -105,6 +106,7 @@ module ssa_channel_filter #(
 `ifndef SYNTHESIS
     always @(posedge clk) begin
         if (start && !clear) assert (!busy) else $error("filter run started while busy");
+        if (!busy) assert (count == '0) else $error("idle filter with a count");
     end
 `endif
 
@@ -130,8 +132,10 @@ module ssa_channel_filter #(
         else     tap <= tap_next;
     end
 
+    // Read at the write position while idle, which is where a run starts
+    // with tap 0, so the start decision stays out of the subtraction.
     always_ff @(posedge clk) begin
-        address <= (start ? position : run_newest) - DEPTH_BITS'(tap_next);
+        address <= busy ? run_newest - DEPTH_BITS'(tap_next) : position;
     end
 
     assign outside = 32'(tap) >= 32'(run_limit);

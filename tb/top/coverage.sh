@@ -63,11 +63,12 @@ fi
 # check that every group left its data, and report its result
 missing=()
 infos=()
+failing=()
 for group in "${groups[@]}"; do
     result=$(grep -oE '^[0-9]+ passed, [0-9]+ failed$' "$out/run_$group.log" 2>/dev/null | tail -1)
     status=$(cat "$out/status_$group" 2>/dev/null || echo missing)
     verdict=pass
-    [ "$status" = 0 ] || verdict=FAIL
+    [ "$status" = 0 ] || { verdict=FAIL; failing+=("$group"); }
     echo "coverage: group $group: $verdict, status $status, ${result:-no result line}"
     if [ ! -s "$out/coverage_$group.dat" ]; then
         echo "coverage: group $group: no coverage data in $out/coverage_$group.dat"
@@ -195,6 +196,10 @@ if [ ${#missing[@]} -gt 0 ]; then
 fi
 if [ "$verdict" -ne 0 ]; then
     echo "coverage: FAIL, below the target"
+    exit 1
+fi
+if [ ${#failing[@]} -gt 0 ]; then
+    echo "coverage: FAIL, group ${failing[*]} failed its own checks"
     exit 1
 fi
 echo "coverage: pass, every group merged and every unit at or above ${target}%"
