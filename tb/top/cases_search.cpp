@@ -1,5 +1,7 @@
 // Top-level search cases
 
+#include <set>
+
 #include "bench.h"
 
 namespace ssa::tb::top {
@@ -103,6 +105,44 @@ struct Aim {
     bool dropped = false;     // its candidate was dropped by a stop
 };
 
+// a judgement as released, with the tap stream of its average
+struct Release {
+    uint64_t cycle = 0;
+    int channel = 0;
+    int candidate = -1;
+    uint8_t tuning = 0;
+    bool complete = false;
+    bool counted = false;     // by the model
+    size_t records = 0;       // released by the model
+    uint64_t tap_start = 0;
+    uint64_t tap_end = 0;
+};
+
+// a stop aimed at the release of a candidate's last judgement, and the
+// search run again inside a later average's sweep
+struct StopRound {
+    int wanted = 0;           // stop edge less the release
+    bool planned = false;
+    int channel = -1;
+    int entry = -1;
+    uint8_t tuning = 0;
+    uint64_t predicted = 0;   // release edge
+    uint64_t decode = 0;      // the scheduler's ready for the stop
+    bool write_error = false;
+    bool seen = false;
+    Release release;
+    uint32_t progress_before = 0, count_before = 0;
+    uint32_t control = 0, word2 = 0, progress = 0, count = 0;
+    bool reads_good = false;
+    size_t model_list = 0;
+    int sweep_channel = -1;   // the average in its sweep at the RUN
+    uint8_t sweep_tuning = 0;
+    uint64_t run_decode = 0;
+
+    uint64_t stop_edge() const { return decode + 2; }
+    int offset() const { return int(int64_t(stop_edge()) - int64_t(release.cycle)); }
+};
+
 // The model of the discrimination unit's channel state and the spur list,
 // moved on by the events that the monitor sees, cycle by cycle.
 class SearchModel {
@@ -115,6 +155,7 @@ public:
         model::RetuneSettings tuning;
         model::Discriminator discriminator;
         int counted = 0;
+        int repeats = 1;
         bool waiting = false;
         bool found = false;
         std::deque<std::tuple<uint8_t, uint64_t>> completed;
@@ -128,6 +169,16 @@ public:
         uint64_t cycle = 0;
     };
 
+    // the average of the newest judgement and what the model made of it
+    struct Judged {
+        int channel = 0;
+        int candidate = -1;
+        uint8_t tuning = 0;
+        uint64_t first_index = 0;
+        bool counted = false;
+        size_t records = 0;
+    };
+
     void take(int channel, const model::RetuneSettings& tuning, int candidate, uint64_t cycle) {
         Channel& c = channels_[channel];
         c.active = candidate >= 0 && running_;
@@ -135,6 +186,7 @@ public:
         c.tuning = tuning;
         c.discriminator.reset(settings_, tuning, channel);
         c.counted = 0;
+        c.repeats = settings_.repeats;
         c.waiting = false;
         c.found = false;
         c.completed.clear();
@@ -151,10 +203,15 @@ public:
     bool judge(int channel, uint64_t cycle, bool* known) {
         Channel& c = channels_[channel];
         *known = !c.completed.empty();
+        judged_ = Judged{};
+        judged_.channel = channel;
         if (c.completed.empty()) return false;
         const auto [tuning, first] = c.completed.front();
         c.completed.pop_front();
-        if (!c.active || tuning != c.tuning.tuning || c.counted >= settings_.repeats) return false;
+        judged_.candidate = c.active ? c.candidate : -1;
+        judged_.tuning = tuning;
+        judged_.first_index = first;
+        if (!c.active || tuning != c.tuning.tuning || c.counted >= c.repeats) return false;
         const ssa::tb::ExpectedAverage* x = bench_.scoreboard().find(channel, tuning, first);
         if (!x) {
             bench_.check(false, text("search model: channel %d average of tuning %u from index %llu has no model "
@@ -183,7 +240,9 @@ public:
             queue_.push_back(r);
         }
         released_ += int(records.size());
-        if (c.counted == settings_.repeats) {
+        judged_.counted = true;
+        judged_.records = records.size();
+        if (c.counted == c.repeats) {
             results_.push_back({c.candidate, channel, c.found, c.discriminator.overloaded(), cycle});
             held_.erase(c.candidate);
             c.active = false;
@@ -206,11 +265,23 @@ public:
 
     void clear() { list_.clear(); }
 
-    // A stop drops every candidate in progress at once. Its entry stays
-    // unvisited, and later averages of its channel count for nothing.
-    void set_running(bool running) {
-        running_ = running;
-        if (running) return;
+    // Take no entry from the decode of a stop, and drop every candidate in
+    // progress at its stop edge, two edges later. A judgement released before
+    // that edge still counts. A dropped entry stays unvisited, and later
+    // averages of its channel count for nothing.
+    void stop(uint64_t edge) {
+        running_ = false;
+        stop_edge_ = edge;
+    }
+
+    void run() {
+        running_ = true;
+        stop_edge_ = 0;
+    }
+
+    void edge(uint64_t cycle) {
+        if (!stop_edge_ || cycle < stop_edge_) return;
+        stop_edge_ = 0;
         for (auto& c : channels_) {
             if (c.active) dropped_.push_back(c.candidate);
             c.active = false;
@@ -219,7 +290,10 @@ public:
         held_.clear();
     }
 
+    void set_repeats(int repeats) { settings_.repeats = repeats; }
+
     bool running() const { return running_; }
+    const Judged& last_judged() const { return judged_; }
     const std::vector<int>& dropped() const { return dropped_; }
     int room() const { return kListRecords - int(list_.size()) - int(queue_.size()); }
     const std::vector<ListRecord>& list() const { return list_; }
@@ -246,6 +320,8 @@ private:
     Bench& bench_;
     model::DiscriminationSettings settings_;
     bool running_ = false;
+    uint64_t stop_edge_ = 0;
+    Judged judged_;
     std::array<Channel, 8> channels_;
     std::deque<ListRecord> queue_;
     std::vector<ListRecord> list_;
@@ -305,14 +381,30 @@ public:
     int aim_shift = planted("search_aim") ? 40 : 0;
     std::vector<Aim> aims;
     std::array<uint64_t, 8> last_tap_end{};
+    std::array<uint64_t, 8> last_tap_start{};
     std::array<bool, 8> tap_end_fresh{};
     std::array<uint8_t, 8> last_tap_tuning{};
+
+    // releases, the tap stream in progress, and a stop aimed at a release
+    std::vector<Release> releases;
+    bool tap_open = false;
+    uint64_t tap_open_cycle = 0;
+    int tap_open_channel = -1;
+    uint8_t tap_open_tuning = 0;
+    uint64_t frames_read = 0;     // frames the FFT read to their end
+    uint64_t last_read_cycle = 0;
+    int last_read_channel = -1;
+    std::array<uint64_t, 8> channel_reads{};
+    int release_delay = -1;       // tap_last to judged_valid
+    int write_delay = -1;         // placement to the scheduler's ready
+    StopRound* stop_round = nullptr;
 
     bool forced_busy() const { return active_.has_value() || !plans.empty(); }
 
 private:
     void sample_side(const Root* r);
     void core_edge(Root* r);
+    void aim_stop(int channel);
 
     Bench& bench_;
     SearchModel& model_;
@@ -325,6 +417,7 @@ private:
     uint32_t sched_data_ = 0;
     std::optional<Forced> active_;
     std::array<bool, 8> retune_level_{};
+    uint8_t frames_reading_ = 0;
     int tap_channel_ = -1;
     uint8_t tap_tuning_ = 0;
     uint64_t tap_first_index_ = 0;
@@ -414,6 +507,7 @@ void Monitor::sample_side(const Root* r) {
 
 void Monitor::core_edge(Root* r) {
     ++cycle;
+    model_.edge(cycle);
 
     // completed averages and the tag of the tap stream before them
     if (r->ssa_top__DOT__tap_valid && r->ssa_top__DOT__tap_first) {
@@ -421,12 +515,31 @@ void Monitor::core_edge(Root* r) {
         tap_first_index_ = bits(w, 26, 48);
         tap_tuning_ = uint8_t(bits(w, 74, 8));
         tap_channel_ = int(bits(w, 82, 3));
+        tap_open = true;
+        tap_open_cycle = cycle;
+        tap_open_channel = tap_channel_;
+        tap_open_tuning = tap_tuning_;
     }
     if (r->ssa_top__DOT__tap_valid && r->ssa_top__DOT__tap_last && tap_channel_ >= 0) {
         last_tap_end[tap_channel_] = cycle;
+        last_tap_start[tap_channel_] = tap_open_cycle;
         last_tap_tuning[tap_channel_] = tap_tuning_;
         tap_end_fresh[tap_channel_] = true;
+        tap_open = false;
+        aim_stop(tap_channel_);
     }
+    // Count a frame as read when its ring releases it after read enables, not
+    // when the reader drops a frame of an old tuning unread.
+    const uint8_t released = r->ssa_top__DOT__ring_release & (frames_reading_ | r->ssa_top__DOT__ring_read_enable);
+    frames_reading_ |= r->ssa_top__DOT__ring_read_enable;
+    if (released) {
+        ++frames_read;
+        last_read_cycle = cycle;
+        last_read_channel = __builtin_ctz(released);
+        ++channel_reads[size_t(last_read_channel)];
+    }
+    frames_reading_ &= uint8_t(~r->ssa_top__DOT__ring_release);
+
     if (r->ssa_top__DOT__average_done && r->ssa_top__DOT__average_channel == tap_channel_) {
         model_.completed(tap_channel_, tap_tuning_, tap_first_index_);
         completions.emplace_back(cycle, tap_channel_, tap_tuning_);
@@ -457,7 +570,8 @@ void Monitor::core_edge(Root* r) {
                              sched_address_ == kSchedulerBase + kSearchControl;
     if (controlling) {
         controls.emplace_back(cycle, sched_data_);
-        model_.set_running(sched_data_ & 1);
+        if (sched_data_ & 1) model_.run();
+        else if (model_.running()) model_.stop(cycle + 2);
         for (Aim& a : aims) a.dropped |= !(sched_data_ & 1) && !a.write;
     }
 
@@ -470,6 +584,23 @@ void Monitor::core_edge(Root* r) {
         if (complete) ++judged_complete;
         else ++judged_refused;
         judgements.emplace_back(cycle, channel, complete);
+        const SearchModel::Judged& j = model_.last_judged();
+        Release release;
+        release.cycle = cycle;
+        release.channel = channel;
+        release.candidate = j.candidate;
+        release.tuning = j.tuning;
+        release.complete = complete;
+        release.counted = counted;
+        release.records = j.records;
+        release.tap_start = last_tap_start[channel];
+        release.tap_end = last_tap_end[channel];
+        releases.push_back(release);
+        if (stop_round && stop_round->planned && !stop_round->seen && channel == stop_round->channel &&
+            j.tuning == stop_round->tuning) {
+            stop_round->seen = true;
+            stop_round->release = release;
+        }
         if (complete != counted) {
             judged_mismatch.push_back(cycle);
             bench_.say("judgement of channel %d: RTL %s, model %s", channel, complete ? "counted" : "not counted",
@@ -538,6 +669,30 @@ void Monitor::core_edge(Root* r) {
     }
 }
 
+// Plan the stop of an armed round at the end of the tap stream of a
+// candidate's last average, from the measured delay to its release.
+void Monitor::aim_stop(int channel) {
+    if (!stop_round || stop_round->planned || release_delay < 0 || write_delay < 0) return;
+    const auto& c = model_.channel(channel);
+    if (!c.active || c.candidate < 0 || tap_tuning_ != c.tuning.tuning || c.counted + 1 != c.repeats) return;
+    StopRound& s = *stop_round;
+    s.planned = true;
+    s.channel = channel;
+    s.entry = c.candidate;
+    s.tuning = tap_tuning_;
+    s.predicted = cycle + uint64_t(release_delay);
+    Forced f;
+    f.place = uint64_t(int64_t(s.predicted) + s.wanted - 2 - write_delay + aim_shift);
+    f.address = kSchedulerBase + kSearchControl;
+    f.write = true;
+    f.data = 0;
+    f.done = [&s](Forced& done) {
+        s.decode = done.ready;
+        s.write_error = done.error;
+    };
+    plans.push_back(f);
+}
+
 // Wait with the host idle, so that the monitor may force accesses.
 bool wait_quiet(Bench& bench, Monitor& monitor, const std::function<bool()>& done, double limit,
                 const std::string& what) {
@@ -563,7 +718,8 @@ Forced force_now(Bench& bench, Monitor& monitor, uint32_t address, bool write, u
 }
 
 // Read the spur list through the host and compare it with the model's.
-void compare_list(Bench& bench, const SearchModel& model, const std::string& what) {
+void compare_list(Bench& bench, const SearchModel& model, const std::string& what,
+                  std::vector<uint32_t>* list_words = nullptr) {
     uint32_t status = 0;
     const uint32_t count = bench.read_one(kSchedulerBase + kSpurCount, &status);
     const auto& expected = model.list();
@@ -577,6 +733,7 @@ void compare_list(Bench& bench, const SearchModel& model, const std::string& wha
     for (uint32_t start = 0; start < readable; start += 32) {
         const uint16_t records = uint16_t(std::min<uint32_t>(32, readable - start));
         const auto words = bench.read(kSpurList + 8 * start, uint16_t(8 * records), &status);
+        if (list_words) list_words->insert(list_words->end(), words.begin(), words.end());
         for (uint32_t k = 0; k < records; ++k) {
             const uint32_t index = start + k;
             bool same = status == 0 && words.size() == 8u * records && index < expected.size();
@@ -672,6 +829,437 @@ void training_case(Bench& bench, Monitor& monitor) {
                        "give");
     const uint32_t locks = bench.read_one(kReceiverBase + 0x001, &status);
     bench.check(status == 0 && (locks & 0xFFFF) == 1, name + ": LOCKS shows one lock declared and none lost");
+}
+
+// model flags of an entry since a result
+uint32_t result_flags(const SearchModel& search, int entry, size_t from) {
+    uint32_t flags = 0;
+    for (size_t k = from; k < search.results().size(); ++k) {
+        const auto& r = search.results()[k];
+        if (r.candidate == entry) flags = 1u | uint32_t(r.found) << 1 | uint32_t(r.overloaded) << 2;
+    }
+    return flags;
+}
+
+bool finished_since(const SearchModel& search, int entry, size_t from) {
+    return result_flags(search, entry, from) != 0;
+}
+
+// Once a run has finished, check every entry of it written once with the
+// model's flags, the rest of the list as it was, and PROGRESS against the
+// visited entries that word 2 shows.
+void check_finished_run(Bench& bench, Monitor& monitor, const SearchModel& search, const std::string& name,
+                        int first, int last, size_t writes_from, size_t results_from) {
+    const int listed = 24;   // CANDIDATE_COUNT since the search ran again
+    std::map<int, int> written;
+    for (size_t k = writes_from; k < monitor.writes.size(); ++k) ++written[monitor.writes[k].second];
+    int writes_wrong = 0;
+    for (const auto& [entry, n] : written) writes_wrong += entry < first || entry > last || n != 1;
+    for (int k = first; k <= last; ++k) writes_wrong += written.count(k) == 0;
+    bench.check(writes_wrong == 0, name + ": one result write for each of entries " + std::to_string(first) +
+                                       " to " + std::to_string(last) + " and none for another entry (" +
+                                       std::to_string(writes_wrong) + " wrong)");
+
+    int flags_wrong = 0, visited = 0, held = 0;
+    for (int k = 0; k < kCandidates; ++k) {
+        const uint32_t flags = word2(bench, k);
+        const bool in_run = k >= first && k <= last;
+        const uint32_t want = in_run ? result_flags(search, k, results_from) : k < listed ? 1u : 0u;
+        const uint32_t mask = in_run ? 0xFu : 0x9u;
+        if ((flags & mask) != want) {
+            ++flags_wrong;
+            bench.say("%s: entry %d word 2 0x%02x, model 0x%02x", name.c_str(), k, flags, want);
+        }
+        visited += flags != 0xFFFFFFFF && (flags & 1);
+        held += flags != 0xFFFFFFFF && (flags & 8);
+    }
+    uint32_t status = 0;
+    const uint32_t progress = bench.read_one(kSchedulerBase + kProgress, &status);
+    const bool progress_read = status == 0;
+    const uint32_t control = bench.read_one(kSchedulerBase + kSearchControl, &status);
+    bench.check(flags_wrong == 0 && held == 0,
+                name + ": word 2 of every entry as the model's, none held (" + std::to_string(flags_wrong) +
+                    " wrong)");
+    bench.check(progress_read && status == 0 && progress == uint32_t(visited) && visited == listed && control == 1,
+                text("%s: PROGRESS %u equals the %d entries that word 2 shows visited, SEARCH_CONTROL 0x%x",
+                     name.c_str(), progress, visited, control));
+}
+
+// Count the records of a list read through the host that carry one of the
+// given channel and tuning pairs.
+int records_of(const std::vector<uint32_t>& words, const std::set<std::pair<int, int>>& tunings) {
+    int n = 0;
+    for (size_t k = 0; k + 8 <= words.size(); k += 8) {
+        n += tunings.count({int(words[k] & 0xF), int(words[k] >> 8 & 0xFF)}) != 0;
+    }
+    return n;
+}
+
+// an average followed past a RUN: its channel and tuning, and whether its
+// tap stream began after the RUN or was running at it
+struct Followed {
+    uint64_t run = 0;
+    int channel = 0;
+    uint8_t tuning = 0;
+    bool tap_after = false;
+};
+
+// Check that the averages of the tunings held at a stop, released after the
+// RUN that followed it, counted for nothing, among them the followed ones.
+void check_old_averages(Bench& bench, const Monitor& monitor, const std::string& name, size_t releases_from,
+                        const std::vector<std::pair<uint64_t, std::set<std::pair<int, int>>>>& runs,
+                        const std::vector<Followed>& sweeps) {
+    int late = 0, counted = 0, sweeps_seen = 0;
+    for (size_t k = releases_from; k < monitor.releases.size(); ++k) {
+        const Release& r = monitor.releases[k];
+        for (const auto& [run, tunings] : runs) {
+            if (r.cycle <= run || !tunings.count({r.channel, int(r.tuning)})) continue;
+            ++late;
+            counted += r.complete || r.counted;
+        }
+        for (const Followed& f : sweeps) {
+            const bool placed = f.tap_after ? r.tap_start > f.run : r.tap_start < f.run && r.tap_end > f.run;
+            sweeps_seen += r.channel == f.channel && r.tuning == f.tuning && r.cycle > f.run && placed;
+        }
+    }
+    int after = 0;
+    for (const Followed& f : sweeps) after += f.tap_after;
+    bench.check(sweeps_seen == int(sweeps.size()) && late >= int(runs.size()) && counted == 0,
+                text("%s: %d averages of a tuning held at a stop released after the RUN, %d counted, %d of the %zu "
+                     "followed averages released as placed (%zu with the RUN inside the tap stream, %d before it)",
+                     name.c_str(), late, counted, sweeps_seen, sweeps.size(), sweeps.size() - size_t(after), after));
+}
+
+std::set<std::pair<int, int>> held_tunings(const SearchModel& search) {
+    std::set<std::pair<int, int>> tunings;
+    for (int c = 0; c < 8; ++c) tunings.insert({c, int(search.channel(c).tuning.tuning)});
+    return tunings;
+}
+
+// Stops aimed before, at and after the release of a candidate's last
+// judgement, each followed by a RUN inside a sweep, then the run finished.
+void stop_release_case(Bench& bench, Monitor& monitor, SearchModel& search) {
+    const std::string name = "stop at a last judgement, K = 1";
+    bench.say("phase: stops around the release of a candidate's last judgement, K = 1");
+    const size_t mismatches_before = monitor.judged_mismatch.size();
+
+    // Excuse the averages of a channel retuned soon after they complete.
+    // Every RUN below retunes channels whose last frames have not reached the
+    // averaging unit yet, and frames of an old tuning are dropped there.
+    bench.scoreboard().excuse_retuned(1.5 * kMs);
+
+    // release delay from earlier judgements
+    std::map<int, int> delays;
+    for (const Release& r : monitor.releases) {
+        if (r.complete && r.records > 0 && r.tap_end > 0 && r.cycle > r.tap_end) ++delays[int(r.cycle - r.tap_end)];
+    }
+    int samples = 0, most = 0;
+    for (const auto& [delay, n] : delays) {
+        samples += n;
+        if (n > most) {
+            most = n;
+            monitor.release_delay = delay;
+        }
+    }
+    bench.say("%s: release %d cycles after the end of the tap stream in %d of %d judgements with records "
+              "(%d to %d)",
+              name.c_str(), monitor.release_delay, most, samples, delays.empty() ? 0 : delays.begin()->first,
+              delays.empty() ? 0 : delays.rbegin()->first);
+
+    // stop the idle search and time the write
+    const Forced idle_stop = force_now(bench, monitor, kSchedulerBase + kSearchControl, true, 0);
+    monitor.write_delay = int(idle_stop.ready) - int(idle_stop.placed);
+    bench.say("%s: SEARCH_CONTROL write placed in cycle %llu, ready in cycle %llu", name.c_str(),
+              (unsigned long long)idle_stop.placed, (unsigned long long)idle_stop.ready);
+
+    // clear the list and recommit entries 0 to 7
+    bool good = !idle_stop.error && bench.write(kSchedulerBase + kSpurClear, {1}) == 0;
+    for (int k = 0; k < 8; ++k) {
+        good &= bench.write(kSchedulerBase + kCandidateIndex,
+                            {uint32_t(k), model::offset_word(candidate_frequency(k)), 8u << 4, 1}) == 0;
+    }
+    int unvisited_wrong = 0;
+    for (int k = 0; k < 8; ++k) unvisited_wrong += (word2(bench, k) & 0xF) != 0;
+    uint32_t status = 0;
+    const uint32_t progress = bench.read_one(kSchedulerBase + kProgress, &status);
+    good &= status == 0;
+    const uint32_t count = bench.read_one(kSchedulerBase + kSpurCount, &status);
+    good &= status == 0;
+    bench.check(good && unvisited_wrong == 0 && progress == 16 && count == 0 && monitor.release_delay > 0 &&
+                    monitor.write_delay > 0,
+                text("%s: search stopped, list cleared, entries 0 to 7 committed again and unvisited, PROGRESS %u, "
+                     "SPUR_COUNT %u",
+                     name.c_str(), progress, count));
+
+    const size_t writes_from = monitor.writes.size();
+    const size_t results_from = search.results().size();
+    const size_t releases_from = monitor.releases.size();
+    bench.check(bench.write(kSchedulerBase + kSearchControl, {1}) == 0 && search.running(),
+                name + ": SEARCH_CONTROL = 1 written");
+
+    std::deque<StopRound> rounds;
+    std::vector<std::pair<uint64_t, std::set<std::pair<int, int>>>> runs;
+    std::vector<Followed> sweeps;
+    for (int wanted : {-1, 0, 1}) {
+        rounds.emplace_back();
+        StopRound& s = rounds.back();
+        s.wanted = wanted;
+        wait_quiet(bench, monitor, [&] { return search.active() == 8; }, 1 * kMs, "every channel holding a candidate");
+        s.progress_before = bench.read_one(kSchedulerBase + kProgress, &status);
+        good = status == 0;
+        s.count_before = bench.read_one(kSchedulerBase + kSpurCount, &status);
+        good &= status == 0;
+
+        // aim the stop at the next last judgement
+        monitor.stop_round = &s;
+        wait_quiet(bench, monitor, [&] { return s.decode != 0; }, 8 * kMs, "the stop aimed at a release");
+        wait_quiet(
+            bench, monitor,
+            [&] { return s.seen && monitor.cycle > s.stop_edge() + 200 && search.queued() == 0; }, 1 * kMs,
+            "the aimed judgement released and its records taken");
+        monitor.stop_round = nullptr;
+        const auto tunings = held_tunings(search);
+
+        // read back before the RUN
+        Forced f = force_now(bench, monitor, kSchedulerBase + kSearchControl, false, 0);
+        for (int polls = 1; !f.error && (f.value & 2) && polls < 20; ++polls) {
+            f = force_now(bench, monitor, kSchedulerBase + kSearchControl, false, 0);
+        }
+        s.control = f.value;
+        good &= !f.error;
+        f = force_now(bench, monitor, kCandidateList + 4 * uint32_t(std::max(s.entry, 0)) + 2, false, 0);
+        s.word2 = f.value;
+        good &= !f.error;
+        f = force_now(bench, monitor, kSchedulerBase + kProgress, false, 0);
+        s.progress = f.value;
+        good &= !f.error;
+        f = force_now(bench, monitor, kSchedulerBase + kSpurCount, false, 0);
+        s.count = f.value;
+        good &= !f.error;
+        s.reads_good = good;
+        s.model_list = search.list().size();
+
+        // run again inside a sweep
+        wait_quiet(bench, monitor, [&] { return monitor.tap_open; }, 1 * kMs, "a tap stream after the stop");
+        s.sweep_channel = monitor.tap_open_channel;
+        s.sweep_tuning = monitor.tap_open_tuning;
+        const Forced run = force_now(bench, monitor, kSchedulerBase + kSearchControl, true, 1);
+        s.run_decode = run.ready;
+        runs.emplace_back(run.ready, tunings);
+        sweeps.push_back({run.ready, s.sweep_channel, s.sweep_tuning, false});
+
+        const bool expected = s.offset() >= 1;
+        const uint32_t want_flags = expected ? result_flags(search, s.entry, results_from) : 0;
+        bench.say("%s: stop decoded in cycle %llu, stop edge %llu, release of entry %d on channel %d predicted "
+                  "in cycle %llu and seen in %llu (%s in the RTL, %s in the model, %zu records), RUN decoded in "
+                  "cycle %llu inside channel %d's tap stream of tuning %u",
+                  name.c_str(), (unsigned long long)s.decode, (unsigned long long)s.stop_edge(), s.entry, s.channel,
+                  (unsigned long long)s.predicted, (unsigned long long)s.release.cycle,
+                  s.release.complete ? "counted" : "not counted", s.release.counted ? "counted" : "not counted",
+                  s.release.records, (unsigned long long)s.run_decode, s.sweep_channel, unsigned(s.sweep_tuning));
+        bench.check(s.seen && !s.write_error && s.offset() == s.wanted,
+                    text("%s: stop edge %+d cycles from the release of entry %d's last judgement, wanted %+d",
+                         name.c_str(), s.offset(), s.entry, s.wanted));
+        const bool outcome = s.reads_good && (s.control & 3) == 0 && s.release.complete == expected &&
+                             s.release.counted == expected && (s.word2 & 0xF) == want_flags &&
+                             s.progress == s.progress_before + uint32_t(expected) && s.count == s.model_list &&
+                             s.count == s.count_before + (expected ? uint32_t(s.release.records) : 0u) &&
+                             (!expected || s.release.records > 0);
+        bench.check(outcome, text("%s, stop edge %+d: judgement %s, word 2 0x%02x, PROGRESS %u from %u, SPUR_COUNT "
+                                  "%u from %u (model %zu), SEARCH_CONTROL 0x%x before the RUN",
+                                  name.c_str(), s.offset(), expected ? "counted" : "released nothing", s.word2,
+                                  s.progress, s.progress_before, s.count, s.count_before, s.model_list, s.control));
+    }
+
+    // let the run finish
+    bench.say("phase: the K = 1 run finishing after its last RUN");
+    wait_quiet(
+        bench, monitor,
+        [&] {
+            for (int k = 0; k < 8; ++k) {
+                if (!finished_since(search, k, results_from)) return false;
+            }
+            return search.active() == 0;
+        },
+        10 * kMs, "entries 0 to 7 finished");
+    bench.run_for(100 * kUs);
+    check_finished_run(bench, monitor, search, name, 0, 7, writes_from, results_from);
+    std::vector<uint32_t> words;
+    compare_list(bench, search, name + ", list", &words);
+
+    // count the aimed averages' records
+    int listed_wrong = 0;
+    for (const StopRound& s : rounds) {
+        const int listed = records_of(words, {{s.channel, int(s.tuning)}});
+        const int want = s.offset() >= 1 ? int(s.release.records) : 0;
+        listed_wrong += listed != want;
+        bench.say("%s: stop edge %+d, %d records of channel %d tuning %u listed, %d expected", name.c_str(),
+                  s.offset(), listed, s.channel, unsigned(s.tuning), want);
+    }
+    bench.check(listed_wrong == 0, name + ": the list holds the records of every aimed average released before its "
+                                          "stop edge and none of one released at or after it");
+    check_old_averages(bench, monitor, name, releases_from, runs, sweeps);
+    bench.check(monitor.judged_mismatch.size() == mismatches_before,
+                name + ": every judgement as the model's (" +
+                    std::to_string(monitor.judged_mismatch.size() - mismatches_before) + " differ)");
+}
+
+// With K = 3 and N = 2, a STOP and RUN inside the sweep of a candidate's
+// first average, another pair before the sweep of one begins, and the run
+// finished with N = 1.
+void stop_run_case(Bench& bench, Monitor& monitor, SearchModel& search) {
+    const std::string name = "STOP then RUN, K = 3";
+    bench.say("phase: STOP then RUN inside the sweep of a first average and before one, K = 3, N = 2 then 1");
+    const size_t mismatches_before = monitor.judged_mismatch.size();
+
+    // set K = 3 and N = 2 and recommit entries 8 to 15
+    bool good = bench.write(kSchedulerBase + kSearchControl, {0}) == 0;
+    good &= bench.write(kSchedulerBase + kSpurClear, {1}) == 0;
+    good &= bench.write(kSchedulerBase + kRepeats, {3}) == 0;
+    good &= bench.write(kSchedulerBase + kAveragesAll, {2}) == 0;
+    search.set_repeats(3);
+    for (int c = 0; c < 8; ++c) bench.set_averages(c, 2);
+    for (int k = 8; k < 16; ++k) {
+        good &= bench.write(kSchedulerBase + kCandidateIndex,
+                            {uint32_t(k), model::offset_word(candidate_frequency(k)), 8u << 4, 1}) == 0;
+    }
+    uint32_t status = 0;
+    const uint32_t progress_before = bench.read_one(kSchedulerBase + kProgress, &status);
+    good &= status == 0;
+    const uint32_t repeats = bench.read_one(kSchedulerBase + kRepeats, &status);
+    good &= status == 0;
+    const uint32_t averages = bench.read_one(kSchedulerBase + kAveragesAll, &status);
+    good &= status == 0;
+    bench.check(good && progress_before == 16 && repeats == 3 && averages == 2,
+                text("%s: REPEATS %u, AVERAGES %u, entries 8 to 15 committed again, PROGRESS %u", name.c_str(),
+                     repeats, averages, progress_before));
+
+    const size_t writes_from = monitor.writes.size();
+    const size_t results_from = search.results().size();
+    const size_t releases_from = monitor.releases.size();
+    bench.check(bench.write(kSchedulerBase + kSearchControl, {1}) == 0 && search.running(),
+                name + ": SEARCH_CONTROL = 1 written");
+
+    // stop inside a first average's sweep
+    wait_quiet(bench, monitor, [&] { return search.active() == 8; }, 1 * kMs, "every channel holding a candidate");
+    wait_quiet(
+        bench, monitor,
+        [&] {
+            if (!monitor.tap_open || monitor.tap_open_channel < 0) return false;
+            const auto& c = search.channel(monitor.tap_open_channel);
+            return c.active && monitor.tap_open_tuning == c.tuning.tuning;
+        },
+        10 * kMs, "the tap stream of a first average");
+    const int sweep_channel = monitor.tap_open_channel;
+    const uint8_t sweep_tuning = monitor.tap_open_tuning;
+    const auto held_at_stop = search.held();
+    const auto tunings = held_tunings(search);
+    const Forced stop = force_now(bench, monitor, kSchedulerBase + kSearchControl, true, 0);
+
+    // read back before the RUN
+    Forced f = force_now(bench, monitor, kSchedulerBase + kSearchControl, false, 0);
+    const uint32_t control = f.error ? 0xFFFFFFFF : f.value;
+    int held_wrong = 0;
+    for (const auto& [entry, channel] : held_at_stop) {
+        f = force_now(bench, monitor, kCandidateList + 4 * uint32_t(entry) + 2, false, 0);
+        held_wrong += f.error || (f.value & 0xF) != 0;
+    }
+    f = force_now(bench, monitor, kSchedulerBase + kProgress, false, 0);
+    const uint32_t progress = f.error ? 0xFFFFFFFF : f.value;
+    const bool open_at_run = monitor.tap_open && monitor.tap_open_channel == sweep_channel;
+    const Forced run = force_now(bench, monitor, kSchedulerBase + kSearchControl, true, 1);
+    bench.say("%s: stop decoded in cycle %llu and RUN in cycle %llu, %llu and %llu cycles after channel %d's tap "
+              "stream of tuning %u began",
+              name.c_str(), (unsigned long long)stop.ready, (unsigned long long)run.ready,
+              (unsigned long long)(stop.ready - monitor.tap_open_cycle),
+              (unsigned long long)(run.ready - monitor.tap_open_cycle), sweep_channel, unsigned(sweep_tuning));
+    bench.check(!stop.error && !run.error && open_at_run && held_at_stop.size() == 8 && control == 0 &&
+                    held_wrong == 0 && progress == progress_before,
+                text("%s: after the stop SEARCH_CONTROL 0x%x, the %zu held entries unvisited and not held (%d "
+                     "wrong), PROGRESS %u, RUN written with the tap stream still running",
+                     name.c_str(), control, held_at_stop.size(), held_wrong, progress));
+
+    // Stop and run again once the FFT has read the second frame of a retaken
+    // candidate's first average, before the tap stream of that average
+    // begins. The averaging unit keeps a stale frame that continues an
+    // average, and the RUN's takes come before the average's slot, so only
+    // the tuning rule keeps it from counting for the candidate taken again.
+    const uint64_t settle = 360000;   // 4 ms, well short of a first frame
+    wait_quiet(bench, monitor, [&] { return monitor.cycle >= run.ready + settle; }, 6 * kMs,
+               "the retaken candidates under way");
+    const auto reads_before = monitor.channel_reads;
+    wait_quiet(
+        bench, monitor,
+        [&] {
+            const int c = monitor.last_read_channel;
+            if (c < 0 || !search.channel(c).active) return false;
+            return monitor.channel_reads[size_t(c)] >= reads_before[size_t(c)] + 2;
+        },
+        6 * kMs, "the second frame of a retaken candidate's average read by the FFT");
+    const int read_channel = monitor.last_read_channel;
+    const uint8_t read_tuning = search.channel(read_channel).tuning.tuning;
+    const uint64_t read_cycle = monitor.last_read_cycle;
+    const auto second_held = search.held();
+    const auto second_tunings = held_tunings(search);
+    const Forced second_stop = force_now(bench, monitor, kSchedulerBase + kSearchControl, true, 0);
+
+    // read back before the RUN
+    f = force_now(bench, monitor, kSchedulerBase + kSearchControl, false, 0);
+    const uint32_t second_control = f.error ? 0xFFFFFFFF : f.value;
+    int second_wrong = 0;
+    for (const auto& [entry, channel] : second_held) {
+        f = force_now(bench, monitor, kCandidateList + 4 * uint32_t(entry) + 2, false, 0);
+        second_wrong += f.error || (f.value & 0xF) != 0;
+    }
+    f = force_now(bench, monitor, kSchedulerBase + kProgress, false, 0);
+    const uint32_t second_progress = f.error ? 0xFFFFFFFF : f.value;
+
+    // finish the run with N = 1
+    f = force_now(bench, monitor, kSchedulerBase + kAveragesAll, true, 1);
+    const bool averages_written = !f.error;
+    for (int c = 0; c < 8; ++c) bench.set_averages(c, 1);
+    const Forced second_run = force_now(bench, monitor, kSchedulerBase + kSearchControl, true, 1);
+    const bool tap_begun = monitor.last_tap_start[read_channel] > read_cycle ||
+                           (monitor.tap_open && monitor.tap_open_channel == read_channel);
+    bench.say("%s: channel %d's second frame of tuning %u read to its end in cycle %llu, stop decoded in cycle "
+              "%llu and RUN in cycle %llu",
+              name.c_str(), read_channel, unsigned(read_tuning), (unsigned long long)read_cycle,
+              (unsigned long long)second_stop.ready, (unsigned long long)second_run.ready);
+    bench.check(!second_stop.error && !second_run.error && averages_written && !tap_begun &&
+                    second_held.size() == 8 && second_control == 0 && second_wrong == 0 &&
+                    second_progress == progress_before,
+                text("%s: second stop after the FFT read channel %d's second frame, SEARCH_CONTROL 0x%x, the %zu "
+                     "held entries unvisited and not held (%d wrong), PROGRESS %u, AVERAGES 1 and RUN written before "
+                     "the average's tap stream began",
+                     name.c_str(), read_channel, second_control, second_held.size(), second_wrong,
+                     second_progress));
+
+    // let the run finish
+    bench.say("phase: the K = 3 run finishing after the RUN");
+    wait_quiet(
+        bench, monitor,
+        [&] {
+            for (int k = 8; k < 16; ++k) {
+                if (!finished_since(search, k, results_from)) return false;
+            }
+            return search.active() == 0;
+        },
+        16 * kMs, "entries 8 to 15 finished");
+    bench.run_for(100 * kUs);
+    check_finished_run(bench, monitor, search, name, 8, 15, writes_from, results_from);
+    std::vector<uint32_t> words;
+    compare_list(bench, search, name + ", list", &words);
+    auto stopped_tunings = tunings;
+    stopped_tunings.insert(second_tunings.begin(), second_tunings.end());
+    const int stale = records_of(words, stopped_tunings);
+    bench.check(stale == 0, name + ": no record of a tuning held at either stop listed (" + std::to_string(stale) +
+                                ")");
+    check_old_averages(bench, monitor, name, releases_from, {{run.ready, tunings}, {second_run.ready, second_tunings}},
+                       {{run.ready, sweep_channel, sweep_tuning, false},
+                        {second_run.ready, read_channel, read_tuning, true}});
+    bench.check(monitor.judged_mismatch.size() == mismatches_before,
+                name + ": every judgement as the model's (" +
+                    std::to_string(monitor.judged_mismatch.size() - mismatches_before) + " differ)");
 }
 
 }  // namespace
@@ -1102,6 +1690,9 @@ void search_cases(Bench& bench) {
               "%zu clears",
               search.released(), search.results().size(), search.refusals(), monitor.accepts.size(),
               monitor.clears.size());
+
+    stop_release_case(bench, monitor, search);
+    stop_run_case(bench, monitor, search);
     bench.watch({});
 }
 

@@ -140,6 +140,7 @@ void Scoreboard::process(const Entry& e) {
         c.settings = e.settings;
         c.epoch = e.epoch;
         c.averages = e.averages;
+        retune_times_[e.channel].push_back(e.time);
         c.judged_left = search_ ? search_settings_.repeats : 0;
         if (search_) c.discriminator.reset(search_settings_, e.settings, e.channel);
         note_(format("channel %d retune seen: tuning %u, offset 0x%08x, D = %d, gain %d, %s overlap, epoch %u",
@@ -447,14 +448,24 @@ const ExpectedAverage* Scoreboard::find(int channel, uint8_t tuning, uint64_t fi
 
 int Scoreboard::missing(double before, const std::vector<double>& faults, double margin) const {
     int count = 0;
+    int superseded = 0;
     for (const auto& [key, x] : expected_) {
         if (x.matched || x.time >= before) continue;
         bool excused = false;
         for (double f : faults) excused |= x.time > f - margin && x.time <= f;
         if (excused) continue;
+        for (double t : retune_times_[std::get<0>(key)]) excused |= t > x.time && t <= x.time + retune_margin_;
+        if (excused) {
+            ++superseded;
+            continue;
+        }
         ++count;
         report_(false, format("channel %d average of tuning %u from index %llu never completed in the RTL",
                               std::get<0>(key), unsigned(std::get<1>(key)), (unsigned long long)std::get<2>(key)));
+    }
+    if (retune_margin_ > 0) {
+        note_(format("%d averages not looked for, each followed by a retune of its channel within %.1f ms", superseded,
+                     retune_margin_ * 1e-9));
     }
     return count;
 }

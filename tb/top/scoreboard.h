@@ -113,6 +113,11 @@ public:
     // every model average that completed before the cut must have been seen
     int missing(double before, const std::vector<double>& faults, double margin) const;
 
+    // Excuse an average that a retune of its channel followed within the
+    // margin, because frames of the old tuning that have not reached the
+    // averaging unit by the retune are dropped.
+    void excuse_retuned(double margin) { retune_margin_ = margin; }
+
 private:
     struct Entry {
         bool is_retune = false;
@@ -191,6 +196,8 @@ private:
     uint64_t errors_flagged_ = 0;
 
     std::array<ChannelModel, 8> channels_;
+    std::array<std::vector<double>, 8> retune_times_;
+    double retune_margin_ = 0;
     std::map<std::tuple<int, uint8_t, uint64_t>, ExpectedAverage> expected_;
 
     // core side
