@@ -625,14 +625,31 @@ records as they arrive, with SPUR_COUNT and the list compared with the model
 after each. Last, SEARCH_CONTROL is written 0 while every channel holds a
 candidate. Each held entry must read unvisited and not held once its channel
 is idle, PROGRESS must not count it, and the stopped channels must add no
-record. The group passed 166 of 166 checks in the coverage run of the
-release of be8cc77. The stop in this group is far from any judgement. Stops
-placed around a judgement, a stop followed by RUN and a stop with a retune
-waiting are run in the scheduler testbench (see below).
+record.
+
+Three stop cases follow, each compared with the model, which decides a stop
+at the stop edge and counts a judgement only for the tuning issued for the
+candidate its channel holds. With K = 1 and N = 1, a stop is aimed from the
+release delay of the earlier judgements so that the stop edge falls one
+cycle before, at and one cycle after the release of a last judgement of a
+candidate with a spur. Each is followed by RUN inside the tap stream of an
+average begun before the stop. With K = 3, STOP then RUN comes once inside
+the tap stream of a first average and once after the FFT has read an
+average's second frame at N = 2, before its tap stream starts (the failing
+case of review row Q1). At the end of each run every entry has exactly one
+result write, word 2 of every entry equals the model's, PROGRESS equals the
+visited count, and the spur list equals the model's word for word. From
+these cases on, the scoreboard excuses an average that is followed within
+1.5 ms by a retune of its channel, because a RUN retunes channels and the
+averaging unit drops frames of the old tuning. The group passes 288 of 288
+checks (commit 1c5f2ff). Only the offsets -1, 0 and +1 are run at the top
+level, on channel 0. The sweep from 8 cycles before to 8 after, STOP then
+RUN across a whole pass and a retune waiting in the mailbox are run in the
+scheduler testbench (see below).
 
 The held-header case of the bus group and the header read after a core
-reset were added after that release run (commit b42bf27). No result of the
-bus and reset groups with them is recorded on this page.
+reset were added after the release of be8cc77 (commit b42bf27). The bus
+group passes 158 of 158 and the reset group 135 of 135 with them.
 
 Unit testbenches of the third and fourth releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
