@@ -390,7 +390,11 @@ RTL was written.
        (stop-sweep), STOP then RUN at 14 points of a pass with K = 1 and
        K = 3 (stop-then-run), and a retune waiting in the mailbox at the
        stop (stop-retune-waiting), each checking word 2, PROGRESS and the
-       spur list. Planted-bug rows 12 and 13
+       spur list. Top-level search group: stop edges one cycle before, at
+       and after a last judgement's release, RUN inside an old average's
+       tap stream, and STOP then RUN with K = 3 after the FFT has read an
+       average's second frame, compared with the model. Planted-bug rows 12
+       and 13
    * - Q2
      - The averaging unit's copy of the header read address is loaded from
        the bus stage's output. The decoder selects the unit in the cycle
