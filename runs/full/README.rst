@@ -983,3 +983,205 @@ placement of seed 3 is ``release3_seed3_placement.png``. Hold is judged
 from nextpnr's own report, which prints a hold line only for a violation.
 The thin paths of the channel limiter, the half-band read address and the
 discrimination sweep fetch were not changed for this release.
+
+Runs 12 and 13: the fourth release's first netlists
+---------------------------------------------------
+
+Run 12 was ``make full`` on commit fbc1975, the stop decided at one edge
+and a copy of the bus stage's address register in the averaging unit. It
+was stopped during placement, because the netlist showed that synthesis
+had merged the copy with the stage's own register. Both had the same reset
+and were loaded from the same engine bits at every edge, so one register
+was left, with 406 sinks on each of address bits 5 and 6 instead of the 12
+of the third release's stage register. The fix (commit fde3ab7) loads the
+copy only while the averaging unit is idle and without a reset, and gives
+the control block its own copy of the channel bits in the same way for the
+wide read mux of its channel registers. The stage's address bits then
+drive at most 34 sinks, the averaging unit's copy at most 9 and the control
+block's copy 439, 328 and 218, all inside the control block.
+
+Run 13 was ``make full`` on commit f972a5c with the thin-path registers and
+the constants pass. It was stopped in placement so that the release run,
+with the same RTL and flow, could use the machine alone.
+
+Release attempt of addfd3f
+--------------------------
+
+``make release`` from a clean clone of commit addfd3f. Every part but the
+place and route passed (sustained 155 of 155, smoke 6 of 6 at both edges,
+four-state, campaign, Murphi models, coverage 96.9%). The place and route
+was stopped after the four seeds had routed, because two of them missed
+``clk_sample``. Routing took 12 to 17 minutes per seed with two threads,
+against 48 to 62 minutes in the third release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``clk_sample`` / ``clk_core`` / ``clk_eth_tx`` / ``clk_eth_rx``, MHz
+     - Router1 time
+     - Arc routes
+     - HPWL after legalisation
+   * - 1
+     - 112.91 / 102.26 / 169.49 / 174.03
+     - 711 s
+     - 430,600
+     - 616,845
+   * - 2
+     - 97.90 (FAIL) / 101.46 / 184.88 / 158.18
+     - 980 s
+     - 500,053
+     - 661,432
+   * - 3
+     - 104.58 / 100.72 / 173.61 / 182.12
+     - 833 s
+     - 460,933
+     - 611,500
+   * - 4
+     - 95.43 (FAIL) / 94.47 / 168.75 / 165.34
+     - 1,045 s
+     - 492,763
+     - 633,723
+
+The worst ``clk_sample`` path of every seed ran through the start decision
+of a channel filter, which the half-band read address change had put in
+front of the history read address. On seed 2::
+
+   Net g_channel[1].u_channel.fir.position[0] (6,13) -> (41,47)   3.70 ns
+   Net g_channel[1].u_channel.fir.start (41,47) -> (3,15)         3.37 ns
+   ... count_next, the address subtraction carry chain
+   g_channel[1].u_channel.fir.address_TRELLIS_FF_Q_4.DI          10.22 ns
+   1.67 ns logic, 8.54 ns routing
+
+``start`` feeds the enables of the run's tag and limits, and the placer put
+it in the middle of the die, so the decision crossed it twice. Seed 4 showed
+the same path in the half-band (10.48 ns). The fix (commit 81f75ad) keeps the
+decision out of the address. An idle filter holds its count at zero, so the
+count needs no start term, and an idle filter reads at the write position,
+which is where a run starts with tap 0. A simulation assertion checks that
+an idle filter's count is zero. The channel bench (2,605 of 2,605) and the
+short top-level run (146 of 146) passed on it before the release run was
+started again.
+
+Release of 81f75ad: the fourth release
+--------------------------------------
+
+``make release`` from a clean clone of commit 81f75ad ended with ``8 passed,
+0 failed`` (started 21:28, ended 22:12 on the machine's clock). Its place
+and route is the fourth release's full run. Every seed meets every clock
+with hold, and every seed routed within 23 minutes with two threads, against
+48 to 62 minutes in the third release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Third release (be8cc77), MHz
+     - Fourth release (81f75ad), MHz
+     - Router1 time, arc routes (fourth release)
+     - Ring worst slack, decision-to-enable route (fourth release)
+   * - 1
+     - 107.69 / 99.62 / 179.92 / 176.52
+     - 112.51 / 104.64 / 185.39 / 176.68
+     - 974 s, 477,002
+     - 3.24 ns, 4.82 ns
+   * - 2
+     - 102.27 / 105.61 / 190.48 / 183.02
+     - 110.79 / 97.26 / 177.09 / 180.60
+     - 911 s, 466,652
+     - 2.69 ns, 4.86 ns
+   * - 3 (committed)
+     - 110.56 / 95.91 / 186.19 / 171.00
+     - 116.41 / 98.11 / 187.34 / 177.18
+     - 1,322 s, 512,113
+     - 2.48 ns, 5.32 ns
+   * - 4
+     - 107.67 / 102.81 / 185.56 / 176.12
+     - 114.93 / 100.53 / 182.02 / 183.79
+     - 1,166 s, 508,175
+     - 2.51 ns, 5.07 ns
+
+The clocks are ``clk_sample``, ``clk_core``, ``clk_eth_tx`` and
+``clk_eth_rx``, against 100, 90, 125 and 125 MHz. The third release's run
+record gives its routing time only as the range of 48 to 62 minutes per
+seed, and its arc routes were not recorded. Seed 1 of run 10, the last
+third-release netlist whose routing was traced, took 471,153 to 475,784 arc
+routes in about 1,800 s when reloaded (routing congestion record).
+The seeds ran beside the other parts of the release, and the seed 3 router
+also ran beside a CI run.
+
+::
+
+   summary: 4 of 4 seeds meet every clock with hold (1, 2, 3, 4), committed seed 3 passes
+   seed 3: check_crossings: 717 crossing endpoints, 36 listed patterns
+   check_io_registers: 81 pins checked, 0 faults
+   full: seed 3 packed, 1758532 bytes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Before
+     - After (81f75ad)
+   * - Command engine address bits 5 and 6
+     - 365 sinks each (run 10, before the bus stage); 12 on the stage's
+       register in the synthesis of be8cc77, with 163 and 121 on the
+       averaging unit's own copy
+     - at most 33 on any stage address bit; the averaging unit's header
+       copy at most 9; the control block's channel copy 447, 334 and 210,
+       all in the control block's read mux
+   * - Constant-zero net
+     - 4,695 sinks routed (run 10 seed 1); 4,393 packed for be8cc77
+     - 3,823 routed on seed 3; 3,817 packed. No block RAM pin and no
+       multiplier CLK or CE pin on it (constants record)
+
+Endpoints within 1 ns of failing, ``clk_sample`` and ``clk_core``, from
+``flow/endpoints.py`` on each routed seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Release of 1c4080b (congestion record)
+     - Release attempt of addfd3f
+     - Release of 81f75ad
+   * - channel output limiter
+     - seed 1: 5, seed 4: 9
+     - none
+     - none
+   * - channel filter read address
+     - seed 3: 1
+     - seed 2: 13 (3 failing), seed 3: 11, seed 4: 7 (4 failing), all
+       through the filter's start decision
+     - seed 2: 1 (``half_band`` count enable, 0.97 ns)
+   * - discrimination sweep fetch
+     - seed 4: 2
+     - none
+     - seed 3: 1 (``u_disc.sweep.step`` enable, 0.92 ns)
+   * - FFT reader from the ring read counts
+     - none listed
+     - seed 4: 2
+     - seed 2: 1 (rotator ``ac_high``, 0.93 ns)
+   * - averaging unit decision
+     - none listed
+     - none
+     - seed 2: 1 (``u_avg.decide``, 0.83 ns)
+
+The third release's own endpoint lists were not kept, so the second
+release's list in the routing congestion record stands for "before". Seeds
+2 and 4 of the attempt with the unfixed filter are listed to show where the
+half-band change first moved the thin path.
+
+The other parts: sustained 155 of 155 (1,724 s) with the third release's
+figures, smoke 6 of 6 at a 15 ps edge (1,229 s, taps 51 edge 1) and with
+the clock centred (2,145 s, tap 0 edge 50), four-state 42 of 42, the
+campaign and the Murphi models (414 s) as before, and coverage 96.9% of
+3,941 lines with every unit at or above 94.8%. The coverage and smoke runs
+of the release used the search group of commit 81f75ad (166 checks); the
+top-level stop cases were added after it (commit 1c5f2ff).
+
+After packing, 56,823 of 83,640 TRELLIS_COMB cells, 57,232 flip-flops, 188
+of 208 DP16KD and 110 of 156 MULT18X18D are used. ``git diff 72d4a8d --
+constraints/ doc/pins.rst`` is empty. The placement of seed 3 is
+``release4_seed3_placement.png``. Hold is judged from nextpnr's own report,
+which prints a hold line only for a violation.
