@@ -1107,7 +1107,7 @@ record gives its routing time only as the range of 48 to 62 minutes per
 seed, and its arc routes were not recorded. Seed 1 of run 10, the last
 third-release netlist whose routing was traced, took 471,153 to 475,784 arc
 routes in about 1,800 s when reloaded (routing congestion record).
-The seeds ran beside the other parts of the release, and the seed 3 router
+The seeds ran beside the other parts of the release, and their placement
 also ran beside a CI run.
 
 ::
@@ -1176,9 +1176,9 @@ The other parts: sustained 155 of 155 (1,724 s) with the third release's
 figures, smoke 6 of 6 at a 15 ps edge (1,229 s, taps 51 edge 1) and with
 the clock centred (2,145 s, tap 0 edge 50), four-state 42 of 42, the
 campaign and the Murphi models (414 s) as before, and coverage 96.9% of
-3,941 lines with every unit at or above 94.8%. The coverage and smoke runs
-of the release used the search group of commit 81f75ad (166 checks); the
-top-level stop cases were added after it (commit 1c5f2ff).
+3,941 lines with every unit at or above 94.8%. The coverage run used the
+search group of commit 81f75ad (166 checks). The top-level stop cases were
+added after it (commit 1c5f2ff).
 
 After packing, 56,823 of 83,640 TRELLIS_COMB cells, 57,232 flip-flops, 188
 of 208 DP16KD and 110 of 156 MULT18X18D are used. ``git diff 72d4a8d --
