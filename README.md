@@ -37,8 +37,9 @@ CI calls it through `.ci/run`, which installs what is missing first. The
 checks are the tool and table checks, lint of the whole design, the model's
 unit tests, the pin, crossing, I/O register and run-summary checks with their
 bad inputs, the hold check on a small bad design, every unit testbench, the
-top-level testbench (short run, reset cases and clock-stop cases), the
-planted-bug table, a quick detection campaign, and synthesis of the whole
+top-level testbench (short run and the reset, clock-stop, max-hold, bus and
+search groups), the planted-bug table and the register bus testbench's own
+planted faults, the self-tests of the ring path and constants scripts, a quick detection campaign, and synthesis of the whole
 design packed for the device with the frozen pins (`nextpnr-ecp5
 --pack-only`). A check listed in `tests/known_misses.txt` may fail without
 failing CI, and it is still counted as failed.
