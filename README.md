@@ -80,7 +80,7 @@ the run records.
 |---|---|---|
 | Detection at 6 dB, N = 16, K = 3 | met | 0.9987 over 3,000 candidates, 95% lower bound 0.9970; 1.000 beside a spur 30 dB stronger (`make campaign`) |
 | False alarms per candidate | met | none in 4,000 candidates without a spur, 95% upper bound 0.00075 |
-| RTL against the model, both traces | met on short runs | merged coverage run of the release: short 146 of 146, reset cases 135 of 135, clock-stop cases 90 of 90, max-hold cases 221 of 221, bus cases 158 of 158, search cases 166 of 166. The search group with the stop cases passes 288 of 288 (commit 1c5f2ff, CI) |
+| RTL against the model, both traces | met on short runs | merged coverage run of the release: short 146 of 146, reset cases 135 of 135, clock-stop cases 90 of 90, max-hold cases 221 of 221, bus cases 158 of 158, search cases 166 of 166. The search group with the stop cases passes 288 of 288 (CI on 0dc5047) |
 | Stop decided at one edge: candidate list, PROGRESS and spur list agree for a stop in every cycle from 8 before to 8 after a last judgement's release, and for STOP then RUN across a pass with K = 1 and K = 3 and a retune waiting in the mailbox | met in simulation | scheduler testbench 35 of 35 (stop-sweep, stop-then-run, stop-retune-waiting); top-level search group 288 of 288 with stops one cycle before, at and after a release and STOP then RUN with K = 3, compared with the model |
 | Max-hold trace and second readout window (review item M1) | met in simulation | both traces of every completed average compared word for word in the top-level groups and the sustained-rate run |
 | Sustained 50 MS/s, eight channels at D = 64, 50% overlap | met in simulation | `make sustained`, 155 of 155 in 1,724 s: 16 candidates, one lost-clock recovery with all eight channels restarting together, 56 averages and 13 spur records equal to the model, 3,050.9 frames/s after the restart against 3,051.8 from the input, worst frame wait 1,235 us (965 of 2,047 spare samples, margin 2.12, review item M2) |
@@ -97,7 +97,7 @@ the run records.
 | Murphi models | met | host protocol (two versions), averaging pipeline and register bus pass, the eleven bad models fail (`make model`, 414 s) |
 | Planted faults | met | planted-bug table 12 caught of 12 planted (row 5 equivalent), rows 9 to 13 on the bus stage, the remembered slaves, the MDIO scan, word 2 and the stop; the register bus testbench's 31 faults, all caught, in CI |
 | Bitstream packs | met | seed 3, 1,758,532 bytes |
-| CI within about twenty minutes | met | `.ci/run` on a clean clone of 81f75ad beside the release run: 22 passed, 0 failed in 20.4 minutes |
+| CI within about twenty minutes | met | `.ci/run` on a clean clone of 0dc5047 alone: 22 passed, 0 failed in 8.3 minutes (the search group with the stop cases 288 of 288); on 81f75ad beside the release run, 22 passed, 0 failed in 20.4 minutes |
 
 Resources from synthesis of the whole design (yosys `stat`, release run of
 81f75ad): 32,157 LUT4, 9,022 CCU2C, 57,232 flip-flops, 591 TRELLIS_DPR16X4,
