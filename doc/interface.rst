@@ -240,6 +240,8 @@ in unused bits. A read of an unmapped address ends with a bus error.
      - channels, 32 registers each
    * - 0x000200 to 0x0002FF
      - averaging unit, held buffers
+   * - 0x000300 to 0x0003FF
+     - SRAM test
    * - 0x004000 to 0x004FFF
      - receiver, raw capture and clock monitor
    * - 0x000800 to 0x0008FF
@@ -269,8 +271,9 @@ Global registers:
    * - 0x000001
      - VERSION
      - R
-     - image version, 0x00040000 for the image with the stop decided at one
-       edge (0x00030000 with the register bus stage and PHY discovery,
+     - image version, 0x00050000 for the image with the SRAM test and the
+       abandoned-average count (0x00040000 with the stop decided at one
+       edge, 0x00030000 with the register bus stage and PHY discovery,
        0x00020000 with the max-hold trace, 0x00010000 before it)
    * - 0x000002
      - STATUS
@@ -422,6 +425,95 @@ value other than 1 or 2, a write to a read-only register or to the spectrum
 window, and an access to offsets 8 to 15 of a channel or to 0x000280 to
 0x0002FF.
 
+SRAM test registers
+-------------------
+
+The SRAM test (see the specification, section SRAM test) has its own slave
+at 0x000300 + offset. It answers every access in the next cycle and never
+waits on the SRAM, so it can be polled while the test runs. Registers 1 to
+11 are cleared by a start and by a core reset, except DISCARDED, which only
+a core reset clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - SRAM_TEST
+     - W/R
+     - write 1 to start the full test, 3 to start the quick test (steps 1
+       and 2 only); read bits 1:0 state (0 idle, 1 running, 2 passed, 3
+       failed), bit 2 quick (the mode of the last start), bits 6:4 step
+       (while running the step in progress, after the test the step of the
+       first failure, or the last step run when the test passed; 0 before
+       any start)
+   * - 0x01
+     - FAIL_ADDRESS
+     - R
+     - word address of the first failing read in bits 19:0, its step in
+       bits 26:24
+   * - 0x02
+     - EXPECTED_LOW
+     - R
+     - bits 31:0 of the word expected at the first failing read
+   * - 0x03
+     - EXPECTED_HIGH
+     - R
+     - bits 35:32 of the same word in bits 3:0
+   * - 0x04
+     - READ_LOW
+     - R
+     - bits 31:0 of the word read at the first failing read
+   * - 0x05
+     - READ_HIGH
+     - R
+     - bits 35:32 of the same word in bits 3:0
+   * - 0x06
+     - DATA_MASK_LOW
+     - R
+     - data lines 31:0 that differed in any failing read (the OR of
+       expected XOR read over all failing reads)
+   * - 0x07
+     - DATA_MASK_HIGH
+     - R
+     - data lines 35:32 in bits 3:0, the same way
+   * - 0x08
+     - ADDRESS_MASK
+     - R
+     - bits 20:0, one per location of the address step: bit 0 for address
+       0 and bit i + 1 for address 2^i; set when that location read back
+       wrong
+   * - 0x09
+     - FAIL_COUNT
+     - R
+     - failing reads of all steps, saturating at 0xFFFFFFFF
+   * - 0x0A
+     - PROGRESS
+     - R
+     - word address of the last read compared, bits 19:0
+   * - 0x0B
+     - DISCARDED
+     - R
+     - frames that reached the averaging unit during a test and were
+       dropped, since the core reset, saturating at 0xFFFFFFFF
+
+A start (1 or 3) ends with a bus error, and changes nothing, while the
+search runs (SEARCH_CONTROL bit 0 reads 1) or a test runs. Any other value
+written to SRAM_TEST, a write to offsets 1 to 11 and an access to offsets
+0x0C to 0xFF end with a bus error. A SEARCH_CONTROL write of 1 while a test
+runs ends with a bus error and does not start the search.
+
+While a test runs, every access to the averaging unit (0x000200 to 0x0002FF,
+0x100000 to 0x10FFFF), READ_SPECTRUM, a header read and a hold among them,
+ends in the next cycle with a bus error and never waits on the SRAM.
+
+A typical test: stop the search, write 3 (quick) or 1 (full) to SRAM_TEST,
+poll it until bits 1:0 read 2 or 3, then read FAIL_ADDRESS to ADDRESS_MASK
+and FAIL_COUNT when it reads 3.
+
 The receiver's registers sit at 0x004000 + offset. Offsets below 0x800
 are in the sample domain and cross through the sample bridge, so they take
 about 9 ``clk_core`` cycles. Offsets from 0x800 are the receiver's core
@@ -496,7 +588,7 @@ Scheduler and candidate list
 
 The scheduler's registers are at 0x000800 + offset, 32 bits, unused bits read as zero. A
 write of a value out of range, a write to a read-only register, an access to
-offsets 0x11 to 0xFF and a request with both or neither of read and write
+offsets 0x12 to 0xFF and a request with both or neither of read and write
 end with a bus error.
 
 .. list-table::
@@ -577,6 +669,13 @@ end with a bus error.
      - PROGRESS
      - R
      - visited entries of the list in bits 10:0
+   * - 0x11
+     - ABANDONED
+     - R
+     - averages that the discrimination unit dropped because a later
+       average overwrote their stored bins during their sweep, bits 15:0,
+       saturating at 0xFFFF, cleared by a core reset. Zero in normal
+       operation (see the specification, section Discrimination)
 
 REPEATS to AVERAGES are taken by a channel when it takes a candidate, so
 what you write during a candidate applies from the next one.

@@ -452,6 +452,99 @@ The discrimination tap carries the tag of the average: channel, tuning,
 epoch, the first sample index of its first frame and its saturated frame
 count.
 
+SRAM test
+---------
+
+The SRAM test is a mode of the SRAM controller in ``clk_core``. It drives
+the SRAM through the same command register, I/O registers, read latency (7
+cycles) and turnaround rules (one idle cycle from a read to a write, two
+from a write to a read) as the averaging passes, so it tests the board at
+the image's own timing. Its registers are in the interface description,
+section SRAM test registers.
+
+Start and what it does to the rest. The host starts a test with SRAM_TEST =
+1 (full) or 3 (quick) only while the search is stopped and no test runs;
+otherwise the write ends with a bus error and changes nothing. A start:
+
+- ends every host hold, and frees every LATEST and HELD buffer, so no header
+  reads valid and no spectrum holds test data;
+- voids every average in progress, counted in its channel's COUNTS as
+  voided;
+- clears the test's result registers (not DISCARDED) and sets the state to
+  running.
+
+While a test runs, the averaging unit takes every frame that reaches it
+from the FFT at the usual rate, sums nothing, writes nothing to the SRAM or
+to the discrimination tap, and counts the frame in DISCARDED, so every ring
+drains as in a search and no frame waits on the SRAM. Every access to the
+averaging unit's slave (its registers and both spectrum windows) ends in
+the next cycle with a bus error, so a READ_SPECTRUM, a header read or a hold
+never waits on the SRAM. A SEARCH_CONTROL write of 1 ends with a bus error.
+The test's own slave answers every access in the next cycle.
+
+Only a core reset ends a test, and the state reads idle after it. A sample
+reset, a RESYNC, a lost front-end clock or an absent front end neither ends
+nor blocks a test, so a board can test its SRAM with no front end attached.
+The test ends as passed when every read compared equal, and as failed
+otherwise; it never stops at the first failure, so the masks and the count
+cover the whole test. After the test every buffer is free, and averaging
+starts again with the first frame whose first bin reaches the averaging
+unit after the state has left running. The SRAM then holds test data,
+which no spectrum shows, because every buffer is rewritten by the first
+frame of its next average without a read.
+
+Steps, in order. Every read is compared with the word expected at its
+address; a failing read sets the first-failure registers if none is set,
+ORs expected XOR read into the data mask and raises FAIL_COUNT.
+
+1. Data lines and byte writes, at address 0. Walking one: for i = 0 to 35,
+   write the word with only bit i set and read it back. Walking zero: for
+   i = 0 to 35, write the word with only bit i clear and read it back. Byte
+   writes: for lane j = 0 to 3, write 0 with all four byte writes, then
+   all ones with only byte write j (lane j is bits 9j + 8 to 9j), and read
+   it back, expecting ones in lane j only. A data line stuck at either
+   value fails in one walk, two shorted lines fail in one of the walks, and
+   a byte write stuck inactive or active fails in its lane's read or in
+   another lane's.
+2. Address lines. Location 0 is address 0 and location i + 1 is address
+   2^i, for i = 0 to 19, the two spare top lines (19 and 18) included. The
+   word of location k (0 to 20) is k in bits 5:0 and its complement in bits
+   11:6, that twelve-bit group repeated three times (bits 35:24 and 23:12
+   equal to 11:0). Locations 0 to 20 are written in that order, then read
+   back in that order. A read that returns another location's word shows
+   an alias, and ADDRESS_MASK gets bit k for every location k that read
+   back wrong. A line stuck at either value makes location 0 read the word
+   of that line's location, which names the line. Two shorted lines make
+   location 0 and at least one of the two lines' locations read wrong, so
+   the mask names both, where a line stuck at 0 or 1 sets bit 0 only.
+3. March, full mode only, over all 1,048,576 words in blocks of 32 words
+   in address order. The pattern of address a is P(a), a in bits 19:0 and
+   a[15:0] in bits 35:20. It runs in periods of 67 cycles shaped like an
+   averaging pass period (32 read slots, one idle cycle, 32 write slots,
+   two idle cycles). Block b takes two periods: in the first its 32 words
+   are written with P(a) in the write slots; in the second they are read
+   back and compared in the read slots and written with the inverse of
+   P(a) in the write slots; the inverse words are read back and compared in
+   the read slots of the next period, which writes block b + 1. Every word
+   is therefore written twice and read twice, four accesses, every data
+   line of every word holds both values, and every read follows its write
+   by at least one turnaround. The first period reads nothing and the last
+   writes nothing.
+
+Time. Steps 1 and 2 take a few hundred cycles (each write and read pair at
+most 12 cycles with the latency and turnarounds; 76 pairs in step 1, 21
+writes and 21 reads in step 2). The march takes 2 x 32,768 + 1 = 65,537
+periods of 67 cycles, 4,390,979 cycles, 48.79 ms at 90 MHz: the bus's bound
+for four accesses per word at 64 accesses in 67 cycles (4,390,912 cycles)
+and one period to fill the pipeline. The full test therefore takes 48.8 ms
+at 90 MHz and the quick test under 0.02 ms.
+
+What the test leaves out. The march writes and reads each block before the
+next, so a decoder fault that maps an address onto a cell of a later block
+is found only through the address lines of step 2, which is how such faults
+show on a board. The test does not try timing margins other than the
+image's own.
+
 Discrimination
 --------------
 
@@ -633,7 +726,7 @@ depends on the cycle of the slave's ``ready``:
        The slave's next ``ready`` is absorbed and clears the mark, and so
        does a reset of the slave's domain.
 
-The decoder has four slaves besides its own registers. Each is remembered on
+The decoder has five slaves besides its own registers. Each is remembered on
 its own, so a failed sample bridge never blocks the RESYNC write that resets
 it.
 
@@ -654,6 +747,9 @@ it.
      - core reset, or the reset of the sample domain's core halves
    * - receiver core registers
      - 0x004800 to 0x004FFF (CLOCK, SEQUENCER, FAULTS, RESYNC)
+     - core reset
+   * - SRAM test
+     - 0x000300 to 0x0003FF
      - core reset
 
 The core reset also clears the decoder, the stage and the engine, so no
