@@ -217,13 +217,15 @@ with::
 It prints one row per seed with the nextpnr status, whether the run finished,
 each clock's achieved and target frequency from the last timing section after
 routing, the 200 MHz edge clock when nextpnr reports it, the hold violation
-count and the result, then the cause of every early end and the utilisation.
-A seed passes when nextpnr finished with status 0, every clock of the table
-below passes at exactly its target, no related-clock path fails and there is
-no hold violation. The summary exits with 0 when the committed seed and at
-least one other seed pass, 1 when they do not, and 2 when a log, a status
-file or a final timing section is missing or a line in that section is not
-understood.
+count, the routing time (nextpnr's Router1 time) and the result, then the
+cause of every early end and the utilisation. A seed passes when nextpnr
+finished with status 0, every clock of the table below passes at exactly its
+target, no related-clock path fails, there is no hold violation and routing
+took at most 3,600 s. The summary exits with 0 when every seed passes, 1 when
+one does not, and 2 when a log, a status file, a final timing section or its
+Router1 time is missing or a line in that section is not understood. The
+cases other_seed_fails and slow_route show a failing seed beside a passing
+committed seed, and a seed routed in 3,712 s, each failing the summary.
 
 .. list-table::
    :header-rows: 1

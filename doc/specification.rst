@@ -1027,9 +1027,10 @@ Targets
      - 50 MS/s through eight channels at D = 64 and 50% overlap with no frame
        dropped, in a full-length Verilator run
    * - Clocks
-     - 100, 90, 125 and 125 MHz met with hold on the committed seed and on at
-       least one of three others. From the third release: on all four seeds,
-       each routed within 90 minutes
+     - 100, 90, 125 and 125 MHz met with hold on all four seeds, each routed
+       within 60 minutes with two threads (the committed seed and one of
+       three others before the third release, all four within 90 minutes in
+       the third and fourth)
    * - Lost clock
      - detected within 10 us, touched averages discarded, resumed without
        host action

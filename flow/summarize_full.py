@@ -22,11 +22,14 @@ HOLD_PATH = re.compile(r"^(ERROR|Warning): Hold/min time violation for (clock|pa
 SUMMARY = re.compile(r"^([0-9]+) warnings?, ([0-9]+) errors?$")
 USAGE = re.compile(r"^Info:\s+(\S+):\s+([0-9]+)/\s*([0-9]+)\s+([0-9]+)%$")
 SOURCE = re.compile(r"^Info: {20,}\S+$")
+ROUTE_TIME = re.compile(r"^Info: Router1 time ([0-9.]+)s$")
+
+# routing time allowed per seed, in seconds
+ROUTE_LIMIT = 3600.0
 
 # every other line that nextpnr-ecp5 0.11.1 writes after routing
 KNOWN = [re.compile(pattern) for pattern in (
     r"^$",
-    r"^Info: Router1 time [0-9.]+s$",
     r"^Info: Checksum: 0x[0-9a-f]+$",
     r"^Info: Critical path report for clock '.+' \((posedge|negedge) -> (posedge|negedge)\):$",
     r"^Info: Critical path report for cross-domain path '.+' -> '.+':$",
@@ -53,7 +56,7 @@ def clock_name(name):
 
 def read_seed(directory, seed):
     seed_result = {"seed": seed, "status": None, "finished": False, "cause": "", "clocks": {},
-                   "related": [], "hold": None, "usage": [], "faults": [], "unjudged": []}
+                   "related": [], "hold": None, "route_seconds": None, "usage": [], "faults": [], "unjudged": []}
     log_path = os.path.join(directory, f"nextpnr_{seed}.log")
     status_path = os.path.join(directory, f"status_{seed}")
 
@@ -146,6 +149,10 @@ def read_seed(directory, seed):
         match = SUMMARY.match(line)
         if match:
             continue
+        match = ROUTE_TIME.match(line)
+        if match:
+            seed_result["route_seconds"] = float(match.group(1))
+            continue
         if line == "Info: No Fmax available; no interior timing paths found in design.":
             seen_fmax = True
         if any(pattern.match(line) for pattern in KNOWN):
@@ -155,6 +162,10 @@ def read_seed(directory, seed):
         seed_result["unjudged"].append(f"no Max frequency lines after routing in {log_path}")
         return seed_result
     seed_result["hold"] = hold
+    if seed_result["route_seconds"] is None:
+        seed_result["unjudged"].append(f"no Router1 time line in {log_path}")
+    elif seed_result["route_seconds"] > ROUTE_LIMIT:
+        seed_result["faults"].append(f"routed in {seed_result['route_seconds']:.0f} s, over the {ROUTE_LIMIT:.0f} s limit")
 
     # judge the clocks against the sign-off targets
     for name, (achieved, target, verdict) in seed_result["clocks"].items():
@@ -196,7 +207,7 @@ def main():
     results = [read_seed(args.dir, seed) for seed in seeds]
 
     # print one row per seed
-    header = ["seed", "status", "finished"] + list(TARGETS) + [EDGE_CLOCK, "hold", "result"]
+    header = ["seed", "status", "finished"] + list(TARGETS) + [EDGE_CLOCK, "hold", "route s", "result"]
     rows = []
     for seed_result in results:
         passed = (not seed_result["faults"] and not seed_result["unjudged"] and seed_result["finished"]
@@ -208,6 +219,7 @@ def main():
                     + [clock_cell(seed_result, name) for name in TARGETS]
                     + [clock_cell(seed_result, EDGE_CLOCK),
                        "-" if seed_result["hold"] is None else str(seed_result["hold"]),
+                       "-" if seed_result["route_seconds"] is None else f"{seed_result['route_seconds']:.0f}",
                        "PASS" if passed else "FAIL"])
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     for row in [header] + rows:
@@ -239,8 +251,8 @@ def main():
     if unjudged:
         print("summary: FAIL, some logs could not be judged")
         return 2
-    if not committed["passed"] or len(passing) < 2:
-        print("summary: FAIL, the committed seed and at least one other must pass")
+    if len(passing) < len(results):
+        print("summary: FAIL, every seed must meet every clock with hold and route within the limit")
         return 1
     print("summary: PASS")
     return 0
