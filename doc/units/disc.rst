@@ -27,9 +27,13 @@ Normal operation
 Every tap word is written into a store of 4,096 x 36 bits at its bin. When
 the first word of a final pass arrives and the unit is free, it takes that
 average: it latches the tag and the channel's settings and starts a sweep
-that trails the writes. A tapped average that is still open when the next
+that trails the writes. A tapped average that is still waiting when the next
 one starts is given up, so the unit holds at most one average being judged
-and one being written.
+and one being written. Every first word after a take belongs to a later
+average, and the unit notes it in a flag (``later``) that stays set until
+the next take. The judged average's outcome, written count and overwrite
+check all follow from that flag, so however many averages pass while a
+sweep is held, none of them is taken for the judged one.
 
 Sweep
 ~~~~~
@@ -69,13 +73,29 @@ is loaded in the cycle the sweep stands at the step and cleared when a sweep
 starts, so a sweep that has caught up with the writes reads bin s two cycles
 after the word of bin s is on the tap. A step whose bin is already written
 still takes two cycles. The register is correct only while the written count
-of the judged average never falls during its sweep. The first word of the
-next average raises that count to 4,096, and it also stops the sweep if the
-event of the judged average has not come. The averages on the tap are told
-apart by one bit, however, so the first word of a third average that arrives
-while a held sweep still reads stored bins makes the count fall again. This
-needs a pass cut early and a record port blocked for thousands of cycles, and
-the testbench does not cover it.
+of the judged average never falls during its sweep. That count is the tap's
+own count until ``later`` is set and 4,096 from then to the next take, so it
+never falls, and a simulation assertion checks it. The first word of a later
+average also stops the sweep if the event of the judged average has not
+come.
+
+Abandoned averages
+~~~~~~~~~~~~~~~~~~
+
+A later average writes over the store from bin 0 up. Its writes are checked
+against the bin that the sweep reads next, one cycle after each write, with
+a margin of four bins. A hit sets the overwrite flag (``overrun``), which
+holds until a cycle after the next take and stops a sweep that is still at a
+bin below 4,096. The flag is sticky because the tap's write count falls
+again when a third average starts. A sweep stopped by the flag alone is marked
+abandoned, and its average is released as ignored. A sweep that stops in the
+same cycle for a void outcome or a retune is not marked.
+
+``abandoned`` counts the marked averages at their release, and the tapped
+averages given up without a take whose event came as done and whose channel
+had no candidate start. It is 16 bits, saturating, and the scheduler shows
+it as ABANDONED. The rules and the bound that keeps it at zero while the
+record port is ready are in the specification (section Discrimination).
 
 Window sums
 ~~~~~~~~~~~
@@ -123,7 +143,7 @@ one cycle and releases in the next. The table applies in order.
 
    * - Average
      - Result
-   * - voided, cut by the next tap, overrun, of an inactive channel, of a
+   * - voided, cut by the next tap, abandoned, of an inactive channel, of a
        tuning that is no longer current, or of a channel whose candidate
        started again since its first word
      - ignored: no count, table kept, records dropped, judged as not
@@ -176,12 +196,11 @@ Rates
 ~~~~~
 
 At search_high = 4,095, W = 32 and G = 15 a sweep has 4,204 steps, 8,408
-cycles, and ends about 240 cycles after the last tap word (224 measured at
-W = 30 and G = 14). A pass of the
-averaging unit takes at least 8,960 cycles, so the unit keeps up with passes
-back to back. The next pass starts writing at bin 0 while the sweep reads its
-last bins, and if a sweep ever falls within four bins of the next pass's
-writes it stops and the average is ignored.
+cycles, and releases its average at most 243 cycles after the last tap word.
+Its 64 records at most are then taken by the spur list within 3,955 cycles
+of that word. Tapped passes start at least 17,152 cycles apart, so the unit
+keeps up with passes back to back while the record port is ready. The next
+pass starts writing at bin 0 while the sweep reads its last bins.
 
 Ports
 -----
@@ -269,6 +288,11 @@ Ports
      - 8, 8
      - a counted average of the candidate was overloaded, the channel waits
        for room in the spur list
+   * - ``abandoned``
+     - out
+     - 16
+     - averages dropped because a later average overwrote bins that were
+       not read yet, saturating, cleared by ``rst``
 
 The settings and candidate fields are taken when an average is taken, so
 they may change between averages but must be those of the candidate while
@@ -354,7 +378,12 @@ scheduler).
 
 The counts are those of nextpnr after packing, for the RTL of commit
 9165ac8. After the registered release decision they were 5,426 LUT4 and
-6,119 flip-flops.
+6,119 flip-flops. The abandonment logic adds 13 LUT4, 9 CCU2C and 17
+flip-flops in yosys (3,922, 584 and 6,140 against 3,909, 575 and 6,123).
+Out of context on seed 2, with the command lines above, the unit routes at
+139.16 MHz with it and 143.76 MHz without it. Both worst paths run through
+the ``T x S`` multipliers of the window test, which the change does not
+touch, and the other seeds were not run.
 
 The unit is above the estimates because the store alone takes the eight
 block RAMs of the estimate, the left windows need their own delay memory
@@ -404,7 +433,8 @@ Known limits
 
 * The resources are above the estimates, as listed above.
 * An average that cannot be judged before the next pass overtakes it is
-  dropped whole. This needs a record port blocked for thousands of cycles.
+  abandoned and counted. This needs a record port blocked for thousands of
+  cycles, which the engine's spur list never does to a released record.
 * The refusal for room is not in the model, which has no spur list. The
   testbench applies the same rule to the model's results.
 * The unit judges one average at a time. An average whose tap starts while

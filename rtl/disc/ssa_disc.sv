@@ -56,7 +56,10 @@ module ssa_disc (
     output logic [7:0]  averages [8],
     output logic [7:0]  overloaded,
     output logic [7:0]  waiting,
-    output logic [6:0]  tracked [8]
+    output logic [6:0]  tracked [8],
+
+    // averages dropped because a later one overwrote their bins
+    output logic [15:0] abandoned
 );
 
     import ssa_pkg::*;
@@ -91,7 +94,10 @@ module ssa_disc (
     outcome_t    previous_outcome;
     logic        event_here;
     logic        take;
+    logic        first_word;
+    logic        later;
 
+    assign first_word = tap_valid && tap_first;
     assign event_here = (average_done || average_void) && slot_valid && slot_outcome == OPEN
                         && average_channel == slot_channel;
 
@@ -108,10 +114,14 @@ module ssa_disc (
             slot_taken       <= 1'b0;
             previous_outcome <= VOID;
         end else begin
-            if (tap_valid && tap_first) begin
+            if (first_word) begin
                 // An average that never saw its event is treated as voided.
-                previous_outcome <= event_here ? (average_done ? DONE : VOID)
-                                    : slot_outcome == OPEN ? VOID : slot_outcome;
+                // Only the first later word after a take sets this, so it
+                // stays the outcome of the judged average.
+                if (take || !later) begin
+                    previous_outcome <= event_here ? (average_done ? DONE : VOID)
+                                        : slot_outcome == OPEN ? VOID : slot_outcome;
+                end
                 slot_valid     <= 1'b1;
                 slot_id        <= !slot_id;
                 slot_channel   <= tap_tag.frame.channel;
@@ -133,6 +143,14 @@ module ssa_disc (
         end
     end
 
+    // Every first word after the take is of a later average, which writes
+    // over the judged one from bin 0 up.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)             later <= 1'b0;
+        else if (take)       later <= first_word;
+        else if (first_word) later <= 1'b1;
+    end
+
     // Take the stop at the same edge as the scheduler does.
     logic stopping;
 
@@ -143,6 +161,7 @@ module ssa_disc (
 
     // judge one average at a time
     judge_state_t state;
+    // Only the simulation checks and the top-level testbench read judge_id.
     logic         judge_id;
     logic [2:0]   judge_channel;
     logic [7:0]   judge_select;
@@ -152,6 +171,7 @@ module ssa_disc (
     logic         judge_inactive;
     logic         judge_retuned;
     logic         judge_aborted;
+    logic         judge_abandoned;
     logic         record_slot;
     logic [3:0]   judge_repeats;
     logic [15:0]  judge_threshold;
@@ -170,6 +190,7 @@ module ssa_disc (
     logic         skip_sweep;
     logic         sweep_start;
     logic         sweep_go;
+    logic         skip_go;
     logic         sweep_stop;
     logic         sweep_busy;
     logic         sweep_running;
@@ -190,15 +211,22 @@ module ssa_disc (
                         || candidate_start[slot_channel];
     assign sweep_start = take && !skip_sweep;
 
-    assign outcome = judge_id == slot_id ? slot_outcome : previous_outcome;
-    assign written = judge_id != slot_id ? 13'd4096 : slot_ended ? 13'd4096 : slot_written;
+    assign outcome = later ? previous_outcome : slot_outcome;
+    assign written = later || slot_ended ? 13'd4096 : slot_written;
 
-    // The next tap writes from bin 0 up, so it may not catch up with the bin
-    // that the sweep reads next. The check is registered, and the writer
-    // moves at most one bin a cycle, so a margin of four bins covers it.
+    // A later average may not reach the bin that the sweep reads next. The
+    // check is registered, and the writer moves at most one bin a cycle, so a
+    // margin of four bins covers it. The flag holds until the next take,
+    // because the write count falls again when a third average starts. It is
+    // cleared a cycle after the take, when the sweep's step is back at 0.
+    logic taken;
+
+    assign taken = sweep_go || skip_go;
+
     always_ff @(posedge clk or posedge rst) begin
-        if (rst) overrun <= 1'b0;
-        else     overrun <= judge_id != slot_id && !sweep_next_bin[12] && slot_written + 13'd4 > sweep_next_bin;
+        if (rst)        overrun <= 1'b0;
+        else if (taken) overrun <= 1'b0;
+        else if (later && !sweep_next_bin[12] && slot_written + 13'd4 > sweep_next_bin) overrun <= 1'b1;
     end
 
     // Keep the judged channel also as a one-hot select, so a retune of it is
@@ -216,6 +244,7 @@ module ssa_disc (
             judge_inactive  <= 1'b0;
             judge_retuned   <= 1'b0;
             judge_aborted   <= 1'b0;
+            judge_abandoned <= 1'b0;
             judge_select    <= '0;
             record_slot     <= 1'b0;
         end else begin
@@ -226,12 +255,16 @@ module ssa_disc (
                     judge_inactive  <= 1'b0;
                     judge_retuned   <= 1'b0;
                     judge_aborted   <= 1'b0;
+                    judge_abandoned <= 1'b0;
                     judge_select    <= 8'd1 << slot_channel;
                     record_slot     <= !record_slot;
                     state           <= skip_sweep ? J_RESOLVE : J_SWEEP;
                 end
                 J_SWEEP: begin
                     if (sweep_stop) judge_aborted <= 1'b1;
+                    if (sweep_running && overrun && outcome != VOID && !judge_cancelled && !judge_retune) begin
+                        judge_abandoned <= 1'b1;
+                    end
                     if (!sweep_busy && !sweep_go) state <= J_DRAIN;
                 end
                 J_DRAIN: if (!window_busy && !track_busy && !records_busy) state <= J_RESOLVE;
@@ -281,8 +314,6 @@ module ssa_disc (
 
     // Settings reach the sweep one cycle after the take, with its start.
     // The tracker starts in that cycle too when the sweep is skipped.
-    logic skip_go;
-
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             sweep_go <= 1'b0;
@@ -508,6 +539,25 @@ module ssa_disc (
         .record_candidate    (record_candidate)
     );
 
+    // count abandoned averages
+    logic        given_up;
+    logic [16:0] abandoned_next;
+
+    // An average still waiting for the take when the next one starts would
+    // have been judged if its event came as done and no retune cut it.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) given_up <= 1'b0;
+        else     given_up <= first_word && slot_valid && !slot_taken && !take && slot_outcome == DONE
+                             && !slot_cancelled;
+    end
+
+    assign abandoned_next = 17'(abandoned) + 17'(given_up) + 17'(release_now && judge_abandoned);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) abandoned <= '0;
+        else     abandoned <= abandoned_next[16] ? 16'hFFFF : abandoned_next[15:0];
+    end
+
     // check what the early decision relies on
 `ifndef SYNTHESIS
     logic live_counted_at_resolve;
@@ -517,6 +567,19 @@ module ssa_disc (
             live_counted_at_resolve <= !(outcome != DONE || judge_cancelled || judge_retune || judge_aborted
                                          || !channel_active[judge_channel] || stopping
                                          || judge_tag.frame.tuning != current_tuning[judge_channel]);
+        end
+    end
+
+    // the registered fetch test needs a written count that never falls
+    logic [12:0] written_before;
+
+    always @(posedge clk) begin
+        written_before <= written;
+        if (!rst && state == J_SWEEP && !sweep_go) begin
+            assert (written >= written_before) else $error("written count fell during a sweep");
+        end
+        if (!rst && state != J_IDLE && !later) begin
+            assert (judge_id == slot_id) else $error("the judged average left the tap without a later first word");
         end
     end
 

@@ -35,6 +35,7 @@ module ssa_sched (
     input  logic        judged_complete,
     input  logic        judged_found,
     input  logic [7:0]  overloaded,
+    input  logic [15:0] abandoned,
 
     // spur records
     output logic [9:0]  spur_room,
@@ -78,6 +79,7 @@ module ssa_sched (
     localparam logic [7:0] CANDIDATE_MODE   = 8'h0E;
     localparam logic [7:0] CANDIDATE_COMMIT = 8'h0F;
     localparam logic [7:0] PROGRESS         = 8'h10;
+    localparam logic [7:0] ABANDONED        = 8'h11;
 
     // candidate entry as stored
     typedef struct packed {
@@ -473,6 +475,7 @@ module ssa_sched (
             CANDIDATE_OFFSET: register_value = staged_offset;
             CANDIDATE_MODE:   register_value = {24'd0, staged_gain, 1'b0, staged_decimation};
             PROGRESS:         register_value = {21'd0, progress};
+            ABANDONED:        register_value = {16'd0, abandoned};
             default:          register_value = '0;
         endcase
     end
@@ -501,7 +504,7 @@ module ssa_sched (
     endfunction
 
     function automatic logic readable(input logic [7:0] word);
-        readable = word <= PROGRESS;
+        readable = word <= ABANDONED;
     endfunction
 
     always_ff @(posedge clk or posedge rst) begin

@@ -11,6 +11,8 @@
 #include <memory>
 #include <optional>
 #include <random>
+#include <set>
+#include <sstream>
 #include <string>
 #include <vector>
 
@@ -361,6 +363,10 @@ public:
     const std::vector<uint64_t>& resolutions() const { return resolutions_; }
     const std::vector<Judged>& judged_log() const { return judged_log_; }
 
+    // ABANDONED as the unit drives it, and the average of every record that left the port
+    int abandoned() const { return top_->abandoned; }
+    const std::vector<uint64_t>& record_averages() const { return record_averages_; }
+
     // a new candidate, a new tuning of the same candidate, and a stop of the search
     void retune(int channel) { retune_mid_pass(channel); }
     void new_tuning(int channel) {
@@ -637,6 +643,7 @@ private:
     void receive() {
         ++received_;
         ++received_total_;
+        record_averages_.push_back(top_->record_first_index);
         if (expected_.empty()) {
             ++mismatches_;
             std::printf("  unexpected record: channel %d bin %d\n", int(top_->record_channel), int(top_->record_bin));
@@ -691,6 +698,7 @@ private:
     int received_ = 0;
     int room_left_ = 0;
     int received_total_ = 0;
+    std::vector<uint64_t> record_averages_;
     int committed_ = 0;
     int judged_ = 0;
     int mismatches_ = 0;
@@ -752,13 +760,42 @@ bool has_record(const Bench& bench, int channel, int bin, std::size_t from) {
 
 int main(int argc, char** argv) {
     Verilated::commandArgs(argc, argv);
-    const uint64_t seed = argc > 1 ? std::stoull(argv[1]) : 7;
+
+    // read the seed, --only and --list
+    uint64_t seed = 7;
+    bool list = false;
+    std::set<std::string> only;
+    for (int i = 1; i < argc; ++i) {
+        const std::string argument = argv[i];
+        if (argument == "--list") {
+            list = true;
+        } else if (argument == "--only" && i + 1 < argc) {
+            std::stringstream names(argv[++i]);
+            for (std::string name; std::getline(names, name, ',');) only.insert(name);
+        } else if (!argument.empty() && argument.find_first_not_of("0123456789") == std::string::npos) {
+            seed = std::stoull(argument);
+        } else if (argument[0] != '+') {
+            std::printf("disc: unknown argument %s (a seed, --only NAME[,NAME] or --list)\n", argument.c_str());
+            std::printf("0 passed, 1 failed\n");
+            return 1;
+        }
+    }
+    std::set<std::string> offered;
+    const auto selected = [&](const char* name) {
+        offered.insert(name);
+        if (list) std::printf("%s\n", name);
+        const bool run = !list && (only.empty() || only.count(name));
+        if (run) std::printf("disc: case %s\n", name);
+        std::fflush(stdout);
+        return run;
+    };
+
     Bench bench(seed);
     auto& random = bench.random();
     std::printf("disc: seed %llu\n", static_cast<unsigned long long>(seed));
 
     // single spurs at several levels over random floors, K = 3
-    {
+    if (selected("single-spurs")) {
         const int before = bench.mismatches();
         const std::size_t first = bench.log().size();
         bench.start_candidate(0, settings(32, 4, 528, 3), 10, 0x12345678, 2, 17);
@@ -779,7 +816,7 @@ int main(int argc, char** argv) {
     bench.clear_list();
 
     // R1: a weak spur next to a strong one is still declared
-    {
+    if (selected("weak-beside-strong")) {
         const int before = bench.mismatches();
         const std::size_t first = bench.log().size();
         bench.start_candidate(1, settings(32, 4, 528, 1), 20, 0x0000ABCD, 0, 3);
@@ -796,7 +833,7 @@ int main(int argc, char** argv) {
     bench.clear_list();
 
     // N3: a 90 dB spur leaves no error in the floor once it has left the window
-    {
+    if (selected("strong-leaves-window")) {
         const int before = bench.mismatches();
         const double mean = std::ldexp(1.0, 30);
         Spectrum flat;
@@ -822,7 +859,7 @@ int main(int argc, char** argv) {
     bench.clear_list();
 
     // equal neighbours: only the upper of two equal bins is a local maximum
-    {
+    if (selected("equal-neighbours")) {
         const int before = bench.mismatches();
         const std::size_t first = bench.log().size();
         bench.start_candidate(2, settings(32, 4, 528, 1), 35, 0x40000001, 1, 6);
@@ -844,7 +881,7 @@ int main(int argc, char** argv) {
     bench.clear_list();
 
     // K consecutive averages with the spur drifting by one bin
-    {
+    if (selected("drifting")) {
         const int before = bench.mismatches();
         const std::size_t first = bench.log().size();
         bench.start_candidate(3, settings(24, 3, 528, 4), 40, 0x7FFF0000, 3, 9);
@@ -866,7 +903,7 @@ int main(int argc, char** argv) {
     bench.clear_list();
 
     // an overloaded average clears the table and flags the candidate
-    {
+    if (selected("overloaded")) {
         const int before = bench.mismatches();
         const std::size_t first = bench.log().size();
         bench.start_candidate(4, settings(32, 4, 528, 2), 50, 0x01010101, 4, 11);
@@ -889,7 +926,7 @@ int main(int argc, char** argv) {
     bench.clear_list();
 
     // R6: records of a voided average never appear
-    {
+    if (selected("voided")) {
         const int before = bench.mismatches();
         const std::size_t first = bench.log().size();
         bench.start_candidate(5, settings(32, 4, 528, 2), 60, 0x22222222, 5, 13);
@@ -916,7 +953,7 @@ int main(int argc, char** argv) {
     bench.clear_list();
 
     // an epoch change during a pass makes the average stale
-    {
+    if (selected("epoch")) {
         const int before = bench.mismatches();
         const std::size_t first = bench.log().size();
         bench.start_candidate(6, settings(32, 4, 528, 1), 70, 0x33333333, 6, 15);
@@ -937,7 +974,7 @@ int main(int argc, char** argv) {
     bench.clear_list();
 
     // a retune during a pass cancels the average
-    {
+    if (selected("retune")) {
         const int before = bench.mismatches();
         const std::size_t first = bench.log().size();
         bench.start_candidate(7, settings(32, 4, 528, 1), 80, 0x44444444, 2, 21);
@@ -955,7 +992,7 @@ int main(int argc, char** argv) {
     bench.clear_list();
 
     // back-to-back averages of different channels with slow record port
-    {
+    if (selected("back-to-back")) {
         const int before = bench.mismatches();
         bench.reset_latency();
         bench.set_ready(0.1);
@@ -986,7 +1023,7 @@ int main(int argc, char** argv) {
     bench.clear_list();
 
     // many detections, the 64-peak limit and full-width sums
-    {
+    if (selected("many-detections")) {
         const int before = bench.mismatches();
         bench.set_ready(0.5);
         bench.start_candidate(0, settings(8, 0, 300, 1, 0, 4095), 120, 0xDEADBEEF, 6, 1023);
@@ -1009,7 +1046,7 @@ int main(int argc, char** argv) {
     bench.clear_list();
 
     // room in the spur list: the channel waits, then releases
-    {
+    if (selected("room")) {
         const int before = bench.mismatches();
         const std::size_t first = bench.log().size();
         bench.start_candidate(2, settings(32, 4, 528, 1), 130, 0x55555555, 1, 77);
@@ -1034,7 +1071,7 @@ int main(int argc, char** argv) {
     bench.clear_list();
 
     // a blocked record port: averages that cannot be judged in time are dropped whole
-    {
+    if (selected("blocked-port")) {
         const int before = bench.mismatches();
         bench.start_candidate(3, settings(8, 4, 528, 1, 0, 4095), 150, 0x77777777, 0, 400);
         const double mean = std::ldexp(1.0, 30);
@@ -1060,7 +1097,7 @@ int main(int argc, char** argv) {
     bench.clear_list();
 
     // random mix of everything
-    {
+    if (selected("random")) {
         const int before = bench.mismatches();
         bench.set_ready(0.3);
         std::uniform_int_distribution<int> channel_pick(0, 7);
@@ -1089,7 +1126,7 @@ int main(int argc, char** argv) {
     bench.clear_list();
 
     // reset in mid-traffic, then a tap in the first cycle after it
-    {
+    if (selected("reset")) {
         const int before = bench.mismatches();
         Spectrum s = noise_floor(random, std::ldexp(1.0, 40), 8);
         add_line(s, 2000, std::ldexp(1.0, 40), 20.0);
@@ -1109,7 +1146,7 @@ int main(int argc, char** argv) {
     }
 
     // a retune, a new tuning and a stop in the cycles around the resolution of an average
-    {
+    if (selected("around-resolution")) {
         enum Kind { kNone = -1, kRetune, kNewTuning, kStop };
         const char* names[] = {"retune", "new tuning", "stop"};
         const int channel = 2;
@@ -1275,7 +1312,7 @@ int main(int argc, char** argv) {
     };
 
     // a sweep at its writer when the next average's first word cuts the pass
-    {
+    if (selected("sweep-at-writer")) {
         const int channel = 4;
         int seen[3] = {0, 0, 0};
         bool right = true;
@@ -1322,7 +1359,7 @@ int main(int argc, char** argv) {
     }
 
     // a new sweep right behind its writer, with bin 1 late by 0 to 8 cycles
-    {
+    if (selected("sweep-behind-writer")) {
         const int channel = 5;
         int seen[3] = {0, 0, 0};
         bool right = true;
@@ -1353,6 +1390,122 @@ int main(int argc, char** argv) {
         expect(seen[0] > 0 && seen[1] > 0 && seen[2] > 0,
                "bin 1 is written before, in and after the cycle the sweep stands at it");
     }
+
+    // The record port is held not ready from average A on, so A's 64 records
+    // fill half the record buffer and the sweep of B pauses with bins still
+    // to read. The last average's lines lie one bin beside B's, so a B that
+    // reached the peak table would keep them from being declared.
+    enum Hold { kUntilThird, kThroughThird, kThroughCut };
+    struct HeldPort {
+        bool clean = false;
+        std::vector<bool> complete;
+        uint64_t second_end = 0;
+        uint64_t third_first = 0;
+        uint64_t second_resolved = 0;
+        int abandoned = -1;
+        int second_records = 0;
+        int last_records = 0;
+        int averages = -1;
+        bool state = false;
+    };
+    const auto held_port = [&](Hold hold) {
+        const char* names[] = {"until C's first word", "into C's pass", "over C's cut pass into D's"};
+        const int channel = 6;
+        HeldPort out;
+        Bench unit(seed);
+        next_index = 990000;
+        unit.start_candidate(channel, settings(8, 4, 528, 1, 0, 4095), 90, 0x0FED0000, 0, 46);
+        std::mt19937_64 spectra_random(seed + 3000);
+        const double mean = std::ldexp(1.0, 36);
+        std::vector<AverageJob> jobs;
+        std::vector<int> firsts = {20, 26, 27};
+        if (hold == kThroughCut) firsts = {20, 26, 20, 27};
+        for (int first : firsts) {
+            Spectrum s = noise_floor(spectra_random, mean, 16);
+            for (int line = first; line < 4080; line += 30) add_line(s, line, mean, 20.0);
+            jobs.push_back(average_job(channel, unit, s));
+            jobs.back().gap = 25;
+        }
+        jobs[1].lost = hold != kUntilThird;
+
+        // C is cut below the bin at which B's sweep waits, then voided
+        if (hold == kThroughCut) {
+            jobs[2].kill_after = 1000;
+            jobs[2].lost = true;
+        }
+
+        // hold the port over the passes of A and B, and over the rest for an abandonment
+        unit.set_ready(0.0);
+        unit.tap(jobs[0]);
+        unit.tap(jobs[1]);
+        out.second_end = unit.cycle();
+        if (hold == kUntilThird) unit.set_ready(1.0);
+        out.third_first = unit.cycle() + uint64_t(jobs[2].gap);
+        for (std::size_t k = 2; k < jobs.size(); ++k) unit.tap(jobs[k]);
+        unit.set_ready(1.0);
+        const bool settled = unit.settle();
+
+        for (const auto& pulse : unit.judged_log()) {
+            if (pulse.channel == channel) out.complete.push_back(pulse.complete);
+        }
+        if (unit.resolutions().size() >= 2) out.second_resolved = unit.resolutions()[1];
+        for (uint64_t index : unit.record_averages()) {
+            out.second_records += index == jobs[1].tag.first_index;
+            out.last_records += index == jobs.back().tag.first_index;
+        }
+        out.abandoned = unit.abandoned();
+        out.averages = unit.averages(channel);
+        out.state = unit.state_matches(channel);
+        out.clean = settled && unit.mismatches() == 0 && unit.missing_records() == 0 && unit.unjudged() == 0 &&
+                    unit.bad_reads() == 0;
+        std::string pulses;
+        for (bool complete : out.complete) pulses += complete ? " complete" : " not-complete";
+        std::printf("  port held %s: B resolved %lld cycles after its pass ended and %lld after C's first word, "
+                    "judged%s, records of B %d and of the last average %d, ABANDONED %d, averages %d\n",
+                    names[hold], static_cast<long long>(out.second_resolved - out.second_end),
+                    static_cast<long long>(out.second_resolved - out.third_first), pulses.c_str(), out.second_records,
+                    out.last_records, out.abandoned, out.averages);
+        return out;
+    };
+
+    // the release bound with the port ready, from the specification
+    const uint64_t release_bound = 243;
+
+    // a sweep held into the next pass but freed before the writes reach it
+    if (selected("held-port-short")) {
+        const HeldPort o = held_port(kUntilThird);
+        expect(o.second_resolved > o.second_end + release_bound,
+               "port held until C's first word: B's sweep was still held when C's pass began");
+        expect(o.clean && o.state && o.complete == std::vector<bool>{true, true, true} && o.averages == 3,
+               "port held until C's first word: A, B and C are judged as the model judges them");
+        expect(o.abandoned == 0, "port held until C's first word: ABANDONED reads 0");
+    }
+
+    // a held sweep overwritten by the next pass is abandoned
+    if (selected("held-port-overwritten")) {
+        const HeldPort o = held_port(kThroughThird);
+        expect(o.clean && o.state && o.complete == std::vector<bool>{true, false, true} && o.averages == 2,
+               "port held for two passes: A and C are judged as the model judges them without B, B is judged not "
+               "complete and leaves the peak table");
+        expect(o.second_records == 0 && o.last_records > 0 && o.second_resolved > o.third_first,
+               "port held for two passes: nothing of the overwritten B reaches the records, C declares its own lines");
+        expect(o.abandoned == 1, "port held for two passes: ABANDONED reads 1");
+    }
+
+    // A held sweep outlives a pass cut below it, so the average after that
+    // one is the third on the tap during the sweep.
+    if (selected("held-port-cut-pass")) {
+        const HeldPort o = held_port(kThroughCut);
+        expect(o.clean && o.state && o.complete == std::vector<bool>{true, false, true} && o.averages == 2,
+               "port held over a cut pass: A and D are judged as the model judges them without B, B is judged not "
+               "complete, the cut C is dropped without a judgement");
+        expect(o.second_records == 0 && o.last_records > 0,
+               "port held over a cut pass: nothing of B reaches the records, D declares its own lines");
+        expect(o.abandoned == 1, "port held over a cut pass: ABANDONED reads 1");
+    }
+
+    if (list) return 0;
+    for (const std::string& name : only) expect(offered.count(name) != 0, "a case named " + name);
 
     std::printf("disc: %d detections and %d records compared, %d averages judged\n", bench.detections_checked(),
                 bench.records_total(), bench.judged());

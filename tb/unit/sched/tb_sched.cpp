@@ -624,7 +624,8 @@ void case_registers(Bench& bench, uint64_t) {
                           bench.read(GUARD) == 4 && bench.read(SEARCH_LOW) == 410 &&
                           bench.read(SEARCH_HIGH) == 3685 && bench.read(OVERLAP) == 1 &&
                           bench.read(AVERAGES) == 16 && bench.read(CANDIDATE_COUNT) == 0 &&
-                          bench.read(SPUR_COUNT) == 0 && bench.read(PROGRESS) == 0 && bench.read(SEARCH_CONTROL) == 0;
+                          bench.read(SPUR_COUNT) == 0 && bench.read(PROGRESS) == 0 && bench.read(SEARCH_CONTROL) == 0 &&
+                          !bench.access(kRegisters + 0x11, false).error && bench.read(0x11) == 0;
     expect(defaults, "registers read their reset values");
 
     bool refused = true;
@@ -633,7 +634,7 @@ void case_registers(Bench& bench, uint64_t) {
         {CANDIDATE_COUNT, 1025}, {CANDIDATE_MODE, 7}, {CANDIDATE_INDEX, 1024}, {SPUR_CLEAR, 2},
         {CANDIDATE_COMMIT, 0}, {SPUR_COUNT, 1}, {PROGRESS, 0}, {SEARCH_CONTROL, 2}, {0x11, 0}, {0xFF, 0}};
     for (const auto& [reg, value] : bad) refused = refused && bench.access(kRegisters + reg, true, value).error;
-    refused = refused && bench.access(kRegisters + 0x11, false).error && bench.access(kList + 5, true, 1).error &&
+    refused = refused && bench.access(kRegisters + 0x12, false).error && bench.access(kList + 5, true, 1).error &&
               bench.access(kSpurs + 5, true, 1).error;
     expect(refused, "out-of-range values, read-only and unmapped registers end with a bus error");
 

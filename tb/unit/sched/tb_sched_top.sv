@@ -65,6 +65,7 @@ module tb_sched_top (
     logic [7:0]  record_average;
     logic [47:0] record_first_index;
     logic [9:0]  record_candidate;
+    logic [15:0] abandoned;
 
     ssa_sched sched (.*);
     ssa_disc disc (.*);
