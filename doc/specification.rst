@@ -514,9 +514,13 @@ ORs expected XOR read into the data mask and raises FAIL_COUNT.
    back in that order. A read that returns another location's word shows
    an alias, and ADDRESS_MASK gets bit k for every location k that read
    back wrong. A line stuck at either value makes location 0 read the word
-   of that line's location, which names the line. Two shorted lines make
-   location 0 and at least one of the two lines' locations read wrong, so
-   the mask names both, where a line stuck at 0 or 1 sets bit 0 only.
+   of that line's location, which names the line, and sets bit 0 only. Two
+   lines i < j that read low when they differ put addresses 0, 2^i and 2^j
+   on one cell, which keeps the word of location j + 1 because it is
+   written last. Locations 0 and i + 1 then read that word, so the mask
+   names line i (bits 0 and i + 1) and the word read names line j. Two
+   lines that read high when they differ put 2^i and 2^j on one cell, and
+   location i + 1 alone reads the word of location j + 1.
 3. March, full mode only, over all 1,048,576 words in blocks of 32 words
    in address order. The pattern of address a is P(a), a in bits 19:0 and
    a[15:0] in bits 35:20. It runs in periods of 67 cycles shaped like an
@@ -531,13 +535,44 @@ ORs expected XOR read into the data mask and raises FAIL_COUNT.
    by at least one turnaround. The first period reads nothing and the last
    writes nothing.
 
-Time. Steps 1 and 2 take a few hundred cycles (each write and read pair at
-most 12 cycles with the latency and turnarounds; 76 pairs in step 1, 21
-writes and 21 reads in step 2). The march takes 2 x 32,768 + 1 = 65,537
-periods of 67 cycles, 4,390,979 cycles, 48.79 ms at 90 MHz: the bus's bound
-for four accesses per word at 64 accesses in 67 cycles (4,390,912 cycles)
-and one period to fill the pipeline. The full test therefore takes 48.8 ms
-at 90 MHz and the quick test under 0.02 ms.
+Time. The times below run from the edge that sets the state to running to
+the edge that sets it to passed or failed. The first command leaves the
+sequencer 9 cycles after the start, once the last access of an averaging
+pass has left the bus. In steps 1 and 2 every write is followed by two idle
+cycles, and every read waits for its word, which is compared 8 cycles after
+the read leaves the sequencer (the read latency of 7 and the sequencer's
+output register), before the next access is issued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+     - Derivation
+   * - start to first write
+     - 9
+     - settling count of 8 and the output register
+   * - step 1
+     - 925
+     - 72 write and read pairs of 12 cycles (write, two idle cycles, read,
+       8 cycles to its compare), 4 byte-write groups of 15 cycles (two
+       writes and a read), and one cycle to change step
+   * - step 2
+     - 251
+     - 21 writes 3 cycles apart (63 cycles), then 21 reads 9 cycles apart,
+       the last compared 8 cycles after its command (188 cycles)
+   * - step 3 (full mode)
+     - 4,390,980
+     - one cycle to change step and 65,537 periods of 67 cycles
+   * - end
+     - 5
+     - the last compare reaches the result registers
+
+The quick test takes 9 + 925 + 251 + 5 = 1,190 cycles, 13.2 us at 90 MHz.
+The march takes 2 x 32,768 + 1 = 65,537 periods of 67 cycles, 4,390,979
+cycles, 48.79 ms at 90 MHz. That is the bus's bound for four accesses per
+word at 64 accesses in 67 cycles (4,390,912 cycles) and one period to fill
+the pipeline. The full test takes 4,392,170 cycles, 48.80 ms at 90 MHz.
 
 What the test leaves out. The march writes and reads each block before the
 next, so a decoder fault that maps an address onto a cell of a later block
@@ -607,6 +642,96 @@ discrimination unit, overloaded ones included, starting at 1.
 A spur X dB above the local floor is one that raises the expected power of
 its nearest bin to 10^(X/10) times that bin's mean noise power. The
 detection and false-alarm targets use this definition.
+
+The unit has one store of 4,096 bins and judges one average at a time. It
+takes a tapped average when it has released the previous one and the records
+of the average before that have left its record buffer, and it sweeps the
+store in bin order behind the writes. The sweep reads each bin once, no
+earlier than two cycles after the bin's tap word. The next tapped average is
+written into the same store from bin 0 up, over bins that the sweep has
+already read.
+
+An average is abandoned when a later average writes one of its bins before
+the sweep has read it. The check is registered and keeps a margin, so a
+write at bin b abandons a sweep whose next bin, in the cycle after the
+write, is at most b + 4. There are two cases:
+
+* A sweep that still has bins to read stops, and its average is ignored like
+  one whose tuning is no longer current. It is not counted, the peak table is
+  kept, its records are dropped and it is judged as not complete. A write
+  abandons nothing when the sweep's next step, in the cycle after the write,
+  is past bin 4,095, or when the sweep has ended, because the sweep reads no
+  more bins. This holds also while the sweep waits for the record buffer.
+* An average that has not been taken when the next average's first word
+  arrives is dropped without a judgement, because that word overwrites its
+  bin 0.
+
+ABANDONED (interface description, section Scheduler and candidate list)
+counts the abandoned averages that would otherwise have been judged. These
+are a sweep stopped by the write, counted at its release, and an untaken
+average whose done event came before the next first word and whose channel
+had no candidate start before that word. A sweep that stops for a void
+event, a retune of its channel or the cut by the next first word is not
+counted, even when the write is seen in the same cycle. An average whose
+event has not come when the next first word arrives counts as voided, and
+its sweep stops a cycle before that word's write can be seen.
+
+With the record port ready, no average is abandoned, however many tapped
+passes follow each other. Passes begin at least 256 periods of 67 cycles
+apart, because a pass takes 4,096 pairs of slots at 16 in a period, so the
+first tap words of two tapped passes are at least 17,152 cycles apart. The
+sweep trails the writes of its own pass and cannot end before it. What it
+adds after its last tap word, its record output included, is bounded by the
+RTL's pipeline as follows, at the longest settings (search_high = 4,095,
+W = 32, G = 15) and with 64 records:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step after the last tap word
+     - Cycles
+   * - fetch of bin 4,095 through the registered write check
+     - 2
+   * - steps from 4,096 to the last step (search_high + 2W + 2G + 14),
+       108 steps of two cycles
+     - 216
+   * - sweep registers (3), window pipeline (13), peak decision and push (3),
+       record write (3), end of the drain, resolution and release (3)
+     - 25
+   * - 64 records of 58 cycles: an idle cycle, four row reads, a load, a
+       division of at most 50 cycles and its done cycle, the offer
+     - 3,712
+   * - total, the last record taken by the spur list
+     - 3,955
+
+An average is therefore released at most 243 cycles after its last tap word,
+and its last record is taken at most 3,955 cycles after it, well within the
+17,152 cycles of the next tapped pass. It follows that:
+
+* The next average is taken at most 243 cycles after its own first word.
+  Its sweep takes a step every two cycles against 67 / 16 = 4.19 cycles a bin
+  for the writes, so it reaches them by bin 112 and reads every bin long
+  before the average after it begins.
+* The records of an average are out before the next average is released, so
+  a take never waits for a record slot, and the record buffer holds at most
+  the records of two averages (128 places). The sweep's pause while fewer
+  than ten places are free lasts only until the previous average's records
+  are out, at most 3,955 cycles after its own first word. The remaining
+  bins then need at most 4,096 x 2 = 8,192 cycles, which the sweep makes up
+  before its own last tap word, at least 17,115 cycles after its first.
+
+So the eight tapped passes that run back to back after a lost-clock recovery
+at D = 64 are all judged, and ABANDONED stays at zero.
+
+When the record port is not ready, released records stay in the buffer. The
+sweep of the next average pauses once fewer than ten places are free, and an
+average is not taken while the records of the average two before it remain.
+A held sweep can then be overwritten by the next pass, or an average can
+still wait when the next one starts, and both are abandoned and counted. In
+the engine the spur list refuses a record only when it holds 512, and an
+average's records are released only if they fit (section Scheduler). A full
+list therefore refuses the averages themselves and the channel waits, while
+the port stays ready for every released record.
 
 Scheduler
 ---------

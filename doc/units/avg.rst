@@ -6,15 +6,19 @@ Averaging unit and SRAM
 the max-hold trace, the largest single-frame power of the bin. It keeps three
 buffers per channel in the roles of the specification (accumulating, latest,
 held and free), each with both traces, and serves the host's reads of held
-spectra and max-hold traces. It is built from four modules in ``rtl/avg``:
+spectra and max-hold traces. It is built from four modules in ``rtl/avg``,
+and a fifth beside it runs the SRAM test:
 
 * ``ssa_avg``: frame decisions, buffer roles, headers, the bus schedule,
   the register bus slave and the discrimination tap.
 * ``ssa_float_add``: the float addition of the specification in three
   pipeline stages.
-* ``ssa_sram_ctrl``: the SRAM command pipeline with its two clients, the
-  averaging pass and the host port.
+* ``ssa_sram_ctrl``: the SRAM command pipeline with its clients, the
+  averaging pass, the host port and the SRAM test.
 * ``ssa_sram_io``: the I/O cells of the SRAM pins.
+* ``ssa_sram_test``: the SRAM test's sequencer, compare and registers, a
+  register bus slave of its own. It is placed in ``ssa_top`` and reaches the
+  controller through the test ports of ``ssa_avg``.
 
 Everything runs on ``clk_core``. The formats and rules are those of the
 specification (sections Power and the float format, Averaging and the SRAM).
@@ -210,6 +214,23 @@ Ports
      - 6
      - address bits 6:4 and 2:0 from the command engine, ahead of the bus
        stage, for the header read
+   * - ``test_start``, ``test_running``
+     - in
+     - 1, 1
+     - pulse at a test start, and the test's running state
+   * - ``frame_discarded``
+     - out
+     - 1
+     - pulse for each frame whose first bin is taken while the test runs
+   * - ``test_read``, ``test_write``, ``test_address``,
+       ``test_write_data``, ``test_bw_n``
+     - in
+     - 1, 1, 20, 36, 4
+     - the test's SRAM command, passed to the controller
+   * - ``test_read_valid``, ``sram_read_data``
+     - out
+     - 1, 36
+     - the test's read word, ``READ_LATENCY`` edges after its command
    * - ``sram_*``
      - pins
      - 
@@ -283,6 +304,116 @@ still take the command that was on the pins. Only the accumulating buffer is
 ever written, and a reset frees it, so no held or latest spectrum can be
 touched.
 
+SRAM test
+---------
+
+``ssa_sram_test`` runs the test of the specification (section SRAM test)
+through the averaging unit's controller. Its commands enter the command
+register like those of a pass, with the byte writes of the command driven
+to ``sram_bw_n`` (all four low for every write except the lane writes of
+step 1), and its read words come back with ``test_read_valid`` after the
+same read latency. The address mux of the command register selects the
+pass first and the test second, so the pass's late select keeps its depth.
+The pass and the test never issue together, because every frame is
+discarded while the test runs and the sequencer waits 8 cycles after a
+start before its first command.
+
+A start acts in the averaging unit like ``void_all`` and also clears every
+latest and held role. While ``test_running`` is set, every frame is decided
+as discarded and counted at its first bin, the bus slave answers every
+access with a bus error from its decode state, a host read that an engine
+timeout left waiting for a slot ends with a bus error, and the host port is
+given no slot. A frame whose first bin is taken after ``test_running``
+falls is decided as usual.
+
+The sequencer steps through a state per access kind. Steps 1 and 2 keep
+the word of the current read in one register and wait for each read's word
+before the next access, and step 3 follows the period of a pass with its
+own slot counter. On the compare side a counter follows the march's reads
+in their order, so the expected word of every read is rebuilt from that
+counter and no delay line is needed. The compare is split into three
+registered stages: the difference of the read word and the expected word,
+the OR of the difference, and the counts and masks. The first failure is
+loaded into its registers from every compare until a mismatch is seen and
+is then frozen, so no copy of the difference waits for the mismatch flag.
+The register read mux is decoded from the slave's own copy of the request
+and registered, so a poll is answered two cycles after the decoder selects
+the slave.
+
+The control block refuses a search start (a write of 1 to SEARCH_CONTROL)
+while ``test_running`` is set, in the cycle after its decode, without
+selecting the scheduler.
+
+.. list-table:: Ports of ``ssa_sram_test``
+   :header-rows: 1
+   :widths: 26 8 10 56
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst``
+     - in
+     - 1
+     - ``clk_core`` and the core reset, the only reset that ends a test
+   * - ``bus_select``, ``bus_request``, ``bus_response``
+     - in, in, out
+     - 1, 58, 38
+     - register bus slave at 0x000300 to 0x0003FF
+   * - ``search_running``
+     - in
+     - 1
+     - SEARCH_CONTROL bit 0, which refuses a start
+   * - ``test_start``, ``test_running``
+     - out
+     - 1, 1
+     - start pulse, and set from the start to the edge that sets passed or
+       failed
+   * - ``frame_discarded``
+     - in
+     - 1
+     - counted in DISCARDED
+   * - ``test_read``, ``test_write``, ``test_address``,
+       ``test_write_data``, ``test_bw_n``
+     - out
+     - 1, 1, 20, 36, 4
+     - SRAM command, one cycle ahead of the command register
+   * - ``test_read_valid``, ``read_data``
+     - in
+     - 1, 36
+     - read word of a test read
+
+.. list-table:: Registers of ``ssa_sram_test`` (0x000300 + offset)
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Offset
+     - Register
+     - Held in the RTL
+   * - 0x00
+     - SRAM_TEST
+     - ``state``, ``quick`` and ``step``. ``step`` takes the step of the
+       first failure when the test ends as failed
+   * - 0x01 to 0x05
+     - FAIL_ADDRESS, EXPECTED, READ
+     - ``fail_step``, ``fail_address``, ``fail_expected``, ``fail_read``,
+       read as zero until ``have_failure`` is set
+   * - 0x06, 0x07
+     - DATA_MASK
+     - ``data_mask``, the OR of every difference
+   * - 0x08
+     - ADDRESS_MASK
+     - ``address_mask``, set from mismatches of step 2 by location
+   * - 0x09
+     - FAIL_COUNT
+     - ``fail_count``, saturating
+   * - 0x0A
+     - PROGRESS
+     - ``progress``, the address of every compare
+   * - 0x0B
+     - DISCARDED
+     - ``discarded``, saturating, cleared by the core reset only
+
 Where requests meet
 -------------------
 
@@ -322,6 +453,18 @@ Where requests meet
        behind others (``void_all`` followed within eight cycles by another
        void of that channel)
      - One ``average_void`` event, while ``COUNTS`` counts both.
+   * - A test start in the cycle in which a first bin is taken
+     - The start voids first, and the bin opens a frame that is discarded
+       and counted in DISCARDED.
+   * - A test start while a frame taken before it is being decided or
+       streamed
+     - The frame is dropped as by ``void_all`` and is not counted in
+       DISCARDED. Its remaining bins are taken at once.
+   * - The test ends while a frame taken during it is streaming
+     - That frame is discarded to its end, and the next frame is decided as
+       usual.
+   * - ``void_all`` or ``abort`` while the test runs
+     - The frame in progress is dropped as usual. The test goes on.
 
 Resources and timing
 --------------------
@@ -364,6 +507,16 @@ Synthesis alone gives 1,866 LUT4, 138 ``CCU2C`` and 3,376 flip-flops, against
 1,729, 119 and 2,396 before the max-hold trace. The longer delay line of the
 67-cycle period is most of the added flip-flops (22 stages of 36 bits in
 place of 6). No block RAM or multiplier was added.
+
+The SRAM test adds 1,052 LUT4, 60 ``CCU2C`` and 776 flip-flops to the
+synthesis of ``ssa_top`` (33,209, 9,082 and 58,008 against 32,157, 9,022 and
+57,232 for the tree before it). ``ssa_sram_test`` alone synthesizes to 981
+LUT4, 61 ``CCU2C`` and 674 flip-flops, most of them in the first-failure
+registers, the three compare stages and the register read mux. Out of
+context, placed and routed alone at 90 MHz on seed 1, it reaches 193.8 MHz,
+and its longest path has five LUT levels from the sequencer's state to the
+write data register. The averaging unit was not rerun out of context with
+the test ports.
 
 Out of context (``IO_REGISTERS`` = 0, static placer) the unit meets 120 MHz on
 both seeds tried: 142.1 MHz on seed 1 and 137.4 MHz on seed 2 (142.7 and

@@ -42,6 +42,18 @@ module ssa_avg #(
     output ssa_pkg::bus_response_t bus_response,
     input  logic [5:0]  engine_header_address,
 
+    // SRAM test
+    input  logic test_start,
+    input  logic test_running,
+    output logic frame_discarded,
+    input  logic test_read,
+    input  logic test_write,
+    input  logic [19:0] test_address,
+    input  logic [35:0] test_write_data,
+    input  logic [3:0] test_bw_n,
+    output logic test_read_valid,
+    output logic [35:0] sram_read_data,
+
     // SRAM pins
     inout  wire  [35:0] sram_dq,
     output logic [3:0] sram_bw_n,
@@ -160,6 +172,7 @@ module ssa_avg #(
     logic       s0_first;
     logic       s0_last;
     core_tag_t  s0_tag;
+    logic       s0_test;
     logic       in_frame;
     logic [2:0] in_frame_channel;
     logic       host_yield;
@@ -172,12 +185,16 @@ module ssa_avg #(
     logic cut;
     logic drop_frame;
     logic kill;
+    logic void_every;
+
+    // A test start voids like a lost clock, and frees every buffer below.
+    assign void_every = void_all || test_start;
 
     assign launch     = state == STREAM && s0_valid && read_phase && !slot[0] && !host_yield;
     assign bin_ready  = running && (state == IDLE || (state == STREAM && in_frame && (!s0_valid || launch_max)));
     assign take       = bin_valid && bin_ready;
-    assign cut        = take && bin_first && state == STREAM && !void_all && !abort;
-    assign drop_frame = (abort && in_frame) || void_all;
+    assign cut        = take && bin_first && state == STREAM && !void_every && !abort;
+    assign drop_frame = (abort && in_frame) || void_every;
     assign kill       = drop_frame || cut;
 
     // step through a pass
@@ -252,6 +269,13 @@ module ssa_avg #(
             s0_last  <= bin_last;
             s0_tag   <= bin_tag;
         end
+        if (take && bin_first) s0_test <= test_running;
+    end
+
+    // count the frames that the test drops, at their first bin
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) frame_discarded <= 1'b0;
+        else     frame_discarded <= take && bin_first && test_running;
     end
 
     // read the max-hold word in the slot after the average word
@@ -326,7 +350,7 @@ module ssa_avg #(
     // A frame that would open an average must be of the channel's current
     // tuning, because the header takes the current settings. A late frame of
     // an older tuning is dropped and leaves the average in progress alone.
-    assign discard_frame   = error_frame || (!same_average && stale_frame);
+    assign discard_frame   = error_frame || (!same_average && stale_frame) || s0_test;
     assign open_average    = !discard_frame && !same_average;
     assign clamped_n       = fetched_n == '0 ? 11'd1 : fetched_n > 11'd1024 ? 11'd1024 : fetched_n;
     assign open_buffer     = free_buffer(fetched_latest_valid, fetched_latest_buffer,
@@ -377,7 +401,7 @@ module ssa_avg #(
     end
 
     // write back the channel at the end of its pass
-    assign end_of_pass = state == PASS_END && mode != DISCARD && acc_valid[channel] && !void_all;
+    assign end_of_pass = state == PASS_END && mode != DISCARD && acc_valid[channel] && !void_every;
 
     always_ff @(posedge clk) begin
         if (end_of_pass) record_memory[channel] <= current;
@@ -388,7 +412,7 @@ module ssa_avg #(
 
     always_comb begin
         void_request = '0;
-        if (void_all) void_request = acc_valid;
+        if (void_every) void_request = acc_valid;
         if (((abort && in_frame) || cut) && acc_valid[in_frame_channel]) void_request[in_frame_channel] = 1'b1;
         if (decide && fetched_acc_valid && (error_frame || open_average)) void_request[s0_channel] = 1'b1;
     end
@@ -468,6 +492,12 @@ module ssa_avg #(
                 end else begin
                     held_valid[host_channel] <= 1'b0;
                 end
+            end
+
+            // a test start ends every hold and frees every buffer
+            if (test_start) begin
+                latest_valid <= '0;
+                held_valid   <= '0;
             end
         end
     end
@@ -643,7 +673,7 @@ module ssa_avg #(
                     host_state   <= H_IDLE;
                     bus_response.ready     <= 1'b1;
                     bus_response.read_data <= '0;
-                    if (host_read_request == host_write_request) begin
+                    if (host_read_request == host_write_request || test_running) begin
                         bus_response.error <= 1'b1;
                     end else if (host_write_request) begin
                         if (register_region && register_word == 4'd0
@@ -697,8 +727,17 @@ module ssa_avg #(
                     end
                 end
 
+                // A read left waiting by an engine timeout gets no slot
+                // while a test owns the SRAM, so end it at once.
                 H_SRAM: begin
-                    if (host_grant) host_state <= H_SRAM_DATA;
+                    if (test_running) begin
+                        bus_response.ready     <= 1'b1;
+                        bus_response.error     <= 1'b1;
+                        bus_response.read_data <= '0;
+                        host_state             <= H_IDLE;
+                    end else if (host_grant) begin
+                        host_state <= H_SRAM_DATA;
+                    end
                 end
 
                 H_SRAM_DATA: begin
@@ -773,10 +812,16 @@ module ssa_avg #(
         .avg_address     (avg_address),
         .avg_write_data  (write_sum),
         .host_slot       (read_phase && !launch && !launch_max),
-        .host_read       (host_state == H_SRAM),
+        .host_read       (host_state == H_SRAM && !test_running),
         .host_address    (host_sram_address),
         .host_grant      (host_grant),
         .host_read_valid (host_read_valid),
+        .test_read       (test_read),
+        .test_write      (test_write),
+        .test_address    (test_address),
+        .test_write_data (test_write_data),
+        .test_bw_n       (test_bw_n),
+        .test_read_valid (test_read_valid),
         .read_data       (read_data),
         .io_address      (io_address),
         .io_ce_n         (io_ce_n),
@@ -786,6 +831,8 @@ module ssa_avg #(
         .io_drive        (io_drive),
         .io_read_data    (io_read_data)
     );
+
+    assign sram_read_data = read_data;
 
     ssa_sram_io #(
         .IO_REGISTERS (IO_REGISTERS)

@@ -19,6 +19,14 @@ module ssa_sram_ctrl #(
     output logic        host_grant,
     output logic        host_read_valid,
 
+    // SRAM test, only while the averaging pass and the host are idle
+    input  logic        test_read,
+    input  logic        test_write,
+    input  logic [19:0] test_address,
+    input  logic [35:0] test_write_data,
+    input  logic [3:0]  test_bw_n,
+    output logic        test_read_valid,
+
     // read data, READ_LATENCY edges after the command register
     output logic [35:0] read_data,
 
@@ -42,8 +50,10 @@ module ssa_sram_ctrl #(
     logic        command_valid;
     logic        command_write;
     logic        command_host;
+    logic        command_test;
     logic [19:0] command_address;
     logic [35:0] command_data;
+    logic [3:0]  command_bw_n;
     logic [4:1]  write_delay;
 
     // A read needs two idle cycles after a write. The averaging pass keeps
@@ -57,16 +67,22 @@ module ssa_sram_ctrl #(
             command_valid <= 1'b0;
             command_write <= 1'b0;
             command_host  <= 1'b0;
+            command_test  <= 1'b0;
         end else begin
-            command_valid <= avg_read || avg_write || host_grant;
-            command_write <= avg_write;
+            command_valid <= avg_read || avg_write || host_grant || test_read || test_write;
+            command_write <= avg_write || test_write;
             command_host  <= host_grant;
+            command_test  <= test_read;
         end
     end
 
+    // The test port is muxed in behind the averaging pass's select, which
+    // is the late signal here. The two never drive requests together.
     always_ff @(posedge clk) begin
-        command_address <= avg_read || avg_write ? avg_address : host_address;
-        command_data    <= avg_write_data;
+        command_address <= avg_read || avg_write ? avg_address
+                         : test_read || test_write ? test_address : host_address;
+        command_data    <= test_write ? test_write_data : avg_write_data;
+        command_bw_n    <= test_write ? test_bw_n : 4'b0000;
     end
 
     // extra stage for the trip to bank 0
@@ -78,7 +94,7 @@ module ssa_sram_ctrl #(
         end else begin
             io_ce_n <= !command_valid;
             io_we_n <= !(command_valid && command_write);
-            io_bw_n <= command_valid && command_write ? 4'b0000 : 4'b1111;
+            io_bw_n <= command_valid && command_write ? command_bw_n : 4'b1111;
         end
     end
 
@@ -104,16 +120,21 @@ module ssa_sram_ctrl #(
     assign io_drive      = write_delay[3] || write_delay[4];
     assign io_write_data = data_delay[2];
 
-    // capture read data every cycle, mark the host's
+    // capture read data every cycle, mark the host's and the test's
     logic [READ_LATENCY-1:1] host_delay;
+    logic [READ_LATENCY-1:1] test_delay;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             host_delay      <= '0;
             host_read_valid <= 1'b0;
+            test_delay      <= '0;
+            test_read_valid <= 1'b0;
         end else begin
             host_delay      <= {host_delay[READ_LATENCY-2:1], command_host};
             host_read_valid <= host_delay[READ_LATENCY-1];
+            test_delay      <= {test_delay[READ_LATENCY-2:1], command_test};
+            test_read_valid <= test_delay[READ_LATENCY-1];
         end
     end
 

@@ -1,7 +1,7 @@
 // Core control registers and bus decoder
 
 module ssa_control #(
-    parameter logic [31:0] VERSION = 32'h0004_0000
+    parameter logic [31:0] VERSION = 32'h0005_0000
 ) (
     input  logic                       clk,
     input  logic                       rst,
@@ -24,6 +24,9 @@ module ssa_control #(
     input  ssa_pkg::bus_response_t     bridge_response,
     output logic                       rx_core_select,
     input  ssa_pkg::bus_response_t     rx_core_response,
+    output logic                       test_select,
+    input  ssa_pkg::bus_response_t     test_response,
+    input  logic                       test_running,
 
     // scheduler retunes and channel status
     input  logic [7:0]                 retune_request,
@@ -73,16 +76,19 @@ module ssa_control #(
     localparam int SCHED = 1;
     localparam int BRIDGE = 2;
     localparam int RX_CORE = 3;
+    localparam int TEST = 4;
+    localparam int SLAVES = 5;
 
     bus_state_t    state;
     logic          access;
     logic          is_local;
-    logic [3:0]    decoded;
-    logic [3:0]    target;
-    logic [3:0]    remembered;
-    logic [3:0]    slave_ready;
-    logic [3:0]    mark_clear;
-    ssa_pkg::bus_response_t slave_response [4];
+    logic          search_refused;
+    logic [SLAVES-1:0] decoded;
+    logic [SLAVES-1:0] target;
+    logic [SLAVES-1:0] remembered;
+    logic [SLAVES-1:0] slave_ready;
+    logic [SLAVES-1:0] mark_clear;
+    ssa_pkg::bus_response_t slave_response [SLAVES];
 
     assign access = request.read || request.write;
     assign is_local = request.address[23:9] == 15'h0000;
@@ -91,12 +97,19 @@ module ssa_control #(
                          || request.address[23:12] == 12'h002;
     assign decoded[BRIDGE] = request.address[23:11] == 13'h0008;
     assign decoded[RX_CORE] = request.address[23:11] == 13'h0009;
+    assign decoded[TEST] = request.address[23:8] == 16'h0003;
+
+    // A search start (SEARCH_CONTROL = 1) is refused here while the SRAM
+    // test owns the SRAM, so the scheduler never sees it.
+    assign search_refused = test_running && request.write && request.address == 24'h000800
+                            && request.write_data[0];
 
     assign slave_response[AVG] = avg_response;
     assign slave_response[SCHED] = sched_response;
     assign slave_response[BRIDGE] = bridge_response;
     assign slave_response[RX_CORE] = rx_core_response;
-    for (genvar i = 0; i < 4; i++) begin : g_ready
+    assign slave_response[TEST] = test_response;
+    for (genvar i = 0; i < SLAVES; i++) begin : g_ready
         assign slave_ready[i] = slave_response[i].ready;
     end
 
@@ -204,6 +217,11 @@ module ssa_control #(
                         response.error <= 1'b1;
                         response.read_data <= '0;
                         state <= DONE;
+                    end else if (search_refused) begin
+                        response.ready <= 1'b1;
+                        response.error <= 1'b1;
+                        response.read_data <= '0;
+                        state <= DONE;
                     end else if (access) begin
                         state <= is_local ? LOCAL : SLAVE;
                     end
@@ -249,7 +267,7 @@ module ssa_control #(
                         response.read_data <= '0;
                         state <= DONE;
                     end else begin
-                        for (int i = 0; i < 4; i++) begin
+                        for (int i = 0; i < SLAVES; i++) begin
                             if (target[i] && slave_ready[i]) begin
                                 response <= slave_response[i];
                                 state <= DONE;
@@ -269,12 +287,13 @@ module ssa_control #(
     assign mark_clear[SCHED] = 1'b0;
     assign mark_clear[BRIDGE] = rst_core_half;
     assign mark_clear[RX_CORE] = 1'b0;
+    assign mark_clear[TEST] = 1'b0;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             remembered <= '0;
         end else begin
-            for (int i = 0; i < 4; i++) begin
+            for (int i = 0; i < SLAVES; i++) begin
                 if (mark_clear[i] || remembered[i] && slave_ready[i])
                     remembered[i] <= 1'b0;
                 else if (state == SLAVE && !access && target[i] && !slave_ready[i])
@@ -287,6 +306,7 @@ module ssa_control #(
     assign sched_select = state == SLAVE && target[SCHED];
     assign bridge_select = state == SLAVE && target[BRIDGE];
     assign rx_core_select = state == SLAVE && target[RX_CORE];
+    assign test_select = state == SLAVE && target[TEST];
     assign mdio_command = mdio_command_held;
 
 `ifndef SYNTHESIS
@@ -299,11 +319,11 @@ module ssa_control #(
     always @(posedge clk) begin
         bridge_released <= remembered[BRIDGE] && rst_core_half;
         if (!rst) begin
-            if ($countones({avg_select, sched_select, bridge_select, rx_core_select}) > 1)
+            if ($countones({avg_select, sched_select, bridge_select, rx_core_select, test_select}) > 1)
                 $error("ssa_control: more than one slave selected");
             if (state == SLAVE && (target & remembered) != '0)
                 $error("ssa_control: remembered slave selected");
-            for (int i = 0; i < 4; i++) begin
+            for (int i = 0; i < SLAVES; i++) begin
                 if (slave_ready[i] && !remembered[i] && !(state == SLAVE && target[i])
                         && !(i == BRIDGE && bridge_released))
                     $error("ssa_control: ready from slave %0d, which has no access", i);

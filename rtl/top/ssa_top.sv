@@ -204,6 +204,16 @@ module ssa_top (
     logic          average_done;
     logic          average_void;
     logic [2:0]    average_channel;
+    logic          test_start;
+    logic          test_running;
+    logic          frame_discarded;
+    logic          test_read;
+    logic          test_write;
+    logic [19:0]   test_address;
+    logic [35:0]   test_write_data;
+    logic [3:0]    test_bw_n;
+    logic          test_read_valid;
+    logic [35:0]   sram_read_data;
 
     ssa_avg u_avg (
         .clk(clk_core), .rst(rst_core),
@@ -214,6 +224,8 @@ module ssa_top (
         .average_done, .average_void, .average_channel,
         .bus_select(avg_select), .bus_request(staged_request), .bus_response(avg_response),
         .engine_header_address({bus_request.address[6:4], bus_request.address[2:0]}),
+        .test_start, .test_running, .frame_discarded,
+        .test_read, .test_write, .test_address, .test_write_data, .test_bw_n, .test_read_valid, .sram_read_data,
         .sram_dq, .sram_bw_n, .sram_addr, .sram_ce_n, .sram_we_n, .sram_adv_ld, .sram_oe_n, .sram_clk
     );
 
@@ -254,6 +266,7 @@ module ssa_top (
     logic [2:0]    judged_channel;
     logic          judged_complete;
     logic          judged_found;
+    logic [15:0]   abandoned;
     // averages judged and peaks tracked are not mapped to registers yet
     /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0]    judged_averages [8];
@@ -276,7 +289,7 @@ module ssa_top (
         .record_average, .record_first_index, .record_candidate,
         .judged_valid, .judged_channel, .judged_complete, .judged_found,
         .averages(judged_averages), .overloaded(channel_overloaded), .waiting(channel_waiting),
-        .tracked
+        .tracked, .abandoned
     );
 
     ssa_sched u_sched (
@@ -286,11 +299,23 @@ module ssa_top (
         .candidate_start, .channel_active, .repeats, .threshold, .window, .guard,
         .search_low, .search_high, .candidate_offset, .candidate_decimation, .candidate_index,
         .judged_valid, .judged_channel, .judged_complete, .judged_found,
-        .overloaded(channel_overloaded),
+        .overloaded(channel_overloaded), .abandoned,
         .spur_room, .record_valid, .record_ready, .record_channel, .record_tuning,
         .record_offset, .record_decimation, .record_bin, .record_peak, .record_floor,
         .record_average, .record_first_index, .record_candidate,
         .stop_request, .search_running, .channel_busy
+    );
+
+    // SRAM test, a slave of its own so it can be polled during the march
+    logic          test_select;
+    bus_response_t test_response;
+
+    ssa_sram_test u_sram_test (
+        .clk(clk_core), .rst(rst_core),
+        .bus_select(test_select), .bus_request(staged_request), .bus_response(test_response),
+        .search_running, .test_start, .test_running, .frame_discarded,
+        .test_read, .test_write, .test_address, .test_write_data, .test_bw_n, .test_read_valid,
+        .read_data(sram_read_data)
     );
 
     // registers and bus decoder
@@ -315,6 +340,7 @@ module ssa_top (
         .request(staged_request), .response(staged_response), .engine_channel(bus_request.address[7:5]),
         .avg_select, .avg_response, .sched_select, .sched_response,
         .bridge_select, .bridge_response, .rx_core_select, .rx_core_response,
+        .test_select, .test_response, .test_running,
         .retune_request, .retune_settings, .retune_averages, .retune_accepted, .restart,
         .search_running, .channel_busy, .candidate_index, .channel_waiting, .channel_overloaded,
         .mailbox_ready, .mailbox_send, .mailbox_data,
