@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Planted-bug harness"""
 import argparse
+import concurrent.futures
 import csv
 import random
 import re
@@ -146,6 +147,38 @@ def baseline(command, timeout):
     return "passes" if result.returncode == 0 else "FAILS"
 
 
+def plant(row, timeout):
+    # plant one row in a copy and run its check; return the verdict and lines
+    label = f"row {row['id']} {row['file']} {row['operator']}"
+    lines_out = []
+    with tempfile.TemporaryDirectory(prefix="planted_") as scratch:
+        copy = Path(scratch)
+        tracked_copy(copy)
+        path = copy / row["file"]
+        lines = path.read_text().splitlines(keepends=True)
+        where = [i for i, line in enumerate(lines) if line.strip() == row["anchor"]]
+        if len(where) != 1:
+            return "unplanted", [f"planted_bugs: {label}: anchor found {len(where)} times, cannot plant"]
+        original = lines[where[0]]
+        mutated = OPERATORS[row["operator"]][1](original)
+        if mutated == original:
+            return "unplanted", [f"planted_bugs: {label}: operator leaves the line unchanged, cannot plant"]
+        lines[where[0]] = mutated
+        path.write_text("".join(lines))
+        lines_out.append(f"planted_bugs: {label}: line {where[0] + 1} now '{mutated.strip()}'")
+        # A check that runs out of time has decided nothing, so it counts as a miss
+        try:
+            result = subprocess.run(["bash", "-c", row["check"]], cwd=copy,
+                                    capture_output=True, text=True, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            lines_out.append(f"planted_bugs: {label}: MISSED, {row['check']} still running after {timeout} s")
+            return "timeout", lines_out
+    # keep the check's last line, so that a build failure can be told from a catch
+    output = result.stdout.strip().splitlines() or result.stderr.strip().splitlines()
+    lines_out.append(f"planted_bugs: {label}: check ended with '{output[-1] if output else 'no output'}'")
+    return ("failed" if result.returncode != 0 else "passed"), lines_out
+
+
 def check(args):
     rows = read_table()
     if args.only:
@@ -156,64 +189,48 @@ def check(args):
     caught = 0
     missed = 0
     equivalent = 0
-    healthy = {}
-    for command in sorted({row["check"] for row in rows if not row["note"]}):
-        state = baseline(command, args.timeout)
-        healthy[command] = state == "passes"
-        print(f"planted_bugs: baseline of '{command}' {state} on the unchanged design", flush=True)
-    for row in rows:
-        label = f"row {row['id']} {row['file']} {row['operator']}"
-        if row["note"]:
-            # the anchor must still be there, so the fault follows its line
-            lines = (ROOT / row["file"]).read_text().splitlines()
-            found = sum(line.strip() == row["anchor"] for line in lines)
-            if found != 1:
-                print(f"planted_bugs: {label}: anchor found {found} times in the equivalent row")
-                missed += 1
+
+    # run every baseline and every planted copy side by side
+    commands = sorted({row["check"] for row in rows if not row["note"]})
+    planted = [row for row in rows if not row["note"]]
+    print(f"planted_bugs: {len(commands)} baselines and {len(planted)} planted rows, {args.jobs} at a time", flush=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        base_jobs = {command: pool.submit(baseline, command, args.timeout) for command in commands}
+        row_jobs = {row["id"]: pool.submit(plant, row, args.timeout) for row in planted}
+        healthy = {}
+        for command, job in base_jobs.items():
+            state = job.result()
+            healthy[command] = state == "passes"
+            print(f"planted_bugs: baseline of '{command}' {state} on the unchanged design", flush=True)
+
+        # judge the rows in table order
+        for row in rows:
+            label = f"row {row['id']} {row['file']} {row['operator']}"
+            if row["note"]:
+                # the anchor must still be there, so the fault follows its line
+                lines = (ROOT / row["file"]).read_text().splitlines()
+                found = sum(line.strip() == row["anchor"] for line in lines)
+                if found != 1:
+                    print(f"planted_bugs: {label}: anchor found {found} times in the equivalent row")
+                    missed += 1
+                    continue
+                shown = EQUIVALENT.match(row["note"]).group(1)
+                print(f"planted_bugs: {label}: equivalent, shown by {shown}, not planted")
+                equivalent += 1
                 continue
-            shown = EQUIVALENT.match(row["note"]).group(1)
-            print(f"planted_bugs: {label}: equivalent, shown by {shown}, not planted")
-            equivalent += 1
-            continue
-        if not healthy[row["check"]]:
-            print(f"planted_bugs: {label}: its check fails without the fault, cannot judge")
-            missed += 1
-            continue
-        with tempfile.TemporaryDirectory(prefix="planted_") as scratch:
-            copy = Path(scratch)
-            tracked_copy(copy)
-            path = copy / row["file"]
-            lines = path.read_text().splitlines(keepends=True)
-            where = [i for i, line in enumerate(lines) if line.strip() == row["anchor"]]
-            if len(where) != 1:
-                print(f"planted_bugs: {label}: anchor found {len(where)} times, cannot plant")
+            verdict, lines_out = row_jobs[row["id"]].result()
+            for line in lines_out:
+                print(line)
+            if not healthy[row["check"]]:
+                print(f"planted_bugs: {label}: its check fails without the fault, cannot judge")
                 missed += 1
-                continue
-            original = lines[where[0]]
-            mutated = OPERATORS[row["operator"]][1](original)
-            if mutated == original:
-                print(f"planted_bugs: {label}: operator leaves the line unchanged, cannot plant")
-                missed += 1
-                continue
-            lines[where[0]] = mutated
-            path.write_text("".join(lines))
-            print(f"planted_bugs: {label}: line {where[0] + 1} now '{mutated.strip()}'", flush=True)
-            # A check that runs out of time has decided nothing, so it counts as a miss
-            try:
-                result = subprocess.run(["bash", "-c", row["check"]], cwd=copy,
-                                        capture_output=True, text=True, timeout=args.timeout)
-            except subprocess.TimeoutExpired:
-                print(f"planted_bugs: {label}: MISSED, {row['check']} still running after {args.timeout} s")
-                missed += 1
-                continue
-            # print the check's last line, so that a build failure can be told from a catch
-            output = result.stdout.strip().splitlines() or result.stderr.strip().splitlines()
-            print(f"planted_bugs: {label}: check ended with '{output[-1] if output else 'no output'}'")
-            if result.returncode != 0:
+            elif verdict == "failed":
                 print(f"planted_bugs: {label}: caught by {row['check']}")
                 caught += 1
-            else:
+            elif verdict == "passed":
                 print(f"planted_bugs: {label}: MISSED, {row['check']} passed")
+                missed += 1
+            else:
                 missed += 1
     if equivalent:
         print(f"planted_bugs: {equivalent} equivalent {'row' if equivalent == 1 else 'rows'} not planted")
@@ -231,6 +248,7 @@ def main():
     check_parser = commands.add_parser("check", help="plant every row and run its check")
     check_parser.add_argument("--only", nargs="*")
     check_parser.add_argument("--timeout", type=int, default=1200)
+    check_parser.add_argument("--jobs", type=int, default=6, help="baselines and planted copies run at a time")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)

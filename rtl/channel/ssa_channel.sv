@@ -176,7 +176,7 @@ module ssa_channel #(
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk_sample) begin
-        if (taken && take) $error("ssa_channel: samples taken in consecutive cycles");
+        if (!rst_sample && taken && take) $error("ssa_channel: samples taken in consecutive cycles");
     end
 `endif
 

@@ -104,9 +104,16 @@ module ssa_channel_filter #(
     end
 
 `ifndef SYNTHESIS
+    // check only after the first edge out of reset
+    logic checking;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) checking <= 1'b0;
+        else     checking <= 1'b1;
+    end
+
     always @(posedge clk) begin
-        if (start && !clear) assert (!busy) else $error("filter run started while busy");
-        if (!busy) assert (count == '0) else $error("idle filter with a count");
+        if (checking && start && !clear) assert (!busy) else $error("filter run started while busy");
+        if (checking && !busy) assert (count == '0) else $error("idle filter with a count");
     end
 `endif
 

@@ -34,7 +34,7 @@ module ssa_retune_mailbox (
 
 `ifndef SYNTHESIS
     always @(posedge clk_core) begin
-        if (send) assert (ready) else $error("retune sent while the mailbox is not ready");
+        if (!rst_core_half && send) assert (ready) else $error("retune sent while the mailbox is not ready");
     end
 `endif
 
