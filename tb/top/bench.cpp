@@ -38,6 +38,10 @@ model::PhaseSettings phase_settings(uint64_t seed) {
 
 Bench::Bench(const Options& o) : options(o), client_(addresses()) {
     context_ = std::make_unique<VerilatedContext>();
+    // Copy the start state of the registers without a reset from the default
+    // context, because main hands the plusargs to that one and not to this.
+    context_->randReset(Verilated::defaultContextp()->randReset());
+    context_->randSeed(Verilated::defaultContextp()->randSeed());
     top_ = std::make_unique<Vssa_top>(context_.get());
     front_ = std::make_unique<FrontEnd>(phase_settings(o.seed), ssa::tb::FrontEndSettings{});
     ssa::tb::SramTiming timing;
@@ -272,6 +276,17 @@ void Bench::core_rise() {
         say("ring overrun, channels 0x%02x", unsigned(r->ssa_top__DOT__ring_overrun));
     }
 
+    // frame flow through the reader and into the averaging unit
+    FrameFlow flow;
+    flow.sends = r->ssa_top__DOT__mailbox_send;
+    flow.ready = r->ssa_top__DOT__mailbox_ready;
+    flow.reads = r->ssa_top__DOT__ring_read_enable;
+    flow.releases = r->ssa_top__DOT__ring_release;
+    flow.bin_taken = r->ssa_top__DOT__bin_valid && r->ssa_top__DOT__bin_ready;
+    flow.fault = r->ssa_top__DOT__fault;
+    flow.reset = rst_core;
+    scoreboard_->frame_flow(flow);
+
     // register bus accesses and their length
     const uint64_t request = r->ssa_top__DOT__bus_request;
     const uint64_t response = r->ssa_top__DOT__bus_response;
@@ -389,6 +404,19 @@ void Bench::sample_rise() {
         s.locked = r->ssa_top__DOT__sample_locked;
         scoreboard_->rtl_sample(s, now());
     }
+
+    // frames completed in the rings
+    const uint8_t complete[8] = {
+        r->ssa_top__DOT__g_channel__BRA__0__KET____DOT__u_ring__DOT__complete_count,
+        r->ssa_top__DOT__g_channel__BRA__1__KET____DOT__u_ring__DOT__complete_count,
+        r->ssa_top__DOT__g_channel__BRA__2__KET____DOT__u_ring__DOT__complete_count,
+        r->ssa_top__DOT__g_channel__BRA__3__KET____DOT__u_ring__DOT__complete_count,
+        r->ssa_top__DOT__g_channel__BRA__4__KET____DOT__u_ring__DOT__complete_count,
+        r->ssa_top__DOT__g_channel__BRA__5__KET____DOT__u_ring__DOT__complete_count,
+        r->ssa_top__DOT__g_channel__BRA__6__KET____DOT__u_ring__DOT__complete_count,
+        r->ssa_top__DOT__g_channel__BRA__7__KET____DOT__u_ring__DOT__complete_count,
+    };
+    scoreboard_->ring_counts(complete, now());
 }
 
 // host requests, retried with the same sequence number when no reply comes
@@ -652,7 +680,7 @@ bool start(Bench& bench) {
     const uint32_t overruns = bench.read_one(0x000005, &status);
     if (global.size() == 4) {
         bench.say("VERSION 0x%08x STATUS 0x%x EPOCH %u OVERRUNS %u", global[1], global[2], global[3], overruns);
-        bench.check(global[1] == 0x00040000, "VERSION reads 0x00040000, the image with the stop decided at one edge");
+        bench.check(global[1] == 0x00050000, "VERSION reads 0x00050000, the image with the SRAM test");
         bench.check((global[2] & 0xF) == 0xF, "STATUS: PLLs locked, receiver locked, clock good, sample domain up");
         bench.check(global[3] == 0 && overruns == 0, "no fault, no overrun after start");
     }

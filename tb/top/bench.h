@@ -73,6 +73,8 @@ struct Options {
     bool long_run = false;
     double long_ms = 40.0;
     uint64_t seed = 7;
+    int bridge_port = 0;
+    int phy_address = 3;
 };
 
 struct ChannelSetup {
@@ -174,6 +176,14 @@ public:
     // a request sent now without waiting, and the wait for its reply
     void send_frame(const host::Bytes& frame) { host_tx_.send(frame); }
     std::optional<host::Reply> await_reply(double limit_ps);
+
+    // the oldest good frame from the engine that no request has taken
+    std::optional<host::Bytes> take_frame() {
+        if (received_.empty()) return std::nullopt;
+        host::Bytes frame = std::move(received_.front());
+        received_.pop_front();
+        return frame;
+    }
 
     // an access forced onto the register bus in the first cycle the
     // sample-domain crossing is open again

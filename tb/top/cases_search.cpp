@@ -943,11 +943,6 @@ void stop_release_case(Bench& bench, Monitor& monitor, SearchModel& search) {
     bench.say("phase: stops around the release of a candidate's last judgement, K = 1");
     const size_t mismatches_before = monitor.judged_mismatch.size();
 
-    // Excuse the averages of a channel retuned soon after they complete.
-    // Every RUN below retunes channels whose last frames have not reached the
-    // averaging unit yet, and frames of an old tuning are dropped there.
-    bench.scoreboard().excuse_retuned(1.5 * kMs);
-
     // release delay from earlier judgements
     std::map<int, int> delays;
     for (const Release& r : monitor.releases) {

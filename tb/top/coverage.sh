@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 # every group of the top-level testbench
-groups=(short resets stops traces bus search)
+groups=(short resets stops traces bus search burst sram)
 
 report_only=no
 case "${1:-}" in

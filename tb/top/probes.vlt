@@ -81,6 +81,7 @@ public_flat_rd -module "ssa_disc" -var "push_bin"
 public_flat_rd -module "ssa_disc" -var "judge_id"
 public_flat_rd -module "ssa_disc" -var "slot_id"
 public_flat_rd -module "ssa_disc" -var "judge_channel"
+public_flat_rd -module "ssa_disc" -var "abandoned"
 public_flat_rw -module "ssa_eth_mdio" -var "timer"
 public_flat_rd -module "ssa_eth_mdio" -var "phase"
 

@@ -52,6 +52,11 @@ if [ "$threads" -gt 1 ]; then
     flags+=(--threads "$threads")
 fi
 
+# extra Verilator options and run-time plusargs, for example the power-up state runs
+read -r -a extra_flags <<< "${TOP_VERILATOR_FLAGS:-}"
+flags+=("${extra_flags[@]}")
+read -r -a plusargs <<< "${TOP_PLUSARGS:-}"
+
 # RTL_ROOT points at a copy of the sources, for planted faults
 rtl_root=${RTL_ROOT:-.}
 rtl_files=$(flow/files.sh rtl | sed "s|^|$rtl_root/|")
@@ -65,7 +70,7 @@ verilator --cc --exe --build -j "${BUILD_JOBS:-4}" --timing --pins-inout-enables
     -CFLAGS "-O2 -std=c++17 -I$root/model -I$root/tb/common -I$root/tb/unit/avg -I$root/tb/top" \
     -LDFLAGS "$root/build/tb/model/libssa_model.a" \
     tb/top/probes.vlt $(flow/files.sh sim) "${cells[@]}" $rtl_files \
-    "$root/tb/top/tb_top.cpp" "$root/tb/top/bench.cpp" "$root/tb/top/long_run.cpp" "$root/tb/top/cases_reset.cpp" "$root/tb/top/cases_stop.cpp" "$root/tb/top/cases_traces.cpp" "$root/tb/top/cases_bus.cpp" "$root/tb/top/cases_search.cpp" "$root/tb/top/front_end.cpp" "$root/tb/top/scoreboard.cpp" \
+    "$root/tb/top/tb_top.cpp" "$root/tb/top/bench.cpp" "$root/tb/top/long_run.cpp" "$root/tb/top/cases_reset.cpp" "$root/tb/top/cases_stop.cpp" "$root/tb/top/cases_traces.cpp" "$root/tb/top/cases_bus.cpp" "$root/tb/top/cases_search.cpp" "$root/tb/top/cases_burst.cpp" "$root/tb/top/cases_sram.cpp" "$root/tb/top/front_end.cpp" "$root/tb/top/scoreboard.cpp" "$root/tb/top/bridge.cpp" \
     "$root/tb/common/host_model.cpp" "$root/tb/unit/avg/sram_model.cpp" > "$build/verilate.log" 2>&1 \
     || { tail -n 40 "$build/verilate.log"; fail "build failed"; }
 echo "top: built in $(( $(date +%s) - start )) s"
@@ -74,13 +79,13 @@ case "$length" in
     build) exit 0 ;;
     short) args=() ;;
     long) args=(--long --length "${LONG_MS:-360}") ;;
-    resets|stops|traces|bus|search) args=(--cases "$length") ;;
-    *) fail "unknown length $length (build, short, long, resets, stops, traces, bus or search)" ;;
+    resets|stops|traces|bus|search|burst|sram|sram-faults|sram-full) args=(--cases "$length") ;;
+    *) fail "unknown length $length (build, short, long, resets, stops, traces, bus, search, burst, sram, sram-faults or sram-full)" ;;
 esac
 
 echo "top: running the $length run"
 start=$(date +%s)
-COVERAGE_FILE="$build/coverage.dat" timeout "${TOP_TIMEOUT:-3000}" "$build/tb_top" "${args[@]}" \
+COVERAGE_FILE="$build/coverage.dat" timeout "${TOP_TIMEOUT:-3000}" "$build/tb_top" "${args[@]}" "${plusargs[@]}" \
     | tee "$build/run_$length.log"
 status=${PIPESTATUS[0]}
 echo "top: ran in $(( $(date +%s) - start )) s"

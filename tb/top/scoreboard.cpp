@@ -20,6 +20,8 @@ bool planted(const char* name) {
     return list && std::strstr(list, name);
 }
 constexpr uint64_t kSearchSlots = 400;
+constexpr size_t kRecentFrames = 4;
+const char* const kTestDrop = "with a frame dropped during an SRAM test";
 
 std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
 
@@ -44,6 +46,8 @@ std::optional<uint64_t> Scoreboard::first_sample(int channel) const {
 }
 
 void Scoreboard::sample_reset() {
+    flow_reset(true);
+    flow_down_ = true;
     if (!segment_open_) return;
     segment_open_ = false;
     if (!mapped_) note_(format("sample reset before the receiver output was placed, %zu samples unplaced",
@@ -57,6 +61,8 @@ void Scoreboard::sample_reset() {
 }
 
 void Scoreboard::sample_released() {
+    flow_reset(true);
+    flow_down_ = false;
     segment_open_ = true;
     mapped_ = false;
     waiting_.clear();
@@ -140,7 +146,7 @@ void Scoreboard::process(const Entry& e) {
         c.settings = e.settings;
         c.epoch = e.epoch;
         c.averages = e.averages;
-        retune_times_[e.channel].push_back(e.time);
+        flow_[e.channel].deliveries.push_back(e.time);
         c.judged_left = search_ ? search_settings_.repeats : 0;
         if (search_) c.discriminator.reset(search_settings_, e.settings, e.channel);
         note_(format("channel %d retune seen: tuning %u, offset 0x%08x, D = %d, gain %d, %s overlap, epoch %u",
@@ -207,7 +213,31 @@ void Scoreboard::process(const Entry& e) {
         const auto frame = c.framer.push(*out);
         if (!frame) continue;
         ++c.frames;
-        auto average = c.averager.push(frame->tag, model::spectrum(*frame));
+        std::vector<uint64_t> power = model::spectrum(*frame);
+        c.recent.push_back({frame->tag, power, e.time});
+        if (c.recent.size() > kRecentFrames) c.recent.pop_front();
+        const bool opens = c.averager.frames_in_progress() == 0;
+        auto average = c.averager.push(frame->tag, power);
+
+        // follow the frame to the averaging unit
+        FlowChannel& f = flow_[ch];
+        FlowFrame made;
+        made.channel = ch;
+        made.tuning = frame->tag.tuning;
+        made.epoch = frame->tag.epoch;
+        made.first_index = frame->tag.first_index;
+        made.errors = frame->tag.errors > 0;
+        made.averages = c.averages;
+        made.decimation = c.settings.decimation;
+        made.delivery = int(f.deliveries.size());
+        made.made = e.time;
+        if (!made.errors) {
+            if (opens) f.open_key = std::make_tuple(ch, made.tuning, made.first_index);
+            made.keyed = true;
+            made.key = f.open_key;
+        }
+        f.made.push_back(made);
+
         if (!average) continue;
         const auto key = std::make_tuple(ch, average->header.first.tuning, average->header.first.first_index);
         ExpectedAverage& x = expected_[key];
@@ -273,6 +303,7 @@ void Scoreboard::average_void(int channel, double time) {
 }
 
 void Scoreboard::sram_write(uint32_t address, uint64_t, double time) {
+    if (sram_test_) return;
     const uint32_t decoded = planted("sram_spare") ? address | 1u << 18 : address;
     if ((decoded >> 18) != 0 || ((decoded >> 13) & 3) == 3) ++spare_writes_;
     const int channel = int(address >> 15) & 7;
@@ -386,6 +417,11 @@ void Scoreboard::compare(const TapBuffer& b, int channel, double time) {
         return;
     }
     ExpectedAverage& x = found->second;
+    auto gone = dropped_.find(found->first);
+    if (gone != dropped_.end() && gone->second != kTestDrop) {
+        report_(false, format("channel %d tuning %u index %llu: completed, but the frame flow dropped it (%s)", channel,
+                              unsigned(t.tuning), (unsigned long long)t.first_index, gone->second.c_str()));
+    }
     const model::AverageHeader& h = x.average.header;
     int differ = 0;
     int first_bad = -1;
@@ -441,6 +477,43 @@ void Scoreboard::compare(const TapBuffer& b, int channel, double time) {
     x.matched = true;
 }
 
+void Scoreboard::restart_average(int channel, uint64_t first_index, double since) {
+    ChannelModel& c = channels_[channel];
+    int dropped = 0;
+    for (auto it = expected_.begin(); it != expected_.end();) {
+        if (std::get<0>(it->first) == channel && !it->second.matched && it->second.time >= since) {
+            it = expected_.erase(it);
+            ++dropped;
+        } else {
+            ++it;
+        }
+    }
+    dropped_by_test_ += dropped;
+
+    // sum the kept frames again from the restart
+    c.averager.reset(c.averages);
+    int replayed = 0;
+    for (const RecentFrame& f : c.recent) {
+        if (f.tag.first_index < first_index || f.tag.tuning != c.settings.tuning || f.tag.epoch != c.epoch) continue;
+        ++replayed;
+        if (c.averager.frames_in_progress() == 0 && f.tag.errors == 0) {
+            flow_[channel].open_key = std::make_tuple(channel, f.tag.tuning, f.tag.first_index);
+        }
+        auto average = c.averager.push(f.tag, f.power);
+        if (!average) continue;
+        const auto key = std::make_tuple(channel, average->header.first.tuning, average->header.first.first_index);
+        auto kept = expected_.find(key);
+        if (kept != expected_.end() && kept->second.matched) continue;
+        ExpectedAverage& x = expected_[key];
+        x.average = std::move(*average);
+        x.time = f.time;
+    }
+    rekey(channel, first_index);
+    note_(format("channel %d averages restart with the frame from index %llu: %d model averages dropped, %d frames "
+                 "summed again",
+                 channel, (unsigned long long)first_index, dropped, replayed));
+}
+
 const ExpectedAverage* Scoreboard::find(int channel, uint8_t tuning, uint64_t first_index) const {
     auto found = expected_.find(std::make_tuple(channel, tuning, first_index));
     return found == expected_.end() ? nullptr : &found->second;
@@ -448,26 +521,338 @@ const ExpectedAverage* Scoreboard::find(int channel, uint8_t tuning, uint64_t fi
 
 int Scoreboard::missing(double before, const std::vector<double>& faults, double margin) const {
     int count = 0;
-    int superseded = 0;
+    std::map<std::string, int> dropped;
     for (const auto& [key, x] : expected_) {
         if (x.matched || x.time >= before) continue;
+        auto gone = dropped_.find(key);
+        if (gone != dropped_.end() && gone->second != kTestDrop) {
+            ++dropped[gone->second];
+            continue;
+        }
         bool excused = false;
         for (double f : faults) excused |= x.time > f - margin && x.time <= f;
         if (excused) continue;
-        for (double t : retune_times_[std::get<0>(key)]) excused |= t > x.time && t <= x.time + retune_margin_;
-        if (excused) {
-            ++superseded;
-            continue;
-        }
         ++count;
         report_(false, format("channel %d average of tuning %u from index %llu never completed in the RTL",
                               std::get<0>(key), unsigned(std::get<1>(key)), (unsigned long long)std::get<2>(key)));
     }
-    if (retune_margin_ > 0) {
-        note_(format("%d averages not looked for, each followed by a retune of its channel within %.1f ms", superseded,
-                     retune_margin_ * 1e-9));
+    int total = 0;
+    std::string reasons;
+    for (const auto& [why, n] : dropped) {
+        total += n;
+        reasons += format("%s%d %s", reasons.empty() ? "" : ", ", n, why.c_str());
+    }
+    note_(format("%d averages the model completed were dropped by retunes%s%s%s", total, total ? " (" : "",
+                 reasons.c_str(), total ? ")" : ""));
+    note_(format("frame flow: %d frames cut from a channel by a retune, %d late frames joined their average, %d "
+                 "retunes accepted while the mailbox was busy",
+                 frames_cut_, late_joins_, accepts_ranged_));
+    for (const auto& [code, span] : ring_latency_) {
+        note_(format("ring writes at D = %d: %.0f to %.0f ns after the model made the frame", 64 << code,
+                     span.first * 1e-3, span.second * 1e-3));
     }
     return count;
+}
+
+// Frame flow. Each model frame is followed from the channel through the
+// ring, the FFT reader and the averaging unit's decision, so that the
+// averages that a retune drops are known exactly.
+
+void Scoreboard::flow_reset(bool sample_side) {
+    for (FlowChannel& f : flow_) {
+        if (sample_side) {
+            f.made.clear();
+            f.written.clear();
+            f.deliveries.clear();
+            f.accepts.clear();
+            f.last_send = edge_;
+            f.ring_seen = false;
+        }
+        f.reading = false;
+        f.open = false;
+    }
+    fft_.clear();
+    decisions_.clear();
+    reader_checks_.clear();
+    bins_ = 0;
+    if (sample_side) segment_edge_ = edge_;
+}
+
+void Scoreboard::flow_fail(const std::string& what) {
+    ++flow_failures_;
+    if (flow_failures_ <= 20) report_(false, what);
+}
+
+void Scoreboard::drop(const Key& key, const std::string& why) {
+    dropped_.emplace(key, why);
+}
+
+void Scoreboard::drop(const FlowFrame& frame, const std::string& why) {
+    if (frame.keyed) drop(frame.key, why);
+}
+
+// complete_count of each ring, in clk_sample
+void Scoreboard::ring_counts(const uint8_t (&complete)[8], double time) {
+    for (int ch = 0; ch < 8; ++ch) {
+        FlowChannel& f = flow_[ch];
+        const uint8_t count = complete[ch] & 15;
+        if (!f.ring_seen) {
+            f.ring_seen = true;
+            f.ring_count = count;
+            continue;
+        }
+        for (int step = (count - f.ring_count) & 15; step > 0; --step) frame_written(ch, time);
+        f.ring_count = count;
+    }
+}
+
+// A ring write completes the oldest frame the model made that is not yet
+// written. A frame of an older tuning still waiting when a frame of a newer
+// one is made was never written. A retune restarts the channel, so the
+// frame's last output was still in the channel. That holds only if the
+// retune came sooner after the model made the frame than the shortest
+// channel-to-ring latency seen at that decimation.
+void Scoreboard::frame_written(int channel, double time) {
+    FlowChannel& f = flow_[channel];
+    while (f.made.size() > 1 && f.made.front().delivery < f.made.back().delivery) {
+        const FlowFrame& lost = f.made.front();
+        const double retune = f.deliveries.at(size_t(lost.delivery));
+        auto latency = ring_latency_.find(lost.decimation);
+        const std::string name = format("channel %d frame of tuning %u from index %llu", channel,
+                                        unsigned(lost.tuning), (unsigned long long)lost.first_index);
+        if (latency == ring_latency_.end()) {
+            flow_fail(name + ": never written, and no ring write at its decimation to time it against the retune");
+        } else if (retune - lost.made >= latency->second.first) {
+            flow_fail(format("%s: never written, although the retune came %.0f ns after the model made it, and "
+                             "ring writes follow within %.0f ns",
+                             name.c_str(), (retune - lost.made) * 1e-3, latency->second.first * 1e-3));
+        }
+        drop(lost, "with a frame cut from the channel by the retune");
+        ++frames_cut_;
+        f.made.pop_front();
+    }
+    if (f.made.empty()) {
+        flow_fail(format("channel %d ring completed a frame that the model did not make", channel));
+        return;
+    }
+    FlowFrame& frame = f.made.front();
+    const double latency = time - frame.made;
+    auto [span, fresh] = ring_latency_.emplace(frame.decimation, std::make_pair(latency, latency));
+    if (!fresh) {
+        span->second.first = std::min(span->second.first, latency);
+        span->second.second = std::max(span->second.second, latency);
+    }
+    f.written.push_back(frame);
+    f.made.pop_front();
+}
+
+Scoreboard::FlowFrame* Scoreboard::next_written(int channel) {
+    FlowChannel& f = flow_[channel];
+    if (f.written.empty()) {
+        flow_fail(format("channel %d ring released a frame that it never completed", channel));
+        return nullptr;
+    }
+    return &f.written.front();
+}
+
+// Compare the retune that ended a frame's tuning with the edge at which the
+// back end compared the tuning: 1 if it came before, 0 if not, -1 if the
+// accept is not known closely enough to tell.
+int Scoreboard::superseded(const FlowFrame& frame, uint64_t edge, const char* what) {
+    const FlowChannel& f = flow_[frame.channel];
+    if (size_t(frame.delivery) >= f.accepts.size()) return 0;
+    const Accept& a = f.accepts[size_t(frame.delivery)];
+    if (a.last <= edge) return 1;
+    if (a.first > edge) return 0;
+    flow_fail(format("channel %d frame of tuning %u from index %llu: %s at edge %llu, and the retune after it was "
+                     "accepted between edges %llu and %llu",
+                     frame.channel, unsigned(frame.tuning), (unsigned long long)frame.first_index, what,
+                     (unsigned long long)edge, (unsigned long long)a.first, (unsigned long long)a.last));
+    return -1;
+}
+
+// An accept waits in the control block while the mailbox is busy, so every
+// accept up to an edge is known only once the mailbox was ready after it.
+bool Scoreboard::accepts_known(int channel, uint64_t edge) const {
+    return edge < edge_ && (ready_last_ >> channel & 1) && !(sends_last_ >> channel & 1);
+}
+
+// A skip needs the retune at or before the compare, and a read needs it after.
+void Scoreboard::check_reader(const Decision& check) {
+    const FlowFrame& frame = check.frame;
+    const int replaced = superseded(frame, check.edge, check.read ? "read" : "released unread");
+    if (check.read && replaced == 1) {
+        flow_fail(format("channel %d frame of tuning %u from index %llu read although its tuning was replaced "
+                         "before the reader compared it",
+                         frame.channel, unsigned(frame.tuning), (unsigned long long)frame.first_index));
+    }
+    if (!check.read && replaced == 0) {
+        flow_fail(format("channel %d frame of tuning %u from index %llu released unread while its tuning was "
+                         "current",
+                         frame.channel, unsigned(frame.tuning), (unsigned long long)frame.first_index));
+    }
+}
+
+void Scoreboard::frame_flow(const FrameFlow& flow) {
+    ++edge_;
+    if (flow.reset) {
+        flow_reset(false);
+        ready_before_ = ready_last_ = sends_last_ = 0;
+        return;
+    }
+
+    // Follow no frame from a fault until the sample reset it causes ends.
+    // The abort drops the frames in the FFT, the fault voids every average,
+    // and the reset empties the rings.
+    if (flow.fault || flow_down_) {
+        flow_reset(false);
+        flow_down_ = true;
+        ready_before_ = ready_last_;
+        ready_last_ = flow.ready;
+        sends_last_ = flow.sends;
+        return;
+    }
+
+    // Take the accept from mailbox_send, which the control block raises one
+    // edge after it accepts a retune and changes the channel's tuning, as
+    // long as the mailbox was ready. A mailbox still busy with the previous
+    // retune only bounds the accept to the edges since that one.
+    for (int ch = 0; ch < 8; ++ch) {
+        if (!(flow.sends >> ch & 1)) continue;
+        FlowChannel& f = flow_[ch];
+        Accept a;
+        a.last = edge_ - 1;
+        a.first = (ready_before_ >> ch & 1) ? a.last : std::max(f.last_send, segment_edge_) + 1;
+        accepts_ranged_ += a.first != a.last;
+        f.accepts.push_back(a);
+        f.last_send = edge_;
+    }
+
+    // The reader compares a frame's tuning two edges before its first read
+    // enable or its release unread is seen.
+    for (int ch = 0; ch < 8; ++ch) {
+        FlowChannel& f = flow_[ch];
+        const bool read = flow.reads >> ch & 1;
+        const bool release = flow.releases >> ch & 1;
+        if (read && !f.reading) {
+            f.reading = true;
+            FlowFrame* frame = next_written(ch);
+            if (!frame) continue;
+            reader_checks_.push_back({*frame, edge_ - 2, true});
+            fft_.push_back(*frame);
+            f.written.pop_front();
+        }
+        if (!release) continue;
+        if (f.reading || read) {
+            f.reading = false;
+            continue;
+        }
+        FlowFrame* frame = next_written(ch);
+        if (!frame) continue;
+        reader_checks_.push_back({*frame, edge_ - 2, false});
+        drop(*frame, "with a frame skipped in the ring");
+        f.written.pop_front();
+    }
+    for (auto check = reader_checks_.begin(); check != reader_checks_.end();) {
+        if (!accepts_known(check->frame.channel, check->edge)) {
+            ++check;
+            continue;
+        }
+        check_reader(*check);
+        check = reader_checks_.erase(check);
+    }
+
+    // Every frame the FFT reads reaches the averaging unit as 4096 bins in
+    // order. The unit fetches the channel's tuning one edge after it takes
+    // the first bin, which is two edges after the take is seen.
+    if (flow.bin_taken) {
+        if (bins_ % model::kFramePoints == 0) {
+            if (fft_.empty()) {
+                flow_fail("the averaging unit took the first bin of a frame that the FFT did not read");
+            } else {
+                decisions_.push_back({fft_.front(), edge_});
+                fft_.pop_front();
+            }
+        }
+        ++bins_;
+    }
+    while (!decisions_.empty() && accepts_known(decisions_.front().frame.channel, decisions_.front().edge + 1)) {
+        decide(decisions_.front().frame, decisions_.front().edge);
+        decisions_.pop_front();
+    }
+
+    ready_before_ = ready_last_;
+    ready_last_ = flow.ready;
+    sends_last_ = flow.sends;
+}
+
+// the averaging unit's decision on a frame whose first bin was seen taken at
+// the edge given
+void Scoreboard::decide(const FlowFrame& frame, uint64_t edge) {
+    FlowChannel& f = flow_[frame.channel];
+    if (sram_test_) {
+        drop(frame, kTestDrop);
+        return;
+    }
+    if (frame.errors) {
+        if (f.open && (f.tuning != frame.tuning || f.epoch != frame.epoch)) {
+            drop(f.key, "voided by a late frame with word errors");
+        }
+        f.open = false;
+        return;
+    }
+    if (f.open && f.tuning == frame.tuning && f.epoch == frame.epoch) {
+        const size_t next = size_t(frame.delivery);
+        late_joins_ += next < f.accepts.size() && f.accepts[next].last <= edge + 1;
+        if (++f.frames >= f.averages) f.open = false;
+        return;
+    }
+
+    // drop a late frame, or open an average and abandon the one in progress
+    const int stale = superseded(frame, edge + 1, "decided");
+    if (stale != 0) {
+        drop(frame, "with a late frame dropped at the averaging unit");
+        return;
+    }
+    if (f.open) drop(f.key, "abandoned by a tag change");
+    const Key opened = std::make_tuple(frame.channel, frame.tuning, frame.first_index);
+    if (frame.keyed && frame.key != opened) drop(frame.key, "with its first frame dropped");
+    f.open = frame.averages > 1;
+    f.tuning = frame.tuning;
+    f.epoch = frame.epoch;
+    f.frames = 1;
+    f.averages = frame.averages;
+    f.key = opened;
+}
+
+// Regroup the frames of a channel still on their way after an SRAM test,
+// whose next average starts with the frame from first_index.
+void Scoreboard::rekey(int channel, uint64_t first_index) {
+    FlowChannel& f = flow_[channel];
+    f.open = false;
+    std::vector<FlowFrame*> frames;
+    for (Decision& d : decisions_) frames.push_back(&d.frame);
+    for (FlowFrame& frame : fft_) frames.push_back(&frame);
+    for (FlowFrame& frame : f.written) frames.push_back(&frame);
+    for (FlowFrame& frame : f.made) frames.push_back(&frame);
+    bool open = false;
+    int count = 0;
+    Key key;
+    for (FlowFrame* frame : frames) {
+        if (frame->channel != channel || frame->first_index < first_index) continue;
+        frame->keyed = !frame->errors;
+        if (frame->errors) {
+            open = false;
+            continue;
+        }
+        if (!open) {
+            open = true;
+            count = 0;
+            key = std::make_tuple(channel, frame->tuning, frame->first_index);
+        }
+        frame->key = key;
+        if (++count >= frame->averages) open = false;
+    }
 }
 
 }  // namespace ssa::tb

@@ -3,6 +3,7 @@
 
 #include <array>
 #include <cstdint>
+#include <deque>
 #include <functional>
 #include <map>
 #include <memory>
@@ -43,6 +44,24 @@ struct BufferRecord {
     double time = 0;
     bool traces_equal = false;
     std::vector<uint64_t> left_max;   // max-hold trace left in the buffer by a voided average
+};
+
+// a model frame's power spectrum, kept for a restart after an SRAM test
+struct RecentFrame {
+    model::FrameTag tag;
+    std::vector<uint64_t> power;
+    double time = 0;        // ps, when its last input sample was presented
+};
+
+// what the back end did with frames in one clk_core cycle, one bit per channel
+struct FrameFlow {
+    uint8_t sends = 0;          // mailbox_send
+    uint8_t ready = 0;          // mailbox_ready
+    uint8_t reads = 0;          // ring_read_enable
+    uint8_t releases = 0;       // ring_release
+    bool bin_taken = false;     // bin_valid and bin_ready
+    bool fault = false;
+    bool reset = false;         // rst_core
 };
 
 // an average that the model completed
@@ -110,13 +129,23 @@ public:
     }
     const std::vector<model::SpurRecord>& records() const { return records_; }
 
-    // every model average that completed before the cut must have been seen
+    // Every model average that completed before the cut must have been seen,
+    // unless a retune dropped one of its frames.
     int missing(double before, const std::vector<double>& faults, double margin) const;
 
-    // Excuse an average that a retune of its channel followed within the
-    // margin, because frames of the old tuning that have not reached the
-    // averaging unit by the retune are dropped.
-    void excuse_retuned(double margin) { retune_margin_ = margin; }
+    // frame flow, once per clk_sample and clk_core edge
+    void ring_counts(const uint8_t (&complete)[8], double time);
+    void frame_flow(const FrameFlow& flow);
+
+    // SRAM test. Writes while it runs are no averaging pass. Its start voids
+    // the averages in progress and the frames that reach the averaging unit
+    // while it runs are dropped, so the channel's next average starts with
+    // the frame from first_index. Model averages of the channel completed
+    // from since on that the RTL has not completed are dropped with them.
+    void set_sram_test(bool running) { sram_test_ = running; }
+    void restart_average(int channel, uint64_t first_index, double since);
+    int dropped_by_test() const { return dropped_by_test_; }
+    const std::deque<RecentFrame>& recent_frames(int channel) const { return channels_[channel].recent; }
 
 private:
     struct Entry {
@@ -143,6 +172,7 @@ private:
         uint64_t frames = 0;
         model::Discriminator discriminator;
         int judged_left = 0;
+        std::deque<RecentFrame> recent;
     };
 
     struct TapBuffer {
@@ -173,7 +203,68 @@ private:
         double time = 0;
     };
 
+    using Key = std::tuple<int, uint8_t, uint64_t>;
+
+    // a model frame on its way through the ring, the FFT and the averaging unit
+    struct FlowFrame {
+        int channel = 0;
+        uint8_t tuning = 0;
+        uint8_t epoch = 0;
+        uint64_t first_index = 0;
+        bool errors = false;
+        int averages = 1;
+        int decimation = 0;
+        int delivery = 0;       // retunes delivered to the channel up to its own
+        bool keyed = false;     // part of a model average
+        Key key;
+        double made = 0;
+    };
+
+    // a retune accepted by the control block, within these clk_core edges
+    struct Accept {
+        uint64_t first = 0;
+        uint64_t last = 0;
+    };
+
+    struct FlowChannel {
+        std::deque<FlowFrame> made;
+        std::deque<FlowFrame> written;
+        std::vector<double> deliveries;
+        std::vector<Accept> accepts;
+        uint64_t last_send = 0;
+        uint8_t ring_count = 0;
+        bool ring_seen = false;
+        bool reading = false;
+        Key open_key;
+
+        // the averaging unit's average in progress
+        bool open = false;
+        uint8_t tuning = 0;
+        uint8_t epoch = 0;
+        int frames = 0;
+        int averages = 1;
+        Key key;
+    };
+
+    // a frame whose tuning the back end compared at the edge given
+    struct Decision {
+        FlowFrame frame;
+        uint64_t edge = 0;
+        bool read = false;      // for the reader, whether it read the frame
+    };
+
     void process(const Entry& entry);
+    void flow_reset(bool sample_side);
+    void frame_written(int channel, double time);
+    FlowFrame* next_written(int channel);
+    int superseded(const FlowFrame& frame, uint64_t edge, const char* what);
+    bool accepts_known(int channel, uint64_t edge) const;
+    void check_reader(const Decision& check);
+    void decide(const FlowFrame& frame, uint64_t edge);
+    void drop(const FlowFrame& frame, const std::string& why);
+    void drop(const Key& key, const std::string& why);
+    void flow_fail(const std::string& what);
+    void rekey(int channel, uint64_t first_index);
     bool try_map();
     void compare(const TapBuffer& buffer, int channel, double time);
     bool compare_sram(const ExpectedAverage& x, int channel, const TapTag& tag, double time);
@@ -196,8 +287,6 @@ private:
     uint64_t errors_flagged_ = 0;
 
     std::array<ChannelModel, 8> channels_;
-    std::array<std::vector<double>, 8> retune_times_;
-    double retune_margin_ = 0;
     std::map<std::tuple<int, uint8_t, uint64_t>, ExpectedAverage> expected_;
 
     // core side
@@ -224,6 +313,26 @@ private:
     int average_traces_ = 0;
     int max_traces_ = 0;
     uint64_t spare_writes_ = 0;
+    // frame flow
+    std::array<FlowChannel, 8> flow_;
+    std::deque<FlowFrame> fft_;
+    std::deque<Decision> decisions_;
+    std::deque<Decision> reader_checks_;
+    uint64_t edge_ = 0;
+    uint64_t segment_edge_ = 0;
+    bool flow_down_ = false;
+    uint64_t bins_ = 0;
+    uint8_t ready_before_ = 0;
+    uint8_t ready_last_ = 0;
+    uint8_t sends_last_ = 0;
+    std::map<Key, std::string> dropped_;
+    std::map<int, std::pair<double, double>> ring_latency_;
+    int flow_failures_ = 0;
+    int frames_cut_ = 0;
+    int accepts_ranged_ = 0;
+    int late_joins_ = 0;
+    bool sram_test_ = false;
+    int dropped_by_test_ = 0;
 };
 
 // SRAM word address of one bin of a trace

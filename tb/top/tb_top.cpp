@@ -324,6 +324,22 @@ void short_run(Bench& bench) {
     search_phase(bench);
 }
 
+// recovery burst group
+void burst_cases(Bench& bench);
+
+// SRAM test groups, quick cases and full-march cases
+void sram_cases(Bench& bench, bool faults_only);
+void sram_full_cases(Bench& bench);
+
+// a client on a local UDP socket, with a PHY model at an MDIO address (-1 for none)
+void bridge_run(Bench& bench, int port, int phy_address);
+
+// A case that forces abandoned averages declares how many, and every run
+// ends with exactly that many in the discrimination unit's count.
+int declared_abandoned = 0;
+
+void declare_abandoned(int count) { declared_abandoned += count; }
+
 }  // namespace ssa::tb::top
 
 using namespace ssa::tb::top;
@@ -336,18 +352,44 @@ int main(int argc, char** argv) {
         else if (!std::strcmp(argv[k], "--cases") && k + 1 < argc) options.mode = argv[++k];
         else if (!std::strcmp(argv[k], "--length") && k + 1 < argc) options.long_ms = std::atof(argv[++k]);
         else if (!std::strcmp(argv[k], "--seed") && k + 1 < argc) options.seed = std::strtoull(argv[++k], nullptr, 0);
+        else if (!std::strcmp(argv[k], "--bridge") && k + 1 < argc) options.mode = "bridge", options.bridge_port = std::atoi(argv[++k]);
+        else if (!std::strcmp(argv[k], "--phy") && k + 1 < argc) options.phy_address = std::atoi(argv[++k]);
     }
 
     std::printf("top: %s run, seed %llu\n", options.mode.c_str(), (unsigned long long)options.seed);
     {
         Bench bench(options);
+
+        // report the start of the registers without a reset
+        VerilatedContext* requested = Verilated::defaultContextp();
+        VerilatedContext* model = bench.top().contextp();
+        const char* const starts[] = {"zeros", "ones", "random"};
+        const int state = model->randReset();
+        std::printf("top: registers without a reset start at %s%s\n", state >= 0 && state <= 2 ? starts[state] : "?",
+                    state == 2 ? (", seed " + std::to_string(model->randSeed())).c_str() : "");
+        if (*requested->commandArgsPlusMatch("verilator+rand+reset+")) {
+            bench.check(state == requested->randReset() && model->randSeed() == requested->randSeed(),
+                        "the start state of the plusargs reached the model");
+
+            // A reset that is high from the start gives Verilator no edge, so the
+            // receiver's lock flag keeps its start value until the first
+            // clk_sample edge. Wait for that edge before the start looks at it.
+            bench.run_until([&] { return bench.sample_in_reset() && !bench.sample_locked(); }, 1 * kUs,
+                            "sample domain in reset after the start");
+        }
+
         if (options.mode == "long") long_run(bench);
         else if (options.mode == "resets") reset_cases(bench);
         else if (options.mode == "stops") stop_cases(bench);
         else if (options.mode == "traces") trace_cases(bench);
         else if (options.mode == "bus") bus_cases(bench);
         else if (options.mode == "search") search_cases(bench);
+        else if (options.mode == "burst") burst_cases(bench);
+        else if (options.mode == "sram") sram_cases(bench, false);
+        else if (options.mode == "sram-faults") sram_cases(bench, true);
+        else if (options.mode == "sram-full") sram_full_cases(bench);
         else if (options.mode == "short") short_run(bench);
+        else if (options.mode == "bridge") bridge_run(bench, options.bridge_port, options.phy_address);
         else bench.check(false, "known run mode " + options.mode);
 
         // checks over the whole run, once the writes in flight have landed
@@ -380,6 +422,12 @@ int main(int argc, char** argv) {
         bench.check(bench.scoreboard().averages_compared() > 0, "at least one average compared");
         bench.check(bench.scoreboard().max_traces_compared() == bench.scoreboard().averages_compared(),
                     "both traces in the SRAM compared for every average compared from the tap");
+
+        // read the abandoned count through its probe
+        const int abandoned = bench.top().rootp->ssa_top__DOT__u_disc__DOT__abandoned;
+        bench.check(abandoned == declared_abandoned,
+                    std::to_string(abandoned) + " averages abandoned by the discrimination unit, " +
+                        std::to_string(declared_abandoned) + " forced by the cases");
     }
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed == 0 ? 0 : 1;

@@ -27,6 +27,52 @@ uint64_t data_group(const SramPins& p) {
 
 }  // namespace
 
+uint64_t SramFault::data(uint64_t word) const {
+    const uint64_t bit = uint64_t(1) << line;
+    const uint64_t second = uint64_t(1) << other;
+    if (kind == kDataStuck) return level ? word | bit : word & ~bit;
+    if (kind == kDataShort && ((word & bit) == 0 || (word & second) == 0)) return word & ~bit & ~second;
+    return word;
+}
+
+uint32_t SramFault::route(uint32_t address) const {
+    const uint32_t bit = uint32_t(1) << line;
+    const uint32_t second = uint32_t(1) << other;
+    if (kind == kAddressStuck) return level ? address | bit : address & ~bit;
+    if (kind == kAddressShort && ((address & bit) == 0 || (address & second) == 0)) return address & ~bit & ~second;
+    return address;
+}
+
+uint8_t SramFault::byte_writes(uint8_t bw_n) const {
+    if (kind != kByteWriteStuck) return bw_n;
+    const unsigned bit = 1u << line;
+    return uint8_t(level ? (bw_n | bit) : (bw_n & ~bit));
+}
+
+uint64_t SramFault::store(uint32_t word_address, uint64_t word) const {
+    if (kind != kBadWord || word_address != address) return word;
+    const uint64_t bit = uint64_t(1) << line;
+    return level ? word | bit : word & ~bit;
+}
+
+std::string SramFault::name() const {
+    char text[80];
+    switch (kind) {
+    case kDataStuck: std::snprintf(text, sizeof text, "DQ%d stuck at %d", line, int(level)); break;
+    case kDataShort: std::snprintf(text, sizeof text, "DQ%d and DQ%d shorted (wired AND)", line, other); break;
+    case kByteWriteStuck:
+        std::snprintf(text, sizeof text, "BW%d stuck %s", line, level ? "inactive" : "active");
+        break;
+    case kAddressStuck: std::snprintf(text, sizeof text, "A%d stuck at %d", line, int(level)); break;
+    case kAddressShort: std::snprintf(text, sizeof text, "A%d and A%d shorted (wired AND)", line, other); break;
+    case kBadWord:
+        std::snprintf(text, sizeof text, "bit %d of word 0x%05x holds only %d", line, unsigned(address), int(level));
+        break;
+    default: std::snprintf(text, sizeof text, "no fault"); break;
+    }
+    return text;
+}
+
 SramModel::SramModel(const SramTiming& timing) : t_(timing) {}
 
 uint64_t SramModel::word(uint32_t address) const {
@@ -158,12 +204,14 @@ void SramModel::edge(uint64_t b) {
         }
         const bool good = stable(b, data_group, true, "write data");
         uint64_t value = memory_.count(write.address) ? memory_[write.address] : 0;
+        const uint64_t net = fault_.data(p.dq & kWordMask);
         for (int lane = 0; lane < 4; ++lane) {
             if (!((write.bw_n >> lane) & 1)) {
                 const uint64_t mask = uint64_t(0x1FF) << (9 * lane);
-                value = (value & ~mask) | (p.dq & mask);
+                value = (value & ~mask) | (net & mask);
             }
         }
+        value = fault_.store(write.address, value);
         memory_[write.address] = value;
         if (driven && good) {
             poisoned_.erase(write.address);
@@ -175,12 +223,12 @@ void SramModel::edge(uint64_t b) {
     }
 
     // command sampled at this edge
-    const uint32_t address = p.address & 0xFFFFF;
+    const uint32_t address = fault_.route(p.address & 0xFFFFF);
     if (p.adv_ld) {
         error(b, "ADV/LD high, bursts are not used");
     } else if (!p.ce_n && !p.we_n) {
         ++writes_;
-        pending_.push_back({b + 4, address, uint8_t(p.bw_n & 0xF)});
+        pending_.push_back({b + 4, address, uint8_t(fault_.byte_writes(p.bw_n & 0xF))});
     } else if (!p.ce_n) {
         ++reads_;
         for (const PendingWrite& write : pending_) {
@@ -194,7 +242,7 @@ void SramModel::edge(uint64_t b) {
         } else if (poisoned_.count(address)) {
             error(b, "read of address " + std::to_string(address) + " holding a corrupted write");
         } else {
-            data = memory_[address];
+            data = fault_.data(memory_[address]);
         }
         if (!p.oe_n) {
             Interval interval{at(b + 2) + t_.output_min + t_.trace_min + t_.clock_to_low_z,

@@ -61,9 +61,32 @@ struct SramPins {
     uint64_t dq_enable = 0;
 };
 
+// A board fault on the SRAM's nets or in its array, none by default. Data
+// and address faults act on the nets, so the FPGA and the SRAM see the same
+// level. Two shorted lines are a wired AND in both cases: the net reads low
+// unless both drivers are high.
+struct SramFault {
+    enum Kind { kNone, kDataStuck, kDataShort, kByteWriteStuck, kAddressStuck, kAddressShort, kBadWord };
+    Kind kind = kNone;
+    int line = 0;           // data or address line, byte write lane, or bit of the bad word
+    int other = 0;          // second line of a short
+    bool level = false;     // level of a stuck line (a byte write stuck at 1 is inactive), or the bad bit's level
+    uint32_t address = 0;   // word holding the bad bit
+
+    uint64_t data(uint64_t word) const;
+    uint32_t route(uint32_t address) const;
+    uint8_t byte_writes(uint8_t bw_n) const;
+    uint64_t store(uint32_t address, uint64_t word) const;
+    std::string name() const;
+};
+
 class SramModel {
 public:
     explicit SramModel(const SramTiming& timing = SramTiming());
+
+    // board fault from now on, or none
+    void set_fault(const SramFault& fault) { fault_ = fault; }
+    const SramFault& fault() const { return fault_; }
 
     // half h of clk_core: h = 2n is the high half after rising edge n
     void half(uint64_t h, const SramPins& pins);
@@ -113,6 +136,7 @@ private:
     void error(uint64_t h, const std::string& text);
 
     SramTiming t_;
+    SramFault fault_;
     std::deque<std::pair<uint64_t, SramPins>> history_;
     std::unordered_map<uint32_t, uint64_t> memory_;
     std::unordered_set<uint32_t> poisoned_;
