@@ -412,3 +412,93 @@ RTL was written.
        group: a header read in the first ``clk_core`` cycle after a core
        reset. Synthesis of commit fde3ab7: the stage's address bits drive
        at most 34 sinks
+
+Fifth release
+-------------
+
+The fifth release runs the back end from the synthesized netlist and from
+unknown power-up state, tells the discrimination unit's averages apart by
+construction, replaces the search scoreboard's retune excuse, and adds the
+SRAM test and the bring-up client. The cases below were found in its plan,
+against the requirements, before the RTL was written. They are numbered S1
+to S5 in this document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The host holds channel 2, stops the search and starts the full SRAM
+       test, then reads its spectrum. The read waits on the SRAM port, which
+       the march leaves no slot, and the engine times out after 1,024
+       cycles. The decoder then remembers the averaging unit as a failed
+       slave until the read's ``ready`` comes after the march, so every
+       access to it, the test's state among them, ends with a bus error
+       and a poll never reads "running".
+     - medium
+     - A start ends every hold. While the test runs, every access to the
+       averaging unit ends at once with a bus error, and the test's
+       registers sit in a slave of their own that never waits on the SRAM
+       (specification, section SRAM test).
+     - Top-level sram-full group: READ_SPECTRUM at 0x102000, a header read,
+       a HOLD, a RUN and a second start in mid-march, each ending with a
+       bus error within 6 cycles, and polls reading running in step 3. The
+       sram group: a start that ends a hold
+   * - S2
+     - After a lost-clock recovery at D = 64 all eight channels finish
+       together and eight tapped passes run back to back, one every 17,152
+       cycles. A sweep with its record output that lasted longer than one
+       pass would abandon averages 1 to 6 in turn, and only 7 and 8 would
+       be judged, without a trace.
+     - medium
+     - The specification derives the longest sweep with its records (3,955
+       cycles after the last tap word, with the record port ready) against
+       one tapped pass. A sweep whose bins a later average overwrote is
+       abandoned and counted in ABANDONED, and every top-level run fails on
+       a count its case did not declare.
+     - Discrimination unit testbench: held-port-short, held-port-overwritten
+       and held-port-cut-pass. Top-level burst group: the eight passes after
+       a lost clock at D = 64, every average judged, ABANDONED read as zero
+       over the host. The netlist run of the back end reads ABANDONED as
+       zero
+   * - S3
+     - Address lines A3 and A7 are bridged and read low when they differ.
+       Written upward from 0, address 0 ends with the word of 128, and the
+       first failure and the data mask are the same as for A7 stuck at 0 or
+       at 1, so A3 is never named.
+     - low
+     - The address step keeps a mask of the 21 locations that read back
+       wrong, so the bridge shows as bits 0 and 4 where a stuck A7 shows as
+       bit 0 alone.
+     - Top-level sram group: A3 and A7 bridged (ADDRESS_MASK 0x11) and A7
+       stuck at 0 and at 1 (0x01), each with the word read naming A7.
+       Planted-bug rows 16 and 17
+   * - S4
+     - A state "stopped by a reset" could come only from a sample or
+       Ethernet reset, so a front-end range change 20 ms into the march
+       would end a good board's test, and a held sample reset that blocked
+       the start would keep a board without its front end from testing its
+       SRAM.
+     - low
+     - Only a core reset ends a test, and the state reads idle after it. A
+       sample reset, a RESYNC, a lost front-end clock or an absent front
+       end neither ends nor blocks it.
+     - Top-level sram group: RESYNC and a front-end clock stop in mid-test,
+       a whole test with no front-end clock, each passing on a clean
+       memory, and two core resets in mid-test with accesses in the first
+       cycle after them
+   * - S5
+     - A one-bit register with no reset that does harm only when it starts
+       at 1 is missed by two random start seeds with probability 1/4.
+     - low
+     - The random-start runs use all zeros, all ones and two random seeds,
+       in the RTL and netlist runs alike.
+     - tb/top/powerup.sh (short run at zeros, ones and random seeds 1 and
+       2, with a planted register whose reset is removed) and the netlist
+       run of the back end from the GSR state, zeros, ones and random seeds
+       1 and 2

@@ -51,6 +51,13 @@ You can run every script from anywhere in the checkout. Build products go to
      - the search cases: training retries, a full spur list, clears while
        records arrive and a stop with candidates in progress
      - about 6.5 min with the build
+   * - ``tb/top/run.sh sram``
+     - the SRAM test's quick cases: board faults, refusals, accesses during
+       a test, frames dropped, resets (the ``top-sram`` check)
+     - about 2 min run and 1 to 2 min build
+   * - ``tb/top/run.sh sram-full``
+     - two full SRAM tests with host requests during the march, outside CI
+     - about 8 min run and 1 to 2 min build
    * - ``tb/top/coverage.sh``
      - one binary built with line coverage, run on the short, reset, stop,
        max-hold, bus and search groups, the data merged and the figures per
@@ -638,18 +645,373 @@ the tap stream of a first average and once after the FFT has read an
 average's second frame at N = 2, before its tap stream starts (the failing
 case of review row Q1). At the end of each run every entry has exactly one
 result write, word 2 of every entry equals the model's, PROGRESS equals the
-visited count, and the spur list equals the model's word for word. From
-these cases on, the scoreboard excuses an average that is followed within
-1.5 ms by a retune of its channel, because a RUN retunes channels and the
-averaging unit drops frames of the old tuning. The group passes 288 of 288
-checks (commit 1c5f2ff). Only the offsets -1, 0 and +1 are run at the top
-level, on channel 0. The sweep from 8 cycles before to 8 after, STOP then
-RUN across a whole pass and a retune waiting in the mailbox are run in the
-scheduler testbench (see below).
+visited count, and the spur list equals the model's word for word.
+
+A RUN retunes channels while frames of their old tuning are still in the
+ring or the FFT, and the tuning rule drops some of them. The scoreboard
+therefore follows every model frame through the back end and works out
+which averages each retune drops. It takes the frame's fate from these
+events, in the order in which the probes show them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Probe
+     - What the scoreboard decides
+   * - Frame written
+     - ``complete_count`` of the channel's ring
+     - The ring completed the oldest model frame not yet written. A frame of
+       an older tuning still waiting when the model makes a frame of a newer
+       one was cut from the channel by the retune. The retune must then have
+       come sooner after the model made the frame than the shortest ring
+       write seen at that decimation (1.75 us at D = 64), or the check fails.
+   * - Retune accepted
+     - ``mailbox_send``
+     - The channel's tuning changed one edge before ``mailbox_send`` rose.
+       When the mailbox was still busy with the previous retune, only the
+       edges since that retune are known. A retune accepted while the
+       mailbox is busy waits in the control block, so every decision below
+       waits until the channel's mailbox has been ready since its compare.
+   * - Frame read or skipped
+     - ``ring_read_enable`` and ``ring_release``
+     - The reader compares the tuning two edges before its first read
+       enable or its release unread. A frame may be skipped only if its
+       tuning was replaced by then, and read only if it was not.
+   * - Frame decided
+     - ``bin_valid`` and ``bin_ready``, the first of the frame's 4,096 bins
+     - The averaging unit compares the tuning one edge after it takes the
+       first bin. A frame of the average in progress joins it. Otherwise a
+       frame whose tuning was replaced is dropped, and a current one opens
+       a new average and abandons the one in progress.
+
+A model average that loses a frame this way, or that is abandoned, is
+counted as dropped by a retune and must not complete. Every other average
+that the model completed more than 1.5 ms before the end of the run must
+complete and match. A decision that falls inside the edges of a busy
+mailbox fails as undecided. In the group, 35 averages are dropped by
+retunes: 27 lose a frame skipped in the ring and 8 a late frame dropped at
+the averaging unit. The group passes 288 of 288 checks, and planted-bug
+row 18 makes the averaging unit keep late frames of an old tuning, which
+the scoreboard reports as averages completed although dropped. Only the
+offsets -1, 0 and +1 are run at the top level, on channel 0. The sweep from
+8 cycles before to 8 after, STOP then RUN across a whole pass and a retune
+waiting in the mailbox are run in the scheduler testbench (see below).
 
 The held-header case of the bus group and the header read after a core
 reset were added after the release of be8cc77 (commit b42bf27). The bus
 group passes 158 of 158 and the reset group 135 of 135 with them.
+
+Abandoned averages
+~~~~~~~~~~~~~~~~~~
+
+The discrimination unit abandons an average when a later average writes one
+of its bins before the sweep has read it, and ABANDONED counts it
+(specification, section Discrimination). The cases below cover review case
+S2: with the record port ready no average is abandoned, even in the burst
+after a lost-clock recovery, and with the port held an overwritten sweep is
+dropped and counted.
+
+In the discrimination testbench the record port is held not ready from an
+average A on. A declares 64 spurs, so its records fill half of the record
+buffer, and the sweep of the next average B pauses with bins still to read.
+The lines of the last average lie one bin beside those of B, so a B that
+reached the peak table would keep them from being declared. You can select
+cases with ``tb/unit/disc/run.sh --only NAME[,NAME]``, and ``--list``
+prints every name. Without an option every case runs, as in the ``units``
+check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Port held over
+     - Expected
+   * - ``held-port-short``
+     - A and B, ready again at the first word of C
+     - B is still held when C's pass begins (released more than 243 cycles
+       after its own pass), A, B and C are judged as the model judges them,
+       ABANDONED reads 0
+   * - ``held-port-overwritten``
+     - A, B and C
+     - C's writes reach B's paused sweep. B is judged not complete, releases
+       no record and leaves the peak table, A and C are judged as the model
+       judges them without B, ABANDONED reads 1
+   * - ``held-port-cut-pass``
+     - A, B, a pass C cut after 1,000 bins and voided, and D
+     - B's sweep outlives C's pass, so D is the third average on the tap
+       during the sweep. C is dropped without a judgement, B is judged not
+       complete, D declares its own lines, ABANDONED reads 1
+
+The testbench also checks in every cycle that the sweep reads only bins that
+hold the judged average's words. The RTL of commit be05df9, with ABANDONED
+tied to 0 so that it builds, fails the count of ``held-port-overwritten``
+and all three checks of ``held-port-cut-pass``, where it judges B with D's
+bins and releases 64 records from them. Every other check of the three cases
+was seen to fail on an altered copy of the testbench: the expected counts
+exchanged, the port made ready at C's first word in every case, the port
+never held, and B expected dropped where it is judged and judged where it is
+dropped.
+
+The top-level ``burst`` group (``tb/top/run.sh burst``, the ``top-burst``
+check) runs a search over eight candidates at D = 64, 50% overlap, N = 1 and
+K = 2. When every channel has a counted judgement, the front-end clock stops
+for 20 us. All eight channels then restart together, and their first
+averages reach the tap as eight tapped passes back to back. The group checks
+that:
+
+* the eight passes follow each other with gaps under two slot periods (134
+  cycles), each within 17,152 cycles,
+* every average of the burst is judged and counted before the next one's
+  last tap word, and released within 243 cycles of its own,
+* every channel counts exactly K averages after the restart, PROGRESS reads
+  8, and the spur list and candidate flags equal the model's,
+* ABANDONED reads 0 over the host before the loss and after the burst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``tb/unit/disc/run.sh`` on the uncommitted RTL of the abandonment
+     - 48 passed, 0 failed, the three cases 9 of 9
+   * - ``tb/unit/disc/run.sh`` on the RTL of be05df9 with ABANDONED tied to 0
+     - the three cases 5 passed, 4 failed
+   * - ``tb/top/run.sh burst``
+     - 85 passed, 0 failed, 139 s run and about a minute of build. The
+       passes came 45 to 61 cycles apart, and each average was released
+       12 cycles after its last tap word
+   * - ``TOP_PLANT=burst_judged,burst_abandoned``
+     - the first counted judgement after the restart lost by the monitor
+       and ABANDONED expected 1: the judged, release, K and ABANDONED checks
+       fail (110 passed, 7 failed)
+   * - ``TOP_PLANT=burst_before``
+     - the last pass before the loss taken into the burst: the back-to-back
+       check fails (84 passed, 1 failed)
+   * - ``TOP_PLANT=model_record``
+     - every model record moved by one bin: the spur list check fails (84
+       passed, 1 failed)
+   * - RTL copy without the restart after a lost clock (the ``restart``
+       fault of ``tb/top/plants.sh``)
+     - no burst: the restart, burst, judged, release, K, PROGRESS and flag
+       checks fail (45 passed, 10 failed)
+
+The top level never holds the record port, because the spur list refuses
+whole averages before it is full, so a nonzero ABANDONED is read over the
+host in no test. With the default settings the sweep's last step (bin
+3,771) lies below bin 4,095, so the sweep ends with its own writes and the
+243-cycle bound of the longest settings is far from reached. A copy of the
+RTL whose sweep pauses in every other cycle still released each average 12
+cycles after its last tap word and passed the group. The burst group is not
+part of ``tb/top/coverage.sh``.
+
+SRAM test cases
+~~~~~~~~~~~~~~~
+
+``tb/top/run.sh sram`` runs the SRAM test at the top level with board
+faults in the SRAM model, and ``tb/top/run.sh sram-full`` runs the full
+test. Every result register is compared with the value that the steps of
+the specification (section SRAM test) give. A reference in the testbench
+runs those steps on a copy of the SRAM model's words with the same fault,
+so that the expected first failure, masks, count and PROGRESS follow from
+the specification and not from the RTL. For the clean memory and seven
+faults the values were also worked out by hand, and the reference must give
+them: DQ5 stuck at 0 (37 failing reads), DQ35 stuck at 1 (39), BW1 stuck
+active (3), DQ3 and DQ22 shorted (14, ADDRESS_MASK 0xFF), A3 and A7
+shorted (2, ADDRESS_MASK 0x11) and A7 stuck at 0 and at 1 (1, ADDRESS_MASK
+0x01). That check failed once, on a wrong hand-worked data mask for the A3
+and A7 short, before it was corrected.
+
+The faults act on the nets of the SRAM model, so the FPGA and the SRAM see
+the same level. Without a fault the model behaves as before, and the
+averaging unit's own testbench passes 23 of 23 with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - What the SRAM model does
+   * - Data line stuck at 0 or 1
+     - The line has that level in writes and in reads.
+   * - Two data lines shorted
+     - Wired AND: both lines read low unless both drivers are high, in
+       writes and in reads.
+   * - Byte write stuck inactive or active
+     - The pin is high or low at every write command.
+   * - Address line stuck at 0 or 1
+     - The line has that level at every command.
+   * - Two address lines shorted
+     - Wired AND, so both read low when they differ.
+   * - Bad word
+     - One bit of one word holds only one level after every write.
+
+The cases of the ``sram`` group are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+   * - Before any start, and the quick test on a clean memory
+     - SRAM_TEST to DISCARDED read zero before any start. After the test
+       SRAM_TEST reads 0x26 (passed, quick, step 2), FAIL_ADDRESS to
+       FAIL_COUNT read zero and PROGRESS 0x80000. Writes of 0 and 2, a
+       write to FAIL_COUNT and reads of offsets 0x0C and 0xFF end with a
+       bus error.
+   * - 124 faults in quick mode, with no channel tuned
+     - Every data line stuck at 0 and at 1 (72), every address line stuck
+       at 0 and at 1 (40), every byte write stuck inactive and active (8),
+       DQ3 and DQ22 shorted, and A3 and A7 shorted with A7 stuck at 0 and at
+       1 beside it (review case S3): the bridge sets
+       ADDRESS_MASK 0x11 and the stuck line 0x01. Each must fail with every
+       register as the reference gives it. A bad word at 0x5A5A5 must pass
+       the quick test, because only the march reaches it.
+   * - A start while the search runs
+     - With no candidates and SEARCH_CONTROL 1, starts of 1 and 3 end with a
+       bus error, and SRAM_TEST, the hold of channel 0 and the averages are
+       unchanged.
+   * - A start that ends a hold, and accesses during the test (review case
+       S1 on the bus)
+     - Channel 0 holds an average and channel 1 (N = 2) has one frame
+       summed. The testbench places a quick start on the register bus
+       between frames, then a poll of SRAM_TEST, a header read, a CONTROL
+       read, a spectrum and a max-hold word, a hold of channel 1, RUN, a
+       second start, a SEARCH_CONTROL read and a second poll. Each must end
+       within 6 cycles at the engine, the averaging unit's accesses, RUN
+       and the second start with a bus error, and the polls with running,
+       quick and step 1 or 2. Afterwards channel 0 has no hold and no latest
+       average, a spectrum read and a hold end with a bus error, the search
+       is stopped, and channel 1's average was voided at the start and
+       counted in COUNTS.
+   * - Quick tests aimed at a frame of channel 0 and of channel 1
+     - The start is placed half a test before the frame is due at the
+       averaging unit. Exactly that frame must arrive while the test runs,
+       DISCARDED must rise by one, and the next averages of both channels
+       must equal the model, which starts each channel's average again with
+       its first frame after the test.
+   * - RESYNC in mid-test, a front-end clock stop in mid-test, and a quick
+       test with no front-end clock (review case S4)
+     - The sample domain goes into reset while the test runs, and the test
+       runs to its end and passes with every register as specified.
+   * - A search after the tests
+     - The short run's search over three candidates, with the spur list and
+       the candidate flags equal to the model.
+   * - A core reset in mid-test, twice
+     - The core PLL loses lock 100 cycles into a quick test. A read of
+       SRAM_TEST and, after the second reset, of channel 0's CONTROL is
+       placed in the first cycle after the reset and must be answered
+       within 6 cycles, without error and with zero. SRAM_TEST then reads
+       idle, every result register and DISCARDED read zero, and a new quick
+       test passes.
+
+Each test's length is measured from the start's answer at the engine to
+the first poll that sees the end, and must be the specification's 1,190
+cycles (quick) or 4,392,170 cycles (full), within 3 cycles early and 14
+late for the places of those two edges.
+
+The testbench follows frames into the averaging unit by ``bin_valid``
+alone, because the frame's tag is not probed. A first bin is the first
+``bin_valid`` after 400 idle cycles, and it is matched with the oldest model
+frame of any channel, made in the last 1.5 ms, that has not arrived yet.
+The cases tune channel 1 about half a frame period after channel 0, so
+that the two channels' frames never reach the unit close together while a
+test runs. Frames whose first bin arrives between the start and the end
+are the ones the test drops, and DISCARDED must count exactly them. For
+every channel the scoreboard then starts the model's average again with the
+first frame after the last one that arrived by the end, and drops the
+model averages that the start voided or the test cut. A frame within 8
+cycles of the start or the end cannot be placed and fails the case.
+
+``tb/top/run.sh sram-full`` runs two full tests with channels 0 and 1
+averaging. During the first, on a clean memory, the host polls SRAM_TEST,
+reads 16 bins of channel 2's spectrum at 0x102000 (the failing case of
+review case S1) and 16 of channel 0's max-hold trace, reads channel 0's
+header, holds channel 1, writes RUN and starts again. Each reply must come
+with the expected status within 1 us of the reply time of the same kind of
+request before the test (a register read, or a spectrum read of channel 2
+with nothing held), and every bus access of it must end within 6 cycles.
+A read that waited on the SRAM would time out after 1,024 cycles. The test's
+length, its registers, the end of the hold taken before it and DISCARDED
+against the frames that arrived are checked, and the averages after it must
+equal the model. The second full test has a bad word (bit 13 of word
+0x5A5A5 holds only 0) and must fail in step 3 at that word with FAIL_COUNT
+1, DATA_MASK bit 13 and ADDRESS_MASK zero.
+
+``tb/top/run.sh sram-faults`` runs the start, the clean quick test, the
+fault cases and the first average of channel 0 only. It is the check of
+planted-bug rows 14 to 17. Their anchors were chosen from the SRAM test's
+RTL with the draw script's ``--lines-with`` option. Row 15 was shown equal
+to the design and row 17 was drawn in its place.
+
+The ``sram`` group runs in CI. Give the full group its own build folder,
+for example ``BUILD_NAME=sram_full TOP_TIMEOUT=3600 tb/top/run.sh
+sram-full``, because it runs outside CI. Run the binaries from the root of
+the checkout, as ``tb/top/run.sh`` does, because the channel and FFT tables
+are read from ``rtl/tables`` by relative paths. Run elsewhere, every
+spectrum comes out zero.
+
+Results, on the RTL of the SRAM test before it was committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Simulated
+     - Wall time of the run
+   * - ``sram``
+     - 258 passed, 0 failed
+     - 30.8 ms
+     - 120 to 133 s, and 73 s build with two jobs
+   * - ``sram-full``
+     - 60 passed, 0 failed
+     - 112.3 ms
+     - 467 s
+   * - full test, clean memory
+     - passed, 4,392,180 cycles measured (4,392,170 specified), DISCARDED
+       37 for the 37 frames that arrived
+     - 48.80 ms
+     - 197 s
+   * - full test, bad word
+     - failed in step 3 at 0x5A5A5, DATA_MASK 0x2000, FAIL_COUNT 1
+     - 48.80 ms
+     - 210 s
+
+The quick tests measured 1,196 to 1,200 cycles against the 1,190
+specified. Every access to the averaging unit during a test ended after 6
+cycles at the engine, as outside a test, and RUN after 3, because the
+control block refuses it itself.
+
+Each check was seen failing on a fault planted in a copy of the RTL: the
+compare of row 14 (every compare fails), the address mask of row 16 (masks
+set in step 1) and the location address of row 17 (location 1 written at
+address 0) in ``sram-faults``, and in ``sram`` a DISCARDED that never
+counts (both aimed tests fail), a start that voids nothing (channel 1's
+average is not voided and the test itself fails, because the pass in
+progress goes on writing), frames summed during a test (the aimed tests fail
+and the next averages have no model average) and register accesses to the
+averaging unit answered normally during a test (the header, CONTROL and hold
+probes fail). ``sram-faults`` passes 174 of 174 without a fault, in 35 s of
+run.
+
+The group leaves these out:
+
+* The reference applies the faults through the same code as the SRAM
+  model, so a mistake in a fault's model is common to both. Only the
+  hand-worked faults check it.
+* One data short (DQ3 and DQ22, in lanes 0 and 2) and one address short are
+  run, both as wired AND. Shorts that read high are not modelled. The bad
+  word is run at one address and bit, and only in the full group.
+* Every start is placed between frames and between averaging passes, so a
+  start while a pass still has accesses on the bus is not run at the top
+  level.
+* Frames are matched with model frames by time, which holds only while the
+  channels' frames reach the unit apart. The restart after a test drops every
+  model average of the channel that the RTL had not completed and that the
+  model completed from 1.5 ms before the start on, so an average lost for
+  another reason in that time would not be reported.
+* Resets of the Ethernet domains during a test are not run.
+* The full test runs outside CI only.
 
 Unit testbenches of the third and fourth releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -913,6 +1275,157 @@ command line.
    * - Testbench: first-cycle access placed one cycle late
      - top: both first-cycle checks
 
+Power-up state
+--------------
+
+Verilator sets every variable that has no initializer to zero when the
+model is built, so the other runs start every register without a reset at
+zero. ``tb/top/powerup.sh`` (``make powerup``) runs the short run from four
+start states and passes only if each one still equals the model. It builds
+one binary into ``build/tb/top/powerup`` with ``--x-initial unique`` and runs
+it with the plusargs below, two at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Plusargs
+   * - zeros
+     - ``+verilator+rand+reset+0``
+   * - ones
+     - ``+verilator+rand+reset+1``
+   * - random_1
+     - ``+verilator+rand+reset+2 +verilator+seed+1``
+   * - random_2
+     - ``+verilator+rand+reset+2 +verilator+seed+2``
+
+Every run prints its state (``top: registers without a reset start at ones``)
+and checks that the state of the plusargs reached the model, so a run has
+one check more than the short run of CI. The script prints one line per state, with the
+first failing checks or assertion messages of a failed state, and ends with
+``N passed, N failed``. ``RTL_ROOT`` and ``BUILD_NAME`` work as in
+``tb/top/run.sh``. You can run a single state with ``TOP_PLUSARGS``, for
+example ``TOP_PLUSARGS=+verilator+rand+reset+1 tb/top/run.sh short``, and
+pass Verilator options to a build with ``TOP_VERILATOR_FLAGS``.
+
+What the start state covers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plusargs set every variable of the RTL and of the cell models in
+``sim/ecp5`` that has no initializer. These include the registers with a
+reset, the nets (which the first evaluation recomputes) and the unpacked
+arrays that hold the block RAM and distributed RAM contents. Note the
+following about Verilator 5.046:
+
+- In the random state each variable takes its value from the seed and a
+  hash of its name, so every word of an array starts with the same value.
+- A reset that is high from the start has no edge, so a register with an
+  asynchronous reset keeps its start value until its first clock edge while
+  the reset is high. The testbench therefore waits for the first
+  ``clk_sample`` edge before it looks at the receiver's lock flag. For the
+  same reason the reset synchronizer chains can start released in the
+  random states, and the sample domain then runs a few edges from its start
+  values before its reset is asserted.
+- ``--x-initial-edge`` would give those edges at time 0, but the PLL model
+  then sees a reference edge at time 0, measures a 20 ns period and stops
+  with a VCO of 1,260 MHz, so it is not used.
+
+The run leaves out the variables with an initializer, the tables that
+``$readmemh`` loads in an initial block (NCO quarter wave, filter taps, FFT
+window and twiddles), the outputs that the PLL model sets in its initial
+block, and the testbench's own models (SRAM contents, front end, PHY and
+host). It is a two-state run, so a start value shows only where it changes a
+compared result. Unknowns are the subject of the four-state Icarus run. The
+RTL assigns no X, so ``--x-assign`` has no effect. The synthesized netlist
+is started from its own states by the back-end netlist run (see the Netlist
+checks document). The reset, clock-stop, max-hold, bus and search groups
+start from zeros.
+
+Registers without a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/top/powerup.sh --registers`` reads the RTL into yosys, runs ``proc``
+and ``opt_dff`` and lists every flip-flop and memory that has no reset.
+Every domain reset of the design is asynchronous, so a synchronous reset
+that ``opt_dff`` finds is a clear in the logic (the CIC's ``primed``, for
+example). On the RTL of commit 39e7505 the listing gives 28,360 flip-flop
+bits with no reset and 1,308 with only a clear, against 23,755 with an
+asynchronous reset, and 240 memories, of which 23 are tables loaded by an
+initial block. Almost all of them carry data that a valid flag with a reset
+qualifies. The ones that can be seen after power-up are these:
+
+- The scheduler's settings for each channel (``repeats``, ``threshold``,
+  ``window``, ``guard``, ``search_low``, ``search_high`` and the candidate's
+  offset, decimation and index) are loaded only when a channel takes a
+  candidate. The discrimination unit sweeps every average on its tap with
+  them, also for a channel tuned by hand, and drops the records because the
+  channel is not active. Until a channel first takes a candidate, the
+  length of such a sweep therefore depends on the start values.
+- The candidate list, the spur list and the raw capture memory return
+  their start values to a host read beyond the committed count, beyond the
+  spur count or before the first capture.
+- The reset synchronizer chains and the sample sequencer do have a reset,
+  but in simulation they start from the chosen state (see above).
+
+Results
+~~~~~~~
+
+Each column was run with ``tb/top/powerup.sh`` on commit 39e7505 with the
+testbench changes that this section describes. The second to fourth columns
+use copies of its RTL (``RTL_ROOT``) with changes that are not in ``rtl/``.
+In all three the assertions of ``ssa_channel``, ``ssa_channel_filter`` and
+``ssa_retune_mailbox`` are gated by their reset. In the last two the chain of
+``ssa_reset_sync`` is also declared with the initial value ``'1``, and the
+last one adds the planted fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - RTL of 39e7505
+     - Assertions gated
+     - Assertions gated, chains start asserted
+     - The same with ``--fault latest_valid``
+   * - zeros
+     - 147 of 147
+     - 147 of 147
+     - 147 of 147
+     - 147 of 147
+   * - ones
+     - stopped at 77 ns, ``ssa_channel`` assertion
+     - 147 of 147
+     - 147 of 147
+     - 146 of 147, the hold on channel 2
+   * - random_1
+     - stopped at 2 ns, ``ssa_channel`` assertion
+     - stopped at 2 ns, ``ssa_channel`` assertion
+     - 147 of 147
+     - 146 of 147, the hold on channel 2
+   * - random_2
+     - stopped at 2 ns, ``ssa_channel_filter`` assertion
+     - stopped at 2 ns, ``ssa_channel_filter`` assertion
+     - 147 of 147
+     - 147 of 147
+
+The assertions check ``taken`` and ``busy`` in every edge, also while the
+sample or core reset is still high, so they fire on start values that the
+reset has not cleared yet. With the RTL as it is, only the zero state
+passes, and the run is listed in ``tests/known_misses.txt``. Commit f936163,
+which adds the SRAM test, gives the same first column, with zeros at 148 of
+148 because its short run has one check more. A run takes
+about 5 minutes when the nonzero states stop early and 10.7 minutes when all
+four run to the end (55 s build, 587 s for the four runs on two cores).
+
+The fault ``latest_valid`` (``--fault latest_valid``) removes the reset of
+the averaging unit's LATEST flags in a copy of the RTL. Its reset value is
+zero, so the zero state cannot show it. Started at ones, channel 2 has a
+LATEST average before it has completed any, and the hold on channel 2 is
+accepted where the short run expects a bus error. Seed 1 starts the flag of
+channel 2 at one and fails in the same way, and seed 2 starts it at zero and
+passes, which is why the run has the ones state beside the two seeds. The
+fault is not in the planted-bug table, because no operator of the table
+removes a reset.
+
 Coverage
 --------
 
@@ -948,6 +1461,16 @@ What is not covered
   mailbox and the averaging tap in place of the RTL.
 * The model judges an average only once the RTL completed it, and assumes
   that its tuning is still current when the discrimination pass ends.
+* The delays between a tuning compare and the probe that shows it (two
+  edges in the reader, one in the averaging unit) come from the RTL,
+  because the specification gives none. An average lost to a fault is
+  still excused by time, when the model completed it in the 1.5 ms before
+  the fault. A frame cut from the channel by a retune is accepted up to the
+  shortest ring write latency, which includes the ring's own write path,
+  so a ring that lost the last write of a frame in those few cycles before
+  a retune would pass. In the search group no frame was cut by a retune and
+  no retune came while a mailbox was busy, so neither rule ran there. Four
+  late frames joined their average.
 * The reset cases skip most of the 10 ms PHY reset after each core reset
   by moving its counter ahead. The full wait is simulated once, at start-up.
 * A lost ``rgmii_rxc`` while the engine is reading a frame is run only in
