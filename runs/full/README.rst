@@ -1185,3 +1185,72 @@ of 208 DP16KD and 110 of 156 MULT18X18D are used. ``git diff 72d4a8d --
 constraints/ doc/pins.rst`` is empty. The placement of seed 3 is
 ``release4_seed3_placement.png``. Hold is judged from nextpnr's own report,
 which prints a hold line only for a violation.
+
+Run 14: the fifth release's first netlist
+-----------------------------------------
+
+Run 14 is ``make full`` on a copy of the working tree at commit be05df9 with
+the SRAM test and the discrimination unit's abandonment in place. Its RTL
+was committed as d1d02d7 and f936163, and the files differ from those
+commits only in lines that synthesis does not read (a simulation assertion
+in the discrimination unit, and the simulation-only start values and
+assertion gates of 86f5de9). It ran beside six simulation jobs. Every seed
+meets every clock with hold and routes within 26 minutes, so no fix was
+needed between runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Fourth release (81f75ad), MHz
+     - Run 14, MHz
+     - Router1 time, arc routes (run 14)
+   * - 1
+     - 112.51 / 104.64 / 185.39 / 176.68
+     - 108.11 / 100.09 / 178.28 / 173.16
+     - 1,508 s, 562,593
+   * - 2
+     - 110.79 / 97.26 / 177.09 / 180.60
+     - 106.56 / 93.29 / 187.44 / 169.20
+     - 774 s, 448,159
+   * - 3 (committed)
+     - 116.41 / 98.11 / 187.34 / 177.18
+     - 106.60 / 104.78 / 170.01 / 175.44
+     - 711 s, 438,642
+   * - 4
+     - 114.93 / 100.53 / 182.02 / 183.79
+     - 126.42 / 103.20 / 194.74 / 178.92
+     - 679 s, 426,139
+
+::
+
+   summary: 4 of 4 seeds meet every clock with hold (1, 2, 3, 4), committed seed 3 passes
+   seed 2: == posedge $glbnet$clk_core: period 11.11 ns, 0 of 55107 endpoints below zero slack
+   seed 2:    endpoints within 1.0 ns by unit: u_disc 6, u_fft 5
+   seed 3: check_crossings: every crossing is listed and bounded
+   check_io_registers: 81 pins checked, 0 faults
+   full: seed 3 packed, 1769754 bytes
+
+The thinnest margin is ``clk_core`` on seed 2, 93.29 MHz. Its worst path
+runs from the discrimination window's sum register through a multiplier
+that has no input or output register to ``product[2]`` (0.39 ns slack, 3.46
+ns of logic and 7.26 ns of routing, the multiplier 54 columns from its
+source). This is the window multiplier that the second release left with
+fabric registers; moving it into a registered ``ssa_mult18`` would add two
+cycles to the window pipeline and was not done. The other endpoints within
+1 ns on that seed are the FFT reader's slot, channel and tuning-match
+registers (0.46 to 0.75 ns) and the discrimination unit's ``take`` decision
+(0.95 and 0.98 ns), which the abandonment made five LUT levels deep. Seed
+1's only endpoint within 1 ns is the receiver's delay direction in
+``clk_sample`` (0.75 ns). Seed 1 took 1,508 s and 562,593 arc routes, the
+longest of the four and within the 60-minute limit.
+
+Synthesis: 33,248 LUT4 (+1,091 on the fourth release), 9,096 CCU2C (+74),
+58,025 flip-flops (+793), 591 TRELLIS_DPR16X4, 188 DP16KD and 110
+MULT18X18D, unchanged. The SRAM test alone is 981 LUT4, 61 CCU2C and 674
+flip-flops. After packing, 58,098 of 83,640 TRELLIS_COMB cells. Crossing
+endpoints: 721 in 36 listed patterns on every seed, each within its bound
+(717 in the fourth release). Against the fourth release's attempt of
+addfd3f (719), the counts moved in the held patterns of the ring, FFT and
+averaging header (62 against 56) and of the sample bridge, as synthesis
+named the capture registers differently; no pattern was added.
