@@ -61,6 +61,26 @@ Each check was seen to fail once on a bad input, as the last column says.
        testbench (``tb/top/run.sh traces``, ``bus`` and ``search``)
      - faults planted by ``tb/top/plants.sh`` and ``TOP_PLANT`` (see the
        verification document)
+   * - ``top-burst``
+     - the burst group: a search at D = 64, a lost front-end clock and the
+       eight tapped passes after it, with ABANDONED read over the host
+       (``tb/top/run.sh burst``)
+     - planted judgement, abandonment and back-to-back faults
+       (``TOP_PLANT``, see the verification document)
+   * - ``top-sram``
+     - the SRAM test group in quick mode: a clean memory, 124 board faults,
+       refusals, a start that ends a hold, resets and no front-end clock
+       during a test (``tb/top/run.sh sram``)
+     - DISCARDED never counting, a start that voids nothing, frames summed
+       during a test, averaging-unit registers answered during a test, and
+       planted-bug rows 14, 16 and 17 through the ``sram-faults`` subset
+   * - ``client-bringup``
+     - the bring-up client against the top-level testbench through its UDP
+       bridge: identity and version, status, PHY discovery, MDIO, the quick
+       SRAM test, a register write and read, a dropped and a repeated
+       datagram (``tests/client/bringup.sh``)
+     - a wrong expected ID, a stuck data line moved to another line, a
+       request executed twice, and no average ever completing
    * - ``build``
      - synthesis of the whole design, ``nextpnr-ecp5 --pack-only`` with the
        frozen LPF, and the I/O register check with the device table of the
@@ -121,7 +141,7 @@ Each check was seen to fail once on a bad input, as the last column says.
      - thresholds of 400 and 800, and a broken confidence bound (see the
        model document)
 
-The planted-bug table has thirteen rows. Rows 1 to 4 were drawn with seed
+The planted-bug table has eighteen rows. Rows 1 to 4 were drawn with seed
 20261221 before the first run: a case label of the CIC output field, the
 float saturation exponent, an SRAM data ball of the pin plan and a digit of
 the receiver's slip search. Rows 5 to 7 were drawn with seed 20261222 among
@@ -166,6 +186,28 @@ word2,stop,stop-sweep,stop-then-run,stop-retune-waiting``). ``planted_bugs.py
 check --only 9 10 11 12 13`` on commit 9165ac8 passed each check on the
 unchanged design, caught all five rows and ended with ``5 passed, 0 failed``
 in 122 s.
+
+Rows 14 to 17 are on the SRAM test's compare and address logic, their
+anchors chosen by reading the SRAM test's RTL and their faults drawn with
+``--lines-with``. Row 15 lengthens the address step's shift by one bit in a
+concatenation that is cut back to 20 bits on assignment, which yosys proved
+equal to the design, and row 17 was drawn in its place. Row 18 makes the
+averaging unit keep late frames of an old tuning that a retune should drop.
+The search group passed with it under the old scoreboard's 1.5 ms retune
+excuse (304 of 304) and fails under the frame-following scoreboard (8
+failures). A fault that only drops a frame right after a retune was sought
+among the single-operator lines of the averaging unit, the FFT reader, the
+ring, the control block, the channel and the ring port, and none was found.
+Removing the first ``!`` of the averaging unit's discard decision drops the
+late frames that should join an average, but also keeps those that should
+be dropped; the old testbench failed it through the STOP then RUN case (296
+passed, 1 failed) although its excuse covered the four averages that lost a
+frame, and the new scoreboard reports those four as never completed (295
+passed, 14 failed). It is not in the table.
+
+The check runs the baselines and the planted copies six at a time
+(``--jobs``). On a clean clone of a220aa1, in CI, it took 638 s, caught
+rows 1 to 4, 6 to 14 and 16 to 18, and listed rows 5 and 15 as equivalent.
 
 .. list-table::
    :header-rows: 1
