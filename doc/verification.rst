@@ -1407,14 +1407,16 @@ last one adds the planted fault.
      - 147 of 147
      - 147 of 147
 
-The assertions check ``taken`` and ``busy`` in every edge, also while the
-sample or core reset is still high, so they fire on start values that the
-reset has not cleared yet. With the RTL as it is, only the zero state
-passes, and the run is listed in ``tests/known_misses.txt``. Commit f936163,
-which adds the SRAM test, gives the same first column, with zeros at 148 of
-148 because its short run has one check more. A run takes
-about 5 minutes when the nonzero states stop early and 10.7 minutes when all
-four run to the end (55 s build, 587 s for the four runs on two cores).
+The assertions checked ``taken`` and ``busy`` in every edge, also while the
+sample or core reset was still high, so they fired on start values that the
+reset had not cleared yet. Commit 86f5de9 gates them by their reset (the
+filter's through a simulation-only register that is set after the first
+edge out of reset) and starts the chain of ``ssa_reset_sync`` asserted with
+an initial block outside synthesis, as the device's GSR does. On commit
+6afa0b9, ``tb/top/powerup.sh`` passed all four states with 148 of 148 each
+in 645 s, and ``tb/top/powerup.sh --fault latest_valid`` failed the ones and
+random_1 states (147 of 148, the hold on channel 2) and passed zeros and
+random_2, ``2 passed, 2 failed`` in 665 s. The run is in ``make release``.
 
 The fault ``latest_valid`` (``--fault latest_valid``) removes the reset of
 the averaging unit's LATEST flags in a copy of the RTL. Its reset value is
