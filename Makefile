@@ -38,6 +38,16 @@ full:
 sustained:
 	tb/top/sustained.sh
 
+# the short run with the registers without a reset at zeros, ones and two random seeds
+.PHONY: powerup
+powerup:
+	tb/top/powerup.sh
+
+# the back end on the synthesized netlist from five start states
+.PHONY: netlist-backend
+netlist-backend:
+	tb/netlist/backend.sh --jobs 6 gsr zeros ones random:1 random:2
+
 # every full-size result from a clean checkout
 release:
 	scripts/release.sh

@@ -603,3 +603,369 @@ Limits
   run can report an unknown that a simulator of the source would not. It
   watches only the signals in the table, and the search runs for about
   140 us of it, in which no frame is complete.
+
+Back end on the netlist
+-----------------------
+
+``tb/netlist/backend.sh`` runs the back end of the engine on the netlist that
+``flow/full.sh`` hands to nextpnr, which is ``ssa_top.json`` as
+``flow/synth.sh`` writes it after ``flow/constants.py``. The simulation is
+built with Verilator, and the run is judged at the pins only, because a
+netlist keeps no internal names to probe. One scenario carries a complete
+average of N = 2 on channels 0 and 1 through the FFT, the SRAM and the
+discrimination unit, holds both averages, reads both traces of channel 0 and
+the spur list over RGMII, and compares every result with the bit-exact model
+(``model/``, ``libssa_model``). The same scenario runs on the RTL in
+Verilator, and the two runs are compared reply by reply and SRAM write by SRAM
+write.
+
+Running it
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make netlist-backend``
+     - the cell check, synthesis when the sources have changed, the flat
+       netlist and its build, the RTL build, the RTL run and the netlist runs
+       from the five start states gsr, zeros, ones, random:1 and random:2,
+       three at a time, and the comparison of each netlist run with the RTL
+       run
+   * - ``tb/netlist/backend.sh STATE...``
+     - the same for the start states you name (``gsr``, ``zeros``, ``ones``,
+       ``random:SEED``), all five when you name none
+   * - ``--jobs N``
+     - 1 to 3 simulations, and compile jobs, at a time (3 by default)
+   * - ``--reuse``
+     - the last synthesis, flat netlist and builds are taken as they are,
+       even when the sources have changed since. Use it when others are
+       editing the RTL and you want to repeat a run on the same netlist.
+   * - ``--rtl-only``, ``--no-rtl``
+     - only the cell check and the RTL run, or the netlist runs without the
+       RTL run and its comparison
+   * - ``--fault lut``
+     - the netlist with the INIT of one LUT4 on the imaginary data of the
+       FFT's last stage (the first that drives a net named
+       ``u_fft.pair[5].quarter_stage.feed_im``) inverted, built in its own
+       folder. The run must fail.
+   * - ``--fault cells``
+     - the cell check alone, with INITVAL_00 of one DP16KD inverted. It must
+       fail.
+   * - ``--plant expected``
+     - bin 700 of the model's average trace of channel 1 changed before the
+       comparison. The run must fail.
+   * - ``--plant abandoned``
+     - ABANDONED read at the next address, which ends with a bus error. The
+       run must fail.
+
+The script prints each step with its wall time, every run prints its
+progress with the simulated time, and the script ends with a line
+``N passed, N failed``. The checks are the cell check, synthesis, the two
+builds, one per run (its closing line must read ``N passed, 0 failed`` with N
+at least 1) and two per netlist run for the comparison with the RTL run.
+Build products go to ``build/netlist_backend`` and synthesis to
+``build/netlist_backend_synth``. ``scripts/stage.py`` keys synthesis, the
+flat netlist and its Verilator build on the content of their inputs, so
+they are made again only when an input has changed, and a lock on the
+synthesis folder makes a second run wait. The RTL files are copied before
+synthesis starts, and the RTL run compiles and reads its tables from that
+copy. If a file changes while synthesis runs, the check fails and the next
+run synthesizes again.
+
+Building the simulation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist holds about 58,000 TRELLIS_FF, 33,000 LUT4 and 9,000 CCU2C.
+Verilator would elaborate each cell as a module instance with its own
+parameters, so the fabric cells are flattened into plain logic first:
+
+#. ``tb/netlist/netlist_cells.py --flat`` checks that every cell has a model
+   and that the DP16KD and MULT18X18D parameters are ones the models cover,
+   as for the smoke test. It then names every cell by its kind, keeps only
+   the port names of the nets and gives the output of every flip-flop whose
+   reset is unused (LSR tied low, not inverted) a kept name. An undefined
+   TRELLIS_DPR16X4 INITVAL becomes zero, as nextpnr configures it.
+#. yosys reads ``ecp5/common_sim.vh`` and ``ecp5/ccu2c_sim.vh`` from its
+   installed location and flattens LUT4, CCU2C, TRELLIS_FF, TRELLIS_DPR16X4
+   and TRELLIS_IO into the top module (``proc``, ``flatten``,
+   ``memory_collect``, ``opt_expr``, ``opt_clean -purge``). The DP16KD of
+   ``tb/netlist/cells``, and the MULT18X18D and the clock and I/O cells of
+   ``sim/ecp5``, stay instances. Dropping the internal names keeps the flat
+   Verilog at about 40 MB.
+#. ``tb/netlist/backend_flat.py`` adds the start state and the release of
+   the PHY reset (below), and fails when it cannot find every flip-flop or
+   memory it must set.
+#. Verilator compiles the flat netlist with the cell models and the bench
+   (``tb/netlist/backend_bench.cpp`` with ``tb/top/front_end.cpp``,
+   ``tb/common/host_model.cpp``, ``tb/unit/avg/sram_model.cpp`` and the model
+   library). The bench reads only top-level ports.
+
+The cell check runs ``tb/netlist/cell_check.v`` through the same four steps
+and compares its flat netlist with its RTL for 5,000 cycles in Verilator, as
+the smoke test does in Icarus.
+
+The register behind ``phy_reset_n`` is released early, as in the smoke test,
+so the host need not wait out the 10 ms PHY reset. It is set just after a
+``clk_core`` edge at 7 us and set again after each edge until it holds. In
+the flat netlist an ``initial`` block does this, because Verilator does not
+evaluate the logic that reads a variable again when C++ writes it. The RTL
+run writes its public register from the bench. Both runs go on at 12 us.
+
+Start states
+~~~~~~~~~~~~
+
+The script passes each state to the bench's ``--start`` option, which sets
+the netlist at time 0 through plusargs, so one build serves every state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Start
+   * - ``gsr``
+     - the configuration state: every flip-flop at its set or reset value
+       and every memory at its INIT
+   * - ``zeros``, ``ones``
+     - every flip-flop whose reset is unused, the contents of every
+       TRELLIS_DPR16X4 and of every DP16KD without INIT, the output registers
+       of every DP16KD and the registers of every registered MULT18X18D at 0
+       or at 1
+   * - ``random:SEED``
+     - the same, each bit from a xorshift generator seeded with SEED
+
+Flip-flops with a reset in use keep their reset value in every state. The 22
+DP16KD with an INIT hold tables, which configuration always loads, so they
+keep it. No flip-flop with an unused reset has REGSET = SET in the present
+netlist, so ``gsr`` starts those at 0 too, and it differs from ``zeros`` in
+the memories only.
+
+Scenario
+~~~~~~~~
+
+The board is that of the top-level testbench: the front end of
+``tb/top/front_end.cpp`` with its lane skews and clock wander, the phase
+stream of the top-level short run (seed 7, four spurs), the SRAM model of the
+averaging unit's testbench on the SRAM pins, and the host of
+``tb/common/host_model.cpp`` on RGMII. The SRAM model is clocked by the
+``sram_clk`` pin, which the ODDRX1F makes a copy of ``clk_core``. Its
+timing errors count from the 512th edge, because the pins do not show the
+end of the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Requests
+   * - Start
+     - board reset for 2 us, PLL lock on ``led[0]``, PHY reset release, OPEN
+       and a READ of ID to STATUS
+   * - Receiver lock
+     - receiver STATUS every 20 us until it reads locked and tracking
+   * - Search
+     - REPEATS = 1, THRESHOLD = 2,000, OVERLAP = 1, AVERAGES = 2, candidate 0
+       at 4.1 MHz with gain 8 and candidate 1 at 1.2 MHz with gain 10, both
+       at D = 64, CANDIDATE_COUNT = 2 and SEARCH_CONTROL = 1
+   * - Wait
+     - PROGRESS and SEARCH_CONTROL every 250 us until both candidates are
+       visited
+   * - Hold
+     - CONTROL = 1 on channels 0 and 1, and both headers
+   * - Readout
+     - both traces of channel 0 with 32 READ_SPECTRUM of 256 bins, SPUR_COUNT,
+       each record, and word 2 of both candidates
+   * - End
+     - CONTROL = 2 on both channels, and a READ of ABANDONED (0x000811)
+
+With K = 1, each candidate's first complete average is judged, and the
+threshold of 2,000 (8.9 dB) leaves one record on each channel, the spur at
+4.15 MHz (bin 2,310) and the one at 1.321 MHz (bin 2,682). With the default
+threshold of 528 each average would give about 64 records of noise.
+
+What is compared
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Compared with
+   * - Channel 0 average and max-hold traces read by the host, 4,096 bins
+       each
+     - the model's average of the same words, word for word
+   * - Channel 0 and 1 headers
+     - HELD_TAG (tuning, epoch, mode, complete, overloaded), HELD_OFFSET,
+       HELD_FRAMES with N and HELD_SATURATED of the model's average
+   * - Both traces of channels 0 and 1 in the SRAM model at the hold
+     - the model's traces, which must fill one of the channel's four buffers
+       whole
+   * - Spur records
+     - the model's discrimination of both averages with K = 1 and the
+       threshold above, all eight words of each record, in any order, and
+       the same count
+   * - Candidate word 2
+     - visited, and spur found as the model found one
+   * - ABANDONED
+     - 0, read without a bus error
+   * - SRAM timing
+     - no setup, hold, clock or contention error of the SRAM model
+   * - Every frame from the engine
+     - preamble, SFD, FCS and length (the host model)
+
+Each run writes every reply payload (``replies.txt``) and every completed
+SRAM write with its address (``sram_writes.txt``). The script compares both
+files of each netlist run with those of the RTL run, and names the first line
+that differs.
+
+The model runs at the end of the run. It regenerates the word stream from the
+front end's settings and checks it against every word the front end still
+holds. The header gives the first sample index of each average, and the
+channel began 65 x 64 - 1 samples before it. The sample index counts from
+the release of the sample reset, which the pins do not show, so the bench
+places it against the word slots with channel 0. It tries every slot that the
+channel's first sample can have come from, from 400 slots before the
+SEARCH_CONTROL request to 20 us after its reply, and requires exactly one
+slot whose model average equals the average trace that the host read. Channel
+1, both max-hold traces, the SRAM contents and the spur records are then
+predicted with that placement.
+
+Results of the back-end run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are from runs on the synthesized netlist of the working tree at
+commit f936163, whose RTL differed from that commit only by one comment and
+one simulation assertion in ``ssa_disc.sv``. ``flow/synth.sh`` gave 33,248
+LUT4, 58,025 TRELLIS_FF, 9,096 CCU2C, 591 TRELLIS_DPR16X4, 188 DP16KD and 110
+MULT18X18D, of which 32,658 flip-flops have an unused reset. The tools were
+yosys 0.69 and Verilator 5.046. The RTL run compiled the copy of the same
+RTL. The netlist runs went two or three side by side with one core each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+   * - Synthesis (``flow/synth.sh``)
+     - 217 s
+   * - Flattening (yosys and ``backend_flat.py``)
+     - 77 s
+   * - Verilator and g++ for the netlist
+     - 504 s with three jobs, 946 s with one
+   * - Verilator and g++ for the RTL
+     - 29 s with three jobs
+   * - Cell check
+     - about 25 s, 5,000 cycles, 0 mismatches
+   * - RTL run, 12.83 ms simulated
+     - 70 s
+   * - Netlist run from ``gsr``
+     - 2,458 s
+   * - Netlist run from ``zeros``
+     - 2,472 s
+   * - Netlist run from ``ones``
+     - 1,967 s
+   * - Netlist run from ``random:1``
+     - 2,108 s
+
+``backend.sh --reuse --jobs 2 gsr zeros`` ended with ``11 passed,
+0 failed``: the RTL run and both netlist runs passed all 27 of their checks,
+and both netlist runs equalled the RTL run. ``backend.sh --reuse --no-rtl
+ones`` and ``backend.sh --reuse --no-rtl random:1`` each ended with ``4
+passed, 0 failed``, and their replies and SRAM writes, compared with
+``cmp``, equalled the RTL run's as well. Every netlist run followed the RTL
+run to the nanosecond in every line of its log. The start state random:2 has
+not been run, and ``make netlist-backend`` has not been run as one command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Simulated time
+   * - PLLs locked (``led[0]``)
+     - 2.58 us
+   * - Session open
+     - 16.09 us
+   * - Receiver locked and tracking, search settings written
+     - 137.5 to 167.3 us
+   * - Search started
+     - 171.4 us
+   * - Both candidates visited, both averages held
+     - 8,675.8 us
+   * - Channel 0 traces read
+     - 8,689.6 to 12,794.2 us
+   * - ABANDONED read, end of the run
+     - 12,826.1 us (1,154,255 ``clk_core`` edges at ``sram_clk``)
+
+Channel 0's average began at sample index 7,713 and channel 1's at 7,715
+(first indices 11,872 and 11,874), both with tuning 1 and epoch 0. Of the
+1,606 slots in the window (7,965 to 9,570) exactly one gave channel 0's
+trace, and it put index 0 at word slot 771. With that placement both traces
+of both channels, both headers and both spur records (bin 2,310 on channel 0
+and 2,682 on channel 1) equalled the model's, and each held average filled
+buffer 0 of its channel in the SRAM model. The SRAM model saw 24,576 reads
+and 49,152 writes (six passes of 8,192 words) without a timing error.
+ABANDONED read 0. Each netlist run's 125 replies and 49,152 SRAM writes were
+equal to the RTL run's, line for line.
+
+Each planted fault was run once and made its check fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Planted fault
+     - Outcome
+   * - ``backend.sh --reuse --fault lut --no-rtl gsr``
+     - INIT of ``u_fft.pair[5].quarter_stage.feed_im_LUT4_Z`` inverted
+       (0xFF30 to 0x00CF)
+     - ``FAIL: channel 0's average equals the model's for exactly one word
+       slot of its first sample among slots 7965 to 9570 (0 found)``, 17
+       passed and 1 failed in 2,583 s, and the script ended with
+       ``3 passed, 1 failed``. SPUR_COUNT read 6 instead of 2. Compared with
+       ``cmp`` against the RTL run, the replies first differed at line 86 and
+       the SRAM writes at line 15, the first pass.
+   * - ``backend.sh --fault cells``
+     - INITVAL_00 of one DP16KD of the cell check inverted
+     - 64 of 5,000 cycles differed, ``0 passed, 1 failed``
+   * - ``backend --plant expected`` (the RTL build of the bench)
+     - bin 700 of the model's average trace of channel 1 changed
+     - ``FAIL: channel 1 both traces of the held average are in one SRAM
+       buffer, equal to the model (buffer -1)``, 26 passed, 1 failed
+   * - ``backend.sh --rtl-only --plant abandoned``
+     - ABANDONED read at 0x000812 instead of 0x000811
+     - ``FAIL: ABANDONED reads 0 without a bus error (status 1, value 0)``,
+       26 passed and 1 failed in 71 s, and the script ended with
+       ``2 passed, 1 failed``
+
+The LUT fault ends the model comparison after the placement, so the checks
+that depend on it were not reached in that run. ``backend.sh --plant NAME``
+passes a plant to every run of the script. The plant ``expected`` was run
+with the RTL build of the bench directly, from the folder of the RTL copy.
+
+Limits of the back-end run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The placement of the sample index against the word slots is taken from
+  channel 0's average trace, so that trace is matched rather than predicted.
+  A wrong netlist can only pass it if its trace equals the model's for
+  another slot in the window, and the check requires exactly one slot. Every
+  other comparison is a prediction from that placement.
+* The host reads both traces of channel 0 only. Channel 1's traces are
+  compared in the SRAM model at the hold, which covers the averaging unit and
+  the SRAM controller but not channel 1's readout path.
+* One average per channel is compared: the first complete one of each
+  candidate, at D = 64, N = 2, 50% overlap, K = 1 and one tuning. Later
+  averages are written to the SRAM and compared only between the netlist and
+  the RTL run. No retune, clock stop, lost lock, core reset, stop of the
+  search or SRAM test runs.
+* Both runs are zero-delay and check function, not timing. The release of
+  the PHY reset is forced as in the smoke test, and the MDIO setup is not
+  reached.
+* The start states cover the flip-flops with an unused reset, the memory
+  contents named above and the registers of the block RAMs and multipliers.
+  The I/O registers (IDDRX1F, IDDRX2F, ODDRX1F), the DELAYF taps and the PLL
+  models keep the start of their models in every state.
+* The flattening relies on yosys's ``proc`` and ``flatten`` of its own cell
+  models and on Verilator's reading of the result. The cell check covers the
+  block RAM and multiplier models and the fabric cells that
+  ``cell_check.v`` maps to, not every TRELLIS_FF setting in the design.

@@ -32,6 +32,10 @@ PARTS=(
   "campaign|make campaign"
   "murphi|make model"
   "coverage|tb/top/coverage.sh"
+  "netlist-backend|make netlist-backend"
+  "powerup|tb/top/powerup.sh"
+  "sram-full|BUILD_NAME=sram_full tb/top/run.sh sram-full"
+  "client-search|tests/client/search.sh"
 )
 
 run_part() {

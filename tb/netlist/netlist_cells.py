@@ -28,6 +28,9 @@ SUPPORTED = {
     },
 }
 
+# fabric cells whose yosys models are flattened into the top module
+FLATTENED = {"LUT4", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4", "TRELLIS_IO"}
+
 
 def parameter_value(text):
     """JSON parameters are bit strings, or strings with a trailing space."""
@@ -56,6 +59,7 @@ def main():
     parser.add_argument("--flip-ram", action="store_true", help="invert INITVAL_00 of the first DP16KD")
     parser.add_argument("--release", help="write a preload module that sets the flip-flop driving phy_reset_n")
     parser.add_argument("--files", help="write the chosen model files, one a line")
+    parser.add_argument("--flat", help="write the top module alone, with cell names for flattening")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -165,8 +169,10 @@ def main():
                              f"    TRELLIS_FF #({overrides}) cell (.CLK(CLK), .LSR(LSR), .CE(CE), .DI(DI), .M(M), .Q(Q));\n"
                              f"endmodule\n")
         print(f"cells: {len(settings)} TRELLIS_FF settings")
+    elif args.flat:
+        write_flat(design, tops[0], args.flat)
     elif args.flip_lut or args.flip_ram:
-        print("cells: a flip needs --split-ff for its output")
+        print("cells: a flip needs --split-ff or --flat for its output")
         failures += 1
 
     # The flip-flop that drives phy_reset_n is found by its output, because
@@ -198,6 +204,58 @@ def main():
         with open(args.files, "w") as handle:
             handle.write("".join(path + "\n" for path in chosen))
     return 1 if failures else 0
+
+
+def write_flat(design, top_name, path):
+    """Name the cells by kind, so that each flip-flop and memory can be found
+    after yosys has flattened its model into the top module."""
+    top = design["modules"][top_name]
+    renamed = {}
+    counts = collections.Counter()
+    for name, cell in sorted(top["cells"].items()):
+        kind = cell["type"]
+        if kind == "$scopeinfo":
+            continue
+        if kind == "TRELLIS_FF":
+            # the reset input is unused when it is tied low and not inverted
+            unused = cell["connections"].get("LSR") in (["0"], None) and \
+                cell["parameters"].get("LSRMUX", "LSR").rstrip(" ") == "LSR"
+            prefix = "ff_free" if unused else "ff_reset"
+        elif kind == "TRELLIS_DPR16X4":
+            # an undefined INITVAL is configured as zero
+            cell["parameters"]["INITVAL"] = cell["parameters"]["INITVAL"].replace("x", "0")
+            prefix = "lutram"
+        elif kind == "DP16KD":
+            prefix = "bram"
+        elif kind == "MULT18X18D":
+            prefix = "mult"
+        elif kind in ("LUT4", "CCU2C", "TRELLIS_IO"):
+            prefix = kind.lower()
+        else:
+            renamed[name] = cell
+            continue
+        renamed[f"{prefix}_{counts[prefix]}"] = cell
+        counts[prefix] += 1
+    top["cells"] = renamed
+
+    # Keep only the port names and name the output of every flip-flop whose
+    # reset is unused, so that the start state can reach each one. This also
+    # keeps the flattened Verilog small.
+    netnames = {name: net for name, net in top["netnames"].items() if name in top["ports"]}
+    for name, cell in renamed.items():
+        if name.startswith("ff_free_"):
+            netnames["q_" + name] = {"hide_name": 0, "bits": cell["connections"]["Q"],
+                                       "attributes": {"keep": "00000000000000000000000000000001"}}
+    top["netnames"] = netnames
+
+    # keep the port lists of the cells that stay instances
+    used = {cell["type"] for cell in renamed.values()}
+    modules = {name: module for name, module in design["modules"].items()
+               if name in used and name not in FLATTENED and module.get("attributes", {}).get("blackbox")}
+    modules[top_name] = top
+    with open(path, "w") as handle:
+        json.dump({"creator": design.get("creator", ""), "modules": modules}, handle)
+    print("cells: flat names " + ", ".join(f"{count} {prefix}" for prefix, count in sorted(counts.items())))
 
 
 def verilog_value(text):
