@@ -34,7 +34,7 @@ PARTS=(
   "coverage|tb/top/coverage.sh"
   "netlist-backend|make netlist-backend"
   "powerup|tb/top/powerup.sh"
-  "sram-full|BUILD_NAME=sram_full tb/top/run.sh sram-full"
+  "sram-full|BUILD_NAME=sram_full TOP_TIMEOUT=5400 tb/top/run.sh sram-full"
   "client-search|tests/client/search.sh"
 )
 
