@@ -6,7 +6,9 @@ of the front-end board over four LVDS lanes, runs it through eight zoom
 channels, one shared windowed 4,096-point FFT and power averaging in an
 external 1M x 36 SRAM, and finds the spurs that stay clear of the local noise
 floor. The host reads spur lists and spectra and writes registers over UDP on
-gigabit Ethernet.
+gigabit Ethernet. The image also tests its SRAM on request, and a
+command-line client in `host/` brings a board up and runs its production
+test.
 
 The documents are in `doc/`:
 
@@ -22,7 +24,8 @@ The documents are in `doc/`:
 | Model | the bit-exact C++ model, the phase-stream generator and the campaign |
 | Models | the Murphi models of the host protocol and the averaging pipeline |
 | Verification | the testbenches, what they cover and the coverage figures |
-| Netlist checks | the smoke test on the synthesized netlist and the four-state run |
+| Netlist checks | the smoke test on the synthesized netlist, the four-state run and the netlist run of the back end |
+| Bring-up and production test | the client's commands for a first power-up and a production test, the values expected and what a wrong value points to |
 | Units | one page per unit with its ports, resources and timing (`doc/units/`) |
 
 ## Building and testing
@@ -37,8 +40,9 @@ CI calls it through `.ci/run`, which installs what is missing first. The
 checks are the tool and table checks, lint of the whole design, the model's
 unit tests, the pin, crossing, I/O register and run-summary checks with their
 bad inputs, the hold check on a small bad design, every unit testbench, the
-top-level testbench (short run and the reset, clock-stop, max-hold, bus and
-search groups), the planted-bug table and the register bus testbench's own
+top-level testbench (short run and the reset, clock-stop, max-hold, bus,
+search, burst and SRAM test groups), the bring-up client against the
+simulated image through a UDP bridge, the planted-bug table and the register bus testbench's own
 planted faults, the self-tests of the ring path and constants scripts, a quick detection campaign, and synthesis of the whole
 design packed for the device with the frozen pins (`nextpnr-ecp5
 --pack-only`). A check listed in `tests/known_misses.txt` may fail without
@@ -53,7 +57,9 @@ Results that take longer are made outside CI:
 | `make model` | both Murphi models (needs the `rumur` package) |
 | `make campaign` | the detection campaign on generated streams |
 | `make ooc` | out-of-context timing of each unit |
-| `make release` | every full-size result from a clean checkout: `make full`, the sustained-rate run, the netlist smoke test, the four-state run, the campaign, the Murphi models and coverage |
+| `make powerup` | the top-level short run with every register and memory without a reset started at zeros, ones and two random seeds |
+| `make netlist-backend` | the placed netlist in Verilator from pins only, on a search at N = 2 on two channels, from the GSR state, zeros, ones and two random seeds |
+| `make release` | every full-size result from a clean checkout: `make full`, the sustained-rate run, the netlist smoke test at two clock edges, the four-state run, the campaign, the Murphi models, coverage, the netlist run of the back end, the power-up runs, the full SRAM test group and the client's search scenario |
 
 `make tables` regenerates the coefficient tables in `rtl/tables/` and
 `model/tables_gen.h`, which are generated files committed with their
@@ -61,93 +67,90 @@ generator.
 
 ## Status
 
-This is the fourth release. It decides a stop of the search at one
-`clk_core` edge for the scheduler and the discrimination unit, gives the
-averaging unit and the control block their own copies of the bus stage's
-address bits, opens the multiplier lines that are tied to the constant nets
-for nothing, registers the thin paths of the channel limiter, the filter
-read address and the discrimination sweep fetch, and adds the checks that
-the third release left undone. Its release run is `make release` from a
-clean checkout of commit 81f75ad (`runs/full`, section Release of 81f75ad),
-and it ended with `8 passed, 0 failed`. Every figure below comes from that
-run unless another run is named beside it. Later commits change only
-testbenches, run records and documents: the top-level stop cases (commit
-1c5f2ff) and the documents. The figures of the first (72d4a8d), second
-(1c4080b) and third (be8cc77) releases are kept in the history below and in
-the run records.
+This is the fifth release. It runs the back end from the synthesized
+netlist and from unknown power-up state, tells the discrimination unit's
+averages apart by construction and counts any it abandons, follows every
+frame through the back end in the search scoreboard, and adds the SRAM test,
+the bring-up client and its UDP bridge to the simulated image. Its release
+run is `make release` from a clean checkout of commit 6b7f4f5 (`runs/full`,
+section Release of 6b7f4f5), and it ended with `12 passed, 0 failed`. Every
+figure below comes from that run unless another run is named beside it.
+Later commits change only run records and documents. The figures of the
+first (72d4a8d), third (be8cc77) and fourth (81f75ad) releases are kept in
+the history below, and those of the second (1c4080b) in the run records.
 
 | Target | Status | Figure and run |
 |---|---|---|
 | Detection at 6 dB, N = 16, K = 3 | met | 0.9987 over 3,000 candidates, 95% lower bound 0.9970; 1.000 beside a spur 30 dB stronger (`make campaign`) |
 | False alarms per candidate | met | none in 4,000 candidates without a spur, 95% upper bound 0.00075 |
-| RTL against the model, both traces | met on short runs | merged coverage run of the release: short 146 of 146, reset cases 135 of 135, clock-stop cases 90 of 90, max-hold cases 221 of 221, bus cases 158 of 158, search cases 166 of 166. The search group with the stop cases passes 288 of 288 (CI on 0dc5047) |
-| Stop decided at one edge: candidate list, PROGRESS and spur list agree for a stop in every cycle from 8 before to 8 after a last judgement's release, and for STOP then RUN across a pass with K = 1 and K = 3 and a retune waiting in the mailbox | met in simulation | scheduler testbench 35 of 35 (stop-sweep, stop-then-run, stop-retune-waiting); top-level search group 288 of 288 with stops one cycle before, at and after a release and STOP then RUN with K = 3, compared with the model |
-| Max-hold trace and second readout window (review item M1) | met in simulation | both traces of every completed average compared word for word in the top-level groups and the sustained-rate run |
-| Sustained 50 MS/s, eight channels at D = 64, 50% overlap | met in simulation | `make sustained`, 155 of 155 in 1,724 s: 16 candidates, one lost-clock recovery with all eight channels restarting together, 56 averages and 13 spur records equal to the model, 3,050.9 frames/s after the restart against 3,051.8 from the input, worst frame wait 1,235 us (965 of 2,047 spare samples, margin 2.12, review item M2) |
-| Pass time and SRAM load (review item M3) | recorded | 17,184 cycles (190.9 us) per pass, 58.3% of `clk_core`, 0.512 accesses per cycle. The requirements' figure of under 40% of the SRAM at 70% efficiency is the average alone (39.7%); with the max-hold trace the load is 79% at 70% efficiency, as the specification records |
-| Lost clock within 10 us, touched averages discarded, resumed without host action | met in simulation | detected after 0.95 to 0.99 us in the short and sustained-rate runs, all eight channels restarted together (max-hold cases) |
-| `clk_sample` 100 MHz, `clk_core` 90 MHz, `clk_eth_tx` and `clk_eth_rx` 125 MHz, hold, on all four seeds | met | seed 1: 112.51 / 104.64 / 185.39 / 176.68 MHz; seed 2: 110.79 / 97.26 / 177.09 / 180.60; committed seed 3: 116.41 / 98.11 / 187.34 / 177.18; seed 4: 114.93 / 100.53 / 182.02 / 183.79 (`clk_sample` / `clk_core` / `clk_eth_tx` / `clk_eth_rx`). No hold violation, no allow-fail option. Thinnest margin `clk_core` on seed 2 (97.26 MHz) |
-| Every seed routed within 60 minutes with two threads | met | router1 974, 911, 1,322 and 1,166 s on seeds 1 to 4 (477,002 to 512,113 arc routes), against 48 to 62 minutes in the third release |
-| 200 MHz edge clock | no fabric path | it drives only the IDDRX2F gearing in the I/O logic; the I/O register check shows every lane's IDDRX2F in its pin's I/O logic |
-| Every clock crossing listed, synchronized and bounded | met | crossing check on all four routed seeds: 717 crossing endpoints on seed 3 in 36 listed patterns, each within its bound |
-| Every port on its pin with its I/O standard, pins unchanged | met | pin check against the device database; `git diff 72d4a8d -- constraints/ doc/pins.rst` is empty; I/O register check, 81 pins, 0 faults |
-| 90% line coverage, merged and for each unit | met | 96.9% of 3,941 RTL lines merged over the six top-level groups; lowest units `sched` 94.8%, `rx` 95.0%, `fft` 95.6% (`tb/top/coverage.sh`) |
-| Smoke test on the synthesized netlist, clock edge 15 ps and centred | met | 6 of 6 in each run (1,229 s and 2,145 s), trained taps 51 (edge 1) and 0 (edge 50) as predicted. A wrong prediction of the taps fails the check (`--until-taps --fault taps` on fbc1975: 4 passed, 2 failed) |
+| RTL against the model, both traces | met on short runs | merged coverage run of the release: short 148 of 148, reset cases 136 of 136, clock-stop cases 91 of 91, max-hold cases 222 of 222, bus cases 159 of 159, search cases 289 of 289, burst 85 of 85, SRAM test 258 of 258 |
+| Netlist back end: every externally observed word equal to the model | met in simulation | `make netlist-backend`: a search at N = 2 on channels 0 and 1 through the FFT, the SRAM and the discrimination unit, two spur records, both traces of channel 0's held spectrum and the spur list read over RGMII, channel 1's traces in the SRAM, ABANDONED zero; 27 of 27 from the GSR state, zeros, ones and random seeds 1 and 2, every reply and SRAM write equal to the same bench on the RTL; 3,147 s. A LUT inverted in the FFT fails it (17 passed, 1 failed) |
+| Back end from its power-up state (review case S5) | met in simulation | `make powerup`: the short run with every register and memory without a reset at zeros, ones and random seeds 1 and 2, 148 of 148 each (798 s); the averaging unit's LATEST flags without their reset fail at ones and seed 1 (commit 6afa0b9). The netlist run starts the same ways |
+| SRAM test: every board fault found and located, a clean memory passes, accesses during the march answered at once, the search afterwards equal to the model | met in simulation | sram group in CI, 258 of 258: 124 faults in quick mode (each data line and each address line stuck at 0 and at 1, byte writes stuck, shorted data lines, A3 and A7 bridged told from A7 stuck by ADDRESS_MASK 0x11 against 0x01), resets and no front-end clock during a test; sram-full, 60 of 60: a bad word found in step 3 only, READ_SPECTRUM, a header read, a HOLD and RUN in mid-march each ending with an error within 6 bus cycles |
+| Full SRAM test time at 90 MHz | stated | 4,392,170 cycles, 48.80 ms specified; 4,392,180 measured in sram-full. Quick test 1,190 cycles, 13.2 us |
+| Discrimination: no abandoned average in any top-level run, the longest sweep derived against 17,152 cycles | met | every top-level run fails on an abandoned average its case did not declare, and none did; burst group: eight tapped passes after a lost clock at D = 64, all judged, ABANDONED 0 over the host; the longest sweep with 64 records ends 3,955 cycles after its last tap word (specification, section Discrimination); unit cases held-port-overwritten and held-port-cut-pass abandon and count one |
+| Host client | met in simulation | bring-up scenario in CI, 51 passed: identity, VERSION 0x00050000, status, PHY discovery, MDIO, quick SRAM test, a register write and read, a dropped request, a dropped reply and a repeated request each executed once; the search scenario, 21 of 21 (217 s) |
+| Stop decided at one edge | met in simulation | scheduler testbench 35 of 35; top-level search group 289 of 289 |
+| Sustained 50 MS/s, eight channels at D = 64, 50% overlap | met in simulation | `make sustained`, 156 of 156 in 1,509 s: 3,051.8 frames/s, worst frame wait 1,235.0 us |
+| Pass time and SRAM load | recorded | 17,184 cycles (190.9 us) per pass, 58.3% of `clk_core`, 0.512 accesses per cycle |
+| Lost clock within 10 us, touched averages discarded, resumed without host action | met in simulation | as in the fourth release; burst group after a 20 us clock stop |
+| `clk_sample` 100 MHz, `clk_core` 90 MHz, `clk_eth_tx` and `clk_eth_rx` 125 MHz, hold, on all four seeds | met | seed 1: 108.11 / 100.09 / 178.28 / 173.16 MHz; seed 2: 106.56 / 93.29 / 187.44 / 169.20; committed seed 3: 106.60 / 104.78 / 170.01 / 175.44; seed 4: 126.42 / 103.20 / 194.74 / 178.92 (`clk_sample` / `clk_core` / `clk_eth_tx` / `clk_eth_rx`). No hold violation, no allow-fail option. Thinnest margin `clk_core` on seed 2 (93.29 MHz) |
+| Every seed routed within 60 minutes with two threads | met | router1 1,368, 744, 658 and 613 s on seeds 1 to 4 (426,139 to 562,593 arc routes); the summary now fails any seed over 3,600 s |
+| 200 MHz edge clock | no fabric path | it drives only the IDDRX2F gearing in the I/O logic |
+| Every clock crossing listed, synchronized and bounded | met | crossing check on all four seeds: 721 endpoints in 36 listed patterns, each within its bound |
+| Every port on its pin with its I/O standard, pins unchanged | met | `git diff 72d4a8d -- constraints/ doc/pins.rst` is empty; I/O register check, 81 pins, 0 faults |
+| 90% line coverage, merged and for each unit | met | 96.5% of 4,238 RTL lines over eight top-level groups; lowest units `avg` 93.5%, `rx` 95.5%, `sched` 95.8% |
+| Smoke test on the synthesized netlist, clock edge 15 ps and centred | met | 6 of 6 in each run (1,191 s and 1,996 s) |
 | No unknown control output after reset (four-state Icarus run) | met | 42 of 42 |
-| Murphi models | met | host protocol (two versions), averaging pipeline and register bus pass, the eleven bad models fail (`make model`, 414 s) |
-| Planted faults | met | planted-bug table 12 caught of 12 planted (row 5 equivalent), rows 9 to 13 on the bus stage, the remembered slaves, the MDIO scan, word 2 and the stop; the register bus testbench's 31 faults, all caught, in CI |
-| Bitstream packs | met | seed 3, 1,758,532 bytes |
-| CI within about twenty minutes | met | `.ci/run` on a clean clone of 0dc5047 alone: 22 passed, 0 failed in 8.3 minutes (the search group with the stop cases 288 of 288); on 81f75ad beside the release run, 22 passed, 0 failed in 20.4 minutes |
+| Murphi models | met | four models pass, the bad models fail (428 s) |
+| Planted faults | met | planted-bug table 16 caught of 16 planted (rows 5 and 15 equivalent), in CI in 638 s on a220aa1; the register bus testbench's 31 faults in CI |
+| Bitstream packs | met | seed 3, 1,769,754 bytes |
+| CI within about twenty minutes | see below | `.ci/run` on a clean clone of a220aa1 beside the power-up runs: 25 passed, 0 failed in about 21 minutes |
 
-Resources from synthesis of the whole design (yosys `stat`, release run of
-81f75ad): 32,157 LUT4, 9,022 CCU2C, 57,232 flip-flops, 591 TRELLIS_DPR16X4,
-188 DP16KD and 110 MULT18X18D, and after packing 56,823 of 83,640
-TRELLIS_COMB cells. The fourth release added 238 LUT4 and 338 flip-flops to
-the third, mostly the address copies, the stop registers and the
-thin-path registers. The third release's figures were 31,919 LUT4, 9,022
-CCU2C, 56,894 flip-flops and 56,585 packed TRELLIS_COMB cells, and the
-second release's 31,699 LUT4, 9,004 CCU2C, 55,590 flip-flops and 56,319
-packed cells, with the same block RAM and multiplier counts. The
-requirements' estimates were 49,000 LUTs, 154 block RAMs and 92
-multipliers. The FFT (30 EBR, 38 multipliers), the discrimination unit (14
-EBR, 8 multipliers) and the scheduler (9 EBR) are above their estimates, and
-the channels need 12 EBR per ring instead of 9 for the 6,144-sample depth.
+Resources from synthesis of the whole design (release run of 6b7f4f5):
+33,248 LUT4, 9,096 CCU2C, 58,025 flip-flops, 591 TRELLIS_DPR16X4, 188
+DP16KD and 110 MULT18X18D, and after packing 58,098 of 83,640 TRELLIS_COMB
+cells. The fifth release added 1,091 LUT4, 74 CCU2C and 793 flip-flops to
+the fourth, of which the SRAM test is 981 LUT4, 61 CCU2C and 674 flip-flops
+and the abandonment 13 LUT4, 9 CCU2C and 17 flip-flops. The requirements'
+estimates were 49,000 LUTs, 154 block RAMs and 92 multipliers. The FFT (30
+EBR, 38 multipliers), the discrimination unit (14 EBR, 8 multipliers) and
+the scheduler (9 EBR) are above their estimates, and the channels need 12
+EBR per ring instead of 9 for the 6,144-sample depth.
 
 ### Known issues closed in this release
 
-Each item below was listed as open in the third release and is taken off
-the known issues with the test that now shows it fixed.
+- The discrimination unit told the averages on its tap apart by one bit:
+  a sweep whose bins a later average overwrote is now abandoned and
+  counted. Discrimination testbench held-port-overwritten and
+  held-port-cut-pass (the latter judged an average with a later average's
+  bins on the fourth release's RTL), 48 of 48.
+- The search scoreboard excused any average followed within 1.5 ms by a
+  retune of its channel: it now follows every frame, and planted-bug row 18
+  (late frames kept), which the old excuse passed, fails the group.
+- The four-state run covers no complete frame, so the back end had run only
+  as RTL: the netlist run of the back end covers it from five start states.
+- The full-run summary passed when the committed seed and one other passed:
+  it now requires every seed and a routing time within 3,600 s.
+- `tb/top/coverage.sh` failing on a group's failure was used first after the
+  fourth release; the release run of 6b7f4f5 used it, with all eight groups
+  passing.
 
-- The stop race (a stop one to three cycles before a last judgement's
-  release dropped the candidate while its records reached the spur list):
-  scheduler testbench stop-sweep, stop-then-run and stop-retune-waiting,
-  and the top-level search group's stop cases, all passing. The scheduler
-  bench is back in the `units` check and `tests/known_misses.txt` is empty.
-- The thin paths of the channel limiter, the filter read address and the
-  discrimination sweep fetch: registered, with the channel testbench's
-  retune sweep (2,605 of 2,605) and the discrimination testbench's sweep
-  cases (39 of 39), and no endpoint of those causes failing on any seed of
-  the release.
-- No planted-bug rows on the bus stage, the remembered slaves, word 2 and
-  the MDIO scan, and the bus testbench's planted faults outside CI: rows 9
-  to 13 and the `bus-planted` check.
-- The registered copy of the averaging unit's header read address: made
-  (commit fde3ab7), and seed 1 routes in 974 s.
-- The late `ready` of a failed slave taken as a later access's answer
-  (third release): register bus testbench, the late `ready` sweep from one
-  cycle before to three after the fall, and the remembered scheduler
-  refused at once.
-- A candidate-list read in the cycle after a result showing the entry as
-  neither visited nor held (third release): scheduler testbench `word2`,
-  which reads word 2 in every cycle around a result, and planted-bug row 12.
-- The discrimination testbench never changing a channel in the exact cycle
-  of a resolution (third release): the discrimination testbench's retune,
-  stop and new-tuning cases in the cycle of the resolution and three
-  cycles either side.
-- Coverage of the receiver and the scheduler below 90% (third release):
-  95.0% and 94.8% in the merged coverage of this release.
-- The assumed PHY address (third release): the MDIO testbench finds a PHY
-  at addresses 7, 31 and 3 and reports no PHY with MDIO high and low.
+### Fourth release
+
+The fourth release is commit 81f75ad, whose release run ended with `8
+passed, 0 failed`. Its figures, with the runs that made them:
+
+| Target | Figure |
+|---|---|
+| Timing, all four seeds | seed 1: 112.51 / 104.64 / 185.39 / 176.68 MHz; seed 2: 110.79 / 97.26 / 177.09 / 180.60; committed seed 3: 116.41 / 98.11 / 187.34 / 177.18; seed 4: 114.93 / 100.53 / 182.02 / 183.79; no hold violation; router1 911 to 1,322 s |
+| Crossings | 717 endpoints on seed 3, 36 patterns, each within its bound |
+| Sustained rate | 155 of 155, 3,050.9 frames/s, worst frame wait 1,235 us |
+| Coverage | 96.9% of 3,941 lines, lowest `sched` 94.8% |
+| Smoke, four-state | 6 of 6 at both edges, 42 of 42 |
+| Resources | 32,157 LUT4, 57,232 flip-flops, 56,823 of 83,640 TRELLIS_COMB, 188 DP16KD, 110 MULT18X18D |
+| Bitstream | seed 3, 1,758,532 bytes |
+| CI | 22 passed, 0 failed in 8.3 minutes on 0dc5047 |
 
 ### Third release
 
@@ -219,20 +222,15 @@ same RTL. Its figures, with the runs that made them:
 - The smoke test follows channel 0 over 24 half-band output pairs. A
   release runs it twice, with the LVDS clock edge 15 ps into each bit and
   with the clock centred. The four-state run covers no complete frame, so
-  the FFT, averaging and discrimination units are idle in it.
+  the FFT, averaging and discrimination units are idle in it. The back end
+  runs on the netlist instead in the two-state netlist run, from the GSR
+  state, zeros, ones and two random seeds.
 - The reset cases move the 10 ms PHY reset counter ahead after each core
   reset, and the netlist checks preload it.
 - The MDIO set-up values are assumed, because the PHY of the board is not
   chosen yet. The PHY's address is found by the scan.
 - The ECP5 cell models under `sim/ecp5` assume the IDDRX2F bit order, the
   DELAYF step direction and a 25 ps tap, none confirmed on silicon.
-- The discrimination unit tells the averages on its tap apart by one bit.
-  If a third average's first word arrived while a sweep was still running,
-  the sweep would read that average's bins and resolve the judged average
-  with its outcome. It needs a pass cut early and a sweep held by a blocked
-  record port for a whole pass, and no test reaches it. It was found by
-  reading the code, and the sweep's registered fetch test relies on the
-  written count not falling.
 - The discrimination sweep clears its registered fetch test at each sweep
   start. No test can see that clear, because a sweep always starts at least
   a cycle after its bin 0 is written.
@@ -253,26 +251,72 @@ same RTL. Its figures, with the runs that made them:
   inputs in the fabric (`runs/full`, constants record). The project's
   MULT18X18D model reads an open reset pin as inactive, so simulation cannot
   tell an opened reset line from a tied one.
-- The thinnest margins of the release are `clk_core` on seed 2 (97.26 MHz)
-  and seed 3 (98.11 MHz). Four endpoints are within 1 ns of failing: the
-  averaging unit's decision and an FFT rotator register on seed 2
-  (`clk_core`), the discrimination sweep's step enable on seed 3
-  (`clk_core`) and a half-band count enable on seed 2 (`clk_sample`).
+- The thinnest margin of the release is `clk_core` on seed 2 (93.29 MHz).
+  Its worst path goes through the discrimination window's multiplier, which
+  has no input or output register (0.39 ns of slack, 7.26 ns of routing).
+  Eleven endpoints of that seed are within 1 ns: the window product, the FFT
+  reader's slot, channel and tuning-match registers, and the discrimination
+  unit's `take` decision, which the abandonment made five LUT levels deep.
+  A registered `ssa_mult18` in the window would add two cycles to its
+  pipeline and was not tried.
 - The control block's copy of the channel bits drives 447, 334 and 210 sinks
   in its own read mux. It no longer loads the bus stage's register, but the
   mux was not split further.
 - At the top level, stops are aimed one cycle before, at and after a
   release, on channel 0 and entry 0 only, with no retune waiting in the
   mailbox. The wider sweep runs in the scheduler testbench against models
-  of the control block and the mailbox. From the stop cases on, the search
-  group's scoreboard excuses any average followed within 1.5 ms by a retune
-  of its channel, so it cannot tell a frame that was dropped for a retune
-  from one that was lost. Removing only the tuning term from the
-  discrimination unit's release cancel is not caught, because the same term
-  decides the outcome a cycle earlier.
+  of the control block and the mailbox. Removing only the tuning term from
+  the discrimination unit's release cancel is not caught, because the same
+  term decides the outcome a cycle earlier.
 - Planted-bug rows 12 and 13 share one check command, the scheduler bench
   with the word 2 and stop cases selected. Both scripts that plant faults
   copy the working tree, so an uncommitted change enters their baseline.
-- `tb/top/coverage.sh` now fails when a group fails its own checks. The
-  release run of 81f75ad used the version before that change. All six
-  groups passed in it.
+- The search group's scoreboard follows every frame, but a planted fault
+  that only drops a frame right after a retune was not found among the
+  single-operator lines of the averaging unit, the FFT reader, the ring, the
+  control block, the channel and the ring port. Planted-bug row 18 keeps late
+  frames that a retune should drop, which the old 1.5 ms excuse passed and
+  the frame-following scoreboard fails. Averages lost near a lost front-end
+  clock are still excused by time (1.5 ms before the fault). The one- and
+  two-edge delays with which the averaging unit and the FFT reader see a
+  tuning come from the RTL, because the specification gives none.
+- The netlist run of the back end reads channel 0's held spectrum over RGMII
+  and compares channel 1's traces in the SRAM model's contents, to save 4 ms
+  of simulated time. The pins never show which word slot carries sample
+  index 0, so the bench tries the 1,606 possible slots and requires exactly
+  one whose model average equals channel 0's trace, and predicts everything
+  else from it. Each netlist run takes 33 to 41 minutes. The start states
+  leave the I/O registers, the DELAYF taps, the PLL model and the 22 block
+  RAMs with an INIT (the coefficient tables, which configuration loads) as
+  they are. The run compares with the RTL only when the RTL run is part of
+  the same call.
+- Verilator's random start gives every word of an array the same value,
+  because it seeds each variable from its name, so memories are started
+  with one random word each. Variables with an initializer and the tables
+  loaded with `$readmemh` keep their values. The scheduler's per-channel
+  settings have no reset and are loaded only when a channel takes a
+  candidate, so the discrimination unit's sweep of a channel tuned by hand
+  has a length that depends on the start values until then; the candidate
+  list, the spur list and the raw capture memory return start values to a
+  read beyond their counts.
+- ABANDONED is read once at the end of each top-level run, so a count raised
+  before a core reset in mid-run would be lost. No top-level case makes the
+  count nonzero, because the top level never blocks the record port; the
+  unit testbench does. Saturation at 0xFFFF is not tested. At the default
+  settings the sweep ends with its own writes, so the derived 243-cycle
+  release bound is never approached in a run, and the C++ model has no
+  notion of abandonment.
+- The SRAM test's march writes and reads each block of 32 words before the
+  next, so a decoder fault that maps an address onto a later block is found
+  only through the address step. The testbench models shorts that read low
+  (wired AND) only, places no start while an averaging pass is still on the
+  bus, and runs no Ethernet reset during a test. Its reference model uses
+  the same fault code as the SRAM model, so only seven faults worked by hand
+  check the fault models themselves.
+- The client scenarios are not repeatable in detail, because requests reach
+  the simulation at wall-clock-dependent times; each run is compared with
+  its own model. The bridge shortens the PHY reset to its last 100 us,
+  forwards UDP only (no ARP or ping) and learns the model's settings from the
+  client's register writes. The full SRAM test through the client ran once
+  by hand (a bad word at 0x12345 bit 7 found in step 3, 48.81 ms simulated,
+  about 3.8 minutes), not in a scenario.
