@@ -833,6 +833,14 @@ predicted with that placement.
 Results of the back-end run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The release run of commit 6b7f4f5 ran ``make netlist-backend`` from a clean
+checkout beside the place and route: synthesis 414 s, then the RTL run and
+the netlist runs from the GSR state, zeros, ones and random seeds 1 and 2,
+six side by side. Each netlist run passed 27 of 27 in 1,824 to 2,246 s, and
+its 125 reply lines and 49,152 SRAM writes equalled the RTL run's. The part
+ended with ``20 passed, 0 failed`` after 3,147 s. The figures below are the
+earlier runs that built and proved the check.
+
 The figures are from runs on the synthesized netlist of the working tree at
 commit f936163, whose RTL differed from that commit only by one comment and
 one simulation assertion in ``ssa_disc.sv``. ``flow/synth.sh`` gave 33,248

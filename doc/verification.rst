@@ -1058,8 +1058,10 @@ which is from commit b02fa9b.
        from a voided average, and a sweep that catches its writer, with the
        next average's first word before, in and after the cycle in which the
        sweep stands at the last bin, and with bin 1 written 0 to 8 cycles
-       late
-     - 39 passed
+       late, and the record port held over two averages (none abandoned)
+       and over three (one abandoned and counted, with and without a pass
+       cut early)
+     - 48 passed
    * - Averaging (``tb/unit/avg``)
      - the cases of the unit page, with ``engine_header_address`` driven
        beside each bus request
