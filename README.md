@@ -105,7 +105,7 @@ the history below, and those of the second (1c4080b) in the run records.
 | Murphi models | met | four models pass, the bad models fail (428 s) |
 | Planted faults | met | planted-bug table 16 caught of 16 planted (rows 5 and 15 equivalent), in CI in 638 s on a220aa1; the register bus testbench's 31 faults in CI |
 | Bitstream packs | met | seed 3, 1,769,754 bytes |
-| CI within about twenty minutes | see below | `.ci/run` on a clean clone of a220aa1 beside the power-up runs: 25 passed, 0 failed in about 21 minutes |
+| CI within about twenty minutes | met | `.ci/run` on a clean clone of 4975b72 alone: 25 passed, 0 failed in 869 s (14.5 minutes), the planted-bug check 543 s; on a220aa1 beside the power-up runs, 25 passed, 0 failed in about 21 minutes |
 
 Resources from synthesis of the whole design (release run of 6b7f4f5):
 33,248 LUT4, 9,096 CCU2C, 58,025 flip-flops, 591 TRELLIS_DPR16X4, 188
