@@ -2,7 +2,7 @@
 # Out-of-context timing of each unit
 set -u
 cd "$(dirname "$0")/.."
-out=build/ooc
+out=${OOC_OUT:-build/ooc}
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.json
 models=$(flow/files.sh sim | tr '\n' ' ')
@@ -21,8 +21,12 @@ units=(
   "avg|ssa_avg|$(ls rtl/avg/*.sv | tr '\n' ' ')|120|-G IO_REGISTERS=0"
 )
 
+# time the units named on the command line, or every unit
 for entry in "${units[@]}"; do
   IFS='|' read -r unit top sources target options <<< "$entry"
+  if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "$unit"; then
+    continue
+  fi
   (
     yosys -q -l "$out/$unit.yosys.log" -p "read_slang -D SYNTHESIS --top $top $blackboxes ${options:-} $models $common $sources; synth_ecp5 -nowidelut -top $top -json $out/$unit.json; tee -o $out/$unit.stat stat" || exit 1
     for seed in 1 2; do
