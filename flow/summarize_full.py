@@ -7,6 +7,8 @@ import sys
 
 # sign-off targets in MHz, by clock name without the global prefix or hierarchy
 TARGETS = {"clk_sample": 100.0, "clk_core": 90.0, "clk_eth_tx": 125.0, "clk_eth_rx": 125.0}
+# the headroom goal, a tenth over the clocks that the back end closes
+HEADROOM = {"clk_sample": 110.0, "clk_core": 99.0}
 EDGE_CLOCK = "eclk"
 EDGE_TARGET = 200.0
 
@@ -241,6 +243,20 @@ def main():
     timed = [seed_result for seed_result in results if seed_result["hold"] is not None]
     if timed and all(EDGE_CLOCK not in seed_result["clocks"] for seed_result in timed):
         print(f"{EDGE_CLOCK}: nextpnr reports no path on the {EDGE_TARGET:.0f} MHz edge clock")
+
+    # report the headroom goal, which does not decide the run
+    short = []
+    for seed_result in results:
+        for name, goal in HEADROOM.items():
+            figure = seed_result["clocks"].get(name)
+            if figure is None or figure[0] < goal:
+                reached = "no figure" if figure is None else f"{figure[0]:.2f} MHz"
+                short.append(f"seed {seed_result['seed']} {name} {reached}")
+    goals = " and ".join(f"{name} {goal:.0f} MHz" for name, goal in HEADROOM.items())
+    if short:
+        print(f"headroom: missed ({goals} on every seed): " + ", ".join(short))
+    else:
+        print(f"headroom: met ({goals} on every seed)")
 
     # apply the sign-off rule
     passing = [seed_result["seed"] for seed_result in results if seed_result["passed"]]
