@@ -89,6 +89,18 @@ per ``sample_strobe`` with ``sample_phase``, ``sample_error``,
 ``sample_locked`` and ``sample_index``. Zoom channels take in only samples with
 ``sample_locked`` high.
 
+Each lane's DELAYF moves by at most one tap per word slot. A step and its
+direction are decided together in one ``clk_sample`` cycle from the lane's
+target and tap count. DIRECTION takes the decided value at that edge, and
+MOVE rises at the next edge and stays high for one cycle, so DIRECTION is
+set before MOVE rises and does not change while MOVE is high. A step that
+would turn the line round while MOVE is still high is decided in the next
+slot instead. Every step therefore goes the way it was decided, the first
+step after a reversal included. The tap count of a lane (delay tap in the
+lane's register) changes by one at each rise of MOVE, in the direction
+presented with it, and returns to zero with LOADN, so it follows the real tap
+of the line exactly.
+
 A 1,024-word raw capture of received words (before substitution) is armed by
 the host and read back through the register bus.
 
@@ -188,6 +200,12 @@ The sum in each filter is exact, so the order in which the RTL accumulates
 the products is free. ``sat32`` and ``sat18`` clip to the signed range of
 the width.
 
+An output sample is presented (``out_valid``) 173 ``clk_sample`` cycles after
+the input sample that completes it, at every decimation. Each filter
+registers the word and the start that the stage before it delivers, which
+puts one cycle of that latency in the compensating FIR and one in the
+half-band.
+
 After a retune the channel restarts the oscillator, the CIC, both filters and
 its counters as if every register were zero, and discards its first 64
 output samples, which covers the settling of all three filters. A sample
@@ -195,7 +213,8 @@ taken in the same ``clk_sample`` cycle as ``retune_valid`` is sample k = 0 of
 the new tuning. A retune carries a
 decimation code from 0 to 6, and code 7 is reserved. ``settling`` is low from
 a sample reset until the first retune and rises two ``clk_sample`` cycles
-after ``retune_valid``. The output sample j (counted after the
+after ``retune_valid``. It falls 173 cycles after input sample 64 x D - 1,
+where the last discarded output would have been presented. The output sample j (counted after the
 discarded ones) carries:
 
 * ``I`` and ``Q``, 18 bits each.
@@ -318,6 +337,40 @@ is read. An abort drops every frame that the FFT has taken from a ring and
 not completely delivered. The FFT offers no bin in the abort cycle, and the
 averaging unit discards a frame whose last bin it has not taken. The window
 bounds every value, so no stage can overflow (see the dynamic-range budget).
+
+The arbiter decides from registered copies of its inputs. At every edge it
+copies ``ring_ready``, ``current_tuning`` and the result of each channel's
+tuning compare (``ring_tag.tuning`` against ``current_tuning``). It takes the
+next channel from these copies at edge P, loads that channel's compare
+result at P + 1 and decides at P + 2 whether to skip the frame or to start
+it. A skip is released at once, and its pulse is on ``ring_release`` in the
+cycle after P + 3. A start is used in the first cycle after P + 2 in which
+the pipeline can step, which is the cycle after P + 2 unless the output holds
+the pipeline or a filler slot has not ended. When the cycle of use ends at
+edge U, the first read strobe is on ``ring_read_enable`` in the cycle after
+U + 1 (after P + 4 without a wait), one cycle later than a decision taken in
+the cycle of use would give. The start is cancelled in its cycle of use when
+one of these events came at an edge from P to U - 1:
+
+* the channel's tuning number changed (a retune, or a restart of its
+  candidate after a lost clock);
+* the channel's ``ring_ready`` fell, which only a disabled crossing of its
+  ring does while the frame is unread;
+* ``abort`` (a lost clock) is asserted in the cycle of use. An abort in an
+  earlier cycle has already returned the arbiter to idle.
+
+A core reset clears the decision with the rest of the arbiter. A cancelled
+start reads nothing and releases nothing. The arbiter waits 9 cycles after a
+cancel, as after every release, and then picks a channel again, so a frame
+whose tuning changed is skipped at its next compare. The pipeline slot that
+a cancelled start opened runs on as filler, so the next frame can wait up to
+4,096 cycles more. A frame's first sample is therefore read only when its
+ring is ready, its tuning is the channel's current tuning in every cycle from
+the one before P to the cycle of use, and ``abort`` is low in the cycle of
+use, whose fault epoch the frame takes. A tuning change at U or later does
+not stop a frame that has started. An SRAM test start does not reach the
+FFT, because frames keep flowing through it during a test (section SRAM
+test), so it cancels nothing here.
 
 The output is in natural order with negative frequencies first: output bin i
 is ``X[(i + 2048) mod 4096]``. Bin 0 is -fs/2, bin 2,048 is the candidate
@@ -695,43 +748,91 @@ W = 32, G = 15) and with 64 records:
    * - steps from 4,096 to the last step (search_high + 2W + 2G + 14),
        108 steps of two cycles
      - 216
-   * - sweep registers (3), window pipeline (13), peak decision and push (3),
+   * - sweep registers (3), window pipeline (15), peak decision and push (3),
        record write (3), end of the drain, resolution and release (3)
-     - 25
+     - 27
    * - 64 records of 58 cycles: an idle cycle, four row reads, a load, a
        division of at most 50 cycles and its done cycle, the offer
      - 3,712
    * - total, the last record taken by the spur list
-     - 3,955
+     - 3,957
 
-An average is therefore released at most 243 cycles after its last tap word,
-and its last record is taken at most 3,955 cycles after it, well within the
+The window pipeline has 15 stages, two of them the input and output
+registers of the ``T x S`` and ``m x n`` multipliers. These stages lie
+behind the store read, so they add two cycles to the release and to the
+records but leave the sweep's distance behind the writes and the overwrite
+check as they are.
+
+An average is therefore released at most 245 cycles after its last tap word,
+and its last record is taken at most 3,957 cycles after it, well within the
 17,152 cycles of the next tapped pass. It follows that:
 
-* The next average is taken at most 243 cycles after its own first word.
+* The next average is taken at most 245 cycles after its own first word.
   Its sweep takes a step every two cycles against 67 / 16 = 4.19 cycles a bin
-  for the writes, so it reaches them by bin 112 and reads every bin long
-  before the average after it begins.
+  for the writes, and it stands at bin b no later than 247 + 2b cycles after
+  the first word, so it reaches them by bin 113 (247 / 2.19) and reads every
+  bin long before the average after it begins.
 * The records of an average are out before the next average is released, so
   a take never waits for a record slot, and the record buffer holds at most
   the records of two averages (128 places). The sweep's pause while fewer
   than ten places are free lasts only until the previous average's records
-  are out, at most 3,955 cycles after its own first word. The remaining
+  are out, at most 3,957 cycles after its own first word. The remaining
   bins then need at most 4,096 x 2 = 8,192 cycles, which the sweep makes up
   before its own last tap word, at least 17,115 cycles after its first.
 
 So the eight tapped passes that run back to back after a lost-clock recovery
-at D = 64 are all judged, and ABANDONED stays at zero.
+at D = 64 are all judged, and ABANDONED stays at zero. The FFT arbiter's
+start, decided a cycle ahead (section FFT), delays the bins of every frame
+alike, so none of these figures, which count from tap words, changes.
 
 When the record port is not ready, released records stay in the buffer. The
 sweep of the next average pauses once fewer than ten places are free, and an
 average is not taken while the records of the average two before it remain.
-A held sweep can then be overwritten by the next pass, or an average can
+The take reads that test from a register, so it comes at the earliest two
+cycles after the cycle in which the spur list takes the last of those
+records. A held sweep can then be overwritten by the next pass, or an average can
 still wait when the next one starts, and both are abandoned and counted. In
 the engine the spur list refuses a record only when it holds 512, and an
 average's records are released only if they fit (section Scheduler). A full
 list therefore refuses the averages themselves and the channel waits, while
 the port stays ready for every released record.
+
+Two decisions of the unit are formed a cycle before the edge at which they
+act. Each is cancelled in its cycle of use by the events at the edge in
+between, so the unit acts as if it had decided in that cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decision
+     - Formed
+     - Cancelled in its cycle of use by
+   * - take, its test that the record slot of the average two before is
+       empty
+     - in the cycle before the take
+     - nothing of its own. Only a commit of the current slot and the spur
+       list's reads change the record buffer, and a core reset clears the
+       test with the buffer. The tapped average, its outcome and a candidate
+       start of its channel are read in the cycle of the take.
+   * - release, whether the average counts and whether its records are
+       committed
+     - at the resolution, a cycle before the release
+     - a candidate start of the channel (a retune or a restart), a stop at
+       the stop edge, the channel made inactive or given a new tuning, a
+       change of the fault epoch, and a core reset
+
+A candidate start, a stop, an inactive channel or a new tuning makes the
+release ignore the average. A change of the fault epoch at the edge between
+the resolution and the release, which a lost clock causes, makes it release
+the average as one whose epoch is no longer current: it is counted, the peak
+table is cleared and its records are dropped. A core reset clears both
+decisions. An SRAM test start reaches the unit only as void events of the
+averages in progress, which the take and the resolution read as they come.
+It never meets a release, because a test starts only while the search is
+stopped and no judgement is released after the stop edge. The window
+pipeline lies before the resolution, and ``judged_valid`` rises at the
+release, a cycle after the resolution, so the latency from a judgement to
+its retune in the scheduler does not depend on the window's stages.
 
 Scheduler
 ---------
@@ -827,6 +928,22 @@ one request. The stage adds one cycle each way. An access that a working
 slave ends by itself takes at most 518 cycles at the engine (516 cycles for a
 sample-domain access that finds the previous acknowledge still high, and the
 two stage cycles), well inside the engine's timeout.
+
+The decoder handles an access to its own registers (0x000000 to 0x0001FF)
+in the two cycles after the one in which it decodes the request. In the
+first it takes a write, decides the error and loads the read value into the
+registered parts of its read mux. Every part has its own copy of the channel
+bits and of its register select, loaded while the decoder is idle. In the
+second it loads its response register with ``ready``, that error and the
+read value. A read therefore returns the value that the register held in the
+cycle in which a write to it takes effect. At the engine such an access
+takes 6 cycles, counted from the edge that raises ``read`` or ``write`` to
+the edge at which the engine takes ``ready``: 1 for the stage, 1 for the
+decoder, 1 for the read mux, 1 for the response register, 1 for the stage
+back and 1 for the engine. The added cycle lies before ``ready``, so the
+handshake, the order of accesses, the error replies and the timeout keep
+their meaning. An access to a remembered slave and a refused search start
+still end in the cycle after the decoder sees them.
 
 The engine ends an access that has had no ``ready`` after 1,024 cycles and
 drops the request. After such a timeout it keeps ``read`` and ``write`` low
@@ -936,6 +1053,52 @@ it is never delivered, and the channel restarts with that retune's settings
 under the next tuning number. Loss of receiver lock with the clock running is
 handled the same way, without the clock sequence. A word error with lock held
 voids only the average that contains it.
+
+What a loss drops is decided by the state of the back end at the detection
+edge, the ``clk_core`` edge at which ``fault`` rises together with the sample
+reset request and ``rst_core_half``. The FFT reader, the FFT and the
+averaging unit act on ``fault`` at the next edge. The outcome for each frame
+and average in flight is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State at the detection edge
+     - Outcome
+   * - frame still being written by its channel
+     - dropped with the ring pointers
+   * - frame complete in its ring and not read
+     - dropped with the ring pointers
+   * - frame being read by the FFT, or read and not completely delivered
+     - dropped by the abort
+   * - frame whose last bin the averaging unit took before the edge
+     - delivered, its average decides
+   * - open average (fewer than N frames summed)
+     - voided
+   * - average whose final frame is in its pass
+     - voided, even when every sample of it came before the stop
+   * - average whose final pass ended before the edge
+     - complete and kept
+   * - average complete and reported, LATEST or HELD
+     - kept
+
+A frame is delivered only when its last bin was taken, so a frame whose
+first bins have reached the averaging unit is dropped with the rest. A pass
+has ended before the detection edge when the SRAM took its last write (the
+max-hold word of bin 4,095) at an earlier ``clk_core`` edge. The completion
+of such an average (``average_done``) can be reported up to two cycles after
+the detection edge, and its tag then carries the epoch from before the fault.
+The averaging unit reports exactly one ``average_void`` for every channel
+with an average open or in its final pass at the detection edge, and none for
+any other channel. After the detection edge no ring read enable is raised and
+no bin is taken until the rings reopen after the sample reset, however early
+the FFT reader decides a start. A model average is dropped
+when one of its frames is dropped or when the average is voided. Every other
+model average must complete.
+
+A core reset drops the same frames and voids every average in the same way,
+and it also clears a completion that the averaging unit has not yet
+reported, because the unit's pending events are reset with it.
 
 Rates and buffer depths
 -----------------------
