@@ -138,7 +138,7 @@ Network and identity
 
 ``ping 192.168.10.2`` must be answered. Then run::
 
-   ssa_client.py id --expect-version 0x00050000
+   ssa_client.py id --expect-version 0x00060000
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +150,7 @@ Network and identity
      - 0x53534131
      - another image in the FPGA
    * - VERSION
-     - 0x00050000
+     - 0x00060000
      - an older bitstream in the configuration flash
    * - STATUS
      - 0x0000000F with the front end attached, 0x00000001 without it,
@@ -330,7 +330,7 @@ line and one candidate per row, with ``frequency_hz`` or ``offset``,
 
 ::
 
-   ssa_client.py id --expect-version 0x00050000
+   ssa_client.py id --expect-version 0x00060000
    ssa_client.py phy --wait 1
    ssa_client.py receiver
    ssa_client.py sram-test --full

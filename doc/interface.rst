@@ -271,10 +271,12 @@ Global registers:
    * - 0x000001
      - VERSION
      - R
-     - image version, 0x00050000 for the image with the SRAM test and the
-       abandoned-average count (0x00040000 with the stop decided at one
-       edge, 0x00030000 with the register bus stage and PHY discovery,
-       0x00020000 with the max-hold trace, 0x00010000 before it)
+     - image version, 0x00060000 for the image with more timing headroom
+       in the back end and the same registers (0x00050000 with the SRAM
+       test and the abandoned-average count, 0x00040000 with the stop
+       decided at one edge, 0x00030000 with the register bus stage and
+       PHY discovery, 0x00020000 with the max-hold trace, 0x00010000
+       before it)
    * - 0x000002
      - STATUS
      - R

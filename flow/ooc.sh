@@ -19,6 +19,7 @@ units=(
   "disc|ssa_disc|$(ls rtl/disc/*.sv | tr '\n' ' ')|120"
   "sched|ssa_sched|$(ls rtl/sched/*.sv | tr '\n' ' ')|120"
   "avg|ssa_avg|$(ls rtl/avg/*.sv | tr '\n' ' ')|120|-G IO_REGISTERS=0"
+  "control|ssa_control|rtl/top/ssa_control.sv|120"
 )
 
 # time the units named on the command line, or every unit
@@ -42,10 +43,13 @@ for entry in "${units[@]}"; do
 done
 wait
 
-# every unit must have a routed figure on both seeds
+# every unit timed must have a routed figure on both seeds
 failed=0
 for entry in "${units[@]}"; do
   unit=${entry%%|*}
+  if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "$unit"; then
+    continue
+  fi
   for seed in 1 2; do
     if ! grep -q "Max frequency for clock" "$out/$unit.seed$seed.log" 2>/dev/null; then
       echo "ooc $unit seed $seed: no timing result"

@@ -1,7 +1,7 @@
 // Core control registers and bus decoder
 
 module ssa_control #(
-    parameter logic [31:0] VERSION = 32'h0005_0000
+    parameter logic [31:0] VERSION = 32'h0006_0000
 ) (
     input  logic                       clk,
     input  logic                       rst,
@@ -71,7 +71,7 @@ module ssa_control #(
 );
 
     // decode one access at a time
-    typedef enum logic [1:0] {IDLE, LOCAL, SLAVE, DONE} bus_state_t;
+    typedef enum logic [2:0] {IDLE, LOCAL, ANSWER, SLAVE, DONE} bus_state_t;
     localparam int AVG = 0;
     localparam int SCHED = 1;
     localparam int BRIDGE = 2;
@@ -126,44 +126,76 @@ module ssa_control #(
 
     logic [31:0] local_data;
     logic        local_error;
+    logic        answer_error;
+    logic [31:0] global_data;
     logic [31:0] mdio_command_held;
 
-    // Copy the stage's channel bits here, loaded from the engine at the same
-    // edge while the decoder is idle, for the wide read mux of the channel
-    // registers. Like the averaging unit's copy it has no reset and its own
-    // enable, so synthesis cannot merge it with another copy.
-    logic [2:0] channel_address;
+    // channel registers as read
+    logic [31:0] channel_word [8][8];
 
-    always_ff @(posedge clk) begin
-        if (state == IDLE) channel_address <= engine_channel;
+    always_comb begin
+        for (int c = 0; c < 8; c++) begin
+            channel_word[0][c] = '0;
+            channel_word[1][c] = staged_offset[c];
+            channel_word[2][c] = 32'(staged_mode[c]);
+            channel_word[3][c] = 32'(staged_averages[c]);
+            channel_word[4][c] = {20'd0, channel_busy[c], channel_overloaded[c], channel_waiting[c],
+                                  channel_settling[c], current_tuning[c]};
+            channel_word[5][c] = channel_settings[c].offset;
+            channel_word[6][c] = {23'd0, channel_settings[c].overlap, channel_settings[c].gain, 1'b0,
+                                  channel_settings[c].decimation};
+            channel_word[7][c] = manual[c] ? 32'h3FF : 32'(candidate_index[c]);
+        end
+    end
+
+    // Read the channel registers through registered parts of 16 bits or
+    // fewer. Each part loads its own copy of the channel bits and of its
+    // register select while the decoder is idle, and the keep stops
+    // synthesis from merging the copies back into one register with
+    // hundreds of loads.
+    localparam int PARTS = 9;
+    localparam int PART_REGISTER [PARTS] = '{1, 1, 2, 3, 4, 5, 5, 6, 7};
+    localparam int PART_LOW [PARTS] = '{0, 16, 0, 0, 0, 0, 16, 0, 0};
+
+    logic [31:0] part_data [PARTS];
+    logic [31:0] channel_data;
+
+    for (genvar p = 0; p < PARTS; p++) begin : g_part
+        logic [2:0]  channel;
+        logic        selected;
+        logic [15:0] value;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (state == IDLE) begin
+                channel <= engine_channel;
+                selected <= request.address[8] && request.address[4:0] == 5'(PART_REGISTER[p]);
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            value <= selected ? channel_word[PART_REGISTER[p]][channel][PART_LOW[p] +: 16] : '0;
+        end
+
+        assign part_data[p] = 32'(value) << PART_LOW[p];
+    end
+
+    // combine the parts
+    always_comb begin
+        channel_data = '0;
+        for (int p = 0; p < PARTS; p++) channel_data = channel_data | part_data[p];
     end
 
     always_comb begin
         local_data = '0;
         local_error = 1'b0;
         if (request.address[8]) begin
-            // channel registers
+            // channel registers, read through the parts
             case (request.address[4:0])
-                5'd1: local_data = staged_offset[channel_address];
-                5'd2: local_data = 32'(staged_mode[channel_address]);
-                5'd3: local_data = 32'(staged_averages[channel_address]);
-                5'd4: local_data = {20'd0, channel_busy[channel_address],
-                                    channel_overloaded[channel_address],
-                                    channel_waiting[channel_address],
-                                    channel_settling[channel_address],
-                                    current_tuning[channel_address]};
-                5'd5: local_data = channel_settings[channel_address].offset;
-                5'd6: local_data = {23'd0, channel_settings[channel_address].overlap,
-                                    channel_settings[channel_address].gain, 1'b0,
-                                    channel_settings[channel_address].decimation};
-                5'd7: local_data = manual[channel_address] ? 32'h3FF
-                                 : 32'(candidate_index[channel_address]);
+                5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7: ;
                 // A RETUNE while the search runs is refused, because the
                 // scheduler owns the channels then.
-                5'd0: begin
-                    local_data = '0;
-                    local_error = request.write && request.write_data[0] && search_running;
-                end
+                5'd0: local_error = request.write && request.write_data[0] && search_running;
                 default: local_error = 1'b1;
             endcase
         end else begin
@@ -195,6 +227,8 @@ module ssa_control #(
             state <= IDLE;
             target <= '0;
             response <= '0;
+            answer_error <= 1'b0;
+            global_data <= '0;
             mac_address <= 48'h02_00_5E_53_53_41;
             ip_address <= 32'hC0A8_0A02;
             mdio_command_held <= '0;
@@ -227,10 +261,10 @@ module ssa_control #(
                     end
                 end
 
+                // take a write here and answer in the next cycle
                 LOCAL: begin
-                    response.ready <= 1'b1;
-                    response.error <= local_error;
-                    response.read_data <= {4'd0, local_data};
+                    answer_error <= local_error;
+                    global_data <= local_data;
                     if (request.write && !local_error) begin
                         if (request.address[8]) begin
                             case (request.address[4:0])
@@ -252,6 +286,13 @@ module ssa_control #(
                             endcase
                         end
                     end
+                    state <= ANSWER;
+                end
+
+                ANSWER: begin
+                    response.ready <= 1'b1;
+                    response.error <= answer_error;
+                    response.read_data <= {4'd0, global_data | channel_data};
                     state <= DONE;
                 end
 
@@ -278,6 +319,8 @@ module ssa_control #(
 
                 // wait for the engine to drop the request it has answered
                 DONE: if (!access) state <= IDLE;
+
+                default: state <= IDLE;
             endcase
         end
     end

@@ -680,7 +680,7 @@ bool start(Bench& bench) {
     const uint32_t overruns = bench.read_one(0x000005, &status);
     if (global.size() == 4) {
         bench.say("VERSION 0x%08x STATUS 0x%x EPOCH %u OVERRUNS %u", global[1], global[2], global[3], overruns);
-        bench.check(global[1] == 0x00050000, "VERSION reads 0x00050000, the image with the SRAM test");
+        bench.check(global[1] == 0x00060000, "VERSION reads 0x00060000");
         bench.check((global[2] & 0xF) == 0xF, "STATUS: PLLs locked, receiver locked, clock good, sample domain up");
         bench.check(global[3] == 0 && overruns == 0, "no fault, no overrun after start");
     }

@@ -13,7 +13,7 @@ using Root = Vssa_top___024root;
 using ssa::tb::BufferRecord;
 
 constexpr uint32_t kIdentifier = 0x53534131;
-constexpr uint32_t kVersion = 0x00050000;
+constexpr uint32_t kVersion = 0x00060000;
 constexpr uint32_t kEthStatus = 0x000006;
 constexpr uint32_t kMacHigh = 0x000008;
 constexpr uint32_t kPhyStatus = 0x00000B;

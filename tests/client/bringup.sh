@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 
 scenario=bringup
 expect_id=0x53534131
-expect_version=0x00050000
+expect_version=0x00060000
 expect_phy=3
 expect_phy_id=0x00221622
 while [ $# -gt 0 ]; do
