@@ -818,8 +818,10 @@ between, so the unit acts as if it had decided in that cycle:
        committed
      - at the resolution, a cycle before the release
      - a candidate start of the channel (a retune or a restart), a stop at
-       the stop edge, the channel made inactive or given a new tuning, a
-       change of the fault epoch, and a core reset
+       the stop edge, a change of the fault epoch, and a core reset. An
+       inactive channel or a new tuning is noted up to the resolution. At
+       the edge before the release the scheduler makes a channel inactive
+       only with a stop, and a new tuning comes with a candidate start.
 
 A candidate start, a stop, an inactive channel or a new tuning makes the
 release ignore the average. A change of the fault epoch at the edge between

@@ -40,7 +40,7 @@ Sweep
 
 The sweep reads bin s of the store in step s and forms two items, one for
 each floor pass. A step takes two cycles, so each pass sees an item at most
-every other cycle and both share one pipeline of 13 stages. The taps trail the
+every other cycle and both share one pipeline of 15 stages. The taps trail the
 read bin by fixed offsets:
 
 .. list-table::
@@ -64,8 +64,9 @@ read bin by fixed offsets:
 
 The 13 bins between the passes are the four bins of the exclusion and nine
 steps (``LAG``) that the flag of c1 needs to leave the pipeline and reach the
-mask of y. A bin outside 0 to 4,095 counts as missing, which cuts the windows
-at the ends of the spectrum. The sweep ends at step
+mask of y. The flag is in the mask queue 16 cycles after its step forms, and
+nine steps take at least 18 cycles. A bin outside 0 to 4,095 counts as
+missing, which cuts the windows at the ends of the spectrum. The sweep ends at step
 ``search_high + 2W + 2G + 14`` and never reads a bin before it is written.
 
 The test of a step against the bins written so far comes from a register. It
@@ -111,8 +112,13 @@ an item only every other cycle.
 
 The test ``v n 256 >= T S`` is exact: ``T x S`` comes from six 17-bit pieces
 of S on six multipliers, ``m x n`` from two, and the product is shifted by
-``e + 8`` before a 116-bit compare. The first pass gives the flag of c1, the
-second the threshold result of c2 with S2 and n2.
+``e + 8`` before a 116-bit compare. Each multiplier has an input and an output
+register in the fabric and none inside the MULT18X18D, because nextpnr times
+a DSP register against the first clock of its block, which can be a
+channel's ``clk_sample``. The input registers load only with an item, which
+keeps synthesis from merging them with the registers of the sum beside
+them. The first pass gives the flag of c1, the second the threshold result
+of c2 with S2 and n2.
 
 Peak tracking
 ~~~~~~~~~~~~~
@@ -183,7 +189,16 @@ The record buffer holds 128 records in 512 rows of 72 bits, each record in
 three rows of a four-row slot. Records of the average being judged are
 tentative until the release, and the tag, settings and average number of up
 to two released averages are kept beside them. The sweep pauses while fewer
-than ten places are free, for the declarations still in the pipeline.
+than ten places are free, for the declarations still in the pipeline (about
+six). An average is taken only when the records of the average two before it
+have left the buffer, because its records go into their slot. The take reads
+that test from a register loaded a cycle earlier, which is safe because the
+count of that slot can only fall while the unit is idle.
+
+The pending counts change when a release commits records and when the list
+takes one. Every combination is formed from registers, and ``commit`` and
+``record_ready`` only select among them, because both arrive late in their
+cycle.
 
 A released record is read back, its floor ``S2 / n2`` is divided to a float,
 and the record is offered on the port until ``record_ready``. The division
@@ -196,8 +211,8 @@ Rates
 ~~~~~
 
 At search_high = 4,095, W = 32 and G = 15 a sweep has 4,204 steps, 8,408
-cycles, and releases its average at most 243 cycles after the last tap word.
-Its 64 records at most are then taken by the spur list within 3,955 cycles
+cycles, and releases its average at most 245 cycles after the last tap word.
+Its 64 records at most are then taken by the spur list within 3,957 cycles
 of that word. Tapped passes start at least 17,152 cycles apart, so the unit
 keeps up with passes back to back while the record port is ready. The next
 pass starts writing at bin 0 while the sweep reads its last bins.
@@ -311,6 +326,9 @@ What the unit expects at its inputs
   new number is in place. An average of the old tuning is then ignored.
 * The sums are valid floats, normalized whenever the exponent is above zero,
   as the averaging unit writes them.
+* ``epoch`` steps by one at most at each edge, as the sample sequencer
+  counts faults. The release reads a move from its low bit alone, and a
+  simulation assertion checks the step.
 
 Where requests meet
 -------------------
@@ -327,6 +345,12 @@ Where requests meet
      - The average is of the old candidate and is ignored.
    * - An epoch change while an average is judged
      - All tables are cleared at once. The average is stale at its release.
+   * - An epoch change at the edge between the resolution and the release
+     - The release treats the average as stale, as if the resolution had
+       seen the new epoch: counted, table cleared, records dropped, judged
+       as not complete.
+   * - The list takes the last record of the slot that the next take needs
+     - The take comes two cycles later at the earliest.
    * - The next first tap word before the event of the open average
      - The open average counts as voided.
    * - A record taken by the list in the cycle of a decision
@@ -337,19 +361,13 @@ Resources and timing
 
 Synthesis is ``synth_ecp5 -nowidelut`` of ``ssa_disc``. With the command
 lines of ``flow/ooc.sh`` (static placer, 120 MHz, one thread), the unit
-after the registered step test of commit 6cb6aea routes at 143.76 MHz on
-seed 2 and 127.11 MHz on seed 4. Seed 4 gave 120.21 MHz before that
-commit, with the stop already decided at one edge. The worst path on both
-seeds now runs through the ``T x S`` multipliers of the window test, from
-``window_sums.staged`` into ``window_sums.scaled`` (6.96 ns on seed 2 and
-7.87 ns on seed 4, 4.59 ns of it logic). Seed 1 did not converge. Its
-block RAM overlap stayed at 28.6% for 24 minutes, and the run was stopped.
-Seed 3 was not run.
-
-After the registered release decision, before the fourth release, the unit
-gave 140.4, 144.6 and 141.6 MHz on static seeds 1, 2 and 4, and static seed
-3 did not converge (out-of-context runs of the discrimination unit and the
-scheduler).
+routes at 144.74, 142.76 and 137.40 MHz on seeds 1, 2 and 4. Seeds 2 and 4
+end in the tracker, from the ``near`` flags through the queue pops into
+``track.fetched`` (7.28 ns on seed 4). Seed 1 ends at a ``T x S``
+multiplier, whose input register ``factor_in`` is shared by all six and sat
+39 columns away (6.91 ns, 3.46 ns of it logic). Seed 3 was not run. The
+record counts and the take are not timed here, because their late inputs
+come from ports.
 
 .. list-table::
    :header-rows: 1
@@ -360,13 +378,13 @@ scheduler).
      - Estimate
      - Where
    * - LUT4
-     - 5,449
+     - 5,529
      - 3,000
-     - 3,909 logic, 1,150 carry, 390 distributed RAM
+     - 3,936 LUT4, 596 CCU2C and 65 TRELLIS_DPR16X4 in yosys
    * - Flip-flops
-     - 6,123
+     - 6,846
      -
-     - the 13-stage pipeline and its context
+     - the 15-stage pipeline and its context
    * - DP16KD
      - 14
      - 8
@@ -374,16 +392,12 @@ scheduler).
    * - MULT18X18D
      - 8
      - 4
-     - ``T x S`` 6, ``m x n`` 2
+     - ``T x S`` 6, ``m x n`` 2, none with a register of its own
 
-The counts are those of nextpnr after packing, for the RTL of commit
-9165ac8. After the registered release decision they were 5,426 LUT4 and
-6,119 flip-flops. The abandonment logic adds 13 LUT4, 9 CCU2C and 17
-flip-flops in yosys (3,922, 584 and 6,140 against 3,909, 575 and 6,123).
-Out of context on seed 2, with the command lines above, the unit routes at
-139.16 MHz with it and 143.76 MHz without it. Both worst paths run through
-the ``T x S`` multipliers of the window test, which the change does not
-touch, and the other seeds were not run.
+The used counts are those of nextpnr after packing. The input and output
+registers of the multipliers and their two stages of context add about 700
+flip-flops. Earlier figures are in the run record Discrimination unit
+and scheduler, out of context.
 
 The unit is above the estimates because the store alone takes the eight
 block RAMs of the estimate, the left windows need their own delay memory

@@ -64,7 +64,7 @@ module ssa_disc (
 
     import ssa_pkg::*;
 
-    // The flag of a bin is in the mask queue 14 cycles after its step forms,
+    // The flag of a bin is in the mask queue 16 cycles after its step forms,
     // and the second pass reads it LAG steps, at least 18 cycles, later.
     localparam int LAG = 9;
 
@@ -206,7 +206,18 @@ module ssa_disc (
     logic         bank [8];
     logic [6:0]   table_count [8];
 
-    assign take       = state == J_IDLE && slot_valid && !slot_taken && slot_pending[!record_slot] == '0;
+    // Test the record slot of the next take a cycle ahead. Its count can only
+    // fall while the unit is idle, because a release adds to the other slot,
+    // so a test a cycle old never lets a take in too early. The slot flips at
+    // a take, and the state leaves idle for at least two cycles after it.
+    logic slot_free;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) slot_free <= 1'b0;
+        else     slot_free <= slot_pending[!record_slot] == '0;
+    end
+
+    assign take       = state == J_IDLE && slot_valid && !slot_taken && slot_free;
     assign skip_sweep = slot_tag.frame.saturated != '0 || slot_outcome == VOID || slot_cancelled
                         || candidate_start[slot_channel];
     assign sweep_start = take && !skip_sweep;
@@ -304,7 +315,7 @@ module ssa_disc (
     end
 
     // Stop reading while the record buffer could not take the declarations
-    // still in flight, about four.
+    // still in flight, about six.
     logic records_low;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -472,10 +483,18 @@ module ssa_disc (
     // which is set only in the release cycle. A retune, stop or new tuning in
     // the resolution cycle is noted by then and cancels the release, and a
     // retune in the release cycle itself still cancels it, two LUTs ahead of
-    // the record counts.
+    // the record counts. An epoch that moved at the edge before the release
+    // turns it into the release of a stale average, as if the resolution had
+    // seen the new epoch. The epoch only ever steps by one, so its low bit
+    // shows the move without an 8-bit compare on the commit path.
     logic release_cancel;
+    logic epoch_moved;
+    logic epoch_kept;
+    logic [7:0] epoch_seen;
 
     assign release_cancel = judge_cancelled || judge_inactive || judge_retuned || stopping;
+    assign epoch_moved    = epoch[0] != epoch_seen[0];
+    assign epoch_kept     = keep_epoch_current && !epoch_moved;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -489,7 +508,7 @@ module ssa_disc (
     end
 
     assign counted = !release_cancel && (count_select & ~candidate_start) != '0;
-    assign commit  = !release_cancel && (commit_select & ~candidate_start) != '0;
+    assign commit  = !release_cancel && !epoch_moved && (commit_select & ~candidate_start) != '0;
     assign discard = release_now && !commit;
 
     // Take the next average number a cycle early. The count of the judged
@@ -561,12 +580,24 @@ module ssa_disc (
     // check what the early decision relies on
 `ifndef SYNTHESIS
     logic live_counted_at_resolve;
+    logic live_committed_at_resolve;
+    logic epoch_known;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) epoch_known <= 1'b0;
+        else     epoch_known <= 1'b1;
+    end
 
     always @(posedge clk) begin
         if (resolve) begin
             live_counted_at_resolve <= !(outcome != DONE || judge_cancelled || judge_retune || judge_aborted
                                          || !channel_active[judge_channel] || stopping
                                          || judge_tag.frame.tuning != current_tuning[judge_channel]);
+            live_committed_at_resolve <= !(outcome != DONE || judge_cancelled || judge_retune || judge_aborted
+                                           || !channel_active[judge_channel] || stopping
+                                           || judge_tag.frame.tuning != current_tuning[judge_channel])
+                                         && judge_tag.frame.saturated == '0 && judge_tag.epoch == epoch
+                                         && 10'(declared) <= room_left;
         end
     end
 
@@ -594,16 +625,25 @@ module ssa_disc (
             assert (counted == (live_counted_at_resolve && !candidate_start[judge_channel] && !stopping))
                 else $error("release decision differs from the one taken at the resolution");
         end
+        if (!rst && release_now) begin
+            assert (commit == (live_committed_at_resolve && !candidate_start[judge_channel] && !stopping
+                               && judge_tag.epoch == epoch))
+                else $error("commit differs from a decision taken in the release cycle");
+        end
         if (!rst && commit) begin
             assert (next_average == (averages[judge_channel] == 8'hFF ? 8'hFF : averages[judge_channel] + 1'b1))
                 else $error("average number moved after the resolution");
+        end
+        if (!rst && take) begin
+            assert (slot_pending[!record_slot] == '0) else $error("take while the records of its slot remain");
+        end
+        if (!rst && epoch_known) begin
+            assert (epoch == epoch_seen || epoch == epoch_seen + 8'd1) else $error("the epoch moved by more than one");
         end
     end
 `endif
 
     // channel state
-    logic [7:0] epoch_seen;
-
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             epoch_seen      <= '0;
@@ -624,21 +664,21 @@ module ssa_disc (
 
             if (release_now) begin
                 judged_channel  <= judge_channel;
-                judged_complete <= commit || (counted && keep_overloaded && keep_epoch_current);
+                judged_complete <= commit || (counted && keep_overloaded && epoch_kept);
                 judged_found    <= commit && declared != '0;
             end
 
             // A retune in the release cycle clears its channel below, so only
             // the bank needs the live cancel.
             for (int i = 0; i < 8; i++) begin
-                if (count_select[i] && !release_cancel && (keep_overloaded || !keep_epoch_current || !keep_refused)) begin
+                if (count_select[i] && !release_cancel && (keep_overloaded || !epoch_kept || !keep_refused)) begin
                     if (averages[i] != 8'hFF) averages[i] <= averages[i] + 1'b1;
                 end
                 if (count_select[i] && !release_cancel && keep_overloaded) overloaded[i] <= 1'b1;
-                if (count_select[i] && !release_cancel && (keep_overloaded || !keep_epoch_current)) table_count[i] <= '0;
-                if (count_select[i] && !release_cancel && !keep_overloaded && keep_epoch_current && keep_refused)
+                if (count_select[i] && !release_cancel && (keep_overloaded || !epoch_kept)) table_count[i] <= '0;
+                if (count_select[i] && !release_cancel && !keep_overloaded && epoch_kept && keep_refused)
                     waiting[i] <= 1'b1;
-                if (commit_select[i] && !release_cancel) begin
+                if (commit_select[i] && !release_cancel && !epoch_moved) begin
                     if (!candidate_start[i]) bank[i] <= !judge_bank;
                     table_count[i] <= new_count;
                     waiting[i]     <= 1'b0;

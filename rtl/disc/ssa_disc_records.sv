@@ -192,32 +192,61 @@ module ssa_disc_records (
     assign record_first_index = slot_context[record_slot].first_index;
     assign record_candidate   = slot_context[record_slot].candidate;
 
-    // Form the counts with and without the released records, and let commit
-    // only choose between them. Commit arrives late in its cycle, because a
-    // retune in that cycle still cancels the release.
+    // Form every count that a commit and a taken record can give from
+    // registers alone, and let commit and record_ready only choose among
+    // them. Both arrive late in their cycle: a retune in that cycle still
+    // cancels the release, and the spur list decides its ready from its own
+    // count.
     logic [7:0] pending_drained;
     logic [7:0] pending_added;
+    logic [7:0] pending_both;
     logic [7:0] slot_drained [2];
     logic [7:0] slot_added [2];
+    logic [7:0] slot_both [2];
 
     always_comb begin
-        pending_drained = pending - 8'(accepted);
-        pending_added   = pending_drained + 8'(commit_records);
+        pending_drained = pending - 8'd1;
+        pending_added   = pending + 8'(commit_records);
+        pending_both    = pending_added - 8'd1;
         for (int slot = 0; slot < 2; slot++) begin
-            slot_drained[slot] = slot_pending[slot] - 8'(accepted && record_slot == 1'(slot));
-            slot_added[slot]   = slot_drained[slot] + 8'(commit_records);
+            slot_drained[slot] = slot_pending[slot] - 8'd1;
+            slot_added[slot]   = slot_pending[slot] + 8'(commit_records);
+            slot_both[slot]    = slot_added[slot] - 8'd1;
         end
     end
 
     // committed records not yet taken by the spur list
+    logic       offering;
+    logic [1:0] slot_drain;
+    logic [1:0] slot_committed;
+
+    assign offering = state == OFFER;
+
+    always_comb begin
+        for (int slot = 0; slot < 2; slot++) begin
+            slot_drain[slot]     = offering && record_ready && record_slot == 1'(slot);
+            slot_committed[slot] = commit && context_slot == 1'(slot);
+        end
+    end
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             pending      <= '0;
             slot_pending <= '{default: '0};
         end else begin
-            pending <= commit ? pending_added : pending_drained;
+            case ({commit, accepted})
+                2'b01:   pending <= pending_drained;
+                2'b10:   pending <= pending_added;
+                2'b11:   pending <= pending_both;
+                default: pending <= pending;
+            endcase
             for (int slot = 0; slot < 2; slot++) begin
-                slot_pending[slot] <= commit && context_slot == 1'(slot) ? slot_added[slot] : slot_drained[slot];
+                case ({slot_committed[slot], slot_drain[slot]})
+                    2'b01:   slot_pending[slot] <= slot_drained[slot];
+                    2'b10:   slot_pending[slot] <= slot_added[slot];
+                    2'b11:   slot_pending[slot] <= slot_both[slot];
+                    default: slot_pending[slot] <= slot_pending[slot];
+                endcase
             end
         end
     end

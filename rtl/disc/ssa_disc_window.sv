@@ -29,7 +29,7 @@ module ssa_disc_window (
 
     import ssa_pkg::*;
 
-    localparam int STAGES = 13;
+    localparam int STAGES = 15;
 
     // item context carried down the pipeline
     typedef struct packed {
@@ -165,15 +165,15 @@ module ssa_disc_window (
     end
 
     // 7: high half
-    logic [98:0] total [7:13];
-    logic [6:0]  count [7:13];
+    logic [98:0] total [7:STAGES];
+    logic [6:0]  count [7:STAGES];
 
     always_ff @(posedge clk) begin
         logic [49:0] high;
         high     = {1'b0, right_high} + {1'b0, left_high} + 50'(total_low[49]);
         total[7] <= {high, total_low[48:0]};
         count[7] <= total_count;
-        for (int i = 8; i <= 13; i++) begin
+        for (int i = 8; i <= STAGES; i++) begin
             total[i] <= total[i-1];
             count[i] <= count[i-1];
         end
@@ -192,16 +192,43 @@ module ssa_disc_window (
         multiple <= count[7];
     end
 
-    // 9: products T x S and m x n
+    // 9 and 10: multipliers between fabric registers
+    // The MULT18X18D keeps no register of its own, because nextpnr times a
+    // DSP register against the first clock of its block, which may be a
+    // channel's clk_sample. The input registers load only with an item, so
+    // synthesis cannot merge them with the sum pipeline beside them.
+    logic [15:0] factor_in;
+    logic [16:0] chunk_in [6];
+    logic [17:0] mantissa_low_in;
+    logic [11:0] mantissa_high_in;
+    logic [6:0]  multiple_in;
+    logic [32:0] product_out [6];
+    logic [24:0] scaled_low_out;
+    logic [18:0] scaled_high_out;
+
+    always_ff @(posedge clk) begin
+        if (valid[8]) begin
+            factor_in        <= factor;
+            chunk_in         <= chunk;
+            mantissa_low_in  <= mantissa[17:0];
+            mantissa_high_in <= mantissa[29:18];
+            multiple_in      <= multiple;
+        end
+        for (int k = 0; k < 6; k++) product_out[k] <= factor_in * chunk_in[k];
+        scaled_low_out  <= mantissa_low_in * multiple_in;
+        scaled_high_out <= mantissa_high_in * multiple_in;
+    end
+
+    // 11: products T x S and m x n
     logic [32:0] product [6];
     logic [36:0] scaled;
 
     always_ff @(posedge clk) begin
-        for (int k = 0; k < 6; k++) product[k] <= factor * chunk[k];
-        scaled <= mantissa * multiple;
+        product <= product_out;
+        scaled  <= {scaled_high_out, 18'd0} + 37'(scaled_low_out);
     end
 
-    // 10: low half of T x S, m n by the low exponent bits
+    // 12: low half of T x S, m n by the low exponent bits
     logic [115:0] even_row;
     logic [115:0] odd_row;
     logic [58:0]  weighted_low;
@@ -216,19 +243,19 @@ module ssa_disc_window (
         weighted_low <= {1'b0, even_row[57:0]} + {1'b0, odd_row[57:0]};
         even_high    <= even_row[115:58];
         odd_high     <= odd_row[115:58];
-        peak_fine    <= 44'(scaled) << staged[9].centre.exponent[2:0];
+        peak_fine    <= 44'(scaled) << staged[11].centre.exponent[2:0];
     end
 
-    // 11: high half of T x S, m n 256 by the high exponent bits
+    // 13: high half of T x S, m n 256 by the high exponent bits
     logic [115:0] weighted;
     logic [115:0] peak;
 
     always_ff @(posedge clk) begin
         weighted <= {even_high + odd_high + 58'(weighted_low[58]), weighted_low[57:0]};
-        peak     <= (116'(peak_fine) << 8) << {staged[10].centre.exponent[5:3], 3'b000};
+        peak     <= (116'(peak_fine) << 8) << {staged[12].centre.exponent[5:3], 3'b000};
     end
 
-    // 12 and 13: compare v n 256 with T S
+    // 14 and 15: compare v n 256 with T S
     logic        compare_borrow;
     logic [57:0] peak_high;
     logic [57:0] weighted_high;

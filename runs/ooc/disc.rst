@@ -223,3 +223,70 @@ Not checked
 * Timing in the full chip, next to the averaging unit and the FFT.
 * Why the static placer stalled on the intermediate netlists. It converged
   on the final ones, but it may stall again after a change.
+
+Window multiplier registers and the take
+----------------------------------------
+
+In the fifth release's full run, seed 2 of ``clk_core`` had its worst
+endpoint at ``window_sums.product`` (0.39 ns of slack, 7.26 ns of routing),
+because the window multiplier had no register beside it and was placed 54
+columns from its factor register. Two endpoints of the per-slot record
+counts (``slot_pending``, named after ``take`` by synthesis) followed at 0.95
+and 0.98 ns, seven levels from the spur list's count through
+``record_ready`` and two carry chains.
+
+Every window multiplier now has an input and an output register in the
+fabric, two more pipeline stages, and the MULT18X18D keeps none of its own.
+The ``m x n`` product is split into two multipliers so that no adder sits
+between a multiplier and its output register. The take reads its record slot
+test from a register a cycle old, and the record counts form every result
+from registers, so ``commit`` and ``record_ready`` only select among them.
+From ``record_ready`` the deepest path into those counts went from 8 to 4
+cells (LUT4 and CCU2C) in the synthesized unit. A one-off script on the
+synthesized netlist, which is not kept in the repository, found all 8 MULT18X18D without a register parameter, each fed by
+``factor_in``, ``chunk_in``, ``mantissa_low_in``, ``mantissa_high_in`` or
+``multiple_in`` and feeding only ``product_out``, ``scaled_low_out`` or
+``scaled_high_out``, all TRELLIS_FF. It reports faults on the fifth
+release's netlist and on a copy with ``REG_OUTPUT_CLK`` set.
+
+Out of context with the command lines of ``flow/ooc.sh`` (static placer,
+120 MHz, one thread, 30-minute limit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static seed
+     - Before
+     - After
+   * - 1
+     - did not converge (block RAM overlap at 28.6% at the limit)
+     - 144.74 MHz
+   * - 2
+     - 139.16 MHz
+     - 142.76 MHz
+   * - 4
+     - 131.51 MHz
+     - 137.40 MHz
+
+Before the change the worst path of seed 2 ran through a window multiplier::
+
+   clk-to-q  0.40  0.40 Source window_sums.total[8]_TRELLIS_FF_Q_47.Q
+   routing   1.71  2.11 Net window_sums.chunk[5][11] (73,75) -> (73,58)
+   logic     3.07  5.17 Source window_sums.chunk[5]_MULT18X18D_A13.P15
+   routing   2.02  7.19 Net ..._MULT18X18D_A13_P9[15] (73,58) -> (73,77)
+
+After it, seeds 2 and 4 end in the tracker (``track.near`` through the queue
+pops into ``track.fetched``, 7.28 ns on seed 4), and seed 1 still ends at a
+multiplier, because one ``factor_in`` register drives all six ``T x S``
+multipliers::
+
+   clk-to-q  0.40  0.40 Source window_sums.factor_in_TRELLIS_FF_Q_14.Q
+   routing   2.53  2.92 Net window_sums.factor_in[14] (75,59) -> (114,58)
+   logic     3.07  5.99 Source window_sums.product_out_..._MULT18X18D_P9.P17
+   routing   0.92  6.91 Net window_sums.product_out_..._DI[17] (114,58) -> (114,60)
+
+The unit went from 5,480 to 5,529 LUT4 and from 6,140 to 6,846 flip-flops
+(nextpnr after packing). The record counts and the take cannot be timed out
+of context, because their late inputs come from the scheduler's ports, so
+their gain shows only in the full chip. Not checked: hold, seed 3, and the
+full chip.
