@@ -300,3 +300,79 @@ now on a path in the averaging unit that is almost all routing::
 
 Only seed 1 was run in the full device, each time once, so these figures
 carry the usual seed-to-seed spread.
+
+Arbiter decided a cycle ahead
+-----------------------------
+
+The fifth release's reports list the reader's slot, channel and tuning-match
+registers on seed 2, one loop of eight LUT levels with 83% routing. Out of
+context the same loop is the worst path of the committed netlist on both
+seeds, from the channel register through the tag multiplexer and the tuning
+compare::
+
+   Info:   clk-to-q  0.40  0.40 Source reader.channel_TRELLIS_FF_Q_2.Q
+   Info:      setup  0.00  6.99 Source reader.tuning_match_TRELLIS_FF_Q.DI
+   Info: 1.84 ns logic, 5.16 ns routing
+
+The reader now copies ``ring_ready``, ``current_tuning`` and the tuning
+compare of all eight channels into registers at every edge, takes the
+round-robin candidate from the copies into a register, and loads the picked
+channel's compare and ready bit through a one-hot select. The start is
+decided a cycle before it is used and is cancelled in the cycle of use by a
+tuning change of the channel since the copies, a fall of its ``ring_ready``
+or ``abort``. The picked tag is registered in CHECK, which takes the tag
+multiplexer off the slot descriptor.
+
+In the first netlist the cancel fed the step, and through it the slot
+descriptor's write enable, so a path from the tuning copies to the clock
+enables of the slot tags had nine LUTs and was worse than before (7.42 and
+8.12 ns). The step now follows the launch whether or not it is cancelled.
+The cancel reaches only the read strobes, the slot's live flag and the
+arbiter's state, and a cancelled launch leaves a filler slot. The routed
+figures, with the global buffer of the pipeline enable as a plain AND as in
+the runs above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Seed 1
+     - Seed 2
+     - Worst path, seed 1 and 2
+   * - committed netlist
+     - 143.00 MHz
+     - 143.88 MHz
+     - 6.99 and 6.95 ns, reader loop
+   * - start decided a cycle ahead, cancel in the step
+     - 134.77 MHz
+     - 123.21 MHz
+     - 7.42 and 8.12 ns, cancel to the slot tags
+   * - cancel kept off the step (final)
+     - 150.88 MHz
+     - 145.96 MHz
+     - 6.63 ns cancel to the state, 6.85 ns butterfly
+
+The final netlist has 4,739 LUT4, 1,667 CCU2C and 7,499 TRELLIS_FF (9,113
+TRELLIS_COMB after packing), 44 LUT4 and 180 flip-flops more than the
+committed one, mostly the copies of the tuning numbers and the registered
+tag. Its worst path on seed 1 is still in the reader, eight LUTs from a copy
+of a tuning number through the tuning compare, the one-hot select and the
+cancel into the state register::
+
+   Info:   clk-to-q  0.40  0.40 Source reader.tuning_seen[0]_TRELLIS_FF_Q_7.Q
+   Info:      setup  0.00  6.63 Source reader.candidate_valid_LUT4_..._TRELLIS_FF_Q_2.CE
+   Info: 1.84 ns logic, 4.79 ns routing
+
+The path is no longer a loop, but in the full device the same cone starts at
+the control block's ``current_tuning`` and at each ring's ``ring_ready``,
+which an out-of-context run does not time. Seed 2 ends in the -j butterfly
+of stage pair 5, as before the boundary registers.
+
+``flow/ooc.sh fft`` itself gives no routed figure. Its global buffer is the
+real DCCA, and router1 stops on the assertion above on both seeds, so the
+figure it prints is the estimate after placement: 105.92 and 111.02 MHz for
+the committed netlist, 117.81 and 88.49 MHz for the final one. With the
+buffer as an AND, the same estimates track the routed figures (149.23 and
+138.10 MHz for the final netlist), so the low estimate of seed 2 with the
+real buffer was not explained. nextpnr printed no hold figures, and the
+full device was not run with the new reader.
