@@ -201,6 +201,9 @@ module ssa_channel #(
     );
 
     // CIC
+    // Keep the valid nets between the stages by name, because synthesis no
+    // longer keeps them on its own and the netlist smoke test follows them.
+    (* keep *)
     logic                cic_valid;
     logic                cic_q;
     logic signed [31:0]  cic_data;
@@ -237,6 +240,7 @@ module ssa_channel #(
     );
 
     // compensating FIR
+    (* keep *)
     logic                fir_valid;
     logic                fir_q;
     logic signed [31:0]  fir_data;
@@ -343,12 +347,21 @@ module ssa_channel #(
     logic signed [17:0] held_i;
     logic               held_clipped;
     logic [6:0]         discarded;
+    logic               present;
 
     always_ff @(posedge clk_sample) begin
         if (limited_valid & ~limited_q) begin
             held_i       <= limited;
             held_clipped <= clipped;
         end
+    end
+
+    // Decide a cycle ahead whether the next Q word is presented, so that the
+    // output registers take their enable from one register. The discard count
+    // cannot change in between, because Q words are at least 128 cycles apart.
+    always_ff @(posedge clk_sample or posedge rst_sample) begin
+        if (rst_sample) present <= 1'b0;
+        else present <= shifted_valid & shifted_q & ~clear & (discarded == 7'(SETTLE));
     end
 
     always_ff @(posedge clk_sample or posedge rst_sample) begin
@@ -367,18 +380,16 @@ module ssa_channel #(
             out_valid <= 1'b0;
         end else begin
             out_valid <= 1'b0;
-            if (limited_valid & limited_q) begin
-                if (discarded != 7'(SETTLE)) begin
-                    discarded <= discarded + 7'd1;
-                    if (discarded == 7'(SETTLE - 1)) settling <= 1'b0;
-                end else begin
-                    out_valid     <= 1'b1;
-                    out_i         <= held_i;
-                    out_q         <= limited;
-                    out_saturated <= held_clipped | clipped;
-                    out_error     <= band_tag[0];
-                    out_index     <= band_tag[TAG_BITS-1:1];
-                end
+            if (present) begin
+                out_valid     <= 1'b1;
+                out_i         <= held_i;
+                out_q         <= limited;
+                out_saturated <= held_clipped | clipped;
+                out_error     <= band_tag[0];
+                out_index     <= band_tag[TAG_BITS-1:1];
+            end else if (limited_valid & limited_q & (discarded != 7'(SETTLE))) begin
+                discarded <= discarded + 7'd1;
+                if (discarded == 7'(SETTLE - 1)) settling <= 1'b0;
             end
         end
     end

@@ -30,20 +30,42 @@ module ssa_channel_filter #(
     localparam int FLOW = 6;
 
 
-    // history, I in the lower half and Q in the upper
-    (* ram_style = "block" *) logic [31:0] history [2 ** (DEPTH_BITS + 1)];
+    // register the previous stage's word beside the filter
+    // The start is decoded here too, so that the long route from the previous
+    // stage ends at one register and the run's enables fan out from a local
+    // one. The position cannot move between the two cycles, because a Q word
+    // never follows another Q word.
+    logic                  arrived_valid;
+    logic                  arrived_q;
+    logic [31:0]           arrived_data;
+    logic                  start;
     logic [DEPTH_BITS-1:0] position;
     logic [DEPTH_BITS:0]   written;
 
-    always_ff @(posedge clk) begin
-        if (in_valid) history[{in_q, position}] <= in_data;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            arrived_valid <= 1'b0;
+            arrived_q     <= 1'b0;
+            start         <= 1'b0;
+        end else begin
+            arrived_valid <= in_valid & ~clear;
+            arrived_q     <= in_q;
+            start         <= in_valid & in_q & position[0] & ~clear;
+        end
     end
 
-    // start a run once a pair with an odd index is in
-    logic start;
+    always_ff @(posedge clk) begin
+        arrived_data <= in_data;
+    end
 
-    assign start = in_valid & in_q & position[0];
+    // history, I in the lower half and Q in the upper
+    (* ram_style = "block" *) logic [31:0] history [2 ** (DEPTH_BITS + 1)];
 
+    always_ff @(posedge clk) begin
+        if (arrived_valid) history[{arrived_q, position}] <= arrived_data;
+    end
+
+    // count the pairs written
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             position <= '0;
@@ -51,7 +73,7 @@ module ssa_channel_filter #(
         end else if (clear) begin
             position <= '0;
             written  <= '0;
-        end else if (in_valid & in_q) begin
+        end else if (arrived_valid & arrived_q) begin
             position <= position + 1'b1;
             if (!written[DEPTH_BITS]) written <= written + 1'b1;
         end
@@ -95,6 +117,8 @@ module ssa_channel_filter #(
         end
     end
 
+    // The previous stage holds its tag until its next run, which starts long
+    // after this one has taken the tag a cycle late.
     always_ff @(posedge clk) begin
         if (start) begin
             run_newest <= position;

@@ -59,6 +59,22 @@ module ssa_receiver #(
         return state;
     endfunction
 
+    // column masks of the CRC
+    // The CRC is linear, so each check bit is a flat XOR of the word bits
+    // that its mask selects. The shift loop alone mapped to a chain of eight
+    // LUTs from the word to the check.
+    function automatic logic [3:0][27:0] crc4_columns();
+        logic [3:0][27:0] columns;
+        logic [3:0] column;
+        for (int i = 0; i < 28; i++) begin
+            column = crc4(28'd1 << i);
+            for (int j = 0; j < 4; j++) columns[j][i] = column[j];
+        end
+        return columns;
+    endfunction
+
+    localparam logic [3:0][27:0] CRC_COLUMNS = crc4_columns();
+
     // Map an odometer digit to a slip of 0, +1, -1, +2 or -2 bits
     function automatic logic [2:0] slip_of(input logic [2:0] digit);
         case (digit)
@@ -134,6 +150,15 @@ module ssa_receiver #(
     logic [3:0]  tag;
     logic [23:0] phase;
 
+    logic [3:0]  syndrome;
+
+    // Form the check syndrome between ticks, because the word is held for two cycles
+    always_ff @(posedge clk_sample or posedge rst_sample) begin
+        if (rst_sample) syndrome <= '0;
+        else if (!tick)
+            for (int j = 0; j < 4; j++) syndrome[j] <= ^(word[31:4] & CRC_COLUMNS[j]) ^ word[j];
+    end
+
     always_ff @(posedge clk_sample or posedge rst_sample) begin
         if (rst_sample) begin
             raw_word <= '0;
@@ -142,7 +167,7 @@ module ssa_receiver #(
             frame_seen <= '0;
         end else if (tick) begin
             raw_word <= word;
-            check_ok <= crc4(word[31:4]) == word[3:0];
+            check_ok <= syndrome == 4'd0;
             frame_ok <= frame_byte == FRAME_PATTERN;
             frame_seen <= frame_match;
         end
@@ -218,10 +243,17 @@ module ssa_receiver #(
             data_room <= 1'b0;
             slip_carry <= '0;
         end else if (!tick) begin
-            // Change DIRECTION only while MOVE is low
+            // Decide each lane's step and its direction together. DIRECTION
+            // must not change while MOVE is high, so a step that turns the line
+            // round waits a slot rather than going the old way.
             for (int lane = 0; lane < 5; lane++) begin
-                move_needed[lane] <= target[lane] != tap[lane];
-                if (!delay_move[lane]) delay_direction[lane] <= target[lane] < tap[lane];
+                if (!delay_move[lane]) begin
+                    move_needed[lane] <= target[lane] != tap[lane];
+                    delay_direction[lane] <= target[lane] < tap[lane];
+                end else begin
+                    move_needed[lane] <= target[lane] != tap[lane]
+                                         && (target[lane] < tap[lane]) == delay_direction[lane];
+                end
             end
             trial_good <= check_ok && frame_ok && (!have_trial_tag || tag == trial_tag + 4'd1);
             word_good <= state == TRACK && check_ok && have_tag && tag == last_tag + 4'd1;

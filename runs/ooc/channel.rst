@@ -277,3 +277,88 @@ after it limited the full chip. The integrator enables
 extra 1,316 sinks per channel on the sample reset rely on its global buffer
 in the top level. ``ssa_retune_mailbox`` was synthesized (5 LUT4,
 106 TRELLIS_FF) but not placed.
+
+Registered filter starts
+------------------------
+
+In the release run of the fifth release, the ``clk_sample`` endpoints
+within 0.91 ns of slack on seeds 2 and 3 were the enables of a filter run.
+The start of a run was decoded from the previous stage's valid, which
+crosses the channel, and drove the enables of the whole run. The reports
+show the two long nets::
+
+   seed 2  routing   3.60  4.00 g_channel[3].u_channel.half_band.start.B
+           routing   3.74  7.92 g_channel[3].u_channel.half_band.stream.D
+   seed 3  routing   4.50  4.89 g_channel[0].u_channel.fir.start.B
+
+Each filter now registers the previous stage's word, valid and Q flag
+beside itself, and the start as well. The previous stage's valid reaches
+these three registers through at most two LUTs, and the 62 enables of the
+FIR run and the 66 of the half-band run come from the start register. The
+output registers of the channel take their enable from a register that is
+loaded a cycle ahead from the limiter's input, so ``out_index`` and its
+neighbours no longer wait for the discard compare. The filters take one
+cycle more each, and an output now leaves 173 cycles after the input
+sample that completes it (171 before), as the specification's "Zoom
+channel" section gives it.
+
+Both runs used ``flow/ooc.sh channel``, before on 44e6c70 and after on the
+same commit with the changed channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Seed 1
+     - Seed 2
+     - LUT4
+     - CCU2C
+     - TRELLIS_FF
+     - TRELLIS_COMB (nextpnr)
+   * - start decoded from the previous valid
+     - 149.21 MHz
+     - 161.89 MHz
+     - 1,295
+     - 644
+     - 3,431
+     - not kept
+   * - registered start
+     - 163.29 MHz
+     - 149.16 MHz
+     - 1,292
+     - 643
+     - 3,502
+     - 2,868
+   * - registered start, valid nets kept
+     - 160.67 MHz
+     - 150.20 MHz
+     - 1,295
+     - 643
+     - 3,502
+     - 2,871
+
+With the start registered, Yosys no longer kept the names ``cic_valid`` and
+``fir_valid``, and the netlist smoke test, which follows them, stopped at
+its compile. Both nets are now marked ``keep``, which is the last row.
+
+The channel already met 133 MHz out of context before the change, because
+the route across the channel only becomes long when eight channels are
+packed near the receivers. Out of context the limits are the gain stage's
+rounding and clip (6.22 ns on seed 1) and the half-band's read address, from
+the product count through the tap and the subtraction from the newest
+position (6.66 ns on seed 2)::
+
+   Info:   clk-to-q  0.40  0.40 Source half_band.final_product_LUT4_Z_D_TRELLIS_FF_Q.Q
+   Info:      setup  0.00  6.66 Source half_band.address_TRELLIS_FF_Q_6.DI
+   Info: 2.56 ns logic, 4.10 ns routing
+
+The channel testbench passed 2,567 checks, 0 failed, with every output 173
+cycles after its completing sample. The same testbench run on the unchanged
+channel gave 2,419 passed and 186 failed, on the latency and on the fall of
+``settling``. The netlist smoke test with the clock edge 15 ps into each bit
+passed 6 of 6 on the changed channel and receiver, with the cic, fir and
+band records of channel 0 equal between RTL and netlist. Synthesis of the
+whole design for it gave 33,294 LUT4, 9,096 CCU2C and 58,597 TRELLIS_FF.
+The logs of the run before the change were overwritten, so its critical
+path is not quoted. Whether the cross-channel endpoints have gone is only
+shown by a full run.

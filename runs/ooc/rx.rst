@@ -121,3 +121,78 @@ Not checked
   does not time, and the input timing budget of the LVDS lanes.
 * Placement next to the channels in the full design. These are
   out-of-context figures on an empty device.
+
+Word check and delay steps
+--------------------------
+
+Seed 1 of the fifth release's release run listed ``receiver.delay_direction``
+as its worst ``clk_sample`` endpoint (0.75 ns of slack), nine LUTs from
+``receiver.word``. Most registers of the receiver lose their names in
+synthesis, and the endpoint list shortens a generated name to its first word,
+so that name covers any register named after a net near the delay
+direction. In the netlist that ``flow/ooc.sh rx`` synthesizes, the only
+logic that starts at ``word`` is the CRC check, and its register has such a
+generated name. The shift loop of the CRC function mapped to a chain of
+eight LUTs from ``word[24]`` into it. The direction register itself is one
+compare of two registers.
+
+The check is now a flat XOR of the word bits for each check bit, with masks
+that the CRC function gives at elaboration, and the four syndrome bits are
+registered in the cycle between ticks, because the word holds for two
+cycles. ``check_ok`` only compares them with zero at the tick, so no
+timing of the receiver changes. The deepest path from ``word`` is now four
+LUTs.
+
+The step of a lane and its direction were already registered together
+between ticks, but the direction was held while MOVE was high and the step
+was not. A reversal decided in that cycle would have stepped the line the
+old way. The training never reverses within six slots of a step, so this
+did not happen, but such a step now waits a slot instead. The rule is in
+the specification's "Receiver" section.
+
+Both runs used ``flow/ooc.sh rx``, before on 44e6c70 and after on the same
+commit with the changed receiver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Seed
+     - ``clk_sample`` Fmax
+     - ``clk_core`` Fmax
+     - LUT levels from ``word``
+   * - shift-loop check
+     - 1
+     - 151.19 MHz
+     - 163.19 MHz
+     - 8
+   * - shift-loop check
+     - 2
+     - 155.18 MHz
+     - 175.50 MHz
+     - 8
+   * - flat check, registered syndrome
+     - 1
+     - 155.59 MHz
+     - 174.55 MHz
+     - 4
+   * - flat check, registered syndrome
+     - 2
+     - 157.36 MHz
+     - 191.90 MHz
+     - 4
+
+Yosys ``stat`` went from 1,486 LUT4, 210 CCU2C and 1,173 TRELLIS_FF to
+1,502 LUT4, 213 CCU2C and 1,177 TRELLIS_FF. The worst ``clk_sample`` path
+after the change is in the training state machine, from a state register
+through six LUTs into a clock enable of the tap and target registers
+(6.43 ns on seed 1, 1.48 ns logic, 4.95 ns routing). The LUT levels were
+counted in the Yosys netlist by a script that is not part of the project.
+
+The receive unit testbench passed 82 checks, 0 failed, with the change, and
+the netlist smoke test with the clock edge 15 ps into each bit passed 6 of 6,
+every lane trained to tap 51 with its edge at tap 1. The
+change of the step rule was not seen to fail a test, because no existing
+case reverses a lane while MOVE is high. The DIRECTION set-up to MOVE of the
+real DELAYF is not known, and the cell model steps with the DIRECTION that
+it sees at the rise of MOVE.
