@@ -309,7 +309,9 @@ void expect_rest_running(Bench& bench, const Monitor& monitor, const std::string
 void recover_core(Bench& bench, Monitor& monitor, const std::string& name, uint32_t old_session,
                   const host::RequestHeader& old_request, uint32_t nonce) {
     bench.run_until([&] { return monitor.core_access_done; }, 50 * kUs, name + ": rst_core released");
-    bench.check(monitor.core_access_done && monitor.core_access_edges == 4,
+    // An access to the decoder's own registers takes one cycle for its read
+    // mux, so ID comes back 5 edges after the release.
+    bench.check(monitor.core_access_done && monitor.core_access_edges == 5,
                 name + ": register read placed in the first cycle after rst_core is taken at once (answered " +
                     std::to_string(monitor.core_access_edges) + " edges after the release)");
     bench.check(monitor.core_access_done && !monitor.core_access_error && monitor.core_access_data == kIdentifier,
@@ -629,7 +631,7 @@ void first_header_read_case(Bench& bench, Monitor& monitor) {
     bench.check(monitor.core_resets == resets + 1, name + ": rst_core asserted once");
 
     // The read passes the stage, the decoder and the unit's decode and comes
-    // back through the stage, which takes 6 edges against 4 for ID.
+    // back through the stage, which takes 6 edges against 5 for ID.
     bench.check(monitor.core_access_done && monitor.core_access_edges == 6,
                 name + ": HELD_TAG read placed in the first cycle after rst_core is taken at once (answered " +
                     std::to_string(monitor.core_access_edges) + " edges after the release)");

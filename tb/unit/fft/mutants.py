@@ -32,9 +32,9 @@ FAULTS = [
      "end else if (tuning_match) begin",
      "released unread only on a tuning mismatch"),
     ("rtl/fft/ssa_fft_reader.sv",
-     "tuning_match <= picked_tag.tuning == current_tuning[channel];",
+     "tuning_match <= (match_seen & channel_onehot) != '0;",
      "tuning_match <= 1'b1;",
-     "the frame of the old tuning is released unread"),
+     "read started on channel 3 with a frame of tuning"),
     ("rtl/fft/ssa_fft_reader.sv",
      "for (int i = 8; i >= 1; i--) begin",
      "for (int i = 1; i <= 8; i++) begin",
@@ -60,8 +60,8 @@ FAULTS = [
      "assign slot_tag = {8'd0, picked_tag};",
      "carries the frame tag and epoch"),
     ("rtl/fft/ssa_fft_reader.sv",
-     "assign start = state == PICKED && channel_ready && tuning_match && position_zero;",
-     "assign start = state == PICKED && channel_ready && tuning_match && position_zero && !flush;",
+     "assign launch = state == PICKED && start_ahead && position_zero;",
+     "assign launch = state == PICKED && start_ahead && position_zero && !flush;",
      ["third frame read while the first streams out", "the streaming frame is cut by the abort"]),
     ("rtl/fft/ssa_fft_reader.sv",
      "            state <= IDLE;\n            channel <= '0;",
@@ -196,7 +196,8 @@ def main():
         with open(os.path.join(TREE, "..", f"fault_{number}.log"), "w") as log:
             log.write(output)
         wanted = [expected] if isinstance(expected, str) else expected
-        fails = [line for line in output.splitlines() if line.startswith("FAIL")]
+        # a check that fails, or an assertion that stops the testbench
+        fails = [line for line in output.splitlines() if line.startswith("FAIL") or "Assertion failed" in line]
         failures = [next((line for line in fails if text in line), None) for text in wanted]
         if status != 0 and all(failures):
             caught += 1
