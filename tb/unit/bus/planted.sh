@@ -127,6 +127,43 @@ plant bridge_unmapped top/ssa_control.sv "RESYNC while the sample bridge is reme
     "assign decoded[BRIDGE] = request.address[23:11] == 13'h0008;" \
     "assign decoded[BRIDGE] = request.address[23:11] == 13'h1008;"
 
+# channel register read mux
+plant candidate_part_selected_by_mode top/ssa_control.sv "every channel register of every channel, written and read back" \
+    "request.address[4:0] == 5'(PART_REGISTER[p]);" "request.address[4:0] == 5'(p == 8 ? 6 : PART_REGISTER[p]);"
+plant channel_offset_aliased top/ssa_control.sv "channel register requests stopped at the end of a channel's block" \
+    "            case (request.address[4:0])
+                5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7: ;" \
+    "            case (5'(request.address[2:0]))
+                5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7: ;"
+plant part_copy_from_neighbour top/ssa_control.sv "back-to-back channel register accesses alternating between channels" \
+    "channel <= engine_channel;" "channel <= p == 7 ? g_part[0].channel : engine_channel;"
+plant channel_copies_late top/ssa_control.sv "back-to-back channel register accesses alternating between channels" \
+    "            if (state == IDLE) begin
+                channel <= engine_channel;" \
+    "            if (state == LOCAL) channel <= engine_channel;
+            if (state == IDLE) begin"
+plant posted_channel_write top/ssa_control.sv "write followed at once by a read of the same channel register" \
+    "    logic [31:0] mdio_command_held;" "    logic [31:0] mdio_command_held;
+    logic        posted;
+    logic [2:0]  posted_channel;
+    logic [31:0] posted_data;" \
+    "            mdio_command_held <= '0;" "            mdio_command_held <= '0;
+            posted <= 1'b0;" \
+    "                LOCAL: begin" "                LOCAL: begin
+                    if (posted) staged_offset[posted_channel] <= posted_data;
+                    posted <= 1'b0;" \
+    "5'd1: staged_offset[request.address[7:5]] <= request.write_data;" \
+    "5'd1: begin
+                                    posted <= 1'b1;
+                                    posted_channel <= request.address[7:5];
+                                    posted_data <= request.write_data;
+                                end"
+plant read_mux_unregistered top/ssa_control.sv "scheduler retune shown from two cycles before to two after a read's mux cycle" \
+    "        always_ff @(posedge clk) begin
+            value <= selected ?" \
+    "        always_comb begin
+            value = selected ?"
+
 # stage
 plant stage_request_held top/ssa_bus_stage.sv "core reset with a READ only in the stage, first access to the same slave" \
     "            slave_request <= '0;

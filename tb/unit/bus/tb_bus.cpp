@@ -1407,6 +1407,459 @@ void multi_word_cases(Tests& t, Bench& b) {
     });
 }
 
+// Channel registers as the interface describes them
+constexpr uint32_t kChannelBase = 0x000100;
+constexpr int kRetune = 0;
+constexpr int kOffset = 1;
+constexpr int kMode = 2;
+constexpr int kAverages = 3;
+constexpr int kState = 4;
+constexpr int kCurrentOffset = 5;
+constexpr int kCurrentMode = 6;
+constexpr int kCandidate = 7;
+constexpr int kLocalCycles = 6;
+const char* const kChannelRegisterNames[8] = {"RETUNE", "OFFSET", "MODE", "AVERAGES",
+                                              "STATE", "CURRENT_OFFSET", "CURRENT_MODE", "CANDIDATE"};
+
+uint32_t channel_address(int channel, int offset) { return kChannelBase + 32 * uint32_t(channel) + uint32_t(offset); }
+
+std::string register_name(uint32_t address) {
+    return std::string(kChannelRegisterNames[address & 7]) + " of channel " + number((address >> 5) & 7);
+}
+
+// settings, candidate and flags that tb_bus.sv gives each channel
+uint32_t scheduler_offset(int channel) { return 0xA05C300Fu + uint32_t(channel) * 0x01010101u; }
+uint32_t scheduler_mode(int channel) {
+    return uint32_t(channel & 1) << 8 | uint32_t(channel + 5) << 4 | uint32_t(6 - channel % 7);
+}
+uint32_t scheduler_candidate(int channel) { return 37 + 101 * uint32_t(channel); }
+
+// Per-channel words, distinct between channels in both halves
+uint32_t staged_offset_for(int channel, uint32_t salt) {
+    const uint32_t high = 0x1357u + 0x0F11u * uint32_t(channel) + salt;
+    const uint32_t low = 0x8642u + 0x0E13u * uint32_t(channel) + salt;
+    return high << 16 | (low & 0xffff);
+}
+uint32_t staged_mode_for(int channel, uint32_t salt) {
+    return ((uint32_t(channel) + salt) & 1) << 8 | ((3 * uint32_t(channel) + salt) & 15) << 4 |
+           (uint32_t(channel) + salt) % 7;
+}
+uint32_t staged_averages_for(int channel, uint32_t salt) {
+    return channel == int(salt % 8) ? 1024 : 1 + (97 * uint32_t(channel) + 13 * salt) % 1023;
+}
+
+// Reference of the channel registers, updated in the order of the accesses
+class ChannelModel {
+public:
+    struct Channel {
+        uint32_t staged_offset = 0;
+        uint32_t staged_mode = 0;
+        uint32_t staged_averages = 0;
+        uint32_t offset = 0;
+        uint32_t mode = 0;
+        uint8_t tuning = 0;
+        bool manual = true;
+        uint32_t flags = 0;
+    };
+
+    uint32_t read(int channel, int offset) const {
+        const Channel& c = channels[channel];
+        switch (offset) {
+            case kOffset: return c.staged_offset;
+            case kMode: return c.staged_mode;
+            case kAverages: return c.staged_averages;
+            case kState: return c.flags << 8 | c.tuning;
+            case kCurrentOffset: return c.offset;
+            case kCurrentMode: return c.mode;
+            case kCandidate: return c.manual ? 0x3ff : scheduler_candidate(channel);
+            default: return 0;
+        }
+    }
+
+    // MODE and AVERAGES keep only their fields, so unused bits read as zero
+    void write(int channel, int offset, uint32_t data) {
+        Channel& c = channels[channel];
+        switch (offset) {
+            case kRetune:
+                if (data == 1) retune_by_hand(channel);
+                break;
+            case kOffset: c.staged_offset = data; break;
+            case kMode: c.staged_mode = data & 0x1f7; break;
+            case kAverages: c.staged_averages = data & 0x7ff; break;
+            default: break;
+        }
+    }
+
+    void retune_by_hand(int channel) {
+        Channel& c = channels[channel];
+        c.offset = c.staged_offset;
+        c.mode = c.staged_mode;
+        c.tuning++;
+        c.manual = true;
+    }
+
+    void retune_by_scheduler(int channel) {
+        Channel& c = channels[channel];
+        c.offset = scheduler_offset(channel);
+        c.mode = scheduler_mode(channel);
+        c.tuning++;
+        c.manual = false;
+    }
+
+    std::array<Channel, 8> channels;
+};
+
+struct BusAccess {
+    uint32_t address;
+    bool write;
+    uint32_t data;
+};
+
+BusAccess read_of(int channel, int offset) { return {channel_address(channel, offset), false, 0}; }
+BusAccess write_of(int channel, int offset, uint32_t data) { return {channel_address(channel, offset), true, data}; }
+
+void set_flags(Bench& b, ChannelModel& model, uint32_t salt) {
+    uint32_t flags = 0;
+    for (int c = 0; c < 8; c++) {
+        model.channels[c].flags = (uint32_t(c) * 9 + 5 + salt) & 15;
+        flags |= model.channels[c].flags << (4 * c);
+    }
+    b.top().channel_flags = flags;
+}
+
+uint8_t tuning_port(Bench& b, int channel) { return uint8_t(b.top().current_tuning >> (8 * channel)); }
+
+// Run the accesses from the bus master, each raised in the cycle after the
+// one before it ended, and check every read against the model
+void run_back_to_back(Tests& t, Bench& b, ChannelModel& model, const std::vector<BusAccess>& accesses,
+                      const std::string& what) {
+    b.use_master = true;
+    b.master.timeout = b.bus_timeout();
+    t.check(b.run_until([&] { return !b.master.busy(); }, 2000), what + ": master not idle");
+    const size_t first = b.master.results.size();
+    size_t issued = 0;
+    uint64_t cycles = 0;
+    for (;;) {
+        if (issued < accesses.size() && b.master.results.size() == first + issued) {
+            const BusAccess& a = accesses[issued];
+            b.master.start(a.address, a.write, a.data);
+            issued++;
+        }
+        if (issued == accesses.size() && !b.master.busy()) break;
+        if (++cycles > 100 * (accesses.size() + 1)) {
+            t.fail(what + ": accesses still running after " + number(int64_t(cycles)) + " cycles");
+            break;
+        }
+        b.tick();
+    }
+
+    int wrong = 0;
+    int slow = 0;
+    int gaps = 0;
+    for (size_t i = 0; i < accesses.size() && first + i < b.master.results.size(); i++) {
+        const BusAccess& a = accesses[i];
+        const auto& r = b.master.results[first + i];
+        const int channel = int((a.address >> 5) & 7);
+        const int offset = int(a.address & 31);
+        const std::string name = std::string(a.write ? "write of " : "read of ") + register_name(a.address);
+        if (!r.ready || r.error) {
+            if (wrong++ < 4) t.fail(what + ": " + name + " ended " + (r.ready ? "with an error" : "without ready"));
+            continue;
+        }
+        if (r.ended - r.raised != kLocalCycles && slow++ < 4) {
+            t.fail(what + ": " + name + " took " + number(int64_t(r.ended - r.raised)) + " cycles at the master, not " +
+                   number(kLocalCycles));
+        }
+        if (i > 0 && r.raised != b.master.results[first + i - 1].ended + 1) gaps++;
+        if (a.write) {
+            model.write(channel, offset, a.data);
+        } else {
+            const uint64_t want = model.read(channel, offset);
+            if (r.data != want && wrong++ < 4) {
+                t.fail(what + ": " + name + " (access " + number(int64_t(i)) + ") returned " + hex(r.data) +
+                       ", expected " + hex(want));
+            }
+        }
+    }
+    t.check(gaps == 0, what + ": " + number(gaps) + " accesses not raised in the cycle after the one before ended");
+    t.check(b.master.results.size() == first + accesses.size(),
+            what + ": " + number(int64_t(b.master.results.size() - first)) + " of " + number(int64_t(accesses.size())) +
+                " accesses made");
+    t.check(wrong == 0, what + ": " + number(wrong) + " accesses wrong");
+    b.master.timeout = 0;
+    b.use_master = false;
+}
+
+// A one-cycle retune request from the scheduler, with the bus idle
+void retune_from_scheduler(Tests& t, Bench& b, ChannelModel& model, int channel) {
+    const uint8_t before = tuning_port(b, channel);
+    b.top().scheduler_retune = uint8_t(1u << channel);
+    b.tick();
+    b.top().scheduler_retune = 0;
+    b.run(2);
+    model.retune_by_scheduler(channel);
+    t.check(tuning_port(b, channel) == uint8_t(before + 1), "scheduler retune of channel " + number(channel) +
+                                                                 " not taken");
+}
+
+// Put every channel in a known state: staged words, one RETUNE by hand
+void settle_channels(Tests& t, Bench& b, ChannelModel& model, uint32_t salt) {
+    set_flags(b, model, salt);
+    for (int c = 0; c < 8; c++) model.channels[c].tuning = tuning_port(b, c);
+    std::vector<BusAccess> accesses;
+    for (int c = 0; c < 8; c++) {
+        accesses.push_back(write_of(c, kOffset, staged_offset_for(c, salt)));
+        accesses.push_back(write_of(c, kMode, staged_mode_for(c, salt)));
+        accesses.push_back(write_of(c, kAverages, staged_averages_for(c, salt)));
+        accesses.push_back(write_of(c, kRetune, 1));
+    }
+    run_back_to_back(t, b, model, accesses, "setting every channel");
+    for (int c = 0; c < 8; c++) {
+        t.check(tuning_port(b, c) == model.channels[c].tuning, "channel " + number(c) + " has tuning " +
+                                                                   number(tuning_port(b, c)) + ", expected " +
+                                                                   number(model.channels[c].tuning));
+    }
+}
+
+std::vector<uint64_t> channel_block(const ChannelModel& model, int channel) {
+    std::vector<uint64_t> words;
+    for (int offset = 0; offset < 8; offset++) words.push_back(model.read(channel, offset));
+    return words;
+}
+
+// Every channel register of every channel, with distinct words per channel
+void channel_register_cases(Tests& t, Bench& b) {
+    ChannelModel model;
+
+    t.run_case("every channel register of every channel, written and read back", [&] {
+        set_flags(b, model, 0);
+
+        // write the staged words and retune by hand
+        for (int c = 0; c < 8; c++) model.channels[c].tuning = tuning_port(b, c);
+        for (int c = 0; c < 8; c++) {
+            const std::vector<uint32_t> words = {staged_offset_for(c, 1), staged_mode_for(c, 1) | 0xfffffe08u,
+                                                 staged_averages_for(c, 1) | 0x00010000u};
+            size_t mark = b.monitor.engine.size();
+            const std::string what = "WRITE of OFFSET, MODE and AVERAGES of channel " + number(c);
+            auto reply = t.exchange(b.client.write(channel_address(c, kOffset), words), what);
+            check_request(t, b, reply, mark, host::kWrite, channel_address(c, kOffset), 3, -1, {}, 3, what);
+            for (int i = 0; i < 3; i++) model.write(c, kOffset + i, words[i]);
+
+            mark = b.monitor.engine.size();
+            reply = t.exchange(b.client.write(channel_address(c, kRetune), {1}), "RETUNE");
+            check_request(t, b, reply, mark, host::kWrite, channel_address(c, kRetune), 1, -1, {}, 1,
+                          "RETUNE of channel " + number(c));
+            model.write(c, kRetune, 1);
+        }
+
+        // new staged words, so staged and current differ on every channel
+        for (int c = 0; c < 8; c++) {
+            const std::vector<uint32_t> words = {staged_offset_for(c, 2), staged_mode_for(c, 2),
+                                                 staged_averages_for(c, 2)};
+            const size_t mark = b.monitor.engine.size();
+            const std::string what = "second WRITE of the staged words of channel " + number(c);
+            auto reply = t.exchange(b.client.write(channel_address(c, kOffset), words), what);
+            check_request(t, b, reply, mark, host::kWrite, channel_address(c, kOffset), 3, -1, {}, 3, what);
+            for (int i = 0; i < 3; i++) model.write(c, kOffset + i, words[i]);
+        }
+
+        // read every block, with the scheduler's retunes between the rounds
+        for (int round = 0; round < 2; round++) {
+            for (int c = 0; c < 8; c++) {
+                const size_t mark = b.monitor.engine.size();
+                const std::string what = (round ? "READ_SPECTRUM of channel " : "READ of channel ") + number(c);
+                const uint32_t address = channel_address(c, 0);
+                auto reply = t.exchange(round ? b.client.read_spectrum(address, 8) : b.client.read(address, 8), what);
+                check_request(t, b, reply, mark, round ? host::kReadSpectrum : host::kRead, address, 8, -1,
+                              channel_block(model, c), 8, what);
+            }
+            if (round == 0) {
+                for (int c : {1, 2, 5, 6}) retune_from_scheduler(t, b, model, c);
+            }
+        }
+
+        // RETUNE of 0, and of 1 while the search runs, leave the channel as it is
+        for (int c : {3, 4}) {
+            size_t mark = b.monitor.engine.size();
+            auto reply = t.exchange(b.client.write(channel_address(c, kRetune), {0}), "RETUNE of 0");
+            check_request(t, b, reply, mark, host::kWrite, channel_address(c, kRetune), 1, -1, {}, 1,
+                          "RETUNE of 0 to channel " + number(c));
+            b.top().search_running = 1;
+            mark = b.monitor.engine.size();
+            reply = t.exchange(b.client.write(channel_address(c, kRetune), {1}), "RETUNE while searching");
+            b.top().search_running = 0;
+            check_request(t, b, reply, mark, host::kWrite, channel_address(c, kRetune), 1, -1, {}, 0,
+                          "RETUNE of channel " + number(c) + " while the search runs");
+            t.check(tuning_port(b, c) == model.channels[c].tuning, "refused RETUNE changed the tuning of channel " +
+                                                                       number(c));
+        }
+        for (int c = 0; c < 8; c++) {
+            const size_t mark = b.monitor.engine.size();
+            const std::string what = "last READ of channel " + number(c);
+            auto reply = t.exchange(b.client.read(channel_address(c, 0), 8), what);
+            check_request(t, b, reply, mark, host::kRead, channel_address(c, 0), 8, -1, channel_block(model, c), 8,
+                          what);
+        }
+        t.note("8 channels: staged words, RETUNE by hand, scheduler retunes of channels 1, 2, 5 and 6, RETUNE of 0 "
+               "and RETUNE while the search runs on channels 3 and 4");
+    });
+
+    t.run_case("channel register requests stopped at the end of a channel's block", [&] {
+        settle_channels(t, b, model, 3);
+        for (int c = 0; c < 8; c++) {
+            // from RETUNE over the unmapped offsets 8 to 31 into the next block
+            size_t mark = b.monitor.engine.size();
+            std::string what = "READ of 33 from channel " + number(c);
+            auto reply = t.exchange(b.client.read(channel_address(c, 0), 33), what);
+            check_request(t, b, reply, mark, host::kRead, channel_address(c, 0), 33, -1, channel_block(model, c), 8,
+                          what);
+
+            mark = b.monitor.engine.size();
+            what = "READ of 2 from CANDIDATE of channel " + number(c);
+            reply = t.exchange(b.client.read(channel_address(c, kCandidate), 2), what);
+            check_request(t, b, reply, mark, host::kRead, channel_address(c, kCandidate), 2, -1,
+                          {model.read(c, kCandidate)}, 1, what);
+
+            // a WRITE from offset 31 stops before the next channel's RETUNE
+            const int next = (c + 1) % 8;
+            const uint8_t before = tuning_port(b, next);
+            mark = b.monitor.engine.size();
+            what = "WRITE of 2 from offset 31 of channel " + number(c);
+            reply = t.exchange(b.client.write(channel_address(c, 31), {1, 1}), what);
+            check_request(t, b, reply, mark, host::kWrite, channel_address(c, 31), 2, -1, {}, 0, what);
+            if (c < 7) t.check(tuning_port(b, next) == before, what + " retuned channel " + number(next));
+        }
+        t.note("every block read to its end and stopped at offset 8, no word after offset 31 accessed");
+    });
+
+    t.run_case("back-to-back channel register accesses alternating between channels", [&] {
+        settle_channels(t, b, model, 4);
+        for (int c : {0, 3, 7}) retune_from_scheduler(t, b, model, c);
+
+        // every register of every channel, the channel changing at each read
+        std::vector<BusAccess> accesses;
+        for (int offset = 0; offset < 8; offset++) {
+            for (int k = 0; k < 8; k++) accesses.push_back(read_of((5 * k + offset) % 8, offset));
+        }
+        run_back_to_back(t, b, model, accesses, "64 reads");
+
+        // writes to one channel between reads of another
+        accesses.clear();
+        for (int i = 0; i < 24; i++) {
+            const int c = i % 8;
+            const int offset = kOffset + i % 3;
+            const uint32_t word = offset == kOffset ? staged_offset_for(c, 5 + i)
+                                : offset == kMode  ? staged_mode_for(c, 5 + i)
+                                                   : staged_averages_for(c, 5 + i);
+            accesses.push_back(write_of(c, offset, word));
+            accesses.push_back(read_of((c + 3) % 8, offset));
+            accesses.push_back(read_of(c, offset));
+        }
+        for (int c = 0; c < 8; c++) {
+            accesses.push_back(write_of(c, kRetune, 1));
+            for (int offset = kState; offset <= kCandidate; offset++) accesses.push_back(read_of((c + 5) % 8, offset));
+        }
+        run_back_to_back(t, b, model, accesses, "writes between reads");
+        t.note("64 reads, then 24 writes and 8 RETUNEs each followed by reads of other channels, every access " +
+               number(kLocalCycles) + " cycles at the master");
+    });
+
+    t.run_case("write followed at once by a read of the same channel register", [&] {
+        settle_channels(t, b, model, 6);
+        for (int c = 0; c < 8; c++) {
+            retune_from_scheduler(t, b, model, c);
+            std::vector<BusAccess> accesses = {write_of(c, kRetune, 1), read_of(c, kCandidate)};
+            for (int offset = kOffset; offset <= kAverages; offset++) {
+                const uint32_t word = offset == kOffset ? staged_offset_for(c, 7)
+                                    : offset == kMode  ? staged_mode_for(c, 7)
+                                                       : staged_averages_for(c, 7);
+                accesses.push_back(write_of(c, offset, word));
+                accesses.push_back(read_of(c, offset));
+            }
+            accesses.push_back(write_of(c, kRetune, 1));
+            accesses.push_back(read_of(c, kState));
+            accesses.push_back(write_of(c, kOffset, staged_offset_for(c, 8)));
+            accesses.push_back(write_of(c, kRetune, 1));
+            accesses.push_back(read_of(c, kCurrentOffset));
+            accesses.push_back(write_of(c, kMode, staged_mode_for(c, 8)));
+            accesses.push_back(write_of(c, kRetune, 1));
+            accesses.push_back(read_of(c, kCurrentMode));
+            run_back_to_back(t, b, model, accesses, "channel " + number(c));
+        }
+        t.note("OFFSET, MODE and AVERAGES read after their writes, STATE, CURRENT_OFFSET, CURRENT_MODE and "
+               "CANDIDATE after a RETUNE, on every channel");
+    });
+
+    t.run_case("scheduler retune shown from two cycles before to two after a read's mux cycle", [&] {
+        settle_channels(t, b, model, 9);
+        int trials = 0;
+        for (int c : {2, 5}) {
+            for (int offset = kState; offset <= kCandidate; offset++) {
+                for (int shift = -2; shift <= 2; shift++) {
+                    // a RETUNE by hand first, so the scheduler's retune changes every field
+                    run_back_to_back(t, b, model, {write_of(c, kOffset, staged_offset_for(c, 10 + trials)),
+                                                   write_of(c, kMode, staged_mode_for(c, 10 + trials)),
+                                                   write_of(c, kRetune, 1)}, "RETUNE by hand");
+                    const uint64_t old_word = model.read(c, offset);
+                    ChannelModel after = model;
+                    after.retune_by_scheduler(c);
+                    const uint64_t new_word = after.read(c, offset);
+
+                    // Raise the read at cycle start. The decoder takes it at start + 1 and its
+                    // mux cycle is start + 2, so the retune is requested at start + shift + 1.
+                    b.use_master = true;
+                    b.master.timeout = b.bus_timeout();
+                    const uint64_t start = b.cycle() + 3;
+                    const uint8_t before = tuning_port(b, c);
+                    const size_t results = b.master.results.size();
+                    uint64_t changed = 0;
+                    b.hook = [&](uint64_t cycle) {
+                        if (cycle == start) b.master.start(channel_address(c, offset), false, 0);
+                        b.top().scheduler_retune = int64_t(cycle) == int64_t(start) + shift + 1 ? uint8_t(1u << c) : 0;
+                        if (changed == 0 && tuning_port(b, c) != before) changed = cycle;
+                    };
+                    b.run_until([&] { return b.master.results.size() > results && !b.master.busy(); }, 100);
+                    b.run(3);
+                    b.hook = nullptr;
+                    b.top().scheduler_retune = 0;
+                    b.master.timeout = 0;
+                    b.use_master = false;
+                    model = after;
+                    trials++;
+
+                    const std::string what = register_name(channel_address(c, offset)) +
+                                             ", retune shown at the mux cycle " + (shift < 0 ? "" : "+") +
+                                             number(shift);
+                    if (b.master.results.size() == results) {
+                        t.fail(what + ": read never raised");
+                        continue;
+                    }
+                    const auto& r = b.master.results.back();
+                    const auto* d = b.monitor.decoder.empty() ? nullptr : &b.monitor.decoder.back();
+                    t.check(r.raised == start && d && d->address == r.address && d->start == r.raised + 1,
+                            what + ": harness did not place the read as planned");
+                    t.check(changed == uint64_t(int64_t(start) + shift + 2), what + ": tuning changed in cycle " +
+                                                                                number(int64_t(changed)) + ", not " +
+                                                                                number(int64_t(start) + shift + 2));
+                    if (!d || !r.ready || r.error) {
+                        t.fail(what + ": read did not end with data");
+                        continue;
+                    }
+
+                    // the read returns what the register holds in the cycle after the decode
+                    const uint64_t mux_cycle = d->start + 1;
+                    const bool newer = changed <= mux_cycle;
+                    const uint64_t want = newer ? new_word : old_word;
+                    t.check(r.data == want, what + ": returned " + hex(r.data) + ", expected the " +
+                                                (newer ? "new " : "old ") + hex(want));
+                }
+            }
+        }
+        t.note(number(trials) + " reads of STATE, CURRENT_OFFSET, CURRENT_MODE and CANDIDATE of channels 2 and 5, "
+               "the new value expected when the retune shows in the mux cycle or before");
+    });
+}
+
 // First access after a core reset
 void reset_cases(Tests& t, Bench& b) {
     struct Variant {
@@ -1530,6 +1983,7 @@ int main(int argc, char** argv) {
     remembered_slave(t, b);
     resync_case(t, b);
     multi_word_cases(t, b);
+    channel_register_cases(t, b);
     reset_cases(t, b);
 
     t.run_case("every slave selected at most once per access, whole run", [&] {

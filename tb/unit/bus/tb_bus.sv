@@ -77,8 +77,10 @@ module tb_bus (
     output logic        rst_sample,
     output logic        rst_core_half,
 
-    // control block
+    // control block, with the scheduler's retunes and the channels' flags
     input  logic        search_running,
+    input  logic [7:0]  scheduler_retune,
+    input  logic [31:0] channel_flags,
     output logic [63:0] current_tuning
 );
 
@@ -267,12 +269,27 @@ module tb_bus (
     assign avg_response = '{read_data: avg_read_data, ready: avg_ready, error: avg_error};
     assign sched_response = '{read_data: sched_read_data, ready: sched_ready, error: sched_error};
 
+    logic [7:0]    channel_busy;
+    logic [7:0]    channel_overloaded;
+    logic [7:0]    channel_waiting;
+    logic [7:0]    channel_settling;
+
+    // Give every channel its own scheduler settings, candidate and flags,
+    // so a read from the wrong channel never returns the expected word.
     always_comb begin
         for (int c = 0; c < 8; c++) begin
-            retune_settings[c] = '0;
+            retune_settings[c] = '{tuning: 8'd0,
+                                   offset: 32'hA05C_300F + 32'(c) * 32'h0101_0101,
+                                   decimation: 3'(6 - c % 7),
+                                   gain: 4'(c + 5),
+                                   overlap: c[0]};
             retune_averages[c] = 11'd16;
-            candidate_index[c] = 10'h3FF;
+            candidate_index[c] = 10'(37 + 101 * c);
             current_tuning[8 * c +: 8] = tuning[c];
+            channel_settling[c] = channel_flags[4 * c];
+            channel_waiting[c] = channel_flags[4 * c + 1];
+            channel_overloaded[c] = channel_flags[4 * c + 2];
+            channel_busy[c] = channel_flags[4 * c + 3];
         end
     end
 
@@ -291,23 +308,23 @@ module tb_bus (
         .bridge_response    (bridge_response),
         .rx_core_select     (rx_core_select),
         .rx_core_response   (rx_core_response),
-        .retune_request     (8'd0),
+        .retune_request     (scheduler_retune),
         .retune_settings    (retune_settings),
         .retune_averages    (retune_averages),
         .retune_accepted    (retune_accepted),
         .restart            (restart),
         .search_running     (search_running),
-        .channel_busy       (8'd0),
+        .channel_busy       (channel_busy),
         .candidate_index    (candidate_index),
-        .channel_waiting    (8'd0),
-        .channel_overloaded (8'd0),
+        .channel_waiting    (channel_waiting),
+        .channel_overloaded (channel_overloaded),
         .mailbox_ready      (8'hFF),
         .mailbox_send       (mailbox_send),
         .mailbox_data       (mailbox_data),
         .channel_settings   (channel_settings),
         .frames_per_average (frames_per_average),
         .current_tuning     (tuning),
-        .channel_settling   (8'd0),
+        .channel_settling   (channel_settling),
         .plls_locked        (1'b1),
         .receiver_locked    (1'b0),
         .clock_good         (clock_good),
