@@ -28,8 +28,19 @@ for entry in "${units[@]}"; do
   if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "$unit"; then
     continue
   fi
+  # Replace a global buffer by a plain AND, because nextpnr 0.11.1 cannot
+  # route a DCCA's output to slice inputs out of context.
+  buffer=""
+  unit_models=$models
+  unit_blackboxes=$blackboxes
+  if grep -qw DCCA $sources; then
+    buffer="$out/dcca_and.sv"
+    printf 'module DCCA (input wire CLKI, input wire CE, output wire CLKO);\n  assign CLKO = CLKI & CE;\nendmodule\n' > "$buffer"
+    unit_models=${models//sim\/ecp5\/DCCA.v/}
+    unit_blackboxes=${blackboxes//--blackboxed-module DCCA /}
+  fi
   (
-    yosys -q -l "$out/$unit.yosys.log" -p "read_slang -D SYNTHESIS --top $top $blackboxes ${options:-} $models $common $sources; synth_ecp5 -nowidelut -top $top -json $out/$unit.json; tee -o $out/$unit.stat stat" || exit 1
+    yosys -q -l "$out/$unit.yosys.log" -p "read_slang -D SYNTHESIS --top $top $unit_blackboxes ${options:-} $unit_models $common $buffer $sources; synth_ecp5 -nowidelut -top $top -json $out/$unit.json; tee -o $out/$unit.stat stat" || exit 1
     for seed in 1 2; do
       timeout "${OOC_MINUTES:-30}m" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json "$out/$unit.json" \
         --placer static --seed $seed --freq "$target" --timing-allow-fail --threads 1 \
@@ -37,7 +48,7 @@ for entry in "${units[@]}"; do
     done
     wait
     for seed in 1 2; do
-      echo "ooc $unit seed $seed: $(grep 'Max frequency for clock' "$out/$unit.seed$seed.log" | tail -1)"
+      echo "ooc $unit seed $seed: $(sed -n '/^Info: Routing complete/,$p' "$out/$unit.seed$seed.log" | grep 'Max frequency for clock' | tail -1)"
     done
   ) &
 done
@@ -51,8 +62,9 @@ for entry in "${units[@]}"; do
     continue
   fi
   for seed in 1 2; do
-    if ! grep -q "Max frequency for clock" "$out/$unit.seed$seed.log" 2>/dev/null; then
-      echo "ooc $unit seed $seed: no timing result"
+    # the estimate after placement is not a result
+    if ! sed -n '/^Info: Routing complete/,$p' "$out/$unit.seed$seed.log" 2>/dev/null | grep -q "Max frequency for clock"; then
+      echo "ooc $unit seed $seed: no routed timing result"
       failed=$((failed + 1))
     fi
   done

@@ -368,11 +368,12 @@ the control block's ``current_tuning`` and at each ring's ``ring_ready``,
 which an out-of-context run does not time. Seed 2 ends in the -j butterfly
 of stage pair 5, as before the boundary registers.
 
-``flow/ooc.sh fft`` itself gives no routed figure. Its global buffer is the
-real DCCA, and router1 stops on the assertion above on both seeds, so the
-figure it prints is the estimate after placement: 105.92 and 111.02 MHz for
-the committed netlist, 117.81 and 88.49 MHz for the final one. With the
-buffer as an AND, the same estimates track the routed figures (149.23 and
-138.10 MHz for the final netlist), so the low estimate of seed 2 with the
-real buffer was not explained. nextpnr printed no hold figures, and the
-full device was not run with the new reader.
+``flow/ooc.sh fft`` gave no routed figure at first. Its global buffer was
+the real DCCA, router1 stopped on the assertion above on both seeds, and the
+script printed the estimate after placement (105.92 and 111.02 MHz for the
+committed netlist, 117.81 and 88.49 MHz for the final one). The script now
+puts the plain AND in place of the DCCA for every unit that has one and
+takes a figure only from after ``Routing complete``, and it reports "no
+routed timing result" otherwise, as it did on the final netlist before the
+change. On the final netlist it gives 150.88 and 145.96 MHz, the figures
+above. nextpnr printed no hold figures.
