@@ -37,7 +37,8 @@ You can run every script from anywhere in the checkout. Build products go to
        time (360 ms by default).
      - 36 to 46 min with the load of the machine, and 70 to 140 s build
    * - ``tb/top/run.sh stops``
-     - four clock stops at chosen moments after the start of the short run
+     - four clock stops at chosen moments after the start of the short run,
+       and a search stop on channel 7 with a retune waiting in its mailbox
      - 7 to 9 min with the load of the machine, of which 80 to 90 s build
    * - ``tb/top/run.sh traces``
      - the max-hold cases with all eight channels running
@@ -51,10 +52,19 @@ You can run every script from anywhere in the checkout. Build products go to
      - the search cases: training retries, a full spur list, clears while
        records arrive and a stop with candidates in progress
      - about 6.5 min with the build
+   * - ``tb/top/run.sh loss``
+     - seven losses aimed at the frames of four channels (the ``top-loss``
+       check)
+     - about 4 min run with the load of the machine, and 1 to 2 min build
    * - ``tb/top/run.sh sram``
      - the SRAM test's quick cases: board faults, refusals, accesses during
        a test, frames dropped, resets (the ``top-sram`` check)
      - about 2 min run and 1 to 2 min build
+   * - ``tb/top/run.sh cancel``
+     - a loss and a retune swept over the cycles around an FFT reader start
+       and a discrimination take, each offset in a forked copy (the
+       ``top-cancel`` check)
+     - about 1 min run and 75 to 85 s build with two jobs
    * - ``tb/top/run.sh sram-full``
      - two full SRAM tests with host requests during the march, outside CI
      - about 8 min run and 1 to 2 min build
@@ -203,9 +213,21 @@ the testbench. The comparison is built on them.
   order in which the RTL completed them. The spur list read through the host
   must hold the model's records in the same order, word for word, with the
   candidate index of each.
+* At every lost clock and core reset the frame flow applies the rule of the
+  specification (section Lost clock and recovery) to the state it follows
+  at the detection edge: the frames in a channel, a ring, the FFT or at the
+  averaging unit's decision are dropped, open averages and an average in
+  its final pass are voided, and an average whose final pass ended before
+  the edge is kept. The pass end is taken from the SRAM pins (the landing of
+  the max-hold word of bin 4,095), the detection edge from the ``fault`` and
+  ``rst_core`` probes, and the frames from the probes that the frame flow
+  already reads (``complete_count``, ``ring_read_enable``, ``ring_release``,
+  ``bin_valid``, ``bin_ready``, ``mailbox_send`` and ``mailbox_ready``). A
+  dropped average that completes fails the run, and so does a ring read or a
+  bin taken after the detection edge before the sample reset ends.
 * At the end, every average that the model completed more than 1.5 ms before
-  the end of the run must have reached the tap, except those completed in
-  the 1.5 ms before a fault.
+  the end of the run must have reached the tap, except those that a retune,
+  a lost clock or a core reset dropped by rule. No time excuse is left.
 
 Short run
 ~~~~~~~~~
@@ -246,10 +268,10 @@ The short run takes 67 ms of simulated time.
        read reaches the bus 0.3 us after the stop and ends with status 1. The
        loss is detected within 10 us, the epoch rises by one, the fault LED
        lights, a read during the reset ends with status 1, and the average in
-       progress is voided. No average of the old epoch completes after the
-       stop. A register read is placed on the internal bus so that the bridge
-       takes it in the first cycle that ``rst_core_half`` is low, and it
-       completes without error. The channels restart with tuning 2 without
+       progress is voided. The averages that complete after the detection are
+       exactly those that the loss rule keeps. A register read is placed on
+       the internal bus so that the bridge takes it in the first cycle that
+       ``rst_core_half`` is low, and it completes without error. The channels restart with tuning 2 without
        host action, and their next averages match the model.
    * - RESYNC
      - a host write to RESYNC resets the sample domain as for a lock loss,
@@ -359,7 +381,7 @@ because it needs about 2.7 s of simulated time at the top level.
      - the pass is cut halfway, the average voided, and the buffer reused
        with both traces equal to the model
 
-VERSION must read 0x00040000 in every group.
+VERSION must read 0x00060000 in every group.
 
 Reset cases
 ~~~~~~~~~~~
@@ -577,7 +599,95 @@ failing only through the waits being cut short.
    * - ``reply_status``, ``model_record``
      - the plants of the short run
      - every status check, STATE after the restart, the spur records
+   * - ``stops_stop_late``
+     - the search stop aimed 6 edges late, after the delivery of channel
+       7's retune
+     - stop edge between the accept and the delivery, and SPUR_COUNT, because
+       the model then judges the first average under entry 9's tuning
 
+A fifth case stops the search rather than the clock, on channel 7 at a
+later entry with a retune waiting in the mailbox. Channels 0 to 6 take
+entries 0 to 6 with K = 8 and N = 1,024 at D = 4,096, so they never finish
+in the case, and channel 7, the only idle channel, then takes entries 7 to 9
+with K = 1 and N = 1 at D = 64. Entry 7 runs without a stop and gives the
+edges from the last tap word of its average to its release (12) and from
+the release to the accept of the retune to entry 8 (7), which is delivered 3
+to 4 edges after the accept. A write of the same K shows the scheduler's ready 4
+cycles after the write is placed. The scheduler decodes a write at the edge
+before its ready, so the stop edge is the edge after the ready. The stop is
+aimed so that its stop edge falls one edge after the accept of the retune to
+entry 9, while that retune waits in the mailbox.
+The outcome is compared with the stop edge and tuning rule of the
+specification (section Scheduler):
+
+* entry 8's judgement, released before the stop edge, counts, and entries
+  7 and 8 are visited with PROGRESS 2;
+* the accepted retune is carried out, so channel 7 runs at entry 9's
+  offset under a new tuning number, and STATE, CURRENT_OFFSET and
+  CANDIDATE show entry 9;
+* entry 9 and entries 0 to 6 are unvisited and not held;
+* the first average under entry 9's tuning is released as not counted and
+  lists no record, and SPUR_COUNT equals the model's (128).
+
+The CANDIDATE check was first written for 0x3FF, the value of a channel
+tuned by hand, and failed on the 9 that the register gives as the index of
+the current tuning. With this case the group passes 107 of 107 checks in 75.4 ms of
+simulated time and 302 to 351 s of run. The case itself takes 17.1 ms of
+the simulated time. A stop before the accept, which withdraws the
+request, is run only in the scheduler testbench.
+
+
+Lost-clock cases
+~~~~~~~~~~~~~~~~
+
+``tb/top/run.sh loss`` runs the start phase and tunes channels 0 and 1 at
+N = 1 and channels 2 and 3 at N = 16, all at D = 64 with 50% overlap. The
+first loss restarts the four channels in the same ``clk_sample`` cycle, so
+from then on their first frames complete together, and the FFT reads them in
+turn while the others wait in their rings. Each later loss is aimed at those
+first frames, and after each one the four channels restart under new
+tunings. A stopped clock is detected 0.8 to 1.5 us after the stop, on an
+edge that depends on the phase of the divided toggle, so the losses aimed at
+a single edge are RESYNC writes forced onto the internal register bus
+(``Bench::force_access``) instead. The first RESYNC measures the edges from
+the write to the fault, and the landing point measures an opening pass from
+its first SRAM write to its last landing. For every loss the testbench
+prints where each channel's frames were at the detection edge and which
+model averages the rule drops or keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loss
+     - What it reaches
+   * - RESYNC before the first frames
+     - nothing in flight, no average voided
+   * - stop 20 us into the second read
+     - frames being read or in the FFT, frames waiting in their rings
+   * - stop 20 us into the third read
+     - a pass at N = 1 voided, although every sample came before the stop,
+       FFT reads and a ring wait
+   * - stop 30 us into the first pass at N = 16
+     - that pass and its open average voided, FFT reads and a ring wait
+   * - stop 0.2 us after the first pass at N = 1 lands
+     - that average completes and equals the model, a pass at N = 16 is
+       voided
+   * - RESYNC with its fault one edge after the first pass at N = 1 lands
+     - that average kept, completed after the fault with the old epoch, and
+       equal to the model
+   * - RESYNC with its fault on the edge at which the first pass at N = 1
+       lands
+     - that average voided
+
+Every case checks one fault, the epoch, the restart of all four channels,
+and that the averaging unit voids exactly the channels whose average the
+rule voids, one event each. A stop must be detected within 10 us. The two
+RESYNC cases at the end of a pass check that the pass landed on the
+predicted edge and the fault on the aimed one. The group fails unless the
+losses together reached a ring wait, an FFT read and a pass at N = 1 and at
+N = 16. ``TOP_PLANT=time_excuse`` judges the same run as the
+fifth release did: no average is dropped by rule, an average completed in
+the 1.5 ms before a fault is excused, and the per-loss checks are left out.
 
 Register bus cases
 ~~~~~~~~~~~~~~~~~~
@@ -893,6 +1003,13 @@ The cases of the ``sram`` group are these.
        test with no front-end clock (review case S4)
      - The sample domain goes into reset while the test runs, and the test
        runs to its end and passes with every register as specified.
+   * - Ethernet receive reset in mid-test
+     - ``rgmii_rxc`` stops for 1 us from 1 us into a quick test, so the
+       watchdog resets the receive side alone while the test runs. A READ
+       of SRAM_TEST whose preamble is on the pins at the first
+       ``rgmii_rxc`` edge after the release must be answered without error,
+       the test must run to its end with every register as on a clean
+       memory, and the session, the epoch and ``rst_core`` must be as before.
    * - A search after the tests
      - The short run's search over three candidates, with the spur list and
        the candidate flags equal to the model.
@@ -1010,8 +1127,116 @@ The group leaves these out:
   model average of the channel that the RTL had not completed and that the
   model completed from 1.5 ms before the start on, so an average lost for
   another reason in that time would not be reported.
-* Resets of the Ethernet domains during a test are not run.
+* Of the Ethernet domains, only the receive side is reset during a test.
+  A loss of ``eth_pll`` lock (``rst_eth_tx``) during a test is not run.
 * The full test runs outside CI only.
+
+Cancel cases
+~~~~~~~~~~~~
+
+``tb/top/run.sh cancel`` aims a lost clock, a retune and a stop at single
+``clk_core`` edges around three decisions that the back end forms a cycle
+before it acts on them: the FFT reader's start of a frame, and the
+discrimination unit's take of an average and release of its judgement.
+Channel 0 searches one candidate at D = 64 with K = 1 and N = 1. The
+testbench sets it up with register accesses that it places on the bus
+itself, so the group runs without the host and without the 10 ms PHY reset.
+
+Every offset runs in its own copy of the simulation. Shortly before each
+decision the testbench forks the process, so each copy starts from
+exactly the same state, runs its case and sends its counts and values back
+to the parent, which then goes on as if no copy had run. A copy without an
+event gives the start edge, the take edge and the release, and three more
+copies before each sweep measure the latency from a placed write to its
+event. The loss is a RESYNC write, which the sequencer turns into the same
+fault pulse, epoch change and sample reset as a lost clock, at a known
+cycle. The retune is a stop of the search followed by a RUN, whose new take
+of the candidate gives channel 0 a new tuning number and a candidate start.
+The stop alone is a SEARCH_CONTROL write of 0, whose stop edge is the edge
+after the scheduler's ready for it. When an event lands off its offset, the
+write is moved by the difference and the offset is run again, at most three
+times. The scoreboard follows every frame in each copy as in the other
+groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep
+     - Offset counted from
+     - Outcome checked
+   * - Loss at the reader start, -3 to +3
+     - the first ``ring_read_enable`` of the frame, to the edge of the
+       fault pulse
+     - No read enable and no bin taken from the edge after the fault on, no
+       tap stream and no completed average after the loss.
+   * - Retune at the reader start, -3 to +3
+     - the same edge, to the edge at which the channel's
+       ``current_tuning`` changes
+     - The frame is either read or released unread, skipped exactly for a
+       tuning change at -2 or earlier, and no tap stream of the old tuning
+       and no completed average follow the retune.
+   * - Loss at the take, -3 to +3
+     - the edge at which ``judge_id`` reaches ``slot_id``, to the fault
+     - The judgement is not counted, no record is listed, SPUR_COUNT and
+       PROGRESS read 0, and word 2 shows the entry held by channel 0 and
+       not visited, so the channel is not retuned to a next candidate.
+   * - Retune at the take, -3 to +3
+     - the same edge, to the channel's ``candidate_start``
+     - As for the loss.
+   * - Loss and stop at the release, -3 to +3
+     - the edge at which ``judged_valid`` rises, to the fault or the stop
+       edge
+     - From -3 to -1 as for the loss at the take, except that a stop leaves
+       the entry neither held nor visited. From 0 on the judgement counts
+       with its 64 records, PROGRESS reads 1 and the entry is visited.
+
+The copy without an event fails the take's test, because its judgement
+counts with 64 records, and the group checks that it does. The parent then
+finishes the candidate without an event and compares SPUR_COUNT, PROGRESS
+and word 2 with the model.
+
+The specification (section FFT) fixes the cycle of use of the reader's
+start one edge before the first read strobe shows, so a tuning change at
+offset -2 or earlier must skip the frame and one at -1 or later must not
+stop it. The group checks that split exactly. With the reader that decides
+its start a cycle ahead and the discrimination unit that decides its release
+a cycle ahead, the group passes 150 of 150 checks in 57 s of run (5.79 ms
+simulated, 83 s build with two jobs). Losses from -3 to -1 start no frame,
+retunes at -3 and -2 skip it, and at the release every loss and stop from
+-3 to -1 cancels the judgement while one from 0 on leaves it counted. On
+the fifth release's reader the start sweep failed once, at the retune at -2,
+where the scoreboard reported the frame of the old tuning read after its
+tuning was replaced, and the averaging unit dropped it. A first version of
+the release sweep took the stop edge as the second edge after the
+scheduler's ready and failed at the stop at 0, which the rule gives as the
+stop at -1.
+
+With the ring port's abort term removed in a copy of the fifth release's
+RTL, every loss at the reader start from -1 to +3 fails, because a read
+enable outlives the abort by a cycle. With the release cancel's first OR
+turned into an AND in a copy of the discrimination unit, the stop at the
+release -1 fails on the unit's own assertion. Planted-bug rows 19 to 22 act
+on the reader's cancel and run this group as their check. Row 21 (the retune
+compare inverted, so every start is cancelled) and row 22 (the retune seen
+before the cycle of use no longer held) fail it, row 22 at the retune at -3.
+Row 20 changes only the reset value's width and was shown equal to the
+design. Row 19 joins the abort and crossing terms with an AND and is not
+caught. The arbiter's own abort branch and the abort of the ring port and
+the FFT already stop a start in an abort cycle, and a ring's crossing is
+disabled only together with a loss, so no case at the top level separates
+the row from the design. An equivalence check of the reader alone leaves one
+cell unproven, so the row is listed as missed.
+
+The group leaves these out:
+
+* One channel and one candidate. A crossing disable, an SRAM test start and
+  a core reset are not swept, nor is a retune at the release, because a
+  retune of a searching channel needs a stop first, and the stop alone
+  already cancels the release.
+* The draw script names no check for the discrimination unit's files, so
+  no planted-bug row acts on its take or release.
+* The copies end without writing line coverage, so the group is not part
+  of the merged coverage.
 
 Unit testbenches of the third and fourth releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1085,6 +1310,151 @@ the bus testbench on each. Every fault must fail the case that the script
 names for it, and the testbench must pass on the unchanged RTL first. It
 runs in CI as the ``bus-planted`` check, and on commit 9165ac8 it caught
 all 31 faults (``31 passed, 0 failed``, 216 s).
+
+Five cases of ``tb/unit/bus`` cover the channel registers, which the
+control block reads through nine registered parts. Through the engine they
+write OFFSET, MODE and AVERAGES and read all eight registers of every
+channel, with words, scheduler settings, candidates and STATE flags that
+differ between channels. A READ from offset 0 must stop with a bus error at
+offset 8, and a WRITE from offset 31 must stop before the next channel's
+RETUNE, so no request crosses into another channel's block. The bench's own
+bus master then raises each access in the cycle after the previous one
+ends, alternating between channels or reading a register at once after a
+write or RETUNE of it, and each access must take 6 cycles. Finally a
+scheduler retune is made to show from two cycles before to two after the
+read's mux cycle (the cycle after the decode), and the read must return
+the new value only when the retune shows in that cycle or earlier. Six
+added plants in the read mux and the channel decode each fail at least one
+of these cases and none of the older ones. On commit c0d6e42 the bench
+gave ``35 passed, 0 failed`` and ``planted.sh`` caught all 37 faults, in
+412 s and 460 s in two runs on two cores of a loaded machine. A part that
+loads the same bits as another under the same enable is equivalent to the
+design, so the plant of that kind loads part 7 from part 0's copy, which
+lags by one edge. It fails only when accesses to different channels follow
+each other with a single idle cycle, as the bench's master places them.
+
+Unit cases of the sixth release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three unit cases cover rules of the sixth release and a count that had no
+test. The discrimination cases run in the ``units`` check with the rest of
+``tb/unit/disc``, and you can run them alone with
+``tb/unit/disc/run.sh --only take-cancel,abandoned-saturates``. The delay
+tap testbench (``tb_rx_taps``) is the last part of ``tb/unit/rx/run.sh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Checks
+   * - ``take-cancel``
+     - The record port is held while an average A declares 64 lines and B
+       repeats them, so C waits for A's record slot and is taken from the
+       registered slot test once the port runs. C must be taken no earlier
+       than two cycles after the spur list takes A's last record. A retune
+       and a stop of C's channel, a new fault epoch and a core reset are
+       then placed in each cycle from three before to three after the
+       take. A retune or a stop must leave C ignored, a new epoch must make
+       it stale (counted, peak table cleared, no record) and a core reset
+       must clear it. The average tapped next must be judged as the model
+       judges it.
+   * - ``abandoned-saturates``
+     - With the port held, B's paused sweep is overwritten and counted at
+       its release, and from then on each first word gives up the waiting
+       average before it. ABANDONED must read 0, 0, 1 and 2 after A to D.
+       The count register is then loaded with 0xFFFD, and after five more
+       averages ABANDONED must read 0xFFFE and then 0xFFFF, hold at 0xFFFF
+       while the last average is judged and read 0 after a core reset.
+   * - ``abandoned-saturates-full``
+     - The same from zero without the load. It runs only when you name it
+       with ``--only``, because it reaches 0xFFFF after 65,537 passes
+       (594,468,508 cycles), which took 16 min 35 s on one core.
+   * - ``tb_rx_taps``
+     - The receiver trains twice through CONTROL, with the clock near the
+       middle of each bit (eye edges 41 to 59 taps up, so two lanes are set
+       past their edge and three before it) and with the clock 15 ps into
+       each bit (the first scan step fails on every lane). A DELAYF model in
+       the testbench steps on each MOVE pulse in the direction sampled with
+       it. Whenever a lane has had no step and no MOVE for four cycles, the
+       receiver's tap count must equal that model's tap and the tap of the
+       cell model in ``sim/ecp5``, and every reversal of the count is
+       judged at the first such rest after it. DIRECTION must not change
+       while MOVE is high, every lane must reverse at least twice, and each
+       LANE register must read the DELAYF tap half a bit from its edge.
+
+The count register of ABANDONED is loaded through Verilator's access to
+the unit's signals, because no input sets it. The count from zero to the
+load is covered by the first four averages and by the full case.
+
+Each case was seen to fail on a changed copy of the RTL. The discrimination
+faults were also built with ``-DSYNTHESIS``, which leaves out the unit's own
+simulation checks, so that the case and not an assertion reports them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Outcome
+   * - ABANDONED without its saturation
+     - ``abandoned-saturates`` read 0x0000, 0x0001 and 0x0002 after
+       0xFFFF (2 passed, 2 failed)
+   * - the take from the live slot test, as before the registered test
+     - ``take-cancel`` took C one cycle after A's last record (10 passed,
+       1 failed)
+   * - the stop not noted for the judged channel
+     - all seven stops of ``take-cancel`` committed C (9 passed, 2 failed)
+   * - the epoch compare of the release removed
+     - all seven epoch changes committed C (9 passed, 2 failed)
+   * - the candidate start removed from the take and the tuning compare
+       removed
+     - the retune in the cycle of the take was missed and C counted under
+       the new candidate (10 passed, 1 failed)
+   * - a receiver whose DIRECTION follows MOVE by one pulse while its count
+       follows the decision
+     - ``tb_rx_taps`` found the DELAYF 2 taps past the count after every
+       first reversal (15 passed, 30 failed). The smoke test's RTL run, ended
+       after the tap check, failed only the five new comparisons at both
+       clock positions (93 passed, 5 failed), with the count at 51 against
+       53 at 15 ps and at 0 against 2 at 1,250 ps.
+
+Removing only the candidate start from the take, with the tuning compare
+kept, still passes ``take-cancel``, because the tuning compare cancels the
+same retune a cycle later.
+
+The smoke test's tap check also compares the tap of each LANE register
+with the tap of that lane's DELAYF model, read by its hierarchical name,
+which is the same in the RTL and the netlist run because both are
+flattened. A release runs the smoke test with the clock edge 15 ps into each
+bit and centred, so the comparison runs at both clock positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``tb/unit/disc/run.sh`` on commit b25b993
+     - 61 passed, 0 failed in about 10 s of run time, ``take-cancel`` 10
+       of 10 with C taken two cycles after A's last record
+   * - ``tb/unit/disc/run.sh`` on the RTL before the registered slot test
+       (commit 550ed44)
+     - 60 passed, 1 failed, C taken one cycle after A's last record
+   * - ``tb/unit/disc/run.sh --only abandoned-saturates-full``
+     - 2 passed, 0 failed, 0xFFFF after 65,537 passes, 16 min 35 s
+   * - ``tb/unit/rx/run.sh`` on commit b25b993 and on commit 550ed44
+     - 127 passed, 0 failed on both, ``tb_rx_taps`` 45 of 45 with 10
+       reversals at each clock position. The bench adds about 15 s of
+       build and 2 s of run time.
+   * - ``tb/netlist/smoke.sh --until-taps --edge 15`` on commit b25b993
+     - 6 passed, 0 failed in 1,041 s with synthesis, the netlist run 98
+       passed, every lane at tap 51 in its register and its DELAYF
+
+The delay tap bench passed on the receiver before the change of commit
+b25b993 as well. That receiver loaded DIRECTION in the cycle before MOVE
+and held it while MOVE was high, and its eye search never reverses a lane
+while the lane is still moving, so the count and the DELAYF model agreed
+after every reversal. The case therefore failed only on the changed copy
+above, and the DELAYF model's sampling edge (MOVE rising) is assumed, not
+confirmed on silicon.
 
 Flow checks
 ~~~~~~~~~~~
@@ -1276,6 +1646,17 @@ command line.
      - top: ARP and echo, session, exactly one flagged sample
    * - Testbench: first-cycle access placed one cycle late
      - top: both first-cycle checks
+   * - Averaging: the drain one edge longer, so a pass ends an edge after
+       its last write lands (planted-bug row 23)
+     - loss: the RESYNC one edge after a pass ends voids the average that
+       the rule keeps, so the void, the kept average's completion and the
+       missing averages fail (62 passed, 4 failed). Judged with
+       ``TOP_PLANT=time_excuse`` the same run passes (45 passed, 0 failed),
+       and the unplanted design fails on that average's epoch (47 passed,
+       1 failed)
+   * - Testbench: no average kept by a loss (``TOP_PLANT=loss_keep_none``)
+     - loss: the kept average's epoch and completion, the count of dropped
+       averages that completed (65 passed, 4 failed)
 
 Power-up state
 --------------
@@ -1467,9 +1848,14 @@ What is not covered
   that its tuning is still current when the discrimination pass ends.
 * The delays between a tuning compare and the probe that shows it (two
   edges in the reader, one in the averaging unit) come from the RTL,
-  because the specification gives none. An average lost to a fault is
-  still excused by time, when the model completed it in the 1.5 ms before
-  the fault. A frame cut from the channel by a retune is accepted up to the
+  because the specification gives none. The loss rule's pass end is taken
+  from the SRAM model's landing of the last write, which the averaging
+  unit's PASS_END followed in the same cycle wherever it was looked at. A
+  stopped clock cannot be aimed at a single edge, so the edges around a pass
+  end are reached only by RESYNC, which takes the sequencer's lock-loss path
+  to the same rule. A kept average that completes after the fault is not
+  given to the model's discrimination, and what the discrimination unit does
+  with it is not checked. A frame cut from the channel by a retune is accepted up to the
   shortest ring write latency, which includes the ring's own write path,
   so a ring that lost the last write of a frame in those few cycles before
   a retune would pass. In the search group no frame was cut by a retune and

@@ -18,6 +18,8 @@ CHECKS=(
   "top-search|BUILD_NAME=search tb/top/run.sh search"
   "top-burst|BUILD_NAME=burst tb/top/run.sh burst"
   "top-sram|BUILD_NAME=sram tb/top/run.sh sram"
+  "top-loss|BUILD_NAME=loss tb/top/run.sh loss"
+  "top-cancel|BUILD_NAME=cancel tb/top/run.sh cancel"
   "client-bringup|tests/client/bringup.sh"
   "build|flow/ci_build.sh"
   "units|scripts/run_unit_tests.sh"

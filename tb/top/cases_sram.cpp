@@ -295,6 +295,23 @@ public:
 
     std::array<Restart, 8> restarts{};
 
+    // Ethernet receive resets, and a host frame whose preamble is on the
+    // pins at the first rgmii_rxc edge after one
+    int rx_resets = 0;
+    double rx_asserted = -1;
+    double rx_released = -1;
+    bool rx_frame_armed = false;
+    bool rx_frame_sent = false;
+    bool rx_frame_on_time = false;
+    host::Bytes rx_frame;
+
+    void arm_rx_frame(const host::Bytes& frame) {
+        rx_frame = frame;
+        rx_frame_armed = true;
+        rx_frame_sent = false;
+        rx_frame_on_time = false;
+    }
+
 private:
     void core_edge();
     void frames();
@@ -313,14 +330,50 @@ private:
     double last_core_reset_ = -1;
     bool rst_core_ = true;
     bool phy_wait_said_[2] = {};
+    bool rst_rx_ = true;
+    bool rx_clock_ = false;
+    bool rx_frame_next_edge_ = false;
+    void rx_edge();
     std::set<std::tuple<int, uint8_t, uint64_t>> attributed_;
 };
 
 void Monitor::step() {
+    auto* r = bench_.top().rootp;
+    const bool rst_rx = r->ssa_top__DOT__u_eth__DOT__fabric__DOT__rst_rx;
+    if (rst_rx && !rst_rx_) {
+        ++rx_resets;
+        rx_asserted = bench_.now();
+        bench_.say("Ethernet receive reset asserted");
+    }
+    const bool rx = r->ssa_top__DOT__u_eth__DOT__fabric__DOT__clk_eth_rx;
+    if (rx != rx_clock_) {
+        rx_clock_ = rx;
+        if (rx) rx_edge();
+    }
+    rst_rx_ = rst_rx;
     if (bench_.core_cycles() != edges) {
         edges = bench_.core_cycles();
         core_edge();
     }
+}
+
+// The next rising half of the PHY model takes the first byte, so a frame
+// sent at the release edge has its preamble on the pins at the next edge.
+void Monitor::rx_edge() {
+    auto* r = bench_.top().rootp;
+    if (rx_frame_next_edge_) {
+        rx_frame_next_edge_ = false;
+        rx_frame_on_time = bench_.top().rgmii_rx_ctl && (bench_.top().rgmii_rxd & 0xF) == 5;
+    }
+    if (!rst_rx_ || r->ssa_top__DOT__u_eth__DOT__fabric__DOT__rst_rx) return;
+    rx_released = bench_.now();
+    bench_.say("Ethernet receive reset released");
+    if (!rx_frame_armed) return;
+    rx_frame_armed = false;
+    rx_frame_sent = true;
+    rx_frame_next_edge_ = true;
+    bench_.send_frame(rx_frame);
+    bench_.say("host frame started in the first receive cycle after the reset");
 }
 
 void Monitor::place(Forced& f) {
@@ -1061,6 +1114,64 @@ void sample_side_cases(Bench& bench, Monitor& monitor) {
     bench.run_until([&] { return !bench.sample_in_reset(); }, 1 * kMs, "sample domain back after the stop");
 }
 
+// A lost rgmii_rxc resets the Ethernet receive side alone while a quick test
+// runs. The test runs on to the same result as on a clean memory, and the
+// host's read whose preamble starts at the first receive edge after the
+// reset is answered.
+void ethernet_reset_case(Bench& bench, Monitor& monitor) {
+    const std::string name = "Ethernet receive reset in mid-test";
+    bench.say("case: %s", name.c_str());
+    quiet(bench, monitor, 4 * kMs);
+    const uint32_t session = bench.client().session();
+    const uint8_t epoch = bench.epoch();
+    const int core_resets = monitor.core_resets;
+    const int rx_resets = monitor.rx_resets;
+    monitor.new_window();
+    monitor.forced.clear();
+    bench.sram().set_fault(SramFault());
+    monitor.force(kSramTest + kTestControl, true, kStartQuick);
+    bench.run_until([&] { return monitor.window.started; }, 20 * kUs, name + ": start");
+
+    // stop the receive clock 1 us into the test, for 1 us
+    bench.run_for(1 * kUs);
+    const double stopped = bench.now();
+    bench.hold_rx_clock(true);
+    bench.run_until([&] { return monitor.rx_resets > rx_resets; }, 2 * kUs, name + ": receive reset asserted");
+    monitor.arm_rx_frame(bench.client().read(kSramTest + kTestControl, 1));
+    bench.run_until([&] { return bench.now() >= stopped + 1 * kUs; }, 2 * kUs, name + ": 1 us without rgmii_rxc");
+    bench.hold_rx_clock(false);
+    const double restarted = bench.now();
+    bench.run_until([&] { return monitor.rx_frame_sent; }, 30 * kUs, name + ": receive reset released");
+    auto reply = bench.await_reply(300 * kUs);
+    const auto words = reply ? host::reply_words(*reply) : std::vector<uint32_t>{};
+    const uint32_t state = words.size() == 1 ? words[0] & 3 : 0;
+    bench.say("%s: receive reset asserted %.2f us after the stop and released %.2f us after the clock returned, "
+              "%.2f us after the start",
+              name.c_str(), (monitor.rx_asserted - stopped) * 1e-6, (monitor.rx_released - restarted) * 1e-6,
+              (monitor.rx_released - monitor.window.start_time) * 1e-6);
+    bench.check(monitor.rx_resets == rx_resets + 1 && monitor.rx_asserted > monitor.window.start_time &&
+                    monitor.rx_asserted < monitor.window.start_time + double(kQuickCycles) * kCycle,
+                name + ": the receive side went into reset while the test ran");
+    bench.check(monitor.rx_frame_on_time, name + ": preamble of a READ of SRAM_TEST on the pins at the first "
+                                                 "rgmii_rxc edge after the receive reset");
+    bench.check(reply && reply->status == 0 && (state == kRunning || state == kPassed),
+                name + ": that READ is answered with the test " +
+                    (state == kRunning ? "still running" : state == kPassed ? "passed" : "in no valid state"));
+
+    // poll only now, because the testbench's accesses share the bus with the host's
+    monitor.polling = true;
+
+    bench.run_until([&] { return monitor.window.ended; }, 200 * kUs, name + ": test ends");
+    bench.check(!monitor.window.by_reset && (monitor.window.last_poll & 0x77) == 0x26,
+                name + ": the test ran to its end and passed (SRAM_TEST " + hex(monitor.window.last_poll) + ")");
+    compare_registers(bench, name, Reference(SramFault(), bench.sram()).run(true));
+    uint32_t status = 0;
+    const uint32_t identifier = bench.read_one(0x000000, &status);
+    bench.check(status == 0 && identifier == 0x53534131 && bench.client().session() == session &&
+                    monitor.core_resets == core_resets && bench.epoch() == epoch,
+                name + ": no core reset, no fault, the session kept");
+}
+
 // A core reset in mid-test leaves the test idle. The read placed in the
 // first cycle after the reset goes to the test's slave or to the averaging
 // unit.
@@ -1147,6 +1258,7 @@ void sram_cases(Bench& bench, bool faults_only) {
     bench.check(discarded >= 2, text("DISCARDED counted %u frames over the aimed tests", discarded));
 
     sample_side_cases(bench, monitor);
+    ethernet_reset_case(bench, monitor);
     bench.say("phase: search after a test");
     search_phase(bench);
 

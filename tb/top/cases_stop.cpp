@@ -23,6 +23,17 @@ std::string us(double ps) {
     return text;
 }
 
+std::string text(const char* format, ...) __attribute__((format(printf, 1, 2)));
+
+std::string text(const char* format, ...) {
+    char buffer[600];
+    va_list args;
+    va_start(args, format);
+    std::vsnprintf(buffer, sizeof buffer, format, args);
+    va_end(args);
+    return buffer;
+}
+
 template <typename Wide>
 uint64_t bits(const Wide& w, int low, int width) {
     uint64_t v = 0;
@@ -587,6 +598,223 @@ void stop_in_final_pass(Bench& bench) {
     bench.scoreboard().set_search(false, settings);
 }
 
+// what channel 7 and the scheduler did, by clk_core edge
+struct LoopTrace {
+    std::vector<std::pair<uint64_t, bool>> releases;      // judged_valid of the channel: edge, complete
+    std::vector<uint64_t> tap_ends;                        // last tap word of one of its averages
+    std::vector<std::pair<uint64_t, uint8_t>> tunings;    // its current_tuning changed: edge, tuning
+    std::vector<std::tuple<uint64_t, uint8_t, uint32_t>> deliveries;   // retune_valid: edge, tuning, offset
+    int records = 0;
+};
+
+// Stop the decide-and-retune loop on channel 7, which holds a later entry
+// of the list, in the cycles in which the retune to its next entry has been
+// accepted and waits in the mailbox. Channels 0 to 6 hold entries 0 to 6
+// with K = 8 and N = 1,024 at D = 4,096, so channel 7 is the only idle
+// channel for entries 7 to 9, which run with K = 1 and N = 1 at D = 64. The
+// outcome is compared with the stop edge and tuning rule of the
+// specification (section Scheduler).
+void stop_with_retune_waiting(Bench& bench) {
+    const std::string name = "stop with a retune waiting on channel 7";
+    constexpr int kLast = 7;
+    bench.say("case: %s", name.c_str());
+    Root* r = bench.top().rootp;
+    uint32_t status = 0;
+    const double frequencies[10] = {0.6e6, 0.95e6, 1.3e6, 3.1e6, 3.45e6, 3.8e6, 4.5e6, 4.1e6, 2.9e6, 1.2e6};
+    const int gains[10] = {10, 10, 10, 10, 10, 10, 10, 8, 10, 10};
+    auto commit = [&](int entry, int decimation) {
+        return bench.write(kSchedulerBase + kCandidateIndex,
+                           {uint32_t(entry), model::offset_word(frequencies[entry]),
+                            uint32_t(decimation | gains[entry] << 4), 1}) == 0;
+    };
+    auto word2 = [&](int entry) { return bench.read_one(kCandidateList + 4 * uint32_t(entry) + 2, &status); };
+
+    // entries 0 to 6 on channels 0 to 6, which never finish in this case
+    bool good = bench.write(kSchedulerBase + kSpurClear, {1}) == 0;
+    good &= bench.write(kSchedulerBase + kRepeats, {8}) == 0;
+    good &= bench.write(kSchedulerBase + kAveragesAll, {1024}) == 0;
+    for (int k = 0; k < kLast; ++k) good &= commit(k, 6);
+    good &= bench.write(kSchedulerBase + kCandidateCount, {uint32_t(kLast)}) == 0;
+    for (int c = 0; c < kLast; ++c) bench.set_averages(c, 1024);
+    bench.set_averages(kLast, 1);
+    model::DiscriminationSettings settings;
+    settings.repeats = 1;
+    bench.scoreboard().set_search(true, settings);
+    const size_t records_before = bench.scoreboard().records().size();
+    good &= bench.write(kSchedulerBase + kSearchControl, {1}) == 0;
+    bench.run_for(50 * kUs);
+    int held = 0;
+    for (int k = 0; k < kLast; ++k) held += (word2(k) & 0x7F) == (8u | uint32_t(k) << 4);
+    bench.check(good && held == kLast, name + ": entries 0 to 6 held by channels 0 to 6");
+
+    // entries 7 to 9 for channel 7
+    good = bench.write(kSchedulerBase + kRepeats, {1}) == 0;
+    good &= bench.write(kSchedulerBase + kAveragesAll, {1}) == 0;
+    for (int k = kLast; k < 10; ++k) good &= commit(k, 0);
+    good &= bench.write(kSchedulerBase + kCandidateCount, {10}) == 0;
+    bench.run_for(50 * kUs);
+    bench.check(good && (word2(kLast) & 0x7F) == (8u | uint32_t(kLast) << 4),
+                name + ": K = 1, N = 1 and entries 7 to 9 committed, entry 7 held by channel 7");
+
+    // follow channel 7, place a write when its edge comes and time its decode
+    LoopTrace t;
+    uint64_t seen = bench.core_cycles();
+    bool delivered = false;
+    uint8_t tuning = r->ssa_top__DOT__current_tuning[kLast];
+    int tap_channel = -1;
+    uint64_t place = 0;
+    uint32_t place_address = 0;
+    uint32_t place_data = 0;
+    uint64_t placed = 0;
+    uint64_t decoded = 0;
+    uint64_t stop_edge = 0;
+    std::function<void(uint64_t)> on_tap_end;
+    bench.watch([&] {
+        const bool valid = r->ssa_top__DOT__g_channel__BRA__7__KET____DOT__retune_valid;
+        if (valid && !delivered) {
+            const uint64_t word = r->ssa_top__DOT__g_channel__BRA__7__KET____DOT__retune;
+            t.deliveries.emplace_back(bench.core_cycles(), uint8_t(word >> 40), uint32_t(word >> 8));
+        }
+        delivered = valid;
+        const uint64_t edge = bench.core_cycles();
+        if (edge == seen) return;
+        seen = edge;
+        if (r->ssa_top__DOT__judged_valid && r->ssa_top__DOT__judged_channel == kLast) {
+            t.releases.emplace_back(edge, r->ssa_top__DOT__judged_complete);
+        }
+        t.records += r->ssa_top__DOT__record_valid && r->ssa_top__DOT__record_ready;
+        if (r->ssa_top__DOT__tap_valid && r->ssa_top__DOT__tap_first) tap_channel = tap_of(r).channel;
+        if (r->ssa_top__DOT__tap_valid && r->ssa_top__DOT__tap_last && tap_channel == kLast) {
+            t.tap_ends.push_back(edge);
+            if (on_tap_end) on_tap_end(edge);
+        }
+        if (r->ssa_top__DOT__current_tuning[kLast] != tuning) {
+            tuning = r->ssa_top__DOT__current_tuning[kLast];
+            t.tunings.emplace_back(edge, tuning);
+        }
+        if (placed && !decoded && (r->ssa_top__DOT__u_sched__DOT__bus_response & 2)) {
+            decoded = edge;
+            // The scheduler decodes a write at the edge before its ready, and
+            // the stop edge is the second edge after the decode.
+            if (place_address == kSchedulerBase + kSearchControl) stop_edge = decoded + 1;
+        }
+        if (stop_edge && edge == stop_edge) bench.scoreboard().set_search(false, settings);
+        if (place && edge >= place && !placed) {
+            bench.force_access(place_address, true, place_data);
+            placed = edge;
+        }
+    });
+
+    // entry 7 finishes without a stop: time its release and the retune to entry 8
+    bench.run_until([&] { return !t.tunings.empty() && !t.deliveries.empty(); }, limit(8 * kMs),
+                    name + ": entry 7 judged and channel 7 retuned to entry 8");
+    if (t.releases.empty() || t.tap_ends.empty() || t.tunings.empty() || t.deliveries.empty()) {
+        bench.watch({});
+        return;
+    }
+    const uint64_t release_delay = t.releases.back().first - t.tap_ends.back();
+    const uint64_t accept_delay = t.tunings.back().first - t.releases.back().first;
+    const uint64_t delivery_delay = std::get<0>(t.deliveries.back()) - t.tunings.back().first;
+    bench.say("%s: entry 7 released %llu cycles after its last tap word, the retune to entry 8 accepted %llu cycles "
+              "later and delivered %llu cycles after the accept",
+              name.c_str(), (unsigned long long)release_delay, (unsigned long long)accept_delay,
+              (unsigned long long)delivery_delay);
+
+    // time a scheduler write from its placing to its ready, with a write of the same K
+    place_address = kSchedulerBase + kRepeats;
+    place_data = 1;
+    place = bench.core_cycles() + 1;
+    bench.run_until([&] { return decoded != 0 && bench.forced_done(); }, 20 * kUs, name + ": a timed write");
+    const uint64_t write_delay = decoded - placed;
+    bench.say("%s: the scheduler's ready for a write shows %llu cycles after it is placed", name.c_str(),
+              (unsigned long long)write_delay);
+
+    // aim the stop edge one edge after the accept of the retune to entry 9
+    const size_t releases_before = t.releases.size();
+    const size_t tunings_before = t.tunings.size();
+    const size_t deliveries_before = t.deliveries.size();
+    const uint8_t tuning8 = tuning;
+    place = 0;
+    placed = 0;
+    decoded = 0;
+    place_address = kSchedulerBase + kSearchControl;
+    place_data = 0;
+    const uint64_t late = planted("stops_stop_late") ? 6 : 0;
+    on_tap_end = [&](uint64_t edge) {
+        if (!place) place = edge + release_delay + accept_delay + 1 - 1 - write_delay + late;
+    };
+    bench.run_until([&] { return stop_edge != 0 && bench.core_cycles() > stop_edge + 400; }, limit(8 * kMs),
+                    name + ": entry 8 judged and the stop decoded");
+    on_tap_end = nullptr;
+    const bool counted = t.releases.size() > releases_before && t.releases[releases_before].second;
+    const uint64_t release = t.releases.size() > releases_before ? t.releases[releases_before].first : 0;
+    const uint64_t accept = t.tunings.size() > tunings_before ? t.tunings[tunings_before].first : 0;
+    const uint8_t tuning9 = t.tunings.size() > tunings_before ? t.tunings[tunings_before].second : 0;
+    const uint64_t delivery = t.deliveries.size() > deliveries_before ? std::get<0>(t.deliveries[deliveries_before]) : 0;
+    bench.say("%s: entry 8 released at edge %llu (%s), retune to entry 9 accepted at %llu with tuning %u and "
+              "delivered at %llu, the scheduler's ready for the stop at %llu, stop edge %llu",
+              name.c_str(), (unsigned long long)release, counted ? "counted" : "not counted",
+              (unsigned long long)accept, unsigned(tuning9), (unsigned long long)delivery,
+              (unsigned long long)decoded, (unsigned long long)stop_edge);
+    bench.check(release && accept && delivery && release <= stop_edge && accept <= stop_edge && stop_edge < delivery,
+                text("%s: the stop edge came %+lld edges from the accept of entry 9's retune and %lld edges before "
+                     "its delivery",
+                     name.c_str(), (long long)(int64_t(stop_edge) - int64_t(accept)),
+                     (long long)(int64_t(delivery) - int64_t(stop_edge))));
+
+    // a judgement released at or before the stop edge counts, and an accepted retune is carried out
+    const bool carried = delivery > 0 && std::get<1>(t.deliveries[deliveries_before]) == tuning9 &&
+                         std::get<2>(t.deliveries[deliveries_before]) == model::offset_word(frequencies[9]);
+    bench.check(counted == (release <= stop_edge), name + ": entry 8's judgement " +
+                                                       (counted ? "counted" : "not counted") +
+                                                       ", as its release at or before the stop edge gives");
+    bench.check(carried && tuning9 != tuning8,
+                text("%s: the retune accepted by the stop edge carried out, channel 7 at entry 9's offset with "
+                     "tuning %u",
+                     name.c_str(), unsigned(tuning9)));
+    bench.run_for(100 * kUs);
+    const uint32_t control = bench.read_one(kSchedulerBase + kSearchControl, &status);
+    bool reads_good = status == 0;
+    const uint32_t progress = bench.read_one(kSchedulerBase + kProgress, &status);
+    reads_good &= status == 0;
+    uint32_t flags[10] = {};
+    for (int k = 0; k < 10; ++k) {
+        flags[k] = word2(k);
+        reads_good &= status == 0;
+    }
+    const auto state = bench.read(kChannelBase + 32 * kLast + kState, 4, &status);
+    reads_good &= status == 0 && state.size() == 4;
+    int dropped_wrong = 0;
+    for (int k = 0; k < kLast; ++k) dropped_wrong += (flags[k] & 0x9) != 0;
+    bench.check(reads_good && (control & 3) == 0 && progress == 2 && (flags[kLast] & 0x9) == 1 &&
+                    (flags[8] & 0x9) == 1 && (flags[9] & 0x9) == 0 && dropped_wrong == 0,
+                text("%s: SEARCH_CONTROL 0x%x, PROGRESS %u, entries 7 and 8 visited, entry 9 and entries 0 to 6 "
+                     "unvisited and not held (word 2 of entry 9 0x%02x, %d of entries 0 to 6 wrong)",
+                     name.c_str(), control, progress, flags[9], dropped_wrong));
+    bench.check(reads_good && (state[0] & 0xFF) == tuning9 && state[1] == model::offset_word(frequencies[9]) &&
+                    state[3] == 9,
+                text("%s: channel 7 STATE shows tuning %u, CURRENT_OFFSET and CANDIDATE (%u) those of entry 9, whose "
+                     "tuning it runs without holding it",
+                     name.c_str(), unsigned(state.empty() ? 0 : state[0] & 0xFF), state.size() == 4 ? state[3] : 0));
+
+    // no average under the carried-out tuning counts
+    const size_t releases_after = t.releases.size();
+    const int records_after = t.records;
+    bench.run_until([&] { return t.releases.size() > releases_after; }, limit(8 * kMs),
+                    name + ": an average of tuning " + std::to_string(tuning9) + " judged");
+    bench.run_for(100 * kUs);
+    bench.watch({});
+    const bool late_counted = t.releases.size() > releases_after && t.releases[releases_after].second;
+    const uint32_t count = bench.read_one(kSchedulerBase + kSpurCount, &status);
+    const size_t model_count = bench.scoreboard().records().size() - records_before;
+    bench.check(t.releases.size() > releases_after && !late_counted && t.records == records_after &&
+                    status == 0 && count == model_count && (word2(9) & 0x9) == 0,
+                text("%s: the average of tuning %u released as not counted, no record after the stop, SPUR_COUNT %u "
+                     "as the model's %zu, entry 9 still unvisited",
+                     name.c_str(), unsigned(tuning9), count, model_count));
+    bench.check(bench.write(kSchedulerBase + kCandidateCount, {0}) == 0, name + ": list emptied");
+}
+
 }  // namespace
 
 void stop_cases(Bench& bench) {
@@ -595,6 +823,7 @@ void stop_cases(Bench& bench) {
     stop_in_fft_read(bench);
     stop_while_held(bench);
     stop_in_retune(bench);
+    stop_with_retune_waiting(bench);
 }
 
 }  // namespace ssa::tb::top

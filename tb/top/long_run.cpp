@@ -362,15 +362,19 @@ void long_run(Bench& bench) {
               (last_restart - stop_time) * 1e-6);
     bench.check(restarted() && same_candidate == 8 && last_restart - first_restart < 10 * kUs,
                 "all eight channels restarted their candidates together with new tunings");
-    int stale = 0;
+    const double fault_time = bench.faults().empty() ? stop_time : bench.faults().back();
+    const auto& losses = bench.scoreboard().losses();
+    const size_t kept = losses.empty() ? 0 : losses.back().kept.size();
+    int late = 0;
     int voids = 0;
     for (const auto& e : bench.average_events()) {
         if (e.time <= stop_time || e.time >= last_restart) continue;
-        stale += e.done;
+        late += e.done && e.time > fault_time;
         voids += !e.done;
     }
-    bench.check(stale == 0 && bench.scoreboard().stale_completions() == 0,
-                "no average touched by the loss completed");
+    bench.check(size_t(late) == kept && bench.scoreboard().stale_completions() == 0,
+                "averages completed after the detection: " + std::to_string(late) + ", the loss rule keeps " +
+                    std::to_string(kept));
     bench.check(voids == 8, "the average in progress on every channel was voided (" + std::to_string(voids) + ")");
 
     // run the search out

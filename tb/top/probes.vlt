@@ -113,3 +113,8 @@ public_flat_rd -module "ssa_top" -var "bridge_select"
 public_flat_rd -module "ssa_top" -var "rx_core_select"
 public_flat_rw -module "ssa_avg" -var "bus_response"
 public_flat_rw -module "ssa_sample_bridge" -var "response"
+
+// channel tunings as the reader and the averaging unit see them, and the
+// scheduler's candidate starts, for the cancel cases
+public_flat_rd -module "ssa_top" -var "current_tuning"
+public_flat_rd -module "ssa_top" -var "candidate_start"

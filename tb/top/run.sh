@@ -70,7 +70,7 @@ verilator --cc --exe --build -j "${BUILD_JOBS:-4}" --timing --pins-inout-enables
     -CFLAGS "-O2 -std=c++17 -I$root/model -I$root/tb/common -I$root/tb/unit/avg -I$root/tb/top" \
     -LDFLAGS "$root/build/tb/model/libssa_model.a" \
     tb/top/probes.vlt $(flow/files.sh sim) "${cells[@]}" $rtl_files \
-    "$root/tb/top/tb_top.cpp" "$root/tb/top/bench.cpp" "$root/tb/top/long_run.cpp" "$root/tb/top/cases_reset.cpp" "$root/tb/top/cases_stop.cpp" "$root/tb/top/cases_traces.cpp" "$root/tb/top/cases_bus.cpp" "$root/tb/top/cases_search.cpp" "$root/tb/top/cases_burst.cpp" "$root/tb/top/cases_sram.cpp" "$root/tb/top/front_end.cpp" "$root/tb/top/scoreboard.cpp" "$root/tb/top/bridge.cpp" \
+    "$root/tb/top/tb_top.cpp" "$root/tb/top/bench.cpp" "$root/tb/top/long_run.cpp" "$root/tb/top/cases_reset.cpp" "$root/tb/top/cases_stop.cpp" "$root/tb/top/cases_traces.cpp" "$root/tb/top/cases_bus.cpp" "$root/tb/top/cases_search.cpp" "$root/tb/top/cases_burst.cpp" "$root/tb/top/cases_loss.cpp" "$root/tb/top/cases_sram.cpp" "$root/tb/top/cases_cancel.cpp" "$root/tb/top/front_end.cpp" "$root/tb/top/scoreboard.cpp" "$root/tb/top/bridge.cpp" \
     "$root/tb/common/host_model.cpp" "$root/tb/unit/avg/sram_model.cpp" > "$build/verilate.log" 2>&1 \
     || { tail -n 40 "$build/verilate.log"; fail "build failed"; }
 echo "top: built in $(( $(date +%s) - start )) s"
@@ -79,8 +79,8 @@ case "$length" in
     build) exit 0 ;;
     short) args=() ;;
     long) args=(--long --length "${LONG_MS:-360}") ;;
-    resets|stops|traces|bus|search|burst|sram|sram-faults|sram-full) args=(--cases "$length") ;;
-    *) fail "unknown length $length (build, short, long, resets, stops, traces, bus, search, burst, sram, sram-faults or sram-full)" ;;
+    resets|stops|traces|bus|search|burst|loss|sram|sram-faults|sram-full|cancel) args=(--cases "$length") ;;
+    *) fail "unknown length $length (build, short, long, resets, stops, traces, bus, search, burst, loss, sram, sram-faults, sram-full or cancel)" ;;
 esac
 
 echo "top: running the $length run"

@@ -22,6 +22,20 @@ bool planted(const char* name) {
 constexpr uint64_t kSearchSlots = 400;
 constexpr size_t kRecentFrames = 4;
 const char* const kTestDrop = "with a frame dropped during an SRAM test";
+const char* const kLossFrame = "with a frame in flight at a lost clock or core reset";
+const char* const kLossOpen = "open at a lost clock or core reset";
+const char* const kLossPass = "in its final pass at a lost clock or core reset";
+const char* const kResetDone = "not yet reported complete at a core reset";
+const char* const kSampleReset = "with a frame in a channel or ring at a sample reset";
+
+// The SRAM model takes the last max-hold write of a pass in the cycle in
+// which the averaging unit shows PASS_END, so an edge after the landing's
+// counts as after the end of the pass.
+constexpr uint64_t kPassEndAfterLanding = 0;
+
+bool lost(const std::string& why) {
+    return why == kLossFrame || why == kLossOpen || why == kLossPass || why == kResetDone || why == kSampleReset;
+}
 
 std::string format(const char* pattern, ...) __attribute__((format(printf, 1, 2)));
 
@@ -46,6 +60,24 @@ std::optional<uint64_t> Scoreboard::first_sample(int channel) const {
 }
 
 void Scoreboard::sample_reset() {
+    // The sample reset rises in the time slot of the fault's edge, before
+    // the scoreboard sees that edge.
+    if (!flow_down_ && segment_open_) lose(edge_ + 1);
+
+    // drop the frames that the channels and rings still held
+    const bool by_rule = !planted("time_excuse");
+    for (const FlowChannel& f : flow_) {
+        for (const auto* queue : {&f.made, &f.written}) {
+            for (const FlowFrame& frame : *queue) {
+                if (!by_rule || !frame.keyed || dropped_.count(frame.key)) continue;
+                drop(frame, kSampleReset);
+                if (!losses_.empty()) {
+                    ++(queue == &f.made ? losses_.back().frames_in_channel : losses_.back().frames_waiting);
+                    losses_.back().dropped.emplace_back(frame.key, kSampleReset);
+                }
+            }
+        }
+    }
     flow_reset(true);
     flow_down_ = true;
     if (!segment_open_) return;
@@ -273,6 +305,7 @@ void Scoreboard::tap(int bin, uint64_t sum, bool first, bool last, const TapTag&
 
 void Scoreboard::average_done(int channel, double time) {
     ++completed_[channel];
+    if (pass_.active && pass_.channel == channel) pass_.active = false;
     if (!tap_.open || !tap_.complete || tap_.tag.channel != channel) {
         report_(false, format("channel %d average complete without a whole tap stream", channel));
         tap_ = TapBuffer();
@@ -314,12 +347,26 @@ void Scoreboard::sram_write(uint32_t address, uint64_t, double time) {
         if (deferred_[channel].active) finish_deferred(channel, time);
         p.buffer = buffer;
         p.start = time;
+        p.start_edge = edge_;
+        p.run_edge = edge_;
+        p.first_run = 0;
+        p.run_ended = false;
         p.distinct = 0;
         p.foreign = 0;
         p.consumed = false;
         p.seen.assign(2 * model::kFramePoints, 0);
     }
+    if (word == 2 * model::kFramePoints - 1) landings_[channel] = edge_;
+    if (pass_.active && !pass_.landed && pass_.channel == channel && word == 2 * model::kFramePoints - 1) {
+        pass_.landed = true;
+        pass_.end_edge = edge_ + kPassEndAfterLanding;
+    }
     if (p.seen.empty()) return;
+    if (!p.run_ended && buffer == p.buffer) {
+        p.run_ended = edge_ > p.run_edge + (p.first_run > 0);
+        p.first_run += !p.run_ended;
+        p.run_edge = edge_;
+    }
     if (buffer != p.buffer) {
         ++p.foreign;
         return;
@@ -405,7 +452,9 @@ bool Scoreboard::compare_sram(const ExpectedAverage& x, int channel, const TapTa
 
 void Scoreboard::compare(const TapBuffer& b, int channel, double time) {
     const TapTag& t = b.tag;
-    if (t.epoch != epoch_) {
+    const Key tag_key = std::make_tuple(channel, t.tuning, t.first_index);
+    const bool kept = kept_.count(tag_key) > 0;
+    if (t.epoch != epoch_ && !(kept && uint8_t(t.epoch + 1) == epoch_)) {
         ++stale_completions_;
         report_(false, format("channel %d average of epoch %u completed in epoch %u", channel, unsigned(t.epoch),
                               unsigned(epoch_)));
@@ -419,8 +468,14 @@ void Scoreboard::compare(const TapBuffer& b, int channel, double time) {
     ExpectedAverage& x = found->second;
     auto gone = dropped_.find(found->first);
     if (gone != dropped_.end() && gone->second != kTestDrop) {
+        completed_after_drop_ += lost(gone->second);
         report_(false, format("channel %d tuning %u index %llu: completed, but the frame flow dropped it (%s)", channel,
                               unsigned(t.tuning), (unsigned long long)t.first_index, gone->second.c_str()));
+    }
+    if (kept) {
+        note_(format("channel %d tuning %u index %llu: completed after the loss at edge %llu, which kept it", channel,
+                     unsigned(t.tuning), (unsigned long long)t.first_index,
+                     (unsigned long long)losses_[kept_[tag_key]].edge));
     }
     const model::AverageHeader& h = x.average.header;
     int differ = 0;
@@ -458,7 +513,7 @@ void Scoreboard::compare(const TapBuffer& b, int channel, double time) {
     }
     // a candidate's averages of its current tuning are judged
     ChannelModel& c = channels_[channel];
-    if (c.judged_left > 0 && t.tuning == c.settings.tuning) {
+    if (c.judged_left > 0 && t.tuning == c.settings.tuning && !kept) {
         --c.judged_left;
         for (model::SpurRecord r : c.discriminator.push(x.average)) {
             if (planted("model_record")) ++r.bin;
@@ -533,8 +588,13 @@ int Scoreboard::missing(double before, const std::vector<double>& faults, double
         for (double f : faults) excused |= x.time > f - margin && x.time <= f;
         if (excused) continue;
         ++count;
-        report_(false, format("channel %d average of tuning %u from index %llu never completed in the RTL",
-                              std::get<0>(key), unsigned(std::get<1>(key)), (unsigned long long)std::get<2>(key)));
+        auto kept = kept_.find(key);
+        report_(false, format("channel %d average of tuning %u from index %llu never completed in the RTL%s",
+                              std::get<0>(key), unsigned(std::get<1>(key)), (unsigned long long)std::get<2>(key),
+                              kept == kept_.end() ? ""
+                                                  : format(", although the loss at edge %llu kept it",
+                                                           (unsigned long long)losses_[kept->second].edge)
+                                                        .c_str()));
     }
     int total = 0;
     std::string reasons;
@@ -542,7 +602,8 @@ int Scoreboard::missing(double before, const std::vector<double>& faults, double
         total += n;
         reasons += format("%s%d %s", reasons.empty() ? "" : ", ", n, why.c_str());
     }
-    note_(format("%d averages the model completed were dropped by retunes%s%s%s", total, total ? " (" : "",
+    note_(format("%d averages the model completed were dropped by retunes, losses and resets%s%s%s", total,
+                 total ? " (" : "",
                  reasons.c_str(), total ? ")" : ""));
     note_(format("frame flow: %d frames cut from a channel by a retune, %d late frames joined their average, %d "
                  "retunes accepted while the mailbox was busy",
@@ -696,14 +757,29 @@ void Scoreboard::check_reader(const Decision& check) {
 void Scoreboard::frame_flow(const FrameFlow& flow) {
     ++edge_;
     if (flow.reset) {
+        if (!in_reset_) {
+            if (!pass_pending_) lose(edge_);
+            settle_pass(true);
+        }
+        in_reset_ = true;
         flow_reset(false);
         ready_before_ = ready_last_ = sends_last_ = 0;
         return;
     }
+    in_reset_ = false;
 
     // Follow no frame from a fault until the sample reset it causes ends.
     // The abort drops the frames in the FFT, the fault voids every average,
-    // and the reset empties the rings.
+    // and the reset empties the rings. No ring is read and no bin is taken
+    // after the fault's own edge.
+    if (flow.fault) {
+        if (!pass_pending_ && !flow_down_) lose(edge_);
+        settle_pass(false);
+    }
+    if (flow_down_ && !flow.fault && (flow.reads || flow.bin_taken) && !planted("time_excuse")) {
+        flow_fail(format("edge %llu: %s after a lost clock, before the sample reset ended", (unsigned long long)edge_,
+                         flow.reads ? "a ring read" : "a bin taken"));
+    }
     if (flow.fault || flow_down_) {
         flow_reset(false);
         flow_down_ = true;
@@ -805,6 +881,11 @@ void Scoreboard::decide(const FlowFrame& frame, uint64_t edge) {
         const size_t next = size_t(frame.delivery);
         late_joins_ += next < f.accepts.size() && f.accepts[next].last <= edge + 1;
         if (++f.frames >= f.averages) f.open = false;
+        pass_ = PassFrame();
+        pass_.active = true;
+        pass_.final = !f.open;
+        pass_.channel = frame.channel;
+        pass_.key = f.key;
         return;
     }
 
@@ -823,6 +904,99 @@ void Scoreboard::decide(const FlowFrame& frame, uint64_t edge) {
     f.frames = 1;
     f.averages = frame.averages;
     f.key = opened;
+    pass_ = PassFrame();
+    pass_.active = true;
+    pass_.final = !f.open;
+    pass_.channel = frame.channel;
+    pass_.key = opened;
+}
+
+// Apply the loss rule at the edge at which a fault or a core reset is first
+// seen. Every frame between a channel and the averaging unit's decision is
+// dropped, and with it its average. Every open average is voided. The sample
+// reset can be seen before the edge, so the final pass is judged at the edge
+// itself in settle_pass().
+void Scoreboard::lose(uint64_t edge) {
+    LossRecord loss;
+    loss.edge = edge;
+    if (planted("time_excuse")) {
+        pass_.active = false;
+        note_(format("loss at edge %llu, judged by time", (unsigned long long)edge));
+        losses_.push_back(std::move(loss));
+        return;
+    }
+    auto take = [&](const FlowFrame& frame, int& count, LossState state) {
+        ++count;
+        loss.states[frame.channel] |= uint8_t(1u << state);
+        if (!frame.keyed || dropped_.count(frame.key)) return;
+        drop(frame, kLossFrame);
+        loss.dropped.emplace_back(frame.key, kLossFrame);
+    };
+    for (const FlowChannel& f : flow_) {
+        for (const FlowFrame& frame : f.made) take(frame, loss.frames_in_channel, kInChannel);
+        for (const FlowFrame& frame : f.written) take(frame, loss.frames_waiting, kWaiting);
+    }
+    for (const FlowFrame& frame : fft_) take(frame, loss.frames_in_fft, kInFft);
+    for (const Decision& d : decisions_) {
+        take(d.frame, loss.frames_at_unit, kAtUnit);
+        loss.undecided |= uint8_t(1u << d.frame.channel);
+    }
+
+    for (int ch = 0; ch < 8; ++ch) {
+        const FlowChannel& f = flow_[ch];
+        if (!f.open) continue;
+        loss.unit_open |= uint8_t(1u << ch);
+        loss.states[ch] |= uint8_t(1u << kOpen);
+        if (dropped_.count(f.key)) continue;
+        drop(f.key, kLossOpen);
+        loss.dropped.emplace_back(f.key, kLossOpen);
+    }
+    losses_.push_back(std::move(loss));
+    pass_pending_ = true;
+}
+
+// An average whose final pass ended before the edge is kept, although its
+// completion may be reported after it. One whose pass has not ended is
+// voided. A core reset also clears a completion not yet reported.
+void Scoreboard::settle_pass(bool core_reset) {
+    if (!pass_pending_) return;
+    pass_pending_ = false;
+    LossRecord& loss = losses_.back();
+    loss.core_reset = core_reset;
+    if (loss.edge != edge_) {
+        flow_fail(format("loss seen at edge %llu, its fault or reset at edge %llu", (unsigned long long)loss.edge,
+                         (unsigned long long)edge_));
+    }
+    const bool ended = pass_.landed && pass_.end_edge < loss.edge;
+    if (pass_.active && pass_.final && !dropped_.count(pass_.key)) {
+        if (!core_reset && ended && !planted("loss_keep_none")) {
+            kept_[pass_.key] = losses_.size() - 1;
+            loss.kept.push_back(pass_.key);
+        } else {
+            const char* why = ended ? kResetDone : kLossPass;
+            drop(pass_.key, why);
+            loss.dropped.emplace_back(pass_.key, why);
+        }
+    }
+    if (pass_.active && pass_.final && !ended) loss.unit_open |= uint8_t(1u << pass_.channel);
+    if (pass_.active) loss.states[pass_.channel] |= uint8_t(1u << (ended ? kPassEnded : kInPass));
+    pass_.active = false;
+
+    std::string averages;
+    for (const auto& [key, why] : loss.dropped) {
+        averages += format("%s channel %d tuning %u from index %llu dropped (%s)", averages.empty() ? "" : ",",
+                           std::get<0>(key), unsigned(std::get<1>(key)), (unsigned long long)std::get<2>(key),
+                           why.c_str());
+    }
+    for (const Key& key : loss.kept) {
+        averages += format("%s channel %d tuning %u from index %llu kept", averages.empty() ? "" : ",",
+                           std::get<0>(key), unsigned(std::get<1>(key)), (unsigned long long)std::get<2>(key));
+    }
+    note_(format("%s at edge %llu: frames %d in a channel, %d complete and unread, %d in the FFT, %d at the "
+                 "averaging unit;%s",
+                 core_reset ? "core reset" : "lost clock", (unsigned long long)loss.edge, loss.frames_in_channel,
+                 loss.frames_waiting, loss.frames_in_fft, loss.frames_at_unit,
+                 averages.empty() ? " no model average in flight" : averages.c_str()));
 }
 
 // Regroup the frames of a channel still on their way after an SRAM test,

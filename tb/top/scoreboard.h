@@ -64,6 +64,24 @@ struct FrameFlow {
     bool reset = false;         // rst_core
 };
 
+enum LossState : uint8_t { kInChannel, kWaiting, kInFft, kAtUnit, kInPass, kPassEnded, kOpen };
+
+// what a lost clock or a core reset did to the frames and averages in flight
+struct LossRecord {
+    using Key = std::tuple<int, uint8_t, uint64_t>;
+    uint64_t edge = 0;          // clk_core edge at which fault or rst_core was first seen
+    bool core_reset = false;
+    int frames_in_channel = 0;  // made by the model, not yet complete in the ring
+    int frames_waiting = 0;     // complete in the ring, unread
+    int frames_in_fft = 0;      // being read or inside the FFT
+    int frames_at_unit = 0;     // first bin taken, not yet decided
+    uint8_t unit_open = 0;      // channels with an average open or in its final pass at the averaging unit
+    uint8_t undecided = 0;      // channels with a frame whose decision is not yet known
+    std::array<uint8_t, 8> states{};    // where each channel's frames were, one bit per LossState
+    std::vector<std::pair<Key, std::string>> dropped;
+    std::vector<Key> kept;      // final pass ended before the edge, completion still to come
+};
+
 // an average that the model completed
 struct ExpectedAverage {
     model::Average average;
@@ -130,8 +148,21 @@ public:
     const std::vector<model::SpurRecord>& records() const { return records_; }
 
     // Every model average that completed before the cut must have been seen,
-    // unless a retune dropped one of its frames.
-    int missing(double before, const std::vector<double>& faults, double margin) const;
+    // unless a retune, a lost clock or a core reset dropped it. The planted
+    // time_excuse judges losses as the fifth release did instead: nothing is
+    // dropped by rule, and an average completed up to margin before a fault
+    // is excused.
+    int missing(double before, const std::vector<double>& faults = {}, double margin = 0) const;
+
+    // lost clocks and core resets, in order, and the averages they dropped
+    // that the RTL completed all the same
+    const std::vector<LossRecord>& losses() const { return losses_; }
+    int completed_after_drop() const { return completed_after_drop_; }
+    uint64_t edge() const { return edge_; }
+    uint64_t last_pass_landing(int channel) const { return landings_[channel]; }
+    uint64_t pass_start_edge(int channel) const { return passes_[channel].start_edge; }
+    // writes landed on consecutive edges from the first write of the pass on
+    int pass_first_run(int channel) const { return passes_[channel].first_run; }
 
     // frame flow, once per clk_sample and clk_core edge
     void ring_counts(const uint8_t (&complete)[8], double time);
@@ -142,7 +173,10 @@ public:
     // while it runs are dropped, so the channel's next average starts with
     // the frame from first_index. Model averages of the channel completed
     // from since on that the RTL has not completed are dropped with them.
-    void set_sram_test(bool running) { sram_test_ = running; }
+    void set_sram_test(bool running) {
+        sram_test_ = running;
+        if (running) pass_.active = false;
+    }
     void restart_average(int channel, uint64_t first_index, double since);
     int dropped_by_test() const { return dropped_by_test_; }
     const std::deque<RecentFrame>& recent_frames(int channel) const { return channels_[channel].recent; }
@@ -192,6 +226,10 @@ private:
         int foreign = 0;
         bool consumed = false;
         double start = 0;
+        uint64_t start_edge = 0;
+        uint64_t run_edge = 0;
+        int first_run = 0;
+        bool run_ended = false;
         std::vector<uint8_t> seen;
     };
 
@@ -253,7 +291,19 @@ private:
         bool read = false;      // for the reader, whether it read the frame
     };
 
+    // the averaging unit's newest pass of a frame it summed
+    struct PassFrame {
+        bool active = false;
+        bool final = false;     // the frame completes its average
+        bool landed = false;    // its last max-hold write is in the SRAM
+        int channel = 0;
+        uint64_t end_edge = 0;
+        Key key;
+    };
+
     void process(const Entry& entry);
+    void lose(uint64_t edge);
+    void settle_pass(bool core_reset);
     void flow_reset(bool sample_side);
     void frame_written(int channel, double time);
     FlowFrame* next_written(int channel);
@@ -333,6 +383,15 @@ private:
     int late_joins_ = 0;
     bool sram_test_ = false;
     int dropped_by_test_ = 0;
+
+    // lost clocks and core resets
+    PassFrame pass_;
+    std::vector<LossRecord> losses_;
+    std::map<Key, size_t> kept_;
+    std::array<uint64_t, 8> landings_{};
+    bool in_reset_ = false;
+    bool pass_pending_ = false;
+    int completed_after_drop_ = 0;
 };
 
 // SRAM word address of one bin of a trace

@@ -278,12 +278,14 @@ void short_run(Bench& bench) {
     const int matched1 = bench.scoreboard().matched(1);
     wait_completions(bench, 0, matched0 + 1, 12 * kMs, "channel 0 average after the recovery");
     wait_completions(bench, 1, matched1 + 1, 14 * kMs, "channel 1 average after the recovery");
-    int stale = 0;
-    for (const auto& e : bench.average_events()) {
-        if (e.done && e.time > stop_time && e.time < restart) ++stale;
-    }
-    bench.check(stale == 0 && bench.scoreboard().stale_completions() == 0,
-                "no average touched by the loss completed");
+    const auto& losses = bench.scoreboard().losses();
+    const size_t kept = losses.empty() ? 0 : losses.back().kept.size();
+    const double detected = bench.faults().empty() ? stop_time : bench.faults().back();
+    int late = 0;
+    for (const auto& e : bench.average_events()) late += e.done && e.time > detected && e.time < restart;
+    bench.check(size_t(late) == kept && bench.scoreboard().stale_completions() == 0,
+                "averages completed after the detection: " + std::to_string(late) + ", the loss rule keeps " +
+                    std::to_string(kept));
     int voids = 0;
     for (const auto& e : bench.average_events()) voids += !e.done && e.time > stop_time && e.time < restart;
     bench.check(voids >= 1, "the average in progress at the loss was voided (" + std::to_string(voids) + ")");
@@ -326,6 +328,12 @@ void short_run(Bench& bench) {
 
 // recovery burst group
 void burst_cases(Bench& bench);
+
+// lost clocks swept over the frames of four channels
+void loss_cases(Bench& bench);
+
+// decisions formed a cycle ahead, with a loss and a retune swept around them
+void cancel_cases(Bench& bench);
 
 // SRAM test groups, quick cases and full-march cases
 void sram_cases(Bench& bench, bool faults_only);
@@ -385,6 +393,8 @@ int main(int argc, char** argv) {
         else if (options.mode == "bus") bus_cases(bench);
         else if (options.mode == "search") search_cases(bench);
         else if (options.mode == "burst") burst_cases(bench);
+        else if (options.mode == "cancel") cancel_cases(bench);
+        else if (options.mode == "loss") loss_cases(bench);
         else if (options.mode == "sram") sram_cases(bench, false);
         else if (options.mode == "sram-faults") sram_cases(bench, true);
         else if (options.mode == "sram-full") sram_full_cases(bench);
@@ -397,8 +407,15 @@ int main(int argc, char** argv) {
         bench.run_for(1 * kUs);
         bench.scoreboard().flush(bench.now());
         const double end = bench.now();
-        bench.check(bench.scoreboard().missing(end - 1.5 * kMs, bench.faults(), 1.5 * kMs) == 0,
-                    "every average the model completed more than 1.5 ms before the end reached the tap");
+        const bool time_excuse = planted("time_excuse");
+        bench.check(bench.scoreboard().missing(end - 1.5 * kMs, time_excuse ? bench.faults() : std::vector<double>(),
+                                               1.5 * kMs) == 0,
+                    "every average the model completed more than 1.5 ms before the end reached the tap, except "
+                    "those dropped by retunes and, " +
+                        std::string(time_excuse ? "by time, near " : "by rule, by ") +
+                        std::to_string(bench.scoreboard().losses().size()) + " lost clocks and core resets");
+        bench.check(bench.scoreboard().completed_after_drop() == 0,
+                    "no average that a lost clock or core reset dropped completed");
         bench.check(bench.scoreboard().sample_mismatches() == 0,
                     std::to_string(bench.scoreboard().samples_compared()) +
                         " receiver samples equal to the model receiver");
