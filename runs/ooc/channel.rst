@@ -359,6 +359,7 @@ channel gave 2,419 passed and 186 failed, on the latency and on the fall of
 passed 6 of 6 on the changed channel and receiver, with the cic, fir and
 band records of channel 0 equal between RTL and netlist. Synthesis of the
 whole design for it gave 33,294 LUT4, 9,096 CCU2C and 58,597 TRELLIS_FF.
+The top-level short run passed 148 of 148 with the channel in the design.
 The logs of the run before the change were overwritten, so its critical
 path is not quoted. Whether the cross-channel endpoints have gone is only
 shown by a full run.

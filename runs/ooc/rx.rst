@@ -191,7 +191,9 @@ counted in the Yosys netlist by a script that is not part of the project.
 
 The receive unit testbench passed 82 checks, 0 failed, with the change, and
 the netlist smoke test with the clock edge 15 ps into each bit passed 6 of 6,
-every lane trained to tap 51 with its edge at tap 1. The
+every lane trained to tap 51 with its edge at tap 1. With the clock centred
+(1,250 ps) and the run ended after the tap check, it passed 6 of 6 with every
+lane at tap 0 and its edge at tap 50. The
 change of the step rule was not seen to fail a test, because no existing
 case reverses a lane while MOVE is high. The DIRECTION set-up to MOVE of the
 real DELAYF is not known, and the cell model steps with the DIRECTION that

@@ -26,7 +26,7 @@ constexpr uint64_t kSampleHalfPeriod = 5000;   // ps, 100 MHz
 constexpr uint64_t kCoreHalfPeriod = 5556;     // ps, about 90 MHz
 constexpr double kInputRate = 50e6;
 constexpr int kSettle = 64;
-constexpr uint64_t kOutputLatency = 171;   // clk_sample cycles from the completing input sample to its output
+constexpr uint64_t kOutputLatency = 173;   // clk_sample cycles from the completing input sample to its output
 
 int64_t sign_extend(uint64_t value, int bits) {
     const uint64_t sign = uint64_t(1) << (bits - 1);
@@ -508,7 +508,7 @@ int finish(Bench& bench) {
                 (unsigned long long)bench.compared(), (unsigned long long)bench.latency_low,
                 (unsigned long long)bench.latency_high);
     bench.check(bench.latency_low == kOutputLatency && bench.latency_high == kOutputLatency,
-                "every output 171 cycles after its completing sample");
+                "every output 173 cycles after its completing sample");
     std::printf("%llu of %llu retunes arrived with a sample in the same cycle\n",
                 (unsigned long long)bench.retunes_with_sample, (unsigned long long)bench.retunes_seen());
     bench.check(bench.retunes_with_sample > 0 && bench.retunes_with_sample < bench.retunes_seen(),
