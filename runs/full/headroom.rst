@@ -131,3 +131,21 @@ it arises:
 The control block's read mux is split as well, although none of its
 endpoints is in the list, because its select copies drive 447, 334 and 210
 sinks and the register map grows with every release.
+
+Corrections found while fixing
+------------------------------
+
+Two names in the list are those that Yosys gave to other registers, and the
+list shortens a generated name to its first word:
+
+* Seed 1's ``receiver.delay_direction`` endpoint is the register of the
+  receiver's check of the word's check bits. Its shift loop was mapped to a
+  chain of eight LUTs from ``word[24]``. The real direction register is fed
+  by one compare of two registers. The check is now a flat XOR for each
+  check bit with the four syndrome bits registered between ticks, which
+  changes no latency, and its path from ``word`` is four LUTs. The direction
+  and move were fixed as planned (``runs/ooc/rx.rst``).
+* The two ``take`` endpoints on seed 2 are the record buffer's count for
+  each slot, which feed the take. Their path ran from ``record_ready``
+  through two carry chains. The counts are now precomputed from registers,
+  and the take reads a registered slot test (``runs/ooc/disc.rst``).
