@@ -52,10 +52,12 @@ Each check was seen to fail once on a bad input, as the last column says.
        started a receive cycle late (``TOP_PLANT``, see the verification
        document)
    * - ``top-stops``
-     - the clock-stop cases of the top-level testbench (``tb/top/run.sh
+     - the clock-stop cases of the top-level testbench and a search stop on
+       channel 7 with a retune waiting in its mailbox (``tb/top/run.sh
        stops``)
-     - twelve planted faults, among them the stop placed after the retune's
-       acknowledge (``TOP_PLANT``, see the verification document)
+     - the planted faults of the verification document, among them the stop
+       placed after the retune's acknowledge and the search stop aimed six
+       edges late (``TOP_PLANT``)
    * - ``top-traces``, ``top-bus``, ``top-search``
      - the max-hold, register bus and search groups of the top-level
        testbench (``tb/top/run.sh traces``, ``bus`` and ``search``)
@@ -69,11 +71,25 @@ Each check was seen to fail once on a bad input, as the last column says.
        (``TOP_PLANT``, see the verification document)
    * - ``top-sram``
      - the SRAM test group in quick mode: a clean memory, 124 board faults,
-       refusals, a start that ends a hold, resets and no front-end clock
-       during a test (``tb/top/run.sh sram``)
+       refusals, a start that ends a hold, resets, an Ethernet receive reset
+       and no front-end clock during a test (``tb/top/run.sh sram``)
      - DISCARDED never counting, a start that voids nothing, frames summed
        during a test, averaging-unit registers answered during a test, and
        planted-bug rows 14, 16 and 17 through the ``sram-faults`` subset
+   * - ``top-loss``
+     - the lost-clock group: seven losses aimed at the first frames of four
+       channels at N = 1 and N = 16, each judged by the drop rule of the
+       specification (``tb/top/run.sh loss``)
+     - planted-bug row 23 (a pass that ends an edge late), no average kept
+       by a loss (``TOP_PLANT=loss_keep_none``), and the fifth release's
+       time excuse (``TOP_PLANT=time_excuse``), which passes row 23
+   * - ``top-cancel``
+     - a loss, a retune and a stop aimed at single edges around the FFT
+       reader's start and the discrimination unit's take and release, each
+       offset in a forked copy of the simulation (``tb/top/run.sh cancel``)
+     - the fifth release's reader, planted-bug rows 21 and 22, and a copy of
+       the discrimination unit with the first OR of its release cancel
+       turned into an AND
    * - ``client-bringup``
      - the bring-up client against the top-level testbench through its UDP
        bridge: identity and version, status, PHY discovery, MDIO, the quick
@@ -98,10 +114,12 @@ Each check was seen to fail once on a bad input, as the last column says.
        the I/O logic, a cell type the device lacks and a log with more block
        RAMs used than the device has
    * - ``summary-check``
-     - the run summary on four good seed logs and nine bad sets in
+     - the run summary on four good seed logs and eleven bad sets in
        ``tests/cases/summary``. A seed that the time limit stopped before
        routing ended is judged a failing seed. A log cut off for any other
-       reason cannot be judged and fails the summary.
+       reason cannot be judged and fails the summary. Two more sets,
+       ``headroom_met`` and ``headroom_missed``, pass the summary and must
+       print the headroom goal as met and as missed.
      - a seed stopped at the time limit, a log cut off without a time-out,
        a failing clock on the committed seed,
        hold violations, a missing status file, a missing log, a line the
@@ -129,19 +147,21 @@ Each check was seen to fail once on a bad input, as the last column says.
      - every row, by design
    * - ``bus-planted``
      - ``tb/unit/bus/planted.sh``: the register bus testbench on the
-       unchanged RTL, then 31 faults, each of which must fail the case that
-       the script names for it. They are 29 copies of the bus RTL with one
+       unchanged RTL, then 37 faults, each of which must fail the case that
+       the script names for it. They are 35 copies of the bus RTL with one
        fault each (one copy is judged on two cases) and a master that breaks
-       the handshake.
+       the handshake. Six of the copies plant faults in the control block's
+       registered read mux and its channel decode.
      - every fault, by design. A pattern that no longer matches the RTL or
        a copy that does not build counts as a miss. On commit 9165ac8 it
-       ended with ``31 passed, 0 failed`` in 216 s.
+       caught the 31 faults of that time in 216 s, and on commit c0d6e42
+       all 37 in 412 s and 460 s (two runs).
    * - ``campaign``
      - the quick detection campaign
      - thresholds of 400 and 800, and a broken confidence bound (see the
        model document)
 
-The planted-bug table has eighteen rows. Rows 1 to 4 were drawn with seed
+The planted-bug table has twenty-five rows. Rows 1 to 4 were drawn with seed
 20261221 before the first run: a case label of the CIC output field, the
 float saturation exponent, an SRAM data ball of the pin plan and a digit of
 the receiver's slip search. Rows 5 to 7 were drawn with seed 20261222 among
@@ -208,6 +228,35 @@ passed, 14 failed). It is not in the table.
 The check runs the baselines and the planted copies six at a time
 (``--jobs``). On a clean clone of a220aa1, in CI, it took 638 s, caught
 rows 1 to 4, 6 to 14 and 16 to 18, and listed rows 5 and 15 as equivalent.
+
+Rows 19 to 25 are on the rules of the sixth release. Rows 19 to 22 act on
+the FFT reader's cancel of a start decided ahead, row 23 on the averaging
+unit's pass end, which the lost-clock rule reads, and rows 24 and 25 on the
+discrimination unit's release cancel. Their checks are the ``cancel`` and
+``loss`` groups of the top-level testbench, each in its own build folder.
+What is known of them comes from single runs of those groups, described in
+the verification document (sections Cancel cases and Planted faults):
+
+* Row 21 (every start cancelled) and row 22 (a retune seen before the cycle
+  of use no longer held) fail the cancel group, row 22 at the retune at -3.
+* Row 20 changes only the width of a reset value, which is cut back to one
+  bit, and yosys proved it equal to the design.
+* Row 19 joins the abort and crossing-disable terms of the cancel with an
+  AND and is not caught, because the arbiter's own abort branch and the
+  abort of the ring ports already stop a start in an abort cycle, and the
+  top level disables a crossing only together with a loss. An equivalence
+  check of the reader alone leaves one cell unproven. The ``planted`` check
+  therefore fails, and ``tests/known_misses.txt`` lists it with this reason.
+* Row 23 lengthens the drain by one edge and fails the loss group (62
+  passed, 4 failed).
+* Row 24 turns the first OR of the release cancel into an AND. A copy of
+  the discrimination unit with that fault failed the cancel group on the
+  unit's own assertion at the stop at -1. Row 25 joins the release cancel
+  and the epoch term of the commit by an OR. Neither row has a recorded
+  run through the planted-bug script.
+
+No run of the whole ``planted`` check with rows 19 to 25 is recorded yet,
+so its time in CI with the two extra top-level builds is not known.
 
 .. list-table::
    :header-rows: 1

@@ -457,8 +457,8 @@ to S5 in this document.
        be judged, without a trace.
      - medium
      - The specification derives the longest sweep with its records (3,955
-       cycles after the last tap word, with the record port ready) against
-       one tapped pass. A sweep whose bins a later average overwrote is
+       cycles after the last tap word with the record port ready, 3,957
+       since the window registers of case T4) against one tapped pass. A sweep whose bins a later average overwrote is
        abandoned and counted in ABANDONED, and every top-level run fails on
        a count its case did not declare.
      - Discrimination unit testbench: held-port-short, held-port-overwritten
@@ -502,3 +502,136 @@ to S5 in this document.
        2, with a planted register whose reset is removed) and the netlist
        run of the back end from the GSR state, zeros, ones and random seeds
        1 and 2
+
+Sixth release
+-------------
+
+The sixth release buys back timing headroom on the back end's feedback paths
+and closes the last gaps between the tests and the specification's rules.
+The pins, the clocks, the SRAM layout and the register map stay as they
+were. The cases below were found in its plan, against the requirements,
+before the RTL was written. They are numbered T1 to T5 in this document. The
+closure of the whole image on four seeds is full run 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Channel 3 runs at D = 64 and N = 1. Its frame completes at t0 and its
+       pass runs from about t0 + 45.5 us for 191 us. The front end stops at
+       t0 + 100 us, and the loss is detected by t0 + 101.5 us, in mid-pass.
+       Every sample of the average came before the stop, yet the image voids
+       every average whose pass is running, so a scoreboard that drops only
+       the averages whose samples the loss touched fails a correct image. At
+       full load a pass runs 58% of the time.
+     - medium
+     - The specification states what a loss drops from the state of each
+       ring, the FFT reader and the averaging unit at the detection edge
+       (section Lost clock and recovery). An average in its final pass is
+       voided and one whose pass ended before that edge is kept. The
+       frame-following scoreboard predicts the dropped frames and averages
+       from this rule in every top-level group, and the 1.5 ms time excuse
+       is gone.
+     - Top-level loss group (``tb/top/run.sh loss``, the ``top-loss``
+       check): a loss by RESYNC before the first frames, during the second
+       and the third read of the first frames, in the first pass at N = 16,
+       just after the first pass at N = 1, and by RESYNC one edge after and
+       at the edge on which the first pass ends. The group fails unless
+       the losses reached a ring wait, an FFT read and a pass at N = 1 and
+       N = 16. Planted-bug row 23 (the averaging unit's drain one edge
+       longer) fails it, and ``TOP_PLANT=time_excuse`` shows that the fifth
+       release's judgement passed that fault
+   * - T2
+     - The FFT reader's start is computed a cycle ahead. At edge E a loss is
+       detected, and channel 3's read pointer and frame count are reset and
+       its crossing disabled, but a start loaded at E from older values
+       begins reading the ring at E + 1. A frame of the old epoch then
+       reaches the averaging unit after the void and opens a new average. A
+       retune at E lets a frame of the old tuning through in the same way.
+       About one start in 29,500 meets such an edge, so random runs miss it.
+     - medium
+     - Every decision moved a cycle earlier is cancelled in its cycle of use
+       by the events at the edges in between. The FFT arbiter's start is
+       cancelled by a tuning change of its channel, a fall of the channel's
+       ``ring_ready`` or ``abort``, and a core reset clears it
+       (specification, section FFT). The discrimination unit's release is
+       cancelled by a candidate start, a stop, a change of the fault epoch
+       or a core reset. Its take forms only the record slot test a cycle
+       early, which no event in between can change, and reads the rest in
+       its own cycle (section Discrimination). An SRAM test start cancels
+       neither, because frames keep flowing through the FFT during a test
+       and the discrimination unit sees the start only as void events.
+     - Top-level cancel group (``tb/top/run.sh cancel``, the ``top-cancel``
+       check): a loss and a retune at the reader start, a loss and a retune
+       at the take, and a loss and a stop at the release, each from -3 to +3.
+       Discrimination unit case ``take-cancel``. Planted-bug rows 21 and 22
+       fail the group, row 20 is equivalent, and row 19 (the abort and
+       crossing-disable terms joined by an AND) is not caught and is listed
+       as a known miss. Rows 24 and 25 act on the release cancel and have the
+       group as their check, with no result recorded yet. A crossing disable
+       without a loss, an SRAM test start and a core reset are not swept
+   * - T3
+     - 110 MHz needs 0.909 ns of slack on ``clk_sample`` and 99 MHz needs
+       1.010 ns on ``clk_core``. The worst ``clk_sample`` seed of the fifth
+       release (seed 2, 106.56 MHz, 0.616 ns) is not the seed whose path the
+       plan names, and the plan lists only the endpoints within 1 ns on
+       seed 2, so a first attempt would aim partly at the wrong paths.
+     - medium
+     - Every endpoint below 1.01 ns on ``clk_core`` and below 0.91 ns on
+       ``clk_sample`` on all four seeds of the fifth release's release run
+       was listed with its unit, logic levels, routing share and cause
+       before any RTL change. The fixes were chosen from the five causes of
+       that list. The full-run summary reports the headroom goal of 99 MHz
+       on ``clk_core`` and 110 MHz on ``clk_sample`` on every seed, without
+       letting it decide the run.
+     - The endpoint list ``runs/full/headroom.rst``, made with
+       ``flow/endpoints.py`` from the routed netlists and reports of the
+       release run of 6b7f4f5. The summary cases ``headroom_met`` and
+       ``headroom_missed`` of the ``summary-check`` check. Full run 15
+   * - T4
+     - The regions overlap in columns 56 to 93, the DSP rows run the full
+       width of the die, and the placer already moves the window multiplier
+       54 columns. With its registers inside the MULT18X18D, the multiplier
+       could share a block with a channel multiplier, and nextpnr would time
+       one of them against the other's clock, hiding up to 1.11 ns. The
+       crossing check measures only listed crossings, so it would pass.
+     - low
+     - The window's multipliers have an input and an output register in the
+       fabric and none inside the MULT18X18D. Only the channel multipliers,
+       all on ``clk_sample``, use the DSP registers. The two stages lengthen
+       the window pipeline to 15 stages, so an average is released at most
+       245 cycles after its last tap word and its last record is taken at
+       most 3,957 cycles after it (specification, section Discrimination).
+     - Out-of-context record of the discrimination unit, section Window
+       multiplier registers and the take: a script on the synthesized unit,
+       which is not kept in the repository, found all eight MULT18X18D
+       without a register parameter and fed and read only by fabric
+       flip-flops. No check in the repository enforces the rule, and the
+       crossing check would not see a breach of it. Full run 15 gives the
+       routed timing of the window on every seed
+   * - T5
+     - The eye search reverses and steps in one decision. With only the
+       direction registered, the DELAYF takes the first step after a
+       reversal the old way. The counted and the real tap then differ by two
+       after every reversal, so the trained centre is wrong.
+     - low
+     - A step and its direction are decided together in one ``clk_sample``
+       cycle. DIRECTION takes the decided value at that edge, and MOVE rises
+       at the next edge for one cycle. A step that would turn the line round
+       while MOVE is still high waits for the next slot (specification,
+       section Receiver).
+     - Delay tap testbench ``tb_rx_taps``, the last part of
+       ``tb/unit/rx/run.sh``: two trainings with at least two reversals of
+       every lane, each lane's count compared with a DELAYF model and the
+       cell model at every rest. A receiver whose DIRECTION follows MOVE by
+       one pulse fails it. The smoke test's tap check compares each LANE
+       register with its DELAYF model (``tb/netlist/smoke.sh --until-taps
+       --edge 15`` on commit b25b993). With the centred clock the check has
+       so far run only on the RTL of that faulty receiver, and a release
+       runs the smoke test at both clock positions

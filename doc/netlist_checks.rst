@@ -150,8 +150,11 @@ expectation is exact.
 Every expected tap lies within one tap of the middle of a bit. The script
 derives both ranges from ``--edge`` by the rule above, prints them and hands
 them to the testbench, which fails a lane whose tap (bits 6:0 of LANE0 to
-LANE3 and FRAME) or edge (bits 14:8) is outside them or unknown. It refuses
-an edge whose two possible taps are not adjacent (1,225 ps gives 99 or 0).
+LANE3 and FRAME) or edge (bits 14:8) is outside them or unknown. It also
+fails a lane whose tap differs from the tap of its DELAYF model, read by the
+cell's hierarchical name, which is the same in both runs because both are
+flattened. The script refuses an edge whose two possible taps are not
+adjacent (1,225 ps gives 99 or 0).
 The testbench also allows 2 us of simulated time per expected edge tap for
 the lock, on top of 60 us.
 
@@ -202,10 +205,13 @@ checks:
 
 The retune is written before the receiver locks. The channel takes no
 sample until ``sample_locked`` is high, so its first sample is the first
-locked one either way. The interface description gives no value for VERSION
-and the receiver's alignment words depend on the lane timing, so the script
-compares them, with every other reply byte, between the RTL and the netlist
-run.
+locked one either way. The testbench requires only that VERSION has no
+unknown bit, although the interface description gives its value for each
+image (0x00060000 for this one). The receiver's alignment words depend on
+the lane timing. The script compares both, with every other reply byte,
+between the RTL and the netlist run, so a wrong VERSION in the RTL passes
+the smoke test. The top-level groups and the bring-up client check the
+value itself.
 
 Sample path records
 ~~~~~~~~~~~~~~~~~~~

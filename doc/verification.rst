@@ -78,9 +78,9 @@ You can run every script from anywhere in the checkout. Build products go to
        the scheduler included, as the ``units`` check)
      - 1 to 3 min each
    * - ``tb/unit/bus/planted.sh [name ...]``
-     - the register bus testbench on 31 planted faults, every one of which
+     - the register bus testbench on 37 planted faults, every one of which
        must fail its named case (the ``bus-planted`` check)
-     - 216 s on commit 9165ac8
+     - 412 s and 460 s on commit c0d6e42, on two cores of a loaded machine
    * - ``tb/top/plants.sh [name ...]``
      - the short run on 33 planted faults, one at a time, every one of which
        must fail (``PLANT_LENGTH=long`` runs the two faults that only the
@@ -434,8 +434,9 @@ once at the start and takes about 80 s of wall time each time.
      - a read of ID on the register bus in the first ``clk_core`` cycle after
        ``rst_core``, the bridge access, and an OPEN with its preamble at the
        first ``rgmii_rxc`` edge after the receive reset
-     - core, sample and PHY resets, the read of ID answered two edges after
-       the release, the OPEN answered with a new session, a request of the
+     - core, sample and PHY resets, the read of ID answered five edges after
+       the release (one more than before the registered read mux), the OPEN
+       answered with a new session, a request of the
        old session dropped, STATUS, EPOCH, FAULTS, COUNTS and channel 0's
        STATE cleared, the channels retuned by hand
    * - ``board_reset_n`` low for 2 us
@@ -910,7 +911,9 @@ The top level never holds the record port, because the spur list refuses
 whole averages before it is full, so a nonzero ABANDONED is read over the
 host in no test. With the default settings the sweep's last step (bin
 3,771) lies below bin 4,095, so the sweep ends with its own writes and the
-243-cycle bound of the longest settings is far from reached. A copy of the
+245-cycle bound of the longest settings is far from reached. The group
+still checks the fifth release's bound of 243 cycles, which is the tighter
+of the two. A copy of the
 RTL whose sweep pauses in every other cycle still released each average 12
 cycles after its last tap word and passed the group. The burst group is not
 part of ``tb/top/coverage.sh``.
@@ -1233,8 +1236,10 @@ The group leaves these out:
   a core reset are not swept, nor is a retune at the release, because a
   retune of a searching channel needs a stop first, and the stop alone
   already cancels the release.
-* The draw script names no check for the discrimination unit's files, so
-  no planted-bug row acts on its take or release.
+* No planted-bug row acts on the discrimination unit's take. Rows 24 and
+  25 act on its release cancel and have this group as their check. Row 24
+  is the copy with the first OR turned into an AND described above, and no
+  run of either row through the planted-bug script is recorded yet.
 * The copies end without writing line coverage, so the group is not part
   of the merged coverage.
 
@@ -1309,7 +1314,8 @@ testbench, where both units are side by side.
 the bus testbench on each. Every fault must fail the case that the script
 names for it, and the testbench must pass on the unchanged RTL first. It
 runs in CI as the ``bus-planted`` check, and on commit 9165ac8 it caught
-all 31 faults (``31 passed, 0 failed``, 216 s).
+all 31 faults of that time (``31 passed, 0 failed``, 216 s). The six read
+mux faults below bring it to 37.
 
 Five cases of ``tb/unit/bus`` cover the channel registers, which the
 control block reads through nine registered parts. Through the engine they

@@ -130,9 +130,11 @@ lag the decoder's select by one cycle.
 The copy has no reset and is enabled by the unit's idle state. Synthesis
 merges registers with the same input, enable and reset, and the merged
 register would drive the header read logic from the stage again. The
-control block keeps its copy of the channel bits (``channel_address``) in
-the same way. With both copies the stage's address bits drive at most 34
-sinks instead of 409 (commit fde3ab7).
+control block keeps its copies of the channel bits in the same way, one in
+each of the nine registered parts of its read mux (``g_part[p].channel``).
+With the averaging unit's copy and the control block's single copy of the
+fourth release, the stage's address bits drove at most 34 sinks instead of
+409 (commit fde3ab7).
 
 .. list-table:: Register behaviour that the interface description leaves open
    :header-rows: 1

@@ -154,19 +154,22 @@ Latency and throughput
    * - Step
      - ``clk_sample`` cycles
    * - completing input sample to ``out_valid``
-     - 171, at every decimation
+     - 173, at every decimation
    * - ``retune_valid`` to ``settling`` high
      - 2
 
 The combs take 14 cycles for each CIC output pair, and the pair leaves the
-CIC 17 cycles after it was captured. The FIR is busy for 48 cycles per output
-(24 products for I and 24 for Q) and its Q word appears 55 cycles after the
+CIC 17 cycles after it was captured. Each filter registers the word and the
+start that the stage before it delivers, so a run starts one cycle after
+its last input word arrives. The FIR is busy for 48 cycles per output (24
+products for I and 24 for Q) and its Q word appears 55 cycles after the
 start. The half-band is busy for 70 cycles (34 odd-offset taps and the centre,
 for I and Q) and finishes after 77. At D = 64 a CIC output pair arrives every
 32 cycles, an FIR run starts every 64 and a half-band run every 128, so no
 engine is asked to start while busy. A simulation assertion in each filter
 checks this. The output limiter takes one cycle more than in the third
-release, because its result is now registered (see below).
+release, because its result is registered (see below), and the registered
+filter starts of the sixth release take one cycle each.
 
 Implementation notes
 --------------------
@@ -212,6 +215,21 @@ the read-write collision compare that Yosys places beside it directly from
 a register. The coefficient table is addressed with the same registered tap,
 so the coefficient and the history word still arrive in the same cycle, and
 the filter timing above is unchanged.
+
+Each filter takes the previous stage's word, valid flag and Q flag into
+registers beside itself and decodes its start into a register of its own.
+The previous stage's valid then reaches three registers through at most
+two LUTs, and the enables of the run (62 in the FIR, 66 in the half-band)
+come from the local start register. The history is written from the
+registered word. The position cannot move between the arrival and the
+write, because a Q word never follows another Q word. The previous stage
+holds its tag until its next run, so the tag is still that of the run when
+the filter takes it a cycle later. The channel's output registers take
+their enable from a register that is loaded a cycle ahead from the
+limiter's input, so ``out_index`` and its neighbours do not wait for the
+discard compare. ``cic_valid`` and ``fir_valid`` are marked ``keep``,
+because the netlist smoke test follows them and synthesis would otherwise
+drop their names.
 
 Each filter multiplies a 32-bit word as a signed top part (bits 31 to 17) and
 an unsigned bottom part (bits 16 to 0) on two multipliers and keeps two exact
@@ -261,13 +279,13 @@ Measured out of context with Yosys 0.69 (yosys-slang, ``synth_ecp5
      - MULT18X18D
      - Fmax, seed 1 and 2
    * - ``ssa_channel``
-     - 1,293
+     - 1,295
      - 643
      - 24
-     - 3,431
+     - 3,502
      - 4
      - 8
-     - 168.7 and 175.1 MHz
+     - 160.67 and 150.20 MHz
    * - ``ssa_retune_mailbox``
      - 5
      -
@@ -277,7 +295,9 @@ Measured out of context with Yosys 0.69 (yosys-slang, ``synth_ecp5
      -
      - not placed
 
-nextpnr counts 2,869 TRELLIS_COMB for the channel. Every multiplier is an
+These are the figures of ``flow/ooc.sh channel`` with the registered filter
+starts. nextpnr counts 2,871 TRELLIS_COMB for the channel. The distributed
+RAM count is from the run before that change. Every multiplier is an
 ``ssa_mult18``, a MULT18X18D with both input registers and the output
 register inside the DSP block, so no multiplier lies between two fabric
 registers. The product follows the operands by two clocks, as the fabric
@@ -306,9 +326,21 @@ worst paths before and after are:
        logic in 34 levels), 1.81 ns slack
 
 The half-band's collision register beside the history block RAM went from
-1.77 and 1.68 ns of slack to 4.61 and 4.17 ns. Nothing in the channel is now
-within 1 ns of failing at 133 MHz on either seed, against 1 and 15 endpoints
-before.
+1.77 and 1.68 ns of slack to 4.61 and 4.17 ns. After that change nothing in
+the channel was within 1 ns of failing at 133 MHz on either seed, against 1
+and 15 endpoints before.
+
+The registered filter starts are aimed at the endpoints of the fifth
+release's full run that were within 0.91 ns on seeds 2 and 3, where the
+start decoded from the previous stage's valid crossed the channel and drove
+the run's enables. Out of context the channel met 133 MHz before that
+change as well, because the route across a channel becomes long only with
+eight channels packed near the receivers. Its limits out of context are now the gain
+stage's rounding and clip (6.22 ns on seed 1) and the half-band's read
+address, from the product count through the tap and the subtraction from
+the newest position (6.66 ns on seed 2, 0.86 ns of slack at 133 MHz).
+Whether the cross-channel endpoints are gone in the full device is shown
+only by a full run.
 
 Verification
 ------------
@@ -338,9 +370,10 @@ D = 64 until a retune has landed on each of the 128 cycles of the output
 period, counted from the old tuning's last output. It checks that no
 old-tuning output appears after ``settling`` rises or carries the new tuning
 number. Every retune of the bench checks that the first output kept is
-output 64, that ``settling`` falls exactly 171 cycles after sample
-64 x D - 1, and a latency of exactly 171 cycles. The whole bench gives 2,605
-passed checks.
+output 64, that ``settling`` falls exactly 173 cycles after sample
+64 x D - 1, and a latency of exactly 173 cycles. With the registered filter
+starts the bench passed 2,567 checks, and on the channel before that change
+it failed 186 of 2,605 on the latency and the fall of ``settling``.
 
 Known limits
 ------------

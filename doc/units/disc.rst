@@ -432,7 +432,11 @@ writer with bin 1 written 0 to 8 cycles late, before, in or after the cycle
 in which the sweep stands at it, and the average must match the model.
 
 On commit 9165ac8 the testbench passed 39 of 39 checks, with 1,725
-detections and 1,341 records compared and 71 averages judged.
+detections and 1,341 records compared and 71 averages judged. The later
+cases, with the record port held over several averages, a retune, stop,
+epoch change and core reset around a take from the registered slot test,
+and the saturation of ABANDONED, are described in the verification
+document (sections Abandoned averages and Unit cases of the sixth release).
 
 The stop cases take ``channel_active`` low and leave ``stop_request`` low.
 The stop edge through ``stop_request`` is run in the scheduler testbench,

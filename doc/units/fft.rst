@@ -18,8 +18,8 @@ The engine is built from these modules in ``rtl/fft``:
    * - Module
      - Function
    * - ``ssa_fft_reader``
-     - round-robin arbiter, tuning check, ring reads and releases, pipeline
-       enable
+     - round-robin arbiter, tuning check, start decided a cycle ahead and its
+       cancel, ring reads and releases, pipeline enable
    * - ``ssa_fft_ring_port``
      - boundary registers of one ring's read port, eight instances
    * - ``ssa_fft_window``
@@ -115,17 +115,75 @@ Normal operation
 Arbitration and reading
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The arbiter looks for the first channel with ``ring_ready`` after the channel
-it served last. It compares that channel's ``ring_tag.tuning`` with its
-``current_tuning`` one cycle later. A frame of another tuning is released at
-once without a read. A frame of the current tuning is read from sample 0 to
-4,095, one sample per cycle unless the output holds the pipeline, and is
-released in the cycle after its last read strobe. The epoch is taken with the
-tag when sample 0 is read.
+The arbiter works from registered copies of its inputs. At every edge it
+copies ``ring_ready`` and ``current_tuning`` of all eight channels and the
+result of each channel's tuning compare (``ring_tag.tuning`` against
+``current_tuning``), and it registers the first channel with a ready copy
+after the channel it served last. The timing is that of the specification
+(section FFT):
 
-After every release the arbiter waits before it looks at ``ring_ready``
-again, so ``ring_ready`` and ``ring_tag`` of the released channel must show
-the release no later than four cycles after the ``ring_release`` pulse.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Arbiter state after it
+     - What happens
+   * - P
+     - CHECK
+     - the registered candidate becomes the picked channel
+   * - P + 1
+     - PICKED
+     - the picked channel's compare and ready copies are loaded, and its
+       tag is registered
+   * - P + 2
+     - IDLE after a skip, PICKED with a start
+     - a frame of another tuning is released unread, its pulse on
+       ``ring_release`` in the cycle after P + 3. A frame of the current
+       tuning gets a start, decided here and used later.
+   * - U, the end of the cycle of use
+     - READING
+     - the start steps the pipeline. The first read strobe is on
+       ``ring_read_enable`` in the cycle after U + 1.
+
+The cycle of use is the first cycle after P + 2 in which the pipeline can
+step, which is the cycle after P + 2 unless the output holds the pipeline or
+a filler slot has not ended. Without a wait the first strobe comes after
+P + 4, a cycle later than a start decided in its cycle of use would give. A
+frame of the current tuning is then read from sample 0 to 4,095, one sample
+per cycle unless the output holds the pipeline, and is released in the cycle
+after its last read strobe. The epoch is taken with the tag in the cycle of
+use.
+
+The start is cancelled when one of these events came at an edge from P to
+U - 1:
+
+* the picked channel's ``current_tuning`` changed (a retune, or a restart of
+  its candidate after a lost clock),
+* the picked channel's ``ring_ready`` fell, which only a disabled crossing
+  does while its frame is unread,
+* ``abort`` is asserted in the cycle of use. An earlier ``abort`` has
+  already returned the arbiter to idle.
+
+A tuning change is noted from the edge at which it shows and held while the
+arbiter is busy, and the ready bit and ``abort`` are taken as they are in
+each cycle, so the arbiter can drop a start while it waits for its cycle of
+use. A cancelled start reads nothing and releases nothing. A frame whose
+tuning changed is skipped at its next compare. A tuning change at U or later
+does not stop a frame that has started. The frame's first sample is
+therefore read only when its ring is ready, the channel's tuning was
+current in every cycle from the one before P to the cycle of use and
+``abort`` was low in the cycle of use.
+
+After every release, skip and cancel the arbiter waits 9 cycles before it
+takes a candidate again. The wait covers the two copy registers, so
+``ring_ready`` and ``ring_tag`` of the released channel must still show the
+release no later than four cycles after the ``ring_release`` pulse. A
+channel whose ready copy has fallen by P + 1 is passed over with the same
+wait.
+
+In simulation the reader checks every start in its cycle of use: the
+channel's ``ring_ready`` is high, its ``current_tuning`` is the one of the
+cycle before, the registered tag carries that tuning and ``abort`` is low.
 
 Ring ports
 ~~~~~~~~~~
@@ -139,9 +197,9 @@ also keeps synthesis from merging the eight copies. The data register holds
 zero unless a read of its channel is due, so the engine merges the eight
 ports with an OR instead of a multiplexer. The ring sees the same protocol
 as without the registers: data two cycles after the strobe and the release
-in the cycle after the last strobe. A read decision reaches the ring two
-cycles after it is made and its sample reaches the window five cycles after
-it is made.
+in the cycle after the last strobe. A read reaches the ring two cycles after
+the cycle in which the reader steps for it, and its sample reaches the
+window five cycles after that cycle.
 
 The region script must leave every cell whose name begins with
 ``u_fft.ring_boundary`` free of both regions. The port's registers carry a
@@ -155,12 +213,15 @@ Pipeline
 ~~~~~~~~
 
 Every pipeline register, block RAM and delay line advances on one enable,
-which follows the arbiter's read decision by five cycles. The pipeline moves
-in slots of 4,096 samples. A slot holds either a frame or filler, and once a
-slot has started it runs to its end, so that every butterfly block stays
-inside one slot. Filler is sent only to push the last frame out when no
-channel has a frame. A frame that becomes ready during a filler slot waits
-for its end, at most 4,096 cycles.
+which follows the reader's step by five cycles. The pipeline moves in slots
+of 4,096 samples. A slot holds either a frame or filler, and once a slot has
+started it runs to its end, so that every butterfly block stays inside one
+slot. Filler is sent to push the last frame out when no channel has a frame.
+A start steps the pipeline in its cycle of use whether it is cancelled or
+not, so that the cancel reaches only the read strobes, the slot's frame flag
+and the arbiter's state. The slot that a cancelled start opens runs on as
+filler. A frame that becomes ready during a filler slot waits for its end,
+at most 4,096 cycles.
 
 The window uses only the lower half of ``window.hex`` and a constant for
 W[2048], because W[n] equals W[4096 - n]. Each radix-2 stage adds one bit:
@@ -253,11 +314,14 @@ then, not even a first bin. From the next cycle on, ``bin_valid`` stays low
 until a frame read after the abort is complete in the buffer, and ``busy``
 is low unless a ring offers a frame. A ``ring_release`` that would fall in
 the abort cycle is suppressed. Because ``abort`` gates ``bin_valid`` and
-``ring_release`` directly, it must come from a register.
+``ring_release`` directly, it must come from a register. An ``abort`` in the
+cycle of use cancels a start that was decided ahead, and one in any earlier
+cycle returns the arbiter to idle with its 9-cycle wait. The ring ports also
+drop a strobe and a release in the abort cycle.
 
-``rst`` clears the same state. While ``rst`` is asserted, no read strobe,
-release or bin is offered. A frame that is ready in the first cycle after
-``rst`` is served normally.
+``rst`` clears the same state, the start decided ahead included. While
+``rst`` is asserted, no read strobe, release or bin is offered. A frame that
+is ready in the first cycle after ``rst`` is served normally.
 
 Latency and throughput
 ----------------------
@@ -294,10 +358,10 @@ run record is in the FFT engine's out-of-context runs):
      - Used
      - Requirements' estimate
    * - LUT4, and CCU2C carry cells counted as two LUT4 each
-     - 4,695 + 2 x 1,667
+     - 4,739 + 2 x 1,667
      - 5,500
    * - TRELLIS_FF
-     - 7,319
+     - 7,499
      -
    * - Distributed RAM (TRELLIS_DPR16X4)
      - 75
@@ -315,10 +379,18 @@ multipliers are 30 in the rotators, 6 for the power and 2 for the window.
 Most of the logic is in the adders and multiplexers of the twelve
 butterflies (about 3,300 LUT4) and of the five rotators (about 3,100 LUT4),
 followed by the arbiter's tag multiplexer. The eight ring ports add 416
-flip-flops.
-The engine meets 120 MHz out of context on both seeds tried (143.0 and
-143.9 MHz), with the pipeline enable's global buffer replaced by a wire,
-because nextpnr cannot route that buffer out of context.
+flip-flops. The start decided ahead added 44 LUT4 and 180 flip-flops,
+mostly the copies of the tuning numbers and the registered tag.
+
+``flow/ooc.sh fft`` routes the engine at 150.88 and 145.96 MHz on seeds 1
+and 2, against 120 MHz. It puts a plain AND in place of the pipeline
+enable's global buffer, because nextpnr cannot route that buffer out of
+context. The worst path of seed 1 runs from a copy of a tuning number
+through the compare, the one-hot select and the cancel into the arbiter's
+state, and that of seed 2 is in the -j butterfly of stage pair 5. In the
+full device the same cone starts at the control block's ``current_tuning``
+and at each ring's ``ring_ready``, which an out-of-context run does not
+time.
 
 Verification
 ------------
@@ -339,7 +411,9 @@ aborts while frames are read, buffered and sent, on the last read strobe and
 in a release cycle, a reset in traffic and the sustained rate. Every release
 must come in a later cycle than the last read strobe of its frame. It checks
 that no intermediate value leaves 18 + t bits and that the table symmetries
-the RTL relies on hold.
+the RTL relies on hold. The reader's start assertions are built in. At the
+top level the cancel group sweeps a loss and a retune over the cycles around
+a start (verification document, section Cancel cases).
 
 The Icarus testbench runs one frame with unknown values on every ring port
 that has no read due and checks that no control output is ever unknown
@@ -347,6 +421,7 @@ after reset.
 
 ``tb/unit/fft/mutants.py`` plants 37 faults in copies of the RTL, the
 testbenches and the tables and checks that each one fails its named check.
+An assertion that stops the testbench counts as a failure of that check.
 It takes about half an hour and is not run by CI. Set ``FFT_BUILD`` to move
 its build directory and that of ``run.sh`` away from ``build/fft``.
 
@@ -354,12 +429,16 @@ Known limits
 ------------
 
 * A frame that becomes ready while a filler slot runs waits for the slot's
-  end, up to 4,096 cycles.
+  end, up to 4,096 cycles. A cancelled start leaves such a slot as well.
 * The testbench's ring model drops ``ring_ready`` one cycle after a release.
   The four-cycle allowance is not tested against the ring unit itself.
 * Timing is known only out of context, where the ring ports have no placed
   ends and the pipeline enable runs on fabric routing instead of its global
   buffer.
+* At the top level the cancel by a fall of ``ring_ready`` is not separated
+  from the abort, because a crossing is disabled only together with a loss.
+  Planted-bug row 19, which joins the two terms by an AND, is not caught
+  there.
 * Read-only tables that use part of a hex file are inferred from the full
   4,096-entry arrays. yosys trims them only to 2,048 words, so the twiddle
   lookups of stage pairs 0 and 1 take 2 EBR each where a quarter table would

@@ -158,6 +158,15 @@ Training runs after every release of the sample reset.
    the slip search takes up the extra bit. Steps 2 and 3 then run again.
 6. Tracking starts, with the word checks and lock rules below.
 
+Each lane's DELAYF moves by at most one tap per word slot. In the cycle
+between ticks the receiver decides a lane's step and its direction together
+from the lane's target and tap count. DIRECTION takes the decided value at
+that edge, and MOVE rises at the next edge for one cycle, so DIRECTION never
+changes while MOVE is high. A step that would turn the line round while MOVE
+is still high is not taken, and it is decided again in the next slot. Every
+step therefore goes the way it was decided, the first step after a reversal
+included, and the tap count in the lane's register follows the real tap.
+
 The values 50 and 25 assume 25 ps per tap and a 2.5 ns bit (parameter
 ``HALF_UI_TAPS``). After any change of a delay or a slip the receiver waits
 6 slots before it judges a word, which covers the path from a MOVE pulse
@@ -166,8 +175,11 @@ sampling point earlier in the bit, the scan always finds the leading edge of
 the eye, and the centring relies on the eye being close to one bit wide.
 
 In tracking, a word is good when its CRC-4 matches and its tag is the tag of
-the previous word plus one. The first word of a tracking period has no
-previous tag and counts as bad. Lock is declared on the 64th consecutive
+the previous word plus one. The check is formed as a flat XOR of the word
+bits for each of the four syndrome bits, registered in the cycle between
+ticks because the word holds for two cycles, and compared with zero at the
+tick. The first word of a tracking period has no previous tag and counts
+as bad. Lock is declared on the 64th consecutive
 good word, which is already presented with ``sample_locked`` high. Lock is
 lost on the word that makes 4 bad words among the last 64, which is presented
 with ``sample_locked`` low. If lock is lost, or tracking has not locked within
@@ -474,6 +486,16 @@ the out-of-context run record for this unit.
      - 120 MHz
      - 176.1 MHz
 
+With the flat word check and the step rule above, ``flow/ooc.sh rx`` gives
+1,502 LUT4, 213 CCU2C and 1,177 TRELLIS_FF for ``ssa_rx`` (yosys ``stat``)
+and routes ``clk_sample`` at 155.59 and 157.36 MHz and ``clk_core`` at
+174.55 and 191.90 MHz on seeds 1 and 2. The worst ``clk_sample`` path is
+then in the training state machine, six LUTs from a state register into a
+clock enable of the tap and target registers. The deepest path from
+``word`` is four LUTs, against the chain of eight that the CRC's shift loop
+gave. The fifth release's endpoint list showed that chain on seed 1 under
+the generated name ``receiver.delay_direction``.
+
 ``ssa_lvds_rx`` uses one ECLKSYNCB, one CLKDIVF and five IOLOGIC sites. It
 was placed and routed on the committed LVDS pins in a test top level, where
 the DELAYF and IDDRX2F of every lane packed into the I/O logic of its pad.
@@ -565,6 +587,13 @@ through DPI for every tracked slot.
    * - access with no answer
      - error after 257 cycles
 
+The last part of ``run.sh`` is the delay tap testbench ``tb_rx_taps``. It
+trains the receiver twice, with the clock near the middle of each bit and
+15 ps into it, against a DELAYF model that steps on each MOVE pulse in the
+direction sampled with it, and compares every lane's tap count with that
+model and with the cell model whenever the lane rests. Its cases and results
+are in the verification document (section Unit cases of the sixth release).
+
 Known limits
 ------------
 
@@ -578,3 +607,6 @@ Known limits
   register port and capture account for about 240 LUT4 of it.
 * The models have no setup, hold or insertion delays, so the testbench
   checks the logic of alignment, not the timing budget of the pads.
+* The DIRECTION set-up to MOVE of the real DELAYF is not known. The cell
+  model and the delay tap testbench's DELAYF model step with the DIRECTION
+  that they see at the rise of MOVE.

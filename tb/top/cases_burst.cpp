@@ -17,10 +17,10 @@ constexpr uint32_t kAbandonedAddress = kSchedulerBase + 0x11;
 constexpr uint32_t kBurstGain = 8;
 
 // A tapped pass takes 4,096 x 67 / 16 cycles, and the specification bounds
-// the release of an average by 243 cycles after its last tap word.
+// the release of an average by 245 cycles after its last tap word.
 constexpr uint64_t kTappedPass = 17152;
 constexpr uint64_t kSlotPeriod = 67;
-constexpr uint64_t kReleaseBound = 243;
+constexpr uint64_t kReleaseBound = 245;
 
 template <typename Wide>
 uint64_t tag_bits(const Wide& w, int low, int width) {
