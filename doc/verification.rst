@@ -1342,7 +1342,7 @@ each other with a single idle cycle, as the bench's master places them.
 Unit cases of the sixth release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three unit cases cover rules of the sixth release and a count that had no
+The cases below cover rules of the sixth release and a count that had no
 test. The discrimination cases run in the ``units`` check with the rest of
 ``tb/unit/disc``, and you can run them alone with
 ``tb/unit/disc/run.sh --only take-cancel,abandoned-saturates``. The delay
@@ -1392,9 +1392,10 @@ The count register of ABANDONED is loaded through Verilator's access to
 the unit's signals, because no input sets it. The count from zero to the
 load is covered by the first four averages and by the full case.
 
-Each case was seen to fail on a changed copy of the RTL. The discrimination
-faults were also built with ``-DSYNTHESIS``, which leaves out the unit's own
-simulation checks, so that the case and not an assertion reports them.
+Each case was seen to fail on a changed copy of the RTL. The stop, epoch
+and retune faults also stop the run through the discrimination unit's own
+simulation checks, so they were built again with ``-DSYNTHESIS``, which
+leaves those checks out, and their counts below are from those builds.
 
 .. list-table::
    :header-rows: 1
@@ -1451,8 +1452,11 @@ bit and centred, so the comparison runs at both clock positions.
        reversals at each clock position. The bench adds about 15 s of
        build and 2 s of run time.
    * - ``tb/netlist/smoke.sh --until-taps --edge 15`` on commit b25b993
-     - 6 passed, 0 failed in 1,041 s with synthesis, the netlist run 98
-       passed, every lane at tap 51 in its register and its DELAYF
+     - 6 passed, 0 failed in 1,041 s with synthesis, both runs 98 passed,
+       every lane at tap 51 in its register and in its DELAYF
+   * - ``tb/netlist/smoke.sh --until-taps --edge 1250`` on commit b25b993
+     - 6 passed, 0 failed in 1,570 s, both runs 98 passed, every lane at
+       edge 50 and tap 0 in its register and in its DELAYF
 
 The delay tap bench passed on the receiver before the change of commit
 b25b993 as well. That receiver loaded DIRECTION in the cycle before MOVE

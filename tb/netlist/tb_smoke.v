@@ -92,6 +92,18 @@ module tb_smoke;
     reg [31:0] lane_word;
     reg [8*48-1:0] lane_check;
 
+    // Tap of each lane's DELAYF model. Synthesis and the RTL elaboration
+    // both flatten the design, so the cell has the same name in both runs.
+    function integer delay_tap(input integer lane_number);
+        case (lane_number)
+            0: delay_tap = dut.\u_lvds_rx.gen_lane[0].delay .taps;
+            1: delay_tap = dut.\u_lvds_rx.gen_lane[1].delay .taps;
+            2: delay_tap = dut.\u_lvds_rx.gen_lane[2].delay .taps;
+            3: delay_tap = dut.\u_lvds_rx.gen_lane[3].delay .taps;
+            default: delay_tap = dut.\u_lvds_rx.gen_lane[4].delay .taps;
+        endcase
+    endfunction
+
     // Wait for a condition until an absolute time in ns
     task wait_until(input [8*48-1:0] name, input integer limit_ns, input integer kind);
         begin
@@ -222,12 +234,14 @@ module tb_smoke;
             lane_word = host.get32(82 + 4 * lane);
             if (lane < 4) $sformat(lane_check, "LANE%0d", lane);
             else lane_check = "FRAME";
-            $display("%t smoke: %0s %h, tap %0d, edge %0d", $realtime, lane_check, lane_word,
-                     lane_word[6:0], lane_word[14:8]);
+            $display("%t smoke: %0s %h, tap %0d, edge %0d, DELAYF tap %0d", $realtime, lane_check, lane_word,
+                     lane_word[6:0], lane_word[14:8], delay_tap(lane));
             host.check({lane_check, " tap in the expected range"},
                        ^lane_word[14:0] !== 1'bx && lane_word[6:0] >= tap_low && lane_word[6:0] <= tap_high);
             host.check({lane_check, " edge in the expected range"},
                        ^lane_word[14:0] !== 1'bx && lane_word[14:8] >= edge_low && lane_word[14:8] <= edge_high);
+            host.check({lane_check, " tap equal to its DELAYF tap"},
+                       ^lane_word[6:0] !== 1'bx && lane_word[6:0] == delay_tap(lane));
         end
 
         // channel 0 state and current tuning

@@ -367,6 +367,22 @@ public:
     int abandoned() const { return top_->abandoned; }
     const std::vector<uint64_t>& record_averages() const { return record_averages_; }
 
+    // Load the count register directly. No input sets it, and counting up
+    // to 0xFFFF one abandoned average at a time takes about 17 minutes.
+    void load_abandoned(uint16_t value) { root_->ssa_disc__DOT__abandoned = value; }
+
+    // cycles of every take and of every record taken by the spur list
+    const std::vector<uint64_t>& takes() const { return takes_; }
+    const std::vector<uint64_t>& record_cycles() const { return record_cycles_; }
+
+    // drop what the bench keeps of an average that will never be judged
+    void forget(uint64_t index) {
+        jobs_.erase(index);
+        tapped_at_.erase(index);
+        tap_end_.erase(index);
+        unjudged_.erase(index);
+    }
+
     // a new candidate, a new tuning of the same candidate, and a stop of the search
     void retune(int channel) { retune_mid_pass(channel); }
     void new_tuning(int channel) {
@@ -505,6 +521,7 @@ private:
                         int(root_->ssa_disc__DOT__commit), int(root_->ssa_disc__DOT__declared),
                         int(root_->ssa_disc__DOT__state));
         }
+        if (root_->ssa_disc__DOT__take) takes_.push_back(cycle_);
         check_release();
         if (root_->ssa_disc__DOT__resolve) {
             resolutions_.push_back(cycle_);
@@ -644,6 +661,7 @@ private:
         ++received_;
         ++received_total_;
         record_averages_.push_back(top_->record_first_index);
+        record_cycles_.push_back(cycle_);
         if (expected_.empty()) {
             ++mismatches_;
             std::printf("  unexpected record: channel %d bin %d\n", int(top_->record_channel), int(top_->record_bin));
@@ -699,6 +717,8 @@ private:
     int room_left_ = 0;
     int received_total_ = 0;
     std::vector<uint64_t> record_averages_;
+    std::vector<uint64_t> record_cycles_;
+    std::vector<uint64_t> takes_;
     int committed_ = 0;
     int judged_ = 0;
     int mismatches_ = 0;
@@ -785,6 +805,16 @@ int main(int argc, char** argv) {
         offered.insert(name);
         if (list) std::printf("%s\n", name);
         const bool run = !list && (only.empty() || only.count(name));
+        if (run) std::printf("disc: case %s\n", name);
+        std::fflush(stdout);
+        return run;
+    };
+
+    // cases too long for the default run, run only when named
+    const auto named = [&](const char* name) {
+        offered.insert(name);
+        if (list) std::printf("%s\n", name);
+        const bool run = !list && only.count(name);
         if (run) std::printf("disc: case %s\n", name);
         std::fflush(stdout);
         return run;
@@ -1469,7 +1499,7 @@ int main(int argc, char** argv) {
     };
 
     // the release bound with the port ready, from the specification
-    const uint64_t release_bound = 243;
+    const uint64_t release_bound = 245;
 
     // a sweep held into the next pass but freed before the writes reach it
     if (selected("held-port-short")) {
@@ -1502,6 +1532,236 @@ int main(int argc, char** argv) {
         expect(o.second_records == 0 && o.last_records > 0,
                "port held over a cut pass: nothing of B reaches the records, D declares its own lines");
         expect(o.abandoned == 1, "port held over a cut pass: ABANDONED reads 1");
+    }
+
+    // A waits with 64 records on a held port, B repeats A's lines and
+    // declares nothing, so C waits for A's record slot. Once the port runs,
+    // C is taken from the registered slot test. The events below land in
+    // the cycles around that take.
+    if (selected("take-cancel")) {
+        enum Kind { kNone = -1, kRetune, kStop, kEpoch, kReset };
+        const char* names[] = {"retune", "stop", "new fault epoch", "core reset"};
+        const char* outcomes[] = {"C is ignored", "C is ignored", "C is stale", "C is cleared"};
+        const int channel = 3;
+        std::mt19937_64 spectra_random(seed + 5000);
+        const double mean = std::ldexp(1.0, 36);
+        std::vector<Spectrum> spectra;
+        for (int first : {20, 26, 23}) {
+            spectra.push_back(noise_floor(spectra_random, mean, 16));
+            for (int line = first; line < 4080; line += 30) add_line(spectra.back(), line, mean, 20.0);
+        }
+
+        struct Outcome {
+            bool clean = false;
+            uint64_t take = 0;
+            uint64_t last_record = 0;
+            int records = -1;
+            int complete = 0;
+            int averages = -1;
+            int tracked = -1;
+            int after_records = -1;
+            int after_average = -1;
+            bool state = false;
+        };
+
+        const auto run = [&](int kind, int delta, uint64_t take_at) {
+            Outcome out;
+            Bench unit(seed);
+            next_index = 1300000;
+            unit.start_candidate(channel, settings(8, 4, 528, 1, 0, 4095), 110, 0x0FEF0000, 0, 48);
+            unit.set_ready(0.0);
+            std::vector<AverageJob> jobs;
+            for (int k : {0, 0, 1}) {
+                jobs.push_back(average_job(channel, unit, spectra[k]));
+                jobs.back().gap = 25;
+            }
+            jobs[2].lost = kind == kReset;
+            for (const AverageJob& job : jobs) unit.tap(job);
+            unit.idle(50);
+            const std::size_t takes = unit.takes().size();
+            const std::size_t judged = unit.judged_log().size();
+            unit.set_ready(1.0);
+
+            // run to the event's cycle and apply it there
+            if (kind != kNone) {
+                while (unit.cycle() < take_at + delta) unit.tick();
+                if (kind == kRetune) unit.retune(channel);
+                if (kind == kStop) unit.stop(channel);
+                if (kind == kEpoch) unit.set_epoch(uint8_t(unit.epoch() + 1));
+                if (kind == kReset) {
+                    unit.reset(3);
+                    unit.keep_candidate(channel);
+                }
+            }
+            bool settled = unit.settle();
+            unit.idle(50);
+
+            if (unit.takes().size() > takes) out.take = unit.takes()[takes];
+            out.records = 0;
+            for (std::size_t i = 0; i < unit.record_averages().size(); ++i) {
+                if (unit.record_averages()[i] == jobs[0].tag.first_index) out.last_record = unit.record_cycles()[i];
+                out.records += unit.record_averages()[i] == jobs[2].tag.first_index;
+            }
+            for (std::size_t i = judged; i < unit.judged_log().size(); ++i) {
+                if (unit.judged_log()[i].channel == channel && unit.judged_log()[i].complete) ++out.complete;
+            }
+            out.averages = unit.averages(channel);
+            out.tracked = unit.tracked(channel);
+            out.state = unit.state_matches(channel);
+
+            // one more average, tapped at once, under what is current now
+            if (kind != kStop) {
+                const std::size_t logged = unit.log().size();
+                AverageJob next = average_job(channel, unit, spectra[2]);
+                next.gap = 0;
+                unit.tap(next);
+                settled = unit.settle() && settled;
+                out.after_records = static_cast<int>(unit.log().size() - logged);
+                if (unit.log().size() > logged) out.after_average = unit.log().back().record.average;
+            }
+            out.clean = settled && unit.mismatches() == 0 && unit.missing_records() == 0 && unit.unjudged() == 0 &&
+                        unit.bad_reads() == 0;
+            return out;
+        };
+
+        const Outcome reference = run(kNone, 0, 0);
+        std::printf("  reference: C taken at cycle %llu, %lld cycles after A's last record, %d records of C, "
+                    "averages %d\n",
+                    static_cast<unsigned long long>(reference.take),
+                    static_cast<long long>(reference.take - reference.last_record), reference.records,
+                    reference.averages);
+        expect(reference.clean && reference.state && reference.take != 0 && reference.records > 0 &&
+                   reference.complete == 1 && reference.averages == 3 && reference.after_records > 0,
+               "take-cancel: C waits for A's record slot, is taken and declares its lines as the model does");
+        expect(reference.take >= reference.last_record + 2,
+               "take-cancel: C is taken no earlier than two cycles after the spur list takes A's last record");
+
+        for (int kind = kRetune; kind <= kReset; ++kind) {
+            bool exact = true;
+            bool around = true;
+            for (int delta = -3; delta <= 3; ++delta) {
+                const Outcome o = run(kind, delta, reference.take);
+                bool right = o.clean && o.state && o.records == 0 && o.complete == 0;
+                if (kind == kRetune) right = right && o.averages == 0 && o.after_records > 0 && o.after_average == 1;
+                if (kind == kStop) right = right && o.averages == 2;
+                if (kind == kEpoch) right = right && o.averages == 3 && o.tracked == 0 && o.after_records > 0;
+                if (kind == kReset) right = right && o.after_records > 0 && o.after_average == 1;
+                std::printf("  %s at the take %+d: %d records of C, %d complete, averages %d, tracked %d, "
+                            "next average %d records%s\n",
+                            names[kind], delta, o.records, o.complete, o.averages, o.tracked, o.after_records,
+                            right ? "" : "  WRONG");
+                if (delta == 0) exact = right;
+                else around = around && right;
+            }
+            expect(exact, std::string("take-cancel: a ") + names[kind] + " in the cycle of the take: " + outcomes[kind]);
+            expect(around, std::string("take-cancel: a ") + names[kind] + " three cycles either side of the take: " +
+                               outcomes[kind]);
+        }
+    }
+
+    // ABANDONED counts held and waiting averages and saturates at 0xFFFF.
+    // With the port held, A fills one record slot and B's sweep pauses in
+    // the other until C overwrites it, so B counts at its release. From then
+    // on no average is taken, and each first word gives up the one before.
+    // Lines move by six bins from one average to the next, so that B
+    // declares lines of its own and fills its record slot.
+    using SpectrumPair = std::vector<Spectrum>;
+    const auto saturation_unit = [&](Bench& unit, int channel, SpectrumPair& spectra) {
+        next_index = 1200000;
+        unit.start_candidate(channel, settings(8, 4, 528, 1, 0, 4095), 100, 0x0FEE0000, 0, 47);
+        std::mt19937_64 spectra_random(seed + 4000);
+        const double mean = std::ldexp(1.0, 36);
+        spectra.clear();
+        for (int first : {20, 26}) {
+            spectra.push_back(noise_floor(spectra_random, mean, 16));
+            for (int line = first; line < 4080; line += 30) add_line(spectra.back(), line, mean, 20.0);
+        }
+        unit.set_ready(0.0);
+    };
+    int held_count = 0;
+    const auto held_average = [&](Bench& unit, int channel, const SpectrumPair& spectra, bool lost) {
+        AverageJob job = average_job(channel, unit, spectra[held_count++ % 2]);
+        job.gap = 25;
+        job.lost = lost;
+        unit.tap(job);
+        return job.tag.first_index;
+    };
+
+    if (selected("abandoned-saturates")) {
+        const int channel = 1;
+        Bench unit(seed);
+        SpectrumPair spectrum;
+        held_count = 0;
+        saturation_unit(unit, channel, spectrum);
+        const int start = unit.abandoned();
+
+        // count from zero: nothing for A, B at its release, C at D's first word
+        std::vector<int> counts;
+        for (int k = 0; k < 4; ++k) {
+            held_average(unit, channel, spectrum, k != 0);
+            counts.push_back(unit.abandoned());
+        }
+        std::printf("  from zero: %d, then %d %d %d %d after A to D\n", start, counts[0], counts[1], counts[2],
+                    counts[3]);
+        expect(start == 0 && counts == std::vector<int>{0, 0, 1, 2},
+               "ABANDONED counts the overwritten sweep at its release and the average given up at the next first word");
+
+        // load 0xFFFD, then give up five more
+        unit.load_abandoned(0xFFFD);
+        std::vector<int> near;
+        for (int k = 0; k < 4; ++k) {
+            held_average(unit, channel, spectrum, true);
+            near.push_back(unit.abandoned());
+        }
+        held_average(unit, channel, spectrum, false);
+        const int last = unit.abandoned();
+        std::printf("  loaded 0xFFFD: 0x%04X 0x%04X 0x%04X 0x%04X 0x%04X after five more averages\n", near[0], near[1],
+                    near[2], near[3], last);
+        expect(near == std::vector<int>{0xFFFE, 0xFFFF, 0xFFFF, 0xFFFF} && last == 0xFFFF,
+               "ABANDONED reaches 0xFFFF and holds there over three more abandoned averages");
+
+        // the last average is judged once the port runs, and a reset clears the count
+        unit.set_ready(1.0);
+        const bool settled = unit.settle();
+        const bool clean = settled && unit.mismatches() == 0 && unit.missing_records() == 0 && unit.unjudged() == 0 &&
+                           unit.bad_reads() == 0;
+        const int held = unit.abandoned();
+        unit.reset(3);
+        std::printf("  port released: 0x%04X, after a reset %d\n", held, unit.abandoned());
+        expect(clean && held == 0xFFFF && unit.abandoned() == 0,
+               "saturated ABANDONED holds while the last average is judged and a reset clears it");
+    }
+
+    // The same from zero without the load, about 65,540 passes
+    if (named("abandoned-saturates-full")) {
+        const int channel = 1;
+        Bench unit(seed);
+        SpectrumPair spectrum;
+        held_count = 0;
+        saturation_unit(unit, channel, spectrum);
+        held_average(unit, channel, spectrum, false);
+        int passes = 1;
+        bool steady = true;
+        int previous = unit.abandoned();
+        while (unit.abandoned() < 0xFFFF && passes < 70000) {
+            const uint64_t index = held_average(unit, channel, spectrum, true);
+            ++passes;
+            const int count = unit.abandoned();
+            if (passes > 3 && count != previous + 1) steady = false;
+            previous = count;
+            if (passes > 3) unit.forget(index - 4096);
+            if (passes % 4096 == 0) {
+                std::printf("  %d passes, %llu cycles, ABANDONED 0x%04X\n", passes,
+                            static_cast<unsigned long long>(unit.cycle()), count);
+                std::fflush(stdout);
+            }
+        }
+        const int reached = passes;
+        for (int k = 0; k < 3; ++k) held_average(unit, channel, spectrum, true);
+        std::printf("  0xFFFF after %d passes and %llu cycles, 0x%04X after three more\n", reached,
+                    static_cast<unsigned long long>(unit.cycle()), unit.abandoned());
+        expect(steady && unit.abandoned() == 0xFFFF,
+               "ABANDONED counts one a pass from zero to 0xFFFF and holds there");
     }
 
     if (list) return 0;

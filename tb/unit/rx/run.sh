@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
-build=build/rx/tb
+build=${RX_TB_BUILD:-build/rx/tb}
 mkdir -p "$build"
 models=(sim/ecp5/*.v)
 common=(rtl/common/ssa_pkg.sv rtl/common/ssa_gray.sv rtl/common/ssa_sync.sv rtl/common/ssa_reset_sync.sv)
@@ -45,6 +45,15 @@ verilator --binary --timing -j 3 --Mdir "$build/unit" -o tb_rx --top-module tb_r
     tb/unit/rx/tb_trace.sv tb/unit/rx/tb_front_end.sv tb/unit/rx/tb_rx.sv > "$build/unit_build.log" 2>&1
 "$build/unit/tb_rx" | tee "$build/unit.log" || true
 tally "$build/unit.log"
+
+echo "== delay taps, Verilator"
+verilator --binary --timing -j 3 --Mdir "$build/taps" -o tb_rx_taps --top-module tb_rx_taps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    "${models[@]}" "${common[@]}" rtl/rx/*.sv \
+    tb/unit/rx/tb_trace.sv tb/unit/rx/tb_front_end.sv tb/unit/rx/tb_rx_taps.sv > "$build/taps_build.log" 2>&1 ||
+    { tail -20 "$build/taps_build.log"; echo "delay taps: build failed"; exit 1; }
+"$build/taps/tb_rx_taps" | tee "$build/taps.log" || true
+tally "$build/taps.log"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
