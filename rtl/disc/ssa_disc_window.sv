@@ -197,26 +197,35 @@ module ssa_disc_window (
     // DSP register against the first clock of its block, which may be a
     // channel's clk_sample. The input registers load only with an item, so
     // synthesis cannot merge them with the sum pipeline beside them.
-    logic [15:0] factor_in;
+    logic [15:0] factor_in [6];
     logic [16:0] chunk_in [6];
     logic [17:0] mantissa_low_in;
     logic [11:0] mantissa_high_in;
-    logic [6:0]  multiple_in;
+    logic [6:0]  multiple_in [2];
     logic [32:0] product_out [6];
     logic [24:0] scaled_low_out;
     logic [18:0] scaled_high_out;
 
     always_ff @(posedge clk) begin
         if (valid[8]) begin
-            factor_in        <= factor;
             chunk_in         <= chunk;
             mantissa_low_in  <= mantissa[17:0];
             mantissa_high_in <= mantissa[29:18];
-            multiple_in      <= multiple;
         end
-        for (int k = 0; k < 6; k++) product_out[k] <= factor_in * chunk_in[k];
-        scaled_low_out  <= mantissa_low_in * multiple_in;
-        scaled_high_out <= mantissa_high_in * multiple_in;
+        for (int k = 0; k < 6; k++) product_out[k] <= factor_in[k] * chunk_in[k];
+        scaled_low_out  <= mantissa_low_in * multiple_in[0];
+        scaled_high_out <= mantissa_high_in * multiple_in[1];
+    end
+
+    // Load a copy of each shared operand for every multiplier, so that each
+    // can be placed beside its multiplier. The keep stops synthesis from
+    // merging the copies.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (valid[8]) begin
+            for (int k = 0; k < 6; k++) factor_in[k] <= factor;
+            for (int k = 0; k < 2; k++) multiple_in[k] <= multiple;
+        end
     end
 
     // 11: products T x S and m x n

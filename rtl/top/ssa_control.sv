@@ -186,18 +186,51 @@ module ssa_control #(
         for (int p = 0; p < PARTS; p++) channel_data = channel_data | part_data[p];
     end
 
+    // Decode the register of a local access while the decoder is idle, so
+    // that the error and the write enables in LOCAL come from registers.
+    logic [2:0] write_channel;
+    logic       hit_retune;
+    logic       hit_offset;
+    logic       hit_mode;
+    logic       hit_averages;
+    logic       hit_mac_high;
+    logic       hit_mac_low;
+    logic       hit_ip;
+    logic       hit_mdio;
+    logic       hit_unmapped;
+
+    always_ff @(posedge clk) begin
+        if (state == IDLE) begin
+            write_channel <= request.address[7:5];
+            hit_retune    <= request.address[8] && request.address[4:0] == 5'd0;
+            hit_offset    <= request.address[8] && request.address[4:0] == 5'd1;
+            hit_mode      <= request.address[8] && request.address[4:0] == 5'd2;
+            hit_averages  <= request.address[8] && request.address[4:0] == 5'd3;
+            hit_mac_high  <= !request.address[8] && request.address[7:0] == 8'h08;
+            hit_mac_low   <= !request.address[8] && request.address[7:0] == 8'h09;
+            hit_ip        <= !request.address[8] && request.address[7:0] == 8'h0A;
+            hit_mdio      <= !request.address[8] && request.address[7:0] == 8'h0D;
+            if (request.address[8]) begin
+                hit_unmapped <= request.address[4:0] > 5'd7;
+            end else begin
+                case (request.address[7:0])
+                    8'h00, 8'h01, 8'h02, 8'h03, 8'h05, 8'h06, 8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0E:
+                        hit_unmapped <= 1'b0;
+                    default: hit_unmapped <= 1'b1;
+                endcase
+            end
+        end
+    end
+
+    // A RETUNE while the search runs is refused, because the scheduler owns
+    // the channels then, and so is an MDIO command while one runs.
+    assign local_error = hit_unmapped || (hit_retune && request.write && request.write_data[0] && search_running)
+                         || (hit_mdio && request.write && mdio_result[16]);
+
     always_comb begin
         local_data = '0;
-        local_error = 1'b0;
         if (request.address[8]) begin
             // channel registers, read through the parts
-            case (request.address[4:0])
-                5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7: ;
-                // A RETUNE while the search runs is refused, because the
-                // scheduler owns the channels then.
-                5'd0: local_error = request.write && request.write_data[0] && search_running;
-                default: local_error = 1'b1;
-            endcase
         end else begin
             case (request.address[7:0])
                 8'h00: local_data = 32'h5353_4131;
@@ -211,13 +244,9 @@ module ssa_control #(
                 8'h0A: local_data = ip_address;
                 8'h0B: local_data = phy_status;
                 8'h0C: local_data = phy_identifier;
-                // A command written while the previous one runs is refused.
-                8'h0D: begin
-                    local_data = mdio_command_held;
-                    local_error = request.write && mdio_result[16];
-                end
+                8'h0D: local_data = mdio_command_held;
                 8'h0E: local_data = mdio_result;
-                default: local_error = 1'b1;
+                default: ;
             endcase
         end
     end
@@ -265,25 +294,16 @@ module ssa_control #(
                 LOCAL: begin
                     answer_error <= local_error;
                     global_data <= local_data;
-                    if (request.write && !local_error) begin
-                        if (request.address[8]) begin
-                            case (request.address[4:0])
-                                5'd1: staged_offset[request.address[7:5]] <= request.write_data;
-                                5'd2: staged_mode[request.address[7:5]] <= {request.write_data[8], request.write_data[7:4], 1'b0, request.write_data[2:0]};
-                                5'd3: staged_averages[request.address[7:5]] <= request.write_data[10:0];
-                                default: ;
-                            endcase
-                        end else begin
-                            case (request.address[7:0])
-                                8'h08: mac_address[47:32] <= request.write_data[15:0];
-                                8'h09: mac_address[31:0] <= request.write_data;
-                                8'h0A: ip_address <= request.write_data;
-                                8'h0D: begin
-                                    mdio_command_held <= {3'd0, request.write_data[28], 2'd0, request.write_data[25:0]};
-                                    mdio_command_valid <= 1'b1;
-                                end
-                                default: ;
-                            endcase
+                    if (request.write) begin
+                        if (hit_offset) staged_offset[write_channel] <= request.write_data;
+                        if (hit_mode) staged_mode[write_channel] <= {request.write_data[8], request.write_data[7:4], 1'b0, request.write_data[2:0]};
+                        if (hit_averages) staged_averages[write_channel] <= request.write_data[10:0];
+                        if (hit_mac_high) mac_address[47:32] <= request.write_data[15:0];
+                        if (hit_mac_low) mac_address[31:0] <= request.write_data;
+                        if (hit_ip) ip_address <= request.write_data;
+                        if (hit_mdio && !mdio_result[16]) begin
+                            mdio_command_held <= {3'd0, request.write_data[28], 2'd0, request.write_data[25:0]};
+                            mdio_command_valid <= 1'b1;
                         end
                     end
                     state <= ANSWER;
@@ -377,8 +397,7 @@ module ssa_control #(
 
     // manual retune and restart after a fault
     logic retune_write;
-    assign retune_write = state == LOCAL && request.write && request.address[8]
-                        && request.address[4:0] == 5'd0 && request.write_data[0] && !search_running;
+    assign retune_write = state == LOCAL && request.write && hit_retune && request.write_data[0] && !search_running;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -419,7 +438,7 @@ module ssa_control #(
                     pending[c] <= 1'b1;
                     manual[c] <= 1'b0;
                     retune_accepted[c] <= 1'b1;
-                end else if (retune_write && request.address[7:5] == 3'(c)) begin
+                end else if (retune_write && write_channel == 3'(c)) begin
                     channel_settings[c] <= '{
                         tuning: tuning_count[c] + 8'd1,
                         offset: staged_offset[c],
