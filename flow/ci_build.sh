@@ -18,4 +18,7 @@ echo "ci_build: packed in $(( $(date +%s) - start )) s from the start"
 # nextpnr packs cells it has no site for without a word, so the check compares
 # the netlist with the device table of the log
 python3 flow/check_io_registers.py "$out/packed.json" --device-log "$out/nextpnr.log"
+
+# only the channel multipliers may use DSP registers, all on clk_sample
+python3 flow/check_dsp_registers.py "$out/packed.json"
 echo "ci_build: done in $(( $(date +%s) - start )) s"

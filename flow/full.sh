@@ -48,6 +48,8 @@ for seed in $seeds; do
   crossing=$?
   echo "seed $seed: $(tail -n 1 "$out/crossings_$seed.txt")"
   [ "$crossing" -eq 0 ] || status=1
+  python3 flow/check_dsp_registers.py "$out/routed_$seed.json" > "$out/dsp_registers_$seed.txt" || status=1
+  echo "seed $seed: $(tail -n 1 "$out/dsp_registers_$seed.txt")"
 done
 
 # picture and bitstream of the committed seed

@@ -32,6 +32,7 @@ CHECKS=(
   "pins|scripts/test_check_pins.sh"
   "crossing-check|scripts/test_check_crossings.sh"
   "io-register-check|scripts/test_check_io_registers.sh"
+  "dsp-register-check|scripts/test_check_dsp_registers.sh"
   "summary-check|scripts/test_summarize_full.sh"
   "ring-paths-check|python3 flow/ring_paths.py --self-test tests/cases/ring_paths"
   "constants-check|python3 flow/constants.py --self-test tests/cases/constants"
