@@ -1466,6 +1466,27 @@ after every reversal. The case therefore failed only on the changed copy
 above, and the DELAYF model's sampling edge (MOVE rising) is assumed, not
 confirmed on silicon.
 
+The FFT testbench ends with a cancel sweep. A frame of the current tuning
+on channel 2 and a mistuned frame on channel 5 become ready together, and a
+run without an event gives the pick P, five cycles before the first strobe,
+and the cycle of use U = P + 3. A fall of ``ring_ready`` without an abort,
+an abort with ``ring_ready`` held, a retune of channel 2 and a core reset
+with the rings held are then placed at each edge from P - 2 to U + 3, 36
+runs in all. A fall or a retune from P to U - 1 must cancel the start, with
+nothing read or released and a new pick after the 9-cycle wait. A retune
+before P must skip the frame, a fall or a retune from U on must leave it
+read in full, and an abort or a reset must cut the strobes where U places
+them and leave the frame read once in full afterwards. At the first strobe
+of any frame in the testbench, ``ring_ready`` must have been high, the
+tuning equal to the frame's and ``abort`` low in the four cycles up to the
+cycle of use. Faults 38 to 41 of ``tb/unit/fft/mutants.py`` (planted-bug
+row 19, and the ready, ``retuned`` and ``retune_picked`` terms each removed)
+run with the reader's assertions left out and fail the sweep's own checks,
+and row 19 now names the FFT testbench as its check. Removing the abort term
+(fault 42) is seen only by the reader's assertion, because the abort
+branches of the reader, the ring ports and the output already stop a start
+in an abort cycle. The sweep adds 618,225 cycles and about 1 s of run time.
+
 Flow checks
 ~~~~~~~~~~~
 

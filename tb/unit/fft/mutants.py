@@ -9,7 +9,8 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 TREE = os.path.join(ROOT, os.environ.get("FFT_BUILD", "build/fft"), "mutants", "tree")
 
-# file, original text, replacement, text of the checks that must fail
+# file, original text, replacement, text of the checks that must fail, and
+# optionally True to leave out the reader's simulation checks for that fault
 FAULTS = [
     ("rtl/fft/ssa_fft_rotator.sv",
      "(quarter[1] ? (NBITS+2)'(n) : '0) + (quarter[0] ? {1'b0, n, 1'b0} : '0)",
@@ -157,26 +158,72 @@ FAULTS = [
      "assign last_label_next = advance ? write_label == 12'd4094 : write_label == 12'd4095;",
      "assign last_label_next = write_label == 12'd4095;",
      "bins equal the reference"),
+    ("rtl/fft/ssa_fft_reader.sv",
+     "assign cancel = abort || !ready_picked || retuned || retune_picked;",
+     "assign cancel = abort && !ready_picked || retuned || retune_picked;",
+     ["ring_ready falls at P+0: cancelled, nothing read", "read started on channel 2 with ring_ready low"],
+     True),
+    ("rtl/fft/ssa_fft_reader.sv",
+     "assign cancel = abort || !ready_picked || retuned || retune_picked;",
+     "assign cancel = abort || retuned || retune_picked;",
+     ["ring_ready falls at P+2: cancelled, nothing read", "read started on channel 2 with ring_ready low"],
+     True),
+    ("rtl/fft/ssa_fft_reader.sv",
+     "assign cancel = abort || !ready_picked || retuned || retune_picked;",
+     "assign cancel = abort || !ready_picked || retune_picked;",
+     ["retune at P+0: cancelled, nothing read", "read started on channel 2 with a tuning other"],
+     True),
+    ("rtl/fft/ssa_fft_reader.sv",
+     "assign cancel = abort || !ready_picked || retuned || retune_picked;",
+     "assign cancel = abort || !ready_picked || retuned;",
+     ["retune at P+2: cancelled, nothing read", "read started on channel 2 with a tuning other"],
+     True),
+    # Only the assertion sees this one. The abort branches of the reader, the
+    # ring ports and the output already stop a start in an abort cycle.
+    ("rtl/fft/ssa_fft_reader.sv",
+     "assign cancel = abort || !ready_picked || retuned || retune_picked;",
+     "assign cancel = !ready_picked || retuned || retune_picked;",
+     "read started in an abort cycle"),
 ]
 
+# The reader's simulation checks stop the testbench at the first bad start.
+# Leave them out (--no-assert, or True in a fault) so that only the
+# testbench's own checks can catch the fault.
+ASSERTIONS = ("rtl/fft/ssa_fft_reader.sv", "`ifndef SYNTHESIS", "`endif")
 
-def fresh_tree():
+
+def fresh_tree(no_assert):
     for name in ("rtl", "tb", "model", "sim"):
         target = os.path.join(TREE, name)
         if os.path.exists(target):
             shutil.rmtree(target)
         shutil.copytree(os.path.join(ROOT, name), target)
+    if no_assert:
+        path, first, last = ASSERTIONS
+        target = os.path.join(TREE, path)
+        with open(target) as handle:
+            text = handle.read()
+        begin = text.find(first)
+        end = text.find(last, begin)
+        if begin < 0 or end < 0:
+            sys.exit(f"mutants: no simulation checks to remove in {path}")
+        with open(target, "w") as handle:
+            handle.write(text[:begin] + text[end + len(last):])
 
 
 def main():
     os.makedirs(TREE, exist_ok=True)
-    chosen = {int(argument) for argument in sys.argv[1:]}
+    no_assert = "--no-assert" in sys.argv[1:]
+    chosen = {int(argument) for argument in sys.argv[1:] if argument != "--no-assert"}
+    if no_assert:
+        print("the reader's simulation checks are left out")
     caught = 0
     missed = []
-    for number, (path, original, replacement, expected) in enumerate(FAULTS, 1):
+    for number, fault in enumerate(FAULTS, 1):
         if chosen and number not in chosen:
             continue
-        fresh_tree()
+        path, original, replacement, expected = fault[:4]
+        fresh_tree(no_assert or fault[4:] == (True,))
         target = os.path.join(TREE, path)
         with open(target) as handle:
             text = handle.read()

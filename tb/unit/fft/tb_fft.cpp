@@ -112,6 +112,20 @@ public:
     int last_read_channel_ = -1;
     bool reset_quiet_ = true;
 
+    // inputs of the last eight cycles, for the start rule
+    struct Inputs {
+        uint32_t ready = 0;
+        int tuning[8] = {};
+        bool abort = false;
+    };
+    Inputs history_[8];
+
+    // a crossing held disabled, and the strobes and releases of a sweep
+    bool ready_low_[8] = {};
+    bool tracing_ = false;
+    std::vector<uint64_t> strobes_[8];
+    std::vector<uint64_t> releases_[8];
+
     // frames read and waiting for their bins, in read order
     std::deque<Expected> pending_;
     std::vector<Frame> skipped_;
@@ -163,7 +177,7 @@ public:
 
     void drive() {
         for (int c = 0; c < 8; c++) {
-            bool ready = !rings_[c].empty();
+            bool ready = !rings_[c].empty() && !ready_low_[c];
             top_->ring_ready = (top_->ring_ready & ~(1u << c)) | (ready ? 1u << c : 0);
             // random tag bits, with the bits above the 85-bit tag kept clear
             for (int w = 0; w < 3; w++) top_->ring_tag[c][w] = uint32_t(random_());
@@ -180,6 +194,11 @@ public:
         }
         top_->epoch = epoch_;
         top_->__SYM__abort = abort_;  // Verilator renames the C++ word abort
+
+        Inputs& seen = history_[cycle_ % 8];
+        seen.ready = top_->ring_ready;
+        for (int c = 0; c < 8; c++) seen.tuning[c] = current_tuning_[c];
+        seen.abort = abort_;
 
         // at most one bin every two cycles, with stalls
         if (stall_left_ > 0) {
@@ -206,6 +225,9 @@ public:
         int channel = read ? __builtin_ctz(enable) : 0;
         int address = top_->ring_read_address[channel];
         if (read) {
+            if (tracing_) strobes_[channel].push_back(cycle_);
+            if (cycle_ >= 1 && history_[(cycle_ - 1) % 8].abort)
+                check(false, "read strobe on channel " + std::to_string(channel) + " in the cycle after an abort");
             bool onehot = (enable & (enable - 1)) == 0;
             if (!onehot) {
                 check(false, "ring_read_enable is one-hot");
@@ -225,6 +247,7 @@ public:
                     last_read_channel_ = channel;
                 }
                 if (reads_done_[channel] == 1) {
+                    check_start(channel, rings_[channel].front());
                     served_.push_back(channel);
                     pending_.push_back({rings_[channel].front(), epoch_, cycle_});
                 }
@@ -246,6 +269,7 @@ public:
         if (abort_ && release) check(false, "release in an abort cycle");
         for (int c = 0; c < 8; c++) {
             if (!((release >> c) & 1)) continue;
+            if (tracing_) releases_[c].push_back(cycle_);
             if (rings_[c].empty()) {
                 check(false, "release of channel " + std::to_string(c) + " without a frame");
                 continue;
@@ -269,6 +293,23 @@ public:
         if (abort_ && top_->bin_valid) check(false, "bin offered in an abort cycle");
         if (top_->bin_valid && top_->bin_ready) accept();
         since_accept_ = (top_->bin_valid && top_->bin_ready) ? 0 : since_accept_ + 1;
+    }
+
+    // The first strobe shows in the cycle after U + 1 and U is at least P + 3,
+    // so cycles S - 5 to S - 2 lie inside the span that the start rule covers.
+    void check_start(int channel, const Frame& frame) {
+        if (cycle_ < 5) return;
+        bool ready = true;
+        bool tuning = true;
+        for (uint64_t back = 2; back <= 5; back++) {
+            const Inputs& seen = history_[(cycle_ - back) % 8];
+            ready = ready && ((seen.ready >> channel) & 1);
+            tuning = tuning && seen.tuning[channel] == frame.tag.tuning;
+        }
+        std::string where = frame.name + ": read started on channel " + std::to_string(channel);
+        if (!ready) check(false, where + " with ring_ready low between the pick and the cycle of use");
+        if (!tuning) check(false, where + " with a tuning other than the current tuning since the pick");
+        if (history_[(cycle_ - 2) % 8].abort) check(false, where + " from an abort in the cycle of use");
     }
 
     void accept() {
@@ -362,12 +403,13 @@ public:
         cycle_++;
     }
 
-    // abort pulse: the rings are reset with it and a partial frame is dropped
-    void pulse_abort() {
+    // abort pulse: the rings are reset with it unless kept, and a partial frame is dropped
+    void pulse_abort(bool keep_rings = false) {
         abort_ = true;
         tick();
         abort_ = false;
-        for (auto& ring : rings_) ring.clear();
+        if (!keep_rings)
+            for (auto& ring : rings_) ring.clear();
         for (int c = 0; c < 8; c++) {
             reads_done_[c] = 0;
             expected_address_[c] = 0;
@@ -380,14 +422,15 @@ public:
         pending_.clear();
     }
 
-    void reset(int cycles) {
+    void reset(int cycles, bool keep_rings = false) {
         top_->rst = 0;
         top_->eval();
         top_->rst = 1;
         reset_quiet_ = true;
         for (int n = 0; n < cycles; n++) tick();
         check(reset_quiet_, "no read, release or bin offered during reset");
-        for (auto& ring : rings_) ring.clear();
+        if (!keep_rings)
+            for (auto& ring : rings_) ring.clear();
         for (int c = 0; c < 8; c++) {
             reads_done_[c] = 0;
             expected_address_[c] = 0;
@@ -439,6 +482,235 @@ std::vector<int32_t> tone(double cycles, double phase, bool sine, double amplitu
 }
 
 std::vector<int32_t> constant(int32_t value) { return std::vector<int32_t>(kPoints, value); }
+
+// events placed around one start of the arbiter
+enum class Event { none, ready_falls, abort, retune, reset };
+
+const char* event_name(Event event) {
+    switch (event) {
+        case Event::ready_falls: return "ring_ready falls";
+        case Event::abort: return "abort";
+        case Event::retune: return "retune";
+        case Event::reset: return "core reset";
+        default: return "no event";
+    }
+}
+
+class CancelSweep {
+public:
+    static constexpr int kChannel = 2;
+    static constexpr int kOther = 5;
+
+    CancelSweep(Bench& bench, std::mt19937_64& stimulus) : bench_(bench), stimulus_(stimulus) {}
+
+    // A frame of the current tuning on channel 2 and one of another tuning
+    // on channel 5 become ready together. Channel 5 served last, so channel 2
+    // is picked first and channel 5 is skipped after it, which shows when
+    // the arbiter picks again. A level event at edge k is seen from cycle
+    // k + 1, an abort is asserted in cycle k and a reset from cycle k + 1.
+    void run(Event event, int64_t edge) {
+        Bench& bench = bench_;
+        for (int c = 0; c < 8; c++) {
+            bench.strobes_[c].clear();
+            bench.releases_[c].clear();
+        }
+        bench.tracing_ = true;
+        frames_before_ = bench.frames_checked_;
+        resumed_ = 0;
+        old_tuning_ = bench.current_tuning_[kChannel];
+        Frame frame = bench.make_frame(std::string(event_name(event)) + " sweep", kChannel, old_tuning_,
+                                   random_full_scale(stimulus_), random_full_scale(stimulus_));
+        Frame other = bench.make_frame("mistuned beside the sweep", kOther, (bench.current_tuning_[kOther] + 1) & 0xff,
+                                   random_full_scale(stimulus_), random_full_scale(stimulus_));
+
+        // start three cycles early, so that an event may come before the frames
+        start_ = bench.cycle_;
+        push_ = start_ + 3;
+        uint64_t at = start_ + uint64_t(edge);
+        uint64_t limit = start_ + 60000;
+        while (true) {
+            uint64_t now = bench.cycle_;
+            if (now == push_) {
+                bench.push(kChannel, frame);
+                bench.push(kOther, other);
+            }
+            if (event == Event::ready_falls && now == at + 1) bench.ready_low_[kChannel] = true;
+            if (event == Event::retune && now == at + 1) bench.current_tuning_[kChannel] = (old_tuning_ + 1) & 0xff;
+            if (event == Event::reset && now == at + 1) {
+                bench.reset(3, true);
+                resumed_ = bench.cycle_;
+                continue;
+            }
+            if (event == Event::abort && now == at) {
+                bench.epoch_ = (bench.epoch_ + 1) & 0xff;
+                bench.pulse_abort(true);
+                continue;
+            }
+            bench.tick();
+            if (now > push_ && now > at + 2 && settled()) break;
+            if (bench.cycle_ > limit) {
+                check(false, std::string(event_name(event)) + " sweep: finished within 60000 cycles");
+                break;
+            }
+        }
+
+        // Drop a frame that its disabled crossing hid. Then wait out the filler
+        // slot that a cancelled start leaves, so that the next start is not held.
+        if (bench.ready_low_[kChannel]) bench.rings_[kChannel].clear();
+        bench.ready_low_[kChannel] = false;
+        for (int n = 0; n < kPoints + 24; n++) bench.tick();
+        bench.tracing_ = false;
+    }
+
+    bool settled() const {
+        const Bench& bench = bench_;
+        return !bench.top_->busy && bench.pending_.empty() && bench.rings_[kOther].empty() &&
+               (bench.rings_[kChannel].empty() || bench.ready_low_[kChannel]);
+    }
+
+    // cycle of the first strobe after an edge, 0 if none
+    uint64_t first_after(uint64_t edge) const {
+        for (uint64_t strobe : bench_.strobes_[kChannel])
+            if (strobe > edge) return strobe;
+        return 0;
+    }
+
+    size_t strobes_until(uint64_t edge) const {
+        size_t count = 0;
+        for (uint64_t strobe : bench_.strobes_[kChannel]) count += strobe <= edge;
+        return count;
+    }
+
+    // 4096 strobes in a row from the first after the edge, and the release in the cycle after the last
+    bool read_in_full_after(uint64_t edge) const {
+        const auto& strobes = bench_.strobes_[kChannel];
+        size_t begin = strobes_until(edge);
+        if (strobes.size() - begin != size_t(kPoints)) return false;
+        for (size_t n = begin; n < strobes.size(); n++)
+            if (strobes[n] != strobes[begin] + (n - begin)) return false;
+        const auto& releases = bench_.releases_[kChannel];
+        return releases.size() == 1 && releases[0] == strobes.back() + 1;
+    }
+
+    int frames_out() const { return bench_.frames_checked_ - frames_before_; }
+
+    Bench& bench_;
+    std::mt19937_64& stimulus_;
+    uint64_t start_ = 0;
+    uint64_t push_ = 0;
+    uint64_t resumed_ = 0;
+    int frames_before_ = 0;
+    int old_tuning_ = 0;
+};
+
+void cancel_sweep(Bench& bench, std::mt19937_64& stimulus) {
+    CancelSweep sweep(bench, stimulus);
+    constexpr int kChannel = CancelSweep::kChannel;
+    auto& strobes = bench.strobes_[kChannel];
+    auto& releases = bench.releases_[kChannel];
+    auto& other = bench.releases_[CancelSweep::kOther];
+
+    // measure the pick from a start without an event, twice, so that channel 5 served last
+    uint64_t lag[2] = {};
+    for (int n = 0; n < 2; n++) {
+        sweep.run(Event::none, 0);
+        lag[n] = strobes.empty() ? 0 : strobes.front() - sweep.push_;
+        check(sweep.read_in_full_after(0) && sweep.frames_out() == 1, "sweep without an event: read in full");
+    }
+    std::printf("  first strobe %llu and %llu cycles after ring_ready rises\n", (unsigned long long)lag[0],
+                (unsigned long long)lag[1]);
+    // P must come after the edge that copies the first ready cycle
+    check(lag[0] == lag[1] && lag[1] >= 6, "sweep: the first strobe follows ring_ready at a fixed distance");
+    if (lag[0] != lag[1] || lag[1] < 6) return;
+
+    // count P, five cycles before the first strobe, and U from the start of each run
+    const int64_t pick = int64_t(sweep.push_ - sweep.start_) + int64_t(lag[1]) - 5;
+    const int64_t use = pick + 3;
+    uint64_t reset_lag = 0;
+
+    const Event events[] = {Event::ready_falls, Event::abort, Event::retune, Event::reset};
+    for (Event event : events) {
+        for (int offset = -2; offset <= 6; offset++) {
+            sweep.run(event, pick + offset);
+            const uint64_t p = sweep.start_ + uint64_t(pick);
+            const uint64_t u = sweep.start_ + uint64_t(use);
+            const uint64_t k = p + uint64_t(int64_t(offset));
+            std::string label = std::string(event_name(event)) + " at P" + (offset < 0 ? "" : "+") + std::to_string(offset);
+            std::string outcome;
+
+            // strobes of an aborted or reset start stop at the cut
+            size_t early = sweep.strobes_until(k);
+            size_t cut = k >= u + 1 ? size_t(k - u - 1) : 0;
+            bool started = false;
+
+            switch (event) {
+                case Event::ready_falls:
+                case Event::retune:
+                    if (k >= u) {
+                        outcome = "started";
+                        started = true;
+                        check(!strobes.empty() && strobes.front() == u + 2,
+                              label + ": started, first strobe in the cycle after U + 1");
+                        check(sweep.read_in_full_after(0), label + ": read in full and released after its last read");
+                    } else if (k >= p) {
+                        outcome = "cancelled";
+                        check(strobes.empty(), label + ": cancelled, nothing read");
+                        if (event == Event::ready_falls) {
+                            check(releases.empty(), label + ": cancelled, nothing released");
+                            check(other.size() == 1 && other[0] == u + 14,
+                                  label + ": picked again after the 9-cycle wait, channel 5 skipped in the cycle after U + 13");
+                        } else {
+                            check(releases.size() == 1 && releases[0] == u + 14,
+                                  label + ": picked again after the 9-cycle wait and skipped in the cycle after U + 13");
+                        }
+                    } else if (event == Event::retune) {
+                        outcome = "skipped";
+                        check(strobes.empty() && releases.size() == 1 && releases[0] == p + 4,
+                              label + ": skipped at the compare, released unread in the cycle after P + 3");
+                    } else {
+                        outcome = "not read";
+                        check(strobes.empty() && releases.empty(), label + ": not ready at the compare, nothing read or released");
+                    }
+                    check(sweep.frames_out() == (started ? 1 : 0), label + ": " + (started ? "one frame" : "no frame") + " out");
+                    break;
+
+                case Event::abort:
+                    outcome = k > u ? "cut and read again" : k == u ? "cancelled" : "read after the abort";
+                    check(early == cut, label + ": " + std::to_string(cut) + " strobes before the abort");
+                    check(sweep.read_in_full_after(k), label + ": read in full once after the abort, released after its last read");
+                    if (k == u) {
+                        check(sweep.first_after(k) == u + 15, label + ": cancelled, picked again after the 9-cycle wait");
+                    } else {
+                        check(sweep.first_after(k) >= k + 6, label + ": no start before a new pick");
+                    }
+                    check(sweep.frames_out() == 1, label + ": one frame out");
+                    break;
+
+                case Event::reset: {
+                    outcome = k >= u + 2 ? "cut and read again" : "read after the reset";
+                    check(early == cut, label + ": " + std::to_string(cut) + " strobes before the reset");
+                    check(sweep.read_in_full_after(k) && releases[0] > sweep.resumed_,
+                          label + ": nothing released before the reset, read in full once after it");
+                    // the reset leaves the same arbiter wherever it falls
+                    uint64_t after = sweep.first_after(k) - sweep.resumed_;
+                    if (offset == -2) reset_lag = after;
+                    check(sweep.first_after(k) > sweep.resumed_ && after == reset_lag,
+                          label + ": first strobe " + std::to_string(reset_lag) + " cycles after the reset");
+                    check(sweep.frames_out() == 1, label + ": one frame out");
+                    break;
+                }
+
+                default:
+                    break;
+            }
+
+            std::string seen = strobes.empty() ? "no strobe" : std::to_string(strobes.size()) + " strobes from U+" +
+                                                                   std::to_string(int64_t(strobes.front()) - int64_t(u));
+            std::string gone = releases.empty() ? "no release" : "released at U+" + std::to_string(int64_t(releases.back()) - int64_t(u));
+            std::printf("  %-24s expect %-20s saw %s, %s\n", label.c_str(), outcome.c_str(), seen.c_str(), gone.c_str());
+        }
+    }
+}
 
 }  // namespace
 
@@ -660,6 +932,10 @@ int main(int argc, char** argv) {
                         double(bench.frame_done_cycles_.size() - 1);
         std::printf("  %.0f cycles per frame\n", period);
     }
+
+    // each cancel event on its own around one start
+    std::printf("== cancel sweep around a start\n");
+    cancel_sweep(bench, stimulus);
 
     check(bench.pending_.empty(), "no frame left waiting for its bins");
     std::printf("%d frames compared, %d cut by abort, %llu cycles\n", bench.frames_checked_,
