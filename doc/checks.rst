@@ -233,7 +233,8 @@ Rows 19 to 25 are on the rules of the sixth release. Rows 19 to 22 act on
 the FFT reader's cancel of a start decided ahead, row 23 on the averaging
 unit's pass end, which the lost-clock rule reads, and rows 24 and 25 on the
 discrimination unit's release cancel. Their checks are the ``cancel`` and
-``loss`` groups of the top-level testbench, each in its own build folder.
+``loss`` groups of the top-level testbench, each in its own build folder,
+except row 19, whose check is the FFT unit testbench.
 What is known of them comes from single runs of those groups, described in
 the verification document (sections Cancel cases and Planted faults):
 
@@ -242,18 +243,19 @@ the verification document (sections Cancel cases and Planted faults):
 * Row 20 changes only the width of a reset value, which is cut back to one
   bit, and yosys proved it equal to the design.
 * Row 19 joins the abort and crossing-disable terms of the cancel with an
-  AND and is not caught, because the arbiter's own abort branch and the
-  abort of the ring ports already stop a start in an abort cycle, and the
-  top level disables a crossing only together with a loss. An equivalence
-  check of the reader alone leaves one cell unproven. The ``planted`` check
-  therefore fails, and ``tests/known_misses.txt`` lists it with this reason.
+  AND. The top level cannot catch it, because the arbiter's own abort
+  branch and the abort of the ring ports already stop a start in an abort
+  cycle, and the top level disables a crossing only together with a loss.
+  Its check is therefore the FFT unit testbench, whose cancel sweep drops
+  ``ring_ready`` without an abort, and ``planted_bugs.py check --only 19``
+  caught it in 31 s.
 * Row 23 lengthens the drain by one edge and fails the loss group (62
   passed, 4 failed).
 * Row 24 turns the first OR of the release cancel into an AND. A copy of
   the discrimination unit with that fault failed the cancel group on the
   unit's own assertion at the stop at -1. Row 25 joins the release cancel
-  and the epoch term of the commit by an OR. Neither row has a recorded
-  run through the planted-bug script.
+  and the epoch term of the commit by an OR. ``planted_bugs.py check
+  --only 24 25`` caught both with the cancel group.
 
 No run of the whole ``planted`` check with rows 19 to 25 is recorded yet,
 so its time in CI with the two extra top-level builds is not known.

@@ -572,9 +572,9 @@ closure of the whole image on four seeds is full run 15.
        at the take, and a loss and a stop at the release, each from -3 to +3.
        Discrimination unit case ``take-cancel``. Planted-bug rows 21 and 22
        fail the group, row 20 is equivalent, and row 19 (the abort and
-       crossing-disable terms joined by an AND) is not caught and is listed
-       as a known miss. Rows 24 and 25 act on the release cancel and have the
-       group as their check, with no result recorded yet. A crossing disable
+       crossing-disable terms joined by an AND) is caught by the FFT unit
+       testbench's cancel sweep. Rows 24 and 25 act on the release cancel
+       and fail the group. A crossing disable
        without a loss, an SRAM test start and a core reset are not swept
    * - T3
      - 110 MHz needs 0.909 ns of slack on ``clk_sample`` and 99 MHz needs

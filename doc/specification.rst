@@ -354,8 +354,11 @@ one of these events came at an edge from P to U - 1:
 
 * the channel's tuning number changed (a retune, or a restart of its
   candidate after a lost clock);
-* the channel's ``ring_ready`` fell, which only a disabled crossing of its
-  ring does while the frame is unread;
+* the channel's ``ring_ready`` is low in the cycle of use, which only a
+  disabled crossing of its ring causes while the frame is unread. The
+  arbiter reads ``ring_ready`` at P and in the cycle of use only, because a
+  disabled crossing holds it low until the ring reopens after the sample
+  reset, thousands of cycles later;
 * ``abort`` (a lost clock) is asserted in the cycle of use. An abort in an
   earlier cycle has already returned the arbiter to idle.
 
@@ -365,7 +368,7 @@ cancel, as after every release, and then picks a channel again, so a frame
 whose tuning changed is skipped at its next compare. The pipeline slot that
 a cancelled start opened runs on as filler, so the next frame can wait up to
 4,096 cycles more. A frame's first sample is therefore read only when its
-ring is ready, its tuning is the channel's current tuning in every cycle from
+ring is ready at P and in the cycle of use, its tuning is the channel's current tuning in every cycle from
 the one before P to the cycle of use, and ``abort`` is low in the cycle of
 use, whose fault epoch the frame takes. A tuning change at U or later does
 not stop a frame that has started. An SRAM test start does not reach the

@@ -419,10 +419,12 @@ The Icarus testbench runs one frame with unknown values on every ring port
 that has no read due and checks that no control output is ever unknown
 after reset.
 
-``tb/unit/fft/mutants.py`` plants 37 faults in copies of the RTL, the
+``tb/unit/fft/mutants.py`` plants 42 faults in copies of the RTL, the
 testbenches and the tables and checks that each one fails its named check.
-An assertion that stops the testbench counts as a failure of that check.
-It takes about half an hour and is not run by CI. Set ``FFT_BUILD`` to move
+An assertion that stops the testbench counts as a failure of that check,
+and ``--no-assert`` leaves the reader's assertions out, so that the
+testbench's own checks must catch the fault. It took about 9.5 minutes on
+two cores and is not run by CI. Set ``FFT_BUILD`` to move
 its build directory and that of ``run.sh`` away from ``build/fft``.
 
 Known limits
@@ -437,8 +439,14 @@ Known limits
   buffer.
 * At the top level the cancel by a fall of ``ring_ready`` is not separated
   from the abort, because a crossing is disabled only together with a loss.
-  Planted-bug row 19, which joins the two terms by an AND, is not caught
-  there.
+  The unit testbench's cancel sweep separates them, and it catches
+  planted-bug row 19. Removing the abort term alone is seen only by the
+  reader's assertion, because the abort branches of the reader, the ring
+  ports and the output already stop the start.
+* The arbiter reads ``ring_ready`` at the pick and in the cycle of use
+  only, so a one-cycle dip between them would not cancel a start. A
+  disabled crossing holds ``ring_ready`` low until the ring reopens, so no
+  such dip arises, and none is tested.
 * Read-only tables that use part of a hex file are inferred from the full
   4,096-entry arrays. yosys trims them only to 2,048 words, so the twiddle
   lookups of stage pairs 0 and 1 take 2 EBR each where a quarter table would
