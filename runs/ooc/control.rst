@@ -84,3 +84,35 @@ Not checked
 
 * Place and route of the whole design with the split mux.
 * Seeds 3 and 4, and hold. The out-of-context log gives no hold figure.
+
+Write decode from registers
+---------------------------
+
+Full run 15 showed the write side of the decoder on seed 3: 117
+``clk_core`` endpoints below 1.01 ns of slack, the clock enables of the
+block's own registers and of the registers that its writes reach, from the
+bus stage's request through eight LUTs. The decoder now decodes the
+register of a local access while it is idle, into one register for each
+writable register, one for a refused or unmapped address and a copy of the
+channel number, and the error and write enables of the next cycle come from
+those. The engine holds the request through the access, so the decode is
+the same, and the access still takes 6 cycles at the engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Split read mux
+     - Write decode from registers
+   * - Seed 1 after routing
+     - 188.43 MHz
+     - 173.52 MHz
+   * - Seed 2 after routing
+     - 168.38 MHz
+     - 161.08 MHz
+
+Out of context the write enables have no far loads, so the change cannot
+show there, and the worst path of seed 2 is still the manual retune into
+the clock enables of ``mailbox_data`` (6.21 ns, 5.09 ns of it routing). The
+bus testbench (35 passed, 0 failed), the top-level bus group (160 passed,
+0 failed) and the short run (148 passed, 0 failed) pass on the change.
