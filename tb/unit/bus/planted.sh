@@ -109,8 +109,7 @@ plant global_to_slave top/ssa_control.sv "multi-word requests to the decoder's o
     "assign decoded[AVG] = request.address[23:8] == 16'h0002" \
     "assign decoded[AVG] = request.address[23:8] == 16'h0000 || request.address[23:8] == 16'h0002"
 plant unmapped_answers top/ssa_control.sv "multi-word requests to the decoder's own registers" \
-    "8'h03: local_data = {24'd0, epoch};" "8'h03: local_data = {24'd0, epoch};
-                8'h04: local_data = '0;"
+    "8'h00, 8'h01, 8'h02, 8'h03, 8'h05," "8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05,"
 
 BUS_TB_ARGS=+only=never plant remembered_ready_passed top/ssa_control.sv "late ready never comes, OPEN release writes to the averaging unit" \
     "                    end else if (access) begin
@@ -131,10 +130,7 @@ plant bridge_unmapped top/ssa_control.sv "RESYNC while the sample bridge is reme
 plant candidate_part_selected_by_mode top/ssa_control.sv "every channel register of every channel, written and read back" \
     "request.address[4:0] == 5'(PART_REGISTER[p]);" "request.address[4:0] == 5'(p == 8 ? 6 : PART_REGISTER[p]);"
 plant channel_offset_aliased top/ssa_control.sv "channel register requests stopped at the end of a channel's block" \
-    "            case (request.address[4:0])
-                5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7: ;" \
-    "            case (5'(request.address[2:0]))
-                5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7: ;"
+    "hit_unmapped <= request.address[4:0] > 5'd7;" "hit_unmapped <= 5'(request.address[2:0]) > 5'd7;"
 plant part_copy_from_neighbour top/ssa_control.sv "back-to-back channel register accesses alternating between channels" \
     "channel <= engine_channel;" "channel <= p == 7 ? g_part[0].channel : engine_channel;"
 plant channel_copies_late top/ssa_control.sv "back-to-back channel register accesses alternating between channels" \
@@ -152,12 +148,12 @@ plant posted_channel_write top/ssa_control.sv "write followed at once by a read 
     "                LOCAL: begin" "                LOCAL: begin
                     if (posted) staged_offset[posted_channel] <= posted_data;
                     posted <= 1'b0;" \
-    "5'd1: staged_offset[request.address[7:5]] <= request.write_data;" \
-    "5'd1: begin
-                                    posted <= 1'b1;
-                                    posted_channel <= request.address[7:5];
-                                    posted_data <= request.write_data;
-                                end"
+    "if (hit_offset) staged_offset[write_channel] <= request.write_data;" \
+    "if (hit_offset) begin
+                            posted <= 1'b1;
+                            posted_channel <= write_channel;
+                            posted_data <= request.write_data;
+                        end"
 plant read_mux_unregistered top/ssa_control.sv "scheduler retune shown from two cycles before to two after a read's mux cycle" \
     "        always_ff @(posedge clk) begin
             value <= selected ?" \
