@@ -218,14 +218,29 @@ module ssa_disc_window (
     end
 
     // Load a copy of each shared operand for every multiplier, so that each
-    // can be placed beside its multiplier. The keep stops synthesis from
-    // merging the copies.
-    (* keep *)
-    always_ff @(posedge clk) begin
-        if (valid[8]) begin
-            for (int k = 0; k < 6; k++) factor_in[k] <= factor;
-            for (int k = 0; k < 2; k++) multiple_in[k] <= multiple;
+    // can be placed beside its multiplier. Each copy is a process of its own
+    // with the keep, because Yosys merges the words of one array however
+    // they are marked.
+    for (genvar k = 0; k < 6; k++) begin : g_factor
+        logic [15:0] copy;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (valid[8]) copy <= factor;
         end
+
+        assign factor_in[k] = copy;
+    end
+
+    for (genvar k = 0; k < 2; k++) begin : g_multiple
+        logic [6:0] copy;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (valid[8]) copy <= multiple;
+        end
+
+        assign multiple_in[k] = copy;
     end
 
     // 11: products T x S and m x n

@@ -408,7 +408,7 @@ module ssa_sched (
     logic        spur_read;
     logic        spur_present;
     logic [31:0] spur_data;
-    logic [23:0] host_address;
+    logic [11:0] host_address;
 
     ssa_sched_spurs spurs (
         .clk                (clk),
@@ -446,10 +446,8 @@ module ssa_sched (
     logic [7:0]  list_holders;
     logic [7:0]  read_holders;
     logic [31:0] register_value;
+    logic        host_writable;
 
-    assign register_region = host_address[23:8] == 16'h0008;
-    assign list_region     = host_address[23:12] == 12'h001;
-    assign spur_region     = host_address[23:12] == 12'h002;
     assign register_word   = host_address[7:0];
     assign list_entry      = host_address[11:2];
     assign list_holders    = holders(list_entry, held, busy);
@@ -560,7 +558,7 @@ module ssa_sched (
                     if (host_read == host_write) begin
                         bus_response.error <= 1'b1;
                     end else if (register_region && host_write) begin
-                        if (!writable(register_word, host_data)) begin
+                        if (!host_writable) begin
                             bus_response.error <= 1'b1;
                         end else begin
                             case (register_word)
@@ -660,10 +658,17 @@ module ssa_sched (
 
     always_ff @(posedge clk) begin
         if (host_state == H_IDLE) begin
-            host_address <= bus_request.address;
+            host_address <= bus_request.address[11:0];
             host_data    <= bus_request.write_data;
             host_read    <= bus_request.read;
             host_write   <= bus_request.write;
+
+            // Judge the region and the written value a cycle ahead of the
+            // decode, which keeps the value's compares off the write enables.
+            register_region <= bus_request.address[23:8] == 16'h0008;
+            list_region     <= bus_request.address[23:12] == 12'h001;
+            spur_region     <= bus_request.address[23:12] == 12'h002;
+            host_writable   <= writable(bus_request.address[7:0], bus_request.write_data);
         end
     end
 
