@@ -195,7 +195,8 @@ same RTL. Its figures, with the runs that made them:
 - nextpnr-ecp5 times a DSP register against the clock on the block's first
   clock line even when it has moved the register to another one. Only the
   channel multipliers use DSP registers in this image, and all of them are
-  on `clk_sample`.
+  on `clk_sample`; `flow/check_dsp_registers.py` fails a packed or routed
+  netlist that breaks this rule.
 - The static placer does not converge on every seed at 90% block RAM fill
   when a region's own EBR fill is near 90% (run 1 seed 2, run 3 seed 3). The
   front region reaches column 93 (81% of its EBR sites). Out of context,
@@ -242,8 +243,9 @@ same RTL. Its figures, with the runs that made them:
   cycle later from the bus stage's output passes it, because the engine
   holds the address through the access and the unit reads the copy two
   edges after the stage shows the request.
-- The register bus testbench's planted faults take about 3.5 minutes of CI,
-  almost all of it 31 Verilator builds.
+- The register bus testbench's planted faults take about 8 minutes of CI
+  beside the other checks (468 s on a clean clone of 54c1d3c), almost all of
+  it 37 Verilator builds.
 - The constant nets still reach 64 multiplier reset lines and 64 enable
   lines in use, and the SOURCE and SIGNED pins of every multiplier (440),
   because nextpnr-ecp5 sets no configuration for them. Most of the
@@ -259,15 +261,16 @@ same RTL. Its figures, with the runs that made them:
   unit's `take` decision, which the abandonment made five LUT levels deep.
   A registered `ssa_mult18` in the window would add two cycles to its
   pipeline and was not tried.
-- The control block's copy of the channel bits drives 447, 334 and 210 sinks
-  in its own read mux. It no longer loads the bus stage's register, but the
-  mux was not split further.
 - At the top level, stops are aimed one cycle before, at and after a
-  release, on channel 0 and entry 0 only, with no retune waiting in the
-  mailbox. The wider sweep runs in the scheduler testbench against models
-  of the control block and the mailbox. Removing only the tuning term from
-  the discrimination unit's release cancel is not caught, because the same
-  term decides the outcome a cycle earlier.
+  release on channel 0 and entry 0, and once on channel 7 at entry 9 with a
+  retune waiting in the mailbox; the wider sweep runs in the scheduler
+  testbench against models of the control block and the mailbox. No top-level
+  stop is placed before the mailbox accepts (a withdrawn request). Removing
+  only the tuning term from the discrimination unit's release cancel is not
+  caught, because the same term decides the outcome a cycle earlier, and
+  removing only the candidate-start terms from the take passes the
+  take-cancel case, because the tuning compare cancels the same retune a
+  cycle later.
 - Planted-bug rows 12 and 13 share one check command, the scheduler bench
   with the word 2 and stop cases selected. Both scripts that plant faults
   copy the working tree, so an uncommitted change enters their baseline.
@@ -276,10 +279,22 @@ same RTL. Its figures, with the runs that made them:
   single-operator lines of the averaging unit, the FFT reader, the ring, the
   control block, the channel and the ring port. Planted-bug row 18 keeps late
   frames that a retune should drop, which the old 1.5 ms excuse passed and
-  the frame-following scoreboard fails. Averages lost near a lost front-end
-  clock are still excused by time (1.5 ms before the fault). The one- and
-  two-edge delays with which the averaging unit and the FFT reader see a
-  tuning come from the RTL, because the specification gives none.
+  the frame-following scoreboard fails.
+- The lost-clock rule is compared exactly, but its pass-end boundary (a
+  loss one edge before or after the SRAM takes a pass's last write) is aimed
+  only through RESYNC, which takes the lock-loss path to the same rule,
+  because a stopped clock cannot be placed on one edge. An average that the
+  rule keeps and that completes after the fault is not given to the model's
+  discrimination, and a frame between its first bin and its decision at the
+  detection edge fails the loss case rather than being judged.
+- The cancel group sweeps a loss and a retune around the FFT reader's start
+  and the take, and a loss and a stop around the release. A crossing
+  disable without a loss, an SRAM test start and a core reset are not swept
+  at the top level: the FFT unit testbench sweeps a fallen ring ready, an
+  abort alone, a retune and a core reset around the start, and the
+  discrimination testbench a retune, a stop, a fault epoch and a core reset
+  around the take. The cancel group's forked runs write no coverage, and
+  coverage.sh does not run the loss and cancel groups.
 - The netlist run of the back end reads channel 0's held spectrum over RGMII
   and compares channel 1's traces in the SRAM model's contents, to save 4 ms
   of simulated time. The pins never show which word slot carries sample
@@ -302,15 +317,18 @@ same RTL. Its figures, with the runs that made them:
 - ABANDONED is read once at the end of each top-level run, so a count raised
   before a core reset in mid-run would be lost. No top-level case makes the
   count nonzero, because the top level never blocks the record port; the
-  unit testbench does. Saturation at 0xFFFF is not tested. At the default
-  settings the sweep ends with its own writes, so the derived 243-cycle
-  release bound is never approached in a run, and the C++ model has no
-  notion of abandonment.
+  unit testbench does, and its abandoned-saturates case loads the counter to
+  0xFFFD through the simulator before counting to 0xFFFF (the case from zero
+  takes 16.6 minutes and runs only when named). At the default settings the
+  sweep ends with its own writes, so the derived 245-cycle release bound is
+  never approached in a run, and the C++ model has no notion of
+  abandonment.
 - The SRAM test's march writes and reads each block of 32 words before the
   next, so a decoder fault that maps an address onto a later block is found
   only through the address step. The testbench models shorts that read low
   (wired AND) only, places no start while an averaging pass is still on the
-  bus, and runs no Ethernet reset during a test. Its reference model uses
+  bus, and runs an Ethernet receive reset during a test but no transmit-side
+  reset. Its reference model uses
   the same fault code as the SRAM model, so only seven faults worked by hand
   check the fault models themselves.
 - The client scenarios are not repeatable in detail, because requests reach
@@ -320,3 +338,21 @@ same RTL. Its figures, with the runs that made them:
   client's register writes. The full SRAM test through the client ran once
   by hand (a bad word at 0x12345 bit 7 found in step 3, 48.81 ms simulated,
   about 3.8 minutes), not in a scenario.
+- The receiver's step and direction are now decided together, with
+  DIRECTION set a cycle before MOVE and held through it, and a step that
+  would reverse while MOVE is high waits a slot. The fifth release's
+  receiver never reversed a moving lane either, because training rests six
+  slots after each step, so the tap case against the DELAYF model passes on
+  both and no stimulus reaches the new waiting branch. The sim/ecp5 DELAYF
+  model steps on MOVE's rising edge, and the set-up time of DIRECTION before
+  MOVE is not known.
+- Before the +25-tap move of the data lanes, the receiver checks the room
+  left on lane 0's target only, so another lane's 7-bit target could wrap.
+- The register bus testbench leaves the control block's SRAM test ports
+  unconnected, so it covers neither the SRAM test region nor the refused
+  search start (the top-level sram group does). The interface does not say
+  what a write to a read-only channel register does; the RTL ignores it
+  without an error.
+- `flow/ooc.sh` times the FFT with its pipeline enable's global buffer as
+  a plain AND, because nextpnr-ecp5 0.11.1 cannot route a DCCA's output to
+  slice inputs out of context.
