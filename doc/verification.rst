@@ -1846,8 +1846,8 @@ Coverage
 --------
 
 ``tb/top/coverage.sh`` builds one testbench binary with
-``--coverage-line``, runs the short, reset, clock-stop, max-hold, bus and
-search groups side by side, merges their data and counts the lines of
+``--coverage-line``, runs the short run and the reset, clock-stop, max-hold,
+bus, search, burst and SRAM test groups side by side, merges their data and counts the lines of
 ``rtl/**`` that carry a coverage point, per unit. A line counts as covered
 when any of its points was hit in any instance and any group. The script
 fails when a group leaves no coverage data, or when the merged figure or any
@@ -1856,11 +1856,12 @@ never reached. A group that fails its own checks still counts towards the
 figure, and its result line is printed beside it. ``coverage.sh --report``
 merges the data of an earlier run again.
 
-In the release run of commit be8cc77 the six groups covered 96.9% of 3,899
-RTL lines. The lowest units were ``rx`` at 95.0% and ``fft`` at 95.6%, and
-every unit was above 90%. The figures of each unit and file from that run
-are not kept in the repository. Coverage was not measured again on the RTL
-of the fourth release.
+The loss and cancel groups are not part of the coverage run, and the
+cancel group's forked runs would write no coverage data. In the release
+run of commit 6b7f4f5 the eight groups covered 96.5% of 4,238 RTL lines,
+the lowest unit ``avg`` at 93.5%. The figures of each unit and file are not
+kept in the repository, and the README gives those of the latest release
+run.
 
 What is not covered
 -------------------
@@ -1871,15 +1872,16 @@ What is not covered
   A full spur list and clears while records arrive are run in the search
   group. A candidate stopped by a fault is run by the clock-stop cases and
   the sustained-rate run.
-* At the top level the search is stopped only far from any judgement. A
-  stop around a judgement, STOP then RUN and a stop with a retune waiting
+* At the top level the search is stopped around a judgement on channel 0
+  at entry 0 and on channel 7 at entry 9 with a retune waiting in the
+  mailbox. The wider sweep of stops, STOP then RUN and the withdrawn request
   are run in the scheduler testbench, with models of the control block, the
   mailbox and the averaging tap in place of the RTL.
 * The model judges an average only once the RTL completed it, and assumes
   that its tuning is still current when the discrimination pass ends.
-* The delays between a tuning compare and the probe that shows it (two
-  edges in the reader, one in the averaging unit) come from the RTL,
-  because the specification gives none. The loss rule's pass end is taken
+* The delays between a tuning compare and the probe that shows it follow
+  the specification's arbiter cycles in the reader (section FFT) and come
+  from the RTL in the averaging unit (one edge). The loss rule's pass end is taken
   from the SRAM model's landing of the last write, which the averaging
   unit's PASS_END followed in the same cycle wherever it was looked at. A
   stopped clock cannot be aimed at a single edge, so the edges around a pass
