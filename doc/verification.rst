@@ -1879,9 +1879,10 @@ What is not covered
   mailbox and the averaging tap in place of the RTL.
 * The model judges an average only once the RTL completed it, and assumes
   that its tuning is still current when the discrimination pass ends.
-* The delays between a tuning compare and the probe that shows it follow
-  the specification's arbiter cycles in the reader (section FFT) and come
-  from the RTL in the averaging unit (one edge). The loss rule's pass end is taken
+* The delays between a tuning compare and the probe that shows it (two
+  edges in the reader, one in the averaging unit) come from the RTL. The
+  specification now gives the arbiter's cycles (section FFT), but the
+  scoreboard's delays were not derived again from them. The loss rule's pass end is taken
   from the SRAM model's landing of the last write, which the averaging
   unit's PASS_END followed in the same cycle wherever it was looked at. A
   stopped clock cannot be aimed at a single edge, so the edges around a pass
