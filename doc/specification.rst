@@ -1212,7 +1212,10 @@ well before the first is freed. The burst is the most that the host protocol
 puts on the line at once, with two requests outstanding (Interface
 description, section Sessions and the sequence rule), one ARP request and one
 echo request. It lasts 3,842 byte times (30.7 us). The writer keeps up to
-four entries free, so 3,750 entries are needed. Rounded up to the DP16KD
+four entries free, so 3,750 entries are needed. The writer sees the read
+pointer through its synchronizer and a conversion from gray code that takes
+two cycles, so the free count lags the reads by a few cycles, which the
+depth does not notice because it takes no credit for the drain. Rounded up to the DP16KD
 geometry of 2,048 x 9, the FIFO has 4,096 entries in two DP16KD, which
 leaves 346 entries to spare in the burst.
 
