@@ -38,6 +38,7 @@ module ssa_eth_fifo #(
     pointer_t commit_count;
     pointer_t commit_gray;
     pointer_t read_gray_seen;
+    pointer_t read_partial;
     pointer_t read_pointer_seen;
     logic     write_done;
     logic     read_done_seen;
@@ -96,6 +97,28 @@ module ssa_eth_fifo #(
         .clk(clk_read), .rst(rst_read), .in(commit_gray), .out(commit_gray_seen)
     );
 
+    // Convert the seen read pointer in two steps of one LUT level each,
+    // because the running XOR over all its bits was too deep for
+    // clk_eth_rx. The free count is then a cycle older, which only
+    // understates it.
+    function automatic pointer_t group_suffix(input pointer_t code);
+        pointer_t value;
+        for (int i = 0; i < POINTER_BITS; i++) begin
+            value[i] = 1'b0;
+            for (int j = i; j < POINTER_BITS && j < (i / 4) * 4 + 4; j++) value[i] ^= code[j];
+        end
+        return value;
+    endfunction
+
+    function automatic pointer_t join_groups(input pointer_t partial);
+        pointer_t value;
+        for (int i = 0; i < POINTER_BITS; i++) begin
+            value[i] = partial[i];
+            for (int k = (i / 4) * 4 + 4; k < POINTER_BITS; k += 4) value[i] ^= partial[k];
+        end
+        return value;
+    endfunction
+
     // Take writes while the free count shows two or more, because it is a
     // cycle old. Writers keep a larger margin of their own.
     assign write_open = write_done && read_done_seen;
@@ -106,6 +129,7 @@ module ssa_eth_fifo #(
     always_ff @(posedge clk_write or posedge rst_write) begin
         if (rst_write) begin
             write_done        <= 1'b0;
+            read_partial      <= '0;
             read_pointer_seen <= '0;
             write_free        <= '0;
             write_pointer     <= '0;
@@ -115,7 +139,8 @@ module ssa_eth_fifo #(
         end else begin
             write_done        <= 1'b1;
             commit_gray       <= POINTER_BITS'(to_gray(16'(commit_count)));
-            read_pointer_seen <= POINTER_BITS'(from_gray(16'(read_gray_seen)));
+            read_partial      <= group_suffix(read_gray_seen);
+            read_pointer_seen <= join_groups(read_partial);
             write_free        <= DEPTH - (write_pointer - read_pointer_seen);
 
             if (write_rollback) begin
