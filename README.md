@@ -38,10 +38,11 @@ Verilator, Icarus Verilog, g++ and Python 3 with NumPy. The test command is
 which runs every check that CI runs and ends with a line `N passed, N failed`.
 CI calls it through `.ci/run`, which installs what is missing first. The
 checks are the tool and table checks, lint of the whole design, the model's
-unit tests, the pin, crossing, I/O register and run-summary checks with their
-bad inputs, the hold check on a small bad design, every unit testbench, the
-top-level testbench (short run and the reset, clock-stop, max-hold, bus,
-search, burst and SRAM test groups), the bring-up client against the
+unit tests, the pin, crossing, I/O register, DSP register and run-summary
+checks with their bad inputs, the hold check on a small bad design, every
+unit testbench, the top-level testbench (short run and the reset, clock-stop,
+max-hold, bus, search, burst, SRAM test, lost-clock and cancel groups), the
+bring-up client against the
 simulated image through a UDP bridge, the planted-bug table and the register bus testbench's own
 planted faults, the self-tests of the ring path and constants scripts, a quick detection campaign, and synthesis of the whole
 design packed for the device with the frozen pins (`nextpnr-ecp5
@@ -52,11 +53,11 @@ Results that take longer are made outside CI:
 
 | Target | Result |
 |---|---|
-| `make full` | place and route on four seeds side by side, each judged on its final timing section with hold, endpoint ranking, crossing check on every routed seed, I/O register check, placement picture and bitstream of the committed seed |
+| `make full` | place and route on four seeds side by side, each judged on its final timing section with hold, the headroom goal reported, endpoint ranking, crossing and DSP register checks on every routed seed, I/O register check, placement picture and bitstream of the committed seed |
 | `make sustained` | the full-length sustained-rate run in Verilator |
 | `make model` | both Murphi models (needs the `rumur` package) |
 | `make campaign` | the detection campaign on generated streams |
-| `make ooc` | out-of-context timing of each unit |
+| `make ooc` | out-of-context timing of each unit, or of the units named with `flow/ooc.sh unit...` |
 | `make powerup` | the top-level short run with every register and memory without a reset started at zeros, ones and two random seeds |
 | `make netlist-backend` | the placed netlist in Verilator from pins only, on a search at N = 2 on two channels, from the GSR state, zeros, ones and two random seeds |
 | `make release` | every full-size result from a clean checkout: `make full`, the sustained-rate run, the netlist smoke test at two clock edges, the four-state run, the campaign, the Murphi models, coverage, the netlist run of the back end, the power-up runs, the full SRAM test group and the client's search scenario |
@@ -200,8 +201,10 @@ same RTL. Its figures, with the runs that made them:
 - The static placer does not converge on every seed at 90% block RAM fill
   when a region's own EBR fill is near 90% (run 1 seed 2, run 3 seed 3). The
   front region reaches column 93 (81% of its EBR sites). Out of context,
-  seed 1 of the discrimination unit alone stalls at 28.6% block RAM overlap,
-  so `make ooc` reports no timing result for it.
+  seed 1 of the fifth release's discrimination unit alone stalled at 28.6%
+  block RAM overlap; the sixth release's unit converges on both seeds
+  (148.74 and 137.76 MHz), so the stall depends on the netlist and can come
+  back.
 - nextpnr-ecp5 times hold only with the last route into a clock pin, so a
   clock delayed through LUTs is not analysed correctly
   (`runs/full/hold_check.rst`). No clock of the design passes through a
