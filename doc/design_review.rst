@@ -511,7 +511,8 @@ and closes the last gaps between the tests and the specification's rules.
 The pins, the clocks, the SRAM layout and the register map stay as they
 were. The cases below were found in its plan, against the requirements,
 before the RTL was written. They are numbered T1 to T5 in this document. The
-closure of the whole image on four seeds is full run 15.
+closure of the whole image on four seeds was tried in full runs 15 and 16 and
+in the release attempts of 38c7b39 and e1bab26 (``runs/full``).
 
 .. list-table::
    :header-rows: 1
@@ -593,7 +594,9 @@ closure of the whole image on four seeds is full run 15.
      - The endpoint list ``runs/full/headroom.rst``, made with
        ``flow/endpoints.py`` from the routed netlists and reports of the
        release run of 6b7f4f5. The summary cases ``headroom_met`` and
-       ``headroom_missed`` of the ``summary-check`` check. Full run 15
+       ``headroom_missed`` of the ``summary-check`` check. Full runs 15 and
+       16 and the release attempts of 38c7b39 (the goal met on every seed)
+       and e1bab26 (missed on seed 4's ``clk_sample``)
    * - T4
      - The regions overlap in columns 56 to 93, the DSP rows run the full
        width of the die, and the placer already moves the window multiplier
@@ -612,9 +615,10 @@ closure of the whole image on four seeds is full run 15.
        multiplier registers and the take: a script on the synthesized unit,
        which is not kept in the repository, found all eight MULT18X18D
        without a register parameter and fed and read only by fabric
-       flip-flops. No check in the repository enforces the rule, and the
-       crossing check would not see a breach of it. Full run 15 gives the
-       routed timing of the window on every seed
+       flip-flops. ``flow/check_dsp_registers.py`` now enforces the rule on
+       CI's packed netlist and on every routed seed (``dsp-register-check``
+       with its bad netlists), and found 110 MULT18X18D, 64 with registers,
+       0 faults on every seed of runs 15 and 16 and both release attempts
    * - T5
      - The eye search reverses and steps in one decision. With only the
        direction registered, the DELAYF takes the first step after a

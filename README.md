@@ -68,74 +68,99 @@ generator.
 
 ## Status
 
-This is the fifth release. It runs the back end from the synthesized
-netlist and from unknown power-up state, tells the discrimination unit's
-averages apart by construction and counts any it abandons, follows every
-frame through the back end in the search scoreboard, and adds the SRAM test,
-the bring-up client and its UDP bridge to the simulated image. Its release
-run is `make release` from a clean checkout of commit 6b7f4f5 (`runs/full`,
-section Release of 6b7f4f5), and it ended with `12 passed, 0 failed`. Every
-figure below comes from that run unless another run is named beside it.
-Later commits change only run records and documents. The figures of the
-first (72d4a8d), third (be8cc77) and fourth (81f75ad) releases are kept in
-the history below, and those of the second (1c4080b) in the run records.
+The sixth release is not released yet. Its candidate is commit e1bab26,
+which buys back timing headroom at the causes that the fifth release's
+reports name, decides the FFT arbiter's start and the discrimination unit's
+take a cycle ahead with every event in between cancelling them, predicts
+exactly which frames and averages a lost clock drops, and adds the last
+reset and stop cases. Its release run, `make release` from a clean checkout
+of e1bab26 (`runs/full`, section Release attempt of e1bab26), ended with
+`11 passed, 1 failed`: seed 4 missed `clk_sample` at 99.00 MHz through a receiver
+path that the placer stretched across the device, so the bar of every
+clock on every seed does not hold for this netlist. Every figure below
+comes from that run unless another run is named beside it, and later
+commits change only run records and documents. The last release that
+passed is the fifth (6b7f4f5), whose figures are kept in the history below
+with those of the first (72d4a8d), third (be8cc77) and fourth (81f75ad);
+those of the second (1c4080b) are in the run records.
 
 | Target | Status | Figure and run |
 |---|---|---|
 | Detection at 6 dB, N = 16, K = 3 | met | 0.9987 over 3,000 candidates, 95% lower bound 0.9970; 1.000 beside a spur 30 dB stronger (`make campaign`) |
 | False alarms per candidate | met | none in 4,000 candidates without a spur, 95% upper bound 0.00075 |
-| RTL against the model, both traces | met on short runs | merged coverage run of the release: short 148 of 148, reset cases 136 of 136, clock-stop cases 91 of 91, max-hold cases 222 of 222, bus cases 159 of 159, search cases 289 of 289, burst 85 of 85, SRAM test 258 of 258 |
-| Netlist back end: every externally observed word equal to the model | met in simulation | `make netlist-backend`: a search at N = 2 on channels 0 and 1 through the FFT, the SRAM and the discrimination unit, two spur records, both traces of channel 0's held spectrum and the spur list read over RGMII, channel 1's traces in the SRAM, ABANDONED zero; 27 of 27 from the GSR state, zeros, ones and random seeds 1 and 2, every reply and SRAM write equal to the same bench on the RTL; 3,147 s. A LUT inverted in the FFT fails it (17 passed, 1 failed) |
-| Back end from its power-up state (review case S5) | met in simulation | `make powerup`: the short run with every register and memory without a reset at zeros, ones and random seeds 1 and 2, 148 of 148 each (798 s); the averaging unit's LATEST flags without their reset fail at ones and seed 1 (commit 6afa0b9). The netlist run starts the same ways |
-| SRAM test: every board fault found and located, a clean memory passes, accesses during the march answered at once, the search afterwards equal to the model | met in simulation | sram group in CI, 258 of 258: 124 faults in quick mode (each data line and each address line stuck at 0 and at 1, byte writes stuck, shorted data lines, A3 and A7 bridged told from A7 stuck by ADDRESS_MASK 0x11 against 0x01), resets and no front-end clock during a test; sram-full, 60 of 60: a bad word found in step 3 only, READ_SPECTRUM, a header read, a HOLD and RUN in mid-march each ending with an error within 6 bus cycles |
+| RTL against the model, both traces | met on short runs | merged coverage run of the release attempt: short 148 of 148, reset cases 137 of 137, clock-stop cases 107 of 107, max-hold cases 223 of 223, bus cases 160 of 160, search cases 290 of 290, burst 86 of 86, SRAM test 265 of 265 |
+| Lost-clock drops equal the specification's rule, no time excuse (review case T1) | met in simulation | every top-level group compares the frames and averages that each loss and core reset drops with the rule (specification, section Lost clock and recovery); loss group in CI on a clean clone of e1bab26, 67 of 67: seven losses over ring waits, FFT reads and passes at N = 1 and N = 16. Planted-bug row 23 (a pass ending one edge late) passes the old 1.5 ms excuse and fails the rule (62 passed, 4 failed) |
+| Decisions moved earlier stay cancellable (review case T2) | met in simulation | cancel group in CI, 150 of 150: a loss and a retune from 3 cycles before to 3 after the FFT reader's start and the take, a loss and a stop around the release; the FFT unit testbench's cancel sweep (754 of 754 in the FFT testbench) and the discrimination testbench's take-cancel case. Planted-bug rows 19, 21, 22, 24 and 25 caught, row 20 equivalent |
+| Ethernet reset alone in mid-SRAM-test; stops on channel 7 with a retune waiting | met in simulation | sram group (265 of 265): an Ethernet receive reset during a quick test, an access in the first cycle after it, the result read afterwards; stops group (107 of 107): the loop stopped on channel 7 at entry 9 with a retune waiting, against the model's stop edge and tuning rule |
+| Netlist back end: every externally observed word equal to the model | met in simulation | `make netlist-backend`: a search at N = 2 on channels 0 and 1 through the FFT, the SRAM and the discrimination unit, two spur records, both traces of channel 0 over RGMII, channel 1 in the SRAM, ABANDONED zero; 27 of 27 from each of the GSR state, zeros, ones and random seeds 1 and 2, 20 passed, 0 failed (3,873 s beside the other parts) |
+| Back end from its power-up state | met in simulation | `make powerup`: the short run at zeros, ones and random seeds 1 and 2, 149 of 149 each (1,327 s beside the other parts) |
+| SRAM test | met in simulation | sram group in CI, 265 of 265; sram-full, 61 of 61: a bad word found in step 3 only, accesses in mid-march answered at once |
 | Full SRAM test time at 90 MHz | stated | 4,392,170 cycles, 48.80 ms specified; 4,392,180 measured in sram-full. Quick test 1,190 cycles, 13.2 us |
-| Discrimination: no abandoned average in any top-level run, the longest sweep derived against 17,152 cycles | met | every top-level run fails on an abandoned average its case did not declare, and none did; burst group: eight tapped passes after a lost clock at D = 64, all judged, ABANDONED 0 over the host; the longest sweep with 64 records ends 3,955 cycles after its last tap word (specification, section Discrimination); unit cases held-port-overwritten and held-port-cut-pass abandon and count one |
-| Host client | met in simulation | bring-up scenario in CI, 51 passed: identity, VERSION 0x00050000, status, PHY discovery, MDIO, quick SRAM test, a register write and read, a dropped request, a dropped reply and a repeated request each executed once; the search scenario, 21 of 21 (217 s) |
-| Stop decided at one edge | met in simulation | scheduler testbench 35 of 35; top-level search group 289 of 289 |
-| Sustained 50 MS/s, eight channels at D = 64, 50% overlap | met in simulation | `make sustained`, 156 of 156 in 1,509 s: 3,051.8 frames/s, worst frame wait 1,235.0 us |
-| Pass time and SRAM load | recorded | 17,184 cycles (190.9 us) per pass, 58.3% of `clk_core`, 0.512 accesses per cycle |
-| Lost clock within 10 us, touched averages discarded, resumed without host action | met in simulation | as in the fourth release; burst group after a 20 us clock stop |
-| `clk_sample` 100 MHz, `clk_core` 90 MHz, `clk_eth_tx` and `clk_eth_rx` 125 MHz, hold, on all four seeds | met | seed 1: 108.11 / 100.09 / 178.28 / 173.16 MHz; seed 2: 106.56 / 93.29 / 187.44 / 169.20; committed seed 3: 106.60 / 104.78 / 170.01 / 175.44; seed 4: 126.42 / 103.20 / 194.74 / 178.92 (`clk_sample` / `clk_core` / `clk_eth_tx` / `clk_eth_rx`). No hold violation, no allow-fail option. Thinnest margin `clk_core` on seed 2 (93.29 MHz) |
-| Every seed routed within 60 minutes with two threads | met | router1 1,368, 744, 658 and 613 s on seeds 1 to 4 (426,139 to 562,593 arc routes); the summary now fails any seed over 3,600 s |
+| Discrimination: no abandoned average in any top-level run, the longest sweep derived against 17,152 cycles | met | every top-level run fails on an abandoned average its case did not declare, and none did; the longest sweep with 64 records ends 3,957 cycles after its last tap word and an average is released within 245 (specification, section Discrimination); ABANDONED saturates at 0xFFFF in the discrimination testbench (61 of 61) |
+| Host client | met in simulation | bring-up scenario in CI, 51 passed (VERSION 0x00060000); the search scenario, 21 of 21 |
+| Sustained 50 MS/s, eight channels at D = 64, 50% overlap | met in simulation | `make sustained`, 157 of 157: 3,051.8 frames/s, worst frame wait 1,235.1 us, 17,184 cycles per pass (58.3% of `clk_core`) |
+| `clk_sample` 100 MHz, `clk_core` 90 MHz, `clk_eth_tx` and `clk_eth_rx` 125 MHz, hold, on all four seeds | missed on seed 4 | seed 1: 124.75 / 106.59 / 176.24 / 173.73 MHz; seed 2: 125.09 / 105.83 / 179.53 / 182.02; committed seed 3: 116.46 / 102.67 / 194.44 / 181.85; seed 4: 99.00 (fails) / 106.35 / 191.35 / 211.82 (`clk_sample` / `clk_core` / `clk_eth_tx` / `clk_eth_rx`). No hold violation, no allow-fail option. Runs 15 and 16 (b25b993, 54c1d3c) met every clock with hold on all four seeds; the release attempt of 38c7b39 missed `clk_eth_rx` on seed 4 by 0.01 ns |
+| Headroom: `clk_core` 99 MHz and `clk_sample` 110 MHz on every seed | missed on seed 4 (three attempts recorded) | release attempt of e1bab26: `clk_core` 102.67 MHz or more on every seed, `clk_sample` 116.46 MHz or more on seeds 1 to 3 and 99.00 on seed 4. The release attempt of 38c7b39 met the goal on every seed (`clk_core` 100.48 MHz or more, `clk_sample` 116.99 or more); runs 15 and 16 missed it on one seed each, through the control block's and then the scheduler's write decodes, both since fixed (`runs/full`) |
+| Every seed routed within 60 minutes with two threads | met | router1 1,202, 1,026, 1,844 and 1,211 s on seeds 1 to 4, beside the other parts of the release and a CI run |
 | 200 MHz edge clock | no fabric path | it drives only the IDDRX2F gearing in the I/O logic |
-| Every clock crossing listed, synchronized and bounded | met | crossing check on all four seeds: 721 endpoints in 36 listed patterns, each within its bound |
+| Every clock crossing listed, synchronized and bounded | met | crossing check on all four seeds: 725 endpoints in 36 listed patterns, each within its bound |
+| Only the channel multipliers use DSP registers, on `clk_sample` (review case T4) | met | `check_dsp_registers`: 110 MULT18X18D, 64 with registers, 0 faults on every seed of runs 15 to the release attempt and in CI's packed netlist |
 | Every port on its pin with its I/O standard, pins unchanged | met | `git diff 72d4a8d -- constraints/ doc/pins.rst` is empty; I/O register check, 81 pins, 0 faults |
-| 90% line coverage, merged and for each unit | met | 96.5% of 4,238 RTL lines over eight top-level groups; lowest units `avg` 93.5%, `rx` 95.5%, `sched` 95.8% |
-| Smoke test on the synthesized netlist, clock edge 15 ps and centred | met | 6 of 6 in each run (1,191 s and 1,996 s) |
+| 90% line coverage, merged and for each unit | met | 96.1% of 4,367 RTL lines over eight top-level groups; lowest units `rx` 93.1%, `avg` 93.5%, `fft` 95.9% |
+| Smoke test on the synthesized netlist, clock edge 15 ps and centred, register taps equal to the DELAYF taps | met | 6 of 6 in each run (1,828 s and 2,713 s) |
 | No unknown control output after reset (four-state Icarus run) | met | 42 of 42 |
-| Murphi models | met | four models pass, the bad models fail (428 s) |
-| Planted faults | met | planted-bug table 16 caught of 16 planted (rows 5 and 15 equivalent), in CI in 638 s on a220aa1; the register bus testbench's 31 faults in CI |
-| Bitstream packs | met | seed 3, 1,769,754 bytes |
-| CI within about twenty minutes | met | `.ci/run` on a clean clone of 4975b72 alone: 25 passed, 0 failed in 869 s (14.5 minutes), the planted-bug check 543 s; on a220aa1 beside the power-up runs, 25 passed, 0 failed in about 21 minutes |
+| Murphi models | met | four models pass, the bad models fail (561 s) |
+| Planted faults | met | planted-bug table 22 caught of 22 planted (rows 5, 15 and 20 equivalent) and the register bus testbench's 37 faults, in CI on a clean clone of e1bab26 |
+| Bitstream packs | met | seed 3, 1,796,060 bytes |
+| CI within about twenty minutes | near | `.ci/run` on a clean clone of e1bab26: 28 passed, 0 failed in 30 minutes beside the release run; on 54c1d3c in 23 minutes beside full run 16. CI alone was not timed in this release (14.5 minutes on 4975b72 in the fifth) |
 
-Resources from synthesis of the whole design (release run of 6b7f4f5):
-33,248 LUT4, 9,096 CCU2C, 58,025 flip-flops, 591 TRELLIS_DPR16X4, 188
-DP16KD and 110 MULT18X18D, and after packing 58,098 of 83,640 TRELLIS_COMB
-cells. The fifth release added 1,091 LUT4, 74 CCU2C and 793 flip-flops to
-the fourth, of which the SRAM test is 981 LUT4, 61 CCU2C and 674 flip-flops
-and the abandonment 13 LUT4, 9 CCU2C and 17 flip-flops. The requirements'
-estimates were 49,000 LUTs, 154 block RAMs and 92 multipliers. The FFT (30
-EBR, 38 multipliers), the discrimination unit (14 EBR, 8 multipliers) and
-the scheduler (9 EBR) are above their estimates, and the channels need 12
-EBR per ring instead of 9 for the 6,144-sample depth.
+Resources from synthesis of the whole design (release attempt of e1bab26):
+33,314 LUT4, 9,095 CCU2C, 59,776 flip-flops, 591 TRELLIS_DPR16X4, 188
+DP16KD and 110 MULT18X18D, and after packing 58,174 of 83,640 TRELLIS_COMB cells. Against the fifth release that is 66 LUT4
+and 1 CCU2C more and 1,751 flip-flops more: the registered filter starts,
+the FFT arbiter's copies, the window's fabric registers and operand copies,
+and the control block's read-mux parts and select copies. The
+requirements' estimates were 49,000 LUTs, 154 block RAMs and 92
+multipliers.
 
 ### Known issues closed in this release
 
-- The discrimination unit told the averages on its tap apart by one bit:
-  a sweep whose bins a later average overwrote is now abandoned and
-  counted. Discrimination testbench held-port-overwritten and
-  held-port-cut-pass (the latter judged an average with a later average's
-  bins on the fourth release's RTL), 48 of 48.
-- The search scoreboard excused any average followed within 1.5 ms by a
-  retune of its channel: it now follows every frame, and planted-bug row 18
-  (late frames kept), which the old excuse passed, fails the group.
-- The four-state run covers no complete frame, so the back end had run only
-  as RTL: the netlist run of the back end covers it from five start states.
-- The full-run summary passed when the committed seed and one other passed:
-  it now requires every seed and a routing time within 3,600 s.
-- `tb/top/coverage.sh` failing on a group's failure was used first after the
-  fourth release; the release run of 6b7f4f5 used it, with all eight groups
-  passing.
+- The thinnest margin of the fifth release, `clk_core` on seed 2 at 93.29
+  MHz, came from the discrimination window's unregistered multiplier, the
+  FFT reader's slot, channel and tuning-match loop and the take decision;
+  each is fixed at its cause (`runs/full/headroom.rst`), and so are the
+  control block's and the scheduler's write decodes, which runs 15 and 16
+  showed next.
+- The control block's channel bits drove 447, 334 and 210 sinks in its read
+  mux: the mux is split into nine registered parts, the largest select
+  fanout 64.
+- Averages lost around a lost front-end clock were excused by time: the
+  scoreboard now predicts the drops from the specification's rule in every
+  top-level group.
+- Top-level stops were aimed only at channel 0 and entry 0 with no retune
+  waiting, no Ethernet reset ran during an SRAM test, and ABANDONED's
+  saturation was not tested: each now has its case.
+- The receiver's eye search could take the first step after a reversal the
+  old way (review case T5): the step and its direction are decided together
+  and reach DELAYF with the direction held through MOVE.
+
+### Fifth release
+
+The fifth release is commit 6b7f4f5, whose release run ended with `12
+passed, 0 failed`. Its figures, with the runs that made them:
+
+| Target | Figure |
+|---|---|
+| Timing, all four seeds | seed 1: 108.11 / 100.09 / 178.28 / 173.16 MHz; seed 2: 106.56 / 93.29 / 187.44 / 169.20; committed seed 3: 106.60 / 104.78 / 170.01 / 175.44; seed 4: 126.42 / 103.20 / 194.74 / 178.92; no hold violation; router1 613 to 1,368 s |
+| Crossings | 721 endpoints on every seed, 36 patterns, each within its bound |
+| Netlist back end | 20 of 20 parts from five start states, 3,147 s |
+| Sustained rate | 156 of 156, 3,051.8 frames/s, worst frame wait 1,235.0 us |
+| Coverage | 96.5% of 4,238 lines, lowest `avg` 93.5% |
+| SRAM test | sram 258 of 258 in CI, sram-full 60 of 60, full test 4,392,180 cycles measured |
+| Smoke, four-state, power-up | 6 of 6 at both edges, 42 of 42, 148 of 148 in each of four states |
+| Resources | 33,248 LUT4, 9,096 CCU2C, 58,025 flip-flops, 58,098 of 83,640 TRELLIS_COMB, 188 DP16KD, 110 MULT18X18D |
+| Bitstream | seed 3, 1,769,754 bytes |
+| CI | 25 passed, 0 failed in 14.5 minutes on 4975b72 |
 
 ### Fourth release
 
@@ -256,14 +281,18 @@ same RTL. Its figures, with the runs that made them:
   inputs in the fabric (`runs/full`, constants record). The project's
   MULT18X18D model reads an open reset pin as inactive, so simulation cannot
   tell an opened reset line from a tied one.
-- The thinnest margin of the release is `clk_core` on seed 2 (93.29 MHz).
-  Its worst path goes through the discrimination window's multiplier, which
-  has no input or output register (0.39 ns of slack, 7.26 ns of routing).
-  Eleven endpoints of that seed are within 1 ns: the window product, the FFT
-  reader's slot, channel and tuning-match registers, and the discrimination
-  unit's `take` decision, which the abandonment made five LUT levels deep.
-  A registered `ssa_mult18` in the window would add two cycles to its
-  pipeline and was not tried.
+- The release attempt of e1bab26 fails the bar on seed 4: `clk_sample`
+  99.00 MHz. Its path runs from the receiver's delay-direction logic
+  through a LUT of the `sample_locked` cone that the placer put at column
+  23, row 25, far from the rest of the receiver at column 66, so two nets
+  take 4.06 and 3.78 ns. That LUT's other loads and why the placer moved it
+  were not found, and no run was made after this result. Each full run of
+  this release has had one seed short by a different path (the control
+  block's write decode in run 15, the scheduler's in run 16, the Ethernet
+  FIFO's gray conversion in the release attempt of 38c7b39, this one in the
+  release attempt of e1bab26), each a long net added to a cone of several
+  LUTs, so the headroom goal was met on every seed only in the attempt of
+  38c7b39 and the bar holds on every seed only in runs 15 and 16.
 - At the top level, stops are aimed one cycle before, at and after a
   release on channel 0 and entry 0, and once on channel 7 at entry 9 with a
   retune waiting in the mailbox; the wider sweep runs in the scheduler
