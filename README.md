@@ -285,8 +285,13 @@ same RTL. Its figures, with the runs that made them:
   99.00 MHz. Its path runs from the receiver's delay-direction logic
   through a LUT of the `sample_locked` cone that the placer put at column
   23, row 25, far from the rest of the receiver at column 66, so two nets
-  take 4.06 and 3.78 ns. That LUT's other loads and why the placer moved it
-  were not found, and no run was made after this result. Each full run of
+  take 4.06 and 3.78 ns. That LUT forms a clock enable with 67 loads, about
+  half of them receiver registers near columns 6 to 29 and rows 2 to 18
+  (among them the register-access error flags) and the rest near columns 63
+  to 68, so the placer put it between the two groups. Registering that
+  enable a cycle ahead, or giving each group its own copy, is the fix at
+  the cause; it was not made, because no run could follow it in this
+  session. Each full run of
   this release has had one seed short by a different path (the control
   block's write decode in run 15, the scheduler's in run 16, the Ethernet
   FIFO's gray conversion in the release attempt of 38c7b39, this one in the
