@@ -184,7 +184,10 @@ good word, which is already presented with ``sample_locked`` high. Lock is
 lost on the word that makes 4 bad words among the last 64, which is presented
 with ``sample_locked`` low. If lock is lost, or tracking has not locked within
 256 slots, training starts again. In normal operation the sequencer resets the
-sample domain on the lock loss first.
+sample domain on the lock loss first. The record of the last 64 words and
+its count of bad words step at the tick from an enable and a clear that are
+registered in the cycle before, when every term they depend on is already
+stable, so the rules above keep their timing.
 
 ``sample_strobe`` is high in every second cycle, starting with the first
 clock edge after the sample reset ends. ``sample_error`` is set for every bad word,

@@ -221,6 +221,8 @@ module ssa_receiver #(
     logic       data_room;
     logic [DATA_LANES:0] slip_carry;
     logic       restart_request;
+    logic       history_step;
+    logic       history_clear;
 
     assign mover_busy = move_needed != '0;
 
@@ -276,6 +278,38 @@ module ssa_receiver #(
         end
     end
 
+    // Step the bad-word history at the tick from an enable and a clear
+    // registered in the cycle before, when every term is already stable. The
+    // history is 67 flip-flops that the placer may put far from the state
+    // machine. Formed from the state machine's terms at the tick, their
+    // enable ran through four LUTs and crossed the device twice.
+    always_ff @(posedge clk_sample or posedge rst_sample) begin
+        if (rst_sample) begin
+            history_step <= 1'b0;
+            history_clear <= 1'b0;
+        end else begin
+            history_step <= !tick && state == TRACK
+                            && (locked || (good_run == 6'(LOCK_WORDS - 1)
+                                           && check_ok && have_tag && tag == last_tag + 4'd1));
+            history_clear <= !tick && !locked;
+        end
+    end
+
+    always_ff @(posedge clk_sample or posedge rst_sample) begin
+        if (rst_sample) begin
+            bad_history <= '0;
+            bad_total <= '0;
+        end else if (history_step) begin
+            if (history_clear) begin
+                bad_history <= '0;
+                bad_total <= '0;
+            end else begin
+                bad_history <= {bad_history[62:0], !word_good};
+                bad_total <= bad_total_next;
+            end
+        end
+    end
+
     // Train, track and present samples
     logic retrain_pending;
     logic capture_arm;
@@ -313,8 +347,6 @@ module ssa_receiver #(
             have_tag <= 1'b0;
             last_tag <= '0;
             good_run <= '0;
-            bad_history <= '0;
-            bad_total <= '0;
             last_good_phase <= '0;
             lock_count <= '0;
             loss_count <= '0;
@@ -356,15 +388,11 @@ module ssa_receiver #(
                         end else if (good_run == 6'(LOCK_WORDS - 1)) begin
                             locked_next = 1'b1;
                             lock_count <= lock_count + 8'd1;
-                            bad_history <= '0;
-                            bad_total <= '0;
                         end else begin
                             good_run <= good_run + 6'd1;
                         end
                         if (slot_count == 8'd255 && !locked_next) restart_next = 1'b1;
                     end else begin
-                        bad_history <= {bad_history[62:0], !word_good};
-                        bad_total <= bad_total_next;
                         if (!word_good && bad_words != '1) bad_words <= bad_words + 16'd1;
                         if (bad_total_next >= 3'(LOSS_WORDS)) begin
                             locked_next = 1'b0;

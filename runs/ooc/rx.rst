@@ -198,3 +198,55 @@ change of the step rule was not seen to fail a test, because no existing
 case reverses a lane while MOVE is high. The DIRECTION set-up to MOVE of the
 real DELAYF is not known, and the cell model steps with the DIRECTION that
 it sees at the rise of MOVE.
+
+Bad-word history enable
+-----------------------
+
+The release attempt of e1bab26 failed ``clk_sample`` on seed 4 (99.00 MHz)
+at the clock enables of the receiver's 64-word record of bad words and its
+3-bit count. In that netlist the 67 flip-flops shared one enable formed at
+the tick from the state, ``locked``, the lock count and the word check,
+through four LUTs. The placer put the record's flip-flops in two groups
+about 40 columns apart, and the enable's last LUT sat between them, so the
+path crossed the device twice (1.12 ns logic, 8.99 ns routing). The flip-flop
+names were read from a Yosys netlist of ``ssa_receiver`` taken before its
+generated names are given.
+
+Every term of that enable is stable in the cycle before the tick, so the
+enable and the clear of the record are now registered in that cycle and
+drive the 67 flip-flops straight from a register. The record steps at the
+same tick as before. ``flow/ooc.sh rx``, before on ac456be and after on
+the same commit with the changed receiver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Seed
+     - ``clk_sample`` Fmax
+     - ``clk_core`` Fmax
+   * - enable formed at the tick
+     - 1
+     - 155.59 MHz
+     - 174.55 MHz
+   * - enable formed at the tick
+     - 2
+     - 157.36 MHz
+     - 191.90 MHz
+   * - enable and clear registered
+     - 1
+     - 169.81 MHz
+     - 179.57 MHz
+   * - enable and clear registered
+     - 2
+     - 172.77 MHz
+     - 186.78 MHz
+
+Yosys ``stat`` went from 1,502 LUT4 and 1,177 TRELLIS_FF to 1,513 LUT4 and
+1,179 TRELLIS_FF (213 CCU2C and 2 DP16KD in both). The worst ``clk_sample``
+path after the change, on seed 1, starts at the scanned lane's tap copy
+(5.89 ns, 1.93 ns logic, 3.96 ns routing). Out of context the record is
+placed beside the state machine, so these runs do not show the spread of
+the full device; the next full run does. The receive unit testbench passed
+127 checks, 0 failed, with the change, which includes the sample-by-sample
+comparison with the receiver model through the lock and its loss.
