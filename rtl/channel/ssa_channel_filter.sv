@@ -8,7 +8,11 @@ module ssa_channel_filter #(
     parameter int TAG_BITS = 49
 ) (
     input  logic                clk,
+    // asynchronous reset of the fabric registers and synchronous reset of
+    // the multiplier registers in the DSP blocks
+    /* verilator lint_off SYNCASYNCNET */
     input  logic                rst,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic                clear,
     input  logic                in_valid,
     input  logic                in_q,
@@ -222,6 +226,7 @@ module ssa_channel_filter #(
 
     ssa_mult18 #(.WIDTH(33)) multiply_high (
         .clk,
+        .rst,
         .a       (operand_high),
         .b       (coefficient_held),
         .product (product_high)
@@ -229,6 +234,7 @@ module ssa_channel_filter #(
 
     ssa_mult18 #(.WIDTH(35)) multiply_low (
         .clk,
+        .rst,
         .a       (operand_low),
         .b       (coefficient_held),
         .product (product_low)

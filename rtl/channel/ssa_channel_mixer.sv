@@ -2,7 +2,11 @@
 
 module ssa_channel_mixer (
     input  logic               clk,
+    // asynchronous reset of the fabric registers and synchronous reset of
+    // the multiplier registers in the DSP blocks
+    /* verilator lint_off SYNCASYNCNET */
     input  logic               rst,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic               clear,
     input  logic [31:0]        offset,
     input  logic               in_valid,
@@ -135,6 +139,7 @@ module ssa_channel_mixer (
 
     ssa_mult18 #(.WIDTH(28)) multiply_scale (
         .clk,
+        .rst,
         .a       (use_sine ? cosine : sine),
         .b       (18'sd1609),
         .product (other_scaled)
@@ -148,6 +153,7 @@ module ssa_channel_mixer (
 
     ssa_mult18 #(.WIDTH(26)) multiply_slope (
         .clk,
+        .rst,
         .a       ({3'b000, scaled}),
         .b       (18'(step_residual[3])),
         .product (product)
@@ -168,6 +174,7 @@ module ssa_channel_mixer (
 
     ssa_mult18 #(.WIDTH(25)) multiply_high (
         .clk,
+        .rst,
         .a       (18'($signed(step_sample[6][23:17]))),
         .b       (operand),
         .product (product_high)
@@ -175,6 +182,7 @@ module ssa_channel_mixer (
 
     ssa_mult18 #(.WIDTH(35)) multiply_low (
         .clk,
+        .rst,
         .a       ($signed({1'b0, step_sample[6][16:0]})),
         .b       (operand),
         .product (product_low)

@@ -4,6 +4,7 @@ module ssa_mult18 #(
     parameter int WIDTH = 36
 ) (
     input  logic                    clk,
+    input  logic                    rst,
     input  logic signed [17:0]      a,
     input  logic signed [17:0]      b,
     output logic signed [WIDTH-1:0] product
@@ -13,6 +14,12 @@ module ssa_mult18 #(
     // block, because yosys leaves them in the fabric and the placer can put
     // the multiplier tens of rows away from them. The product follows its
     // operands by two clocks.
+    //
+    // The registers are cleared by the domain's reset, which arrives on a
+    // global line. Tied to 0 instead, the reset line must be routed from the
+    // fabric's constant-zero net, which nextpnr drives from one LUT across
+    // the whole device; the arcs to the far multipliers took most of the
+    // router's search.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [35:0] p;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -28,7 +35,7 @@ module ssa_mult18 #(
     ) multiplier (
         .CLK0(clk), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
         .CE0(1'b1), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
-        .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
+        .RST0(rst), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
         .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
         .A17(a[17]), .A16(a[16]), .A15(a[15]), .A14(a[14]), .A13(a[13]), .A12(a[12]), .A11(a[11]),
         .A10(a[10]), .A9(a[9]), .A8(a[8]), .A7(a[7]), .A6(a[6]), .A5(a[5]), .A4(a[4]), .A3(a[3]),

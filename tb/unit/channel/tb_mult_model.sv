@@ -15,8 +15,8 @@ module tb_mult_model;
 
     always #5 clk = ~clk;
 
-    // every register on, signed operands
-    ssa_mult18 dut (.clk, .a, .b, .product(registered));
+    // every register on, signed operands, cleared by the domain's reset
+    ssa_mult18 dut (.clk, .rst(reset), .a, .b, .product(registered));
 
     // unsigned operands, all registers on, enable and synchronous reset in use
     MULT18X18D #(
@@ -132,8 +132,10 @@ module tb_mult_model;
         #2 reset = 1'b1;
         #1 check("asynchronous reset", async_product, '0);
         check("synchronous reset before the clock", unsigned_product, 36'd15);
+        check("wrapper before its reset's clock", registered, 36'sd15);
         @(negedge clk);
         check("synchronous reset after the clock", unsigned_product, '0);
+        check("wrapper cleared by its reset", registered, '0);
         reset = 1'b0;
 
         $display("mult model: %0d passed, %0d failed", passed, failed);
