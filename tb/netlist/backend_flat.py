@@ -65,12 +65,16 @@ def main():
     stages = ("INPUTA", "INPUTB", "PIPELINE", "OUTPUT")
     multipliers = sorted(name for name, cell in cells.items() if cell["type"] == "MULT18X18D" and
                          any(cell["parameters"].get(f"REG_{stage}_CLK", "NONE").strip() != "NONE" for stage in stages))
+    # A synchronous reset clears the registers at a clock edge, after their
+    # start values are set. An asynchronous one would hold them at zero from
+    # time 0, which setting start values 1 ps later would break.
     for name in multipliers:
         parameters = cells[name]["parameters"]
         resets = {parameters.get(f"REG_{stage}_RST", "RST0").strip() for stage in stages
                   if parameters.get(f"REG_{stage}_CLK", "NONE").strip() != "NONE"}
-        if any(cells[name]["connections"].get(line) != ["0"] for line in resets):
-            print(f"start: multiplier {name} has a reset in use, which is not modelled here")
+        used = any(cells[name]["connections"].get(line) != ["0"] for line in resets)
+        if used and parameters.get("RESETMODE", "SYNC").strip() != "SYNC":
+            print(f"start: multiplier {name} has an asynchronous reset in use, which is not modelled here")
             return 1
 
     # The flip-flops take their start values at time 0 from one vector, which
