@@ -741,7 +741,12 @@ the netlist at time 0 through plusargs, so one build serves every state.
    * - ``random:SEED``
      - the same, each bit from a xorshift generator seeded with SEED
 
-Flip-flops with a reset in use keep their reset value in every state. The 22
+Flip-flops with a reset in use keep their reset value in every state. The
+registers of the channel multipliers take the start state too, and the sample
+domain's reset clears them through ``RST0`` at the clock edges while it is
+held (``RESETMODE`` ``SYNC``). The start is refused for a multiplier with an
+asynchronous reset in use, which would hold its registers at zero from
+time 0. The 22
 DP16KD with an INIT hold tables, which configuration always loads, so they
 keep it. No flip-flop with an unused reset has REGSET = SET in the present
 netlist, so ``gsr`` starts those at 0 too, and it differs from ``zeros`` in

@@ -213,3 +213,35 @@ above still passed. The Lattice ECP5 memory and sysDSP usage guides were not
 available, so the line selection of the registers rests on the Trellis
 database (tile types MIB_DSP0 to MIB_DSP8), nextpnr's packer and bitstream
 writer, and the nextpnr change above.
+
+Multiplier reset lines on the sample reset
+------------------------------------------
+
+The release attempt of 7757e4a routed seed 1 in 3,945 s, over the 60-minute
+bar, although every clock met its target. The last 6,825 of its 520,825 arc
+routes took 2,768 s. The same placement was routed again with
+``--debug-router``: the placement of every cell was read from the routed
+netlist and fixed through a ``BEL`` attribute before placement (all 119,023
+cells at the same site afterwards). That route took 1,227 s, so router1's
+time on one placement varies by a factor of three, but its tail had the
+same cause. From iteration 510,000 on, the router visited 78.8 million
+nodes, and 75.2 million of them (95%) were in 570 routes of the
+constant-zero net to ``RST0`` of the channel multipliers. The worst single
+search, 1,004,755 nodes, ran from the net's only driver, a LUT at column 91,
+row 75, to the multiplier at column 5, row 10. Over the whole route the
+multiplier reset pins took 79.0 million of the 372.3 million nodes visited.
+The router's debug output was summed by commands that are not part of the
+project.
+
+The reset line cannot be left open (see above), so ``ssa_mult18`` now takes
+the reset of its clock domain on ``RST0``. Every channel multiplier is on
+``clk_sample``, whose reset reaches the fabric through a DCCA, so the reset
+pins are reached from the global network. In a test design with four
+multipliers and a DCCA-buffered reset, nextpnr routed each ``JRST0_MULT18``
+from a horizontal global branch through one or two local wires. The DSP
+registers are now cleared while the sample domain is in reset
+(``RESETMODE`` ``SYNC``), when every register that feeds or reads them is
+held in reset too. The multiplier check in the channel testbench reads the
+wrapper's product at the edge of its reset (6,002 passed, 0 failed), the
+channel testbench passed 2,567 checks, 0 failed, and the top-level short
+and reset groups passed 148 and 137 checks with the change.

@@ -363,3 +363,28 @@ The top-level short run passed 148 of 148 with the channel in the design.
 The logs of the run before the change were overwritten, so its critical
 path is not quoted. Whether the cross-channel endpoints have gone is only
 shown by a full run.
+
+Multiplier reset on the sample reset
+------------------------------------
+
+The channel multipliers now take the channel's reset on ``RST0`` instead of
+a tie to 0 (constants record of runs/full, section Multiplier reset lines
+on the sample reset). ``flow/ooc.sh channel`` on 2222e11, with the reset a
+plain input because out of context it has no global buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``clk_sample`` Fmax
+     - Worst path
+   * - 1
+     - 157.31 MHz
+     - half-band stream control, 2.56 ns logic, 3.80 ns routing
+   * - 2
+     - 143.86 MHz
+     - half-band product count, 2.54 ns logic, 4.41 ns routing
+
+Both seeds meet 133 MHz. Yosys ``stat`` is 1,295 LUT4, 644 CCU2C, 3,502
+TRELLIS_FF and 8 MULT18X18D, one CCU2C more than the last row above. The
+worst paths start in the half-band's control, not at a multiplier reset.
