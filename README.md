@@ -68,21 +68,33 @@ generator.
 
 ## Status
 
-The sixth release is not released yet. Its candidate is commit e1bab26,
-which buys back timing headroom at the causes that the fifth release's
-reports name, decides the FFT arbiter's start and the discrimination unit's
-take a cycle ahead with every event in between cancelling them, predicts
-exactly which frames and averages a lost clock drops, and adds the last
-reset and stop cases. Its release run, `make release` from a clean checkout
-of e1bab26 (`runs/full`, section Release attempt of e1bab26), ended with
-`11 passed, 1 failed`: seed 4 missed `clk_sample` at 99.00 MHz through a receiver
-path that the placer stretched across the device, so the bar of every
-clock on every seed does not hold for this netlist. Every figure below
-comes from that run unless another run is named beside it, and later
-commits change only run records and documents. The last release that
-passed is the fifth (6b7f4f5), whose figures are kept in the history below
-with those of the first (72d4a8d), third (be8cc77) and fourth (81f75ad);
-those of the second (1c4080b) are in the run records.
+The sixth release is commit aab8591. Its release run, `make release` from a
+clean checkout of aab8591 (`runs/full`, section Release of aab8591), ended
+with `12 passed, 0 failed`: every seed met every clock with hold and routed
+within 60 minutes. The headroom goal was missed on seed 4 (`clk_core` 98.27
+MHz through the FFT window's multiplier placed 35 to 50 rows from its
+registers); it was met on every seed in the release attempts of 38c7b39 and
+7757e4a and missed in three other runs, each on a different path, so it
+stays in the known issues. Figures in the table below that name the attempt
+of e1bab26 come from that earlier run; the RTL differs from it in the
+receiver's bad-word record enable and the channel multipliers' reset. Later
+commits change only run records and documents. Earlier releases: fifth
+(6b7f4f5), fourth (81f75ad), third (be8cc77), second (1c4080b), first
+(72d4a8d).
+
+Release run of aab8591: seeds 1 to 4 at 130.38 / 105.93 / 186.22 / 185.63,
+125.38 / 100.38 / 179.31 / 188.61, 121.60 / 108.25 / 150.47 / 180.38
+(committed seed 3) and 132.08 / 98.27 / 197.36 / 189.11 MHz (`clk_sample` /
+`clk_core` / `clk_eth_tx` / `clk_eth_rx`), no hold violation, router1
+1,089, 892, 1,633 and 894 s; crossings 717 endpoints in 36 patterns, each
+bounded; DSP register check 0 faults on every seed; I/O register check 81
+pins, 0 faults; bitstream 1,786,315 bytes; netlist-backend 20 of 20;
+sustained 157 of 157 (3,051.8 frames/s); coverage 96.1% of 4,380 lines
+(lowest `rx` 93.2%); smoke 6 of 6 at both clock positions; four-state 42 of
+42; power-up 4 of 4; sram-full 61 of 61; client-search 21 of 21; the
+campaign's bars and the Murphi models met. Synthesis: 33,295 LUT4, 9,108
+CCU2C, 59,778 flip-flops, 188 DP16KD, 110 MULT18X18D; 58,181 of 83,640
+TRELLIS_COMB after packing.
 
 | Target | Status | Figure and run |
 |---|---|---|
@@ -99,9 +111,9 @@ those of the second (1c4080b) are in the run records.
 | Discrimination: no abandoned average in any top-level run, the longest sweep derived against 17,152 cycles | met | every top-level run fails on an abandoned average its case did not declare, and none did; the longest sweep with 64 records ends 3,957 cycles after its last tap word and an average is released within 245 (specification, section Discrimination); ABANDONED saturates at 0xFFFF in the discrimination testbench (61 of 61) |
 | Host client | met in simulation | bring-up scenario in CI, 51 passed (VERSION 0x00060000); the search scenario, 21 of 21 |
 | Sustained 50 MS/s, eight channels at D = 64, 50% overlap | met in simulation | `make sustained`, 157 of 157: 3,051.8 frames/s, worst frame wait 1,235.1 us, 17,184 cycles per pass (58.3% of `clk_core`) |
-| `clk_sample` 100 MHz, `clk_core` 90 MHz, `clk_eth_tx` and `clk_eth_rx` 125 MHz, hold, on all four seeds | missed on seed 4 | seed 1: 124.75 / 106.59 / 176.24 / 173.73 MHz; seed 2: 125.09 / 105.83 / 179.53 / 182.02; committed seed 3: 116.46 / 102.67 / 194.44 / 181.85; seed 4: 99.00 (fails) / 106.35 / 191.35 / 211.82 (`clk_sample` / `clk_core` / `clk_eth_tx` / `clk_eth_rx`). No hold violation, no allow-fail option. Runs 15 and 16 (b25b993, 54c1d3c) met every clock with hold on all four seeds; the release attempt of 38c7b39 missed `clk_eth_rx` on seed 4 by 0.01 ns |
-| Headroom: `clk_core` 99 MHz and `clk_sample` 110 MHz on every seed | missed on seed 4 (three attempts recorded) | release attempt of e1bab26: `clk_core` 102.67 MHz or more on every seed, `clk_sample` 116.46 MHz or more on seeds 1 to 3 and 99.00 on seed 4. The release attempt of 38c7b39 met the goal on every seed (`clk_core` 100.48 MHz or more, `clk_sample` 116.99 or more); runs 15 and 16 missed it on one seed each, through the control block's and then the scheduler's write decodes, both since fixed (`runs/full`) |
-| Every seed routed within 60 minutes with two threads | met | router1 1,202, 1,026, 1,844 and 1,211 s on seeds 1 to 4, beside the other parts of the release and a CI run |
+| `clk_sample` 100 MHz, `clk_core` 90 MHz, `clk_eth_tx` and `clk_eth_rx` 125 MHz, hold, on all four seeds | met | release run of aab8591, figures above. The attempt of e1bab26 missed `clk_sample` on seed 4 (99.00 MHz, receiver enable, fixed) and that of 7757e4a routed seed 1 in 3,945 s (constant-zero arcs to the multiplier resets, fixed) |
+| Headroom: `clk_core` 99 MHz and `clk_sample` 110 MHz on every seed | missed on seed 4 of the release run (recorded attempts) | release run of aab8591: `clk_core` 98.27 MHz on seed 4 (FFT window multiplier placed far from its registers), 100.38 or more on the others, `clk_sample` 121.60 or more. Met on every seed in the attempts of 38c7b39 and 7757e4a; runs 15 and 16 missed it on one seed each (`runs/full`) |
+| Every seed routed within 60 minutes with two threads | met | router1 1,089, 892, 1,633 and 894 s in the release run of aab8591 |
 | 200 MHz edge clock | no fabric path | it drives only the IDDRX2F gearing in the I/O logic |
 | Every clock crossing listed, synchronized and bounded | met | crossing check on all four seeds: 725 endpoints in 36 listed patterns, each within its bound |
 | Only the channel multipliers use DSP registers, on `clk_sample` (review case T4) | met | `check_dsp_registers`: 110 MULT18X18D, 64 with registers, 0 faults on every seed of runs 15 to the release attempt and in CI's packed netlist |
@@ -114,16 +126,22 @@ those of the second (1c4080b) are in the run records.
 | Bitstream packs | met | seed 3, 1,796,060 bytes |
 | CI within about twenty minutes | near | `.ci/run` on a clean clone of e1bab26: 28 passed, 0 failed in 30 minutes beside the release run; on 54c1d3c in 23 minutes beside full run 16. CI alone was not timed in this release (14.5 minutes on 4975b72 in the fifth) |
 
-Resources from synthesis of the whole design (release attempt of e1bab26):
-33,314 LUT4, 9,095 CCU2C, 59,776 flip-flops, 591 TRELLIS_DPR16X4, 188
-DP16KD and 110 MULT18X18D, and after packing 58,174 of 83,640 TRELLIS_COMB cells. Against the fifth release that is 66 LUT4
-and 1 CCU2C more and 1,751 flip-flops more: the registered filter starts,
-the FFT arbiter's copies, the window's fabric registers and operand copies,
-and the control block's read-mux parts and select copies. The
-requirements' estimates were 49,000 LUTs, 154 block RAMs and 92
-multipliers.
+Resources are those of the release run above. Against the fifth release
+that is 47 LUT4 and 12 CCU2C more and 1,753 flip-flops more: the registered
+filter starts, the FFT arbiter's copies, the window's fabric registers and
+operand copies, the control block's read-mux parts and select copies and
+the receiver's registered record enable. The requirements' estimates were
+49,000 LUTs, 154 block RAMs and 92 multipliers.
 
 ### Known issues closed in this release
+
+- Seed 4 of the attempt of e1bab26 missed `clk_sample` (99.00 MHz) through
+  the receiver's bad-word record enable, formed at the tick and crossing
+  the device twice; it is now registered a cycle ahead (out of context
+  155.6/157.4 to 169.8/172.8 MHz).
+- Seed 1 of the attempt of 7757e4a routed in 3,945 s, 95% of the router's
+  tail search on the constant-zero net's arcs to the channel multipliers'
+  reset pins; those pins now take the sample domain's global reset.
 
 - The thinnest margin of the fifth release, `clk_core` on seed 2 at 93.29
   MHz, came from the discrimination window's unregistered multiplier, the
@@ -212,6 +230,13 @@ same RTL. Its figures, with the runs that made them:
 
 ### Known issues
 
+- The headroom goal (`clk_core` 99 MHz, `clk_sample` 110 MHz on every
+  seed) was missed on seed 4 of the release run of aab8591 (`clk_core`
+  98.27 MHz: the FFT window's multiplier placed 35 to 50 rows from its
+  fabric registers, 6.72 ns of routing). It was met on every seed in the
+  attempts of 38c7b39 and 7757e4a and missed on one seed in runs 15 and 16
+  and the attempt of e1bab26, each through a different path. Constraining
+  the window multiplier's site or adding a register beside it was not done.
 - The FFT rotators keep their operand and product registers in the fabric.
   Moving them into the MULT18X18D (full run 10) raised seed 2's `clk_core`
   from 90.66 to 99.45 MHz, but nextpnr then placed rotator and channel
@@ -274,30 +299,23 @@ same RTL. Its figures, with the runs that made them:
 - The register bus testbench's planted faults take about 8 minutes of CI
   beside the other checks (468 s on a clean clone of 54c1d3c), almost all of
   it 37 Verilator builds.
-- The constant nets still reach 64 multiplier reset lines and 64 enable
-  lines in use, and the SOURCE and SIGNED pins of every multiplier (440),
+- The constant-one net still reaches the 64 enable lines in use, and the
+  constant-zero net the SOURCE and SIGNED pins of every multiplier (440),
   because nextpnr-ecp5 sets no configuration for them. Most of the
-  constant-zero net's 3,823 routed sinks are carry-chain and distributed RAM
-  inputs in the fabric (`runs/full`, constants record). The project's
-  MULT18X18D model reads an open reset pin as inactive, so simulation cannot
-  tell an opened reset line from a tied one.
-- The release attempt of e1bab26 fails the bar on seed 4: `clk_sample`
-  99.00 MHz. Its path runs from the receiver's delay-direction logic
-  through a LUT of the `sample_locked` cone that the placer put at column
-  23, row 25, far from the rest of the receiver at column 66, so two nets
-  take 4.06 and 3.78 ns. That LUT forms a clock enable with 67 loads, about
-  half of them receiver registers near columns 6 to 29 and rows 2 to 18
-  (among them the register-access error flags) and the rest near columns 63
-  to 68, so the placer put it between the two groups. Registering that
-  enable a cycle ahead, or giving each group its own copy, is the fix at
-  the cause; it was not made, because no run could follow it in this
-  session. Each full run of
-  this release has had one seed short by a different path (the control
-  block's write decode in run 15, the scheduler's in run 16, the Ethernet
-  FIFO's gray conversion in the release attempt of 38c7b39, this one in the
-  release attempt of e1bab26), each a long net added to a cone of several
-  LUTs, so the headroom goal was met on every seed only in the attempt of
-  38c7b39 and the bar holds on every seed only in runs 15 and 16.
+  constant-zero net's routed sinks are carry-chain and distributed RAM
+  inputs in the fabric (`runs/full`, constants record), all routed from
+  one driver. The channel multipliers' reset lines now take the sample
+  domain's global reset instead of the constant-zero net, because their
+  arcs took 95% of the router's search in the tail of seed 1 in the release
+  attempt of 7757e4a. The project's MULT18X18D model reads an open reset
+  pin as inactive, so simulation cannot tell an opened reset line from a
+  tied one.
+- router1's time on one placement is not repeatable: seed 1's placement of
+  the release attempt of 7757e4a routed in 3,945 s in that run and in
+  1,227 s when routed again with the placement fixed (`runs/full`,
+  constants record). A seed's routing time is therefore a sample, and a
+  seed that routes in over half of the 60-minute bar can exceed it in
+  another run of the same netlist.
 - At the top level, stops are aimed one cycle before, at and after a
   release on channel 0 and entry 0, and once on channel 7 at entry 9 with a
   retune waiting in the mailbox; the wider sweep runs in the scheduler
