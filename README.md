@@ -78,7 +78,8 @@ registers); it was met on every seed in the release attempts of 38c7b39 and
 stays in the known issues. Figures in the table below that name the attempt
 of e1bab26 come from that earlier run; the RTL differs from it in the
 receiver's bad-word record enable and the channel multipliers' reset. Later
-commits change only run records and documents. Earlier releases: fifth
+commits change only run records and documents. CI on a clean clone of
+4f44c3b ended with `28 passed, 0 failed`. Earlier releases: fifth
 (6b7f4f5), fourth (81f75ad), third (be8cc77), second (1c4080b), first
 (72d4a8d).
 
@@ -124,7 +125,7 @@ TRELLIS_COMB after packing.
 | Murphi models | met | four models pass, the bad models fail (561 s) |
 | Planted faults | met | planted-bug table 22 caught of 22 planted (rows 5, 15 and 20 equivalent) and the register bus testbench's 37 faults, in CI on a clean clone of e1bab26 |
 | Bitstream packs | met | seed 3, 1,796,060 bytes |
-| CI within about twenty minutes | near | `.ci/run` on a clean clone of e1bab26: 28 passed, 0 failed in 30 minutes beside the release run; on 54c1d3c in 23 minutes beside full run 16. CI alone was not timed in this release (14.5 minutes on 4975b72 in the fifth) |
+| CI within about twenty minutes | met | `.ci/run` on a clean clone of 4f44c3b (the RTL of aab8591): 28 passed, 0 failed in about 17 minutes (14:45 to 15:02 on the machine's clock), with no other run beside it |
 
 Resources are those of the release run above. Against the fifth release
 that is 47 LUT4 and 12 CCU2C more and 1,753 flip-flops more: the registered
