@@ -24,8 +24,14 @@ Each check was seen to fail once on a bad input, as the last column says.
      - one half-band tap changed by hand
    * - ``lint``
      - Verilator ``--lint-only -Wall`` over the whole design, counting
-       warnings in ``rtl/`` only
+       warnings in ``rtl/`` only. It fails when Verilator ends with a
+       nonzero status or without its closing report.
      - a copy of the design with one signal declared and never used
+   * - ``lint-check``
+     - the lint check with a missing Verilator, one that aborts and one
+       that stops without its report (``scripts/test_lint.sh``)
+     - the lint script that ignored Verilator's status, which passed all
+       three
    * - ``model``
      - the model's unit tests
      - broken copies of the model's source (see the model document)

@@ -28,6 +28,7 @@ CHECKS=(
   "tools|scripts/check_tools.sh"
   "tables|scripts/check_tables.sh"
   "lint|flow/lint.sh"
+  "lint-check|scripts/test_lint.sh"
   "model|make -C model test"
   "pins|scripts/test_check_pins.sh"
   "crossing-check|scripts/test_check_crossings.sh"
