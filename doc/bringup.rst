@@ -165,8 +165,9 @@ Network and identity
      - 0xFD (link up, receive clock running, PHY set up, PHY answered, both
        FIFOs open, session open), 0xFF while ``phy_int_n`` is low
      - bit 4 low: the PHY did not answer the scan (next step). Bits 31:24
-       rising: requests dropped for a full receive FIFO or by the session
-       rule
+       rising: frames dropped for lack of receive FIFO room or a closed
+       crossing, malformed datagrams to port 50000, or requests dropped by
+       the session rule
 
 No reply at all means that the link is down. ``phy_reset_n`` (E23) rises
 10 ms after the core reset, and the engine then asks the PHY for 1000BASE-T

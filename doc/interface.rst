@@ -95,8 +95,11 @@ and UDP datagrams to port 50000. The MAC address and the IPv4 address are
 registers with the defaults 02:00:5e:53:53:41 and 192.168.10.2, so that you
 can set them before the host talks to the engine. The engine replies to the
 source address and port of each request. It runs 1000BASE-T full duplex only.
-Frames with a bad FCS, a wrong destination address or a malformed header are
-dropped without a reply.
+A frame is kept only when its FCS is good, it has no ``RX_ER``, it is 64 to
+1,518 bytes long with the FCS, and it is sent to the engine's MAC address
+(the broadcast address for ARP only). An IPv4 packet is taken only with a
+20-byte header and no fragment. Every other frame, and every frame with a
+malformed header or a bad checksum, is dropped without a reply.
 
 Every request and reply starts with the same 20-byte header. All fields are
 big-endian.
@@ -150,8 +153,8 @@ previous acknowledge still high, and the register stage of the bus), and a
 spectrum or max-hold read at most 93, so only a failed slave is timed out. The
 specification, section Register bus, gives the handshake and what happens to
 a slave that answers after the timeout. In an OPEN, a release write that times out is
-ignored like one that ends with an error. The top byte of the address must be zero, and the address
-plus the count must not pass 0xFFFFFF. A WRITE with fewer payload words than
+ignored like one that ends with an error. The top byte of the address must be zero, and the last
+address, address + count - 1, must not pass 0xFFFFFF. A WRITE with fewer payload words than
 its count gets status 2, and extra words are ignored. The UDP checksum is
 zero in replies and is checked in requests when it is not zero.
 
@@ -173,7 +176,9 @@ zero in replies and is checked in requests when it is not zero.
    * - 0x0004
      - READ_SPECTRUM
      - reads ``count`` bins (1 to 256) of a held spectrum or max-hold
-       trace, five bytes each with the 36-bit float in the low bits
+       trace, five bytes each with the 36-bit float in the low bits. At an
+       address outside the two spectrum windows it reads the registers as
+       READ does, five bytes per word (0x0053534131 at 0x000000)
 
 Sessions and the sequence rule
 ------------------------------
@@ -208,7 +213,8 @@ compares the sequence number q with L in 32-bit serial arithmetic:
   exactly 2^31 counts as older.
 
 A request answered with status 2 still counts as executed: L becomes its
-number and its reply is cached. An OPEN releases the held buffers of every
+number and its reply is cached. The OPEN's reply is the cached reply until the
+next request is executed. An OPEN releases the held buffers of every
 channel by writing 2 to each channel's CONTROL register, ignoring errors.
 
 No request is therefore executed twice or out of order, and a late duplicate
@@ -227,7 +233,10 @@ Register map
 ------------
 
 Addresses are 24-bit word addresses. Registers are 32 bits and read as zero
-in unused bits. A read of an unmapped address ends with a bus error.
+in unused bits. A read of an unmapped address ends with a bus error. A
+write-only register reads as zero. A write to a read-only global or channel
+register is ignored without an error, and a write to a read-only receiver
+register ends with a bus error.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +302,16 @@ Global registers:
    * - 0x000006
      - ETH_STATUS
      - R
-     - Ethernet status, as the command processor reports it
+     - bit 0 link up (bit 2 of PHY register 1 at its last poll), bit 1 PHY
+       interrupt (``phy_int_n`` low), bit 2 receive clock running and the
+       receive side released, bit 3 PHY setup done, bit 4 PHY answered the
+       scan, bits 5 and 6 receive and transmit FIFO open on the core side,
+       bit 7 session open, bits 15:8 frames received and kept, bits 23:16
+       frames with a bad FCS or ``RX_ER``, bits 31:24 dropped requests
+       (frames dropped for lack of receive FIFO room or a closed crossing,
+       and datagrams to port 50000 that were malformed or dropped by the
+       session rule). The three counters run modulo 256, and only a core
+       reset clears them
    * - 0x000008
      - MAC_HIGH
      - RW
@@ -322,12 +340,16 @@ Global registers:
      - RW
      - write to queue one MDIO frame: data in bits 15:0, PHY register in
        bits 20:16, PHY address in bits 25:21, bit 28 set for a write and
-       clear for a read. Reads the last command written
+       clear for a read. Reads the last command accepted
    * - 0x00000E
      - MDIO_RESULT
      - R
      - data of the last read frame in bits 15:0, busy in bit 16 (set from
        the MDIO_COMMAND write until its frame has ended)
+
+The reply to a write of MAC_HIGH, MAC_LOW or IP_ADDRESS leaves from the new
+address. After a MAC_HIGH write that is the old address with only its high
+half changed.
 
 Channel registers, at 0x000100 + 32 x channel:
 
@@ -342,7 +364,8 @@ Channel registers, at 0x000100 + 32 x channel:
      - RETUNE
      - W
      - writing 1 retunes the channel by hand with the staged settings
-       below; a write of 1 while the search runs ends with a bus error
+       below, and a write of 1 while the search runs ends with a bus error.
+       A value with bit 0 clear is ignored
    * - 1
      - OFFSET
      - RW
@@ -389,8 +412,11 @@ The averaging unit's registers sit at 0x000200 + 16 x channel:
      - CONTROL
      - W/R
      - write 1 to hold the latest complete average, 2 to release the held
-       one; read bit 0 held valid, bit 1 latest valid, bit 2 average in
-       progress, bits 7:4 frames summed so far (low bits)
+       one (a release with nothing held ends without an error). Read bit 0
+       held valid, bit 1 latest valid, bit 2 average in progress (set when
+       the pass of its first frame starts), bits 7:4 the low bits of the
+       number of frames whose pass has ended (0 during the first pass and
+       with no average in progress)
    * - 1
      - HELD_TAG
      - R
@@ -422,7 +448,8 @@ The averaging unit's registers sit at 0x000200 + 16 x channel:
      - R
      - averages completed in bits 15:0, voided in bits 31:16
 
-A hold with no complete average ends with a bus error, and so do a CONTROL
+HELD_TAG to HELD_SATURATED read zero, with no error, when nothing is held. A
+hold with no complete average ends with a bus error, and so do a CONTROL
 value other than 1 or 2, a write to a read-only register or to the spectrum
 window, and an access to offsets 8 to 15 of a channel or to 0x000280 to
 0x0002FF.
@@ -548,7 +575,8 @@ domain is in reset, and after 256 cycles when ``clk_sample`` is stopped.
      - ALIGNMENT
      - R
      - frame position in bits 4:0, slips of lanes 0 to 3 as 3-bit two's
-       complement in bits 7:5, 10:8, 13:11 and 16:14
+       complement in bits 7:5, 10:8, 13:11 and 16:14. A lane that arrives
+       early has a positive slip
    * - 0x004 to 0x008
      - LANE0 to LANE3, FRAME
      - R
@@ -561,7 +589,9 @@ domain is in reset, and after 256 cycles when ``clk_sample`` is stopped.
    * - 0x011
      - CONTROL
      - W
-     - write 1 to train again
+     - write 1 to train again. A write while locked drops the lock, and that
+       is handled as a lock loss: FAULTS bits 31:16 and EPOCH rise, the
+       sample domain is reset and every tuned channel restarts
    * - 0x400 to 0x7FF
      - CAPTURE_DATA
      - R
@@ -604,8 +634,11 @@ end with a bus error.
      - SEARCH_CONTROL
      - RW
      - write bit 0: 1 runs the search, 0 stops it (other bits must be
-       zero); read bit 0 running, bit 1 a channel holds a candidate or is
-       writing a finished candidate's result
+       zero). The search runs until 0 is written. With every listed entry
+       visited, or with CANDIDATE_COUNT 0, it takes nothing and bit 0
+       stays 1. RUN while it runs has no effect. Read bit 0 running, bit 1
+       a channel holds a candidate or is writing a finished candidate's
+       result
    * - 0x01
      - SPUR_COUNT
      - R

@@ -498,6 +498,8 @@ the 33 are a delay line. The max-hold word takes the same path as the sum,
 with the compare in place of the adder. A host read uses a read slot that no
 bin of the pass takes, and a read command is never within two cycles after a
 write command. The bus carries 64 accesses in 67 cycles, 95.5% of its cycles.
+The 67-cycle periods run without a break, and a pass starts at the next pair
+of read slots, so its first and last periods can be partial.
 
 The host reads both traces of its HELD buffer through a port that uses only
 the read slots that the averaging passes leave free. A host read that has
@@ -592,12 +594,15 @@ ORs expected XOR read into the data mask and raises FAIL_COUNT.
    writes nothing.
 
 Time. The times below run from the edge that sets the state to running to
-the edge that sets it to passed or failed. The first command leaves the
-sequencer 9 cycles after the start, once the last access of an averaging
-pass has left the bus. In steps 1 and 2 every write is followed by two idle
-cycles, and every read waits for its word, which is compared 8 cycles after
-the read leaves the sequencer (the read latency of 7 and the sequencer's
-output register), before the next access is issued.
+the edge that sets it to passed or failed. The rows count whole cycles at
+the sequencer's output, each row starting in the cycle after the one before
+it ends. Every command reaches the pins the same number of cycles later, so
+the spacing is the same there. The first command leaves the sequencer 9
+cycles after the start, once the last access of an averaging pass has left
+the bus. In steps 1 and 2 every write is followed by two idle cycles, and
+every read waits for its word, which is compared 8 cycles after the read
+leaves the sequencer (the read latency of 7 and the sequencer's output
+register). The next access leaves in the cycle after the compare.
 
 .. list-table::
    :header-rows: 1
@@ -611,24 +616,27 @@ output register), before the next access is issued.
    * - step 1
      - 925
      - 72 write and read pairs of 12 cycles (write, two idle cycles, read,
-       8 cycles to its compare), 4 byte-write groups of 15 cycles (two
-       writes and a read), and one cycle to change step
+       8 cycles to its compare), 4 byte-write groups of 15 cycles (write,
+       two idle cycles, write, two idle cycles, read, 8 cycles to its
+       compare), and one cycle to change step
    * - step 2
-     - 251
-     - 21 writes 3 cycles apart (63 cycles), then 21 reads 9 cycles apart,
-       the last compared 8 cycles after its command (188 cycles)
+     - 252
+     - 21 writes of 3 cycles (write, two idle cycles), then 21 reads of 9
+       cycles (read, 8 cycles to its compare)
    * - step 3 (full mode)
      - 4,390,980
-     - one cycle to change step and 65,537 periods of 67 cycles
+     - one cycle for the output register, then 65,537 periods of 67 cycles
    * - end
-     - 5
-     - the last compare reaches the result registers
+     - 4
+     - the finish count, which lets the last compare reach the result
+       registers
 
-The quick test takes 9 + 925 + 251 + 5 = 1,190 cycles, 13.2 us at 90 MHz.
+The quick test takes 9 + 925 + 252 + 4 = 1,190 cycles, 13.2 us at 90 MHz.
 The march takes 2 x 32,768 + 1 = 65,537 periods of 67 cycles, 4,390,979
 cycles, 48.79 ms at 90 MHz. That is the bus's bound for four accesses per
 word at 64 accesses in 67 cycles (4,390,912 cycles) and one period to fill
-the pipeline. The full test takes 4,392,170 cycles, 48.80 ms at 90 MHz.
+the pipeline. The full test takes 9 + 925 + 252 + 4,390,980 + 4 = 4,392,170
+cycles, 48.80 ms at 90 MHz.
 
 What the test leaves out. The march writes and reads each block before the
 next, so a decoder fault that maps an address onto a cell of a later block
@@ -693,7 +701,8 @@ sum ``v[b]``, floor, average number and the first sample index of the
 average. The floor is ``S2[b] / n2[b]`` truncated to an integer and converted
 like a power, with exponents up to 63 and saturation above. The average
 number counts the complete averages of the candidate that reached the
-discrimination unit, overloaded ones included, starting at 1.
+discrimination unit, overloaded ones included, starting at 1. An average
+refused for a full spur list is not numbered.
 
 A spur X dB above the local floor is one that raises the expected power of
 its nearest bin to 10^(X/10) times that bin's mean noise power. The

@@ -142,18 +142,10 @@ fourth release, the stage's address bits drove at most 34 sinks instead of
 
    * - Access
      - Result
-   * - ``CONTROL`` read
-     - bit 0 held valid, bit 1 latest valid, bit 2 average in progress,
-       bits 7:4 the low bits of the frames summed so far (zero with no
-       average in progress)
    * - ``CONTROL`` write of a value other than 1 or 2, a write to any other
        register or to either spectrum window, a request with both ``read`` and
        ``write`` set, offsets 8 to 15, addresses 0x000280 to 0x0002FF
      - bus error
-   * - Release with nothing held
-     - no error
-   * - ``HELD_*`` with nothing held
-     - reads as zero, no error
    * - ``COUNTS``
      - wrap at 65,535
 

@@ -113,7 +113,8 @@ Ports
    * - ``eth_status``
      - out
      - 32
-     - status word, below
+     - status word, shown as ETH_STATUS (Interface description, section
+       Register map)
    * - ``phy_status``, ``phy_identifier``
      - out
      - 32, 32
@@ -166,9 +167,8 @@ Receiving
 ``RX_ER``.
 
 The receive MAC skips the preamble, takes the frame after the SFD and checks
-its FCS. It keeps a frame when the FCS is good, no ``RX_ER`` was seen, the
-frame is 64 to 1,518 bytes long with its FCS, and the destination is the
-engine's MAC address, or the broadcast address with the ARP type. The bytes go into the
+its FCS. It keeps only a frame that meets the FCS, ``RX_ER``, length and
+destination rules of the Interface description (section Network). The bytes go into the
 receive FIFO as they arrive, five bytes behind the line, so the FCS is never
 written and the last data byte carries the end mark. A kept frame is committed
 as soon as its FCS has been checked, two cycles after the MAC sees ``RX_DV``
@@ -495,42 +495,6 @@ with a bus error. An access queued during the PHY reset or the wait runs
 first when the wait ends, ahead of the first scan frame, while PHY_STATUS
 already shows the scan state 1. With no PHY the access runs in the next
 frame period. A core reset clears the queue, busy and the data.
-
-Status word
------------
-
-.. list-table:: ``eth_status``
-   :header-rows: 1
-   :widths: 15 85
-
-   * - Bits
-     - Contents
-   * - 0
-     - link up, from the last read of PHY register 1 (bit 2)
-   * - 1
-     - PHY interrupt (``phy_int_n`` low)
-   * - 2
-     - receive clock running and the receive side released
-   * - 3
-     - PHY setup sequence done
-   * - 4
-     - PHY answered (identifier neither all ones nor all zeros)
-   * - 5
-     - receive FIFO open on the core side
-   * - 6
-     - transmit FIFO open on the core side
-   * - 7
-     - session open
-   * - 15:8
-     - frames received and kept, modulo 256
-   * - 23:16
-     - frames with a bad FCS or ``RX_ER``, modulo 256
-   * - 31:24
-     - dropped requests, modulo 256: received frames dropped for lack of
-       FIFO room or a closed crossing, and datagrams to port 50000 that were
-       malformed or dropped by the session rule
-
-The counters are cleared by a core reset only.
 
 Resets and crossings
 --------------------

@@ -406,9 +406,7 @@ same RTL. Its figures, with the runs that made them:
   left on lane 0's target only, so another lane's 7-bit target could wrap.
 - The register bus testbench leaves the control block's SRAM test ports
   unconnected, so it covers neither the SRAM test region nor the refused
-  search start (the top-level sram group does). The interface does not say
-  what a write to a read-only channel register does; the RTL ignores it
-  without an error.
+  search start (the top-level sram group does).
 - `flow/ooc.sh` times the FFT with its pipeline enable's global buffer as
   a plain AND, because nextpnr-ecp5 0.11.1 cannot route a DCCA's output to
   slice inputs out of context.
