@@ -27,6 +27,11 @@ Each check was seen to fail once on a bad input, as the last column says.
        warnings in ``rtl/`` only. It fails when Verilator ends with a
        nonzero status or without its closing report.
      - a copy of the design with one signal declared and never used
+   * - ``regions-check``
+     - the floorplan script outside nextpnr on the cell lists in
+       ``tests/cases/regions`` (``scripts/test_regions.py``)
+     - the previous floorplan script, which left ``u_sram_test`` and 4,765
+       other cells free of both regions
    * - ``lint-check``
      - the lint check with a missing Verilator, one that aborts and one
        that stops without its report (``scripts/test_lint.sh``)

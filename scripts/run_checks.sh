@@ -37,6 +37,7 @@ CHECKS=(
   "summary-check|scripts/test_summarize_full.sh"
   "ring-paths-check|python3 flow/ring_paths.py --self-test tests/cases/ring_paths"
   "constants-check|python3 flow/constants.py --self-test tests/cases/constants"
+  "regions-check|python3 scripts/test_regions.py tests/cases/regions"
   "hold-check|flow/hold_demo.sh"
   "campaign|scripts/campaign_quick.sh"
 )
