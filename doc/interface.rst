@@ -609,7 +609,10 @@ domain is in reset, and after 256 cycles when ``clk_sample`` is stopped.
    * - 0x802
      - FAULTS
      - R
-     - clock losses in bits 15:0, lock losses and resyncs in bits 31:16
+     - clock losses in bits 15:0, lock losses and resyncs in bits 31:16. A
+       lock loss or resync is counted when the sample reset is released
+       after it, 2.5 to 5 us after EPOCH rises, or as a clock loss if the
+       clock is found lost first
    * - 0x803
      - RESYNC
      - W

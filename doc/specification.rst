@@ -1059,8 +1059,11 @@ windows in a row, the sequencer stops ECLKSYNCB, resets CLKDIVF, releases the
 CLKDIVF reset while the edge clock is still stopped, restarts ECLKSYNCB and
 releases the sample reset. Each step lasts 8 ``clk_core`` cycles. A loss of
 lock counts as a fault only after lock has been seen since the last release
-of the sample reset, and it holds the sample reset for 16 cycles. Each crossing reopens when its
-reset-done flag from ``clk_sample`` is seen. The receiver locks again, and
+of the sample reset. It holds the sample reset until the monitor has judged
+a whole window begun after the loss (2.5 to 5 us). A clock that goes wrong
+or stops can break the lock before the monitor sees it, so a clock found
+lost during that hold makes the loss a clock loss, and the sequencer then
+waits for the clock as above. Each crossing reopens when its reset-done flag from ``clk_sample`` is seen. The receiver locks again, and
 each channel restarts its candidate from its first average with a new tuning
 number. A retune that the loss cuts before the sample side has acknowledged
 it is never delivered, and the channel restarts with that retune's settings

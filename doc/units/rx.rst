@@ -223,11 +223,14 @@ cycles (1 us). Every 225 ``clk_core`` cycles (2.5 us) the monitor takes the
 difference of two synchronized counts, which is 250 at 100 MHz, and judges
 the window bad outside 245 to 255. ``clock_lost`` is high while the clock is
 silent or the last window was bad. ``clock_good`` is high after four
-consecutive good windows with no silence.
+consecutive good windows with no silence. A silence clears the count of good
+windows. The window that spans a stop is short of counts and judged bad, so
+the four good windows are all judged after the clock is back.
 
 While ``hold`` is high the monitor clears its silence timer, discards the
 window in progress and keeps its verdict. The sequencer holds it while it
-stops the edge clock on purpose.
+stops the edge clock on purpose. It does so only on ``clock_good``, so the
+discarded window began after four windows judged good since the last loss.
 
 Reset sequencer
 ---------------
@@ -264,14 +267,18 @@ start follows the same steps as a recovery, without a fault.
      -
      - crossings open
    * - Relock
-     - 16
+     - until two windows are judged (225 to 450)
      - sample reset and ``rst_core_half`` asserted, edge clock untouched
 
 In Run, a clock loss or a loss of receiver lock raises ``fault`` for one
 cycle, increments ``fault_epoch`` and asserts the sample reset and
 ``rst_core_half`` in the same cycle. After a clock loss the sequencer waits
-for the clock again. After a lock loss it holds the sample reset for 16
-cycles and releases it without the clock steps. Lock counts as lost only
+for the clock again. After a lock loss it holds the sample reset until the
+monitor has judged two windows, the second of them begun after the loss, and
+releases it without the clock steps. If the clock is lost during that hold,
+the sequencer counts a clock loss and waits for the clock, because a clock
+that goes wrong or stops can break the lock before the monitor sees it. A
+lock loss is counted when the sample reset is released. Lock counts as lost only
 after it has been seen since the last release, so a receiver that is still
 training is never a fault. A write of 1 to ``RESYNC`` is handled as a lock
 loss.
@@ -293,15 +300,18 @@ the new rate, at most two windows and 5 cycles (5.06 us) after the change.
 Both limits lie inside the 10 us of the specification.
 
 Recovery starts when the clock is back within 2%. The window in progress
-is then partly at the old rate, so ``clock_good`` comes after at most five
-windows (12.5 us). The clock steps take 32 cycles (0.36 us) and the reset-done
-handshake about 7 more. Training then takes 100 to 110 us with the skews of
+is then partly at the old rate or spans the stop, so ``clock_good`` comes
+after at most five windows (12.5 us). A clock so slow that its toggle edges
+are more than 1 us apart (``clk_sample`` below 16 MHz) is silent between
+edges. It counts as one loss, because no window is good while it lasts.
+The clock steps take 32 cycles (0.36 us) and the reset-done handshake about
+7 more. Training then takes 100 to 110 us with the skews of
 the testbench. Each step of the eye scan costs 15 slots (one move, 6 to
 settle, 8 checks), so a lane scanned to tap 127 costs 1,905 slots and its
 return up to 133 more, and a failed slip trial costs 7 slots. With every
 lane scanned to tap 127 and all 625 slip combinations tried in both slip
 searches, training takes about 19,000 slots (0.38 ms). After a lock loss the
-recovery is the 16-cycle hold, the handshake and the training.
+recovery is the hold of two windows, the handshake and the training.
 
 Registers
 ---------
@@ -587,6 +597,18 @@ through DPI for every tracked slot.
      - recovery and relock without host action, index from zero
    * - step to 85 MHz while locked
      - fault after 2.3 to 2.5 us, recovery after the step back
+   * - stop of 1.25 us inside one window
+     - fault 0.99 us after the stop, sample reset held 11.2 us after the
+       restart, one clock loss
+   * - stop of 1.5 us, back at 90 MHz for 10 us
+     - sample reset held while the clock is slow, released within 12.92 us of
+       the clock being right, one clock loss
+   * - ``clk_sample`` at 10 MHz for 12.5 us
+     - one clock loss, sample reset held throughout, released within 12.92 us
+       of the clock being right
+   * - ``clk_sample`` at 15 MHz for 12.5 us (toggle every 1.07 us)
+     - lock lost 0.96 us after the drop, counted as one clock loss, sample
+       reset held throughout
    * - access with no answer
      - error after 257 cycles
 

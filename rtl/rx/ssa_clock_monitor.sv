@@ -15,6 +15,7 @@ module ssa_clock_monitor #(
     output logic        clock_lost,
     output logic        clock_good,
     output logic        clock_silent,
+    output logic        window_judged,
     output logic [11:0] window_count,
     output logic [2:0]  good_windows
 );
@@ -79,7 +80,9 @@ module ssa_clock_monitor #(
             window_bad <= 1'b1;
             window_count <= '0;
             good_windows <= '0;
+            window_judged <= 1'b0;
         end else begin
+            window_judged <= 1'b0;
             toggle_last <= toggle_core;
             count_core <= 12'(from_gray({4'd0, gray_core}));
 
@@ -97,6 +100,7 @@ module ssa_clock_monitor #(
                 count_base <= count_core;
                 primed <= 1'b1;
                 if (primed) begin
+                    window_judged <= 1'b1;
                     window_count <= window_delta;
                     if (window_delta >= 12'(COUNT_LOW) && window_delta <= 12'(COUNT_HIGH)) begin
                         window_bad <= 1'b0;
@@ -109,6 +113,11 @@ module ssa_clock_monitor #(
             end else begin
                 window_timer <= window_timer + 8'd1;
             end
+
+            // Restart the run of good windows on a silence. Without this the
+            // count from before a stop would pass the clock as good as soon as
+            // the toggle moved again, before any window since was judged.
+            if (clock_silent) good_windows <= '0;
         end
     end
 

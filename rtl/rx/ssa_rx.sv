@@ -39,6 +39,7 @@ module ssa_rx (
     logic        monitor_hold;
     logic        clock_lost;
     logic        clock_silent;
+    logic        window_judged;
     logic [11:0] window_count;
     logic [2:0]  good_windows;
     logic        resync_request;
@@ -57,12 +58,12 @@ module ssa_rx (
     ssa_clock_monitor monitor (
         .clk_core, .rst_core, .clk_sample,
         .hold(monitor_hold),
-        .clock_lost, .clock_good, .clock_silent, .window_count, .good_windows
+        .clock_lost, .clock_good, .clock_silent, .window_judged, .window_count, .good_windows
     );
 
     ssa_sample_sequencer sequencer (
         .clk_core, .rst_core, .clk_sample,
-        .clock_lost, .clock_good, .sample_locked, .resync_request,
+        .clock_lost, .clock_good, .window_judged, .sample_locked, .resync_request,
         .monitor_hold, .eclk_stop, .divider_reset, .rst_sample, .rst_core_half,
         .fault, .fault_epoch, .clock_faults, .lock_faults, .sequence_state
     );

@@ -1,8 +1,7 @@
 // Sample domain reset sequencer
 
 module ssa_sample_sequencer #(
-    parameter int STEP_CYCLES = 8,
-    parameter int RELOCK_CYCLES = 16
+    parameter int STEP_CYCLES = 8
 ) (
     input  logic        clk_core,
     input  logic        rst_core,
@@ -10,6 +9,7 @@ module ssa_sample_sequencer #(
 
     input  logic        clock_lost,
     input  logic        clock_good,
+    input  logic        window_judged,
     input  logic        sample_locked,
     input  logic        resync_request,
 
@@ -43,6 +43,7 @@ module ssa_sample_sequencer #(
     logic       done_core;
     logic       locked_core;
     logic       seen_lock;
+    logic [1:0] verdicts;
 
     // Assert the sample reset at once and release it on clk_sample
     ssa_reset_sync sample_reset (
@@ -79,6 +80,7 @@ module ssa_sample_sequencer #(
             clock_faults <= '0;
             lock_faults <= '0;
             seen_lock <= 1'b0;
+            verdicts <= '0;
         end else begin
             fault <= 1'b0;
             timer <= timer + 5'd1;
@@ -149,8 +151,7 @@ module ssa_sample_sequencer #(
                         clock_faults <= clock_faults + 16'd1;
                     end else if ((seen_lock && !locked_core) || resync_request) begin
                         state <= RELOCK;
-                        lock_faults <= lock_faults + 16'd1;
-                        timer <= '0;
+                        verdicts <= '0;
                     end
                     if (clock_lost || (seen_lock && !locked_core) || resync_request) begin
                         fault <= 1'b1;
@@ -160,13 +161,19 @@ module ssa_sample_sequencer #(
                     end
                 end
 
-                // reset without the clock steps after a lock loss or a resync
+                // Reset without the clock steps after a lock loss or a resync, once
+                // the monitor has judged a whole window begun after the loss. A
+                // clock that went wrong or stopped can break the lock before the
+                // monitor sees it, and the loss is then counted as a clock loss.
                 RELOCK: begin
+                    if (window_judged && verdicts != 2'd2) verdicts <= verdicts + 2'd1;
                     if (clock_lost) begin
                         state <= WAIT_CLOCK;
-                    end else if (timer == 5'(RELOCK_CYCLES - 1)) begin
+                        clock_faults <= clock_faults + 16'd1;
+                    end else if (verdicts == 2'd2) begin
                         state <= RELEASE_SAMPLE;
                         sample_reset_request <= 1'b0;
+                        lock_faults <= lock_faults + 16'd1;
                     end
                 end
 

@@ -207,11 +207,26 @@ module tb_bus (
     logic [15:0] lock_faults;
     logic [2:0]  sequence_state;
     logic        resync_request;
+    logic [7:0]  window_timer;
+    logic        window_judged;
+
+    // Judge a window every 225 cycles from the start of a relock, so that the
+    // release falls a fixed time after the RESYNC write
+    always_ff @(posedge clk_core or posedge rst_core) begin
+        if (rst_core) begin
+            window_timer <= '0;
+            window_judged <= 1'b0;
+        end else begin
+            window_timer <= sequence_state != 3'd7 || window_timer == 8'd224 ? 8'd0 : window_timer + 8'd1;
+            window_judged <= sequence_state == 3'd7 && window_timer == 8'd224;
+        end
+    end
 
     ssa_sample_sequencer sequencer (
         .clk_core, .rst_core, .clk_sample,
         .clock_lost     (1'b0),
         .clock_good     (clock_good),
+        .window_judged  (window_judged),
         .sample_locked  (1'b0),
         .resync_request (resync_request),
         .monitor_hold, .eclk_stop, .divider_reset, .rst_sample, .rst_core_half,

@@ -143,6 +143,10 @@ module tb_rx;
     logic [23:0] last_good;
     bit     was_locked = 1'b0;
 
+    // Words at a wrong rate fail their checks while lock still holds, so
+    // they are not compared with the words sent.
+    bit     rate_wrong = 1'b0;
+
     always @(posedge rst_sample) begin
         mapped = 1'b0;
         expect_index_zero = 1'b1;
@@ -174,7 +178,7 @@ module tb_rx;
                 end
                 if (!mapped) sample_faults++;
                 last_good = sample_phase;
-            end else if (sample_locked) begin
+            end else if (sample_locked && !rate_wrong) begin
                 longint number;
                 bit bad;
                 number = longint'(sample_index) + offset;
@@ -260,6 +264,15 @@ module tb_rx;
         end
     end
 
+    // Releases of the sample reset
+    int     sample_releases = 0;
+    real    last_release_time = 0.0;
+
+    always @(negedge rst_sample) begin
+        sample_releases++;
+        last_release_time = $realtime;
+    end
+
     // Helpers
     task automatic wait_locked(input real limit_us, output real took_us);
         real start;
@@ -276,6 +289,170 @@ module tb_rx;
 
     task automatic run_for(input real microseconds);
         #(microseconds * 1000.0);
+    endtask
+
+    // Recovery limits from the moment the clock is right again. Allow five
+    // windows and 3 cycles of synchronizer lag up to clock_good, then the 33
+    // cycles of the clock steps and 2 clk_sample cycles of reset synchronizer.
+    localparam real CORE_NS = 1000.0 / 90.0;
+    localparam real GOOD_LIMIT_US = (5.0 * 225.0 + 3.0) * CORE_NS / 1000.0;
+    localparam real RELEASE_LIMIT_US = GOOD_LIMIT_US + (33.0 * CORE_NS + 20.0) / 1000.0;
+
+    task automatic read_losses(output int clock_losses, output int lock_losses);
+        read_register(24'h000802);
+        clock_losses = read_error ? -1 : int'(read_data[15:0]);
+        lock_losses = read_error ? -1 : int'(read_data[31:16]);
+    endtask
+
+    // Watch that the sample reset stays asserted
+    task automatic watch_reset_held(input real microseconds, output bit held);
+        real start;
+        int  releases_before;
+        start = $realtime;
+        releases_before = sample_releases;
+        held = 1'b1;
+        while ($realtime - start < microseconds * 1000.0) begin
+            @(negedge clk_core);
+            if (!rst_sample) held = 1'b0;
+        end
+        if (sample_releases != releases_before) held = 1'b0;
+    endtask
+
+    // Time clock_good and the next release of the sample reset
+    task automatic time_recovery(input string name, input real from, output real release_us);
+        int  releases_before;
+        real good_us;
+        releases_before = sample_releases;
+        good_us = -1.0;
+        release_us = -1.0;
+        while (sample_releases == releases_before && $realtime - from < 20000.0) begin
+            @(negedge clk_core);
+            if (good_us < 0.0 && dut.monitor.clock_good) good_us = ($realtime - from) / 1000.0;
+        end
+        if (sample_releases != releases_before) release_us = (last_release_time - from) / 1000.0;
+        $display("           clock_good %0.2f us and sample reset released %0.2f us after the clock is right",
+                 good_us, release_us);
+        check(good_us >= 0.0 && good_us <= GOOD_LIMIT_US && release_us >= 0.0 && release_us <= RELEASE_LIMIT_US,
+              $sformatf("%s: clock_good within %0.2f us and release within %0.2f us of the clock being right", name,
+                        GOOD_LIMIT_US, RELEASE_LIMIT_US));
+    endtask
+
+    // Wait for the relock, then check that the case raised exactly one loss,
+    // counted as a clock loss even where the receiver lost its lock first
+    task automatic check_one_loss(input string name, input int faults_before, input int epoch_before,
+                                  input int clocks_before, input int locks_before);
+        real took;
+        int  clocks_after;
+        int  locks_after;
+        wait_locked(400.0, took);
+        read_losses(clocks_after, locks_after);
+        check(fault_count == faults_before + 1 && fault_epoch == 8'(epoch_before + 1) && clocks_before >= 0
+              && clocks_after == clocks_before + 1 && locks_after == locks_before,
+              $sformatf("%s: one loss (epoch %0d to %0d, clock losses %0d to %0d, lock losses %0d to %0d)", name,
+                        epoch_before, fault_epoch, clocks_before, clocks_after, locks_before, locks_after));
+        check(sample_locked && mapped && index_faults == 0, $sformatf("%s: relock (%0.1f us)", name, took));
+    endtask
+
+    // Stop lvds_clk inside one window, then restart it, slow for a while if asked
+    task automatic stop_inside_window(input real stop_us, input real slow_mhz, input real slow_us,
+                                      input string name);
+        real start;
+        real right;
+        real detect_us;
+        real release_us;
+        int  faults_before;
+        int  epoch_before;
+        int  clocks_before;
+        int  locks_before;
+        int  timer_at_stop;
+        int  timer_at_restart;
+        bit  silent;
+        bit  held;
+
+        $display("[%0.3f us] %s: clock stopped for %0.2f us", $realtime / 1000.0, name, stop_us);
+        read_losses(clocks_before, locks_before);
+        faults_before = fault_count;
+        epoch_before = fault_epoch;
+
+        // Stop early in a window, so that the stop ends before the next boundary
+        wait (dut.monitor.window_timer == 8'd40);
+        @(negedge clk_core);
+        timer_at_stop = dut.monitor.window_timer;
+        front_end.running = 1'b0;
+        start = $realtime;
+        run_for(stop_us);
+        silent = dut.monitor.clock_silent;
+        timer_at_restart = dut.monitor.window_timer;
+        if (slow_us > 0.0) front_end.bit_ns = 250.0 / slow_mhz;
+        front_end.running = 1'b1;
+        right = $realtime;
+
+        check(timer_at_restart > timer_at_stop,
+              $sformatf("%s: no window boundary inside the stop (window cycle %0d to %0d)", name, timer_at_stop,
+                        timer_at_restart));
+        detect_us = fault_count > faults_before ? (last_fault_time - start) / 1000.0 : -1.0;
+        check(fault_count == faults_before + 1 && silent && detect_us <= 1.5,
+              $sformatf("%s: stop detected by the silence timer %0.2f us after it began", name, detect_us));
+
+        // hold the slow rate
+        if (slow_us > 0.0) begin
+            $display("[%0.3f us] %s: clk_sample back at %0.1f MHz for %0.1f us", $realtime / 1000.0, name, slow_mhz,
+                     slow_us);
+            watch_reset_held(slow_us, held);
+            check(held && fault_count == faults_before + 1,
+                  $sformatf("%s: sample reset held while the clock is slow, no second loss", name));
+            front_end.bit_ns = 2.5;
+            right = $realtime;
+        end
+
+        time_recovery(name, right, release_us);
+        if (slow_us <= 0.0)
+            check(release_us >= 10.0,
+                  $sformatf("%s: sample reset held for four windows after the restart (%0.2f us)", name, release_us));
+        check_one_loss(name, faults_before, epoch_before, clocks_before, locks_before);
+    endtask
+
+    // Hold lvds_clk far below its rate while locked, then restore it. The drop
+    // comes early in a window and the given number of clk_sample cycles after
+    // an edge of the monitor's toggle, so that the toggle gap decides which
+    // check sees the loss first.
+    task automatic hold_slow_clock(input real sample_mhz, input real hold_us, input int phase, input string name);
+        real start;
+        real detect_us;
+        real release_us;
+        int  faults_before;
+        int  epoch_before;
+        int  clocks_before;
+        int  locks_before;
+        bit  clock_first;
+        bit  held;
+
+        $display("[%0.3f us] %s: clk_sample at %0.1f MHz for %0.1f us", $realtime / 1000.0, name, sample_mhz, hold_us);
+        read_losses(clocks_before, locks_before);
+        faults_before = fault_count;
+        epoch_before = fault_epoch;
+
+        // Drop the rate at the chosen toggle phase
+        wait (dut.monitor.window_timer == 8'd20);
+        @(dut.monitor.toggle);
+        repeat (phase) @(posedge clk_sample);
+        rate_wrong = 1'b1;
+        front_end.bit_ns = 250.0 / sample_mhz;
+        start = $realtime;
+
+        wait_fault(faults_before, 5.06);
+        detect_us = fault_count > faults_before ? (last_fault_time - start) / 1000.0 : -1.0;
+        clock_first = dut.monitor.clock_lost;
+        check(fault_count == faults_before + 1 && detect_us <= 5.06,
+              $sformatf("%s: loss detected %0.2f us after the drop (clock_lost %0b)", name, detect_us, clock_first));
+
+        watch_reset_held(hold_us - ($realtime - start) / 1000.0, held);
+        check(held, $sformatf("%s: sample reset asserted for the rest of the hold", name));
+
+        front_end.bit_ns = 2.5;
+        rate_wrong = 1'b0;
+        time_recovery(name, $realtime, release_us);
+        check_one_loss(name, faults_before, epoch_before, clocks_before, locks_before);
     endtask
 
     // First failing tap of a lane: half a bit less its skew, in 25 ps taps
@@ -500,6 +677,17 @@ module tb_rx;
         front_end.bit_ns = 2.5;
         wait_locked(400.0, took);
         check(sample_locked && mapped && index_faults == 0, $sformatf("recovery after the step (%0.1f us)", took));
+
+        // lose the clock briefly and at low rates, one loss each
+        stop_inside_window(1.25, 0.0, 0.0, "stop of 1.25 us");
+        stop_inside_window(1.5, 90.0, 10.0, "stop of 1.5 us, back 10% slow");
+
+        // Drop to a tenth just after a toggle edge, where the silence timer
+        // fires before the receiver loses lock. At 15 MHz the receiver loses
+        // lock in about 0.9 us, before any silence, so that drop comes
+        // half-way between toggle edges.
+        hold_slow_clock(10.0, 12.5, 0, "clock at a tenth");
+        hold_slow_clock(15.0, 12.5, 8, "toggle every 1.07 us");
 
         // time out an access that gets no answer
         @(negedge clk_core);
