@@ -10,6 +10,7 @@ using ssa::tb::ExpectedAverage;
 
 constexpr uint32_t kIdentifier = 0x53534131;
 constexpr uint32_t kStatus = 0x000002;
+constexpr uint32_t kEpoch = 0x000003;
 constexpr uint32_t kPhyResetCycles = 900000;
 constexpr uint32_t kPhyResetLeft = 9000;
 
@@ -43,6 +44,9 @@ public:
     double eth_tx_released = -1;
     double rx_asserted = -1;
     double rx_released = -1;
+    int sample_releases = 0;
+    double sample_released = -1;
+    double half_released = -1;
 
     // register read placed in the first clk_core cycle after rst_core, of ID
     // unless a case names another address
@@ -93,6 +97,7 @@ private:
     bool rst_eth_tx_ = true;
     bool rst_rx_ = true;
     bool rst_half_ = true;
+    bool rst_sample_ = true;
     bool core_access_active_ = false;
     bool rx_frame_next_edge_ = false;
     bool rx_frame_late_ = false;
@@ -118,6 +123,12 @@ void Monitor::step() {
         bench_.say("rst_eth_tx %s", rst_eth_tx ? "asserted" : "released");
     }
     rst_eth_tx_ = rst_eth_tx;
+    const bool rst_sample = r->ssa_top__DOT__rst_sample;
+    if (rst_sample_ && !rst_sample) {
+        ++sample_releases;
+        sample_released = bench_.now();
+    }
+    rst_sample_ = rst_sample;
     const bool rst_rx = r->ssa_top__DOT__u_eth__DOT__fabric__DOT__rst_rx;
     if (rst_rx && !rst_rx_) {
         ++rx_resets;
@@ -200,6 +211,7 @@ void Monitor::core_edge() {
     const bool half = r->ssa_top__DOT__rst_core_half;
     if (half && (r->ssa_top__DOT__mailbox_ready & r->ssa_top__DOT__mailbox_send)) ++mailbox_in_reset;
     if (half && !rst_half_) ++half_resets;
+    if (!half && rst_half_) half_released = bench_.now();
     rst_half_ = half;
 }
 
@@ -515,7 +527,7 @@ void transmit_lock_case(Bench& bench, Monitor& monitor) {
 }
 
 // Stop the front-end clock, or corrupt four words so that the receiver
-// loses lock, while the host's long read executes.
+// loses lock, while the host's read executes.
 void sample_case(Bench& bench, Monitor& monitor, bool clock_stop) {
     const std::string name = clock_stop ? "front-end clock stop" : "receiver lock loss";
     bench.say("case: %s in mid-traffic", name.c_str());
@@ -529,11 +541,13 @@ void sample_case(Bench& bench, Monitor& monitor, bool clock_stop) {
     const uint32_t faults_before = bench.read_one(kReceiverBase + kFaults, &status);
 
     const int half_resets = monitor.half_resets;
-    bench.send_frame(bench.client().read(kLongRead, 256));
+    const uint16_t count = clock_stop ? 256 : 8;
+    bench.send_frame(bench.client().read(kLongRead, count));
     double event = -1;
     uint64_t last_bad = 0;
-    // The crossing reopens about 0.3 us after a lock loss, so the request is
-    // caught on the wire there, to keep the forced access off a busy bus.
+    // The crossing reopens 2.5 to 5 us after a lock loss, once the monitor has
+    // judged two windows, so a short request is caught on the wire there and
+    // has left the bus before the forced access.
     monitor.trigger_when = [&] { return clock_stop ? long_read_on_bus(bench) : bool(bench.top().rgmii_rx_ctl); };
     monitor.trigger_action = [&] {
         event = bench.now();
@@ -569,7 +583,7 @@ void sample_case(Bench& bench, Monitor& monitor, bool clock_stop) {
     bench.check(monitor.half_resets == half_resets + 1 && (bench.sample_in_reset() || !clock_stop),
                 name + ": sample domain and core halves reset");
     auto reply = bench.await_reply(300 * kUs);
-    bench.check(reply && reply->status == 0 && reply->header.count == 256,
+    bench.check(reply && reply->status == 0 && reply->header.count == count,
                 name + ": the host's read in flight completes");
     if (clock_stop) {
         bench.read_one(kReceiverBase + kReceiverStatus, &status);
@@ -595,6 +609,195 @@ void sample_case(Bench& bench, Monitor& monitor, bool clock_stop) {
     bench.check(monitor.core_resets == resets && bench.client().session() == session,
                 name + ": rst_core never asserted, session kept");
     averages_again(bench, "after the " + name);
+}
+
+// Recovery bounds from the return of the input clock. The sample domain must
+// stay in reset for four good windows, and clock_good comes at most five
+// windows after the return, followed by the clock steps (32 cycles) and the
+// reset-done handshake (about 7 cycles).
+constexpr double kWindow = 2.5 * kUs;
+constexpr double kCoreCycle = 1e6 / 90.0;
+constexpr double kEarliestRelease = 4 * kWindow;
+constexpr double kLatestRelease = 5 * kWindow + 39 * kCoreCycle;
+
+uint8_t window_timer(Bench& bench) {
+    return bench.top().rootp->ssa_top__DOT__u_receiver__DOT__monitor__DOT__window_timer;
+}
+
+struct LossStart {
+    uint8_t epoch = 0;
+    uint32_t faults = 0;
+    uint8_t tuning0 = 0;
+    uint8_t tuning1 = 0;
+    int fault_pulses = 0;
+    int sample_releases = 0;
+    int core_resets = 0;
+    double time = 0;
+};
+
+// Read the host's view of a locked receiver before a clock fault.
+LossStart loss_start(Bench& bench, Monitor& monitor, const std::string& name) {
+    LossStart start;
+    bool good = true;
+    const uint32_t status = read_word(bench, kStatus, &good);
+    start.epoch = uint8_t(read_word(bench, kEpoch, &good));
+    start.faults = read_word(bench, kReceiverBase + kFaults, &good);
+    bench.check(good && (status & 0xF) == 0xF,
+                name + ": receiver locked before it, STATUS " + hex(status) + ", EPOCH " +
+                    std::to_string(start.epoch) + ", FAULTS " + hex(start.faults));
+    start.tuning0 = bench.scoreboard().tuning(0);
+    start.tuning1 = bench.scoreboard().tuning(1);
+    start.fault_pulses = monitor.fault_pulses;
+    start.sample_releases = monitor.sample_releases;
+    start.core_resets = monitor.core_resets;
+    start.time = bench.now();
+    return start;
+}
+
+// Poll STATUS from the return of the clock until bit 3 reads 1. Each poll
+// is timed by its read on the register bus, not by its reply.
+void poll_sample_running(Bench& bench, const std::string& name, double back) {
+    int early = 0;
+    int early_high = 0;
+    double last_low = -1;
+    double first_high = -1;
+    while (first_high < 0 && bench.now() < back + 30 * kUs) {
+        const double sent = bench.now();
+        uint32_t status = 0;
+        const uint32_t value = bench.read_one(kStatus, &status);
+        double executed = -1;
+        for (auto a = bench.accesses().rbegin(); a != bench.accesses().rend() && a->time >= sent; ++a) {
+            if (a->address == kStatus && !a->write) executed = a->time;
+        }
+        if (status != 0 || executed < 0) {
+            bench.check(false, name + ": STATUS poll answered without error");
+            return;
+        }
+        const bool running = (value & 8) != 0;
+        bench.say("%s: STATUS %s read %s after the return", name.c_str(), hex(value).c_str(),
+                  us(executed - back).c_str());
+        if (executed < back + kEarliestRelease) {
+            ++early;
+            early_high += running;
+        }
+        if (running) first_high = executed;
+        else last_low = executed;
+    }
+    bench.check(early > 0 && early_high == 0,
+                name + ": STATUS bit 3 low in all " + std::to_string(early) + " polls within four windows (" +
+                    us(kEarliestRelease) + ") of the return");
+    const std::string low = last_low < 0 ? std::string("no poll") : "the poll at " + us(last_low - back);
+    const std::string high = first_high < 0 ? std::string("no poll") : "the poll at " + us(first_high - back);
+    bench.check(first_high >= 0 && last_low < back + kLatestRelease,
+                name + ": STATUS bit 3 rises between " + low + " and " + high + ", limit " + us(kLatestRelease));
+}
+
+// One loss for the whole fault: EPOCH and FAULTS each up by one, a single
+// release of the sample reset inside the recovery bounds, and every tuned
+// channel restarted once.
+void expect_one_loss(Bench& bench, Monitor& monitor, const std::string& name, const LossStart& start,
+                     double back) {
+    bool good = true;
+    const uint8_t epoch = uint8_t(read_word(bench, kEpoch, &good));
+    const uint32_t faults = read_word(bench, kReceiverBase + kFaults, &good);
+    bench.check(good && epoch == uint8_t(start.epoch + 1),
+                name + ": EPOCH " + std::to_string(epoch) + ", one more than before");
+    bench.check(good && faults == start.faults + 1,
+                name + ": FAULTS " + hex(faults) + ", one clock loss more than before");
+    bench.check(monitor.fault_pulses == start.fault_pulses + 1,
+                name + ": " + std::to_string(monitor.fault_pulses - start.fault_pulses) + " fault pulses, one wanted");
+
+    const int releases = monitor.sample_releases - start.sample_releases;
+    bench.check(releases == 1, name + ": sample reset released " + std::to_string(releases) + " times since the loss");
+    auto after_return = [&](double time) {
+        return time > start.time ? us(time - back) + " after the return" : std::string("never since the loss");
+    };
+    const double release = monitor.sample_released - back;
+    bench.check(monitor.sample_released > start.time && release >= kEarliestRelease && release <= kLatestRelease,
+                name + ": sample reset released " + after_return(monitor.sample_released) + ", bounds " +
+                    us(kEarliestRelease) + " to " + us(kLatestRelease));
+    const double running = monitor.half_released - back;
+    bench.check(monitor.half_released > start.time && running >= kEarliestRelease && running <= kLatestRelease,
+                name + ": core halves released " + after_return(monitor.half_released));
+
+    bench.run_until(
+        [&] {
+            return bench.sample_locked() && bench.scoreboard().tuning(0) != start.tuning0 &&
+                   bench.scoreboard().tuning(1) != start.tuning1;
+        },
+        1 * kMs, name + ": receiver locked and both channels restarted");
+    bench.run_for(0.1 * kUs);
+    const uint32_t status = read_word(bench, kStatus, &good);
+    bench.check(good && (status & 0xF) == 0xF, name + ": STATUS " + hex(status) + " once the receiver is locked");
+    bench.check(bench.scoreboard().tuning(0) == uint8_t(start.tuning0 + 1) &&
+                    bench.scoreboard().tuning(1) == uint8_t(start.tuning1 + 1),
+                name + ": both channels restarted once with a new tuning");
+    bench.check(monitor.core_resets == start.core_resets, name + ": rst_core never asserted");
+}
+
+// Run lvds_clk at a tenth of its rate for 12 us. Every gap of the divided
+// toggle is then longer than the 1 us silence.
+void slow_clock_case(Bench& bench, Monitor& monitor) {
+    const std::string name = "front-end clock at a tenth of its rate";
+    bench.say("case: %s for 12 us", name.c_str());
+    const LossStart start = loss_start(bench, monitor, name);
+
+    // Start just after a window boundary, so that the monitor sees the slow
+    // toggle as a silence before it judges a window at the slow rate. A window
+    // verdict first would hide the stale count of good windows.
+    bench.run_until([&] { return window_timer(bench) == 10; }, 5 * kUs, name + ": monitor window placed");
+    const double requested = bench.now();
+    bench.front().stretch(requested, requested + 12 * kUs, 10.0);
+    bench.say("lvds_clk at 20 MHz for 12 us");
+    bench.run_until([&] { return monitor.fault_pulses > start.fault_pulses; }, 3 * kUs, name + ": loss");
+    const unsigned silence = bench.top().rootp->ssa_top__DOT__u_receiver__DOT__monitor__DOT__silence;
+    const double detected = bench.faults().empty() ? 0 : bench.faults().back() - bench.front().stretch_start();
+    bench.check(silence == 90 && detected > 0 && detected < 2 * kUs,
+                name + ": loss seen as a silence " + us(detected) +
+                    " after the slowdown, before a window at the slow rate is judged");
+
+    bench.run_until([&] { return bench.front().stretch_end() >= 0 && bench.now() >= bench.front().stretch_end(); },
+                    13 * kUs, name + ": clock back at its rate");
+    const double back = bench.front().stretch_end();
+    bench.say("%s: lvds_clk at 200 MHz again, %s slow, window timer %u, %d fault pulses, sample reset released "
+              "%d times",
+              name.c_str(), us(back - bench.front().stretch_start()).c_str(), unsigned(window_timer(bench)),
+              monitor.fault_pulses - start.fault_pulses, monitor.sample_releases - start.sample_releases);
+
+    poll_sample_running(bench, name, back);
+    expect_one_loss(bench, monitor, name, start, back);
+}
+
+// Stop lvds_clk for 1.3 us, longer than the silence and inside one monitor
+// window, then run it at its rate again.
+void short_stop_case(Bench& bench, Monitor& monitor) {
+    const std::string name = "front-end clock stop inside one window";
+    bench.say("case: %s", name.c_str());
+    const LossStart start = loss_start(bench, monitor, name);
+
+    // Start just after a window boundary, so the 117-cycle stop ends about
+    // 100 cycles before the next one.
+    bench.run_until([&] { return window_timer(bench) == 10; }, 5 * kUs, name + ": monitor window placed");
+    const double requested = bench.now();
+    const double previous = bench.front().stop_time();
+    bench.front().stop(requested, 1.3 * kUs);
+    bench.run_until([&] { return bench.front().stop_time() != previous && bench.now() >= bench.front().stop_time(); },
+                    1 * kUs, name + ": clock stopped");
+    const unsigned timer_stopped = window_timer(bench);
+    bench.say("lvds_clk stopped for 1.3 us at window timer %u", timer_stopped);
+    const double back = bench.front().restart_time();
+    bench.run_until([&] { return bench.now() >= back; }, 2 * kUs, name + ": clock restarted");
+    const unsigned timer_back = window_timer(bench);
+    bench.check(timer_back > timer_stopped, name + ": no window boundary inside the stop (window timer " +
+                                                 std::to_string(timer_stopped) + " to " +
+                                                 std::to_string(timer_back) + ")");
+    const bool lost = monitor.fault_pulses > start.fault_pulses;
+    const std::string detected = lost ? us(bench.faults().back() - bench.front().stop_time()) + " after the stop"
+                                      : std::string("none seen");
+    bench.check(monitor.fault_pulses == start.fault_pulses + 1, name + ": one loss raised, " + detected);
+
+    poll_sample_running(bench, name, back);
+    expect_one_loss(bench, monitor, name, start, back);
 }
 
 // Hold channel 0's latest average, lose the core PLL's lock and read
@@ -657,6 +860,8 @@ void reset_cases(Bench& bench) {
 
     receive_clock_case(bench, monitor);
     sample_case(bench, monitor, true);
+    slow_clock_case(bench, monitor);
+    short_stop_case(bench, monitor);
     sample_case(bench, monitor, false);
     transmit_lock_case(bench, monitor);
 

@@ -28,6 +28,14 @@ void FrontEnd::stop(double when_ps, double duration_ps) {
     stop_request_ = duration_ps;
 }
 
+void FrontEnd::stretch(double from_ps, double until_ps, double factor) {
+    stretch_from_ = from_ps;
+    stretch_until_ = until_ps;
+    stretch_factor_ = factor;
+    stretch_started_ = -1;
+    stretch_ended_ = -1;
+}
+
 const SentWord* FrontEnd::word(uint64_t slot) const {
     if (history_.empty() || slot < history_.front().slot || slot > history_.back().slot) return nullptr;
     return &history_[slot - history_.front().slot];
@@ -61,7 +69,17 @@ void FrontEnd::generate_word() {
     if (history_.size() > kHistory) history_.pop_front();
 
     for (int bit = 0; bit < 8; ++bit) {
-        const double ui = kUnitInterval / (1.0 + ppm_at(boundary_ps_) * 1e-6);
+        double ui = kUnitInterval / (1.0 + ppm_at(boundary_ps_) * 1e-6);
+
+        // stretch the bits inside the interval
+        if (stretch_from_ >= 0 && boundary_ps_ >= stretch_from_) {
+            if (boundary_ps_ < stretch_until_) {
+                if (stretch_started_ < 0) stretch_started_ = boundary_ps_;
+                ui *= stretch_factor_;
+            } else if (stretch_ended_ < 0) {
+                stretch_ended_ = boundary_ps_;
+            }
+        }
         for (int lane = 0; lane < 5; ++lane) {
             const bool level = lane == 4 ? bit < 4 && !frame_dropped_
                                          : ((model::lane_byte(sent.word, lane) >> (7 - bit)) & 1) != 0;

@@ -42,6 +42,13 @@ public:
     void stop(double when_ps, double duration_ps);
     bool stopped(double now_ps) const { return stop_started_ >= 0 && now_ps >= stop_started_ && now_ps < restart_at_; }
     double stop_time() const { return stop_started_; }
+    double restart_time() const { return restart_at_; }
+
+    // stretch every bit that starts between two times by a factor, which
+    // divides the clock rate by it
+    void stretch(double from_ps, double until_ps, double factor);
+    double stretch_start() const { return stretch_started_; }
+    double stretch_end() const { return stretch_ended_; }
 
     // invert a phase bit of one word, so that its check fails
     void corrupt(uint64_t slot) { corrupt_.insert(slot); }
@@ -84,6 +91,11 @@ private:
     double stop_when_ = 0;
     double stop_started_ = -1;
     double restart_at_ = -1;
+    double stretch_from_ = -1;
+    double stretch_until_ = -1;
+    double stretch_factor_ = 1.0;
+    double stretch_started_ = -1;
+    double stretch_ended_ = -1;
     bool frame_dropped_ = false;
     unsigned inverted_lanes_ = 0;
 };

@@ -47,6 +47,10 @@ public_flat_rd -module "ssa_sync" -var "stage"
 public_flat_rd -module "ssa_sample_sequencer" -var "state"
 public_flat_rd -module "ssa_sample_bridge" -var "state"
 
+// clock monitor window and silence, to place a front-end clock stop
+public_flat_rd -module "ssa_clock_monitor" -var "window_timer"
+public_flat_rd -module "ssa_clock_monitor" -var "silence"
+
 // ring fill and completed frames, averaging passes, for the long run
 public_flat_rd -module "ssa_frame_ring" -var "complete_count"
 public_flat_rd -module "ssa_frame_ring" -var "used"
