@@ -50,6 +50,13 @@ Each check was seen to fail once on a bad input, as the last column says.
      - an unlisted crossing, an over-long one, a skewed gray bus, a
        report without net timings, a crossing through logic whose launching
        register is not listed, and a held crossing beyond two periods
+   * - ``sram-turnaround-check``
+     - the check of the route from the SRAM data output enable register to
+       the 36 data pads on a good and seventeen bad routed reports and
+       netlists in ``tests/cases/sram_turnaround``
+     - a report without net timings or without the net, 35 and 37 sinks, a
+       sink on another port, a route over 7.8 ns, a split or renamed enable
+       net, a LUT driver and a data pin moved from its constrained site
    * - ``units``
      - every ``tb/unit/*/run.sh``
      - faults planted in copies of each unit (see the unit pages)

@@ -39,7 +39,7 @@ committed=${COMMITTED_SEED:-3}
 python3 flow/summarize_full.py --committed "$committed" --seeds "$seeds" --dir "$out" | tee "$out/summary.txt"
 status=${PIPESTATUS[0]}
 
-# worst endpoints and crossings of every routed seed
+# worst endpoints, crossings and SRAM turnaround route of every routed seed
 for seed in $seeds; do
   test -s "$out/report_$seed.json" && test -s "$out/routed_$seed.json" || continue
   python3 flow/endpoints.py "$out/routed_$seed.json" "$out/report_$seed.json" > "$out/endpoints_$seed.txt" || status=1
@@ -50,6 +50,9 @@ for seed in $seeds; do
   [ "$crossing" -eq 0 ] || status=1
   python3 flow/check_dsp_registers.py "$out/routed_$seed.json" > "$out/dsp_registers_$seed.txt" || status=1
   echo "seed $seed: $(tail -n 1 "$out/dsp_registers_$seed.txt")"
+  python3 flow/check_sram_turnaround.py "$out/report_$seed.json" --netlist "$out/routed_$seed.json" \
+    > "$out/sram_turnaround_$seed.txt" || status=1
+  echo "seed $seed: $(tail -n 1 "$out/sram_turnaround_$seed.txt")"
 done
 
 # picture and bitstream of the committed seed

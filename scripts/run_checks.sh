@@ -32,6 +32,7 @@ CHECKS=(
   "model|make -C model test"
   "pins|scripts/test_check_pins.sh"
   "crossing-check|scripts/test_check_crossings.sh"
+  "sram-turnaround-check|scripts/test_check_sram_turnaround.sh"
   "io-register-check|scripts/test_check_io_registers.sh"
   "dsp-register-check|scripts/test_check_dsp_registers.sh"
   "summary-check|scripts/test_summarize_full.sh"
