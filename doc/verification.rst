@@ -391,7 +391,9 @@ own while channels 0 and 1 (D = 64, N = 1, 50% overlap) deliver averages and
 the host has a request in flight. Each case places an access in the first
 cycle after its reset ends, checks the outcome that the interface description
 gives in its section Resets, and then waits for one more average of each
-channel, which the model comparison checks word for word. The PLL cases
+channel, which the model comparison checks word for word. The two cases of a
+slow and a briefly stopped front-end clock leave out the first-cycle access
+and the average, which the lock-loss case after them checks. The PLL cases
 raise ``lock_loss`` in the ``EHXPLLL`` model, a testbench hook that holds
 ``LOCK`` low while the outputs keep running. The PHY model can hold
 ``rgmii_rxc``. After each reset of the core the testbench preloads the PHY
@@ -418,8 +420,21 @@ once at the start and takes about 80 s of wall time each time.
      - detection within 10 us, epoch, fault LED, the read completes, a
        sample-domain read in the reset ends with a bus error, FAULTS, both
        channels restart with a new tuning, no core reset, session kept
+   * - ``lvds_clk`` at 20 MHz (a tenth) for 12 us, from just after a
+       window boundary
+     - none
+     - none
+     - STATUS polled from the return, EPOCH and FAULTS bits 15:0 up by one,
+       one fault, the sample reset released once, 10.00 to 12.93 us after the
+       return, STATUS 0xF after the relock, both channels restarted once
+   * - ``lvds_clk`` stopped for 1.3 us with no window boundary inside the
+       stop
+     - none
+     - none
+     - as for the slow clock
    * - Four bad words in a row
-     - a READ on the wire
+     - a READ of 8 words on the wire, which has left the bus before the
+       release
      - the bridge access
      - the fault within the next 64 words, then as for the clock stop with a
        lock loss counted in FAULTS

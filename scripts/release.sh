@@ -30,12 +30,17 @@ PARTS=(
   "smoke-centred|tb/netlist/smoke.sh --edge 1250"
   "four-state|tb/netlist/four_state.sh"
   "campaign|make campaign"
-  "murphi|make model"
   "coverage|tb/top/coverage.sh"
   "netlist-backend|make netlist-backend"
   "powerup|tb/top/powerup.sh"
   "sram-full|BUILD_NAME=sram_full TOP_TIMEOUT=5400 tb/top/run.sh sram-full"
   "client-search|tests/client/search.sh"
+)
+
+# The Murphi models have a five-minute limit of wall time each, which the
+# other parts' load would use up, so they run alone after them.
+LATE_PARTS=(
+  "murphi|make model"
 )
 
 run_part() {
@@ -54,11 +59,14 @@ for entry in "${PARTS[@]}"; do
     sleep 5
 done
 wait
+for entry in "${LATE_PARTS[@]}"; do
+    run_part "${entry%%|*}" "${entry#*|}"
+done
 
 # summarize
 passed=0
 failed=0
-for entry in "${PARTS[@]}"; do
+for entry in "${PARTS[@]}" "${LATE_PARTS[@]}"; do
     name=${entry%%|*}
     status=$(cat "$out/$name.status" 2>/dev/null || echo missing)
     if [ "$status" = 0 ]; then
