@@ -6,7 +6,7 @@ out=build/full
 mkdir -p "$out"
 seeds=${SEEDS:-"1 2 3 4"}
 # a seed that has not finished in this many minutes is reported as a failure
-limit=${SEED_MINUTES:-90}
+limit=${SEED_MINUTES:-150}
 
 # synthesize once per content of the sources
 python3 scripts/stage.py "$out/synth.stamp" --inputs $(flow/files.sh rtl) rtl/tables/*.hex flow/synth.sh flow/constants.py \

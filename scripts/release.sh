@@ -43,11 +43,14 @@ LATE_PARTS=(
   "murphi|make model"
 )
 
+# Run every part but the place and route at a lower priority, because only
+# the place and route has a time limit per seed.
 run_part() {
-    local name=$1 command=$2 start status
+    local name=$1 command=$2 start status priority=10
+    [ "$name" = full ] && priority=0
     start=$(date +%s)
     echo "release $name: started"
-    timeout "${PART_MINUTES:-200}m" bash -c "$command" > "$out/$name.log" 2>&1
+    timeout "${PART_MINUTES:-200}m" nice -n "$priority" bash -c "$command" > "$out/$name.log" 2>&1
     status=$?
     echo "$status" > "$out/$name.status"
     echo "release $name: status $status after $(( $(date +%s) - start )) s"
