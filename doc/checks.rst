@@ -54,9 +54,11 @@ Each check was seen to fail once on a bad input, as the last column says.
      - the check of the route from the SRAM data output enable register to
        the 36 data pads on a good and seventeen bad routed reports and
        netlists in ``tests/cases/sram_turnaround``
-     - a report without net timings or without the net, 35 and 37 sinks, a
-       sink on another port, a route over 7.8 ns, a split or renamed enable
-       net, a LUT driver and a data pin moved from its constrained site
+     - a report without net timings, with empty ones or without the net, a
+       truncated report, 35 and 37 sinks, a sink on another port, a route
+       over 7.8 ns, no or a slow flip-flop clock to output, a split or
+       renamed enable net, a LUT driver, a data pin moved from its
+       constrained site and constraints with 35 data pins
    * - ``units``
      - every ``tb/unit/*/run.sh``
      - faults planted in copies of each unit (see the unit pages)

@@ -198,8 +198,9 @@ register and buffer, so the FPGA's own delays cancel to first order.
      - Trellis (the clock to output as nextpnr reports it)
    * - Route from ``dq_tristate`` to the ``T`` input of the farthest
        ``sram_dq`` pad, R
-     - 3.34 at most
-     - routed report of seed 3 (committed) of the release of 1c4080b
+     - 2.99 (3.44 on the worst seed)
+     - routed reports of the release run of dd7afb0, seed 3 (committed) and
+       seed 4
    * - Fast-corner derating of FPGA minimum delays
      - x 0.5
      - assumed
@@ -437,15 +438,17 @@ enable from ``dq_tristate`` (figures above), the drivers turn on at least
   least 1.279 + 0.4 + 1.3 = 2.98 ns after edge r+1. With r = w+2 the worst
   case overlaps by 0.56 ns + R; with r = w+3 it clears by 10.55 ns - R.
   So r >= w + 3.
-* Both rules hold while R stays under 7.8 ns, where the write setup margin
-  runs out first. nextpnr does not time this route against a limit, so read
-  it from the routed report of each full run (``--report`` with
-  ``--detailed-timing-report``, net ``u_avg.pins.dq_tristate``). In seed 3
-  of the release of 1c4080b the route reaches the 36 ``T`` inputs 1.20 to
-  3.34 ns after the register's output, so R is at most 3.34 ns. That leaves
-  4.51 ns of write setup and clears the write-to-read turnaround by 7.21 ns.
-  In seed 1 of full run 8, the first release, R was 3.75 ns (4.10 and
-  6.80 ns).
+* Both rules hold while R is at most 7.8 ns, where the write setup margin
+  runs out first. nextpnr does not time this route against a limit, so
+  every full run checks it (``flow/check_sram_turnaround.py``). For each
+  seed the check takes the arrival that the routed report gives at each of
+  the 36 ``T`` inputs of net ``u_avg.pins.dq_tristate``, subtracts the
+  flip-flop clock to output that the same report gives, and fails the run
+  when R exceeds 7.8 ns or the clock to output exceeds 0.40 ns. In the
+  release run of dd7afb0, R was 3.17, 3.00, 2.99 and 3.44 ns on seeds 1 to
+  4. On seed 3 (committed) the routes take 1.07 to 2.99 ns, which leaves
+  4.86 ns of write setup and clears the write-to-read turnaround by
+  7.56 ns. The worst seed leaves 4.41 and 7.11 ns.
 
 Reading in blocks keeps this cheap: the averaging pass reading 16 bins and
 then writing 16 loses 3 cycles in 35 (91 % bus efficiency), above the
