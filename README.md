@@ -38,8 +38,8 @@ Verilator, Icarus Verilog, g++ and Python 3 with NumPy. The test command is
 which runs every check that CI runs and ends with a line `N passed, N failed`.
 CI calls it through `.ci/run`, which installs what is missing first. The
 checks are the tool and table checks, lint of the whole design, the model's
-unit tests, the pin, crossing, I/O register, DSP register and run-summary
-checks with their bad inputs, the hold check on a small bad design, every
+unit tests, the pin, crossing, SRAM turnaround, I/O register, DSP register,
+floorplan region, lint and run-summary checks with their bad inputs, the hold check on a small bad design, every
 unit testbench, the top-level testbench (short run and the reset, clock-stop,
 max-hold, bus, search, burst, SRAM test, lost-clock and cancel groups), the
 bring-up client against the
@@ -53,7 +53,7 @@ Results that take longer are made outside CI:
 
 | Target | Result |
 |---|---|
-| `make full` | place and route on four seeds side by side, each judged on its final timing section with hold, the headroom goal reported, endpoint ranking, crossing and DSP register checks on every routed seed, I/O register check, placement picture and bitstream of the committed seed |
+| `make full` | place and route on four seeds side by side, each judged on its final timing section with hold, the headroom goal reported, endpoint ranking, crossing, DSP register and SRAM turnaround checks on every routed seed, I/O register check, placement picture and bitstream of the committed seed |
 | `make sustained` | the full-length sustained-rate run in Verilator |
 | `make model` | both Murphi models (needs the `rumur` package) |
 | `make campaign` | the detection campaign on generated streams |
@@ -68,100 +68,105 @@ generator.
 
 ## Status
 
-The sixth release is commit aab8591. Its release run, `make release` from a
-clean checkout of aab8591 (`runs/full`, section Release of aab8591), ended
-with `12 passed, 0 failed`: every seed met every clock with hold and routed
-within 60 minutes. The headroom goal was missed on seed 4 (`clk_core` 98.27
-MHz through the FFT window's multiplier placed 35 to 50 rows from its
-registers); it was met on every seed in the release attempts of 38c7b39 and
-7757e4a and missed in three other runs, each on a different path, so it
-stays in the known issues. Figures in the table below that name the attempt
-of e1bab26 come from that earlier run; the RTL differs from it in the
-receiver's bad-word record enable and the channel multipliers' reset. Later
-commits change only run records and documents. CI on a clean clone of
-4f44c3b ended with `28 passed, 0 failed`. Earlier releases: fifth
+The seventh release is commit dd7afb0. Its release run, `make release` from
+a clean checkout of dd7afb0 (`runs/full`, section Release of dd7afb0), ended
+with `12 passed, 0 failed`: every seed met every clock with hold and routed within 60
+minutes. The headroom goal was missed on seed 4 (`clk_core` 96.81 MHz), so
+it stays in the known issues. Every figure in the table below comes from
+that run unless the row names another. Later commits change only run
+records and documents. CI on a clean clone of dd7afb0, run beside the release, ended with `30 passed, 1 failed` (see the CI row). Earlier releases: sixth (aab8591), fifth
 (6b7f4f5), fourth (81f75ad), third (be8cc77), second (1c4080b), first
 (72d4a8d).
 
-Release run of aab8591: seeds 1 to 4 at 130.38 / 105.93 / 186.22 / 185.63,
-125.38 / 100.38 / 179.31 / 188.61, 121.60 / 108.25 / 150.47 / 180.38
-(committed seed 3) and 132.08 / 98.27 / 197.36 / 189.11 MHz (`clk_sample` /
+Release run of dd7afb0: seeds 1 to 4 at 124.42 / 101.55 / 168.66 / 189.90,
+117.70 / 110.24 / 190.29 / 171.67, 126.41 / 105.12 / 174.31 / 184.06
+(committed seed 3) and 115.05 / 96.81 / 161.00 / 163.88 MHz (`clk_sample` /
 `clk_core` / `clk_eth_tx` / `clk_eth_rx`), no hold violation, router1
-1,089, 892, 1,633 and 894 s; crossings 717 endpoints in 36 patterns, each
-bounded; DSP register check 0 faults on every seed; I/O register check 81
-pins, 0 faults; bitstream 1,786,315 bytes; netlist-backend 20 of 20;
-sustained 157 of 157 (3,051.8 frames/s); coverage 96.1% of 4,380 lines
-(lowest `rx` 93.2%); smoke 6 of 6 at both clock positions; four-state 42 of
-42; power-up 4 of 4; sram-full 61 of 61; client-search 21 of 21; the
-campaign's bars and the Murphi models met. Synthesis: 33,295 LUT4, 9,108
-CCU2C, 59,778 flip-flops, 188 DP16KD, 110 MULT18X18D; 58,181 of 83,640
+1,698, 2,316, 2,515 and 2,419 s. Synthesis: 33,321 LUT4, 9,108 CCU2C,
+59,781 flip-flops, 188 DP16KD, 110 MULT18X18D; 58,207 of 83,640
 TRELLIS_COMB after packing.
 
 | Target | Status | Figure and run |
 |---|---|---|
-| Detection at 6 dB, N = 16, K = 3 | met | 0.9987 over 3,000 candidates, 95% lower bound 0.9970; 1.000 beside a spur 30 dB stronger (`make campaign`) |
-| False alarms per candidate | met | none in 4,000 candidates without a spur, 95% upper bound 0.00075 |
-| RTL against the model, both traces | met on short runs | merged coverage run of the release attempt: short 148 of 148, reset cases 137 of 137, clock-stop cases 107 of 107, max-hold cases 223 of 223, bus cases 160 of 160, search cases 290 of 290, burst 86 of 86, SRAM test 265 of 265 |
-| Lost-clock drops equal the specification's rule, no time excuse (review case T1) | met in simulation | every top-level group compares the frames and averages that each loss and core reset drops with the rule (specification, section Lost clock and recovery); loss group in CI on a clean clone of e1bab26, 67 of 67: seven losses over ring waits, FFT reads and passes at N = 1 and N = 16. Planted-bug row 23 (a pass ending one edge late) passes the old 1.5 ms excuse and fails the rule (62 passed, 4 failed) |
-| Decisions moved earlier stay cancellable (review case T2) | met in simulation | cancel group in CI, 150 of 150: a loss and a retune from 3 cycles before to 3 after the FFT reader's start and the take, a loss and a stop around the release; the FFT unit testbench's cancel sweep (754 of 754 in the FFT testbench) and the discrimination testbench's take-cancel case. Planted-bug rows 19, 21, 22, 24 and 25 caught, row 20 equivalent |
-| Ethernet reset alone in mid-SRAM-test; stops on channel 7 with a retune waiting | met in simulation | sram group (265 of 265): an Ethernet receive reset during a quick test, an access in the first cycle after it, the result read afterwards; stops group (107 of 107): the loop stopped on channel 7 at entry 9 with a retune waiting, against the model's stop edge and tuning rule |
-| Netlist back end: every externally observed word equal to the model | met in simulation | `make netlist-backend`: a search at N = 2 on channels 0 and 1 through the FFT, the SRAM and the discrimination unit, two spur records, both traces of channel 0 over RGMII, channel 1 in the SRAM, ABANDONED zero; 27 of 27 from each of the GSR state, zeros, ones and random seeds 1 and 2, 20 passed, 0 failed (3,873 s beside the other parts) |
-| Back end from its power-up state | met in simulation | `make powerup`: the short run at zeros, ones and random seeds 1 and 2, 149 of 149 each (1,327 s beside the other parts) |
-| SRAM test | met in simulation | sram group in CI, 265 of 265; sram-full, 61 of 61: a bad word found in step 3 only, accesses in mid-march answered at once |
-| Full SRAM test time at 90 MHz | stated | 4,392,170 cycles, 48.80 ms specified; 4,392,180 measured in sram-full. Quick test 1,190 cycles, 13.2 us |
-| Discrimination: no abandoned average in any top-level run, the longest sweep derived against 17,152 cycles | met | every top-level run fails on an abandoned average its case did not declare, and none did; the longest sweep with 64 records ends 3,957 cycles after its last tap word and an average is released within 245 (specification, section Discrimination); ABANDONED saturates at 0xFFFF in the discrimination testbench (61 of 61) |
-| Host client | met in simulation | bring-up scenario in CI, 51 passed (VERSION 0x00060000); the search scenario, 21 of 21 |
-| Sustained 50 MS/s, eight channels at D = 64, 50% overlap | met in simulation | `make sustained`, 157 of 157: 3,051.8 frames/s, worst frame wait 1,235.1 us, 17,184 cycles per pass (58.3% of `clk_core`) |
-| `clk_sample` 100 MHz, `clk_core` 90 MHz, `clk_eth_tx` and `clk_eth_rx` 125 MHz, hold, on all four seeds | met | release run of aab8591, figures above. The attempt of e1bab26 missed `clk_sample` on seed 4 (99.00 MHz, receiver enable, fixed) and that of 7757e4a routed seed 1 in 3,945 s (constant-zero arcs to the multiplier resets, fixed) |
-| Headroom: `clk_core` 99 MHz and `clk_sample` 110 MHz on every seed | missed on seed 4 of the release run (recorded attempts) | release run of aab8591: `clk_core` 98.27 MHz on seed 4 (FFT window multiplier placed far from its registers), 100.38 or more on the others, `clk_sample` 121.60 or more. Met on every seed in the attempts of 38c7b39 and 7757e4a; runs 15 and 16 missed it on one seed each (`runs/full`) |
-| Every seed routed within 60 minutes with two threads | met | router1 1,089, 892, 1,633 and 894 s in the release run of aab8591 |
+| Detection at 6 dB, N = 16, K = 3 | met | 0.9987 over 3,000 candidates, 95% lower bound 0.9970; 1.000 beside a spur 30 dB stronger (campaign part of the release run) |
+| False alarms per candidate | met | none in 4,000 candidates without a spur, 95% upper bound 0.00075 (campaign part) |
+| RTL against the model, both traces | met on short runs | coverage part of the release run: short 148 of 148, reset cases 164 of 164, clock-stop cases 107 of 107, max-hold cases 223 of 223, bus cases 160 of 160, search cases 290 of 290, burst 86 of 86, SRAM test 265 of 265 |
+| Lost clock: one loss for a clock that stays bad, sample reset released after four good windows since the clock came back | met in simulation | receive unit testbench, 149 of 149 (a 1.25 us and a 1.5 us stop inside one window, `clk_sample` at 10 and 15 MHz for 12.5 us); reset group, 164 of 164 (`lvds_clk` at a tenth for 12 us, a 1.3 us stop), both in the coverage part and in CI on a clean clone of dd7afb0 |
+| Lost-clock drops equal the specification's rule, no time excuse (review case T1) | met in simulation | every top-level group compares the frames and averages that each loss and core reset drops with the rule (specification, section Lost clock and recovery); loss group, 67 of 67 in CI on a clean clone of dd7afb0 |
+| Decisions moved earlier stay cancellable (review case T2) | met in simulation | cancel group, 150 of 150 in CI on a clean clone of dd7afb0: a loss and a retune from 3 cycles before to 3 after the FFT reader's start and the take, a loss and a stop around the release; the FFT and discrimination unit testbenches' cancel cases |
+| Ethernet reset alone in mid-SRAM-test; stops on channel 7 with a retune waiting | met in simulation | sram group 265 of 265 and stops group 107 of 107 (coverage part) |
+| Netlist back end: every externally observed word equal to the model | met in simulation | `make netlist-backend` part: 27 of 27 from each of the GSR state, zeros, ones and random seeds 1 and 2, 20 passed, 0 failed |
+| Back end from its power-up state | met in simulation | power-up part: 4 of 4 start states |
+| SRAM test | met in simulation | sram group 265 of 265 (coverage part); sram-full part, 61 of 61: a bad word found in step 3 only, accesses in mid-march answered at once |
+| Full SRAM test time at 90 MHz | stated | 4,392,170 cycles, 48.80 ms (specification, section SRAM test); sram-full measured 4,392,178 from the start's answer to the first poll that sees the end |
+| Discrimination: no abandoned average in any top-level run, the longest sweep derived against 17,152 cycles | met | every top-level run fails on an abandoned average its case did not declare, and none did (coverage part); ABANDONED saturates at 0xFFFF in the discrimination testbench (units check in CI on a clean clone of dd7afb0) |
+| Host client | met in simulation | search scenario, 21 of 21 (client-search part); bring-up scenario in CI on a clean clone of dd7afb0 |
+| Sustained 50 MS/s, eight channels at D = 64, 50% overlap | met in simulation | sustained part, 157 of 157: 3,051.8 frames/s, worst frame wait 1,235.1 us, 17,184 cycles per pass (58.3% of `clk_core`) |
+| `clk_sample` 100 MHz, `clk_core` 90 MHz, `clk_eth_tx` and `clk_eth_rx` 125 MHz, hold, on all four seeds | met | full part, figures above |
+| Headroom: `clk_core` 99 MHz and `clk_sample` 110 MHz on every seed | missed on seed 4 (recorded attempts) | `clk_core` 96.81 MHz on seed 4 (an FFT quarter-stage register 87 rows from its logic), 101.55 or more on the others, `clk_sample` 115.05 or more. Met on every seed in the attempts of 38c7b39 and 7757e4a; missed on one seed in runs 15 and 16, the attempt of e1bab26 and the sixth and seventh releases, each through a different path (`runs/full`) |
+| Every seed routed within 60 minutes with two threads | met | router1 1,698, 2,316, 2,515 and 2,419 s |
 | 200 MHz edge clock | no fabric path | it drives only the IDDRX2F gearing in the I/O logic |
-| Every clock crossing listed, synchronized and bounded | met | crossing check on all four seeds: 725 endpoints in 36 listed patterns, each within its bound |
-| Only the channel multipliers use DSP registers, on `clk_sample` (review case T4) | met | `check_dsp_registers`: 110 MULT18X18D, 64 with registers, 0 faults on every seed of runs 15 to the release attempt and in CI's packed netlist |
+| Every clock crossing listed, synchronized and bounded | met | crossing check on all four seeds: 719 endpoints in 36 listed patterns, each within its bound |
+| SRAM bus turnaround route R at most 7.8 ns | met | SRAM turnaround check on all four seeds: R 3.17, 3.00, 2.99 and 3.44 ns (I/O timing document, section Bus turnaround) |
+| Only the channel multipliers use DSP registers, on `clk_sample` (review case T4) | met | `check_dsp_registers`: 110 MULT18X18D, 64 with registers, 0 faults on every seed |
+| Every logic cell in a floorplan region | met | the region script constrained 66,759 cells to the front region and 51,634 to the back, and left free only the 482 cells of the ring read path and the two constant drivers (floorplan document) |
 | Every port on its pin with its I/O standard, pins unchanged | met | `git diff 72d4a8d -- constraints/ doc/pins.rst` is empty; I/O register check, 81 pins, 0 faults |
-| 90% line coverage, merged and for each unit | met | 96.1% of 4,367 RTL lines over eight top-level groups; lowest units `rx` 93.1%, `avg` 93.5%, `fft` 95.9% |
-| Smoke test on the synthesized netlist, clock edge 15 ps and centred, register taps equal to the DELAYF taps | met | 6 of 6 in each run (1,828 s and 2,713 s) |
-| No unknown control output after reset (four-state Icarus run) | met | 42 of 42 |
-| Murphi models | met | four models pass, the bad models fail (561 s) |
-| Planted faults | met | planted-bug table 22 caught of 22 planted (rows 5, 15 and 20 equivalent) and the register bus testbench's 37 faults, in CI on a clean clone of e1bab26 |
-| Bitstream packs | met | seed 3, 1,796,060 bytes |
-| CI within about twenty minutes | met | `.ci/run` on a clean clone of 4f44c3b (the RTL of aab8591): 28 passed, 0 failed in about 17 minutes (14:45 to 15:02 on the machine's clock), with no other run beside it |
+| 90% line coverage, merged and for each unit | met | coverage part: 96.1% of 4,387 RTL lines over eight top-level groups; lowest units `rx` 93.1%, `avg` 93.5%, `fft` 95.9% |
+| Smoke test on the synthesized netlist, clock edge 15 ps and centred, register taps equal to the DELAYF taps | met | 6 of 6 in each smoke part |
+| No unknown control output after reset (four-state Icarus run) | met | four-state part, 42 of 42 |
+| Murphi models | met | murphi part, run alone after the others: four models pass (avg_pipeline 203 s) and the bad models fail |
+| Planted faults | not shown for this commit | in CI on a clean clone of dd7afb0 beside the release: the register bus testbench's 37 faults caught; the planted-bug table 21 caught and row 18 undecided, because its search run passed the 1,200 s limit with and without the fault under the release's load. Every row was caught on 4f44c3b |
+| Bitstream packs | met | seed 3, 1,783,556 bytes |
+| CI within about twenty minutes | not shown for this commit | `.ci/run` on a clean clone of dd7afb0, started beside the release run's last parts at the lowest priority: 30 passed, 1 failed. The failed check is `planted`: row 18's search run passed its 1,200 s limit both with and without the fault, because the search group itself took 1,309 s there, so the check could not judge it. The same CI passed 28 of 28 in about 17 minutes on 4f44c3b with nothing beside it |
 
-Resources are those of the release run above. Against the fifth release
-that is 47 LUT4 and 12 CCU2C more and 1,753 flip-flops more: the registered
-filter starts, the FFT arbiter's copies, the window's fabric registers and
-operand copies, the control block's read-mux parts and select copies and
-the receiver's registered record enable. The requirements' estimates were
+Resources are those of the release run above. Against the sixth release
+that is 26 LUT4 and 3 flip-flops more: the clock monitor's window verdict
+pulse and the sequencer's verdict count. The requirements' estimates were
 49,000 LUTs, 154 block RAMs and 92 multipliers.
 
 ### Known issues closed in this release
 
-- Seed 4 of the attempt of e1bab26 missed `clk_sample` (99.00 MHz) through
-  the receiver's bad-word record enable, formed at the tick and crossing
-  the device twice; it is now registered a cycle ahead (out of context
-  155.6/157.4 to 169.8/172.8 MHz).
-- Seed 1 of the attempt of 7757e4a routed in 3,945 s, 95% of the router's
-  tail search on the constant-zero net's arcs to the channel multipliers'
-  reset pins; those pins now take the sample domain's global reset.
+- After a front-end clock stop shorter than one window, the sample reset was
+  released about 0.5 us after the clock came back, on the count of good
+  windows from before the stop, and a clock whose divided toggle edges lay
+  more than 1 us apart made a new loss at every gap (seven epochs in 12.5 us
+  at 10 MHz). A silence now clears the count of good windows.
+- A clock that went slow could break the receiver's lock before the
+  monitor saw it; the 16-cycle relock then released the sample domain on
+  the slow clock and the silence raised a second epoch. The relock now
+  waits for two window verdicts, and a clock found lost meanwhile is
+  counted as one clock loss.
+- The lint check passed with no Verilator on the PATH and with a Verilator
+  that aborted; it now needs Verilator's status and closing report, and
+  `lint-check` runs it on those bad inputs.
+- The floorplan script left `u_sram_test` and 4,765 other cells free of
+  both regions; every logic cell now has a rule, and a cell without one
+  stops the run (`regions-check`).
+- No script read the SRAM turnaround route R; every full run now checks it
+  on every seed (`sram-turnaround-check`).
+- The interface description and the specification left the address rule,
+  the kept frames, the ETH_STATUS bits, the read-only and write-only
+  register rules, the averaging unit's CONTROL and held header, SEARCH_CONTROL,
+  the receiver's CONTROL and slips and the SRAM test's time rows to be
+  guessed or derived wrongly; each is now stated once.
 
-- The thinnest margin of the fifth release, `clk_core` on seed 2 at 93.29
-  MHz, came from the discrimination window's unregistered multiplier, the
-  FFT reader's slot, channel and tuning-match loop and the take decision;
-  each is fixed at its cause (`runs/full/headroom.rst`), and so are the
-  control block's and the scheduler's write decodes, which runs 15 and 16
-  showed next.
-- The control block's channel bits drove 447, 334 and 210 sinks in its read
-  mux: the mux is split into nine registered parts, the largest select
-  fanout 64.
-- Averages lost around a lost front-end clock were excused by time: the
-  scoreboard now predicts the drops from the specification's rule in every
-  top-level group.
-- Top-level stops were aimed only at channel 0 and entry 0 with no retune
-  waiting, no Ethernet reset ran during an SRAM test, and ABANDONED's
-  saturation was not tested: each now has its case.
-- The receiver's eye search could take the first step after a reversal the
-  old way (review case T5): the step and its direction are decided together
-  and reach DELAYF with the direction held through MOVE.
+### Sixth release
+
+The sixth release is commit aab8591, whose release run ended with `12
+passed, 0 failed`. Its figures, with the runs that made them:
+
+| Target | Figure |
+|---|---|
+| Timing, all four seeds | seed 1: 130.38 / 105.93 / 186.22 / 185.63 MHz; seed 2: 125.38 / 100.38 / 179.31 / 188.61; committed seed 3: 121.60 / 108.25 / 150.47 / 180.38; seed 4: 132.08 / 98.27 / 197.36 / 189.11; no hold violation; router1 892 to 1,633 s; headroom missed on seed 4 (`clk_core` 98.27 MHz) |
+| Crossings | 717 endpoints on every seed, 36 patterns, each within its bound |
+| Netlist back end | 20 of 20 parts from five start states |
+| Sustained rate | 157 of 157, 3,051.8 frames/s |
+| Coverage | 96.1% of 4,380 lines, lowest `rx` 93.2% |
+| SRAM test | sram-full 61 of 61 |
+| Smoke, four-state, power-up | 6 of 6 at both edges, 42 of 42, 4 of 4 |
+| Resources | 33,295 LUT4, 9,108 CCU2C, 59,778 flip-flops, 58,181 of 83,640 TRELLIS_COMB, 188 DP16KD, 110 MULT18X18D |
+| Bitstream | seed 3, 1,786,315 bytes |
+| CI | 28 passed, 0 failed in about 17 minutes on 4f44c3b |
 
 ### Fifth release
 
@@ -232,12 +237,20 @@ same RTL. Its figures, with the runs that made them:
 ### Known issues
 
 - The headroom goal (`clk_core` 99 MHz, `clk_sample` 110 MHz on every
-  seed) was missed on seed 4 of the release run of aab8591 (`clk_core`
-  98.27 MHz: the FFT window's multiplier placed 35 to 50 rows from its
-  fabric registers, 6.72 ns of routing). It was met on every seed in the
-  attempts of 38c7b39 and 7757e4a and missed on one seed in runs 15 and 16
-  and the attempt of e1bab26, each through a different path. Constraining
-  the window multiplier's site or adding a register beside it was not done.
+  seed) was missed on seed 4 of the release run of dd7afb0 (`clk_core`
+  96.81 MHz: an FFT quarter-stage register of pair 4 placed at row 90 and
+  its logic at row 3, 5.28 ns of routing). The sixth release missed it on
+  seed 4 through the FFT window's multiplier (98.27 MHz). It was met on
+  every seed in the attempts of 38c7b39 and 7757e4a and missed on one seed
+  in runs 15 and 16 and the attempt of e1bab26, each time through a
+  different path, so it stays listed with the attempts in `runs/full`.
+  Both ends of seed 4's path lie in the back region, which spans rows 2 to
+  93. Constraining the FFT more tightly or adding a register was not done.
+- Place and route on this machine takes longer than in earlier releases
+  (annealing refinement 1,124 to 1,577 s per seed, router1 1,698 to 2,515
+  s), so a seed now gets 150 minutes before it counts as failed, and the
+  release runs its other parts at a lower priority and the Murphi models
+  after them.
 - The FFT rotators keep their operand and product registers in the fabric.
   Moving them into the MULT18X18D (full run 10) raised seed 2's `clk_core`
   from 90.66 to 99.45 MHz, but nextpnr then placed rotator and channel
@@ -410,3 +423,18 @@ same RTL. Its figures, with the runs that made them:
 - `flow/ooc.sh` times the FFT with its pipeline enable's global buffer as
   a plain AND, because nextpnr-ecp5 0.11.1 cannot route a DCCA's output to
   slice inputs out of context.
+- A lock loss or resync now holds the sample reset until the clock monitor
+  has judged two windows (2.5 to 5 us), so that a clock that broke the lock
+  before the monitor saw it is counted as one clock loss. The receive unit
+  testbench runs `clk_sample` at 10 and 15 MHz and two stops inside one
+  window; the top level runs the tenth of the rate and a 1.3 us stop only.
+  The specification's 5 us bound for a wrong rate is checked against 10 us
+  in the unit testbench's 85 MHz step; the slow-clock cases are seen first
+  by the silence timer or the lock, within 5.06 us.
+- The crossing check takes nextpnr's routed arrival at each sink as the net
+  delay and adds 1.0 ns for clock to output and setup, so a launching
+  flip-flop's clock to output (about 0.4 ns) is counted twice. This errs on
+  the safe side. The SRAM turnaround check takes the clock to output off.
+- The FFT unit page gives 46 LUT4 beside the ring read path's registers;
+  the netlist of 575ddba has 38 LUT cells and 439 flip-flops under
+  `u_fft.ring_boundary`.
