@@ -247,7 +247,10 @@ def main():
     draw_parser.add_argument("files", nargs="+")
     check_parser = commands.add_parser("check", help="plant every row and run its check")
     check_parser.add_argument("--only", nargs="*")
-    check_parser.add_argument("--timeout", type=int, default=1200)
+    # A guard against a hung run, not a target: the search group's build and
+    # run took 1,276 s in CI on a 15-core machine, and 1,200 s left a
+    # baseline undecided there.
+    check_parser.add_argument("--timeout", type=int, default=2400)
     check_parser.add_argument("--jobs", type=int, default=6, help="baselines and planted copies run at a time")
     args = parser.parse_args()
     if args.command == "draw":

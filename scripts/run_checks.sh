@@ -4,43 +4,45 @@ set -u
 cd "$(dirname "$0")/.."
 
 LOGS=build/checks
-JOBS=${CHECK_JOBS:-6}
+JOBS=${CHECK_JOBS:-7}
 mkdir -p "$LOGS"
 rm -f "$LOGS"/*.status
 
-# name and command of every check, run from the repository root
+# name and command of every check, run from the repository root, longest
+# first (by the times of a CI run on a clean clone of 9456cac), so that the
+# last check to start is a short one
 CHECKS=(
-  "top|tb/top/run.sh short"
-  "top-stops|BUILD_NAME=stops tb/top/run.sh stops"
-  "top-resets|BUILD_NAME=resets tb/top/run.sh resets"
-  "top-traces|BUILD_NAME=traces tb/top/run.sh traces"
-  "top-bus|BUILD_NAME=bus tb/top/run.sh bus"
-  "top-search|BUILD_NAME=search tb/top/run.sh search"
-  "top-burst|BUILD_NAME=burst tb/top/run.sh burst"
-  "top-sram|BUILD_NAME=sram tb/top/run.sh sram"
-  "top-loss|BUILD_NAME=loss tb/top/run.sh loss"
-  "top-cancel|BUILD_NAME=cancel tb/top/run.sh cancel"
-  "client-bringup|tests/client/bringup.sh"
-  "build|flow/ci_build.sh"
-  "units|scripts/run_unit_tests.sh"
-  "bus-planted|tb/unit/bus/planted.sh"
   "planted|python3 scripts/planted_bugs.py check"
-  "tools|scripts/check_tools.sh"
-  "tables|scripts/check_tables.sh"
-  "lint|flow/lint.sh"
-  "lint-check|scripts/test_lint.sh"
+  "top-search|BUILD_NAME=search tb/top/run.sh search"
+  "top-stops|BUILD_NAME=stops tb/top/run.sh stops"
+  "top|tb/top/run.sh short"
+  "top-traces|BUILD_NAME=traces tb/top/run.sh traces"
+  "bus-planted|tb/unit/bus/planted.sh"
+  "build|flow/ci_build.sh"
+  "top-resets|BUILD_NAME=resets tb/top/run.sh resets"
+  "top-loss|BUILD_NAME=loss tb/top/run.sh loss"
+  "top-burst|BUILD_NAME=burst tb/top/run.sh burst"
+  "units|scripts/run_unit_tests.sh"
+  "top-sram|BUILD_NAME=sram tb/top/run.sh sram"
+  "top-bus|BUILD_NAME=bus tb/top/run.sh bus"
+  "client-bringup|tests/client/bringup.sh"
+  "top-cancel|BUILD_NAME=cancel tb/top/run.sh cancel"
   "model|make -C model test"
+  "campaign|scripts/campaign_quick.sh"
+  "lint|flow/lint.sh"
+  "hold-check|flow/hold_demo.sh"
   "pins|scripts/test_check_pins.sh"
-  "crossing-check|scripts/test_check_crossings.sh"
   "sram-turnaround-check|scripts/test_check_sram_turnaround.sh"
   "io-register-check|scripts/test_check_io_registers.sh"
-  "dsp-register-check|scripts/test_check_dsp_registers.sh"
   "summary-check|scripts/test_summarize_full.sh"
-  "ring-paths-check|python3 flow/ring_paths.py --self-test tests/cases/ring_paths"
-  "constants-check|python3 flow/constants.py --self-test tests/cases/constants"
+  "crossing-check|scripts/test_check_crossings.sh"
+  "dsp-register-check|scripts/test_check_dsp_registers.sh"
+  "tables|scripts/check_tables.sh"
   "regions-check|python3 scripts/test_regions.py tests/cases/regions"
-  "hold-check|flow/hold_demo.sh"
-  "campaign|scripts/campaign_quick.sh"
+  "ring-paths-check|python3 flow/ring_paths.py --self-test tests/cases/ring_paths"
+  "tools|scripts/check_tools.sh"
+  "constants-check|python3 flow/constants.py --self-test tests/cases/constants"
+  "lint-check|scripts/test_lint.sh"
 )
 
 run_one() {
@@ -62,7 +64,7 @@ run_one() {
   fi
 }
 
-# start the long build first, then the rest a few at a time
+# start them in that order, a few at a time
 for entry in "${CHECKS[@]}"; do
   name=${entry%%|*}
   command=${entry#*|}
