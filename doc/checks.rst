@@ -246,8 +246,12 @@ frame, and the new scoreboard reports those four as never completed (295
 passed, 14 failed). It is not in the table.
 
 The check runs the baselines and the planted copies six at a time
-(``--jobs``). On a clean clone of a220aa1, in CI, it took 638 s, caught
-rows 1 to 4, 6 to 14 and 16 to 18, and listed rows 5 and 15 as equivalent.
+(``--jobs``), each within 2,400 s (``--timeout``); a run that is still going
+then is undecided and fails the check. The limit was 1,200 s until the
+search group's baseline passed it in CI on a clean clone of 9456cac. On a
+clean clone of 27914d5, in CI, the check took 1,634 s, caught every
+planted row (row 18's search run took 1,066 s) and listed rows 5, 15 and
+20 as equivalent.
 
 Rows 19 to 25 are on the rules of the sixth release. Rows 19 to 22 act on
 the FFT reader's cancel of a start decided ahead, row 23 on the averaging

@@ -74,7 +74,10 @@ with `12 passed, 0 failed`: every seed met every clock with hold and routed with
 minutes. The headroom goal was missed on seed 4 (`clk_core` 96.81 MHz), so
 it stays in the known issues. Every figure in the table below comes from
 that run unless the row names another. Later commits change only run
-records and documents. CI on a clean clone of dd7afb0, run beside the release, ended with `30 passed, 1 failed` (see the CI row). Earlier releases: sixth (aab8591), fifth
+records, documents and two CI settings (27914d5: each planted-fault run
+may take 2,400 s, and the checks start longest first, seven at a time).
+CI on a clean clone of 27914d5, alone on the machine, ended with
+`31 passed, 0 failed` in 28 minutes 21 seconds (see the CI row). Earlier releases: sixth (aab8591), fifth
 (6b7f4f5), fourth (81f75ad), third (be8cc77), second (1c4080b), first
 (72d4a8d).
 
@@ -115,9 +118,9 @@ TRELLIS_COMB after packing.
 | Smoke test on the synthesized netlist, clock edge 15 ps and centred, register taps equal to the DELAYF taps | met | 6 of 6 in each smoke part |
 | No unknown control output after reset (four-state Icarus run) | met | four-state part, 42 of 42 |
 | Murphi models | met | murphi part, run alone after the others: four models pass (avg_pipeline 203 s) and the bad models fail |
-| Planted faults | not shown for this commit | in CI on a clean clone of dd7afb0 beside the release: the register bus testbench's 37 faults caught; the planted-bug table 21 caught and row 18 undecided, because its search run passed the 1,200 s limit with and without the fault under the release's load. Every row was caught on 4f44c3b |
+| Planted faults | met | in CI on a clean clone of 27914d5: the register bus testbench's 37 faults caught; the planted-bug table's 22 rows caught (row 18 by the search group, whose run took 1,066 s with the fault) and rows 5, 15 and 20 listed as equivalent. In CI on a clean clone of 9456cac the search group's baseline passed the old 1,200 s limit for a run, so the check could not judge row 18 and failed; the limit is now 2,400 s |
 | Bitstream packs | met | seed 3, 1,783,556 bytes |
-| CI within about twenty minutes | not shown for this commit | `.ci/run` on a clean clone of dd7afb0, started beside the release run's last parts at the lowest priority: 30 passed, 1 failed. The failed check is `planted`: row 18's search run passed its 1,200 s limit both with and without the fault, because the search group itself took 1,309 s there, so the check could not judge it. The same CI passed 28 of 28 in about 17 minutes on 4f44c3b with nothing beside it |
+| CI within about twenty minutes | missed on this machine | `.ci/run` on a clean clone of 27914d5 with nothing beside it: 31 passed, 0 failed in 28 minutes 21 seconds; the planted check (1,634 s) and the search group (1,371 s) are the longest. On a clean clone of 9456cac, in list order at six at a time: 31 passed, 0 failed in 42 minutes 27 seconds in one run, and 30 passed, 1 failed in 2,632 s in another (`planted`, row 18 undecided at the old 1,200 s limit). The same CI passed 28 of 28 in about 17 minutes on 4f44c3b, in an earlier session |
 
 Resources are those of the release run above. Against the sixth release
 that is 26 LUT4 and 3 flip-flops more: the clock monitor's window verdict
@@ -236,6 +239,11 @@ same RTL. Its figures, with the runs that made them:
 
 ### Known issues
 
+- CI takes 28 minutes on this machine (clean clone of 27914d5, nothing
+  beside it), against its aim of about twenty. The planted-fault check runs
+  the search group twice (baseline and row 18), 1,066 s of run each, and
+  sets the end. Running row 18 on a shorter part of the search group, or
+  ending a planted run at its first failed check, was not done.
 - The headroom goal (`clk_core` 99 MHz, `clk_sample` 110 MHz on every
   seed) was missed on seed 4 of the release run of dd7afb0 (`clk_core`
   96.81 MHz: an FFT quarter-stage register of pair 4 placed at row 90 and
