@@ -205,9 +205,10 @@ The region script must leave every cell whose name begins with
 ``u_fft.ring_boundary`` free of both regions. The port's registers carry a
 ``keep`` attribute, so that synthesis names all 416 of them under that
 prefix instead of after the ring's nets. A few neighbouring cells are named
-after the port's nets as well and are then left free too (in the current
-netlist 46 LUT4, the reader's strobe registers and some read-side registers
-of the rings).
+after the port's nets as well and are then left free too, such as the
+port's release and due flags and the logic that feeds them. In the
+synthesized netlist of the release run of dd7afb0, 440 flip-flops and 42
+LUT4 carry the prefix.
 
 Pipeline
 ~~~~~~~~

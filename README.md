@@ -129,6 +129,10 @@ pulse and the sequencer's verdict count. The requirements' estimates were
 
 ### Known issues closed in this release
 
+- The FFT unit page's count of the cells left free beside the ring read
+  path was stale (46 LUT4); it now gives the count in the release run's
+  synthesized netlist (440 flip-flops and 42 LUT4 under
+  `u_fft.ring_boundary`).
 - After a front-end clock stop shorter than one window, the sample reset was
   released about 0.5 us after the clock came back, on the count of good
   windows from before the stop, and a clock whose divided toggle edges lay
@@ -443,6 +447,3 @@ same RTL. Its figures, with the runs that made them:
   delay and adds 1.0 ns for clock to output and setup, so a launching
   flip-flop's clock to output (about 0.4 ns) is counted twice. This errs on
   the safe side. The SRAM turnaround check takes the clock to output off.
-- The FFT unit page gives 46 LUT4 beside the ring read path's registers;
-  the netlist of 575ddba has 38 LUT cells and 439 flip-flops under
-  `u_fft.ring_boundary`.
