@@ -590,13 +590,19 @@ through DPI for every tracked slot.
    * - resync in mid-traffic
      - error for an access during the reset and in the first cycle after it, success in the first cycle after the crossing reopens
    * - clock stop
-     - fault after 0.92 to 1.02 us (silence timer), an access during the stop ends with an error
+     - fault within the specification's 1.5 us (0.92 to 1.02 us seen, silence
+       timer), an access during the stop ends with an error
    * - restart at 93 MHz
-     - judged out of range 2.5 to 4.1 us after the restart, no recovery
+     - judged out of range within 5 us (2.5 to 4.1 us seen) after the
+       restart, no recovery
    * - back to 100 MHz
      - recovery and relock without host action, index from zero
    * - step to 85 MHz while locked
-     - fault after 2.3 to 2.5 us, recovery after the step back
+     - fault within 5 us (2.3 to 2.5 us seen), recovery after the step back
+   * - step to 96 MHz half-way through a window
+     - the window of the step counts about 245, so the fault waits for the
+       next whole window: within 5 us (3.77 us seen), recovery after the step
+       back
    * - stop of 1.25 us inside one window
      - fault 0.99 us after the stop, sample reset held 11.2 us after the
        restart, one clock loss

@@ -632,8 +632,8 @@ module tb_rx;
         wait_fault(faults_before, 20.0);
         took = (last_fault_time - start) / 1000.0;
         $display("           clock stop detected after %0.2f us (silence %0b)", took, dut.monitor.clock_silent);
-        check(fault_count == faults_before + 1 && took < 10.0 && dut.monitor.clock_silent,
-              "clock stop detected by the silence timer within 10 us");
+        check(fault_count == faults_before + 1 && took < 1.5 && dut.monitor.clock_silent,
+              "clock stop detected by the silence timer within 1.5 us");
 
         // restart at 93 MHz
         run_for(5.0);
@@ -653,7 +653,7 @@ module tb_rx;
             end
             $display("           93 MHz window count %0d, first judged %0.2f us after the restart", dut.monitor.window_count,
                      first_bad);
-            check(first_bad >= 0.0 && first_bad < 10.0 && !recovered, "restart at 93 MHz detected within 10 us, no recovery");
+            check(first_bad >= 0.0 && first_bad < 5.0 && !recovered, "restart at 93 MHz detected within 5 us, no recovery");
         end
 
         // return to 100 MHz and recover without host action
@@ -672,11 +672,29 @@ module tb_rx;
         wait_fault(faults_before, 20.0);
         took = (last_fault_time - start) / 1000.0;
         $display("           step to 85 MHz detected after %0.2f us", took);
-        check(fault_count == faults_before + 1 && took < 10.0, "step to 85 MHz detected within 10 us");
+        check(fault_count == faults_before + 1 && took < 5.0, "step to 85 MHz detected within 5 us");
         run_for(10.0);
         front_end.bit_ns = 2.5;
         wait_locked(400.0, took);
         check(sample_locked && mapped && index_faults == 0, $sformatf("recovery after the step (%0.1f us)", took));
+
+        // Step to 96 MHz (a window count of 240, 4% slow) half-way through a
+        // window: the window of the step counts about 245 and can pass, so
+        // the loss may wait for the next whole window, 3.75 us after the step.
+        run_for(5.0);
+        wait (dut.monitor.window_timer == 8'd112);
+        @(negedge clk_core);
+        faults_before = fault_count;
+        front_end.bit_ns = 1000.0 / 384.0;
+        start = $realtime;
+        wait_fault(faults_before, 20.0);
+        took = (last_fault_time - start) / 1000.0;
+        $display("           step to 96 MHz half-way through a window detected after %0.2f us", took);
+        check(fault_count == faults_before + 1 && took < 5.0, "step to 96 MHz half-way through a window detected within 5 us");
+        run_for(10.0);
+        front_end.bit_ns = 2.5;
+        wait_locked(400.0, took);
+        check(sample_locked && mapped && index_faults == 0, $sformatf("recovery after the 96 MHz step (%0.1f us)", took));
 
         // lose the clock briefly and at low rates, one loss each
         stop_inside_window(1.25, 0.0, 0.0, "stop of 1.25 us");
