@@ -74,10 +74,11 @@ with `12 passed, 0 failed`: every seed met every clock with hold and routed with
 minutes. The headroom goal was missed on seed 4 (`clk_core` 96.81 MHz), so
 it stays in the known issues. Every figure in the table below comes from
 that run unless the row names another. Later commits change only run
-records, documents and two CI settings (27914d5: each planted-fault run
-may take 2,400 s, and the checks start longest first, seven at a time).
-CI on a clean clone of 27914d5, alone on the machine, ended with
-`31 passed, 0 failed` in 28 minutes 21 seconds (see the CI row). Earlier releases: sixth (aab8591), fifth
+records, documents, two CI settings (27914d5: each planted-fault run
+may take 2,400 s, and the checks start longest first, seven at a time)
+and the receive unit testbench's detection bounds (a297480). CI on a clean
+clone of a297480, alone on the machine, ended with `31 passed, 0 failed`
+in 27 minutes 55 seconds (see the CI row). Earlier releases: sixth (aab8591), fifth
 (6b7f4f5), fourth (81f75ad), third (be8cc77), second (1c4080b), first
 (72d4a8d).
 
@@ -94,7 +95,7 @@ TRELLIS_COMB after packing.
 | Detection at 6 dB, N = 16, K = 3 | met | 0.9987 over 3,000 candidates, 95% lower bound 0.9970; 1.000 beside a spur 30 dB stronger (campaign part of the release run) |
 | False alarms per candidate | met | none in 4,000 candidates without a spur, 95% upper bound 0.00075 (campaign part) |
 | RTL against the model, both traces | met on short runs | coverage part of the release run: short 148 of 148, reset cases 164 of 164, clock-stop cases 107 of 107, max-hold cases 223 of 223, bus cases 160 of 160, search cases 290 of 290, burst 86 of 86, SRAM test 265 of 265 |
-| Lost clock: one loss for a clock that stays bad, sample reset released after four good windows since the clock came back | met in simulation | receive unit testbench, 149 of 149 (a 1.25 us and a 1.5 us stop inside one window, `clk_sample` at 10 and 15 MHz for 12.5 us); reset group, 164 of 164 (`lvds_clk` at a tenth for 12 us, a 1.3 us stop), both in the coverage part and in CI on a clean clone of dd7afb0 |
+| Lost clock: one loss for a clock that stays bad, sample reset released after four good windows since the clock came back | met in simulation | receive unit testbench, 149 of 149 in the coverage part and in CI on a clean clone of dd7afb0, and 151 of 151 in CI on a clean clone of a297480, with the stop and wrong-rate bounds at the specification's 1.5 and 5 us and a 96 MHz step half-way through a window (a 1.25 us and a 1.5 us stop inside one window, `clk_sample` at 10 and 15 MHz for 12.5 us); reset group, 164 of 164 (`lvds_clk` at a tenth for 12 us, a 1.3 us stop), in the coverage part and in CI on a clean clone of dd7afb0 |
 | Lost-clock drops equal the specification's rule, no time excuse (review case T1) | met in simulation | every top-level group compares the frames and averages that each loss and core reset drops with the rule (specification, section Lost clock and recovery); loss group, 67 of 67 in CI on a clean clone of dd7afb0 |
 | Decisions moved earlier stay cancellable (review case T2) | met in simulation | cancel group, 150 of 150 in CI on a clean clone of dd7afb0: a loss and a retune from 3 cycles before to 3 after the FFT reader's start and the take, a loss and a stop around the release; the FFT and discrimination unit testbenches' cancel cases |
 | Ethernet reset alone in mid-SRAM-test; stops on channel 7 with a retune waiting | met in simulation | sram group 265 of 265 and stops group 107 of 107 (coverage part) |
@@ -118,9 +119,9 @@ TRELLIS_COMB after packing.
 | Smoke test on the synthesized netlist, clock edge 15 ps and centred, register taps equal to the DELAYF taps | met | 6 of 6 in each smoke part |
 | No unknown control output after reset (four-state Icarus run) | met | four-state part, 42 of 42 |
 | Murphi models | met | murphi part, run alone after the others: four models pass (avg_pipeline 203 s) and the bad models fail |
-| Planted faults | met | in CI on a clean clone of 27914d5: the register bus testbench's 37 faults caught; the planted-bug table's 22 rows caught (row 18 by the search group, whose run took 1,066 s with the fault) and rows 5, 15 and 20 listed as equivalent. In CI on a clean clone of 9456cac the search group's baseline passed the old 1,200 s limit for a run, so the check could not judge row 18 and failed; the limit is now 2,400 s |
+| Planted faults | met | in CI on a clean clone of a297480: the register bus testbench's 37 faults caught; the planted-bug table's 22 rows caught (row 18 by the search group, whose run took 1,089 s with the fault) and rows 5, 15 and 20 listed as equivalent. In CI on a clean clone of 9456cac the search group's baseline passed the old 1,200 s limit for a run, so the check could not judge row 18 and failed; the limit is now 2,400 s |
 | Bitstream packs | met | seed 3, 1,783,556 bytes |
-| CI within about twenty minutes | missed on this machine | `.ci/run` on a clean clone of 27914d5 with nothing beside it: 31 passed, 0 failed in 28 minutes 21 seconds; the planted check (1,634 s) and the search group (1,371 s) are the longest. On a clean clone of 9456cac, in list order at six at a time: 31 passed, 0 failed in 42 minutes 27 seconds in one run, and 30 passed, 1 failed in 2,632 s in another (`planted`, row 18 undecided at the old 1,200 s limit). The same CI passed 28 of 28 in about 17 minutes on 4f44c3b, in an earlier session |
+| CI within about twenty minutes | missed on this machine | `.ci/run` on a clean clone of a297480 with nothing beside it: 31 passed, 0 failed in 27 minutes 55 seconds; the planted check (1,659 s) and the search group (1,435 s) are the longest. On 27914d5: 31 passed, 0 failed in 28 minutes 21 seconds. On a clean clone of 9456cac, in list order at six at a time: 31 passed, 0 failed in 42 minutes 27 seconds in one run, and 30 passed, 1 failed in 2,632 s in another (`planted`, row 18 undecided at the old 1,200 s limit). The same CI passed 28 of 28 in about 17 minutes on 4f44c3b, in an earlier session |
 
 Resources are those of the release run above. Against the sixth release
 that is 26 LUT4 and 3 flip-flops more: the clock monitor's window verdict
@@ -129,6 +130,11 @@ pulse and the sequencer's verdict count. The requirements' estimates were
 
 ### Known issues closed in this release
 
+- The receive unit testbench checked stop and wrong-rate detection
+  against 10 us. It now checks the specification's 1.5 us for a stop and
+  5 us for a wrong rate, and steps to 96 MHz half-way through a window,
+  where the window of the step can pass and the loss waits for the next
+  (3.77 us).
 - The FFT unit page's count of the cells left free beside the ring read
   path was stale (46 LUT4); it now gives the count in the release run's
   synthesized netlist (440 flip-flops and 42 LUT4 under
@@ -243,10 +249,10 @@ same RTL. Its figures, with the runs that made them:
 
 ### Known issues
 
-- CI takes 28 minutes on this machine (clean clone of 27914d5, nothing
-  beside it), against its aim of about twenty. The planted-fault check runs
-  the search group twice (baseline and row 18), 1,066 s of run each, and
-  sets the end. Running row 18 on a shorter part of the search group, or
+- CI takes 28 minutes on this machine (clean clones of 27914d5 and
+  a297480, nothing beside them), against its aim of about twenty. The
+  planted-fault check runs the search group twice, as row 18's baseline
+  and with its fault (1,089 s of run on a297480), and sets the end. Running row 18 on a shorter part of the search group, or
   ending a planted run at its first failed check, was not done.
 - The headroom goal (`clk_core` 99 MHz, `clk_sample` 110 MHz on every
   seed) was missed on seed 4 of the release run of dd7afb0 (`clk_core`
@@ -440,9 +446,8 @@ same RTL. Its figures, with the runs that made them:
   before the monitor saw it is counted as one clock loss. The receive unit
   testbench runs `clk_sample` at 10 and 15 MHz and two stops inside one
   window; the top level runs the tenth of the rate and a 1.3 us stop only.
-  The specification's 5 us bound for a wrong rate is checked against 10 us
-  in the unit testbench's 85 MHz step; the slow-clock cases are seen first
-  by the silence timer or the lock, within 5.06 us.
+  The slow-clock cases are seen first by the silence timer or the lock,
+  within 5.06 us.
 - The crossing check takes nextpnr's routed arrival at each sink as the net
   delay and adds 1.0 ns for clock to output and setup, so a launching
   flip-flop's clock to output (about 0.4 ns) is counted twice. This errs on
