@@ -363,7 +363,6 @@ module ssa_receiver #(
             locked_next = locked;
             sample_strobe <= tick;
             delay_move <= '0;
-            if (retrain) retrain_pending <= 1'b1;
 
             if (tick) begin
                 // step each lane that is away from its target by one tap
@@ -538,6 +537,10 @@ module ssa_receiver #(
                 sample_index <= sample_index + 48'd1;
                 if (word_good) last_good_phase <= phase;
             end
+
+            // Keep a train-again request after the slot's clear, so that one
+            // arriving in a tick cycle is carried out at the next tick.
+            if (retrain) retrain_pending <= 1'b1;
 
             if (restart) begin
                 state <= LOAD;
