@@ -385,8 +385,9 @@ module ssa_receiver #(
                         if (!word_good) begin
                             good_run <= '0;
                         end else if (good_run == 6'(LOCK_WORDS - 1)) begin
+                            // count no lock that this slot's restart cancels
                             locked_next = 1'b1;
-                            lock_count <= lock_count + 8'd1;
+                            if (!restart) lock_count <= lock_count + 8'd1;
                         end else begin
                             good_run <= good_run + 6'd1;
                         end

@@ -273,6 +273,22 @@ module tb_rx;
         last_release_time = $realtime;
     end
 
+    // Compare LOCKS with the locks declared since each sample reset
+    int   locks_declared = 0;
+    int   lock_count_faults = 0;
+    logic locked_before = 1'b0;
+
+    always @(negedge clk_sample or posedge rst_sample) begin
+        if (rst_sample) begin
+            locks_declared = 0;
+            locked_before = 1'b0;
+        end else begin
+            if (sample_locked && !locked_before) locks_declared++;
+            locked_before = sample_locked;
+            if (int'(dut.receiver.lock_count) != locks_declared) lock_count_faults++;
+        end
+    end
+
     // Helpers
     task automatic wait_locked(input real limit_us, output real took_us);
         real start;
@@ -724,6 +740,8 @@ module tb_rx;
 
         check(sample_faults == 0, $sformatf("%0d locked samples checked, %0d mismatches", checked_samples, sample_faults));
         check(index_faults == 0, "sample index continuous and zero after every sample reset");
+        check(lock_count_faults == 0,
+              $sformatf("LOCKS counts only the locks declared (%0d cycles differ)", lock_count_faults));
         check(model_compared > 3000 && model_mismatches == 0,
               $sformatf("%0d tracked samples equal the receiver model, %0d differ", model_compared, model_mismatches));
 
