@@ -253,7 +253,13 @@ module ssa_avg #(
                 end
 
                 PASS_END: begin
-                    state <= s0_valid ? FETCH : IDLE;
+                    if (drop_frame) begin
+                        s0_valid <= 1'b0;
+                        in_frame <= 1'b0;
+                        state    <= IDLE;
+                    end else begin
+                        state <= s0_valid ? FETCH : IDLE;
+                    end
                 end
 
                 default: state <= IDLE;
