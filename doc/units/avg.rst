@@ -431,6 +431,10 @@ Where requests meet
        ``bin_last``)
      - The frame in progress is cut as by ``abort`` and the new frame is
        decided after the pass drains.
+   * - ``abort`` or ``void_all`` in the pass end cycle while the first bin of
+       a cutting frame waits
+     - The waiting frame is discarded, as in the drain, and no average is
+       opened for it.
    * - A hold in the cycle in which an average completes
      - The hold waits one cycle and takes the new latest buffer.
    * - A release while a spectrum or max-hold read is in flight
@@ -575,6 +579,15 @@ The max-hold cases are these:
        so every read pair of the period is taken, and 131 reads of both
        windows started at every phase of the period, each equal to the
        model, with no contention on ``sram_dq``
+
+Before the main testbench, ``run.sh`` runs a short pass end check
+(``tb/unit/avg/tb_pass_end.sv``). It cuts a frame with the first bin of the
+next, raises ``abort`` and in a second case ``void_all`` in the pass end
+cycle, and checks that no average is open, no bin waits and no SRAM write
+follows for 200 cycles. The check fails if no frame waits at the pass end.
+The main testbench's reference decides a cutting frame when its first bin
+is taken, not after the drain, so it does not model a fault during the
+drain after a cut, and such a fault is checked only by the pass end check.
 
 The longest host read took 67 cycles during the full-rate passes of the
 window case and 88 cycles with every read pair taken, against the 91 of the

@@ -184,7 +184,10 @@ good word, which is already presented with ``sample_locked`` high. Lock is
 lost on the word that makes 4 bad words among the last 64, which is presented
 with ``sample_locked`` low. If lock is lost, or tracking has not locked within
 256 slots, training starts again. In normal operation the sequencer resets the
-sample domain on the lock loss first. The record of the last 64 words and
+sample domain on the lock loss first. A write of 1 to ``CONTROL`` starts
+training again at the next tick after it reaches the receiver, also when it
+arrives in a tick cycle, and a lock that the same slot's restart cancels is
+not counted in ``LOCKS``. The record of the last 64 words and
 its count of bad words step at the tick from an enable and a clear that are
 registered in the cycle before, when every term they depend on is already
 stable, so the rules above keep their timing.
@@ -617,6 +620,9 @@ through DPI for every tracked slot.
        reset held throughout
    * - access with no answer
      - error after 257 cycles
+   * - ``LOCKS`` against the locks declared
+     - equal at every ``clk_sample`` edge, also in the slot after a loss on
+       4 bad words, where the old receiver counted one lock too many
 
 The last part of ``run.sh`` is the delay tap testbench ``tb_rx_taps``. It
 trains the receiver twice, with the clock near the middle of each bit and
