@@ -188,7 +188,10 @@ the testbench. The comparison is built on them.
   places ``sample_index`` against the front end's word slots. From then on
   ``ssa::model::Receiver``, fed with the same words from index 0, must give
   the phase, error flag, lock state and index of every sample that the RTL
-  presents after it first locks.
+  presents after it first locks. The model receiver has no train-again
+  input, so after a write to the receiver's ``CONTROL`` the comparison
+  stops at the first unlocked sample and starts again after the sample
+  reset that follows (two samples for each write in the reset group).
 * A retune is seen when a channel's ``retune_valid`` is high. Its settings
   and tuning number come from the probe, and the channel's first input
   sample is the first locked sample presented in that cycle or later. The
@@ -391,11 +394,11 @@ own while channels 0 and 1 (D = 64, N = 1, 50% overlap) deliver averages and
 the host has a request in flight. Each case places an access in the first
 cycle after its reset ends, checks the outcome that the interface description
 gives in its section Resets, and then waits for one more average of each
-channel, which the model comparison checks word for word. The two cases of a
-slow and a briefly stopped front-end clock leave out the first-cycle access
-and the average, which the lock-loss case after them checks. The PLL cases
-raise ``lock_loss`` in the ``EHXPLLL`` model, a testbench hook that holds
-``LOCK`` low while the outputs keep running. The PHY model can hold
+channel, which the model comparison checks word for word. The cases of a
+slow and a briefly stopped front-end clock and the train-again case leave out
+the first-cycle access and the average, which the lock-loss case after them
+checks. The PLL cases raise ``lock_loss`` in the ``EHXPLLL`` model, a
+testbench hook that holds ``LOCK`` low while the outputs keep running. The PHY model can hold
 ``rgmii_rxc``. After each reset of the core the testbench preloads the PHY
 reset counter to its last 9,000 cycles, because the full 10 ms wait is run
 once at the start and takes about 80 s of wall time each time.
@@ -432,6 +435,15 @@ once at the start and takes about 80 s of wall time each time.
      - none
      - none
      - as for the slow clock
+   * - A host write of 1 to the receiver's CONTROL (0x004011) while
+       locked, repeated until one ``retrain`` pulse has fallen in a
+       ``clk_sample`` cycle with ``tick`` high and one with ``tick`` low
+     - none
+     - none
+     - the write answered with status 0, EPOCH up by one, FAULTS bits 31:16
+       up by one and bits 15:0 unchanged, one fault, the sample reset
+       released once, the receiver's STATUS locked and tracking, STATUS 0xF,
+       both channels restarted once
    * - Four bad words in a row
      - a READ of 8 words on the wire, which has left the bus before the
        release
@@ -466,10 +478,18 @@ once at the start and takes about 80 s of wall time each time.
        release without error and reading zero, as with nothing held, not
        the HELD_TAG read before the reset
 
+The receiver acts on a train-again request at a slot tick, and a request
+whose pulse falls in the tick cycle itself must be kept for the next tick. A
+request from the network cannot be timed to one ``clk_sample`` cycle, so the
+testbench reads the phase of each pulse from the receiver's ``retrain`` and
+``tick`` and sends the next write one cycle later whenever a write lands in a
+phase already covered. The case fails if six writes do not cover both
+phases.
+
 Over the whole run, neither Ethernet FIFO may take a byte while one of its
 halves is in reset, and no retune mailbox may take a retune while its core
 half is in reset, besides the checks that end every run. The run takes
-44.5 ms of simulated time and 300 to 390 s of wall time without the build,
+45.9 ms of simulated time and 300 to 390 s of wall time without the build,
 with the load of the machine, and compares 14 averages. A lost ``rgmii_rxc``
 while the engine still reads a frame from the receive FIFO is not run at the
 top level, so the drain before the FIFO's read side is reset is covered only

@@ -372,6 +372,7 @@ void Bench::core_fall() {
 void Bench::sample_rise() {
     auto* r = top_->rootp;
     if (r->ssa_top__DOT__rst_sample) return;
+    if (r->ssa_top__DOT__u_receiver__DOT__receiver__DOT__retrain) scoreboard_->train_again();
 
     // retunes arriving in this cycle apply to the sample of this cycle
     const uint64_t retunes[8] = {

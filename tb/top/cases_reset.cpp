@@ -11,6 +11,7 @@ using ssa::tb::ExpectedAverage;
 constexpr uint32_t kIdentifier = 0x53534131;
 constexpr uint32_t kStatus = 0x000002;
 constexpr uint32_t kEpoch = 0x000003;
+constexpr uint32_t kReceiverControl = 0x011;
 constexpr uint32_t kPhyResetCycles = 900000;
 constexpr uint32_t kPhyResetLeft = 9000;
 
@@ -47,6 +48,11 @@ public:
     int sample_releases = 0;
     double sample_released = -1;
     double half_released = -1;
+
+    // receiver retrain pulses and the slot tick of the cycle each fell in
+    int retrain_pulses = 0;
+    bool retrain_in_tick = false;
+    double retrain_time = -1;
 
     // register read placed in the first clk_core cycle after rst_core, of ID
     // unless a case names another address
@@ -98,6 +104,7 @@ private:
     bool rst_rx_ = true;
     bool rst_half_ = true;
     bool rst_sample_ = true;
+    bool retrain_ = false;
     bool core_access_active_ = false;
     bool rx_frame_next_edge_ = false;
     bool rx_frame_late_ = false;
@@ -129,6 +136,13 @@ void Monitor::step() {
         sample_released = bench_.now();
     }
     rst_sample_ = rst_sample;
+    const bool retrain = r->ssa_top__DOT__u_receiver__DOT__receiver__DOT__retrain;
+    if (retrain && !retrain_) {
+        ++retrain_pulses;
+        retrain_in_tick = r->ssa_top__DOT__u_receiver__DOT__receiver__DOT__tick;
+        retrain_time = bench_.now();
+    }
+    retrain_ = retrain;
     const bool rst_rx = r->ssa_top__DOT__u_eth__DOT__fabric__DOT__rst_rx;
     if (rst_rx && !rst_rx_) {
         ++rx_resets;
@@ -800,6 +814,105 @@ void short_stop_case(Bench& bench, Monitor& monitor) {
     expect_one_loss(bench, monitor, name, start, back);
 }
 
+// A train-again write is a lock loss: EPOCH and FAULTS bits 31:16 up by one,
+// bits 15:0 kept, one fault, one release of the sample reset, the receiver
+// tracking again and every tuned channel restarted once.
+void expect_train_again(Bench& bench, Monitor& monitor, const std::string& name, const LossStart& start) {
+    // wait for the loss, the release and the relock
+    const bool lost = bench.run_until([&] { return monitor.fault_pulses > start.fault_pulses; }, 20 * kUs,
+                                      name + ": fault after the write");
+    if (lost) {
+        bench.run_until([&] { return monitor.sample_releases > start.sample_releases; }, 20 * kUs,
+                        name + ": sample reset released");
+        bench.say("%s: sample reset released %s after the fault", name.c_str(),
+                  us(monitor.sample_released - bench.faults().back()).c_str());
+        bench.run_until(
+            [&] {
+                return bench.sample_locked() && bench.scoreboard().tuning(0) != start.tuning0 &&
+                       bench.scoreboard().tuning(1) != start.tuning1;
+            },
+            500 * kUs, name + ": receiver locked and both channels restarted");
+        bench.run_for(0.1 * kUs);
+    }
+
+    // read the host's view
+    bool good = true;
+    const uint8_t epoch = uint8_t(read_word(bench, kEpoch, &good));
+    const uint32_t faults = read_word(bench, kReceiverBase + kFaults, &good);
+    const uint32_t receiver = read_word(bench, kReceiverBase + kReceiverStatus, &good);
+    const uint32_t status = read_word(bench, kStatus, &good);
+    bench.check(good && epoch == uint8_t(start.epoch + 1),
+                name + ": EPOCH " + std::to_string(epoch) + ", one more than before");
+    bench.check(good && faults >> 16 == (start.faults >> 16) + 1 && (faults & 0xFFFF) == (start.faults & 0xFFFF),
+                name + ": FAULTS " + hex(faults) + ", one lock loss more in bits 31:16, bits 15:0 unchanged");
+    bench.check(monitor.fault_pulses == start.fault_pulses + 1,
+                name + ": " + std::to_string(monitor.fault_pulses - start.fault_pulses) + " fault pulses, one wanted");
+    const int releases = monitor.sample_releases - start.sample_releases;
+    bench.check(releases == 1, name + ": sample reset released " + std::to_string(releases) + " times, once wanted");
+
+    // Receiver STATUS reads 0xB in its low bits when locked in step 5.
+    bench.check(good && (receiver & 0xF) == 0xB,
+                name + ": receiver STATUS " + hex(receiver) + ", locked and tracking");
+    bench.check(good && (status & 0xF) == 0xF, name + ": STATUS " + hex(status) + " with the receiver locked");
+    bench.check(bench.scoreboard().tuning(0) == uint8_t(start.tuning0 + 1) &&
+                    bench.scoreboard().tuning(1) == uint8_t(start.tuning1 + 1),
+                name + ": both channels restarted once with a new tuning");
+    bench.check(monitor.core_resets == start.core_resets, name + ": rst_core never asserted");
+}
+
+// Write 1 to the receiver's CONTROL from the host until one retrain pulse
+// has fallen in a cycle with tick high and one in a cycle with tick low.
+constexpr int kTrainAgainWrites = 6;
+
+void train_again_case(Bench& bench, Monitor& monitor) {
+    bench.say("case: train-again writes to CONTROL, with the retrain pulse in and between tick cycles");
+    auto* r = bench.top().rootp;
+    auto sample_edge = [&](bool tick_high) {
+        bench.run_until([&] { return !r->ssa_top__DOT__clk_sample; }, 1 * kUs, "clk_sample low");
+        bench.run_until(
+            [&] {
+                return r->ssa_top__DOT__clk_sample &&
+                       (!tick_high || r->ssa_top__DOT__u_receiver__DOT__receiver__DOT__tick);
+            },
+            1 * kUs, "clk_sample edge");
+    };
+
+    // The host path to the sample domain has no fixed length in clk_sample
+    // cycles, so a write that lands in a phase already covered moves the
+    // next one a cycle later instead of counting on the same send time.
+    bool covered[2] = {false, false};
+    int shift = 0;
+    int writes = 0;
+    while ((!covered[0] || !covered[1]) && writes < kTrainAgainWrites) {
+        ++writes;
+        const std::string name = "train again, write " + std::to_string(writes);
+        const LossStart start = loss_start(bench, monitor, name);
+        const int pulses = monitor.retrain_pulses;
+
+        // send the write a set number of cycles after a tick cycle
+        sample_edge(true);
+        for (int cycle = 0; cycle < shift; ++cycle) sample_edge(false);
+        const double sent = bench.now();
+        const uint32_t status = bench.write(kReceiverBase + kReceiverControl, {1});
+        bench.check(status == 0, name + ": CONTROL write answered with status " + std::to_string(status));
+        if (monitor.retrain_pulses != pulses + 1) {
+            bench.check(false, name + ": one retrain pulse, " + std::to_string(monitor.retrain_pulses - pulses) +
+                                   " seen");
+            return;
+        }
+
+        const bool in_tick = monitor.retrain_in_tick;
+        bench.say("%s: sent %d clk_sample cycles after a tick cycle, retrain pulse %s later with tick %s", name.c_str(),
+                  shift, us(monitor.retrain_time - sent).c_str(), in_tick ? "high" : "low");
+        if (covered[in_tick]) ++shift;
+        covered[in_tick] = true;
+        expect_train_again(bench, monitor, name + (in_tick ? " (tick high)" : " (tick low)"), start);
+    }
+    bench.check(covered[0] && covered[1], "train again: retrain pulses with tick high and with tick low in " +
+                                              std::to_string(writes) + " writes, limit " +
+                                              std::to_string(kTrainAgainWrites));
+}
+
 // Hold channel 0's latest average, lose the core PLL's lock and read
 // HELD_TAG in the first cycle after rst_core. The header memory is not
 // cleared by the reset, so only the dropped hold keeps the old header out of
@@ -862,6 +975,7 @@ void reset_cases(Bench& bench) {
     sample_case(bench, monitor, true);
     slow_clock_case(bench, monitor);
     short_stop_case(bench, monitor);
+    train_again_case(bench, monitor);
     sample_case(bench, monitor, false);
     transmit_lock_case(bench, monitor);
 

@@ -101,6 +101,8 @@ void Scoreboard::sample_released() {
     receiver_.reset();
     expected_index_ = 0;
     rtl_locked_seen_ = false;
+    train_again_ = false;
+    restarted_ = false;
 }
 
 void Scoreboard::retune(int channel, const model::RetuneSettings& settings, uint8_t epoch, int averages,
@@ -206,7 +208,11 @@ void Scoreboard::process(const Entry& e) {
     if (planted("receiver") && s.index == 200000) word ^= 1u << 8;
     const model::ReceivedSample m = receiver_.push(word);
     if (s.locked) rtl_locked_seen_ = true;
-    if (rtl_locked_seen_) {
+
+    // The model receiver has no train-again input, so stop comparing at the
+    // first unlocked sample after a request until the sample reset ends.
+    if (train_again_ && rtl_locked_seen_ && !s.locked) restarted_ = true;
+    if (rtl_locked_seen_ && !restarted_) {
         ++samples_compared_;
         if (s.error) ++errors_flagged_;
         if (m.phase != s.phase || m.error != s.error || m.locked != s.locked || m.index != s.index) {

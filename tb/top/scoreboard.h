@@ -101,6 +101,7 @@ public:
     void sample_reset();
     void sample_released();
     void rtl_sample(const RtlSample& sample, double time);
+    void train_again() { train_again_ = true; }
     void retune(int channel, const model::RetuneSettings& settings, uint8_t epoch, int averages, double time);
 
     // core side, in the order of clk_core edges
@@ -332,6 +333,8 @@ private:
     model::Receiver receiver_;
     uint64_t expected_index_ = 0;
     bool rtl_locked_seen_ = false;
+    bool train_again_ = false;
+    bool restarted_ = false;
     uint64_t samples_compared_ = 0;
     uint64_t sample_mismatches_ = 0;
     uint64_t errors_flagged_ = 0;
