@@ -448,6 +448,23 @@ same RTL. Its figures, with the runs that made them:
   window; the top level runs the tenth of the rate and a 1.3 us stop only.
   The slow-clock cases are seen first by the silence timer or the lock,
   within 5.06 us.
+- The reset group's train-again case checks that each write is handled as
+  one lock loss, but not the release bound of 2.5 to 5 us after it (4.91 and
+  4.82 us seen). The model receiver has no train-again input, so the
+  scoreboard does not compare the two unlocked samples that the receiver
+  presents between a request and the sample reset.
+- The receive unit testbench compares `LOCKS` with the locks declared at
+  every edge, which catches a lock counted in the slot of a loss's restart.
+  A train-again request or the 255-slot give-up in the slot of a lock go
+  through the same gate but are not driven on their own.
+- The averaging unit testbench's reference decides a cutting frame when its
+  first bin is taken, not after the drain, so it does not model a fault
+  during the drain after a cut. The pass end check covers only a fault in
+  the pass end cycle.
+- A RESYNC written while the sequencer is recovering from a loss is
+  dropped: the sample domain is already in reset or has just left one, and
+  FAULTS and EPOCH do not rise again. The interface description's table of
+  colliding requests does not give this case.
 - The crossing check takes nextpnr's routed arrival at each sink as the net
   delay and adds 1.0 ns for clock to output and setup, so a launching
   flip-flop's clock to output (about 0.4 ns) is counted twice. This errs on
