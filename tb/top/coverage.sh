@@ -32,13 +32,15 @@ if [ $report_only = no ]; then
 fi
 
 # Run the groups side by side. A group that fails its checks still writes
-# its coverage file when it ends, but a crash or a time-out does not.
+# its coverage file when it ends, but a crash or a time-out does not. Give
+# each group 7,200 s by default, because beside a place and route the search
+# group needs close to an hour, and the limit only guards against a hang.
 run_group() {
     local group=$1 start status
     local args=(--cases "$group")
     [ "$group" = short ] && args=()
     start=$(date +%s)
-    COVERAGE_FILE="$out/coverage_$group.dat" timeout "${COVERAGE_TIMEOUT:-3600}" "$out/tb_top" "${args[@]}" \
+    COVERAGE_FILE="$out/coverage_$group.dat" timeout "${COVERAGE_TIMEOUT:-7200}" "$out/tb_top" "${args[@]}" \
         > "$out/run_$group.log" 2>&1
     status=$?
     echo "$status" > "$out/status_$group"
