@@ -644,4 +644,8 @@ register and under that of its launching registers, and must meet the
 bounds of both, because synthesis may name a capture register after a net
 of another crossing. The release run of 72d4a8d failed on this, with the
 bridge answer counted only under the averaging header's pattern.
+The bridge's held pattern also names the receiver's ``capture_arm`` and
+``retrain`` registers, which capture the held address and data, because
+synthesis can name the top bits of the held address after either of them,
+and neither name nor source line then matches the bridge.
 
