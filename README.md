@@ -68,100 +68,106 @@ generator.
 
 ## Status
 
-The seventh release is commit dd7afb0. Its release run, `make release` from
-a clean checkout of dd7afb0 (`runs/full`, section Release of dd7afb0), ended
-with `12 passed, 0 failed`: every seed met every clock with hold and routed within 60
-minutes. The headroom goal was missed on seed 4 (`clk_core` 96.81 MHz), so
-it stays in the known issues. Every figure in the table below comes from
-that run unless the row names another. Later commits change only run
-records, documents, two CI settings (27914d5: each planted-fault run
-may take 2,400 s, and the checks start longest first, seven at a time)
-and the receive unit testbench's detection bounds (a297480). CI on a clean
-clone of a297480, alone on the machine, ended with `31 passed, 0 failed`
-in 27 minutes 55 seconds (see the CI row). Earlier releases: sixth (aab8591), fifth
+Commit c3b4266 holds the mend of the receiver's train-again request (a
+write of 1 to the receiver's `CONTROL` that reached the receiver in a tick
+cycle was lost), the receiver's `LOCKS` count and the averaging unit's pass
+end. Its release run, `make release` from a clean clone of c3b4266
+(`runs/full`, section Release run of c3b4266), ended with `11 passed, 1 failed`.
+Every part but `full` passed. Every seed met every clock with hold, but the
+`full` part failed on two counts: seed 1 routed in 5,267 s, over the 3,600 s
+bar, and the crossing check did not know the receiver's new `retrain`
+register. The crossing list now names it (e2bef69), and the check passes
+with that list on all four routed netlists of the run. c3b4266 is therefore
+not a release, and no release run of a commit with the new list has been
+made. The seventh release (dd7afb0) remains the last release. Every figure
+in the table below comes from the run of c3b4266 unless the row names
+another. Later commits change only the crossing list, run records and
+documents. Earlier releases: seventh (dd7afb0), sixth (aab8591), fifth
 (6b7f4f5), fourth (81f75ad), third (be8cc77), second (1c4080b), first
 (72d4a8d).
 
-Release run of dd7afb0: seeds 1 to 4 at 124.42 / 101.55 / 168.66 / 189.90,
-117.70 / 110.24 / 190.29 / 171.67, 126.41 / 105.12 / 174.31 / 184.06
-(committed seed 3) and 115.05 / 96.81 / 161.00 / 163.88 MHz (`clk_sample` /
+Release run of c3b4266: seeds 1 to 4 at 117.73 / 113.44 / 167.59 / 209.16,
+129.28 / 99.44 / 172.03 / 174.28, 122.03 / 103.54 / 173.85 / 171.32
+(committed seed 3) and 123.38 / 96.59 / 182.52 / 191.13 MHz (`clk_sample` /
 `clk_core` / `clk_eth_tx` / `clk_eth_rx`), no hold violation, router1
-1,698, 2,316, 2,515 and 2,419 s. Synthesis: 33,321 LUT4, 9,108 CCU2C,
-59,781 flip-flops, 188 DP16KD, 110 MULT18X18D; 58,207 of 83,640
+5,267, 2,736, 2,666 and 1,693 s. Synthesis: 33,314 LUT4, 9,114 CCU2C,
+59,781 flip-flops, 188 DP16KD, 110 MULT18X18D; 58,216 of 83,640
 TRELLIS_COMB after packing.
 
 | Target | Status | Figure and run |
 |---|---|---|
-| Detection at 6 dB, N = 16, K = 3 | met | 0.9987 over 3,000 candidates, 95% lower bound 0.9970; 1.000 beside a spur 30 dB stronger (campaign part of the release run) |
+| Detection at 6 dB, N = 16, K = 3 | met | 0.9987 over 3,000 candidates, 95% lower bound 0.9970; 1.000 beside a spur 30 dB stronger (campaign part) |
 | False alarms per candidate | met | none in 4,000 candidates without a spur, 95% upper bound 0.00075 (campaign part) |
-| RTL against the model, both traces | met on short runs | coverage part of the release run: short 148 of 148, reset cases 164 of 164, clock-stop cases 107 of 107, max-hold cases 223 of 223, bus cases 160 of 160, search cases 290 of 290, burst 86 of 86, SRAM test 265 of 265 |
-| Lost clock: one loss for a clock that stays bad, sample reset released after four good windows since the clock came back | met in simulation | receive unit testbench, 149 of 149 in the coverage part and in CI on a clean clone of dd7afb0, and 151 of 151 in CI on a clean clone of a297480, with the stop and wrong-rate bounds at the specification's 1.5 and 5 us and a 96 MHz step half-way through a window (a 1.25 us and a 1.5 us stop inside one window, `clk_sample` at 10 and 15 MHz for 12.5 us); reset group, 164 of 164 (`lvds_clk` at a tenth for 12 us, a 1.3 us stop), in the coverage part and in CI on a clean clone of dd7afb0 |
-| Lost-clock drops equal the specification's rule, no time excuse (review case T1) | met in simulation | every top-level group compares the frames and averages that each loss and core reset drops with the rule (specification, section Lost clock and recovery); loss group, 67 of 67 in CI on a clean clone of dd7afb0 |
-| Decisions moved earlier stay cancellable (review case T2) | met in simulation | cancel group, 150 of 150 in CI on a clean clone of dd7afb0: a loss and a retune from 3 cycles before to 3 after the FFT reader's start and the take, a loss and a stop around the release; the FFT and discrimination unit testbenches' cancel cases |
+| RTL against the model, both traces | met on short runs | coverage part of the release run: short 148 of 148, reset cases 185 of 185 (with the train-again case in both phases of the slot tick), clock-stop cases 107 of 107, max-hold cases 223 of 223, bus cases 160 of 160, search cases 290 of 290, burst 86 of 86, SRAM test 265 of 265 |
+| Lost clock: one loss for a clock that stays bad, sample reset released after four good windows since the clock came back | met in simulation | receive unit testbench, 152 of 152 in CI on a clean clone of 4883f06 (stop and wrong-rate bounds at the specification's 1.5 and 5 us, a 96 MHz step half-way through a window, a 1.25 us and a 1.5 us stop inside one window, `clk_sample` at 10 and 15 MHz for 12.5 us, `LOCKS` against the locks declared at every edge); reset group, 185 of 185 (`lvds_clk` at a tenth for 12 us, a 1.3 us stop) in the coverage part |
+| Lost-clock drops equal the specification's rule, no time excuse (review case T1) | met in simulation | every top-level group compares the frames and averages that each loss and core reset drops with the rule (specification, section Lost clock and recovery); loss group, 67 of 67 in CI on a clean clone of 4883f06 |
+| Decisions moved earlier stay cancellable (review case T2) | met in simulation | cancel group, 150 of 150 in CI on a clean clone of 4883f06: a loss and a retune from 3 cycles before to 3 after the FFT reader's start and the take, a loss and a stop around the release; the FFT and discrimination unit testbenches' cancel cases |
 | Ethernet reset alone in mid-SRAM-test; stops on channel 7 with a retune waiting | met in simulation | sram group 265 of 265 and stops group 107 of 107 (coverage part) |
 | Netlist back end: every externally observed word equal to the model | met in simulation | `make netlist-backend` part: 27 of 27 from each of the GSR state, zeros, ones and random seeds 1 and 2, 20 passed, 0 failed |
 | Back end from its power-up state | met in simulation | power-up part: 4 of 4 start states |
 | SRAM test | met in simulation | sram group 265 of 265 (coverage part); sram-full part, 61 of 61: a bad word found in step 3 only, accesses in mid-march answered at once |
 | Full SRAM test time at 90 MHz | stated | 4,392,170 cycles, 48.80 ms (specification, section SRAM test); sram-full measured 4,392,178 from the start's answer to the first poll that sees the end |
-| Discrimination: no abandoned average in any top-level run, the longest sweep derived against 17,152 cycles | met | every top-level run fails on an abandoned average its case did not declare, and none did (coverage part); ABANDONED saturates at 0xFFFF in the discrimination testbench (units check in CI on a clean clone of dd7afb0) |
-| Host client | met in simulation | search scenario, 21 of 21 (client-search part); bring-up scenario in CI on a clean clone of dd7afb0 |
+| Discrimination: no abandoned average in any top-level run, the longest sweep derived against 17,152 cycles | met | every top-level run fails on an abandoned average its case did not declare, and none did (coverage part); ABANDONED saturates at 0xFFFF in the discrimination testbench (units check, in CI on a clean clone of 4883f06) |
+| Host client | met in simulation | search scenario, 21 of 21 (client-search part); bring-up scenario, 51 of 51 in CI on a clean clone of 4883f06 |
 | Sustained 50 MS/s, eight channels at D = 64, 50% overlap | met in simulation | sustained part, 157 of 157: 3,051.8 frames/s, worst frame wait 1,235.1 us, 17,184 cycles per pass (58.3% of `clk_core`) |
 | `clk_sample` 100 MHz, `clk_core` 90 MHz, `clk_eth_tx` and `clk_eth_rx` 125 MHz, hold, on all four seeds | met | full part, figures above |
-| Headroom: `clk_core` 99 MHz and `clk_sample` 110 MHz on every seed | missed on seed 4 (recorded attempts) | `clk_core` 96.81 MHz on seed 4 (an FFT quarter-stage register 87 rows from its logic), 101.55 or more on the others, `clk_sample` 115.05 or more. Met on every seed in the attempts of 38c7b39 and 7757e4a; missed on one seed in runs 15 and 16, the attempt of e1bab26 and the sixth and seventh releases, each through a different path (`runs/full`) |
-| Every seed routed within 60 minutes with two threads | met | router1 1,698, 2,316, 2,515 and 2,419 s |
+| Headroom: `clk_core` 99 MHz and `clk_sample` 110 MHz on every seed | missed on seed 4 (recorded attempts) | `clk_core` 96.59 MHz on seed 4 (the discrimination unit's record slot register, 0.76 ns of slack at 90 MHz), 99.44 or more on the others, `clk_sample` 117.73 or more. Met on every seed in the attempts of 38c7b39 and 7757e4a; missed on one seed in runs 15 and 16, the attempt of e1bab26, the sixth and seventh releases and this run, each through a different path (`runs/full`) |
+| Every seed routed within 60 minutes with two threads | missed on seed 1 | router1 5,267 s on seed 1, 1,693 to 2,736 s on the others; in the seventh release 1,698 to 2,515 s |
 | 200 MHz edge clock | no fabric path | it drives only the IDDRX2F gearing in the I/O logic |
-| Every clock crossing listed, synchronized and bounded | met | crossing check on all four seeds: 719 endpoints in 36 listed patterns, each within its bound |
-| SRAM bus turnaround route R at most 7.8 ns | met | SRAM turnaround check on all four seeds: R 3.17, 3.00, 2.99 and 3.44 ns (I/O timing document, section Bus turnaround) |
+| Every clock crossing listed, synchronized and bounded | met with the list of e2bef69 | in the run the crossing check failed on every seed with 2 faults, the receiver's new `retrain` register not listed; with the list of e2bef69 on the same four routed netlists: 721 endpoints in 36 listed patterns, each within its bound |
+| SRAM bus turnaround route R at most 7.8 ns | met | SRAM turnaround check on all four seeds: R 3.18, 3.14, 3.42 and 2.97 ns (I/O timing document, section Bus turnaround) |
 | Only the channel multipliers use DSP registers, on `clk_sample` (review case T4) | met | `check_dsp_registers`: 110 MULT18X18D, 64 with registers, 0 faults on every seed |
-| Every logic cell in a floorplan region | met | the region script constrained 66,759 cells to the front region and 51,634 to the back, and left free only the 482 cells of the ring read path and the two constant drivers (floorplan document) |
+| Every logic cell in a floorplan region | met | the region script constrained 66,685 cells to the front region and 51,691 to the back, and left free only the 508 cells of the ring read path and the two constant drivers (floorplan document) |
 | Every port on its pin with its I/O standard, pins unchanged | met | `git diff 72d4a8d -- constraints/ doc/pins.rst` is empty; I/O register check, 81 pins, 0 faults |
-| 90% line coverage, merged and for each unit | met | coverage part: 96.1% of 4,387 RTL lines over eight top-level groups; lowest units `rx` 93.1%, `avg` 93.5%, `fft` 95.9% |
+| 90% line coverage, merged and for each unit | met | coverage part: 96.1% of 4,392 RTL lines over eight top-level groups; lowest units `avg` 93.1%, `rx` 93.3%, `fft` 95.9% |
 | Smoke test on the synthesized netlist, clock edge 15 ps and centred, register taps equal to the DELAYF taps | met | 6 of 6 in each smoke part |
 | No unknown control output after reset (four-state Icarus run) | met | four-state part, 42 of 42 |
-| Murphi models | met | murphi part, run alone after the others: four models pass (avg_pipeline 203 s) and the bad models fail |
-| Planted faults | met | in CI on a clean clone of a297480: the register bus testbench's 37 faults caught; the planted-bug table's 22 rows caught (row 18 by the search group, whose run took 1,089 s with the fault) and rows 5, 15 and 20 listed as equivalent. In CI on a clean clone of 9456cac the search group's baseline passed the old 1,200 s limit for a run, so the check could not judge row 18 and failed; the limit is now 2,400 s |
-| Bitstream packs | met | seed 3, 1,783,556 bytes |
-| CI within about twenty minutes | missed on this machine | `.ci/run` on a clean clone of a297480 with nothing beside it: 31 passed, 0 failed in 27 minutes 55 seconds; the planted check (1,659 s) and the search group (1,435 s) are the longest. On 27914d5: 31 passed, 0 failed in 28 minutes 21 seconds. On a clean clone of 9456cac, in list order at six at a time: 31 passed, 0 failed in 42 minutes 27 seconds in one run, and 30 passed, 1 failed in 2,632 s in another (`planted`, row 18 undecided at the old 1,200 s limit). The same CI passed 28 of 28 in about 17 minutes on 4f44c3b, in an earlier session |
+| Murphi models | met | murphi part, run alone after the others: four models pass (avg_pipeline 221 s) and the eleven bad models fail |
+| Planted faults | met | in CI on a clean clone of 4883f06: the register bus testbench's 37 faults caught; the planted-bug table's 22 rows caught (row 18 by the search group, whose run took 1,464 s with the fault) and rows 5, 15 and 20 listed as equivalent |
+| Bitstream packs | met | seed 3, 1,775,890 bytes |
+| CI within about twenty minutes | missed on this machine | `.ci/run` on a clean clone of 4883f06, at the lowest priority beside the release run's netlist back end: 31 passed, 0 failed in 43 minutes 37 seconds, with the planted check (2,615 s) the longest. On a clean clone of a297480 with nothing beside it: 31 passed, 0 failed in 27 minutes 55 seconds. Later commits change the crossing list, with which `scripts/test_check_crossings.sh` gives 11 passed, 0 failed, and documents |
 
-Resources are those of the release run above. Against the sixth release
-that is 26 LUT4 and 3 flip-flops more: the clock monitor's window verdict
-pulse and the sequencer's verdict count. The requirements' estimates were
+Resources are those of the release run of c3b4266. Against the seventh
+release that is 7 LUT4 fewer, 6 CCU2C more and the same flip-flop count.
+The requirements' estimates were
 49,000 LUTs, 154 block RAMs and 92 multipliers.
 
-### Known issues closed in this release
+### Closed since the seventh release
 
-- The receive unit testbench checked stop and wrong-rate detection
-  against 10 us. It now checks the specification's 1.5 us for a stop and
-  5 us for a wrong rate, and steps to 96 MHz half-way through a window,
-  where the window of the step can pass and the loss waits for the next
-  (3.77 us).
-- The FFT unit page's count of the cells left free beside the ring read
-  path was stale (46 LUT4); it now gives the count in the release run's
-  synthesized netlist (440 flip-flops and 42 LUT4 under
-  `u_fft.ring_boundary`).
-- After a front-end clock stop shorter than one window, the sample reset was
-  released about 0.5 us after the clock came back, on the count of good
-  windows from before the stop, and a clock whose divided toggle edges lay
-  more than 1 us apart made a new loss at every gap (seven epochs in 12.5 us
-  at 10 MHz). A silence now clears the count of good windows.
-- A clock that went slow could break the receiver's lock before the
-  monitor saw it; the 16-cycle relock then released the sample domain on
-  the slow clock and the silence raised a second epoch. The relock now
-  waits for two window verdicts, and a clock found lost meanwhile is
-  counted as one clock loss.
-- The lint check passed with no Verilator on the PATH and with a Verilator
-  that aborted; it now needs Verilator's status and closing report, and
-  `lint-check` runs it on those bad inputs.
-- The floorplan script left `u_sram_test` and 4,765 other cells free of
-  both regions; every logic cell now has a rule, and a cell without one
-  stops the run (`regions-check`).
-- No script read the SRAM turnaround route R; every full run now checks it
-  on every seed (`sram-turnaround-check`).
-- The interface description and the specification left the address rule,
-  the kept frames, the ETH_STATUS bits, the read-only and write-only
-  register rules, the averaging unit's CONTROL and held header, SEARCH_CONTROL,
-  the receiver's CONTROL and slips and the SRAM test's time rows to be
-  guessed or derived wrongly; each is now stated once.
+- A write of 1 to the receiver's `CONTROL` (train again) that reached the
+  receiver in a cycle of its slot tick was answered with status 0 and then
+  lost, with no lock loss, EPOCH or FAULTS rise and no new training. The
+  request is now kept for the next tick, and the reset group writes it in
+  both phases of the tick.
+- The receiver's `LOCKS` counted a lock declared in the slot whose restart
+  cancels it, for example in the slot after a loss on four bad words. It
+  now counts only locks without a restart in their slot.
+- A fault in the averaging unit's pass end cycle did not drop a frame whose
+  first bin had cut an unfinished one and waited through the drain, so that
+  frame opened a new average after the fault. The pass end now drops it as
+  the drain does.
+- A coverage group had 3,600 s, which the search group (3,496 s in the
+  seventh release, 3,712 s in the run of c3b4266) did not always leave. Each
+  group now has 7,200 s.
+
+### Seventh release
+
+The seventh release is commit dd7afb0, whose release run ended with `12
+passed, 0 failed`. Its figures, with the runs that made them:
+
+| Target | Figure |
+|---|---|
+| Timing, all four seeds | seed 1: 124.42 / 101.55 / 168.66 / 189.90 MHz; seed 2: 117.70 / 110.24 / 190.29 / 171.67; committed seed 3: 126.41 / 105.12 / 174.31 / 184.06; seed 4: 115.05 / 96.81 / 161.00 / 163.88; no hold violation; router1 1,698 to 2,515 s; headroom missed on seed 4 (`clk_core` 96.81 MHz) |
+| Crossings | 719 endpoints on every seed, 36 patterns, each within its bound |
+| SRAM turnaround route R | 3.17, 3.00, 2.99 and 3.44 ns |
+| Netlist back end | 20 of 20 parts from five start states |
+| Sustained rate | 157 of 157, 3,051.8 frames/s |
+| Coverage | 96.1% of 4,387 lines, lowest `rx` 93.1% |
+| SRAM test | sram-full 61 of 61 |
+| Smoke, four-state, power-up | 6 of 6 at both edges, 42 of 42, 4 of 4 |
+| Resources | 33,321 LUT4, 9,108 CCU2C, 59,781 flip-flops, 58,207 of 83,640 TRELLIS_COMB, 188 DP16KD, 110 MULT18X18D |
+| Bitstream | seed 3, 1,783,556 bytes |
+| CI | 31 passed, 0 failed in 27 minutes 55 seconds on a clean clone of a297480, alone on the machine |
 
 ### Sixth release
 
@@ -254,21 +260,31 @@ same RTL. Its figures, with the runs that made them:
   planted-fault check runs the search group twice, as row 18's baseline
   and with its fault (1,089 s of run on a297480), and sets the end. Running row 18 on a shorter part of the search group, or
   ending a planted run at its first failed check, was not done.
+- No release run of a commit with the crossing list of e2bef69 has been
+  made. The release run of c3b4266 failed its `full` part, because the
+  crossing check did not know the receiver's `retrain` register and seed 1
+  routed in 5,267 s. The check passes with the new list on that run's four
+  routed netlists, and every seed met every clock with hold, but the
+  seventh release (dd7afb0) remains the last release until a release run
+  from a clean checkout passes.
 - The headroom goal (`clk_core` 99 MHz, `clk_sample` 110 MHz on every
-  seed) was missed on seed 4 of the release run of dd7afb0 (`clk_core`
-  96.81 MHz: an FFT quarter-stage register of pair 4 placed at row 90 and
-  its logic at row 3, 5.28 ns of routing). The sixth release missed it on
+  seed) was missed on seed 4 of the release run of c3b4266 (`clk_core`
+  96.59 MHz, through the discrimination unit's record slot register). The
+  seventh release missed it on seed 4 through an FFT quarter-stage register
+  of pair 4 placed 87 rows from its logic (96.81 MHz), and the sixth on
   seed 4 through the FFT window's multiplier (98.27 MHz). It was met on
   every seed in the attempts of 38c7b39 and 7757e4a and missed on one seed
   in runs 15 and 16 and the attempt of e1bab26, each time through a
-  different path, so it stays listed with the attempts in `runs/full`.
-  Both ends of seed 4's path lie in the back region, which spans rows 2 to
-  93. Constraining the FFT more tightly or adding a register was not done.
-- Place and route on this machine takes longer than in earlier releases
-  (annealing refinement 1,124 to 1,577 s per seed, router1 1,698 to 2,515
-  s), so a seed now gets 150 minutes before it counts as failed, and the
-  release runs its other parts at a lower priority and the Murphi models
-  after them.
+  different path, so it stays listed with the attempts in `runs/full`. No
+  register was added and no region tightened for any of these paths.
+- Every seed must route within 60 minutes, and seed 1 of the run of
+  c3b4266 took 5,267 s in router1 (154,439 arcs ripped up, against 89,452
+  to 114,837 on the other seeds, which took 1,693 to 2,736 s). Place and
+  route on this machine takes longer than in earlier releases (router1 1,698
+  to 2,515 s in the seventh release), so a seed gets 150 minutes before it
+  counts as failed, and the release runs its other parts at a lower
+  priority and the Murphi models after them. No cause of seed 1's time was
+  found in the netlist, and its placement was not routed again.
 - The FFT rotators keep their operand and product registers in the fabric.
   Moving them into the MULT18X18D (full run 10) raised seed 2's `clk_core`
   from 90.66 to 99.45 MHz, but nextpnr then placed rotator and channel
