@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Constant inputs on unused multiplier control lines"""
+"""Constant inputs on unused multiplier control lines and on distributed RAM addresses"""
 import argparse
 import collections
 import copy
 import json
 import os
+import re
 import sys
 
 LINES = [f"{signal}{index}" for signal in ("CLK", "CE", "RST") for index in range(4)]
@@ -95,6 +96,77 @@ def cut_constants(design, path):
     return cut, kept
 
 
+# Distributed RAM address bits that synthesis ties to a constant. The packer
+# cannot fold them into the RAM's read LUTs or write port, so nextpnr routes
+# each from the one constant driver of the device. They get drivers of their
+# own, one for every LOCAL_GROUP cells of a memory, which the placer keeps
+# near the memory.
+LOCAL_PINS = {"TRELLIS_DPR16X4": ("RAD", "WAD")}
+LOCAL_GROUP = 8
+LOCAL_INIT = {"0": "0" * 16, "1": "1" * 16}
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def memory_name(name):
+    """Cell name without the word and bit indices that yosys appends"""
+    parts = name.split(".")
+    while len(parts) > 1 and parts[-1].isdigit():
+        parts.pop()
+    return ".".join(parts)
+
+
+def local_constants(design, path):
+    top = top_module(design, path)
+    cells = top.setdefault("cells", {})
+    nets = top.setdefault("netnames", {})
+
+    # the next free bit number
+    used_bits = [bit for net in nets.values() for bit in net.get("bits", []) if isinstance(bit, int)]
+    used_bits += [bit for cell in cells.values() for bits in cell.get("connections", {}).values()
+                  for bit in bits if isinstance(bit, int)]
+    next_bit = max(used_bits, default=1) + 1
+
+    # group the tied pins by memory and value
+    groups = collections.defaultdict(list)
+    for name in sorted(cells, key=natural_key):
+        cell = cells[name]
+        for port in LOCAL_PINS.get(cell["type"], ()):
+            for index, bit in enumerate(cell.get("connections", {}).get(port, [])):
+                if bit in LOCAL_INIT:
+                    groups[(memory_name(name), bit)].append((name, port, index))
+
+    drivers = []
+    for (memory, value), pins in sorted(groups.items()):
+        members = []
+        for name, _, _ in pins:
+            if name not in members:
+                members.append(name)
+        for number in range(0, len(members), LOCAL_GROUP):
+            chosen = set(members[number:number + LOCAL_GROUP])
+            driver = f"{memory}.constant_{value}_{number // LOCAL_GROUP}"
+            if driver in cells or driver in nets:
+                raise UnknownConfiguration(f"{driver} already exists")
+            bit = next_bit
+            next_bit += 1
+            cells[driver] = {
+                "hide_name": 0, "type": "LUT4", "parameters": {"INIT": LOCAL_INIT[value]},
+                "attributes": {"src": "flow/constants.py"},
+                "port_directions": {"A": "input", "B": "input", "C": "input", "D": "input", "Z": "output"},
+                "connections": {"A": ["0"], "B": ["0"], "C": ["0"], "D": ["0"], "Z": [bit]},
+            }
+            nets[driver] = {"hide_name": 0, "bits": [bit], "attributes": {"src": "flow/constants.py"}}
+            count = 0
+            for name, port, index in pins:
+                if name in chosen:
+                    cells[name]["connections"][port][index] = bit
+                    count += 1
+            drivers.append((driver, value, len(chosen), count))
+    return drivers
+
+
 def constant_pins(design, path):
     counts = collections.Counter()
     for cell in top_module(design, path).get("cells", {}).values():
@@ -114,6 +186,7 @@ def run_pass(source, target):
         with open(source) as handle:
             design = json.load(handle)
         cut, kept = cut_constants(design, source)
+        drivers = local_constants(design, source)
     except (OSError, ValueError, KeyError, UnknownConfiguration) as error:
         print(f"constants: FAIL, {error}", file=sys.stderr)
         return 1
@@ -125,6 +198,10 @@ def run_pass(source, target):
           f"({', '.join(f'{line} {count}' for line, count in sorted(by_line.items())) or 'none'})")
     print(f"constants: kept on lines in use: "
           f"{', '.join(f'{line} {count}' for line, count in sorted(kept.items())) or 'none'}")
+    memories = {driver.rsplit(".", 1)[0] for driver, _, _, _ in drivers}
+    print(f"constants: {sum(count for _, _, _, count in drivers)} distributed RAM address bits on "
+          f"{sum(cells for _, _, cells, _ in drivers)} TRELLIS_DPR16X4 of {len(memories)} memories "
+          f"given {len(drivers)} local constant drivers")
     pins = constant_pins(design, source)
     for kind in ("MULT18X18D", "DP16KD"):
         ports = collections.Counter()
@@ -186,6 +263,26 @@ def changed_ports(before, after, path):
     return sorted(changed)
 
 
+def new_drivers(before, after, path):
+    """Cells that the passes added, each checked against the pins it drives"""
+    cells_before = top_module(before, path)["cells"]
+    cells_after = top_module(after, path)["cells"]
+    found = []
+    for name in sorted(set(cells_after) - set(cells_before)):
+        cell = cells_after[name]
+        value = name.rsplit("_", 2)[-2] if "constant_" in name else None
+        bit = cell["connections"].get("Z", [None])[0]
+        loads = {other for other, data in cells_after.items()
+                 for bits in data["connections"].values() if bit in bits and other != name}
+        # the expected INIT is written out here, not taken from the pass's table
+        good = (cell["type"] == "LUT4" and value in ("0", "1")
+                and cell["parameters"].get("INIT") == value * 16
+                and all(cell["connections"].get(pin) == ["0"] for pin in "ABCD")
+                and 0 < len(loads) <= LOCAL_GROUP)
+        found.append(f"+{name}" if good else f"+{name}(bad)")
+    return found
+
+
 def self_test(folder):
     passed = failed = 0
     table = os.path.join(folder, "cases.txt")
@@ -206,7 +303,8 @@ def self_test(folder):
                 before = json.load(handle)
             after = copy.deepcopy(before)
             cut_constants(after, path)
-            result = " ".join(changed_ports(before, after, path)) or "none"
+            local_constants(after, path)
+            result = " ".join(new_drivers(before, after, path) + changed_ports(before, after, path)) or "none"
         except UnknownConfiguration as error:
             result = "error"
             print(f"self-test: {case}: refused, {error}")
