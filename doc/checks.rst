@@ -156,11 +156,14 @@ Each check was seen to fail once on a bad input, as the last column says.
      - a report without the detailed section, a truncated report, and a
        routed netlist without the ring or without its decision registers
    * - ``constants-check``
-     - ``flow/constants.py --self-test tests/cases/constants``: eleven small
-       netlists, each with the multiplier pins that the constants pass must
-       open, none, or a refusal
+     - ``flow/constants.py --self-test tests/cases/constants``: fifteen
+       small netlists, each with the multiplier pins that the constants pass
+       must open, the distributed RAM address bits that it must move onto
+       drivers of their own (with the drivers, each checked for its value,
+       its tied inputs and at most eight cells), none, or a refusal
      - an unknown multiplier setting, an ALU54B and a bypassed multiplier
-       must be refused, and a pin in use must be kept
+       must be refused, a pin in use must be kept, and a memory of nine
+       cells must get two drivers
    * - ``planted``
      - the planted-bug table in ``tests/cases/planted_bugs.tsv``: each row's
        check must pass on the design as it is and fail with the row's fault

@@ -61,6 +61,11 @@ Only these cells are left free of both regions:
    * - ``$PACKER_GND`` and ``$PACKER_VCC``
      - These constant drivers that nextpnr adds feed pins in both regions.
 
+The constant drivers that ``flow/constants.py`` adds for the distributed RAM
+address bits are named after their memory (for example
+``g_channel[0].u_ring.entries.constant_0_0``), so each falls in the region
+of its unit.
+
 The two regions overlap in columns 60 to 93.
 
 .. list-table::

@@ -1527,14 +1527,24 @@ Flow checks
 
 ``flow/synth.sh`` runs ``flow/constants.py`` on the synthesized netlist to
 open the clock, enable and reset lines that no ``MULT18X18D`` register
-selects. The ``constants-check`` check runs its self-test on the eleven
-netlists of ``tests/cases/constants``. Seven of them name the lines to be
-opened (or none), and four are inputs that the script must refuse: a clock
-line that does not exist, ``MULT_BYPASS`` enabled, an unknown parameter and
-an ``ALU54B``. On commit b02fa9b the self-test ended with ``11 passed, 0
-failed``. On a copy of the cases with two expectations changed (one line
-fewer for the channel netlist, a refusal for the block RAM netlist) it
-failed both and ended with ``9 passed, 2 failed``.
+selects, and to give the ``TRELLIS_DPR16X4`` address bits that synthesis
+ties to a constant a LUT4 driver of their own memory, one for every eight
+cells. The ``constants-check`` check runs its self-test on the fifteen
+netlists of ``tests/cases/constants``. Seven of them name the multiplier
+lines to be opened (or none), four are inputs that the script must refuse (a
+clock line that does not exist, ``MULT_BYPASS`` enabled, an unknown
+parameter and an ``ALU54B``), and four are distributed RAM netlists: a
+four-deep memory of two cells, an eight-deep memory of nine cells (two
+drivers), an address bit tied to 1 and a memory with every address bit
+driven (no change). Each added driver is checked against an INIT written
+out in the self-test, its four inputs tied to 0 and its number of cells. On
+commit b02fa9b the self-test ended with ``11 passed, 0 failed``. On a copy of
+the cases with two expectations changed (one line fewer for the channel
+netlist, a refusal for the block RAM netlist) it failed both and ended with
+``9 passed, 2 failed``. With the distributed RAM cases it ends with ``15
+passed, 0 failed``; three copies of the pass with a fault planted gave 14,
+12 and 14 passed with 1, 3 and 1 failed: eight cells a driver raised to
+sixteen, the write address left out, and a driver of 1 given the INIT of 0.
 
 Results
 -------

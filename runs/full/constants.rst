@@ -245,3 +245,58 @@ held in reset too. The multiplier check in the channel testbench reads the
 wrapper's product at the edge of its reset (6,002 passed, 0 failed), the
 channel testbench passed 2,567 checks, 0 failed, and the top-level short
 and reset groups passed 148 and 137 checks with the change.
+
+Distributed RAM address bits on local drivers
+---------------------------------------------
+
+Seed 1 of the release runs of c3b4266 and 05dc5de routed in 5,267 s and
+4,352 s, over the 60-minute bar, with the same 549,453 router iterations
+in both (``runs/full``, section Release run of 05dc5de). Its placement from
+the run of c3b4266 was routed again with the router's debug output, from the
+routed netlist with its routing removed (``--no-pack --no-place``). That
+reload has no derived clock constraint for ``clk_eth_rx`` and the edge clock
+and routes the global nets in another order, so it is not the same route: it
+took 557,706 iterations and 4,542 s. From iteration 510,000 on, its router
+made 46,832 arc routes and visited 106.1 million nodes, and 35.2 million of
+them (33.2%) went to 5,410 routes of the constant-zero net. Matching each
+of those sinks to its cell in the reloaded netlist, 73.4% of that net's
+nodes went to read-LUT inputs of distributed RAM and 17.3% to its write
+address, 7.0% to the carry feeds that nextpnr adds at chain ends, and the
+rest to multiplier SOURCE and SIGNED pins. The next nets took 2.6% (the
+constant-one net) and 1.2% or less each. The router's debug output was
+summed by commands that are not part of the project.
+
+Cause. The constant-zero net had one driver at column 27, row 26, and 3,756
+sinks at a mean distance of 60 tiles (seed 1 of the run of 05dc5de). 2,815
+of them are distributed RAM pins: memories of four and eight words
+(the rings' ``entries``, ``u_avg.record_memory``, the FFT output's
+``slot_tags`` and ``fifo``) are built of 16-word ``TRELLIS_DPR16X4`` cells
+whose upper address bits synthesis ties to 0. The packer folds a constant
+LUT input into the LUT's INIT, but a distributed RAM's read LUTs hold the
+memory and its write port has no INIT, so those bits are routed, each from
+the one driver of the device, through the band where the two regions
+overlap.
+
+Fix. ``flow/constants.py`` now gives those address bits drivers of their
+own: for every memory (the cell name without the word and bit indices that
+yosys appends) and tied value, one LUT4 with INIT ``0x0000`` or ``0xFFFF``
+and its four inputs tied to 0 drives the tied address bits of at most eight
+of the memory's cells. The packer folds the LUT4's tied inputs, so the
+driver has no routed input, and its name begins with the memory's, so the
+region script puts it in the region of its unit. On the synthesized netlist
+of 05dc5de the pass prints::
+
+    constants: 1126 distributed RAM address bits on 295 TRELLIS_DPR16X4 of 11 memories given 41 local constant drivers
+
+After packing (``--pack-only``) the constant-zero net has 941 sinks instead
+of 3,756 (552 carry feeds, 220 multiplier SOURCE pins, 65 SIOLOGIC resets
+and I/O and PLL control pins), and no distributed RAM pin. The packed
+design has 58,257 ``TRELLIS_COMB`` instead of 58,216. The new drivers are
+plain LUT4 cells, so the netlist smoke test, the four-state run and the
+netlist run of the back end, which read ``ssa_top.json`` after this pass,
+simulate them with the project's LUT4 model.
+
+What was not done: the carry feeds' 552 inputs stay on the constant-zero net,
+because nextpnr adds those cells during packing. No reload or full run
+before the release run of the change was made with the fix, so its effect on
+the router's tail is measured only by that run.

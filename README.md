@@ -71,26 +71,29 @@ generator.
 Commit c3b4266 holds the mend of the receiver's train-again request (a
 write of 1 to the receiver's `CONTROL` that reached the receiver in a tick
 cycle was lost), the receiver's `LOCKS` count and the averaging unit's pass
-end. Its release run, `make release` from a clean clone of c3b4266
-(`runs/full`, section Release run of c3b4266), ended with `11 passed, 1 failed`.
-Every part but `full` passed. Every seed met every clock with hold, but the
-`full` part failed on two counts: seed 1 routed in 5,267 s, over the 3,600 s
-bar, and the crossing check did not know the receiver's new `retrain`
-register. The crossing list now names it (e2bef69), and the check passes
-with that list on all four routed netlists of the run. c3b4266 is therefore
-not a release, and no release run of a commit with the new list has been
-made. The seventh release (dd7afb0) remains the last release. Every figure
-in the table below comes from the run of c3b4266 unless the row names
-another. Later commits change only the crossing list, run records and
-documents. Earlier releases: seventh (dd7afb0), sixth (aab8591), fifth
-(6b7f4f5), fourth (81f75ad), third (be8cc77), second (1c4080b), first
-(72d4a8d).
+end. Its release run (`runs/full`, section Release run of c3b4266) ended
+with `11 passed, 1 failed`: every seed met every clock with hold, but seed 1
+routed in 5,267 s, over the 3,600 s bar, and the crossing check did not know
+the receiver's new `retrain` register, which the list of e2bef69 names. The
+release run of 05dc5de, with the RTL of c3b4266 and the new list (section
+Release run of 05dc5de), ended with `11 passed, 1 failed` again. The
+crossing check passed on every seed, and the place and route repeated that
+of c3b4266 exactly, so seed 1 routed the same arcs in 4,352 s and failed
+the bar once more. Commit 692522e gives the distributed RAM address bits
+that synthesis ties to 0 drivers of their own (constants record in
+`runs/full`), because they took most of the router's search in the tail of
+seed 1; its release run has not ended at this commit. The seventh release
+(dd7afb0) remains the last release. Every figure in the table below comes
+from the release run of 05dc5de unless the row names another; its place and
+route is that of c3b4266. Earlier releases: seventh (dd7afb0), sixth
+(aab8591), fifth (6b7f4f5), fourth (81f75ad), third (be8cc77), second
+(1c4080b), first (72d4a8d).
 
-Release run of c3b4266: seeds 1 to 4 at 117.73 / 113.44 / 167.59 / 209.16,
+Release run of 05dc5de: seeds 1 to 4 at 117.73 / 113.44 / 167.59 / 209.16,
 129.28 / 99.44 / 172.03 / 174.28, 122.03 / 103.54 / 173.85 / 171.32
 (committed seed 3) and 123.38 / 96.59 / 182.52 / 191.13 MHz (`clk_sample` /
 `clk_core` / `clk_eth_tx` / `clk_eth_rx`), no hold violation, router1
-5,267, 2,736, 2,666 and 1,693 s. Synthesis: 33,314 LUT4, 9,114 CCU2C,
+4,352, 2,491, 2,418 and 1,626 s. Synthesis: 33,314 LUT4, 9,114 CCU2C,
 59,781 flip-flops, 188 DP16KD, 110 MULT18X18D; 58,216 of 83,640
 TRELLIS_COMB after packing.
 
@@ -112,9 +115,9 @@ TRELLIS_COMB after packing.
 | Sustained 50 MS/s, eight channels at D = 64, 50% overlap | met in simulation | sustained part, 157 of 157: 3,051.8 frames/s, worst frame wait 1,235.1 us, 17,184 cycles per pass (58.3% of `clk_core`) |
 | `clk_sample` 100 MHz, `clk_core` 90 MHz, `clk_eth_tx` and `clk_eth_rx` 125 MHz, hold, on all four seeds | met | full part, figures above |
 | Headroom: `clk_core` 99 MHz and `clk_sample` 110 MHz on every seed | missed on seed 4 (recorded attempts) | `clk_core` 96.59 MHz on seed 4 (the discrimination unit's record slot register, 0.76 ns of slack at 90 MHz), 99.44 or more on the others, `clk_sample` 117.73 or more. Met on every seed in the attempts of 38c7b39 and 7757e4a; missed on one seed in runs 15 and 16, the attempt of e1bab26, the sixth and seventh releases and this run, each through a different path (`runs/full`) |
-| Every seed routed within 60 minutes with two threads | missed on seed 1 | router1 5,267 s on seed 1, 1,693 to 2,736 s on the others; in the seventh release 1,698 to 2,515 s |
+| Every seed routed within 60 minutes with two threads | missed on seed 1 | router1 4,352 s on seed 1 (5,267 s in the run of c3b4266, the same route), 1,626 to 2,491 s on the others; in the seventh release 1,698 to 2,515 s |
 | 200 MHz edge clock | no fabric path | it drives only the IDDRX2F gearing in the I/O logic |
-| Every clock crossing listed, synchronized and bounded | met with the list of e2bef69 | in the run the crossing check failed on every seed with 2 faults, the receiver's new `retrain` register not listed; with the list of e2bef69 on the same four routed netlists: 721 endpoints in 36 listed patterns, each within its bound |
+| Every clock crossing listed, synchronized and bounded | met | crossing check on every seed: 721 endpoints in 36 listed patterns, each within its bound |
 | SRAM bus turnaround route R at most 7.8 ns | met | SRAM turnaround check on all four seeds: R 3.18, 3.14, 3.42 and 2.97 ns (I/O timing document, section Bus turnaround) |
 | Only the channel multipliers use DSP registers, on `clk_sample` (review case T4) | met | `check_dsp_registers`: 110 MULT18X18D, 64 with registers, 0 faults on every seed |
 | Every logic cell in a floorplan region | met | the region script constrained 66,685 cells to the front region and 51,691 to the back, and left free only the 508 cells of the ring read path and the two constant drivers (floorplan document) |
@@ -122,12 +125,12 @@ TRELLIS_COMB after packing.
 | 90% line coverage, merged and for each unit | met | coverage part: 96.1% of 4,392 RTL lines over eight top-level groups; lowest units `avg` 93.1%, `rx` 93.3%, `fft` 95.9% |
 | Smoke test on the synthesized netlist, clock edge 15 ps and centred, register taps equal to the DELAYF taps | met | 6 of 6 in each smoke part |
 | No unknown control output after reset (four-state Icarus run) | met | four-state part, 42 of 42 |
-| Murphi models | met | murphi part, run alone after the others: four models pass (avg_pipeline 221 s) and the eleven bad models fail |
+| Murphi models | met | murphi part, run alone after the others: four models pass (avg_pipeline 166 s) and the eleven bad models fail |
 | Planted faults | met | in CI on a clean clone of 4883f06: the register bus testbench's 37 faults caught; the planted-bug table's 22 rows caught (row 18 by the search group, whose run took 1,464 s with the fault) and rows 5, 15 and 20 listed as equivalent |
 | Bitstream packs | met | seed 3, 1,775,890 bytes |
-| CI within about twenty minutes | missed on this machine | `.ci/run` on a clean clone of 0471dc1 with nothing beside it: 31 passed, 0 failed in 29 minutes 26 seconds. On a clean clone of 4883f06, at the lowest priority beside the release run's netlist back end: 31 passed, 0 failed in 43 minutes 37 seconds, with the planted check (2,615 s) the longest. On a clean clone of a297480 with nothing beside it: 31 passed, 0 failed in 27 minutes 55 seconds. Later commits change the crossing list, with which `scripts/test_check_crossings.sh` gives 11 passed, 0 failed, and documents |
+| CI within about twenty minutes | missed on this machine | `.ci/run` on a clean clone of 0471dc1 with nothing beside it: 31 passed, 0 failed in 29 minutes 26 seconds. On a clean clone of 4883f06, at the lowest priority beside the release run's netlist back end: 31 passed, 0 failed in 43 minutes 37 seconds, with the planted check (2,615 s) the longest. On a clean clone of a297480 with nothing beside it: 31 passed, 0 failed in 27 minutes 55 seconds. Later commits change the crossing list, with which `scripts/test_check_crossings.sh` gives 11 passed, 0 failed, the constants pass (692522e; its self-test gives 15 passed, 0 failed) and documents |
 
-Resources are those of the release run of c3b4266. Against the seventh
+Resources are those of the release run of 05dc5de (the same as c3b4266's). Against the seventh
 release that is 7 LUT4 fewer, 6 CCU2C more and the same flip-flop count.
 The requirements' estimates were
 49,000 LUTs, 154 block RAMs and 92 multipliers.
@@ -261,13 +264,10 @@ same RTL. Its figures, with the runs that made them:
   planted-fault check runs the search group twice, as row 18's baseline
   and with its fault (1,089 s of run on a297480), and sets the end. Running row 18 on a shorter part of the search group, or
   ending a planted run at its first failed check, was not done.
-- No release run of a commit with the crossing list of e2bef69 has been
-  made. The release run of c3b4266 failed its `full` part, because the
-  crossing check did not know the receiver's `retrain` register and seed 1
-  routed in 5,267 s. The check passes with the new list on that run's four
-  routed netlists, and every seed met every clock with hold, but the
-  seventh release (dd7afb0) remains the last release until a release run
-  from a clean checkout passes.
+- No release run has passed since the seventh release (dd7afb0). The
+  release runs of c3b4266 and 05dc5de failed their `full` part on seed 1's
+  routing time (the first also on the crossing list, since mended); every
+  seed met every clock with hold in both.
 - The headroom goal (`clk_core` 99 MHz, `clk_sample` 110 MHz on every
   seed) was missed on seed 4 of the release run of c3b4266 (`clk_core`
   96.59 MHz, through the discrimination unit's record slot register). The
@@ -278,14 +278,18 @@ same RTL. Its figures, with the runs that made them:
   in runs 15 and 16 and the attempt of e1bab26, each time through a
   different path, so it stays listed with the attempts in `runs/full`. No
   register was added and no region tightened for any of these paths.
-- Every seed must route within 60 minutes, and seed 1 of the run of
-  c3b4266 took 5,267 s in router1 (154,439 arcs ripped up, against 89,452
-  to 114,837 on the other seeds, which took 1,693 to 2,736 s). Place and
-  route on this machine takes longer than in earlier releases (router1 1,698
-  to 2,515 s in the seventh release), so a seed gets 150 minutes before it
-  counts as failed, and the release runs its other parts at a lower
-  priority and the Murphi models after them. No cause of seed 1's time was
-  found in the netlist, and its placement was not routed again.
+- Every seed must route within 60 minutes, and seed 1 of the netlist of
+  c3b4266 took 5,267 s and 4,352 s in router1 in two release runs (154,439
+  arcs ripped up, against 89,452 to 114,837 on the other seeds, which took
+  1,626 to 2,736 s). Place and route on this machine takes longer than in
+  earlier releases (router1 1,698 to 2,515 s in the seventh release), so a
+  seed gets 150 minutes before it counts as failed, and the release runs
+  its other parts at a lower priority and the Murphi models after them. A
+  reload of seed 1's placement spent a third of its router's search late in
+  the route on the constant-zero net, nine tenths of that on distributed
+  RAM address bits tied to 0. Commit 692522e gives those bits drivers of
+  their own (`runs/full`, constants record); whether that brings seed 1
+  under the bar is known only from a full run of that commit.
 - The FFT rotators keep their operand and product registers in the fabric.
   Moving them into the MULT18X18D (full run 10) raised seed 2's `clk_core`
   from 90.66 to 99.45 MHz, but nextpnr then placed rotator and channel
@@ -359,12 +363,13 @@ same RTL. Its figures, with the runs that made them:
   attempt of 7757e4a. The project's MULT18X18D model reads an open reset
   pin as inactive, so simulation cannot tell an opened reset line from a
   tied one.
-- router1's time on one placement is not repeatable: seed 1's placement of
-  the release attempt of 7757e4a routed in 3,945 s in that run and in
-  1,227 s when routed again with the placement fixed (`runs/full`,
-  constants record). A seed's routing time is therefore a sample, and a
-  seed that routes in over half of the 60-minute bar can exceed it in
-  another run of the same netlist.
+- The place and route repeats exactly from the same netlist: the release
+  runs of c3b4266 and 05dc5de wrote the same routed configurations and
+  bitstream, with the same router iterations on every seed. Only the time
+  moves with the machine's load (seed 1: 5,267 and 4,352 s). A reloaded
+  placement routes in another order (seed 1's placement of 7757e4a took
+  3,945 s in its run and 1,227 s reloaded), so a reload is not a second
+  sample of the flow's route.
 - At the top level, stops are aimed one cycle before, at and after a
   release on channel 0 and entry 0, and once on channel 7 at entry 9 with a
   retune waiting in the mailbox; the wider sweep runs in the scheduler
