@@ -146,9 +146,12 @@ def local_constants(design, path):
                 members.append(name)
         for number in range(0, len(members), LOCAL_GROUP):
             chosen = set(members[number:number + LOCAL_GROUP])
+            # yosys keeps cells and nets in one name space, so the net has a name of its own
             driver = f"{memory}.constant_{value}_{number // LOCAL_GROUP}"
-            if driver in cells or driver in nets:
-                raise UnknownConfiguration(f"{driver} already exists")
+            net = f"{driver}_Z"
+            for taken in (driver, net):
+                if taken in cells or taken in nets:
+                    raise UnknownConfiguration(f"{taken} already exists")
             bit = next_bit
             next_bit += 1
             cells[driver] = {
@@ -157,7 +160,7 @@ def local_constants(design, path):
                 "port_directions": {"A": "input", "B": "input", "C": "input", "D": "input", "Z": "output"},
                 "connections": {"A": ["0"], "B": ["0"], "C": ["0"], "D": ["0"], "Z": [bit]},
             }
-            nets[driver] = {"hide_name": 0, "bits": [bit], "attributes": {"src": "flow/constants.py"}}
+            nets[net] = {"hide_name": 0, "bits": [bit], "attributes": {"src": "flow/constants.py"}}
             count = 0
             for name, port, index in pins:
                 if name in chosen:
@@ -275,7 +278,9 @@ def new_drivers(before, after, path):
         loads = {other for other, data in cells_after.items()
                  for bits in data["connections"].values() if bit in bits and other != name}
         # the expected INIT is written out here, not taken from the pass's table
-        good = (cell["type"] == "LUT4" and value in ("0", "1")
+        nets_after = top_module(after, path).get("netnames", {})
+        good = (cell["type"] == "LUT4" and value in ("0", "1") and name not in nets_after
+                and any(net.get("bits") == [bit] for net in nets_after.values())
                 and cell["parameters"].get("INIT") == value * 16
                 and all(cell["connections"].get(pin) == ["0"] for pin in "ABCD")
                 and 0 < len(loads) <= LOCAL_GROUP)
