@@ -281,7 +281,9 @@ Fix. ``flow/constants.py`` now gives those address bits drivers of their
 own: for every memory (the cell name without the word and bit indices that
 yosys appends) and tied value, one LUT4 with INIT ``0x0000`` or ``0xFFFF``
 and its four inputs tied to 0 drives the tied address bits of at most eight
-of the memory's cells. The packer folds the LUT4's tied inputs, so the
+of the memory's cells. The driver's net is named after it with ``_Z``
+appended: in 692522e the cell and the net had the same name, which nextpnr
+accepts and yosys's JSON reader does not (45de3a0). The packer folds the LUT4's tied inputs, so the
 driver has no routed input, and its name begins with the memory's, so the
 region script puts it in the region of its unit. On the synthesized netlist
 of 05dc5de the pass prints::
@@ -296,7 +298,14 @@ plain LUT4 cells, so the netlist smoke test, the four-state run and the
 netlist run of the back end, which read ``ssa_top.json`` after this pass,
 simulate them with the project's LUT4 model.
 
+Result. In the release run of 692522e (``runs/full``) the four seeds
+routed in 2,727, 2,075, 1,992 and 2,300 s, against 4,352, 2,491, 2,418 and
+1,626 s for the netlist of 05dc5de, and every seed met every clock with hold
+and the headroom goal. Seed 1 took 522,093 router iterations with 140,476
+rip-ups, against 549,453 and 154,439.
+
 What was not done: the carry feeds' 552 inputs stay on the constant-zero net,
-because nextpnr adds those cells during packing. No reload or full run
-before the release run of the change was made with the fix, so its effect on
-the router's tail is measured only by that run.
+because nextpnr adds those cells during packing. No seed of 692522e was
+routed with the router's debug output, so the tail of its route was not
+summed. The net names of 45de3a0 were not placed and routed, and the
+netlist smoke test has not run on a netlist with the new drivers.

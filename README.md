@@ -71,31 +71,34 @@ generator.
 Commit c3b4266 holds the mend of the receiver's train-again request (a
 write of 1 to the receiver's `CONTROL` that reached the receiver in a tick
 cycle was lost), the receiver's `LOCKS` count and the averaging unit's pass
-end. Its release run (`runs/full`, section Release run of c3b4266) ended
-with `11 passed, 1 failed`: every seed met every clock with hold, but seed 1
-routed in 5,267 s, over the 3,600 s bar, and the crossing check did not know
-the receiver's new `retrain` register, which the list of e2bef69 names. The
-release run of 05dc5de, with the RTL of c3b4266 and the new list (section
-Release run of 05dc5de), ended with `11 passed, 1 failed` again. The
-crossing check passed on every seed, and the place and route repeated that
-of c3b4266 exactly, so seed 1 routed the same arcs in 4,352 s and failed
-the bar once more. Commit 692522e gives the distributed RAM address bits
-that synthesis ties to 0 drivers of their own (constants record in
-`runs/full`), because they took most of the router's search in the tail of
-seed 1; its release run has not ended at this commit. The seventh release
-(dd7afb0) remains the last release. Every figure in the table below comes
-from the release run of 05dc5de unless the row names another; its place and
-route is that of c3b4266. Earlier releases: seventh (dd7afb0), sixth
-(aab8591), fifth (6b7f4f5), fourth (81f75ad), third (be8cc77), second
-(1c4080b), first (72d4a8d).
+end; the RTL has not changed since. Its release run and that of 05dc5de
+(`runs/full`) each ended with `11 passed, 1 failed`: every seed met every
+clock with hold, but the place and route, which repeats exactly from one
+netlist, routed seed 1 in 5,267 and 4,352 s, over the 3,600 s bar. Commit
+692522e gives the distributed RAM address bits that synthesis ties to 0
+drivers of their own, because they took most of the router's search in the
+tail of seed 1 (constants record in `runs/full`). In its release run
+(section Release run of 692522e) the `full` part passed: every seed met
+every clock with hold and the headroom goal and routed in 1,992 to 2,727 s.
+Five other parts failed. The netlist smoke test at both clock positions
+could not read the netlist, whose new drivers shared their names with their
+nets (mended in 45de3a0), and client-search, power-up and sustained reached
+their wall-clock limits while a CI run loaded the machine beside the
+release. No release run of 45de3a0 has been made, so the seventh release
+(dd7afb0) remains the last release. In the table below, the place and route
+rows come from the release run of 692522e, and the rows that run the RTL
+from the release run of 05dc5de, whose RTL is the same; each row names its
+run. Earlier releases: seventh (dd7afb0), sixth (aab8591), fifth (6b7f4f5),
+fourth (81f75ad), third (be8cc77), second (1c4080b), first (72d4a8d).
 
-Release run of 05dc5de: seeds 1 to 4 at 117.73 / 113.44 / 167.59 / 209.16,
-129.28 / 99.44 / 172.03 / 174.28, 122.03 / 103.54 / 173.85 / 171.32
-(committed seed 3) and 123.38 / 96.59 / 182.52 / 191.13 MHz (`clk_sample` /
+Release run of 692522e: seeds 1 to 4 at 121.37 / 99.19 / 168.75 / 187.41,
+127.88 / 109.08 / 173.04 / 191.86, 119.05 / 107.18 / 173.94 / 187.72
+(committed seed 3) and 122.84 / 99.22 / 175.41 / 172.56 MHz (`clk_sample` /
 `clk_core` / `clk_eth_tx` / `clk_eth_rx`), no hold violation, router1
-4,352, 2,491, 2,418 and 1,626 s. Synthesis: 33,314 LUT4, 9,114 CCU2C,
-59,781 flip-flops, 188 DP16KD, 110 MULT18X18D; 58,216 of 83,640
-TRELLIS_COMB after packing.
+2,727, 2,075, 1,992 and 2,300 s. Synthesis: 33,314 LUT4, 9,114 CCU2C,
+59,781 flip-flops, 188 DP16KD, 110 MULT18X18D, and 41 LUT4 constant
+drivers added by `flow/constants.py`; 58,257 of 83,640 TRELLIS_COMB after
+packing.
 
 | Target | Status | Figure and run |
 |---|---|---|
@@ -113,25 +116,26 @@ TRELLIS_COMB after packing.
 | Discrimination: no abandoned average in any top-level run, the longest sweep derived against 17,152 cycles | met | every top-level run fails on an abandoned average its case did not declare, and none did (coverage part); ABANDONED saturates at 0xFFFF in the discrimination testbench (units check, in CI on a clean clone of 4883f06) |
 | Host client | met in simulation | search scenario, 21 of 21 (client-search part); bring-up scenario, 51 of 51 in CI on a clean clone of 4883f06 |
 | Sustained 50 MS/s, eight channels at D = 64, 50% overlap | met in simulation | sustained part, 157 of 157: 3,051.8 frames/s, worst frame wait 1,235.1 us, 17,184 cycles per pass (58.3% of `clk_core`) |
-| `clk_sample` 100 MHz, `clk_core` 90 MHz, `clk_eth_tx` and `clk_eth_rx` 125 MHz, hold, on all four seeds | met | full part, figures above |
-| Headroom: `clk_core` 99 MHz and `clk_sample` 110 MHz on every seed | missed on seed 4 (recorded attempts) | `clk_core` 96.59 MHz on seed 4 (the discrimination unit's record slot register, 0.76 ns of slack at 90 MHz), 99.44 or more on the others, `clk_sample` 117.73 or more. Met on every seed in the attempts of 38c7b39 and 7757e4a; missed on one seed in runs 15 and 16, the attempt of e1bab26, the sixth and seventh releases and this run, each through a different path (`runs/full`) |
-| Every seed routed within 60 minutes with two threads | missed on seed 1 | router1 4,352 s on seed 1 (5,267 s in the run of c3b4266, the same route), 1,626 to 2,491 s on the others; in the seventh release 1,698 to 2,515 s |
+| `clk_sample` 100 MHz, `clk_core` 90 MHz, `clk_eth_tx` and `clk_eth_rx` 125 MHz, hold, on all four seeds | met | full part of the release run of 692522e, figures above |
+| Headroom: `clk_core` 99 MHz and `clk_sample` 110 MHz on every seed | met in the run of 692522e, 0.2 MHz above the goal | `clk_core` 99.19 MHz on seed 1 and 99.22 on seed 4, 107.18 or more on the others; `clk_sample` 119.05 or more (692522e). Missed on seed 4 in the runs of c3b4266 and 05dc5de (96.59 MHz, the discrimination unit's record slot register), in runs 15 and 16, the attempt of e1bab26 and the sixth and seventh releases, each through a different path; met on every seed in the attempts of 38c7b39 and 7757e4a (`runs/full`) |
+| Every seed routed within 60 minutes with two threads | met in the run of 692522e | router1 1,992 to 2,727 s (692522e). Missed on seed 1 in the runs of c3b4266 and 05dc5de, 5,267 and 4,352 s on the same route; in the seventh release 1,698 to 2,515 s |
 | 200 MHz edge clock | no fabric path | it drives only the IDDRX2F gearing in the I/O logic |
-| Every clock crossing listed, synchronized and bounded | met | crossing check on every seed: 721 endpoints in 36 listed patterns, each within its bound |
-| SRAM bus turnaround route R at most 7.8 ns | met | SRAM turnaround check on all four seeds: R 3.18, 3.14, 3.42 and 2.97 ns (I/O timing document, section Bus turnaround) |
-| Only the channel multipliers use DSP registers, on `clk_sample` (review case T4) | met | `check_dsp_registers`: 110 MULT18X18D, 64 with registers, 0 faults on every seed |
-| Every logic cell in a floorplan region | met | the region script constrained 66,685 cells to the front region and 51,691 to the back, and left free only the 508 cells of the ring read path and the two constant drivers (floorplan document) |
+| Every clock crossing listed, synchronized and bounded | met | crossing check on every seed of the run of 692522e: 721 endpoints in 36 listed patterns, each within its bound |
+| SRAM bus turnaround route R at most 7.8 ns | met | SRAM turnaround check on all four seeds of the run of 692522e: R 3.16, 2.92, 3.01 and 3.12 ns (I/O timing document, section Bus turnaround) |
+| Only the channel multipliers use DSP registers, on `clk_sample` (review case T4) | met | `check_dsp_registers`: 110 MULT18X18D, 64 with registers, 0 faults on every seed (692522e) |
+| Every logic cell in a floorplan region | met | the region script constrained 66,717 cells to the front region and 51,700 to the back, and left free only the 508 cells of the ring read path and nextpnr's two constant drivers (floorplan document; 692522e) |
 | Every port on its pin with its I/O standard, pins unchanged | met | `git diff 72d4a8d -- constraints/ doc/pins.rst` is empty; I/O register check, 81 pins, 0 faults |
 | 90% line coverage, merged and for each unit | met | coverage part: 96.1% of 4,392 RTL lines over eight top-level groups; lowest units `avg` 93.1%, `rx` 93.3%, `fft` 95.9% |
-| Smoke test on the synthesized netlist, clock edge 15 ps and centred, register taps equal to the DELAYF taps | met | 6 of 6 in each smoke part |
+| Smoke test on the synthesized netlist, clock edge 15 ps and centred, register taps equal to the DELAYF taps | open for the current netlist | 6 of 6 in each smoke part of the release run of 05dc5de, on the netlist without the local constant drivers. In the run of 692522e yosys could not read the netlist (3 of 6 in each part), mended in 45de3a0 and not run since |
 | No unknown control output after reset (four-state Icarus run) | met | four-state part, 42 of 42 |
 | Murphi models | met | murphi part, run alone after the others: four models pass (avg_pipeline 166 s) and the eleven bad models fail |
 | Planted faults | met | in CI on a clean clone of 4883f06: the register bus testbench's 37 faults caught; the planted-bug table's 22 rows caught (row 18 by the search group, whose run took 1,464 s with the fault) and rows 5, 15 and 20 listed as equivalent |
-| Bitstream packs | met | seed 3, 1,775,890 bytes |
+| Bitstream packs | met | seed 3, 1,780,385 bytes (692522e) |
 | CI within about twenty minutes | missed on this machine | `.ci/run` on a clean clone of 0471dc1 with nothing beside it: 31 passed, 0 failed in 29 minutes 26 seconds. On a clean clone of 4883f06, at the lowest priority beside the release run's netlist back end: 31 passed, 0 failed in 43 minutes 37 seconds, with the planted check (2,615 s) the longest. On a clean clone of a297480 with nothing beside it: 31 passed, 0 failed in 27 minutes 55 seconds. Later commits change the crossing list, with which `scripts/test_check_crossings.sh` gives 11 passed, 0 failed, the constants pass (692522e; its self-test gives 15 passed, 0 failed) and documents |
 
-Resources are those of the release run of 05dc5de (the same as c3b4266's). Against the seventh
-release that is 7 LUT4 fewer, 6 CCU2C more and the same flip-flop count.
+Resources are those of the release run of 692522e. Against the seventh
+release that is 34 LUT4 more (41 of them constant drivers), 6 CCU2C more and
+the same flip-flop count.
 The requirements' estimates were
 49,000 LUTs, 154 block RAMs and 92 multipliers.
 
@@ -267,9 +271,20 @@ same RTL. Its figures, with the runs that made them:
 - No release run has passed since the seventh release (dd7afb0). The
   release runs of c3b4266 and 05dc5de failed their `full` part on seed 1's
   routing time (the first also on the crossing list, since mended); every
-  seed met every clock with hold in both.
+  seed met every clock with hold in both. The release run of 692522e passed
+  its `full` part and failed five others: the netlist smoke test at both
+  clock positions on the constant drivers' names (mended in 45de3a0, not run
+  since), and client-search, power-up and sustained on their wall-clock
+  limits beside a CI run. No release run of 45de3a0 has been made.
+- The client scenarios (4 s a try, four tries), the power-up runs (3,000 s
+  each) and the sustained run have wall-clock limits, which a machine loaded
+  beside the release can exceed: in the run of 692522e, with a CI run
+  beside it for its first 52 minutes, all three failed on their limits,
+  though the same RTL passed them in the run of 05dc5de. A release is
+  therefore run with nothing else on the machine.
 - The headroom goal (`clk_core` 99 MHz, `clk_sample` 110 MHz on every
-  seed) was missed on seed 4 of the release run of c3b4266 (`clk_core`
+  seed) was met in the run of 692522e with 0.2 MHz to spare on seeds 1 and
+  4, and missed on seed 4 of the runs of c3b4266 and 05dc5de (`clk_core`
   96.59 MHz, through the discrimination unit's record slot register). The
   seventh release missed it on seed 4 through an FFT quarter-stage register
   of pair 4 placed 87 rows from its logic (96.81 MHz), and the sixth on
@@ -278,18 +293,19 @@ same RTL. Its figures, with the runs that made them:
   in runs 15 and 16 and the attempt of e1bab26, each time through a
   different path, so it stays listed with the attempts in `runs/full`. No
   register was added and no region tightened for any of these paths.
-- Every seed must route within 60 minutes, and seed 1 of the netlist of
+- Every seed must route within 60 minutes. Seed 1 of the netlist of
   c3b4266 took 5,267 s and 4,352 s in router1 in two release runs (154,439
   arcs ripped up, against 89,452 to 114,837 on the other seeds, which took
-  1,626 to 2,736 s). Place and route on this machine takes longer than in
-  earlier releases (router1 1,698 to 2,515 s in the seventh release), so a
-  seed gets 150 minutes before it counts as failed, and the release runs
-  its other parts at a lower priority and the Murphi models after them. A
-  reload of seed 1's placement spent a third of its router's search late in
-  the route on the constant-zero net, nine tenths of that on distributed
-  RAM address bits tied to 0. Commit 692522e gives those bits drivers of
-  their own (`runs/full`, constants record); whether that brings seed 1
-  under the bar is known only from a full run of that commit.
+  1,626 to 2,736 s). A reload of its placement spent a third of its
+  router's search late in the route on the constant-zero net, nine tenths
+  of that on distributed RAM address bits tied to 0. With those bits on
+  drivers of their own (692522e) the four seeds routed in 1,992 to 2,727 s;
+  seed 1 still ripped up 140,476 arcs, so it stays the slowest. Place and
+  route on this machine takes longer than in earlier releases (router1
+  1,698 to 2,515 s in the seventh release), so a seed gets 150 minutes
+  before it counts as failed, and the release runs its other parts at a
+  lower priority and the Murphi models after them. The net renaming of
+  45de3a0 can move the placement, so its seeds' times are not known.
 - The FFT rotators keep their operand and product registers in the fabric.
   Moving them into the MULT18X18D (full run 10) raised seed 2's `clk_core`
   from 90.66 to 99.45 MHz, but nextpnr then placed rotator and channel
