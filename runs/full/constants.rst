@@ -266,6 +266,17 @@ rest to multiplier SOURCE and SIGNED pins. The next nets took 2.6% (the
 constant-one net) and 1.2% or less each. The router's debug output was
 summed by commands that are not part of the project.
 
+The flow's own route was then repeated: seed 1 placed and routed from the
+netlist of 05dc5de with the options of ``flow/full.sh`` and the router's
+debug output, at the lowest priority. It wrote a routed netlist byte for
+byte that of the release run, in the same 549,453 iterations (8,218 s of
+router time with the debug output and the load). From iteration 510,000 on
+it made 38,276 arc routes and visited 75.8 million nodes, 35.3% of them in
+5,322 routes of the constant-zero net and 4.7% in the constant-one net; no
+other net took more than 0.8%. Of the constant-zero net's nodes, 67.7% went
+to distributed RAM read-LUT inputs, 17.2% to its write address, 10.8% to
+carry feeds and 3.1% to multiplier SOURCE pins.
+
 Cause. The constant-zero net had one driver at column 27, row 26, and 3,756
 sinks at a mean distance of 60 tiles (seed 1 of the run of 05dc5de). 2,815
 of them are distributed RAM pins: memories of four and eight words
