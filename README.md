@@ -76,8 +76,9 @@ end; the RTL has not changed since. Its release run and that of 05dc5de
 clock with hold, but the place and route, which repeats exactly from one
 netlist, routed seed 1 in 5,267 and 4,352 s, over the 3,600 s bar. Commit
 692522e gives the distributed RAM address bits that synthesis ties to 0
-drivers of their own, because they took most of the router's search in the
-tail of seed 1 (constants record in `runs/full`). In its release run
+drivers of their own, because they took about 30% of the router's search in
+the tail of seed 1, the largest share of any net (constants record in
+`runs/full`). In its release run
 (section Release run of 692522e) the `full` part passed: every seed met
 every clock with hold and the headroom goal and routed in 1,992 to 2,727 s.
 Five other parts failed. The netlist smoke test at both clock positions
@@ -296,9 +297,9 @@ same RTL. Its figures, with the runs that made them:
 - Every seed must route within 60 minutes. Seed 1 of the netlist of
   c3b4266 took 5,267 s and 4,352 s in router1 in two release runs (154,439
   arcs ripped up, against 89,452 to 114,837 on the other seeds, which took
-  1,626 to 2,736 s). A reload of its placement spent a third of its
-  router's search late in the route on the constant-zero net, nine tenths
-  of that on distributed RAM address bits tied to 0. With those bits on
+  1,626 to 2,736 s). The flow's route of seed 1, repeated with the router's
+  debug output, spent 35.3% of its search after iteration 510,000 on the
+  constant-zero net, 85% of that on distributed RAM address bits tied to 0. With those bits on
   drivers of their own (692522e) the four seeds routed in 1,992 to 2,727 s;
   seed 1 still ripped up 140,476 arcs, so it stays the slowest. Place and
   route on this machine takes longer than in earlier releases (router1
