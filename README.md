@@ -132,7 +132,7 @@ packing.
 | Murphi models | met | murphi part, run alone after the others: four models pass (avg_pipeline 166 s) and the eleven bad models fail |
 | Planted faults | met | in CI on a clean clone of 4883f06: the register bus testbench's 37 faults caught; the planted-bug table's 22 rows caught (row 18 by the search group, whose run took 1,464 s with the fault) and rows 5, 15 and 20 listed as equivalent |
 | Bitstream packs | met | seed 3, 1,780,385 bytes (692522e) |
-| CI within about twenty minutes | missed on this machine | `.ci/run` on a clean clone of 0471dc1 with nothing beside it: 31 passed, 0 failed in 29 minutes 26 seconds. On a clean clone of 4883f06, at the lowest priority beside the release run's netlist back end: 31 passed, 0 failed in 43 minutes 37 seconds, with the planted check (2,615 s) the longest. On a clean clone of a297480 with nothing beside it: 31 passed, 0 failed in 27 minutes 55 seconds. Later commits change the crossing list, with which `scripts/test_check_crossings.sh` gives 11 passed, 0 failed, the constants pass (692522e; its self-test gives 15 passed, 0 failed) and documents |
+| CI within about twenty minutes | missed on this machine | `.ci/run` on a clean clone of 45de3a0, at the lowest priority beside the release run's netlist back end: 31 passed, 0 failed in 32 minutes 7 seconds, with the planted check (1,925 s) the longest. On a clean clone of 0471dc1 with nothing beside it: 31 passed, 0 failed in 29 minutes 26 seconds. On a clean clone of 4883f06, at the lowest priority beside the release run's netlist back end: 31 passed, 0 failed in 43 minutes 37 seconds, with the planted check (2,615 s) the longest. On a clean clone of a297480 with nothing beside it: 31 passed, 0 failed in 27 minutes 55 seconds. Later commits change only documents and run records |
 
 Resources are those of the release run of 692522e. Against the seventh
 release that is 34 LUT4 more (41 of them constant drivers), 6 CCU2C more and
@@ -264,8 +264,9 @@ same RTL. Its figures, with the runs that made them:
 ### Known issues
 
 - CI takes 28 to 30 minutes on this machine (clean clones of 27914d5,
-  a297480 and 0471dc1, nothing beside them), against its aim of about
-  twenty. The
+  a297480 and 0471dc1, nothing beside them; 32 minutes on 45de3a0 at the
+  lowest priority beside the release's netlist back end), against its aim
+  of about twenty. The
   planted-fault check runs the search group twice, as row 18's baseline
   and with its fault (1,089 s of run on a297480), and sets the end. Running row 18 on a shorter part of the search group, or
   ending a planted run at its first failed check, was not done.
